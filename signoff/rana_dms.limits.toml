@@ -77,3 +77,11 @@ min = 236.0
 [[goal]]
 figure = "bench_max_latency_beyond_four_lines"
 max = 18
+
+# Outline at 53% utilization, fixed at RTL freeze
+# Cells and memories take 1.99 mm2 at freeze. At 53% of the core, with aspect 1.30 and the 20 um ring margin, the die is
+# 3.92 mm2; at 54% it is 3.85 mm2.
+[[goal]]
+figure = "die_area_um2"
+min = 3845000
+max = 3920000
