@@ -20,5 +20,6 @@ SIM := poppy
 SIGNOFF := signoff
 
 # Pictures and DEF reading, with the open tools
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+OPENROAD_EXE := openroad
+OPENROAD := $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
 
