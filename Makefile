@@ -193,7 +193,7 @@ OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
-OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) openroad -exit -no_splash -threads $(OWN_THREADS)
+OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-check util-check gating-check power-check grid-check
 
@@ -220,7 +220,7 @@ power-check:
 	@mkdir -p $(OWN_OUT)/power
 	SIM_THREADS=$(OWN_THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/power_check.py --netlist $(OWN_NETLIST) \
 	  --layout $(OWN_DEF) --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --out $(OWN_OUT)/power \
-	  --threads $(OWN_THREADS) 2>&1 | tee $(OWN_OUT)/power.log
+	  --threads $(OWN_THREADS) --timer $(OPENROAD_EXE) 2>&1 | tee $(OWN_OUT)/power.log
 
 # Current density of the supply straps and vias, and TopMetal2
 grid-check:

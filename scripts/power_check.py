@@ -103,8 +103,8 @@ def measure_run(run, args, file_list):
     note(f"reading the {run} activity into the timer")
     environment = dict(os.environ, RUN=run, VCD=vcd, OUT=args.out, CHECK_DEF=args.layout, CHECK_SPEF=args.spef)
     started = time.time()
-    status = subprocess.call(["openroad", "-exit", "-no_splash", "-threads", str(args.threads),
-                              "scripts/power_check.tcl"], env=environment)
+    status = subprocess.call(args.timer.split() + ["-exit", "-no_splash", "-threads", str(args.threads),
+                                                   "scripts/power_check.tcl"], env=environment)
     note(f"power analysis of the {run} run took {time.time() - started:.0f} s")
     if not args.keep:
         os.remove(vcd)
@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--spef", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="2")
+    parser.add_argument("--timer", required=True, help="command of the timer that reads the activity")
     parser.add_argument("--keep", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
