@@ -235,6 +235,9 @@ grid-check:
 # Netlist checks: scan shift, unknown values after reset, BIST
 include tests/checks.mk
 
+# Hand-off views and pin order
+include flow/handoff.mk
+
 # Sign-off of the final layout
 # The command judges the layout first, then the own checks run on the same layout and netlist. Every part runs
 # even after another has failed, and the target fails if any did.
