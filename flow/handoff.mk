@@ -1,10 +1,55 @@
 # Hand-off views of rana_dms
+# make handoff builds every view from the final layout into build/handoff and reads each one back. Tool
+# outputs before their finishing scripts, logs and the read-back results go to build/handoff/work and
+# build/handoff/check.
 
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECK := $(HANDOFF)/check
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
+HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
+HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+HANDOFF_TCL := flow/handoff_libraries.tcl
+HANDOFF_PNR = FINAL_DB=$(FINAL_DB) $(PNR)
 
-# Pin order for the chip floorplan
-# doc/pin_order.csv is committed; this rewrites it from the final layout.
-.PHONY: pin-order
+.PHONY: handoff pin-order
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
+  $(HANDOFF)/pin_order.csv
+	@echo "handoff: the views are built in $(HANDOFF)"
+
+# GDS merged with the kit's cell and memory layouts, as the flow writes it
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SPEF at three corners, from the part of sign-off that extracts them
+$(HANDOFF_WORK)/spef.sha256: $(FINAL_DB) signoff/$(DESIGN).toml FORCE
+	$(stamp)
+$(HANDOFF_SPEF) &: $(HANDOFF_WORK)/spef.sha256
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only parasitics --out $(HANDOFF_WORK)/signoff \
+	  2>&1 | tee $(HANDOFF_WORK)/parasitics.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_WORK)/signoff/parasitics/$$corner.spef; \
+	  cp $(HANDOFF_WORK)/signoff/parasitics/$$corner.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	done
+
+# Abstract and netlists
+$(HANDOFF_WORK)/views.sha256: $(FINAL_DB) flow/handoff_views.tcl $(HANDOFF_TCL) scripts/finish_abstract.py FORCE
+	$(stamp)
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/views.sha256
+	OUT=$(HANDOFF_WORK) $(HANDOFF_PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/views.log
+	mv $(HANDOFF_WORK)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_physical.v $(HANDOFF)/
+	python3 scripts/finish_abstract.py $(HANDOFF_WORK)/$(DESIGN).raw.lef $(FINAL_DEF) $(HANDOFF)/$(DESIGN).lef \
+	  --cells $(HANDOFF_LEFS) 2>&1 | tee -a $(HANDOFF_WORK)/views.log
+
+# Pin order, which must equal the committed doc/pin_order.csv
+$(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
+	python3 scripts/pin_order.py $(FINAL_DEF) $@
+	cmp -s $@ doc/pin_order.csv || { echo "handoff: doc/pin_order.csv differs from the layout; run make pin-order"; exit 1; }
+
 pin-order: $(FINAL_DB)
 	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.csv
+

@@ -1,0 +1,61 @@
+# Libraries for the hand-off views
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set_thread_count $::env(THREADS)
+
+# Name the corners as sign-off does
+# The memories' fast view is characterized at -55 C, the cells' at -40 C.
+set corner_libraries {
+  slow_1p08V_125C {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+  typ_1p20V_25C {stdcell typ_1p20V_25C sram typ_1p20V_25C}
+  fast_1p32V_m40C {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+
+# Read the technology, the cells and the macros
+proc read_layout_libraries {} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  read_lef $::sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_lef $::sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+}
+
+# Read the cells' and macros' Liberty of each corner named, each as its own timing corner
+proc read_timing_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    if {![dict exists $::corner_libraries $corner]} {
+      error "no libraries for corner $corner"
+    }
+    set names [dict get $::corner_libraries $corner]
+    read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib
+    read_liberty -corner $corner $::sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $names sram].lib
+    read_liberty -corner $corner $::sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $names sram].lib
+  }
+}
+
+# Read a corner's SPEF and stop when it leaves drivers without parasitics
+# A few tie nets carry no parasitics, so up to ten drivers may be left.
+proc read_corner_parasitics {corner spef} {
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "SPEF $spef is missing or empty"
+  }
+  read_spef -corner $corner $spef
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+    error "parasitic annotation report not understood: $annotation"
+  }
+  if {$missing > 10} {
+    error "$spef leaves $missing drivers without parasitics"
+  }
+  puts "parasitics: $corner from $spef, $missing drivers without parasitics"
+}
+
+# Stop when a constraint file names an object that the design lacks
+proc read_checked_sdc {sdc_file} {
+  with_output_to_variable messages { read_sdc $sdc_file }
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|Error|ERROR).*$} $messages unmatched]} {
+    error "$sdc_file: $unmatched"
+  }
+}
