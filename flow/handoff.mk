@@ -9,6 +9,7 @@ HANDOFF_CHECK := $(HANDOFF)/check
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
+HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
 HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -16,7 +17,10 @@ HANDOFF_TCL := flow/handoff_libraries.tcl
 HANDOFF_PNR = FINAL_DB=$(FINAL_DB) $(PNR)
 
 .PHONY: handoff pin-order
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
+
+# Keep the stamps of the pattern rules, which make would otherwise delete as intermediate files
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/model_%.sha256)
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIB) \
   $(HANDOFF)/pin_order.csv
 	@echo "handoff: the views are built in $(HANDOFF)"
 
@@ -44,6 +48,16 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/views.sha256
 	mv $(HANDOFF_WORK)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_physical.v $(HANDOFF)/
 	python3 scripts/finish_abstract.py $(HANDOFF_WORK)/$(DESIGN).raw.lef $(FINAL_DEF) $(HANDOFF)/$(DESIGN).lef \
 	  --cells $(HANDOFF_LEFS) 2>&1 | tee -a $(HANDOFF_WORK)/views.log
+
+# Timing model of each corner, each in a session of its own
+$(HANDOFF_WORK)/model_%.sha256: $(FINAL_DB) $(HANDOFF)/$(DESIGN)_%.spef flow/handoff_model.tcl flow/handoff_model.sdc \
+  constraints/rana_dms_clocks.sdc constraints/rana_dms_crossings.sdc $(HANDOFF_TCL) scripts/finish_liberty.py FORCE
+	$(stamp)
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
+	CORNER=$* OUT=$(HANDOFF_WORK) SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(HANDOFF_PNR) flow/handoff_model.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/model_$*.log
+	python3 scripts/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$*.raw.lib $(FINAL_DEF) \
+	  $(HANDOFF_WORK)/$(DESIGN)_$*.insertion.txt $@ --corner $* 2>&1 | tee -a $(HANDOFF_WORK)/model_$*.log
 
 # Pin order, which must equal the committed doc/pin_order.csv
 $(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
