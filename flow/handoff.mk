@@ -10,7 +10,9 @@ FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
+HANDOFF_SDC := $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
 HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
+HANDOFF_CHECKS := $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
 HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 HANDOFF_TCL := flow/handoff_libraries.tcl
@@ -19,10 +21,10 @@ HANDOFF_PNR = FINAL_DB=$(FINAL_DB) $(PNR)
 .PHONY: handoff pin-order
 
 # Keep the stamps of the pattern rules, which make would otherwise delete as intermediate files
-.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/model_%.sha256)
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/model_%.sha256) $(MODES:%=$(HANDOFF_WORK)/sdc_%.sha256)
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_LIB) \
-  $(HANDOFF)/pin_order.csv
-	@echo "handoff: the views are built in $(HANDOFF)"
+  $(HANDOFF_SDC) $(HANDOFF)/pin_order.csv $(HANDOFF_CHECKS)
+	@echo "handoff: every view is built and read back in $(HANDOFF)"
 
 # GDS merged with the kit's cell and memory layouts, as the flow writes it
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
@@ -59,6 +61,15 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
 	python3 scripts/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$*.raw.lib $(FINAL_DEF) \
 	  $(HANDOFF_WORK)/$(DESIGN)_$*.insertion.txt $@ --corner $* 2>&1 | tee -a $(HANDOFF_WORK)/model_$*.log
 
+# Stand-alone constraints of each mode, written by the timer with all three corners loaded
+$(HANDOFF_WORK)/sdc_%.sha256: $(FINAL_DB) $(HANDOFF_SPEF) $(CONSTRAINTS) flow/handoff_sdc.tcl $(HANDOFF_TCL) \
+  scripts/finish_sdc.py FORCE
+	$(stamp)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
+	MODE=$* OUT=$(HANDOFF_WORK) SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) flow/handoff_sdc.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log
+	python3 scripts/finish_sdc.py $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@ --mode $* 2>&1 | tee -a $(HANDOFF_WORK)/sdc_$*.log
+
 # Pin order, which must equal the committed doc/pin_order.csv
 $(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
 	python3 scripts/pin_order.py $(FINAL_DEF) $@
@@ -66,4 +77,17 @@ $(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
 
 pin-order: $(FINAL_DB)
 	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.csv
+
+# Read each mode's written constraints back, and compare their worst slack with the committed ones'
+$(HANDOFF_CHECK)/sdc_%.passed: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF_SPEF) flow/handoff_sdc_check.tcl $(HANDOFF_TCL)
+	@mkdir -p $(@D)
+	SDC=constraints/rana_dms_$*.sdc SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) \
+	  flow/handoff_sdc_check.tcl 2>&1 | tee $(@D)/sdc_$*_committed.log
+	SDC=$< SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) \
+	  flow/handoff_sdc_check.tcl 2>&1 | tee $(@D)/sdc_$*_written.log
+	committed=$$(grep '^sdc check:' $(@D)/sdc_$*_committed.log | cut -d' ' -f4-); \
+	written=$$(grep '^sdc check:' $(@D)/sdc_$*_written.log | cut -d' ' -f4-); \
+	echo "sdc: $* committed: $$committed"; echo "sdc: $* written:   $$written"; \
+	test -n "$$committed" && test "$$committed" = "$$written"
+	touch $@
 
