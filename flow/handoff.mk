@@ -12,13 +12,19 @@ HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_SDC := $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
 HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
-HANDOFF_CHECKS := $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/compare_%.passed) $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
 HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 HANDOFF_TCL := flow/handoff_libraries.tcl
 HANDOFF_PNR = FINAL_DB=$(FINAL_DB) $(PNR)
 
-.PHONY: handoff pin-order
+# Compare the models with the flat layout within 10 ps, at the input slew and derates of the comparison's
+# constraints (flow/handoff_compare.sdc)
+COMPARE_TOLERANCE := 0.010
+COMPARE_SLEW := 0.1
+COMPARE_DERATES := 0.95 1.05
+
+.PHONY: handoff pin-order handoff-fault
 
 # Keep the stamps of the pattern rules, which make would otherwise delete as intermediate files
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/model_%.sha256) $(MODES:%=$(HANDOFF_WORK)/sdc_%.sha256)
@@ -78,6 +84,22 @@ $(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
 pin-order: $(FINAL_DB)
 	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.csv
 
+# Read back the abstract and model of each corner in an empty top, and compare its port timing with the flat
+# final netlist and the same corner's SPEF under the same constraints
+COMPARE_SOURCES := flow/handoff_readback.tcl flow/handoff_flat.tcl flow/handoff_ports.tcl flow/handoff_compare.sdc \
+  $(HANDOFF_TCL) scripts/compare_liberty.py scripts/finish_liberty.py
+$(HANDOFF_CHECK)/compare_%.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef \
+  $(HANDOFF)/$(DESIGN).v $(COMPARE_SOURCES)
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$(@D) LEF=$(HANDOFF)/$(DESIGN).lef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib $(PNR) \
+	  flow/handoff_readback.tcl 2>&1 | tee $(@D)/readback_$*.log
+	CORNER=$* OUT=$(@D) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(PNR) \
+	  flow/handoff_flat.tcl 2>&1 | tee $(@D)/flat_$*.log
+	python3 scripts/compare_liberty.py --corner $* --liberty $(HANDOFF)/$(DESIGN)_$*.lib \
+	  --flat $(@D)/flat_$*.ports.txt --model $(@D)/model_$*.ports.txt --flat-insertion $(@D)/flat_$*.insertion.txt \
+	  --slew $(COMPARE_SLEW) --derates $(COMPARE_DERATES) --tolerance $(COMPARE_TOLERANCE) 2>&1 | tee $(@D)/compare_$*.log
+	touch $@
+
 # Read each mode's written constraints back, and compare their worst slack with the committed ones'
 $(HANDOFF_CHECK)/sdc_%.passed: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF_SPEF) flow/handoff_sdc_check.tcl $(HANDOFF_TCL)
 	@mkdir -p $(@D)
@@ -91,3 +113,28 @@ $(HANDOFF_CHECK)/sdc_%.passed: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF_SPEF) flow/h
 	test -n "$$committed" && test "$$committed" = "$$written"
 	touch $@
 
+# Fault runs of the model comparison
+# Each changes one arc of the slow model, reads it back and must make the comparison fail. The target fails
+# if a comparison passes.
+FAULT_DIR := $(HANDOFF_CHECK)/fault
+handoff-fault: $(HANDOFF_CHECK)/compare_slow_1p08V_125C.passed
+	@mkdir -p $(FAULT_DIR)
+	status=0; \
+	for fault in "scale s_axis_tdata[0] setup_rising 1.02" "scale m_axis_tdata[5] rising_edge 1.01" \
+	  "drop cfg_wdata[3] hold_rising"; do \
+	  set -- $$fault; name=$$1_$$(echo $$2 | tr -d '[]'); \
+	  related=$$(case $$2 in cfg_*) echo clk_cfg;; *) echo clk_pix;; esac); \
+	  option=$$(test $$1 = scale && echo "--scale $$4" || echo --drop); \
+	  python3 scripts/fault_liberty.py $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib $(FAULT_DIR)/$$name.lib \
+	    --pin $$2 --related $$related --kind $$3 $$option; \
+	  mkdir -p $(FAULT_DIR)/$$name; \
+	  CORNER=slow_1p08V_125C OUT=$(FAULT_DIR)/$$name LEF=$(HANDOFF)/$(DESIGN).lef LIBERTY=$(FAULT_DIR)/$$name.lib \
+	    $(PNR) flow/handoff_readback.tcl > $(FAULT_DIR)/$$name/readback.log 2>&1 || true; \
+	  if python3 scripts/compare_liberty.py --corner slow_1p08V_125C --liberty $(FAULT_DIR)/$$name.lib \
+	    --flat $(HANDOFF_CHECK)/flat_slow_1p08V_125C.ports.txt --model $(FAULT_DIR)/$$name/model_slow_1p08V_125C.ports.txt \
+	    --flat-insertion $(HANDOFF_CHECK)/flat_slow_1p08V_125C.insertion.txt --slew $(COMPARE_SLEW) \
+	    --derates $(COMPARE_DERATES) --tolerance $(COMPARE_TOLERANCE) > $(FAULT_DIR)/$$name/compare.log 2>&1; \
+	  then echo "handoff-fault: $$fault: the comparison PASSED, so it cannot see this fault"; status=1; \
+	  else echo "handoff-fault: $$fault: the comparison failed, as it must:"; grep 'FAIL' $(FAULT_DIR)/$$name/compare.log | head -3; \
+	  fi; \
+	done; exit $$status
