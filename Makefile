@@ -239,12 +239,14 @@ include tests/checks.mk
 include flow/handoff.mk
 
 # Sign-off of the final layout
-# The command judges the layout first, then the own checks run on the same layout and netlist. Every part runs
-# even after another has failed, and the target fails if any did.
+# The command judges the layout first, then the own checks run on the same layout and netlist, and the
+# hand-off views are built and read back. Every part runs even after another has failed, and the target
+# fails if any did.
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check power-check grid-check || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) -k handoff || status=1; \
 	exit $$status
