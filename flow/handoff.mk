@@ -12,7 +12,8 @@ HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 HANDOFF_SDC := $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
 HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
-HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/compare_%.passed) $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
+HANDOFF_CHECKS := $(HANDOFF_CHECK)/abstract.passed $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/compare_%.passed) \
+  $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
 HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 HANDOFF_TCL := flow/handoff_libraries.tcl
@@ -83,6 +84,13 @@ $(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
 
 pin-order: $(FINAL_DB)
 	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.csv
+
+# Find the abstract's outline and every pin shape, with its label, in the GDS
+$(HANDOFF_CHECK)/abstract.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds scripts/check_abstract_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_abstract_gds.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map 2>&1 | tee $(@D)/abstract.log
+	touch $@
 
 # Read back the abstract and model of each corner in an empty top, and compare its port timing with the flat
 # final netlist and the same corner's SPEF under the same constraints
