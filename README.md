@@ -70,10 +70,12 @@ survive a clean checkout.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, placement with scan, clock tree, routing, ECO and GDS, with timing reports |
-| `make signoff` | the whole `signoff run`, then the own checks on the final layout |
+| `make signoff` | the whole `signoff run`, then the own checks and the hand-off views on the final layout |
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
 | `make picture` | the layout pictures |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
+| `make pin-order` | `doc/pin_order.csv` from the final layout |
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or
 a failing test, named in its commit message.
