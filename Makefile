@@ -132,6 +132,9 @@ $(FINAL_GDS): $(FINAL_DB)
 # Timing of each mode at the slow corner, after placement and after the clock tree
 TIMING_REPORTS := $(foreach stage,place clock,$(MODES:%=$(BUILD)/$(stage)/timing_%.txt))
 timing: $(TIMING_REPORTS)
+# Keep the stamps of the pattern rule, which make would otherwise delete as intermediate files and so redo
+# the reports on every call
+.SECONDARY: $(BUILD)/place/timing.sha256 $(BUILD)/clock/timing.sha256
 $(BUILD)/%/timing.sha256: $(BUILD)/%/$(DESIGN).odb flow/report_timing.tcl $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(BUILD)/place/timing_%.txt: $(BUILD)/place/timing.sha256
