@@ -530,11 +530,13 @@ def render(args, report, layout_hash, commit, die, core, edge_counts, taps, cloc
                f".. Layout of commit {commit}, final DEF sha256 {layout_hash}, sign-off verdict {report['verdict']}.\n\n")
 
     # Source
-    rows = [["Layout", f"Commit ``{commit}``, final DEF sha256 ``{layout_hash[:16]}``"],
-            ["Sign-off", f"``signoff`` {report['version']}, verdict {report['verdict']}, on the same DEF"],
+    rows = [["Layout", f"Commit ``{commit}``, ``{args.layout}``, sha256 ``{layout_hash[:16]}``"],
+            ["Sign-off", f"``signoff`` {report['version']}, verdict {report['verdict']} on the same DEF, "
+                         f"``{os.path.join(args.signoff, 'report.json')}``"],
             ["Timing", "Final DEF with the sign-off run's extracted parasitics of each corner"],
             ["Supply currents", "The sign-off run's static IR analysis of the full-load workload"],
-            ["Power", "The sign-off run (full load) and the own power check on the final netlist"],
+            ["Power", f"The sign-off run (full load) and the own power check on the final netlist, "
+                      f"``{args.power_log}``"],
             ["Pin order", f"``{os.path.basename(args.pin_order)}``, checked shape by shape against the DEF"]]
     out.append(section("source", list_table("Source of the figures", ["Item", "Source"], rows, [20, 80])))
 
