@@ -1,0 +1,384 @@
+###########################
+Rana-DMS integration notes
+###########################
+
+``rana_dms`` is handed to the chip as one hard block in IHP SG13G2. It holds
+ten kit SRAMs and about 30,000 standard cells, runs its pixel path on
+``clk_pix`` at 118 MHz and its register port on ``clk_cfg`` at 50 MHz, and
+draws its supply from the chip's TopMetal2 grid through five TopMetal1 taps
+per rail. These notes give what you need to place, clock, feed, test and sign
+off the block in the chip. What the block does at its ports and registers is
+specified in the Rana-DMS interface document, and its floorplan and clocking
+in the Rana-DMS specification.
+
+Every table of figures in these notes is written by ``make
+integration-figures`` from the final layout and the outputs of its sign-off
+run, and is regenerated on the layout that is handed over. The first table
+names that layout. `Figures and their source`_ explains how each number is
+obtained.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: source
+   :end-before: .. figures: end source
+
+
+Outline and pins
+================
+
+The block is a rectangle. The core sits inside the outline, and the band
+between them holds the supply ring on Metal5 and TopMetal1. The eight line
+memories stand in a band along the north edge, the two map memories at the
+west edge, and the logic fills the south part of the core.
+
+The pins sit on three edges, and the north edge has none:
+
+* West: the pixel input, with ``clk_pix`` and ``rst_pix_n`` at the southwest
+  corner.
+* East: the RGB output.
+* South: the register port, ``clk_cfg``, ``rst_cfg_n`` and the test ports.
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, at the outline. Their order and centres are listed edge by edge
+under `Pin order`_. Coordinates in these notes are those of the layout, in
+which the outline's lower left corner is not at the origin. The outline table
+gives that corner, and the supply tap table also gives each tap from it.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: outline
+   :end-before: .. figures: end outline
+
+
+Clocks
+======
+
+``clk_pix`` comes from the sensor interface and enters at the southwest
+corner. A buffered trunk takes it to the clock gates under the middle of the
+memory band, and the gated branches reach the registers and the memory clock
+pins from there. ``clk_cfg`` enters on the south edge beside the register port
+and has its own small tree. The two clocks are asynchronous. In scan shift
+both run at 25 MHz on the same ports.
+
+The neighbours, the sensor interface and color correction, balance their trees
+to this block's. Every port budget of the block counts from the mean clock
+arrival at its registers, so that mean is the latency that you give the
+block's clock pins when you balance the chip's tree. The table gives the
+insertion delay from each clock port to the register clock pins and to the
+memory clock pins, at each corner with that corner's extracted parasitics. The
+minimum, mean and maximum are nominal, without on-chip variation. The last
+column is the latest arrival with the block constraints' late derate of 5%,
+which the own clock check holds to the insertion limit. The memory clock pins
+are delayed in the layout to about the registers' mean arrival, because their
+branches are short.
+
+The Rana-DMS Block Implementation Specification, Physical Targets, limits the
+insertion delay to 3.0 ns and the skew to 0.6 ns at the slow corner. In these
+figures each arrival counts from an ideal clock edge at the driver that the
+block's constraints place at each port, an ``sg13g2_buf_4``, so it includes
+that driver's delay into the port's load. The chip's own driver takes its
+place. The kit's fast memory view is characterized at -55 C, so the fast
+corner times the memories at -55 C and the cells at -40 C.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: clock
+   :end-before: .. figures: end clock
+
+
+Resets
+======
+
+``rst_pix_n`` and ``rst_cfg_n`` are active low. Each is asserted
+asynchronously and released through the block's own reset synchronizer, so
+the chip's reset controller need not synchronize them. Each reset clears its
+own domain and leaves the other running. The Rana-DMS interface document,
+section Resets, gives the full effect of each reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Reset
+     - Domain
+     - Release inside the block
+     - Minimum length
+   * - ``rst_pix_n``
+     - ``clk_pix``
+     - Three ``clk_pix`` rising edges after the rise
+     - 320 ns, which is 16 ``clk_cfg`` periods, with both clocks running
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - Two ``clk_cfg`` rising edges after the rise
+     - 320 ns, which is 16 ``clk_cfg`` periods, with both clocks running
+
+The minimum length covers the synchronization of each reset into the other
+domain, so both clocks must run during the reset. The block's constraints
+bound each reset input to one pixel period (8.474 ns) from the port to its
+synchronizers, with no hold check. With ``scan_mode`` high the synchronizers
+are held released.
+
+
+Supply
+======
+
+Taps
+----
+
+Each rail, ``VDD`` and ``VSS``, has five pins on TopMetal1: one on each corner
+of the supply ring and one on the TopMetal1 strap nearest the centre of the
+block. They are the only points at which the block takes its supply. Land the
+chip's TopMetal2 grid on all ten with TopVia2. The nominal supply is 1.2 V.
+
+The currents are those of the full-load workload, random-texture frames at
+full rate with every line memory active, from the sign-off run's static IR
+analysis. That analysis feeds each rail at exactly these five taps with an
+ideal supply. The Rana-DMS Block Implementation
+Specification sets the static drop limit at 1.25 times full-load power, so
+size the chip's grid for 1.25 times these currents.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: taps
+   :end-before: .. figures: end taps
+
+The second table gives the block's own static drop, from the taps to the
+cells, with the taps held at the ideal supply. The specification allows 2% per
+rail at 1.25 times full load, which is 1.6% at full load, and in a hierarchy
+the drops of the levels add. The drop of the chip's grid up to the taps and
+the block's own drop together must therefore stay within the chip's budget.
+
+TopMetal2 and the chip's grid
+-----------------------------
+
+The block draws nothing on TopMetal2. The own TopMetal2 check reads the final
+GDS and finds no shape on that layer, so TopMetal2 over the whole outline
+belongs to the chip. The chip's grid must:
+
+* Land on each of the ten TopMetal1 taps, ``VDD`` on ``VDD`` and ``VSS`` on
+  ``VSS``, with enough TopVia2 cuts and TopMetal2 width for 1.25 times the tap
+  currents within the kit's DC current limits.
+* Keep 5 um between TopMetal2 lines where one of them is wider than 5 um and
+  they run side by side for more than 50 um (the kit's rule TM2.bR), in straps
+  and rings too.
+* Carry no TopMetal2 signal that needs a via into the block, since the block
+  has no pin on that layer.
+
+The block has no metal fill, and its own density was not checked against the
+kit's density rules. The chip's fill must cover the block's area on every
+layer, Metal1 to TopMetal2, and the chip's density check must include it. Fill
+inside the outline adds coupling to the block's wires that its SPEF does not
+hold, so time the block again with the parasitics of the filled layout.
+
+
+Keep-outs
+=========
+
+* Chip wires and vias stay out of the outline on Metal1 to Metal5 and
+  TopMetal1. The LEF abstract obstructs these layers over the whole block.
+* Chip cells stay out of the outline.
+* Chip signals reach each pin from outside the outline, on the pin's layer.
+* TopMetal2 over the block is free for the chip, under the spacing rule above.
+
+Inside the block, every memory has a keep-out on all sides, and the
+southwest corner is kept free of memories for the clock root. These concern
+the block only.
+
+
+Scan
+====
+
+The block is full scan with mux-D scan flops in eight chains. Chains 0 to 6
+shift on ``clk_pix`` and chain 7 on ``clk_cfg``, so no chain crosses clocks.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. To shift, hold
+``scan_mode`` and ``scan_en`` high and run both clocks at 25 MHz. ``scan_en``
+opens every clock gate. ``scan_mode`` holds the reset synchronizers released
+and forces every SRAM enable low, so the memories take no part in scan and are
+tested by the memory BIST instead. The scan ports have 40% of the period for
+input and output delay, counted from the mean clock arrival at the registers.
+In functional operation hold ``scan_mode`` and ``scan_en`` low.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: scan
+   :end-before: .. figures: end scan
+
+The lengths are traced in the final netlist, from each ``scan_out`` back to its
+``scan_in`` through the scan inputs of the flops. The own scan check (``make
+checks``) shifts a pattern through every chain of the final netlist in
+simulation.
+
+
+Memory BIST
+===========
+
+The memory BIST runs a March C- test over all ten memories at once, in
+``clk_pix``. You start and read it over the register port, so ``clk_pix`` and
+``clk_cfg`` must both run and both resets must be released, with
+``scan_mode`` low. The Rana-DMS interface document, sections Register map and
+Memory BIST, gives the registers in full.
+
+#. Stop the pixel input and wait until ``STATUS.busy`` (address 0x006, bit 5)
+   reads 0, so that no frame, flush, drain or commit is in progress.
+#. Write 1 to bit 0 of BIST (address 0x005). The start is refused, with
+   ``STATUS.error`` (bit 0) set, if the pixel domain is busy or the BIST
+   already runs. Clear the error bit by writing 1 to it.
+#. Poll BIST until ``done`` (bit 1) reads 1. ``running`` (bit 0) reads 1 until
+   then. A frame that starts meanwhile is dropped and sets
+   ``STATUS.bist_drop``, and map accesses are refused.
+#. Read ``fail`` (bit 2) and ``fail_mask`` (bits 25 to 16). Bits 16 to 23 stand
+   for line memories 0 to 7 and bits 24 and 25 for map banks 0 and 1. The
+   results hold until the next start.
+#. Load the pattern map again before the next frame. A passing BIST leaves
+   every word of every memory at 0. Load the inactive bank, APPLY with
+   ``MODE.bank`` set to it, wait for the commit, and load the other bank. The
+   commit is done when ``STATUS.swap_pending`` (bit 3) reads 0, which it can
+   still do for up to three ``clk_cfg`` cycles after the APPLY's acknowledge
+   before it rises, so wait that long before you poll it.
+
+``rst_pix_n`` during the BIST stops it and clears its results, and the memory
+contents are then undefined.
+
+
+Power
+=====
+
+Full load is the testbench's workload run: random-texture frames at full rate
+with every line memory active. Standard-cell power is the power of every cell
+except the ten memories. The blanking figure is measured from the last output
+beat of a frame to the next start of frame, and the binned figure over binned
+frames at a quarter of the pixel rate with the cluster taps idle. Each run is
+shorter than 50,000 clocks and runs on the final netlist with extracted
+parasitics at the typical corner. The Rana-DMS Block Implementation
+Specification limits blanking to 15% and binned mode to 35% of full-load
+standard-cell power. The memories' power comes from the kit's typical Liberty
+only, so it is an estimate, and so is the memories' share of the tap
+currents.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: power
+   :end-before: .. figures: end power
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final layout into
+``build/handoff/`` and reads each one back before it counts as built. ``make
+signoff`` builds them too. None of the views is kept in the repository.
+
+.. list-table:: Hand-off views in ``build/handoff/``
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - Files
+     - Contents
+   * - Layout
+     - ``rana_dms.gds``
+     - Final layout merged with the kit's cell and memory layouts
+   * - Abstract
+     - ``rana_dms.lef``
+     - Outline, every pin with its layer and shape, obstructions on Metal1 to
+       Metal5 and TopMetal1 over the whole block, the TopMetal1 taps as pins of
+       ``VDD`` and ``VSS``, antenna figures on the pins
+   * - Timing models
+     - ``rana_dms_slow_1p08V_125C.lib``, ``rana_dms_typ_1p20V_25C.lib``,
+       ``rana_dms_fast_1p32V_m40C.lib``
+     - Setup, hold and clock-to-output arcs of the ports against ``clk_pix``
+       and ``clk_cfg``, port capacitances, area and clock insertion delay, from
+       the final layout with its parasitics
+   * - Netlists
+     - ``rana_dms.v``, ``rana_dms_physical.v``
+     - Final netlist without the physical-only cells, and with them (taps,
+       fill, decap, antenna diodes) and the supply connections
+   * - Parasitics
+     - ``rana_dms_slow_1p08V_125C.spef``, ``rana_dms_typ_1p20V_25C.spef``,
+       ``rana_dms_fast_1p32V_m40C.spef``
+     - Extracted parasitics of the final layout at each corner
+   * - Constraints
+     - ``rana_dms_func_full.sdc``, ``rana_dms_func_binned.sdc``,
+       ``rana_dms_scan_shift.sdc``
+     - One file per mode, written by the timer so that it stands alone: port
+       budgets resolved to numbers, and no file of any tool sourced
+   * - Pin order
+     - ``pin_order.csv``
+     - Every port with its edge, order along the edge, centre, layer and width
+
+The abstract and each timing model are read back into the layout tool on an
+empty top that instantiates the block, and the model's port timing is
+compared with the flat timing of the final layout at each corner. The
+hand-off target stops if any view is missing or any comparison fails.
+
+
+What was not checked
+====================
+
+* The kit's density rules, on the block or with fill. The block has no fill.
+* The inside of the memories. DRC and LVS take the ten memories as black
+  boxes, and their layouts are the kit's.
+* The memories' power at any corner but typical. It comes from the kit's
+  typical Liberty and is an estimate, and so are the memories' share of the
+  full-load power and of the tap currents.
+* Dynamic supply drop. The IR analysis is static, at full-load average power.
+* The block's timing with the chip's fill, and with the chip's own clock and
+  port drivers in place of ``sg13g2_buf_4``.
+* Scan test coverage. The chains shift in simulation, but no test patterns
+  were generated and no fault coverage was measured. The memories are outside
+  the chains.
+* The memory BIST on silicon. It passes in simulation on the final netlist,
+  with the memories' behavioural models and without timing.
+* The hand-off views in any tool other than the open layout and timing tools
+  that read them back.
+
+
+Figures and their source
+========================
+
+``make integration-figures`` writes the tables of these notes from the final
+layout and the outputs of its sign-off run. It reads the final DEF and
+netlist, the sign-off report, the extracted parasitics of each corner, the
+grid currents of the IR analysis, the own power check and the pin order. It
+stops, and leaves the committed tables as they were, on any missing input, any
+value that it cannot read, and any input that belongs to another layout. Give
+it ``LAYOUT_COMMIT`` when the layout was not built from the checked-out
+commit.
+
+* Layout and commit. The final DEF must be the one whose checksum the sign-off
+  report lists. The named commit must hold exactly the source files that the
+  final stage recorded as its inputs.
+* Outline. The outline is the DEF's die area and the core is the extent of its
+  rows.
+* Pins. The counts per edge and the tables by edge come from the pin order.
+  Every row of the pin order must match a pin shape of the DEF in layer and
+  centre, and every pin shape must have its row, so a pin order of another
+  layout stops the run.
+* Clock insertion delay. The timer reads the final DEF, the corner's
+  libraries, the sign-off run's SPEF of that corner and the ``func_full``
+  constraints, with the clocks propagated, one corner per session. For each
+  register and memory clock pin it takes the arrival of the rising clock edge
+  at the port, once with the constraints' derate and once without it. The
+  nominal mean at the registers must agree with the sign-off report's mean
+  clock arrival of that corner within 5 ps.
+* Supply taps. The taps are the DEF's ``VDD`` and ``VSS`` pin shapes on
+  TopMetal1, and every feed point of the IR analysis in the sign-off
+  configuration must lie inside one of them. The IR analysis lists the current
+  of every grid segment. A tap's current is the sum over the segments that
+  leave the TopMetal1 nodes inside its pin. No cell draws current from
+  TopMetal1, so this is the whole current that the tap feeds. The five taps of
+  a rail must add up to the full-load power over the supply voltage within
+  0.5%. The drop is the sign-off report's worst drop of each rail.
+* Scan chains. The chains are traced in the final netlist by the own scan
+  check's tracer. Together they must hold exactly the scan flops that the DEF
+  places. The shift frequency comes from the scan shift constraints.
+* Power. The full-load figure of the whole block is the sign-off run's, with
+  its memory and clock network shares. The standard-cell figures come from the
+  own power check, whose results must be newer than the final netlist and the
+  typical SPEF that they measured and whose log must end with no failure.
+
+
+Pin order
+=========
+
+The pins of each edge are listed in order, from west to east on the south edge
+and from south to north on the west and east edges. Coordinates are the
+centres of the pin shapes, and the width is measured along the edge.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: pins
+   :end-before: .. figures: end pins
