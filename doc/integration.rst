@@ -147,9 +147,9 @@ the block's own drop together must therefore stay within the chip's budget.
 TopMetal2 and the chip's grid
 -----------------------------
 
-The block draws nothing on TopMetal2. The own TopMetal2 check reads the final
-GDS and finds no shape on that layer, so TopMetal2 over the whole outline
-belongs to the chip. The chip's grid must:
+The block draws nothing on TopMetal2, and the own TopMetal2 check, which
+``make signoff`` runs on the final GDS, fails on any shape on that layer.
+TopMetal2 over the whole outline belongs to the chip. The chip's grid must:
 
 * Land on each of the ten TopMetal1 taps, ``VDD`` on ``VDD`` and ``VSS`` on
   ``VSS``, with enough TopVia2 cuts and TopMetal2 width for 1.25 times the tap
@@ -160,11 +160,12 @@ belongs to the chip. The chip's grid must:
 * Carry no TopMetal2 signal that needs a via into the block, since the block
   has no pin on that layer.
 
-The block has no metal fill, and its own density was not checked against the
-kit's density rules. The chip's fill must cover the block's area on every
-layer, Metal1 to TopMetal2, and the chip's density check must include it. Fill
-inside the outline adds coupling to the block's wires that its SPEF does not
-hold, so time the block again with the parasitics of the filled layout.
+The block has filler cells in its rows but no metal or active fill, and its
+own density was not checked against the kit's density rules. The chip's fill
+must cover the block's area on every layer that those rules govern, and the
+chip's density check must include it. Fill inside the outline adds coupling
+to the block's wires that its SPEF does not hold, so time the block again with
+the parasitics of the filled layout.
 
 
 Keep-outs
@@ -309,7 +310,8 @@ hand-off target stops if any view is missing or any comparison fails.
 What was not checked
 ====================
 
-* The kit's density rules, on the block or with fill. The block has no fill.
+* The kit's density rules, on the block or with fill. The block has no metal
+  or active fill.
 * The inside of the memories. DRC and LVS take the ten memories as black
   boxes, and their layouts are the kit's.
 * The memories' power at any corner but typical. It comes from the kit's
@@ -318,11 +320,11 @@ What was not checked
 * Dynamic supply drop. The IR analysis is static, at full-load average power.
 * The block's timing with the chip's fill, and with the chip's own clock and
   port drivers in place of ``sg13g2_buf_4``.
-* Scan test coverage. The chains shift in simulation, but no test patterns
-  were generated and no fault coverage was measured. The memories are outside
-  the chains.
-* The memory BIST on silicon. It passes in simulation on the final netlist,
-  with the memories' behavioural models and without timing.
+* Scan test coverage. The own scan check shifts the chains in simulation, but
+  no test patterns were generated and no fault coverage was measured. The
+  memories are outside the chains.
+* The memory BIST with timing. The own BIST check runs it in simulation on the
+  final netlist with the memories' behavioural models and no delays.
 * The hand-off views in any tool other than the open layout and timing tools
   that read them back.
 
