@@ -238,6 +238,9 @@ grid-check:
 # Netlist checks: scan shift, unknown values after reset, BIST
 include tests/checks.mk
 
+# Figures of the integration notes
+include scripts/integration.mk
+
 # Hand-off views and pin order
 include flow/handoff.mk
 
