@@ -232,6 +232,34 @@ grid-check:
 	$(PYTHON_EXE) scripts/topmetal2_check.py $(OWN_GDS) 2>&1 | tee -a $(OWN_OUT)/grid.log || status=1; \
 	exit $$status
 
+# Worst paths of each mode
+# Setup at the slow corner and hold at the fast corner, from the stage's layout and sign-off's parasitics,
+# one openroad session for each mode and corner so that no two corners mix. The tables for the run record
+# are written from the sessions' fields and sign-off's figures.
+PATHS_OUT ?= build/paths
+PATH_COUNT ?= 3
+PATH_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+.PHONY: paths
+paths:
+	@mkdir -p $(PATHS_OUT)
+	rm -f $(PATHS_OUT)/*.tsv $(PATHS_OUT)/*.rpt $(PATHS_OUT)/tables.rst
+	status=0; for mode in $(MODES); do for pair in $(PATH_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  MODE=$$mode CORNER=$$corner PATH_COUNT=$(PATH_COUNT) CHECK_DEF=$(OWN_DEF) \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef OUT=$(PATHS_OUT) \
+	    $(OPENROAD) scripts/path_report.tcl 2>&1 | tee $(PATHS_OUT)/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	test $$status -eq 0 || { echo "paths: a session failed, no tables written"; exit 1; }; \
+	python3 scripts/path_tables.py $(PATH_TABLES)
+
+# Tables of the paths record from the last make paths
+PATHS_RECORD ?= runs/012_paths_and_margins.rst
+PATH_TABLES = --paths $(PATHS_OUT) --count $(PATH_COUNT) --modes $(MODES) --signoff $(SIGNOFF_OUT)/report.json \
+  --layout $(OWN_DEF) --out $(PATHS_OUT)/tables.rst
+.PHONY: paths-record
+paths-record:
+	python3 scripts/path_tables.py $(PATH_TABLES) --record $(PATHS_RECORD)
+
 # Netlist checks: scan shift, unknown values after reset, BIST
 include tests/checks.mk
 

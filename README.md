@@ -74,6 +74,7 @@ survive a clean checkout.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
 | `make picture` | the layout pictures |
+| `make paths` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics |
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or
 a failing test, named in its commit message.
