@@ -125,11 +125,26 @@ proc step {entries name} {
   return {}
 }
 
+# Require each line's time to be the one before it plus the line's own delay
+proc check_times {entries what} {
+  set previous {}
+  foreach entry $entries {
+    set label [expr {[dict exists $entry pin] ? [dict get $entry pin] : [dict get $entry step]}]
+    if {$previous ne "" && abs([dict get $entry time] - $previous - [dict get $entry delay]) > 0.00015} {
+      error [format "%s: time %.4f at %s is not %.4f plus its delay %.4f" $what [dict get $entry time] $label \
+        $previous [dict get $entry delay]]
+    }
+    set previous [dict get $entry time]
+  }
+}
+
 # Split the path into clock latencies, the start's own delay, the cells and wires of the data path and the
 # capture requirement, and require the parts to add up to the reported arrival, required time and slack
 proc where_time_goes {path side} {
   set launch [dict get $path launch]
   set capture [dict get $path capture]
+  check_times $launch "launch of [dict get $path end]"
+  check_times $capture "capture of [dict get $path end]"
   set result [dict create]
 
   # Launch edge and latency
@@ -246,14 +261,14 @@ proc where_time_goes {path side} {
   dict set result requirement_kind [dict get $requirement step]
   dict set result requirement [dict get $requirement delay]
 
-  # Check that the parts add up, to a tenth of a picosecond for each rounded figure
+  # Check that the parts add up, to the rounding of the figures summed
   set arrival [expr {$edge_time + [dict get $result launch_latency] + [dict get $result start_delay] + $cells + $wires}]
   set required [expr {$capture_pin_time + [dict get $result uncertainty] + [dict get $result crpr] + [dict get $result requirement]}]
   set slack [expr {$side eq "max" ? $required - $arrival : $arrival - $required}]
-  set tolerance [expr {0.0001 * ([llength $launch] + [llength $capture]) + 0.0002}]
+  set rounding [expr {0.00005 * ([llength $data] + 6)}]
   foreach {name sum reported} [list arrival $arrival [dict get $path arrival] required $required [dict get $path required] \
                                  slack $slack [dict get $path slack]] {
-    if {abs($sum - $reported) > $tolerance} {
+    if {abs($sum - $reported) > $rounding + 0.00005} {
       error [format "%s of %s: the parts add up to %.4f, the report gives %.4f" $name [dict get $path end] $sum $reported]
     }
   }
@@ -409,7 +424,7 @@ foreach path $paths {
 close $report
 
 # Write one line of fields for each path
-set fields {mode corner check rank role slack group start end end_pin launch_clock capture_clock latency_ignored
+set fields {mode corner check rank role slack exact_slack group start end end_pin launch_clock capture_clock latency_ignored
   launch_latency start_kind start_cell start_delay cell_delay wire_delay stages slowest capture_latency uncertainty crpr
   requirement_kind requirement arrival required plain_slack derate_effect}
 set table [open $::env(OUT)/${mode}_$corner.tsv w]
@@ -423,7 +438,13 @@ foreach path $finished {
   dict set path rank $rank
   puts $table [join [lmap field $fields {
     set value [dict get $path $field]
-    if {[string is double -strict $value] && ![string is integer -strict $value]} { format %.4f $value } else { set value }
+    if {$field eq "exact_slack"} {
+      format %.6f $value
+    } elseif {[string is double -strict $value] && ![string is integer -strict $value]} {
+      format %.4f $value
+    } else {
+      set value
+    }
   }] \t]
   puts [format "path %s %s %s %d: slack %.4f ns, %s to %s (%s)" $mode $corner $check $rank [dict get $path slack] \
     [dict get $path start] [dict get $path end_pin] [dict get $path group]]

@@ -11,7 +11,7 @@ from pathlib import Path
 CORNERS = {"setup": ("slow", "slow_1p08V_125C"), "hold": ("fast", "fast_1p32V_m40C")}
 BEGIN = ".. generated path tables begin"
 END = ".. generated path tables end"
-NUMBERS = ["slack", "launch_latency", "start_delay", "cell_delay", "wire_delay", "capture_latency",
+NUMBERS = ["slack", "exact_slack", "launch_latency", "start_delay", "cell_delay", "wire_delay", "capture_latency",
            "uncertainty", "crpr", "requirement", "arrival", "required", "plain_slack", "derate_effect"]
 
 
@@ -57,14 +57,16 @@ def where(row):
     launch = ("not counted (bound without clock latency)" if row["latency_ignored"] == "1"
               else f"{row['launch_latency']:.3f}")
     capture = ("not counted" if row["latency_ignored"] == "1" else f"{row['capture_latency']:.3f}")
+    # A setup time or output delay is subtracted from the required time, a hold time added
     requirement = row["requirement_kind"].replace("library ", "")
     if requirement == "output external delay":
         requirement = "output delay"
+    needed = -row["requirement"] if row["check"] == "setup" else row["requirement"]
     stages = int(row["stages"])
     lines = [
         f"launch clock {launch}, {row['start_kind']} {row['start_delay']:.3f} ({row['start_cell']})",
         f"{stages} cell{'s' if stages != 1 else ''} {row['cell_delay']:.3f}, wires {row['wire_delay']:.3f}",
-        f"capture clock {capture}, {requirement} {abs(row['requirement']):.3f}, "
+        f"capture clock {capture}, {requirement} {needed:.3f}, "
         f"uncertainty {abs(row['uncertainty']):.3f}, CRPR credit {abs(row['crpr']):.3f}",
         f"derates change slack by {row['derate_effect']:+.3f} (slack {row['plain_slack']:+.3f} without them)",
     ]
@@ -139,11 +141,11 @@ def main():
             key = f"{check}_slack_{mode}_{corner_name}_ns"
             if key not in report.get("figures", {}):
                 fail(f"sign-off's report has no figure {key}")
-            ours = rows[0]["slack"]
+            ours = rows[0]["exact_slack"]
             theirs = report["figures"][key]
-            compare.append([f"``{mode}``", f"{check}, {corner}", f"{ours:+.4f}", f"{theirs:+.4f}",
-                            f"{(ours - theirs) * 1000:+.1f}"])
-            print(f"path tables: {mode} {check} {corner}: {ours:+.4f} ns, sign-off {theirs:+.4f} ns")
+            compare.append([f"``{mode}``", f"{check}, {corner}", f"{ours:+.6f}", f"{theirs:+.6f}",
+                            f"{(ours - theirs) * 1000:+.3f}"])
+            print(f"path tables: {mode} {check} {corner}: {ours:+.6f} ns, sign-off {theirs:+.6f} ns")
     lines += list_table("Worst slack, path report against sign-off (ns, difference in ps)",
                         ["Mode", "Check", "Path report", "Sign-off", "Difference"], compare, [20, 20, 20, 20, 20])
 
