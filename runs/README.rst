@@ -91,3 +91,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 693,934
+   * - 012, paths of the 007 layout with sign-off's parasitics
+     - GDS, path report
+     - +0.747
+     - 0
+     - +0.078
+     - not run
+     - not run
+     - not read
