@@ -76,6 +76,7 @@ survive a clean checkout.
 | `make picture` | the layout pictures |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
+| `make paths` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics |
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or
 a failing test, named in its commit message.
