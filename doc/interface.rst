@@ -243,8 +243,11 @@ RGB output
 
 Each output beat carries two pixels of one row. Pixel 0 (even column) is in
 ``m_axis_tdata[35:0]`` and pixel 1 in ``m_axis_tdata[71:36]``. Each pixel is R
-in bits [35:24], G in [23:12] and B in [11:0] of its half. ``m_axis_tdata`` is
-don't care while ``m_axis_tvalid`` is low.
+in bits [35:24], G in [23:12] and B in [11:0] of its half. ``m_axis_tdata``
+changes only at a ``clk_pix`` edge that puts out a beat, so while
+``m_axis_tvalid`` is low it holds its last value. It has no reset and is unknown
+until the first beat after power-up. The third edge of a pixel reset is the one
+exception, described under `Resets`_.
 
 The output of a frame is rows 0 to ``last_line`` in raster order, each of
 ``width / 2`` beats, and nothing else. ``m_axis_tuser`` is high on the first beat
@@ -327,9 +330,12 @@ The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and
 holds all four until it sees ``cfg_ack`` high. ``cfg_ack`` is high for exactly
 one ``clk_cfg`` cycle. For a read, ``cfg_rdata`` is valid in that cycle, and it
 is 0 in every cycle without an acknowledge. The host then drops ``cfg_req`` for
-at least one cycle before the next request. The block never acknowledges a
-request twice and never acknowledges without a request. The number of cycles to
-the acknowledge depends on the access, and you must not rely on a fixed count.
+at least one cycle before the next request. Each request gets exactly one
+acknowledge, whether the access is carried out or refused, and also when
+``rst_pix_n`` falls during it. Only ``rst_cfg_n`` ends a request without an
+acknowledge (see `Resets`_). The block never acknowledges without a request. The
+number of cycles to the acknowledge depends on the access, and you must not rely
+on a fixed count.
 
 Accesses to the register file complete in the configuration domain. APPLY, MAP
 accesses, a BIST start and a STATUS write that clears bit 1 or 2 need the pixel
@@ -582,9 +588,17 @@ clocks running. This covers its synchronization into the other domain. With
      - Two ``clk_cfg`` rising edges after ``rst_cfg_n`` rises
      - Three ``clk_pix`` rising edges after ``rst_pix_n`` rises
    * - Own ports during reset
-     - ``cfg_ack`` low and ``cfg_rdata`` 0. A request is not taken
-     - From the third edge ``m_axis_tvalid`` is low and input beats are
-       ignored. Output beats before it are pixels of the interrupted frame
+     - ``cfg_ack`` low and ``cfg_rdata`` 0 from the moment ``rst_cfg_n`` falls
+       to the second rising edge after it rises. A request in progress gets no
+       acknowledge. A request is taken at the third edge at the earliest, so
+       ``cfg_ack`` can be high from that edge on
+     - Up to the second edge the output runs on, so beats of the interrupted
+       frame can still come out. From the third edge to the third edge after
+       ``rst_pix_n`` rises, ``m_axis_tvalid``, ``m_axis_tuser`` and
+       ``m_axis_tlast`` are low and input beats are ignored. The third edge can
+       load ``m_axis_tdata`` with the pixels of a beat that the reset cuts, and
+       ``m_axis_tdata`` holds from then on until the first beat after the
+       release
    * - Cleared
      - MODE, WIDTH, LAST_LINE, ``STATUS.error``, both bridge halves
      - Active and pending settings, frame timer, pipeline,
@@ -621,6 +635,13 @@ up(r0) over addresses 0 to 511. The map macros take part for addresses 0 to 255
 only. Read data is taken from the read registers and compared with all zeros or
 all ones, and any mismatch sets that macro's bit in ``fail_mask``.
 
+The march makes one read or write step in each ``clk_pix`` cycle, 5,120 steps
+in all, so a BIST takes exactly 5,125 ``clk_pix`` cycles (43.4 us at 118 MHz).
+``running`` is high in the pixel domain for those 5,125 cycles, from the edge
+that takes the start, and ``done`` rises as it falls. The start is acknowledged
+a few cycles of each clock after it has taken effect, and BIST reads lag the
+pixel domain as described under `Register map`_.
+
 A start is refused with the error bit while a frame, its flush, the pipeline
 drain or a commit is in progress (``STATUS.busy``), and while the BIST runs.
 While the BIST runs, every input beat is ignored. A start of frame during the
@@ -630,7 +651,7 @@ BIST are refused with the error bit. A set applied during the BIST stays pending
 and is committed when the BIST ends.
 
 At the end ``running`` falls and ``done`` rises, and ``done``, ``fail`` and
-``fail_mask`` hold until the next start. A BIST that passes leaves every word of both map
+``fail_mask`` hold until the next start or pixel reset. A BIST that passes leaves every word of both map
 banks and of the line memories at 0, so a frame that runs without a reload sees
 class 0 (normal R) at every site, and the active settings stay. Before the next frame,
 load the inactive bank, APPLY with MODE.bank set to it, wait for the commit as
