@@ -189,10 +189,18 @@ module rana_dms_tb;
   frame_record records [$];
   longint pix_cycle;
   int pix_reset_edges;
+  int pix_release_edges;
+  int pix_reset_length;
   int cfg_reset_edges;
+  int cfg_release_edges;
+  int cfg_reset_length;
+  bit output_reset_seen;
+  logic [71:0] last_tdata;
   bit request_acked;
   bit previous_ack;
   bit previous_request;
+  int request_acks;
+  bit request_cut;
   longint last_output_cycle;
   realtime last_output_time;
 
@@ -285,20 +293,59 @@ module rana_dms_tb;
   end
 
   // Clock and reset counters
+  // Each reset counts the rising edges while it is low, then the edges after it rises.
   always @(posedge clk_pix) begin
     pix_cycle <= pix_cycle + 1;
-    if (rst_pix_n === 1'b0)
+    if (rst_pix_n === 1'b0) begin
       pix_reset_edges <= pix_reset_edges + 1;
-    else
+      pix_release_edges <= 0;
+    end else begin
+      if (pix_reset_edges > 0)
+        pix_reset_length <= pix_reset_edges;
       pix_reset_edges <= 0;
+      if (pix_release_edges < NEVER)
+        pix_release_edges <= pix_release_edges + 1;
+    end
   end
 
   always @(posedge clk_cfg) begin
-    if (rst_cfg_n === 1'b0)
+    if (rst_cfg_n === 1'b0) begin
       cfg_reset_edges <= cfg_reset_edges + 1;
-    else
+      cfg_release_edges <= 0;
+    end else begin
+      if (cfg_reset_edges > 0)
+        cfg_reset_length <= cfg_reset_edges;
       cfg_reset_edges <= 0;
+      if (cfg_release_edges < NEVER)
+        cfg_release_edges <= cfg_release_edges + 1;
+    end
   end
+
+  // Tell whether a time lies on a rising edge of either clock
+  // A reset that changes in the same time step as an edge can be seen on different sides of that edge by the
+  // block and by the counters above, so the bench moves it 1 ps later.
+  function automatic bit on_rising_edge();
+    longint now_ps;
+    longint half_ps;
+    longint first_ps;
+    longint cfg_half_ps;
+    now_ps = longint'($realtime * 1000.0);
+    half_ps = longint'(pix_period_ns * 500.0);
+    cfg_half_ps = longint'(CFG_PERIOD_NS * 500.0);
+    first_ps = longint'(cfg_phase_ns * 1000.0) + cfg_half_ps;
+    if (now_ps % (2 * half_ps) == half_ps)
+      return 1'b1;
+    return now_ps >= first_ps && (now_ps - first_ps) % (2 * cfg_half_ps) == 0;
+  endfunction
+
+  // Pixel domain held in reset, as seen at a falling edge of clk_pix
+  // It is held from the third rising edge with rst_pix_n low up to the third rising edge after rst_pix_n rises,
+  // at which the registers still take their reset values.
+  function automatic bit pixel_domain_held();
+    if (pix_reset_edges >= 3)
+      return 1'b1;
+    return pix_reset_edges == 0 && pix_reset_length >= 3 && pix_release_edges <= 3;
+  endfunction
 
   // Output monitor
   always @(negedge clk_pix) begin
@@ -372,13 +419,26 @@ module rana_dms_tb;
     bit match_expected;
     bit match_alternative;
     int latency;
-    if (pix_reset_edges >= 3) begin
-      if (m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is not low in the third clock of a pixel reset");
+
+    // Hold the outputs while the pixel domain is in reset
+    // The third edge may load the pixels of a beat that the reset cuts, and m_axis_tdata keeps them from then on.
+    if (pixel_domain_held()) begin
+      if (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0)
+        fail($sformatf("m_axis_tvalid %b, tuser %b, tlast %b in a pixel reset (edge %0d low, %0d after the release)",
+                       m_axis_tvalid, m_axis_tuser, m_axis_tlast, pix_reset_edges, pix_release_edges));
+      if (pix_reset_edges != 3 && m_axis_tdata !== last_tdata)
+        fail($sformatf("m_axis_tdata changed in a pixel reset (edge %0d low, %0d after the release)", pix_reset_edges,
+                       pix_release_edges));
+      last_tdata = m_axis_tdata;
+      output_reset_seen = 1'b1;
       return;
     end
-    if (rst_pix_n !== 1'b1)
+
+    // Judge nothing before the first reset has acted
+    if (!output_reset_seen) begin
+      last_tdata = m_axis_tdata;
       return;
+    end
     if ($isunknown(m_axis_tvalid)) begin
       fail("m_axis_tvalid is unknown");
       return;
@@ -386,8 +446,12 @@ module rana_dms_tb;
     if (m_axis_tvalid !== 1'b1) begin
       if (m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0)
         fail($sformatf("m_axis_tuser %b, m_axis_tlast %b while m_axis_tvalid is low", m_axis_tuser, m_axis_tlast));
+      if (m_axis_tdata !== last_tdata)
+        fail($sformatf("m_axis_tdata changed from %h to %h while m_axis_tvalid is low", last_tdata, m_axis_tdata));
+      last_tdata = m_axis_tdata;
       return;
     end
+    last_tdata = m_axis_tdata;
     output_beats++;
     last_output_cycle = pix_cycle;
     last_output_time = $realtime;
@@ -427,13 +491,18 @@ module rana_dms_tb;
   endfunction
 
   // Register port protocol monitor
+  // A sample at a rising edge judges the cycle before it. The configuration domain is held from the fall of
+  // rst_cfg_n to the second edge after it rises, so cfg_ack and cfg_rdata are 0 in the samples up to the third.
   always @(posedge clk_cfg) begin
+    bit held;
+    held = rst_cfg_n !== 1'b1 || ((cfg_reset_edges > 0 || cfg_reset_length > 0) && cfg_release_edges <= 2);
     if (cfg_checks_on) begin
-      if (cfg_reset_edges >= 2) begin
-        if (cfg_ack !== 1'b0)
-          fail("cfg_ack is not low in a configuration reset");
+      if (held) begin
+        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0)
+          fail($sformatf("cfg_ack %b, cfg_rdata %h in a configuration reset (edge %0d low, %0d after the release)",
+                         cfg_ack, cfg_rdata, cfg_reset_edges, cfg_release_edges));
         request_acked <= 1'b0;
-      end else if (rst_cfg_n === 1'b1) begin
+      end else begin
         if ($isunknown(cfg_ack)) begin
           fail("cfg_ack is unknown");
         end else if (cfg_ack === 1'b1) begin
@@ -450,9 +519,35 @@ module rana_dms_tb;
         if (cfg_req !== 1'b1)
           request_acked <= 1'b0;
       end
+
+      // Count the acknowledges of each request
+      // A request ends when the sample shows cfg_req low. One that met rst_cfg_n low may end without one.
+      if (cfg_req === 1'b1 && !previous_request) begin
+        request_acks = 0;
+        request_cut = 1'b0;
+      end
+      if (rst_cfg_n !== 1'b1 && (cfg_req === 1'b1 || previous_request))
+        request_cut = 1'b1;
+      if (cfg_ack === 1'b1)
+        request_acks++;
+      if (previous_request && cfg_req !== 1'b1) begin
+        if (!request_cut && request_acks != 1)
+          fail($sformatf("request ended after %0d acknowledges", request_acks));
+        request_acks = 0;
+        request_cut = 1'b0;
+      end
     end
     previous_ack <= (cfg_ack === 1'b1);
     previous_request <= (cfg_req === 1'b1);
+  end
+
+  // Clear the port at once when rst_cfg_n falls
+  always @(negedge rst_cfg_n) begin
+    if (cfg_req === 1'b1 || previous_request)
+      request_cut = 1'b1;
+    #0.001;
+    if (cfg_checks_on && (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0))
+      fail($sformatf("cfg_ack %b, cfg_rdata %h right after rst_cfg_n falls", cfg_ack, cfg_rdata));
   end
 
   // Test sequences
@@ -791,8 +886,15 @@ module rana_dms_tb;
       beats_per_line = record.frame.beats_per_line();
       row = beat / beats_per_line + 4;
       index = beat % beats_per_line + 2;
-      if (row > record.frame.last_line)
-        return NEVER;
+
+      // Below the last line the flush lines stand in, one beat a clock from the clock after the last padding beat
+      if (row > record.frame.last_line) begin
+        source = record.beat_slot[record.frame.last_line * beats_per_line + beats_per_line - 1];
+        if (source < 0)
+          return NEVER;
+        return source + PADDING_BEATS + 1 + (row - record.frame.last_line - 1) * (beats_per_line + PADDING_BEATS)
+               + index;
+      end
       if (index < beats_per_line) begin
         source = record.beat_slot[row * beats_per_line + index];
         return (source < 0) ? NEVER : source;
@@ -883,6 +985,11 @@ module rana_dms_tb;
       repeat (clocks) @(negedge clk_pix);
     endtask
 
+    task automatic wait_until(realtime moment);
+      if ($realtime < moment)
+        #(moment - $realtime);
+    endtask
+
     // Send one good frame on the active settings and check all of it
     task automatic good_frame(string name, int texture, int after_blank = 0);
       stream_plan plan;
@@ -895,32 +1002,36 @@ module rana_dms_tb;
     endtask
 
     // Reset drivers
+    // Every reset change goes through set_resets, which keeps it off the rising clock edges.
+    task automatic set_resets(bit pixel, bit configuration, bit level);
+      if (on_rising_edge())
+        #0.001;
+      if (pixel) begin
+        rst_pix_n = level;
+        -> input_update;
+      end
+      if (configuration) begin
+        rst_cfg_n = level;
+        -> input_update;
+      end
+    endtask
+
     task automatic reset_both(real length_ns);
-      rst_pix_n = 1'b0;
-      -> input_update;
-      rst_cfg_n = 1'b0;
-      -> input_update;
+      set_resets(1'b1, 1'b1, 1'b0);
       #(length_ns);
-      rst_pix_n = 1'b1;
-      -> input_update;
-      rst_cfg_n = 1'b1;
-      -> input_update;
+      set_resets(1'b1, 1'b1, 1'b1);
     endtask
 
     task automatic reset_pixel(real length_ns);
-      rst_pix_n = 1'b0;
-      -> input_update;
+      set_resets(1'b1, 1'b0, 1'b0);
       #(length_ns);
-      rst_pix_n = 1'b1;
-      -> input_update;
+      set_resets(1'b1, 1'b0, 1'b1);
     endtask
 
     task automatic reset_config(real length_ns);
-      rst_cfg_n = 1'b0;
-      -> input_update;
+      set_resets(1'b0, 1'b1, 1'b0);
       #(length_ns);
-      rst_cfg_n = 1'b1;
-      -> input_update;
+      set_resets(1'b0, 1'b1, 1'b1);
     endtask
 
     // Bench state after both resets
@@ -1645,13 +1756,14 @@ module rana_dms_tb;
     endfunction
 
     // Pixel reset during a frame and during register traffic
-    task automatic pixel_reset_in_traffic();
+    // The reset falls the given number of clocks after six line periods, in the first flush line of a six-line frame.
+    task automatic pixel_reset_in_traffic(int offset);
       stream_plan plan;
       frame_record record;
       bit [31:0] data;
       bit acknowledged;
       longint fall_cycle;
-      note("resets: pixel reset alone in mid-traffic");
+      note($sformatf("resets: pixel reset alone in mid-traffic, %0d clocks after six lines", offset));
       plan = new();
       record = expect_frame("frame cut by a pixel reset", active_frame(TEXTURE_RANDOM), active_map());
       add_frame(plan, record, 0);
@@ -1667,16 +1779,14 @@ module rana_dms_tb;
           end
         end
         begin
-          idle_clocks(record.line_period * 6 + 7);
+          idle_clocks(record.line_period * 6 + offset);
           #(real'(random_range(100, 4000)) / 1000.0);
           fall_cycle = pix_cycle;
-          rst_pix_n = 1'b0;
-          -> input_update;
+          set_resets(1'b1, 1'b0, 1'b0);
           record.max_count = beats_triggered_by(record, fall_cycle - record.start_cycle + 2);
           record.min_count = beats_triggered_by(record, fall_cycle - record.start_cycle - PIPELINE_CLOCKS - 3);
           #(RESET_MINIMUM_NS);
-          rst_pix_n = 1'b1;
-          -> input_update;
+          set_resets(1'b1, 1'b0, 1'b1);
           stop_traffic = 1'b1;
         end
       join
@@ -1715,11 +1825,9 @@ module rana_dms_tb;
         begin
           idle_clocks(record.line_period * 3 + 5);
           #(real'(random_range(100, 4000)) / 1000.0);
-          rst_cfg_n = 1'b0;
-          -> input_update;
+          set_resets(1'b0, 1'b1, 1'b0);
           #(RESET_MINIMUM_NS);
-          rst_cfg_n = 1'b1;
-          -> input_update;
+          set_resets(1'b0, 1'b1, 1'b1);
           stop_traffic = 1'b1;
         end
       join
@@ -1829,8 +1937,7 @@ module rana_dms_tb;
       model_write(ADDR_MAP + 12'd3, 32'h1357_9BDF);
       bank_word[1 - active_bank][3] = 32'h1357_9BDF;
       bank_known[1 - active_bank][3] = 1'b1;
-      rst_pix_n = 1'b0;
-      -> input_update;
+      set_resets(1'b1, 1'b0, 1'b0);
       repeat (4) @(negedge clk_cfg);
       expect_status(1 << STATUS_PIX_RESET, 1 << STATUS_PIX_RESET, "STATUS.pix_reset");
       pixel_state.in_reset = 1'b1;
@@ -1849,8 +1956,7 @@ module rana_dms_tb;
       model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
       check_error("MODE write in a pixel reset");
       pixel_state.in_reset = 1'b0;
-      rst_pix_n = 1'b1;
-      -> input_update;
+      set_resets(1'b1, 1'b0, 1'b1);
       wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
                   "configured after a pixel reset");
       expect_read(ADDR_MAP + 12'd3, bank_word[1 - active_bank][3], "map word after a refused write");
@@ -1955,7 +2061,9 @@ module rana_dms_tb;
       write_map_words(sensor_map(6, 16, 4, 0), 255, 1);
 
       // Each reset alone in traffic
-      pixel_reset_in_traffic();
+      // The pixel reset is swept over one line period, so that its third edge meets every clock of an output row.
+      for (int offset = 0; offset < active_width / 2 + PADDING_BEATS; offset++)
+        pixel_reset_in_traffic(offset);
       config_reset_in_traffic();
       first_after_reset();
       refusals_in_pixel_reset();
@@ -2212,7 +2320,14 @@ module rana_dms_tb;
     cfg_checks_on = 1'b0;
     pix_cycle = 0;
     pix_reset_edges = 0;
+    pix_release_edges = 0;
+    pix_reset_length = 0;
     cfg_reset_edges = 0;
+    cfg_release_edges = 0;
+    cfg_reset_length = 0;
+    output_reset_seen = 1'b0;
+    request_acks = 0;
+    request_cut = 1'b0;
     request_acked = 1'b0;
     previous_ack = 1'b0;
     previous_request = 1'b0;
