@@ -10,6 +10,7 @@ module rana_dms_tb;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_MINIMUM_NS = 320.0;
   localparam int CLOCK_MHZ = 118;
+  localparam int BIST_CLOCKS = 5125;
 
   // One clock of the pixel input
   typedef struct packed {
@@ -2098,6 +2099,7 @@ module rana_dms_tb;
       frame_record record;
       dms_map zero_map;
       realtime limit;
+      realtime start_acknowledged;
       bit seen_running;
       load_map(sensor_map(6, 16, 4, 0), 20, 32, 5, 1'b0);
       good_frame("frame before BIST", TEXTURE_RANDOM, 100);
@@ -2125,6 +2127,7 @@ module rana_dms_tb;
       // Run BIST with a frame and a map access inside it
       note("bist: run with a frame and a map read during it");
       model_write(ADDR_BIST, 32'd1);
+      start_acknowledged = $realtime;
       pixel_state.bist_running = 1'b1;
       pixel_state.idle = 1'b0;
       plan = new();
@@ -2148,6 +2151,19 @@ module rana_dms_tb;
           check_error("BIST start while BIST runs");
         end
       join
+
+      // Check the length of the march
+      // The start takes effect before its acknowledge, and BIST reads lag the pixel domain by up to three clk_cfg
+      // cycles, so 64 clocks on either side of the length leave room for both.
+      note($sformatf("bist: read %0d clocks after the start's acknowledge", BIST_CLOCKS - 64));
+      wait_until(start_acknowledged + (BIST_CLOCKS - 64) * pix_period_ns);
+      reg_read(ADDR_BIST, data);
+      check(data == (1 << BIST_RUNNING), $sformatf("BIST %h %0d clocks after the start, expected running",
+                                                   data, BIST_CLOCKS - 64));
+      wait_until(start_acknowledged + (BIST_CLOCKS + 64) * pix_period_ns);
+      reg_read(ADDR_BIST, data);
+      check(data == (1 << BIST_DONE), $sformatf("BIST %h %0d clocks after the start, expected done", data,
+                                                BIST_CLOCKS + 64));
       limit = $realtime + 400000.0;
       forever begin
         reg_read(ADDR_BIST, data);
@@ -2180,6 +2196,16 @@ module rana_dms_tb;
       load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
       good_frame("frame on a reloaded map", TEXTURE_RANDOM, 100);
       expect_read(ADDR_BIST, 1 << BIST_DONE, "BIST done stays");
+
+      // Keep the result through a configuration reset and clear it with a pixel reset
+      note("bist: result after each reset");
+      reset_config(RESET_MINIMUM_NS);
+      after_config_reset();
+      expect_read(ADDR_BIST, 1 << BIST_DONE, "BIST after a configuration reset");
+      reset_pixel(RESET_MINIMUM_NS);
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after a pixel reset");
+      expect_read(ADDR_BIST, 32'd0, "BIST after a pixel reset");
     endtask
 
     // Broken stream, then a good frame
