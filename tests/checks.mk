@@ -12,7 +12,7 @@ CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 SRAM_MODELS := $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
 
-.PHONY: checks scan-check x-check bist-check
+.PHONY: checks scan-check x-check bist-check bench-sim
 checks: scan-check x-check bist-check
 
 # Shift through every scan chain
@@ -29,3 +29,8 @@ x-check: $(CHECK_NETLIST) $(RTL) $(wildcard tests/xcheck/*)
 bist-check: $(CHECK_NETLIST) $(wildcard tests/bist/*)
 	NETLIST=$(CHECK_NETLIST) OUT=$(CHECK_OUT)/bist MODELS="$(CELL_MODELS) $(SRAM_MODELS)" \
 	  SIMULATE="$(CHECK_SIM)" tests/bist/bist_check.sh
+
+# Run every testbench run on the RTL in the four-state simulator
+# Sign-off runs the same runs in Verilator, so the bench is kept running in both.
+bench-sim: design.json $(RTL) $(wildcard tb/*.sv model/*.sv) tests/bench_sim.sh
+	OUT=$(BUILD)/checks/bench_sim MODELS="$(CELL_MODELS) $(SRAM_MODELS)" SIMULATE="$(CHECK_SIM)" tests/bench_sim.sh

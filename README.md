@@ -73,6 +73,7 @@ survive a clean checkout.
 | `make signoff` | the whole `signoff run`, then the own checks on the final layout |
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
+| `make bench-sim` | every testbench run on the RTL in the four-state simulator |
 | `make picture` | the layout pictures |
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or
