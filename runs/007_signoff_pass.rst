@@ -75,7 +75,12 @@ Mutant survivors
 Four of 30 general mutants and one of 20 control mutants survive, within the
 bars. No test within the specification can reach them, for these reasons:
 
-* ``u_mbist.address`` without its reset: a BIST start loads the address anyway.
+* ``u_mbist.issuing`` held low at the end of each element but the last: the
+  march stops after up(w0), and with memory models free of faults it ends done,
+  with no failure and every word at 0, as a full march does. Its length, the
+  only difference, is not stated. (This list first named ``u_mbist.address``
+  without its reset, from an earlier run of the mutants alone. This run set
+  that mutant aside by rule and drew this one.)
 * ``u_lane0.rgb_valid`` and ``u_frame_timer.column_valid`` without their resets:
   their inputs are reset, so they clear within a few clocks, well inside the
   minimum reset length.

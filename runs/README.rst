@@ -91,3 +91,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 693,934
+   * - 010, mutant survivors, RTL only
+     - bench, coverage and mutants (28 of 30, 19 of 20 caught)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not read
