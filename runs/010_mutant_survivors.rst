@@ -60,14 +60,16 @@ the RTL does: the data changes only at an edge that puts out a beat, or at the
 third edge of a pixel reset. The output monitor checks this in every clock of
 every run. The pixel reset in traffic is swept over one line period (18
 offsets), so that its third edge meets a beat in the last lane stage. The
-resets run fails on the mutant:
+resets run fails on the mutant at 16 of the 18 offsets, all but the two whose
+third edge falls in the gap between output rows, and in one of the three
+trials with both resets:
 
 .. code-block:: text
 
    [   12499.1 ns] FAIL m_axis_tdata changed in a pixel reset (edge 4 low, 0 after the release)
 
-Mutant 23 holds ``u_mbist.issuing`` low at the end of each element, so the
-march stops after the 512 writes of up(w0). With the memory models free of
+Mutant 23 drops ``u_mbist.issuing`` at the end of each element but the last,
+so the march stops after the 512 writes of up(w0). With the memory models free of
 faults it ends with ``done`` set, no failure and every word at 0, as the full
 march does. Only its length differs, which the interface did not state. It now
 states 5,125 ``clk_pix`` cycles from the start to ``done``, measured on the
@@ -89,10 +91,10 @@ register loads the macro's ``A_DOUT`` in every clock and not only in the
 clock after a read. In the kit's model of the macro, ``A_DOUT`` changes only at
 an edge with ``A_MEN`` and ``A_REN`` high, and ``read_pending`` is exactly
 those two registered. The register therefore holds the same value in both
-designs from the first read after power-up on. Before that read nothing takes
-it: the tagger loads it three clocks after its own request, the bridge only
-with ``map_done`` and the BIST only with ``read_pipe[2]``. The mutant costs
-power and changes no port. The argument rests on the kit's model of the
+designs from the first read after power-up on. Each user takes the register
+only after a read of its own: the tagger with a group's last beat or the row 0
+fetch, the bridge with ``map_done`` and the BIST with ``read_pipe[2]``. The
+mutant costs power and changes no port. The argument rests on the kit's model of the
 macro. The proof could not decide it, because the prover cuts the macro out
 and leaves ``A_DOUT`` free.
 
@@ -100,12 +102,12 @@ Mutant 22, ``u_frame_timer.column_valid`` never reset, follows ``s1_valid``,
 which is reset, so it differs only in the clock after the third edge of a pixel
 reset. It enables the window's row shift and flag registers and, with
 ``column_out_valid``, sets ``window_valid``. In that clock the window rows can
-shift once more, while ``window_valid`` and the flags are held in reset. An
-output beat for columns c and c + 1 is formed from the window's last five
-shifts, columns c - 4 to c + 5, which come from its own row or from the padding
-beats of the line before. The first output beat of a frame comes at the third
-beat of input row 4, so the extra shift is overwritten before any beat uses
-it. The bench compares every pixel of the frames after each reset with the
+shift once more, while ``window_valid`` and the flags are held in reset. The
+lanes take the window only with ``window_valid``. An output beat for columns c
+and c + 1 is formed from the window's last five shifts, columns c - 4 to
+c + 5, which come from its own row or from the padding beats of the line
+before. The first output beat of a frame is formed at the third beat of input
+row 4, so the extra shift is overwritten before any beat uses it. The bench compares every pixel of the frames after each reset with the
 model, and they match.
 
 Mutant 106 makes ``rsp_valid`` equal ``ack_seen``. The register file reads
@@ -184,7 +186,8 @@ fail.
 Not checked
 ===========
 
-Gate-level simulation was not run, because this worktree has no netlist. The
+Gate-level simulation was not run, because this worktree has no netlist, and
+the four-state runs used one seed each. The
 next whole sign-off runs the changed bench on the synthesized and final
 netlists. The argument for mutant 11 rests on the kit's behavioural model of
 the macro. The own BIST check on the netlist counts the reads and writes of
