@@ -183,13 +183,16 @@ bench counts the same edges as the block.
 simulator. All pass, in about 9 s in all, and with the formatter copy above ten
 fail.
 
-Not checked
-===========
+Netlists, and what was not checked
+==================================
 
-Gate-level simulation was not run, because this worktree has no netlist, and
-the four-state runs used one seed each. The
-next whole sign-off runs the changed bench on the synthesized and final
-netlists. The argument for mutant 11 rests on the kit's behavioural model of
+This worktree builds no netlist. The changed bench was run in Verilator on
+the synthesized and final netlists of run 007 (layout of commit ``76d2905``),
+flattened by that run's sign-off with its cell and memory models, from all ones
+and from three random starts as sign-off does: all 88 runs pass. The next
+whole sign-off repeats this on its own netlists. The power check, which runs
+the workload, blanking and binned runs on the final netlist in the four-state
+simulator, was not run. The four-state runs on the RTL used one seed each. The argument for mutant 11 rests on the kit's behavioural model of
 the macro. The own BIST check on the netlist counts the reads and writes of
 every macro, which would also show mutant 23, but it is not part of the mutant
 runs. The README's BIST figure of 5,167 cycles comes from that check. It is
