@@ -190,9 +190,10 @@ This worktree builds no netlist. The changed bench was run in Verilator on
 the synthesized and final netlists of run 007 (layout of commit ``76d2905``),
 flattened by that run's sign-off with its cell and memory models, from all ones
 and from three random starts as sign-off does: all 88 runs pass. The next
-whole sign-off repeats this on its own netlists. The power check, which runs
-the workload, blanking and binned runs on the final netlist in the four-state
-simulator, was not run. The four-state runs on the RTL used one seed each. The argument for mutant 11 rests on the kit's behavioural model of
+whole sign-off repeats this on its own netlists. The eleven runs also pass on
+that final netlist in the four-state simulator, from unknown values. The power
+check, which runs three of them on the final netlist with parasitics, was not
+run. The four-state runs used one seed each. The argument for mutant 11 rests on the kit's behavioural model of
 the macro. The own BIST check on the netlist counts the reads and writes of
 every macro, which would also show mutant 23, but it is not part of the mutant
 runs. The README's BIST figure of 5,167 cycles comes from that check. It is
