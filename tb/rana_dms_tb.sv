@@ -339,7 +339,7 @@ module rana_dms_tb;
     return now_ps >= first_ps && (now_ps - first_ps) % (2 * cfg_half_ps) == 0;
   endfunction
 
-  // Pixel domain held in reset, as seen at a falling edge of clk_pix
+  // Tell whether the pixel domain is held in reset, as seen at a falling edge of clk_pix
   // It is held from the third rising edge with rst_pix_n low up to the third rising edge after rst_pix_n rises,
   // at which the registers still take their reset values.
   function automatic bit pixel_domain_held();
@@ -421,7 +421,7 @@ module rana_dms_tb;
     bit match_alternative;
     int latency;
 
-    // Hold the outputs while the pixel domain is in reset
+    // Check the outputs while the pixel domain is held in reset
     // The third edge may load the pixels of a beat that the reset cuts, and m_axis_tdata keeps them from then on.
     if (pixel_domain_held()) begin
       if (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0)
@@ -542,7 +542,7 @@ module rana_dms_tb;
     previous_request <= (cfg_req === 1'b1);
   end
 
-  // Clear the port at once when rst_cfg_n falls
+  // Check the port right after rst_cfg_n falls
   always @(negedge rst_cfg_n) begin
     if (cfg_req === 1'b1 || previous_request)
       request_cut = 1'b1;
@@ -2197,7 +2197,7 @@ module rana_dms_tb;
       good_frame("frame on a reloaded map", TEXTURE_RANDOM, 100);
       expect_read(ADDR_BIST, 1 << BIST_DONE, "BIST done stays");
 
-      // Keep the result through a configuration reset and clear it with a pixel reset
+      // Check that a configuration reset keeps the result and a pixel reset clears it
       note("bist: result after each reset");
       reset_config(RESET_MINIMUM_NS);
       after_config_reset();
