@@ -6,14 +6,15 @@ The RTL of commit ``81cc15d`` is unchanged. Two of the five surviving mutants
 now have a test that fails on them, and the other three keep a written
 argument. Both runs below are ``signoff run signoff/rana_dms.toml --only
 bench,coverage,mutants -j 2``, before the change on commit ``89e8fe4`` and
-after it on commit ``8a6f73c``, into ``build/signoff_base`` and
-``build/signoff_mut``.
+after it on commit ``b323cdf``, into ``build/signoff_base`` and
+``build/signoff_mut``. A run on commit ``8a6f73c``, which differs only in
+comments and documents, gave the same scores.
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 145 s
-   PASS  coverage     3 of 3 items passed, 149 s
-   PASS  mutants      2 of 2 items passed, 276 s
+   PASS  bench        15 of 15 items passed, 100 s
+   PASS  coverage     3 of 3 items passed, 100 s
+   PASS  mutants      2 of 2 items passed, 273 s
            note: survivor 11 (all): rtl/dms_sram_256x32.sv:60: u_map_store.u_map0.read_pending stuck at 1
            note: survivor 22 (all): rtl/dms_frame_timer.sv:487: u_frame_timer.column_valid is never reset
            note: survivor 106 (control): rtl/dms_cfg_bridge.sv:136: u_cfg_bridge.request stuck at 1 in
@@ -36,10 +37,10 @@ after it on commit ``8a6f73c``, into ``build/signoff_base`` and
      - 100% (686), 100% (258)
    * - Sign-off time of bench, coverage and mutants
      - 142 s, 144 s, 305 s
-     - 145 s, 149 s, 276 s
+     - 100 s, 100 s, 273 s
    * - Simulated time and wall time of the resets run
      - 198 us, 0.31 s
-     - 256 us, 0.40 s
+     - 256 us, 0.35 s
 
 The survivors in the before run are mutants 7, 11, 22, 23 and 106, the same as
 in the whole sign-off of run 007. The list in the record of run 007 named
