@@ -35,7 +35,7 @@ comments and documents, gave the same scores.
    * - Coverage, lines and branches
      - 100% (686), 100% (258)
      - 100% (686), 100% (258)
-   * - Sign-off time of bench, coverage and mutants
+   * - Sign-off time of bench, coverage and mutants, on a shared machine
      - 142 s, 144 s, 305 s
      - 100 s, 100 s, 273 s
    * - Simulated time and wall time of the resets run
