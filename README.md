@@ -73,6 +73,7 @@ survive a clean checkout.
 | `make signoff` | the whole `signoff run`, then the own checks and the hand-off views on the final layout |
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
+| `make bench-sim` | every testbench run on the RTL in the four-state simulator |
 | `make picture` | the layout pictures |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
