@@ -1,6 +1,6 @@
-##############################################
+################################################
 Run 004: global route margin and a stronger grid
-##############################################
+################################################
 
 Two faults stopped the flow after small RTL changes: the global route
 overflowed at one gcell beside line memory 4, and sign-off's static IR check

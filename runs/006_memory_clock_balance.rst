@@ -1,6 +1,6 @@
-##########################################
+#############################################
 Run 006: memory clock pins in the skew budget
-##########################################
+#############################################
 
 The own clock check failed on the final layout of commit ``ffcceb0``. The
 pixel clock reached the ten memories' clock pins up to 0.72 ns before the

@@ -1,6 +1,6 @@
-####################################
+#####################################
 Run 007: whole sign-off, SIGNOFF PASS
-####################################
+#####################################
 
 The layout of commit ``76d2905`` (RTL of commit ``81cc15d``, frozen), built by
 ``make final`` with the memory clock balance and the ECO, was run through the
