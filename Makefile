@@ -6,6 +6,7 @@ SHELL := bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/layout.mk
 include flow/config.mk
 
 DESIGN := rana_dms
@@ -26,11 +27,13 @@ export THREADS
 all: final timing
 
 # Content stamps
-# A stage's stamp lists the checksums of its inputs and is rewritten only when they change. Each stage
-# depends on its stamp, so it is redone when an input's content changes and never for a date alone.
+# A stage's stamp lists the checksums of its inputs, and the settings from the command line that the stage
+# takes (STAMP_SETTINGS, private to that stamp so that the stages before it keep theirs). It is rewritten
+# only when they change. Each stage depends on its stamp, so it is redone when an input's content or a
+# setting changes and never for a date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); $(if $(STAMP_SETTINGS),echo "settings: $(STAMP_SETTINGS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -65,7 +68,9 @@ PLACED_DB := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 place: $(PLACED_DB)
-$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl $(LAYOUT_SOURCES) FORCE
+$(BUILD)/place/inputs.sha256: private STAMP_SETTINGS = $(PLACE_OPTIONS)
+$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl tools/layout.mk \
+  $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(PLACED_DB): $(BUILD)/place/inputs.sha256
 	IN=$(BUILD)/floorplan OUT=$(@D) CORNERS=slow $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log

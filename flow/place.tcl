@@ -39,7 +39,8 @@ puts "channels: $free cells may enter the line memory channels, [llength [$logic
 
 # Place the cells a first time
 # The placer sees the router's layers and their reserves, and spreads cells where routes would overflow.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# PLACE_OPTIONS holds the placer's own options, its seed among them.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$::env(PLACE_OPTIONS)
 
 # Drop the region, so that the buffers and legalization of later steps are free
 odb::dbRegion_destroy $logic
