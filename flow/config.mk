@@ -41,6 +41,12 @@ export MACRO_HALO = 5
 # on two netlists and three placement seeds, and the others overflowed by two tracks at most.
 export PLACE_DENSITY = 0.50
 
+# Room that the logic band's Metal5 straps leave below the line memory band's keep-out
+# The read buses leave the middle channels and turn toward the window in the first 100 um below the band,
+# where the global route has the fewest free horizontal tracks. A strap 14 um below the band closed 12 of
+# the 17 Metal5 tracks of its gcells, and two of eight net orders overflowed on Metal3 beside it.
+export BAND_STRAP_CLEARANCE = 100
+
 # Pixel clock gates, clustered under the middle of the line memory band
 # The cluster's top row sits this far below the band's keep-out, so the tree's buffers around the gates
 # stay out of the channel mouths, where the read buses leave the band. At 20 um the global route overflowed

@@ -58,17 +58,22 @@ pdngen
 # Draw the Metal5 straps of the logic band
 # They spread the taps' current across the TopMetal1 straps, which the rails alone cannot carry. pdngen
 # drops a rail's stacked via wherever a Metal5 strap lies within 2 um of it, so the straps are drawn after
-# it. Each strap is centred on a rail of its own net, 22 rows apart, the other net's 11 rows away. At 5 um
-# it keeps 0.97 um from the stacked vias of the other net's rails beside it. It joins TopMetal1 only, by a
-# TopVia1 array at each strap and ring side of its net that it crosses, never the rails below it, so it
-# forms no wall of vias. The rail under it keeps the lower part of its stacks, whose TopVia1 cuts give way
-# to the array.
+# it. Each strap is centred on a rail of its own net, 22 rows apart, the other net's 11 rows away. It joins
+# TopMetal1 only, by a TopVia1 array at each strap and ring side of its net that it crosses, never the rails
+# below it, so it forms no wall of vias. The rail under it keeps the lower part of its stacks, whose TopVia1
+# cuts give way to the array.
+# A strap closes the Metal5 tracks of its gcell row to the router, and the lane logic uses nearly all of
+# its horizontal tracks. At 5 um a strap closed 12 of a gcell's 17 Metal5 tracks and the global route
+# overflowed by a track beside the straps in some placements; at 2.5 um it closes 6 and carries under a
+# third of its current limit. The straps end BAND_STRAP_CLEARANCE below the band's keep-out, where the read
+# buses turn toward the window.
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
-set band_strap_width [expr {5 * $dbu}]
+set band_strap_width [expr {round(2.5 * $dbu)}]
 set band_strap_pitch [expr {22 * round($row_height * $dbu)}]
 set logic_top [expr {round(($band_bottom - $::env(MACRO_HALO)) * $dbu)}]
+set band_strap_top [expr {$logic_top - round($::env(BAND_STRAP_CLEARANCE) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Make a TopVia1 array that fills a crossing, or find the one made before
@@ -128,7 +133,7 @@ foreach net_name {VDD VSS} first_row {3 14} {
 
   set count 0
   for {set y [expr {[$core yMin] + $first_row * round($row_height * $dbu)}]} \
-      {$y + $band_strap_width / 2 < $logic_top} {incr y $band_strap_pitch} {
+      {$y + $band_strap_width / 2 < $band_strap_top} {incr y $band_strap_pitch} {
     set low [expr {$y - $band_strap_width / 2}]
     set high [expr {$y + $band_strap_width / 2}]
 
