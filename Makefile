@@ -89,11 +89,17 @@ ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
 route: $(ROUTED_DB)
 $(BUILD)/route/inputs.sha256: $(CLOCK_DB) flow/route.tcl $(LAYOUT_SOURCES) FORCE
 	$(stamp)
+# The route stage stops on any overflow. Its congestion map is then drawn over the clock stage's layout,
+# which holds the same macros.
+CONGESTION_MAP = python3 scripts/congestion_map.py $(1) $(BUILD)/route/congestion.rpt $(BUILD)/route/congestion.png \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 $(ROUTED_DB): $(BUILD)/route/inputs.sha256
-	IN=$(BUILD)/clock OUT=$(@D) CORNERS=slow $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	IN=$(BUILD)/clock OUT=$(@D) CORNERS=slow $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log || \
+	  { $(call CONGESTION_MAP,$(BUILD)/clock/$(DESIGN).def); \
+	    python3 scripts/route_headroom.py $(BUILD)/clock/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt; exit 1; }
 	$(written)
-	python3 scripts/congestion_map.py $(BUILD)/route/$(DESIGN).def $(@D)/congestion.rpt $(@D)/congestion.png \
-	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(call CONGESTION_MAP,$(BUILD)/route/$(DESIGN).def)
+	python3 scripts/route_headroom.py $(BUILD)/route/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt
 
 DETAIL_DB := $(BUILD)/detail_route/$(DESIGN).odb
 detail_route: $(DETAIL_DB)

@@ -35,10 +35,10 @@ export MAP_SOUTH = 320
 export MACRO_HALO = 5
 
 # Placement
-# The lane logic is the busiest part of the global route, beside the TopMetal1 straps, whose via stacks
-# down to the rails take about half the vertical tracks of their gcells. At 0.60 every one of eight net
-# orders overflowed there, by five to ten tracks. At 0.50 the first order routed clean in each of five runs
-# on two netlists and three placement seeds, and the others overflowed by two tracks at most.
+# The lane logic is the busiest part of the global route. Beside the TopMetal1 straps the via stacks down
+# to the rails close 5 to 6 of the 23 vertical tracks that the router's reserve leaves in a gcell. At 0.60
+# every one of eight net orders overflowed there, by five to ten tracks. At 0.50 the lanes keep a track or
+# two free in most gcells, and the global route takes the router's own net order only.
 export PLACE_DENSITY = 0.50
 
 # Room that the logic band's Metal5 straps leave below the line memory band's keep-out

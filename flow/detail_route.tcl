@@ -8,11 +8,12 @@ set_propagated_clock [all_clocks]
 set_route_resources
 
 # Route globally again, stopping on any overflow
-# The router itself accepts an overflow where the edges still have free tracks beyond its reserve, so the
-# stage stops when no net order routes clean.
+# The route is the global route stage's own, in the router's own net order, and the detailed route follows
+# its guides.
 set congestion_report $::env(OUT)/congestion.rpt
-if {[route_globally $congestion_report $::env(OUT)/rana_dms.guide] < 0} {
-  error "the global route overflows, see $congestion_report"
+set overflow [route_globally $congestion_report $::env(OUT)/rana_dms.guide]
+if {$overflow > 0} {
+  error "the global route leaves $overflow gcell edges short of tracks, see $congestion_report"
 }
 
 # Stop unless setup is nearly met on the global routes

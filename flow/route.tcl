@@ -7,11 +7,14 @@ set_propagated_clock [all_clocks]
 
 set_route_resources
 
-# Route, keeping any overflow for the report
-# An empty report stands for a clean route, whose report file would hold an earlier try's overflow.
+# Route once in the router's own net order, and stop on any overflow
+# The report lists the gcell edges short of tracks and is empty for a clean route. The headroom file keeps
+# the free tracks of every gcell, clean or not.
 set congestion_report $::env(OUT)/congestion.rpt
-if {[route_globally $congestion_report $::env(OUT)/rana_dms.guide] >= 0} {
-  close [open $congestion_report w]
+set overflow [route_globally $congestion_report $::env(OUT)/rana_dms.guide]
+write_gcell_headroom $::env(OUT)/headroom.txt
+if {$overflow > 0} {
+  error "the global route leaves $overflow gcell edges short of tracks, see $congestion_report"
 }
 
 # Stop if the router's gcells differ from those that the floorplan set the band against

@@ -81,28 +81,81 @@ proc set_route_resources {} {
   set_global_routing_layer_adjustment Metal5 0.05
 }
 
-# Route globally, with another net order while an edge overflows
-# The floorplan and placement keep the channel mouths clear, but a placement can still leave a gcell beside
-# a TopMetal1 strap in the lane logic a track or two short; another net order routes round it.
-# The router keeps its overflow as markers in the database, so those of an earlier try go first. Returns
-# the seed of the clean route, or -1.
+# Route globally in the router's own net order, and count the gcell edges left short of tracks
+# The router keeps them as markers in the database and in the report, and its gcell grid holds the usage
+# and capacity of every gcell on every layer. Both are counted, and the larger count is returned, so a
+# route is clean only when both agree. The net order stays the router's own: another order only moves a
+# shortage of a track or two to other gcells, and the floorplan and grid leave that headroom instead.
 proc route_globally {report guides} {
   set block [ord::get_db_block]
-  for {set seed 0} {$seed < 8} {incr seed} {
-    if {$seed > 0} {
-      set_global_routing_random -seed $seed
-    }
-    set markers [$block findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} {
-      odb::dbMarkerCategory_destroy $markers
-    }
-    global_route -allow_congestion -congestion_report_file $report -guide_file $guides
-    set markers [$block findMarkerCategory "Global route"]
-    if {$markers eq "NULL" || [$markers getMarkerCount] == 0} {
-      puts "global route: no overflow with net order $seed"
-      return $seed
-    }
-    puts "global route: overflow with net order $seed"
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
   }
-  return -1
+  file delete -force $report
+  global_route -allow_congestion -congestion_report_file $report -guide_file $guides
+  if {![file exists $report]} {
+    close [open $report w]
+  }
+  set markers [$block findMarkerCategory "Global route"]
+  set marked [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+  set short [gcells_short_of_tracks]
+  puts "global route: $marked gcell edges marked short of tracks, $short gcells over capacity in the grid"
+  return [expr {max($marked, $short)}]
+}
+
+# Count the gcells whose usage exceeds their capacity on any routing layer
+proc gcells_short_of_tracks {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "the router left no gcell grid, so its overflow cannot be counted"
+  }
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set short 0
+  foreach layer [routing_layers] {
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        if {[$grid getUsage $layer $x $y] > [$grid getCapacity $layer $x $y]} {
+          incr short
+        }
+      }
+    }
+  }
+  return $short
+}
+
+# List the signal routing layers, lowest first
+proc routing_layers {} {
+  set layers {}
+  set inside 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} { set inside 1 }
+    if {$inside} { lappend layers $layer }
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+  }
+  return $layers
+}
+
+# Write the free tracks of every gcell, for the headroom report
+# One line gives the gcell grid's lower edges in x and in y, in database units, and then one line for each
+# routing layer and gcell column: the capacity less the usage (reserve, blockages and wires) of each gcell
+# from south to north.
+proc write_gcell_headroom {file_name} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set out [open $file_name w]
+  puts $out "grid [llength $xs] [llength $ys] x $xs y $ys"
+  foreach layer [routing_layers] {
+    for {set x 0} {$x < [llength $xs]} {incr x} {
+      set free {}
+      for {set y 0} {$y < [llength $ys]} {incr y} {
+        lappend free [expr {int([$grid getCapacity $layer $x $y] - [$grid getUsage $layer $x $y])}]
+      }
+      puts $out "[$layer getName] $x $free"
+    }
+  }
+  close $out
 }
