@@ -172,9 +172,11 @@ selected on the command line (for example ``+test=mapswap``).
        19.2 mV, and sign-off's IR check on the routed layout read 28 mV
        (2.33%) on ``VDD`` and 25.6 mV (2.14%) on ``VSS`` at 78 mW.
      - High
-     - TopMetal1 straps 10 um wide, an 8 um ring, and 5 um Metal5 straps
-       across the logic band joined only up to TopMetal1, so they form no via
-       walls. Sign-off now reads 9.84 mV (0.82%) at 69.8 mW.
+     - TopMetal1 straps 10 um wide, an 8 um ring, and Metal5 straps across
+       the logic band joined only up to TopMetal1, so they form no via walls.
+       Sign-off read 9.84 mV (0.82%) at 69.8 mW with 5 um straps (run 007),
+       and 12.2 mV (1.02%) with the 2.5 um straps that leave the global route
+       its headroom (run 008).
      - Sign-off IR check on the full-load workload
    * - AR-2
      - In the same model the corner taps drive 11 to 12 mA into the 5 um Metal5
@@ -184,7 +186,7 @@ selected on the command line (for example ``+test=mapswap``).
      - High
      - The wider ring and straps, the Metal5 straps, and tap pins of 8 um at
        the corners and 10 um at the centre. Every strap and via is now within
-       its limit, the rails at 32% at most on the final layout.
+       its limit, the rails at 47% at most on the final layout (run 008).
      - Own strap current check on sign-off's current files
    * - AR-3
      - The specification still said that Metal5 straps feed the logic band.

@@ -707,8 +707,12 @@ stripes lie. Metal5 straps cross the unturned map macros' upright Metal4 pins.
 ``VDDARRAY!`` joins ``VDD``.
 
 The Metal1 rails reach the TopMetal1 straps by via stacks of three cuts in a
-row. Horizontal Metal5 straps, 5 um wide and one per net every 83.16 um, cross
-the logic band and join the TopMetal1 straps only, never the rails below. The
+row. Horizontal Metal5 straps, 2.5 um wide and one per net every 83.16 um, cross
+the logic band and join the TopMetal1 straps only, never the rails below. They
+end 100 um below the line-memory band's keep-out, where the read buses turn
+toward the window. A strap closes the Metal5 tracks of its gcell row, and at
+5 um wide and up to the band the straps left the global route a track short
+beside the lanes and below the channel mouths in some placements (run 008). The
 plan had Metal5 straps joined down to the rails, but such a strap over a rail of
 its own net forms a continuous wall of via stacks that closes Metal2 to Metal4
 to vertical wires along the whole width of the core (11,189 tracks of
