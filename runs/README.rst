@@ -91,3 +91,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 693,934
+   * - 008, Metal5 straps of 2.5 um, one net order
+     - GDS, sign-off timing, electrical, routing, grid, IR
+     - +0.770
+     - 0
+     - +0.091
+     - 0
+     - not run
+     - 692,818
