@@ -83,9 +83,9 @@ proc set_route_resources {} {
 
 # Route globally in the router's own net order, and count the gcell edges left short of tracks
 # The router keeps them as markers in the database and in the report, and its gcell grid holds the usage
-# and capacity of every gcell on every layer. Both are counted, and the larger count is returned, so a
-# route is clean only when both agree. The net order stays the router's own: another order only moves a
-# shortage of a track or two to other gcells, and the floorplan and grid leave that headroom instead.
+# and capacity of every gcell on every layer. Both are counted and the larger count is returned, so a
+# route is clean only when both are zero. The net order stays the router's own: another order only moves
+# a shortage of a track or two to other gcells, and the floorplan and grid leave that headroom instead.
 proc route_globally {report guides} {
   set block [ord::get_db_block]
   set markers [$block findMarkerCategory "Global route"]
@@ -134,6 +134,9 @@ proc routing_layers {} {
     if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} { set inside 1 }
     if {$inside} { lappend layers $layer }
     if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+  }
+  if {[llength $layers] == 0} {
+    error "no routing layer from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
   }
   return $layers
 }
