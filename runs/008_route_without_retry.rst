@@ -88,8 +88,15 @@ unchanged.
      - not run
      - 8 of 8
      - clean
+   * - 5
+     - not run
+     - 4 of 8
+     - clean
 
-The seed is the placer's own (``make route PLACE_SEED=N``, default 1). Seed 3
+The seed is the placer's own (``make route PLACE_SEED=N``, default 1). Orders
+4 to 7 of seed 5 left one to three gcells short on Metal3, in the strap column
+at x = 950.3 um in lane 0 and once beside the strap at x = 1117.9 um below the
+band. Seed 3
 still overflows in its own order, by one track in two gcells of lane 1 beside
 the straps at x = 1494.9 and 1536.8 um, and the route stage stops there with
 its report and map, as it must.
