@@ -275,6 +275,9 @@ clearance in place and 5 um Metal5 straps unless stated.
 * With the 2.5 um straps, Metal3 and Metal5 tracks moved 0.05 um onto the
   rails' centre lines, so that a stack's landing is nearer one horizontal
   track than two: 5, 7 and 0 clean orders, seed 2 overflowing in its own order.
+* With the 2.5 um straps, one TopVia1 cut in each rail stack instead of three,
+  which lands on 0.62 um of Metal5 instead of 2.3 um: seeds 1, 3 and 5 had 7,
+  4 and 1 clean orders against 8, 4 and 4, seed 5 overflowing in its own order.
 
 Not checked
 ===========
