@@ -282,9 +282,13 @@ clearance in place and 5 um Metal5 straps unless stated.
 Not checked
 ===========
 
-DRC, LVS, antennas, power and the rest of sign-off were not run on the new
-layout, and the README's results still come from run 007. Only two seeds
-beside the main one were placed on the old grid, and seed 3 still overflows on
-the new one. The strap columns' vertical headroom is unchanged.
-The clock tree was built again for each placement by the unchanged clock
-stage, and its level count (21 or 22) was not judged here.
+DRC, LVS, antennas, power, equivalence of the new placed netlist, the early
+check and the rest of sign-off were not run on the new layout, and the README's
+results still come from run 007. Only seeds 2 and 3 beside the main one were
+placed on the old grid, only seed 1 went past the global route, and seeds 3 and
+5 still overflow in some orders on the new grid, seed 3 in its own. The strap
+columns' vertical headroom is unchanged. The clock tree was built again for
+each placement by the unchanged clock stage, and its level count (21 or 22) was
+not judged here. The headroom figures count the router's own capacity model,
+whose reserve and blockages were read from its gcell grid and not derived
+independently.
