@@ -6,6 +6,7 @@ SHELL := bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/layout.mk
 include flow/config.mk
 
 DESIGN := rana_dms
@@ -26,11 +27,13 @@ export THREADS
 all: final timing
 
 # Content stamps
-# A stage's stamp lists the checksums of its inputs and is rewritten only when they change. Each stage
-# depends on its stamp, so it is redone when an input's content changes and never for a date alone.
+# A stage's stamp lists the checksums of its inputs, and the settings from the command line that the stage
+# takes (STAMP_SETTINGS, private to that stamp so that the stages before it keep theirs). It is rewritten
+# only when they change. Each stage depends on its stamp, so it is redone when an input's content or a
+# setting changes and never for a date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); $(if $(STAMP_SETTINGS),echo "settings: $(STAMP_SETTINGS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -65,7 +68,9 @@ PLACED_DB := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 place: $(PLACED_DB)
-$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl $(LAYOUT_SOURCES) FORCE
+$(BUILD)/place/inputs.sha256: private STAMP_SETTINGS = $(PLACE_OPTIONS)
+$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl tools/layout.mk \
+  $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(PLACED_DB): $(BUILD)/place/inputs.sha256
 	IN=$(BUILD)/floorplan OUT=$(@D) CORNERS=slow $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
@@ -84,11 +89,17 @@ ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
 route: $(ROUTED_DB)
 $(BUILD)/route/inputs.sha256: $(CLOCK_DB) flow/route.tcl $(LAYOUT_SOURCES) FORCE
 	$(stamp)
+# The route stage stops on any overflow. Its congestion map is then drawn over the clock stage's layout,
+# which holds the same macros.
+CONGESTION_MAP = python3 scripts/congestion_map.py $(1) $(BUILD)/route/congestion.rpt $(BUILD)/route/congestion.png \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 $(ROUTED_DB): $(BUILD)/route/inputs.sha256
-	IN=$(BUILD)/clock OUT=$(@D) CORNERS=slow $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	IN=$(BUILD)/clock OUT=$(@D) CORNERS=slow $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log || \
+	  { $(call CONGESTION_MAP,$(BUILD)/clock/$(DESIGN).def); \
+	    python3 scripts/route_headroom.py $(BUILD)/clock/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt; exit 1; }
 	$(written)
-	python3 scripts/congestion_map.py $(BUILD)/route/$(DESIGN).def $(@D)/congestion.rpt $(@D)/congestion.png \
-	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(call CONGESTION_MAP,$(BUILD)/route/$(DESIGN).def)
+	python3 scripts/route_headroom.py $(BUILD)/route/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt
 
 DETAIL_DB := $(BUILD)/detail_route/$(DESIGN).odb
 detail_route: $(DETAIL_DB)
