@@ -11,8 +11,10 @@ handling after the first fixes. Rows AR-1 to AR-7 come from reviewing the
 changes that the implementation made to the plan: the pipeline of nine
 clocks, the grid without Metal5 straps in the logic band, the clustered clock
 gates, and the settings, window and reset changes. Row AR-8 was found by the
-own clock check on the final layout. The testbench runs are named as they are
-selected on the command line (for example ``+test=mapswap``).
+own clock check on the final layout. Row AR-9 comes from reading the global
+route change of run 008 (one net order, narrower Metal5 straps kept clear of the
+line memory band) against the specification. The testbench runs are named as
+they are selected on the command line (for example ``+test=mapswap``).
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,38 @@ selected on the command line (for example ``+test=mapswap``).
        50 ps before the registers' mean gets buffers until it does not (31 in
        all), which brings the skew to 0.37 ns.
      - Own clock check on the final layout with extracted parasitics
+   * - AR-9
+     - The global route kept the first of eight net orders that routed clean,
+       so a shortage of one track beside the TopMetal1 straps and below the
+       channel mouths passed unseen. Placement seed 3 overflowed in all eight
+       orders, seeds 1 and 2 in two each. The grid change that frees those
+       tracks keeps the logic band's Metal5 straps 100 um clear of the line
+       memory band's keep-out, and both centre taps lie 54 um below it. The
+       ``VDD`` strap through the centre tap, the most loaded Metal5 strap of
+       run 007 (3.1 mA), is gone, and the nearest straps run 85 um (``VDD``)
+       and 127 um (``VSS``) from the taps. On the main layout the worst rail
+       current rose from 31.9% to 46.8% of its limit beside the centre taps,
+       the via stacks from 15.0% to 20.5%, and the drop from 0.82% to 1.02%.
+       The strap columns still keep about 5 vertical tracks fewer than the
+       others, with 14 to 26 gcells left without one in each seed, and
+       seed 3 still overflows by one Metal3 track in two gcells of its lane
+       logic beside the straps.
+     - Medium
+     - The route stage routes once in the router's own net order, counts both
+       the router's overflow markers and the gcells over capacity in its grid,
+       writes the free tracks of every gcell, and stops on any overflow.
+       Metal5 straps of 2.5 um with the 100 um clearance route the frozen
+       netlist clean in that order in four of five placement seeds, the main
+       layout among them. The drop and the strap currents stay within the
+       specification's limits, so no strap is put back at the centre taps.
+       The clustered clock gates sit in the same strip, their top row 90 um
+       below the keep-out, so a change to the clock trunk is judged against
+       this margin.
+       A placement that overflows, such as seed 3, stops the flow. DRC, LVS
+       and antennas have not been run on the changed grid.
+     - Route stage stop, shown on the old grid's seed 3 placement; route
+       headroom report; sign-off routing, slack, electrical, grid and IR
+       checks and own strap current check on the main layout (run 008)
 
 The review also worked through the macro area and band arithmetic, the line
 store's access schedule and its read-before-write order, padding at the

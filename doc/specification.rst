@@ -634,8 +634,9 @@ clock root.
      - Register port, ``clk_cfg``, ``rst_cfg_n``, test ports
      - 99
 
-Signals route on Metal1 to Metal5. The supply grid uses Metal5 (ring and map
-memories only) and TopMetal1. TopMetal2 belongs to the chip and is not used.
+Signals route on Metal1 to Metal5. The supply grid uses Metal5 (the ring, the
+straps over the map memories and the logic band's straps) and TopMetal1.
+TopMetal2 belongs to the chip and is not used.
 
 Clock tree
 ----------
@@ -708,17 +709,21 @@ stripes lie. Metal5 straps cross the unturned map macros' upright Metal4 pins.
 
 The Metal1 rails reach the TopMetal1 straps by via stacks of three cuts in a
 row. Horizontal Metal5 straps, 2.5 um wide and one per net every 83.16 um, cross
-the logic band and join the TopMetal1 straps only, never the rails below. They
-end 100 um below the line-memory band's keep-out, where the read buses turn
-toward the window. A strap closes the Metal5 tracks of its gcell row, and at
-5 um wide and up to the band the straps left the global route a track short
-beside the lanes and below the channel mouths in some placements (run 008). The
-plan had Metal5 straps joined down to the rails, but such a strap over a rail of
-its own net forms a continuous wall of via stacks that closes Metal2 to Metal4
-to vertical wires along the whole width of the core (11,189 tracks of
-global-route overflow with them). Without any Metal5 in the logic band, current
-spread sideways only through the rails and the ring, and the static drop was
-2.3% (see the design review, AR-1). The Metal5 straps joined only upwards give
+the logic band and join the TopMetal1 straps only, never the rails below. None
+lies within 100 um of the line-memory band's keep-out, where the read buses
+turn toward the window, and the highest runs 138 um below it. The centre taps
+lie 54 um below the keep-out, 85 um (``VDD``) and 127 um (``VSS``) from the
+nearest Metal5 strap, and the rails beside them carry the largest share of
+their current limit (run 008). A strap closes part of the Metal5 tracks of its
+gcell row (12 of 17 at 5 um, 6 at 2.5 um), and at 5 um wide and up to the band
+the straps left the global route a track short beside the lanes and below the
+channel mouths in some placements (run 008). The plan had Metal5 straps joined
+down to the rails, but such a strap over a rail of its own net forms a
+continuous wall of via stacks that closes Metal2 to Metal4 to vertical wires
+along the whole width of the core (11,189 tracks of global-route overflow with
+them). Without any Metal5 in the logic band, current spread sideways only
+through the rails and the ring, and the static drop was 2.3% (see the design
+review, AR-1). The Metal5 straps joined only upwards give
 the sideways path without the walls.
 
 Each rail has five TopMetal1 tap pins, at the four corners and at the centre,

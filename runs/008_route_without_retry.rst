@@ -17,7 +17,8 @@ The clock-stage database of each placement was routed in all eight net orders
 (order 0 is the router's own), and the router's gcell grid was read after each
 route. A gcell counts as short when its usage (reserve, blockages and wires)
 exceeds its tracks on a layer. The grid's count agreed with the router's
-overflow markers in every one of the 56 routes.
+overflow markers in every one of the 64 routes (seeds 1 to 3 on the old grid,
+seeds 1 to 5 on the new one).
 
 .. list-table:: Gcells short by one track, old grid
    :header-rows: 1
@@ -96,10 +97,10 @@ unchanged.
 The seed is the placer's own (``make route PLACE_SEED=N``, default 1). Orders
 4 to 7 of seed 5 left one to three gcells short on Metal3, in the strap column
 at x = 950.3 um in lane 0 and once beside the strap at x = 1117.9 um below the
-band. Seed 3
-still overflows in its own order, by one track in two gcells of lane 1 beside
-the straps at x = 1494.9 and 1536.8 um, and the route stage stops there with
-its report and map, as it must.
+band. Seed 3 still overflows in its own order, by one track in two gcells of
+lane 0 beside the straps at x = 1494.9 and 1536.8 um (this placement puts lane 0
+east of the window, where seeds 1 and 5 put lane 1), and the route stage stops
+there with its report and map, as it must.
 
 Headroom
 ========
@@ -252,7 +253,11 @@ sign-off's current files. All of them passed.
 
 Less Metal5 across the logic band carries less of the taps' current sideways,
 so the rails and stacks near the centre tap carry more, and the drop rises by
-2.4 mV. It stays 0.58 points within the limit.
+2.4 mV. It stays 0.58 points within the limit. The centre taps lie 54 um below
+the band's keep-out, so the clearance removes the three straps nearest them,
+among them the ``VDD`` strap through the centre tap, which carried 3.1 mA in
+run 007. The nearest Metal5 straps now run 85 um (``VDD``) and 127 um
+(``VSS``) south of the centre taps.
 
 Tried and dropped
 =================
