@@ -135,8 +135,8 @@ proc routing_layers {} {
     if {$inside} { lappend layers $layer }
     if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
   }
-  if {[llength $layers] == 0} {
-    error "no routing layer from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  if {[llength $layers] == 0 || [[lindex $layers end] getName] ne $::env(MAX_ROUTING_LAYER)} {
+    error "no routing layers from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
   }
   return $layers
 }

@@ -38,15 +38,20 @@ def read_layout(path):
 def read_headroom(path, units):
     free = {}
     xs = ys = None
-    for line in open(path):
+    for number, line in enumerate(open(path), start=1):
         words = line.split()
-        if words[0] == "grid":
-            columns, rows = int(words[1]), int(words[2])
-            xs = numpy.array([int(w) for w in words[4:4 + columns]]) / units
-            ys = numpy.array([int(w) for w in words[5 + columns:5 + columns + rows]]) / units
-        else:
-            layer, column = words[0], int(words[1])
-            free.setdefault(layer, numpy.zeros((len(xs), len(ys)), int))[column, :] = [int(w) for w in words[2:]]
+        try:
+            if words[0] == "grid":
+                columns, rows = int(words[1]), int(words[2])
+                xs = numpy.array([int(w) for w in words[4:4 + columns]]) / units
+                ys = numpy.array([int(w) for w in words[5 + columns:5 + columns + rows]]) / units
+                if len(xs) != columns or len(ys) != rows:
+                    raise ValueError("short grid line")
+            else:
+                layer, column = words[0], int(words[1])
+                free.setdefault(layer, numpy.zeros((len(xs), len(ys)), int))[column, :] = [int(w) for w in words[2:]]
+        except (IndexError, ValueError, TypeError) as error:
+            fail(f"{path} line {number} cannot be read ({error})")
     if xs is None or any(layer not in free for layer in VERTICAL + HORIZONTAL):
         fail(f"{path} lacks the grid or a layer")
     return xs, ys, free
