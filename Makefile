@@ -287,10 +287,12 @@ include flow/handoff.mk
 # The command judges the layout first, then the own checks run on the same layout and netlist, and the
 # hand-off views are built and read back. Every part runs even after another has failed, and the target
 # fails if any did.
+# SIGNOFF_FLAGS passes options to the command, such as --record, which rewrites runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check power-check grid-check || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
