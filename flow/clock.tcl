@@ -5,34 +5,370 @@ read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
 set_routing_resources
 estimate_parasitics -placement
 
-# Build both trees from their ports
-# The pixel clock's gates stand together under the middle of the line memory band, so the tree runs one
-# buffered trunk from the southwest port to them and balances the gated branches below. The kit's fan-out
-# limit of 8 holds on clock nets too, so no leaf buffer drives more than 8 sinks, and the trunk gets a buffer
-# at least every 150 um. The skew bound is below the plan's 0.5 ns on purpose: at 0.45 ns the builder left
-# the memories' clock pins 0.5 ns ahead of the registers, and at 0.3 ns it balances them as well.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read a cell's delay and slew tables and its input capacitance from the slow-corner Liberty
+# Each table is {slews loads rows} in ns and pF, averaged over the rising and falling output.
+set slow_liberty [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib]
+set liberty_text [read $slow_liberty]
+close $slow_liberty
+
+proc liberty_table {section kind} {
+  set pattern [string map [list KIND $kind] {KIND \([^)]*\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^;]*)\);}]
+  if {![regexp $pattern $section -> slews loads values]} {
+    error "no $kind table in the Liberty section [string range $section 0 40]"
+  }
+  set slews [lmap value [split $slews ,] { string trim $value }]
+  set loads [lmap value [split $loads ,] { string trim $value }]
+  set numbers [regexp -all -inline {[0-9][0-9.eE+-]*} $values]
+  set rows {}
+  for {set row 0} {$row < [llength $slews]} {incr row} {
+    lappend rows [lrange $numbers [expr {$row * [llength $loads]}] [expr {($row + 1) * [llength $loads] - 1}]]
+  }
+  list $slews $loads $rows
+}
+
+proc liberty_cell {name} {
+  set start [string first "cell ($name)" $::liberty_text]
+  if {$start < 0} {
+    error "cell $name is missing from the slow-corner Liberty"
+  }
+  set end [string first "\n  cell (" $::liberty_text [expr {$start + 1}]]
+  set section [string range $::liberty_text $start [expr {$end < 0 ? "end" : $end}]]
+  if {![regexp {pin \((\w+)\) \{\s*direction : "input";[^\}]*\scapacitance : ([0-9.eE+-]+);} $section -> pin input_load]} {
+    error "no input pin capacitance for $name"
+  }
+  set tables {}
+  foreach kind {cell_rise cell_fall rise_transition fall_transition} {
+    dict set tables $kind [liberty_table $section $kind]
+  }
+  dict set tables input_load $input_load
+  return $tables
+}
+
+# Interpolate a table, extending its end segments
+proc table_value {table slew load} {
+  lassign $table slews loads rows
+  set row [bracket $slews $slew]
+  set column [bracket $loads $load]
+  set slew_share [expr {($slew - [lindex $slews $row]) / ([lindex $slews $row+1] - [lindex $slews $row])}]
+  set load_share [expr {($load - [lindex $loads $column]) / ([lindex $loads $column+1] - [lindex $loads $column])}]
+  set low [expr {[lindex $rows $row $column] * (1 - $load_share) + [lindex $rows $row $column+1] * $load_share}]
+  set high [expr {[lindex $rows $row+1 $column] * (1 - $load_share) + [lindex $rows $row+1 $column+1] * $load_share}]
+  expr {$low * (1 - $slew_share) + $high * $slew_share}
+}
+
+proc bracket {axis value} {
+  for {set index 0} {$index < [llength $axis] - 2} {incr index} {
+    if {$value < [lindex $axis $index+1]} break
+  }
+  return $index
+}
+
+proc cell_delay {tables slew load} {
+  expr {([table_value [dict get $tables cell_rise] $slew $load] + [table_value [dict get $tables cell_fall] $slew $load]) / 2}
+}
+
+proc cell_slew {tables slew load} {
+  expr {([table_value [dict get $tables rise_transition] $slew $load] + [table_value [dict get $tables fall_transition] $slew $load]) / 2}
+}
+
+# Time one stage of a line of equal buffers at a spacing, once its slew has settled
+# The wire is a distributed line: 0.38 rcL2 + 0.69 rLCin to its far end, and its slew adds to the
+# driver's as 2.2 times its Elmore delay.
+proc repeated_stage {tables spacing resistance capacitance} {
+  set input_load [dict get $tables input_load]
+  set load [expr {$input_load + $capacitance * $spacing}]
+  set wire_delay [expr {0.38 * $resistance * $capacitance * $spacing ** 2 + 0.69 * $resistance * $spacing * $input_load}]
+  set wire_slew [expr {2.2 * (0.5 * $resistance * $capacitance * $spacing ** 2 + $resistance * $spacing * $input_load)}]
+  set slew 0.1
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set delay [cell_delay $tables $slew $load]
+    set slew [expr {hypot([cell_slew $tables $slew $load], $wire_slew)}]
+  }
+  list [expr {$delay + $wire_delay}] $slew
+}
+
+# Read the clock wire's resistance and capacitance per micron from the platform's estimates
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_text [read $rc_file]
+close $rc_file
+if {![regexp {set_wire_rc -clock -resistance ([0-9.eE+-]+) -capacitance ([0-9.eE+-]+)} $rc_text -> wire_resistance wire_capacitance]} {
+  error "no clock wire values in setRC.tcl"
+}
+
+proc clock_arrival {pin} {
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+# Find the buffers that the flow may use, with their Liberty tables
+set buffers {}
+foreach cell [get_lib_cells -filter "is_buffer == 1 && dont_use == 0"] {
+  set name [get_name $cell]
+  if {![dict exists $buffers $name]} {
+    dict set buffers $name [liberty_cell $name]
+  }
+}
+
+# Choose the trunk buffer and its spacing
+# The trunk uses the buffer and spacing that carry the clock fastest per millimetre at the slow corner,
+# as the specification's clock tree section derives.
+set trunk_cell ""
+set trunk_speed Inf
+dict for {name tables} $buffers {
+  for {set spacing 100} {$spacing <= 1500} {incr spacing 25} {
+    lassign [repeated_stage $tables $spacing $wire_resistance $wire_capacitance] delay slew
+    set speed [expr {$delay / $spacing * 1000}]
+    if {$speed < $trunk_speed} {
+      lassign [list $name $spacing $speed $delay $slew] trunk_cell trunk_spacing trunk_speed trunk_delay trunk_slew
+    }
+  }
+}
+puts [format "clock trunk: %s every %d um, %.3f ns a stage, %.3f ns per mm, slew %.3f ns at each input" \
+  $trunk_cell $trunk_spacing $trunk_delay $trunk_speed $trunk_slew]
+
+# Find the pixel clock's gates and its ungated sinks on the port's net
+set gates {}
+set ungated {}
+foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+    lappend gates $inst
+  } else {
+    lappend ungated $pin
+  }
+}
+if {![llength $gates]} {
+  error "no clock gate hangs on clk_pix"
+}
+
+# Set the distribution point at the middle of the gate cluster
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+set gate_points [lmap gate $gates { center $gate }]
+set distribution [centroid $gate_points]
+
+# Insert one buffer ahead of the given pins and return its input pin
+proc insert_driver {cell pins location name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  lappend ::designed_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set designed_cells {}
+
+# Give the ungated sinks and the memory clock pins one driver at the distribution point
+set ungated_entry [insert_driver $trunk_cell $ungated $distribution clock_ungated]
+set ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $ungated_entry] -filter "direction == output"]]]
+
+# Drive the gates and the ungated driver through levels of at most eight loads
+# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each
+# driver serves neighbouring gates.
+set entries [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] [list $ungated_entry]]
+set distribution_levels 0
+while {[llength $entries] > 8} {
+  set groups [expr {int(ceil([llength $entries] / 8.0))}]
+  set size [expr {int(ceil([llength $entries] / double($groups)))}]
+  set placed [lsort -real -index 1 [lsort -real -index 0 [lmap pin $entries {
+    concat [center [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]] [list $pin]
+  }]]]
+  incr distribution_levels
+  set next {}
+  for {set start 0} {$start < [llength $placed]} {incr start $size} {
+    set group [lrange $placed $start [expr {$start + $size - 1}]]
+    set location [centroid [lmap item $group { lrange $item 0 1 }]]
+    lappend next [insert_driver $trunk_cell [lmap item $group { lindex $item 2 }] $location clock_distribution]
+  }
+  set entries $next
+}
+
+# Run the trunk from the port east along the south edge, then north to the distribution point
+# The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
+# ends at the distribution point. The path keeps clear of the map memories at the west edge.
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] / double($dbu) + 5.0}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+lassign $distribution end_x end_y
+set east [expr {abs($end_x - $start_x)}]
+set trunk_length [expr {$east + abs($end_y - $start_y)}]
+set segments [expr {max(1, int(ceil($trunk_length / $trunk_spacing)))}]
+set step [expr {$trunk_length / $segments}]
+set trunk_buffers [expr {$segments + 1}]
+for {set index $segments} {$index >= 0} {incr index -1} {
+  set along [expr {$index * $step}]
+  if {$along <= $east} {
+    set location [list [expr {$start_x + $along * ($end_x > $start_x ? 1 : -1)}] $start_y]
+  } else {
+    set location [list $end_x [expr {$start_y + ($along - $east) * ($end_y > $start_y ? 1 : -1)}]]
+  }
+  set entries [list [insert_driver $trunk_cell $entries $location clock_trunk]]
+}
+puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
+  $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
+puts "clock trunk: [llength $gates] gates and the ungated driver behind $distribution_levels distribution levels"
+
+# Give the configuration clock's ungated sinks a driver of their own at their middle
+# The port's net then holds the gates and that driver, and every branch below it can be delayed alone.
+set config_net [[$block findBTerm clk_cfg] getNet]
+set config_gates {}
+set config_ungated {}
+foreach iterm [$config_net getITerms] {
+  set inst [$iterm getInst]
+  if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+    lappend config_gates $inst
+  } else {
+    lappend config_ungated [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set config_points [lmap pin $config_ungated { center [$block findInst [get_full_name [get_cells -of_objects $pin]]] }]
+set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_points] clock_config_ungated]
+set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
+
+# Legalize the designed cells and hold them in place
+detailed_placement
+foreach inst $designed_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees below the gates, under the ungated driver and for the configuration clock
+# Only the listed nets get a tree, so the trunk stays as built. Each gate's net gets its own tree, since a
+# net behind a gate that is not listed gets none. The builder balances no tree against another, so the
+# branches are balanced below. The kit's fan-out limit of 8 holds on clock nets too, and a cell at least
+# every 150 um keeps the branches' edges sharp.
+set tree_nets [list $ungated_net]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach gate $config_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+lappend tree_nets $config_ungated_net [$config_net getName]
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3 -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_arrivals [lsort -real [lmap gate $gates { clock_arrival [get_pins [$gate getName]/CLK] }]]
+puts [format "clock trunk: the ungated driver clocked at %.3f ns, the gates at %.3f to %.3f ns" \
+  [clock_arrival $ungated_entry] [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 
 # Count port budgets from the tree's mean arrival from now on
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Collect the sinks below a net, with the cells on the way to each
+# Buffers, inverters and clock gates are cells of the tree; every other load is a sink.
+proc tree_cell {inst} {
+  set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]}
+}
+proc sinks_below {net {levels 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [dict merge $found [sinks_below [$output getNet] [expr {$levels + 1}]]]
+        }
+      }
+    } else {
+      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" $levels
+    }
+  }
+  return $found
+}
+
+
+# Find the earliest and latest arrival below each branch's entry pin
+proc branch_spread {entry} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $entry]]]
+  set arrivals {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach pin [dict keys [sinks_below [$output getNet]]] {
+        lappend arrivals [clock_arrival [get_pins $pin]]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no sink below [get_full_name $entry]"
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Nominal delay of each buffer, from a 0.1 ns slew into 10 fF
+set delays {}
+dict for {name tables} $buffers {
+  lappend delays [list $name [cell_delay $tables 0.1 0.01]]
+}
+set delays [lsort -real -index 1 $delays]
+set finest_cell [lindex $delays 0 0]
+
+# Delay the early branches of a clock until their middles meet the latest
+# Each round puts the slowest buffer that does not overshoot ahead of every entry pin still short of the
+# target, so a branch gets few cells for a large delay.
+proc balance_branches {clock entries tolerance} {
+  for {set round 1} {$round <= 8} {incr round} {
+    set middles {}
+    foreach entry $entries {
+      lassign [branch_spread $entry] earliest latest
+      lappend middles [expr {($earliest + $latest) / 2}]
+    }
+    set target [tcl::mathfunc::max {*}$middles]
+    set short 0
+    foreach entry $entries middle $middles {
+      set missing [expr {$target - $middle}]
+      if {$missing <= $tolerance} continue
+      set chosen ""
+      foreach candidate $::delays {
+        if {[lindex $candidate 1] <= $missing} { set chosen [lindex $candidate 0] }
+      }
+      if {$chosen eq ""} continue
+      set name [string map {. _ / _} [get_full_name [get_cells -of_objects $entry]]]_balance
+      set inst [insert_buffer -buffer_cell $chosen -load_pins $entry -buffer_name $name -net_name $name]
+      lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+      incr short
+    }
+    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, %d cells added" \
+      $clock $round [tcl::mathfunc::min {*}$middles] $target $short]
+    if {!$short} break
+    estimate_parasitics -placement
+  }
+}
+set balance_cells {}
+balance_branches clk_pix [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] [list $ungated_entry]] 0.04
+balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
+
 # Delay each memory clock pin to the registers' mean arrival
-# The builder gives the memories' clock pins short branches of their own. Once routed and extracted, those
-# pins were clocked 1.93 to 2.18 ns after the port and the registers 2.25 to 2.65 ns, 0.72 ns of skew, where
-# the placement estimate had shown 0.39 ns. Buffers ahead of each memory clock pin bring it up to the
+# The memories' clock pins hang on the ungated branch with short wires of their own. Once routed and
+# extracted, such pins were clocked 1.93 to 2.18 ns after the port and the registers 2.25 to 2.65 ns, where
+# the placement estimate had shown less. Buffers ahead of each memory clock pin bring it up to the
 # registers' mean arrival, where the routed registers spread least. The memory read path loses the added
 # delay, and the hold repair below pads the memory inputs for it.
-proc clock_arrival {pin} {
-  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
 set memory_clock_pins [get_pins -hierarchical */A_CLK]
 set total 0.0
 set registers 0
 foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
-  if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
   if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
   set total [expr {$total + [clock_arrival $pin]}]
   incr registers
@@ -49,8 +385,9 @@ set short [short_pins $memory_clock_pins $memory_clock_target]
 for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
   foreach pin $short {
     set macro [get_full_name [get_cells -of_objects $pin]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name memory_clock_delay \
-      -net_name [string map {. _} $macro]_clock
+    set inst [insert_buffer -buffer_cell $finest_cell -load_pins $pin -buffer_name memory_clock_delay \
+      -net_name [string map {. _} $macro]_clock]
+    lappend balance_cells [$block findInst [get_full_name $inst]]
   }
   estimate_parasitics -placement
   set short [short_pins $short $memory_clock_target]
@@ -58,6 +395,9 @@ for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
 foreach pin $memory_clock_pins early $early_arrivals {
   puts [format "memory clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $early [clock_arrival $pin]]
 }
+
+# Keep repair from resizing or removing the designed cells and the balance cells
+set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getName }]
 
 # Report the skew between registers joined by a path
 report_clock_skew
@@ -81,36 +421,80 @@ estimate_parasitics -placement
 puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns"
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
-# Judge both trees at the slow corner, macro clock pins included
-# A sink's arrival is taken midway between its early and late arrival, so the 5% derates do not count as
-# skew. The stage stops on an insertion delay over 3.0 ns or a skew over 0.6 ns.
-proc sink_arrivals {clock corner} {
-  set head "($clock ^) r "
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -rise_clock $clock] {
-    if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      error "no arrival of $clock at [get_full_name $pin]"
-    }
-    lappend arrivals [expr {($early + $late) / 2}]
-  }
-  return [lsort -real $arrivals]
-}
-set limits {insertion 3.0 skew 0.6}
-set failed 0
+# Count the cells from each clock port to each sink against the plan
+# The pixel clock's plan is the trunk, the distribution levels, and eleven cells for a gate or the ungated
+# driver and the branch below it, balance cells included. The specification's clock tree section derives
+# the eleven from the insertion budget. The configuration clock's plan is one level from the port, a gate
+# or driver, three cluster levels for its 153 sinks and one balance cell.
+set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 11}] clk_cfg 6]
+set failed {}
 foreach clock {clk_pix clk_cfg} {
-  set arrivals [sink_arrivals $clock slow]
-  set insertion [lindex $arrivals end]
-  set skew [expr {$insertion - [lindex $arrivals 0]}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "clock tree: %s %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-    $clock [llength $arrivals] [lindex $arrivals 0] $insertion $mean $skew]
-  if {$insertion > [dict get $limits insertion] || $skew > [dict get $limits skew]} { incr failed }
+  set levels [dict values [sinks_below [[$block findBTerm $clock] getNet]]]
+  set deepest [tcl::mathfunc::max {*}$levels]
+  set counts {}
+  foreach level $levels { dict incr counts $level }
+  puts "clock levels: $clock [llength $levels] sinks, [tcl::mathfunc::min {*}$levels] to $deepest cells from the port,\
+    planned at most [dict get $planned_levels $clock]; sinks by level: [lsort -integer -stride 2 $counts]"
+  if {$deepest > [dict get $planned_levels $clock]} {
+    lappend failed "$clock has $deepest levels, planned at most [dict get $planned_levels $clock]"
+  }
 }
-if {$failed} {
-  error "a clock tree is over its limits of [dict get $limits insertion] ns insertion or [dict get $limits skew] ns skew"
+
+# Judge both trees at the slow corner in every mode, memory clock pins included
+# Each mode's constraints are read into a mode of their own with a slow-corner scene, and the arrivals
+# come from that scene's report, since pin properties follow the first mode only. A sink's arrival is its
+# late arrival from the rising edge, as in the own clock check. Sinks behind gates that a mode holds closed
+# are not clocked in that mode. The flow's constraints are dropped by the first mode, so this comes last.
+set slow_libraries [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib \
+  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $library_corners slow sram].lib \
+  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $library_corners slow sram].lib]
+set limits {insertion 3.0 skew 0.6}
+set sink_pins {}
+foreach clock {clk_pix clk_cfg} {
+  dict set sink_pins $clock [dict keys [sinks_below [[$block findBTerm $clock] getNet]]]
+}
+foreach mode {func_full func_binned scan_shift} {
+  read_sdc -mode $mode constraints/rana_dms_$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+  set_scene ${mode}_slow
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock {clk_pix clk_cfg} {
+    set head "($clock ^) r "
+    set arrivals {}
+    set closed 0
+    foreach name [dict get $sink_pins $clock] {
+      with_output_to_variable text { report_arrival -scene ${mode}_slow -digits 4 [get_pins $name] }
+      set at [string first $head $text]
+      if {$at < 0} {
+        incr closed
+        continue
+      }
+      if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "arrival of $clock at $name not understood: $text"
+      }
+      lappend arrivals $late
+    }
+    if {![llength $arrivals]} {
+      lappend failed "$mode: $clock reaches no sink"
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set insertion [lindex $arrivals end]
+    set skew [expr {$insertion - [lindex $arrivals 0]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock tree: %s %s %d sinks, %d behind closed gates, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      $mode $clock [llength $arrivals] $closed [lindex $arrivals 0] $insertion $mean $skew]
+    if {$insertion > [dict get $limits insertion]} {
+      lappend failed [format "%s: %s insertion %.3f ns, at most %.1f ns" $mode $clock $insertion [dict get $limits insertion]]
+    }
+    if {$skew > [dict get $limits skew]} {
+      lappend failed [format "%s: %s skew %.3f ns, at most %.1f ns" $mode $clock $skew [dict get $limits skew]]
+    }
+  }
+}
+if {[llength $failed]} {
+  error "clock trees off their plan or over their limits: [join $failed {; }]"
 }
 
 write_db $::env(OUT)/rana_dms.odb
