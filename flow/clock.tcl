@@ -343,7 +343,7 @@ proc balance_branches {clock entries tolerance} {
         if {[lindex $candidate 1] <= $missing} { set chosen [lindex $candidate 0] }
       }
       if {$chosen eq ""} continue
-      set name [string map {. _ / _} [get_full_name [get_cells -of_objects $entry]]]_balance
+      set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $entry]] _]_balance
       set inst [insert_buffer -buffer_cell $chosen -load_pins $entry -buffer_name $name -net_name $name]
       lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
       incr short
@@ -386,7 +386,7 @@ for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
   foreach pin $short {
     set macro [get_full_name [get_cells -of_objects $pin]]
     set inst [insert_buffer -buffer_cell $finest_cell -load_pins $pin -buffer_name memory_clock_delay \
-      -net_name [string map {. _} $macro]_clock]
+      -net_name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock]
     lappend balance_cells [$block findInst [get_full_name $inst]]
   }
   estimate_parasitics -placement
