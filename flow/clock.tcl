@@ -90,12 +90,20 @@ proc repeated_stage {tables spacing resistance capacitance} {
   list [expr {$delay + $wire_delay}] $slew
 }
 
-# Read the clock wire's resistance and capacitance per micron from the platform's estimates
+# Read the resistance and capacitance per micron of the trunk's layers from the platform's estimates
+# The trunk and the spokes are routed on Metal4 and Metal5, so a wire's values are the mean of the two.
+set trunk_layers {Metal4 Metal5}
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
-if {![regexp {set_wire_rc -clock -resistance ([0-9.eE+-]+) -capacitance ([0-9.eE+-]+)} $rc_text -> wire_resistance wire_capacitance]} {
-  error "no clock wire values in setRC.tcl"
+set wire_resistance 0.0
+set wire_capacitance 0.0
+foreach layer $trunk_layers {
+  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
+    error "no values for $layer in setRC.tcl"
+  }
+  set wire_resistance [expr {$wire_resistance + $resistance / [llength $trunk_layers]}]
+  set wire_capacitance [expr {$wire_capacitance + $capacitance / [llength $trunk_layers]}]
 }
 
 proc clock_arrival {pin} {
@@ -174,30 +182,122 @@ proc insert_driver {cell pins location name} {
 }
 set designed_cells {}
 
-# Give the ungated sinks and the memory clock pins one driver at the distribution point
-set ungated_entry [insert_driver $trunk_cell $ungated $distribution clock_ungated]
-set ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $ungated_entry] -filter "direction == output"]]]
-
-# Drive the gates and the ungated driver through levels of at most eight loads
-# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each
-# driver serves neighbouring gates.
-set entries [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] [list $ungated_entry]]
-set distribution_levels 0
-while {[llength $entries] > 8} {
-  set groups [expr {int(ceil([llength $entries] / 8.0))}]
-  set size [expr {int(ceil([llength $entries] / double($groups)))}]
-  set placed [lsort -real -index 1 [lsort -real -index 0 [lmap pin $entries {
-    concat [center [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]] [list $pin]
-  }]]]
-  incr distribution_levels
-  set next {}
-  for {set start 0} {$start < [llength $placed]} {incr start $size} {
-    set group [lrange $placed $start [expr {$start + $size - 1}]]
-    set location [centroid [lmap item $group { lrange $item 0 1 }]]
-    lappend next [insert_driver $trunk_cell [lmap item $group { lindex $item 2 }] $location clock_distribution]
-  }
-  set entries $next
+# Gather sinks into groups of neighbours
+# A group holds the sinks within 250 um of its first member, in order from west to east.
+proc pin_point {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
+proc sink_groups {pins} {
+  set groups {}
+  foreach item [lsort -real -index 0 [lmap pin $pins { concat [pin_point $pin] [list $pin] }]] {
+    lassign $item x y pin
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 250} {
+        lset groups $index end+1 $item
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $item]
+    }
+  }
+  return $groups
+}
+
+# Find a point along the path east or west first, then north or south
+proc path_point {from to along} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set across [expr {abs($to_x - $from_x)}]
+  if {$along <= $across} {
+    return [list [expr {$from_x + $along * ($to_x >= $from_x ? 1 : -1)}] $from_y]
+  }
+  list $to_x [expr {$from_y + ($along - $across) * ($to_y >= $from_y ? 1 : -1)}]
+}
+
+# Give each group of sinks a driver at its middle, behind a spoke of trunk buffers from the origin
+# The spoke takes the trunk's spacing and starts with a buffer at the origin, unless the group lies within
+# 150 um of it. Returns the spokes' entry pins and the nets of the group drivers.
+proc spokes {pins origin} {
+  set entries {}
+  set nets {}
+  foreach group [sink_groups $pins] {
+    set middle [centroid [lmap item $group { lrange $item 0 1 }]]
+    set entry [insert_driver $::trunk_cell [lmap item $group { lindex $item 2 }] $middle clock_group]
+    lappend ::group_entries $entry
+    lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $entry] -filter "direction == output"]]]
+    set length [expr {abs([lindex $middle 0] - [lindex $origin 0]) + abs([lindex $middle 1] - [lindex $origin 1])}]
+    if {$length > 150} {
+      set segments [expr {int(ceil($length / $::trunk_spacing))}]
+      for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+        set entry [insert_driver $::trunk_cell [list $entry] [path_point $origin $middle [expr {$length * $index / $segments}]] clock_spoke]
+      }
+    }
+    lappend entries $entry
+  }
+  list $entries $nets
+}
+
+# Drive a list of entry pins through levels of at most eight loads
+# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each
+# driver serves neighbours. Returns the remaining entries, at most eight, and the number of levels.
+proc fan_out_levels {entries name} {
+  set levels 0
+  while {[llength $entries] > 8} {
+    set groups [expr {int(ceil([llength $entries] / 8.0))}]
+    set size [expr {int(ceil([llength $entries] / double($groups)))}]
+    set placed [lsort -real -index 1 [lsort -real -index 0 [lmap pin $entries {
+      concat [center [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]] [list $pin]
+    }]]]
+    incr levels
+    set next {}
+    for {set start 0} {$start < [llength $placed]} {incr start $size} {
+      set group [lrange $placed $start [expr {$start + $size - 1}]]
+      set location [centroid [lmap item $group { lrange $item 0 1 }]]
+      lappend next [insert_driver $::trunk_cell [lmap item $group { lindex $item 2 }] $location $name]
+    }
+    set entries $next
+  }
+  list $entries $levels
+}
+
+# Carry the clock below each gate to its groups of registers by spokes
+# The gates stand at the distribution point, up to 1.6 mm from their registers. The tree builder crossed
+# that distance with a cell every 150 um and padded the far branches, 11 to 14 levels below a gate, and
+# the depth changed with the placement. Spokes of trunk buffers cross it instead, so the builder only
+# builds the small tree of each group.
+set group_nets {}
+set group_entries {}
+set spoke_levels 0
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [spokes $loads [center $gate]] gate_entries nets
+  lassign [fan_out_levels $gate_entries clock_gate_fanout] gate_entries levels
+  set spoke_levels [expr {max($spoke_levels, $levels)}]
+  lappend group_nets {*}$nets
+}
+
+# Carry the clock from the distribution point to the ungated sinks and the memory clock pins by spokes
+# These sinks lie all over the die, from the map memories at the west edge to the line memories and the
+# lanes' far ends. One tree over all of them from the distribution point took 9 to 20 levels, as the
+# placement moved its farthest sinks, and set the depth that every gated branch was then padded to.
+lassign [spokes $ungated $distribution] ungated_entries nets
+lappend group_nets {*}$nets
+puts "clock trunk: [llength $gates] gates and [llength $ungated_entries] ungated spokes, [llength $group_nets] groups of sinks"
+
+# Drive the gates and the ungated spokes through levels of at most eight loads
+lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries] clock_distribution] \
+  entries distribution_levels
 
 # Run the trunk from the port east along the south edge, then north to the distribution point
 # The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
@@ -223,7 +323,7 @@ for {set index $segments} {$index >= 0} {incr index -1} {
 }
 puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
   $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
-puts "clock trunk: [llength $gates] gates and the ungated driver behind $distribution_levels distribution levels"
+puts "clock trunk: $distribution_levels distribution levels, up to $spoke_levels fan-out levels below a gate"
 
 # Give the configuration clock's ungated sinks a driver of their own at their middle
 # The port's net then holds the gates and that driver, and every branch below it can be delayed alone.
@@ -242,31 +342,57 @@ set config_points [lmap pin $config_ungated { center [$block findInst [get_full_
 set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_points] clock_config_ungated]
 set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
 
+# Route the designed nets on the trunk's layers
+set designed_nets {}
+foreach inst $designed_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend designed_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_net_routing -layers [join $trunk_layers -] [get_nets $designed_nets]
+
 # Legalize the designed cells and hold them in place
 detailed_placement
 foreach inst $designed_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the trees below the gates, under the ungated driver and for the configuration clock
-# Only the listed nets get a tree, so the trunk stays as built. Each gate's net gets its own tree, since a
-# net behind a gate that is not listed gets none. The builder balances no tree against another, so the
-# branches are balanced below. The kit's fan-out limit of 8 holds on clock nets too, and a cell at least
-# every 150 um keeps the branches' edges sharp.
-set tree_nets [list $ungated_net]
-foreach gate $gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
+# Build the trees of the groups and of the configuration clock
+# Only the listed nets get a tree, so the trunk, the spokes and the gates' nets stay as built. The builder
+# balances no tree against another, so the branches are balanced below. Left to time the data paths, it
+# padded a tree of four sinks with seven cells, so it builds without timing. The kit's fan-out limit of 8
+# holds on clock nets too, and a cell at least every 150 um keeps the edges sharp.
+set tree_nets $group_nets
 foreach gate $config_gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 lappend tree_nets $config_ungated_net [$config_net getName]
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3 -clk_nets $tree_nets
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3 -no_timing -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+
+# Split every clock net that the builder left with more than eight loads
+# Without timing, the builder leaves a group of up to about 40 sinks on its driver where the slew allows,
+# over the kit's fan-out limit of 8.
+set split 0
+foreach net_name $tree_nets {
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] > 8} {
+    fan_out_levels $loads clock_fanout
+    incr split
+  }
+}
+puts "clock trunk: $split nets of the builder split to at most eight loads"
+detailed_placement
 estimate_parasitics -placement
 set gate_arrivals [lsort -real [lmap gate $gates { clock_arrival [get_pins [$gate getName]/CLK] }]]
-puts [format "clock trunk: the ungated driver clocked at %.3f ns, the gates at %.3f to %.3f ns" \
-  [clock_arrival $ungated_entry] [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+puts [format "clock trunk: the gates clocked at %.3f to %.3f ns" [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 
 # Count port budgets from the tree's mean arrival from now on
 set ::clock_tree_built 1
@@ -279,7 +405,7 @@ proc tree_cell {inst} {
   set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
   expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]}
 }
-proc sinks_below {net {levels 0}} {
+proc sinks_below {net {path {}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -287,16 +413,15 @@ proc sinks_below {net {levels 0}} {
     if {[tree_cell $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set found [dict merge $found [sinks_below [$output getNet] [expr {$levels + 1}]]]
+          set found [dict merge $found [sinks_below [$output getNet] [concat $path [list $inst]]]]
         }
       }
     } else {
-      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" $levels
+      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" $path
     }
   }
   return $found
 }
-
 
 # Find the earliest and latest arrival below each branch's entry pin
 proc branch_spread {entry} {
@@ -348,14 +473,15 @@ proc balance_branches {clock entries tolerance} {
       lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
       incr short
     }
-    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, %d cells added" \
-      $clock $round [tcl::mathfunc::min {*}$middles] $target $short]
+    set latest [lindex $entries [lsearch -exact -real $middles $target]]
+    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, the latest below %s, %d cells added" \
+      $clock $round [tcl::mathfunc::min {*}$middles] $target [get_full_name $latest] $short]
     if {!$short} break
     estimate_parasitics -placement
   }
 }
 set balance_cells {}
-balance_branches clk_pix [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] [list $ungated_entry]] 0.04
+balance_branches clk_pix $group_entries 0.04
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
 # Delay each memory clock pin to the registers' mean arrival
@@ -422,19 +548,37 @@ puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, t
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
 # Count the cells from each clock port to each sink against the plan
-# The pixel clock's plan is the trunk, the distribution levels, and eleven cells for a gate or the ungated
-# driver and the branch below it, balance cells included. The specification's clock tree section derives
-# the eleven from the insertion budget. The configuration clock's plan is one level from the port, a gate
-# or driver, three cluster levels for its 153 sinks and one balance cell.
-set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 11}] clk_cfg 6]
+# Below the distribution point a pixel clock branch may hold eleven cells: the gate, a fan-out level behind
+# it, two spoke buffers for up to 1.6 mm, three balance cells, the group's driver and three levels of the
+# group's tree. The configuration clock may hold seven: two levels from the port, a balance cell, the gate
+# or driver and three levels of tree. The specification's clock tree section derives both.
+set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 11}] clk_cfg 7]
 set failed {}
 foreach clock {clk_pix clk_cfg} {
-  set levels [dict values [sinks_below [[$block findBTerm $clock] getNet]]]
-  set deepest [tcl::mathfunc::max {*}$levels]
+  set paths [sinks_below [[$block findBTerm $clock] getNet]]
   set counts {}
-  foreach level $levels { dict incr counts $level }
-  puts "clock levels: $clock [llength $levels] sinks, [tcl::mathfunc::min {*}$levels] to $deepest cells from the port,\
+  set deepest_sink ""
+  set deepest -1
+  dict for {sink path} $paths {
+    dict incr counts [llength $path]
+    if {[llength $path] > $deepest} {
+      set deepest [llength $path]
+      set deepest_sink $sink
+    }
+  }
+  puts "clock levels: $clock [dict size $paths] sinks, [lindex [lsort -integer [dict keys $counts]] 0] to $deepest cells from the port,\
     planned at most [dict get $planned_levels $clock]; sinks by level: [lsort -integer -stride 2 $counts]"
+
+  # List the deepest path with the distance of each step
+  set from [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set previous [list [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}] [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]]
+  foreach inst [dict get $paths $deepest_sink] {
+    set point [center $inst]
+    puts [format "clock levels:   %-20s at (%6.0f, %6.0f), %5.0f um from the last, %s" [[$inst getMaster] getName] \
+      {*}$point [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}] [$inst getName]]
+    set previous $point
+  }
+  puts "clock levels:   sink $deepest_sink"
   if {$deepest > [dict get $planned_levels $clock]} {
     lappend failed "$clock has $deepest levels, planned at most [dict get $planned_levels $clock]"
   }
