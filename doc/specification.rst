@@ -641,58 +641,150 @@ Clock tree
 ----------
 
 ``clk_pix`` enters at the southwest corner. A buffered trunk carries it to a
-distribution point under the middle of the macro band, where the stage clock
-gates are clustered. The layout fixes the gates there, 90 um below the band's
-keep-out, before the tree is built, since the tree builder would otherwise move
-each gate back beside its registers and the trunk would end nowhere. The gated
-branches fan out from the cluster to the channels, the window, the lanes, the
-tagger and the formatter, and are balanced with a skew bound of 0.3 ns. The
-memories' clock pins and the ungated flops get their own branches from the same
-point. The memories' branches are short, so after the tree is built the layout
-adds buffers ahead of each memory clock pin until it reaches the registers' mean
-arrival. The memory read paths give up that delay, about 0.2 to 0.4 ns of their
-setup slack. ``clk_cfg`` has its own small tree at the south edge.
+distribution point at the middle of the stage clock gates, which stand in a
+cluster 90 um below the line memory band's keep-out. The layout fixes the gates
+there before the tree is built. Two levels of distribution buffers drive the 65
+gates and the spokes of the ungated flops and the ten memory clock pins. Below
+each gate, spokes of trunk buffers carry the clock to groups of its registers,
+and a small tree in each group reaches the registers. ``clk_cfg`` has its own
+small tree at the south edge.
 
-The budget below is an estimate from the slow-corner library and the geometry
-above. A buffered clock wire costs about 0.45 ns per mm, from one
-``sg13g2_buf_8`` every 500 um (about 0.18 ns into 80 fF) and about 45 ps of wire
-delay per segment at 2.5 ohm and 0.145 fF per um.
+The clock stage builds the trunk, the distribution levels and the spokes by
+script. It finds the buffers of the library by query and reads their
+slow-corner Liberty tables. The trunk has one buffer at the port and the others
+at equal steps along a path east along the south edge and then north to the
+distribution point, which keeps clear of the map memories at the west edge.
+The sinks of each gate, and the ungated sinks, are gathered into groups of
+neighbours within 250 um of the group's first member. Each group gets a driver
+at its middle, fed by a spoke that starts at the gate (or at the distribution
+point) and has a trunk buffer at every step of the trunk spacing. The trunk and
+spokes are routed on Metal4 and Metal5.
+
+The tree builder is given only the groups' nets and the nets of ``clk_cfg``, so
+it never rebuilds the trunk or a spoke, and it builds without timing the data
+paths. Left to its own choices, it crossed the 1 to 1.6 mm from the gates to
+the far registers with a cell every 150 um and padded such branches with up to
+14 levels, and one tree over all ungated sinks took 9 to 20 levels as the
+placement moved. A group net that it leaves with more than eight loads is split
+by script, since the kit's fan-out limit of 8 holds on clock nets too.
+
+The builder balances no tree against another, so the stage balances the
+branches itself. It measures the earliest and latest sink below each group's
+driver and puts delay cells ahead of it until the middles of all groups lie
+within 40 ps of the latest. Buffers ahead of each memory clock pin then bring
+it to the registers' mean arrival. The memory read paths give up that delay,
+about 0.2 ns of their setup slack.
+
+Trunk buffer and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage of the trunk is a buffer driving a wire of length L into the next
+buffer. On Metal4 and Metal5 a wire has on average 0.66 ohm and 0.126 fF per
+um. It adds 0.38rcL\ :sup:`2` + 0.69rLC\ :sub:`in` of delay and slows the edge
+by 2.2 times its Elmore delay. The buffer's delay and slew come from its
+slow-corner tables at the settled input slew. Each buffer's delay per
+millimetre has a flat minimum, searched up to 1.5 mm:
+
+.. list-table:: Repeated buffers on a Metal4 and Metal5 clock wire, slow corner
+   :header-rows: 1
+
+   * - Buffer
+     - Input capacitance
+     - Best spacing
+     - Delay per mm
+     - Slew at each input
+   * - ``sg13g2_buf_2``
+     - 2.5 fF
+     - 1,500 um
+     - 0.50 ns
+     - 0.59 ns
+   * - ``sg13g2_buf_4``
+     - 3.5 fF
+     - 1,500 um
+     - 0.36 ns
+     - 0.36 ns
+   * - ``sg13g2_buf_8``
+     - 8.0 fF
+     - 1,475 um
+     - 0.263 ns
+     - 0.27 ns
+   * - ``sg13g2_buf_16``
+     - 15.9 fF
+     - 1,350 um
+     - 0.224 ns
+     - 0.22 ns
+
+The trunk and the spokes use ``sg13g2_buf_16``, the fastest per millimetre.
+The path from the port to the distribution point at (1,096, 793) um is 1,811 um
+long (1,071 um east, 740 um north), so it takes two segments of 906 um and
+three buffers, one of them at the port. A 906 um stage takes 0.211 ns (0.179 ns
+in the buffer, 0.032 ns in the wire) with a slew of 0.12 ns at each input. A
+spoke to the farthest registers, 1.6 mm from the gates, takes two segments.
+The groups' drivers and the buffers that split a group's net are trunk buffers
+too.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Insertion delay budget, slow corner
    :header-rows: 1
 
    * - Segment
      - Length
+     - Cells
      - Delay
-   * - Trunk, root to the distribution point at about (1100, 880) um
-     - 2.0 mm
-     - 0.9 ns
-   * - Stage clock gates
+   * - Trunk, port to the distribution point
+     - 1.81 mm
+     - 3
+     - 0.55 ns
+   * - Distribution levels
      -
-     - 0.3 ns
-   * - Branch to the farthest sinks, the tops of the outer channels
+     - 2
+     - 0.30 ns
+   * - Stage clock gate and the fan-out level behind it
+     -
+     - 2
+     - 0.35 ns
+   * - Spoke to the farthest registers, the tops of the outer channels
      - 1.6 mm
-     - 0.7 ns
-   * - Local tree to the flops
-     -
+     - 2
+     - 0.45 ns
+   * - Group driver and the group's tree
+     - 0.25 mm
+     - 4
      - 0.6 ns
    * - Estimate
      -
-     - 2.5 ns
+     - 13
+     - 2.25 ns
    * - Plan, with room for detours around the macros
+     -
      -
      - 2.7 ns
    * - Target
      -
+     -
      - 3.0 ns
 
+Nearer groups reach their registers sooner and are delayed by balance cells to
+the farthest group's arrival, up to three cells each. The planned level count
+of ``clk_pix`` is therefore the trunk and distribution levels (3 + 2) and
+eleven cells below the distribution point: the gate, a fan-out level behind it,
+two spoke buffers, three balance cells, the group's driver and three levels of
+the group's tree (two for up to 64 sinks at eight loads a level and one split
+level), 16 in all. The configuration clock's plan is seven: two levels from the
+port, a balance cell, a gate or its ungated driver, and three levels of tree.
+The clock stage counts the cells from each port to every sink and stops on a
+count above the plan, as on an insertion delay over 3.0 ns or a skew over
+0.6 ns at any sink, memories included, at the slow corner in each of the three
+modes.
+
 The tree is planned for 0.5 ns of skew against the target of 0.6 ns. All sinks
-share the trunk and differ only in their gates and branches, which run from
-nearly zero to 1.6 mm. The tree balances them by adding delay to the short
-branches. The 5% derate then acts only on the part after the distribution point,
-at most about 1.6 ns, which adds about 80 ps in analysis. Every port budget
-counts from the mean clock arrival at the block's registers, because the
-neighbouring blocks balance their trees to this one.
+share the trunk and the distribution levels and differ only below the gates.
+The 5% derate scales every sink's late arrival alike, so it widens the spread
+of late arrivals by 5% of the spread below the distribution point, about
+10 ps. Every port budget counts from the mean clock arrival at the block's
+registers, because the neighbouring blocks balance their trees to this one.
 
 Power grid
 ----------
