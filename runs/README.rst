@@ -91,3 +91,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 693,934
+   * - 009, scripted trunk, one builder tree below each gate (``7de56cd``)
+     - GDS, sign-off timing, electrical and clocks
+     - +0.688
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - 710,969
+   * - 009, scripted trunk and spokes to groups (``18fa16f``)
+     - GDS, sign-off timing, electrical and clocks
+     - +0.193
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 734,484
