@@ -29,21 +29,23 @@ proc liberty_table {section kind} {
   list $slews $loads $rows
 }
 
-proc liberty_cell {name} {
+proc liberty_cell {name {with_input_load 1}} {
   set start [string first "cell ($name)" $::liberty_text]
   if {$start < 0} {
     error "cell $name is missing from the slow-corner Liberty"
   }
   set end [string first "\n  cell (" $::liberty_text [expr {$start + 1}]]
   set section [string range $::liberty_text $start [expr {$end < 0 ? "end" : $end}]]
-  if {![regexp {pin \((\w+)\) \{\s*direction : "input";[^\}]*\scapacitance : ([0-9.eE+-]+);} $section -> pin input_load]} {
-    error "no input pin capacitance for $name"
-  }
   set tables {}
+  if {$with_input_load} {
+    if {![regexp {pin \((\w+)\) \{\s*direction : "input";[^\}]*\scapacitance : ([0-9.eE+-]+);} $section -> pin input_load]} {
+      error "no input pin capacitance for $name"
+    }
+    dict set tables input_load $input_load
+  }
   foreach kind {cell_rise cell_fall rise_transition fall_transition} {
     dict set tables $kind [liberty_table $section $kind]
   }
-  dict set tables input_load $input_load
   return $tables
 }
 
@@ -90,41 +92,70 @@ proc repeated_stage {tables spacing resistance capacitance} {
   list [expr {$delay + $wire_delay}] $slew
 }
 
-# Read the resistance and capacitance per micron of the trunk's layers from the platform's estimates
-# The trunk and the spokes are routed on Metal4 and Metal5, so a wire's values are the mean of the two.
-set trunk_layers {Metal4 Metal5}
+# Read the resistance and capacitance per micron of the clock's layers from the platform's estimates
+# The trunk, the spokes and the groups' nets are routed on Metal4 and Metal5, and the leaves' short nets
+# mostly on Metal2 and Metal3, so a wire's values are the mean of its two layers.
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
-set wire_resistance 0.0
-set wire_capacitance 0.0
-foreach layer $trunk_layers {
-  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
-    error "no values for $layer in setRC.tcl"
+proc layer_pair_rc {layers} {
+  set resistance 0.0
+  set capacitance 0.0
+  foreach layer $layers {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $::rc_text -> layer_resistance layer_capacitance]} {
+      error "no values for $layer in setRC.tcl"
+    }
+    set resistance [expr {$resistance + $layer_resistance / [llength $layers]}]
+    set capacitance [expr {$capacitance + $layer_capacitance / [llength $layers]}]
   }
-  set wire_resistance [expr {$wire_resistance + $resistance / [llength $trunk_layers]}]
-  set wire_capacitance [expr {$wire_capacitance + $capacitance / [llength $trunk_layers]}]
+  list $resistance $capacitance
 }
+set trunk_layers {Metal4 Metal5}
+set leaf_layers {Metal2 Metal3}
+lassign [layer_pair_rc $trunk_layers] wire_resistance wire_capacitance
+set layer_rc [dict create trunk [list $wire_resistance $wire_capacitance] leaf [layer_pair_rc $leaf_layers]]
 
 proc clock_arrival {pin} {
   expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
-# Find the buffers that the flow may use, with their Liberty tables
+# Find the buffers that the flow may use, with their Liberty tables and areas
 set buffers {}
+set areas {}
 foreach cell [get_lib_cells -filter "is_buffer == 1 && dont_use == 0"] {
   set name [get_name $cell]
   if {![dict exists $buffers $name]} {
     dict set buffers $name [liberty_cell $name]
+    dict set areas $name [get_property $cell area]
   }
 }
 
+# Nominal delay of each buffer, from a 0.1 ns slew into 10 fF
+set delays {}
+dict for {name tables} $buffers {
+  lappend delays [list $name [cell_delay $tables 0.1 0.01]]
+}
+set delays [lsort -real -index 1 $delays]
+set finest_cell [lindex $delays 0 0]
+
+# Take the buffers within half again of the fastest one's delay as drivers, smallest first
+# The slower ones are delay cells, which serve only to balance.
+set drivers {}
+foreach candidate $delays {
+  if {[lindex $candidate 1] <= 1.5 * [lindex $delays 0 1]} {
+    lappend drivers [list [lindex $candidate 0] [dict get $areas [lindex $candidate 0]]]
+  }
+}
+set drivers [lmap candidate [lsort -real -index 1 $drivers] { lindex $candidate 0 }]
+
 # Choose the trunk buffer and its spacing
 # The trunk uses the buffer and spacing that carry the clock fastest per millimetre at the slow corner,
-# as the specification's clock tree section derives.
+# as the specification's clock tree section derives. Only the trunk is that long; every other clock cell
+# is sized for its own load below.
 set trunk_cell ""
 set trunk_speed Inf
-dict for {name tables} $buffers {
+foreach name $drivers {
+  set tables [dict get $buffers $name]
   for {set spacing 100} {$spacing <= 1500} {incr spacing 25} {
     lassign [repeated_stage $tables $spacing $wire_resistance $wire_capacitance] delay slew
     set speed [expr {$delay / $spacing * 1000}]
@@ -135,6 +166,54 @@ dict for {name tables} $buffers {
 }
 puts [format "clock trunk: %s every %d um, %.3f ns a stage, %.3f ns per mm, slew %.3f ns at each input" \
   $trunk_cell $trunk_spacing $trunk_delay $trunk_speed $trunk_slew]
+
+# Time a driver into a lumped load at the end of a wire, from an input slew
+# Returns the delay and the slew at the wire's far end.
+proc wire_stage {tables slew pin_load length layers} {
+  lassign [dict get $::layer_rc $layers] resistance capacitance
+  set load [expr {$pin_load + $capacitance * $length}]
+  set wire_delay [expr {0.38 * $resistance * $capacitance * $length ** 2 + 0.69 * $resistance * $length * $pin_load}]
+  set wire_slew [expr {2.2 * (0.5 * $resistance * $capacitance * $length ** 2 + $resistance * $length * $pin_load)}]
+  list [expr {[cell_delay $tables $slew $load] + $wire_delay}] [expr {hypot([cell_slew $tables $slew $load], $wire_slew)}]
+}
+
+# Choose the smallest driver whose delay and slew at the far end stay within the plan
+# The driver's input is taken at the plan's slew, the worst that the cell before it may give.
+set slew_plan 0.2
+set stage_delay_plan 0.25
+proc smallest_driver {pin_load length layers} {
+  foreach name $::drivers {
+    lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
+    if {$slew <= $::slew_plan && $delay <= $::stage_delay_plan} {
+      return $name
+    }
+  }
+  error [format "no buffer drives %.1f fF at the end of %.0f um within %.2f ns and a slew of %.2f ns" \
+    [expr {$pin_load * 1000}] $length $::stage_delay_plan $::slew_plan]
+}
+
+# Add up the input capacitance of a list of pins, in pF
+proc pin_load {pins} {
+  set load 0.0
+  foreach pin $pins {
+    set load [expr {$load + [get_property [get_property $pin liberty_port] capacitance]}]
+  }
+  return $load
+}
+
+# Estimate the wire of a net from its points, the driver's included
+# A rectilinear Steiner tree over n points is about 1 + 0.06 (n - 3) times their bounding box's
+# half-perimeter, for 3 to 10 points.
+proc net_length {points} {
+  lassign [bounds $points] width height
+  expr {($width + $height) * max(1.0, 1.0 + 0.06 * ([llength $points] - 3))}
+}
+proc bounds {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 
 # Find the pixel clock's gates and its ungated sinks on the port's net
 set gates {}
@@ -166,14 +245,19 @@ proc centroid {points} {
   }
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
+proc distance {from to} {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
 set gate_points [lmap gate $gates { center $gate }]
 set distribution [centroid $gate_points]
 
 # Insert one buffer ahead of the given pins and return its input pin
+# The class names the cell's place in the structure, and the cell counts against that class.
 proc insert_driver {cell pins location name} {
   set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]
   set inst [[ord::get_db_block] findInst [get_full_name $inst]]
   lappend ::designed_cells $inst
+  dict lappend ::structure_cells $name $cell
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -181,32 +265,26 @@ proc insert_driver {cell pins location name} {
   }
 }
 set designed_cells {}
+set structure_cells {}
 
-# Gather sinks into groups of neighbours
-# A group holds the sinks within 250 um of its first member, in order from west to east.
 proc pin_point {pin} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
   set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
-proc sink_groups {pins} {
-  set groups {}
-  foreach item [lsort -real -index 0 [lmap pin $pins { concat [pin_point $pin] [list $pin] }]] {
-    lassign $item x y pin
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index 0] seed_x seed_y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 250} {
-        lset groups $index end+1 $item
-        set joined 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend groups [list $item]
-    }
+
+# Split items {x y pin} into clusters of at most a number of items, each within a half-perimeter
+# Each cut runs across the longer side of the items' box, at the share that keeps the clusters even.
+proc bisect {items limit span} {
+  set count [llength $items]
+  lassign [bounds $items] width height
+  if {$count <= $limit && $width + $height <= $span} {
+    return [list $items]
   }
-  return $groups
+  set parts [expr {max(2, int(ceil($count / double($limit))))}]
+  set first [expr {max(1, int(round($count * ($parts / 2) / double($parts))))}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  concat [bisect [lrange $sorted 0 $first-1] $limit $span] [bisect [lrange $sorted $first end] $limit $span]
 }
 
 # Find a point along the path east or west first, then north or south
@@ -220,60 +298,117 @@ proc path_point {from to along} {
   list $to_x [expr {$from_y + ($along - $across) * ($to_y >= $from_y ? 1 : -1)}]
 }
 
-# Give each group of sinks a driver at its middle, behind a spoke of trunk buffers from the origin
-# The spoke takes the trunk's spacing and starts with a buffer at the origin, unless the group lies within
-# 150 um of it. Returns the spokes' entry pins and the nets of the group drivers.
-proc spokes {pins origin} {
+# Choose a spoke's buffer and its number of segments
+# Each segment drives an equal share of the wire into the next spoke buffer, the last one into the group's
+# entry. The choice is the least cell area whose slew stays within the plan and whose delay stays within
+# 0.15 ns and 0.25 ns per mm, then the fewest segments.
+proc spoke_plan {end_load length} {
+  set best {}
+  set budget [expr {0.15 + 0.25 * $length / 1000.0}]
+  for {set segments 1} {$segments <= 4} {incr segments} {
+    foreach name $::drivers {
+      set tables [dict get $::buffers $name]
+      set load [expr {max($end_load, [dict get $tables input_load])}]
+      lassign [wire_stage $tables $::slew_plan $load [expr {$length / $segments}] trunk] delay slew
+      if {$slew > $::slew_plan || $segments * $delay > $budget} continue
+      set area [expr {$segments * [dict get $::areas $name]}]
+      if {![llength $best] || $area < [lindex $best 2] - 1e-6} {
+        set best [list $name $segments $area]
+      }
+      break
+    }
+  }
+  if {![llength $best]} {
+    error [format "no spoke buffer carries the clock over %.0f um within a slew of %.2f ns" $length $::slew_plan]
+  }
+  lrange $best 0 1
+}
+
+# Build the branches from an origin to its sinks: leaves, groups and spokes
+# Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves
+# form groups of at most eight within the group span, each with a driver at its middle. A group of one
+# leaf is driven by its leaf buffer alone. A group more than the spoke reach from the origin is fed by a
+# spoke whose first buffer stands at the origin. Returns the entry pins that the origin drives.
+set leaf_span 160
+set group_span 400
+set spoke_reach 150
+set group_entries {}
+set spoke_segments 0
+proc branches {pins origin} {
+  set leaves {}
+  foreach leaf [bisect [lmap pin $pins { concat [pin_point $pin] [list $pin] }] 8 $::leaf_span] {
+    set points [lmap item $leaf { lrange $item 0 1 }]
+    set sinks [lmap item $leaf { lindex $item 2 }]
+    set middle [centroid $points]
+    set cell [smallest_driver [pin_load $sinks] [net_length [concat [list $middle] $points]] leaf]
+    lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf]]]
+  }
   set entries {}
-  set nets {}
-  foreach group [sink_groups $pins] {
-    set middle [centroid [lmap item $group { lrange $item 0 1 }]]
-    set entry [insert_driver $::trunk_cell [lmap item $group { lindex $item 2 }] $middle clock_group]
+  foreach group [bisect $leaves 8 $::group_span] {
+    set points [lmap item $group { lrange $item 0 1 }]
+    set middle [centroid $points]
+    set entry [lindex $group 0 2]
+    if {[llength $group] > 1} {
+      set leaf_entries [lmap item $group { lindex $item 2 }]
+      set cell [smallest_driver [pin_load $leaf_entries] [net_length [concat [list $middle] $points]] trunk]
+      set entry [insert_driver $cell $leaf_entries $middle clock_group]
+    } else {
+      set middle [lrange [lindex $group 0] 0 1]
+    }
     lappend ::group_entries $entry
-    lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $entry] -filter "direction == output"]]]
-    set length [expr {abs([lindex $middle 0] - [lindex $origin 0]) + abs([lindex $middle 1] - [lindex $origin 1])}]
-    if {$length > 150} {
-      set segments [expr {int(ceil($length / $::trunk_spacing))}]
+    set length [distance $origin $middle]
+    if {$length > $::spoke_reach} {
+      lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
+      set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
       for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
-        set entry [insert_driver $::trunk_cell [list $entry] [path_point $origin $middle [expr {$length * $index / $segments}]] clock_spoke]
+        set entry [insert_driver $cell [list $entry] [path_point $origin $middle [expr {$length * $index / $segments}]] clock_spoke]
       }
     }
     lappend entries $entry
   }
-  list $entries $nets
+  return $entries
 }
 
-# Drive a list of entry pins through levels of at most eight loads
-# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each
-# driver serves neighbours. Returns the remaining entries, at most eight, and the number of levels.
-proc fan_out_levels {entries name} {
+# Drive a list of entry pins from a driver at an origin, through levels of at most eight loads
+# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each new
+# driver serves neighbours, and each is sized for its loads. A level is added while there are more than
+# eight entries, or while the driver (given by its tables, or none) can't drive them within the slew
+# plan. Returns the remaining entries and the number of levels.
+proc fan_out_levels {entries origin driver name} {
   set levels 0
-  while {[llength $entries] > 8} {
+  while {1} {
+    set placed [lmap pin $entries { concat [pin_point $pin] [list $pin] }]
+    if {[llength $entries] <= 8} {
+      if {$driver eq ""} break
+      set points [concat [list $origin] [lmap item $placed { lrange $item 0 1 }]]
+      lassign [wire_stage $driver $::slew_plan [pin_load $entries] [net_length $points] trunk] delay slew
+      if {$slew <= $::slew_plan} break
+    }
     set groups [expr {int(ceil([llength $entries] / 8.0))}]
     set size [expr {int(ceil([llength $entries] / double($groups)))}]
-    set placed [lsort -real -index 1 [lsort -real -index 0 [lmap pin $entries {
-      concat [center [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]] [list $pin]
-    }]]]
+    set placed [lsort -real -index 1 [lsort -real -index 0 $placed]]
     incr levels
     set next {}
     for {set start 0} {$start < [llength $placed]} {incr start $size} {
       set group [lrange $placed $start [expr {$start + $size - 1}]]
-      set location [centroid [lmap item $group { lrange $item 0 1 }]]
-      lappend next [insert_driver $::trunk_cell [lmap item $group { lindex $item 2 }] $location $name]
+      set points [lmap item $group { lrange $item 0 1 }]
+      set pins [lmap item $group { lindex $item 2 }]
+      set location [expr {[llength $entries] <= 8 ? $origin : [centroid $points]}]
+      set cell [smallest_driver [pin_load $pins] [net_length [concat [list $location] $points]] trunk]
+      lappend next [insert_driver $cell $pins $location $name]
     }
     set entries $next
   }
   list $entries $levels
 }
 
-# Carry the clock below each gate to its groups of registers by spokes
+# Carry the clock below each gate to its groups of registers
 # The gates stand at the distribution point, up to 1.6 mm from their registers. The tree builder crossed
 # that distance with a cell every 150 um and padded the far branches, 11 to 14 levels below a gate, and
-# the depth changed with the placement. Spokes of trunk buffers cross it instead, so the builder only
-# builds the small tree of each group.
-set group_nets {}
-set group_entries {}
-set spoke_levels 0
+# the depth changed with the placement. Given only the groups' nets, it built 0 to 3 levels for groups
+# of equal size and left nets of up to 36 sinks unbuilt, so the leaves are built here too.
+set gate_tables [liberty_cell [get_name [get_lib_cells -of_objects [get_cells [[lindex $gates 0] getName]]]] 0]
+set gate_levels 0
 foreach gate $gates {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -281,23 +416,20 @@ foreach gate $gates {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  lassign [spokes $loads [center $gate]] gate_entries nets
-  lassign [fan_out_levels $gate_entries clock_gate_fanout] gate_entries levels
-  set spoke_levels [expr {max($spoke_levels, $levels)}]
-  lappend group_nets {*}$nets
+  lassign [fan_out_levels [branches $loads [center $gate]] [center $gate] $gate_tables clock_gate_fanout] entries levels
+  set gate_levels [expr {max($gate_levels, $levels)}]
 }
 
-# Carry the clock from the distribution point to the ungated sinks and the memory clock pins by spokes
+# Carry the clock from the distribution point to the ungated sinks and the memory clock pins
 # These sinks lie all over the die, from the map memories at the west edge to the line memories and the
 # lanes' far ends. One tree over all of them from the distribution point took 9 to 20 levels, as the
 # placement moved its farthest sinks, and set the depth that every gated branch was then padded to.
-lassign [spokes $ungated $distribution] ungated_entries nets
-lappend group_nets {*}$nets
-puts "clock trunk: [llength $gates] gates and [llength $ungated_entries] ungated spokes, [llength $group_nets] groups of sinks"
+set ungated_entries [branches $ungated $distribution]
+puts "clock trunk: [llength $gates] gates and [llength $ungated_entries] ungated branches, [llength $group_entries] groups of sinks"
 
-# Drive the gates and the ungated spokes through levels of at most eight loads
-lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries] clock_distribution] \
-  entries distribution_levels
+# Drive the gates and the ungated branches through levels of at most eight loads
+lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries] $distribution "" \
+  clock_distribution] entries distribution_levels
 
 # Run the trunk from the port east along the south edge, then north to the distribution point
 # The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
@@ -323,7 +455,17 @@ for {set index $segments} {$index >= 0} {incr index -1} {
 }
 puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
   $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
-puts "clock trunk: $distribution_levels distribution levels, up to $spoke_levels fan-out levels below a gate"
+puts "clock trunk: $distribution_levels distribution levels, up to $gate_levels fan-out levels behind a gate,\
+  up to $spoke_segments spoke buffers"
+dict for {name cells} $structure_cells {
+  set counts {}
+  set area 0.0
+  foreach cell $cells {
+    dict incr counts $cell
+    set area [expr {$area + [dict get $areas $cell]}]
+  }
+  puts [format "clock cells: %-20s %4d cells, %7.0f um2, %s" $name [llength $cells] $area $counts]
+}
 
 # Give the configuration clock's ungated sinks a driver of their own at their middle
 # The port's net then holds the gates and that driver, and every branch below it can be delayed alone.
@@ -342,9 +484,37 @@ set config_points [lmap pin $config_ungated { center [$block findInst [get_full_
 set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_points] clock_config_ungated]
 set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
 
-# Route the designed nets on the trunk's layers
+# Feed the pixel clock gates' test enables by a branch of their own from the scan_en input buffer
+# The gates are clocked about 1.3 ns before their registers, so their SCE pins have that much less time
+# than the flops' SE pins on the same buffer tree. Hung on that tree, they were left at the end of long
+# chains by setup repair in some builds (scan_en to a gate's SCE in 3.8 ns, 0.58 ns short). On a branch
+# of their own from the input buffer they reach the cluster directly.
+set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}] 0] findITerm X]
+if {$enable_root eq "NULL" || [$enable_root getNet] eq "NULL"} {
+  error "no input buffer drives the scan_en tree"
+}
+set enable_pins {}
+foreach gate $gates {
+  set iterm [$gate findITerm SCE]
+  $iterm disconnect
+  $iterm connect [$enable_root getNet]
+  lappend enable_pins [get_pins [$gate getName]/SCE]
+}
+set structure_count [llength $designed_cells]
+set enable_entries [lindex [fan_out_levels $enable_pins $distribution "" clock_gate_enable] 0]
+set enable_driver [insert_buffer -buffer_cell [lindex $drivers 0] -load_pins $enable_entries -location $distribution \
+  -buffer_name clock_gate_enable -net_name clock_gate_enable]
+set designed_cells [lrange $designed_cells 0 $structure_count-1]
+dict unset structure_cells clock_gate_enable
+puts "clock gates: [llength $enable_pins] test enables on a branch of their own from [[$enable_root getInst] getName]"
+
+# Route the trunk, the distribution, the spokes and the groups' nets on the trunk's layers
+# The leaves' nets reach the registers' pins on the lower layers, as signal nets do.
 set designed_nets {}
 foreach inst $designed_cells {
+  if {[string match clock_leaf* [$inst getName]] || [string match clock_config* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lappend designed_nets [[$iterm getNet] getName]
@@ -359,12 +529,12 @@ foreach inst $designed_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the trees of the groups and of the configuration clock
-# Only the listed nets get a tree, so the trunk, the spokes and the gates' nets stay as built. The builder
-# balances no tree against another, so the branches are balanced below. Left to time the data paths, it
-# padded a tree of four sinks with seven cells, so it builds without timing. The kit's fan-out limit of 8
-# holds on clock nets too, and a cell at least every 150 um keeps the edges sharp.
-set tree_nets $group_nets
+# Build the configuration clock's trees
+# Only the listed nets get a tree, so the pixel clock stays as built. The builder balances no tree against
+# another, so the branches are balanced below. Left to time the data paths, it padded a tree of four sinks
+# with seven cells, so it builds without timing. The kit's fan-out limit of 8 holds on clock nets too, and
+# a cell at least every 150 um keeps the edges sharp.
+set tree_nets {}
 foreach gate $config_gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -373,7 +543,7 @@ clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_
 set_propagated_clock [all_clocks]
 
 # Split every clock net that the builder left with more than eight loads
-# Without timing, the builder leaves a group of up to about 40 sinks on its driver where the slew allows,
+# Without timing, the builder leaves a net of up to about 36 sinks on its driver where the slew allows,
 # over the kit's fan-out limit of 8.
 set split 0
 foreach net_name $tree_nets {
@@ -384,7 +554,7 @@ foreach net_name $tree_nets {
     }
   }
   if {[llength $loads] > 8} {
-    fan_out_levels $loads clock_fanout
+    fan_out_levels $loads {} "" clock_fanout
     incr split
   }
 }
@@ -440,48 +610,88 @@ proc branch_spread {entry} {
   list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# Nominal delay of each buffer, from a 0.1 ns slew into 10 fF
-set delays {}
-dict for {name tables} $buffers {
-  lappend delays [list $name [cell_delay $tables 0.1 0.01]]
+# Take the cells that give the most delay for their area, to balance with
+# A cell is left out where another one gives at least its delay for no more area.
+set balance_choices {}
+foreach candidate $delays {
+  lassign $candidate name delay
+  set dominated 0
+  foreach other $delays {
+    lassign $other other_name other_delay
+    if {$other_name ne $name && $other_delay >= $delay && [dict get $areas $other_name] <= [dict get $areas $name]} {
+      set dominated 1
+    }
+  }
+  if {!$dominated} {
+    lappend balance_choices $candidate
+  }
 }
-set delays [lsort -real -index 1 $delays]
-set finest_cell [lindex $delays 0 0]
+puts "clock balance: cells [join [lmap candidate $balance_choices { format {%s %.3f ns} {*}$candidate }] {, }]"
 
-# Delay the early branches of a clock until their middles meet the latest
-# Each round puts the slowest buffer that does not overshoot ahead of every entry pin still short of the
-# target, so a branch gets few cells for a large delay.
+# Delay the early branches of a clock until their middles meet a common target, the latest middle
+# Each round puts the cell whose delay into the entry pin, at the plan's slew, comes nearest the missing
+# time ahead of every entry pin more than the tolerance short of the target, up to three cells a branch.
+# A branch that the last cell took more than the tolerance past the target gets the next faster cell in
+# its place, since a delay cell's slow edge also slows the driver after it. The target stays where the
+# first round found it, and the rounds end when no cell is added or changed.
+set balance_limit 3
 proc balance_branches {clock entries tolerance} {
-  for {set round 1} {$round <= 8} {incr round} {
+  set target ""
+  set added {}
+  for {set round 1} {$round <= 10} {incr round} {
     set middles {}
+    set spread 0.0
     foreach entry $entries {
       lassign [branch_spread $entry] earliest latest
       lappend middles [expr {($earliest + $latest) / 2}]
+      set spread [expr {max($spread, $latest - $earliest)}]
     }
-    set target [tcl::mathfunc::max {*}$middles]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$middles]
+      set latest [lindex $entries [lsearch -exact -real $middles $target]]
+      puts [format "clock balance: %s target %.3f ns, the middle below %s" $clock $target [get_full_name $latest]]
+    }
     set short 0
+    set changed 0
     foreach entry $entries middle $middles {
       set missing [expr {$target - $middle}]
-      if {$missing <= $tolerance} continue
+      set cells [expr {[dict exists $added $entry] ? [dict get $added $entry] : {}}]
+      if {$missing < -$tolerance && [llength $cells]} {
+        set last [lindex $cells end]
+        set cell [get_name [get_lib_cells -of_objects $last]]
+        set index [lsearch -exact -index 0 $::balance_choices $cell]
+        if {$index > 0} {
+          replace_cell $last [lindex $::balance_choices $index-1 0]
+          incr changed
+        }
+        continue
+      }
+      if {$missing <= $tolerance || [llength $cells] >= $::balance_limit} continue
       set chosen ""
-      foreach candidate $::delays {
-        if {[lindex $candidate 1] <= $missing} { set chosen [lindex $candidate 0] }
+      set error $missing
+      set load [pin_load [list $entry]]
+      foreach candidate $::balance_choices {
+        set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
+        if {abs($missing - $delay) < $error} {
+          set chosen [lindex $candidate 0]
+          set error [expr {abs($missing - $delay)}]
+        }
       }
       if {$chosen eq ""} continue
       set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $entry]] _]_balance
       set inst [insert_buffer -buffer_cell $chosen -load_pins $entry -buffer_name $name -net_name $name]
       lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+      dict lappend added $entry [get_cells [get_full_name $inst]]
       incr short
     }
-    set latest [lindex $entries [lsearch -exact -real $middles $target]]
-    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, the latest below %s, %d cells added" \
-      $clock $round [tcl::mathfunc::min {*}$middles] $target [get_full_name $latest] $short]
-    if {!$short} break
+    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, spread within a branch up to %.3f ns,\
+      %d cells added, %d changed" $clock $round [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $spread $short $changed]
+    if {!$short && !$changed} break
     estimate_parasitics -placement
   }
 }
 set balance_cells {}
-balance_branches clk_pix $group_entries 0.04
+balance_branches clk_pix $group_entries 0.05
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
 # Delay each memory clock pin to the registers' mean arrival
@@ -548,11 +758,11 @@ puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, t
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
 # Count the cells from each clock port to each sink against the plan
-# Below the distribution point a pixel clock branch may hold eleven cells: the gate, a fan-out level behind
-# it, two spoke buffers for up to 1.6 mm, three balance cells, the group's driver and three levels of the
-# group's tree. The configuration clock may hold seven: two levels from the port, a balance cell, the gate
-# or driver and three levels of tree. The specification's clock tree section derives both.
-set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 11}] clk_cfg 7]
+# Below the distribution point a pixel clock branch may hold nine cells: the gate, a fan-out level behind
+# it, two spoke buffers for up to 1.6 mm, three balance cells, the group's driver and the leaf buffer. The
+# configuration clock may hold seven: two levels from the port, a balance cell, the gate or driver and three
+# levels of tree. The specification's clock tree section derives both.
+set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 9}] clk_cfg 7]
 set failed {}
 foreach clock {clk_pix clk_cfg} {
   set paths [sinks_below [[$block findBTerm $clock] getNet]]
