@@ -181,15 +181,26 @@ proc wire_stage {tables slew pin_load length layers} {
 # The driver's input is taken at the plan's slew, the worst that the cell before it may give.
 set slew_plan 0.2
 set stage_delay_plan 0.25
+# Where no buffer meets the delay, the fastest one within the slew is taken and counted.
+set over_delay_plan 0
 proc smallest_driver {pin_load length layers} {
+  set fastest ""
   foreach name $::drivers {
     lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
     if {$slew <= $::slew_plan && $delay <= $::stage_delay_plan} {
       return $name
     }
+    if {$slew <= $::slew_plan && ($fastest eq "" || $delay < $fastest_delay)} {
+      set fastest $name
+      set fastest_delay $delay
+    }
   }
-  error [format "no buffer drives %.1f fF at the end of %.0f um within %.2f ns and a slew of %.2f ns" \
-    [expr {$pin_load * 1000}] $length $::stage_delay_plan $::slew_plan]
+  if {$fastest eq ""} {
+    error [format "no buffer drives %.1f fF at the end of %.0f um within a slew of %.2f ns" \
+      [expr {$pin_load * 1000}] $length $::slew_plan]
+  }
+  incr ::over_delay_plan
+  return $fastest
 }
 
 # Add up the input capacitance of a list of pins, in pF
@@ -301,11 +312,11 @@ proc path_point {from to along} {
 # Choose a spoke's buffer and its number of segments
 # Each segment drives an equal share of the wire into the next spoke buffer, the last one into the group's
 # entry. The choice is the least cell area whose slew stays within the plan and whose delay stays within
-# 0.15 ns and 0.25 ns per mm, then the fewest segments.
+# 0.15 ns and 0.25 ns per mm, then the fewest segments, at most two.
 proc spoke_plan {end_load length} {
   set best {}
   set budget [expr {0.15 + 0.25 * $length / 1000.0}]
-  for {set segments 1} {$segments <= 4} {incr segments} {
+  for {set segments 1} {$segments <= 2} {incr segments} {
     foreach name $::drivers {
       set tables [dict get $::buffers $name]
       set load [expr {max($end_load, [dict get $tables input_load])}]
@@ -329,10 +340,11 @@ proc spoke_plan {end_load length} {
 # form groups of at most eight within the group span, each with a driver at its middle. A group of one
 # leaf is driven by its leaf buffer alone. A group more than the spoke reach from the origin is fed by a
 # spoke whose first buffer stands at the origin. Returns the entry pins that the origin drives.
-set leaf_span 160
-set group_span 400
+set leaf_span 220
+set group_span 500
 set spoke_reach 150
 set group_entries {}
+set origin_groups {}
 set spoke_segments 0
 proc branches {pins origin} {
   set leaves {}
@@ -356,6 +368,7 @@ proc branches {pins origin} {
       set middle [lrange [lindex $group 0] 0 1]
     }
     lappend ::group_entries $entry
+    dict lappend ::origin_groups $origin $entry
     set length [distance $origin $middle]
     if {$length > $::spoke_reach} {
       lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
@@ -456,7 +469,7 @@ for {set index $segments} {$index >= 0} {incr index -1} {
 puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
   $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
 puts "clock trunk: $distribution_levels distribution levels, up to $gate_levels fan-out levels behind a gate,\
-  up to $spoke_segments spoke buffers"
+  up to $spoke_segments spoke buffers, $over_delay_plan drivers over the stage delay plan"
 dict for {name cells} $structure_cells {
   set counts {}
   set area 0.0
@@ -593,6 +606,24 @@ proc sinks_below {net {path {}}} {
   return $found
 }
 
+# Read a pin's late arrival from the rising clock edge at one corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "arrival at [get_full_name $pin] not understood: $text"
+  }
+  return $late
+}
+
+# Take the mean of a sink's slow-corner arrival and its fast-corner arrival scaled to the slow corner
+# Balanced at the slow corner alone, branches drifted apart at the fast corner, since a long spoke's wire
+# shrinks less there than the cells do: neighbouring scan flops on a near and a far branch were clocked
+# 0.13 ns apart at the fast corner against 0.05 ns at the slow one, and the hold repair padded such links
+# twice. The scale is the ratio of the registers' mean arrivals at the two corners.
+proc balance_arrival {pin} {
+  expr {([corner_arrival $pin slow] + $::corner_scale * [corner_arrival $pin fast]) / 2}
+}
+
 # Find the earliest and latest arrival below each branch's entry pin
 proc branch_spread {entry} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $entry]]]
@@ -600,7 +631,7 @@ proc branch_spread {entry} {
   foreach output [$inst getITerms] {
     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
       foreach pin [dict keys [sinks_below [$output getNet]]] {
-        lappend arrivals [clock_arrival [get_pins $pin]]
+        lappend arrivals [balance_arrival [get_pins $pin]]
       }
     }
   }
@@ -690,7 +721,62 @@ proc balance_branches {clock entries tolerance} {
     estimate_parasitics -placement
   }
 }
+set slow_total 0.0
+set fast_total 0.0
+foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
+  if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
+  set slow_total [expr {$slow_total + [corner_arrival $pin slow]}]
+  set fast_total [expr {$fast_total + [corner_arrival $pin fast]}]
+}
+set corner_scale [expr {$slow_total / $fast_total}]
+puts [format "clock balance: the registers arrive %.2f times later at the slow corner than at the fast one" $corner_scale]
 set balance_cells {}
+
+# Delay each gate by what all of its groups lack, before the groups themselves
+# The delay that a gate's groups share then stands once ahead of the gate, on the path common to its
+# registers, where it costs one chain of cells and adds nothing to the skew between them that the 5%
+# derate makes of the paths they do not share. A gate clocked later also leaves its enable more time.
+proc balance_gates {gates tolerance} {
+  set middles {}
+  foreach entry $::group_entries {
+    lassign [branch_spread $entry] earliest latest
+    dict set middles $entry [expr {($earliest + $latest) / 2}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  set delayed 0
+  set cells 0
+  foreach gate $gates {
+    set origin [center $gate]
+    if {![dict exists $::origin_groups $origin]} continue
+    set common [tcl::mathfunc::min {*}[lmap entry [dict get $::origin_groups $origin] { expr {$target - [dict get $middles $entry]} }]]
+    set clock_pin [get_pins [$gate getName]/CLK]
+    set load [pin_load [list $clock_pin]]
+    for {set count 0} {$count < $::gate_balance_limit && $common > $tolerance} {incr count} {
+      set chosen ""
+      foreach candidate $::balance_choices {
+        set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
+        if {$delay <= $common} {
+          set chosen [lindex $candidate 0]
+          set chosen_delay $delay
+        }
+      }
+      if {$chosen eq ""} break
+      set inst [insert_buffer -buffer_cell $chosen -load_pins $clock_pin -buffer_name clock_gate_balance -net_name clock_gate_balance]
+      lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+      set common [expr {$common - $chosen_delay}]
+      set clock_pin [get_pins [get_full_name $inst]/[get_property [lindex [get_pins -of_objects $inst -filter "direction == input"] 0] lib_pin_name]]
+      set load [pin_load [list $clock_pin]]
+      incr cells
+    }
+    if {$count} {
+      incr delayed
+    }
+  }
+  puts [format "clock balance: %d gates delayed by %d cells toward the target %.3f ns" $delayed $cells $target]
+  estimate_parasitics -placement
+}
+set gate_balance_limit 2
+balance_gates $gates 0.05
 balance_branches clk_pix $group_entries 0.05
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
@@ -758,11 +844,12 @@ puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, t
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
 # Count the cells from each clock port to each sink against the plan
-# Below the distribution point a pixel clock branch may hold nine cells: the gate, a fan-out level behind
-# it, two spoke buffers for up to 1.6 mm, three balance cells, the group's driver and the leaf buffer. The
-# configuration clock may hold seven: two levels from the port, a balance cell, the gate or driver and three
-# levels of tree. The specification's clock tree section derives both.
-set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + 9}] clk_cfg 7]
+# Below the distribution point a pixel clock branch may hold eleven cells: two balance cells ahead of the
+# gate, the gate, a fan-out level behind it, two spoke buffers, three balance cells, the group's driver and
+# the leaf buffer. The configuration clock may hold seven: two levels from the port, a balance cell, the
+# gate or driver and three levels of tree. The specification's clock tree section derives both.
+set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + $gate_balance_limit + 2 + 2 \
+  + $balance_limit + 2}] clk_cfg 7]
 set failed {}
 foreach clock {clk_pix clk_cfg} {
   set paths [sinks_below [[$block findBTerm $clock] getNet]]
