@@ -178,10 +178,10 @@ proc wire_stage {tables slew pin_load length layers} {
 }
 
 # Choose the smallest driver whose delay and slew at the far end stay within the plan
-# The driver's input is taken at the plan's slew, the worst that the cell before it may give.
+# The driver's input is taken at the plan's slew, the worst that the cell before it may give. Where no
+# buffer meets the delay, the fastest one within the slew is taken and counted.
 set slew_plan 0.2
 set stage_delay_plan 0.25
-# Where no buffer meets the delay, the fastest one within the slew is taken and counted.
 set over_delay_plan 0
 proc smallest_driver {pin_load length layers} {
   set fastest ""
