@@ -644,46 +644,86 @@ Clock tree
 distribution point at the middle of the stage clock gates, which stand in a
 cluster 90 um below the line memory band's keep-out. The layout fixes the gates
 there before the tree is built. Two levels of distribution buffers drive the 65
-gates and the spokes of the ungated flops and the ten memory clock pins. Below
-each gate, spokes of trunk buffers carry the clock to groups of its registers,
-and a small tree in each group reaches the registers. ``clk_cfg`` has its own
+gates and the branches of the ungated flops and the ten memory clock pins.
+Below each gate, spokes carry the clock to groups of its registers, and each
+group's driver feeds leaf buffers beside the registers. ``clk_cfg`` has its own
 small tree at the south edge.
 
-The clock stage builds the trunk, the distribution levels and the spokes by
-script. It finds the buffers of the library by query and reads their
-slow-corner Liberty tables. The trunk has one buffer at the port and the others
-at equal steps along a path east along the south edge and then north to the
+The clock stage builds the whole pixel clock tree by script and finds every
+cell by query. It reads the buffers' slow-corner Liberty tables and the
+platform's wire values. The trunk has one buffer at the port and the others at
+equal steps along a path east along the south edge and then north to the
 distribution point, which keeps clear of the map memories at the west edge.
-The sinks of each gate, and the ungated sinks, are gathered into groups of
-neighbours within 250 um of the group's first member. Each group gets a driver
-at its middle, fed by a spoke that starts at the gate (or at the distribution
-point) and has a trunk buffer at every step of the trunk spacing. The trunk and
-spokes are routed on Metal4 and Metal5.
+The sinks of each gate, and the ungated sinks, are cut into leaves of at most
+eight sinks within a half-perimeter of 220 um, and the leaves into groups of at
+most eight within 500 um. Each cut runs across the longer side of the box at
+the share that keeps the parts even. Each leaf gets a buffer at its middle and
+each group a driver at its middle. A group of one leaf is driven by its leaf
+buffer. A group more than 150 um from its gate, or from the distribution point,
+is fed by a spoke whose first buffer stands at the gate. The trunk, the spokes
+and the groups' nets are routed on Metal4 and Metal5, and the leaves' nets on
+the lower layers.
 
-The tree builder is given only the groups' nets and the nets of ``clk_cfg``, so
-it never rebuilds the trunk or a spoke, and it builds without timing the data
-paths. Left to its own choices, it crossed the 1 to 1.6 mm from the gates to
-the far registers with a cell every 150 um and padded such branches with up to
-14 levels, and one tree over all ungated sinks took 9 to 20 levels as the
-placement moved. A group net that it leaves with more than eight loads is split
-by script, since the kit's fan-out limit of 8 holds on clock nets too.
+The tree builder is given only the nets of ``clk_cfg``. Given the pixel
+clock's group nets, it built 0 to 3 levels for groups of about the same size
+and left nets of up to 36 sinks unbuilt, so that about a hundred of its nets
+had to be split afterwards and the groups reached their registers through
+different depths. Left to build below the gates, it crossed the 1 to 1.6 mm from the
+gates to the far registers with a cell every 150 um and padded such branches
+with up to 14 levels. A net of ``clk_cfg`` that the builder leaves with more
+than eight loads is split by script, since the kit's fan-out limit of 8 holds
+on clock nets too.
 
-The builder balances no tree against another, so the stage balances the
-branches itself. It measures the earliest and latest sink below each group's
-driver and puts delay cells ahead of it until the middles of all groups lie
-within 40 ps of the latest. Buffers ahead of each memory clock pin then bring
-it to the registers' mean arrival. The memory read paths give up that delay,
-about 0.2 ns of their setup slack.
+The scan enable of the 65 gates has a branch of its own from the ``scan_en``
+input buffer. The gates are clocked about 1.3 ns before their registers, so
+their ``SCE`` pins have that much less time than the flops' scan enables, and
+on the shared buffer tree the setup repair of some builds left them at the end
+of long chains.
+
+Cell sizes
+~~~~~~~~~~
+
+Every clock pin is held to a slew of 0.2 ns at the slow corner. A driver is
+timed as a cell into a lumped load at the end of a wire, with its input at
+that slew. The wire is a distributed line: it adds 0.38rcL\ :sup:`2` +
+0.69rLC\ :sub:`load` of delay and slows the edge by 2.2 times its Elmore delay.
+A net's wire is estimated as its points' half-perimeter times 1 + 0.06 (n - 3)
+for n points, the usual ratio of a rectilinear Steiner tree. On Metal4 and
+Metal5 a wire has on average 0.66 ohm and 0.126 fF per um, on Metal2 and
+Metal3 2.04 ohm and 0.176 fF per um.
+
+.. list-table:: Choice of the clock cells
+   :header-rows: 1
+
+   * - Cell
+     - Rule
+   * - Trunk
+     - The buffer with the least delay per millimetre, ``sg13g2_buf_16``
+   * - Distribution, gate fan-out, group driver, leaf
+     - The smallest buffer whose delay is at most 0.25 ns and whose slew is
+       at most 0.2 ns at the far end of its wire
+   * - Spoke
+     - The least cell area in one or two equal segments whose slew is at most
+       0.2 ns and whose delay is at most 0.15 ns plus 0.25 ns per mm
+   * - Balance
+     - ``sg13g2_buf_1`` and the delay cells that give the most delay for their
+       area, the one nearest the missing delay
+
+A gate drives its spokes and nearby groups directly where they are at most
+eight and its own tables give at most 0.2 ns of slew, and through a level of
+fan-out buffers otherwise. Where no
+buffer meets the delay, the fastest one within the slew is taken, and the stage
+log counts such drivers. On the committed placement the leaves are mostly
+``sg13g2_buf_4`` and the spokes and group drivers mostly ``sg13g2_buf_8``
+(run 009).
 
 Trunk buffer and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stage of the trunk is a buffer driving a wire of length L into the next
-buffer. On Metal4 and Metal5 a wire has on average 0.66 ohm and 0.126 fF per
-um. It adds 0.38rcL\ :sup:`2` + 0.69rLC\ :sub:`in` of delay and slows the edge
-by 2.2 times its Elmore delay. The buffer's delay and slew come from its
-slow-corner tables at the settled input slew. Each buffer's delay per
-millimetre has a flat minimum, searched up to 1.5 mm:
+buffer. The buffer's delay and slew come from its slow-corner tables at the
+settled input slew. Each buffer's delay per millimetre has a flat minimum,
+searched up to 1.5 mm:
 
 .. list-table:: Repeated buffers on a Metal4 and Metal5 clock wire, slow corner
    :header-rows: 1
@@ -714,14 +754,13 @@ millimetre has a flat minimum, searched up to 1.5 mm:
      - 0.224 ns
      - 0.22 ns
 
-The trunk and the spokes use ``sg13g2_buf_16``, the fastest per millimetre.
-The path from the port to the distribution point at (1,096, 793) um is 1,811 um
-long (1,071 um east, 740 um north), so it takes two segments of 906 um and
-three buffers, one of them at the port. A 906 um stage takes 0.211 ns (0.179 ns
-in the buffer, 0.032 ns in the wire) with a slew of 0.12 ns at each input. A
-spoke to the farthest registers, 1.6 mm from the gates, takes two segments.
-The groups' drivers and the buffers that split a group's net are trunk buffers
-too.
+The trunk uses ``sg13g2_buf_16``. The path from the port to the distribution
+point at (1,096, 793) um is 1,811 um long (1,071 um east, 740 um north), so it
+takes two segments of 906 um and three buffers, one of them at the port. A
+906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the wire) with
+a slew of 0.12 ns at each input. Only the trunk is that long. A spoke to the
+farthest registers, 1.6 mm from the gates, may take 0.55 ns and gets two
+``sg13g2_buf_8`` 800 um apart.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -748,14 +787,14 @@ Insertion delay budget
    * - Spoke to the farthest registers, the tops of the outer channels
      - 1.6 mm
      - 2
-     - 0.45 ns
-   * - Group driver and the group's tree
-     - 0.25 mm
-     - 4
-     - 0.6 ns
+     - 0.55 ns
+   * - Group driver and leaf buffer
+     - 0.5 mm
+     - 2
+     - 0.5 ns
    * - Estimate
      -
-     - 13
+     - 11
      - 2.25 ns
    * - Plan, with room for detours around the macros
      -
@@ -767,20 +806,43 @@ Insertion delay budget
      - 3.0 ns
 
 Nearer groups reach their registers sooner and are delayed by balance cells to
-the farthest group's arrival, up to three cells each. The planned level count
-of ``clk_pix`` is therefore the trunk and distribution levels (3 + 2) and
-eleven cells below the distribution point: the gate, a fan-out level behind it,
-two spoke buffers, three balance cells, the group's driver and three levels of
-the group's tree (two for up to 64 sinks at eight loads a level and one split
-level), 16 in all. The configuration clock's plan is seven: two levels from the
-port, a balance cell, a gate or its ungated driver, and three levels of tree.
-The clock stage counts the cells from each port to every sink and stops on a
-count above the plan, as on an insertion delay over 3.0 ns or a skew over
-0.6 ns at any sink, memories included, at the slow corner in each of the three
-modes.
+the farthest group's arrival. The planned level count of ``clk_pix`` is
+therefore the trunk and distribution levels (3 + 2) and eleven cells below the
+distribution point: two balance cells ahead of the gate, the gate, a fan-out
+level behind it, two spoke buffers, three balance cells ahead of the group, the
+group's driver and the leaf buffer, 16 in all. The configuration clock's plan
+is seven: two levels from the port, a balance cell, a gate or its ungated
+driver, and three levels of tree. The clock stage counts the cells from each
+port to every sink and stops on a count above the plan, as on an insertion
+delay over 3.0 ns or a skew over 0.6 ns at any sink, memories included, at the
+slow corner in each of the three modes.
+
+Balance and skew
+~~~~~~~~~~~~~~~~
 
 The tree is planned for 0.5 ns of skew against the target of 0.6 ns. All sinks
 share the trunk and the distribution levels and differ only below the gates.
+The stage measures the earliest and latest sink below each group's entry and
+takes the middle. A sink's arrival for this is the mean of its slow-corner
+arrival and its fast-corner arrival scaled to the slow corner by the ratio of
+the registers' mean arrivals (2.16). Balanced at the slow corner alone, the
+branches drifted apart at the fast corner, since a long spoke's wire shrinks
+less there than the cells do, and neighbouring scan flops on a near and a far
+branch were clocked 0.13 ns apart at the fast corner.
+
+The common target is the latest group's middle. First each gate gets, ahead of
+its clock pin, up to two cells for the delay that all of its groups lack, so
+that this delay lies on the path that its registers share. Then each group
+gets up to three cells until its middle lies within 50 ps of the target, and a
+group that the last cell took more than 50 ps past the target gets the next
+faster cell in its place. The remaining skew is these 50 ps either side of
+the target, the spread within a group (up to 0.09 ns, mostly from leaves of
+different loads) and the corners' drift, about 0.25 ns in all on the placement
+estimate. A wider tolerance saves few cells, since the cells come in steps of
+0.16 to 0.65 ns (run 009). Buffers ahead of each memory clock pin then bring it to the
+registers' mean arrival. The memory read paths give up that delay, about
+0.2 ns of their setup slack.
+
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point, about
 10 ps. Every port budget counts from the mean clock arrival at the block's
