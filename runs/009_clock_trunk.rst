@@ -5,12 +5,14 @@ Run 009: a clock tree built to a plan
 The pixel clock's tree was built by the tree builder from the port in one call.
 Good trees had 19 to 22 levels, and after small netlist changes the builder
 built trees of 21 to 33 levels whose insertion delay went over 3.0 ns. The
-clock stage now builds the trunk, the distribution levels and spokes to groups
-of registers by script, leaves only each group's small tree and ``clk_cfg`` to
-the builder, balances the branches itself, and stops on a level count above
-the plan. The structure repeats on four placements. It is not closed: the
-layout's utilization is 54.73%, over the own check's bound of 54%, and setup
-slack fell from +0.747 ns to +0.193 ns.
+clock stage now builds the whole pixel clock tree by script: the trunk, the
+distribution levels, spokes from each gate to groups of registers, each group's
+leaf buffers and the balance cells. The builder builds only the tree of
+``clk_cfg``. The stage stops on a level count above the plan and on insertion
+delay or skew over its limit at any sink. The structure repeats on three
+placements. On the committed placement the layout's utilization is 53.91%,
+0.09 points within the own check's bound of 54%, and setup slack is +0.630 ns
+at the slow corner. On the third placement the layout came out at 54.16%.
 
 Cause of the deep trees
 =======================
@@ -52,92 +54,193 @@ and 14 in the next, the extra cells 4 to 50 um apart.
 Structure
 =========
 
-``flow/clock.tcl`` now does the following, every cell found by query:
+``flow/clock.tcl`` does the following, every cell found by query. The
+specification's clock tree section gives the rules and their derivation.
 
-* It reads the buffers' slow-corner Liberty tables and Metal4 and Metal5 wire
-  values and takes the buffer and spacing with the least delay per mm,
-  ``sg13g2_buf_16`` every 1,350 um (0.224 ns per mm).
-* It gathers the sinks of each gate, and the ungated sinks, into groups within
-  250 um and gives each group a driver at its middle, behind a spoke of trunk
-  buffers from the gate or from the distribution point (199 groups, 200 spoke
-  buffers).
-* It drives the 65 gates and 12 ungated spokes through two distribution levels
-  of at most eight loads, and runs the trunk from the port, east and then north,
-  three buffers 906 um apart. Trunk and spokes are routed on Metal4 and Metal5.
-* It gives the builder only the groups' nets and ``clk_cfg``'s nets, built
-  without timing, and splits 92 group nets that the builder left over eight
-  loads.
-* It balances every group by delay cells to within 40 ps of the latest middle,
-  then the memory clock pins to the registers' mean, as before.
+* It reads the buffers' slow-corner Liberty tables and the wire values. The
+  trunk takes the buffer and spacing with the least delay per mm,
+  ``sg13g2_buf_16`` every 1,350 um (0.224 ns per mm), three buffers 906 um apart
+  from the port to the distribution point.
+* It cuts the sinks of each gate, and the ungated sinks, into leaves of at most
+  eight within 220 um and the leaves into groups of at most eight within
+  500 um, by even cuts across the longer side. Each leaf gets a buffer and each
+  group of more than one leaf a driver, and a group more than 150 um from its
+  gate gets a spoke of one or two buffers whose first stands at the gate.
+* Every cell but the trunk's is the smallest buffer whose delay (0.25 ns) and
+  slew (0.2 ns) at the far end of its wire meet the plan at the slow corner, and
+  a spoke takes the least area within 0.15 ns plus 0.25 ns per mm.
+* It drives the 65 gates and the ungated branches through two distribution
+  levels of at most eight loads, and gives the gates' ``SCE`` pins a branch of
+  their own from the ``scan_en`` input buffer.
+* It balances at a common target, the latest group's middle, with each sink's
+  arrival taken as the mean of its slow arrival and its fast arrival scaled by
+  2.16. Each gate first gets up to two cells for the delay that all its groups
+  lack, then each group up to three cells, to within 50 ps of the target. The
+  memory clock pins are then delayed to the registers' mean, as before.
 * It counts the cells from each port to every sink against the plan (16 for
-  ``clk_pix``, 7 for ``clk_cfg``, derived in the specification's clock tree
-  section), and reads each mode's constraints into a mode of its own with a
-  slow-corner scene to judge insertion delay and skew at every sink, memories
-  included. It stops on any miss before it writes the database.
+  ``clk_pix``, 7 for ``clk_cfg``) and judges insertion delay and skew at every
+  sink, memories included, at the slow corner in each mode. It stops on any
+  miss before it writes the database.
+
+History of the structure
+========================
 
 The first commit of this work (``7de56cd``) kept one builder tree below each
 gate and one ungated driver. It closed on the current placement but not on the
-others (see below), which led to the spokes of ``18fa16f``.
+others (see the repeat runs), which led to the spokes of ``18fa16f``. That
+structure gave every group a ``sg13g2_buf_16`` driver, built spokes of
+``sg13g2_buf_16`` at the trunk's spacing, handed the group nets to the builder
+and split what it left over eight loads with ``sg13g2_buf_16``, and balanced
+every group to within 40 ps at the slow corner. It closed its timing, but the
+clock cells took 53,938 um2 on the current floorplan against about 20,000 for
+the builder's tree, and the layout's utilization was 54.70%.
+
+The builder, given the group nets of that structure, built 0 to 3 levels for
+groups of about the same size and left nets of up to 36 sinks unbuilt (93 nets
+split afterwards, 109 with its buffers limited to ``sg13g2_buf_2`` to
+``sg13g2_buf_8``). The groups therefore reached their registers through
+different depths. The leaves are now cut by the script, and every group has
+the same shape.
+
+Sizing each cell for its load alone (``952d6a1``) took the clock cells to
+about 26,000 um2 and the utilization to 53.98%, but the ECO inserted 1,157 hold
+buffers against 282 for the builder's tree (run 008). The hold repair padded
+scan links (``Q`` to the next flop's ``SCD``) for the most part, 585 of the
+ECO's buffers. The branches were balanced at the slow corner to within 50 ps
+of a common target, but a scan link from lane 0's stage 2 to its stage 3 had
+its capture clock 0.13 ns after its launch clock at the fast corner, since a
+long spoke's wire and a small cell under a large load scale less between the
+corners than the rest. In ``163bffb`` the balance reads both corners, a gate's
+common delay stands ahead of the gate, and leaves and groups may span 220 and
+500 um. The layout came to 53.91%, with 999 hold buffers in the clock stage and
+1,069 in the ECO.
+
+The gates' test enables were at first on the ``scan_en`` tree that reaches
+every flop. The gates are clocked about 1.3 ns before their registers, and in
+two of four clock stages the setup repair left a gate's ``SCE`` at the end of a
+chain of 30 buffers (3.8 ns from the port, -0.58 ns), in three of five
+builds, and the detailed route then stopped on the global route's setup miss.
+On their own branch the stage ended at +0.51 to +0.73 ns in every build since.
 
 Budget against the layout
 =========================
 
-The specification's budget, against the worst setup path's clock in
-``signoff_check``, slow corner, late:
+The specification's budget, against the launch clock of the worst setup path
+in ``build/signoff_check`` (sign-off's parasitics, slow corner, without
+derates), a window register:
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Planned
-     - Measured
+     - ``18fa16f``
+     - ``e4c83cd``
    * - Trunk, port to the distribution point (3 buffers)
      - 0.55 ns
      - 0.54 ns
+     - 0.51 ns
    * - Distribution levels
      - 0.30 ns
      - 0.27 ns
+     - 0.33 ns
+   * - Balance cell ahead of the gate
+     -
+     -
+     - 0.12 ns
    * - Gate and fan-out level
      - 0.35 ns
      - 0.48 ns (gate driving four spoke buffers, 0.47 ns slew)
+     - 0.33 ns
    * - Spoke
-     - 0.45 ns
+     - 0.55 ns at 1.6 mm
      - 0.28 ns
-   * - Balance cells, group driver and tree
-     - 0.6 ns
-     - 0.84 ns
-   * - Insertion, latest sink
+     - 0.17 ns (one buffer)
+   * - Balance cells ahead of the group
+     -
+     -
+     - 0.22 ns (two cells)
+   * - Group driver and leaf (``18fa16f``: and the builder's tree)
+     - 0.5 ns
+     - 0.84 ns with its balance cells
+     - 0.38 ns
+   * - Insertion, latest sink (own clock check)
      - 2.25 ns estimate, 2.7 ns plan
-     - 2.478 ns (own clock check)
+     - 2.478 ns
+     - 2.293 ns
 
 Level check and its failing input
 =================================
 
-The check was run on a scratch copy of ``flow/clock.tcl`` that puts three
-``sg13g2_dlygate4sd3_1`` ahead of the deepest sink before the check. The stage
-stopped and wrote no database:
+The check was run on a scratch copy of ``flow/clock.tcl`` of ``e4c83cd`` that
+puts three ``sg13g2_dlygate4sd3_1`` ahead of the deepest sink before the check.
+The stage stopped and wrote no database:
 
 .. code-block:: text
 
-   demo: chain of three buffers ahead of u_formatter.m_axis_tdata\[5\]$_DFF_P_/CLK, 14 cells from the port
-   clock levels: clk_pix 5928 sinks, 8 to 17 cells from the port, planned at most 16
-   clock tree: func_full clk_pix 5928 sinks, 0 behind closed gates, insertion 2.334 to 4.188 ns, mean 2.398 ns, skew 1.854 ns
-   Error: clock_demo.tcl, 653 clock trees off their plan or over their limits: clk_pix has 17 levels,
-     planned at most 16; func_full: clk_pix insertion 4.188 ns, at most 3.0 ns; func_full: clk_pix skew
-     1.854 ns, at most 0.6 ns; func_binned: ... scan_shift: ...
+   demo: three sg13g2_dlygate4sd3_1 ahead of u_window.g_row\[6\].g_kept.row_q\[73\]$_DFF_P_/CLK, 14 cells from the port before
+   clock levels: clk_pix 5928 sinks, 9 to 17 cells from the port, planned at most 16; ... 14 50 17 1
+   clock tree: func_full clk_pix 5928 sinks, 0 behind closed gates, insertion 2.048 to 3.983 ns, mean 2.166 ns, skew 1.935 ns
+   Error: clock_demo.tcl, 946 clock trees off their plan or over their limits: clk_pix has 17 levels,
+     planned at most 16; func_full: clk_pix insertion 3.983 ns, at most 3.0 ns; func_full: clk_pix skew
+     1.935 ns, at most 0.6 ns; func_binned: ... scan_shift: ...
 
-The same check also stopped the structure of ``7de56cd`` on three placements
-(below), on its own. Sinks behind the cluster-tap gates count as unclocked in
+The same check, with the plan of 16, stopped ``18fa16f`` on the same kind of
+input, and it stopped the structure of ``7de56cd`` on three placements (below)
+on its own. Sinks behind the cluster-tap gates count as unclocked in
 ``func_binned`` (608 of 5,928), as the mode's case analysis closes them.
 
 Repeat runs
 ===========
 
-The clock stage of ``18fa16f`` was run on the current placement (``make
-clock``, 4 threads), on the current scripts' placement with global placement
-seed 2, and on the placements of two earlier netlists whose builder trees had
-32 and 33 levels (scratch runs, 2 threads). Figures are the clock stage's,
-on the placement estimate.
+The clock stage of ``e4c83cd`` (the same script as ``163bffb`` but for a
+comment) was run on the committed placement (``make final``, 4 threads) and on
+placements with global placement seeds 2 and 3 (``make final BUILD=build/seedN
+PLACE_SEED=N``, 3 threads, scratch runs). Figures are the clock stage's, on the
+placement estimate, and the layout's from ``make util-check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Groups
+     - Levels, plan 16
+     - Insertion (ns)
+     - Skew (ns)
+     - Setup at the stage (ns)
+     - Hold buffers, stage / ECO
+     - Utilization
+   * - seed 1 (committed)
+     - 174
+     - 9 to 14
+     - 2.048 to 2.275
+     - 0.227
+     - +0.712
+     - 999 / 1,069
+     - 53.91%
+   * - seed 2
+     - 170
+     - 9 to 14
+     - 2.029 to 2.278
+     - 0.250
+     - +0.728
+     - 1,042 / 912
+     - 53.87%
+   * - seed 3
+     - 192
+     - 9 to 14
+     - 2.120 to 2.380
+     - 0.260
+     - +0.555
+     - 1,256 / 1,316
+     - 54.16%, over 54%
+
+Every run had three trunk buffers, two distribution levels, at most one
+fan-out level behind a gate and at most two spoke buffers, and no driver over
+the stage delay plan. The configuration clock had 4 to 6 levels against its
+plan of 7.
+
+The clock stage of ``18fa16f`` had been run on four placements:
 
 .. list-table::
    :header-rows: 1
@@ -173,17 +276,16 @@ on the placement estimate.
      - 0.140
      - 32, 3.22 ns; ``7de56cd``: 25, 3.46 ns, stops
 
-The trunk had three buffers in every run and the configuration clock 4 to 7
-levels against its plan of 7. On fp_old the stage's setup repair ended at
--0.867 ns, which belongs to that older netlist and floorplan; on seed 2 it ended
-at +0.224 ns.
-
 Results
 =======
 
 Each layout was built by ``make final`` and judged by ``signoff run --only
-parasitics,slack,electrical,clocks`` and ``make clock-check`` on that run's
-parasitics, all passing, and by ``make util-check``.
+parasitics,slack,electrical,clocks`` (``e4c83cd``: and ``routing``) and ``make
+clock-check`` on that run's parasitics, all passing, and by ``make
+util-check``. The first three columns were built on the floorplan before the
+2.5 um Metal5 straps of run 008; ``18fa16f`` was built again on the current one
+(``build/signoff_base``). ``e4c83cd`` is ``build/signoff_check``,
+``build/owncheck_clk``, ``build/owncheck_util`` and ``build/owncheck_gate``.
 
 .. list-table::
    :header-rows: 1
@@ -192,74 +294,158 @@ parasitics, all passing, and by ``make util-check``.
      - Before (run 007)
      - ``7de56cd``
      - ``18fa16f``
+     - ``18fa16f``, current floorplan
+     - ``e4c83cd``
    * - Setup slack, functional modes, slow (ns)
      - +0.747
      - +0.688
      - +0.193
+     - +0.718
+     - +0.630
    * - Setup slack, scan shift, slow (ns)
      - +4.471
      - +4.563
      - +4.491
+     - +4.550
+     - +4.521
    * - Hold slack, fast, every mode (ns)
      - +0.078
      - +0.072
      - +0.079
+     - +0.081
+     - +0.100
    * - Pixel clock arrival min / mean / max (ns)
      - 2.233 / 2.410 / 2.601
      - 2.025 / 2.114 / 2.240
      - 2.297 / 2.381 / 2.478
+     - not run
+     - 2.018 / 2.141 / 2.293
    * - Pixel clock skew, memories included (ns)
      - 0.368
      - 0.215
      - 0.181
+     - not run
+     - 0.274
    * - Configuration clock arrival, skew (ns)
      - 0.668 to 0.714, 0.047
      - 0.608 to 0.707, 0.099
      - 0.750 to 0.875, 0.125
+     - not run
+     - 0.748 to 0.876, 0.128
    * - Sign-off clock_skew_ns / port_skew_ns
      - 0.350 / 0.170
      - 0.205 / 0.099
      - 0.172 / 0.081
+     - not run
+     - 0.261 / 0.116
    * - Clock slew at registers, typical (ps)
      - 63
      - 48
      - 45
+     - not run
+     - 100 (limit 150)
    * - Pixel clock levels, port to sink
      - 11 to 22
      - 12 to 16
      - 8 to 14
+     - 8 to 14
+     - 9 to 14
    * - Hold buffers, clock stage / ECO
      - 975 / 355
      - 1,012 / 776
      - 1,016 / 1,319
+     - 996 / 1,034
+     - 999 / 1,069
    * - Cell area, utilization
      - 693,934 um2, 53.64%
      - 710,969 um2, 54.10%
      - 734,484 um2, 54.73%
+     - 733,270 um2, 54.70%
+     - 704,071 um2, 53.91%
 
-The worst setup path of ``18fa16f`` runs from ``u_window.g_row[5]`` to
-``u_lane0.u_interp.stage1_bayer[6][0][11]``, 7.3 ns of logic with a 1.07 ns
-``nor2_1`` on a net of 100 fF. Its capture clock comes 0.28 ns before its launch
-clock, since the two registers hang on different groups that are balanced only
-to within 40 ps on the placement estimate. The worst hold paths are into the
-line memories' address pins, as before.
+On the current floorplan the builder's tree of run 008 gave 692,818 um2
+(53.61%): 20,065 um2 of clock cells, and 935 hold buffers in the clock stage
+and 282 in the ECO, 15,539 um2.
 
-The area comes from the structure. Against the old tree's 20,251 um2, the
-clock cells take 53,515 um2: 17,611 in the builder's group trees, 11,476 in
-split drivers, 9,027 in group drivers and 9,072 in spokes (all ``sg13g2_buf_16``),
-5,347 in balance cells and 982 in the trunk and distribution. Hold buffers take
-23,908 um2 against 16,653. Their cause was not analysed; a likely one is that
-neighbouring registers of different groups share little of their clock path.
+The clock cells of ``e4c83cd`` take 24,810 um2 against 53,938 for ``18fa16f``
+on the same floorplan: 12,888 in 866 leaves (523 ``sg13g2_buf_4``, 164
+``sg13g2_buf_8``), 4,249 in 180 spoke buffers (126 ``sg13g2_buf_8``), 3,547 in
+164 group drivers, 2,662 in 299 balance cells, 512 in the distribution and the
+gates' fan-out, 136 in the trunk and 816 in the configuration clock. Hold
+buffers take 22,237 um2 (2,070 cells) against 21,831 (2,030). Against the
+builder's tree of run 008, the layout carries 4,745 um2 more of clock cells and
+6,698 um2 more of hold buffers.
+
+Worst paths
+===========
+
+The worst setup path of ``e4c83cd`` (``make paths``, ``build/paths_clock2``)
+runs from ``u_window.g_row[2].g_kept.row_q[67]`` to
+``u_lane1.u_interp.stage1_bayer[6][0][11]``, +0.630 ns. Without derates its
+clocks arrive 0.019 ns apart (2.047 and 2.027 ns) and the slack is +1.092 ns.
+The two registers hang on different gates, so their clock paths part at the
+distribution level and each has about 1.3 ns of its own, over which the 5%
+derate puts the capture clock 0.22 ns before the launch clock. This is what the
+0.28 ns of ``18fa16f`` was too, mostly: the derate on the paths below the
+distribution point, which any tree with its gates at the root has between
+registers of different gates. The next paths are the line memory 5 read paths,
++0.767 ns.
+
+The ECO's hold buffers go for the most part to scan links (585 of 1,157 in
+``952d6a1``), then to register inputs (156) and the memories' controls.
+
+Trials that did not help
+========================
+
+All on the committed placement, scratch runs with 3 threads, each on the
+script of its time between ``952d6a1`` and ``163bffb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Hold buffers, stage / ECO
+     - Cell area
+   * - Stage delay plan 0.3 ns (smaller cells, insertion up to 2.76 ns, skew 0.39 ns)
+     - 1,192 / 1,639
+     - 704,562 um2
+   * - Stage delay plan 0.2 ns (leaves of ``sg13g2_buf_16``)
+     - 985 / 859
+     - 723,289 um2
+   * - Leaves sized for 0.25 ns each, stage plan 0.3 ns
+     - 1,145 / 1,650
+     - 707,574 um2
+   * - Hold margin of the clock stage 0.1 ns (same leaves)
+     - 1,305 / 1,636
+     - 708,335 um2
+   * - Hold margin of the clock stage 0 (the repair still ended at 0.056 ns)
+     - 1,023 / 1,180
+     - 705,495 um2
+   * - A level of region drivers between spokes and groups
+     - 1,106 / 1,582
+     - 707,874 um2
+   * - Leaves cut along the scan chains
+     - 1,250 / 1,382
+     - 719,667 um2
+
+A balance tolerance of 0.1 ns instead of 50 ps, on ``952d6a1``'s clock stage,
+saved 32 of 320 balance cells and left 0.247 ns of skew against 0.206 ns.
 
 What failed and what was not checked
 ====================================
 
-* Utilization is 54.73% (``18fa16f``) and 54.10% (``7de56cd``), over the own
-  check's 54%. Group drivers and splits of the smallest buffer that drives
-  eight clock pins (``sg13g2_buf_4``) and fewer, larger groups were tried and
-  gave 54.54%, with more balance and hold cells.
-* Setup slack of ``18fa16f`` is +0.193 ns, against +0.747 ns before.
-* The repeat runs were not routed, and only the current placement was judged by
-  sign-off.
-* The whole sign-off, DRC, LVS, static drop, power, the gating and scan checks
+* Utilization is 53.91% on the committed placement, 0.09 points within the own
+  check's 54%, and 54.16% on the placement of seed 3, over the bound. The clock cells are near the builder's tree (24,810 against
+  20,065 um2), but the hold repair inserts about 850 more buffers. Their
+  cause is the clock skew between scan neighbours at the fast corner, which the
+  balance at both corners reduced only a little; it was not closed.
+* The worst setup path keeps 0.22 ns of clock skew from the derate between
+  registers of different gates. Grouping registers of different gates together
+  is not possible below the gates.
+* The repeat runs were routed, but only the committed placement was judged by
+  sign-off. Seeds 2 and 3 ran on 3 threads, the committed layout on 4.
+* ``make paths`` wrote its reports but no tables: ``scripts/path_report.tcl``
+  stops on a hold path that starts at an input port (``key "cell" not known``),
+  so the worst hold paths were not tabulated.
+* The whole sign-off, DRC, LVS, static drop, power, the scan and BIST checks
   were not run on these layouts.

@@ -131,3 +131,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - not run
      - 734,484
+   * - 009, ``18fa16f`` on the floorplan of run 008
+     - GDS, sign-off timing
+     - +0.718
+     - 0
+     - +0.081
+     - 0
+     - not run
+     - 733,270
+   * - 009, clock cells sized for their loads, leaves by script (``e4c83cd``)
+     - GDS, sign-off timing, electrical, clocks and routing
+     - +0.630
+     - 0
+     - +0.100
+     - 0
+     - not run
+     - 704,071
