@@ -616,10 +616,10 @@ proc corner_arrival {pin corner} {
 }
 
 # Take the mean of a sink's slow-corner arrival and its fast-corner arrival scaled to the slow corner
-# Balanced at the slow corner alone, branches drifted apart at the fast corner, since a long spoke's wire
-# shrinks less there than the cells do: neighbouring scan flops on a near and a far branch were clocked
-# 0.13 ns apart at the fast corner against 0.05 ns at the slow one, and the hold repair padded such links
-# twice. The scale is the ratio of the registers' mean arrivals at the two corners.
+# Balanced at the slow corner alone, branches drifted apart at the fast corner, since cells of different
+# sizes and loads scale differently between the corners: neighbouring scan flops on two branches were
+# clocked 0.13 ns apart there, and the hold repair padded such links. The scale is the ratio of the
+# registers' mean arrivals at the two corners.
 proc balance_arrival {pin} {
   expr {([corner_arrival $pin slow] + $::corner_scale * [corner_arrival $pin fast]) / 2}
 }
