@@ -826,9 +826,9 @@ The stage measures the earliest and latest sink below each group's entry and
 takes the middle. A sink's arrival for this is the mean of its slow-corner
 arrival and its fast-corner arrival scaled to the slow corner by the ratio of
 the registers' mean arrivals (2.16). Balanced at the slow corner alone, the
-branches drifted apart at the fast corner, since a long spoke's wire shrinks
-less there than the cells do, and neighbouring scan flops on a near and a far
-branch were clocked 0.13 ns apart at the fast corner.
+branches drifted apart at the fast corner, since cells of different sizes and
+loads scale differently between the corners, and neighbouring scan flops on two
+branches were clocked 0.13 ns apart there.
 
 The common target is the latest group's middle. First each gate gets, ahead of
 its clock pin, up to two cells for the delay that all of its groups lack, so

@@ -92,8 +92,8 @@ structure gave every group a ``sg13g2_buf_16`` driver, built spokes of
 ``sg13g2_buf_16`` at the trunk's spacing, handed the group nets to the builder
 and split what it left over eight loads with ``sg13g2_buf_16``, and balanced
 every group to within 40 ps at the slow corner. It closed its timing, but the
-clock cells took 53,938 um2 on the current floorplan against about 20,000 for
-the builder's tree, and the layout's utilization was 54.70%.
+clock cells took 53,938 um2 on the current floorplan against 20,065 for the
+builder's tree of run 008, and the layout's utilization was 54.70%.
 
 The builder, given the group nets of that structure, built 0 to 3 levels for
 groups of about the same size and left nets of up to 36 sinks unbuilt (93 nets
@@ -108,18 +108,19 @@ buffers against 282 for the builder's tree (run 008). The hold repair padded
 scan links (``Q`` to the next flop's ``SCD``) for the most part, 585 of the
 ECO's buffers. The branches were balanced at the slow corner to within 50 ps
 of a common target, but a scan link from lane 0's stage 2 to its stage 3 had
-its capture clock 0.13 ns after its launch clock at the fast corner, since a
-long spoke's wire and a small cell under a large load scale less between the
-corners than the rest. In ``163bffb`` the balance reads both corners, a gate's
+its capture clock 0.13 ns after its launch clock at the fast corner. Cells of
+different sizes and loads scale differently between the corners, and there the
+capture side had a ``sg13g2_buf_1`` and a ``sg13g2_buf_2`` where the launch side
+had ``sg13g2_buf_8``. In ``163bffb`` the balance reads both corners, a gate's
 common delay stands ahead of the gate, and leaves and groups may span 220 and
 500 um. The layout came to 53.91%, with 999 hold buffers in the clock stage and
 1,069 in the ECO.
 
 The gates' test enables were at first on the ``scan_en`` tree that reaches
 every flop. The gates are clocked about 1.3 ns before their registers, and in
-two of four clock stages the setup repair left a gate's ``SCE`` at the end of a
-chain of 30 buffers (3.8 ns from the port, -0.58 ns), in three of five
-builds, and the detailed route then stopped on the global route's setup miss.
+three of five builds the setup repair left a gate's ``SCE`` at the end of a
+chain of 30 buffers (3.8 ns from the port, -0.58 ns), so that the detailed
+route stopped on the global route's setup miss.
 On their own branch the stage ended at +0.51 to +0.73 ns in every build since.
 
 Budget against the layout
@@ -286,6 +287,8 @@ util-check``. The first three columns were built on the floorplan before the
 2.5 um Metal5 straps of run 008; ``18fa16f`` was built again on the current one
 (``build/signoff_base``). ``e4c83cd`` is ``build/signoff_check``,
 ``build/owncheck_clk``, ``build/owncheck_util`` and ``build/owncheck_gate``.
+``163bffb``, ``e4c83cd`` and ``afe5eb0`` differ in comments only, and each rebuilt
+the same final DEF (sha256 ``fa94dad0...``).
 
 .. list-table::
    :header-rows: 1
