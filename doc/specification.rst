@@ -839,14 +839,19 @@ faster cell in its place. The remaining skew is these 50 ps either side of
 the target, the spread within a group (up to 0.09 ns, mostly from leaves of
 different loads) and the corners' drift, about 0.25 ns in all on the placement
 estimate. A wider tolerance saves few cells, since the cells come in steps of
-0.16 to 0.65 ns (run 009). Buffers ahead of each memory clock pin then bring it to the
-registers' mean arrival. The memory read paths give up that delay, about
-0.2 ns of their setup slack.
+0.16 to 0.65 ns (run 009). Buffers ahead of each memory clock pin then bring
+it to the registers' mean arrival. The memory read paths give up that delay,
+about 0.2 ns of their setup slack.
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point, about
-10 ps. Every port budget counts from the mean clock arrival at the block's
-registers, because the neighbouring blocks balance their trees to this one.
+10 ps. On a path between two registers it makes the launch clock late and the
+capture clock early over the part that they do not share. Registers of
+different gates part at the distribution level, with about 1.3 ns each below
+it, so such a path loses about 0.2 ns at the slow corner although its clocks
+arrive together (run 009). Every port budget counts from the mean clock
+arrival at the block's registers, because the neighbouring blocks balance
+their trees to this one.
 
 Power grid
 ----------
