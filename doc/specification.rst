@@ -642,58 +642,217 @@ Clock tree
 ----------
 
 ``clk_pix`` enters at the southwest corner. A buffered trunk carries it to a
-distribution point under the middle of the macro band, where the stage clock
-gates are clustered. The layout fixes the gates there, 90 um below the band's
-keep-out, before the tree is built, since the tree builder would otherwise move
-each gate back beside its registers and the trunk would end nowhere. The gated
-branches fan out from the cluster to the channels, the window, the lanes, the
-tagger and the formatter, and are balanced with a skew bound of 0.3 ns. The
-memories' clock pins and the ungated flops get their own branches from the same
-point. The memories' branches are short, so after the tree is built the layout
-adds buffers ahead of each memory clock pin until it reaches the registers' mean
-arrival. The memory read paths give up that delay, about 0.2 to 0.4 ns of their
-setup slack. ``clk_cfg`` has its own small tree at the south edge.
+distribution point at the middle of the stage clock gates, which stand in a
+cluster 90 um below the line memory band's keep-out. The layout fixes the gates
+there before the tree is built. Two levels of distribution buffers drive the 65
+gates and the branches of the ungated flops and the ten memory clock pins.
+Below each gate, spokes carry the clock to groups of its registers, and each
+group's driver feeds leaf buffers beside the registers. ``clk_cfg`` has its own
+small tree at the south edge.
 
-The budget below is an estimate from the slow-corner library and the geometry
-above. A buffered clock wire costs about 0.45 ns per mm, from one
-``sg13g2_buf_8`` every 500 um (about 0.18 ns into 80 fF) and about 45 ps of wire
-delay per segment at 2.5 ohm and 0.145 fF per um.
+The clock stage builds the whole pixel clock tree by script and finds every
+cell by query. It reads the buffers' slow-corner Liberty tables and the
+platform's wire values. The trunk has one buffer at the port and the others at
+equal steps along a path east along the south edge and then north to the
+distribution point, which keeps clear of the map memories at the west edge.
+The sinks of each gate, and the ungated sinks, are cut into leaves of at most
+eight sinks within a half-perimeter of 220 um, and the leaves into groups of at
+most eight within 500 um. Each cut runs across the longer side of the box at
+the share that keeps the parts even. Each leaf gets a buffer at its middle and
+each group a driver at its middle. A group of one leaf is driven by its leaf
+buffer. A group more than 150 um from its gate, or from the distribution point,
+is fed by a spoke whose first buffer stands at the gate. The trunk, the spokes
+and the groups' nets are routed on Metal4 and Metal5, and the leaves' nets on
+the lower layers.
+
+The tree builder is given only the nets of ``clk_cfg``. Given the pixel
+clock's group nets, it built 0 to 3 levels for groups of about the same size
+and left nets of up to 36 sinks unbuilt, so that about a hundred of its nets
+had to be split afterwards and the groups reached their registers through
+different depths. Left to build below the gates, it crossed the 1 to 1.6 mm from the
+gates to the far registers with a cell every 150 um and padded such branches
+with up to 14 levels. A net of ``clk_cfg`` that the builder leaves with more
+than eight loads is split by script, since the kit's fan-out limit of 8 holds
+on clock nets too.
+
+The scan enable of the 65 gates has a branch of its own from the ``scan_en``
+input buffer. The gates are clocked about 1.3 ns before their registers, so
+their ``SCE`` pins have that much less time than the flops' scan enables, and
+on the shared buffer tree the setup repair of some builds left them at the end
+of long chains.
+
+Cell sizes
+~~~~~~~~~~
+
+Every clock pin is held to a slew of 0.2 ns at the slow corner. A driver is
+timed as a cell into a lumped load at the end of a wire, with its input at
+that slew. The wire is a distributed line: it adds 0.38rcL\ :sup:`2` +
+0.69rLC\ :sub:`load` of delay and slows the edge by 2.2 times its Elmore delay.
+A net's wire is estimated as its points' half-perimeter times 1 + 0.06 (n - 3)
+for n points, the usual ratio of a rectilinear Steiner tree. On Metal4 and
+Metal5 a wire has on average 0.66 ohm and 0.126 fF per um, on Metal2 and
+Metal3 2.04 ohm and 0.176 fF per um.
+
+.. list-table:: Choice of the clock cells
+   :header-rows: 1
+
+   * - Cell
+     - Rule
+   * - Trunk
+     - The buffer with the least delay per millimetre, ``sg13g2_buf_16``
+   * - Distribution, gate fan-out, group driver, leaf
+     - The smallest buffer whose delay is at most 0.25 ns and whose slew is
+       at most 0.2 ns at the far end of its wire
+   * - Spoke
+     - The least cell area in one or two equal segments whose slew is at most
+       0.2 ns and whose delay is at most 0.15 ns plus 0.25 ns per mm
+   * - Balance
+     - ``sg13g2_buf_1`` and the delay cells that give the most delay for their
+       area, the one nearest the missing delay
+
+A gate drives its spokes and nearby groups directly where they are at most
+eight and its own tables give at most 0.2 ns of slew, and through a level of
+fan-out buffers otherwise. Where no
+buffer meets the delay, the fastest one within the slew is taken, and the stage
+log counts such drivers. On the committed placement the leaves are mostly
+``sg13g2_buf_4`` and the spokes and group drivers mostly ``sg13g2_buf_8``
+(run 009).
+
+Trunk buffer and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage of the trunk is a buffer driving a wire of length L into the next
+buffer. The buffer's delay and slew come from its slow-corner tables at the
+settled input slew. Each buffer's delay per millimetre has a flat minimum,
+searched up to 1.5 mm:
+
+.. list-table:: Repeated buffers on a Metal4 and Metal5 clock wire, slow corner
+   :header-rows: 1
+
+   * - Buffer
+     - Input capacitance
+     - Best spacing
+     - Delay per mm
+     - Slew at each input
+   * - ``sg13g2_buf_2``
+     - 2.5 fF
+     - 1,500 um
+     - 0.50 ns
+     - 0.59 ns
+   * - ``sg13g2_buf_4``
+     - 3.5 fF
+     - 1,500 um
+     - 0.36 ns
+     - 0.36 ns
+   * - ``sg13g2_buf_8``
+     - 8.0 fF
+     - 1,475 um
+     - 0.263 ns
+     - 0.27 ns
+   * - ``sg13g2_buf_16``
+     - 15.9 fF
+     - 1,350 um
+     - 0.224 ns
+     - 0.22 ns
+
+The trunk uses ``sg13g2_buf_16``. The path from the port to the distribution
+point at (1,096, 793) um is 1,811 um long (1,071 um east, 740 um north), so it
+takes two segments of 906 um and three buffers, one of them at the port. A
+906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the wire) with
+a slew of 0.12 ns at each input. Only the trunk is that long. A spoke to the
+farthest registers, 1.6 mm from the gates, may take 0.55 ns and gets two
+``sg13g2_buf_8`` 800 um apart.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Insertion delay budget, slow corner
    :header-rows: 1
 
    * - Segment
      - Length
+     - Cells
      - Delay
-   * - Trunk, root to the distribution point at about (1100, 880) um
-     - 2.0 mm
-     - 0.9 ns
-   * - Stage clock gates
+   * - Trunk, port to the distribution point
+     - 1.81 mm
+     - 3
+     - 0.55 ns
+   * - Distribution levels
      -
-     - 0.3 ns
-   * - Branch to the farthest sinks, the tops of the outer channels
+     - 2
+     - 0.30 ns
+   * - Stage clock gate and the fan-out level behind it
+     -
+     - 2
+     - 0.35 ns
+   * - Spoke to the farthest registers, the tops of the outer channels
      - 1.6 mm
-     - 0.7 ns
-   * - Local tree to the flops
-     -
-     - 0.6 ns
+     - 2
+     - 0.55 ns
+   * - Group driver and leaf buffer
+     - 0.5 mm
+     - 2
+     - 0.5 ns
    * - Estimate
      -
-     - 2.5 ns
+     - 11
+     - 2.25 ns
    * - Plan, with room for detours around the macros
+     -
      -
      - 2.7 ns
    * - Target
      -
+     -
      - 3.0 ns
 
+Nearer groups reach their registers sooner and are delayed by balance cells to
+the farthest group's arrival. The planned level count of ``clk_pix`` is
+therefore the trunk and distribution levels (3 + 2) and eleven cells below the
+distribution point: two balance cells ahead of the gate, the gate, a fan-out
+level behind it, two spoke buffers, three balance cells ahead of the group, the
+group's driver and the leaf buffer, 16 in all. The configuration clock's plan
+is seven: two levels from the port, a balance cell, a gate or its ungated
+driver, and three levels of tree. The clock stage counts the cells from each
+port to every sink and stops on a count above the plan, as on an insertion
+delay over 3.0 ns or a skew over 0.6 ns at any sink, memories included, at the
+slow corner in each of the three modes.
+
+Balance and skew
+~~~~~~~~~~~~~~~~
+
 The tree is planned for 0.5 ns of skew against the target of 0.6 ns. All sinks
-share the trunk and differ only in their gates and branches, which run from
-nearly zero to 1.6 mm. The tree balances them by adding delay to the short
-branches. The 5% derate then acts only on the part after the distribution point,
-at most about 1.6 ns, which adds about 80 ps in analysis. Every port budget
-counts from the mean clock arrival at the block's registers, because the
-neighbouring blocks balance their trees to this one.
+share the trunk and the distribution levels and differ only below the gates.
+The stage measures the earliest and latest sink below each group's entry and
+takes the middle. A sink's arrival for this is the mean of its slow-corner
+arrival and its fast-corner arrival scaled to the slow corner by the ratio of
+the registers' mean arrivals (2.16). Balanced at the slow corner alone, the
+branches drifted apart at the fast corner, since cells of different sizes and
+loads scale differently between the corners, and neighbouring scan flops on two
+branches were clocked 0.13 ns apart there.
+
+The common target is the latest group's middle. First each gate gets, ahead of
+its clock pin, up to two cells for the delay that all of its groups lack, so
+that this delay lies on the path that its registers share. Then each group
+gets up to three cells until its middle lies within 50 ps of the target, and a
+group that the last cell took more than 50 ps past the target gets the next
+faster cell in its place. The remaining skew is these 50 ps either side of
+the target, the spread within a group (up to 0.09 ns, mostly from leaves of
+different loads) and the corners' drift, about 0.25 ns in all on the placement
+estimate. A wider tolerance saves few cells, since the cells come in steps of
+0.16 to 0.65 ns (run 009). Buffers ahead of each memory clock pin then bring
+it to the registers' mean arrival. The memory read paths give up that delay,
+about 0.2 ns of their setup slack.
+
+The 5% derate scales every sink's late arrival alike, so it widens the spread
+of late arrivals by 5% of the spread below the distribution point, about
+10 ps. On a path between two registers it makes the launch clock late and the
+capture clock early over the part that they do not share. Registers of
+different gates part at the distribution level, with about 1.3 ns each below
+it, so such a path loses about 0.2 ns at the slow corner although its clocks
+arrive together (run 009). Every port budget counts from the mean clock
+arrival at the block's registers, because the neighbouring blocks balance
+their trees to this one.
 
 Power grid
 ----------

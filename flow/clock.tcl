@@ -5,34 +5,792 @@ read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
 set_routing_resources
 estimate_parasitics -placement
 
-# Build both trees from their ports
-# The pixel clock's gates stand together under the middle of the line memory band, so the tree runs one
-# buffered trunk from the southwest port to them and balances the gated branches below. The kit's fan-out
-# limit of 8 holds on clock nets too, so no leaf buffer drives more than 8 sinks, and the trunk gets a buffer
-# at least every 150 um. The skew bound is below the plan's 0.5 ns on purpose: at 0.45 ns the builder left
-# the memories' clock pins 0.5 ns ahead of the registers, and at 0.3 ns it balances them as well.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read a cell's delay and slew tables and its input capacitance from the slow-corner Liberty
+# Each table is {slews loads rows} in ns and pF, averaged over the rising and falling output.
+set slow_liberty [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib]
+set liberty_text [read $slow_liberty]
+close $slow_liberty
+
+proc liberty_table {section kind} {
+  set pattern [string map [list KIND $kind] {KIND \([^)]*\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^;]*)\);}]
+  if {![regexp $pattern $section -> slews loads values]} {
+    error "no $kind table in the Liberty section [string range $section 0 40]"
+  }
+  set slews [lmap value [split $slews ,] { string trim $value }]
+  set loads [lmap value [split $loads ,] { string trim $value }]
+  set numbers [regexp -all -inline {[0-9][0-9.eE+-]*} $values]
+  set rows {}
+  for {set row 0} {$row < [llength $slews]} {incr row} {
+    lappend rows [lrange $numbers [expr {$row * [llength $loads]}] [expr {($row + 1) * [llength $loads] - 1}]]
+  }
+  list $slews $loads $rows
+}
+
+proc liberty_cell {name {with_input_load 1}} {
+  set start [string first "cell ($name)" $::liberty_text]
+  if {$start < 0} {
+    error "cell $name is missing from the slow-corner Liberty"
+  }
+  set end [string first "\n  cell (" $::liberty_text [expr {$start + 1}]]
+  set section [string range $::liberty_text $start [expr {$end < 0 ? "end" : $end}]]
+  set tables {}
+  if {$with_input_load} {
+    if {![regexp {pin \((\w+)\) \{\s*direction : "input";[^\}]*\scapacitance : ([0-9.eE+-]+);} $section -> pin input_load]} {
+      error "no input pin capacitance for $name"
+    }
+    dict set tables input_load $input_load
+  }
+  foreach kind {cell_rise cell_fall rise_transition fall_transition} {
+    dict set tables $kind [liberty_table $section $kind]
+  }
+  return $tables
+}
+
+# Interpolate a table, extending its end segments
+proc table_value {table slew load} {
+  lassign $table slews loads rows
+  set row [bracket $slews $slew]
+  set column [bracket $loads $load]
+  set slew_share [expr {($slew - [lindex $slews $row]) / ([lindex $slews $row+1] - [lindex $slews $row])}]
+  set load_share [expr {($load - [lindex $loads $column]) / ([lindex $loads $column+1] - [lindex $loads $column])}]
+  set low [expr {[lindex $rows $row $column] * (1 - $load_share) + [lindex $rows $row $column+1] * $load_share}]
+  set high [expr {[lindex $rows $row+1 $column] * (1 - $load_share) + [lindex $rows $row+1 $column+1] * $load_share}]
+  expr {$low * (1 - $slew_share) + $high * $slew_share}
+}
+
+proc bracket {axis value} {
+  for {set index 0} {$index < [llength $axis] - 2} {incr index} {
+    if {$value < [lindex $axis $index+1]} break
+  }
+  return $index
+}
+
+proc cell_delay {tables slew load} {
+  expr {([table_value [dict get $tables cell_rise] $slew $load] + [table_value [dict get $tables cell_fall] $slew $load]) / 2}
+}
+
+proc cell_slew {tables slew load} {
+  expr {([table_value [dict get $tables rise_transition] $slew $load] + [table_value [dict get $tables fall_transition] $slew $load]) / 2}
+}
+
+# Time one stage of a line of equal buffers at a spacing, once its slew has settled
+# The wire is a distributed line: 0.38 rcL2 + 0.69 rLCin to its far end, and its slew adds to the
+# driver's as 2.2 times its Elmore delay.
+proc repeated_stage {tables spacing resistance capacitance} {
+  set input_load [dict get $tables input_load]
+  set load [expr {$input_load + $capacitance * $spacing}]
+  set wire_delay [expr {0.38 * $resistance * $capacitance * $spacing ** 2 + 0.69 * $resistance * $spacing * $input_load}]
+  set wire_slew [expr {2.2 * (0.5 * $resistance * $capacitance * $spacing ** 2 + $resistance * $spacing * $input_load)}]
+  set slew 0.1
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set delay [cell_delay $tables $slew $load]
+    set slew [expr {hypot([cell_slew $tables $slew $load], $wire_slew)}]
+  }
+  list [expr {$delay + $wire_delay}] $slew
+}
+
+# Read the resistance and capacitance per micron of the clock's layers from the platform's estimates
+# The trunk, the spokes and the groups' nets are routed on Metal4 and Metal5, and the leaves' short nets
+# mostly on Metal2 and Metal3, so a wire's values are the mean of its two layers.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_text [read $rc_file]
+close $rc_file
+proc layer_pair_rc {layers} {
+  set resistance 0.0
+  set capacitance 0.0
+  foreach layer $layers {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $::rc_text -> layer_resistance layer_capacitance]} {
+      error "no values for $layer in setRC.tcl"
+    }
+    set resistance [expr {$resistance + $layer_resistance / [llength $layers]}]
+    set capacitance [expr {$capacitance + $layer_capacitance / [llength $layers]}]
+  }
+  list $resistance $capacitance
+}
+set trunk_layers {Metal4 Metal5}
+set leaf_layers {Metal2 Metal3}
+lassign [layer_pair_rc $trunk_layers] wire_resistance wire_capacitance
+set layer_rc [dict create trunk [list $wire_resistance $wire_capacitance] leaf [layer_pair_rc $leaf_layers]]
+
+proc clock_arrival {pin} {
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+# Find the buffers that the flow may use, with their Liberty tables and areas
+set buffers {}
+set areas {}
+foreach cell [get_lib_cells -filter "is_buffer == 1 && dont_use == 0"] {
+  set name [get_name $cell]
+  if {![dict exists $buffers $name]} {
+    dict set buffers $name [liberty_cell $name]
+    dict set areas $name [get_property $cell area]
+  }
+}
+
+# Nominal delay of each buffer, from a 0.1 ns slew into 10 fF
+set delays {}
+dict for {name tables} $buffers {
+  lappend delays [list $name [cell_delay $tables 0.1 0.01]]
+}
+set delays [lsort -real -index 1 $delays]
+set finest_cell [lindex $delays 0 0]
+
+# Take the buffers within half again of the fastest one's delay as drivers, smallest first
+# The slower ones are delay cells, which serve only to balance.
+set drivers {}
+foreach candidate $delays {
+  if {[lindex $candidate 1] <= 1.5 * [lindex $delays 0 1]} {
+    lappend drivers [list [lindex $candidate 0] [dict get $areas [lindex $candidate 0]]]
+  }
+}
+set drivers [lmap candidate [lsort -real -index 1 $drivers] { lindex $candidate 0 }]
+
+# Choose the trunk buffer and its spacing
+# The trunk uses the buffer and spacing that carry the clock fastest per millimetre at the slow corner,
+# as the specification's clock tree section derives. Only the trunk is that long; every other clock cell
+# is sized for its own load below.
+set trunk_cell ""
+set trunk_speed Inf
+foreach name $drivers {
+  set tables [dict get $buffers $name]
+  for {set spacing 100} {$spacing <= 1500} {incr spacing 25} {
+    lassign [repeated_stage $tables $spacing $wire_resistance $wire_capacitance] delay slew
+    set speed [expr {$delay / $spacing * 1000}]
+    if {$speed < $trunk_speed} {
+      lassign [list $name $spacing $speed $delay $slew] trunk_cell trunk_spacing trunk_speed trunk_delay trunk_slew
+    }
+  }
+}
+puts [format "clock trunk: %s every %d um, %.3f ns a stage, %.3f ns per mm, slew %.3f ns at each input" \
+  $trunk_cell $trunk_spacing $trunk_delay $trunk_speed $trunk_slew]
+
+# Time a driver into a lumped load at the end of a wire, from an input slew
+# Returns the delay and the slew at the wire's far end.
+proc wire_stage {tables slew pin_load length layers} {
+  lassign [dict get $::layer_rc $layers] resistance capacitance
+  set load [expr {$pin_load + $capacitance * $length}]
+  set wire_delay [expr {0.38 * $resistance * $capacitance * $length ** 2 + 0.69 * $resistance * $length * $pin_load}]
+  set wire_slew [expr {2.2 * (0.5 * $resistance * $capacitance * $length ** 2 + $resistance * $length * $pin_load)}]
+  list [expr {[cell_delay $tables $slew $load] + $wire_delay}] [expr {hypot([cell_slew $tables $slew $load], $wire_slew)}]
+}
+
+# Choose the smallest driver whose delay and slew at the far end stay within the plan
+# The driver's input is taken at the plan's slew, the worst that the cell before it may give. Where no
+# buffer meets the delay, the fastest one within the slew is taken and counted.
+set slew_plan 0.2
+set stage_delay_plan 0.25
+set over_delay_plan 0
+proc smallest_driver {pin_load length layers} {
+  set fastest ""
+  foreach name $::drivers {
+    lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
+    if {$slew <= $::slew_plan && $delay <= $::stage_delay_plan} {
+      return $name
+    }
+    if {$slew <= $::slew_plan && ($fastest eq "" || $delay < $fastest_delay)} {
+      set fastest $name
+      set fastest_delay $delay
+    }
+  }
+  if {$fastest eq ""} {
+    error [format "no buffer drives %.1f fF at the end of %.0f um within a slew of %.2f ns" \
+      [expr {$pin_load * 1000}] $length $::slew_plan]
+  }
+  incr ::over_delay_plan
+  return $fastest
+}
+
+# Add up the input capacitance of a list of pins, in pF
+proc pin_load {pins} {
+  set load 0.0
+  foreach pin $pins {
+    set load [expr {$load + [get_property [get_property $pin liberty_port] capacitance]}]
+  }
+  return $load
+}
+
+# Estimate the wire of a net from its points, the driver's included
+# A rectilinear Steiner tree over n points is about 1 + 0.06 (n - 3) times their bounding box's
+# half-perimeter, for 3 to 10 points.
+proc net_length {points} {
+  lassign [bounds $points] width height
+  expr {($width + $height) * max(1.0, 1.0 + 0.06 * ([llength $points] - 3))}
+}
+proc bounds {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Find the pixel clock's gates and its ungated sinks on the port's net
+set gates {}
+set ungated {}
+foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+    lappend gates $inst
+  } else {
+    lappend ungated $pin
+  }
+}
+if {![llength $gates]} {
+  error "no clock gate hangs on clk_pix"
+}
+
+# Set the distribution point at the middle of the gate cluster
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+proc distance {from to} {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+set gate_points [lmap gate $gates { center $gate }]
+set distribution [centroid $gate_points]
+
+# Insert one buffer ahead of the given pins and return its input pin
+# The class names the cell's place in the structure, and the cell counts against that class.
+proc insert_driver {cell pins location name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  lappend ::designed_cells $inst
+  dict lappend ::structure_cells $name $cell
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set designed_cells {}
+set structure_cells {}
+
+proc pin_point {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Split items {x y pin} into clusters of at most a number of items, each within a half-perimeter
+# Each cut runs across the longer side of the items' box, at the share that keeps the clusters even.
+proc bisect {items limit span} {
+  set count [llength $items]
+  lassign [bounds $items] width height
+  if {$count <= $limit && $width + $height <= $span} {
+    return [list $items]
+  }
+  set parts [expr {max(2, int(ceil($count / double($limit))))}]
+  set first [expr {max(1, int(round($count * ($parts / 2) / double($parts))))}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  concat [bisect [lrange $sorted 0 $first-1] $limit $span] [bisect [lrange $sorted $first end] $limit $span]
+}
+
+# Find a point along the path east or west first, then north or south
+proc path_point {from to along} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set across [expr {abs($to_x - $from_x)}]
+  if {$along <= $across} {
+    return [list [expr {$from_x + $along * ($to_x >= $from_x ? 1 : -1)}] $from_y]
+  }
+  list $to_x [expr {$from_y + ($along - $across) * ($to_y >= $from_y ? 1 : -1)}]
+}
+
+# Choose a spoke's buffer and its number of segments
+# Each segment drives an equal share of the wire into the next spoke buffer, the last one into the group's
+# entry. The choice is the least cell area whose slew stays within the plan and whose delay stays within
+# 0.15 ns and 0.25 ns per mm, then the fewest segments, at most two.
+proc spoke_plan {end_load length} {
+  set best {}
+  set budget [expr {0.15 + 0.25 * $length / 1000.0}]
+  for {set segments 1} {$segments <= 2} {incr segments} {
+    foreach name $::drivers {
+      set tables [dict get $::buffers $name]
+      set load [expr {max($end_load, [dict get $tables input_load])}]
+      lassign [wire_stage $tables $::slew_plan $load [expr {$length / $segments}] trunk] delay slew
+      if {$slew > $::slew_plan || $segments * $delay > $budget} continue
+      set area [expr {$segments * [dict get $::areas $name]}]
+      if {![llength $best] || $area < [lindex $best 2] - 1e-6} {
+        set best [list $name $segments $area]
+      }
+      break
+    }
+  }
+  if {![llength $best]} {
+    error [format "no spoke buffer carries the clock over %.0f um within a slew of %.2f ns" $length $::slew_plan]
+  }
+  lrange $best 0 1
+}
+
+# Build the branches from an origin to its sinks: leaves, groups and spokes
+# Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves
+# form groups of at most eight within the group span, each with a driver at its middle. A group of one
+# leaf is driven by its leaf buffer alone. A group more than the spoke reach from the origin is fed by a
+# spoke whose first buffer stands at the origin. Returns the entry pins that the origin drives.
+set leaf_span 220
+set group_span 500
+set spoke_reach 150
+set group_entries {}
+set origin_groups {}
+set spoke_segments 0
+proc branches {pins origin} {
+  set leaves {}
+  foreach leaf [bisect [lmap pin $pins { concat [pin_point $pin] [list $pin] }] 8 $::leaf_span] {
+    set points [lmap item $leaf { lrange $item 0 1 }]
+    set sinks [lmap item $leaf { lindex $item 2 }]
+    set middle [centroid $points]
+    set cell [smallest_driver [pin_load $sinks] [net_length [concat [list $middle] $points]] leaf]
+    lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf]]]
+  }
+  set entries {}
+  foreach group [bisect $leaves 8 $::group_span] {
+    set points [lmap item $group { lrange $item 0 1 }]
+    set middle [centroid $points]
+    set entry [lindex $group 0 2]
+    if {[llength $group] > 1} {
+      set leaf_entries [lmap item $group { lindex $item 2 }]
+      set cell [smallest_driver [pin_load $leaf_entries] [net_length [concat [list $middle] $points]] trunk]
+      set entry [insert_driver $cell $leaf_entries $middle clock_group]
+    } else {
+      set middle [lrange [lindex $group 0] 0 1]
+    }
+    lappend ::group_entries $entry
+    dict lappend ::origin_groups $origin $entry
+    set length [distance $origin $middle]
+    if {$length > $::spoke_reach} {
+      lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
+      set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
+      for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+        set entry [insert_driver $cell [list $entry] [path_point $origin $middle [expr {$length * $index / $segments}]] clock_spoke]
+      }
+    }
+    lappend entries $entry
+  }
+  return $entries
+}
+
+# Drive a list of entry pins from a driver at an origin, through levels of at most eight loads
+# The kit's fan-out limit of 8 holds on clock nets too. Loads are grouped in order of place, so each new
+# driver serves neighbours, and each is sized for its loads. A level is added while there are more than
+# eight entries, or while the driver (given by its tables, or none) can't drive them within the slew
+# plan. Returns the remaining entries and the number of levels.
+proc fan_out_levels {entries origin driver name} {
+  set levels 0
+  while {1} {
+    set placed [lmap pin $entries { concat [pin_point $pin] [list $pin] }]
+    if {[llength $entries] <= 8} {
+      if {$driver eq ""} break
+      set points [concat [list $origin] [lmap item $placed { lrange $item 0 1 }]]
+      lassign [wire_stage $driver $::slew_plan [pin_load $entries] [net_length $points] trunk] delay slew
+      if {$slew <= $::slew_plan} break
+    }
+    set groups [expr {int(ceil([llength $entries] / 8.0))}]
+    set size [expr {int(ceil([llength $entries] / double($groups)))}]
+    set placed [lsort -real -index 1 [lsort -real -index 0 $placed]]
+    incr levels
+    set next {}
+    for {set start 0} {$start < [llength $placed]} {incr start $size} {
+      set group [lrange $placed $start [expr {$start + $size - 1}]]
+      set points [lmap item $group { lrange $item 0 1 }]
+      set pins [lmap item $group { lindex $item 2 }]
+      set location [expr {[llength $entries] <= 8 ? $origin : [centroid $points]}]
+      set cell [smallest_driver [pin_load $pins] [net_length [concat [list $location] $points]] trunk]
+      lappend next [insert_driver $cell $pins $location $name]
+    }
+    set entries $next
+  }
+  list $entries $levels
+}
+
+# Carry the clock below each gate to its groups of registers
+# The gates stand at the distribution point, up to 1.6 mm from their registers. The tree builder crossed
+# that distance with a cell every 150 um and padded the far branches, 11 to 14 levels below a gate, and
+# the depth changed with the placement. Given only the groups' nets, it built 0 to 3 levels for groups
+# of equal size and left nets of up to 36 sinks unbuilt, so the leaves are built here too.
+set gate_tables [liberty_cell [get_name [get_lib_cells -of_objects [get_cells [[lindex $gates 0] getName]]]] 0]
+set gate_levels 0
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [fan_out_levels [branches $loads [center $gate]] [center $gate] $gate_tables clock_gate_fanout] entries levels
+  set gate_levels [expr {max($gate_levels, $levels)}]
+}
+
+# Carry the clock from the distribution point to the ungated sinks and the memory clock pins
+# These sinks lie all over the die, from the map memories at the west edge to the line memories and the
+# lanes' far ends. One tree over all of them from the distribution point took 9 to 20 levels, as the
+# placement moved its farthest sinks, and set the depth that every gated branch was then padded to.
+set ungated_entries [branches $ungated $distribution]
+puts "clock trunk: [llength $gates] gates and [llength $ungated_entries] ungated branches, [llength $group_entries] groups of sinks"
+
+# Drive the gates and the ungated branches through levels of at most eight loads
+lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries] $distribution "" \
+  clock_distribution] entries distribution_levels
+
+# Run the trunk from the port east along the south edge, then north to the distribution point
+# The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
+# ends at the distribution point. The path keeps clear of the map memories at the west edge.
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] / double($dbu) + 5.0}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+lassign $distribution end_x end_y
+set east [expr {abs($end_x - $start_x)}]
+set trunk_length [expr {$east + abs($end_y - $start_y)}]
+set segments [expr {max(1, int(ceil($trunk_length / $trunk_spacing)))}]
+set step [expr {$trunk_length / $segments}]
+set trunk_buffers [expr {$segments + 1}]
+for {set index $segments} {$index >= 0} {incr index -1} {
+  set along [expr {$index * $step}]
+  if {$along <= $east} {
+    set location [list [expr {$start_x + $along * ($end_x > $start_x ? 1 : -1)}] $start_y]
+  } else {
+    set location [list $end_x [expr {$start_y + ($along - $east) * ($end_y > $start_y ? 1 : -1)}]]
+  }
+  set entries [list [insert_driver $trunk_cell $entries $location clock_trunk]]
+}
+puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
+  $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
+puts "clock trunk: $distribution_levels distribution levels, up to $gate_levels fan-out levels behind a gate,\
+  up to $spoke_segments spoke buffers, $over_delay_plan drivers over the stage delay plan"
+dict for {name cells} $structure_cells {
+  set counts {}
+  set area 0.0
+  foreach cell $cells {
+    dict incr counts $cell
+    set area [expr {$area + [dict get $areas $cell]}]
+  }
+  puts [format "clock cells: %-20s %4d cells, %7.0f um2, %s" $name [llength $cells] $area $counts]
+}
+
+# Give the configuration clock's ungated sinks a driver of their own at their middle
+# The port's net then holds the gates and that driver, and every branch below it can be delayed alone.
+set config_net [[$block findBTerm clk_cfg] getNet]
+set config_gates {}
+set config_ungated {}
+foreach iterm [$config_net getITerms] {
+  set inst [$iterm getInst]
+  if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+    lappend config_gates $inst
+  } else {
+    lappend config_ungated [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set config_points [lmap pin $config_ungated { center [$block findInst [get_full_name [get_cells -of_objects $pin]]] }]
+set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_points] clock_config_ungated]
+set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
+
+# Feed the pixel clock gates' test enables by a branch of their own from the scan_en input buffer
+# The gates are clocked about 1.3 ns before their registers, so their SCE pins have that much less time
+# than the flops' SE pins on the same buffer tree. Hung on that tree, they were left at the end of long
+# chains by setup repair in some builds (scan_en to a gate's SCE in 3.8 ns, 0.58 ns short). On a branch
+# of their own from the input buffer they reach the cluster directly.
+set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}] 0] findITerm X]
+if {$enable_root eq "NULL" || [$enable_root getNet] eq "NULL"} {
+  error "no input buffer drives the scan_en tree"
+}
+set enable_pins {}
+foreach gate $gates {
+  set iterm [$gate findITerm SCE]
+  $iterm disconnect
+  $iterm connect [$enable_root getNet]
+  lappend enable_pins [get_pins [$gate getName]/SCE]
+}
+set structure_count [llength $designed_cells]
+set enable_entries [lindex [fan_out_levels $enable_pins $distribution "" clock_gate_enable] 0]
+set enable_driver [insert_buffer -buffer_cell [lindex $drivers 0] -load_pins $enable_entries -location $distribution \
+  -buffer_name clock_gate_enable -net_name clock_gate_enable]
+set designed_cells [lrange $designed_cells 0 $structure_count-1]
+dict unset structure_cells clock_gate_enable
+puts "clock gates: [llength $enable_pins] test enables on a branch of their own from [[$enable_root getInst] getName]"
+
+# Route the trunk, the distribution, the spokes and the groups' nets on the trunk's layers
+# The leaves' nets reach the registers' pins on the lower layers, as signal nets do.
+set designed_nets {}
+foreach inst $designed_cells {
+  if {[string match clock_leaf* [$inst getName]] || [string match clock_config* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend designed_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_net_routing -layers [join $trunk_layers -] [get_nets $designed_nets]
+
+# Legalize the designed cells and hold them in place
+detailed_placement
+foreach inst $designed_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the configuration clock's trees
+# Only the listed nets get a tree, so the pixel clock stays as built. The builder balances no tree against
+# another, so the branches are balanced below. Left to time the data paths, it padded a tree of four sinks
+# with seven cells, so it builds without timing. The kit's fan-out limit of 8 holds on clock nets too, and
+# a cell at least every 150 um keeps the edges sharp.
+set tree_nets {}
+foreach gate $config_gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+lappend tree_nets $config_ungated_net [$config_net getName]
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3 -no_timing -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+
+# Split every clock net that the builder left with more than eight loads
+# Without timing, the builder leaves a net of up to about 36 sinks on its driver where the slew allows,
+# over the kit's fan-out limit of 8.
+set split 0
+foreach net_name $tree_nets {
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] > 8} {
+    fan_out_levels $loads {} "" clock_fanout
+    incr split
+  }
+}
+puts "clock trunk: $split nets of the builder split to at most eight loads"
+detailed_placement
+estimate_parasitics -placement
+set gate_arrivals [lsort -real [lmap gate $gates { clock_arrival [get_pins [$gate getName]/CLK] }]]
+puts [format "clock trunk: the gates clocked at %.3f to %.3f ns" [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 
 # Count port budgets from the tree's mean arrival from now on
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Collect the sinks below a net, with the cells on the way to each
+# Buffers, inverters and clock gates are cells of the tree; every other load is a sink.
+proc tree_cell {inst} {
+  set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]}
+}
+proc sinks_below {net {path {}}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [dict merge $found [sinks_below [$output getNet] [concat $path [list $inst]]]]
+        }
+      }
+    } else {
+      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" $path
+    }
+  }
+  return $found
+}
+
+# Read a pin's late arrival from the rising clock edge at one corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "arrival at [get_full_name $pin] not understood: $text"
+  }
+  return $late
+}
+
+# Take the mean of a sink's slow-corner arrival and its fast-corner arrival scaled to the slow corner
+# Balanced at the slow corner alone, branches drifted apart at the fast corner, since cells of different
+# sizes and loads scale differently between the corners: neighbouring scan flops on two branches were
+# clocked 0.13 ns apart there, and the hold repair padded such links. The scale is the ratio of the
+# registers' mean arrivals at the two corners.
+proc balance_arrival {pin} {
+  expr {([corner_arrival $pin slow] + $::corner_scale * [corner_arrival $pin fast]) / 2}
+}
+
+# Find the earliest and latest arrival below each branch's entry pin
+proc branch_spread {entry} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $entry]]]
+  set arrivals {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach pin [dict keys [sinks_below [$output getNet]]] {
+        lappend arrivals [balance_arrival [get_pins $pin]]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no sink below [get_full_name $entry]"
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Take the cells that give the most delay for their area, to balance with
+# A cell is left out where another one gives at least its delay for no more area.
+set balance_choices {}
+foreach candidate $delays {
+  lassign $candidate name delay
+  set dominated 0
+  foreach other $delays {
+    lassign $other other_name other_delay
+    if {$other_name ne $name && $other_delay >= $delay && [dict get $areas $other_name] <= [dict get $areas $name]} {
+      set dominated 1
+    }
+  }
+  if {!$dominated} {
+    lappend balance_choices $candidate
+  }
+}
+puts "clock balance: cells [join [lmap candidate $balance_choices { format {%s %.3f ns} {*}$candidate }] {, }]"
+
+# Delay the early branches of a clock until their middles meet a common target, the latest middle
+# Each round puts the cell whose delay into the entry pin, at the plan's slew, comes nearest the missing
+# time ahead of every entry pin more than the tolerance short of the target, up to three cells a branch.
+# A branch that the last cell took more than the tolerance past the target gets the next faster cell in
+# its place, since a delay cell's slow edge also slows the driver after it. The target stays where the
+# first round found it, and the rounds end when no cell is added or changed.
+set balance_limit 3
+proc balance_branches {clock entries tolerance} {
+  set target ""
+  set added {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set middles {}
+    set spread 0.0
+    foreach entry $entries {
+      lassign [branch_spread $entry] earliest latest
+      lappend middles [expr {($earliest + $latest) / 2}]
+      set spread [expr {max($spread, $latest - $earliest)}]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$middles]
+      set latest [lindex $entries [lsearch -exact -real $middles $target]]
+      puts [format "clock balance: %s target %.3f ns, the middle below %s" $clock $target [get_full_name $latest]]
+    }
+    set short 0
+    set changed 0
+    foreach entry $entries middle $middles {
+      set missing [expr {$target - $middle}]
+      set cells [expr {[dict exists $added $entry] ? [dict get $added $entry] : {}}]
+      if {$missing < -$tolerance && [llength $cells]} {
+        set last [lindex $cells end]
+        set cell [get_name [get_lib_cells -of_objects $last]]
+        set index [lsearch -exact -index 0 $::balance_choices $cell]
+        if {$index > 0} {
+          replace_cell $last [lindex $::balance_choices $index-1 0]
+          incr changed
+        }
+        continue
+      }
+      if {$missing <= $tolerance || [llength $cells] >= $::balance_limit} continue
+      set chosen ""
+      set error $missing
+      set load [pin_load [list $entry]]
+      foreach candidate $::balance_choices {
+        set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
+        if {abs($missing - $delay) < $error} {
+          set chosen [lindex $candidate 0]
+          set error [expr {abs($missing - $delay)}]
+        }
+      }
+      if {$chosen eq ""} continue
+      set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $entry]] _]_balance
+      set inst [insert_buffer -buffer_cell $chosen -load_pins $entry -buffer_name $name -net_name $name]
+      lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+      dict lappend added $entry [get_cells [get_full_name $inst]]
+      incr short
+    }
+    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, spread within a branch up to %.3f ns,\
+      %d cells added, %d changed" $clock $round [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $spread $short $changed]
+    if {!$short && !$changed} break
+    estimate_parasitics -placement
+  }
+}
+set slow_total 0.0
+set fast_total 0.0
+foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
+  if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
+  set slow_total [expr {$slow_total + [corner_arrival $pin slow]}]
+  set fast_total [expr {$fast_total + [corner_arrival $pin fast]}]
+}
+set corner_scale [expr {$slow_total / $fast_total}]
+puts [format "clock balance: the registers arrive %.2f times later at the slow corner than at the fast one" $corner_scale]
+set balance_cells {}
+
+# Delay each gate by what all of its groups lack, before the groups themselves
+# The delay that a gate's groups share then stands once ahead of the gate, on the path common to its
+# registers, where it costs one chain of cells and adds nothing to the skew between them that the 5%
+# derate makes of the paths they do not share. A gate clocked later also leaves its enable more time.
+proc balance_gates {gates tolerance} {
+  set middles {}
+  foreach entry $::group_entries {
+    lassign [branch_spread $entry] earliest latest
+    dict set middles $entry [expr {($earliest + $latest) / 2}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  set delayed 0
+  set cells 0
+  foreach gate $gates {
+    set origin [center $gate]
+    if {![dict exists $::origin_groups $origin]} continue
+    set common [tcl::mathfunc::min {*}[lmap entry [dict get $::origin_groups $origin] { expr {$target - [dict get $middles $entry]} }]]
+    set clock_pin [get_pins [$gate getName]/CLK]
+    set load [pin_load [list $clock_pin]]
+    for {set count 0} {$count < $::gate_balance_limit && $common > $tolerance} {incr count} {
+      set chosen ""
+      foreach candidate $::balance_choices {
+        set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
+        if {$delay <= $common} {
+          set chosen [lindex $candidate 0]
+          set chosen_delay $delay
+        }
+      }
+      if {$chosen eq ""} break
+      set inst [insert_buffer -buffer_cell $chosen -load_pins $clock_pin -buffer_name clock_gate_balance -net_name clock_gate_balance]
+      lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+      set common [expr {$common - $chosen_delay}]
+      set clock_pin [get_pins [get_full_name $inst]/[get_property [lindex [get_pins -of_objects $inst -filter "direction == input"] 0] lib_pin_name]]
+      set load [pin_load [list $clock_pin]]
+      incr cells
+    }
+    if {$count} {
+      incr delayed
+    }
+  }
+  puts [format "clock balance: %d gates delayed by %d cells toward the target %.3f ns" $delayed $cells $target]
+  estimate_parasitics -placement
+}
+set gate_balance_limit 2
+balance_gates $gates 0.05
+balance_branches clk_pix $group_entries 0.05
+balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
+
 # Delay each memory clock pin to the registers' mean arrival
-# The builder gives the memories' clock pins short branches of their own. Once routed and extracted, those
-# pins were clocked 1.93 to 2.18 ns after the port and the registers 2.25 to 2.65 ns, 0.72 ns of skew, where
-# the placement estimate had shown 0.39 ns. Buffers ahead of each memory clock pin bring it up to the
+# The memories' clock pins hang on the ungated branch with short wires of their own. Once routed and
+# extracted, such pins were clocked 1.93 to 2.18 ns after the port and the registers 2.25 to 2.65 ns, where
+# the placement estimate had shown less. Buffers ahead of each memory clock pin bring it up to the
 # registers' mean arrival, where the routed registers spread least. The memory read path loses the added
 # delay, and the hold repair below pads the memory inputs for it.
-proc clock_arrival {pin} {
-  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
 set memory_clock_pins [get_pins -hierarchical */A_CLK]
 set total 0.0
 set registers 0
 foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
-  if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
   if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
   set total [expr {$total + [clock_arrival $pin]}]
   incr registers
@@ -49,8 +807,9 @@ set short [short_pins $memory_clock_pins $memory_clock_target]
 for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
   foreach pin $short {
     set macro [get_full_name [get_cells -of_objects $pin]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name memory_clock_delay \
-      -net_name [string map {. _} $macro]_clock
+    set inst [insert_buffer -buffer_cell $finest_cell -load_pins $pin -buffer_name memory_clock_delay \
+      -net_name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock]
+    lappend balance_cells [$block findInst [get_full_name $inst]]
   }
   estimate_parasitics -placement
   set short [short_pins $short $memory_clock_target]
@@ -58,6 +817,9 @@ for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
 foreach pin $memory_clock_pins early $early_arrivals {
   puts [format "memory clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $early [clock_arrival $pin]]
 }
+
+# Keep repair from resizing or removing the designed cells and the balance cells
+set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getName }]
 
 # Report the skew between registers joined by a path
 report_clock_skew
@@ -81,36 +843,99 @@ estimate_parasitics -placement
 puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, total [format %.2f [sta::total_negative_slack -max]] ns"
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
-# Judge both trees at the slow corner, macro clock pins included
-# A sink's arrival is taken midway between its early and late arrival, so the 5% derates do not count as
-# skew. The stage stops on an insertion delay over 3.0 ns or a skew over 0.6 ns.
-proc sink_arrivals {clock corner} {
-  set head "($clock ^) r "
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -rise_clock $clock] {
-    if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      error "no arrival of $clock at [get_full_name $pin]"
-    }
-    lappend arrivals [expr {($early + $late) / 2}]
-  }
-  return [lsort -real $arrivals]
-}
-set limits {insertion 3.0 skew 0.6}
-set failed 0
+# Count the cells from each clock port to each sink against the plan
+# Below the distribution point a pixel clock branch may hold eleven cells: two balance cells ahead of the
+# gate, the gate, a fan-out level behind it, two spoke buffers, three balance cells, the group's driver and
+# the leaf buffer. The configuration clock may hold seven: two levels from the port, a balance cell, the
+# gate or driver and three levels of tree. The specification's clock tree section derives both.
+set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + $gate_balance_limit + 2 + 2 \
+  + $balance_limit + 2}] clk_cfg 7]
+set failed {}
 foreach clock {clk_pix clk_cfg} {
-  set arrivals [sink_arrivals $clock slow]
-  set insertion [lindex $arrivals end]
-  set skew [expr {$insertion - [lindex $arrivals 0]}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "clock tree: %s %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-    $clock [llength $arrivals] [lindex $arrivals 0] $insertion $mean $skew]
-  if {$insertion > [dict get $limits insertion] || $skew > [dict get $limits skew]} { incr failed }
+  set paths [sinks_below [[$block findBTerm $clock] getNet]]
+  set counts {}
+  set deepest_sink ""
+  set deepest -1
+  dict for {sink path} $paths {
+    dict incr counts [llength $path]
+    if {[llength $path] > $deepest} {
+      set deepest [llength $path]
+      set deepest_sink $sink
+    }
+  }
+  puts "clock levels: $clock [dict size $paths] sinks, [lindex [lsort -integer [dict keys $counts]] 0] to $deepest cells from the port,\
+    planned at most [dict get $planned_levels $clock]; sinks by level: [lsort -integer -stride 2 $counts]"
+
+  # List the deepest path with the distance of each step
+  set from [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set previous [list [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}] [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]]
+  foreach inst [dict get $paths $deepest_sink] {
+    set point [center $inst]
+    puts [format "clock levels:   %-20s at (%6.0f, %6.0f), %5.0f um from the last, %s" [[$inst getMaster] getName] \
+      {*}$point [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}] [$inst getName]]
+    set previous $point
+  }
+  puts "clock levels:   sink $deepest_sink"
+  if {$deepest > [dict get $planned_levels $clock]} {
+    lappend failed "$clock has $deepest levels, planned at most [dict get $planned_levels $clock]"
+  }
 }
-if {$failed} {
-  error "a clock tree is over its limits of [dict get $limits insertion] ns insertion or [dict get $limits skew] ns skew"
+
+# Judge both trees at the slow corner in every mode, memory clock pins included
+# Each mode's constraints are read into a mode of their own with a slow-corner scene, and the arrivals
+# come from that scene's report, since pin properties follow the first mode only. A sink's arrival is its
+# late arrival from the rising edge, as in the own clock check. Sinks behind gates that a mode holds closed
+# are not clocked in that mode. The flow's constraints are dropped by the first mode, so this comes last.
+set slow_libraries [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib \
+  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $library_corners slow sram].lib \
+  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $library_corners slow sram].lib]
+set limits {insertion 3.0 skew 0.6}
+set sink_pins {}
+foreach clock {clk_pix clk_cfg} {
+  dict set sink_pins $clock [dict keys [sinks_below [[$block findBTerm $clock] getNet]]]
+}
+foreach mode {func_full func_binned scan_shift} {
+  read_sdc -mode $mode constraints/rana_dms_$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+  set_scene ${mode}_slow
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock {clk_pix clk_cfg} {
+    set head "($clock ^) r "
+    set arrivals {}
+    set closed 0
+    foreach name [dict get $sink_pins $clock] {
+      with_output_to_variable text { report_arrival -scene ${mode}_slow -digits 4 [get_pins $name] }
+      set at [string first $head $text]
+      if {$at < 0} {
+        incr closed
+        continue
+      }
+      if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "arrival of $clock at $name not understood: $text"
+      }
+      lappend arrivals $late
+    }
+    if {![llength $arrivals]} {
+      lappend failed "$mode: $clock reaches no sink"
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set insertion [lindex $arrivals end]
+    set skew [expr {$insertion - [lindex $arrivals 0]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock tree: %s %s %d sinks, %d behind closed gates, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      $mode $clock [llength $arrivals] $closed [lindex $arrivals 0] $insertion $mean $skew]
+    if {$insertion > [dict get $limits insertion]} {
+      lappend failed [format "%s: %s insertion %.3f ns, at most %.1f ns" $mode $clock $insertion [dict get $limits insertion]]
+    }
+    if {$skew > [dict get $limits skew]} {
+      lappend failed [format "%s: %s skew %.3f ns, at most %.1f ns" $mode $clock $skew [dict get $limits skew]]
+    }
+  }
+}
+if {[llength $failed]} {
+  error "clock trees off their plan or over their limits: [join $failed {; }]"
 }
 
 write_db $::env(OUT)/rana_dms.odb

@@ -115,3 +115,35 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - not run
      - not run
      - not read
+   * - 009, scripted trunk, one builder tree below each gate (``7de56cd``)
+     - GDS, sign-off timing, electrical and clocks
+     - +0.688
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - 710,969
+   * - 009, scripted trunk and spokes to groups (``18fa16f``)
+     - GDS, sign-off timing, electrical and clocks
+     - +0.193
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 734,484
+   * - 009, ``18fa16f`` on the floorplan of run 008
+     - GDS, sign-off timing
+     - +0.718
+     - 0
+     - +0.081
+     - 0
+     - not run
+     - 733,270
+   * - 009, clock cells sized for their loads, leaves by script (``e4c83cd``)
+     - GDS, sign-off timing, electrical, clocks and routing
+     - +0.630
+     - 0
+     - +0.100
+     - 0
+     - not run
+     - 704,071
