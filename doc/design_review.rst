@@ -13,8 +13,11 @@ clocks, the grid without Metal5 straps in the logic band, the clustered clock
 gates, and the settings, window and reset changes. Row AR-8 was found by the
 own clock check on the final layout. Row AR-9 comes from reading the global
 route change of run 008 (one net order, narrower Metal5 straps kept clear of the
-line memory band) against the specification. The testbench runs are named as
-they are selected on the command line (for example ``+test=mapswap``).
+line memory band) against the specification. Row AR-10 comes from reading the
+clock tree change of run 009 (trunk, distribution levels, spokes, groups and
+leaves built by script) against the specification and the plan. The testbench
+runs are named as they are selected on the command line (for example
+``+test=mapswap``).
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +269,49 @@ they are selected on the command line (for example ``+test=mapswap``).
      - Route stage stop, shown on the old grid's seed 3 placement; route
        headroom report; sign-off routing, slack, electrical, grid and IR
        checks and own strap current check on the main layout (run 008)
+   * - AR-10
+     - The tree builder, given the pixel clock at its port, built 19 to 22
+       levels, and after small netlist changes 21 to 33 levels with 3.22 to
+       4.20 ns of insertion delay against 3.0 ns. The scripted tree that
+       replaces it follows the plan: three ``sg13g2_buf_16`` over 1,811 um from
+       the southwest port to a distribution point at the middle of the gate
+       cluster, two distribution levels, then spokes, groups and leaves below
+       the 65 gates, 9 to 14 levels on three placements. It costs margin
+       elsewhere. Utilization is 53.91% against the own bound of 54% (53.61% in
+       run 008), and placement seed 3 came out at 54.16%. Hold repair adds
+       2,068 buffers against 1,217 (999 in the clock stage and 1,069 in the
+       ECO, against 935 and 282). Most of the extra goes to scan links between
+       flops of different branches, which drift apart at the fast corner (585
+       of the ECO's 1,157 in an earlier build of run 009). Setup slack fell
+       from +0.770 to +0.630 ns. The worst path joins registers of two gates,
+       whose clock paths part at the first distribution level with 1.34 and
+       1.36 ns each below it, and the 5% derate on these costs it 0.135 ns. The
+       level plan is summed from the trunk buffers and distribution levels as
+       built, so an extra trunk buffer or distribution level raises the bound
+       instead of stopping the stage, and only the insertion limit then holds.
+       A sink with no arrival in a mode counts as behind a closed gate, and
+       neither the stage nor the own clock check compares that count with the
+       mode's (0, 608 and 0).
+     - Medium
+     - The clock stage builds the pixel clock tree by script and gives the
+       builder only ``clk_cfg``. It stops before writing its database on more
+       than 16 levels, or on insertion over 3.0 ns or skew over 0.6 ns at any
+       of the 5,928 sinks, the ten memory clock pins included, in each mode at
+       the slow corner. Three delay cells ahead of the deepest sink stopped it
+       with 17 levels, 3.983 ns and 1.935 ns of skew. On the final layout the
+       insertion delay is 2.293 ns and the skew 0.274 ns with the memories,
+       within the plan's 2.7 ns and 0.5 ns. The clock cells in the strip below
+       the line memory band left its route headroom as it was or better (gcells
+       with no free horizontal track below channels 1 and 2: 18 in run 008, 11
+       now), and seed 3 now routes clean. Not fixed: the utilization margin of
+       0.09 point (about 3,300 um2, some 300 hold buffers), the seed that
+       misses it, the added hold buffers, and the two gaps of the stage check.
+       DRC, LVS, antennas, the grid and IR checks have not been run on this
+       layout, whose clock cluster stands beside the centre taps.
+     - Clock stage level and per-mode checks (shown failing on three added
+       delay cells); own clock and utilization checks on the final layout;
+       sign-off placement, routing, parasitics, slack, clocks and electrical
+       checks on the main layout; route headroom report (run 009)
 
 The review also worked through the macro area and band arithmetic, the line
 store's access schedule and its read-before-write order, padding at the

@@ -845,14 +845,14 @@ it to the registers' mean arrival. The memory read paths give up that delay,
 about 0.2 ns of their setup slack.
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
-of late arrivals by 5% of the spread below the distribution point, about
-10 ps. On a path between two registers it makes the launch clock late and the
-capture clock early over the part that they do not share. Registers of
-different gates part at the distribution level, with about 1.3 ns each below
-it, so such a path loses about 0.2 ns at the slow corner although its clocks
-arrive together (run 009). Every port budget counts from the mean clock
-arrival at the block's registers, because the neighbouring blocks balance
-their trees to this one.
+of late arrivals by 5% of the spread below the distribution point, about 10 ps.
+On a path between two registers it makes the launch clock late and the capture
+clock early over the part that they do not share. Registers of different gates
+part at the first distribution level, with about 1.35 ns each below it, so such
+a path loses about 0.13 ns at the slow corner although its clocks arrive
+together (0.135 ns on the worst setup path, run 009). Every port budget counts
+from the mean clock arrival at the block's registers, because the neighbouring
+blocks balance their trees to this one.
 
 Power grid
 ----------

@@ -387,12 +387,14 @@ runs from ``u_window.g_row[2].g_kept.row_q[67]`` to
 ``u_lane1.u_interp.stage1_bayer[6][0][11]``, +0.630 ns. Without derates its
 clocks arrive 0.019 ns apart (2.047 and 2.027 ns) and the slack is +1.092 ns.
 The two registers hang on different gates, so their clock paths part at the
-distribution level and each has about 1.3 ns of its own, over which the 5%
-derate puts the capture clock 0.22 ns before the launch clock. This is what the
-0.28 ns of ``18fa16f`` was too, mostly: the derate on the paths below the
-distribution point, which any tree with its gates at the root has between
-registers of different gates. The next paths are the line memory 5 read paths,
-+0.767 ns.
+first distribution level and each has about 1.35 ns of its own (1.358 and
+1.338 ns without derates). The 5% derate puts the capture clock 0.22 ns before
+the launch clock over the whole paths, and the reconvergence credit gives back
+0.069 ns for the trunk and the distribution buffer that they share. The derate
+on the parts that they do not share, which any tree with its gates at the root
+has between registers of different gates, costs the path 0.135 ns. The other
+0.33 ns of the 0.46 ns that the derates take is the derate on its 6.6 ns data
+path. The next paths are the line memory 5 read paths, +0.767 ns.
 
 The ECO's hold buffers go for the most part to scan links (585 of 1,157 in
 ``952d6a1``), then to register inputs (156) and the memories' controls.
@@ -442,9 +444,9 @@ What failed and what was not checked
   20,065 um2), but the hold repair inserts about 850 more buffers. Their
   cause is the clock skew between scan neighbours at the fast corner, which the
   balance at both corners reduced only a little; it was not closed.
-* The worst setup path keeps 0.22 ns of clock skew from the derate between
-  registers of different gates. Grouping registers of different gates together
-  is not possible below the gates.
+* The worst setup path loses 0.135 ns to the derate on the 1.34 to 1.36 ns of
+  clock path that its registers, on different gates, do not share. Grouping
+  registers of different gates together is not possible below the gates.
 * The repeat runs were routed, but only the committed placement was judged by
   sign-off. Seeds 2 and 3 ran on 3 threads, the committed layout on 4.
 * ``make paths`` wrote its reports but no tables: ``scripts/path_report.tcl``
