@@ -848,9 +848,16 @@ puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 # gate, the gate, a fan-out level behind it, two spoke buffers, three balance cells, the group's driver and
 # the leaf buffer. The configuration clock may hold seven: two levels from the port, a balance cell, the
 # gate or driver and three levels of tree. The specification's clock tree section derives both.
-set planned_levels [dict create clk_pix [expr {$trunk_buffers + $distribution_levels + $gate_balance_limit + 2 + 2 \
-  + $balance_limit + 2}] clk_cfg 7]
+# The plan is fixed, so that an added trunk buffer or distribution level stops the stage rather than raising
+# the bound.
+set planned_levels [dict create clk_pix 16 clk_cfg 7]
 set failed {}
+if {$trunk_buffers > 3 || $distribution_levels > 2} {
+  lappend failed "clk_pix has $trunk_buffers trunk buffers and $distribution_levels distribution levels, planned 3 and 2"
+}
+if {$trunk_buffers + $distribution_levels + $gate_balance_limit + 2 + 2 + $balance_limit + 2 > [dict get $planned_levels clk_pix]} {
+  lappend failed "the pixel clock's structure allows more levels than the plan's [dict get $planned_levels clk_pix]"
+}
 foreach clock {clk_pix clk_cfg} {
   set paths [sinks_below [[$block findBTerm $clock] getNet]]
   set counts {}
@@ -885,14 +892,31 @@ foreach clock {clk_pix clk_cfg} {
 # Each mode's constraints are read into a mode of their own with a slow-corner scene, and the arrivals
 # come from that scene's report, since pin properties follow the first mode only. A sink's arrival is its
 # late arrival from the rising edge, as in the own clock check. Sinks behind gates that a mode holds closed
-# are not clocked in that mode. The flow's constraints are dropped by the first mode, so this comes last.
+# are not clocked in that mode: a sink without an arrival must lie behind a clock gate whose output has no
+# arrival either, and only func_binned closes a gate (the cluster taps'). The flow's constraints are dropped
+# by the first mode, so this comes last.
 set slow_libraries [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib \
   $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $library_corners slow sram].lib \
   $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $library_corners slow sram].lib]
 set limits {insertion 3.0 skew 0.6}
 set sink_pins {}
+set sink_paths {}
 foreach clock {clk_pix clk_cfg} {
-  dict set sink_pins $clock [dict keys [sinks_below [[$block findBTerm $clock] getNet]]]
+  dict set sink_paths $clock [sinks_below [[$block findBTerm $clock] getNet]]
+  dict set sink_pins $clock [dict keys [dict get $sink_paths $clock]]
+}
+set may_close {func_full 0 func_binned 1 scan_shift 0}
+
+# Find the clock gate on a sink's path that the mode holds closed, or return nothing
+proc closed_gate {clock mode path} {
+  foreach inst $path {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    with_output_to_variable text { report_arrival -scene ${mode}_slow -digits 4 [get_pins [$inst getName]/GCLK] }
+    if {[string first "($clock ^) r " $text] < 0} {
+      return [$inst getName]
+    }
+  }
+  return ""
 }
 foreach mode {func_full func_binned scan_shift} {
   read_sdc -mode $mode constraints/rana_dms_$mode.sdc
@@ -908,6 +932,10 @@ foreach mode {func_full func_binned scan_shift} {
       with_output_to_variable text { report_arrival -scene ${mode}_slow -digits 4 [get_pins $name] }
       set at [string first $head $text]
       if {$at < 0} {
+        set gate [closed_gate $clock $mode [dict get $sink_paths $clock $name]]
+        if {$gate eq "" || ![dict get $may_close $mode]} {
+          lappend failed "$mode: $clock does not reach $name[expr {$gate eq "" ? "" : ", behind the closed gate $gate"}]"
+        }
         incr closed
         continue
       }

@@ -450,7 +450,29 @@ What failed and what was not checked
 * The repeat runs were routed, but only the committed placement was judged by
   sign-off. Seeds 2 and 3 ran on 3 threads, the committed layout on 4.
 * ``make paths`` wrote its reports but no tables: ``scripts/path_report.tcl``
-  stops on a hold path that starts at an input port (``key "cell" not known``),
-  so the worst hold paths were not tabulated.
+  stopped on a hold path that starts at an input port (``key "cell" not known``).
+  The script now gives such a path's start as the port; the tables of the
+  final layout are in run 012.
 * The whole sign-off, DRC, LVS, static drop, power, the scan and BIST checks
   were not run on these layouts.
+
+Two gaps of the stage check, closed afterwards
+==============================================
+
+The level plan was summed from the trunk buffers and distribution levels as
+built, so an added trunk buffer or distribution level would have raised the
+bound instead of stopping the stage. The plan is now the specification's 16
+for ``clk_pix`` and 7 for ``clk_cfg``, and the stage also stops on more than
+three trunk buffers or two distribution levels. A sink without an arrival in a
+mode was counted as behind a closed gate without a look at the gate. Such a
+sink must now lie behind a clock gate whose output has no arrival either, and
+only ``func_binned`` may close one. The layout is unchanged (final DEF sha256
+``fa94dad0...``, as before). A scratch copy of the stage that allows no closed
+gate in ``func_binned`` stopped on the 608 cluster-tap registers behind
+``u_lane0.u_cluster_gate`` and ``u_lane1.u_cluster_gate``:
+
+.. code-block:: text
+
+   Error: clock_demo.tcl, 967 clock trees off their plan or over their limits:
+     func_binned: clk_pix does not reach u_lane0.u_interp.stage1_cluster\[0\]\[1\]\[7\]$_DFF_P_/CLK,
+     behind the closed gate u_lane0.u_cluster_gate.u_gate; ...

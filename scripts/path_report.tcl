@@ -188,13 +188,15 @@ proc where_time_goes {path side} {
     dict set result start_kind "input delay"
     dict set result start_delay [expr {[dict get $first delay] + [dict get $port delay]}]
     dict set result launch_pin [dict get $port pin]
+    # A port has no cell of its own: the input delay and the port's driver stand for it
+    dict set result start_cell port
     set data [lrange $data 1 end]
   } else {
     if {![dict exists $first pin]} { error "no output of [dict get $path start] in its path report" }
     dict set result start_kind [expr {[string match RM_* [dict get $first cell]] ? "memory access" : "clock to output"}]
     dict set result start_delay [dict get $first delay]
+    dict set result start_cell [dict get $first cell]
   }
-  dict set result start_cell [dict get $first cell]
 
   # Data path: cells, wires and the slowest cell
   set cells 0.0
