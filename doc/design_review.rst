@@ -305,11 +305,15 @@ runs are named as they are selected on the command line (for example
        with no free horizontal track below channels 1 and 2: 18 in run 008, 11
        now), and seed 3 now routes clean. Not fixed: the utilization margin of
        0.09 point (about 3,300 um2, some 300 hold buffers), the seed that
-       misses it, the added hold buffers, and the two gaps of the stage check.
-       DRC, LVS, antennas, the grid and IR checks have not been run on this
-       layout, whose clock cluster stands beside the centre taps.
+       misses it, and the added hold buffers. The two gaps of the stage check
+       were closed afterwards: the plan is the specification's fixed 16 levels
+       with at most three trunk buffers and two distribution levels, and an
+       unclocked sink must lie behind a gate that the mode holds closed, which
+       only ``func_binned`` may do (a copy that allowed none there stopped on
+       its 608 cluster-tap registers). The grid, IR, DRC and LVS checks of
+       this layout are in the release run.
      - Clock stage level and per-mode checks (shown failing on three added
-       delay cells); own clock and utilization checks on the final layout;
+       delay cells and on a closed gate in a mode that closes none); own clock and utilization checks on the final layout;
        sign-off placement, routing, parasitics, slack, clocks and electrical
        checks on the main layout; route headroom report (run 009)
 
