@@ -99,22 +99,6 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - not run
      - 692,818
-   * - 010, mutant survivors, RTL only
-     - bench, coverage and mutants (28 of 30, 19 of 20 caught)
-     - not timed
-     - not timed
-     - not timed
-     - not routed
-     - not run
-     - not read
-   * - 012, paths of the 007 layout with sign-off's parasitics
-     - GDS, path report
-     - +0.747
-     - 0
-     - +0.078
-     - not run
-     - not run
-     - not read
    * - 009, scripted trunk, one builder tree below each gate (``7de56cd``)
      - GDS, sign-off timing, electrical and clocks
      - +0.688
@@ -146,4 +130,36 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - +0.100
      - 0
      - not run
+     - 704,071
+   * - 010, mutant survivors, RTL only
+     - bench, coverage and mutants (28 of 30, 19 of 20 caught)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not read
+   * - 012, paths of the 007 layout with sign-off's parasitics
+     - GDS, path report
+     - +0.747
+     - 0
+     - +0.078
+     - not run
+     - not run
+     - not read
+   * - 012, paths of the release layout with sign-off's parasitics
+     - GDS, path report
+     - +0.630
+     - 0
+     - +0.100
+     - not run
+     - not run
+     - not read
+   * - 013, release 1.0 from a clean checkout, SIGNOFF PASS
+     - GDS, whole sign-off with record and release bars, own checks, hand-off views
+     - +0.630
+     - 0
+     - +0.100
+     - 0
+     - 0
      - 704,071
