@@ -181,7 +181,8 @@ runs are named as they are selected on the command line (for example
        the logic band joined only up to TopMetal1, so they form no via walls.
        Sign-off read 9.84 mV (0.82%) at 69.8 mW with 5 um straps (run 007),
        and 12.2 mV (1.02%) with the 2.5 um straps that leave the global route
-       its headroom (run 008).
+       its headroom (run 008); 12.6 mV (1.05%) at 72.7 mW with the scripted
+       clock tree of release 1.0 (run 013).
      - Sign-off IR check on the full-load workload
    * - AR-2
      - In the same model the corner taps drive 11 to 12 mA into the 5 um Metal5
@@ -191,7 +192,9 @@ runs are named as they are selected on the command line (for example
      - High
      - The wider ring and straps, the Metal5 straps, and tap pins of 8 um at
        the corners and 10 um at the centre. Every strap and via is now within
-       its limit, the rails at 47% at most on the final layout (run 008).
+       its limit, the rails at 47% at most on the layout of run 008 and at
+       73% in release 1.0 (run 013), on the ``VSS`` rail beside the centre
+       tap, where the clock gate cluster stands (AR-9, AR-10).
      - Own strap current check on sign-off's current files
    * - AR-3
      - The specification still said that Metal5 straps feed the logic band.
