@@ -13,12 +13,14 @@ empty build folder, and built and judged there on eight threads:
 The first command ran the flow to GDS, the whole ``signoff run`` with
 ``--record`` (which wrote ``runs/signoff.csv``), the own checks and the
 hand-off views with their read-back, and ended with exit 0. The second judged
-the same layout with the release bars. ``make paths``, ``make paths-record``,
-``make integration-figures`` and ``make picture`` then wrote run 012's tables,
-the integration notes' tables and the pictures from the same build. Later
-commits hold only these records, documents and pictures.
+the same layout with the release bars. ``make paths``, ``make paths-record``
+and ``make picture`` wrote run 012's tables and the pictures from the same
+build while the first command ran its own checks, after its sign-off run had
+ended, and ``make integration-figures`` wrote the integration notes' tables
+while the second command ran. Later commits hold only these records, documents
+and pictures.
 
-The commit holds this issue's changes against run 007: the global route in the
+The commit holds these changes against run 007: the global route in the
 router's own net order with 2.5 um Metal5 straps (run 008), the clock trunk and
 tree built by script with the level check (run 009), the reset and BIST checks
 of the testbench (run 010), the hand-off views (run 011) and the path report
@@ -89,8 +91,9 @@ The release run:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS rana_dms: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It took 9 min 8 s. Its record check compared 21 figures with the
-``runs/signoff.csv`` that the first run had just written, all within 2%.
+It took 9 min 8 s. Its record check compared the 19 figures of the
+``runs/signoff.csv`` that the first run had just written (21 items with the two
+that check the list), and each equalled its recorded value.
 
 Own checks
 ==========
@@ -141,8 +144,9 @@ Hand-off views
 
 A difference is the model's slack less the flat layout's, so a negative one is
 pessimistic. Each written SDC gave the same slack and endpoint count as the
-committed constraints in the same session; that session's slack differs from
-sign-off's by 1.6 ps (0.6283 against 0.6299 ns). The pin order written from the
+committed constraints, each timed in a session of its own on the same layout
+and parasitics; these sessions' slack differs from sign-off's by 1.6 ps
+(0.6283 against 0.6299 ns). The pin order written from the
 layout equals the committed ``doc/pin_order.csv``.
 
 Figures before and after
