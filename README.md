@@ -33,7 +33,7 @@ memory Liberty and are estimates for the memories' share.
 | Throughput | at least 236 Mpixel/s | 236.0 Mpixel/s | testbench workload |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench |
 | Clock insertion delay, slow corner | at most 3.0 ns | 2.293 ns, every mode | own clock check, clock stage |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.274 ns with the memories (registers only: 0.261 ns) | own clock check, sign-off |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.274 ns with the 5% late derate, memories included (registers without derate: 0.261 ns) | own clock check, sign-off |
 | Utilization | 53% | 53.91% (own bound 52% to 54%) | own check, sign-off placement |
 | Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30 | sign-off goals, floorplan check |
 | Static IR drop at full load | 1.6% (2% at 1.25x) | 1.05% (12.6 mV) | sign-off ir |
@@ -63,8 +63,8 @@ Open, each recorded with its figure:
 
 * Utilization is 53.91%, 0.09 points inside the own bound of 54%; placement
   seed 3 of the same netlist gives 54.16% and would fail it (run 009). The
-  scripted clock tree needs about 1,000 more hold buffers than the tree
-  builder's did.
+  scripted clock tree needs about 850 more hold buffers than the tree
+  builder's did (2,068 against 1,217).
 * Global placement seed 3 overflowed the global route by one Metal3 track in
   two gcells before the clock tree change and routed clean after it (runs 008
   and 009); the committed seed routes clean. The strap columns keep about five
@@ -92,7 +92,7 @@ and `make signoff` builds them too. None is committed.
 | Stand-alone SDC of each mode | `rana_dms_func_full.sdc`, `rana_dms_func_binned.sdc`, `rana_dms_scan_shift.sdc` |
 | Pin order | `pin_order.csv`, equal to the committed `doc/pin_order.csv` |
 
-Each view is read back: the LEF and the Liberty models into the open layout
+Each view is read back: the LEF and the Liberty models into the layout
 tool on a top that instantiates the block, and the models' port arcs against
 the flat timing of the final layout at each corner, within 10 ps. The
 integration notes, `doc/integration.rst`, give the outline and pins, clock
