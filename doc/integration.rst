@@ -286,8 +286,8 @@ signoff`` builds them too. None of the views is kept in the repository.
        the final layout with its parasitics
    * - Netlists
      - ``rana_dms.v``, ``rana_dms_physical.v``
-     - Final netlist without the physical-only cells, and with them (taps,
-       fill, decap, antenna diodes) and the supply connections
+     - Final netlist without the physical-only cells, and with them (the fill
+       cells, the only ones in the layout) and the supply connections
    * - Parasitics
      - ``rana_dms_slow_1p08V_125C.spef``, ``rana_dms_typ_1p20V_25C.spef``,
        ``rana_dms_fast_1p32V_m40C.spef``
@@ -325,8 +325,8 @@ What was not checked
   memories are outside the chains.
 * The memory BIST with timing. The own BIST check runs it in simulation on the
   final netlist with the memories' behavioural models and no delays.
-* The hand-off views in any tool other than the open layout and timing tools
-  that read them back.
+* The hand-off views in any tool other than the layout tool and the abstract
+  check against the GDS, which read them back.
 
 
 Figures and their source
