@@ -268,7 +268,8 @@ runs are named as they are selected on the command line (for example
        below the keep-out, so a change to the clock trunk is judged against
        this margin.
        A placement that overflows, such as seed 3, stops the flow. DRC, LVS
-       and antennas have not been run on the changed grid.
+       and antennas were not run on the changed grid in run 008. The release
+       run passed them on it (run 013).
      - Route stage stop, shown on the old grid's seed 3 placement; route
        headroom report; sign-off routing, slack, electrical, grid and IR
        checks and own strap current check on the main layout (run 008)
