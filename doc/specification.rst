@@ -541,9 +541,9 @@ Floorplan and clocking
 
 .. note::
 
-   The outline below is provisional. It is fixed after the synthesis that sets
-   ``NUM_DIRECTIONS``, from a trial placement and clock tree with scan flops,
-   SRAM hold cells and repair in, and is then frozen with the RTL.
+   The outline below was kept after the synthesis that set
+   ``NUM_DIRECTIONS``, from a trial placement with the clock tree and repair
+   (run 002), and is frozen with the RTL.
 
 Outline and sizes
 -----------------
