@@ -476,3 +476,7 @@ gate in ``func_binned`` stopped on the 608 cluster-tap registers behind
    Error: clock_demo.tcl, 967 clock trees off their plan or over their limits:
      func_binned: clk_pix does not reach u_lane0.u_interp.stage1_cluster\[0\]\[1\]\[7\]$_DFF_P_/CLK,
      behind the closed gate u_lane0.u_cluster_gate.u_gate; ...
+
+The committed layout of this record (final DEF sha256 ``fa94dad0...``) is the
+layout of release 1.0; the whole sign-off and the own checks of run 013 passed
+it.

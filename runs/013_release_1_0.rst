@@ -55,7 +55,7 @@ Times from the start of ``make signoff``, from the files' modification times.
    * - Own checks: clock, utilization, gating, power, grid, scan, X, BIST
      - 2,222 s
      - 675 s (power 574 s)
-   * - Hand-off views and read-back (sign-off's parasitics again, 105 s)
+   * - Hand-off views and read-back (sign-off's parasitics again, about 103 s)
      - 2,359 s
      - 137 s
    * - ``make signoff`` in all
@@ -103,7 +103,9 @@ Own checks
    clock: func_full clk_pix arrival min 2.018 mean 2.141 max 2.293 ns, skew 0.274 ns
    clock: func_full clk_cfg arrival min 0.748 mean 0.814 max 0.876 ns, skew 0.128 ns
    clock: func_binned clk_pix stops before 608 register clock pins, at gates that the mode holds closed
-   clock check func_full, func_binned, scan_shift: 0 failures (same figures in each mode)
+   clock check func_full: 0 failures
+   clock check func_binned: 0 failures
+   clock check scan_shift: 0 failures
    check: ok    utilization 53.91%, within one point of the planned 53%
    check: ok    5913 of 6071 flops (97.4%) are clocked through sg13g2_slgcp_1, at least 90%
    power: workload           32844    60.115      12.013  100.0%
@@ -114,9 +116,14 @@ Own checks
    current check: 0 failures
    check: ok    no TopMetal2 shape in the block
    check: ok    TM2.bR holds, 5 um beside lines wider than 5 um that run side by side for over 50 um
-   scan check: chains 0 to 6 on clk_pix (845 or 846 flops), chain 7 on clk_cfg (153 flops), all PASS
-   x check: netlist PASS, rtl PASS
-   bist check: BIST reads 00000002, done after 5167 clk_pix cycles; PASS
+   scan check: chain 0, 845 flops, PASS
+   ...
+   scan check: chain 6, 846 flops, PASS
+   scan check: chain 7, 153 flops, PASS
+   x check: netlist PASS
+   x check: rtl PASS
+   bist check: BIST reads 00000002, done after 5167 clk_pix cycles
+   bist check: PASS
 
 The power figures are standard-cell power on the final netlist with sign-off's
 typical parasitics, from the testbench's workload, blanking and binned runs,
@@ -136,8 +143,10 @@ Hand-off views
    compare: slow_1p08V_125C hold  output largest difference -2.59 ps (m_axis_tdata[29] against clk_pix)
    compare: slow_1p08V_125C 406 port checks compared, tolerance 10 ps
    compare: slow_1p08V_125C PASS
-   compare: typ_1p20V_25C 406 port checks compared, tolerance 10 ps, largest -4.67 ps; PASS
-   compare: fast_1p32V_m40C 406 port checks compared, tolerance 10 ps, largest -2.87 ps; PASS
+   compare: typ_1p20V_25C setup input  largest difference -4.67 ps (s_axis_tlast against clk_pix)
+   compare: typ_1p20V_25C PASS
+   compare: fast_1p32V_m40C setup input  largest difference -2.87 ps (cfg_wdata[3] against clk_cfg)
+   compare: fast_1p32V_m40C PASS
    sdc check: build/handoff/rana_dms_func_full.sdc setup 0.6283 hold 0.0998 endpoints 13346
    sdc check: build/handoff/rana_dms_scan_shift.sdc setup 4.5206 hold 0.0998 endpoints 13027
    handoff: every view is built and read back in build/handoff

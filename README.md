@@ -35,7 +35,7 @@ memory Liberty and are estimates for the memories' share.
 | Clock insertion delay, slow corner | at most 3.0 ns | 2.293 ns, every mode | own clock check, clock stage |
 | Clock skew, every sink, slow corner | at most 0.6 ns | 0.274 ns with the 5% late derate, memories included (registers without derate: 0.261 ns) | own clock check, sign-off |
 | Utilization | 53% | 53.91% (own bound 52% to 54%) | own check, sign-off placement |
-| Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30 | sign-off goals, floorplan check |
+| Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30 | sign-off goals; floorplan check in CI |
 | Static IR drop at full load | 1.6% (2% at 1.25x) | 1.05% (12.6 mV) | sign-off ir |
 | Supply strap and via current | DC limits of the kit | worst 73.2% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
 | Blanking standard-cell power | at most 15% of full load | 3.5% | own power check |
