@@ -280,6 +280,9 @@ include tests/checks.mk
 # Figures of the integration notes
 include scripts/integration.mk
 
+# Clock power table
+include scripts/power.mk
+
 # Hand-off views and pin order
 include flow/handoff.mk
 
