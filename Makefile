@@ -280,7 +280,7 @@ include tests/checks.mk
 # Figures of the integration notes
 include scripts/integration.mk
 
-# Clock power table
+# Clock and memory power tables
 include scripts/power.mk
 
 # Hand-off views and pin order
