@@ -73,9 +73,11 @@ Open, each recorded with its figure:
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
   `rsp_valid` equal to `ack_seen`.
 * Not checked: the kit's density rules (the block has no metal fill), the
-  inside of the memories, which DRC and LVS take as black boxes, memory power
-  at any corner but typical, dynamic drop, and the hand-off models at other
-  input slews than 0.1 ns.
+  inside of the memories, which DRC and LVS take as black boxes, dynamic drop,
+  and the hand-off models at other input slews than 0.1 ns.
+* The memories' power at the slow and fast corners has no limit. From the
+  kit's Liberty of each corner with the full-load activity it is 9.8 mW slow
+  and 15.6 mW fast, against 12.0 mW typical (`doc/memory_power.rst`).
 
 ## Hand-off
 
@@ -107,6 +109,7 @@ grid must provide, scan, the BIST and the power figures.
 | Ports, registers, stream rules, resets | `doc/interface.rst` |
 | Design review table | `doc/design_review.rst` |
 | Integration notes and pin order | `doc/integration.rst`, `doc/pin_order.csv` |
+| Clock power by class, memory power by corner | `doc/clock_power.rst`, `doc/memory_power.rst` |
 | RTL, one module per file | `rtl/` |
 | Reference model and testbench | `model/`, `tb/` |
 | Constraints, one file per mode | `constraints/` |
@@ -133,6 +136,7 @@ survive a clean checkout.
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
 | `make paths`, `make paths-record` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics, and their tables in `runs/012_paths_and_margins.rst` |
 | `make integration-figures` | the figure tables of the integration notes, `doc/integration_figures.rst`, from the final layout and its sign-off run |
+| `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or
 a failing test, named in its commit message.
