@@ -530,6 +530,22 @@ the RTL, where ``scan_out`` is tied to 0. The flops are swapped to scan flops
 after the floorplan and stitched by location after the first global placement,
 by a script, because the placer has no scan commands.
 
+The clock stage orders the pixel clock's chains again once the tree is built.
+A link between two branches of the tree joins flops whose clocks part below the
+distribution point and drift apart at the fast corner, so it needs hold repair
+wherever the capture flop is clocked later than the launch flop. Ordered by
+location, 2,122 of the 5,911 links crossed from one gate's registers to
+another's. The flops under one leaf buffer therefore follow each other, then the
+leaves of a group, the groups of a gate or of the ungated branch, and the gates,
+each in a short path from where the last part ended. Each group or gate is
+entered by a flop clocked no later than the last one at the fast corner, where
+such a flop lies within 150 um more wire. The sequence is cut into the seven
+chains of equal length, and the configuration clock's chain keeps its order.
+On the committed placement 5,092 of the 5,911 links stay under one leaf and 65
+cross gates, against 2,436 and 2,122 in the order by location. The final layout
+has no hold buffer ahead of a scan input, where the same flow without the new
+order has 18, and the scan wire grows from 132 mm to 163 mm (run 014).
+
 ``scan_en`` drives the test enable of every clock gate. ``scan_mode`` holds every
 reset synchronizer released and forces every ``A_MEN`` low, so shifting never
 enables a macro. Scan shift runs at 25 MHz on both clock ports, and the scan
