@@ -79,7 +79,8 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 CLOCK_DB := $(BUILD)/clock/$(DESIGN).odb
 clock: $(CLOCK_DB)
-$(BUILD)/clock/inputs.sha256: $(PLACED_DB) flow/clock.tcl $(LAYOUT_SOURCES) FORCE
+$(BUILD)/clock/inputs.sha256: $(PLACED_DB) flow/clock.tcl flow/scan_order.tcl flow/scan_chains.tcl tools/layout.mk \
+  $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(CLOCK_DB): $(BUILD)/clock/inputs.sha256
 	IN=$(BUILD)/place OUT=$(@D) CORNERS="slow fast" $(PNR) flow/clock.tcl 2>&1 | tee $(@D)/clock.log
@@ -114,10 +115,14 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 # final layout straight from the detailed route.
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 eco: $(ECO_DB)
-$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl $(LAYOUT_SOURCES) FORCE
+$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
+# The ECO runs twice. The hold repair times the nets that it changes on estimated wires, and once routed
+# and extracted some of them came out up to 25 ps short of its target, which the second pass mends.
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
-	IN=$(BUILD)/detail_route OUT=$(@D) CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	mkdir -p $(@D)/first
+	IN=$(BUILD)/detail_route OUT=$(@D)/first CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco_first.log
+	IN=$(@D)/first OUT=$(@D) CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	$(written)
 
 # Final database, DEF, netlist and GDS, from the detailed route or from the ECO

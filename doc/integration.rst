@@ -67,8 +67,8 @@ memory clock pins, at each corner with that corner's extracted parasitics. The
 minimum, mean and maximum are nominal, without on-chip variation. The last
 column is the latest arrival with the block constraints' late derate of 5%,
 which the own clock check holds to the insertion limit. The memory clock pins
-are delayed in the layout to about the registers' mean arrival, because their
-branches are short.
+are clocked about 0.3 ns before the registers' mean arrival at the slow corner,
+which eases the memories' hold times on their inputs.
 
 The Rana-DMS Block Implementation Specification, Physical Targets, limits the
 insertion delay to 3.0 ns and the skew to 0.6 ns at the slow corner. In these
@@ -247,9 +247,12 @@ frames at a quarter of the pixel rate with the cluster taps idle. Each run is
 shorter than 50,000 clocks and runs on the final netlist with extracted
 parasitics at the typical corner. The Rana-DMS Block Implementation
 Specification limits blanking to 15% and binned mode to 35% of full-load
-standard-cell power. The memories' power comes from the kit's typical Liberty
-only, so it is an estimate, and so is the memories' share of the tap
-currents.
+standard-cell power. The memories' share of the full-load power and of the
+tap currents comes from the kit's typical Liberty, as sign-off computes it. The
+memories' power at the slow and fast corners, from the kit's Liberty of each
+corner with the same activity, is in ``doc/memory_power.rst``. The memories'
+models hold no figures measured on silicon, so every memory figure is an
+estimate.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: power
@@ -314,9 +317,8 @@ What was not checked
   or active fill.
 * The inside of the memories. DRC and LVS take the ten memories as black
   boxes, and their layouts are the kit's.
-* The memories' power at any corner but typical. It comes from the kit's
-  typical Liberty and is an estimate, and so are the memories' share of the
-  full-load power and of the tap currents.
+* The tap currents at any corner but typical. They include the memories'
+  typical power, an estimate.
 * Dynamic supply drop. The IR analysis is static, at full-load average power.
 * The block's timing with the chip's fill, and with the chip's own clock and
   port drivers in place of ``sg13g2_buf_4``.

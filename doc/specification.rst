@@ -663,7 +663,8 @@ cluster 90 um below the line memory band's keep-out. The layout fixes the gates
 there before the tree is built. Two levels of distribution buffers drive the 65
 gates and the branches of the ungated flops and the ten memory clock pins.
 Below each gate, spokes carry the clock to groups of its registers, and each
-group's driver feeds leaf buffers beside the registers. ``clk_cfg`` has its own
+group's driver feeds leaf buffers beside the registers. Groups of one gate that
+lie near each other share a spoke into a hub driver. ``clk_cfg`` has its own
 small tree at the south edge.
 
 The clock stage builds the whole pixel clock tree by script and finds every
@@ -671,13 +672,19 @@ cell by query. It reads the buffers' slow-corner Liberty tables and the
 platform's wire values. The trunk has one buffer at the port and the others at
 equal steps along a path east along the south edge and then north to the
 distribution point, which keeps clear of the map memories at the west edge.
-The sinks of each gate, and the ungated sinks, are cut into leaves of at most
-eight sinks within a half-perimeter of 220 um, and the leaves into groups of at
-most eight within 500 um. Each cut runs across the longer side of the box at
+The sinks of each gate, the ungated registers and the memory clock pins are each
+cut into leaves of at most eight sinks within a half-perimeter of 300 um, and the
+leaves into groups of at most eight within 500 um. Each cut runs across the longer side of the box at
 the share that keeps the parts even. Each leaf gets a buffer at its middle and
 each group a driver at its middle. A group of one leaf is driven by its leaf
 buffer. A group more than 150 um from its gate, or from the distribution point,
-is fed by a spoke whose first buffer stands at the gate. The trunk, the spokes
+is fed by a spoke whose first buffer stands at the gate. Groups of one gate whose
+middles lie within 900 um of each other form hubs of up to eight, and a hub more
+than 150 um away is fed by a single spoke buffer at the gate driving a hub driver
+at the hub's middle, which takes the place of the spoke's second buffer. A hub
+is formed only where one buffer can carry the clock there and the hub driver can
+drive its groups within the slew plan. In release 1.0 each group had a spoke of
+its own, and the spokes carried 130 mm of the tree's 275 mm of wire. The trunk, the spokes
 and the groups' nets are routed on Metal4 and Metal5, and the leaves' nets on
 the lower layers.
 
@@ -716,8 +723,11 @@ Metal3 2.04 ohm and 0.176 fF per um.
      - Rule
    * - Trunk
      - The buffer with the least delay per millimetre, ``sg13g2_buf_16``
-   * - Distribution, gate fan-out, group driver, leaf
+   * - Distribution, gate fan-out, hub driver, group driver
      - The smallest buffer whose delay is at most 0.25 ns and whose slew is
+       at most 0.2 ns at the far end of its wire
+   * - Leaf
+     - The smallest buffer whose delay is at most 0.40 ns and whose slew is
        at most 0.2 ns at the far end of its wire
    * - Spoke
      - The least cell area in one or two equal segments whose slew is at most
@@ -730,9 +740,14 @@ A gate drives its spokes and nearby groups directly where they are at most
 eight and its own tables give at most 0.2 ns of slew, and through a level of
 fan-out buffers otherwise. Where no
 buffer meets the delay, the fastest one within the slew is taken, and the stage
-log counts such drivers. On the committed placement the leaves are mostly
-``sg13g2_buf_4`` and the spokes and group drivers mostly ``sg13g2_buf_8``
-(run 009).
+log counts such drivers. A leaf's net is short, so its routed delay stays close
+to the estimate, and the leaves are most of the tree's cells. Held to 0.25 ns
+they were mostly ``sg13g2_buf_4`` and ``sg13g2_buf_8`` and took half of the
+clock power. The longer nets keep 0.25 ns: with their drivers also sized for
+slew alone, routed delays strayed up to 0.26 ns from the estimate and the routed
+spread between registers grew from 0.27 to 0.52 ns. On the committed placement
+the 830 leaves are mostly ``sg13g2_buf_2`` and the spokes, hubs and group drivers
+mostly ``sg13g2_buf_8`` (run 014).
 
 Trunk buffer and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,9 +871,21 @@ faster cell in its place. The remaining skew is these 50 ps either side of
 the target, the spread within a group (up to 0.09 ns, mostly from leaves of
 different loads) and the corners' drift, about 0.25 ns in all on the placement
 estimate. A wider tolerance saves few cells, since the cells come in steps of
-0.16 to 0.65 ns (run 009). Buffers ahead of each memory clock pin then bring
-it to the registers' mean arrival. The memory read paths give up that delay,
-about 0.2 ns of their setup slack.
+0.16 to 0.65 ns (run 009).
+
+The stage times the tree on a global route of the placed design, so that the
+spokes, hubs and groups' nets are estimated on Metal4 and Metal5 with their
+detours. Balanced on the placement estimate, the same tree on the same placement
+left setup 0.156 ns short on the global routes.
+
+The memories have branches of their own, balanced to a target 0.3 ns earlier
+than the registers' at the slow corner. A memory holds its write data, address
+and controls 0.39 to 0.41 ns past its clock at the fast corner and takes them up
+to 0.3 ns after it, so a memory clocked with the registers needed two delay
+cells on most write data pins. The 0.3 ns keep every sink within the 0.6 ns skew
+limit, since the routed registers spread over about 0.3 ns, and the read paths
+gain the time. A balance cell ahead of a memory clock pin still short of the
+target by more than 50 ps brings it up.
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point, about 10 ps.
@@ -869,6 +896,23 @@ a path loses about 0.13 ns at the slow corner although its clocks arrive
 together (0.135 ns on the worst setup path, run 009). Every port budget counts
 from the mean clock arrival at the block's registers, because the neighbouring
 blocks balance their trees to this one.
+
+Hold repair
+~~~~~~~~~~~
+
+The clock stage repairs hold only where it misses on its estimate, and the ECO
+brings every end to its target on the extracted layout. Sign-off must see at
+least 50 ps of hold slack at the fast corner in every mode. The ECO times each
+corner as sign-off does, with the extracted capacitance 12% higher at the slow
+corner and 12% lower at the fast one, and chooses the port budgets' reference
+register again on the extracted wires. On the release 1.0 layout sign-off then
+read ends under 0.12 ns up to 15 ps worse than the ECO, and the memories' pins up
+to 26 ps worse. The ECO therefore aims at 65 ps everywhere and at 80 ps at the
+memories' pins, whose clock pins carry 15 ps more hold uncertainty during the
+repair. It runs twice, because the nets that the first pass changes are timed on
+estimated wires and came out up to 25 ps short once routed. Before its hold
+repair the ECO sizes up cells on paths under 0.55 ns of setup slack, so that
+sign-off sees at least 0.5 ns in the functional modes.
 
 Power grid
 ----------

@@ -179,15 +179,23 @@ proc wire_stage {tables slew pin_load length layers} {
 
 # Choose the smallest driver whose delay and slew at the far end stay within the plan
 # The driver's input is taken at the plan's slew, the worst that the cell before it may give. Where no
-# buffer meets the delay, the fastest one within the slew is taken and counted.
+# buffer meets the delay, the fastest one within the slew is taken and counted. A leaf may take 0.40 ns,
+# since its net is short and its delay much the same once routed, and the 830 leaves switch every cycle.
+# Held to 0.25 ns, they were mostly sg13g2_buf_4 and sg13g2_buf_8 and took half the clock power.
+# Longer nets keep 0.25 ns. With their drivers sized for slew alone, routed delays strayed up to 0.26 ns
+# from the estimate, and the routed spread between registers went from 0.27 to 0.52 ns.
 set slew_plan 0.2
 set stage_delay_plan 0.25
+set leaf_delay_plan 0.40
 set over_delay_plan 0
-proc smallest_driver {pin_load length layers} {
+proc smallest_driver {pin_load length layers {delay_plan ""}} {
+  if {$delay_plan eq ""} {
+    set delay_plan $::stage_delay_plan
+  }
   set fastest ""
   foreach name $::drivers {
     lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
-    if {$slew <= $::slew_plan && $delay <= $::stage_delay_plan} {
+    if {$slew <= $::slew_plan && $delay <= $delay_plan} {
       return $name
     }
     if {$slew <= $::slew_plan && ($fastest eq "" || $delay < $fastest_delay)} {
@@ -226,14 +234,17 @@ proc bounds {points} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Find the pixel clock's gates and its ungated sinks on the port's net
+# Find the pixel clock's gates, its ungated registers and the memories' clock pins on the port's net
 set gates {}
 set ungated {}
+set memory_sinks {}
 foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
     lappend gates $inst
+  } elseif {[$inst isBlock]} {
+    lappend memory_sinks $pin
   } else {
     lappend ungated $pin
   }
@@ -313,10 +324,10 @@ proc path_point {from to along} {
 # Each segment drives an equal share of the wire into the next spoke buffer, the last one into the group's
 # entry. The choice is the least cell area whose slew stays within the plan and whose delay stays within
 # 0.15 ns and 0.25 ns per mm, then the fewest segments, at most two.
-proc spoke_plan {end_load length} {
+proc spoke_plan {end_load length {most 2}} {
   set best {}
   set budget [expr {0.15 + 0.25 * $length / 1000.0}]
-  for {set segments 1} {$segments <= 2} {incr segments} {
+  for {set segments 1} {$segments <= $most} {incr segments} {
     foreach name $::drivers {
       set tables [dict get $::buffers $name]
       set load [expr {max($end_load, [dict get $tables input_load])}]
@@ -329,19 +340,23 @@ proc spoke_plan {end_load length} {
       break
     }
   }
-  if {![llength $best]} {
+  if {![llength $best] && $most > 1} {
     error [format "no spoke buffer carries the clock over %.0f um within a slew of %.2f ns" $length $::slew_plan]
   }
   lrange $best 0 1
 }
 
-# Build the branches from an origin to its sinks: leaves, groups and spokes
+# Build the branches from an origin to its sinks: leaves, groups, hubs and spokes
 # Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves
 # form groups of at most eight within the group span, each with a driver at its middle. A group of one
 # leaf is driven by its leaf buffer alone. A group more than the spoke reach from the origin is fed by a
-# spoke whose first buffer stands at the origin. Returns the entry pins that the origin drives.
-set leaf_span 220
+# spoke whose first buffer stands at the origin. Groups of one origin that lie within the hub span of each
+# other share one spoke into a hub driver at their middle, which takes the place of the spoke's second
+# buffer. Returns the entry pins that the origin drives.
+# At 220 um, 257 of 871 leaves held fewer than eight sinks; 300 um still keeps the slew plan.
+set leaf_span 300
 set group_span 500
+set hub_span 900
 set spoke_reach 150
 set group_entries {}
 set origin_groups {}
@@ -352,10 +367,10 @@ proc branches {pins origin} {
     set points [lmap item $leaf { lrange $item 0 1 }]
     set sinks [lmap item $leaf { lindex $item 2 }]
     set middle [centroid $points]
-    set cell [smallest_driver [pin_load $sinks] [net_length [concat [list $middle] $points]] leaf]
+    set cell [smallest_driver [pin_load $sinks] [net_length [concat [list $middle] $points]] leaf $::leaf_delay_plan]
     lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf]]]
   }
-  set entries {}
+  set groups {}
   foreach group [bisect $leaves 8 $::group_span] {
     set points [lmap item $group { lrange $item 0 1 }]
     set middle [centroid $points]
@@ -369,15 +384,37 @@ proc branches {pins origin} {
     }
     lappend ::group_entries $entry
     dict lappend ::origin_groups $origin $entry
+    lappend groups [concat $middle [list $entry]]
+  }
+
+  # Feed each hub of two or more far groups by one spoke, and every other group by a spoke of its own
+  set entries {}
+  foreach hub [bisect $groups 8 $::hub_span] {
+    set points [lmap item $hub { lrange $item 0 1 }]
+    set middle [centroid $points]
     set length [distance $origin $middle]
-    if {$length > $::spoke_reach} {
-      lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
-      set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
-      for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
-        set entry [insert_driver $cell [list $entry] [path_point $origin $middle [expr {$length * $index / $segments}]] clock_spoke]
-      }
+    set hub_entries [lmap item $hub { lindex $item 2 }]
+    if {[llength $hub] > 1 && $length > $::spoke_reach && [llength [spoke_plan 0.01 $length 1]] && ![catch {
+      smallest_driver [pin_load $hub_entries] [net_length [concat [list $middle] $points]] trunk
+    } cell]} {
+      set entry [insert_driver $cell $hub_entries $middle clock_hub]
+      lassign [spoke_plan [pin_load [list $entry]] $length 1] cell segments
+      lappend entries [insert_driver $cell [list $entry] $origin clock_spoke]
+      set ::spoke_segments [expr {max($::spoke_segments, 2)}]
+      continue
     }
-    lappend entries $entry
+    foreach item $hub {
+      set entry [lindex $item 2]
+      set length [distance $origin [lrange $item 0 1]]
+      if {$length > $::spoke_reach} {
+        lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
+        set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
+        for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+          set entry [insert_driver $cell [list $entry] [path_point $origin [lrange $item 0 1] [expr {$length * $index / $segments}]] clock_spoke]
+        }
+      }
+      lappend entries $entry
+    }
   }
   return $entries
 }
@@ -438,10 +475,18 @@ foreach gate $gates {
 # lanes' far ends. One tree over all of them from the distribution point took 9 to 20 levels, as the
 # placement moved its farthest sinks, and set the depth that every gated branch was then padded to.
 set ungated_entries [branches $ungated $distribution]
-puts "clock trunk: [llength $gates] gates and [llength $ungated_entries] ungated branches, [llength $group_entries] groups of sinks"
+
+# Give the memories' clock pins branches of their own, balanced apart from the registers below
+set register_groups [llength $group_entries]
+set memory_entries [branches $memory_sinks $distribution]
+set memory_groups [lrange $group_entries $register_groups end]
+set group_entries [lrange $group_entries 0 $register_groups-1]
+puts "clock trunk: [llength $gates] gates, [llength $ungated_entries] ungated and [llength $memory_entries] memory branches,\
+  [llength $group_entries] groups of registers"
 
 # Drive the gates and the ungated branches through levels of at most eight loads
-lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries] $distribution "" \
+lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries $memory_entries] \
+  $distribution "" \
   clock_distribution] entries distribution_levels
 
 # Run the trunk from the port east along the south edge, then north to the distribution point
@@ -573,14 +618,27 @@ foreach net_name $tree_nets {
 }
 puts "clock trunk: $split nets of the builder split to at most eight loads"
 detailed_placement
-estimate_parasitics -placement
+
+# Time the tree on global routes
+# Each net then gets its own layers and detours around the macros. Balanced on the placement estimate, the
+# same tree on the same placement left setup 0.156 ns short on the global routes, and the route stage
+# stopped.
+proc estimate_tree_wires {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+estimate_tree_wires
 set gate_arrivals [lsort -real [lmap gate $gates { clock_arrival [get_pins [$gate getName]/CLK] }]]
 puts [format "clock trunk: the gates clocked at %.3f to %.3f ns" [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 
 # Count port budgets from the tree's mean arrival from now on
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
+estimate_tree_wires
 
 # Collect the sinks below a net, with the cells on the way to each
 # Buffers, inverters and clock gates are cells of the tree; every other load is a sink.
@@ -666,8 +724,7 @@ puts "clock balance: cells [join [lmap candidate $balance_choices { format {%s %
 # its place, since a delay cell's slow edge also slows the driver after it. The target stays where the
 # first round found it, and the rounds end when no cell is added or changed.
 set balance_limit 3
-proc balance_branches {clock entries tolerance} {
-  set target ""
+proc balance_branches {clock entries tolerance {target ""}} {
   set added {}
   for {set round 1} {$round <= 10} {incr round} {
     set middles {}
@@ -718,8 +775,9 @@ proc balance_branches {clock entries tolerance} {
     puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, spread within a branch up to %.3f ns,\
       %d cells added, %d changed" $clock $round [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $spread $short $changed]
     if {!$short && !$changed} break
-    estimate_parasitics -placement
+    estimate_tree_wires
   }
+  return $target
 }
 set slow_total 0.0
 set fast_total 0.0
@@ -773,19 +831,25 @@ proc balance_gates {gates tolerance} {
     }
   }
   puts [format "clock balance: %d gates delayed by %d cells toward the target %.3f ns" $delayed $cells $target]
-  estimate_parasitics -placement
+  estimate_tree_wires
 }
 set gate_balance_limit 2
 balance_gates $gates 0.05
-balance_branches clk_pix $group_entries 0.05
+set register_target [balance_branches clk_pix $group_entries 0.05]
+
+# Balance the memories' branches to an earlier target
+# A memory holds its write data, address and controls 0.40 ns past its clock at the fast corner, and takes
+# them up to 0.3 ns after it (negative setup). Clocked with the registers, every write data pin needed two or
+# three delay cells. Clocked 0.3 ns earlier at the slow corner, the memories stay within the 0.6 ns skew that
+# holds at every sink, since the registers spread over about 0.3 ns, and the read path gains the time.
+set memory_advance 0.3
+balance_branches clk_pix $memory_groups 0.05 [expr {$register_target - $memory_advance}]
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
-# Delay each memory clock pin to the registers' mean arrival
-# The memories' clock pins hang on the ungated branch with short wires of their own. Once routed and
-# extracted, such pins were clocked 1.93 to 2.18 ns after the port and the registers 2.25 to 2.65 ns, where
-# the placement estimate had shown less. Buffers ahead of each memory clock pin bring it up to the
-# registers' mean arrival, where the routed registers spread least. The memory read path loses the added
-# delay, and the hold repair below pads the memory inputs for it.
+# Delay each memory clock pin to its target, the registers' mean arrival less the advance
+# Once routed and extracted, memory clock pins on short wires of their own were clocked up to 0.3 ns earlier
+# than the placement estimate had shown, against the registers. Buffers ahead of each memory clock pin bring
+# it up to the target, so that the skew over every sink stays within its limit.
 set memory_clock_pins [get_pins -hierarchical */A_CLK]
 set total 0.0
 set registers 0
@@ -795,28 +859,37 @@ foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
   set total [expr {$total + [clock_arrival $pin]}]
   incr registers
 }
-set memory_clock_target [expr {$total / $registers}]
-puts [format "memory clocks: %d registers of clk_pix arrive at %.3f ns on average" $registers $memory_clock_target]
+set memory_clock_target [expr {$total / $registers - $memory_advance}]
+puts [format "memory clocks: %d registers of clk_pix arrive at %.3f ns on average, memory target %.3f ns" $registers \
+  [expr {$total / $registers}] $memory_clock_target]
 
-# Add one buffer a round to every pin still more than 50 ps short of the target
+# Put the balance cell whose delay comes nearest the missing time ahead of every pin more than 50 ps short
 set early_arrivals [lmap pin $memory_clock_pins { clock_arrival $pin }]
-proc short_pins {pins target} {
-  lmap pin $pins { expr {[clock_arrival $pin] < $target - 0.05 ? $pin : [continue]} }
-}
-set short [short_pins $memory_clock_pins $memory_clock_target]
-for {set round 1} {[llength $short] > 0 && $round <= 8} {incr round} {
-  foreach pin $short {
-    set macro [get_full_name [get_cells -of_objects $pin]]
-    set inst [insert_buffer -buffer_cell $finest_cell -load_pins $pin -buffer_name memory_clock_delay \
-      -net_name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock]
-    lappend balance_cells [$block findInst [get_full_name $inst]]
+foreach pin $memory_clock_pins {
+  set missing [expr {$memory_clock_target - [clock_arrival $pin]}]
+  if {$missing <= 0.05} continue
+  set chosen ""
+  set error $missing
+  foreach candidate $balance_choices {
+    set delay [cell_delay [dict get $buffers [lindex $candidate 0]] $slew_plan [pin_load [list $pin]]]
+    if {abs($missing - $delay) < $error} {
+      set chosen [lindex $candidate 0]
+      set error [expr {abs($missing - $delay)}]
+    }
   }
-  estimate_parasitics -placement
-  set short [short_pins $short $memory_clock_target]
+  if {$chosen eq ""} continue
+  set macro [get_full_name [get_cells -of_objects $pin]]
+  set inst [insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name memory_clock_delay \
+    -net_name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock]
+  lappend balance_cells [$block findInst [get_full_name $inst]]
 }
+estimate_tree_wires
 foreach pin $memory_clock_pins early $early_arrivals {
   puts [format "memory clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $early [clock_arrival $pin]]
 }
+
+# Order the scan chains by the clock tree
+source flow/scan_order.tcl
 
 # Keep repair from resizing or removing the designed cells and the balance cells
 set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getName }]
@@ -825,12 +898,12 @@ set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getNam
 report_clock_skew
 
 # Repair setup, then hold at both corners
-# Hold is padded with a margin, since the memories' hold windows are wide (0.38 ns at the fast corner) and
-# the wire to their pins is only estimated here. A margin of 0.1 ns doubled the hold buffers to 1,040, and
-# those in the channels overflowed the global route at the third channel's mouth, so the few misses that
-# routing leaves go to the ECO stage.
+# Hold is repaired here only where it misses, and the ECO brings every end to its target on extracted
+# wires. The memories hold their inputs 0.39 to 0.41 ns at the fast corner, so most of these cells pad
+# their write data, and a delay cell gives about 0.24 ns. With a margin of 50 ps on this estimate, 150 more
+# write data pins took a second cell than the ECO would have needed.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # Legalize the tree and repair cells and join them to the rails
 detailed_placement
@@ -918,12 +991,13 @@ proc closed_gate {clock mode path} {
   }
   return ""
 }
+estimate_tree_wires
 foreach mode {func_full func_binned scan_shift} {
   read_sdc -mode $mode constraints/rana_dms_$mode.sdc
   define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
   set_scene ${mode}_slow
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   foreach clock {clk_pix clk_cfg} {
     set head "($clock ^) r "
     set arrivals {}

@@ -19,18 +19,37 @@ proc cell_states {block} {
 }
 
 # Time the routed layout from its extraction at each corner
-# One extraction serves the session, so its parasitics go to every corner through a SPEF file; without it
-# only one corner gets wires.
+# The extraction gives nominal capacitance. Sign-off times the slow corner with 12% more and the fast corner
+# with 12% less, so each corner reads a copy of the SPEF whose capacitance unit is scaled by that much.
+# Timed at nominal, the fast corner's hold read up to 52 ps better here than at sign-off.
+set capacitance_scale {slow 1.12 fast 0.88}
 proc time_extracted {rules spef when} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
+    if {$scaled eq $text} {
+      error "$spef has no capacitance unit of 1 PF to scale"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set out [open $corner_spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $corner_spef
     puts [format "eco: %s, %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" \
       $when $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
 }
 time_extracted $rules $::env(OUT)/rana_dms.spef before
+
+# Choose the port budgets' reference register again, now on extracted wires
+# The budgets count from the register nearest the mean clock arrival. Chosen when the constraints were
+# first read, without wires, it hid hold misses of up to 15 ps on the pixel inputs that sign-off found.
+read_constraints $::env(FLOW_SDC)
+puts [format "eco: constraints read again, worst hold slack %.3f ns at the fast corner" [sta::worst_slack -min -corner fast]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Take out the fill and open the routes to edits
@@ -43,10 +62,22 @@ if {$markers ne "NULL"} {
 global_route -start_incremental
 
 # Repair slew, load and fan-out, then hold at both corners
-# The hold margin covers the difference between this extraction and sign-off's, which read 15 to 55 ps
-# apart at the memories' write data pins.
+# Sign-off must see at least 50 ps of hold slack. On the release 1.0 layout, with both extractions scaled to
+# the fast corner, sign-off read ends under 0.12 ns up to 15 ps worse than this one, and the memories' pins
+# up to 26 ps worse. The repair therefore aims 15 ps past the target at every end, and the memories' pins
+# get 15 ps more as extra hold uncertainty on their clock pins.
 repair_design
-repair_timing -hold -hold_margin 0.06
+
+# Size up cells on the paths under 0.55 ns of setup slack
+# Sign-off must see at least 0.5 ns in the functional modes. Only sizing is allowed, so the routes change
+# little; at 0.65 ns the repair took on so many paths that the updated global routes overflowed.
+repair_timing -setup -setup_margin 0.55 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+set hold_target [expr {0.05 + 0.015}]
+set memory_allowance 0.015
+set memory_clock_pins [get_pins -hierarchical */A_CLK]
+set_clock_uncertainty -hold [expr {0.05 + $memory_allowance}] $memory_clock_pins
+repair_timing -hold -hold_margin $hold_target {*}$::env(HOLD_REPAIR_OPTIONS)
+set_clock_uncertainty -hold 0.05 $memory_clock_pins
 detailed_placement
 check_placement -verbose
 

@@ -15,6 +15,7 @@ CLASSES = [
     ("gates", "Clock gates"),
     ("gate_fanout", "Gate fan-out"),
     ("spokes", "Spokes"),
+    ("hubs", "Hub drivers"),
     ("branch_balance", "Branch balance cells"),
     ("group_drivers", "Group drivers"),
     ("leaves", "Leaves"),

@@ -33,6 +33,7 @@ set classes {
   distribution       {clk_pix {clock_distribution*}}
   gate_fanout        {clk_pix {clock_gate_fanout*}}
   spokes             {clk_pix {clock_spoke*}}
+  hubs               {clk_pix {clock_hub*}}
   group_drivers      {clk_pix {clock_group*}}
   leaves             {clk_pix {clock_leaf*}}
   configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout*}}

@@ -4,6 +4,8 @@
 # parasitics, power table and activity of a sign-off run's folder, SIGNOFF_OUT by default. Each stops on a
 # missing input or a failed check and leaves its committed table as it is.
 POWER_OUT ?= build/power
+CLOCK_POWER_TABLE ?= doc/clock_power.rst
+MEMORY_POWER_TABLE ?= doc/memory_power.rst
 POWER_OPENROAD = CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
@@ -15,7 +17,7 @@ clock-power:
 	rm -f $(POWER_OUT)/clock_tree.tsv $(POWER_OUT)/clock_tree.txt
 	CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(POWER_OPENROAD) scripts/clock_power.tcl \
 	  2>&1 | tee $(POWER_OUT)/clock_tree.log
-	python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out doc/clock_power.rst \
+	python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(CLOCK_POWER_TABLE) \
 	  2>&1 | tee -a $(POWER_OUT)/clock_tree.log
 
 # Memory power at the slow, typical and fast corners
@@ -31,6 +33,6 @@ memory-power:
 	    PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 	    $(POWER_OPENROAD) scripts/memory_power.tcl 2>&1 | tee $(POWER_OUT)/memory_power_$$name.log; \
 	done
-	python3 scripts/memory_power.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out doc/memory_power.rst \
+	python3 scripts/memory_power.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(MEMORY_POWER_TABLE) \
 	  --corners $(foreach entry,$(MEMORY_CORNERS),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry)))) \
 	  2>&1 | tee $(POWER_OUT)/memory_power.log
