@@ -17,25 +17,30 @@ read_corner_parasitics $corner $::env(SPEF)
 write_timing_model -library_name rana_dms_$corner -cell_name rana_dms $out/rana_dms_$corner.raw.lib
 puts "model: wrote $out/rana_dms_$corner.raw.lib"
 
-# Measure the clock insertion delay at the flops, without derates
-# The memories' clock pins are delayed on purpose, so they are left out, as the model's clock tree arcs do.
-# Minimum of the early arrivals, mean of the midpoints, maximum of the late arrivals.
+# Measure the clock insertion delay, without derates
+# The minimum of the early arrivals and the maximum of the late arrivals take in every clocked pin, as the
+# model's clock tree arcs do, and the memories' clock pins, clocked 0.3 ns early on purpose, are the
+# earliest. The mean of the midpoints, to which the neighbours balance, is taken at the flops.
 unset_timing_derate
 set insertion [open $out/rana_dms_$corner.insertion.txt w]
 foreach clock {clk_pix clk_cfg} {
   set early {}
   set late {}
+  set flop_early {}
+  set flop_late {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {[get_property $cell is_memory]} continue
     lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {[get_property $cell is_memory]} continue
+    lappend flop_early [get_property $pin arrival_min_rise]
+    lappend flop_late [get_property $pin arrival_max_rise]
   }
-  if {![llength $early]} {
+  if {![llength $flop_early]} {
     error "no register of $clock found"
   }
-  set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}]
-  set line [format "%s %d %.4f %.4f %.4f" $clock [llength $early] \
+  set mean [expr {([tcl::mathop::+ {*}$flop_early] + [tcl::mathop::+ {*}$flop_late]) / (2.0 * [llength $flop_early])}]
+  set line [format "%s %d %.4f %.4f %.4f" $clock [llength $flop_early] \
     [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late]]
   puts $insertion $line
   puts "insertion: $corner $line"

@@ -36,15 +36,13 @@ proc slack_of {ends} {
   return [sta::format_time $worst 5]
 }
 
-# Write each clock's insertion delay at the flops: earliest and latest arrival
+# Write each clock's insertion delay: earliest and latest arrival at every clocked pin, memories included
 proc write_insertion {file} {
   set table [open $file w]
   foreach clock {clk_pix clk_cfg} {
     set early {}
     set late {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-      if {[get_property $cell is_memory]} continue
       lappend early [get_property $pin arrival_min_rise]
       lappend late [get_property $pin arrival_max_rise]
     }

@@ -97,7 +97,7 @@ def main():
             problems.append(f"{kind} {port} {clock}: model slack {model_slack:.5f} against flat"
                             f" {flat_slack:.5f}, {difference * 1000:+.1f} ps")
 
-    # Compare the clock tree arcs, derated as the flat layout is, with its earliest and latest flop
+    # Compare the clock tree arcs, derated as the flat layout is, with its earliest and latest clocked pin
     insertion = read_insertion(args.flat_insertion)
     for clock in CLOCKS:
         if clock not in pins or clock not in insertion:

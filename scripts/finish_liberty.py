@@ -107,10 +107,11 @@ def main():
               "   its parasitics (flow/handoff_model.tcl, scripts/finish_liberty.py); do not edit.",
               "   Setup and hold arcs hold the block's 5% OCV derates. Clock-to-output and clock tree arcs are",
               "   nominal: derate them as cell delays, 0.95 early and 1.05 late. Area is the outline's.",
-              "   Clock insertion delay at the flops, ideal edge at the port, without derates (ns):"]
+              "   Clock insertion delay, ideal edge at the port, without derates (ns); min and max over every",
+              "   clocked pin, the memories' clock pins included, and mean over the flops:"]
     for clock in CLOCKS:
         count, low, mean, high = insertion[clock]
-        header.append(f"     {clock}: min {low:.3f} mean {mean:.3f} max {high:.3f} over {count} flops")
+        header.append(f"     {clock}: min {low:.3f} mean {mean:.3f} max {high:.3f}, {count} flops")
     header[-1] += " */"
     open(args.out_lib, "w").write("\n".join(header) + "\n" + text)
 
