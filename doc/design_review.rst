@@ -15,7 +15,10 @@ own clock check on the final layout. Row AR-9 comes from reading the global
 route change of run 008 (one net order, narrower Metal5 straps kept clear of the
 line memory band) against the specification. Row AR-10 comes from reading the
 clock tree change of run 009 (trunk, distribution levels, spokes, groups and
-leaves built by script) against the specification and the plan. The testbench
+leaves built by script) against the specification and the plan. Rows AR-11 to
+AR-13 come from reading the changes of run 014 (the scan order by the clock
+tree, the clock tree's sizing and hubs, the memories' early clock and the hold
+repair) against the specification and the plan. The testbench
 runs are named as they are selected on the command line (for example
 ``+test=mapswap``).
 
@@ -327,3 +330,62 @@ borders, the flush timing, the map size and prefetch, the SRAM read paths with
 a register at each pin, window fan-out timing, hold into the SRAMs, pin counts
 per edge, the clock insertion estimate, binned power, IR drop, tap current and
 the scan chain split, and found them sound.
+   * - AR-11
+     - Ordered by location, 2,122 of the 5,911 scan links of the pixel clock
+       joined registers of different gates, whose clocks part at the
+       distribution point. Each such link needs hold repair wherever its
+       capture clock runs later than its launch clock at the fast corner. The
+       order by the clock tree that replaces it lengthens the scan wire from
+       132 mm to 163 mm, and shift timing and the chains' lengths must not
+       change: the Rana-DMS Block Implementation Specification asks for full
+       scan and the plan for eight chains, none crossing clocks or ending on a
+       synchronizer's first stage.
+     - Low
+     - The clock stage orders the chains by leaf, group and gate, entering
+       each group or gate by a flop clocked no later than the last one where
+       one lies within 150 um more wire. 5,092 links stay under one leaf and 65
+       cross gates. The chains keep 845 or 846 flops (153 on ``clk_cfg``), the
+       synchronizer rule and the port buffers. The final layout has no hold
+       buffer ahead of a scan input (18 with the same flow and the old order),
+       scan shift keeps +4.4 ns of setup, and the global route stays clean on
+       five seeds.
+     - Own scan check on the final netlist (every chain shifts), clock stage
+       link counts, sign-off slack in ``scan_shift``
+   * - AR-12
+     - Release 1.0 spent 12.44 mW on the clock at full load against about
+       9.7 mW before the scripted tree. The leaves, held to a stage delay of
+       0.25 ns, were mostly ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (2.85 mW), and
+       every group had its own spoke from the gate cluster, 130 mm of the
+       tree's 275 mm of wire. Sizing every driver for its slew alone saved more
+       (8.81 mW) but broke the skew limit: routed delays of weak drivers on
+       long nets strayed up to 0.26 ns from the estimate, and the skew over
+       every sink reached 0.660 ns against 0.6 ns.
+     - Medium
+     - Leaves may take 0.40 ns within the 0.2 ns slew plan and span 300 um
+       (830 leaves, mostly ``sg13g2_buf_2``). Groups of one gate within 900 um
+       share one spoke into a hub driver, which takes the second spoke level,
+       so the 16-level plan holds (8 to 14 levels). Longer nets keep 0.25 ns,
+       and the tree is balanced on a global route. Clock power is 9.89 mW,
+       insertion 2.397 ns and skew 0.457 ns over every sink (0.28 ns between
+       registers). The clock slew at the registers rose from 100 to 136 ps,
+       against sign-off's limit of 150 ps at the typical corner.
+     - Clock stage level, insertion and skew checks, own clock check,
+       sign-off clocks and power, ``make clock-power``
+   * - AR-13
+     - The memories hold their inputs 0.39 to 0.41 ns after the clock at the
+       fast corner. Clocked with the registers, most write data pins took two
+       delay cells, and the ECO padded every end to 0.06 ns and past it, since
+       the layout tool keeps slack in hand by default: 2,070 hold buffers. The
+       margin itself stood for an extraction difference that came mostly from
+       timing the fast corner at nominal capacitance. Padding only misses
+       leaves no room for that difference, and the port budgets' reference
+       register, chosen before extraction, hid input hold misses of 15 ps.
+     - Medium
+     - The memories are clocked 0.3 ns before the registers, within the 0.6 ns
+       skew limit, and their read paths gain the time. The ECO scales its
+       extraction as sign-off does, chooses the reference register again after
+       extracting, aims 15 ps past the 50 ps target (30 ps at the memories'
+       pins, from the measured differences) and runs twice. 811 hold buffers;
+       sign-off hold +0.063 ns. The ECO also sizes paths under 0.55 ns of setup
+       slack: +0.667 ns at sign-off against the target of 0.5 ns.
+     - Sign-off slack in every mode at both corners, own clock check
