@@ -163,3 +163,27 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 704,071
+   * - 014, every clock driver sized for slew, hubs, memories clocked early
+     - GDS, sign-off timing, clocks, power and IR; own clock check failed (skew 0.660 ns)
+     - +0.910
+     - 0
+     - +0.066
+     - 0
+     - not run
+     - 686,117
+   * - 014, leaves sized for slew, scan order, two-pass ECO (``1c4353b``)
+     - GDS, sign-off timing, clocks, power and IR, own checks
+     - +0.667
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 687,373
+   * - 015, release 1.1 from a clean checkout, SIGNOFF PASS
+     - GDS, whole sign-off with record and release bars, own checks, hand-off views
+     - +0.667
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 687,373

@@ -12,34 +12,45 @@ BIST on its own 50 MHz clock.
 
 ![Layout of rana_dms](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit `18312a8`, built from a clean checkout with
-an empty build folder. One `make signoff` there ran the flow to GDS, the whole
-`signoff run` with `--record`, which ended in **SIGNOFF PASS** (29 checks
-passed), the project's own checks, all passing, and the hand-off views, each
-read back. `signoff run --release` then gave **SIGNOFF PASS** with the release
-bars. The run record is `runs/013_release_1_0.rst`; later commits change only
-records and documents.
+Release 1.1 is the layout of commit `5150175`, built from a clean checkout with
+an empty build folder. One `make signoff SIGNOFF_FLAGS=--record` there ran the
+flow to GDS, the whole `signoff run` with `--record`, which ended in **SIGNOFF
+PASS** (29 checks passed), the project's own checks, all passing, and the
+hand-off views, each read back. `signoff run --release` then gave **SIGNOFF
+PASS** with the release bars. The run record is `runs/015_release_1_1.rst`;
+later commits change only records and documents.
+
+| Release | Commit | What changed | Figures that moved |
+|---|---|---|---|
+| 1.0 | `18312a8` | First release: flow to GDS, sign-off, own checks and hand-off views (run 013) | |
+| 1.1 | `5150175` | Leaves sized for slew, hub drivers, memories clocked 0.3 ns early, scan chains ordered by the clock tree, hold repaired only where it misses, ECO timed with sign-off's corner scaling and run twice (run 014) | hold buffers 2,070 to 811; clock power 12.4 to 9.9 mW; utilization 53.91 to 53.46%; setup +0.630 to +0.667 ns; hold +0.100 to +0.063 ns; skew over every sink 0.274 to 0.457 ns; clock slew 100 to 136 ps |
+
+Release 1.0 still builds from its commit. Clone the project into a new folder,
+check out `18312a8`, make `build/` an empty folder (or a link to one), and run
+`make signoff SIGNOFF_FLAGS=--record` there; `runs/013_release_1_0.rst` gives
+its figures. Its testbench, reference model and limits equal those of release
+1.1.
 
 ## Targets and results
 
-Figures from the release run (run 013). Power figures use the kit's typical
-memory Liberty and are estimates for the memories' share.
+Figures from the release run (run 015). The memories' power comes from the
+kit's Liberty and is an estimate.
 
 | Target (Rana-DMS Block Implementation Specification) | Limit | Measured | Judged by |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV, every mode | 8.474 ns | setup +0.630 ns (functional), +4.521 ns (scan shift); hold +0.100 ns (fast) | sign-off slack |
+| Pixel clock, slow corner with OCV, every mode | 8.474 ns | setup +0.667 ns (functional), +4.405 ns (scan shift); hold +0.063 ns (fast) | sign-off slack |
 | Throughput | at least 236 Mpixel/s | 236.0 Mpixel/s | testbench workload |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.293 ns, every mode | own clock check, clock stage |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.274 ns with the 5% late derate, memories included (registers without derate: 0.261 ns) | own clock check, sign-off |
-| Utilization | 53% | 53.91% (own bound 52% to 54%) | own check, sign-off placement |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.397 ns, every mode | own clock check, clock stage |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.457 ns with the 5% late derate, memories included, which are clocked 0.3 ns early on purpose (registers, sign-off: 0.28 ns) | own clock check, sign-off |
+| Utilization | 53% | 53.46% (own bound 52% to 54%; 53.41% to 53.48% on placement seeds 2 to 5) | own check, sign-off placement |
 | Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30 | sign-off goals; floorplan check in CI |
-| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.05% (12.6 mV) | sign-off ir |
-| Supply strap and via current | DC limits of the kit | worst 73.2% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
-| Blanking standard-cell power | at most 15% of full load | 3.5% | own power check |
-| Binned standard-cell power | at most 35% of full load | 30.6% | own power check |
+| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.12% (13.4 mV) | sign-off ir |
+| Supply strap and via current | DC limits of the kit | worst 53.2% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
+| Blanking standard-cell power | at most 15% of full load | 3.9% | own power check |
+| Binned standard-cell power | at most 35% of full load | 31.0% | own power check |
 | Flops behind clock gates | at least 90% | 97.4% (5,913 of 6,071) | own gating check |
 | SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in all runs | testbench |
 | Size | about 30,000 cells | 31,539 synthesized, 30,423 without buffers and ties | sign-off size |
@@ -48,7 +59,9 @@ memory Liberty and are estimates for the memories' share.
 | Memory BIST on the final netlist | passes | passes, done after 5,167 clocks of the check's count | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 28 of 30 and 19 of 20 mutants caught | sign-off |
-| Full-load power (typical) | none | 72.7 mW, of which memories 12.0 mW (estimate) and clock 12.4 mW | sign-off power |
+| Full-load power (typical) | none | 69.7 mW, of which memories 12.0 mW (estimate) and clock 9.9 mW | sign-off power |
+| Memory power, slow and fast corners | none | 9.80 mW slow, 15.61 mW fast (estimates, kit's Liberty of each corner) | `make memory-power` |
+| Hold buffers, clock stage and ECO | none | 811 (11,189 um2) | flow logs |
 
 ### Closed and open
 
@@ -57,27 +70,26 @@ release layout, with no pending item, so the project has no pending list. The
 global route runs once in the router's own net order and stops on any
 overflow; the clock stage builds the pixel clock's trunk and tree by script,
 as the specification plans it, and stops above 16 levels, 3.0 ns or 0.6 ns of
-skew at any sink in any mode.
+skew at any sink in any mode. Placement seeds 1 to 5 route clean at 53.41% to
+53.48% utilization with 797 to 949 hold buffers (run 014).
 
 Open, each recorded with its figure:
 
-* Utilization is 53.91%, 0.09 points inside the own bound of 54%; placement
-  seed 3 of the same netlist gives 54.16% and would fail it (run 009). The
-  scripted clock tree needs about 850 more hold buffers than the tree
-  builder's did (2,068 against 1,217).
-* Global placement seed 3 overflowed the global route by one Metal3 track in
-  two gcells before the clock tree change and routed clean after it (runs 008
-  and 009); the committed seed routes clean. The strap columns keep about five
-  vertical tracks fewer than other columns.
+* The clock slew at the registers is 136 ps at the typical corner against
+  sign-off's limit of 150 ps, since the leaves are sized to the slew plan.
+* The hold slack at the fast corner is +0.063 ns, since the ECO now pads to
+  its target (65 ps aimed, 50 ps required) and keeps no slack in hand.
+* The skew over every sink is 0.457 ns of the 0.6 ns limit, with the memories
+  clocked early; the clock stage stops above 0.6 ns on its estimate, which read
+  0.44 to 0.51 ns on five seeds.
+* The ECO's setup sizing covers only paths under 0.55 ns. On seed 3 the ECO read
+  +0.522 ns; only the committed placement is judged by sign-off.
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
   `rsp_valid` equal to `ack_seen`.
 * Not checked: the kit's density rules (the block has no metal fill), the
   inside of the memories, which DRC and LVS take as black boxes, dynamic drop,
   and the hand-off models at other input slews than 0.1 ns.
-* The memories' power at the slow and fast corners has no limit. From the
-  kit's Liberty of each corner with the full-load activity it is 9.8 mW slow
-  and 15.6 mW fast, against 12.0 mW typical (`doc/memory_power.rst`).
 
 ## Hand-off
 
@@ -109,7 +121,7 @@ grid must provide, scan, the BIST and the power figures.
 | Ports, registers, stream rules, resets | `doc/interface.rst` |
 | Design review table | `doc/design_review.rst` |
 | Integration notes and pin order | `doc/integration.rst`, `doc/pin_order.csv` |
-| Clock power by class, memory power by corner | `doc/clock_power.rst`, `doc/memory_power.rst` |
+| Clock power by class, memory power by corner | `doc/clock_power.rst`, `doc/memory_power.rst` (release 1.0: `runs/clock_power_release_1_0.rst`) |
 | RTL, one module per file | `rtl/` |
 | Reference model and testbench | `model/`, `tb/` |
 | Constraints, one file per mode | `constraints/` |
