@@ -309,7 +309,13 @@ slack in hand. The skew over every sink is 0.457 ns because the memories are
 clocked 0.3 ns early on purpose; between registers it is 0.28 ns. The clock
 slew at the registers rose to 136 ps of the 150 ps limit, because the leaves are
 now sized to the slew plan rather than to a stage delay. The static drop rose
-from 1.05% to 1.12%, within the 1.6% limit; its cause was not analysed. The
+from 1.05% to 1.12%, within the 1.6% limit. Its worst point lies at the same
+place in both layouts, in the third line memory channel at about (1,327,
+1,312) um, the farthest from the taps, at a clock leaf in release 1.0 and at a
+group driver now. Within 100 um of it the cells draw 0.595 mW against 0.516 mW
+in release 1.0 (sign-off's power of each cell), 0.040 mW of it in that group
+driver, which is sized for a stage delay of 0.25 ns (figures from the release
+runs 013 and 015). The
 blanking and binned shares rose because full-load standard-cell power fell
 from 60.1 to 57.2 mW, mostly in the gated branches of the tree, which blanking
 keeps closed; blanking power itself rose from 2.08 to 2.24 mW and binned power

@@ -256,7 +256,9 @@ Figures that got worse, with their causes (run 014): the setup slack of scan
 shift and the hold slack, since the ECO now pads hold only to its target; the
 skew over every sink, since the memories are clocked 0.3 ns early on purpose;
 the clock latency and the slew at the registers, since the leaves are sized to
-the slew plan; the static drop, whose cause was not analysed; and the blanking
+the slew plan; the static drop, since the cells within 100 um of its worst
+point in the third line memory channel draw 0.595 mW against 0.516 mW, a group
+driver among them; and the blanking
 and binned shares, since full-load power fell more than theirs did.
 
 What failed or was not checked
