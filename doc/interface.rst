@@ -111,6 +111,11 @@ Ports
      - 32
      - ``clk_cfg``
      - Read data, valid with ``cfg_ack`` and 0 otherwise
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``clk_cfg``
+     - Interrupt, high while an enabled cause is pending (see `Interrupt`_)
    * - ``scan_en``
      - in
      - 1
@@ -364,8 +369,8 @@ reset values are those after ``rst_cfg_n``.
    * - 0x000
      - ID
      - RO
-     - 0x444D5301
-     - Block identifier
+     - 0x444D5302
+     - Block identifier and revision
    * - 0x001
      - MODE
      - RW
@@ -396,6 +401,11 @@ reset values are those after ``rst_cfg_n``.
      - RO, W1C
      - See below
      - Error and status bits
+   * - 0x007
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - One interrupt enable for each cause
    * - 0x100 to 0x1FF
      - MAP
      - RW
@@ -414,6 +424,16 @@ error. A write to ID is ignored without an error.
      - Access
      - Reset
      - Function
+   * - ID
+     - [31:8]
+     - RO
+     - 0x444D53
+     - Block identifier, ``DMS`` in ASCII
+   * - ID
+     - [7:0] ``revision``
+     - RO
+     - 0x02
+     - Silicon revision: 0x01 for releases 1.0 and 1.1, 0x02 from release 1.2
    * - MODE
      - [0] ``bank``
      - RW
@@ -498,13 +518,46 @@ error. A write to ID is ignored without an error.
      - RO
      - 0
      - The pixel domain has active settings
+   * - STATUS
+     - [7] ``bist_end``
+     - R, W1C
+     - 0
+     - A BIST run has ended, whether it passed or failed. Sticky. The run's
+       result stays in the BIST register
+   * - IRQ_ENABLE
+     - [0] ``error``
+     - RW
+     - 0
+     - ``STATUS.error`` raises ``cfg_irq``
+   * - IRQ_ENABLE
+     - [1] ``stream_error``
+     - RW
+     - 0
+     - ``STATUS.stream_error`` raises ``cfg_irq``
+   * - IRQ_ENABLE
+     - [2] ``bist_drop``
+     - RW
+     - 0
+     - ``STATUS.bist_drop`` raises ``cfg_irq``
+   * - IRQ_ENABLE
+     - [7] ``bist_end``
+     - RW
+     - 0
+     - ``STATUS.bist_end`` raises ``cfg_irq``
 
 Bits 1 to 6 of STATUS and the BIST register are pixel-domain levels sampled by
 two-flop synchronizers in ``clk_cfg``. A change reaches the register two to
 three ``clk_cfg`` cycles after it happens. A read that you make right after the
 acknowledge of the access that caused the change can still return the old value,
 so poll these bits. Bits 1 and 2 and the BIST results belong to the pixel
-domain, so ``rst_cfg_n`` does not clear them.
+domain, so ``rst_cfg_n`` does not clear them. Bits 0 and 7 and IRQ_ENABLE belong
+to the configuration domain.
+
+A write to STATUS clears each of bits 0, 1, 2 and 7 that it writes with 1, and
+only when the write is carried out. A write that is refused clears nothing and
+sets bit 0. Bits 0 and 7 are cleared in the configuration domain at the edge at
+which ``cfg_ack`` rises. Bits 1 and 2 are cleared in the pixel domain before
+the acknowledge, as described under `Interrupt`_.
 
 The error bit
 -------------
@@ -565,6 +618,120 @@ acknowledged, but through its synchronizer it can still read 0 for up to three
 to clear.
 
 
+Interrupt
+=========
+
+``cfg_irq`` is a level from a ``clk_cfg`` flop. At each ``clk_cfg`` rising edge
+it takes the OR over the four causes of the cause's STATUS bit AND its
+IRQ_ENABLE bit, as both stand before that edge. The causes are
+``STATUS.error``, ``STATUS.stream_error``, ``STATUS.bist_drop`` and
+``STATUS.bist_end``. ``cfg_irq`` is low from the moment ``rst_cfg_n`` falls, and
+stays low until an enabled cause is pending. Read STATUS to find the cause,
+clear it with a STATUS write, and ``cfg_irq`` falls when no other enabled cause
+is pending. In the table an edge is a ``clk_cfg`` rising edge and a cycle is one
+``clk_cfg`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ``cfg_irq``
+   * - ``STATUS.error`` set by a refused access
+     - The bit is set at the edge at which the access's ``cfg_ack`` rises.
+       ``cfg_irq`` rises one cycle later
+   * - ``STATUS.stream_error`` or ``STATUS.bist_drop`` set in the pixel domain
+     - The bit reads 1 two to three cycles after the ``clk_pix`` edge that sets
+       the flag. ``cfg_irq`` rises one cycle after the bit, so three to four
+       cycles after that ``clk_pix`` edge
+   * - End of a BIST run
+     - ``BIST.done`` reads 1 two to three cycles after it rises in the pixel
+       domain. ``STATUS.bist_end`` is set one cycle later, and ``cfg_irq`` rises
+       one cycle after that
+   * - IRQ_ENABLE write that enables a pending cause
+     - The enable takes effect at the edge at which the write's ``cfg_ack``
+       rises. ``cfg_irq`` rises one cycle later
+   * - STATUS write that clears bit 0 or 7
+     - The bit clears at the edge at which the write's ``cfg_ack`` rises.
+       ``cfg_irq`` falls one cycle later
+   * - STATUS write that clears bit 1 or 2
+     - The pixel domain clears the flag two ``clk_pix`` cycles before it
+       answers the bridge, so the bit reads 0 no later than the cycle before
+       ``cfg_ack`` rises. ``cfg_irq`` falls at the edge at which ``cfg_ack``
+       rises or one cycle before it
+   * - IRQ_ENABLE write that disables the pending cause
+     - ``cfg_irq`` falls one cycle after the write's ``cfg_ack`` rises
+
+The falls in the table hold when no other enabled cause is pending. A refused
+STATUS write clears nothing, sets ``STATUS.error``, and so raises ``cfg_irq``
+if that cause is enabled.
+
+Each reset alone has this effect on the interrupt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - ``rst_cfg_n``
+     - ``rst_pix_n``
+   * - ``STATUS.error``
+     - Cleared at once
+     - Kept. Accesses that need the pixel domain are refused and set it while
+       ``STATUS.pix_reset`` reads 1
+   * - ``STATUS.stream_error``, ``STATUS.bist_drop``
+     - Kept in the pixel domain. The bits read 0 during the reset and read
+       the pixel flags again from the fourth edge after ``rst_cfg_n`` rises
+     - Cleared at the third ``clk_pix`` edge. The bits read 0 two to three
+       cycles later
+   * - ``STATUS.bist_end``
+     - Cleared at once. If ``BIST.done`` is 1 at the release, the bit is set
+       again at the fifth edge after ``rst_cfg_n`` rises: a run that ended
+       before or during the reset is reported once more
+     - Kept. The BIST results clear, and a run that the reset cuts never ends,
+       so it sets no ``bist_end``
+   * - IRQ_ENABLE
+     - Cleared at once
+     - Kept
+   * - ``cfg_irq``
+     - Low from the moment ``rst_cfg_n`` falls, and low after the release
+       until an enable is written
+     - Falls one cycle after bits 1 and 2 read 0, unless ``STATUS.error`` or
+       ``STATUS.bist_end`` is pending and enabled
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A cause that recurs in the cycle of its clear
+     - The set wins and the bit stays set, so ``cfg_irq`` stays high. For
+       bits 1 and 2 this holds for a new flag in the ``clk_pix`` cycle of the
+       clear. A flag that comes later is a new cause and raises ``cfg_irq``
+       again as in the first table; between the two ``cfg_irq`` may fall for
+       a cycle or more
+   * - An enable written as its cause arrives
+     - No cause is lost. ``cfg_irq`` rises one cycle after the later of the
+       enable's edge and the edge at which the bit reads 1
+   * - A BIST end during a ``rst_cfg_n``
+     - The run ends in the pixel domain and its result stays in BIST.
+       ``STATUS.bist_end`` is set at the fifth edge after ``rst_cfg_n`` rises.
+       IRQ_ENABLE is 0 after the reset, so ``cfg_irq`` rises only once you
+       enable ``bist_end``
+   * - A STATUS clear during a ``rst_pix_n``
+     - A write that clears bit 1 or 2 needs the pixel domain. While
+       ``STATUS.pix_reset`` reads 1 it is refused, clears nothing (bits 0 and
+       7 in the same write included) and sets ``STATUS.error``. Bits 1 and 2
+       are cleared by the reset itself. A write that clears only bits 0 or 7
+       is carried out
+   * - A clear in flight when ``rst_pix_n`` falls
+     - The access completes with the error bit, as any access in flight, and
+       clears neither bit 0 nor bit 7. Bits 1 and 2 are cleared by the reset
+
+
 Resets
 ======
 
@@ -588,8 +755,8 @@ clocks running. This covers its synchronization into the other domain. With
      - Two ``clk_cfg`` rising edges after ``rst_cfg_n`` rises
      - Three ``clk_pix`` rising edges after ``rst_pix_n`` rises
    * - Own ports during reset
-     - ``cfg_ack`` low and ``cfg_rdata`` 0 from the moment ``rst_cfg_n`` falls
-       to the second rising edge after it rises. A request in progress gets no
+     - ``cfg_ack`` low, ``cfg_rdata`` 0 and ``cfg_irq`` low from the moment
+       ``rst_cfg_n`` falls to the second rising edge after it rises. A request in progress gets no
        acknowledge. A request is taken at the third edge at the earliest, so
        ``cfg_ack`` can be high from that edge on
      - Up to the second edge the output runs on, so beats of the interrupted
@@ -600,7 +767,8 @@ clocks running. This covers its synchronization into the other domain. With
        ``m_axis_tdata`` holds from then on until the first beat after the
        release
    * - Cleared
-     - MODE, WIDTH, LAST_LINE, ``STATUS.error``, both bridge halves
+     - MODE, WIDTH, LAST_LINE, ``STATUS.error``, ``STATUS.bist_end``,
+       IRQ_ENABLE, ``cfg_irq``, both bridge halves
      - Active and pending settings, frame timer, pipeline,
        ``STATUS.stream_error``, ``STATUS.bist_drop``, BIST state and results,
        both bridge halves
