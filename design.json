@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=bist",
       "+test=broken",
-      "+test=model"
+      "+test=model",
+      "+test=irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,14 +26,16 @@ package dms_model_pkg;
   localparam bit [11:0] ADDR_APPLY = 12'h004;
   localparam bit [11:0] ADDR_BIST = 12'h005;
   localparam bit [11:0] ADDR_STATUS = 12'h006;
+  localparam bit [11:0] ADDR_IRQ_ENABLE = 12'h007;
   localparam bit [11:0] ADDR_MAP = 12'h100;
 
-  localparam bit [31:0] ID_VALUE = 32'h444D_5301;
+  localparam bit [31:0] ID_VALUE = 32'h444D_5302;
   localparam bit [31:0] MODE_MASK = 32'h0000_0003;
   localparam bit [31:0] WIDTH_MASK = 32'h0000_0FFF;
   localparam bit [31:0] LAST_LINE_MASK = 32'h0000_07FF;
   localparam bit [31:0] BIST_MASK = 32'h03FF_0007;
-  localparam bit [31:0] STATUS_MASK = 32'h0000_007F;
+  localparam bit [31:0] STATUS_MASK = 32'h0000_00FF;
+  localparam bit [31:0] IRQ_ENABLE_MASK = 32'h0000_0087;
   localparam int WIDTH_RESET = 2048;
   localparam int LAST_LINE_RESET = 1535;
 
@@ -44,6 +46,15 @@ package dms_model_pkg;
   localparam int STATUS_PIX_RESET = 4;
   localparam int STATUS_BUSY = 5;
   localparam int STATUS_CONFIGURED = 6;
+  localparam int STATUS_BIST_END = 7;
+
+  // Interrupt causes, each in its STATUS and IRQ_ENABLE position
+  localparam int CAUSES = 4;
+  localparam int CAUSE_BIT [CAUSES] = '{STATUS_ERROR, STATUS_STREAM_ERROR, STATUS_BIST_DROP, STATUS_BIST_END};
+  localparam int CAUSE_ERROR = 0;
+  localparam int CAUSE_STREAM_ERROR = 1;
+  localparam int CAUSE_BIST_DROP = 2;
+  localparam int CAUSE_BIST_END = 3;
 
   localparam int BIST_RUNNING = 0;
   localparam int BIST_DONE = 1;
@@ -412,12 +423,333 @@ package dms_model_pkg;
     endfunction
   endclass
 
+  // Levels with a known or an open value
+  // The bench runs in two-state simulators too, so an open value has its own code.
+  localparam int LEVEL_LOW = 0;
+  localparam int LEVEL_HIGH = 1;
+  localparam int LEVEL_OPEN = 2;
+
+  function automatic int level_of(bit value);
+    return value ? LEVEL_HIGH : LEVEL_LOW;
+  endfunction
+
+  function automatic int level_and(int first, int second);
+    if (first == LEVEL_LOW || second == LEVEL_LOW)
+      return LEVEL_LOW;
+    if (first == LEVEL_HIGH && second == LEVEL_HIGH)
+      return LEVEL_HIGH;
+    return LEVEL_OPEN;
+  endfunction
+
+  function automatic int level_or(int first, int second);
+    if (first == LEVEL_HIGH || second == LEVEL_HIGH)
+      return LEVEL_HIGH;
+    if (first == LEVEL_LOW && second == LEVEL_LOW)
+      return LEVEL_LOW;
+    return LEVEL_OPEN;
+  endfunction
+
+  function automatic string level_text(int level);
+    case (level)
+      LEVEL_LOW: return "0";
+      LEVEL_HIGH: return "1";
+      default: return "0 or 1";
+    endcase
+  endfunction
+
+  // One change of a level
+  // The new value holds after step hi at the latest and not before step lo. Steps are clk_cfg edges, or
+  // picoseconds for a pixel-domain level. The order keys place the change in real time.
+  typedef struct {
+    longint lo;
+    longint hi;
+    int value;
+    longint order_lo;
+    longint order_hi;
+  } level_change_t;
+
+  // Level as a base value and a list of changes in their real order
+  class dms_level;
+    int base;
+    level_change_t changes [$];
+    bit step_keys;
+
+    // A level whose order keys are its steps keeps them equal to the range as it narrows
+    function new(int value, bit step_keys = 1'b0);
+      base = value;
+      this.step_keys = step_keys;
+    endfunction
+
+    // Value after step m
+    function int at(longint m);
+      int value;
+      value = base;
+      foreach (changes[index]) begin
+        if (m >= changes[index].hi)
+          value = changes[index].value;
+        else if (m >= changes[index].lo && value != changes[index].value)
+          value = LEVEL_OPEN;
+      end
+      return value;
+    endfunction
+
+    // Tell whether any change is still open at step m or later
+    function bit settled_from(longint m);
+      foreach (changes[index])
+        if (changes[index].hi > m)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void add(longint lo, longint hi, int value, longint order_lo, longint order_hi);
+      level_change_t change;
+      change.lo = lo;
+      change.hi = (hi < lo) ? lo : hi;
+      change.value = value;
+      change.order_lo = order_lo;
+      change.order_hi = order_hi;
+      changes.push_back(change);
+    endfunction
+
+    function void set_at(longint m, int value, longint order);
+      add(m, m, value, order, order);
+    endfunction
+
+    // Sort a change in by its order keys
+    // Two changes of different values whose order is unknown merge into an open value. A clear that falls on
+    // the exact step of a set loses to it.
+    function void add_ordered(longint lo, longint hi, int value, longint order_lo, longint order_hi);
+      level_change_t change;
+      int position;
+      change.lo = lo;
+      change.hi = (hi < lo) ? lo : hi;
+      change.value = value;
+      change.order_lo = order_lo;
+      change.order_hi = order_hi;
+      position = changes.size();
+      while (position > 0 && changes[position - 1].order_lo > order_hi)
+        position--;
+      if (position > 0 && changes[position - 1].order_hi >= order_lo && changes[position - 1].value != value) begin
+        if (value == LEVEL_LOW && changes[position - 1].value == LEVEL_HIGH && order_lo == order_hi
+            && changes[position - 1].order_lo == order_lo && changes[position - 1].order_hi == order_hi)
+          return;
+        if (lo < changes[position - 1].lo)
+          changes[position - 1].lo = lo;
+        if (change.hi > changes[position - 1].hi)
+          changes[position - 1].hi = change.hi;
+        if (order_lo < changes[position - 1].order_lo)
+          changes[position - 1].order_lo = order_lo;
+        if (order_hi > changes[position - 1].order_hi)
+          changes[position - 1].order_hi = order_hi;
+        changes[position - 1].value = LEVEL_OPEN;
+        return;
+      end
+      changes.insert(position, change);
+    endfunction
+
+    // Drop changes that start after step m, as a reset does
+    function void cut_after(longint m);
+      for (int index = changes.size() - 1; index >= 0; index--)
+        if (changes[index].lo > m)
+          changes.delete(index);
+    endfunction
+
+    // Drop changes whose real time starts after a key
+    function void drop_after(longint order);
+      for (int index = changes.size() - 1; index >= 0; index--)
+        if (changes[index].order_lo > order)
+          changes.delete(index);
+    endfunction
+
+    // Fold the changes that are complete by step m into the base
+    function void fold(longint m);
+      while (changes.size() > 0 && changes[0].hi <= m) begin
+        base = changes[0].value;
+        void'(changes.pop_front());
+      end
+    endfunction
+
+    // Learn the value after step m from an observation
+    // An open change that the value shows has landed closes at m, and one that has not landed opens after m.
+    // A settled open value takes the value seen.
+    function bit learn(longint m, int seen);
+      int open_count;
+      int open_index;
+      int prior;
+      if (at(m) != LEVEL_OPEN || seen == LEVEL_OPEN)
+        return 1'b0;
+      open_count = 0;
+      open_index = -1;
+      foreach (changes[index])
+        if (m >= changes[index].lo && m < changes[index].hi) begin
+          open_count++;
+          open_index = index;
+        end
+      if (open_count == 0) begin
+        for (int index = changes.size() - 1; index >= 0; index--)
+          if (m >= changes[index].hi) begin
+            changes[index].value = seen;
+            return 1'b1;
+          end
+        base = seen;
+        return 1'b1;
+      end
+      if (open_count > 1)
+        return 1'b0;
+      prior = base;
+      for (int index = 0; index < open_index; index++) begin
+        if (m >= changes[index].hi)
+          prior = changes[index].value;
+        else if (m >= changes[index].lo && prior != changes[index].value)
+          prior = LEVEL_OPEN;
+      end
+      if (prior == LEVEL_OPEN || changes[open_index].value == LEVEL_OPEN)
+        return 1'b0;
+      if (seen == changes[open_index].value)
+        changes[open_index].hi = m;
+      else
+        changes[open_index].lo = m + 1;
+      if (step_keys) begin
+        changes[open_index].order_lo = changes[open_index].lo;
+        changes[open_index].order_hi = changes[open_index].hi;
+      end
+      return 1'b1;
+    endfunction
+
+    function string text();
+      string line;
+      line = $sformatf("%s", level_text(base));
+      foreach (changes[index])
+        line = {line, $sformatf(", then %s after %0d..%0d", level_text(changes[index].value), changes[index].lo,
+                                changes[index].hi)};
+      return line;
+    endfunction
+  endclass
+
+  // Interrupt of the configuration domain
+  // Each cause is its STATUS bit as clk_cfg sees it, and each enable its IRQ_ENABLE bit. cfg_irq after edge k
+  // is the OR of bit AND enable after edge k - 1. The pixel-domain flags behind bits 1 and 2, and BIST.done, are
+  // kept as levels over time in picoseconds.
+  class dms_irq_model;
+    dms_level status [CAUSES];
+    dms_level enable [CAUSES];
+    dms_level pixel_flag [CAUSES];
+
+    function new();
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        status[cause] = new(LEVEL_OPEN, cause == CAUSE_ERROR || cause == CAUSE_BIST_END);
+        enable[cause] = new(LEVEL_OPEN, 1'b1);
+        pixel_flag[cause] = new(LEVEL_OPEN);
+      end
+    endfunction
+
+    function int expected(longint k);
+      int result;
+      result = LEVEL_LOW;
+      for (int cause = 0; cause < CAUSES; cause++)
+        result = level_or(result, level_and(status[cause].at(k - 1), enable[cause].at(k - 1)));
+      return result;
+    endfunction
+
+    // Learn from cfg_irq seen after edge k where the model leaves it open
+    function void learn(longint k, bit seen);
+      int term;
+      int open_causes [$];
+      if (expected(k) != LEVEL_OPEN)
+        return;
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        term = level_and(status[cause].at(k - 1), enable[cause].at(k - 1));
+        if (term == LEVEL_OPEN)
+          open_causes.push_back(cause);
+      end
+      foreach (open_causes[index]) begin
+        if (!seen || open_causes.size() == 1) begin
+          if (enable[open_causes[index]].at(k - 1) == LEVEL_HIGH)
+            void'(status[open_causes[index]].learn(k - 1, level_of(seen)));
+          else if (status[open_causes[index]].at(k - 1) == LEVEL_HIGH)
+            void'(enable[open_causes[index]].learn(k - 1, level_of(seen)));
+        end
+      end
+    endfunction
+
+    function void fold(longint m);
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        status[cause].fold(m);
+        enable[cause].fold(m);
+      end
+    endfunction
+
+    // Configuration reset after edge m: bits, enables and the interrupt clear at once
+    function void reset_config(longint m, longint time_ps);
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        status[cause].cut_after(m);
+        status[cause].set_at(m, LEVEL_LOW, (cause == CAUSE_STREAM_ERROR || cause == CAUSE_BIST_DROP) ? time_ps : m);
+        enable[cause].cut_after(m);
+        enable[cause].set_at(m, LEVEL_LOW, m);
+      end
+    endfunction
+
+    // Effect of an access acknowledged at edge a
+    // A refused access sets the error bit and does nothing else. Bits 0 and 7 clear at the acknowledge, and
+    // bits 1 and 2 read 0 after edge a - 1 at the latest and not before edge a - 2.
+    function void access_done(longint a, bit write, bit [11:0] address, bit [31:0] data, int refused,
+                              longint request_ps, longint ack_ps);
+      if (refused == LEVEL_HIGH) begin
+        status[CAUSE_ERROR].set_at(a, LEVEL_HIGH, a);
+        return;
+      end
+      if (refused == LEVEL_OPEN) begin
+        if (status[CAUSE_ERROR].at(a) != LEVEL_HIGH || (write && address == ADDR_STATUS && data[STATUS_ERROR]))
+          status[CAUSE_ERROR].set_at(a, LEVEL_OPEN, a);
+        if (write && address == ADDR_STATUS) begin
+          if (data[STATUS_BIST_END] && status[CAUSE_BIST_END].at(a) != LEVEL_LOW)
+            status[CAUSE_BIST_END].add_ordered(a, a, LEVEL_OPEN, a, a);
+          for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_DROP; cause++) begin
+            if (data[CAUSE_BIT[cause]] && status[cause].at(a) != LEVEL_LOW) begin
+              status[cause].add_ordered(a - 2, a - 1, LEVEL_OPEN, request_ps, ack_ps);
+              pixel_flag[cause].add_ordered(request_ps, ack_ps, LEVEL_OPEN, request_ps, ack_ps);
+            end
+          end
+        end
+        return;
+      end
+      if (!write)
+        return;
+      if (address == ADDR_IRQ_ENABLE) begin
+        for (int cause = 0; cause < CAUSES; cause++)
+          enable[cause].set_at(a, level_of(data[CAUSE_BIT[cause]]), a);
+      end
+      if (address == ADDR_STATUS) begin
+        if (data[STATUS_ERROR])
+          status[CAUSE_ERROR].set_at(a, LEVEL_LOW, a);
+        if (data[STATUS_BIST_END])
+          status[CAUSE_BIST_END].add_ordered(a, a, LEVEL_LOW, a, a);
+        for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_DROP; cause++) begin
+          if (data[CAUSE_BIT[cause]]) begin
+            status[cause].add_ordered(a - 2, a - 1, LEVEL_LOW, request_ps, ack_ps);
+            pixel_flag[cause].add_ordered(request_ps, ack_ps, LEVEL_LOW, request_ps, ack_ps);
+          end
+        end
+      end
+    endfunction
+
+    function string text(longint m);
+      string line;
+      line = "";
+      for (int cause = 0; cause < CAUSES; cause++)
+        line = {line, $sformatf(" bit %0d=%s en=%s;", CAUSE_BIT[cause], level_text(status[cause].at(m)),
+                                level_text(enable[cause].at(m)))};
+      return line;
+    endfunction
+  endclass
+
   // Register file of the configuration domain
   class dms_register_model;
     bit [1:0] mode;
     bit [11:0] width;
     bit [10:0] last_line;
     bit error;
+    bit [31:0] irq_enable;
 
     function new();
       reset();
@@ -428,6 +760,7 @@ package dms_model_pkg;
       width = 12'(WIDTH_RESET);
       last_line = 11'(LAST_LINE_RESET);
       error = 1'b0;
+      irq_enable = '0;
     endfunction
 
     function bit width_valid(bit [31:0] value);
@@ -445,7 +778,7 @@ package dms_model_pkg;
       if (!write)
         return 1'b0;
       case (address)
-        ADDR_WIDTH: return !width_valid(data);
+        ADDR_WIDTH: return !width_valid(data & WIDTH_MASK);
         ADDR_APPLY: return state.in_reset;
         ADDR_BIST: return data[0] && (state.in_reset || !state.idle || state.bist_running);
         ADDR_STATUS: return (data[STATUS_STREAM_ERROR] || data[STATUS_BIST_DROP]) && state.in_reset;
@@ -462,6 +795,7 @@ package dms_model_pkg;
           ADDR_MODE: mode = 2'(data & MODE_MASK);
           ADDR_WIDTH: width = 12'(data & WIDTH_MASK);
           ADDR_LAST_LINE: last_line = 11'(data & LAST_LINE_MASK);
+          ADDR_IRQ_ENABLE: irq_enable = data & IRQ_ENABLE_MASK;
           ADDR_STATUS: if (data[STATUS_ERROR]) error = 1'b0;
           default: ;
         endcase
@@ -488,6 +822,7 @@ package dms_model_pkg;
         ADDR_WIDTH: data = {20'd0, width};
         ADDR_LAST_LINE: data = {21'd0, last_line};
         ADDR_APPLY: data = '0;
+        ADDR_IRQ_ENABLE: data = irq_enable;
         ADDR_BIST: return 1'b0;
         ADDR_STATUS: return 1'b0;
         default: begin

@@ -69,6 +69,14 @@ module rana_dms_tb;
   class stream_plan;
     slot_t slot [$];
     frame_record owner [$];
+    int flag_slot [$];
+    int flag_cause [$];
+
+    // Beat at which the pixel domain raises a STATUS flag
+    function void flag(int index, int cause);
+      flag_slot.push_back(index);
+      flag_cause.push_back(cause);
+    endfunction
 
     function void idle(int clocks);
       slot_t empty;
@@ -105,6 +113,7 @@ module rana_dms_tb;
   logic [31:0] cfg_wdata;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
+  logic cfg_irq;
 
   // Test access
   logic scan_en;
@@ -165,6 +174,7 @@ module rana_dms_tb;
     .cfg_wdata(pin_cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
     .scan_en(pin_scan_en),
     .scan_mode(pin_scan_mode),
     .scan_in(pin_scan_in),
@@ -222,6 +232,71 @@ module rana_dms_tb;
   bit host_active;
   bit stop_traffic;
 
+  // Interrupt monitor state
+  // The model gives cfg_irq after every clk_cfg edge, or leaves it open only where the interface document allows
+  // a range. Each sample is judged a few edges late, because the acknowledge of a clearing write tells only
+  // afterwards when bits 1 and 2 may have fallen. An open value is not a pass by default: the first sample that
+  // decides it closes the range, and every later sample is compared exactly.
+  localparam longint CFG_PERIOD_PS = 20000;
+  localparam int IRQ_JUDGE_DELAY = 4;
+  localparam int IRQ_FOLD_MARGIN = 16;
+  localparam int HOLD_EDGES_MAX = 4000;
+
+  // Clock edges that the pixel domain may take to raise stream_error or bist_drop after the offending beat
+  // The interface document gives no figure for this, so the bench allows the beat's own edge and three more.
+  localparam int FLAG_CLOCKS_MAX = 3;
+
+  typedef struct {
+    bit active;
+    bit acknowledged;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    int hint;
+    bit hint_forced;
+    longint request_ps;
+    longint take_edge;
+  } irq_access_t;
+
+  dms_irq_model irq_model;
+  longint cfg_edge;
+  longint cfg_first_ps;
+  longint pix_half_ps;
+  bit irq_started;
+  longint irq_judged;
+  bit irq_sample [longint];
+  bit irq_forced [longint];
+  int irq_failures;
+  bit cfg_reset_fell;
+  longint cfg_release_edge;
+  longint cfg_rise_ps;
+  bit cfg_view_suppressed;
+  irq_access_t irq_access;
+  int next_hint;
+  bit next_hint_forced;
+  bit hint_given;
+  longint host_request_edge;
+  longint host_ack_edge;
+  longint last_flag_ps;
+  longint bist_started_ps;
+
+  // Access whose refusal is open until a STATUS read tells it
+  bit irq_hold;
+  irq_access_t hold_access;
+  longint hold_edge;
+  int hold_resolution;
+
+  bit strict_in_flight;
+
+  // Last pixel reset, its third edge, its release and the third edge after it
+  bit pix_reset_known;
+  longint pix_fall_ps;
+  longint pix_t3_ps;
+  longint pix_rise_ps;
+  longint pix_tr3_ps;
+  int irq_pix_low_edges;
+  int irq_pix_high_edges;
+
   // Reporting
   function automatic void note(string text);
     $display("[%10.1f ns] %s", $realtime, text);
@@ -230,6 +305,7 @@ module rana_dms_tb;
   function automatic void fail(string text);
     error_count++;
     $display("[%10.1f ns] FAIL %s", $realtime, text);
+    $error("%s", text);
     if (error_count >= 40) begin
       $display("[%10.1f ns] too many failures, stopping", $realtime);
       $display("BENCH FAIL");
@@ -275,6 +351,9 @@ module rana_dms_tb;
       random_state = 32'h1234_5678;
     void'(random_word());
     cfg_phase_ns = real'(random_range(0, 19999)) / 1000.0;
+    strict_in_flight = $test$plusargs("strict_in_flight");
+    cfg_first_ps = longint'(cfg_phase_ns * 1000.0) + CFG_PERIOD_PS / 2;
+    pix_half_ps = longint'(pix_period_ns * 500.0);
     settings_ready = 1'b1;
   end
 
@@ -330,7 +409,9 @@ module rana_dms_tb;
     longint half_ps;
     longint first_ps;
     longint cfg_half_ps;
-    now_ps = longint'($realtime * 1000.0);
+    realtime moment;
+    moment = $realtime;
+    now_ps = longint'(moment * 1000.0);
     half_ps = longint'(pix_period_ns * 500.0);
     cfg_half_ps = longint'(CFG_PERIOD_NS * 500.0);
     first_ps = longint'(cfg_phase_ns * 1000.0) + cfg_half_ps;
@@ -549,7 +630,456 @@ module rana_dms_tb;
     #0.001;
     if (cfg_checks_on && (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0))
       fail($sformatf("cfg_ack %b, cfg_rdata %h right after rst_cfg_n falls", cfg_ack, cfg_rdata));
+    if (cfg_checks_on && cfg_irq !== 1'b0)
+      fail($sformatf("cfg_irq %b right after rst_cfg_n falls", cfg_irq));
   end
+
+  // Interrupt monitor
+  // Time in picoseconds
+  // The time goes through a variable first, because Verilator scales $realtime to whole nanoseconds inside an
+  // expression.
+  function automatic longint now_ps();
+    realtime moment;
+    moment = $realtime;
+    return longint'(moment * 1000.0);
+  endfunction
+
+  function automatic longint cfg_edge_ps(longint edge_index);
+    return cfg_first_ps + (edge_index - 1) * CFG_PERIOD_PS;
+  endfunction
+
+  // Index of the first clk_cfg rising edge strictly after a time
+  function automatic longint cfg_edge_after(longint time_ps);
+    if (time_ps < cfg_first_ps)
+      return 1;
+    return (time_ps - cfg_first_ps) / CFG_PERIOD_PS + 2;
+  endfunction
+
+  function automatic longint pix_period_ps();
+    return 2 * pix_half_ps;
+  endfunction
+
+  // Time of the next clk_pix rising edge at or after a time
+  function automatic longint pix_edge_from(longint time_ps);
+    longint period;
+    period = pix_period_ps();
+    if (time_ps <= pix_half_ps)
+      return pix_half_ps;
+    return pix_half_ps + ((time_ps - pix_half_ps + period - 1) / period) * period;
+  endfunction
+
+  function automatic void irq_fail(string text);
+    irq_failures++;
+    fail(text);
+  endfunction
+
+  function automatic bit pixel_domain_busy_with_reset();
+    return rst_pix_n !== 1'b1 || (pix_reset_known && pix_tr3_ps < 0);
+  endfunction
+
+  // Pixel-domain flag set between two times
+  // The bit reads 1 two to three clk_cfg cycles after the clk_pix edge that sets the flag, so after edge
+  // n + 1 at the earliest and after edge n + 2 at the latest, n being the first edge after the flag.
+  function automatic void post_pixel_flag(int cause, longint lo_ps, longint hi_ps);
+    if (!irq_started || pixel_domain_busy_with_reset())
+      return;
+    last_flag_ps = lo_ps;
+    irq_model.pixel_flag[cause].add_ordered(lo_ps, hi_ps, LEVEL_HIGH, lo_ps, hi_ps);
+    if (!cfg_view_suppressed)
+      irq_model.status[cause].add_ordered(cfg_edge_after(lo_ps) + 1, cfg_edge_after(hi_ps) + 2, LEVEL_HIGH, lo_ps,
+                                          hi_ps);
+  endfunction
+
+  // BIST.done rising between two times
+  // BIST.done reads 1 two to three cycles after it rises, and STATUS.bist_end is set one cycle later.
+  function automatic void post_bist_end(longint lo_ps, longint hi_ps, int value);
+    longint lo;
+    longint hi;
+    lo = cfg_edge_after(lo_ps) + 2;
+    hi = cfg_edge_after(hi_ps) + 3;
+    if (!cfg_view_suppressed)
+      irq_model.status[CAUSE_BIST_END].add_ordered(lo, hi, value, lo, hi);
+  endfunction
+
+  // A BIST start takes effect in the pixel domain after its request and before its acknowledge, and the march
+  // takes exactly 5,125 clk_pix cycles from there. A start whose refusal is open may or may not run.
+  function automatic void post_bist_start(longint request_ps, longint ack_ps, bit certain);
+    longint run_ps;
+    run_ps = longint'(BIST_CLOCKS) * pix_period_ps();
+    irq_model.pixel_flag[CAUSE_BIST_END].add_ordered(request_ps, ack_ps, certain ? LEVEL_LOW : LEVEL_OPEN,
+                                                     request_ps, ack_ps);
+    irq_model.pixel_flag[CAUSE_BIST_END].add_ordered(request_ps + run_ps, ack_ps + run_ps,
+                                                     certain ? LEVEL_HIGH : LEVEL_OPEN, request_ps + run_ps,
+                                                     ack_ps + run_ps);
+    post_bist_end(request_ps + run_ps, ack_ps + run_ps, certain ? LEVEL_HIGH : LEVEL_OPEN);
+  endfunction
+
+  // Pixel reset at its third edge: flags and BIST results clear
+  // Bits 1 and 2 read 0 two to three cycles later. A run that the reset cuts never ends.
+  function automatic void pixel_reset_acts(longint t3_ps);
+    longint first;
+    dms_level level;
+    first = cfg_edge_after(t3_ps);
+    for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_END; cause++) begin
+      irq_model.pixel_flag[cause].drop_after(t3_ps);
+      irq_model.pixel_flag[cause].set_at(t3_ps, LEVEL_LOW, t3_ps);
+    end
+    if (cfg_view_suppressed)
+      return;
+    for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_DROP; cause++) begin
+      irq_model.status[cause].drop_after(t3_ps);
+      irq_model.status[cause].add_ordered(first + 1, first + 2, LEVEL_LOW, t3_ps, t3_ps);
+    end
+    level = irq_model.status[CAUSE_BIST_END];
+    for (int index = level.changes.size() - 1; index >= 0; index--) begin
+      if (level.changes[index].value != LEVEL_HIGH || level.changes[index].hi <= first + 3)
+        continue;
+      if (level.changes[index].lo > first + 3) begin
+        level.changes.delete(index);
+      end else begin
+        level.changes[index].hi = first + 3;
+        level.changes[index].value = LEVEL_OPEN;
+      end
+    end
+  endfunction
+
+  // Whether the pixel domain is in reset as the configuration half sees it during an access
+  // STATUS.pix_reset reads 1 from two to three cycles after the third edge of a pixel reset to two to three cycles
+  // after the third edge after its release, and an access that meets a change of it may go either way. A pixel
+  // reset that falls during the access refuses it when the pixel domain enters reset before it can have seen the
+  // request. The interface document does not say up to which point of the crossing a later reset still turns the
+  // access into a refusal, so there the outcome is left open and taken from the STATUS read that follows.
+  function automatic int pixel_reset_seen(irq_access_t access, longint ack_edge);
+    longint ack_ps;
+    longint in_from;
+    ack_ps = cfg_edge_ps(ack_edge);
+    if (!pix_reset_known)
+      return LEVEL_OPEN;
+    if (pix_fall_ps > ack_ps)
+      return LEVEL_LOW;
+
+    // Read the interface document's table literally with +strict_in_flight: any fall before the acknowledge refuses
+    if (strict_in_flight && pix_fall_ps >= access.request_ps)
+      return LEVEL_HIGH;
+
+    // The pixel domain entered reset before it could have seen the request
+    if (pix_fall_ps >= access.request_ps && pix_t3_ps >= 0
+        && pix_t3_ps < cfg_edge_ps(access.take_edge) + pix_period_ps())
+      return LEVEL_HIGH;
+    if (pix_fall_ps > access.request_ps - 3 * CFG_PERIOD_PS)
+      return LEVEL_OPEN;
+    if (pix_t3_ps < 0)
+      return LEVEL_OPEN;
+    in_from = cfg_edge_after(pix_t3_ps) + 2;
+    if (pix_rise_ps < 0 || pix_rise_ps > ack_ps)
+      return (access.take_edge - 1 >= in_from) ? LEVEL_HIGH : LEVEL_OPEN;
+    if (pix_tr3_ps < 0)
+      return LEVEL_OPEN;
+    if (access.take_edge - 1 >= cfg_edge_after(pix_tr3_ps) + 2)
+      return LEVEL_LOW;
+    if (access.take_edge - 1 >= in_from && ack_edge <= cfg_edge_after(pix_tr3_ps))
+      return LEVEL_HIGH;
+    return LEVEL_OPEN;
+  endfunction
+
+  function automatic bit needs_pixel_domain(irq_access_t access);
+    if (access.address[11:8] == 4'h1)
+      return 1'b1;
+    if (!access.write)
+      return 1'b0;
+    return access.address == ADDR_APPLY || (access.address == ADDR_BIST && access.data[0])
+           || (access.address == ADDR_STATUS && (access.data[STATUS_STREAM_ERROR] || access.data[STATUS_BIST_DROP]));
+  endfunction
+
+  // Refusal of an acknowledged access
+  function automatic int predicted_refusal(irq_access_t access, longint ack_edge);
+    int seen;
+    if (!needs_pixel_domain(access))
+      return (access.write && access.address == ADDR_WIDTH && !regs.width_valid(access.data & WIDTH_MASK))
+             ? LEVEL_HIGH : LEVEL_LOW;
+    if (access.hint_forced)
+      return access.hint;
+    seen = pixel_reset_seen(access, ack_edge);
+    if (seen == LEVEL_HIGH)
+      return LEVEL_HIGH;
+    if (seen == LEVEL_OPEN)
+      return LEVEL_OPEN;
+    return access.hint;
+  endfunction
+
+  // Effect of an access on the model
+  function automatic void apply_access(irq_access_t access, longint ack_edge, int refused);
+    irq_model.access_done(ack_edge, access.write, access.address, access.data, refused, access.request_ps,
+                          cfg_edge_ps(ack_edge));
+    if (access.write && access.address == ADDR_BIST && access.data[0] && refused != LEVEL_HIGH)
+      post_bist_start(access.request_ps, cfg_edge_ps(ack_edge), refused == LEVEL_LOW);
+  endfunction
+
+  // Check one read against the model
+  // Read data is taken at the acknowledge edge, from the value after that edge or the one before. The interface
+  // document does not say which, so both are allowed.
+  function automatic void check_read(bit [11:0] address, longint ack_edge, bit [31:0] data);
+    int prior;
+    int later;
+    int seen;
+    if (address == ADDR_STATUS) begin
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        prior = irq_model.status[cause].at(ack_edge - 1);
+        later = irq_model.status[cause].at(ack_edge);
+        seen = level_of(data[CAUSE_BIT[cause]]);
+        if (prior != LEVEL_OPEN && later != LEVEL_OPEN && seen != prior && seen != later)
+          irq_fail($sformatf("STATUS bit %0d read %0d at edge %0d, the model has %s (%s)", CAUSE_BIT[cause], seen,
+                             ack_edge, level_text(later), irq_model.status[cause].text()));
+        else if (prior == LEVEL_OPEN && later == LEVEL_OPEN && irq_model.status[cause].settled_from(ack_edge - 1))
+          void'(irq_model.status[cause].learn(ack_edge, seen));
+      end
+    end
+    if (address == ADDR_IRQ_ENABLE) begin
+      for (int position = 0; position < 32; position++) begin
+        later = LEVEL_LOW;
+        for (int cause = 0; cause < CAUSES; cause++)
+          if (CAUSE_BIT[cause] == position)
+            later = irq_model.enable[cause].at(ack_edge);
+        if (later != LEVEL_OPEN && level_of(data[position]) != later)
+          irq_fail($sformatf("IRQ_ENABLE read %h at edge %0d, bit %0d should be %s", data, ack_edge, position,
+                             level_text(later)));
+      end
+    end
+  endfunction
+
+  // Refusal of a held STATUS write, from the first STATUS read after it
+  // Bit 0 tells it when the write cleared bit 0 or bit 0 was clear before it, and bit 7 when the write cleared a set
+  // bit 7. Otherwise it stays open.
+  function automatic int resolve_from_read(bit [31:0] data);
+    if (hold_access.data[STATUS_ERROR] || irq_model.status[CAUSE_ERROR].at(hold_edge - 1) == LEVEL_LOW)
+      return level_of(data[STATUS_ERROR]);
+    if (hold_access.data[STATUS_BIST_END] && irq_model.status[CAUSE_BIST_END].at(hold_edge - 1) == LEVEL_HIGH)
+      return level_of(data[STATUS_BIST_END]);
+    return LEVEL_OPEN;
+  endfunction
+
+  function automatic void finish_hold(int refused);
+    apply_access(hold_access, hold_edge, refused);
+    hold_resolution = refused;
+    irq_hold = 1'b0;
+  endfunction
+
+  // Acknowledge seen after edge a
+  function automatic void irq_acknowledge(longint a, bit [31:0] data);
+    int refused;
+    if (irq_hold) begin
+      if (!irq_access.write && irq_access.address == ADDR_STATUS) begin
+        finish_hold(resolve_from_read(data));
+        note($sformatf("STATUS write acknowledged at edge %0d was %s", hold_edge,
+                       choose(hold_resolution == LEVEL_HIGH, "refused",
+                              choose(hold_resolution == LEVEL_LOW, "carried out", "not decided by its read"))));
+      end else begin
+        irq_fail($sformatf("bench error: access to %h before the STATUS read that decides the write at edge %0d",
+                           irq_access.address, hold_edge));
+        finish_hold(LEVEL_OPEN);
+      end
+    end
+    refused = predicted_refusal(irq_access, a);
+    if (refused == LEVEL_OPEN && irq_access.write && irq_access.address == ADDR_STATUS) begin
+      irq_hold = 1'b1;
+      hold_access = irq_access;
+      hold_edge = a;
+      return;
+    end
+    apply_access(irq_access, a, refused);
+    if (!irq_access.write)
+      check_read(irq_access.address, a, data);
+  endfunction
+
+  // Judge the samples up to edge limit
+  function automatic void irq_judge(longint limit);
+    longint k;
+    int expected;
+    if (!irq_started)
+      return;
+    if (irq_hold && limit > hold_edge)
+      limit = hold_edge;
+    while (irq_judged < limit) begin
+      k = irq_judged + 1;
+      irq_judged = k;
+      if (!irq_sample.exists(k))
+        continue;
+      irq_model.fold(k - 1 - IRQ_FOLD_MARGIN);
+      expected = irq_forced[k] ? LEVEL_LOW : irq_model.expected(k);
+      if (expected == LEVEL_OPEN)
+        irq_model.learn(k, irq_sample[k]);
+      else if (level_of(irq_sample[k]) != expected)
+        irq_fail($sformatf("cfg_irq after clk_cfg edge %0d is %b, the model gives %s;%s", k, irq_sample[k],
+                           level_text(expected), irq_model.text(k - 1)));
+    end
+  endfunction
+
+  // Configuration reset: the interrupt, its bits and enables clear at once
+  always @(negedge rst_cfg_n) begin
+    if (!irq_started) begin
+      irq_started = 1'b1;
+      irq_judged = cfg_edge - 1;
+    end
+    if (irq_hold)
+      finish_hold(LEVEL_OPEN);
+
+    // Mark what a clearing write cut by the reset may have done in the pixel domain
+    if (irq_access.active && !irq_access.acknowledged && irq_access.write && irq_access.address == ADDR_STATUS)
+      for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_DROP; cause++)
+        if (irq_access.data[CAUSE_BIT[cause]])
+          irq_model.pixel_flag[cause].add_ordered(irq_access.request_ps, now_ps() + 200000, LEVEL_OPEN,
+                                                  irq_access.request_ps, now_ps() + 200000);
+    irq_access.active = 1'b0;
+    irq_model.reset_config(cfg_edge, now_ps());
+    cfg_view_suppressed = 1'b1;
+    cfg_reset_fell = 1'b1;
+    cfg_release_edge = 0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    if (irq_started) begin
+      cfg_release_edge = cfg_edge + 1;
+      cfg_rise_ps = now_ps();
+    end
+  end
+
+  // Fourth edge after the release: bits 1 and 2 read the pixel flags again
+  // A flag that changed from the release to this edge may or may not show yet, and later changes show as usual.
+  function automatic void release_flags(longint fourth);
+    longint fourth_ps;
+    int value;
+    dms_level flag;
+    fourth_ps = cfg_edge_ps(fourth);
+    for (int cause = CAUSE_STREAM_ERROR; cause <= CAUSE_BIST_DROP; cause++) begin
+      flag = irq_model.pixel_flag[cause];
+      value = flag.at(fourth_ps);
+      if (flag.at(cfg_rise_ps - 2 * CFG_PERIOD_PS) != value)
+        value = LEVEL_OPEN;
+      irq_model.status[cause].set_at(fourth, value, fourth_ps);
+      foreach (flag.changes[index])
+        if (flag.changes[index].hi > fourth_ps)
+          irq_model.status[cause].add_ordered((cfg_edge_after(flag.changes[index].lo) + 1 > fourth + 1)
+                                              ? cfg_edge_after(flag.changes[index].lo) + 1 : fourth + 1,
+                                              cfg_edge_after(flag.changes[index].hi) + 2, flag.changes[index].value,
+                                              flag.changes[index].order_lo, flag.changes[index].order_hi);
+    end
+    cfg_view_suppressed = 1'b0;
+  endfunction
+
+  // Fifth edge after the release: bist_end is set again if BIST.done is 1
+  function automatic void release_bist_end(longint fifth);
+    longint fifth_ps;
+    int value;
+    dms_level done;
+    fifth_ps = cfg_edge_ps(fifth);
+    done = irq_model.pixel_flag[CAUSE_BIST_END];
+    value = done.at(fifth_ps);
+    if (done.at(cfg_rise_ps - 2 * CFG_PERIOD_PS) != value)
+      value = LEVEL_OPEN;
+    if (value != LEVEL_LOW)
+      irq_model.status[CAUSE_BIST_END].set_at(fifth, value, fifth);
+    foreach (done.changes[index])
+      if (done.changes[index].hi > fifth_ps && done.changes[index].value != LEVEL_LOW)
+        post_bist_end(done.changes[index].lo, done.changes[index].hi, done.changes[index].value);
+  endfunction
+
+  // Pixel reset edges
+  always @(negedge rst_pix_n) begin
+    pix_reset_known = 1'b1;
+    pix_fall_ps = now_ps();
+    pix_t3_ps = -1;
+    pix_rise_ps = -1;
+    pix_tr3_ps = -1;
+  end
+
+  always @(posedge rst_pix_n) begin
+    if (pix_reset_known)
+      pix_rise_ps = now_ps();
+  end
+
+  always @(posedge clk_pix) begin
+    if (rst_pix_n === 1'b0) begin
+      irq_pix_low_edges++;
+      irq_pix_high_edges = 0;
+      if (irq_pix_low_edges == 3) begin
+        pix_t3_ps = now_ps();
+        if (irq_started)
+          pixel_reset_acts(pix_t3_ps);
+      end
+    end else begin
+      if (irq_pix_low_edges > 0)
+        irq_pix_high_edges = 0;
+      irq_pix_low_edges = 0;
+      if (pix_reset_known && pix_rise_ps >= 0 && irq_pix_high_edges < 3) begin
+        irq_pix_high_edges++;
+        if (irq_pix_high_edges == 3)
+          pix_tr3_ps = now_ps();
+      end
+    end
+  end
+
+  // Sample, acknowledge and judge at each clk_cfg edge
+  // The values sampled here are those after the previous edge.
+  always @(posedge clk_cfg) begin
+    longint edge_index;
+    bit held;
+    cfg_edge++;
+    edge_index = cfg_edge;
+    if (now_ps() != cfg_edge_ps(edge_index))
+      irq_fail($sformatf("bench error: clk_cfg edge %0d at %0d ps, expected %0d ps", edge_index, now_ps(),
+                         cfg_edge_ps(edge_index)));
+    if (irq_started) begin
+      if ($isunknown(cfg_irq) && !(cfg_reset_fell || rst_cfg_n !== 1'b1))
+        irq_fail($sformatf("cfg_irq is %b after clk_cfg edge %0d", cfg_irq, edge_index - 1));
+      irq_sample[edge_index - 1] = (cfg_irq === 1'b1);
+      irq_forced[edge_index - 1] = cfg_reset_fell || rst_cfg_n !== 1'b1;
+      if (cfg_ack === 1'b1 && irq_access.active && !irq_access.acknowledged) begin
+        irq_access.acknowledged = 1'b1;
+        irq_acknowledge(edge_index - 1, cfg_rdata);
+      end
+    end
+    cfg_reset_fell = 1'b0;
+
+    // Pixel flags show again from the fourth edge after a release, bist_end from the fifth
+    if (cfg_release_edge > 0 && edge_index == cfg_release_edge + 3)
+      release_flags(edge_index);
+    if (cfg_release_edge > 0 && edge_index == cfg_release_edge + 4) begin
+      release_bist_end(edge_index);
+      cfg_release_edge = 0;
+    end
+
+    // Take a new request
+    // A request is taken from the third edge after rst_cfg_n rises.
+    held = rst_cfg_n !== 1'b1 || (cfg_release_edge > 0 && edge_index < cfg_release_edge + 2);
+    if (cfg_req !== 1'b1) begin
+      irq_access.active = 1'b0;
+    end else if (!irq_access.active && !held) begin
+      irq_access.active = 1'b1;
+      irq_access.acknowledged = 1'b0;
+      irq_access.write = cfg_we;
+      irq_access.address = cfg_addr;
+      irq_access.data = cfg_wdata;
+      irq_access.hint = next_hint;
+      irq_access.hint_forced = next_hint_forced;
+      irq_access.request_ps = now_ps() - CFG_PERIOD_PS / 2;
+      irq_access.take_edge = edge_index;
+      next_hint = LEVEL_OPEN;
+      next_hint_forced = 1'b0;
+    end
+    if (irq_hold && edge_index - hold_edge > HOLD_EDGES_MAX) begin
+      irq_fail($sformatf("bench error: no STATUS read decided the write acknowledged at edge %0d", hold_edge));
+      finish_hold(LEVEL_OPEN);
+    end
+    irq_judge(edge_index - 1 - IRQ_JUDGE_DELAY);
+  end
+
+  // Judge what is left at the end of a run
+  function automatic void irq_finish();
+    if (irq_hold)
+      irq_fail($sformatf("bench error: no STATUS read decided the write acknowledged at edge %0d", hold_edge));
+    irq_judge(cfg_edge - 1);
+    note($sformatf("cfg_irq compared after %0d clk_cfg edges, %0d mismatches", irq_judged, irq_failures));
+  endfunction
 
   // Test sequences
   // The timed steps live in one class, since methods are compiled once while module tasks are copied into
@@ -568,8 +1098,17 @@ module rana_dms_tb;
       @(negedge clk_cfg);
       if (rst_cfg_n !== 1'b1) begin
         host_active = 1'b0;
+        hint_given = 1'b0;
         return;
       end
+
+      // Tell the interrupt monitor what the register model predicts
+      if (!hint_given) begin
+        next_hint = level_of(regs.refused(write, address, data, pixel_state));
+        next_hint_forced = 1'b0;
+      end
+      hint_given = 1'b0;
+      host_request_edge = cfg_edge + 1;
       cfg_req = 1'b1;
       -> input_update;
       cfg_we = write;
@@ -585,6 +1124,7 @@ module rana_dms_tb;
         if (cfg_ack === 1'b1) begin
           acknowledged = 1'b1;
           read_data = cfg_rdata;
+          host_ack_edge = cfg_edge;
           break;
         end
         if (rst_cfg_n !== 1'b1)
@@ -665,6 +1205,14 @@ module rana_dms_tb;
     task automatic expect_status(bit [31:0] mask, bit [31:0] value, string what);
       bit [31:0] status;
       realtime limit;
+      int bist_end;
+
+      // Take bist_end from the interrupt model, which knows when a BIST run has ended
+      bist_end = irq_model.status[CAUSE_BIST_END].at(cfg_edge);
+      if (mask[STATUS_BIST_END] && bist_end == LEVEL_OPEN)
+        mask[STATUS_BIST_END] = 1'b0;
+      else if (mask[STATUS_BIST_END])
+        value[STATUS_BIST_END] = bist_end == LEVEL_HIGH;
       limit = $realtime + 1000.0;
       reg_read(ADDR_STATUS, status);
       while ((status & mask) !== (value & mask) && $realtime < limit)
@@ -941,6 +1489,10 @@ module rana_dms_tb;
         if (index > 0)
           @(negedge clk_pix);
         drive_slot(plan.slot[index]);
+        foreach (plan.flag_slot[flag_index])
+          if (plan.flag_slot[flag_index] == index)
+            post_pixel_flag(plan.flag_cause[flag_index], pix_edge_from(now_ps()),
+                            pix_edge_from(now_ps()) + FLAG_CLOCKS_MAX * pix_period_ps());
       end
       @(negedge clk_pix);
       drive_slot('0);
@@ -1229,6 +1781,65 @@ module rana_dms_tb;
       check(!regs.refused(1'b1, 12'h2FF, '1, '{in_reset: 1'b1, idle: 1'b0, bist_running: 1'b1, swap_pending: 1'b1}),
             "unmapped write never refused");
 
+      // Check the interrupt model on hand-worked cases
+      note("model: interrupt levels");
+      begin
+        dms_level level;
+        dms_irq_model model;
+
+        // A range, and what samples teach about it
+        level = new(LEVEL_LOW);
+        level.add(10, 12, LEVEL_HIGH, 10, 12);
+        check(level.at(9) == LEVEL_LOW && level.at(10) == LEVEL_OPEN && level.at(12) == LEVEL_HIGH, "level range");
+        void'(level.learn(10, LEVEL_LOW));
+        check(level.at(10) == LEVEL_LOW && level.at(11) == LEVEL_OPEN, "a sample before the change opens it later");
+        void'(level.learn(11, LEVEL_HIGH));
+        check(level.at(11) == LEVEL_HIGH, "a sample after the change closes it");
+
+        // A clear before a set, in its step, and after it
+        level = new(LEVEL_HIGH, 1'b1);
+        level.add(20, 20, LEVEL_HIGH, 20, 20);
+        level.add_ordered(18, 18, LEVEL_LOW, 18, 18);
+        check(level.at(17) == LEVEL_HIGH && level.at(18) == LEVEL_LOW && level.at(20) == LEVEL_HIGH,
+              "clear sorted in before a later set");
+        level.add_ordered(20, 20, LEVEL_LOW, 20, 20);
+        check(level.at(20) == LEVEL_HIGH, "a set wins over a clear in its own step");
+        level.add_ordered(22, 22, LEVEL_LOW, 22, 22);
+        check(level.at(21) == LEVEL_HIGH && level.at(22) == LEVEL_LOW, "clear after a set");
+
+        // A set and a clear of unknown order leave the value open until a sample decides it
+        level = new(LEVEL_LOW);
+        level.add_ordered(5, 7, LEVEL_HIGH, 100, 200);
+        level.add_ordered(6, 7, LEVEL_LOW, 150, 250);
+        check(level.at(4) == LEVEL_LOW && level.at(8) == LEVEL_OPEN, "set and clear that meet");
+        void'(level.learn(9, LEVEL_HIGH));
+        check(level.at(9) == LEVEL_HIGH && level.at(30) == LEVEL_HIGH, "open value decided by a sample");
+
+        // Interrupt from a refused access, its enable and its clear
+        model = new();
+        model.reset_config(0, 0);
+        check(model.expected(1) == LEVEL_LOW, "interrupt after a configuration reset");
+        model.access_done(10, 1'b1, ADDR_WIDTH, 32'd12, LEVEL_HIGH, 0, 0);
+        check(model.expected(11) == LEVEL_LOW, "error without its enable");
+        model.access_done(20, 1'b1, ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, LEVEL_LOW, 0, 0);
+        check(model.expected(20) == LEVEL_LOW && model.expected(21) == LEVEL_HIGH, "enable one cycle after its write");
+        model.access_done(30, 1'b1, ADDR_STATUS, 32'h1, LEVEL_LOW, 0, 0);
+        check(model.expected(30) == LEVEL_HIGH && model.expected(31) == LEVEL_LOW, "clear of bit 0");
+        model.access_done(40, 1'b1, ADDR_STATUS, 32'h3, LEVEL_HIGH, 0, 0);
+        check(model.expected(41) == LEVEL_HIGH && model.status[CAUSE_STREAM_ERROR].at(50) == LEVEL_LOW,
+              "a refused clear sets the error bit and clears nothing");
+
+        // A clear of bit 1 lets cfg_irq fall at the acknowledge or one cycle before
+        model.access_done(50, 1'b1, ADDR_STATUS, 32'h1, LEVEL_LOW, 0, 0);
+        model.status[CAUSE_STREAM_ERROR].add_ordered(52, 53, LEVEL_HIGH, 1000, 2000);
+        model.access_done(70, 1'b1, ADDR_STATUS, 32'h2, LEVEL_LOW, 5000, 6000);
+        check(model.expected(53) == LEVEL_OPEN && model.expected(54) == LEVEL_HIGH && model.expected(68) == LEVEL_HIGH
+              && model.expected(69) == LEVEL_OPEN && model.expected(70) == LEVEL_LOW, "clear of bit 1");
+        model.reset_config(80, 9000);
+        check(model.expected(81) == LEVEL_LOW && model.enable[CAUSE_ERROR].at(81) == LEVEL_LOW,
+              "configuration reset clears the enables");
+      end
+
       // Check the block answers after reset
       expect_read(ADDR_ID, ID_VALUE, "ID after reset");
       idle_clocks(50);
@@ -1274,7 +1885,12 @@ module rana_dms_tb;
 
     // Binned: a beat every fourth clock
     task automatic test_binned();
-      load_map(sensor_map(12, 16, 6, 0), 12, 512, 11, 1'b1);
+      dms_map map;
+
+      // Give the frame's twelve rows a cluster site, which a random map can miss
+      map = sensor_map(12, 16, 6, 0);
+      map.set_class(4 + random_range(0, 7), 2 * random_range(0, 15), 4'b0100);
+      load_map(map, 12, 512, 11, 1'b1);
       note("binned: 512 x 12, a beat every fourth clock, cluster sites read as normal");
       begin
         stream_plan plan;
@@ -1580,10 +2196,11 @@ module rana_dms_tb;
       expect_read(ADDR_APPLY, 32'd0, "APPLY reads 0");
       expect_read(ADDR_BIST, 32'd0, "BIST reset");
       expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS after the first commit");
+      expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE reset");
 
       // Check unmapped addresses
       note("registers: unmapped addresses");
-      unmapped = '{12'h007, 12'h008, 12'h011, 12'h0F1, 12'h0F2, 12'h0F6, 12'h0FF, 12'h200, 12'h201, 12'h7FF, 12'h900,
+      unmapped = '{12'h00A, 12'h008, 12'h011, 12'h0F1, 12'h0F2, 12'h0F6, 12'h0FF, 12'h200, 12'h201, 12'h7FF, 12'h900,
                    12'hFFF};
       foreach (unmapped[index])
         expect_read(unmapped[index], 32'd0, "unmapped read");
@@ -1618,6 +2235,19 @@ module rana_dms_tb;
       expect_read(ADDR_ID, ID_VALUE, "ID after a write");
       model_write(ADDR_BIST, 32'h0000_0006);
       expect_read(ADDR_BIST, 32'd0, "BIST write without the start bit");
+
+      // Check the interrupt enables with no cause pending, so cfg_irq stays low
+      model_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_read(ADDR_IRQ_ENABLE, IRQ_ENABLE_MASK, "IRQ_ENABLE mask");
+      model_write(ADDR_IRQ_ENABLE, ~IRQ_ENABLE_MASK);
+      expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE unused bits");
+      model_write(ADDR_IRQ_ENABLE, 32'h0000_0081);
+      expect_read(ADDR_IRQ_ENABLE, 32'h0000_0081, "IRQ_ENABLE read-back");
+      model_write(ADDR_STATUS, 32'h0000_0080);
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS after clearing a clear bist_end");
+      model_write(ADDR_IRQ_ENABLE, 32'd0);
+      expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE cleared");
+      check(cfg_irq === 1'b0, "cfg_irq high with no cause pending");
       check_error("field writes");
 
       // Walk valid widths
@@ -1725,6 +2355,7 @@ module rana_dms_tb;
       add_frame(plan, record, 100);
       plan.slot[record.beat_slot[5 * 8 + 3]].last = 1'b1;
       expect_cut(record, record.beat_slot[5 * 8 + 3]);
+      plan.flag(record.beat_slot[5 * 8 + 3], CAUSE_STREAM_ERROR);
       play(plan);
       close_record(record, 40);
       wait_status(1 << STATUS_STREAM_ERROR, 1 << STATUS_STREAM_ERROR, 20, "stream error set");
@@ -2087,6 +2718,9 @@ module rana_dms_tb;
         note($sformatf("resets: both resets together, trial %0d", trial));
         both_resets_random();
       end
+
+      // Interrupt under each reset
+      irq_resets();
       reg_read(ADDR_ID, data);
       check(data == ID_VALUE, "ID at the end");
     endtask
@@ -2132,6 +2766,7 @@ module rana_dms_tb;
       pixel_state.idle = 1'b0;
       plan = new();
       add_ignored_frame(plan, 32, 6);
+      plan.flag(0, CAUSE_BIST_DROP);
       fork
         begin
           idle_clocks(10);
@@ -2239,6 +2874,7 @@ module rana_dms_tb;
         end
       endcase
       expect_cut(record, error_slot);
+      plan.flag(error_slot, CAUSE_STREAM_ERROR);
       note($sformatf("broken: %s at line %0d", name, line));
       play(plan);
       close_record(record, 40);
@@ -2269,6 +2905,7 @@ module rana_dms_tb;
       plan.idle(PADDING_BEATS);
       error_slot = plan.size();
       expect_cut(record, error_slot);
+      plan.flag(error_slot, CAUSE_STREAM_ERROR);
       add_ignored_frame(plan, active_width, active_last_line + 1);
       plan.idle(200);
       play(plan);
@@ -2287,6 +2924,7 @@ module rana_dms_tb;
       plan.idle(minimum_vertical_blank(32));
       error_slot = plan.size();
       expect_cut(record, error_slot);
+      plan.flag(error_slot, CAUSE_STREAM_ERROR);
       add_ignored_frame(plan, 32, 8);
       plan.idle(minimum_vertical_blank(32));
       fork
@@ -2307,6 +2945,7 @@ module rana_dms_tb;
       plan = new();
       record = expect_frame("frame whose flush is interrupted", active_frame(TEXTURE_RANDOM), active_map());
       add_frame(plan, record, minimum_vertical_blank(32) / 2);
+      plan.flag(plan.size(), CAUSE_STREAM_ERROR);
       add_ignored_frame(plan, 32, 8);
       plan.idle(minimum_vertical_blank(32));
       play(plan);
@@ -2315,6 +2954,1161 @@ module rana_dms_tb;
       model_write(ADDR_STATUS, 32'h2);
       good_frame("good frame after a start in the flush", TEXTURE_RANDOM, 100);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status at the end");
+    endtask
+
+
+    // Interrupt helpers
+
+    // Give the next access a refusal for the interrupt monitor
+    // A forced one stands even where a pixel reset would leave the outcome open.
+    function automatic void give_refusal(int level, bit forced);
+      next_hint = level;
+      next_hint_forced = forced;
+      hint_given = 1'b1;
+    endfunction
+
+    task automatic set_enables(bit [31:0] value);
+      model_write(ADDR_IRQ_ENABLE, value);
+    endtask
+
+    task automatic cfg_cycles(int count);
+      repeat (count) @(negedge clk_cfg);
+    endtask
+
+    function automatic string cause_name(int cause);
+      case (cause)
+        CAUSE_ERROR: return "error";
+        CAUSE_STREAM_ERROR: return "stream_error";
+        CAUSE_BIST_DROP: return "bist_drop";
+        default: return "bist_end";
+      endcase
+    endfunction
+
+    function automatic bit [31:0] cause_mask(int cause);
+      return 32'd1 << CAUSE_BIT[cause];
+    endfunction
+
+    // Value of cfg_irq after an edge, as the monitor sampled it
+    function automatic bit irq_after(longint edge_index);
+      if (!irq_sample.exists(edge_index)) begin
+        fail($sformatf("bench error: no cfg_irq sample after edge %0d", edge_index));
+        return 1'b0;
+      end
+      return irq_sample[edge_index];
+    endfunction
+
+    // First edge from a given one after which cfg_irq showed a level, from the monitor's samples
+    function automatic longint irq_edge_from(longint first, bit level);
+      for (longint index = first; index < cfg_edge; index++)
+        if (irq_sample.exists(index) && irq_sample[index] == level)
+          return index;
+      return 0;
+    endfunction
+
+    // Wait for cfg_irq to show a level and give the edge after which it does
+    task automatic wait_irq(bit level, int limit_cycles, string what, output longint edge_index);
+      int cycles;
+      cycles = 0;
+      @(negedge clk_cfg);
+      while (cfg_irq !== level && cycles < limit_cycles) begin
+        @(negedge clk_cfg);
+        cycles++;
+      end
+      edge_index = cfg_edge;
+      if (cfg_irq !== level)
+        fail($sformatf("%s: cfg_irq stayed %b for %0d clk_cfg cycles", what, cfg_irq, limit_cycles));
+    endtask
+
+    function automatic void check_irq(bit level, string what);
+      check(cfg_irq === level, $sformatf("%s: cfg_irq is %b, expected %b", what, cfg_irq, level));
+    endfunction
+
+    // Read STATUS and compare the four cause bits with a value
+    task automatic expect_causes(bit [31:0] value, string what);
+      bit [31:0] status;
+      bit [31:0] mask;
+      mask = cause_mask(CAUSE_ERROR) | cause_mask(CAUSE_STREAM_ERROR) | cause_mask(CAUSE_BIST_DROP)
+             | cause_mask(CAUSE_BIST_END);
+      reg_read(ADDR_STATUS, status);
+      if ((status & mask) != (value & mask))
+        fail($sformatf("%s: STATUS causes %h, expected %h", what, status & mask, value & mask));
+    endtask
+
+    task automatic wait_until_ps(longint moment);
+      if (moment > now_ps())
+        #(real'(moment - now_ps()) / 1000.0);
+    endtask
+
+    // Wait until just before a clk_cfg falling edge, so that the next access drives its request there
+    task automatic wait_for_request_at(longint negedge_ps);
+      wait_until_ps(negedge_ps - 5000);
+    endtask
+
+    // Period after which both clocks line up again, so that a sequence started then repeats to the cycle
+    function automatic longint repeat_ps();
+      longint first;
+      longint second;
+      longint remainder;
+      first = pix_period_ps();
+      second = CFG_PERIOD_PS;
+      while (second != 0) begin
+        remainder = first % second;
+        first = second;
+        second = remainder;
+      end
+      return (pix_period_ps() / first) * CFG_PERIOD_PS;
+    endfunction
+
+    // Next clk_cfg falling edge at least a margin from now
+    function automatic longint cfg_negedge_after(longint margin_ps);
+      return cfg_edge_ps(cfg_edge_after(now_ps() + margin_ps)) + CFG_PERIOD_PS / 2;
+    endfunction
+
+    // Causes
+    // A refused access: a width that is not a multiple of 8
+    task automatic cause_error();
+      model_write(ADDR_WIDTH, 32'd12);
+    endtask
+
+    // Frame with an early tlast in its third line, after some idle clocks; gives the slot of the bad beat
+    function automatic frame_record stream_error_plan(stream_plan plan, int idle_before, output int error_slot);
+      frame_record record;
+      plan.idle(idle_before);
+      record = expect_frame("frame with an early tlast", active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 40);
+      error_slot = record.beat_slot[2 * (active_width / 2) + 3];
+      plan.slot[error_slot].last = 1'b1;
+      plan.flag(error_slot, CAUSE_STREAM_ERROR);
+      expect_cut(record, error_slot);
+      return record;
+    endfunction
+
+    task automatic cause_stream_error();
+      stream_plan plan;
+      frame_record record;
+      int error_slot;
+      plan = new();
+      record = stream_error_plan(plan, 0, error_slot);
+      play(plan);
+      close_record(record, 40);
+    endtask
+
+    // Start of frame during the BIST
+    task automatic cause_bist_drop();
+      stream_plan plan;
+      plan = new();
+      add_ignored_frame(plan, active_width, 2);
+      plan.flag(0, CAUSE_BIST_DROP);
+      play(plan);
+    endtask
+
+    task automatic bist_start();
+      model_write(ADDR_BIST, 32'd1);
+      pixel_state.bist_running = 1'b1;
+      pixel_state.idle = 1'b0;
+      bist_started_ps = now_ps();
+    endtask
+
+    // Wait for BIST.done, then take the maps as the march left them
+    task automatic bist_wait_end();
+      bit [31:0] data;
+      longint limit;
+      wait_until_ps(bist_started_ps + longint'(BIST_CLOCKS - 40) * pix_period_ps());
+      limit = now_ps() + 4000000;
+      forever begin
+        reg_read(ADDR_BIST, data);
+        if (data[BIST_DONE] || now_ps() > limit)
+          break;
+        cfg_cycles(3);
+      end
+      check(data == (1 << BIST_DONE), $sformatf("BIST %h at the end of a run, expected done", data));
+      pixel_state.bist_running = 1'b0;
+      pixel_state.idle = 1'b1;
+      for (int bank = 0; bank < 2; bank++)
+        for (int index = 0; index < MAP_WORDS; index++) begin
+          bank_word[bank][index] = '0;
+          bank_known[bank][index] = 1'b1;
+        end
+    endtask
+
+    task automatic clear_causes(bit [31:0] mask);
+      model_write(ADDR_STATUS, mask);
+    endtask
+
+    // Clear every cause and every enable, with the pixel domain out of reset
+    // bist_end may be kept, since only a BIST run sets it again.
+    task automatic irq_quiet(bit keep_bist_end = 1'b0);
+      bit [31:0] left;
+      left = (keep_bist_end && irq_model.status[CAUSE_BIST_END].at(cfg_edge) == LEVEL_HIGH)
+             ? cause_mask(CAUSE_BIST_END) : 32'd0;
+      set_enables(32'd0);
+      clear_causes(keep_bist_end ? 32'h07 : 32'h87);
+      regs.error = 1'b0;
+      cfg_cycles(6);
+      expect_causes(left, "causes after clearing them");
+      check_irq(1'b0, "after clearing the causes and the enables");
+    endtask
+
+    // Produce one cause
+    // A BIST run that is started for bist_drop ends later, so bist_drop is waited for here and the end later.
+    task automatic produce_cause(int cause);
+      case (cause)
+        CAUSE_ERROR: cause_error();
+        CAUSE_STREAM_ERROR: cause_stream_error();
+        CAUSE_BIST_DROP: begin
+          bist_start();
+          idle_clocks(20);
+          cause_bist_drop();
+          cfg_cycles(8);
+        end
+        default: begin
+          bist_start();
+          bist_wait_end();
+        end
+      endcase
+    endtask
+
+    task automatic finish_cause(int cause);
+      if (cause == CAUSE_BIST_DROP) begin
+        bist_wait_end();
+        cfg_cycles(4);
+        clear_causes(cause_mask(CAUSE_BIST_END));
+      end
+    endtask
+
+    // Check when cfg_irq falls after a clear that was acknowledged at edge a
+    // Bits 0 and 7 clear at the acknowledge, so cfg_irq falls one cycle later. Bits 1 and 2 clear in the pixel
+    // domain before it, so cfg_irq falls at the acknowledge or one cycle before it.
+    task automatic check_clear_fall(int cause, longint a, string what);
+      cfg_cycles(3);
+      if (cause == CAUSE_STREAM_ERROR || cause == CAUSE_BIST_DROP) begin
+        check(irq_after(a - 2) && !irq_after(a),
+              $sformatf("%s: cfg_irq %b%b%b after edges %0d..%0d, clear acknowledged at %0d", what,
+                        irq_after(a - 2), irq_after(a - 1), irq_after(a), a - 2, a, a));
+        note($sformatf("%s: cleared, cfg_irq fell %s the acknowledge", what,
+                       choose(irq_after(a - 1), "at", "one cycle before")));
+      end else begin
+        check(irq_after(a) && !irq_after(a + 1),
+              $sformatf("%s: cfg_irq %b%b after edges %0d..%0d, clear acknowledged at %0d", what, irq_after(a),
+                        irq_after(a + 1), a, a + 1, a));
+        note($sformatf("%s: cleared, cfg_irq fell one cycle after the acknowledge", what));
+      end
+    endtask
+
+    // One cause alone, first without its enable and then with it alone
+    task automatic irq_cause_alone(int cause);
+      bit [31:0] own;
+      longint edge_index;
+      string name;
+      own = cause_mask(cause);
+      name = cause_name(cause);
+
+      // Without its enable, the others set
+      note($sformatf("irq: %s alone with the other enables set: cfg_irq stays low", name));
+      set_enables(IRQ_ENABLE_MASK & ~own);
+      produce_cause(cause);
+      cfg_cycles(6);
+      check_irq(1'b0, $sformatf("%s without its enable", name));
+      expect_causes(own, $sformatf("%s without its enable", name));
+
+      // Enable it while pending, disable it, enable it alone, and clear it
+      set_enables(IRQ_ENABLE_MASK);
+      wait_irq(1'b1, 8, $sformatf("%s enabled while pending", name), edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("%s enabled: cfg_irq rose after edge %0d, enable at %0d",
+                                                       name, edge_index, host_ack_edge));
+      note($sformatf("irq: %s enabled while pending, cfg_irq rose one cycle after the acknowledge", name));
+      set_enables(IRQ_ENABLE_MASK & ~own);
+      wait_irq(1'b0, 8, $sformatf("%s disabled while pending", name), edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("%s disabled: cfg_irq fell after edge %0d, write at %0d",
+                                                       name, edge_index, host_ack_edge));
+      set_enables(own);
+      cfg_cycles(3);
+      clear_causes(own);
+      check_clear_fall(cause, host_ack_edge, $sformatf("%s with its enable", name));
+      expect_causes(32'd0, $sformatf("%s cleared", name));
+      finish_cause(cause);
+
+      // With its enable alone
+      note($sformatf("irq: %s alone with only its enable set: cfg_irq rises", name));
+      produce_cause(cause);
+      if (cause == CAUSE_ERROR) begin
+        wait_irq(1'b1, 8, name, edge_index);
+        check(edge_index == host_ack_edge + 1, $sformatf("error: cfg_irq rose after edge %0d, refused write at %0d",
+                                                         edge_index, host_ack_edge));
+      end else begin
+        wait_irq(1'b1, 400, name, edge_index);
+      end
+      if (cause == CAUSE_STREAM_ERROR || cause == CAUSE_BIST_DROP) begin
+        edge_index = cfg_edge_after(last_flag_ps);
+        while (!irq_after(edge_index) && edge_index < cfg_edge - 1)
+          edge_index++;
+        note($sformatf("irq: %s raised cfg_irq after edge %0d, %0d clk_cfg edges after the offending beat", name,
+                       edge_index, edge_index - cfg_edge_after(last_flag_ps) + 1));
+      end else begin
+        note($sformatf("irq: %s raised cfg_irq after edge %0d", name, edge_index));
+      end
+      expect_causes(own, $sformatf("%s with its enable", name));
+      clear_causes(own);
+      check_clear_fall(cause, host_ack_edge, $sformatf("%s alone", name));
+      finish_cause(cause);
+      set_enables(32'd0);
+      expect_causes(32'd0, $sformatf("after %s", name));
+    endtask
+
+    // All four causes, cleared one at a time in each order
+    task automatic irq_clear_orders();
+      int order [4];
+      int pool [$];
+      int code;
+      bit [31:0] left;
+      string text;
+      note("irq: all four causes pending, cleared one at a time in each of the 24 orders");
+      set_enables(IRQ_ENABLE_MASK);
+      for (int permutation = 0; permutation < 24; permutation++) begin
+
+        // Pick the order from the permutation's number
+        pool = '{0, 1, 2, 3};
+        code = permutation;
+        for (int place = 0; place < 4; place++) begin
+          order[place] = pool[code % (4 - place)];
+          pool.delete(code % (4 - place));
+          code = code / (4 - place);
+        end
+
+        // Set the causes, in two orders of setting
+        if (permutation % 2 == 1) begin
+          cause_stream_error();
+          cause_error();
+        end
+        bist_start();
+        idle_clocks(20);
+        cause_bist_drop();
+        bist_wait_end();
+        if (permutation % 2 == 0) begin
+          cause_error();
+          cause_stream_error();
+        end
+        cfg_cycles(6);
+        check_irq(1'b1, "all four causes pending");
+        left = 32'h87;
+        expect_causes(left, "all four causes pending");
+
+        // Clear them in this order
+        text = "";
+        for (int place = 0; place < 4; place++) begin
+          clear_causes(cause_mask(order[place]));
+          left &= ~cause_mask(order[place]);
+          if (order[place] == CAUSE_ERROR)
+            regs.error = 1'b0;
+          cfg_cycles(5);
+          expect_causes(left, $sformatf("after clearing %s", cause_name(order[place])));
+          check_irq(place < 3, $sformatf("after clearing %s, %0d causes left", cause_name(order[place]), 3 - place));
+          text = {text, " ", cause_name(order[place])};
+        end
+        note($sformatf("irq: order %0d cleared%s, cfg_irq fell only after the last", permutation, text));
+      end
+      set_enables(32'd0);
+    endtask
+
+    // A STATUS clear while rst_pix_n is low
+    // Writes that clear bit 1 or 2 are refused and clear nothing, bits 0 and 7 in them included, and set the error
+    // bit. Writes that clear only bits 0 or 7 are carried out.
+    task automatic irq_clear_in_pixel_reset();
+      longint edge_index;
+      note("irq: STATUS clears during a pixel reset");
+      bist_start();
+      bist_wait_end();
+      cause_stream_error();
+      cause_error();
+      set_enables(IRQ_ENABLE_MASK);
+      cfg_cycles(4);
+      check_irq(1'b1, "causes pending before the pixel reset");
+      set_resets(1'b1, 1'b0, 1'b0);
+      wait_status(1 << STATUS_PIX_RESET, 1 << STATUS_PIX_RESET, 20, "pixel reset seen");
+      pixel_state.in_reset = 1'b1;
+      expect_causes(32'h81, "the pixel reset cleared bits 1 and 2, and kept 0 and 7");
+      clear_causes(32'h87);
+      cfg_cycles(4);
+      check_irq(1'b1, "after a refused clear of every cause");
+      expect_causes(32'h81, "a refused clear of every cause clears nothing");
+      note("irq: a refused clear of bits 0, 1, 2 and 7 cleared nothing and cfg_irq stayed high");
+      clear_causes(32'h01);
+      cfg_cycles(4);
+      expect_causes(32'h80, "a clear of bit 0 alone is carried out in a pixel reset");
+      check_irq(1'b1, "bist_end still pending");
+      clear_causes(32'h80);
+      wait_irq(1'b0, 8, "clear of bit 7 in a pixel reset", edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("bit 7 cleared in a reset: cfg_irq fell after %0d, write at %0d",
+                                                       edge_index, host_ack_edge));
+      expect_causes(32'h00, "a clear of bit 7 alone is carried out in a pixel reset");
+      clear_causes(32'h02);
+      wait_irq(1'b1, 8, "refused clear of bit 1 in a pixel reset", edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("refused clear: cfg_irq rose after edge %0d, write at %0d",
+                                                       edge_index, host_ack_edge));
+      expect_causes(32'h01, "a refused clear sets the error bit");
+      note("irq: clears of bits 0 and 7 alone were carried out, a clear of bit 1 set the error bit and raised cfg_irq");
+      pixel_state.in_reset = 1'b0;
+      set_resets(1'b1, 1'b0, 1'b1);
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after a pixel reset");
+      irq_quiet();
+    endtask
+
+    // Pin the end of a BIST run to an exact edge
+    // The run was started at a moment when both clocks stood as they did for an earlier run, so it ends at the
+    // same edge relative to its start. The model's range must hold that edge.
+    function automatic void pin_bist_end(longint end_edge);
+      dms_level level;
+      level = irq_model.status[CAUSE_BIST_END];
+      foreach (level.changes[index]) begin
+        if (level.changes[index].value == LEVEL_HIGH && level.changes[index].lo <= end_edge
+            && level.changes[index].hi >= end_edge) begin
+          level.changes[index].lo = end_edge;
+          level.changes[index].hi = end_edge;
+          level.changes[index].order_lo = end_edge;
+          level.changes[index].order_hi = end_edge;
+          return;
+        end
+      end
+      fail($sformatf("bench error: no BIST end in the model's range for edge %0d", end_edge));
+    endfunction
+
+    // Write a register so that its acknowledge falls at a given edge
+    // Register-file accesses take a fixed number of edges from the request, which a first write measures.
+    task automatic write_acknowledged_at(bit [11:0] address, bit [31:0] data, longint ack_edge, int latency);
+      wait_for_request_at(cfg_edge_ps(ack_edge - latency) - CFG_PERIOD_PS / 2);
+      model_write(address, data);
+      check(host_ack_edge == ack_edge, $sformatf("bench error: write to %h acknowledged at edge %0d, aimed at %0d",
+                                                 address, host_ack_edge, ack_edge));
+    endtask
+
+    // bist_end against a clear and an enable in the cycle of the BIST end
+    // Every run is started one clock repeat after the last, so it ends at a known edge, and the clear or the
+    // enable is aimed one edge before that, at it, and one edge after it.
+    task automatic irq_bist_end_exact();
+      longint start_ps;
+      longint first_end;
+      longint end_edge;
+      longint edge_index;
+      longint repeat_edges;
+      int latency;
+      longint start_edge;
+      note($sformatf("irq: BIST ends against a clear and an enable of bist_end, runs %0d ns apart end at known edges",
+                     repeat_ps() / 1000));
+      repeat_edges = repeat_ps() / CFG_PERIOD_PS;
+      set_enables(cause_mask(CAUSE_BIST_END));
+      latency = int'(host_ack_edge - host_request_edge);
+
+      // Measure the end of a first run
+      start_ps = cfg_negedge_after(100000);
+      wait_for_request_at(start_ps);
+      bist_start();
+      start_edge = host_request_edge;
+      wait_irq(1'b1, 3000, "first BIST end", edge_index);
+      first_end = edge_index - 1;
+      note($sformatf("irq: a BIST run started at edge %0d set bist_end after edge %0d", start_edge, first_end));
+      bist_wait_end();
+
+      // Run again and aim at the end
+      for (int trial = 0; trial < 6; trial++) begin
+        longint target;
+        start_ps += repeat_ps();
+        end_edge = first_end + (trial + 1) * repeat_edges;
+        if (trial >= 3) begin
+          clear_causes(cause_mask(CAUSE_BIST_END));
+          set_enables(32'd0);
+        end
+        check(now_ps() < start_ps - 10000, "bench error: no time left before the aligned start");
+        wait_for_request_at(start_ps);
+        bist_start();
+        check(host_request_edge == start_edge + (trial + 1) * repeat_edges, "bench error: BIST start not aligned");
+        cfg_cycles(1);
+        pin_bist_end(end_edge);
+        target = end_edge + ((trial < 3) ? trial - 1 : trial - 4);
+        if (trial < 3) begin
+          // bist_end already set, cleared one edge before the end, at it, or after it
+          check_irq(1'b1, "bist_end pending before the clear");
+          write_acknowledged_at(ADDR_STATUS, cause_mask(CAUSE_BIST_END), target, latency);
+          cfg_cycles(6);
+          case (trial)
+            0: check(!irq_after(end_edge) && irq_after(end_edge + 1),
+                     "clear one cycle before the end: cfg_irq should fall for exactly one cycle");
+            1: check(irq_after(end_edge) && irq_after(end_edge + 1) && irq_after(end_edge + 2),
+                     "clear in the cycle of the end: the set wins and cfg_irq stays high");
+            default: check(irq_after(end_edge + 1) && !irq_after(end_edge + 2),
+                           "clear one cycle after the end: cfg_irq falls one cycle after the clear");
+          endcase
+          note($sformatf("irq: bist_end cleared at edge %0d, the run ended at %0d: cfg_irq %b%b%b after %0d..%0d",
+                         target, end_edge, irq_after(end_edge), irq_after(end_edge + 1), irq_after(end_edge + 2),
+                         end_edge, end_edge + 2));
+        end else begin
+          // Enable written one edge before the end, at it, or after it
+          check_irq(1'b0, "no cause enabled before the enable");
+          write_acknowledged_at(ADDR_IRQ_ENABLE, cause_mask(CAUSE_BIST_END), target, latency);
+          cfg_cycles(6);
+          edge_index = (target > end_edge) ? target : end_edge;
+          check(!irq_after(edge_index) && irq_after(edge_index + 1),
+                $sformatf("enable at edge %0d, end at %0d: cfg_irq should rise after edge %0d", target, end_edge,
+                          edge_index + 1));
+          note($sformatf("irq: bist_end enabled at edge %0d, the run ended at %0d: cfg_irq rose after edge %0d",
+                         target, end_edge, edge_index + 1));
+        end
+        bist_wait_end();
+      end
+      irq_quiet();
+    endtask
+
+    // Enable of bist_drop written as the cause arrives, inside one BIST run
+    task automatic irq_bist_drop_enable_meets();
+      longint edge_index;
+      note("irq: IRQ_ENABLE written as bist_drop arrives");
+      set_enables(32'd0);
+      bist_start();
+      idle_clocks(20);
+
+      // Enable written as the cause arrives
+      for (int offset = -5; offset <= 3; offset++) begin
+        set_enables(32'd0);
+        clear_causes(cause_mask(CAUSE_BIST_DROP));
+        cfg_cycles(4);
+        fork
+          begin
+            idle_clocks((offset < 0) ? -2 * offset : 0);
+            cause_bist_drop();
+          end
+          begin
+            idle_clocks((offset > 0) ? 2 * offset : 0);
+            set_enables(cause_mask(CAUSE_BIST_DROP));
+          end
+        join
+        wait_irq(1'b1, 20, "bist_drop enabled as it arrives", edge_index);
+        edge_index = irq_edge_from(host_ack_edge - 4, 1'b1);
+        check(edge_index >= host_ack_edge + 1, "cfg_irq rose before its enable");
+        note($sformatf("irq: bist_drop enabled at edge %0d, cfg_irq rose after edge %0d", host_ack_edge, edge_index));
+      end
+      bist_wait_end();
+      irq_quiet();
+    endtask
+
+    // One trial of a pixel-domain cause against its clear
+    // The clear's request is driven at a given moment, and the offending beat (a bad tlast, or a start of frame
+    // during the BIST) comes a given number of clk_pix clocks after it. Gives whether the bit is set after the clear
+    // and whether cfg_irq fell meanwhile.
+    task automatic meet_trial(int cause, longint request_ps, int offset, output bit kept, output bit dipped);
+      stream_plan plan;
+      frame_record record;
+      int error_slot;
+      bit [31:0] status;
+      longint error_ps;
+      longint play_ps;
+      longint ack_edge;
+      reg_read(ADDR_STATUS, status);
+      if (!status[CAUSE_BIT[cause]]) begin
+        if (cause == CAUSE_STREAM_ERROR)
+          cause_stream_error();
+        else
+          cause_bist_drop();
+        cfg_cycles(6);
+      end
+      check_irq(1'b1, $sformatf("%s pending before its clear", cause_name(cause)));
+      plan = new();
+      record = null;
+      if (cause == CAUSE_STREAM_ERROR) begin
+        record = stream_error_plan(plan, 4, error_slot);
+      end else begin
+        plan.idle(4);
+        error_slot = plan.size();
+        add_ignored_frame(plan, active_width, 2);
+        plan.flag(error_slot, CAUSE_BIST_DROP);
+      end
+      error_ps = ((request_ps + offset * pix_period_ps() + pix_period_ps() - 1) / pix_period_ps()) * pix_period_ps();
+      play_ps = error_ps - error_slot * pix_period_ps();
+      check(play_ps > now_ps() + 2000, "bench error: no time left before the aligned trial");
+      fork
+        begin
+          wait_until_ps(play_ps - 1000);
+          play(plan);
+        end
+        begin
+          wait_for_request_at(request_ps);
+          clear_causes(cause_mask(cause));
+          ack_edge = host_ack_edge;
+        end
+      join
+      if (record != null)
+        close_record(record, 40);
+      cfg_cycles(10);
+      reg_read(ADDR_STATUS, status);
+      kept = status[CAUSE_BIT[cause]];
+      dipped = 1'b0;
+      for (longint edge_index = ack_edge - 2; edge_index < cfg_edge - 4; edge_index++)
+        if (!irq_after(edge_index))
+          dipped = 1'b1;
+    endtask
+
+    // A pixel-domain cause recurring in the cycle of its clear
+    // Trials one clock repeat apart behave alike, so at each place in the repeat the outcome is a function of the
+    // offset of the offending beat from the clear's request: the bit stays set from some offset on, found here by
+    // bisection. At the first such offset the new flag comes in the clk_pix cycle of the clear, where the set wins
+    // and the bit never reads 0, so cfg_irq must not fall. Had the clear won there, the bit would read 0 for one
+    // clk_pix cycle at the next offset, which clk_cfg samples only at some phases of the two clocks, so the search
+    // runs at six places in the repeat whose clk_pix phases are spread over one period.
+    task automatic irq_pixel_meets(int cause);
+      localparam int PLACES = 6;
+      longint base_ps;
+      longint slot_ps [PLACES];
+      int low [PLACES];
+      int high [PLACES];
+      bit high_dipped [PLACES];
+      int offset;
+      int rounds;
+      bit kept;
+      bit dipped;
+      bit searching;
+      longint round_ps;
+      longint phase;
+      longint best;
+      longint distance;
+      longint edge_index;
+      set_enables(cause_mask(cause));
+      if (cause == CAUSE_STREAM_ERROR)
+        cause_stream_error();
+      else begin
+        bist_start();
+        idle_clocks(20);
+        cause_bist_drop();
+      end
+      wait_irq(1'b1, 20, $sformatf("%s before the search", cause_name(cause)), edge_index);
+      clear_causes(cause_mask(cause));
+      high[0] = int'((host_ack_edge - host_request_edge + 2) * CFG_PERIOD_PS / pix_period_ps()) + 4;
+      note($sformatf("irq: %s against its clear, which takes %0d clk_cfg cycles: beats %0d to %0d clk_pix clocks",
+                     cause_name(cause), host_ack_edge - host_request_edge + 1, -4, high[0]));
+      note($sformatf("irq: searched at %0d places of the clock repeat, runs %0d ns apart", PLACES, repeat_ps() / 1000));
+      if (cause == CAUSE_BIST_DROP)
+        bist_wait_end();
+
+      // Place the trials in the repeat so that their clk_pix phases are spread
+      base_ps = cfg_negedge_after(2000000);
+      for (int place = 0; place < PLACES; place++) begin
+        best = -1;
+        for (int step = 0; step < 60; step++) begin
+          phase = (2000000 + place * 6000000 + step * CFG_PERIOD_PS) % pix_period_ps();
+          distance = phase - place * pix_period_ps() / PLACES;
+          if (distance < 0)
+            distance = -distance;
+          if (best < 0 || distance < best) begin
+            best = distance;
+            slot_ps[place] = 2000000 + place * 6000000 + step * CFG_PERIOD_PS;
+          end
+        end
+        low[place] = -4;
+        high[place] = high[0];
+        high_dipped[place] = 1'b0;
+      end
+
+      // Bisect at every place in each repeat
+      rounds = 0;
+      searching = 1'b1;
+      while (searching) begin
+        round_ps = base_ps + rounds * repeat_ps();
+        if (cause == CAUSE_BIST_DROP) begin
+          wait_for_request_at(round_ps);
+          bist_start();
+        end
+        searching = 1'b0;
+        for (int place = 0; place < PLACES; place++) begin
+          if (rounds == 0)
+            offset = low[place];
+          else if (rounds == 1)
+            offset = high[place];
+          else if (high[place] - low[place] > 1)
+            offset = (low[place] + high[place]) / 2;
+          else
+            continue;
+          meet_trial(cause, round_ps + slot_ps[place], offset, kept, dipped);
+          if (rounds == 0)
+            check(!kept, $sformatf("%s: an offending beat %0d clocks before the clear's request survived it",
+                                   cause_name(cause), -offset));
+          else if (rounds == 1)
+            check(kept, $sformatf("%s: an offending beat %0d clocks after the clear's request was lost",
+                                  cause_name(cause), offset));
+          if (kept) begin
+            high[place] = offset;
+            high_dipped[place] = dipped;
+          end else begin
+            low[place] = offset;
+          end
+          if (high[place] - low[place] > 1)
+            searching = 1'b1;
+        end
+        if (rounds < 2)
+          searching = 1'b1;
+        if (cause == CAUSE_BIST_DROP)
+          bist_wait_end();
+        rounds++;
+      end
+
+      // The first offset that keeps the bit must not let cfg_irq fall
+      for (int place = 0; place < PLACES; place++) begin
+        check(!high_dipped[place], $sformatf("%s: cfg_irq fell with the first beat that keeps the bit, %0d clocks %s",
+                                             cause_name(cause), high[place], "after the request: the clear won"));
+        note($sformatf("irq: %s at clk_pix phase %0d ps: kept from a beat %0d clocks after the request, cfg_irq %s",
+                       cause_name(cause), slot_ps[place] % pix_period_ps(), high[place],
+                       choose(high_dipped[place], "fell", "stayed high")));
+      end
+      note($sformatf("irq: %s against its clear searched in %0d repeats", cause_name(cause), rounds));
+      irq_quiet();
+    endtask
+
+    // Enable of stream_error written as the cause arrives
+    task automatic irq_stream_enable_meets();
+      stream_plan plan;
+      frame_record record;
+      int error_slot;
+      longint edge_index;
+      note("irq: IRQ_ENABLE written as stream_error arrives");
+      for (int offset = 0; offset < 8; offset++) begin
+        set_enables(32'd0);
+        clear_causes(cause_mask(CAUSE_STREAM_ERROR));
+        cfg_cycles(4);
+        plan = new();
+        record = stream_error_plan(plan, 0, error_slot);
+        fork
+          play(plan);
+          begin
+            idle_clocks(error_slot - 8 + 2 * offset);
+            set_enables(cause_mask(CAUSE_STREAM_ERROR));
+          end
+        join
+        close_record(record, 40);
+        wait_irq(1'b1, 20, "stream_error enabled as it arrives", edge_index);
+        edge_index = irq_edge_from(host_ack_edge - 4, 1'b1);
+        check(edge_index >= host_ack_edge + 1, "cfg_irq rose before its enable");
+        note($sformatf("irq: stream_error enabled at edge %0d, cfg_irq rose after edge %0d, %s", host_ack_edge,
+                       edge_index, choose(edge_index == host_ack_edge + 1, "one cycle after the enable",
+                                          "one cycle after the bit")));
+      end
+      irq_quiet();
+    endtask
+
+    // BIST end during a configuration reset, and a run that ended before one
+    // The result stays in BIST and bist_end is set at the fifth edge after the release, but IRQ_ENABLE is 0 then,
+    // so cfg_irq rises only once bist_end is enabled.
+    task automatic irq_bist_end_in_config_reset();
+      bit [31:0] data;
+      longint edge_index;
+      longint end_ps;
+      note("irq: BIST end during a configuration reset");
+      set_enables(cause_mask(CAUSE_BIST_END));
+      bist_start();
+      end_ps = bist_started_ps + longint'(BIST_CLOCKS) * pix_period_ps();
+      wait_until_ps(end_ps - 1500000);
+      reset_config(3000.0);
+      after_config_reset_irq();
+      check_irq(1'b0, "after a configuration reset");
+      cfg_cycles(2);
+      expect_causes(cause_mask(CAUSE_BIST_END), "bist_end after a BIST end during a configuration reset");
+      reg_read(ADDR_BIST, data);
+      check(data == (1 << BIST_DONE), $sformatf("BIST %h after a run that ended during a configuration reset", data));
+      bist_wait_end();
+      check_irq(1'b0, "bist_end pending with IRQ_ENABLE cleared by the reset");
+      set_enables(cause_mask(CAUSE_BIST_END));
+      wait_irq(1'b1, 8, "bist_end enabled after the reset", edge_index);
+      check(edge_index == host_ack_edge + 1, "bist_end enabled after the reset: cfg_irq not one cycle after the write");
+      note("irq: the run ended in the reset, bist_end was set after it, cfg_irq rose once bist_end was enabled");
+      clear_causes(cause_mask(CAUSE_BIST_END));
+      check_clear_fall(CAUSE_BIST_END, host_ack_edge, "bist_end after a configuration reset");
+
+      // A run that ended before the reset is reported once more
+      note("irq: configuration reset after a BIST end reports it once more");
+      reset_config(RESET_MINIMUM_NS);
+      after_config_reset_irq();
+      cfg_cycles(2);
+      expect_causes(cause_mask(CAUSE_BIST_END), "bist_end after a configuration reset with BIST.done set");
+      set_enables(cause_mask(CAUSE_BIST_END));
+      wait_irq(1'b1, 8, "bist_end reported again", edge_index);
+      irq_quiet();
+    endtask
+
+    // Registers read back after a configuration reset, then restored; STATUS is left to the monitor
+    task automatic after_config_reset_irq();
+      regs.reset();
+      expect_read(ADDR_MODE, 32'd0, "MODE after a configuration reset");
+      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH after a configuration reset");
+      expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE after a configuration reset");
+      expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after a configuration reset");
+      model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
+      model_write(ADDR_WIDTH, 32'(active_width));
+      model_write(ADDR_LAST_LINE, 32'(active_last_line));
+    endtask
+
+    // IRQ_ENABLE and STATUS with no cause pending
+    task automatic irq_registers();
+      note("irq: IRQ_ENABLE with no cause pending, cfg_irq stays low");
+      expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after reset");
+      expect_causes(32'd0, "no cause after reset");
+      for (int position = 0; position < 32; position++) begin
+        set_enables(32'd1 << position);
+        expect_read(ADDR_IRQ_ENABLE, (32'd1 << position) & IRQ_ENABLE_MASK, $sformatf("IRQ_ENABLE bit %0d", position));
+      end
+      set_enables(32'hFFFF_FFFF);
+      expect_read(ADDR_IRQ_ENABLE, IRQ_ENABLE_MASK, "IRQ_ENABLE all ones");
+      clear_causes(32'hFFFF_FFFF);
+      cfg_cycles(6);
+      check_irq(1'b0, "every enable set, no cause pending");
+      expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "STATUS after clearing nothing");
+      set_enables(32'd0);
+    endtask
+
+    task automatic test_irq();
+      load_map(sensor_map(6, 16, 4, 0), 6, 16, 5, 1'b0);
+      irq_registers();
+      for (int cause = 0; cause < CAUSES; cause++)
+        irq_cause_alone(cause);
+      irq_clear_orders();
+      irq_clear_in_pixel_reset();
+      irq_bist_end_exact();
+      irq_pixel_meets(CAUSE_STREAM_ERROR);
+      irq_pixel_meets(CAUSE_BIST_DROP);
+      irq_stream_enable_meets();
+      irq_bist_drop_enable_meets();
+      irq_bist_end_in_config_reset();
+      good_frame("frame after the interrupt checks", TEXTURE_RANDOM, 60);
+      expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status at the end");
+      check_irq(1'b0, "at the end");
+    endtask
+
+    // Register traffic that needs no pixel domain, until stop_traffic
+    // Accesses cut by a configuration reset get no acknowledge, and the traffic waits for the release.
+    task automatic local_traffic();
+      bit [31:0] data;
+      bit acknowledged;
+      int step;
+      step = 0;
+      while (!stop_traffic) begin
+        case (step % 3)
+          0: cfg_access(1'b0, ADDR_STATUS, '0, data, acknowledged);
+          1: cfg_access(1'b0, ADDR_IRQ_ENABLE, '0, data, acknowledged);
+          default: begin
+            cfg_access(1'b0, ADDR_ID, '0, data, acknowledged);
+            if (acknowledged)
+              check(data == ID_VALUE, $sformatf("ID read %h in traffic", data));
+          end
+        endcase
+        step++;
+        if (rst_cfg_n !== 1'b1)
+          wait (rst_cfg_n === 1'b1);
+      end
+    endtask
+
+    // Bring the block back after a reset of the given kind: 0 pixel, 1 configuration, 2 both
+    task automatic recover_from_reset(int kind);
+      if (kind == 1) begin
+        after_config_reset_irq();
+      end else begin
+        if (kind == 2)
+          forget_settings();
+        wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                    "configured after a reset");
+        if (kind == 2)
+          load_map(sensor_map(6, 16, 4, 0), 6, 16, 5, 1'b0);
+      end
+    endtask
+
+    task automatic reset_of_kind(int kind, real length_ns);
+      case (kind)
+        0: reset_pixel(length_ns);
+        1: reset_config(length_ns);
+        default: reset_both(length_ns);
+      endcase
+    endtask
+
+    function automatic string reset_name(int kind);
+      case (kind)
+        0: return "pixel reset";
+        1: return "configuration reset";
+        default: return "both resets";
+      endcase
+    endfunction
+
+    // Each reset alone in mid-traffic with causes pending
+    // Variant 0 is a configuration reset with every cause enabled, variant 1 a pixel reset with only bits 1 and 2
+    // enabled, variant 2 a pixel reset with every cause enabled.
+    task automatic irq_reset_in_traffic(int variant);
+      stream_plan plan;
+      frame_record record;
+      longint fall_ps;
+      longint first_low;
+      longint edge_index;
+      bit [31:0] enables;
+      enables = (variant == 1) ? 32'h06 : IRQ_ENABLE_MASK;
+      note($sformatf("resets: %s in mid-traffic with error, stream_error and bist_end pending, enables %h",
+                     reset_name((variant == 0) ? 1 : 0), enables));
+      cause_stream_error();
+      cause_error();
+      set_enables(enables);
+      cfg_cycles(6);
+      check_irq(1'b1, "causes pending before the reset");
+      plan = new();
+      record = expect_frame("frame across a reset with causes pending", active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 0);
+      stop_traffic = 1'b0;
+      fork
+        play(plan);
+        local_traffic();
+        begin
+          idle_clocks(record.line_period * 3 + random_range(0, 9));
+          #(real'(random_range(100, 8000)) / 1000.0);
+          fall_ps = now_ps();
+          if (variant == 0) begin
+            reset_config(RESET_MINIMUM_NS);
+          end else begin
+            record.max_count = beats_triggered_by(record, pix_cycle - record.start_cycle + 2);
+            record.min_count = beats_triggered_by(record, pix_cycle - record.start_cycle - PIPELINE_CLOCKS - 3);
+            reset_pixel(RESET_MINIMUM_NS);
+          end
+          stop_traffic = 1'b1;
+        end
+      join
+      if (variant == 0) begin
+        wait_outputs(20000, "configuration reset with causes pending");
+        after_config_reset_irq();
+        check_irq(1'b0, "after a configuration reset");
+        cfg_cycles(2);
+        expect_causes(cause_mask(CAUSE_STREAM_ERROR) | cause_mask(CAUSE_BIST_END),
+                      "a configuration reset keeps stream_error and reports the BIST end again");
+        set_enables(IRQ_ENABLE_MASK);
+        wait_irq(1'b1, 8, "enables after a configuration reset", edge_index);
+        check(edge_index == host_ack_edge + 1, "cfg_irq did not rise one cycle after the enables");
+        note("resets: cfg_irq fell at the configuration reset and rose one cycle after the enables were written");
+        clear_causes(cause_mask(CAUSE_STREAM_ERROR));
+        cfg_cycles(4);
+      end else begin
+        close_record(record, 20);
+        wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                    "configured after a pixel reset");
+        first_low = 0;
+        for (longint index = cfg_edge_after(fall_ps); index < cfg_edge - 4; index++)
+          if (first_low == 0 && !irq_after(index))
+            first_low = index;
+        if (variant == 1) begin
+          check(first_low == cfg_edge_after(pix_t3_ps) + 2 || first_low == cfg_edge_after(pix_t3_ps) + 3,
+                $sformatf("pixel reset: cfg_irq fell after edge %0d, the third clk_pix edge came before edge %0d",
+                          first_low, cfg_edge_after(pix_t3_ps)));
+          note($sformatf("resets: cfg_irq fell %0d cycles after the pixel reset's third edge",
+                         first_low - cfg_edge_after(pix_t3_ps) + 1));
+        end else begin
+          check(first_low == 0, $sformatf("pixel reset with error and bist_end enabled: cfg_irq fell after edge %0d",
+                                          first_low));
+          note("resets: cfg_irq stayed high through the pixel reset, error and bist_end kept it");
+        end
+        expect_causes(cause_mask(CAUSE_ERROR) | cause_mask(CAUSE_BIST_END),
+                      "a pixel reset clears bits 1 and 2 and keeps 0 and 7");
+        clear_causes(cause_mask(CAUSE_ERROR));
+        regs.error = 1'b0;
+      end
+      good_frame("frame after a reset with causes pending", TEXTURE_RANDOM, 60);
+    endtask
+
+    // First access after each reset
+    task automatic irq_first_after_resets();
+      longint ack_edge;
+      longint rise_edge;
+      longint edge_index;
+      longint release_edge;
+      bit acknowledged;
+
+      // Hold an IRQ_ENABLE write through a configuration reset, with stream_error pending
+      // It is taken at the third edge after the release. The bit reads 1 again from the fourth.
+      note("resets: first access after a configuration reset is an IRQ_ENABLE write held through the reset");
+      cause_stream_error();
+      set_enables(32'd0);
+      host_active = 1'b1;
+      fork
+        reset_config(RESET_MINIMUM_NS);
+        begin
+          cfg_cycles(3);
+          cfg_req = 1'b1;
+          -> input_update;
+          cfg_we = 1'b1;
+          -> input_update;
+          cfg_addr = ADDR_IRQ_ENABLE;
+          -> input_update;
+          cfg_wdata = cause_mask(CAUSE_STREAM_ERROR);
+          -> input_update;
+        end
+      join
+      release_edge = cfg_edge_after(now_ps());
+      acknowledged = 1'b0;
+      for (int cycle = 0; cycle < 40 && !acknowledged; cycle++) begin
+        @(negedge clk_cfg);
+        if (cfg_ack === 1'b1) begin
+          acknowledged = 1'b1;
+          ack_edge = cfg_edge;
+        end
+      end
+      cfg_req = 1'b0;
+      -> input_update;
+      cfg_we = 1'b0;
+      -> input_update;
+      cfg_addr = '0;
+      -> input_update;
+      cfg_wdata = '0;
+      -> input_update;
+      host_active = 1'b0;
+      check(acknowledged && ack_edge >= release_edge + 2,
+            $sformatf("held IRQ_ENABLE write acknowledged %b at edge %0d, release edge %0d", acknowledged, ack_edge,
+                      release_edge));
+      wait_irq(1'b1, 8, "stream_error enabled by the first access after a configuration reset", rise_edge);
+      edge_index = (ack_edge > release_edge + 3) ? ack_edge : release_edge + 3;
+      check(rise_edge == edge_index + 1, $sformatf("cfg_irq rose after %0d, expected %0d (write at %0d, bit from %0d)",
+                                                   rise_edge, edge_index + 1, ack_edge, release_edge + 3));
+      note($sformatf("resets: held write acknowledged %0d edges after the release, cfg_irq rose after edge %0d",
+                     ack_edge - release_edge + 1, rise_edge));
+      regs.reset();
+      model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
+      model_write(ADDR_WIDTH, 32'(active_width));
+      model_write(ADDR_LAST_LINE, 32'(active_last_line));
+      expect_read(ADDR_IRQ_ENABLE, cause_mask(CAUSE_STREAM_ERROR), "IRQ_ENABLE written first after the reset");
+      irq_quiet();
+
+      // Clear bit 1 in the first cycle after a pixel reset: refused while STATUS.pix_reset reads 1
+      note("resets: first access after a pixel reset is a clear of bit 1, refused with the error bit");
+      set_enables(cause_mask(CAUSE_ERROR));
+      reset_pixel(RESET_MINIMUM_NS);
+      give_refusal(LEVEL_HIGH, 1'b1);
+      clear_causes(cause_mask(CAUSE_STREAM_ERROR));
+      wait_irq(1'b1, 8, "refused first access after a pixel reset", edge_index);
+      check(edge_index == host_ack_edge + 1, "cfg_irq did not rise one cycle after the refused access");
+      expect_causes(cause_mask(CAUSE_ERROR), "first access after a pixel reset refused");
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after a pixel reset");
+      irq_quiet();
+    endtask
+
+    // A reset of minimum length starting in each clk_cfg cycle of a STATUS clear's crossing
+    // The write clears bits 0, 1, 2 and 7. A pixel reset in flight makes it complete with the error bit and clear
+    // neither bit 0 nor bit 7. A configuration reset ends it without an acknowledge, and the pixel flag may or may
+    // not have been cleared. Both resets clear everything.
+    task automatic irq_reset_sweep(int kind);
+      bit [31:0] data;
+      bit [31:0] status;
+      bit acknowledged;
+      int transfer;
+      int bist_end_before;
+      longint fall_ack_ps;
+      longint third_ack_ps;
+      cause_stream_error();
+      set_enables(IRQ_ENABLE_MASK);
+      clear_causes(cause_mask(CAUSE_STREAM_ERROR));
+      transfer = int'(host_ack_edge - host_request_edge) + 1;
+      note($sformatf("resets: %s of minimum length in each of the %0d clk_cfg cycles of a STATUS clear",
+                     reset_name(kind), transfer + 1));
+      for (int offset = 0; offset <= transfer; offset++) begin
+        if (kind == 0 && irq_model.status[CAUSE_BIST_END].at(cfg_edge) != LEVEL_HIGH) begin
+          bist_start();
+          bist_wait_end();
+        end
+        cause_stream_error();
+        cause_error();
+        set_enables(IRQ_ENABLE_MASK);
+        cfg_cycles(4);
+        bist_end_before = irq_model.status[CAUSE_BIST_END].at(cfg_edge);
+        fork
+          cfg_access(1'b1, ADDR_STATUS, 32'h87, data, acknowledged);
+          begin
+            @(posedge cfg_req);
+            cfg_cycles(offset);
+            #(real'(random_range(100, 19900)) / 1000.0);
+            reset_of_kind(kind, RESET_MINIMUM_NS);
+          end
+        join
+        if (kind == 0) begin
+          check(acknowledged, $sformatf("clear with a pixel reset in cycle %0d not acknowledged", offset));
+          fall_ack_ps = cfg_edge_ps(host_ack_edge) - pix_fall_ps;
+          third_ack_ps = cfg_edge_ps(host_ack_edge) - pix_t3_ps;
+        end
+        if (kind != 1)
+          regs.error = 1'b1;
+        recover_from_reset(kind);
+        reg_read(ADDR_STATUS, status);
+        if (kind == 0 && bist_end_before == LEVEL_HIGH)
+          check(status[STATUS_ERROR] == status[STATUS_BIST_END],
+                $sformatf("pixel reset in cycle %0d of a clear: STATUS %h, bits 0 and 7 differ", offset, status));
+        if (kind == 2)
+          check((status & 32'h87) == 0, $sformatf("STATUS %h after both resets", status));
+        note($sformatf("resets: %s in cycle %0d of a clear: %s, STATUS causes %h", reset_name(kind), offset,
+                       choose(acknowledged, "acknowledged", "no acknowledge"), status & 32'h87));
+        if (kind == 0 && acknowledged)
+          note($sformatf("resets: rst_pix_n fell %0d ps and its third clk_pix edge came %0d ps before the acknowledge",
+                         fall_ack_ps, third_ack_ps));
+        cfg_cycles(4);
+        irq_quiet(kind == 0);
+      end
+    endtask
+
+    // Each reset, and both, of minimum length at a random point with random causes and enables
+    task automatic irq_reset_random(int kind);
+      stream_plan plan;
+      frame_record record;
+      bit [31:0] enables;
+      bit [31:0] choice;
+      choice = random_word();
+      if (choice[0])
+        cause_error();
+      if (choice[1])
+        cause_stream_error();
+      enables = random_word() & IRQ_ENABLE_MASK;
+      set_enables(enables);
+      note($sformatf("resets: %s at a random point, causes %s%s, enables %h", reset_name(kind),
+                     choose(choice[0], "error ", ""), choose(choice[1], "stream_error", "none"), enables));
+      plan = new();
+      record = expect_frame("frame cut by a reset at a random point", active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 0);
+      record.min_count = 0;
+      stop_traffic = 1'b0;
+      fork
+        play(plan);
+        local_traffic();
+        begin
+          idle_clocks(random_range(1, record.line_period * (active_last_line + 1)));
+          #(real'(random_range(100, 8000)) / 1000.0);
+          if (kind != 1)
+            record.max_count = beats_triggered_by(record, pix_cycle - record.start_cycle + 2);
+          reset_of_kind(kind, RESET_MINIMUM_NS);
+          stop_traffic = 1'b1;
+        end
+      join
+      if (kind == 1)
+        wait_outputs(20000, "configuration reset at a random point");
+      else
+        close_record(record, 20);
+      if (kind != 1)
+        regs.error = 1'b1;
+      recover_from_reset(kind);
+      expect_causes(((choice[0] && kind == 0) ? cause_mask(CAUSE_ERROR) : 0)
+                    | ((choice[1] && kind == 1) ? cause_mask(CAUSE_STREAM_ERROR) : 0)
+                    | ((irq_model.status[CAUSE_BIST_END].at(cfg_edge) == LEVEL_HIGH) ? cause_mask(CAUSE_BIST_END) : 0),
+                    $sformatf("causes after a %s at a random point", reset_name(kind)));
+      irq_quiet();
+      good_frame($sformatf("frame after a %s at a random point", reset_name(kind)), TEXTURE_RANDOM, 60);
+    endtask
+
+    // Interrupt under each reset
+    task automatic irq_resets();
+      load_map(sensor_map(6, 16, 4, 0), 6, 16, 5, 1'b0);
+      set_enables(32'd0);
+      regs.error = 1'b0;
+      bist_start();
+      bist_wait_end();
+      irq_reset_in_traffic(0);
+      irq_reset_in_traffic(1);
+      irq_reset_in_traffic(2);
+      irq_first_after_resets();
+      for (int kind = 0; kind < 3; kind++)
+        irq_reset_sweep(kind);
+      for (int trial = 0; trial < 6; trial++)
+        irq_reset_random(trial % 3);
     endtask
 
   endclass
@@ -2326,7 +4120,7 @@ module rana_dms_tb;
     real limit_us;
     wait (settings_ready);
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 3000.0;
+      limit_us = (test_name == "irq") ? 6000.0 : 3000.0;
     #(limit_us * 1000.0);
     $display("[%10.1f ns] FAIL watchdog expired after %0.0f us", $realtime, limit_us);
     $display("BENCH FAIL");
@@ -2336,7 +4130,24 @@ module rana_dms_tb;
   // Test sequence
   initial begin
     regs = new();
+    irq_model = new();
     sequencer = new();
+    cfg_edge = 0;
+    irq_started = 1'b0;
+    irq_judged = 0;
+    irq_failures = 0;
+    irq_hold = 1'b0;
+    cfg_reset_fell = 1'b0;
+    cfg_release_edge = 0;
+    cfg_view_suppressed = 1'b1;
+    irq_access.active = 1'b0;
+    irq_access.acknowledged = 1'b0;
+    next_hint = LEVEL_OPEN;
+    next_hint_forced = 1'b0;
+    hint_given = 1'b0;
+    pix_reset_known = 1'b0;
+    irq_pix_low_edges = 0;
+    irq_pix_high_edges = 0;
     error_count = 0;
     output_beats = 0;
     input_valid_cycles = 0;
@@ -2406,11 +4217,13 @@ module rana_dms_tb;
       "resets": sequencer.test_resets();
       "bist": sequencer.test_bist();
       "broken": sequencer.test_broken();
+      "irq": sequencer.test_irq();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Final checks
     sequencer.idle_clocks(50);
+    irq_finish();
     check(records.size() == 0, $sformatf("%0d expected frames never came out", records.size()));
     if (latency_measured) begin
       $display("FIGURE latency_beyond_four_lines %0d", worst_latency);
