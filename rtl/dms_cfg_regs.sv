@@ -30,10 +30,12 @@ module dms_cfg_regs (
   output logic [31:0] cmd_data,
   input  logic        rsp_valid,
   input  logic        rsp_error,
-  input  logic [31:0] rsp_rdata
+  input  logic [31:0] rsp_rdata,
+
+  output logic        cfg_irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_5301;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5302;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_MODE = 12'h001;
@@ -42,6 +44,7 @@ module dms_cfg_regs (
   localparam logic [11:0] ADDR_APPLY = 12'h004;
   localparam logic [11:0] ADDR_BIST = 12'h005;
   localparam logic [11:0] ADDR_STATUS = 12'h006;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h007;
 
   localparam logic [2:0] OP_APPLY = 3'd0;
   localparam logic [2:0] OP_MAP_READ = 3'd1;
@@ -72,10 +75,12 @@ module dms_cfg_regs (
   logic        hit_apply;
   logic        hit_bist;
   logic        hit_status;
+  logic        hit_irq_enable;
   logic        hit_map;
   logic        write_mode;
   logic        write_width;
   logic        write_last_line;
+  logic        write_irq_enable;
   logic        width_valid;
   logic        bist_start_write;
   logic        status_clear_pixel;
@@ -92,12 +97,18 @@ module dms_cfg_regs (
   logic        width_gclk;
   logic        last_line_gclk;
   logic        read_gclk;
+  logic        irq_enable_gclk;
   logic        bank;
   logic        binned;
   logic [11:0] width;
   logic [10:0] last_line;
   logic        error;
   logic        clear_error;
+  logic        bist_done_last;
+  logic        bist_end;
+  logic        clear_bist_end;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_cause;
   logic [31:0] bist_word;
   logic [31:0] status_word;
   logic [31:0] local_rdata;
@@ -118,6 +129,7 @@ module dms_cfg_regs (
   assign hit_apply = cfg_addr == ADDR_APPLY;
   assign hit_bist = cfg_addr == ADDR_BIST;
   assign hit_status = cfg_addr == ADDR_STATUS;
+  assign hit_irq_enable = cfg_addr == ADDR_IRQ_ENABLE;
   assign hit_map = cfg_addr[11:8] == 4'h1;
 
   // Accept a host request
@@ -131,6 +143,7 @@ module dms_cfg_regs (
   assign write_mode = host_access & cfg_we & hit_mode;
   assign write_width = host_access & cfg_we & hit_width & width_valid;
   assign write_last_line = host_access & cfg_we & hit_last_line;
+  assign write_irq_enable = host_access & cfg_we & hit_irq_enable;
   assign bist_start_write = cfg_we & hit_bist & cfg_wdata[0];
   assign status_clear_pixel = cfg_we & hit_status & (cfg_wdata[2:1] != 2'd0);
   assign needs_bridge = hit_map | (cfg_we & hit_apply) | bist_start_write | status_clear_pixel;
@@ -266,9 +279,56 @@ module dms_cfg_regs (
     end
   end
 
+  // Keep the end of a BIST run
+  // The run's done level rises once at its end. A clear that meets a new end leaves the bit set.
+  assign clear_bist_end = host_done & ~host_failed & cfg_we & hit_status & cfg_wdata[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done_last <= 1'b0;
+      bist_end <= 1'b0;
+    end else begin
+      bist_done_last <= bist_done_seen;
+      if (bist_done_seen & ~bist_done_last) begin
+        bist_end <= 1'b1;
+      end else if (clear_bist_end) begin
+        bist_end <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the interrupt enables
+  // One bit for each cause, in the cause's STATUS position: 0, 1, 2 and 7.
+  dms_clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (write_irq_enable),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_gclk)
+  );
+
+  always_ff @(posedge irq_enable_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= 4'd0;
+    end else begin
+      irq_enable <= {cfg_wdata[7], cfg_wdata[2:0]};
+    end
+  end
+
+  // Drive the interrupt
+  // A level from a flop: high while a cause is pending and enabled, one cycle after both hold.
+  assign irq_cause = {bist_end, bist_drop_seen, stream_error_seen, error};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_irq <= 1'b0;
+    end else begin
+      cfg_irq <= |(irq_cause & irq_enable);
+    end
+  end
+
   // Assemble the read words
   assign bist_word = {6'd0, bist_fail_mask_seen, 13'd0, bist_fail_seen, bist_done_seen, bist_running_seen};
-  assign status_word = {25'd0, configured_seen, busy_seen, ~pix_ready, swap_pending_seen, bist_drop_seen, stream_error_seen, error};
+  assign status_word = {24'd0, bist_end, configured_seen, busy_seen, ~pix_ready, swap_pending_seen, bist_drop_seen, stream_error_seen, error};
 
   always_comb begin
     case (cfg_addr)
@@ -278,6 +338,7 @@ module dms_cfg_regs (
       ADDR_LAST_LINE: local_rdata = {21'd0, last_line};
       ADDR_BIST: local_rdata = bist_word;
       ADDR_STATUS: local_rdata = status_word;
+      ADDR_IRQ_ENABLE: local_rdata = {24'd0, irq_enable[3], 4'd0, irq_enable[2:0]};
       default: local_rdata = 32'd0;
     endcase
   end

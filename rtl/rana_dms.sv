@@ -21,6 +21,7 @@ module rana_dms #(
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
+  output logic        cfg_irq,
   input  logic        scan_en,
   input  logic        scan_mode,
   // verilator lint_off UNUSEDSIGNAL
@@ -184,7 +185,8 @@ module rana_dms #(
     .cmd_data(cmd_data),
     .rsp_valid(rsp_valid),
     .rsp_error(rsp_error),
-    .rsp_rdata(rsp_rdata)
+    .rsp_rdata(rsp_rdata),
+    .cfg_irq(cfg_irq)
   );
 
   // Crossing into the pixel clock
