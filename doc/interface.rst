@@ -572,8 +572,9 @@ data 0, in each of these cases:
    * - Access
      - Refused when
    * - APPLY, MAP read or write, BIST start, STATUS write with bit 1 or 2 set
-     - The pixel domain is in reset as seen through its synchronizer, or enters
-       reset while the access is in flight
+     - The pixel domain is in reset as seen through its synchronizer, or the
+       configuration half sees it enter reset before the pixel domain's answer
+       arrives (see `Requests that meet`_)
    * - MAP read or write
      - The BIST is running
    * - MAP read or write
@@ -728,8 +729,11 @@ Where requests meet:
        are cleared by the reset itself. A write that clears only bits 0 or 7
        is carried out
    * - A clear in flight when ``rst_pix_n`` falls
-     - The access completes with the error bit, as any access in flight, and
-       clears neither bit 0 nor bit 7. Bits 1 and 2 are cleared by the reset
+     - As any access in flight (see `Requests that meet`_): if the
+       configuration half sees the reset before the pixel domain's answer, the
+       access completes with the error bit and clears neither bit 0 nor bit 7.
+       If it is not seen in time, the write is carried out and clears what it
+       writes. Bits 1 and 2 are cleared by the reset in either case
 
 
 Resets
@@ -890,8 +894,13 @@ never overlap.
    * - STATUS clear and a new stream error or drop in the same clock
      - The bit stays set
    * - ``rst_pix_n`` during an access that needs the pixel domain
-     - The access completes with the error bit and read data 0. A MAP write in
-       flight may or may not have happened
+     - The configuration half sees the reset two to three ``clk_cfg`` cycles
+       after ``rst_pix_n`` falls. If that is before the pixel domain's answer
+       reaches it, the access completes with the error bit and read data 0, and
+       a MAP write in flight may or may not have happened. A reset that falls
+       less than three cycles before the acknowledge can be seen too late: the
+       access then completes normally and has taken effect. One that falls four
+       or more cycles before the acknowledge is always seen
    * - ``rst_cfg_n`` during an access
      - No acknowledge. A MAP write or an APPLY in flight may or may not take
        effect in the pixel domain
