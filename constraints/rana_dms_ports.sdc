@@ -32,8 +32,8 @@ set_output_delay {*}$pixel_clock -min 0.0 [get_ports m_axis_*]
 # Register port
 set_input_delay {*}$config_clock -max 9.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$config_clock -min 0.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$config_clock -max 9.0 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay {*}$config_clock -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$config_clock -max 9.0 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
+set_output_delay {*}$config_clock -min 0.0 [get_ports {cfg_ack cfg_rdata[*] cfg_irq}]
 
 # Test interface at 40% of the period of each chain's clock
 # Chains 0 to 6 shift on the pixel clock and chain 7 on the configuration clock. The scan enable and the
