@@ -18,7 +18,10 @@ clock tree change of run 009 (trunk, distribution levels, spokes, groups and
 leaves built by script) against the specification and the plan. Rows AR-11 to
 AR-13 come from reading the changes of run 014 (the scan order by the clock
 tree, the clock tree's sizing and hubs, the memories' early clock and the hold
-repair) against the specification and the plan. The testbench
+repair) against the specification and the plan. Rows AR-14 to AR-16 come from
+reading release 1.2's interrupt and its functional ECO on release 1.1's layout
+against the interface document and the specification, and from the bench's
+reset sweeps. The testbench
 runs are named as they are selected on the command line (for example
 ``+test=mapswap``).
 
@@ -389,3 +392,52 @@ the scan chain split, and found them sound.
        sign-off hold +0.063 ns. The ECO also sizes paths under 0.55 ns of setup
        slack: +0.667 ns at sign-off against the target of 0.5 ns.
      - Sign-off slack in every mode at both corners, own clock check
+   * - AR-14
+     - An interrupt whose cause and clear meet can be lost or stick. A cause
+       set in the cycle of its clear could be cleared with it; an enable
+       written as its cause arrives could miss it; a BIST run that ends during
+       a configuration reset leaves no trace once the reset clears the
+       configuration domain; a STATUS clear of bits 1 or 2 during a pixel
+       reset cannot reach the pixel domain.
+     - Medium
+     - ``cfg_irq`` is a flop that takes OR(STATUS bit AND enable) at every
+       edge, so it follows the bits and never holds a cause of its own. Each
+       sticky bit gives the set priority over the clear. ``STATUS.bist_end`` is
+       set on the rise of the synchronized ``BIST.done``, which returns after a
+       configuration reset, so a run that ended during it is reported after
+       the release. A clear that needs the pixel domain while it is in reset is
+       refused with the error bit and clears nothing. The interface document
+       gives every delay in ``clk_cfg`` cycles.
+     - ``+test=irq`` (each cause, clears in all 24 orders, each meeting case),
+       ``+test=resets`` (each reset alone with causes pending, minimum-length
+       resets in each cycle of a clear's crossing), ``cfg_irq`` compared in
+       every ``clk_cfg`` cycle of every run
+   * - AR-15
+     - The interface document said that an access in flight when
+       ``rst_pix_n`` falls completes with the error bit. In the bench's reset
+       sweep a reset that fell 24 ns before the acknowledge let a STATUS clear
+       complete without the error bit, and one at clock 18 of a MAP write let
+       the write complete: the pixel domain had already answered.
+     - Low
+     - The document now states the window: the access is refused only when the
+       configuration half sees the reset, two to three ``clk_cfg`` cycles
+       after it falls, before the answer arrives. A reset four or more cycles
+       before the acknowledge is always seen. The RTL is unchanged.
+     - ``+test=resets`` (the bench leaves the outcome open inside the window
+       and checks that bits 0 and 7 are kept or cleared together)
+   * - AR-16
+     - A functional ECO on a routed layout can change more than it should: a
+       resynthesis of the new RTL differs from release 1.1's in 3,052 register
+       pins by structure, cells can be moved by legalization, nets outside the
+       change can be rerouted, and timing repair can touch old paths.
+     - Medium
+     - The ECO takes only the pins that a SAT sweep does not prove equal (4),
+       reuses old nets of equal structure, places new cells with every old cell
+       locked, routes only nets whose connections changed, and repairs timing
+       with every other cell and net held. Sign-off's frozen check compares
+       placement, clock tree, pins, pin order and outline with the rebuilt 1.1
+       layout, and the equivalence checks prove the netlist against the new
+       RTL's synthesis and the RTL.
+     - Sign-off ``frozen``, ``equiv``, ``rtl``, ``gatesim``; the own netlist
+       comparison against 1.1's final netlist; the ECO report's route
+       comparison

@@ -35,7 +35,8 @@ The pins sit on three edges, and the north edge has none:
 * West: the pixel input, with ``clk_pix`` and ``rst_pix_n`` at the southwest
   corner.
 * East: the RGB output.
-* South: the register port, ``clk_cfg``, ``rst_cfg_n`` and the test ports.
+* South: the register port with its interrupt ``cfg_irq``, ``clk_cfg``,
+  ``rst_cfg_n`` and the test ports.
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
 south edge, at the outline. Their order and centres are listed edge by edge
@@ -110,10 +111,42 @@ section Resets, gives the full effect of each reset.
      - 320 ns, which is 16 ``clk_cfg`` periods, with both clocks running
 
 The minimum length covers the synchronization of each reset into the other
-domain, so both clocks must run during the reset. The block's constraints
+domain, so both clocks must run during the reset. ``cfg_irq`` is low from the
+moment ``rst_cfg_n`` falls, and stays low after the release until firmware
+writes IRQ_ENABLE. The block's constraints
 bound each reset input to one pixel period (8.474 ns) from the port to its
 synchronizers, with no hold check. With ``scan_mode`` high the synchronizers
 are held released.
+
+
+Interrupt
+=========
+
+``cfg_irq`` is a level interrupt, active high, driven straight from a
+``clk_cfg`` flop through the port buffer that every output has. Route it to
+the chip's interrupt controller as a level input in the ``clk_cfg`` domain.
+It has the register port's budget: 9 ns of the 20 ns period for the output
+delay, counted from the mean clock arrival at the block's registers, with a
+minimum output delay of 0 ns and a 10 fF load, as ``cfg_ack`` and
+``cfg_rdata``. A controller on another clock must synchronize it.
+
+Firmware use, from the Rana-DMS interface document, sections Register map and
+Interrupt:
+
+1. After ``rst_cfg_n``, IRQ_ENABLE is 0 and ``cfg_irq`` low. Clear any
+   pending cause in STATUS (bits 0, 1, 2 and 7, write 1 to clear), then write
+   IRQ_ENABLE with the causes wanted, in their STATUS bit positions.
+2. On ``cfg_irq`` high, read STATUS, handle each cause, and clear it by writing
+   its bit. ``cfg_irq`` falls at most one ``clk_cfg`` cycle after the clearing
+   write's ``cfg_ack`` when no other enabled cause is pending.
+3. ``STATUS.bist_end`` tells that a BIST run has ended; its result is in the
+   BIST register. After a ``rst_cfg_n`` alone, a run that ended before or
+   during the reset is reported again.
+4. A cause that comes again in the cycle of its clear keeps ``cfg_irq`` high,
+   so the controller never loses it.
+
+ID reads 0x444D5302. Its low byte is the silicon revision: 0x02 from release
+1.2, 0x01 for releases 1.0 and 1.1.
 
 
 Supply

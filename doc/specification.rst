@@ -37,7 +37,8 @@ packs both pixels into one 72-bit RGB beat on the east edge.
 
 The register port on the south edge runs on its own 50 MHz clock. You use it to
 load the pattern map, to set the frame width, the last line and the mode, and to
-run the memory BIST.
+run the memory BIST. From release 1.2 it has a level interrupt, ``cfg_irq``,
+for the errors and the end of a BIST run, and ID carries the silicon revision.
 
 .. list-table:: Units
    :header-rows: 1
@@ -79,7 +80,7 @@ run the memory BIST.
      - 72-bit output word, ``tuser`` and ``tlast``, output register
    * - Registers
      - ``dms_cfg_regs``
-     - Register file in ``clk_cfg``
+     - Register file and interrupt in ``clk_cfg``
    * - Bridge
      - ``dms_cfg_bridge``
      - Four-phase request and acknowledge handshake into ``clk_pix``
@@ -541,6 +542,10 @@ each in a short path from where the last part ended. Each group or gate is
 entered by a flop clocked no later than the last one at the fast corner, where
 such a flop lies within 150 um more wire. The sequence is cut into the seven
 chains of equal length, and the configuration clock's chain keeps its order.
+Release 1.2's functional ECO puts its seven new flops into the configuration
+clock's chain, each after the old chain flop nearest to it on the same leaf or,
+for the four behind the new IRQ_ENABLE gate, the nearest at all. That chain
+has 160 flops.
 On the committed placement 5,092 of the 5,911 links stay under one leaf and 65
 cross gates, against 2,436 and 2,122 in the order by location. The final layout
 has no hold buffer ahead of a scan input, where the same flow without the new
@@ -1053,3 +1058,36 @@ Targets and Function.
      - 236 Mpixel/s, two pixels per clock
    * - Size
      - About 30,000 standard cells and ten SRAM macros
+
+
+Release 1.2: functional ECO
+===========================
+
+Release 1.2 adds the interrupt and the revision in ID without a new layout.
+The build rebuilds release 1.1's layout from its own commit (``5150175``),
+checks that its final DEF has release 1.1's checksum, and takes the new RTL's
+changes into that routed database:
+
+#. Synthesis of the new RTL. ``scripts/eco_cones.py`` compares every register
+   input pin and output port of the new synthesis with release 1.1's by the
+   structure of its fan-in cone. Synthesis rebuilds much of the logic, so
+   3,052 pins differ in structure. A SAT sweep of a miter of the old and new
+   cones proves 3,048 of them equal; the other four (``cfg_rdata`` bits 0, 1,
+   2 and 7) are changed. The new registers, the new clock gate and the new
+   port are added.
+#. The new cones are copied from the new synthesis down to registers, ports
+   and old nets whose cones have the same structure, which are used again.
+#. ``flow/function_eco.tcl`` adds the cells and the ``cfg_irq`` pin (in a
+   free place on the south edge, no old pin moved), joins clock pins to the
+   nearest ``clk_cfg`` leaf with room for a sink and without a gate between,
+   puts the new flops into chain 7, removes the cells that then drive
+   nothing, legalizes the new cells with every old cell locked, and routes
+   again only the nets whose connections changed.
+#. ``flow/function_eco_timing.tcl`` repairs fan-out, setup and hold as the
+   timing ECO stage does, but with every cell and net outside the ECO held,
+   twice.
+
+Sign-off's ``frozen`` check compares placement, clock tree, pins, pin order and
+outline with the rebuilt release 1.1 layout, ``equiv`` proves the netlist
+against the new RTL's synthesis and ``rtl`` against the RTL. The own netlist
+comparison and the ECO report list every difference from release 1.1.
