@@ -12,7 +12,8 @@ module bist_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_BIST = 12'h005;
   localparam logic [11:0] ADDR_STATUS = 12'h006;
-  localparam logic [31:0] ID_VALUE = 32'h444D_5301;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h007;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5302;
 
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -28,6 +29,7 @@ module bist_tb;
   logic [31:0] cfg_wdata = '0;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
+  logic        cfg_irq;
   logic [7:0]  scan_out;
   int          pixel_cycle;
   int          failures;
@@ -55,6 +57,7 @@ module bist_tb;
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
     .scan_en(1'b0),
     .scan_mode(1'b0),
     .scan_in(8'd0),
@@ -111,6 +114,7 @@ module bist_tb;
   initial begin
     logic [31:0] data;
     logic [31:0] bist;
+    logic        irq_after_clear;
     int start_cycle;
     int done_cycle;
     bit running_seen;
@@ -139,6 +143,15 @@ module bist_tb;
       failures++;
     end
 
+    // Enable the interrupt for the end of the run
+    access(1'b1, ADDR_IRQ_ENABLE, 32'h80, data);
+    access(1'b0, ADDR_IRQ_ENABLE, '0, data);
+    if (data !== 32'h80 || cfg_irq !== 1'b0) begin
+      $display("bist check: IRQ_ENABLE reads %h and cfg_irq is %b before the start, expected 00000080 and 0", data,
+               cfg_irq);
+      failures++;
+    end
+
     // Start the BIST
     bist_pkg::counting = 1'b1;
     start_cycle = pixel_cycle;
@@ -159,6 +172,10 @@ module bist_tb;
       if (bist[1] === 1'b1) begin
         done_cycle = pixel_cycle;
         break;
+      end
+      if (cfg_irq !== 1'b0) begin
+        $display("bist check: cfg_irq is %b while BIST reads %h", cfg_irq, bist);
+        failures++;
       end
       if (poll % 10 == 0)
         $display("bist check: BIST %h after %0d clk_pix cycles", bist, pixel_cycle - start_cycle);
@@ -181,6 +198,31 @@ module bist_tb;
     end
     if (done_cycle >= 0 && done_cycle - start_cycle < MARCH_STEPS * 512) begin
       $display("bist check: done sooner than %0d accesses", MARCH_STEPS * 512);
+      failures++;
+    end
+
+    // The end of the run raises cfg_irq, and clearing STATUS.bist_end lowers it
+    // cfg_irq rises two clk_cfg cycles after done reads 1, which is by the time the poll returns. One more cycle
+    // is allowed because the read data may be the value after the acknowledge edge.
+    if (cfg_irq !== 1'b1)
+      @(negedge clk_cfg);
+    if (cfg_irq !== 1'b1) begin
+      $display("bist check: cfg_irq is %b after the end with bist_end enabled, expected 1", cfg_irq);
+      failures++;
+    end
+    access(1'b0, ADDR_STATUS, '0, data);
+    $display("bist check: STATUS %h, cfg_irq %b after the end", data, cfg_irq);
+    if (data[7] !== 1'b1) begin
+      $display("bist check: STATUS reads %h after the end, expected bist_end (bit 7) set", data);
+      failures++;
+    end
+    access(1'b1, ADDR_STATUS, 32'h80, data);
+    irq_after_clear = cfg_irq;
+    access(1'b0, ADDR_STATUS, '0, data);
+    $display("bist check: STATUS %h, cfg_irq %b after clearing bist_end", data, irq_after_clear);
+    if (data[7] !== 1'b0 || data[0] !== 1'b0 || irq_after_clear !== 1'b0) begin
+      $display("bist check: STATUS.bist_end %b, STATUS.error %b and cfg_irq %b after the clear, expected 0, 0 and 0",
+               data[7], data[0], irq_after_clear);
       failures++;
     end
 

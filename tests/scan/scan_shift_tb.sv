@@ -18,6 +18,7 @@ module scan_shift_tb;
   logic        m_axis_tlast;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
+  logic        cfg_irq;
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -52,6 +53,7 @@ module scan_shift_tb;
     .cfg_wdata(32'd0),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
     .scan_en(1'b1),
     .scan_mode(1'b1),
     .scan_in(scan_in),
