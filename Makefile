@@ -121,7 +121,7 @@ BASE := $(BUILD)/base
 BASE_BUILD := $(BASE)/source/build/$(DESIGN)
 .PHONY: base change
 base: $(BASE)/checked
-$(BASE)/inputs.sha256: private STAMP_SETTINGS = $(BASE_COMMIT) $(BASE_DEF_SHA256) $(THREADS)
+$(BASE)/inputs.sha256: private STAMP_SETTINGS = $(BASE_COMMIT) $(BASE_DEF_SHA256)
 $(BASE)/inputs.sha256: FORCE
 	$(stamp)
 $(BASE)/checked: $(BASE)/inputs.sha256
@@ -146,7 +146,7 @@ $(BUILD)/change/inputs.sha256: $(BASE)/checked $(SYNTH_NETLIST) scripts/eco_cone
 $(CHANGE_DB): $(BUILD)/change/inputs.sha256
 	python3 scripts/eco_cones.py $(BASE_BUILD)/synth/$(DESIGN).v $(SYNTH_NETLIST) $(ECO_LIBERTY) \
 	  --layout-netlist $(BASE_BUILD)/final/$(DESIGN).v --edits $(@D)/edits.tcl --summary $(@D)/cones.json \
-	  --work $(@D)/proof 2>&1 | tee $(@D)/cones.log
+	  --work $(@D)/proof --functional-reuse 2>&1 | tee $(@D)/cones.log
 	IN=$(BASE_BUILD)/final EDITS=$(@D)/edits.tcl OUT=$(@D) CORNERS="slow fast" $(PNR) flow/function_eco.tcl 2>&1 \
 	  | tee $(@D)/function_eco.log
 	$(written)

@@ -60,9 +60,14 @@ if {$markers ne "NULL"} {
 set_route_resources
 global_route -start_incremental
 
+# The database's name of a cell: brackets from synthesis are escaped, as the flow's netlist reader stores them
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Find a cell or fail
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} { error "the layout has no cell $name" }
   return $inst
 }
@@ -91,6 +96,7 @@ set port_pins {}
 proc add_cell {name master} {
   set cell_master [$::db findMaster $master]
   if {$cell_master eq "NULL"} { error "no master $master for $name" }
+  set name [db_name $name]
   if {[$::block findInst $name] ne "NULL"} { error "the layout already has a cell $name" }
   set inst [odb::dbInst_create $::block $cell_master $name]
   lappend ::new_cells $inst
@@ -391,6 +397,61 @@ foreach item $port_pins {
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
   $iterm connect [lindex $best 0]
+}
+
+# Keep every old net within the kit's fan-out limit of eight
+# A new load on an old net that would then drive more than eight moves to the nearest net that carries the
+# same signal behind buffers or delay cells and has room, so that no fan-out buffer is needed there.
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+}
+proc signal_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate\w*)_} [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc signal_nets {net} {
+  set nets [list $net]
+  set todo $nets
+  while {[llength $todo]} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|dlygate\w*)_} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} {
+        lappend nets $out
+        lappend todo $out
+      }
+    }
+  }
+  return $nets
+}
+set fanout_limit 8
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [load_count $net] <= $fanout_limit} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach other [signal_nets [signal_root $net]] {
+      if {$other eq $net || [load_count $other] >= $fanout_limit} continue
+      set distance [nearest_load $other $x $y $inst]
+      if {$distance eq ""} continue
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    note moved_load "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] [[lindex $best 0] getName]
+  }
 }
 
 # Hang the new flops behind a new clock gate on that gate's output; the gate itself took a leaf above

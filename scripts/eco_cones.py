@@ -39,12 +39,17 @@ def parse_liberty(paths):
                 i += 1
             body = text[start:i]
             pins = {}
+            functions = {}
             for pin in re.finditer(r'\bpin\s*\(\s*"?([A-Za-z0-9_\[\]]+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)"?', body):
                 pins[pin.group(1)] = pin.group(2)
+                tail = body[pin.end():pin.end() + 4000]
+                function = re.match(r'[^{}]*?function\s*:\s*"([^"]*)"', tail)
+                if pin.group(2) == 'output' and function:
+                    functions[pin.group(1)] = function.group(1)
             for bus in re.finditer(r'\bbus\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)"?', body):
                 pins[bus.group(1)] = bus.group(2)
             state = bool(re.search(r'\b(ff|latch|statetable|memory)\s*\(', body)) or 'clock_gating_integrated_cell' in body
-            cells[name] = {'pins': pins, 'state': state}
+            cells[name] = {'pins': pins, 'state': state, 'functions': functions}
     if not cells:
         sys.exit('eco_cones: no cells in the Liberty files')
     return cells
@@ -282,19 +287,15 @@ def write_cones(netlist, module, points, leaves, out):
     out.append((module, body, assigns, sorted(nets.values())))
 
 
-def prove_equal(base, new, pins, ports, liberty, work):
-    """The points whose old and new cones a SAT run proves equal."""
+def prove_pairs(base, new, pairs, liberty, work):
+    """The indices of the pairs (old net, new net) whose cones a SAT run proves equal."""
     import os
     import subprocess
     work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
-    points = {}
-    for i, (inst, pin) in enumerate(pins):
-        points[f'p{i:06d}'] = f'{inst}/{pin}'
-    for i, port in enumerate(ports):
-        points[f'q{i:06d}'] = port
-    old_points = [(p, base.input_pins(n.split('/')[0])[n.split('/')[1]] if '/' in n else n) for p, n in points.items()]
-    new_points = [(p, new.input_pins(n.split('/')[0])[n.split('/')[1]] if '/' in n else n) for p, n in points.items()]
+    points = {f'p{i:06d}': pair for i, pair in enumerate(pairs)}
+    old_points = [(p, pair[0]) for p, pair in points.items()]
+    new_points = [(p, pair[1]) for p, pair in points.items()]
     leaves = {}
     modules = []
     write_cones(base, 'cones_before', old_points, leaves, modules)
@@ -351,7 +352,65 @@ def prove_equal(base, new, pins, ports, liberty, work):
     for i, name in enumerate(names):
         if name not in constant:
             unproven.add(order[i])
-    return {points[p] for p in points if p not in unproven}
+    return {int(p[1:]) for p in points if p not in unproven}
+
+
+
+
+def prove_equal(base, new, pins, ports, liberty, work):
+    """The register pins and output ports whose old and new cones a SAT run proves equal."""
+    names = [f'{inst}/{pin}' for inst, pin in pins] + list(ports)
+    pairs = [(base.input_pins(inst)[pin], new.input_pins(inst)[pin]) for inst, pin in pins] + [(p, p) for p in ports]
+    return {names[i] for i in prove_pairs(base, new, pairs, liberty, work)}
+
+
+def simulate(netlist, library, nets, leaf_values, width):
+    """Values of nets over random leaf values, one bit a pattern, with each cell's Liberty function."""
+    mask = (1 << width) - 1
+    values = {}
+
+    def value(net):
+        if net in values:
+            return values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                values[current] = mask if current.endswith('1') else 0
+                stack.pop()
+                continue
+            signature = netlist.signature(current)
+            if not signature.startswith('G:') and signature not in ('',):
+                if signature not in leaf_values:
+                    leaf_values[signature] = random_bits(signature, width)
+                values[current] = leaf_values[signature]
+                stack.pop()
+                continue
+            inst, pin = netlist.driver[current]
+            master, conns = netlist.insts[inst]
+            function = library[master]['functions'].get(pin)
+            if function is None:
+                sys.exit(f'eco_cones: {master} has no function for {pin}')
+            inputs = {p: n for p, n in conns.items() if direction(library, master, p) == 'input'}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            expression = function.replace('!', '~').replace('*', '&').replace('+', '|')
+            env = {p: values[n] for p, n in inputs.items()}
+            values[current] = eval(expression, {'__builtins__': {}}, env) & mask
+            stack.pop()
+        return values[net]
+
+    return {net: value(net) for net in nets}
+
+
+def random_bits(name, width):
+    import random
+    return random.Random(name).getrandbits(width)
 
 
 def tcl_word(text):
@@ -368,6 +427,7 @@ def main():
     parser.add_argument('--prefix', default='eco_')
     parser.add_argument('--work', required=True, help='folder for the SAT run')
     parser.add_argument('--layout-netlist', help='the layout\'s netlist: only its cells are used again')
+    parser.add_argument('--functional-reuse', action='store_true', help='use again old nets of equal function')
     args = parser.parse_args()
 
     library = parse_liberty(args.liberty)
@@ -444,32 +504,77 @@ def main():
             reusable[signature] = (inst, pin)
 
     # Gather the new cones, down to registers, ports and reusable old nets
-    cells = set()
-    reused = {}
+    def gather(equal):
+        cells = set()
+        reused = {}
 
-    def take(net, top=False):
-        if net.startswith("1'b") or net not in new.driver:
-            return
-        inst, pin = new.driver[net]
-        if inst == 'port' or new.sequential(inst) or inst in cells:
-            return
-        signature = new.signature(net)
-        if not top and signature in reusable:
-            reused[net] = reusable[signature]
-            return
-        cells.add(inst)
-        master, conns = new.insts[inst]
-        for p, n in conns.items():
-            if direction(library, master, p) == 'input':
-                take(n)
+        def take(net, top=False):
+            if net.startswith("1'b") or net not in new.driver:
+                return
+            inst, pin = new.driver[net]
+            if inst == 'port' or new.sequential(inst) or inst in cells:
+                return
+            signature = new.signature(net)
+            if not top and signature in reusable:
+                reused[net] = reusable[signature]
+                return
+            if not top and net in equal:
+                reused[net] = equal[net]
+                return
+            cells.add(inst)
+            master, conns = new.insts[inst]
+            for p, n in conns.items():
+                if direction(library, master, p) == 'input':
+                    take(n)
 
-    for name, pin in changed_pins:
-        take(new.input_pins(name)[pin], top=True)
-    for name in added_seq:
-        for net in new.input_pins(name).values():
-            take(net)
-    for port in changed_ports + added_ports:
-        take(port, top=True)
+        for name, pin in changed_pins:
+            take(new.input_pins(name)[pin], top=True)
+        for name in added_seq:
+            for net in new.input_pins(name).values():
+                take(net)
+        for port in changed_ports + added_ports:
+            take(port, top=True)
+        return cells, reused
+
+    cells, reused = gather({})
+
+    # Use again old nets of equal function too
+    # Synthesis builds the new cones' decoders and muxes with other cells than the old ones, so equal
+    # structure finds few of them. Each net of the new cones is simulated with 2,048 random patterns on the
+    # leaves, as is every net of the old netlist that the layout still drives; pairs with equal values go to a
+    # SAT run, and only the pairs that it proves equal are used.
+    structural_cells = len(cells)
+    equal = {}
+    if args.functional_reuse:
+        width = 2048
+        leaf_values = {}
+        inner_nets = [n for inst in cells for p, n in new.insts[inst][1].items()
+                      if direction(library, new.insts[inst][0], p) == 'output']
+        candidates = [net for net, (inst, pin) in base.driver.items()
+                      if inst != 'port' and not base.sequential(inst) and not base.tie(inst)
+                      and (layout_cells is None or inst in layout_cells)]
+        old_values = simulate(base, library, candidates, leaf_values, width)
+        new_values = simulate(new, library, inner_nets, leaf_values, width)
+        by_value = {}
+        for net in candidates:
+            v = old_values[net]
+            if v in (0, (1 << width) - 1):
+                continue
+            inst = base.driver[net][0]
+            known = by_value.get(v)
+            if known is None or (family(base.insts[known[0]][0]) == 'sg13g2_buf' and family(base.insts[inst][0]) != 'sg13g2_buf'):
+                by_value[v] = (inst, base.driver[net][1], net)
+        pairs = []
+        for net in inner_nets:
+            if new_values[net] in by_value:
+                pairs.append((by_value[new_values[net]][2], net))
+        proven = prove_pairs(base, new, pairs, args.liberty, args.work + '/reuse') if pairs else set()
+        for i in proven:
+            old_net, new_net = pairs[i]
+            equal[new_net] = base.driver[old_net]
+        print(f'eco_cones: {len(inner_nets)} nets in the new cones, {len(pairs)} match an old net in simulation, '
+              f'{len(proven)} proved equal')
+        cells, reused = gather(equal)
 
     # Name the new cells and nets
     def cell_name(inst):
@@ -542,6 +647,7 @@ def main():
         'changed_ports': changed_ports,
         'structural_differences': structural,
         'reused_nets': len(reused),
+        'cells_with_structural_reuse_only': structural_cells,
         'added_cells': {cell_name(i): new.insts[i][0] for i in sorted(cells)},
         'base_cells': len(base.insts),
         'new_cells': len(new.insts),
