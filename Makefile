@@ -167,6 +167,23 @@ $(CHANGE_TIMING_DB): $(BUILD)/change_timing/inputs.sha256
 	  | tee $(@D)/second.log
 	$(written)
 
+# Record and comparison of the functional ECO
+# The report lists what the ECO added, removed, moved and routed again, its clock sinks, scan positions and
+# pin, and compares every net's wiring with release 1.1's. The comparison fails unless every difference of
+# the final netlist from release 1.1's lies inside the change.
+ECO_RECORDS := --change-edits $(BUILD)/change/edits.txt --change-scope $(BUILD)/change/scope.txt \
+  --timing-edits $(BUILD)/change_timing/first/edits.txt $(BUILD)/change_timing/edits.txt \
+  --timing-scope $(BUILD)/change_timing/scope.txt
+ECO_REPORT ?= $(BUILD)/final/eco_report.rst
+.PHONY: eco-report netlist-compare
+eco-report: $(FINAL_GDS)
+	python3 scripts/eco_report.py --base-def $(BASE_BUILD)/final/$(DESIGN).def --new-def $(BUILD)/final/$(DESIGN).def \
+	  $(ECO_RECORDS) --output $(ECO_REPORT)
+netlist-compare: $(FINAL_GDS)
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/netlist_compare.py $(BASE_BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).v $(ECO_RECORDS) \
+	  2>&1 | tee $(OWN_OUT)/netlist_compare.log
+
 # ECO on the routed layout
 # It mends the last hold and slew misses on the routed database with extracted parasitics. make ECO=0 takes the
 # final layout straight from the detailed route.
@@ -368,6 +385,7 @@ signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check power-check grid-check || status=1; \
+	if [ "$(START)" = release_1_1 ]; then $(MAKE) -k netlist-compare eco-report || status=1; fi; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	exit $$status
