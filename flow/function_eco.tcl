@@ -227,6 +227,30 @@ foreach item $new_ports {
   note pin $port $pin_layer [expr {$x / double($units)}] [expr {$y / double($units)}]
 }
 
+# Put a leaf buffer below each new clock gate, as below the old gates of the register file
+# Without it the gate's four flops were clocked 0.09 ns before every old clk_cfg sink; hung instead on the
+# clock of the old gate that drives its two flops directly, behind the tree's delay cell, they came 0.17 ns
+# after the latest. The buffer is the small one that most of the tree's leaves use.
+foreach inst $new_cells {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} { error "[$inst getName] drives nothing" }
+  set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]
+  set buffer [add_cell eco_clkbuf_$name sg13g2_buf_1]
+  set leaf [odb::dbNet_create $block eco_clknet_$name]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf
+  $gated setSigType CLOCK
+  $leaf setSigType CLOCK
+  note clock_buffer [$buffer getName] [$gated getName] [$leaf getName]
+}
+
 # Give the new cells first places at the mean of the pins that they connect to
 # New cells joined only to new cells follow them; the mean is taken ten times over.
 proc pin_place {iterm} {
@@ -317,20 +341,45 @@ proc clock_root {net} {
     set net [[$inst findITerm A] getNet]
   }
 }
-proc clock_leaves {port} {
+# A flop takes a leaf that drives flops alone, as the ungated registers' leaves do. A new clock gate gets a
+# leaf buffer below it (see below) and takes the leaf of the old gates that have buffers below them, so that
+# its flops arrive with theirs.
+proc drives_buffered_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} { return 1 }
+    }
+  }
+  return 0
+}
+proc clock_leaves {port kind} {
   set leaves {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set sinks 0
+    set flops 0
+    set gates 0
+    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_sdf* $master] || [string match sg13g2_slgcp* $master]} { incr sinks }
+      if {[string match sg13g2_sdf* $master]} {
+        incr flops
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        incr gates
+      } else {
+        incr others
+      }
     }
-    if {$sinks == 0} continue
+    if {$kind eq "flop" && ($flops == 0 || $gates > 0 || $others > 0)} continue
+    if {$kind eq "gate" && ![drives_buffered_gate $net]} continue
     set driver [net_driver $net]
     if {$driver eq "" || [string match *dbBTerm* $driver]} continue
-    if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    if {![regexp {^sg13g2_(buf|dlygate\w*)_} [[[$driver getInst] getMaster] getName]]} continue
     set root [clock_root $net]
     if {$root eq "" || ![string match *dbBTerm* $root] || [$root getName] ne $port} continue
     lappend leaves $net
@@ -375,9 +424,10 @@ foreach item $port_pins {
   lassign [$inst getLocation] x y
   set pin [[$iterm getMTerm] getName]
   if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($pin eq "CLK")} {
-    if {![dict exists $leaves $port]} { dict set leaves $port [clock_leaves $port] }
+    set kind [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "gate" : "flop"}]
+    if {![dict exists $leaves $port,$kind]} { dict set leaves $port,$kind [clock_leaves $port $kind] }
     set best ""
-    foreach net [dict get $leaves $port] {
+    foreach net [dict get $leaves $port,$kind] {
       set sinks [llength [lmap i [$net getITerms] { if {![$i isInputSignal]} continue; set i }]]
       if {$sinks >= 8} continue
       set distance [nearest_load $net $x $y $inst]

@@ -78,6 +78,7 @@ except = [
   "u_cfg_regs.bist_done_last$_DFF_PP0_", "u_cfg_regs.bist_end$_DFFE_PP0P_", "u_cfg_regs.cfg_irq$_DFF_PP0_",
   "u_cfg_regs.irq_enable[0]$_DFF_PP0_", "u_cfg_regs.irq_enable[1]$_DFF_PP0_", "u_cfg_regs.irq_enable[2]$_DFF_PP0_",
   "u_cfg_regs.irq_enable[3]$_DFF_PP0_", "u_cfg_regs.u_irq_enable_gate.u_gate",
+  "eco_clkbuf_u_cfg_regs_u_irq_enable_gate_u_gate",
   "cfg_irq", "scan_en",
 ]
-reason = "the ECO adds the interrupt: placement loses the 20 cells of the old read-data cones of cfg_rdata bits 0, 1, 2 and 7 (19 gates and a fan-out buffer), which the new cones replace and which then drive nothing; the clock tree gains the seven new flops and the IRQ_ENABLE clock gate as sinks, on existing clk_cfg leaves; pins gain cfg_irq; in the pin order cfg_irq takes a free place on the south edge between clk_cfg and scan_en, so scan_en, which does not move, now follows cfg_irq"
+reason = "the ECO adds the interrupt: placement loses the 20 cells of the old read-data cones of cfg_rdata bits 0, 1, 2 and 7 (19 gates and a fan-out buffer), which the new cones replace and which then drive nothing; the clock tree gains the seven new flops and the IRQ_ENABLE clock gate as sinks, on existing clk_cfg leaves, and a leaf buffer below the new gate, as the register file's old gates have; pins gain cfg_irq; in the pin order cfg_irq takes a free place on the south edge between clk_cfg and scan_en, so scan_en, which does not move, now follows cfg_irq"
