@@ -22,6 +22,7 @@ CHANGE_FIELDS = {
     "rerouted": (2,),
     "moved_or_resized": (8,),
     "moved_load": (3,),
+    "clock_buffer": (3,),
 }
 
 # Fields after the kind, by kind, in a timing pass's edits
@@ -107,6 +108,7 @@ class Records:
         self.removed_fill = {}       # cell: (master, x, y)
         self.moved_or_resized = {}   # cell: ((x, y, master), (x, y, master)), database units
         self.moved_loads = []        # dict(cell, pin, old net, new net)
+        self.clock_buffers = []      # dict(cell, gated net, leaf net): leaf buffers put below new clock gates
         self.rerouted = {}           # net: list of (stage, how)
         self.timing_added = {}       # cell: (master, x, y, stage)
         self.resized = {}            # cell: list of (old, new, stage)
@@ -203,6 +205,9 @@ class Records:
                 cell, pin = load.rsplit("/", 1)
                 self.moved_loads.append({"cell": cell, "pin": pin, "old": plain_name(fields[2], where),
                                          "new": plain_name(fields[3], where)})
+            elif kind == "clock_buffer":
+                self.clock_buffers.append({"cell": plain_name(fields[1], where), "gated": plain_name(fields[2], where),
+                                           "leaf": plain_name(fields[3], where)})
             elif kind == "moved_or_resized":
                 if fields[5] != "->":
                     raise RecordError(f"{where}: moved_or_resized is not 'CELL X Y MASTER -> X Y MASTER'")

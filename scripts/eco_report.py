@@ -586,6 +586,11 @@ def main():
             for (cell, net), entry in sinks.items()]
     lines += table(["cell", "clock leaf", "distance (um)", "behind", "in the layout"], rows) if rows \
         else ["None.", ""]
+    if records.clock_buffers:
+        lines += ["A leaf buffer went below each new clock gate, between the gate's output and its flops:", ""]
+        lines += table(["buffer", "gate's output net", "leaf net", "in the layout"],
+                       [[literal(entry["cell"]), literal(entry["gated"]), literal(entry["leaf"]),
+                         "yes" if entry["cell"] in new_cells else "**no**"] for entry in records.clock_buffers])
 
     lines += heading("Scan chain positions")
     lines += ["Each new flop went into its chain after the listed flop, in the order of the records, so a later flop",
