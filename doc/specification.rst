@@ -1076,13 +1076,19 @@ changes into that routed database:
    2 and 7) are changed. The new registers, the new clock gate and the new
    port are added.
 #. The new cones are copied from the new synthesis down to registers, ports
-   and old nets whose cones have the same structure, which are used again.
+   and old nets that are used again: those whose cones have the same
+   structure, and those that 2,048 random patterns show equal in function and
+   a second SAT run proves so. That takes the new cones from 77 gates to 43.
 #. ``flow/function_eco.tcl`` adds the cells and the ``cfg_irq`` pin (in a
-   free place on the south edge, no old pin moved), joins clock pins to the
-   nearest ``clk_cfg`` leaf with room for a sink and without a gate between,
-   puts the new flops into chain 7, removes the cells that then drive
-   nothing, legalizes the new cells with every old cell locked, and routes
-   again only the nets whose connections changed.
+   free place on the south edge, no old pin moved). An ungated flop's clock
+   pin joins the nearest ``clk_cfg`` leaf that drives flops alone and has room
+   for a sink; the new clock gate joins the leaf of the register file's old
+   gates and drives its four flops through a small leaf buffer, as those gates
+   drive theirs through buffers. A new load that would take an old net past
+   the fan-out limit of eight moves to an equal net behind a buffer with room.
+   The stage puts the new flops into chain 7, removes the cells that then
+   drive nothing, legalizes the new cells with every old cell locked, and
+   routes again only the nets whose connections changed.
 #. ``flow/function_eco_timing.tcl`` repairs fan-out, setup and hold as the
    timing ECO stage does, but with every cell and net outside the ECO held,
    twice.
