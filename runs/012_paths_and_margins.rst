@@ -91,6 +91,17 @@ at +1.35 ns; hold +0.078 ns at scan links between registers on different gated
 branches; ``scan_shift`` setup +4.471 ns at the same crossing bound. Those
 figures equalled sign-off's for that layout in the same way.
 
+Release 1.2
+===========
+
+The tables below were written again by ``make paths`` and ``make
+paths-record`` on release 1.2's layout (commit ``bc0b0bd``, run 017), the
+functional ECO on release 1.1's layout, with that release run's parasitics.
+The text above them describes release 1.0's paths. On release 1.2 the worst
+functional setup path is that of release 1.1 (+0.667 ns), and the worst
+scan-shift setup path is the crossing from ``u_cfg_bridge.response_error`` to
+``u_cfg_regs.cfg_rdata[17]`` under its 8.474 ns bound (+4.303 ns).
+
 Tables
 ======
 
@@ -100,7 +111,7 @@ Tables
    (make paths) and from sign-off's report of the same layout. Do not edit: make paths-record
    writes it again.
 
-Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``fa94dad0f789``, timed with sign-off's
+Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``f397250aedb4``, timed with sign-off's
 parasitics, one corner in each session.
 
 .. list-table:: Worst slack, path report against sign-off (ns, difference in ps)
@@ -114,33 +125,33 @@ parasitics, one corner in each session.
      - Difference
    * - ``func_full``
      - setup, slow
-     - +0.629866
-     - +0.629866
+     - +0.667393
+     - +0.667393
      - +0.000
    * - ``func_full``
      - hold, fast
-     - +0.099821
-     - +0.099821
+     - +0.062772
+     - +0.062772
      - +0.000
    * - ``func_binned``
      - setup, slow
-     - +0.629866
-     - +0.629866
+     - +0.865382
+     - +0.865382
      - +0.000
    * - ``func_binned``
      - hold, fast
-     - +0.099821
-     - +0.099821
+     - +0.062772
+     - +0.062772
      - +0.000
    * - ``scan_shift``
      - setup, slow
-     - +4.520930
-     - +4.520930
+     - +4.303279
+     - +4.303279
      - +0.000
    * - ``scan_shift``
      - hold, fast
-     - +0.099821
-     - +0.099821
+     - +0.077050
+     - +0.077050
      - +0.000
 
 .. list-table:: Worst slack of each kind of path (ns)
@@ -153,96 +164,96 @@ parasitics, one corner in each session.
      - Hold, fast corner
    * - ``func_full``
      - memory read data
-     - +0.767 at ``u_line_store.u_line5.rdata[58]$_DFF_P_/D``
-     - +1.758 at ``u_map_store.u_map1.rdata[16]$_DFF_P_/D``
+     - +0.955 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
+     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
    * - ``func_full``
      - memory inputs
-     - +4.511 at ``u_map_store.u_map0.u_macro/A_MEN``
-     - +0.114 at ``u_line_store.u_line2.u_macro/A_MEN``
+     - +4.874 at ``u_line_store.u_line2.u_macro/A_MEN``
+     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
    * - ``func_full``
      - clock gate enables
-     - +1.181 at ``u_map_store.g_bank[1].u_request_gate.u_gate/GATE``
-     - +0.229 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +1.529 at ``u_frame_timer.u_active_gate.u_gate/GATE``
+     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_full``
      - input ports
-     - +1.181 at ``u_map_store.g_bank[1].u_request_gate.u_gate/GATE``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +1.402 at ``u_line_store.g_channel[1].channel_ren_q[1]$_DFF_P_/D``
+     - +0.078 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
    * - ``func_full``
      - output ports
-     - +1.890 at ``scan_out[0]``
-     - +0.158 at ``cfg_ack``
+     - +2.623 at ``scan_out[5]``
+     - +0.165 at ``cfg_rdata[11]``
    * - ``func_full``
      - captured by clk_pix
-     - +0.630 at ``u_lane1.u_interp.stage1_bayer[6][0][11]$_DFF_P_/D``
-     - +0.101 at ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
+     - +0.667 at ``u_lane0.u_interp.stage1_cluster[3][2][11]$_DFF_P_/D``
+     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
    * - ``func_full``
      - captured by clk_cfg
-     - +4.582 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +4.424 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
+     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
    * - ``func_full``
      - asynchronous resets
-     - +4.658 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
-     - +0.287 at ``u_cfg_bridge.command_data[4]$_DFF_PP0_/RESET_B``
+     - +5.412 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
+     - +0.280 at ``u_cfg_regs.cfg_irq$_DFF_PP0_/RESET_B``
    * - ``func_binned``
      - memory read data
-     - +0.767 at ``u_line_store.u_line5.rdata[58]$_DFF_P_/D``
-     - +1.758 at ``u_map_store.u_map1.rdata[16]$_DFF_P_/D``
+     - +0.955 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
+     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
    * - ``func_binned``
      - memory inputs
-     - +4.511 at ``u_map_store.u_map0.u_macro/A_MEN``
-     - +0.114 at ``u_line_store.u_line2.u_macro/A_MEN``
+     - +4.874 at ``u_line_store.u_line2.u_macro/A_MEN``
+     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
    * - ``func_binned``
      - clock gate enables
-     - +1.181 at ``u_map_store.g_bank[1].u_request_gate.u_gate/GATE``
-     - +0.229 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +1.527 at ``u_frame_timer.u_active_gate.u_gate/GATE``
+     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_binned``
      - input ports
-     - +1.181 at ``u_map_store.g_bank[1].u_request_gate.u_gate/GATE``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +1.401 at ``u_line_store.g_channel[1].channel_ren_q[1]$_DFF_P_/D``
+     - +0.079 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
    * - ``func_binned``
      - output ports
-     - +1.889 at ``scan_out[0]``
-     - +0.158 at ``cfg_ack``
+     - +2.625 at ``scan_out[5]``
+     - +0.165 at ``cfg_rdata[11]``
    * - ``func_binned``
      - captured by clk_pix
-     - +0.630 at ``u_lane1.u_interp.stage1_bayer[6][0][11]$_DFF_P_/D``
-     - +0.101 at ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
+     - +0.865 at ``u_lane0.u_interp.stage1_bayer[6][1][9]$_DFF_P_/D``
+     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
    * - ``func_binned``
      - captured by clk_cfg
-     - +4.582 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +4.424 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
+     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
    * - ``func_binned``
      - asynchronous resets
-     - +4.658 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
-     - +0.287 at ``u_cfg_bridge.command_data[4]$_DFF_PP0_/RESET_B``
+     - +5.412 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
+     - +0.280 at ``u_cfg_regs.cfg_irq$_DFF_PP0_/RESET_B``
    * - ``scan_shift``
      - memory read data
-     - +32.293 at ``u_line_store.u_line5.rdata[58]$_DFF_P_/D``
-     - +1.758 at ``u_map_store.u_map1.rdata[16]$_DFF_P_/D``
+     - +32.481 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
+     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
    * - ``scan_shift``
      - memory inputs
      - no check in this mode
      - no check in this mode
    * - ``scan_shift``
      - clock gate enables
-     - +26.722 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
-     - +0.229 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +26.657 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
+     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``scan_shift``
      - input ports
-     - +7.564 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +7.574 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
+     - +0.078 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
    * - ``scan_shift``
      - output ports
-     - +20.806 at ``scan_out[0]``
-     - +0.158 at ``cfg_ack``
+     - +21.539 at ``scan_out[5]``
+     - +0.165 at ``cfg_rdata[11]``
    * - ``scan_shift``
      - captured by clk_pix
-     - +20.806 at ``scan_out[0]``
-     - +0.101 at ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
+     - +21.283 at ``u_window.g_row[3].g_kept.row_q[129]$_DFF_P_/SCD``
+     - +0.077 at ``u_lane0.u_interp.stage4_centre[1]$_DFF_P_/D``
    * - ``scan_shift``
      - captured by clk_cfg
-     - +22.402 at ``scan_out[7]``
-     - +0.100 at ``u_cfg_regs.bank$_DFF_PP0_/D``
+     - +22.634 at ``scan_out[7]``
+     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
 
 .. list-table:: ``func_full``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -253,29 +264,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.630
-     - ``u_window.g_row[2].g_kept.row_q[67]$_DFF_P_`` to ``u_lane1.u_interp.stage1_bayer[6][0][11]$_DFF_P_/D``
-     - | launch clock 2.149, clock to output 0.571 (sg13g2_sdfrbpq_2)
-       | 21 cells 6.250, wires 0.062
-       | capture clock 1.926, setup time 0.557, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.463 (slack +1.092 without them)
-       | slowest cell _44265_/Y (sg13g2_nand3_1) 1.082 ns into 54.5 fF
+     - +0.667
+     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[3][2][11]$_DFF_P_/D``
+     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
+       | 24 cells 6.049, wires 0.053
+       | capture clock 1.964, setup time 0.502, uncertainty 0.250, CRPR credit 0.069
+       | derates change slack by -0.468 (slack +1.135 without them)
+       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
    * - 2
-     - +0.767
-     - ``u_line_store.u_line5.u_macro`` to ``u_line_store.u_line5.rdata[58]$_DFF_P_/D``
-     - | launch clock 2.152, memory access 6.839 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.133, wires 0.007
-       | capture clock 1.921, setup time 0.315, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.467 (slack +1.234 without them)
-       | slowest cell max_cap2768/X (sg13g2_buf_8) 0.133 ns into 28.4 fF
+     - +0.773
+     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[0][2][11]$_DFF_P_/D``
+     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
+       | 24 cells 5.958, wires 0.049
+       | capture clock 1.956, setup time 0.483, uncertainty 0.250, CRPR credit 0.069
+       | derates change slack by -0.463 (slack +1.236 without them)
+       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
    * - 3
-     - +0.771
-     - ``u_line_store.u_line5.u_macro`` to ``u_line_store.u_line5.rdata[63]$_DFF_P_/D``
-     - | launch clock 2.152, memory access 6.833 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.133, wires 0.008
-       | capture clock 1.921, setup time 0.316, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.467 (slack +1.238 without them)
-       | slowest cell max_cap2771/X (sg13g2_buf_8) 0.133 ns into 32.4 fF
+     - +0.786
+     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[1][2][11]$_DFF_P_/D``
+     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
+       | 24 cells 5.967, wires 0.051
+       | capture clock 1.977, setup time 0.481, uncertainty 0.250, CRPR credit 0.069
+       | derates change slack by -0.464 (slack +1.251 without them)
+       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
 
 .. list-table:: ``func_full``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -286,29 +297,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.100
-     - ``cfg_wdata[0]`` to ``u_cfg_regs.bank$_DFF_PP0_/D``
-     - | launch clock 0.303, input delay 0.003 (port)
-       | 1 cell 0.086, wires 0.005
-       | capture clock 0.353, hold time -0.106, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.138 without them)
-       | slowest cell input14/X (sg13g2_buf_1) 0.086 ns into 37.0 fF
+     - +0.063
+     - ``u_line_store.g_channel[0].channel_address_q[6]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - | launch clock 0.873, clock to output 0.257 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.117, wires 0.018
+       | capture clock 0.879, hold time 0.298, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.084 (slack +0.147 without them)
+       | slowest cell load_slew2846/X (sg13g2_buf_2) 0.117 ns into 31.7 fF
    * - 2
-     - +0.101
-     - ``scan_in[5]`` to ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 1 cell 0.126, wires 0.015
-       | capture clock 0.951, hold time -0.117, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.097 (slack +0.198 without them)
-       | slowest cell input82/X (sg13g2_buf_1) 0.126 ns into 71.1 fF
+     - +0.070
+     - ``u_line_store.g_channel[1].channel_ren_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_MEN``
+     - | launch clock 0.843, clock to output 0.147 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.101, wires 0.002
+       | capture clock 0.856, hold time 0.140, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.074 (slack +0.144 without them)
+       | slowest cell _26081_/Y (sg13g2_nor2_1) 0.054 ns into 7.3 fF
    * - 3
-     - +0.102
-     - ``cfg_addr[5]`` to ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
-     - | launch clock 0.303, input delay 0.002 (port)
-       | 1 cell 0.090, wires 0.005
-       | capture clock 0.358, hold time -0.109, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.140 without them)
-       | slowest cell input8/X (sg13g2_buf_1) 0.090 ns into 40.8 fF
+     - +0.075
+     - ``u_line_store.g_channel[0].high_q[31]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_DIN[63]``
+     - | launch clock 0.892, clock to output 0.137 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.306, wires 0.003
+       | capture clock 0.879, hold time 0.359, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.088 (slack +0.163 without them)
+       | slowest cell hold11028/X (sg13g2_dlygate4sd3_1) 0.240 ns into 4.0 fF
 
 .. list-table:: ``func_binned``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -319,29 +330,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.630
-     - ``u_window.g_row[2].g_kept.row_q[67]$_DFF_P_`` to ``u_lane1.u_interp.stage1_bayer[6][0][11]$_DFF_P_/D``
-     - | launch clock 2.149, clock to output 0.571 (sg13g2_sdfrbpq_2)
-       | 21 cells 6.250, wires 0.062
-       | capture clock 1.926, setup time 0.557, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.463 (slack +1.092 without them)
-       | slowest cell _44265_/Y (sg13g2_nand3_1) 1.082 ns into 54.5 fF
+     - +0.865
+     - ``u_window.g_row[2].g_kept.row_q[48]$_DFF_P_`` to ``u_lane0.u_interp.stage1_bayer[6][1][9]$_DFF_P_/D``
+     - | launch clock 2.318, clock to output 0.535 (sg13g2_sdfrbpq_2)
+       | 21 cells 6.211, wires 0.043
+       | capture clock 2.068, setup time 0.387, uncertainty 0.250, CRPR credit 0.069
+       | derates change slack by -0.474 (slack +1.339 without them)
+       | slowest cell _36531_/Y (sg13g2_a221oi_1) 1.296 ns into 70.5 fF
    * - 2
-     - +0.767
-     - ``u_line_store.u_line5.u_macro`` to ``u_line_store.u_line5.rdata[58]$_DFF_P_/D``
-     - | launch clock 2.152, memory access 6.839 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.133, wires 0.007
-       | capture clock 1.921, setup time 0.315, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.467 (slack +1.234 without them)
-       | slowest cell max_cap2768/X (sg13g2_buf_8) 0.133 ns into 28.4 fF
+     - +0.949
+     - ``u_window.g_row[3].g_kept.row_q[97]$_DFF_P_`` to ``u_lane1.u_interp.stage1_bayer[0][1][8]$_DFF_P_/D``
+     - | launch clock 2.273, clock to output 0.390 (sg13g2_sdfrbpq_1)
+       | 21 cells 6.115, wires 0.127
+       | capture clock 2.040, setup time 0.478, uncertainty 0.250, CRPR credit 0.069
+       | derates change slack by -0.463 (slack +1.412 without them)
+       | slowest cell _41539_/Y (sg13g2_o21ai_1) 1.498 ns into 119.3 fF
    * - 3
-     - +0.771
-     - ``u_line_store.u_line5.u_macro`` to ``u_line_store.u_line5.rdata[63]$_DFF_P_/D``
-     - | launch clock 2.152, memory access 6.833 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.133, wires 0.008
-       | capture clock 1.921, setup time 0.316, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.467 (slack +1.238 without them)
-       | slowest cell max_cap2771/X (sg13g2_buf_8) 0.133 ns into 32.4 fF
+     - +0.955
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
+     - | launch clock 2.031, memory access 6.810 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.126, wires 0.005
+       | capture clock 1.966, setup time 0.314, uncertainty 0.250, CRPR credit 0.051
+       | derates change slack by -0.480 (slack +1.435 without them)
+       | slowest cell rebuffer10357/Y (sg13g2_inv_4) 0.068 ns into 33.3 fF
 
 .. list-table:: ``func_binned``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -352,29 +363,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.100
-     - ``cfg_wdata[0]`` to ``u_cfg_regs.bank$_DFF_PP0_/D``
-     - | launch clock 0.303, input delay 0.003 (port)
-       | 1 cell 0.086, wires 0.005
-       | capture clock 0.353, hold time -0.106, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.138 without them)
-       | slowest cell input14/X (sg13g2_buf_1) 0.086 ns into 37.0 fF
+     - +0.063
+     - ``u_line_store.g_channel[0].channel_address_q[6]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - | launch clock 0.873, clock to output 0.257 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.117, wires 0.018
+       | capture clock 0.879, hold time 0.298, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.084 (slack +0.147 without them)
+       | slowest cell load_slew2846/X (sg13g2_buf_2) 0.117 ns into 31.7 fF
    * - 2
-     - +0.101
-     - ``scan_in[5]`` to ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 1 cell 0.126, wires 0.015
-       | capture clock 0.951, hold time -0.117, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.097 (slack +0.198 without them)
-       | slowest cell input82/X (sg13g2_buf_1) 0.126 ns into 71.1 fF
+     - +0.070
+     - ``u_line_store.g_channel[1].channel_ren_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_MEN``
+     - | launch clock 0.843, clock to output 0.147 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.101, wires 0.002
+       | capture clock 0.856, hold time 0.140, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.074 (slack +0.144 without them)
+       | slowest cell _26081_/Y (sg13g2_nor2_1) 0.054 ns into 7.3 fF
    * - 3
-     - +0.102
-     - ``cfg_addr[5]`` to ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
-     - | launch clock 0.303, input delay 0.002 (port)
-       | 1 cell 0.090, wires 0.005
-       | capture clock 0.358, hold time -0.109, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.140 without them)
-       | slowest cell input8/X (sg13g2_buf_1) 0.090 ns into 40.8 fF
+     - +0.075
+     - ``u_line_store.g_channel[0].high_q[31]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_DIN[63]``
+     - | launch clock 0.892, clock to output 0.137 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.306, wires 0.003
+       | capture clock 0.879, hold time 0.359, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.088 (slack +0.163 without them)
+       | slowest cell hold11028/X (sg13g2_dlygate4sd3_1) 0.240 ns into 4.0 fF
 
 .. list-table:: ``scan_shift``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -385,29 +396,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +4.521
+     - +4.303
      - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.449 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.128, wires 0.022
+     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
+       | 10 cells 3.295, wires 0.028
        | capture clock not counted, setup time 0.355, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.171 (slack +4.692 without them)
-       | slowest cell _26446_/Y (sg13g2_a22oi_1) 0.509 ns into 50.4 fF
+       | derates change slack by -0.182 (slack +4.485 without them)
+       | slowest cell _26446_/Y (sg13g2_a22oi_1) 0.542 ns into 55.1 fF
    * - 2
-     - +4.553
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[23]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.449 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.058, wires 0.021
-       | capture clock not counted, setup time 0.394, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.168 (slack +4.721 without them)
-       | slowest cell _26359_/Y (sg13g2_nand2_1) 0.433 ns into 30.2 fF
+     - +4.359
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
+       | 10 cells 3.246, wires 0.023
+       | capture clock not counted, setup time 0.354, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.179 (slack +4.539 without them)
+       | slowest cell _26453_/Y (sg13g2_a22oi_1) 0.488 ns into 49.9 fF
    * - 3
-     - +4.564
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[21]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.449 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.086, wires 0.021
-       | capture clock not counted, setup time 0.355, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.169 (slack +4.734 without them)
-       | slowest cell _26442_/Y (sg13g2_a22oi_1) 0.452 ns into 45.1 fF
+     - +4.361
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[25]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
+       | 10 cells 3.248, wires 0.023
+       | capture clock not counted, setup time 0.350, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.179 (slack +4.540 without them)
+       | slowest cell _26463_/Y (sg13g2_a22oi_1) 0.517 ns into 54.2 fF
 
 .. list-table:: ``scan_shift``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -418,29 +429,28 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.100
-     - ``cfg_wdata[0]`` to ``u_cfg_regs.bank$_DFF_PP0_/D``
-     - | launch clock 0.303, input delay 0.003 (port)
-       | 1 cell 0.086, wires 0.005
-       | capture clock 0.353, hold time -0.106, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.138 without them)
-       | slowest cell input14/X (sg13g2_buf_1) 0.086 ns into 37.0 fF
+     - +0.077
+     - ``u_lane0.u_interp.stage3_centre[1]$_DFF_P_`` to ``u_lane0.u_interp.stage4_centre[1]$_DFF_P_/D``
+     - | launch clock 0.858, clock to output 0.139 (sg13g2_sdfrbpq_1)
+       | 0 cells 0.000, wires 0.000
+       | capture clock 0.986, hold time -0.091, uncertainty 0.050, CRPR credit 0.025
+       | derates change slack by -0.075 (slack +0.152 without them)
    * - 2
-     - +0.101
-     - ``scan_in[5]`` to ``u_lane1.u_gradient.gradient[0][2]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 1 cell 0.126, wires 0.015
-       | capture clock 0.951, hold time -0.117, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.097 (slack +0.198 without them)
-       | slowest cell input82/X (sg13g2_buf_1) 0.126 ns into 71.1 fF
+     - +0.078
+     - ``s_axis_tdata[16]`` to ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
+     - | launch clock 0.882, input delay 0.002 (port)
+       | 1 cell 0.137, wires 0.002
+       | capture clock 0.999, hold time -0.104, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.101 (slack +0.180 without them)
+       | slowest cell input56/X (sg13g2_dlygate4sd2_1) 0.137 ns into 16.5 fF
    * - 3
-     - +0.102
-     - ``cfg_addr[5]`` to ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
-     - | launch clock 0.303, input delay 0.002 (port)
-       | 1 cell 0.090, wires 0.005
-       | capture clock 0.358, hold time -0.109, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.038 (slack +0.140 without them)
-       | slowest cell input8/X (sg13g2_buf_1) 0.090 ns into 40.8 fF
+     - +0.079
+     - ``s_axis_tdata[4]`` to ``u_frame_timer.beat_pixels[4]$_DFF_P_/D``
+     - | launch clock 0.882, input delay 0.002 (port)
+       | 1 cell 0.150, wires 0.002
+       | capture clock 1.002, hold time -0.095, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.102 (slack +0.181 without them)
+       | slowest cell input67/X (sg13g2_dlygate4sd2_1) 0.150 ns into 18.5 fF
 
 .. generated path tables end
 

@@ -187,3 +187,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 687,373
+   * - 016, the interrupt bench on release 1.1's RTL (``7dbe962``), fails as it should
+     - testbench only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - 017, release 1.2 from a clean checkout (``bc0b0bd``), functional ECO on release 1.1, SIGNOFF PASS
+     - GDS, whole sign-off with record and release bars, frozen against release 1.1, own checks, netlist comparison, ECO report, hand-off views
+     - +0.667
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 688,086

@@ -5,16 +5,16 @@ rana_dms,bench_full_load_end_ns,291675
 rana_dms,bench_full_load_start_ns,13346.1
 rana_dms,bench_latency_beyond_four_lines,11
 rana_dms,bench_mpixel_per_s,236
-rana_dms,cell_area_um2,687373
+rana_dms,cell_area_um2,688086
 rana_dms,core_area_um2,3.71698e+06
 rana_dms,die_area_um2,3.87416e+06
-rana_dms,excepted_endpoints,618
+rana_dms,excepted_endpoints,624
 rana_dms,exceptions,14
 rana_dms,hold_slack_ns,0.062772
 rana_dms,max_delays_ns,8.474
 rana_dms,period_ns,8.474
-rana_dms,power_mw,69.7404
+rana_dms,power_mw,69.7502
 rana_dms,setup_slack_ns,0.667393
-rana_dms,synth_cells,31539
-rana_dms,timed_endpoints,37786
-rana_dms,wire_length_um,3.32202e+06
+rana_dms,synth_cells,31253
+rana_dms,timed_endpoints,37848
+rana_dms,wire_length_um,3.32584e+06

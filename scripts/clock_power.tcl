@@ -23,7 +23,8 @@ close $liberty
 # Find a tree cell's class from the name that the clock stage gave it
 # The patterns are tried in order. The balance cells carry the name of the pin that they delay, so they
 # come before the structure's own names, and the gates are known by their cell. Each class belongs to
-# one clock, but for the gates and the branch balance cells, which both trees have.
+# one clock, but for the gates and the branch balance cells, which both trees have. Release 1.2's functional
+# ECO put a leaf buffer below its new clock gate, which counts with the configuration clock's tree.
 set classes {
   gates              {both  {}}
   gate_balance       {clk_pix {clock_gate_balance*}}
@@ -36,7 +37,7 @@ set classes {
   hubs               {clk_pix {clock_hub*}}
   group_drivers      {clk_pix {clock_group*}}
   leaves             {clk_pix {clock_leaf*}}
-  configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout*}}
+  configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout* eco_clkbuf_*}}
 }
 proc cell_class {inst clock} {
   set name [$inst getName]

@@ -21,19 +21,19 @@ DEF has release 1.1's checksum, and takes the new RTL's changed cones into it:
 55 cells added, 20 removed, no old cell moved or resized, the `cfg_irq` pin in
 a free place on the south edge, every old pin where it was (the specification,
 section "Release 1.2: functional ECO"). The release is the layout of commit
-`6e0b6dd`, built from a clean checkout with an empty build folder: `make signoff
+`bc0b0bd`, built from a clean checkout with an empty build folder: `make signoff
 SIGNOFF_FLAGS=--record` ran the flow, the whole `signoff run` with `--record`,
 which ended in **SIGNOFF PASS** (30 checks passed, the frozen check against the
 rebuilt release 1.1 layout among them), every own check and the hand-off views,
 each read back; `signoff run --release` then gave **SIGNOFF PASS** with the
-release bars. The run record is `runs/017_release_1_2.rst`, with the ECO report
+release bars (31 checks passed). The run record is `runs/017_release_1_2.rst`, with the ECO report
 `runs/017_eco_report.rst`; later commits change only records and documents.
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
 | 1.0 | `18312a8` | First release: flow to GDS, sign-off, own checks and hand-off views (run 013) | |
 | 1.1 | `5150175` | Leaves sized for slew, hub drivers, memories clocked 0.3 ns early, scan chains ordered by the clock tree, hold repaired only where it misses, ECO timed with sign-off's corner scaling and run twice (run 014) | hold buffers 2,070 to 811; clock power 12.4 to 9.9 mW; utilization 53.91 to 53.46%; setup +0.630 to +0.667 ns; hold +0.100 to +0.063 ns; skew over every sink 0.274 to 0.457 ns; clock slew 100 to 136 ps |
-| 1.2 | `6e0b6dd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
+| 1.2 | `bc0b0bd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
 
 Release 1.1 and release 1.0 still build from their commits. Clone the project
 into a new folder, check out `5150175` (or `18312a8`), make `build/` an empty
