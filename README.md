@@ -27,7 +27,9 @@ which ended in **SIGNOFF PASS** (30 checks passed, the frozen check against the
 rebuilt release 1.1 layout among them), every own check and the hand-off views,
 each read back; `signoff run --release` then gave **SIGNOFF PASS** with the
 release bars (31 checks passed). The run record is `runs/017_release_1_2.rst`, with the ECO report
-`runs/017_eco_report.rst`; later commits change only records and documents.
+`runs/017_eco_report.rst`; later commits change only records, documents and
+the clock power table's generator, which now counts the ECO's leaf buffer with
+the configuration clock's tree.
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
