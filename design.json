@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_pix",
-      "period_ns": 8.474,
-      "target_ns": 8.474
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "clk_cfg",

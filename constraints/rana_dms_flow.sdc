@@ -3,7 +3,8 @@
 # Time the functional clocks with the test controls free
 # With scan_en and scan_mode under no case analysis, repair sees the functional paths and the shift paths
 # together. The sign-off modes then hold each control by case analysis.
-set pixel_period 8.474
+# Pixel clock of the 130 MHz speed grade, as in the functional modes
+set pixel_period 7.692
 set config_period 20.0
 source constraints/rana_dms_clocks.sdc
 source constraints/rana_dms_ports.sdc

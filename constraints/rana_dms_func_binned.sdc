@@ -1,6 +1,7 @@
 # Functional mode, binned
 
-set pixel_period 8.474
+# Pixel clock of the 130 MHz speed grade; the configuration clock stays at 50 MHz
+set pixel_period 7.692
 set config_period 20.0
 source constraints/rana_dms_clocks.sdc
 

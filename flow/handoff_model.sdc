@@ -1,6 +1,6 @@
 # Constraints of the block's timing model
 
-set pixel_period 8.474
+set pixel_period 7.692
 set config_period 20.0
 source constraints/rana_dms_clocks.sdc
 

@@ -8,7 +8,9 @@ import subprocess
 import sys
 import time
 
-PERIOD_NS = 8.474
+# The pixel clock's period, from design.json, which every run of the bench is given
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as design_file:
+    PERIOD_NS = float(json.load(design_file)["clocks"][0]["period_ns"])
 CYCLE_LIMIT = 50000
 SHARE_LIMITS = {"blanking": 15.0, "binned": 35.0}
 RUNS = ("workload", "blanking", "binned")
@@ -47,7 +49,7 @@ def write_file_list(path, netlist):
 
 def simulate(log, file_list, plusargs):
     started = time.time()
-    status = subprocess.call(["tools/power_sim.sh", log, file_list] + plusargs)
+    status = subprocess.call(["tools/power_sim.sh", log, file_list, f"+period_ns={PERIOD_NS}"] + plusargs)
     note(f"{os.path.basename(log)} took {time.time() - started:.0f} s")
     require_file(log, "simulation log")
     return status, open(log, errors="replace").read()

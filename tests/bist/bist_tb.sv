@@ -4,7 +4,8 @@
 
 module bist_tb;
 
-  localparam real PIX_PERIOD_NS = 8.474;
+  // The pixel clock's period comes from design.json through +period_ns, as in every run of the bench
+  real         pix_period_ns;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
   localparam int MEMORIES = 10;
@@ -34,7 +35,11 @@ module bist_tb;
   int          pixel_cycle;
   int          failures;
 
-  always #(PIX_PERIOD_NS / 2) clk_pix = ~clk_pix;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period_ns) || pix_period_ns <= 0.0)
+      $fatal(1, "no +period_ns given for the pixel clock");
+    forever #(pix_period_ns / 2) clk_pix = ~clk_pix;
+  end
   always #(CFG_PERIOD_NS / 2) clk_cfg = ~clk_cfg;
   always @(posedge clk_pix) pixel_cycle++;
 

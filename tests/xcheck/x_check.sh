@@ -9,6 +9,9 @@ if [[ -z "${SIMULATE:-}" ]]; then
   echo "x check: SIMULATE names no simulator"
   exit 1
 fi
+
+# The pixel clock's period, as every run of the bench takes it
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 for file in "$NETLIST" $MODELS $RTL "${bench[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "x check: $file is missing"
@@ -26,7 +29,7 @@ check() {
   local log="$OUT/$name.log"
   realpath $MODELS "$@" "${bench[@]}" > "$list"
   echo "x check: simulating the $name"
-  $SIMULATE -f "$list" --top xcheck_tb 2>&1 | tee "$log"
+  $SIMULATE -f "$list" --top xcheck_tb +period_ns=$period 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]] && grep -qx "x check: PASS" "$log"; then
     echo "x check: $name PASS"
