@@ -58,7 +58,8 @@ LAYOUT_SOURCES := flow/setup.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 floorplan: $(FLOORPLAN_DB)
-$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SOURCES) FORCE
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.csv \
+  $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	NETLIST=$(SYNTH_NETLIST) OUT=$(@D) CORNERS=slow $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
@@ -242,6 +243,21 @@ $(BUILD)/place/timing_%.txt: $(BUILD)/place/timing.sha256
 $(BUILD)/clock/timing_%.txt: $(BUILD)/clock/timing.sha256
 	IN=$(@D) OUT=$(@D) MODE=$* CORNERS=slow CLOCK_TREE_BUILT=1 $(PNR) flow/report_timing.tcl 2>&1 | tee $(@D)/timing_$*.log
 	$(written)
+
+# Setup endpoints by kind in the functional modes, at the slow corner
+# ENDPOINT_STAGE names the stage (place or clock) and ENDPOINT_LIMIT the slack under which an endpoint
+# counts, 0 by default. The speed grade's trial record was written from these reports.
+ENDPOINT_STAGE ?= place
+ENDPOINT_LIMIT ?= 0
+ENDPOINT_OUT ?= $(BUILD)/$(ENDPOINT_STAGE)/endpoints
+.PHONY: endpoints
+endpoints: $(BUILD)/$(ENDPOINT_STAGE)/$(DESIGN).odb
+	@mkdir -p $(ENDPOINT_OUT)
+	for mode in func_full func_binned; do \
+	  IN=$(BUILD)/$(ENDPOINT_STAGE) OUT=$(ENDPOINT_OUT) MODE=$$mode LIMIT=$(ENDPOINT_LIMIT) CORNERS=slow \
+	    $(if $(filter clock,$(ENDPOINT_STAGE)),CLOCK_TREE_BUILT=1) $(PNR) flow/endpoint_kinds.tcl 2>&1 \
+	    | tee $(ENDPOINT_OUT)/endpoints_$$mode.log; \
+	done
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(BUILD)/equiv/passed

@@ -115,22 +115,41 @@ foreach inst [concat $lines $maps] {
 # Cut the rows under the macros and their keep-outs
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Place the ports by interface
-# Pixel input on the west edge above the map memories, beside the tagger. Pixel clock and reset at the
-# southwest corner. RGB output on the east edge. Register port, test ports and the configuration clock on
-# the south edge, clear of the southwest corner.
-set logic_top [expr {$band_bottom - $::env(MACRO_HALO)}]
-set map_end [expr {$map_top + $map_height}]
-set west_pixel_low [expr {$map_end + 20}]
-set east_low [expr {$core_y + 40}]
-set south_low [expr {$core_x + 500}]
-set south_high [expr {$core_x + $core_width - 300}]
-set_io_pin_constraint -pin_names {clk_pix rst_pix_n} -region left:[expr {$core_y}]-[expr {$core_y + 30}]
-proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$west_pixel_low-$logic_top
-set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$east_low-$logic_top
-set_io_pin_constraint -pin_names [port_names {cfg_* scan_* clk_cfg rst_cfg_n}] -region bottom:$south_low-$south_high
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+# Place the ports where the committed pin order has them
+# Release 1.3 is pin for pin with release 1.2, so every signal pin takes the edge, layer, place and width of
+# its row in doc/pin_order.csv, which scripts/pin_order.py wrote from release 1.2's final DEF. The pins keep
+# the plan of release 1.0 (pixel input on the west edge above the map memories, pixel clock and reset at
+# the southwest corner, RGB output on the east edge, register port, test ports and the configuration clock
+# on the south edge) and the place that release 1.2 gave cfg_irq. Rows of edge 'area' are the supply taps,
+# which the grid makes. The floorplan stops on a port without a row, a row without a port or a row not
+# understood, and the hand-off compares the pin order written from the final layout with the file.
+set pin_depth 0.72
+set pin_rows 0
+set placed_ports {}
+set pin_file [open doc/pin_order.csv]
+foreach line [split [read $pin_file] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} continue
+  set fields [split $line ,]
+  if {[llength $fields] != 9} { error "pin order row not understood: $line" }
+  lassign $fields port direction use edge order x y layer width
+  if {$edge eq "area"} continue
+  if {[llength [get_ports -quiet $port]] != 1} { error "pin order names $port, which the netlist does not have" }
+  switch -- $edge {
+    south - north { set size [list $width $pin_depth] }
+    west - east { set size [list $pin_depth $width] }
+    default { error "pin order row with edge $edge: $line" }
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+  lappend placed_ports $port
+  incr pin_rows
+}
+close $pin_file
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {VDD VSS}} continue
+  if {$name ni $placed_ports} { error "port $name has no row in doc/pin_order.csv" }
+}
+puts "floorplan: placed $pin_rows pins from doc/pin_order.csv"
 
 # Swap in the scan flops
 source flow/scan_swap.tcl
