@@ -206,8 +206,8 @@ if {[llength $other_sinks]} {
 
 # Record the inputs and the supply for the tables
 set summary [open $::env(OUT)/clock_tree.txt w]
-puts $summary "layout $def_file"
-puts $summary "parasitics $parasitics $::env(CHECK_SPEF)"
+puts $summary "layout [project_path $def_file]"
+puts $summary "parasitics $parasitics [project_path $::env(CHECK_SPEF)]"
 puts $summary "voltage $voltage"
 puts $summary "tree_cells [dict size $tree]"
 close $summary

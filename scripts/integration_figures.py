@@ -16,6 +16,7 @@ import tomllib
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
 import scan_check  # noqa: E402
+from project_path import project_path  # noqa: E402
 
 # Corner name, cell corner and memory corner; the kit's fast memory view is at -55 C
 CORNERS = (("slow", "slow_1p08V_125C", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C", "typ_1p20V_25C"),
@@ -485,16 +486,21 @@ def generate(args):
 
     # Scan chains, traced in the netlist
     require_file(args.netlist, "netlist")
-    instances, drivers, ports = scan_check.read_netlist(args.netlist)
+    try:
+        instances, drivers, ports = scan_check.read_netlist(args.netlist)
+    except ValueError as error:
+        raise FigureError(str(error))
     chains = []
     chained = set()
+    known = {}
     for index in range(scan_check.CHAINS):
         try:
             flops, inverted = scan_check.trace_chain(index, instances, drivers, ports)
+            clock_ports = sorted({str(scan_check.clock_source(scan_check.pin_net(name, instances[name][1], "CLK"),
+                                                              instances, drivers, ports, known)[0])
+                                  for name in flops})
         except ValueError as error:
             raise FigureError(f"scan chain {index} not traced: {error}")
-        clock_ports = sorted({str(scan_check.clock_port(instances[name][1].get("CLK"), instances, drivers, ports))
-                              for name in flops})
         if len(clock_ports) != 1 or clock_ports[0] not in CLOCKS:
             raise FigureError(f"scan chain {index} is clocked from {clock_ports}")
         chains.append({"index": index, "length": len(flops), "clock": clock_ports[0], "inverted": inverted})
@@ -533,13 +539,13 @@ def render(args, report, layout_hash, commit, die, core, edge_counts, taps, cloc
                f".. sign-off verdict {report['verdict']}.\n\n")
 
     # Source
-    rows = [["Layout", f"Commit ``{commit}``, ``{args.layout}``, sha256 ``{layout_hash[:16]}``"],
+    rows = [["Layout", f"Commit ``{commit}``, ``{project_path(args.layout)}``, sha256 ``{layout_hash[:16]}``"],
             ["Sign-off", f"``signoff`` {report['version']}, verdict {report['verdict']} on the same DEF, "
-                         f"``{os.path.join(args.signoff, 'report.json')}``"],
+                         f"``{project_path(os.path.join(args.signoff, 'report.json'))}``"],
             ["Timing", "Final DEF with the sign-off run's extracted parasitics of each corner"],
             ["Supply currents", "The sign-off run's static IR analysis of the full-load workload"],
             ["Power", f"The sign-off run (full load) and the own power check on the final netlist, "
-                      f"``{args.power_log}``"],
+                      f"``{project_path(args.power_log)}``"],
             ["Pin order", f"``{os.path.basename(args.pin_order)}``, checked shape by shape against the DEF"]]
     out.append(section("source", list_table("Source of the figures", ["Item", "Source"], rows, [20, 80])))
 

@@ -85,7 +85,7 @@ close $table
 
 # Report and record each memory type's power
 set summary [open $::env(OUT)/memory_power_$corner.txt w]
-puts $summary "corner $corner memory_corner $memory_corner parasitics $parasitics spef $::env(CHECK_SPEF)"
+puts $summary "corner $corner memory_corner $memory_corner parasitics $parasitics spef [project_path $::env(CHECK_SPEF)]"
 dict for {master power} $totals {
   set milliwatts [lmap key {internal switching leakage total} { expr {1e3 * [dict get $power $key]} }]
   puts [format "memory power: %s %d x %s, internal %.4f mW, switching %.4f mW, leakage %.4f mW, total %.4f mW" \

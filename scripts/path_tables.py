@@ -8,6 +8,10 @@ import json
 import sys
 from pathlib import Path
 
+# Name paths relative to the project with the helper beside this script, leaving no byte code in the checkout
+sys.dont_write_bytecode = True
+from project_path import project_path  # noqa: E402
+
 CORNERS = {"setup": ("slow", "slow_1p08V_125C"), "hold": ("fast", "fast_1p32V_m40C")}
 BEGIN = ".. generated path tables begin"
 END = ".. generated path tables end"
@@ -128,7 +132,7 @@ def main():
         "   (make paths) and from sign-off's report of the same layout. Do not edit: make paths-record",
         "   writes it again.",
         "",
-        f"Layout ``{arguments.layout}``, sha256 ``{layout_digest[:12]}``, timed with sign-off's",
+        f"Layout ``{project_path(arguments.layout)}``, sha256 ``{layout_digest[:12]}``, timed with sign-off's",
         "parasitics, one corner in each session.",
         "",
     ]

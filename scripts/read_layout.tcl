@@ -7,6 +7,34 @@ proc require_file {path what} {
   }
 }
 
+# Name a path for a generated file, as scripts/project_path.py does
+# A path under the project's root is named from the root, also where a link at the root such as build
+# reaches it, and a kit file from its folder's variable. Any other path is named by its last two parts
+# after '...', so that no machine path is written.
+set project_root [file dirname [file dirname [file normalize [info script]]]]
+proc project_path {path} {
+  set full [file normalize $path]
+  set places [list $::project_root ""]
+  foreach link [lsort [glob -nocomplain -types l -directory $::project_root *]] {
+    lappend places [file normalize [file join $::project_root [file readlink $link]]] [file tail $link]
+  }
+  foreach variable {PLATFORM_DIR SRAM_DIR PDK_ROOT} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend places [file normalize $::env($variable)] "\$$variable"
+    }
+  }
+  foreach {place name} $places {
+    if {$full eq $place} { return [expr {$name eq "" ? "." : $name}] }
+    if {[string first "$place/" $full] == 0} {
+      set rest [string range $full [expr {[string length $place] + 1}] end]
+      return [expr {$name eq "" ? $rest : "$name/$rest"}]
+    }
+  }
+  set parts [file split $full]
+  set count [expr {[llength $parts] > 4 ? 2 : 1}]
+  return ".../[join [lrange $parts end-[expr {$count - 1}] end] /]"
+}
+
 # Read the technology, the cells, the macros and the stage's DEF
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)

@@ -15,10 +15,11 @@ SRAM_MODELS := $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core_behavioral_bm
 .PHONY: checks scan-check x-check bist-check bench-sim
 checks: scan-check x-check bist-check
 
-# Shift through every scan chain
-scan-check: $(CHECK_NETLIST) tests/scan/scan_check.py tests/scan/scan_shift_tb.sv
+# Check each scan flop's clock port against its chain's clock in the constraints, and shift through every chain
+SCAN_CLOCKS_SDC := constraints/rana_dms_clocks.sdc constraints/rana_dms_ports.sdc
+scan-check: $(CHECK_NETLIST) tests/scan/scan_check.py tests/scan/scan_shift_tb.sv $(SCAN_CLOCKS_SDC)
 	SIMULATE="$(CHECK_SIM)" python3 tests/scan/scan_check.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/scan \
-	  --models $(CELL_MODELS) $(SRAM_MODELS) --bench tests/scan/scan_shift_tb.sv
+	  --models $(CELL_MODELS) $(SRAM_MODELS) --bench tests/scan/scan_shift_tb.sv --sdc $(SCAN_CLOCKS_SDC)
 
 # Look for unknown values after reset, in the netlist and the RTL
 x-check: $(CHECK_NETLIST) $(RTL) $(wildcard tests/xcheck/*)

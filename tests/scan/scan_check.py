@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-# Scan shift check
+# Scan check
+# Traces the eight chains from scan_out back to scan_in, checks that every flop of a chain is clocked from the
+# port that the constraints time the chain's scan_in and scan_out against, through buffers, delay cells,
+# inverters and clock gates, and then shifts a pattern through every chain in the simulator.
 
 import argparse
 import os
@@ -14,6 +17,8 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_")
+# One pin connection: a net, an escaped net, a constant, nothing, or a concatenation
+PIN = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[\w\[\]']*)\s*\)\s*(?:,|$)")
 
 
 def net_name(text):
@@ -23,18 +28,37 @@ def net_name(text):
     return text
 
 
+# Read the top module's ports, cells and net drivers
+# Every statement must be a module header, a declaration, an assignment or a cell, and every pin
+# connection a net, a constant or a concatenation of them; anything else stops the check.
 def read_netlist(path):
     with open(path) as netlist:
-        text = re.sub(r"//[^\n]*", "", netlist.read())
+        text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", netlist.read()), flags=re.S)
 
-    # Split into statements and keep the cell instances
     instances = {}
     drivers = {}
     ports = set()
+    modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
-        port = re.match(r"^input\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)$", statement)
-        if port:
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+        if not statement:
+            continue
+        keyword = statement.split()[0]
+        if keyword == "module":
+            modules += 1
+            if modules > 1:
+                raise ValueError(f"{path} holds more than one module")
+            continue
+        if keyword in ("output", "inout", "wire"):
+            if not re.match(r"^(output|inout|wire)\s+(\[\d+:\d+\]\s*)?(\\\S+|\w+)$", statement):
+                raise ValueError(f"{path}: cannot read the declaration '{statement[:80]}'")
+            continue
+        if keyword == "input":
+            port = re.match(r"^input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)$", statement)
+            if not port:
+                raise ValueError(f"{path}: cannot read the declaration '{statement[:80]}'")
             if port.group(1):
                 high, low = int(port.group(1)), int(port.group(2))
                 for bit in range(min(high, low), max(high, low) + 1):
@@ -42,44 +66,168 @@ def read_netlist(path):
             else:
                 ports.add(port.group(3))
             continue
-        assign = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement)
-        if assign:
-            drivers[net_name(assign.group(1))] = ("assign", "", net_name(assign.group(2)))
+        if keyword == "assign":
+            assign = re.match(r"^assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s*|[\w\[\]']+)$", statement)
+            if not assign:
+                raise ValueError(f"{path}: cannot read the assignment '{statement[:80]}'")
+            target = net_name(assign.group(1))
+            if target in drivers or target in ports:
+                raise ValueError(f"{path}: net {target} has two drivers")
+            drivers[target] = ("assign", "", net_name(assign.group(2)))
             continue
         cell = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-        if not cell or cell.group(1) in ("module", "input", "output", "wire"):
-            continue
+        if not cell:
+            raise ValueError(f"{path}: cannot read the statement '{statement[:80]}'")
         name = net_name(cell.group(2))
+        if name in instances:
+            raise ValueError(f"{path}: cell {name} appears twice")
         pins = {}
-        for pin, connection in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", cell.group(3), re.S):
-            if connection and not connection.startswith("{"):
-                pins[pin] = net_name(connection)
+        body = cell.group(3)
+        position = 0
+        while body[position:].strip():
+            connection = PIN.match(body, position)
+            if not connection:
+                raise ValueError(f"{path}: cannot read the pins of cell {name} from "
+                                 f"'{' '.join(body[position:position + 60].split())}'")
+            position = connection.end()
+            pin, text = connection.group(1), connection.group(2)
+            if text.startswith("{"):
+                nets = [net_name(part) for part in text[1:-1].split(",")]
+                if not all(nets):
+                    raise ValueError(f"{path}: cannot read pin {pin} of cell {name}")
+                pins[pin] = tuple(nets)
+            elif text.strip():
+                nets = [net_name(text)]
+                pins[pin] = nets[0]
+            else:
+                nets = []
+            if pin in pins and pin in OUTPUT_PINS:
+                for net in nets:
+                    if net in drivers or net in ports:
+                        raise ValueError(f"{path}: net {net} has two drivers, one of them {name} pin {pin}")
+                    drivers[net] = (name, pin, None)
         instances[name] = (cell.group(1), pins)
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = (name, pin, None)
+    if modules != 1:
+        raise ValueError(f"{path} holds no module")
     return instances, drivers, ports
 
 
-# Follow a clock pin back through buffers, inverters and clock gates to its port
-def clock_port(net, instances, drivers, ports):
-    for _ in range(1000):
-        if net in ports:
-            return net
-        if net not in drivers:
-            return None
-        name, pin, source = drivers[net]
-        if name == "assign":
-            net = source
-            continue
-        cell, pins = instances[name]
-        if PASS_THROUGH.match(cell) or INVERTER.match(cell):
-            net = pins.get("A")
-        elif CLOCK_GATE.match(cell):
-            net = pins.get("CLK")
+# A pin's single net, or None where it is open; a bus on the pin stops the check
+def pin_net(name, pins, pin):
+    net = pins.get(pin)
+    if isinstance(net, tuple):
+        raise ValueError(f"cell {name} has a bus on pin {pin}")
+    return net
+
+
+# Follow a clock net back through buffers, delay cells, inverters and clock gates to its port
+# Returns the port or None, the number of inverters passed, and where the trace stopped. Results are kept
+# per net, since the flops of one gate or leaf share the trace.
+def clock_source(net, instances, drivers, ports, known):
+    passed = []
+    result = None
+    while result is None:
+        if net in known:
+            result = known[net]
+            break
+        passed.append(net)
+        if net is None:
+            result = (None, 0, "an open pin")
+        elif net in ports:
+            result = (net, 0, f"port {net}")
+        elif net not in drivers:
+            result = (None, 0, f"net {net}, which has no driver")
+        elif len(passed) > 1000:
+            result = (None, 0, f"net {net}, after 1000 cells")
         else:
-            return None
-    return None
+            name, pin, source = drivers[net]
+            if name == "assign":
+                net = source
+                continue
+            cell, pins = instances[name]
+            if PASS_THROUGH.match(cell) and pin == "X":
+                net = pin_net(name, pins, "A")
+            elif INVERTER.match(cell) and pin == "Y":
+                net = pin_net(name, pins, "A")
+            elif CLOCK_GATE.match(cell) and pin == "GCLK":
+                net = pin_net(name, pins, "CLK")
+            else:
+                result = (None, 0, f"{cell} {name} pin {pin}")
+    # Count the inverters from each net passed to the source
+    port, inversions, stop = result
+    for net in reversed(passed):
+        if net is not None and net in drivers and drivers[net][0] != "assign" and \
+                INVERTER.match(instances[drivers[net][0]][0]):
+            inversions += 1
+        known[net] = (port, inversions, stop)
+    return known[passed[0]] if passed else result
+
+
+# Read each chain's clock port from the constraints
+# scan_in[i] and scan_out[i] are timed against one clock, whose port create_clock names. Lines that set
+# port delays must be read in full; a clock or port variable that is not found stops the check.
+def declared_clocks(paths):
+    clock_ports = {}
+    clock_variables = {}
+    port_variables = {}
+    delays = {}
+    for path in paths:
+        with open(path) as sdc:
+            lines = sdc.read().replace("\\\n", " ").splitlines()
+        for number, line in enumerate(lines, 1):
+            line = line.strip()
+            where = f"{path} line {number}"
+            if not line or line.startswith("#"):
+                continue
+            command = line.split()[0]
+            if command == "create_clock":
+                clock = re.match(r"^create_clock\s+-name\s+(\w+)\s+.*\[get_ports\s+(\w+)\]$", line)
+                if not clock:
+                    raise ValueError(f"{where}: cannot read '{line}'")
+                clock_ports[clock.group(1)] = clock.group(2)
+            elif command == "set":
+                clock = re.match(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$", line)
+                ports = re.match(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^{}]*\}|\S+)\]$", line)
+                if clock:
+                    clock_variables[clock.group(1)] = clock.group(2)
+                elif ports:
+                    port_variables[ports.group(1)] = ports.group(2).strip("{}").split()
+            elif command in ("set_input_delay", "set_output_delay"):
+                delay = re.match(r"^set_(input|output)_delay\s+(?:\{\*\}\$(\w+)|-clock\s+(\w+))\s+"
+                                 r"(?:-max\s+|-min\s+)?\S+\s+(?:\[get_ports\s+(\{[^{}]*\}|\S+)\]|\$(\w+))$", line)
+                if not delay:
+                    raise ValueError(f"{where}: cannot read '{line}'")
+                direction, variable, clock, listed, listed_variable = delay.groups()
+                if variable:
+                    if variable not in clock_variables:
+                        raise ValueError(f"{where}: clock variable {variable} is not set")
+                    clock = clock_variables[variable]
+                if listed_variable:
+                    if listed_variable not in port_variables:
+                        raise ValueError(f"{where}: port variable {listed_variable} is not set")
+                    patterns = port_variables[listed_variable]
+                else:
+                    patterns = listed.strip("{}").split()
+                for pattern in patterns:
+                    delays.setdefault(direction, []).append((pattern, clock))
+
+    # Match each scan port against the delay patterns, where * and ? are the only wildcards
+    chain_ports = {}
+    for index in range(CHAINS):
+        clocks = set()
+        for direction, port in (("input", f"scan_in[{index}]"), ("output", f"scan_out[{index}]")):
+            found = {clock for pattern, clock in delays.get(direction, [])
+                     if re.fullmatch(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."), port)}
+            if not found:
+                raise ValueError(f"chain {index}: the constraints set no {direction} delay on {port}")
+            clocks |= found
+        if len(clocks) != 1:
+            raise ValueError(f"chain {index}: its ports are timed against {sorted(clocks)}, not one clock")
+        clock = clocks.pop()
+        if clock not in clock_ports:
+            raise ValueError(f"chain {index}: clock {clock} has no create_clock on a port")
+        chain_ports[index] = clock_ports[clock]
+    return chain_ports
 
 
 # Walk back from scan_out through the flops' scan inputs to scan_in
@@ -106,15 +254,15 @@ def trace_chain(index, instances, drivers, ports):
             continue
         cell, pins = instances[name]
         if PASS_THROUGH.match(cell):
-            net = pins.get("A")
+            net = pin_net(name, pins, "A")
         elif INVERTER.match(cell):
             inverted = not inverted
-            net = pins.get("A")
+            net = pin_net(name, pins, "A")
         elif SCAN_FLOP.match(cell) and pin in ("Q", "Q_N"):
             flops.append(name)
             if pin == "Q_N":
                 inverted = not inverted
-            net = pins.get("SCD")
+            net = pin_net(name, pins, "SCD")
         else:
             raise ValueError(f"chain {index}: net {net} is driven by {cell} {name} pin {pin}")
     flops.reverse()
@@ -127,41 +275,78 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="constraints that create the clocks and time the scan ports")
     args = parser.parse_args()
 
-    if not os.path.isfile(args.netlist):
-        print(f"scan check: netlist {args.netlist} is missing")
-        return 1
+    for path in [args.netlist] + args.sdc:
+        if not os.path.isfile(path):
+            print(f"scan check: FAIL, {path} is missing")
+            return 1
     simulate = shlex.split(os.environ.get("SIMULATE", ""))
     if not simulate:
-        print("scan check: SIMULATE names no simulator")
+        print("scan check: FAIL, SIMULATE names no simulator")
         return 1
     os.makedirs(args.out, exist_ok=True)
 
+    # Each chain's clock as the constraints declare it
+    try:
+        expected = declared_clocks(args.sdc)
+    except ValueError as error:
+        print(f"scan check: FAIL, {error}")
+        return 1
+    print("scan check: declared clocks " + ", ".join(f"chain {index} {port}" for index, port in expected.items()))
+
     # Trace the chains in the netlist
     print(f"scan check: reading {args.netlist}")
-    instances, drivers, ports = read_netlist(args.netlist)
+    try:
+        instances, drivers, ports = read_netlist(args.netlist)
+    except ValueError as error:
+        print(f"scan check: FAIL, {error}")
+        return 1
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
     print(f"scan check: {len(instances)} cells, {len(scan_flops)} scan flops")
+    for port in set(expected.values()):
+        if port not in ports:
+            print(f"scan check: FAIL, the netlist has no input port {port}")
+            return 1
     chains = []
     failures = []
+    known = {}
     for index in range(CHAINS):
         try:
             flops, inverted = trace_chain(index, instances, drivers, ports)
         except ValueError as error:
             print(f"scan check: chain {index} not traced")
             failures.append(str(error))
-            chains.append(([], False, []))
+            chains.append(([], False))
             continue
-        clocks = sorted({str(clock_port(instances[name][1].get("CLK"), instances, drivers, ports)) for name in flops})
-        chains.append((flops, inverted, clocks))
-        print(f"scan check: chain {index} traced, {len(flops)} flops on {', '.join(clocks) or 'no clock'}"
+        chains.append((flops, inverted))
+
+        # Every flop of the chain is clocked from the chain's port
+        wrong = []
+        inverted_clocks = 0
+        for name in flops:
+            try:
+                port, inversions, stop = clock_source(pin_net(name, instances[name][1], "CLK"),
+                                                      instances, drivers, ports, known)
+            except ValueError as error:
+                port, inversions, stop = None, 0, str(error)
+            if port != expected[index]:
+                wrong.append(f"chain {index}: flop {name} is clocked from "
+                             f"{'port ' + port if port else 'no port (trace stops at ' + stop + ')'}, "
+                             f"the chain's clock is {expected[index]}")
+            else:
+                inverted_clocks += inversions % 2
+        print(f"scan check: chain {index} traced, {len(flops)} flops, "
+              f"{len(flops) - len(wrong)} clocked from {expected[index]}, {len(wrong)} from elsewhere"
+              f"{f', {inverted_clocks} on the inverted clock' if inverted_clocks else ''}"
               f"{', inverted' if inverted else ''}")
-        if len(clocks) > 1:
-            failures.append(f"chain {index} mixes clocks {clocks}")
+        failures += wrong[:10]
+        if len(wrong) > 10:
+            failures.append(f"chain {index}: {len(wrong) - 10} more flops clocked from elsewhere")
 
     # Every scan flop sits on exactly one chain
-    chained = [name for flops, _, _ in chains for name in flops]
+    chained = [name for flops, _ in chains for name in flops]
     repeated = len(chained) - len(set(chained))
     missing = scan_flops - set(chained)
     if repeated:
@@ -170,10 +355,10 @@ def main():
         failures.append(f"{len(missing)} scan flops sit on no chain, such as {sorted(missing)[0]}")
 
     with open(os.path.join(args.out, "chains.txt"), "w") as listing:
-        for index, (flops, inverted, clocks) in enumerate(chains):
-            listing.write(f"# chain {index}, {len(flops)} flops, clock {' '.join(clocks)}, inverted {int(inverted)}\n")
+        for index, (flops, inverted) in enumerate(chains):
+            listing.write(f"# chain {index}, {len(flops)} flops, clock {expected[index]}, inverted {int(inverted)}\n")
             listing.writelines(f"{index} {position} {name}\n" for position, name in enumerate(flops))
-    if failures or any(not flops for flops, _, _ in chains):
+    if failures or any(not flops for flops, _ in chains):
         for failure in failures:
             print(f"scan check: FAIL {failure}")
         print("scan check: FAIL before simulation")
@@ -184,7 +369,7 @@ def main():
     with open(file_list, "w") as files:
         files.writelines(f"{os.path.abspath(path)}\n" for path in args.models + [args.netlist, args.bench])
     plusargs = []
-    for index, (flops, inverted, _) in enumerate(chains):
+    for index, (flops, inverted) in enumerate(chains):
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={int(inverted)}"]
     command = simulate + ["-f", file_list, "--top", "scan_shift_tb"] + plusargs
     print("scan check: simulating, " + " ".join(plusargs))
@@ -202,7 +387,7 @@ def main():
 
     # Judge the run from its exit status and every chain's verdict
     passed = status == 0 and len(verdicts) == CHAINS
-    for index, (flops, _, _) in enumerate(chains):
+    for index, (flops, _) in enumerate(chains):
         length, verdict = verdicts.get(index, (None, "no verdict"))
         if length != len(flops) or verdict != "PASS":
             passed = False
