@@ -111,80 +111,6 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 	IN=$(BUILD)/route OUT=$(@D) CORNERS=slow $(PNR) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
 	$(written)
 
-# Release 1.1's layout, the start of the functional ECO
-# Release 1.2 is release 1.1's routed layout with the new RTL's changes taken in by a functional ECO. The
-# layout of commit 5150175 is rebuilt from that commit's own sources in a folder of its own, and its final
-# DEF must have the checksum recorded for release 1.1; if it differs the build stops before any edit. The
-# sub-make gets no settings from this one, so that nothing given here can change the base.
-BASE_COMMIT := 5150175
-BASE_DEF_SHA256 := 96e3439fddbdae24d204f6cc7c45150e253bd5201ac02bf65f1340e359f54079
-BASE := $(BUILD)/base
-BASE_BUILD := $(BASE)/source/build/$(DESIGN)
-.PHONY: base change
-base: $(BASE)/checked
-$(BASE)/inputs.sha256: private STAMP_SETTINGS = $(BASE_COMMIT) $(BASE_DEF_SHA256)
-$(BASE)/inputs.sha256: FORCE
-	$(stamp)
-$(BASE)/checked: $(BASE)/inputs.sha256
-	rm -rf $(BASE)/source $@
-	mkdir -p $(BASE)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/source
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE)/source final THREADS=$(THREADS) 2>&1 | tee $(BASE)/build.log
-	echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/final/$(DESIGN).def" | sha256sum --check --strict
-	touch $@
-
-# Functional ECO on release 1.1's routed layout
-# The changed registers' cones of the new synthesis, found by scripts/eco_cones.py, go into the routed
-# database; the rest keeps its cells, places and routes.
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-CHANGE_DB := $(BUILD)/change/$(DESIGN).odb
-change: $(CHANGE_DB)
-$(BUILD)/change/inputs.sha256: $(BASE)/checked $(SYNTH_NETLIST) scripts/eco_cones.py flow/function_eco.tcl \
-  $(LAYOUT_SOURCES) FORCE
-	$(stamp)
-$(CHANGE_DB): $(BUILD)/change/inputs.sha256
-	python3 scripts/eco_cones.py $(BASE_BUILD)/synth/$(DESIGN).v $(SYNTH_NETLIST) $(ECO_LIBERTY) \
-	  --layout-netlist $(BASE_BUILD)/final/$(DESIGN).v --edits $(@D)/edits.tcl --summary $(@D)/cones.json \
-	  --work $(@D)/proof --functional-reuse 2>&1 | tee $(@D)/cones.log
-	IN=$(BASE_BUILD)/final EDITS=$(@D)/edits.tcl OUT=$(@D) CORNERS="slow fast" $(PNR) flow/function_eco.tcl 2>&1 \
-	  | tee $(@D)/function_eco.log
-	$(written)
-
-# Timing repair of the functional ECO's new paths
-# As the timing ECO below, but only the ECO's cells and changed nets may change, and it runs twice for the
-# same reason.
-CHANGE_TIMING_DB := $(BUILD)/change_timing/$(DESIGN).odb
-.PHONY: change_timing
-change_timing: $(CHANGE_TIMING_DB)
-$(BUILD)/change_timing/inputs.sha256: $(CHANGE_DB) flow/function_eco_timing.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
-	$(stamp)
-$(CHANGE_TIMING_DB): $(BUILD)/change_timing/inputs.sha256
-	mkdir -p $(@D)/first
-	IN=$(BUILD)/change OUT=$(@D)/first FILL_PREFIX=ECO_FILL_A_ CORNERS="slow fast" $(PNR) flow/function_eco_timing.tcl 2>&1 \
-	  | tee $(@D)/first.log
-	IN=$(@D)/first OUT=$(@D) FILL_PREFIX=ECO_FILL_B_ CORNERS="slow fast" $(PNR) flow/function_eco_timing.tcl 2>&1 \
-	  | tee $(@D)/second.log
-	$(written)
-
-# Record and comparison of the functional ECO
-# The report lists what the ECO added, removed, moved and routed again, its clock sinks, scan positions and
-# pin, and compares every net's wiring with release 1.1's. The comparison fails unless every difference of
-# the final netlist from release 1.1's lies inside the change.
-ECO_RECORDS := --change-edits $(BUILD)/change/edits.txt --change-scope $(BUILD)/change/scope.txt \
-  --timing-edits $(BUILD)/change_timing/first/edits.txt $(BUILD)/change_timing/edits.txt \
-  --timing-scope $(BUILD)/change_timing/scope.txt
-ECO_REPORT ?= $(BUILD)/final/eco_report.rst
-.PHONY: eco-report netlist-compare
-eco-report: $(FINAL_GDS)
-	python3 scripts/eco_report.py --base-def $(BASE_BUILD)/final/$(DESIGN).def --new-def $(BUILD)/final/$(DESIGN).def \
-	  $(ECO_RECORDS) --output $(ECO_REPORT)
-netlist-compare: $(FINAL_GDS)
-	@mkdir -p $(OWN_OUT)
-	python3 scripts/netlist_compare.py $(BASE_BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).v $(ECO_RECORDS) \
-	  2>&1 | tee $(OWN_OUT)/netlist_compare.log
-
 # ECO on the routed layout
 # It mends the last hold and slew misses on the routed database with extracted parasitics. make ECO=0 takes the
 # final layout straight from the detailed route.
@@ -201,18 +127,11 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	$(written)
 
 # Final database, DEF, netlist and GDS
-# Release 1.2 takes them from the functional ECO on release 1.1's layout (START=release_1_1, the default).
-# START=rtl takes them from this RTL's own full flow, from the detailed route or from the ECO. The GDS is
-# the routed DEF streamed with the kit's layouts of the cells and memories.
-START ?= release_1_1
+# Release 1.3 takes them from this RTL's own full flow, from the ECO on the routed layout, or from the
+# detailed route with ECO=0. The GDS is the routed DEF streamed with the kit's layouts of the cells and
+# memories. Releases 1.0 to 1.2 build from their own commits.
 ECO ?= 1
-ifeq ($(START),release_1_1)
-FINAL_FROM := change_timing
-else ifeq ($(START),rtl)
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,detail_route)
-else
-$(error START is release_1_1 or rtl, not $(START))
-endif
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 final: $(FINAL_GDS)
@@ -281,7 +200,7 @@ picture: $(FINAL_GDS)
 	  $(OPENROAD) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/route_layout.png WIDTH=800 \
 	  $(OPENROAD) scripts/layout_picture.tcl
-	if [ "$(START)" = rtl ]; then cp $(BUILD)/route/congestion.png runs/route_congestion.png; fi
+	cp $(BUILD)/route/congestion.png runs/route_congestion.png
 
 # Continuous integration
 # Every part runs even after another has failed, and the target fails if any did.
@@ -401,7 +320,6 @@ signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check power-check grid-check || status=1; \
-	if [ "$(START)" = release_1_1 ]; then $(MAKE) -k netlist-compare eco-report || status=1; fi; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	exit $$status

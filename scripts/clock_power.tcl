@@ -37,7 +37,7 @@ set classes {
   hubs               {clk_pix {clock_hub*}}
   group_drivers      {clk_pix {clock_group*}}
   leaves             {clk_pix {clock_leaf*}}
-  configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout* eco_clkbuf_*}}
+  configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout*}}
 }
 proc cell_class {inst clock} {
   set name [$inst getName]

@@ -65,20 +65,4 @@ sources.VSS = [["TopMetal1", 8.66, 11.18], ["TopMetal1", 2231.5, 11.18], ["TopMe
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for a scan flop, stitches eight chains after the first placement and orders each chain by the clock tree (leaf, group, gate) once the tree is built; release 1.2's functional ECO puts its seven new flops into chain 7 beside a flop of the same leaf or the nearest one; the RTL ties scan_out low and leaves scan_in unread"
-
-# Release 1.2 is a functional ECO on release 1.1's routed layout, rebuilt from commit 5150175 by make
-[frozen]
-start = "build/rana_dms/base/source/build/rana_dms/final/rana_dms.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-  "_26363_", "_26365_", "_26367_", "_26368_", "_26372_", "_26373_", "_26375_", "_26377_", "_26378_", "_26379_",
-  "_26380_", "_26381_", "_26386_", "_26387_", "_26388_", "_26389_", "_26412_", "_26413_", "_26414_",
-  "fanout3814",
-  "u_cfg_regs.bist_done_last$_DFF_PP0_", "u_cfg_regs.bist_end$_DFFE_PP0P_", "u_cfg_regs.cfg_irq$_DFF_PP0_",
-  "u_cfg_regs.irq_enable[0]$_DFF_PP0_", "u_cfg_regs.irq_enable[1]$_DFF_PP0_", "u_cfg_regs.irq_enable[2]$_DFF_PP0_",
-  "u_cfg_regs.irq_enable[3]$_DFF_PP0_", "u_cfg_regs.u_irq_enable_gate.u_gate",
-  "eco_clkbuf_u_cfg_regs_u_irq_enable_gate_u_gate",
-  "cfg_irq", "scan_en",
-]
-reason = "the ECO adds the interrupt: placement loses the 20 cells of the old read-data cones of cfg_rdata bits 0, 1, 2 and 7 (19 gates and a fan-out buffer), which the new cones replace and which then drive nothing; the clock tree gains the seven new flops and the IRQ_ENABLE clock gate as sinks, on existing clk_cfg leaves, and a leaf buffer below the new gate, as the register file's old gates have; pins gain cfg_irq; in the pin order cfg_irq takes a free place on the south edge between clk_cfg and scan_en, so scan_en, which does not move, now follows cfg_irq"
+reason = "the layout swaps every flop for a scan flop, stitches eight chains after the first placement and orders each chain by the clock tree (leaf, group, gate) once the tree is built; chains 0 to 6 hold the pixel clock's flops and chain 7 the configuration clock's; the RTL ties scan_out low and leaves scan_in unread"
