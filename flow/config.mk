@@ -38,8 +38,11 @@ export MACRO_HALO = 5
 # The lane logic is the busiest part of the global route. Beside the TopMetal1 straps the via stacks down
 # to the rails close 5 to 6 of the 23 vertical tracks that the router's reserve leaves in a gcell. At 0.60
 # every one of eight net orders overflowed there, by five to ten tracks. At 0.50 the lanes keep a track or
-# two free in most gcells, and the global route takes the router's own net order only.
-export PLACE_DENSITY = 0.50
+# two free in most gcells, and the global route takes the router's own net order only. At 7.692 ns the
+# repair after the tree sizes up the lanes' gates and buffers them, and at 0.50 the global route overflowed
+# by one track in a TopMetal1 strap column beside lane 1 (18 gcells there had no free horizontal track). At
+# 0.46 the lanes spread enough that the route leaves no gcell short (run 018).
+export PLACE_DENSITY = 0.46
 
 # Room that the logic band's Metal5 straps leave below the line memory band's keep-out
 # The read buses leave the middle channels and turn toward the window in the first 100 um below the band,

@@ -26,15 +26,56 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set west [[dict get $line_boxes [expr {2 * $pair + 1}]] xMin]
 }
 odb::dbBox_create $logic $west $band_bottom [$core xMax] [$core yMax]
-set free 0
+# Logic fed only by those cells may enter the channels too. Each memory's read data also feed gates that
+# reduce all 64 bits to a few nets (the BIST's compare); held outside, they stood at the channel's mouth and
+# pulled all 64 read bits of a memory through it, and at 7.692 ns the global route overflowed there by one
+# track. A gate goes with the channel cells when every input of it is driven by one of them.
+set channel_cells [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} continue
   if {[regexp {^u_line_store\.(u_line[0-7]|g_channel\\?\[[0-3]\\?\])\.} [$inst getName]]} {
+    dict set channel_cells [$inst getName] 1
+  }
+}
+proc fed_by_channel {inst channel_cells} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+    }
+    if {$driver eq "" || ![dict exists $channel_cells $driver]} { return 0 }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
+}
+set followers 0
+while 1 {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [dict exists $channel_cells [$inst getName]]} continue
+    if {[string match *df* [[$inst getMaster] getName]]} continue
+    if {[fed_by_channel $inst $channel_cells]} {
+      dict set channel_cells [$inst getName] 1
+      incr added
+    }
+  }
+  incr followers $added
+  if {$added == 0} break
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} continue
+  if {[dict exists $channel_cells [$inst getName]]} {
     incr free
   } else {
     $logic addInst $inst
   }
 }
+puts "channels: $followers gates fed only by channel cells join them"
 puts "channels: $free cells may enter the line memory channels, [llength [$logic getRegionInsts]] stay outside"
 
 # Place the cells a first time
