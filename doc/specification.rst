@@ -4,7 +4,8 @@ Rana-DMS specification
 
 ``rana_dms`` is the demosaic engine of the camera processor. It takes the raw
 stream of a 3-megapixel phase-detect sensor, two 12-bit pixels per clock, and
-returns two 36-bit RGB pixels per clock. At 118 MHz this is 236 Mpixel/s. The
+returns two 36-bit RGB pixels per clock. At 118 MHz this is 236 Mpixel/s, and at
+the 130 MHz of the speed grade (release 1.3) 260 Mpixel/s. The
 sensor's Bayer array carries masked phase-detect (PD) pixels and, at full
 resolution, 2x2 clusters of one color. A pattern map that you load over the
 register port gives the kind and color of every site, so one block serves every
@@ -463,7 +464,8 @@ one write data bus, since only one line memory is written at a time.
 At the slow corner ``A_DOUT`` of the 512x64 macro arrives 6.4 to 6.6 ns after
 ``A_CLK``. Against a period of 8.474 ns, less 0.25 ns of uncertainty and 6.93 ns
 of derated macro delay (5% on 6.6 ns), about 1.3 ns remain for the wire and the
-setup time. Every read data bit therefore goes straight into a read register
+setup time; at the speed grade's 7.692 ns about 0.5 ns remain, less the clock
+skew between the macro and its read register (section "Speed grade: 130 MHz"). Every read data bit therefore goes straight into a read register
 placed at its pin, with no logic in between, and the rotation into window row
 order is the next stage. The read register captures one edge after a read and
 sits behind its own clock gate. The 256x32 map macros are read the same way
@@ -481,7 +483,7 @@ Clocks, resets and gating
      - Scan shift
      - Source
    * - ``clk_pix``
-     - 118 MHz, 8.474 ns
+     - 118 MHz, 8.474 ns; 130 MHz, 7.692 ns in the speed grade (release 1.3)
      - 25 MHz, 40 ns
      - Sensor interface, enters at the southwest corner
    * - ``clk_cfg``
@@ -498,7 +500,8 @@ The two clocks are asynchronous. Every signal between them passes through a
 ``dms_sync`` two-flop synchronizer or is request data that the four-phase
 handshake holds stable while it is sampled. These paths, and the paths from the
 asynchronous reset inputs, are bounded by a maximum delay of one pixel period
-(8.474 ns) with clock latency ignored. They have no setup relation of their own,
+(8.474 ns; 7.692 ns in the speed grade, in every mode) with clock latency
+ignored. They have no setup relation of their own,
 and the bound keeps the bits of a held request settled within one pixel clock,
 so the receiving half never samples a mix of old and new values.
 
@@ -1005,7 +1008,9 @@ Targets and Function.
    * - Item
      - Target
    * - Pixel clock
-     - 118 MHz (8.474 ns) at the slow corner, 1.08 V and 125 C, with OCV
+     - 118 MHz (8.474 ns) at the slow corner, 1.08 V and 125 C, with OCV; the
+       speed grade of release 1.3 runs at 130 MHz (7.692 ns) under the same
+       conditions
    * - Configuration clock
      - 50 MHz (20 ns), asynchronous to the pixel clock
    * - Scan shift
@@ -1055,7 +1060,7 @@ Targets and Function.
    * - Latency
      - 4 lines + 18 clocks at most
    * - Throughput
-     - 236 Mpixel/s, two pixels per clock
+     - 236 Mpixel/s, two pixels per clock; 260 Mpixel/s in the speed grade
    * - Size
      - About 30,000 standard cells and ten SRAM macros
 
@@ -1063,37 +1068,156 @@ Targets and Function.
 Release 1.2: functional ECO
 ===========================
 
-Release 1.2 adds the interrupt and the revision in ID without a new layout.
-The build rebuilds release 1.1's layout from its own commit (``5150175``),
-checks that its final DEF has release 1.1's checksum, and takes the new RTL's
-changes into that routed database:
+Release 1.2 added the interrupt and the revision in ID without a new layout:
+its build rebuilt release 1.1's layout from commit ``5150175``, copied the new
+RTL's changed cones into that routed database (55 cells added, 20 removed, no
+old cell moved) and signed it off against release 1.1 with a ``frozen`` check.
+Its flow and scripts are in its commit, ``bc0b0bd``, and its records are runs
+016 and 017. Release 1.3 is a full implementation from the RTL, so these
+stages are no longer part of the build.
 
-#. Synthesis of the new RTL. ``scripts/eco_cones.py`` compares every register
-   input pin and output port of the new synthesis with release 1.1's by the
-   structure of its fan-in cone. Synthesis rebuilds much of the logic, so
-   3,052 pins differ in structure. A SAT sweep of a miter of the old and new
-   cones proves 3,048 of them equal; the other four (``cfg_rdata`` bits 0, 1,
-   2 and 7) are changed. The new registers, the new clock gate and the new
-   port are added.
-#. The new cones are copied from the new synthesis down to registers, ports
-   and old nets that are used again: those whose cones have the same
-   structure, and those that 2,048 random patterns show equal in function and
-   a second SAT run proves so. That takes the new cones from 77 gates to 43.
-#. ``flow/function_eco.tcl`` adds the cells and the ``cfg_irq`` pin (in a
-   free place on the south edge, no old pin moved). An ungated flop's clock
-   pin joins the nearest ``clk_cfg`` leaf that drives flops alone and has room
-   for a sink; the new clock gate joins the leaf of the register file's old
-   gates and drives its four flops through a small leaf buffer, as those gates
-   drive theirs through buffers. A new load that would take an old net past
-   the fan-out limit of eight moves to an equal net behind a buffer with room.
-   The stage puts the new flops into chain 7, removes the cells that then
-   drive nothing, legalizes the new cells with every old cell locked, and
-   routes again only the nets whose connections changed.
-#. ``flow/function_eco_timing.tcl`` repairs fan-out, setup and hold as the
-   timing ECO stage does, but with every cell and net outside the ECO held,
-   twice.
 
-Sign-off's ``frozen`` check compares placement, clock tree, pins, pin order and
-outline with the rebuilt release 1.1 layout, ``equiv`` proves the netlist
-against the new RTL's synthesis and ``rtl`` against the RTL. The own netlist
-comparison and the ECO report list every difference from release 1.1.
+Speed grade: 130 MHz (release 1.3)
+==================================
+
+Release 1.3 is a faster speed grade of the same block, pin for pin. The pixel
+clock runs at 130 MHz (7.692 ns) in ``func_full`` and ``func_binned``, at the
+slow corner (1.08 V, 125 C) with OCV, 0.25 ns setup and 50 ps hold uncertainty.
+``clk_cfg`` stays at 50 MHz and scan shift at 25 MHz. Function, registers and
+the interrupt, the outline, the ten macros, every pin's place and the pin order
+stay as in release 1.2, so chip integration changes only its clock. Every other
+target of the section "Targets" holds as before.
+
+The locked limits give the longest period, 8.474 ns, so they judge the faster
+grade too. The 7.692 ns period is set in the constraints of each functional mode
+and of the layout, in ``design.json``, and so in the bench's ``+period_ns`` in
+every place that runs the bench: sign-off, CI, the power check and the netlist
+checks. The floorplan places every pin from ``doc/pin_order.csv``, and the
+hand-off compares the pin order written from the final layout with that file
+byte for byte.
+
+Period budget by path kind
+--------------------------
+
+Release 1.2's sign-off slack moves by the period change, 0.782 ns, on every
+setup path of ``clk_pix``. The trial of the unchanged RTL at 7.692 ns (run 018)
+shows where the time goes after synthesis at the new period, at placement and
+after the clock tree's repair. Each kind must end at +0.10 ns or more at the
+slow corner on the routed, extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 14 42
+
+   * - Path kind
+     - Release 1.2 at 8.474 ns
+     - Same layout at 7.692 ns
+     - Trial after the tree (run 018)
+     - Plan
+   * - Window rows to lane stage 1 (full resolution)
+     - +0.667
+     - -0.115
+     - over +0.4
+     - Size the undersized complex gates (``a221oi_1``, ``o21ai_1`` driving 70
+       to 80 fF) by the layout's repair inside the existing stages. No stage is
+       added and no register moves.
+   * - Lane stage 1, binned
+     - +0.865
+     - +0.083
+     - over +0.4
+     - As above.
+   * - Line memory read data into the read registers
+     - +0.955
+     - +0.173
+     - +0.058
+     - 6.51 ns of access (6.84 ns with the late derate), one wire to a read
+       register at the pin and the scan flop's setup of about 0.35 ns leave no
+       room for logic. The memories stay clocked 0.3 ns before the registers'
+       mean arrival, within the 0.6 ns skew over every sink. The slack of this
+       kind is set by the skew between a memory and its own read registers.
+   * - Clock gate enables from input ports
+     - +1.529
+     - +0.747
+     - +0.269
+     - The gates are clocked about 1.2 ns before the registers that the port
+       budget counts from; repair sizes the enable cones.
+   * - Input and output ports (3.4 ns and 4.2 ns)
+     - +1.402
+     - +0.620
+     - over +0.4
+     - Budgets stay in ns; port buffers and cones sized by repair.
+   * - Register port and crossings (bound one pixel period)
+     - +4.424
+     - about +3.6
+     - over +0.4
+     - The bound becomes 7.692 ns in every mode, scan shift included.
+   * - Hold, every mode
+     - +0.063
+     - unchanged
+     - repaired
+     - At least +0.05 ns with at most 1,000 hold buffers.
+
+Pipeline and latency
+--------------------
+
+P stays 9 clocks, with the stages of section "Pipeline and latency". A new
+stage, or a cut retimed between the window and lane stage 1, would hold at
+least 1,036 flops over both lanes (about 65,800 um2, 1.77 points of
+utilization), which the fixed outline cannot take, and it would make outputs
+leave one clock later than the interface document gives. Latency stays four
+lines plus 11 clocks at full resolution and four lines plus 17 in binned mode,
+against the bound of 18; at 130 MHz 11 clocks are 84.6 ns and 17 are 130.8 ns.
+Throughput is two pixels per clock, 260 Mpixel/s.
+
+Clock tree
+----------
+
+The tree keeps its structure (section "Clock tree"): the trunk from the
+southwest port, two distribution levels, the gate cluster, spokes, hubs, groups
+and leaves, at most 16 levels. Insertion stays at most 3.0 ns (about 2.1 to 2.4
+ns, under a third of the period) and skew at most 0.6 ns over every sink, the
+memories included, in every mode. The clock slew at the registers stays within
+150 ps at the typical corner.
+
+Clock power scales with the rate. Release 1.2's tree draws 9.897 mW at 118 MHz,
+of which the ``clk_cfg`` tree takes 0.063 mW, which does not scale; at 130 MHz
+the same tree draws 10.90 mW. Release 1.1's bound of 10.0 mW therefore cannot
+hold, and the grade's bound is 11.0 mW at full load, which keeps the clock's
+energy per cycle within 1% of release 1.2's and leaves room for the few leaf
+buffers that sizing may need.
+
+Power and grid
+--------------
+
+Dynamic power scales with the clock, so full-load power rises from 69.8 mW to
+about 77 mW, plus what upsizing adds. Static drop rises from 1.12% to about 1.23%
+against 1.6%, and the worst strap current from 53.2% to about 58.6% of its
+limit. Blanking and binned power are shares of full load and stay near 3.9% and
+31%. The memories' power per access does not change; their share rises with the
+access rate.
+
+Area
+----
+
+The core is 2,199.84 um by 1,689.66 um (3,716,982 um2), so one point of
+utilization is 37,170 um2. Release 1.2 stands at 53.48%, which leaves about
+19,300 um2 under the own check's 54%. No flop is added. Synthesis at 7.692 ns
+gives 1,243 more cells and 6,715 um2 more than at 8.474 ns (run 018); sizing and
+buffers must fit inside the room, and each figure over 53.48% is named with its
+cause in the release record.
+
+Operation at the limits
+-----------------------
+
+Every delay in the interface document is counted in cycles of its clock, so in
+time the pixel domain acts sooner: a BIST takes 5,125 ``clk_pix`` cycles, 39.4
+us at 130 MHz; the pixel reset releases after three ``clk_pix`` edges, 23 ns.
+The minimum reset length of 320 ns (16 ``clk_cfg`` periods) still covers each
+reset's synchronization into the other domain. The register bridge's handshake
+counts ``clk_cfg`` and ``clk_pix`` edges, so an access completes a little sooner
+and in the same order; the crossing bound of one pixel period keeps a held
+request settled within one ``clk_pix`` cycle. The stream contract (cadence,
+blanking minimums in clocks) is unchanged; a line of the largest frame takes
+fewer ns. The memories' views give a pulse width limit of 0.4 ns on ``A_CLK``
+and no cycle time; the access time of 6.51 ns at the slow corner lies inside the
+period, and the memories' own cycle time is not checked beyond their views.
