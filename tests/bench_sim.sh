@@ -10,7 +10,9 @@ if [[ -z "${SIMULATE:-}" ]]; then
 fi
 mapfile -t sources < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The pixel clock's period from design.json, or PERIOD_NS where a run at another period is asked for
+period=${PERIOD_NS:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
+echo "bench sim: clk_pix period $period ns"
 for file in $MODELS "${sources[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "bench sim: $file is missing"

@@ -33,5 +33,8 @@ bist-check: $(CHECK_NETLIST) $(wildcard tests/bist/*)
 
 # Run every testbench run on the RTL in the four-state simulator
 # Sign-off runs the same runs in Verilator, so the bench is kept running in both.
+# PERIOD_NS runs them at another pixel clock period than design.json's, into a folder of its own.
+BENCH_SIM_OUT ?= $(BUILD)/checks/bench_sim$(if $(PERIOD_NS),_$(PERIOD_NS))
 bench-sim: design.json $(RTL) $(wildcard tb/*.sv model/*.sv) tests/bench_sim.sh
-	OUT=$(BUILD)/checks/bench_sim MODELS="$(CELL_MODELS) $(SRAM_MODELS)" SIMULATE="$(CHECK_SIM)" tests/bench_sim.sh
+	OUT=$(BENCH_SIM_OUT) MODELS="$(CELL_MODELS) $(SRAM_MODELS)" SIMULATE="$(CHECK_SIM)" $(if $(PERIOD_NS),PERIOD_NS=$(PERIOD_NS)) \
+	  tests/bench_sim.sh
