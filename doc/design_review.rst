@@ -21,7 +21,11 @@ tree, the clock tree's sizing and hubs, the memories' early clock and the hold
 repair) against the specification and the plan. Rows AR-14 to AR-16 come from
 reading release 1.2's interrupt and its functional ECO on release 1.1's layout
 against the interface document and the specification, and from the bench's
-reset sweeps. The testbench
+reset sweeps. Rows SG-1 to SG-4 come from the review of the 130 MHz speed
+grade's outline plan against the budgets, and the rows after them from a
+review of the specification's section "Speed grade: 130 MHz (release 1.3)"
+against the budgets, at the limits and in ordinary operation, before any
+change for the grade. The testbench
 runs are named as they are selected on the command line (for example
 ``+test=mapswap``).
 
@@ -441,3 +445,125 @@ the scan chain split, and found them sound.
      - Sign-off ``frozen``, ``equiv``, ``rtl``, ``gatesim``; the own netlist
        comparison against 1.1's final netlist; the ECO report's route
        comparison
+   * - SG-1
+     - A new pipeline stage for the 130 MHz grade, or a cut retimed between
+       the window and lane stage 1, holds at least 1,036 flops over both lanes
+       (about 65,800 um2). Utilization would go from 53.48% to about 55.25%,
+       over the own check's 54% in the locked outline.
+     - High
+     - No new stage. The lanes close by sizing, placement and restructuring
+       inside the existing stages, and a change that adds flops is budgeted in
+       area first. The trial at 7.692 ns called for no RTL change (run 018).
+     - Own utilization check on the release layout; the trial's area budget
+       (run 018); CI floorplan check
+   * - SG-2
+     - Release 1.2's clock tree at 130 MHz draws 10.90 mW, so release 1.1's
+       clock power bound of 10.0 mW cannot hold at this clock, and a bound
+       left unstated would drop silently.
+     - Medium
+     - The specification states that 10.0 mW cannot hold at 130 MHz and sets
+       11.0 mW for the grade, which keeps the clock's energy per cycle within
+       1% of release 1.2's.
+     - ``make clock-power`` on the release layout
+   * - SG-3
+     - A plan that names release 1.0's slow lane gate sizes the wrong cells. On
+       release 1.2 the lane endpoints that fail at 7.692 ns come from
+       ``u_window.g_row[6].g_kept.row_q[99]`` through ``_31871_``
+       (``o21ai_1``, 1.011 ns into 81.5 fF), and the binned worst through
+       ``_36531_`` (``a221oi_1``, 1.296 ns into 70.5 fF).
+     - Low
+     - The budget's lane rows are taken from release 1.2's path tables, with
+       undersized complex gates as the sizing targets. The trial's worst lane
+       path has the same kind of cell (``a221oi_1``, 1.35 ns into 80 fF), and
+       after the clock tree's repair no lane endpoint is under +0.4 ns.
+     - The trial's path report at placement and after the tree (run 018)
+   * - SG-4
+     - A new stage makes P 10: outputs leave one clock later than the interface
+       document gives, and binned latency reaches exactly the bound of 18,
+       while the locked model's pipeline depth stays 9.
+     - Low
+     - Follows from SG-1: P stays 9, and the interface document and the
+       integration notes keep their timing.
+     - The bench's latency figures at 7.692 ns, full resolution and binned
+       (``+test=workload``, ``+test=binned``)
+   * - SG-5
+     - At 7.692 ns the locked bench's interrupt run fails: it starts a series
+       of BIST runs one common repeat of the two clocks apart, lcm(7.692 ns,
+       20 ns) = 38.46 us, but a BIST run lasts 39.42 us, so no aligned start is
+       left and its BIST end checks fail (31 failures). Sign-off's bench,
+       coverage, mutants and netlist runs cannot pass.
+     - High
+     - The grade keeps 7.692 ns everywhere, as it is specified. The bench is
+       locked, so the failure is listed in ``signoff/pending`` with its cause;
+       the same run passes at 8.474 ns and at 7.686 ns, and a run of the bench
+       with only the interrupt run at 7.686 ns gives the coverage, mutant and
+       netlist figures. A fix needs the bench to space its runs by a multiple
+       of the repeat at least one BIST run long.
+     - Sign-off ``bench`` (open), ``make bench-sim`` at 7.692 and 8.474 ns, the
+       stand-in run (run 019)
+   * - SG-6
+     - The throughput of 260 Mpixel/s is never measured: the bench multiplies
+       pixels per clock by a fixed 118 MHz and prints 236.0 at any period, and
+       the locked goal of at least 236 would pass a design that lost up to 9%
+       of its beats at 130 MHz.
+     - Medium
+     - The own throughput check reads the bench's constant, takes pixels per
+       clock from the workload figure and multiplies them by the clock of
+       ``design.json``; it fails under 260 Mpixel/s.
+     - ``make throughput-check`` in ``make signoff``
+   * - SG-7
+     - The specification's timing repair says that sign-off sees at least
+       0.5 ns of setup in the functional modes. At 7.692 ns the read data path
+       cannot reach it (7.692 less 0.25, 6.84 and about 0.35 ns leaves about
+       0.25 ns before skew), so the text would be false and the grade's target
+       of +0.10 ns unstated.
+     - Medium
+     - The grade's section states the +0.10 ns target and why, and the
+       timing repair's text says where sizing can give 0.5 ns.
+     - Sign-off slack; the ECO's slack lines; ``make paths``
+   * - SG-8
+     - "Chip integration changes only its clock" is wrong: tap currents rise
+       about 10%, the block's own drop from about 13.4 to 14.8 mV, the mean
+       register arrival and the models change; the interface document and the
+       integration notes still gave 118 MHz, 43.4 us for the BIST and an
+       8.474 ns reset bound, and the plan did not say whether ID changes.
+     - Medium
+     - The grade's section lists what integration takes anew, states that ID
+       stays 0x444D5302, and the interface document and the integration notes
+       give the 130 MHz figures.
+     - ``make integration-figures`` and ``make handoff`` on the release layout
+   * - SG-9
+     - The read data row ended under its own +0.10 ns line (+0.058 ns after the
+       tree) and named no fix: ``u_line6``'s clock pin arrived 0.10 ns after
+       its earliest read register with the derates, not 0.3 ns before.
+     - Low
+     - The row names the cause (the lead over a memory's own read registers)
+       and the fix if the routed layout stays under +0.10 ns; run 018 records
+       the routed trial.
+     - ``make endpoints``, ``make paths``, sign-off slack, the own clock check
+   * - SG-10
+     - Each macro cycles at 130 MHz (read and write on consecutive edges of
+       the written line memory, and every clock in the BIST), but the kit's
+       views give only a 0.4 ns pulse width and no cycle time.
+     - Low
+     - The grade's section states the back-to-back access, and the memories'
+       cycle time at 7.692 ns is listed as not checked.
+     - None can cover it here; listed as not checked in the release record
+   * - SG-11
+     - The 11.0 mW clock power bound leaves 0.9% over an estimate that scales
+       release 1.2's tree, while release 1.3 builds a new tree on a placement
+       at a lower density, so a few percent more leaf and group wire would use
+       up the room unseen.
+     - Low
+     - Clock power is measured on the release layout, and the clock power
+       table's generator fails over the bound.
+     - ``make clock-power`` in ``make signoff``
+   * - SG-12
+     - The budget table let the register port row stand for the crossings,
+       left out the scan-shift crossing (+4.303 to +3.521 ns), the memory
+       inputs and the reset recovery, and said that every setup path moves by
+       0.782 ns, although the scan ports' budget of 40% of the period moves
+       them by 0.469 ns.
+     - Low
+     - The table is relabeled and has these rows.
+     - ``make paths`` on the release layout

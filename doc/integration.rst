@@ -4,7 +4,8 @@ Rana-DMS integration notes
 
 ``rana_dms`` is handed to the chip as one hard block in IHP SG13G2. It holds
 ten kit SRAMs and about 30,000 standard cells, runs its pixel path on
-``clk_pix`` at 118 MHz and its register port on ``clk_cfg`` at 50 MHz, and
+``clk_pix`` at 130 MHz (release 1.3, the speed grade; 118 MHz up to release
+1.2) and its register port on ``clk_cfg`` at 50 MHz, and
 draws its supply from the chip's TopMetal2 grid through five TopMetal1 taps
 per rail. These notes give what you need to place, clock, feed, test and sign
 off the block in the chip. What the block does at its ports and registers is
@@ -114,7 +115,7 @@ The minimum length covers the synchronization of each reset into the other
 domain, so both clocks must run during the reset. ``cfg_irq`` is low from the
 moment ``rst_cfg_n`` falls, and stays low after the release until firmware
 writes IRQ_ENABLE. The block's constraints
-bound each reset input to one pixel period (8.474 ns) from the port to its
+bound each reset input to one pixel period (7.692 ns at 130 MHz) from the port to its
 synchronizers, with no hold check. With ``scan_mode`` high the synchronizers
 are held released.
 

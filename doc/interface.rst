@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - Pixel clock, 118 MHz
+     - Pixel clock, 118 MHz; 130 MHz in the speed grade of release 1.3
    * - ``rst_pix_n``
      - in
      - 1
@@ -808,7 +808,8 @@ only. Read data is taken from the read registers and compared with all zeros or
 all ones, and any mismatch sets that macro's bit in ``fail_mask``.
 
 The march makes one read or write step in each ``clk_pix`` cycle, 5,120 steps
-in all, so a BIST takes exactly 5,125 ``clk_pix`` cycles (43.4 us at 118 MHz).
+in all, so a BIST takes exactly 5,125 ``clk_pix`` cycles (43.4 us at 118 MHz,
+39.4 us at 130 MHz).
 ``running`` is high in the pixel domain for those 5,125 cycles, from the edge
 that takes the start, and ``done`` rises as it falls. The start is acknowledged
 a few cycles of each clock after it has taken effect, and BIST reads lag the

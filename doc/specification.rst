@@ -920,7 +920,9 @@ memories' pins, whose clock pins carry 15 ps more hold uncertainty during the
 repair. It runs twice, because the nets that the first pass changes are timed on
 estimated wires and came out up to 25 ps short once routed. Before its hold
 repair the ECO sizes up cells on paths under 0.55 ns of setup slack, so that
-sign-off sees at least 0.5 ns in the functional modes.
+sign-off sees at least 0.5 ns in the functional modes where sizing can give it.
+At the speed grade's 7.692 ns the line memories' read data cannot reach 0.5 ns,
+and the grade's target is +0.10 ns (section "Speed grade: 130 MHz").
 
 Power grid
 ----------
@@ -1085,8 +1087,17 @@ clock runs at 130 MHz (7.692 ns) in ``func_full`` and ``func_binned``, at the
 slow corner (1.08 V, 125 C) with OCV, 0.25 ns setup and 50 ps hold uncertainty.
 ``clk_cfg`` stays at 50 MHz and scan shift at 25 MHz. Function, registers and
 the interrupt, the outline, the ten macros, every pin's place and the pin order
-stay as in release 1.2, so chip integration changes only its clock. Every other
+stay as in release 1.2, and ID stays 0x444D5302, since the RTL is unchanged;
+firmware tells the grade by the clock it runs, not by a register. Every other
 target of the section "Targets" holds as before.
+
+Chip integration changes its clock and takes new figures with the new layout:
+full-load current rises with the clock (about 10% more at each supply tap, and
+the block's own static drop from about 13.4 to about 14.8 mV, which counts
+against the drop shared between the levels), the mean register arrival that the
+neighbours balance their trees to comes from the new tree, and the hand-off
+timing models and SPEF are written anew at 130 MHz. The integration notes give
+the new figures from the release layout.
 
 The locked limits give the longest period, 8.474 ns, so they judge the faster
 grade too. The 7.692 ns period is set in the constraints of each functional mode
@@ -1100,10 +1111,15 @@ Period budget by path kind
 --------------------------
 
 Release 1.2's sign-off slack moves by the period change, 0.782 ns, on every
-setup path of ``clk_pix``. The trial of the unchanged RTL at 7.692 ns (run 018)
-shows where the time goes after synthesis at the new period, at placement and
-after the clock tree's repair. Each kind must end at +0.10 ns or more at the
-slow corner on the routed, extracted layout.
+setup path of ``clk_pix`` that the period bounds on both ends; paths to and
+from the scan ports, whose budget is 40% of the period, move by 0.469 ns. The
+trial of the unchanged RTL at 7.692 ns (run 018) shows where the time goes
+after synthesis at the new period, at placement and after the clock tree's
+repair. Every kind must end at +0.10 ns or more at the slow corner on the
+routed, extracted layout. That is the grade's setup target in the functional
+modes: the line memories' read data cannot reach the 0.5 ns that releases 1.0
+to 1.2 kept, since 7.692 ns less 0.25 ns of uncertainty, 6.84 ns of derated
+access and about 0.35 ns of setup leave about 0.25 ns before any clock skew.
 
 .. list-table::
    :header-rows: 1
@@ -1130,11 +1146,17 @@ slow corner on the routed, extracted layout.
      - +0.955
      - +0.173
      - +0.058
-     - 6.51 ns of access (6.84 ns with the late derate), one wire to a read
-       register at the pin and the scan flop's setup of about 0.35 ns leave no
-       room for logic. The memories stay clocked 0.3 ns before the registers'
-       mean arrival, within the 0.6 ns skew over every sink. The slack of this
-       kind is set by the skew between a memory and its own read registers.
+     - 6.4 to 6.6 ns of access (6.84 ns on the worst path with the late
+       derate), one wire to a read register at the pin and the scan flop's setup
+       of about 0.35 ns leave no room for logic. The slack of this kind is set
+       by the skew between a memory and its own read registers: the memories
+       are clocked 0.3 ns before the mean of all registers, within the 0.6 ns
+       skew over every sink, but a read register that arrives early takes part
+       of that lead away (in the trial ``u_line6``'s clock pin arrived 0.10 ns
+       after its earliest read register, with the derates). The ECO then sizes
+       the read registers' input wiring; if the routed layout stays under
+       +0.10 ns, the read gates' branches are brought up to the common balance
+       target.
    * - Clock gate enables from input ports
      - +1.529
      - +0.747
@@ -1146,11 +1168,27 @@ slow corner on the routed, extracted layout.
      - +0.620
      - over +0.4
      - Budgets stay in ns; port buffers and cones sized by repair.
-   * - Register port and crossings (bound one pixel period)
-     - +4.424
-     - about +3.6
+   * - Memory inputs
+     - +4.874
+     - +4.092
      - over +0.4
-     - The bound becomes 7.692 ns in every mode, scan shift included.
+     - None.
+   * - Crossings, ``clk_pix`` to ``clk_cfg`` (bound one pixel period)
+     - +4.424
+     - +3.642
+     - over +0.4
+     - The bound becomes 7.692 ns in every mode. Register port paths inside
+       ``clk_cfg`` (9 ns of 20 ns) do not move.
+   * - Crossings in scan shift (``response_error`` to ``cfg_rdata[17]``)
+     - +4.303
+     - +3.521
+     - not timed in the trial
+     - As above: the bound is the functional pixel period in scan shift too.
+   * - Recovery of the synchronized pixel reset at the flops' ``RESET_B``
+     - +5.412
+     - +4.630
+     - over +0.4
+     - None.
    * - Hold, every mode
      - +0.063
      - unchanged
@@ -1218,6 +1256,33 @@ counts ``clk_cfg`` and ``clk_pix`` edges, so an access completes a little sooner
 and in the same order; the crossing bound of one pixel period keeps a held
 request settled within one ``clk_pix`` cycle. The stream contract (cadence,
 blanking minimums in clocks) is unchanged; a line of the largest frame takes
-fewer ns. The memories' views give a pulse width limit of 0.4 ns on ``A_CLK``
-and no cycle time; the access time of 6.51 ns at the slow corner lies inside the
-period, and the memories' own cycle time is not checked beyond their views.
+fewer ns. At full rate the line memory being written is read and written on
+consecutive edges, and the BIST steps every clock, so each macro cycles at
+130 MHz. The memories' views give a pulse width limit of 0.4 ns on ``A_CLK``
+and no cycle time; the access time of 6.4 to 6.6 ns at the slow corner lies
+inside the period, and the memories' own cycle time at 7.692 ns is not checked
+beyond their views.
+
+Bench at 7.692 ns
+-----------------
+
+The testbench and the reference model stay as in release 1.2, and every place
+that runs the bench gives it ``+period_ns=7.692``. Two of its figures do not
+follow the period:
+
+* The interrupt run (``+test=irq``) starts a series of BIST runs one common
+  repeat of the two clocks apart, so that each ends at a known ``clk_cfg``
+  edge. At 7.692 ns that repeat, lcm(7.692 ns, 20 ns) = 38.46 us, is shorter
+  than one BIST run (5,125 cycles, 39.42 us), so the run stops with "no time
+  left before the aligned start" and fails, and sign-off's coverage, mutants
+  and netlist runs, which need every run to pass, cannot judge. The RTL does
+  not change with the period; the same run passes at 8.474 ns and at
+  7.686 ns (130.1 MHz), whose repeats are 84.74 and 76.86 us. The failure is
+  listed in ``signoff/pending``, and a run of the same bench with only the
+  interrupt run at 7.686 ns gives the coverage, mutant and netlist figures
+  (run 019).
+* The workload run's ``FIGURE mpixel_per_s`` multiplies output pixels per
+  input valid cycle by a fixed 118 MHz, so it reads 236.0 at any period. The
+  own throughput check reads that constant from the bench, takes pixels per
+  clock from the figure and multiplies them by the clock of ``design.json``;
+  it fails under 260 Mpixel/s.
