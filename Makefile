@@ -232,7 +232,7 @@ OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
 OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
-.PHONY: clock-check util-check gating-check power-check grid-check
+.PHONY: clock-check util-check gating-check power-check grid-check throughput-check
 
 # Insertion delay and skew of both clocks in every mode, at the slow corner
 clock-check:
@@ -258,6 +258,14 @@ power-check:
 	SIM_THREADS=$(OWN_THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/power_check.py --netlist $(OWN_NETLIST) \
 	  --layout $(OWN_DEF) --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --out $(OWN_OUT)/power \
 	  --threads $(OWN_THREADS) --timer $(OPENROAD_EXE) 2>&1 | tee $(OWN_OUT)/power.log
+
+# Throughput at design.json's pixel clock, from the bench's workload figure in the sign-off run
+# 260 Mpixel/s is two pixels per clock at the 130 MHz of the speed grade.
+THROUGHPUT_MIN_MPIXEL ?= 260
+throughput-check:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/throughput_check.py --report $(SIGNOFF_OUT)/report.json --bench tb/rana_dms_tb.sv \
+	  --design design.json --min-mpixel $(THROUGHPUT_MIN_MPIXEL) 2>&1 | tee $(OWN_OUT)/throughput.log
 
 # Current density of the supply straps and vias, and TopMetal2
 grid-check:
@@ -319,7 +327,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k clock-check util-check gating-check power-check grid-check || status=1; \
+	$(MAKE) -k clock-check util-check gating-check power-check grid-check throughput-check || status=1; \
+	$(MAKE) -k clock-power POWER_OUT=$(OWN_OUT)/clock_power CLOCK_POWER_TABLE=$(OWN_OUT)/clock_power.rst || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	exit $$status
