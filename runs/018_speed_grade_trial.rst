@@ -163,3 +163,52 @@ The core is 3,716,982 um2, so one point of utilization is 37,170 um2, and the
 own check's bound of 54% leaves 19,710 um2 over the trial's 53.47%. No flop is
 added. Upsizing and buffers must fit inside that room; each figure over
 release 1.2's 53.48% is named with its cause in the release record.
+
+From the trial to a routed layout
+=================================
+
+The same flow then went on to the global route, which stops on any gcell
+short of tracks, with two changes, each made for the cause that the route
+showed (commit ``96f2e95``):
+
+#. With release 1.2's settings the global route left one vertical gcell edge
+   one track short at (1317.8, 917.1) um, below the corner of the line
+   memory band at the mouth of channel 2; 17 nets crossed it, 15 of them
+   ``u_line_store.u_line4.rdata`` bits. The gates that reduce a memory's 64
+   read bits for the BIST's compare (``nand4``, ``nor4``) stood there, outside
+   the channel, and pulled every read bit of ``u_line4`` through the mouth.
+   Gates fed only by a channel's cells may now be placed in the channel (416
+   gates). The mouths then kept 2 to 13 free tracks and the clock stage read
+   +0.107 ns.
+#. The route then left one horizontal edge one track short at (1533.8, 492.3)
+   um, in a TopMetal1 strap column beside lane 1, where 18 gcells had no free
+   horizontal track: the repair after the tree sizes the lanes' gates up and
+   buffers them. The placement density went from 0.50 to 0.46, and the route
+   left no gcell short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup, slow corner (ns)
+     - Worst hold (ns)
+   * - Clock tree and repair (placement estimate)
+     - +0.070
+     - +0.005
+   * - Global route (no edge short)
+     - +0.095
+     - not read
+   * - Detailed route, extracted, before the ECO
+     - -0.239 (``u_lane0.u_interp.stage1_bayer[6][1][10]``)
+     - -0.101 slow, -0.080 fast
+   * - After the ECO (23 cells sized up, 23 hold buffers, twice)
+     - +0.204 (``u_line_store.u_line7.rdata[42]``)
+     - +0.146 slow, +0.073 fast
+   * - Sign-off, ``--only slack,electrical``
+     - +0.216 (``func_full`` and ``func_binned``), scan shift +4.068
+     - +0.061
+
+The routed lanes lost the 0.4 ns that they had after the tree to detours,
+and the ECO's sizing gave it back. The worst endpoints at sign-off are line
+memory read data (``u_line7``, ``u_line6``, ``u_line5``, +0.216 to +0.258 ns),
+as the trial foresaw; no RTL change was needed.
