@@ -888,6 +888,74 @@ foreach pin $memory_clock_pins early $early_arrivals {
   puts [format "memory clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $early [clock_arrival $pin]]
 }
 
+# Clock each line memory's read registers a lead after the memory itself
+# The memories are balanced against the mean of all registers, but a memory's own read registers may
+# arrive before that mean: in the 7.692 ns trial (run 018) u_line6's earliest read register came 0.15 ns
+# after its memory, and the read data path, whose 6.5 ns of access leaves about 0.25 ns at this period,
+# lost the rest of the lead to the derates. Leads of 0.24 to 0.39 ns on this estimate gave +0.22 ns at
+# sign-off, and 0.15 ns gave +0.09 ns, since routed clock arrivals move by up to 0.1 ns from it. The read
+# registers of a memory hang on leaves of their own below the memory's read gate. A delay cell ahead of a
+# leaf whose earliest register comes less than the lead after the memory brings it up to that, held so
+# that no register passes the latest register of the tree, which keeps the skew over every sink. The
+# registers launch their paths into the window later by as much, which those paths have.
+set read_lead 0.40
+set register_latest 0.0
+foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
+  if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
+  set register_latest [expr {max($register_latest, [clock_arrival $pin])}]
+}
+set read_delays 0
+for {set line 0} {$line < 8} {incr line} {
+  set memory_pin [get_pins u_line_store.u_line$line.u_macro/A_CLK]
+  set read_pins [get_pins u_line_store.u_line$line.rdata*/CLK]
+  if {[llength $memory_pin] != 1 || [llength $read_pins] != 64} {
+    error "line memory $line: expected its clock pin and 64 read registers"
+  }
+  set memory_arrival [clock_arrival $memory_pin]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $read_pins { clock_arrival $pin }]]
+
+  # Group the read registers by the leaf that drives them
+  set leaves [dict create]
+  foreach pin $read_pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  set delayed 0
+  dict for {leaf pins} $leaves {
+    set leaf_loads [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]
+    if {[llength $leaf_loads] != [llength $pins]} continue
+    set arrivals [lmap pin $pins { clock_arrival $pin }]
+    set missing [expr {min($memory_arrival + $read_lead - [tcl::mathfunc::min {*}$arrivals],
+                           $register_latest - [tcl::mathfunc::max {*}$arrivals])}]
+    if {$missing <= 0.03} continue
+    set leaf_input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+    set chosen ""
+    set error $missing
+    foreach candidate $balance_choices {
+      set delay [cell_delay [dict get $buffers [lindex $candidate 0]] $slew_plan [pin_load [list $leaf_input]]]
+      if {$delay <= $missing + 0.02 && abs($missing - $delay) < $error} {
+        set chosen [lindex $candidate 0]
+        set error [expr {abs($missing - $delay)}]
+      }
+    }
+    if {$chosen eq ""} continue
+    set inst [insert_buffer -buffer_cell $chosen -load_pins $leaf_input -buffer_name clock_read_balance \
+      -net_name clock_read_balance]
+    lappend balance_cells [$block findInst [get_full_name $inst]]
+    incr delayed
+  }
+  if {$delayed > 0} {
+    estimate_tree_wires
+    incr read_delays $delayed
+  }
+  set now [tcl::mathfunc::min {*}[lmap pin $read_pins { clock_arrival $pin }]]
+  puts [format "read registers: u_line%d memory at %.3f ns, earliest read register %.3f ns (lead %.3f), %d of %d leaves delayed, now %.3f ns (lead %.3f)" \
+    $line $memory_arrival $earliest [expr {$earliest - $memory_arrival}] $delayed [dict size $leaves] $now \
+    [expr {$now - $memory_arrival}]]
+}
+puts "read registers: $read_delays delay cells ahead of read register leaves, the latest register at [format %.3f $register_latest] ns"
+
 # Order the scan chains by the clock tree
 source flow/scan_order.tcl
 
