@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--tree", required=True, help="folder of the layout script's clock_tree.tsv and clock_tree.txt")
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limit-mw", type=float, help="bound on the sign-off clock figure at full load, in mW")
     args = parser.parse_args()
 
     rows = read_tree(os.path.join(args.tree, "clock_tree.tsv"))
@@ -203,8 +204,16 @@ def main():
           f" the power table {listed_switching:.4f} mW ({load_deviation:+.3f}%, within {TOLERANCE_PCT}%)")
     if verdict == "FAIL":
         failures.append("load capacitance against the switching power")
+    checks = 2
+    if args.limit_mw is not None:
+        checks += 1
+        verdict = "ok  " if signoff_clock <= args.limit_mw else "FAIL"
+        print(f"clock power: {verdict}  sign-off clock figure {signoff_clock:.4f} mW against the bound of {args.limit_mw} mW"
+              f" at full load")
+        if verdict == "FAIL":
+            failures.append("clock power against its bound")
     if failures:
-        raise TableError(f"{len(failures)} of 2 checks failed, {args.out} left as it was")
+        raise TableError(f"{len(failures)} of {checks} checks failed, {args.out} left as it was")
 
     # Write the tables
     class_rows = []
