@@ -893,7 +893,12 @@ to 0.3 ns after it, so a memory clocked with the registers needed two delay
 cells on most write data pins. The 0.3 ns keep every sink within the 0.6 ns skew
 limit, since the routed registers spread over about 0.3 ns, and the read paths
 gain the time. A balance cell ahead of a memory clock pin still short of the
-target by more than 50 ps brings it up.
+target by more than 50 ps brings it up. Since release 1.3 a memory's own read
+registers must also come at least 0.40 ns after it on the clock stage's
+estimate: a balance cell goes ahead of each read register leaf whose earliest
+register comes sooner, held below the tree's latest register, so the skew over
+every sink does not grow. At 7.692 ns the read data path has about 0.25 ns
+before skew, and routed clock arrivals move up to 0.1 ns from the estimate.
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point, about 10 ps.
@@ -1153,10 +1158,11 @@ access and about 0.35 ns of setup leave about 0.25 ns before any clock skew.
        are clocked 0.3 ns before the mean of all registers, within the 0.6 ns
        skew over every sink, but a read register that arrives early takes part
        of that lead away (in the trial ``u_line6``'s clock pin arrived 0.10 ns
-       after its earliest read register, with the derates). The ECO then sizes
-       the read registers' input wiring; if the routed layout stays under
-       +0.10 ns, the read gates' branches are brought up to the common balance
-       target.
+       after its earliest read register, with the derates). The clock stage
+       therefore puts a delay cell ahead of each read register leaf whose
+       earliest register comes less than 0.40 ns after its memory, held below
+       the tree's latest register, and the ECO sizes the read registers' input
+       wiring.
    * - Clock gate enables from input ports
      - +1.529
      - +0.747
