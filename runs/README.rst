@@ -203,3 +203,35 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 688,086
+   * - 018, the unchanged RTL at 7.692 ns: trial to placement and the clock tree
+     - clock tree, placement estimate
+     - +0.058
+     - 0
+     - +0.000
+     - not routed
+     - not run
+     - not read
+   * - 018, the same after the channel and density changes (``96f2e95``)
+     - GDS, sign-off slack and electrical
+     - +0.216
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - 692,738
+   * - 019, the locked bench at 7.692 ns and 8.474 ns; stand-in with the interrupt run at 7.686 ns
+     - testbench, coverage, mutants, netlist runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - 020, clock power attempts at 7.692 ns, best meeting every other target
+     - GDS, sign-off slack, power and clocks
+     - +0.216
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - 692,738
