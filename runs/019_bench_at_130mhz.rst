@@ -90,6 +90,13 @@ sign-off; its figures are:
        reset, and ``request`` stuck at 1 in ``rsp_valid``, the three of
        releases 1.0 to 1.2 (run 010)
 
+The same stand-in ran again on the release commit ``91a717b`` and its release
+layout (run 021), whose ``signoff/pending`` already listed the interrupt run:
+every run passed, so sign-off failed each check only on "nothing fails under
+the pending row", and gave lines and branches 100%, 28 of 30 and 19 of 20
+mutants with the same three survivors, and all 24 runs on the synthesized and
+the release netlists passing.
+
 The failure at 7.692 ns is a property of the bench's schedule, not of the
 RTL, which does not see the period. It stays in the sign-off configuration as
 a listed miss; a fix needs the bench to space its runs by a multiple of the
