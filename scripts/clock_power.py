@@ -204,16 +204,12 @@ def main():
           f" the power table {listed_switching:.4f} mW ({load_deviation:+.3f}%, within {TOLERANCE_PCT}%)")
     if verdict == "FAIL":
         failures.append("load capacitance against the switching power")
-    checks = 2
-    if args.limit_mw is not None:
-        checks += 1
-        verdict = "ok  " if signoff_clock <= args.limit_mw else "FAIL"
-        print(f"clock power: {verdict}  sign-off clock figure {signoff_clock:.4f} mW against the bound of {args.limit_mw} mW"
-              f" at full load")
-        if verdict == "FAIL":
-            failures.append("clock power against its bound")
     if failures:
-        raise TableError(f"{len(failures)} of {checks} checks failed, {args.out} left as it was")
+        raise TableError(f"{len(failures)} of 2 checks failed, {args.out} left as it was")
+    over_bound = args.limit_mw is not None and signoff_clock > args.limit_mw
+    if args.limit_mw is not None:
+        print(f"clock power: {'FAIL' if over_bound else 'ok  '}  sign-off clock figure {signoff_clock:.4f} mW against"
+              f" the bound of {args.limit_mw} mW at full load")
 
     # Write the tables
     class_rows = []
@@ -288,6 +284,8 @@ def main():
         stream.write(text)
     os.replace(args.out + ".new", args.out)
     note(f"wrote {args.out}")
+    if over_bound:
+        raise TableError(f"the clock figure is over its bound of {args.limit_mw} mW; the table is written as measured")
 
 
 if __name__ == "__main__":
