@@ -95,12 +95,15 @@ Release 1.2
 ===========
 
 The tables below were written again by ``make paths`` and ``make
-paths-record`` on release 1.2's layout (commit ``bc0b0bd``, run 017), the
-functional ECO on release 1.1's layout, with that release run's parasitics.
-The text above them describes release 1.0's paths. On release 1.2 the worst
-functional setup path is that of release 1.1 (+0.667 ns), and the worst
-scan-shift setup path is the crossing from ``u_cfg_bridge.response_error`` to
-``u_cfg_regs.cfg_rdata[17]`` under its 8.474 ns bound (+4.303 ns).
+paths-record`` on release 1.3's layout (commit ``91a717b``, run 021), the
+130 MHz speed grade at 7.692 ns, with that release run's parasitics. The text
+above them describes release 1.0's paths. On release 1.3 the worst functional
+setup paths are line memory read data (``u_line7`` and ``u_line6``, +0.231 to
++0.249 ns): 6.85 ns of derated access, and the derates take 0.47 ns off each
+path, whose memory clock arrives only 0.06 ns before its read register with
+them. The worst scan-shift setup path is the crossing from
+``u_cfg_bridge.response_error`` to ``u_cfg_regs.cfg_rdata[20]`` under its
+7.692 ns bound (+3.960 ns).
 
 Tables
 ======
@@ -111,7 +114,7 @@ Tables
    (make paths) and from sign-off's report of the same layout. Do not edit: make paths-record
    writes it again.
 
-Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``f397250aedb4``, timed with sign-off's
+Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``fc1f7ab22474``, timed with sign-off's
 parasitics, one corner in each session.
 
 .. list-table:: Worst slack, path report against sign-off (ns, difference in ps)
@@ -125,33 +128,33 @@ parasitics, one corner in each session.
      - Difference
    * - ``func_full``
      - setup, slow
-     - +0.667393
-     - +0.667393
+     - +0.230705
+     - +0.230705
      - +0.000
    * - ``func_full``
      - hold, fast
-     - +0.062772
-     - +0.062772
+     - +0.063918
+     - +0.063918
      - +0.000
    * - ``func_binned``
      - setup, slow
-     - +0.865382
-     - +0.865382
+     - +0.230705
+     - +0.230705
      - +0.000
    * - ``func_binned``
      - hold, fast
-     - +0.062772
-     - +0.062772
+     - +0.069652
+     - +0.069652
      - +0.000
    * - ``scan_shift``
      - setup, slow
-     - +4.303279
-     - +4.303279
+     - +3.960146
+     - +3.960146
      - +0.000
    * - ``scan_shift``
      - hold, fast
-     - +0.077050
-     - +0.077050
+     - +0.063918
+     - +0.063918
      - +0.000
 
 .. list-table:: Worst slack of each kind of path (ns)
@@ -164,96 +167,96 @@ parasitics, one corner in each session.
      - Hold, fast corner
    * - ``func_full``
      - memory read data
-     - +0.955 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
-     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
+     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
    * - ``func_full``
      - memory inputs
-     - +4.874 at ``u_line_store.u_line2.u_macro/A_MEN``
-     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - +3.676 at ``u_line_store.u_line7.u_macro/A_MEN``
+     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
    * - ``func_full``
      - clock gate enables
-     - +1.529 at ``u_frame_timer.u_active_gate.u_gate/GATE``
-     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +0.631 at ``u_map_store.g_bank[0].u_request_gate.u_gate/GATE``
+     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_full``
      - input ports
-     - +1.402 at ``u_line_store.g_channel[1].channel_ren_q[1]$_DFF_P_/D``
-     - +0.078 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
+     - +0.550 at ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_/D``
+     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
    * - ``func_full``
      - output ports
-     - +2.623 at ``scan_out[5]``
-     - +0.165 at ``cfg_rdata[11]``
+     - +2.135 at ``scan_out[6]``
+     - +0.125 at ``cfg_rdata[6]``
    * - ``func_full``
      - captured by clk_pix
-     - +0.667 at ``u_lane0.u_interp.stage1_cluster[3][2][11]$_DFF_P_/D``
-     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
    * - ``func_full``
      - captured by clk_cfg
-     - +4.424 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
+     - +4.334 at ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
+     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
    * - ``func_full``
      - asynchronous resets
-     - +5.412 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
-     - +0.280 at ``u_cfg_regs.cfg_irq$_DFF_PP0_/RESET_B``
+     - +3.965 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
+     - +0.290 at ``u_cfg_regs.u_status_sync.stable[6]$_DFF_PP0_/RESET_B``
    * - ``func_binned``
      - memory read data
-     - +0.955 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
-     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
+     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
    * - ``func_binned``
      - memory inputs
-     - +4.874 at ``u_line_store.u_line2.u_macro/A_MEN``
-     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - +3.676 at ``u_line_store.u_line7.u_macro/A_MEN``
+     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
    * - ``func_binned``
      - clock gate enables
-     - +1.527 at ``u_frame_timer.u_active_gate.u_gate/GATE``
-     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +0.630 at ``u_map_store.g_bank[0].u_request_gate.u_gate/GATE``
+     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_binned``
      - input ports
-     - +1.401 at ``u_line_store.g_channel[1].channel_ren_q[1]$_DFF_P_/D``
-     - +0.079 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
+     - +0.549 at ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_/D``
+     - +0.077 at ``u_formatter.m_axis_tdata[27]$_DFF_P_/SCD``
    * - ``func_binned``
      - output ports
-     - +2.625 at ``scan_out[5]``
-     - +0.165 at ``cfg_rdata[11]``
+     - +2.136 at ``scan_out[6]``
+     - +0.125 at ``cfg_rdata[6]``
    * - ``func_binned``
      - captured by clk_pix
-     - +0.865 at ``u_lane0.u_interp.stage1_bayer[6][1][9]$_DFF_P_/D``
-     - +0.063 at ``u_line_store.u_line0.u_macro/A_ADDR[6]``
+     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
    * - ``func_binned``
      - captured by clk_cfg
-     - +4.424 at ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
+     - +4.334 at ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
+     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
    * - ``func_binned``
      - asynchronous resets
-     - +5.412 at ``u_lane1.stage_valid[3]$_DFF_PP0_/RESET_B``
-     - +0.280 at ``u_cfg_regs.cfg_irq$_DFF_PP0_/RESET_B``
+     - +3.965 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
+     - +0.290 at ``u_cfg_regs.u_status_sync.stable[6]$_DFF_PP0_/RESET_B``
    * - ``scan_shift``
      - memory read data
-     - +32.481 at ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
-     - +1.623 at ``u_map_store.u_map0.rdata[26]$_DFF_P_/D``
+     - +32.539 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
    * - ``scan_shift``
      - memory inputs
      - no check in this mode
      - no check in this mode
    * - ``scan_shift``
      - clock gate enables
-     - +26.657 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
-     - +0.244 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +26.252 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
+     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``scan_shift``
      - input ports
-     - +7.574 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
-     - +0.078 at ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
+     - +6.783 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
+     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
    * - ``scan_shift``
      - output ports
-     - +21.539 at ``scan_out[5]``
-     - +0.165 at ``cfg_rdata[11]``
+     - +21.520 at ``scan_out[6]``
+     - +0.125 at ``cfg_rdata[6]``
    * - ``scan_shift``
      - captured by clk_pix
-     - +21.283 at ``u_window.g_row[3].g_kept.row_q[129]$_DFF_P_/SCD``
-     - +0.077 at ``u_lane0.u_interp.stage4_centre[1]$_DFF_P_/D``
+     - +21.520 at ``scan_out[6]``
+     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
    * - ``scan_shift``
      - captured by clk_cfg
-     - +22.634 at ``scan_out[7]``
-     - +0.090 at ``u_cfg_bridge.held_addr[7]$_DFF_P_/D``
+     - +22.541 at ``scan_out[7]``
+     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
 
 .. list-table:: ``func_full``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -264,29 +267,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.667
-     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[3][2][11]$_DFF_P_/D``
-     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
-       | 24 cells 6.049, wires 0.053
-       | capture clock 1.964, setup time 0.502, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.468 (slack +1.135 without them)
-       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
+     - +0.231
+     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.848 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.129, wires 0.023
+       | capture clock 1.889, setup time 0.319, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.701 without them)
+       | slowest cell rebuffer8624/Y (sg13g2_inv_8) 0.069 ns into 69.1 fF
    * - 2
-     - +0.773
-     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[0][2][11]$_DFF_P_/D``
-     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
-       | 24 cells 5.958, wires 0.049
-       | capture clock 1.956, setup time 0.483, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.463 (slack +1.236 without them)
-       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
+     - +0.236
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[51]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.819 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 1 cell 0.136, wires 0.009
+       | capture clock 1.858, setup time 0.320, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.466 (slack +0.703 without them)
+       | slowest cell max_cap2777/X (sg13g2_buf_8) 0.136 ns into 42.7 fF
    * - 3
-     - +0.786
-     - ``u_window.g_row[6].g_kept.row_q[99]$_DFF_P_`` to ``u_lane0.u_interp.stage1_cluster[1][2][11]$_DFF_P_/D``
-     - | launch clock 2.318, clock to output 0.667 (sg13g2_sdfrbpq_2)
-       | 24 cells 5.967, wires 0.051
-       | capture clock 1.977, setup time 0.481, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.464 (slack +1.251 without them)
-       | slowest cell _31871_/Y (sg13g2_o21ai_1) 1.011 ns into 81.5 fF
+     - +0.249
+     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[63]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.849 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.127, wires 0.023
+       | capture clock 1.895, setup time 0.308, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.719 without them)
+       | slowest cell rebuffer8637/Y (sg13g2_inv_8) 0.069 ns into 69.0 fF
 
 .. list-table:: ``func_full``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -297,29 +300,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.063
-     - ``u_line_store.g_channel[0].channel_address_q[6]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_ADDR[6]``
-     - | launch clock 0.873, clock to output 0.257 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.117, wires 0.018
-       | capture clock 0.879, hold time 0.298, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.084 (slack +0.147 without them)
-       | slowest cell load_slew2846/X (sg13g2_buf_2) 0.117 ns into 31.7 fF
+     - +0.064
+     - ``scan_in[2]`` to ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - | launch clock 0.841, input delay 0.002 (port)
+       | 1 cell 0.089, wires 0.006
+       | capture clock 0.925, hold time -0.100, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.093 (slack +0.157 without them)
+       | slowest cell input79/X (sg13g2_buf_1) 0.089 ns into 40.3 fF
    * - 2
      - +0.070
-     - ``u_line_store.g_channel[1].channel_ren_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_MEN``
-     - | launch clock 0.843, clock to output 0.147 (sg13g2_sdfrbpq_1)
-       | 2 cells 0.101, wires 0.002
-       | capture clock 0.856, hold time 0.140, uncertainty 0.050, CRPR credit 0.025
+     - ``u_map_store.g_bank[0].bank_wen_q$_DFF_P_`` to ``u_map_store.u_map0.u_macro/A_WEN``
+     - | launch clock 0.849, clock to output 0.162 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.100, wires 0.003
+       | capture clock 0.824, hold time 0.194, uncertainty 0.050, CRPR credit 0.024
        | derates change slack by -0.074 (slack +0.144 without them)
-       | slowest cell _26081_/Y (sg13g2_nor2_1) 0.054 ns into 7.3 fF
+       | slowest cell hold11911/X (sg13g2_dlygate4sd1_1) 0.100 ns into 6.9 fF
    * - 3
-     - +0.075
-     - ``u_line_store.g_channel[0].high_q[31]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_DIN[63]``
-     - | launch clock 0.892, clock to output 0.137 (sg13g2_sdfrbpq_1)
-       | 2 cells 0.306, wires 0.003
-       | capture clock 0.879, hold time 0.359, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.088 (slack +0.163 without them)
-       | slowest cell hold11028/X (sg13g2_dlygate4sd3_1) 0.240 ns into 4.0 fF
+     - +0.070
+     - ``u_line_store.g_channel[2].channel_wen_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_WEN``
+     - | launch clock 0.799, clock to output 0.151 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.069, wires 0.002
+       | capture clock 0.796, hold time 0.134, uncertainty 0.050, CRPR credit 0.029
+       | derates change slack by -0.063 (slack +0.132 without them)
+       | slowest cell load_slew2934/X (sg13g2_buf_1) 0.069 ns into 18.1 fF
 
 .. list-table:: ``func_binned``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -330,29 +333,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.865
-     - ``u_window.g_row[2].g_kept.row_q[48]$_DFF_P_`` to ``u_lane0.u_interp.stage1_bayer[6][1][9]$_DFF_P_/D``
-     - | launch clock 2.318, clock to output 0.535 (sg13g2_sdfrbpq_2)
-       | 21 cells 6.211, wires 0.043
-       | capture clock 2.068, setup time 0.387, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.474 (slack +1.339 without them)
-       | slowest cell _36531_/Y (sg13g2_a221oi_1) 1.296 ns into 70.5 fF
+     - +0.231
+     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.848 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.129, wires 0.023
+       | capture clock 1.889, setup time 0.319, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.701 without them)
+       | slowest cell rebuffer8624/Y (sg13g2_inv_8) 0.069 ns into 69.1 fF
    * - 2
-     - +0.949
-     - ``u_window.g_row[3].g_kept.row_q[97]$_DFF_P_`` to ``u_lane1.u_interp.stage1_bayer[0][1][8]$_DFF_P_/D``
-     - | launch clock 2.273, clock to output 0.390 (sg13g2_sdfrbpq_1)
-       | 21 cells 6.115, wires 0.127
-       | capture clock 2.040, setup time 0.478, uncertainty 0.250, CRPR credit 0.069
-       | derates change slack by -0.463 (slack +1.412 without them)
-       | slowest cell _41539_/Y (sg13g2_o21ai_1) 1.498 ns into 119.3 fF
+     - +0.236
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[51]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.819 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 1 cell 0.136, wires 0.009
+       | capture clock 1.858, setup time 0.320, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.466 (slack +0.703 without them)
+       | slowest cell max_cap2777/X (sg13g2_buf_8) 0.136 ns into 42.7 fF
    * - 3
-     - +0.955
-     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[62]$_DFF_P_/D``
-     - | launch clock 2.031, memory access 6.810 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 2 cells 0.126, wires 0.005
-       | capture clock 1.966, setup time 0.314, uncertainty 0.250, CRPR credit 0.051
-       | derates change slack by -0.480 (slack +1.435 without them)
-       | slowest cell rebuffer10357/Y (sg13g2_inv_4) 0.068 ns into 33.3 fF
+     - +0.249
+     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[63]$_DFF_P_/D``
+     - | launch clock 1.831, memory access 6.849 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.127, wires 0.023
+       | capture clock 1.895, setup time 0.308, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.719 without them)
+       | slowest cell rebuffer8637/Y (sg13g2_inv_8) 0.069 ns into 69.0 fF
 
 .. list-table:: ``func_binned``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -363,29 +366,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.063
-     - ``u_line_store.g_channel[0].channel_address_q[6]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_ADDR[6]``
-     - | launch clock 0.873, clock to output 0.257 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.117, wires 0.018
-       | capture clock 0.879, hold time 0.298, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.084 (slack +0.147 without them)
-       | slowest cell load_slew2846/X (sg13g2_buf_2) 0.117 ns into 31.7 fF
+     - +0.070
+     - ``u_map_store.g_bank[0].bank_wen_q$_DFF_P_`` to ``u_map_store.u_map0.u_macro/A_WEN``
+     - | launch clock 0.849, clock to output 0.162 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.100, wires 0.003
+       | capture clock 0.824, hold time 0.194, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.074 (slack +0.144 without them)
+       | slowest cell hold11911/X (sg13g2_dlygate4sd1_1) 0.100 ns into 6.9 fF
    * - 2
      - +0.070
-     - ``u_line_store.g_channel[1].channel_ren_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_MEN``
-     - | launch clock 0.843, clock to output 0.147 (sg13g2_sdfrbpq_1)
-       | 2 cells 0.101, wires 0.002
-       | capture clock 0.856, hold time 0.140, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.074 (slack +0.144 without them)
-       | slowest cell _26081_/Y (sg13g2_nor2_1) 0.054 ns into 7.3 fF
+     - ``u_line_store.g_channel[2].channel_wen_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_WEN``
+     - | launch clock 0.799, clock to output 0.151 (sg13g2_sdfrbpq_1)
+       | 1 cell 0.069, wires 0.002
+       | capture clock 0.796, hold time 0.134, uncertainty 0.050, CRPR credit 0.029
+       | derates change slack by -0.063 (slack +0.132 without them)
+       | slowest cell load_slew2934/X (sg13g2_buf_1) 0.069 ns into 18.1 fF
    * - 3
-     - +0.075
-     - ``u_line_store.g_channel[0].high_q[31]$_DFF_P_`` to ``u_line_store.u_line0.u_macro/A_DIN[63]``
-     - | launch clock 0.892, clock to output 0.137 (sg13g2_sdfrbpq_1)
-       | 2 cells 0.306, wires 0.003
-       | capture clock 0.879, hold time 0.359, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.088 (slack +0.163 without them)
-       | slowest cell hold11028/X (sg13g2_dlygate4sd3_1) 0.240 ns into 4.0 fF
+     - +0.072
+     - ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_REN``
+     - | launch clock 0.799, clock to output 0.179 (sg13g2_sdfrbpq_2)
+       | 1 cell 0.092, wires 0.002
+       | capture clock 0.796, hold time 0.183, uncertainty 0.050, CRPR credit 0.029
+       | derates change slack by -0.066 (slack +0.138 without them)
+       | slowest cell hold11914/X (sg13g2_dlygate4sd1_1) 0.092 ns into 5.7 fF
 
 .. list-table:: ``scan_shift``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -396,29 +399,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +4.303
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[17]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.295, wires 0.028
-       | capture clock not counted, setup time 0.355, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.182 (slack +4.485 without them)
-       | slowest cell _26446_/Y (sg13g2_a22oi_1) 0.542 ns into 55.1 fF
-   * - 2
-     - +4.359
+     - +3.960
      - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.246, wires 0.023
-       | capture clock not counted, setup time 0.354, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.179 (slack +4.539 without them)
-       | slowest cell _26453_/Y (sg13g2_a22oi_1) 0.488 ns into 49.9 fF
-   * - 3
-     - +4.361
+     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
+       | 8 cells 2.882, wires 0.021
+       | capture clock not counted, setup time 0.359, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.161 (slack +4.121 without them)
+       | slowest cell _27364_/Y (sg13g2_a22oi_1) 0.533 ns into 50.4 fF
+   * - 2
+     - +3.974
      - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[25]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.492 (sg13g2_sdfrbpq_1)
-       | 10 cells 3.248, wires 0.023
-       | capture clock not counted, setup time 0.350, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.179 (slack +4.540 without them)
-       | slowest cell _26463_/Y (sg13g2_a22oi_1) 0.517 ns into 54.2 fF
+     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
+       | 8 cells 2.868, wires 0.021
+       | capture clock not counted, setup time 0.359, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.160 (slack +4.135 without them)
+       | slowest cell _27375_/Y (sg13g2_a22oi_1) 0.517 ns into 48.2 fF
+   * - 3
+     - +3.992
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[21]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
+       | 8 cells 2.857, wires 0.020
+       | capture clock not counted, setup time 0.352, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.159 (slack +4.152 without them)
+       | slowest cell _27366_/Y (sg13g2_a22oi_1) 0.544 ns into 51.9 fF
 
 .. list-table:: ``scan_shift``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -429,28 +432,28 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.077
-     - ``u_lane0.u_interp.stage3_centre[1]$_DFF_P_`` to ``u_lane0.u_interp.stage4_centre[1]$_DFF_P_/D``
-     - | launch clock 0.858, clock to output 0.139 (sg13g2_sdfrbpq_1)
-       | 0 cells 0.000, wires 0.000
-       | capture clock 0.986, hold time -0.091, uncertainty 0.050, CRPR credit 0.025
-       | derates change slack by -0.075 (slack +0.152 without them)
+     - +0.064
+     - ``scan_in[2]`` to ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - | launch clock 0.841, input delay 0.002 (port)
+       | 1 cell 0.089, wires 0.006
+       | capture clock 0.925, hold time -0.100, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.093 (slack +0.157 without them)
+       | slowest cell input79/X (sg13g2_buf_1) 0.089 ns into 40.3 fF
    * - 2
-     - +0.078
-     - ``s_axis_tdata[16]`` to ``u_frame_timer.beat_pixels[16]$_DFF_P_/D``
-     - | launch clock 0.882, input delay 0.002 (port)
-       | 1 cell 0.137, wires 0.002
-       | capture clock 0.999, hold time -0.104, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.101 (slack +0.180 without them)
-       | slowest cell input56/X (sg13g2_dlygate4sd2_1) 0.137 ns into 16.5 fF
+     - +0.073
+     - ``u_line_store.g_channel[2].channel_address_q[8]$_DFF_P_`` to ``u_line_store.u_line4.rdata[32]$_DFF_P_/SCD``
+     - | launch clock 0.785, clock to output 0.148 (sg13g2_sdfrbpq_1)
+       | 0 cells 0.000, wires 0.001
+       | capture clock 0.924, hold time -0.089, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.070 (slack +0.143 without them)
    * - 3
-     - +0.079
-     - ``s_axis_tdata[4]`` to ``u_frame_timer.beat_pixels[4]$_DFF_P_/D``
-     - | launch clock 0.882, input delay 0.002 (port)
-       | 1 cell 0.150, wires 0.002
-       | capture clock 1.002, hold time -0.095, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.102 (slack +0.181 without them)
-       | slowest cell input67/X (sg13g2_dlygate4sd2_1) 0.150 ns into 18.5 fF
+     - +0.077
+     - ``scan_in[6]`` to ``u_formatter.m_axis_tdata[27]$_DFF_P_/SCD``
+     - | launch clock 0.841, input delay 0.002 (port)
+       | 2 cells 0.112, wires 0.003
+       | capture clock 0.917, hold time -0.086, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.094 (slack +0.171 without them)
+       | slowest cell input83/X (sg13g2_buf_1) 0.063 ns into 21.1 fF
 
 .. generated path tables end
 

@@ -6,129 +6,132 @@ every pixel with its class from a loadable pattern map, and returns two 36-bit
 RGB pixels a clock. Masked phase-detect pixels are filled in from neighbours of
 their own color, 2x2 same-color clusters use taps of their own, and the missing
 colors follow the direction of least change among seven. It is one flat block
-in IHP SG13G2 at 118 MHz, with eight 512x64 line memories, two 256x32 map
-memories and about 31,000 standard cells, and a register port with a memory
-BIST on its own 50 MHz clock.
+in IHP SG13G2, specified at 118 MHz and built in release 1.3 as a 130 MHz speed
+grade, with eight 512x64 line memories, two 256x32 map memories and about
+32,000 standard cells, and a register port with a memory BIST on its own
+50 MHz clock.
 
 ![Layout of rana_dms](doc/layout.png)
 
-## Release 1.2
+## Release 1.3: the 130 MHz speed grade
 
-Release 1.2 adds a level interrupt, `cfg_irq`, and the silicon revision in ID
-(0x444D5302), as a functional ECO on release 1.1's routed layout. `make`
-rebuilds release 1.1's layout from its commit, `5150175`, checks that its final
-DEF has release 1.1's checksum, and takes the new RTL's changed cones into it:
-55 cells added, 20 removed, no old cell moved or resized, the `cfg_irq` pin in
-a free place on the south edge, every old pin where it was (the specification,
-section "Release 1.2: functional ECO"). The release is the layout of commit
-`bc0b0bd`, built from a clean checkout with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--record` ran the flow, the whole `signoff run` with `--record`,
-which ended in **SIGNOFF PASS** (30 checks passed, the frozen check against the
-rebuilt release 1.1 layout among them), every own check and the hand-off views,
-each read back; `signoff run --release` then gave **SIGNOFF PASS** with the
-release bars (31 checks passed). The run record is `runs/017_release_1_2.rst`, with the ECO report
-`runs/017_eco_report.rst`; later commits change only records, documents and
-the clock power table's generator, which now counts the ECO's leaf buffer with
-the configuration clock's tree.
+Release 1.3 runs the pixel clock at 130 MHz (7.692 ns) in both functional
+modes, pin for pin with release 1.2: the same RTL, registers and interrupt
+(ID stays 0x444D5302), outline, macro places, pins and pin order, with
+`clk_cfg` at 50 MHz and scan shift at 25 MHz. It is a new implementation from
+the RTL (the specification, section "Speed grade: 130 MHz (release 1.3)").
+A trial of the unchanged RTL at 7.692 ns (run 018) found that sizing in the
+existing stages closes the lanes, so no pipeline stage was added and the RTL is
+unchanged; the flow lets the read data's compare gates into the line memory
+channels, places at a density of 0.46, and clocks each line memory's read
+registers 0.40 ns after the memory.
+
+The release candidate is the layout of commit `91a717b`, built from a clean
+checkout with an empty build folder (run 021). `make signoff
+SIGNOFF_FLAGS=--record` ran the flow and the whole `signoff run`, which ended
+in **SIGNOFF OPEN**: 25 checks passed, and `bench`, `coverage`, `mutants` and
+`gatesim` stay open, because the locked testbench's interrupt run cannot
+schedule its BIST runs at 7.692 ns (run 019). Every own check passed but the
+clock power bound (11.318 mW against 11.0 mW, run 020), and the hand-off views
+were built at 130 MHz and read back. `signoff run --release` gave **SIGNOFF
+FAIL** on the same four checks, so release 1.3 is not signed off, and release
+1.2 (`bc0b0bd`) stays the current release. Later commits change only records,
+documents and the clock power table's generator.
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
 | 1.0 | `18312a8` | First release: flow to GDS, sign-off, own checks and hand-off views (run 013) | |
 | 1.1 | `5150175` | Leaves sized for slew, hub drivers, memories clocked 0.3 ns early, scan chains ordered by the clock tree, hold repaired only where it misses, ECO timed with sign-off's corner scaling and run twice (run 014) | hold buffers 2,070 to 811; clock power 12.4 to 9.9 mW; utilization 53.91 to 53.46%; setup +0.630 to +0.667 ns; hold +0.100 to +0.063 ns; skew over every sink 0.274 to 0.457 ns; clock slew 100 to 136 ps |
 | 1.2 | `bc0b0bd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
+| 1.3 (not signed off) | `91a717b` | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021) | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; interrupt run of the locked bench fails at 7.692 ns |
 
-Release 1.1 and release 1.0 still build from their commits. Clone the project
-into a new folder, check out `5150175` (or `18312a8`), make `build/` an empty
-folder (or a link to one), and run `make signoff SIGNOFF_FLAGS=--record` there;
-`runs/015_release_1_1.rst` and `runs/013_release_1_0.rst` give their figures.
-Release 1.2's build rebuilds release 1.1's layout this way by itself, in
-`build/rana_dms/base`. The testbench and reference model of releases 1.0 and
-1.1 are the same; release 1.2's learned the interrupt.
+Releases 1.0, 1.1 and 1.2 still build from their commits. Clone the project
+into a new folder, check out `18312a8`, `5150175` or `bc0b0bd`, make `build/`
+an empty folder (or a link to one), and run `make signoff
+SIGNOFF_FLAGS=--record` there; runs 013, 015 and 017 give their figures.
+Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
+The testbench and reference model of release 1.3 are release 1.2's.
 
 ## Targets and results
 
-Figures from the release run (run 017). The memories' power comes from the
-kit's Liberty and is an estimate.
+Figures from the release run of commit `91a717b` (run 021): a clean checkout
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`. The
+memories' power comes from the kit's Liberty and is an estimate. The
+specification's pixel clock is 118 MHz; release 1.3 is judged at the speed
+grade's 130 MHz.
 
-| Target (Rana-DMS Block Implementation Specification) | Limit | Measured | Judged by |
+| Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV, every mode | 8.474 ns | setup +0.667 ns (full), +0.865 ns (binned), +4.303 ns (scan shift); hold +0.063 ns (fast; scan shift +0.077 ns) | sign-off slack |
-| Throughput | at least 236 Mpixel/s | 236.0 Mpixel/s | testbench workload |
-| Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.397 ns `clk_pix`, 0.889 ns `clk_cfg`, every mode | own clock check, clock stage |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.457 ns `clk_pix` with the 5% late derate, memories included, which are clocked 0.3 ns early on purpose (registers, sign-off: 0.28 ns); 0.137 ns `clk_cfg`, the ECO's new flops included | own clock check, sign-off |
-| Utilization | 53% | 53.48% (own bound 52% to 54%; release 1.1: 53.46%, and 53.41% to 53.48% on its placement seeds 2 to 5) | own check, sign-off placement |
-| Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30 | sign-off goals; floorplan check in CI |
-| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.12% (13.4 mV) | sign-off ir |
-| Supply strap and via current | DC limits of the kit | worst 53.2% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
+| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.231 ns (full and binned), +3.960 ns (scan shift); hold +0.064 ns (fast; binned +0.070 ns, scan shift +0.064 ns), target at least +0.05 ns | sign-off slack at 7.692 ns |
+| Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 2.0000 pixels per clock, 260.01 Mpixel/s at 7.692 ns (the bench prints 236.0 from its fixed 118 MHz) | own throughput check on the bench's workload figure |
+| Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench at 7.692 ns |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.279 ns `clk_pix`, 0.938 ns `clk_cfg`, every mode | own clock check |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.465 ns `clk_pix` with the 5% late derate, memories included, which are clocked early on purpose (registers, sign-off: 0.243 ns); 0.122 ns `clk_cfg` | own clock check, sign-off |
+| Clock slew at the registers | 150 ps at typical | 130 ps | sign-off clocks |
+| Clock power at full load (typical) | 11.0 mW for the grade | **11.318 mW, over** (open, run 020) | `make clock-power` |
+| Utilization | 53% | 53.60% (own bound 52% to 54%; release 1.2: 53.48%) | own check, sign-off placement |
+| Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30, as in release 1.2 | sign-off goals; floorplan check in CI |
+| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from the final layout | hand-off |
+| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.25% (15.1 mV) at 130 MHz | sign-off ir |
+| Supply strap and via current | DC limits of the kit | worst 61.9% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
 | Blanking standard-cell power | at most 15% of full load | 3.9% | own power check |
-| Binned standard-cell power | at most 35% of full load | 31.0% | own power check |
+| Binned standard-cell power | at most 35% of full load | 31.1% | own power check |
 | Flops behind clock gates | at least 90% | 97.4% (5,917 of 6,078) | own gating check |
-| SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in all runs | testbench |
-| Size | about 30,000 cells | 31,253 in the new RTL's synthesis, which the ECO netlist is proved against (release 1.1's layout holds 31,539 synthesized); 30,212 logic cells | sign-off size |
+| SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in every run that passes | testbench |
+| Size | about 30,000 cells | 32,506 synthesized at 7.692 ns, 31,486 without buffers and ties | synthesis, sign-off size |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, no TopMetal2 | sign-off routing, own TopMetal2 check |
-| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846, 1 x 160 with the ECO's 7 flops) | own scan check |
-| Memory BIST on the final netlist | passes | passes, done after 5,167 clocks of the check's count | own BIST check |
+| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 160 on `clk_cfg`), every flop on its chain's clock | own scan check |
+| Memory BIST on the final netlist | passes | passes, done after 5,278 clocks of the check's count | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches; 28 of 30 and 19 of 20 mutants caught | sign-off |
-| Full-load power (typical) | none | 69.8 mW, of which memories 12.0 mW (estimate) and clock 9.90 mW (limit 10.0 mW) | sign-off power |
-| Memory power, slow and fast corners | none | 9.80 mW slow, 15.61 mW fast (estimates, kit's Liberty of each corner) | `make memory-power` |
-| Hold buffers, clock stage and ECO | none | 811 (11,189 um2), from release 1.1; the functional ECO needs none | flow logs |
-| Interrupt, ID | `cfg_irq` level from a `clk_cfg` flop, causes and enables as the interface document gives | bench compares `cfg_irq` in every `clk_cfg` cycle of every run (12 runs); netlist checks on the final netlist | testbench, own X and BIST checks |
-| ECO confined to the change | other cells keep name, master and place | 55 added, 20 removed, 0 moved or resized; placement, clock tree, pins, pin order and outline as release 1.1 but for the listed additions | sign-off frozen, own netlist comparison, ECO report |
+| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | **the interrupt run fails at 7.692 ns** on the bench's own BIST schedule (open); with that run at 7.686 ns: 100% lines and branches, 28 of 30 and 19 of 20 mutants (run 019) | sign-off (open), stand-in run |
+| Full-load power (typical) | none | 77.2 mW at 130 MHz, of which memories 13.3 mW (estimate) and clock 11.3 mW | sign-off power |
+| Memory power, slow and fast corners | none | 10.79 mW slow, 17.20 mW fast (estimates, kit's Liberty of each corner) | `make memory-power` |
+| Hold buffers, clock stage and ECO | at most 1,000 | 840 (815 clock stage, 25 ECO) | flow logs |
 
 ### Closed and open
 
-Closed: every check of the sign-off command and every own check passes on the
-release layout. Sign-off's frozen check holds release 1.1's placement, clock
-tree, pins, pin order and outline but for the ECO's listed additions, and its
-equivalence checks prove the ECO netlist against the new RTL's synthesis and
-the RTL. The own netlist comparison finds every difference from release 1.1's
-final netlist inside the change. The release 1.1 layout behind it was built as
-release 1.1 is: the global route runs once in the router's own net order and
-stops on any overflow, and the clock stage builds the pixel clock's trunk and
-tree by script and stops above 16 levels, 3.0 ns or 0.6 ns of skew at any sink
-in any mode (runs 014 and 015).
+Closed: every check of the sign-off command passes on the release layout but
+the four that need the interrupt run, and every own check passes but the
+clock power bound. Timing closes at 7.692 ns in every mode with the targets'
+margins, the pins keep release 1.2's places and order, and the hand-off views
+are built at 130 MHz and read back.
 
-Open, each recorded with its figure:
+Open, each recorded with its figure and listed in `signoff/pending`:
 
-* `signoff/pending` holds one row of the project's own, not a sign-off check:
-  the ECO thins the utilization margin from 53.46% to 53.48% (bound 53.5%,
-  met). The interrupt's flops alone take 0.012 point, and the ECO may remove
-  no other cell; three ways of shrinking the change reached +1,069, +762 and
-  +713 um2 net (run 017).
-* Clock power is 9.897 mW against the limit of 10.0 mW, 0.004 mW over release
-  1.1, from the new `clk_cfg` sinks.
-* Scan-shift setup slack is +4.303 ns, 0.10 ns under release 1.1's; see run
-  017 for the path.
-* The router routed again 28 nets outside the change, beside the new cells,
-  with their connections unchanged; the ECO report lists them (run 017).
+* The locked testbench's interrupt run (`+test=irq`) fails at 7.692 ns: it
+  spaces a series of BIST runs by lcm(7.692 ns, 20 ns) = 38.46 us, shorter
+  than one BIST run (39.42 us), and stops with "no time left before the
+  aligned start". Sign-off's `bench` fails that run, `gatesim` fails it on
+  both netlists, and `coverage` and `mutants`, which need every run to pass,
+  cannot judge, so the sign-off verdict is **SIGNOFF OPEN** and the release
+  bars (`--release`) fail. The RTL passes the same run at 8.474 ns and at
+  7.686 ns, and a stand-in run with only that run at 7.686 ns gives the
+  coverage, mutant and netlist figures (run 019). The fix belongs to the
+  bench: its runs must be spaced by a multiple of the repeat at least one BIST
+  run long.
+* Clock power is 11.318 mW against the grade's bound of 11.0 mW; the tree's
+  wire is 7% longer than release 1.2's. Three kinds of attempt missed the
+  bound or broke the setup and hold targets (run 020).
+* The bench's throughput figure reads 236.0 at any period; the own throughput
+  check converts it with the bench's constant.
+* Utilization is 53.60%, 0.12 point over release 1.2's 53.48%: synthesis at
+  7.692 ns gives 6,715 um2 more (0.18 point), and the repair's sizing and
+  buffers the rest. Release 1.2's open item on its ECO's utilization margin
+  is closed with the ECO.
 * The bench's interrupt checks allow ranges where the interface document does
-  not fix a cycle: the `clk_pix` edge that sets `stream_error` or `bist_drop`
-  after the bad beat (up to three edges), the edge that takes a BIST start, and
-  whether read data comes from before or after the acknowledge edge. A cause
-  of bits 1 or 2 that recurs in the cycle of its clear is checked by sampling
-  at six clock phases, not proved. The optional `+strict_in_flight` run reads
-  the document's earlier wording on a pixel reset during an access and fails
-  on the RTL; the document now states the window (review row AR-15).
-* The clock slew at the registers is 136 ps at the typical corner against
-  sign-off's limit of 150 ps, since the leaves are sized to the slew plan; the
-  ECO leaves it as in release 1.1.
-* The hold slack at the fast corner is +0.063 ns, since the ECO now pads to
-  its target (65 ps aimed, 50 ps required) and keeps no slack in hand.
-* The skew over every sink is 0.457 ns of the 0.6 ns limit, with the memories
-  clocked early; the clock stage stops above 0.6 ns on its estimate, which read
-  0.44 to 0.51 ns on five seeds.
-* The ECO's setup sizing covers only paths under 0.55 ns. On seed 3 the ECO read
-  +0.522 ns; only the committed placement is judged by sign-off.
+  not fix a cycle (run 017); the optional `+strict_in_flight` run reads the
+  document's earlier wording and fails on the RTL (review row AR-15).
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
   `rsp_valid` equal to `ack_seen`.
-* The own scan check does not check which clock each chain shifts on, and the
-  netlist comparison traces removed cells back from register pins only.
-* Not checked: the kit's density rules (the block has no metal fill), the
-  inside of the memories, which DRC and LVS take as black boxes, dynamic drop,
-  and the hand-off models at other input slews than 0.1 ns.
+* The hold slack at the fast corner is +0.064 ns, since the ECO pads to its
+  target (65 ps aimed, 50 ps required); the read data paths hold the setup
+  margin to +0.231 ns, as the memories' 6.5 ns of access leave about 0.25 ns
+  before skew at 7.692 ns.
+* Not checked: the memories' cycle time at 7.692 ns (their views give only a
+  0.4 ns pulse width), the kit's density rules (the block has no metal fill),
+  the inside of the memories, which DRC and LVS take as black boxes, dynamic
+  drop, and the hand-off models at other input slews than 0.1 ns.
 
 ## Hand-off
 
@@ -177,20 +180,21 @@ survive a clean checkout.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.2: release 1.1's layout rebuilt from its commit, the functional ECO and its timing repair, and GDS; `START=rtl` runs this RTL's own full flow (synthesis, floorplan, placement with scan, clock tree, routing, ECO and GDS), with timing reports |
+| `make` | this RTL's full flow: synthesis, floorplan with the pins of `doc/pin_order.csv`, placement with scan, clock tree, global and detailed routing, ECO and GDS, with timing reports (`ECO=0` takes the final layout from the detailed route) |
 | `make signoff` | the whole `signoff run`, then the own checks and the hand-off views on the final layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
-| `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
-| `make bench-sim` | every testbench run on the RTL in the four-state simulator |
+| `make ci` | the test command: lock, design, bench, coverage and mutants (their sign-off run ends PARTIAL with bench, coverage and mutants open on the listed interrupt run), the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
+| `make checks` | every scan flop clocked from its chain's clock port as the constraints declare it, scan shift through every chain, unknown values after reset, BIST on the netlist |
+| `make bench-sim` | every testbench run on the RTL in the four-state simulator, at design.json's period or at `PERIOD_NS` |
+| `make endpoints` | the setup endpoints of the functional modes by kind on the placement (`ENDPOINT_STAGE=clock` after the tree), under `ENDPOINT_LIMIT` |
+| `make throughput-check` | the throughput at design.json's clock from the bench's workload figure in a sign-off run, at least 260 Mpixel/s |
 | `make picture` | the layout pictures |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
-| `make base` | release 1.1's layout, rebuilt from commit `5150175` in `build/rana_dms/base` and checked against its DEF checksum |
-| `make netlist-compare`, `make eco-report` | the comparison of the final netlist with release 1.1's, and the ECO report in `build/rana_dms/final/eco_report.rst` |
 | `make paths`, `make paths-record` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics, and their tables in `runs/012_paths_and_margins.rst` |
 | `make integration-figures` | the figure tables of the integration notes, `doc/integration_figures.rst`, from the final layout and its sign-off run |
-| `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
+| `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, judged against 11.0 mW, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
 
 The RTL is frozen. A change to it needs a reason from a report, a review or a
 failing test, named in its commit message; release 1.2's interrupt changed it
-after the bench failed on release 1.1's RTL (run 016).
+after the bench failed on release 1.1's RTL (run 016), and the 130 MHz grade's
+trial (run 018) called for no change.
