@@ -235,3 +235,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - not run
      - 692,738
+   * - 021, release 1.3 candidate from a clean checkout (``91a717b``), 130 MHz; SIGNOFF OPEN, release bars FAIL on the locked bench's interrupt run
+     - GDS, whole sign-off with record and release bars, own checks (clock power over its bound), hand-off views
+     - +0.231
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 692,589
