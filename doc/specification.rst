@@ -545,10 +545,11 @@ each in a short path from where the last part ended. Each group or gate is
 entered by a flop clocked no later than the last one at the fast corner, where
 such a flop lies within 150 um more wire. The sequence is cut into the seven
 chains of equal length, and the configuration clock's chain keeps its order.
-Release 1.2's functional ECO puts its seven new flops into the configuration
-clock's chain, each after the old chain flop nearest to it on the same leaf or,
-for the four behind the new IRQ_ENABLE gate, the nearest at all. That chain
-has 160 flops.
+The configuration clock's chain holds its 160 flops, the interrupt's included
+(release 1.2 put those seven into it by its functional ECO; release 1.3 builds
+the chain with the rest). The own scan check proves from the netlist that every
+flop of a chain is clocked from the port that the constraints time the chain
+against: ``clk_pix`` for chains 0 to 6, ``clk_cfg`` for chain 7.
 On the committed placement 5,092 of the 5,911 links stay under one leaf and 65
 cross gates, against 2,436 and 2,122 in the order by location. The final layout
 has no hold buffer ahead of a scan input, where the same flow without the new
