@@ -104,6 +104,12 @@ slow corner, hold at the fast corner, both from sign-off.
      - +0.019
      - +0.062
      - 0.326
+   * - Release flow (``92e65d9``) with groups sharing a hub within 1,200 um
+       instead of 900 um
+     - 11.537
+     - +0.135
+     - +0.065
+     - 0.281
    * - Group drivers for 0.30 ns but below the line memories' read gates and
        on the memory branches, 6 threads
      - not reached
@@ -124,5 +130,9 @@ target. Sized only away from the read registers, the same change left the
 global route 0.207 ns short of setup, and the flow stopped before detailed
 routing.
 
-The release layout keeps group drivers sized for 0.25 ns and draws 11.31 mW;
+Letting groups up to 1,200 um apart share a hub cut no spoke wire worth its
+longer hub nets: 11.537 mW, with more skew and 0.1 ns less setup.
+
+The release layout (run 021) keeps group drivers sized for 0.25 ns and hubs
+within 900 um, and draws 11.318 mW;
 the bound is listed in ``signoff/pending`` under a key of the project's own.
