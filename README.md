@@ -110,7 +110,7 @@ Open, each recorded with its figure and listed in `signoff/pending`:
   bench: its runs must be spaced by a multiple of the repeat at least one BIST
   run long.
 * Clock power is 11.318 mW against the grade's bound of 11.0 mW; the tree's
-  wire is 7% longer than release 1.2's. Three kinds of attempt missed the
+  wire is 7% longer than release 1.2's. Four kinds of attempt missed the
   bound or broke the setup and hold targets (run 020).
 * The bench's throughput figure reads 236.0 at any period; the own throughput
   check converts it with the bench's constant.
