@@ -138,7 +138,8 @@ Release 1.2 against release 1.3
    * - Utilization
      - 53.48%
      - 53.60%
-     - synthesis at 7.692 ns (+6,715 um2, 0.18 point) and the repair's sizing
+     - synthesis at 7.692 ns (+6,715 um2, 0.18 point); cells 692,589 um2
+       against 688,086 um2 in all
    * - Synthesized cells
      - 31,253
      - 32,506 (31,486 without buffers and ties)

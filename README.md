@@ -114,10 +114,11 @@ Open, each recorded with its figure and listed in `signoff/pending`:
   bound or broke the setup and hold targets (run 020).
 * The bench's throughput figure reads 236.0 at any period; the own throughput
   check converts it with the bench's constant.
-* Utilization is 53.60%, 0.12 point over release 1.2's 53.48%: synthesis at
-  7.692 ns gives 6,715 um2 more (0.18 point), and the repair's sizing and
-  buffers the rest. Release 1.2's open item on its ECO's utilization margin
-  is closed with the ECO.
+* Utilization is 53.60%, 0.12 point over release 1.2's 53.48%: the layout's
+  cells take 692,589 um2 against 688,086 um2, since synthesis at 7.692 ns
+  gives 6,715 um2 more (0.18 point) and the layout's repair and buffers end
+  2,212 um2 under release 1.2's. Release 1.2's open item on its ECO's
+  utilization margin is closed with the ECO.
 * The bench's interrupt checks allow ranges where the interface document does
   not fix a cycle (run 017); the optional `+strict_in_flight` run reads the
   document's earlier wording and fails on the RTL (review row AR-15).
