@@ -9,7 +9,6 @@ module rana_dms_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_MINIMUM_NS = 320.0;
-  localparam int CLOCK_MHZ = 118;
   localparam int BIST_CLOCKS = 5125;
 
   // One clock of the pixel input
@@ -1873,7 +1872,8 @@ module rana_dms_tb;
       full_load_start = $realtime;
       play(plan);
       wait_outputs(40000, "workload");
-      rate = real'(2 * (output_beats - beats_before)) / real'(input_valid_cycles - valid_before) * CLOCK_MHZ;
+      rate = real'(2 * (output_beats - beats_before)) / real'(input_valid_cycles - valid_before) * 1000.0
+             / pix_period_ns;
       $display("FIGURE mpixel_per_s %0.1f", rate);
 
       // Give the full-load window for power, from the first start of frame to the last output beat
@@ -3382,20 +3382,33 @@ module rana_dms_tb;
                                                  address, host_ack_edge, ack_edge));
     endtask
 
+    // Longest time from a BIST start's request to the check before the next start
+    // The run ends up to 5,125 clk_pix cycles after the start's acknowledge and bist_end is set up to four edges
+    // later. The aimed write is acknowledged up to one edge after that, and six cycles, the BIST read and, from the
+    // fourth trial on, a clear and an enable follow. Each access takes its latency and two cycles. The start's
+    // request and the aimed write's return add half a cycle each, and the check keeps 10 ns.
+    function automatic longint bist_trial_ps(int start_latency, int latency);
+      longint edges;
+      edges = start_latency + 4 + 1 + 6 + 3 * (latency + 2) + 1;
+      return longint'(BIST_CLOCKS) * pix_period_ps() + edges * CFG_PERIOD_PS + 10000;
+    endfunction
+
     // bist_end against a clear and an enable in the cycle of the BIST end
-    // Every run is started one clock repeat after the last, so it ends at a known edge, and the clear or the
-    // enable is aimed one edge before that, at it, and one edge after it.
+    // Every run is started a whole number of clock repeats after the last, the fewest that hold a run and its
+    // checks, so it ends at a known edge, and the clear or the enable is aimed one edge before that, at it, and
+    // one edge after it.
     task automatic irq_bist_end_exact();
       longint start_ps;
       longint first_end;
       longint end_edge;
       longint edge_index;
-      longint repeat_edges;
+      longint repeats;
+      longint spacing_ps;
+      longint spacing_edges;
       int latency;
+      int start_latency;
       longint start_edge;
-      note($sformatf("irq: BIST ends against a clear and an enable of bist_end, runs %0d ns apart end at known edges",
-                     repeat_ps() / 1000));
-      repeat_edges = repeat_ps() / CFG_PERIOD_PS;
+      note("irq: BIST ends against a clear and an enable of bist_end");
       set_enables(cause_mask(CAUSE_BIST_END));
       latency = int'(host_ack_edge - host_request_edge);
 
@@ -3404,6 +3417,15 @@ module rana_dms_tb;
       wait_for_request_at(start_ps);
       bist_start();
       start_edge = host_request_edge;
+      start_latency = int'(host_ack_edge - host_request_edge);
+
+      // Space the runs by the fewest clock repeats that hold a run and its checks
+      repeats = bist_trial_ps(start_latency, latency) / repeat_ps() + 1;
+      spacing_ps = repeats * repeat_ps();
+      spacing_edges = spacing_ps / CFG_PERIOD_PS;
+      note($sformatf("irq: runs start every %0d ns, k = %0d times the clock repeat of %0d ns, to hold a run and %s",
+                     spacing_ps / 1000, repeats, repeat_ps() / 1000,
+                     $sformatf("its checks (%0.3f ns)", real'(bist_trial_ps(start_latency, latency)) / 1000.0)));
       wait_irq(1'b1, 3000, "first BIST end", edge_index);
       first_end = edge_index - 1;
       note($sformatf("irq: a BIST run started at edge %0d set bist_end after edge %0d", start_edge, first_end));
@@ -3412,8 +3434,8 @@ module rana_dms_tb;
       // Run again and aim at the end
       for (int trial = 0; trial < 6; trial++) begin
         longint target;
-        start_ps += repeat_ps();
-        end_edge = first_end + (trial + 1) * repeat_edges;
+        start_ps += spacing_ps;
+        end_edge = first_end + (trial + 1) * spacing_edges;
         if (trial >= 3) begin
           clear_causes(cause_mask(CAUSE_BIST_END));
           set_enables(32'd0);
@@ -3421,7 +3443,7 @@ module rana_dms_tb;
         check(now_ps() < start_ps - 10000, "bench error: no time left before the aligned start");
         wait_for_request_at(start_ps);
         bist_start();
-        check(host_request_edge == start_edge + (trial + 1) * repeat_edges, "bench error: BIST start not aligned");
+        check(host_request_edge == start_edge + (trial + 1) * spacing_edges, "bench error: BIST start not aligned");
         cfg_cycles(1);
         pin_bist_end(end_edge);
         target = end_edge + ((trial < 3) ? trial - 1 : trial - 4);
@@ -3566,6 +3588,9 @@ module rana_dms_tb;
       bit dipped;
       bit searching;
       longint round_ps;
+      longint repeats;
+      longint fewest;
+      longint most;
       longint phase;
       longint best;
       longint distance;
@@ -3583,7 +3608,7 @@ module rana_dms_tb;
       high[0] = int'((host_ack_edge - host_request_edge + 2) * CFG_PERIOD_PS / pix_period_ps()) + 4;
       note($sformatf("irq: %s against its clear, which takes %0d clk_cfg cycles: beats %0d to %0d clk_pix clocks",
                      cause_name(cause), host_ack_edge - host_request_edge + 1, -4, high[0]));
-      note($sformatf("irq: searched at %0d places of the clock repeat, runs %0d ns apart", PLACES, repeat_ps() / 1000));
+      note($sformatf("irq: searched at %0d places of the clock repeat of %0d ns", PLACES, repeat_ps() / 1000));
       if (cause == CAUSE_BIST_DROP)
         bist_wait_end();
 
@@ -3606,11 +3631,21 @@ module rana_dms_tb;
         high_dipped[place] = 1'b0;
       end
 
-      // Bisect at every place in each repeat
+      // Bisect at every place in each round
+      // A round starts at the first point of the clock repeat at least 10 ns after the last round ends. A round
+      // outlasts one repeat where a BIST run is longer than the repeat, or where the repeat is a few clocks long.
       rounds = 0;
+      round_ps = base_ps;
+      fewest = NEVER;
+      most = 0;
       searching = 1'b1;
       while (searching) begin
-        round_ps = base_ps + rounds * repeat_ps();
+        if (rounds > 0) begin
+          repeats = (now_ps() + 10000 - round_ps) / repeat_ps() + 1;
+          round_ps += repeats * repeat_ps();
+          fewest = (repeats < fewest) ? repeats : fewest;
+          most = (repeats > most) ? repeats : most;
+        end
         if (cause == CAUSE_BIST_DROP) begin
           wait_for_request_at(round_ps);
           bist_start();
@@ -3656,7 +3691,9 @@ module rana_dms_tb;
                        cause_name(cause), slot_ps[place] % pix_period_ps(), high[place],
                        choose(high_dipped[place], "fell", "stayed high")));
       end
-      note($sformatf("irq: %s against its clear searched in %0d repeats", cause_name(cause), rounds));
+      note($sformatf("irq: %s against its clear searched in %0d rounds, %0d to %0d ns apart (k = %0d to %0d)",
+                     cause_name(cause), rounds, fewest * repeat_ps() / 1000, most * repeat_ps() / 1000, fewest,
+                     most));
       irq_quiet();
     endtask
 
