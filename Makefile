@@ -260,12 +260,14 @@ power-check:
 	  --threads $(OWN_THREADS) --timer $(OPENROAD_EXE) 2>&1 | tee $(OWN_OUT)/power.log
 
 # Throughput at design.json's pixel clock, from the bench's workload figure in the sign-off run
-# 260 Mpixel/s is two pixels per clock at the 130 MHz of the speed grade.
+# 260 Mpixel/s is two pixels per clock at the 130 MHz of the speed grade. The figure is judged as the
+# bench prints it, at the period that the log gives, which must be design.json's.
 THROUGHPUT_MIN_MPIXEL ?= 260
 throughput-check:
 	@mkdir -p $(OWN_OUT)
-	python3 scripts/throughput_check.py --report $(SIGNOFF_OUT)/report.json --bench tb/rana_dms_tb.sv \
-	  --design design.json --min-mpixel $(THROUGHPUT_MIN_MPIXEL) 2>&1 | tee $(OWN_OUT)/throughput.log
+	python3 scripts/throughput_check.py --report $(SIGNOFF_OUT)/report.json \
+	  --log $(SIGNOFF_OUT)/bench/run.test=workload.log --design design.json \
+	  --min-mpixel $(THROUGHPUT_MIN_MPIXEL) 2>&1 | tee $(OWN_OUT)/throughput.log
 
 # Current density of the supply straps and vias, and TopMetal2
 grid-check:

@@ -1,9 +1,10 @@
 # Throughput at the pixel clock of design.json
 #
-# The bench's workload run prints FIGURE mpixel_per_s as output pixels per input valid cycle times a clock rate
-# that the bench fixes in its CLOCK_MHZ constant, whatever +period_ns it runs at. This check reads that constant
-# from the bench, takes pixels per clock from sign-off's figure, and multiplies them by the pixel clock of
-# design.json. It fails under the given throughput, and on any figure or constant that it cannot read.
+# The bench's workload run prints FIGURE mpixel_per_s as output pixels per input valid cycle times its own
+# pixel clock, 1000 / +period_ns MHz. This check takes the figure as printed from sign-off's report, and
+# from the workload run's log the same figure and the period that the run went at. It fails unless the
+# two figures agree, the run went at design.json's pixel clock period, and the figure reaches the given
+# throughput; and on any figure, log line or period that it cannot read.
 
 import argparse
 import json
@@ -15,39 +16,51 @@ class CheckError(Exception):
     pass
 
 
+def read_log(path):
+    """Gives the period of the run's first note and its one FIGURE mpixel_per_s."""
+    with open(path) as stream:
+        text = stream.read()
+    periods = re.findall(r"^\[\s*[0-9.]+ ns\] test workload, seed \d+, clk_pix ([0-9.]+) ns,", text, re.M)
+    if len(periods) != 1:
+        raise CheckError(f"{path} gives {len(periods)} workload notes with a clk_pix period, not one")
+    figures = re.findall(r"^FIGURE mpixel_per_s (\S+)$", text, re.M)
+    if len(figures) != 1:
+        raise CheckError(f"{path} gives {len(figures)} FIGURE mpixel_per_s lines, not one")
+    return float(periods[0]), float(figures[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="sign-off's report.json of a run with the bench")
-    parser.add_argument("--bench", required=True, help="the bench's source, which holds CLOCK_MHZ")
+    parser.add_argument("--log", required=True, help="sign-off's log of the bench's workload run")
     parser.add_argument("--design", required=True, help="design.json")
     parser.add_argument("--min-mpixel", type=float, required=True, help="least throughput in Mpixel/s")
     args = parser.parse_args()
-
-    with open(args.bench) as stream:
-        constants = re.findall(r"^\s*localparam\s+int\s+CLOCK_MHZ\s*=\s*(\d+)\s*;", stream.read(), re.M)
-    if len(constants) != 1:
-        raise CheckError(f"{args.bench} gives {len(constants)} CLOCK_MHZ constants, not one")
-    bench_mhz = float(constants[0])
 
     with open(args.report) as stream:
         figures = json.load(stream).get("figures", {})
     if "bench_mpixel_per_s" not in figures:
         raise CheckError(f"{args.report} gives no bench_mpixel_per_s")
-    bench_figure = float(figures["bench_mpixel_per_s"])
+    report_figure = float(figures["bench_mpixel_per_s"])
+
+    log_period, log_figure = read_log(args.log)
 
     with open(args.design) as stream:
         period_ns = float(json.load(stream)["clocks"][0]["period_ns"])
     if period_ns <= 0:
         raise CheckError(f"{args.design} gives a period of {period_ns} ns")
 
-    pixels_per_clock = bench_figure / bench_mhz
+    # The bench prints the period to 1 ps and the figure to 0.1 Mpixel/s
+    if abs(log_period - period_ns) > 0.0005:
+        raise CheckError(f"the workload run went at {log_period} ns, design.json's pixel clock is {period_ns} ns")
+    if abs(log_figure - report_figure) > 0.05:
+        raise CheckError(f"the report's figure {report_figure} differs from the log's {log_figure}")
+
     clock_mhz = 1000.0 / period_ns
-    throughput = pixels_per_clock * clock_mhz
-    verdict = "ok  " if throughput >= args.min_mpixel else "FAIL"
-    print(f"throughput: bench figure {bench_figure:.1f} Mpixel/s at its fixed {bench_mhz:.0f} MHz is"
-          f" {pixels_per_clock:.4f} pixels per clock")
-    print(f"throughput: {verdict}  {pixels_per_clock:.4f} pixels per clock at {clock_mhz:.3f} MHz ({period_ns} ns)"
-          f" is {throughput:.2f} Mpixel/s, at least {args.min_mpixel} required")
+    verdict = "ok  " if report_figure >= args.min_mpixel else "FAIL"
+    print(f"throughput: workload run at {log_period:.3f} ns ({clock_mhz:.3f} MHz), design.json {period_ns} ns")
+    print(f"throughput: {verdict}  bench figure {report_figure:.1f} Mpixel/s ({report_figure / clock_mhz:.3f}"
+          f" pixels per clock), at least {args.min_mpixel} required")
     if verdict == "FAIL":
         sys.exit(1)
 
