@@ -493,24 +493,27 @@ the scan chain split, and found them sound.
        left and its BIST end checks fail (31 failures). Sign-off's bench,
        coverage, mutants and netlist runs cannot pass.
      - High
-     - The grade keeps 7.692 ns everywhere, as it is specified. The bench is
-       locked, so the failure is listed in ``signoff/pending`` with its cause;
-       the same run passes at 8.474 ns and at 7.686 ns, and a run of the bench
-       with only the interrupt run at 7.686 ns gives the coverage, mutant and
-       netlist figures. A fix needs the bench to space its runs by a multiple
-       of the repeat at least one BIST run long.
-     - Sign-off ``bench`` (open), ``make bench-sim`` at 7.692 and 8.474 ns, the
-       stand-in run (run 019)
+     - The grade keeps 7.692 ns everywhere, as it is specified. The bench
+       starts each run of the series the fewest whole repeats after the last
+       that hold a BIST run and its trial (two repeats, 76.92 us, at
+       7.692 ns), and its search of the pixel-domain causes, which also
+       assumed that a round fits in one repeat, starts each round at the
+       first repeat point after the last. Release 1.2's bench fails the run
+       at 7.692 ns (run 019).
+     - ``make bench-sim`` at 7.692, 8.474, 7.500 and 8.000 ns; sign-off
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` at 7.692 ns
+       (run 022)
    * - SG-6
      - The throughput of 260 Mpixel/s is never measured: the bench multiplies
        pixels per clock by a fixed 118 MHz and prints 236.0 at any period, and
        the locked goal of at least 236 would pass a design that lost up to 9%
        of its beats at 130 MHz.
      - Medium
-     - The own throughput check reads the bench's constant, takes pixels per
-       clock from the workload figure and multiplies them by the clock of
-       ``design.json``; it fails under 260 Mpixel/s.
-     - ``make throughput-check`` in ``make signoff``
+     - The bench prints the figure at its own pixel clock, 1000 /
+       ``+period_ns`` MHz (260.0 at 7.692 ns). The own throughput check takes
+       the figure as printed, requires the workload log's period to be
+       ``design.json``'s, and fails under 260 Mpixel/s.
+     - ``make throughput-check`` in ``make signoff`` (run 022)
    * - SG-7
      - The specification's timing repair says that sign-off sees at least
        0.5 ns of setup in the functional modes. At 7.692 ns the read data path

@@ -560,6 +560,20 @@ reset synchronizer released and forces every ``A_MEN`` low, so shifting never
 enables a macro. Scan shift runs at 25 MHz on both clock ports, and the scan
 ports have 40% of the period for input and output delay.
 
+The testbench runs at the pixel clock period that it is given as
+``+period_ns``. Where the interrupt run needs the two clocks to stand as they
+stood before, it waits whole common repeats of the two clocks,
+lcm(``clk_pix`` period, 20 ns). It aims a clear and an enable
+of ``STATUS.bist_end`` at the ``clk_cfg`` edge where a BIST run ends, so it
+starts each run of its series the fewest whole repeats after the last whose
+span holds one BIST run at the bench's period (5,125 cycles) and the writes,
+waits and 10 ns guard of its trial, taking the latest end that the interface
+document allows and the access latencies that the bench measures; the run's
+note gives the spacing. Its search of ``stream_error`` and ``bist_drop``
+against their clears starts each round at the first repeat point at least
+10 ns after the last round. The workload run's throughput figure is in
+Mpixel/s at the bench's own pixel clock (run 022).
+
 
 Floorplan and clocking
 ======================
@@ -1273,23 +1287,19 @@ beyond their views.
 Bench at 7.692 ns
 -----------------
 
-The testbench and the reference model stay as in release 1.2, and every place
-that runs the bench gives it ``+period_ns=7.692``. Two of its figures do not
-follow the period:
+Every place that runs the bench gives it ``+period_ns=7.692``, and every run
+of the bench passes there, as at 8.474 ns (run 022). Two parts of the bench
+that release 1.2's version tied to the 118 MHz clock follow the period:
 
-* The interrupt run (``+test=irq``) starts a series of BIST runs one common
-  repeat of the two clocks apart, so that each ends at a known ``clk_cfg``
-  edge. At 7.692 ns that repeat, lcm(7.692 ns, 20 ns) = 38.46 us, is shorter
-  than one BIST run (5,125 cycles, 39.42 us), so the run stops with "no time
-  left before the aligned start" and fails, and sign-off's coverage, mutants
-  and netlist runs, which need every run to pass, cannot judge. The RTL does
-  not change with the period; the same run passes at 8.474 ns and at
-  7.686 ns (130.1 MHz), whose repeats are 84.74 and 76.86 us. The failure is
-  listed in ``signoff/pending``, and a run of the same bench with only the
-  interrupt run at 7.686 ns gives the coverage, mutant and netlist figures
-  (run 019).
+* The interrupt run spaces its series of BIST runs by the fewest whole common
+  repeats of the two clocks that hold a run and its trial, as the section
+  "Test" gives. At 7.692 ns the repeat, lcm(7.692 ns, 20 ns), is 38.46 us,
+  shorter than one BIST run (5,125 cycles, 39.42 us), so the runs start two
+  repeats (76.92 us) apart; at 8.474 ns one repeat (84.74 us) holds a run.
+  Release 1.2's bench started them one repeat apart and fails this run at
+  7.692 ns (run 019).
 * The workload run's ``FIGURE mpixel_per_s`` multiplies output pixels per
-  input valid cycle by a fixed 118 MHz, so it reads 236.0 at any period. The
-  own throughput check reads that constant from the bench, takes pixels per
-  clock from the figure and multiplies them by the clock of ``design.json``;
-  it fails under 260 Mpixel/s.
+  input valid cycle by the bench's own clock, 1000 / ``+period_ns`` MHz:
+  260.0 at 7.692 ns and 236.0 at 8.474 ns. The own throughput check takes the
+  figure as printed in the sign-off run, requires the workload log's period
+  to be ``design.json``'s, and fails under 260 Mpixel/s.
