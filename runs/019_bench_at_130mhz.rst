@@ -21,9 +21,9 @@ twelve runs of ``design.json`` on the RTL, at commit ``5e5ef6a``:
    * - ``workload``, ``binned``, ``blanking``, ``borders``, ``mapswap``,
        ``modechange``, ``registers``, ``resets``, ``bist``, ``broken``,
        ``model``
-     - pass (24,576, 3,072, 5,120, 5,328, 3,808, 7,392, 401, 8,936, 608,
+     - pass (24,576, 3,072, 5,120, 5,328, 4,000, 7,392, 401, 9,346, 608,
        1,360 and 0 output beats checked)
-     - pass, the same counts
+     - pass, the same counts but ``mapswap`` 3,808 and ``resets`` 8,936
    * - ``irq``
      - **fails**: 31 failures, the first "bench error: no time left before
        the aligned start" at 1,260,916 ns; ``cfg_irq`` compared after 109,153
@@ -41,8 +41,14 @@ written in the cycle of a BIST end. To know that cycle, it starts each of six
 BIST runs one common repeat of the two clocks after the last:
 lcm(``clk_pix`` period, 20 ns). At 8.474 ns that is 84.74 us; at 7.692 ns it
 is 38.46 us, shorter than one BIST run (5,125 cycles, 39.42 us), so the next
-aligned start has passed before the last run ends. Every failure after the
-first follows from the misaligned starts. The same run, in the same
+aligned start has passed before the last run ends. 23 of the 31 failures
+follow from the misaligned starts. The other 8 come from the search of
+``bist_drop`` against its clear, which starts each round of trials one repeat
+after the last although a round holds a BIST run: 6 "no time left before the
+aligned trial" and 2 that follow. (Corrected with run 022; this record first
+gave every failure to the misaligned starts, and the 8.474 ns counts of
+``mapswap`` and ``resets`` for both periods. The ``mapswap`` and ``resets``
+sweeps count in ``clk_pix`` clocks, so their counts depend on the period.) The same run, in the same
 simulator, passes at 7.686 ns (130.1 MHz; repeat 76.86 us) and at 7.694 ns
 (repeat 76.94 us), with ``cfg_irq`` compared after 142,929 and 143,119 edges
 and no mismatch.

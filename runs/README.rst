@@ -243,3 +243,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 692,589
+   * - 022, testbench at any pixel clock period (7.692, 8.474, 7.500 and 8.000 ns); whole sign-off at 7.692 ns from a clean checkout (``e37c18c``): SIGNOFF PASS, layout of run 021 byte for byte
+     - testbench runs, GDS, whole sign-off with record, own checks (clock power over its bound), hand-off views
+     - +0.231
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 692,589

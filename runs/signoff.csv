@@ -4,7 +4,7 @@ rana_dms,bench_blanking_start_ns,38517.7
 rana_dms,bench_full_load_end_ns,265212
 rana_dms,bench_full_load_start_ns,12566.1
 rana_dms,bench_latency_beyond_four_lines,11
-rana_dms,bench_mpixel_per_s,236
+rana_dms,bench_mpixel_per_s,260
 rana_dms,cell_area_um2,692589
 rana_dms,core_area_um2,3.71698e+06
 rana_dms,die_area_um2,3.87416e+06
