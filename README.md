@@ -26,36 +26,41 @@ unchanged; the flow lets the read data's compare gates into the line memory
 channels, places at a density of 0.46, and clocks each line memory's read
 registers 0.40 ns after the memory.
 
-The release candidate is the layout of commit `91a717b`, built from a clean
-checkout with an empty build folder (run 021). `make signoff
-SIGNOFF_FLAGS=--record` ran the flow and the whole `signoff run`, which ended
-in **SIGNOFF OPEN**: 25 checks passed, and `bench`, `coverage`, `mutants` and
-`gatesim` stay open, because the locked testbench's interrupt run cannot
-schedule its BIST runs at 7.692 ns (run 019). Every own check passed but the
-clock power bound (11.318 mW against 11.0 mW, run 020), and the hand-off views
-were built at 130 MHz and read back. `signoff run --release` gave **SIGNOFF
-FAIL** on the same four checks, so release 1.3 is not signed off, and release
-1.2 (`bc0b0bd`) stays the current release. Later commits change only records,
-documents and the clock power table's generator.
+The release candidate is the layout of commit `91a717b` (run 021). Commits
+`3e4c10f` to `e37c18c` give the testbench a schedule that works at any pixel
+clock period (its interrupt run spaces its BIST runs by whole common repeats of
+the two clocks), print its throughput figure at the bench's own clock, judge
+that figure as printed, and take the interrupt run's rows off the pending list
+(run 022). From a clean checkout of `e37c18c` with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` built the same layout, byte for byte, and the
+whole `signoff run` ended in **SIGNOFF PASS** with 29 checks passing (run 022).
+Every own check passed but the clock power bound (11.318 mW against 11.0 mW,
+run 020), and the hand-off views were built at 130 MHz and read back. No
+release run has been made with the new bench, so release 1.3 is not signed off,
+and release 1.2 (`bc0b0bd`) stays the current release. Later commits change
+only records and documents.
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
 | 1.0 | `18312a8` | First release: flow to GDS, sign-off, own checks and hand-off views (run 013) | |
 | 1.1 | `5150175` | Leaves sized for slew, hub drivers, memories clocked 0.3 ns early, scan chains ordered by the clock tree, hold repaired only where it misses, ECO timed with sign-off's corner scaling and run twice (run 014) | hold buffers 2,070 to 811; clock power 12.4 to 9.9 mW; utilization 53.91 to 53.46%; setup +0.630 to +0.667 ns; hold +0.100 to +0.063 ns; skew over every sink 0.274 to 0.457 ns; clock slew 100 to 136 ps |
 | 1.2 | `bc0b0bd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
-| 1.3 (not signed off) | `91a717b` | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021) | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; interrupt run of the locked bench fails at 7.692 ns |
+| 1.3 (not signed off) | `91a717b` (layout), `e37c18c` (bench) | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021); testbench at any pixel clock period (run 022) | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; bench throughput figure 236.0 to 260.0 Mpixel/s |
 
 Releases 1.0, 1.1 and 1.2 still build from their commits. Clone the project
 into a new folder, check out `18312a8`, `5150175` or `bc0b0bd`, make `build/`
 an empty folder (or a link to one), and run `make signoff
 SIGNOFF_FLAGS=--record` there; runs 013, 015 and 017 give their figures.
 Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
-The testbench and reference model of release 1.3 are release 1.2's.
+The reference model of release 1.3 is release 1.2's; its testbench differs
+from release 1.2's only in the interrupt run's spacing and the throughput
+figure's clock (run 022).
 
 ## Targets and results
 
-Figures from the release run of commit `91a717b` (run 021): a clean checkout
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`. The
+Figures from run 022: a clean checkout of commit `e37c18c` with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--record`, which built the layout of
+run 021 (`91a717b`) byte for byte. The clock power attempts are run 020. The
 memories' power comes from the kit's Liberty and is an estimate. The
 specification's pixel clock is 118 MHz; release 1.3 is judged at the speed
 grade's 130 MHz.
@@ -63,7 +68,7 @@ grade's 130 MHz.
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
 | Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.231 ns (full and binned), +3.960 ns (scan shift); hold +0.064 ns (fast; binned +0.070 ns, scan shift +0.064 ns), target at least +0.05 ns | sign-off slack at 7.692 ns |
-| Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 2.0000 pixels per clock, 260.01 Mpixel/s at 7.692 ns (the bench prints 236.0 from its fixed 118 MHz) | own throughput check on the bench's workload figure |
+| Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 260.0 Mpixel/s as the bench prints it at 7.692 ns, 2.000 pixels per clock | own throughput check on the bench's workload figure at design.json's clock |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench at 7.692 ns |
 | Clock insertion delay, slow corner | at most 3.0 ns | 2.279 ns `clk_pix`, 0.938 ns `clk_cfg`, every mode | own clock check |
 | Clock skew, every sink, slow corner | at most 0.6 ns | 0.465 ns `clk_pix` with the 5% late derate, memories included, which are clocked early on purpose (registers, sign-off: 0.243 ns); 0.122 ns `clk_cfg` | own clock check, sign-off |
@@ -83,37 +88,29 @@ grade's 130 MHz.
 | Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 160 on `clk_cfg`), every flop on its chain's clock | own scan check |
 | Memory BIST on the final netlist | passes | passes, done after 5,278 clocks of the check's count | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
-| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | **the interrupt run fails at 7.692 ns** on the bench's own BIST schedule (open); with that run at 7.686 ns: 100% lines and branches, 28 of 30 and 19 of 20 mutants (run 019) | sign-off (open), stand-in run |
+| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24); lines 100% (707 of 707), branches 100% (268 of 268); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
 | Full-load power (typical) | none | 77.2 mW at 130 MHz, of which memories 13.3 mW (estimate) and clock 11.3 mW | sign-off power |
 | Memory power, slow and fast corners | none | 10.79 mW slow, 17.20 mW fast (estimates, kit's Liberty of each corner) | `make memory-power` |
 | Hold buffers, clock stage and ECO | at most 1,000 | 840 (815 clock stage, 25 ECO) | flow logs |
 
 ### Closed and open
 
-Closed: every check of the sign-off command passes on the release layout but
-the four that need the interrupt run, and every own check passes but the
-clock power bound. Timing closes at 7.692 ns in every mode with the targets'
-margins, the pins keep release 1.2's places and order, and the hand-off views
-are built at 130 MHz and read back.
+Closed: every check of the sign-off command passes on the release layout with
+the testbench of run 022, every own check passes but the clock power bound,
+timing closes at 7.692 ns in every mode with the targets' margins, the pins
+keep release 1.2's places and order, and the hand-off views are built at
+130 MHz and read back. The testbench runs at any pixel clock period; all its
+runs pass at 7.692, 8.474, 7.500 and 8.000 ns in the four-state simulator
+(run 022).
 
-Open, each recorded with its figure and listed in `signoff/pending`:
+Open, each recorded with its figure:
 
-* The locked testbench's interrupt run (`+test=irq`) fails at 7.692 ns: it
-  spaces a series of BIST runs by lcm(7.692 ns, 20 ns) = 38.46 us, shorter
-  than one BIST run (39.42 us), and stops with "no time left before the
-  aligned start". Sign-off's `bench` fails that run, `gatesim` fails it on
-  both netlists, and `coverage` and `mutants`, which need every run to pass,
-  cannot judge, so the sign-off verdict is **SIGNOFF OPEN** and the release
-  bars (`--release`) fail. The RTL passes the same run at 8.474 ns and at
-  7.686 ns, and a stand-in run with only that run at 7.686 ns gives the
-  coverage, mutant and netlist figures (run 019). The fix belongs to the
-  bench: its runs must be spaced by a multiple of the repeat at least one BIST
-  run long.
-* Clock power is 11.318 mW against the grade's bound of 11.0 mW; the tree's
-  wire is 7% longer than release 1.2's. Four kinds of attempt missed the
-  bound or broke the setup and hold targets (run 020).
-* The bench's throughput figure reads 236.0 at any period; the own throughput
-  check converts it with the bench's constant.
+* Clock power is 11.318 mW against the grade's bound of 11.0 mW
+  (`own:clock_power_mw` in `signoff/pending`); the tree's wire is 7% longer
+  than release 1.2's. Four kinds of attempt missed the bound or broke the
+  setup and hold targets (run 020).
+* No release run (`signoff run --release`) has been made with the new bench,
+  so release 1.3 is not signed off.
 * Utilization is 53.60%, 0.12 point over release 1.2's 53.48%: the layout's
   cells take 692,589 um2 against 688,086 um2, since synthesis at 7.692 ns
   gives 6,715 um2 more (0.18 point) and the layout's repair and buffers end
@@ -122,6 +119,10 @@ Open, each recorded with its figure and listed in `signoff/pending`:
 * The bench's interrupt checks allow ranges where the interface document does
   not fix a cycle (run 017); the optional `+strict_in_flight` run reads the
   document's earlier wording and fails on the RTL (review row AR-15).
+* At 7.500 and 8.000 ns the two clocks take only three and two phases, so
+  several of the six places at which the interrupt run searches a
+  pixel-domain cause against its clear fall on one phase; every phase that
+  occurs is searched (run 022).
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
   `rsp_valid` equal to `ack_seen`.
@@ -183,11 +184,11 @@ survive a clean checkout.
 |---|---|
 | `make` | this RTL's full flow: synthesis, floorplan with the pins of `doc/pin_order.csv`, placement with scan, clock tree, global and detailed routing, ECO and GDS, with timing reports (`ECO=0` takes the final layout from the detailed route) |
 | `make signoff` | the whole `signoff run`, then the own checks and the hand-off views on the final layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
-| `make ci` | the test command: lock, design, bench, coverage and mutants (their sign-off run ends PARTIAL with bench, coverage and mutants open on the listed interrupt run), the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants (their sign-off run ends PARTIAL, as a run of some checks does), the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | every scan flop clocked from its chain's clock port as the constraints declare it, scan shift through every chain, unknown values after reset, BIST on the netlist |
 | `make bench-sim` | every testbench run on the RTL in the four-state simulator, at design.json's period or at `PERIOD_NS` |
 | `make endpoints` | the setup endpoints of the functional modes by kind on the placement (`ENDPOINT_STAGE=clock` after the tree), under `ENDPOINT_LIMIT` |
-| `make throughput-check` | the throughput at design.json's clock from the bench's workload figure in a sign-off run, at least 260 Mpixel/s |
+| `make throughput-check` | the bench's workload figure from a sign-off run, as printed at the period of its log, which must be design.json's, at least 260 Mpixel/s |
 | `make picture` | the layout pictures |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
