@@ -106,7 +106,7 @@ runs pass at 7.692, 8.474, 7.500 and 8.000 ns in the four-state simulator
 Open, each recorded with its figure:
 
 * Clock power is 11.318 mW against the grade's bound of 11.0 mW
-  (`own:clock_power_mw` in `signoff/pending`); the tree's wire is 7% longer
+  (`clock_power_mw` in `signoff/pending`); the tree's wire is 7% longer
   than release 1.2's. Four kinds of attempt missed the bound or broke the
   setup and hold targets (run 020).
 * No release run (`signoff run --release`) has been made with the new bench,
