@@ -91,12 +91,14 @@ at +1.35 ns; hold +0.078 ns at scan links between registers on different gated
 branches; ``scan_shift`` setup +4.471 ns at the same crossing bound. Those
 figures equalled sign-off's for that layout in the same way.
 
-Release 1.2
+Release 1.3
 ===========
 
 The tables below were written again by ``make paths`` and ``make
 paths-record`` on release 1.3's layout (commit ``91a717b``, run 021), the
-130 MHz speed grade at 7.692 ns, with that release run's parasitics. The text
+130 MHz speed grade at 7.692 ns, with that run's parasitics. The release run
+of commit ``34b4ec0`` (run 023) built the same layout and wrote them again
+unchanged. The text
 above them describes release 1.0's paths. On release 1.3 the worst functional
 setup paths are line memory read data (``u_line7`` and ``u_line6``, +0.231 to
 +0.249 ns): 6.85 ns of derated access, and the derates take 0.47 ns off each

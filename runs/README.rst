@@ -251,3 +251,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 692,589
+   * - 023, release 1.3 run from a clean checkout (``34b4ec0``), 130 MHz: SIGNOFF PASS in the record run and under the release bars, layout of run 021 byte for byte
+     - GDS, whole sign-off with record and release bars, own checks (clock power over its bound), hand-off views
+     - +0.231
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 692,589
