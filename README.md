@@ -26,41 +26,48 @@ unchanged; the flow lets the read data's compare gates into the line memory
 channels, places at a density of 0.46, and clocks each line memory's read
 registers 0.40 ns after the memory.
 
-The release candidate is the layout of commit `91a717b` (run 021). Commits
-`3e4c10f` to `e37c18c` give the testbench a schedule that works at any pixel
-clock period (its interrupt run spaces its BIST runs by whole common repeats of
-the two clocks), print its throughput figure at the bench's own clock, judge
-that figure as printed, and take the interrupt run's rows off the pending list
-(run 022). From a clean checkout of `e37c18c` with an empty build folder, `make
-signoff SIGNOFF_FLAGS=--record` built the same layout, byte for byte, and the
-whole `signoff run` ended in **SIGNOFF PASS** with 29 checks passing (run 022).
-Every own check passed but the clock power bound (11.318 mW against 11.0 mW,
-run 020), and the hand-off views were built at 130 MHz and read back. No
-release run has been made with the new bench, so release 1.3 is not signed off,
-and release 1.2 (`bc0b0bd`) stays the current release. Later commits change
-only records and documents.
+Release 1.3 is the current release, built from commit `34b4ec0` (run 023).
+Its layout is that of commit `91a717b` (run 021), and its testbench, from
+commit `e37c18c`, runs at any pixel clock period (run 022). From a clean
+checkout of `34b4ec0` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` built that layout byte for byte and the whole
+`signoff run` ended in **SIGNOFF PASS** (29 checks). `signoff run
+signoff/rana_dms.toml --release` on the same build then ended in **SIGNOFF
+PASS** under the release bars (30 checks, the record check included). Every own
+check passed but the grade's clock power bound: the tree draws 11.318 mW
+against 11.0 mW, so `make signoff` ends with an error on that check alone. The
+hand-off views were built at 130 MHz from this run and read back. The sign-off
+command's verdict is SIGNOFF PASS, but the design counts as signed off only when
+every own check passes too, so release 1.3 is not signed off in full: it is
+handed over with the clock power bound missed and listed with its attempts
+(run 020). Later commits change only records and documents.
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
 | 1.0 | `18312a8` | First release: flow to GDS, sign-off, own checks and hand-off views (run 013) | |
 | 1.1 | `5150175` | Leaves sized for slew, hub drivers, memories clocked 0.3 ns early, scan chains ordered by the clock tree, hold repaired only where it misses, ECO timed with sign-off's corner scaling and run twice (run 014) | hold buffers 2,070 to 811; clock power 12.4 to 9.9 mW; utilization 53.91 to 53.46%; setup +0.630 to +0.667 ns; hold +0.100 to +0.063 ns; skew over every sink 0.274 to 0.457 ns; clock slew 100 to 136 ps |
 | 1.2 | `bc0b0bd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
-| 1.3 (not signed off) | `91a717b` (layout), `e37c18c` (bench) | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021); testbench at any pixel clock period (run 022) | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; bench throughput figure 236.0 to 260.0 Mpixel/s |
+| 1.3 (clock power bound missed) | `34b4ec0` (layout of `91a717b`) | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021); testbench at any pixel clock period (run 022); release run (run 023), clock power bound of 11.0 mW missed | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; bench throughput figure 236.0 to 260.0 Mpixel/s |
 
-Releases 1.0, 1.1 and 1.2 still build from their commits. Clone the project
-into a new folder, check out `18312a8`, `5150175` or `bc0b0bd`, make `build/`
-an empty folder (or a link to one), and run `make signoff
-SIGNOFF_FLAGS=--record` there; runs 013, 015 and 017 give their figures.
-Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
-The reference model of release 1.3 is release 1.2's; its testbench differs
-from release 1.2's only in the interrupt run's spacing and the throughput
-figure's clock (run 022).
+Each release builds from its commit. Clone the project into a new folder,
+check out `18312a8`, `5150175`, `bc0b0bd` or `34b4ec0`, make `build/` an empty
+folder (or a link to one), and run `make signoff SIGNOFF_FLAGS=--record`
+there, then `signoff run signoff/rana_dms.toml --release` on the same build;
+runs 013, 015, 017 and 023 give their figures. Release 1.2's build rebuilds
+release 1.1's layout from its commit by itself. The reference model of
+release 1.3 is release 1.2's; its testbench differs from release 1.2's only in
+the interrupt run's spacing and the throughput figure's clock (run 022). The
+lock check compares a checkout with the locked files of release 1.3, so in a
+checkout of 1.0, 1.1 or 1.2 it fails on the testbench (and on the model for
+1.0 and 1.1); those releases were not built again for 1.3.
 
 ## Targets and results
 
-Figures from run 022: a clean checkout of commit `e37c18c` with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--record`, which built the layout of
-run 021 (`91a717b`) byte for byte. The clock power attempts are run 020. The
+Figures from run 023, the release run: a clean checkout of commit `34b4ec0`
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` and then
+`signoff run --release` on the same build. It built the layout of run 021
+(`91a717b`) byte for byte, and every figure equals runs 021 and 022. The clock
+power attempts are run 020. The
 memories' power comes from the kit's Liberty and is an estimate. The
 specification's pixel clock is 118 MHz; release 1.3 is judged at the speed
 grade's 130 MHz.
@@ -95,22 +102,21 @@ grade's 130 MHz.
 
 ### Closed and open
 
-Closed: every check of the sign-off command passes on the release layout with
-the testbench of run 022, every own check passes but the clock power bound,
-timing closes at 7.692 ns in every mode with the targets' margins, the pins
-keep release 1.2's places and order, and the hand-off views are built at
-130 MHz and read back. The testbench runs at any pixel clock period; all its
-runs pass at 7.692, 8.474, 7.500 and 8.000 ns in the four-state simulator
-(run 022).
+Closed: the release run of commit `34b4ec0` ends in SIGNOFF PASS under the
+release bars with the lock passing (run 023). Every own check passes but the
+clock power bound, timing closes at 7.692 ns in every mode with the targets'
+margins, the pins keep release 1.2's places and order, and the hand-off views
+are built at 130 MHz from the release run and read back. The testbench runs at
+any pixel clock period, and all its runs pass at 7.692, 8.474, 7.500 and
+8.000 ns in the four-state simulator (run 022).
 
 Open, each recorded with its figure:
 
 * Clock power is 11.318 mW against the grade's bound of 11.0 mW
-  (`clock_power_mw` in `signoff/pending`); the tree's wire is 7% longer
+  (`clock_power_mw` in `signoff/pending`), since the tree's wire is 7% longer
   than release 1.2's. Four kinds of attempt missed the bound or broke the
-  setup and hold targets (run 020).
-* No release run (`signoff run --release`) has been made with the new bench,
-  so release 1.3 is not signed off.
+  setup and hold targets (run 020). The release is handed over with this bound
+  missed, and `make signoff` fails on it alone (run 023).
 * Utilization is 53.60%, 0.12 point over release 1.2's 53.48%: the layout's
   cells take 692,589 um2 against 688,086 um2, since synthesis at 7.692 ns
   gives 6,715 um2 more (0.18 point) and the layout's repair and buffers end
