@@ -6,6 +6,7 @@
     "rtl/dms_reset_sync.sv",
     "rtl/dms_sram_512x64.sv",
     "rtl/dms_sram_256x32.sv",
+    "rtl/dms_revision.sv",
     "rtl/dms_cfg_regs.sv",
     "rtl/dms_cfg_bridge.sv",
     "rtl/dms_mbist.sv",

@@ -35,7 +35,8 @@ module dms_cfg_regs (
   output logic        cfg_irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_5302;
+  // ID is 0x444D_53 over the revision byte, which comes from the revision cells
+  localparam logic [23:0] ID_UPPER = 24'h444D_53;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_MODE = 12'h001;
@@ -113,6 +114,12 @@ module dms_cfg_regs (
   logic [31:0] status_word;
   logic [31:0] local_rdata;
   logic [31:0] next_rdata;
+  logic [7:0]  revision;
+
+  // Revision byte of ID, from tie cells that a change in metal alone can rewire
+  dms_revision u_revision (
+    .revision (revision)
+  );
 
   // Synchronize the pixel status
   dms_sync #(.WIDTH(18)) u_status_sync (
@@ -332,7 +339,7 @@ module dms_cfg_regs (
 
   always_comb begin
     case (cfg_addr)
-      ADDR_ID: local_rdata = ID_VALUE;
+      ADDR_ID: local_rdata = {ID_UPPER, revision};
       ADDR_MODE: local_rdata = {30'd0, binned, bank};
       ADDR_WIDTH: local_rdata = {20'd0, width};
       ADDR_LAST_LINE: local_rdata = {21'd0, last_line};
