@@ -31,6 +31,11 @@ set_thread_count $::env(THREADS)
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/${top}_func_full.sdc
 
+# Keep the revision cells of ID's revision byte, with the nets that they drive
+# Left alone, synthesis folds the constant into the register read multiplexer and drops the tie cells, so
+# the revision could not be changed in metal alone.
+set_dont_touch [get_cells u_cfg_regs.u_revision]
+
 # Synthesize with stages kept for the equivalence check
 synthesize -stages $out/stages
 write_netlist $out/$top.v
