@@ -246,6 +246,13 @@ foreach inst $macros {
   expect {[llength $open] == 0} "[$inst getName] has every supply pin on the grid $open"
 }
 
+# Spare groups and revision cells: the plan's count, the groups' places and the revision row
+set spare_procedures_only 1
+source scripts/spare_check.tcl
+set spares [spare_count]
+spare_places $spares
+spare_revision 0x02
+
 # Scan chains: trace each from scan_in along the scan inputs to scan_out
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -316,14 +323,25 @@ proc clock_of {inst} {
   return ""
 }
 
+# Count the functional flops apart from the spare flops, which are named spare_ and stay off the chains
 set scan_flops 0
+set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_*df* $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  incr flops
+  if {[string match sg13g2_sdf* $master]} { incr scan_flops }
 }
-set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_*df*]
-expect {[llength $flops] == $scan_flops} "every flop is a scan flop ($scan_flops of [llength $flops])"
+expect {$flops == $scan_flops} "every functional flop is a scan flop ($scan_flops of $flops)"
+puts "check:       $spare_flops spare flops, counted apart"
 
 set chained 0
+set spares_chained {}
 for {set index 0} {$index < 8} {incr index} {
   set expected_clock [expr {$index < 7 ? "clk_pix" : "clk_cfg"}]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -338,6 +356,7 @@ for {set index 0} {$index < 8} {incr index} {
     set last [[lindex $next 0 1] getInst]
     dict set clocks [clock_of $last] 1
     incr length
+    if {[string match spare_* [$last getName]]} { lappend spares_chained "[$last getName] on chain $index" }
     set net [[$last findITerm Q] getNet]
   }
   set ends [ports_behind $net]
@@ -355,7 +374,9 @@ for {set index 0} {$index < 8} {incr index} {
   }
   incr chained $length
 }
-expect {$chained == $scan_flops} "the chains hold all $scan_flops scan flops ($chained chained)"
+set chained [expr {$chained - [llength $spares_chained]}]
+expect {$chained == $scan_flops} "the chains hold all $scan_flops functional scan flops ($chained chained)"
+expect {[llength $spares_chained] == 0} "no spare flop on a chain ([llength $spares_chained] of $spare_flops chained) [lrange $spares_chained 0 4]"
 
 # Scan enable: a buffer tree of at most eight loads per net reaches every scan flop
 set enables [through_buffers [[$block findBTerm scan_en] getNet]]
@@ -373,13 +394,14 @@ proc tree_width {net} {
 }
 set widest [tree_width [[$block findBTerm scan_en] getNet]]
 set scan_enables 0
+set spare_enables 0
 foreach iterm $enables {
   if {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-    incr scan_enables
+    if {[string match spare_* [[$iterm getInst] getName]]} { incr spare_enables } else { incr scan_enables }
   }
 }
-expect {$scan_enables == $scan_flops && $widest <= 8} \
-  "scan_en reaches $scan_enables scan flops through a tree of at most $widest loads a net"
+expect {$scan_enables == $scan_flops && $spare_enables == 0 && $widest <= 8} \
+  "scan_en reaches $scan_enables functional scan flops and $spare_enables spare flops through a tree of at most $widest loads a net"
 
 if {$failures > 0} {
   puts "check: $failures failed"

@@ -18,16 +18,19 @@ set skew_limit 0.6
 # A sink's rise and fall arrivals come from different source edges, and the smaller of the two is the
 # one of the rising edge whether or not the path inverts, as long as the insertion delay stays under
 # half a period. Skew is the spread of these late arrivals, so the 5% derate of the constraints scales
-# every sink alike and does not widen it.
+# every sink alike and does not widen it. Spare flops, whose names begin with spare_, are sinks of the
+# tree like any other flop and are judged with them; they are also counted apart.
 set macro_pins [get_pins -hierarchical */A_CLK]
 set reached {}
 set report $::env(OUT)/clock_$mode.txt
 set summary [open $report w]
 foreach clock {clk_pix clk_cfg} {
   set sinks {}
+  set spare_arrivals {}
   set flops 0
   set macros 0
   set stopped 0
+  set spare_stopped 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
@@ -35,11 +38,14 @@ foreach clock {clk_pix clk_cfg} {
       error "arrival of $clock at [get_full_name $pin] not understood: $rise, $fall"
     }
     set arrival [expr {min($rise, $fall)}]
+    set spare [string match spare_* [get_full_name $pin]]
     if {abs($arrival) > 1e6} {
       incr stopped
+      incr spare_stopped $spare
       continue
     }
     lappend sinks [list [get_full_name $pin] $arrival]
+    if {$spare} { lappend spare_arrivals $arrival }
     if {[get_property $pin lib_pin_name] eq "A_CLK"} {
       incr macros
       lappend reached [get_full_name $pin]
@@ -47,9 +53,10 @@ foreach clock {clk_pix clk_cfg} {
       incr flops
     }
   }
-  expect {[llength $sinks] > 0} "$mode: $clock reaches [llength $sinks] sinks, $flops flop clock pins and $macros memory clock pins"
+  set spares [llength $spare_arrivals]
+  expect {[llength $sinks] > 0} "$mode: $clock reaches [llength $sinks] sinks, $flops flop clock pins ($spares of them spare) and $macros memory clock pins"
   if {$stopped} {
-    puts "clock: $mode $clock stops before $stopped register clock pins, at gates that the mode holds closed"
+    puts "clock: $mode $clock stops before $stopped register clock pins ($spare_stopped of them spare), at gates that the mode holds closed"
   }
   if {![llength $sinks]} continue
 
@@ -62,8 +69,20 @@ foreach clock {clk_pix clk_cfg} {
   set mean [expr {$total / [llength $sinks]}]
   set skew [expr {$latest - $earliest}]
   puts [format "clock: %s %s arrival min %.3f mean %.3f max %.3f ns, skew %.3f ns" $mode $clock $earliest $mean $latest $skew]
-  puts $summary [format "%s %s sinks %d min %.3f mean %.3f max %.3f skew %.3f parasitics %s" \
-    $mode $clock [llength $sinks] $earliest $mean $latest $skew $parasitics]
+
+  # Give the spare flops' arrivals and the skew of the other sinks beside the figures over every sink
+  set functional {}
+  foreach sink $sinks {
+    if {![string match spare_* [lindex $sink 0]]} { lappend functional [lindex $sink 1] }
+  }
+  set functional_skew [expr {[llength $functional] ? [lindex $functional end] - [lindex $functional 0] : 0.0}]
+  if {$spares} {
+    puts [format "clock: %s %s %d spare flop sinks arrive %.3f to %.3f ns; without them skew %.3f ns over %d sinks" \
+      $mode $clock $spares [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] \
+      $functional_skew [llength $functional]]
+  }
+  puts $summary [format "%s %s sinks %d min %.3f mean %.3f max %.3f skew %.3f parasitics %s spare_sinks %d functional_skew %.3f" \
+    $mode $clock [llength $sinks] $earliest $mean $latest $skew $parasitics $spares $functional_skew]
   expect {$latest <= $insertion_limit} [format "%s: %s insertion delay %.3f ns, at most %.1f ns" $mode $clock $latest $insertion_limit]
   expect {$skew <= $skew_limit} [format "%s: %s skew %.3f ns, at most %.1f ns" $mode $clock $skew $skew_limit]
 

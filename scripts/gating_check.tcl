@@ -46,21 +46,32 @@ proc trace_net {net} {
 }
 
 # Trace every flop's clock pin, leaving out the memories
+# Spare flops, whose names begin with spare_, are counted apart as well. They sit on gated nets of their
+# domain, so they count in the share like any other flop on a gated net.
 set flops 0
 set gated 0
 set ungated {}
+set spare_flops 0
+set spare_gated 0
+set spare_ungated {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  set name [get_full_name $cell]
+  set spare [string match spare_* $name]
   incr flops
+  incr spare_flops $spare
   set result [trace_net [get_nets -of_objects $pin]]
   if {$result eq "gated"} {
     incr gated
+    incr spare_gated $spare
+  } elseif {$spare} {
+    lappend spare_ungated [list $name $result]
   } else {
-    lappend ungated [list [get_full_name $cell] $result]
+    lappend ungated [list $name $result]
   }
 }
-expect {$flops > 0} "$flops flops found"
+expect {$flops > 0} "$flops flops found, $spare_flops of them spare"
 if {!$flops} { exit 1 }
 
 # List the ungated flops by module, with their registers
@@ -79,13 +90,33 @@ dict for {module registers} $modules {
   dict for {register count} $counts { puts [format "gating:   %4d  %s" $count $register] }
 }
 
+# List the ungated spare flops by name
+foreach entry $spare_ungated {
+  lassign $entry name source
+  puts "gating: spare flop $name is ungated ($source)"
+}
+
 # Compare the gated share with the target
 set share [expr {100.0 * $gated / $flops}]
 expect {$share >= $share_limit} [format "%d of %d flops (%.1f%%) are clocked through %s, at least %.0f%%" \
   $gated $flops $share $gate_cell $share_limit]
 
+# Report the spare flops and the share without them
+# Each spare flop joins a gated net of its domain when it is inserted, so an ungated one fails here.
+set functional_flops [expr {$flops - $spare_flops}]
+set functional_gated [expr {$gated - $spare_gated}]
+set functional_share [expr {$functional_flops ? 100.0 * $functional_gated / $functional_flops : 0.0}]
+puts [format "gating: functional flops %d of %d (%.1f%%) gated, without the spare flops" \
+  $functional_gated $functional_flops $functional_share]
+if {$spare_flops} {
+  expect {$spare_gated == $spare_flops} "$spare_gated of $spare_flops spare flops are clocked through $gate_cell"
+} else {
+  puts "gating: no spare flops in the layout"
+}
+
 set summary [open $::env(OUT)/gating.txt w]
-puts $summary [format "gated_pct %.2f gated %d flops %d" $share $gated $flops]
+puts $summary [format "gated_pct %.2f gated %d flops %d spare_gated %d spare_flops %d functional_pct %.2f" \
+  $share $gated $flops $spare_gated $spare_flops $functional_share]
 close $summary
 
 puts "gating check: $failures failures"

@@ -121,9 +121,12 @@ def read_def(path):
     if len(pin_list) != int(pins.group(1)):
         raise FigureError(f"{path} declares {pins.group(1)} pins and {len(pin_list)} were read")
 
-    scan_flops = set(name.replace("\\", "") for name in
-                     re.findall(r"^\s*- (\S+) sg13g2_sdf\w+ ", components.group(2), re.M))
-    return {"die": die_box, "core": core, "pins": pin_list, "scan_flops": scan_flops}
+    # Spare flops, whose names begin with spare_, are scan flops of their own class that stay off the chains
+    placed = set(name.replace("\\", "") for name in
+                 re.findall(r"^\s*- (\S+) sg13g2_sdf\w+ ", components.group(2), re.M))
+    scan_flops = set(name for name in placed if not name.startswith("spare_"))
+    return {"die": die_box, "core": core, "pins": pin_list, "scan_flops": scan_flops,
+            "spare_flops": placed - scan_flops}
 
 
 # Name a tap's place on the outline
@@ -505,6 +508,8 @@ def generate(args):
             raise FigureError(f"scan chain {index} is clocked from {clock_ports}")
         chains.append({"index": index, "length": len(flops), "clock": clock_ports[0], "inverted": inverted})
         chained.update(flops)
+    if chained & layout["spare_flops"]:
+        raise FigureError(f"the chains hold {len(chained & layout['spare_flops'])} spare flops")
     if chained != layout["scan_flops"]:
         raise FigureError(f"the chains hold {len(chained)} flops, the layout places {len(layout['scan_flops'])} "
                           "scan flops, so the netlist and the layout differ")

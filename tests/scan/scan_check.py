@@ -2,7 +2,9 @@
 # Scan check
 # Traces the eight chains from scan_out back to scan_in, checks that every flop of a chain is clocked from the
 # port that the constraints time the chain's scan_in and scan_out against, through buffers, delay cells,
-# inverters and clock gates, and then shifts a pattern through every chain in the simulator.
+# inverters and clock gates, and then shifts a pattern through every chain in the simulator. Spare cells, whose
+# names begin with spare_, are a class of their own: no spare may sit on a chain, and each spare flop must hold
+# its data, scan and reset inputs on its group's tielo, drive nothing and be clocked from its domain's port.
 
 import argparse
 import os
@@ -17,6 +19,10 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_")
+SPARE = "spare_"
+SPARE_FLOP = re.compile(r"^(spare_(pix|cfg)_\w+)_flop[01]$")
+SPARE_TIED_PINS = ("D", "SCD", "SCE", "RESET_B")
+SPARE_CLOCKS = {"pix": "clk_pix", "cfg": "clk_cfg"}
 # One pin connection: a net, an escaped net, a constant, nothing, or a concatenation
 PIN = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[\w\[\]']*)\s*\)\s*(?:,|$)")
 
@@ -28,7 +34,7 @@ def net_name(text):
     return text
 
 
-# Read the top module's ports, cells and net drivers
+# Read the top module's ports, cells, net drivers and the nets that something reads
 # Every statement must be a module header, a declaration, an assignment or a cell, and every pin
 # connection a net, a constant or a concatenation of them; anything else stops the check.
 def read_netlist(path):
@@ -38,6 +44,7 @@ def read_netlist(path):
     instances = {}
     drivers = {}
     ports = set()
+    readers = set()
     modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
@@ -52,8 +59,17 @@ def read_netlist(path):
                 raise ValueError(f"{path} holds more than one module")
             continue
         if keyword in ("output", "inout", "wire"):
-            if not re.match(r"^(output|inout|wire)\s+(\[\d+:\d+\]\s*)?(\\\S+|\w+)$", statement):
+            declared = re.match(r"^(output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)$", statement)
+            if not declared:
                 raise ValueError(f"{path}: cannot read the declaration '{statement[:80]}'")
+            # Output ports count as readers of their nets
+            if keyword != "wire":
+                _, high, low, port = declared.groups()
+                if high:
+                    high, low = int(high), int(low)
+                    readers.update(f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+                else:
+                    readers.add(net_name(port))
             continue
         if keyword == "input":
             port = re.match(r"^input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)$", statement)
@@ -74,6 +90,7 @@ def read_netlist(path):
             if target in drivers or target in ports:
                 raise ValueError(f"{path}: net {target} has two drivers")
             drivers[target] = ("assign", "", net_name(assign.group(2)))
+            readers.add(net_name(assign.group(2)))
             continue
         cell = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
         if not cell:
@@ -106,10 +123,12 @@ def read_netlist(path):
                     if net in drivers or net in ports:
                         raise ValueError(f"{path}: net {net} has two drivers, one of them {name} pin {pin}")
                     drivers[net] = (name, pin, None)
+            elif pin in pins:
+                readers.update(nets)
         instances[name] = (cell.group(1), pins)
     if modules != 1:
         raise ValueError(f"{path} holds no module")
-    return instances, drivers, ports
+    return instances, drivers, ports, readers
 
 
 # A pin's single net, or None where it is open; a bus on the pin stops the check
@@ -253,6 +272,9 @@ def trace_chain(index, instances, drivers, ports):
             net = source
             continue
         cell, pins = instances[name]
+        if name.startswith(SPARE):
+            raise ValueError(f"chain {index}: spare {cell} {name} sits on the chain, "
+                             f"{len(flops)} flops before scan_out[{index}]")
         if PASS_THROUGH.match(cell):
             net = pin_net(name, pins, "A")
         elif INVERTER.match(cell):
@@ -267,6 +289,33 @@ def trace_chain(index, instances, drivers, ports):
             raise ValueError(f"chain {index}: net {net} is driven by {cell} {name} pin {pin}")
     flops.reverse()
     return flops, inverted
+
+
+# Check one spare flop: data, scan and reset inputs on its group's tielo, outputs driving nothing, and the
+# clock from its domain's port. Returns the clock port and a list of faults.
+def spare_flop_faults(name, instances, drivers, ports, readers, known):
+    cell, pins = instances[name]
+    match = SPARE_FLOP.match(name)
+    if not match:
+        return None, [f"spare flop {name} ({cell}) is not named spare_<pix|cfg>_<site>_flop<0|1>"]
+    group, domain = match.groups()
+    faults = []
+    for pin in SPARE_TIED_PINS:
+        net = pin_net(name, pins, pin)
+        driver = drivers.get(net) if net is not None else None
+        if driver is None or driver[0] != f"{group}_tie" or instances[driver[0]][0] != "sg13g2_tielo":
+            faults.append(f"spare flop {name} pin {pin} is on "
+                          f"{'no net' if net is None else 'net ' + net}, not on its group's tielo {group}_tie")
+    for pin in ("Q", "Q_N"):
+        net = pin_net(name, pins, pin)
+        if net is not None and net in readers:
+            faults.append(f"spare flop {name} pin {pin} drives net {net}")
+    port, _, stop = clock_source(pin_net(name, pins, "CLK"), instances, drivers, ports, known)
+    if port != SPARE_CLOCKS[domain]:
+        faults.append(f"spare flop {name} is clocked from "
+                      f"{'port ' + port if port else 'no port (trace stops at ' + stop + ')'}, "
+                      f"its domain's clock is {SPARE_CLOCKS[domain]}")
+    return port, faults
 
 
 def main():
@@ -299,19 +348,48 @@ def main():
     # Trace the chains in the netlist
     print(f"scan check: reading {args.netlist}")
     try:
-        instances, drivers, ports = read_netlist(args.netlist)
+        instances, drivers, ports, readers = read_netlist(args.netlist)
     except ValueError as error:
         print(f"scan check: FAIL, {error}")
         return 1
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    print(f"scan check: {len(instances)} cells, {len(scan_flops)} scan flops")
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
+    functional_flops = scan_flops - spare_flops
+    spares = sum(1 for name in instances if name.startswith(SPARE))
+    print(f"scan check: {len(instances)} cells, {len(scan_flops)} scan flops, "
+          f"{len(functional_flops)} functional and {len(spare_flops)} spare, {spares} spare cells in all")
     for port in set(expected.values()):
         if port not in ports:
             print(f"scan check: FAIL, the netlist has no input port {port}")
             return 1
-    chains = []
     failures = []
     known = {}
+
+    # Check each spare flop's ties, outputs and clock
+    spare_ports = {}
+    spare_faults = []
+    for name in sorted(spare_flops):
+        try:
+            port, faults = spare_flop_faults(name, instances, drivers, ports, readers, known)
+        except ValueError as error:
+            port, faults = None, [str(error)]
+        spare_ports[name] = port
+        spare_faults += faults
+    with open(os.path.join(args.out, "spare_flops.txt"), "w") as listing:
+        listing.write(f"# {len(spare_flops)} spare flops, clock port\n")
+        listing.writelines(f"{name} {spare_ports[name] or '-'}\n" for name in sorted(spare_flops))
+    if spare_flops:
+        by_port = {}
+        for port in spare_ports.values():
+            by_port[port] = by_port.get(port, 0) + 1
+        print(f"scan check: {len(spare_flops)} spare flops, "
+              + ", ".join(f"{count} on {port or 'no port'}" for port, count in sorted(by_port.items(), key=str))
+              + f", {len(spare_faults)} faults (list in {os.path.join(args.out, 'spare_flops.txt')})")
+    failures += spare_faults[:10]
+    if len(spare_faults) > 10:
+        failures.append(f"{len(spare_faults) - 10} more spare flop faults")
+
+    chains = []
     for index in range(CHAINS):
         try:
             flops, inverted = trace_chain(index, instances, drivers, ports)
@@ -345,14 +423,17 @@ def main():
         if len(wrong) > 10:
             failures.append(f"chain {index}: {len(wrong) - 10} more flops clocked from elsewhere")
 
-    # Every scan flop sits on exactly one chain
+    # Every functional scan flop sits on exactly one chain
+    # A spare met on a chain has already stopped that chain's trace.
     chained = [name for flops, _ in chains for name in flops]
     repeated = len(chained) - len(set(chained))
-    missing = scan_flops - set(chained)
+    missing = functional_flops - set(chained)
     if repeated:
         failures.append(f"{repeated} flops sit on two chains")
     if missing:
-        failures.append(f"{len(missing)} scan flops sit on no chain, such as {sorted(missing)[0]}")
+        failures.append(f"{len(missing)} functional scan flops sit on no chain, such as {sorted(missing)[0]}")
+    print(f"scan check: {len(set(chained) & functional_flops)} of {len(functional_flops)} functional scan flops "
+          f"on the traced chains")
 
     with open(os.path.join(args.out, "chains.txt"), "w") as listing:
         for index, (flops, inverted) in enumerate(chains):
