@@ -54,7 +54,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 
 # Layout stages
 # Each reads the stage before it and writes its database, a DEF for the open tools and sign-off, and a log.
-LAYOUT_SOURCES := flow/setup.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
+LAYOUT_SOURCES := flow/setup.tcl flow/spare_plan.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 floorplan: $(FLOORPLAN_DB)
@@ -70,7 +70,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 place: $(PLACED_DB)
 $(BUILD)/place/inputs.sha256: private STAMP_SETTINGS = $(PLACE_OPTIONS)
-$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/clock_gates.tcl \
+$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/clock_gates.tcl \
   tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(PLACED_DB): $(BUILD)/place/inputs.sha256
@@ -232,7 +232,7 @@ OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
 OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
-.PHONY: clock-check util-check gating-check power-check grid-check throughput-check
+.PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check
 
 # Insertion delay and skew of both clocks in every mode, at the slow corner
 clock-check:
@@ -251,6 +251,11 @@ util-check:
 gating-check:
 	@mkdir -p $(OWN_OUT)
 	$(OWN_OPENROAD) scripts/gating_check.tcl 2>&1 | tee $(OWN_OUT)/gating.log
+
+# Spare groups and revision cells
+spare-check:
+	@mkdir -p $(OWN_OUT)
+	$(OWN_OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(OWN_OUT)/spare.log
 
 # Blanking and binned power of the netlist against full load
 power-check:
@@ -329,7 +334,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k clock-check util-check gating-check power-check grid-check throughput-check || status=1; \
+	$(MAKE) -k clock-check util-check gating-check spare-check power-check grid-check throughput-check || status=1; \
 	$(MAKE) -k clock-power POWER_OUT=$(OWN_OUT)/clock_power CLOCK_POWER_TABLE=$(OWN_OUT)/clock_power.rst || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \

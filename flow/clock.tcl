@@ -1108,6 +1108,7 @@ if {[llength $failed]} {
   error "clock trees off their plan or over their limits: [join $failed {; }]"
 }
 
+check_spares "clock tree"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def
 write_verilog $::env(OUT)/rana_dms.v

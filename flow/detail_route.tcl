@@ -45,6 +45,7 @@ detailed_route -output_drc $::env(OUT)/violations.rpt \
 # Check antennas after the route
 puts "detailed route: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
 
+check_spares "detailed route"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def
 write_verilog $::env(OUT)/rana_dms.v

@@ -113,6 +113,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # Write before extraction, which drops the router's patches
+check_spares "ECO"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def
 write_verilog $::env(OUT)/rana_dms.v

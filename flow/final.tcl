@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+check_spares "final"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def
 write_verilog $::env(OUT)/rana_dms.v

@@ -86,11 +86,15 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$::env(PL
 # Drop the region, so that the buffers and legalization of later steps are free
 odb::dbRegion_destroy $logic
 
+
 # Stitch the scan chains by the cells' places
 source flow/scan_stitch.tcl
 
 # Gather the pixel clock gates at the tree's distribution point
 source flow/clock_gates.tcl
+
+# Set the revision cells beside the register read multiplexer and the spare groups at their points
+source flow/spares.tcl
 
 # Buffer the ports and repair slew, load and fan-out
 # The repair also builds the buffer tree of scan_en, which reaches every scan flop.
@@ -102,6 +106,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+
+check_spares placement
 
 # Stop on untimed endpoints and on open supplies
 check_constraints

@@ -46,5 +46,6 @@ puts "global route: $boxes guide boxes on the grid of $::env(GCELL_SIZE) um gcel
 estimate_parasitics -global_routing
 puts "global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 
+check_spares "global route"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def

@@ -32,9 +32,16 @@ proc net_source {net} {
 }
 
 # Sort the scan flops by clock
+# Spare flops, whose names begin with spare_, are a class of their own: their scan inputs are tied and
+# they stay off the chains.
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
   set source [net_source [[$inst findITerm CLK] getNet]]
   if {$source eq "" || ![string match *dbBTerm* $source]} {
     error "scan flop [$inst getName] has no clock port behind its clock pin"

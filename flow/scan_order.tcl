@@ -201,6 +201,7 @@ while {[llength $released_nets]} {
   set driver [net_driver $net]
   if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
   set buffer [$driver getInst]
+  if {[string match spare_* [$buffer getName]]} continue
   set input [[$buffer findITerm A] getNet]
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net

@@ -23,6 +23,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_twin $master_name]} continue
+  # Spare flops are a class of their own and are never swapped or chained
+  if {[string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {

@@ -162,3 +162,54 @@ proc write_gcell_headroom {file_name} {
   }
   close $out
 }
+
+# Count the spare groups and the revision cells, and stop where a stage dropped, resized or cut one
+# Every group must hold its planned cells under their names, each data, scan and reset input on the group's
+# tie net, and each spare flop's clock pin on a net. The revision cells must keep their masters and places.
+source flow/spare_plan.tcl
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set groups {}
+  set cell_names [dict keys [spare_group_cells]]
+  set pattern "^(spare_(?:pix|cfg)_\\w+)_([join $cell_names |])\$"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp $pattern $name -> group cell]} { error "$stage: spare cell $name is not of the plan" }
+    dict set groups $group $cell $inst
+  }
+  if {[dict size $groups] != [spare_group_count]} {
+    error "$stage: [dict size $groups] spare groups, not [spare_group_count]"
+  }
+  set cells 0
+  set flops 0
+  dict for {group members} $groups {
+    set tie_net [$block findNet ${group}_tie_lo]
+    foreach {cell master} [spare_group_cells] {
+      if {![dict exists $members $cell]} { error "$stage: $group has lost its $cell" }
+      set inst [dict get $members $cell]
+      if {[[$inst getMaster] getName] ne $master} {
+        error "$stage: [$inst getName] is [[$inst getMaster] getName], not $master"
+      }
+      foreach pin [concat [spare_tied_pins $master] [expr {$master eq "sg13g2_tielo" ? "L_LO" : ""}]] {
+        set net [[$inst findITerm $pin] getNet]
+        if {$tie_net eq "NULL" || $net eq "NULL" || [$net getId] != [$tie_net getId]} {
+          error "$stage: [$inst getName]/$pin is not on ${group}_tie_lo"
+        }
+      }
+      if {$master eq "sg13g2_sdfrbpq_1"} {
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} { error "$stage: [$inst getName] has no clock" }
+        incr flops
+      }
+      incr cells
+    }
+  }
+  set revision 0
+  foreach {name master} [revision_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "$stage: revision cell $name is missing" }
+    if {$stage ne "synthesis" && [$inst getPlacementStatus] ne "FIRM"} { error "$stage: revision cell $name is not held" }
+    incr revision
+  }
+  puts "spares: $stage holds [dict size $groups] groups, $cells cells with $flops flops, and $revision revision cells"
+}
