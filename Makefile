@@ -194,13 +194,15 @@ early: $(PLACED_DEF)
 check: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Pictures of the routed layout and of the global route's congestion
+# Pictures of the routed layout, of the global route's congestion and of the spare groups
 picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout.png WIDTH=640 \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/route_layout.png WIDTH=800 \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	cp $(BUILD)/route/congestion.png runs/route_congestion.png
+	python3 scripts/spare_map.py $(BUILD)/final/$(DESIGN).def doc/spare_map.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Continuous integration
 # Every part runs even after another has failed, and the target fails if any did.

@@ -73,4 +73,5 @@ def main():
     print(f"congestion map: {len(spots)} gcell edges short of {total} tracks, worst {worst if spots else 0}, in {png_file}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -292,6 +292,8 @@ proc spare_clocks {found} {
         } else {
           dict incr flops $port
           dict set gates $port [$gate getName] 1
+          # A spare flop is clocked only while this gate is open, which a change that uses it must know
+          puts "spare: [$inst getName] behind [$gate getName]"
         }
       }
     }
