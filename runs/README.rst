@@ -259,3 +259,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 692,589
+   * - 024, spare groups and revision cells at 7.692 ns: trial to the global route (groups only legalized with the logic: one gcell one track short)
+     - global route, estimated wires
+     - not timed
+     - not timed
+     - +0.002 (clock stage)
+     - 1
+     - not run
+     - not read
+   * - 024, the same with the groups set and held before legalization (``7f8c382``)
+     - global route, estimated wires
+     - +0.273
+     - 0
+     - +0.002 (clock stage)
+     - 0
+     - not run
+     - 699,076
