@@ -61,9 +61,10 @@ def read_tree(path):
     for row in rows:
         if row.get("class") not in known:
             raise TableError(f"{path}: {row.get('instance')} has the class '{row.get('class')}', which the tables don't know")
-        for field in ("area_um2", "tree_pin_pf", "flop_pin_pf", "memory_pin_pf", "other_pin_pf", "wire_pf", "total_pf", "wire_um"):
+        for field in ("area_um2", "tree_pin_pf", "flop_pin_pf", "memory_pin_pf", "other_pin_pf", "wire_pf", "total_pf", "wire_um",
+                      "spare_flop_pin_pf"):
             row[field] = number(row, field, path)
-        for field in ("loads", "flop_pins", "memory_pins", "other_pins", "depth"):
+        for field in ("loads", "flop_pins", "memory_pins", "other_pins", "depth", "spare_flop_pins"):
             row[field] = int(number(row, field, path))
     return rows
 
@@ -79,6 +80,17 @@ def read_summary(path):
         if key not in summary:
             raise TableError(f"{path} has no line '{key}'")
     return summary
+
+
+# Read the sign-off run's power of the spare flops, whose names begin with spare_ and end in flop0 or flop1
+def read_spare_flops(path):
+    require_file(path, "power table of the sign-off run")
+    flops = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if re.match(r"spare_(pix|cfg)_\w+_flop[01]$", row["instance"]):
+                flops[row["instance"]] = {key: number(row, f"{key}_w", path) * 1e3 for key in ("internal", "leakage")}
+    return flops
 
 
 # Read the sign-off run's power of the tree cells
@@ -162,6 +174,9 @@ def main():
     mixes = collections.defaultdict(collections.Counter)
     split = collections.defaultdict(float)
     computed_switching = 0.0
+    spare_switching = 0.0
+    spare_pins = 0
+    spare_drivers = set()
     for row in rows:
         cell = power[row["instance"]]
         total_load = row["total_pf"]
@@ -172,6 +187,12 @@ def main():
             raise TableError(f"{row['instance']}: the load's parts do not add up to its {total_load} pF")
         for key, load in parts.items():
             split[key] += cell["switching"] * load / total_load
+        if row["spare_flop_pin_pf"] > row["flop_pin_pf"] * (1 + 1e-6) + 1e-12:
+            raise TableError(f"{row['instance']}: its spare flop pins take more than all its flop pins")
+        spare_switching += cell["switching"] * row["spare_flop_pin_pf"] / total_load
+        spare_pins += row["spare_flop_pins"]
+        if row["spare_flop_pins"]:
+            spare_drivers.add(row["instance"])
         kept = cell["switching"] * row["tree_pin_pf"] / total_load
         toggles = density[f"{row['instance']}.{row['output']}"]
         computed_switching += 0.5 * total_load * 1e-12 * voltage ** 2 * toggles * 1e3
@@ -210,6 +231,17 @@ def main():
     if args.limit_mw is not None:
         print(f"clock power: {'FAIL' if over_bound else 'ok  '}  sign-off clock figure {signoff_clock:.4f} mW against"
               f" the bound of {args.limit_mw} mW at full load")
+
+    # The spare flops' share: the switching power into their clock pins, which is part of the clock figure and
+    # of the flop clock pins' row, and their own power, which the sign-off run counts with the registers
+    spare_own = read_spare_flops(os.path.join(args.signoff, "power", "instances.tsv"))
+    if spare_pins != len(spare_own):
+        raise TableError(f"the tree reaches {spare_pins} spare flop clock pins, the power table lists {len(spare_own)} spare flops")
+    spare_internal = sum(entry["internal"] for entry in spare_own.values())
+    spare_leakage = sum(entry["leakage"] for entry in spare_own.values())
+    print(f"clock power: spare flops: {spare_pins} clock pins on {len(spare_drivers)} leaf nets take {spare_switching:.4f} mW of"
+          f" the clock figure ({100.0 * spare_switching / total:.2f}%); the spare flops' own internal power is"
+          f" {spare_internal:.4f} mW and leakage {spare_leakage:.4f} mW, counted with the registers")
 
     # Write the tables
     class_rows = []
@@ -275,6 +307,17 @@ def main():
         "class of each output's rate against its clock port's, so a class behind gates that close shows less.",
         "",
     ]
+    if spare_pins:
+        lines += [
+            "Spare flops",
+            "-----------",
+            "",
+            f"The {spare_pins} spare flops are sinks of the tree on {len(spare_drivers)} leaf nets. The switching power into their",
+            f"clock pins is {spare_switching:.3f} mW, {100.0 * spare_switching / total:.2f}% of the clock figure, within the flop clock pins'",
+            f"row above. Their own power, which the sign-off run counts with the registers, is {spare_internal:.3f} mW internal",
+            f"and {spare_leakage:.4f} mW leakage. The wire that reaches them is not split from the leaves' wire.",
+            "",
+        ]
     lines += list_table("Clock tree by class", [22, 10, 10, 26, 8, 8, 8, 8],
                         ["Class", "Cell power (mW)", "Of which switching (mW)", "Cells by drive strength",
                          "Loads per cell", "Sinks per cell", "Wire (mm)", "Toggle rate (%)"], structure_rows)

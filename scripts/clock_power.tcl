@@ -151,7 +151,7 @@ close $stream
 # capacitance as the timer takes it, so the kinds and the wire add up to the net's load.
 set table [open $::env(OUT)/clock_tree.tsv w]
 puts $table [join {instance class clock cell area_um2 depth output net loads tree_pins flop_pins memory_pins other_pins
-  tree_pin_pf flop_pin_pf memory_pin_pf other_pin_pf wire_pf total_pf wire_um} \t]
+  tree_pin_pf flop_pin_pf memory_pin_pf other_pin_pf wire_pf total_pf wire_um spare_flop_pins spare_flop_pin_pf} \t]
 set other_sinks {}
 dict for {name entry} $tree {
   lassign $entry inst class clock depth output
@@ -160,6 +160,9 @@ dict for {name entry} $tree {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set counts {tree 0 flop 0 memory 0 other 0}
   set liberty_caps {tree 0.0 flop 0.0 memory 0.0 other 0.0}
+  # Spare flops, whose names begin with spare_, are flops like any other and are also counted apart
+  set spare_pins 0
+  set spare_liberty 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
@@ -177,6 +180,10 @@ dict for {name entry} $tree {
     dict incr counts $kind
     set capacitance [pin_capacitance [[$load getMaster] getName] [[$iterm getMTerm] getName]]
     dict set liberty_caps $kind [expr {[dict get $liberty_caps $kind] + $capacitance}]
+    if {$kind eq "flop" && [string match spare_* [$load getName]]} {
+      incr spare_pins
+      set spare_liberty [expr {$spare_liberty + $capacitance}]
+    }
   }
   set sta_net [sta::find_net [$net getName]]
   if {$sta_net eq "NULL"} {
@@ -193,11 +200,13 @@ dict for {name entry} $tree {
     error "no routed length for [$net getName]"
   }
   set loads [tcl::mathop::+ {*}[dict values $counts]]
+  set spare_cap [expr {$liberty_sum > 0 ? $pins * $spare_liberty / $liberty_sum : 0.0}]
   set plain [lmap text [list $name [$net getName]] { string map {\\ {}} $text }]
   puts $table [join [concat [list [lindex $plain 0] $class $clock [$master getName] [format %.4f $area] $depth \
     [[$output getMTerm] getName] [lindex $plain 1] $loads] \
     [dict values $counts] [lmap value $kind_caps { format %.6e [expr {$value * 1e12}] }] \
-    [list [format %.6e [expr {$wire * 1e12}]] [format %.6e [expr {$total * 1e12}]] [dict get $wire_length [$net getName]]]] \t]
+    [list [format %.6e [expr {$wire * 1e12}]] [format %.6e [expr {$total * 1e12}]] [dict get $wire_length [$net getName]]] \
+    [list $spare_pins [format %.6e [expr {$spare_cap * 1e12}]]]] \t]
 }
 close $table
 if {[llength $other_sinks]} {

@@ -49,14 +49,11 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_extracted $spef
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-  error "parasitic annotation report not understood: $annotation"
-}
+lassign [unannotated_drivers] missing open
 if {$missing > 10} {
   error "$spef leaves $missing drivers of the layout without parasitics"
 }
-puts "parasitics: $spef, $missing drivers without parasitics"
+puts "parasitics: $spef, $missing drivers without parasitics, and $open open spare and revision outputs"
 puts [format "timing %s %s: worst %s slack %.4f ns" $mode $corner $check [expr {[sta::worst_slack_cmd $side] * 1e9}]]
 
 # Numbers of the report

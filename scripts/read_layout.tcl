@@ -54,6 +54,28 @@ proc read_libraries {corner} {
   puts "libraries: $corner"
 }
 
+# Count the drivers that a SPEF leaves without parasitics, less the open outputs of the spare and revision cells
+# Extraction leaves out nets that reach no load. The spare cells' outputs and the unused cell of each
+# revision pair drive such nets by design and have nothing to time, so they are counted apart; each one is
+# checked to drive nothing. Returns the other drivers without parasitics and the open outputs.
+proc unannotated_drivers {} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+    error "parasitic annotation report not understood: [string range $annotation 0 200]"
+  }
+  set block [ord::get_db_block]
+  set open 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s*(\S+)/([^/\s]+)\s*$} [string map {\\ {}} $line] -> name pin]} continue
+    if {![string match spare_* $name] && ![string match u_cfg_regs.u_revision.* $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} { incr open }
+  }
+  return [list [expr {$missing - $open}] $open]
+}
+
 # Read extracted parasitics, or estimate them from the placement
 # A SPEF older than the layout belongs to an earlier one, so it is set aside and the estimate is used.
 proc read_parasitics {spef} {
@@ -61,14 +83,11 @@ proc read_parasitics {spef} {
     # Read the SPEF outside with_output_to_variable, which left every net unannotated, and count the
     # drivers it missed. A few tie nets carry no parasitics, so up to ten are allowed.
     read_spef $spef
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-      error "parasitic annotation report not understood: $annotation"
-    }
+    lassign [unannotated_drivers] missing open
     if {$missing > 10} {
       error "$spef leaves $missing drivers of the layout without parasitics"
     }
-    puts "parasitics: extracted, from $spef, $missing drivers without parasitics"
+    puts "parasitics: extracted, from $spef, $missing drivers without parasitics, and $open open spare and revision outputs"
     return extracted
   }
   if {$spef ne "" && [file isfile $spef]} {
