@@ -22,12 +22,16 @@ repair) against the specification and the plan. Rows AR-14 to AR-16 come from
 reading release 1.2's interrupt and its functional ECO on release 1.1's layout
 against the interface document and the specification, and from the bench's
 reset sweeps. Rows SG-1 to SG-4 come from the review of the 130 MHz speed
-grade's outline plan against the budgets, and the rows after them from a
+grade's outline plan against the budgets, and rows SG-5 to SG-12 from a
 review of the specification's section "Speed grade: 130 MHz (release 1.3)"
 against the budgets, at the limits and in ordinary operation, before any
-change for the grade. The testbench
-runs are named as they are selected on the command line (for example
-``+test=mapswap``).
+change for the grade. Rows EC-1 to EC-5 come from the review of release 1.4's
+plan for spare cells and revision cells against release 1.3's records and
+scripts and the kit's cell views. That review confirmed the group area
+(237.7 um2), the revision value (only bit 1 on a ``tiehi``, ID unchanged),
+the spare flops' state after reset and the groups' reach in the logic band.
+The testbench runs are named as they are selected on the command line (for
+example ``+test=mapswap``).
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +174,13 @@ runs are named as they are selected on the command line (for example
      - Map accesses while a swap is pending are refused with the error bit,
        and ``STATUS.swap_pending`` shows the state.
      - ``mapswap``, ``registers``
+
+The review also worked through the macro area and band arithmetic, the line
+store's access schedule and its read-before-write order, padding at the
+borders, the flush timing, the map size and prefetch, the SRAM read paths with
+a register at each pin, window fan-out timing, hold into the SRAMs, pin counts
+per edge, the clock insertion estimate, binned power, IR drop, tap current and
+the scan chain split, and found them sound.
 
 .. list-table:: Review of the implementation's changes
    :header-rows: 1
@@ -331,12 +342,6 @@ runs are named as they are selected on the command line (for example
        sign-off placement, routing, parasitics, slack, clocks and electrical
        checks on the main layout; route headroom report (run 009)
 
-The review also worked through the macro area and band arithmetic, the line
-store's access schedule and its read-before-write order, padding at the
-borders, the flush timing, the map size and prefetch, the SRAM read paths with
-a register at each pin, window fan-out timing, hold into the SRAMs, pin counts
-per edge, the clock insertion estimate, binned power, IR drop, tap current and
-the scan chain split, and found them sound.
    * - AR-11
      - Ordered by location, 2,122 of the 5,911 scan links of the pixel clock
        joined registers of different gates, whose clocks part at the
@@ -570,3 +575,92 @@ the scan chain split, and found them sound.
      - Low
      - The table is relabeled and has these rows.
      - ``make paths`` on the release layout
+   * - EC-1
+     - The scan stitch and the chain order take every scan flop and trace its
+       clock pin back to a port. A spare scan flop with its clock tied to a
+       ``tielo`` stops the stitch and the chain order, and without that stop
+       it would be stitched into a chain.
+     - High
+     - Every spare cell's name begins with ``spare_``. The scan swap, the
+       stitch and the clock stage's chain order tell spare flops by that
+       prefix and leave them off the chains, and the chain order never
+       removes a spare buffer as one left without a load. The own scan, clock
+       and gating checks count spares apart. The spare flops are also clocked
+       (EC-2).
+     - The per-stage count in the flow (``check_spares`` in
+       ``flow/setup.tcl``, called after each stage from the placement on,
+       stops on a spare input off its tie net); the CI floorplan check
+       (``make check`` on the placed layout); the own scan check (the chains
+       hold every functional flop and no spare); the own spare check (``make
+       spare-check``, in ``make signoff``, on the final layout); the release
+       1.4 run (run 025)
+   * - EC-2
+     - A spare flop with its clock tied low cannot be put into service by
+       metal alone. A leaf holds at most eight sinks, and a ninth fails the
+       electrical check. One more sink 150 um away adds about 29 fF, which
+       delays the leaf's other sinks by 23 to 26 ps at the fast corner (hold
+       from +0.065 ns to about +0.04 ns against +0.05 ns) and slows a 130 ps
+       clock edge to about 190 ps against 150 ps. A metal-only change can
+       neither resize the leaf nor add a hold buffer. A free sink kept on
+       every leaf near a group would cost about a tenth more leaves, since
+       the groups are everywhere.
+     - High
+     - Spare flops are clocked in the base. At insertion each joins the gated
+       clock net of the nearest gated functional flop of its domain, so the
+       clock stage builds, balances, slew-limits and hold-checks the tree with
+       them as sinks. A metal change connects only their data, reset and scan
+       pins. The plan's cost is 88 sinks and about 0.2 mW of clock power,
+       named in the clock power figure, and the gated share stays near 97.4%.
+     - The own clock check (skew and insertion over every sink, spares
+       included); sign-off's clocks check (clock slew at the registers, spares
+       included) and its slack and electrical checks; the own gating check;
+       the own spare check (each spare flop on a gated net of its domain, and
+       the gate behind it, ``make spare-check`` on the final layout); ``make
+       clock-power`` (the spare flops' share of the clock figure); the release
+       1.4 run (run 025)
+   * - EC-3
+     - The plan's placement list gave 32 grid, 8 channel and 4 register block
+       groups, 44 in all, against a stated 40 with its area and gated-share
+       figures, so an own check that counts the groups fails on one total or
+       the other.
+     - Medium
+     - The count and its figures are stated together: 28 on the grid, 12 in
+       the channels and 4 at the register block, 44 groups of 14 cells (616
+       cells, 88 flops, 10,458 um2). The flow takes the count from one place
+       in its plan of the groups, and the per-stage count checks against it.
+     - The per-stage count in the flow (``check_spares`` in
+       ``flow/setup.tcl``, called after each stage from the placement on);
+       the own spare check against the plan's count (``make spare-check``, in
+       ``make signoff``, on the final layout); the release 1.4 run (run 025)
+   * - EC-4
+     - The line memories' data pins run the whole 784 um pin edge, so in every
+       channel about seven read registers per memory sit about 774 um above
+       the mouth, 382 um from a group at mid-height, beyond the reach of
+       300 um.
+     - Medium
+     - Three groups per channel, 130, 392 and 654 um above the mouth in the
+       west, east and west pin strip, never on the bus tracks in the middle.
+       The grid becomes 7 by 4 (pitch 314.3 um by 224.6 um), for 44 groups,
+       0.281 points of utilization and about 53.89% with the revision cells,
+       and at least 36 groups stay if area must be recovered.
+     - The own spare check's largest distance from any logic cell to the
+       nearest group, at most 300 um Manhattan (``make spare-check``, in
+       ``make signoff``, on the final layout); the CI floorplan check (``make
+       check`` on the placed layout: no cell in a memory's halo, utilization
+       at most 54%); the release 1.4 run (run 025)
+   * - EC-5
+     - In a metal-only change on a routed database the router also moves
+       neighbouring wires and the clock trunks, whatever their wire type, so
+       timing only the new sink misses a trunk moved above every sink. In
+       release 1.3 the hold slack is only 0.014 ns above its target.
+     - Medium
+     - The change routes only its touched nets, in a session where every other
+       net is held as fixed special wiring, and nothing below Metal1 changes.
+       The whole block is timed in every mode and corner on the changed
+       layout, and the change's sign-off configuration has a ``[frozen]``
+       table that keeps ``base_layers``.
+     - The metal-only change itself is release 1.5's and is not made here, so
+       its routing method is written in the specification (section "ECO
+       readiness (release 1.4)") and not yet run. Release 1.5's whole
+       sign-off run on the changed layout, with ``base_layers`` kept in its
+       ``[frozen]`` table, is to cover it.

@@ -147,7 +147,11 @@ Interrupt:
    so the controller never loses it.
 
 ID reads 0x444D5302. Its low byte is the silicon revision: 0x02 from release
-1.2, 0x01 for releases 1.0 and 1.1.
+1.2, 0x01 for releases 1.0 and 1.1. From release 1.4 the revision byte is set
+in metal by revision cells (section `Spare cells and revision cells`_), and a
+later revision of the block made in metal alone may read another value there.
+ID[31:8] stays 0x444D53, so firmware that checks for the block compares
+ID[31:8] and reads ID[7:0] as the revision.
 
 
 Supply
@@ -216,6 +220,45 @@ southwest corner is kept free of memories for the clock root. These concern
 the block only.
 
 
+Spare cells and revision cells
+==============================
+
+From release 1.4 the layout carries spare cells, so that a later functional
+change can be made in the block's metal alone. They stand in 44 groups of 14
+cells (two scan flops with reset, eleven gates and a tie cell), 237.7 um2
+each:
+
+* 28 on a grid of 7 by 4 points over the logic band,
+* 12 in the line memory channels, three in each,
+* 4 at the middles of the flops of the register file, of each half of the
+  register bridge and of the BIST, two of them on ``clk_cfg``.
+
+Every spare input is tied low by its group's tie cell, and every spare output
+is open. The spare gates therefore draw only leakage. The 88 spare flops are
+held in reset, but they are sinks of the clock trees, so they also draw clock
+power: at full load the switching into their clock pins is 0.026 mW of the
+clock figure and their own internal power 0.249 mW, counted with the registers
+(run 025, ``make clock-power``). The power and clock figures of these notes
+are measured on the layout that carries them. The
+spare flops are on no scan chain. The Rana-DMS specification, section "ECO
+readiness (release 1.4)", gives the groups and their places in full.
+
+ID's revision byte comes from eight pairs of tie cells, a ``tiehi`` and a
+``tielo`` for each bit, set side by side in one row beside the register read
+multiplexer. A metal change moves a bit's net to the other cell of its pair,
+so a later revision may differ from 0x02 in ID[7:0] alone.
+
+A change on these cells is made on Metal1 to Metal5 and their vias inside
+the outline, and nothing below Metal1 changes. Those layers are the block's
+own over the whole outline (section `Keep-outs`_), so the spare groups, the
+revision cells and the wires of a later change lie inside the block's
+obstruction, and the chip needs no keep-out of its own for them. Keep the
+chip's wires and vias off Metal1 to Metal5 and TopMetal1 over the block, as
+for any release. A chip revision that takes such a change of the block needs
+new masks only for Metal1 to Metal5 and the vias between them, and the chip's
+fill over the outline must be made again on the layers that changed.
+
+
 Scan
 ====
 
@@ -236,7 +279,8 @@ In functional operation hold ``scan_mode`` and ``scan_en`` low.
 The lengths are traced in the final netlist, from each ``scan_out`` back to its
 ``scan_in`` through the scan inputs of the flops. The own scan check (``make
 checks``) shifts a pattern through every chain of the final netlist in
-simulation.
+simulation. The 88 spare flops (section `Spare cells and revision cells`_) are
+on no chain.
 
 
 Memory BIST
@@ -363,6 +407,8 @@ What was not checked
   final netlist with the memories' behavioural models and no delays.
 * The hand-off views in any tool other than the layout tool and the abstract
   check against the GDS, which read them back.
+* A change in metal on the spare cells or the revision cells. The method is
+  given in the Rana-DMS specification, but no such change has been made.
 
 
 Figures and their source

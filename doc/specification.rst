@@ -40,6 +40,8 @@ The register port on the south edge runs on its own 50 MHz clock. You use it to
 load the pattern map, to set the frame width, the last line and the mode, and to
 run the memory BIST. From release 1.2 it has a level interrupt, ``cfg_irq``,
 for the errors and the end of a BIST run, and ID carries the silicon revision.
+From release 1.4 the revision byte comes from revision cells that a change in
+metal alone can set (section "ECO readiness (release 1.4)").
 
 .. list-table:: Units
    :header-rows: 1
@@ -82,6 +84,9 @@ for the errors and the end of a BIST run, and ID carries the silicon revision.
    * - Registers
      - ``dms_cfg_regs``
      - Register file and interrupt in ``clk_cfg``
+   * - Revision cells
+     - ``dms_revision``
+     - A ``tielo`` and a ``tiehi`` for each bit of ID[7:0] (release 1.4)
    * - Bridge
      - ``dms_cfg_bridge``
      - Four-phase request and acknowledge handshake into ``clk_pix``
@@ -532,7 +537,8 @@ run on ``clk_pix`` and chain 7 on ``clk_cfg``, so no chain crosses clocks. No
 chain ends on the first stage of a synchronizer. The scan ports are declared in
 the RTL, where ``scan_out`` is tied to 0. The flops are swapped to scan flops
 after the floorplan and stitched by location after the first global placement,
-by a script, because the placer has no scan commands.
+by a script, because the placer has no scan commands. The spare flops of
+release 1.4 are on no chain (section "ECO readiness (release 1.4)").
 
 The clock stage orders the pixel clock's chains again once the tree is built.
 A link between two branches of the tree joins flops whose clocks part below the
@@ -1303,3 +1309,302 @@ that release 1.2's version tied to the 118 MHz clock follow the period:
   260.0 at 7.692 ns and 236.0 at 8.474 ns. The own throughput check takes the
   figure as printed in the sign-off run, requires the workload log's period
   to be ``design.json``'s, and fails under 260 Mpixel/s.
+
+
+ECO readiness (release 1.4)
+===========================
+
+Release 1.4 is a new base layout of the 130 MHz grade that can take a later
+functional change in metal alone. Function, registers, ID (0x444D5302), the
+outline, the macro places, the pins and the pin order stay as in release 1.3,
+so the locked testbench and model judge it unchanged. Two kinds of cell are
+added: spare groups spread over the logic, and revision cells from which ID's
+revision byte is read. Every target of release 1.3 holds. Setup stays at
++0.10 ns or more and hold at +0.05 ns or more in every functional mode at
+7.692 ns, utilization stays within the own check's 54%, the hold buffers stay
+at 1,000 or fewer, and the clock power bound of 11.0 mW stays listed while it
+is missed.
+
+Spare groups
+------------
+
+A spare group holds 14 cells in four rows, 237.7 um2 in all. Its tie cell
+drives the group's tie net, ``<group>_tie_lo``, which holds every data, scan
+and reset input of the group low. Every output is open.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 20 26 12 42
+
+   * - Cell
+     - Kit cell
+     - Count
+     - Inputs on the tie net
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D``, ``SCD``, ``SCE``, ``RESET_B`` (``CLK`` is clocked, see below)
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - 2
+     - ``A``
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_1``
+     - 2
+     - ``A``, ``B``
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_1``
+     - 2
+     - ``A``, ``B``
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - ``A0``, ``A1``, ``S``
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - ``A1``, ``A2``, ``B1``
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - ``A1``, ``A2``, ``B1``
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     - ``A``, ``B``
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - ``A``
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 1
+     - None, it drives the tie net
+
+Every spare cell is named ``spare_<domain>_<site>_<cell>``. The domain is
+``pix`` or ``cfg``, the clock of the group's flops, and the site is the
+group's place in the table below. The group ``spare_pix_chan1_392``, for
+example, holds ``spare_pix_chan1_392_flop0`` and
+``spare_pix_chan1_392_tie``. Every script of the flow and every own check
+that must tell a spare from a functional cell does so by the ``spare_`` prefix
+alone. The scan swap, the stitch and the clock stage's chain order leave spare flops
+off the chains, and the chain order never removes a spare buffer as one left
+without a load. The clock tree takes spare flops as ordinary sinks (see
+below). The own scan, clock and gating checks count spares apart from the
+functional flops. The spare logic cells and the tie nets are held from the
+layout's repair. The spare flops are not, since the tree builder must reach
+their clock pins.
+
+Places of the groups
+--------------------
+
+The flow places 44 groups, 616 cells and 10,458 um2 in all.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 24 9 12 55
+
+   * - Sites
+     - Groups
+     - Clock
+     - Place
+   * - ``grid_c0r0`` to ``grid_c6r3``
+     - 28
+     - ``clk_pix``
+     - A grid of 7 columns by 4 rows over the logic band, from the core's
+       south edge to the line memory band's keep-out
+   * - ``chan0_130`` to ``chan3_654``
+     - 12
+     - ``clk_pix``
+     - Three in each line memory channel, 130, 392 and 654 um above its
+       mouth, in the west, east and west pin strip
+   * - ``regs``, ``bridge``
+     - 2
+     - ``clk_cfg``
+     - At the middle of the register file's flops and at the middle of the
+       flops of the bridge's ``clk_cfg`` half
+   * - ``bridge``, ``bist``
+     - 2
+     - ``clk_pix``
+     - At the middle of the flops of the bridge's ``clk_pix`` half and at the
+       middle of the BIST's flops
+
+Grid column k stands at (k + 0.5) sevenths of the core's width and grid row r
+at (r + 0.5) quarters of the height from the core's south edge to the line
+memory band's keep-out. The pitch is therefore 314.3 um by 224.6 um, and a
+grid point is at most 157.1 + 112.3 = 269.4 um, Manhattan, from every point of
+its cell of the grid. A grid point that falls on a memory's keep-out (the map
+memories at the west edge) moves north or south, to the nearer of the two
+places where the group just clears the keep-out.
+
+A line memory's read registers stand in a strip of 39 um beside its pin edge,
+and the pin edge is 784 um long. The heights of 130, 392 and 654 um are a
+sixth, a half and five sixths of that edge, so a register in the strip is at
+most about 131 um along the channel from a group. A channel group stands
+against the 5 um keep-out of the memory whose strip it is in, so its cells lie
+5 to 23 um from that memory, never on the bus tracks in the channel's middle,
+where the read bus runs south and a TopMetal1 strap comes down to the rails.
+The groups alternate between the west and the east strip.
+
+The four groups at the register block are placed where a register change is
+most likely. Their points are the middles of those units' flops after the
+first global placement. The register file and the bridge's configuration half
+get the two groups on ``clk_cfg``, and the bridge's pixel half and the BIST the
+two on ``clk_pix``.
+
+The placement stage creates every group after the first global placement,
+the scan stitch and the pixel clock gate cluster, and before the repair. It
+sets the revision row first and then each group, in four rows of legal sites
+at its point, clear of every cell already held (the memories, the clock gates,
+the revision row and the groups before it), trying one row further north or
+south at a time where the point is taken, and holds them there. The detailed
+placement then legalizes the logic around them, and later stages keep their
+places. Groups that were only legalized with the logic drifted out of their
+channels' pin strips onto the bus tracks (run 024), and the grid point at
+column 3, row 3 lies in the clock gate cluster and moves 23 um north. From the
+placement on, every stage counts the groups and the revision cells and stops
+where one has lost a cell, changed a cell's master, or has an input off its
+tie net or a flop without a clock.
+
+Clocks of the spare flops
+-------------------------
+
+Spare flops are clocked in the base layout. When a group is inserted, each of
+its flops joins the gated clock net, behind an ``sg13g2_slgcp_1`` clock gate,
+of the gated functional flop of its domain that is nearest to the group's
+point. The clock stage then builds, balances, slew-limits and hold-checks the
+tree with the 88 spare flops as ordinary sinks, and they count as gated flops.
+A metal change therefore never adds a sink to a leaf whose driver it cannot
+resize or pad.
+
+``RESET_B``, ``D``, ``SCD`` and ``SCE`` are held low, so a spare flop is held
+in reset and reads 0 after reset and in scan shift. It is on no scan chain,
+and its output is open.
+
+A spare flop is clocked only while the gate of its net is open, since it shares
+that gate with the functional flops beside it. A metal change that puts one in
+service must take a flop whose gate is open whenever the new logic must be
+clocked, or give the new logic the same enable. The own spare check prints the
+gate of every spare flop. In ``func_binned`` the gate of lane 1's cluster
+registers is held closed, and the groups at grid column 4, row 0 and column 5,
+rows 1 and 2 hang on it: their six flops are not clocked in binned mode.
+
+Revision cells
+--------------
+
+ID[7:0] comes from the revision cells in the module ``dms_revision``
+(instance ``u_cfg_regs.u_revision``), and ID[31:8] is the constant 0x444D53 of
+the register file. Each bit k has a pair of tie cells, ``u_bit<k>_lo``
+(``sg13g2_tielo``) and ``u_bit<k>_hi`` (``sg13g2_tiehi``). The bit's net is on
+the cell of its pair that gives the present value, 0x02, so only bit 1 is on
+its ``tiehi``. The other cell of each pair has its output open. Synthesis keeps
+the module's cells, so the value is not folded into the register read
+multiplexer.
+
+The placement stage sets the 16 cells side by side in one row, each pair low
+cell first (``lo0 hi0 lo1 hi1`` to ``lo7 hi7``), 30.72 um long. The row is the
+nearest to the middle of the cells that read the eight revision nets, beside
+the register read multiplexer, that is clear of cells already held. The
+cells are held there from then on.
+
+A metal change sets another revision by moving a bit's net to the other cell
+of its pair. Revision 0x03, for example, moves bit 0's net from ``u_bit0_lo``
+to ``u_bit0_hi``. ID[31:8] has no revision cells.
+
+Metal-only change
+-----------------
+
+A later functional change made in metal alone uses the spare cells and the
+revision cells as they stand. It is bound by the base layout:
+
+* It adds no clock gate, since the groups hold none.
+* It adds no sink to the clock tree. A spare flop is already a sink, so using
+  one connects only its data, reset and scan pins.
+* Delay for a hold miss on a new path comes only from spare buffers and
+  inverter pairs, since no cell can be added or resized.
+* The planned size of a change is up to 8 flops and 40 gates near the register
+  block, or up to 4 flops and 20 gates near any other unit, for example an
+  interrupt cause from the frame timer with its enable bit and a two-flop
+  synchronizer.
+* Every logic cell must have a group within 300 um, Manhattan, and the own
+  spare check measures this on the final layout.
+
+The change is made on release 1.4's routed database by a script. The spares'
+tie connections are cut, the spares and the revision cells are connected, and
+only the touched nets are routed again. The router runs in a session where
+every other net is held as fixed special wiring, because the router otherwise
+moves neighbouring wires and the clock trunks, whatever their wire type.
+Nothing below Metal1 changes. A rerouted neighbour can move any path, so the
+whole block is timed in every mode and corner on the changed layout, and that
+timing decides the change (design review, EC-5). The change's sign-off
+configuration has a ``[frozen]`` table that keeps ``base_layers``, so every
+cell, its place and the filler cells stay as in the base, with the limits and
+targets unchanged.
+
+Area and power
+--------------
+
+The figures below are the plan's estimates, made before the release run. The
+measured figures of the release run follow them.
+
+.. list-table:: Cost of the spare and revision cells, plan's estimates
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - Spare groups, 44 of 237.7 um2
+     - 0.281 points of utilization
+   * - Revision cells, 16 ties of 7.26 um2
+     - 0.003 points of utilization
+   * - Utilization
+     - About 53.89%, from release 1.3's 53.60%
+   * - Clock sinks
+     - 88 more, on about 6,080
+   * - Clock power at full load
+     - About 0.2 mW more, named in the clock power figure
+   * - Gated flops
+     - Near 97.4% (6,005 of 6,166)
+
+Spare gates with tied inputs draw only leakage, and spare flops draw the clock
+power above, so the blanking and binned figures move only by that and by the
+placement. Whatever the new placement adds over these estimates is named with
+its cause. If the total would pass 54%, area is recovered at its cause (hold
+buffers, upsizing) before any group is dropped, and at least 36 groups stay,
+the grid points nearest the register block's groups going first.
+
+The release run (run 025, commit ``c7e4f07``) measured on the final layout:
+
+.. list-table:: Cost of the spare and revision cells, measured in run 025
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Measured
+   * - Utilization
+     - 53.80% (cells 699,827 um2), against 53.60% (692,589 um2) in release
+       1.3. The spares add 10,459 um2 and the revision cells 116 um2; the rest
+       of the cells take 3,337 um2 less, since synthesis with the revision
+       module kept gives 7,144 um2 less than release 1.3's netlist (run 024)
+       and the repair and hold buffers give part of it back
+   * - Clock sinks
+     - 6,012 on ``clk_pix`` (84 spare) and 164 on ``clk_cfg`` (4 spare); the
+       88 spare flops hang on 51 leaf nets behind 31 clock gates
+   * - Clock power at full load, typical
+     - 11.210 mW in all, of which 0.026 mW is the switching into the spare
+       flops' clock pins; the spare flops' own internal power, 0.249 mW, is
+       counted with the registers
+   * - Gated flops
+     - 97.4% (6,005 of 6,166), 97.35% without the spare flops
+   * - Blanking and binned power
+     - 3.6% and 30.8% of full load
+   * - Hold buffers
+     - 866 (812 in the clock stage, 54 in the ECO)
+   * - Largest distance from a logic cell to a group
+     - 298.4 um, from a map memory's tie cell at the west end of the map
+       memories' channel (24.5, 512.2) to the middle of the grid group at
+       column 0, row 2, which the map memory moved north to 654.1 um
+
+The distance of 298.4 um leaves 1.6 um against the 300 um bound. The map
+memories' channel is reached only from the grid groups beside the memories,
+since the plan places no group in it.
