@@ -490,7 +490,7 @@ def generate(args):
     # Scan chains, traced in the netlist
     require_file(args.netlist, "netlist")
     try:
-        instances, drivers, ports = scan_check.read_netlist(args.netlist)
+        instances, drivers, ports, _readers = scan_check.read_netlist(args.netlist)
     except ValueError as error:
         raise FigureError(str(error))
     chains = []
