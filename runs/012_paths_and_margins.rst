@@ -91,21 +91,22 @@ at +1.35 ns; hold +0.078 ns at scan links between registers on different gated
 branches; ``scan_shift`` setup +4.471 ns at the same crossing bound. Those
 figures equalled sign-off's for that layout in the same way.
 
-Release 1.3
+Release 1.4
 ===========
 
 The tables below were written again by ``make paths`` and ``make
-paths-record`` on release 1.3's layout (commit ``91a717b``, run 021), the
-130 MHz speed grade at 7.692 ns, with that run's parasitics. The release run
-of commit ``34b4ec0`` (run 023) built the same layout and wrote them again
-unchanged. The text
-above them describes release 1.0's paths. On release 1.3 the worst functional
-setup paths are line memory read data (``u_line7`` and ``u_line6``, +0.231 to
-+0.249 ns): 6.85 ns of derated access, and the derates take 0.47 ns off each
-path, whose memory clock arrives only 0.06 ns before its read register with
-them. The worst scan-shift setup path is the crossing from
-``u_cfg_bridge.response_error`` to ``u_cfg_regs.cfg_rdata[20]`` under its
-7.692 ns bound (+3.960 ns).
+paths-record`` on release 1.4's layout (commit ``c7e4f07``, run 025), the
+130 MHz speed grade at 7.692 ns with the spare groups and revision cells, with
+that run's parasitics. Release 1.3's tables (commit ``91a717b``, runs 021 and
+023) are in this file's history. The text above them describes release 1.0's
+paths. On release 1.4 the worst functional setup paths are line memory read
+data of ``u_line6`` (+0.218 to +0.227 ns): 6.81 to 6.86 ns of derated access,
+and the derates take 0.46 to 0.47 ns off each path, whose memory clock arrives
+0.09 ns after its read register's with them (launch 1.903 ns, capture 1.813 ns
+on the worst). The worst hold path is a scan link between the line store's
+channel address registers (+0.065 ns). The worst scan-shift setup path is the
+crossing from ``u_cfg_bridge.response_error`` to ``u_cfg_regs.cfg_rdata[19]``
+under its 7.692 ns bound (+3.758 ns).
 
 Tables
 ======
@@ -116,7 +117,7 @@ Tables
    (make paths) and from sign-off's report of the same layout. Do not edit: make paths-record
    writes it again.
 
-Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``fc1f7ab22474``, timed with sign-off's
+Layout ``build/rana_dms/final/rana_dms.def``, sha256 ``3f5bcc93a6a3``, timed with sign-off's
 parasitics, one corner in each session.
 
 .. list-table:: Worst slack, path report against sign-off (ns, difference in ps)
@@ -130,33 +131,33 @@ parasitics, one corner in each session.
      - Difference
    * - ``func_full``
      - setup, slow
-     - +0.230705
-     - +0.230705
+     - +0.218477
+     - +0.218477
      - +0.000
    * - ``func_full``
      - hold, fast
-     - +0.063918
-     - +0.063918
+     - +0.064680
+     - +0.064680
      - +0.000
    * - ``func_binned``
      - setup, slow
-     - +0.230705
-     - +0.230705
+     - +0.218477
+     - +0.218477
      - +0.000
    * - ``func_binned``
      - hold, fast
-     - +0.069652
-     - +0.069652
+     - +0.064680
+     - +0.064680
      - +0.000
    * - ``scan_shift``
      - setup, slow
-     - +3.960146
-     - +3.960146
+     - +3.757792
+     - +3.757792
      - +0.000
    * - ``scan_shift``
      - hold, fast
-     - +0.063918
-     - +0.063918
+     - +0.064680
+     - +0.064680
      - +0.000
 
 .. list-table:: Worst slack of each kind of path (ns)
@@ -169,96 +170,96 @@ parasitics, one corner in each session.
      - Hold, fast corner
    * - ``func_full``
      - memory read data
-     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
+     - +0.218 at ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - +1.590 at ``u_map_store.u_map0.rdata[11]$_DFF_P_/D``
    * - ``func_full``
      - memory inputs
-     - +3.676 at ``u_line_store.u_line7.u_macro/A_MEN``
-     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
+     - +3.686 at ``u_line_store.u_line7.u_macro/A_MEN``
+     - +0.067 at ``u_line_store.u_line2.u_macro/A_WEN``
    * - ``func_full``
      - clock gate enables
-     - +0.631 at ``u_map_store.g_bank[0].u_request_gate.u_gate/GATE``
-     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +0.646 at ``u_class_tagger.u_word_gate.u_gate/GATE``
+     - +0.282 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_full``
      - input ports
-     - +0.550 at ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_/D``
-     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - +0.646 at ``u_class_tagger.u_word_gate.u_gate/GATE``
+     - +0.075 at ``u_frame_timer.beat_pixels[9]$_DFF_P_/D``
    * - ``func_full``
      - output ports
-     - +2.135 at ``scan_out[6]``
-     - +0.125 at ``cfg_rdata[6]``
+     - +2.223 at ``m_axis_tdata[33]``
+     - +0.130 at ``cfg_rdata[18]``
    * - ``func_full``
      - captured by clk_pix
-     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - +0.218 at ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - +0.065 at ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
    * - ``func_full``
      - captured by clk_cfg
-     - +4.334 at ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
-     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
+     - +4.425 at ``u_cfg_regs.cfg_rdata[19]$_DFF_PP0_/D``
+     - +0.086 at ``u_cfg_bridge.held_addr[6]$_DFF_P_/D``
    * - ``func_full``
      - asynchronous resets
-     - +3.965 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
-     - +0.290 at ``u_cfg_regs.u_status_sync.stable[6]$_DFF_PP0_/RESET_B``
+     - +4.021 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
+     - +0.273 at ``u_cfg_regs.last_line[2]$_DFF_PP1_/RESET_B``
    * - ``func_binned``
      - memory read data
-     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
+     - +0.218 at ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - +1.590 at ``u_map_store.u_map0.rdata[11]$_DFF_P_/D``
    * - ``func_binned``
      - memory inputs
-     - +3.676 at ``u_line_store.u_line7.u_macro/A_MEN``
-     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
+     - +3.686 at ``u_line_store.u_line7.u_macro/A_MEN``
+     - +0.067 at ``u_line_store.u_line2.u_macro/A_WEN``
    * - ``func_binned``
      - clock gate enables
-     - +0.630 at ``u_map_store.g_bank[0].u_request_gate.u_gate/GATE``
-     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +0.647 at ``u_class_tagger.u_word_gate.u_gate/GATE``
+     - +0.282 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``func_binned``
      - input ports
-     - +0.549 at ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_/D``
-     - +0.077 at ``u_formatter.m_axis_tdata[27]$_DFF_P_/SCD``
+     - +0.647 at ``u_class_tagger.u_word_gate.u_gate/GATE``
+     - +0.074 at ``u_frame_timer.beat_pixels[9]$_DFF_P_/D``
    * - ``func_binned``
      - output ports
-     - +2.136 at ``scan_out[6]``
-     - +0.125 at ``cfg_rdata[6]``
+     - +2.222 at ``m_axis_tdata[33]``
+     - +0.130 at ``cfg_rdata[18]``
    * - ``func_binned``
      - captured by clk_pix
-     - +0.231 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - +0.070 at ``u_map_store.u_map0.u_macro/A_WEN``
+     - +0.218 at ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - +0.065 at ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
    * - ``func_binned``
      - captured by clk_cfg
-     - +4.334 at ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
-     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
+     - +4.425 at ``u_cfg_regs.cfg_rdata[19]$_DFF_PP0_/D``
+     - +0.086 at ``u_cfg_bridge.held_addr[6]$_DFF_P_/D``
    * - ``func_binned``
      - asynchronous resets
-     - +3.965 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
-     - +0.290 at ``u_cfg_regs.u_status_sync.stable[6]$_DFF_PP0_/RESET_B``
+     - +4.021 at ``u_lane1.stage_valid[4]$_DFF_PP0_/RESET_B``
+     - +0.273 at ``u_cfg_regs.last_line[2]$_DFF_PP1_/RESET_B``
    * - ``scan_shift``
      - memory read data
-     - +32.539 at ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - +1.598 at ``u_map_store.u_map0.rdata[24]$_DFF_P_/D``
+     - +32.526 at ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - +1.590 at ``u_map_store.u_map0.rdata[11]$_DFF_P_/D``
    * - ``scan_shift``
      - memory inputs
      - no check in this mode
      - no check in this mode
    * - ``scan_shift``
      - clock gate enables
-     - +26.252 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
-     - +0.288 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
+     - +26.488 at ``u_cfg_regs.u_read_gate.u_gate/GATE``
+     - +0.282 at ``u_cfg_regs.u_mode_gate.u_gate/GATE``
    * - ``scan_shift``
      - input ports
-     - +6.783 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
-     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - +6.870 at ``u_cfg_bridge.u_cfg_reset_sync.meta$_DFF_PP0_/D``
+     - +0.075 at ``u_frame_timer.beat_pixels[9]$_DFF_P_/D``
    * - ``scan_shift``
      - output ports
-     - +21.520 at ``scan_out[6]``
-     - +0.125 at ``cfg_rdata[6]``
+     - +22.273 at ``scan_out[4]``
+     - +0.130 at ``cfg_rdata[18]``
    * - ``scan_shift``
      - captured by clk_pix
-     - +21.520 at ``scan_out[6]``
-     - +0.064 at ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
+     - +21.688 at ``u_lane0.stage3_flags[0]$_DFF_P_/SCD``
+     - +0.065 at ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
    * - ``scan_shift``
      - captured by clk_cfg
-     - +22.541 at ``scan_out[7]``
-     - +0.083 at ``u_cfg_bridge.held_addr[5]$_DFF_P_/D``
+     - +22.828 at ``scan_out[7]``
+     - +0.086 at ``u_cfg_bridge.held_addr[6]$_DFF_P_/D``
 
 .. list-table:: ``func_full``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -269,29 +270,28 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.231
-     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.848 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 2 cells 0.129, wires 0.023
-       | capture clock 1.889, setup time 0.319, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.470 (slack +0.701 without them)
-       | slowest cell rebuffer8624/Y (sg13g2_inv_8) 0.069 ns into 69.1 fF
+     - +0.218
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.863 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 0 cells 0.000, wires 0.003
+       | capture clock 1.813, setup time 0.317, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.463 (slack +0.682 without them)
    * - 2
-     - +0.236
-     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[51]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.819 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.136, wires 0.009
-       | capture clock 1.858, setup time 0.320, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.466 (slack +0.703 without them)
-       | slowest cell max_cap2777/X (sg13g2_buf_8) 0.136 ns into 42.7 fF
+     - +0.224
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[59]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.825 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.111, wires 0.009
+       | capture clock 1.885, setup time 0.305, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.471 (slack +0.694 without them)
+       | slowest cell rebuffer10324/Y (sg13g2_inv_4) 0.059 ns into 20.8 fF
    * - 3
-     - +0.249
-     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[63]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.849 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 2 cells 0.127, wires 0.023
-       | capture clock 1.895, setup time 0.308, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.470 (slack +0.719 without them)
-       | slowest cell rebuffer8637/Y (sg13g2_inv_8) 0.069 ns into 69.0 fF
+     - +0.227
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[53]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.810 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.123, wires 0.005
+       | capture clock 1.885, setup time 0.310, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.697 without them)
+       | slowest cell rebuffer10319/Y (sg13g2_inv_4) 0.065 ns into 30.8 fF
 
 .. list-table:: ``func_full``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -302,29 +302,27 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.064
-     - ``scan_in[2]`` to ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 1 cell 0.089, wires 0.006
-       | capture clock 0.925, hold time -0.100, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.093 (slack +0.157 without them)
-       | slowest cell input79/X (sg13g2_buf_1) 0.089 ns into 40.3 fF
+     - +0.065
+     - ``u_line_store.g_channel[2].channel_address_q[2]$_DFF_P_`` to ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
+     - | launch clock 0.779, clock to output 0.156 (sg13g2_sdfrbpq_1)
+       | 0 cells 0.000, wires 0.001
+       | capture clock 0.945, hold time -0.092, uncertainty 0.050, CRPR credit 0.031
+       | derates change slack by -0.063 (slack +0.128 without them)
    * - 2
-     - +0.070
-     - ``u_map_store.g_bank[0].bank_wen_q$_DFF_P_`` to ``u_map_store.u_map0.u_macro/A_WEN``
-     - | launch clock 0.849, clock to output 0.162 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.100, wires 0.003
-       | capture clock 0.824, hold time 0.194, uncertainty 0.050, CRPR credit 0.024
-       | derates change slack by -0.074 (slack +0.144 without them)
-       | slowest cell hold11911/X (sg13g2_dlygate4sd1_1) 0.100 ns into 6.9 fF
+     - +0.067
+     - ``u_line_store.g_channel[1].channel_wen_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_WEN``
+     - | launch clock 0.825, clock to output 0.177 (sg13g2_sdfrbpq_2)
+       | 0 cells 0.000, wires 0.002
+       | capture clock 0.774, hold time 0.138, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.066 (slack +0.133 without them)
    * - 3
-     - +0.070
-     - ``u_line_store.g_channel[2].channel_wen_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_WEN``
-     - | launch clock 0.799, clock to output 0.151 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.069, wires 0.002
-       | capture clock 0.796, hold time 0.134, uncertainty 0.050, CRPR credit 0.029
-       | derates change slack by -0.063 (slack +0.132 without them)
-       | slowest cell load_slew2934/X (sg13g2_buf_1) 0.069 ns into 18.1 fF
+     - +0.071
+     - ``u_line_store.g_channel[1].high_q[14]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_DIN[46]``
+     - | launch clock 0.813, clock to output 0.141 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.299, wires 0.002
+       | capture clock 0.774, hold time 0.384, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.079 (slack +0.150 without them)
+       | slowest cell hold11161/X (sg13g2_dlygate4sd3_1) 0.242 ns into 4.0 fF
 
 .. list-table:: ``func_binned``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -335,29 +333,28 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.231
-     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[42]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.848 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 2 cells 0.129, wires 0.023
-       | capture clock 1.889, setup time 0.319, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.470 (slack +0.701 without them)
-       | slowest cell rebuffer8624/Y (sg13g2_inv_8) 0.069 ns into 69.1 fF
+     - +0.218
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[1]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.863 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 0 cells 0.000, wires 0.003
+       | capture clock 1.813, setup time 0.317, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.463 (slack +0.682 without them)
    * - 2
-     - +0.236
-     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[51]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.819 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 1 cell 0.136, wires 0.009
-       | capture clock 1.858, setup time 0.320, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.466 (slack +0.703 without them)
-       | slowest cell max_cap2777/X (sg13g2_buf_8) 0.136 ns into 42.7 fF
+     - +0.224
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[59]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.825 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.111, wires 0.009
+       | capture clock 1.885, setup time 0.305, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.471 (slack +0.694 without them)
+       | slowest cell rebuffer10324/Y (sg13g2_inv_4) 0.059 ns into 20.8 fF
    * - 3
-     - +0.249
-     - ``u_line_store.u_line7.u_macro`` to ``u_line_store.u_line7.rdata[63]$_DFF_P_/D``
-     - | launch clock 1.831, memory access 6.849 (RM_IHPSG13_1P_512x64_c2_bm_bist)
-       | 2 cells 0.127, wires 0.023
-       | capture clock 1.895, setup time 0.308, uncertainty 0.250, CRPR credit 0.050
-       | derates change slack by -0.470 (slack +0.719 without them)
-       | slowest cell rebuffer8637/Y (sg13g2_inv_8) 0.069 ns into 69.0 fF
+     - +0.227
+     - ``u_line_store.u_line6.u_macro`` to ``u_line_store.u_line6.rdata[53]$_DFF_P_/D``
+     - | launch clock 1.903, memory access 6.810 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       | 2 cells 0.123, wires 0.005
+       | capture clock 1.885, setup time 0.310, uncertainty 0.250, CRPR credit 0.050
+       | derates change slack by -0.470 (slack +0.697 without them)
+       | slowest cell rebuffer10319/Y (sg13g2_inv_4) 0.065 ns into 30.8 fF
 
 .. list-table:: ``func_binned``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -368,29 +365,27 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.070
-     - ``u_map_store.g_bank[0].bank_wen_q$_DFF_P_`` to ``u_map_store.u_map0.u_macro/A_WEN``
-     - | launch clock 0.849, clock to output 0.162 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.100, wires 0.003
-       | capture clock 0.824, hold time 0.194, uncertainty 0.050, CRPR credit 0.024
-       | derates change slack by -0.074 (slack +0.144 without them)
-       | slowest cell hold11911/X (sg13g2_dlygate4sd1_1) 0.100 ns into 6.9 fF
+     - +0.065
+     - ``u_line_store.g_channel[2].channel_address_q[2]$_DFF_P_`` to ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
+     - | launch clock 0.779, clock to output 0.156 (sg13g2_sdfrbpq_1)
+       | 0 cells 0.000, wires 0.001
+       | capture clock 0.945, hold time -0.092, uncertainty 0.050, CRPR credit 0.031
+       | derates change slack by -0.063 (slack +0.128 without them)
    * - 2
-     - +0.070
-     - ``u_line_store.g_channel[2].channel_wen_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_WEN``
-     - | launch clock 0.799, clock to output 0.151 (sg13g2_sdfrbpq_1)
-       | 1 cell 0.069, wires 0.002
-       | capture clock 0.796, hold time 0.134, uncertainty 0.050, CRPR credit 0.029
-       | derates change slack by -0.063 (slack +0.132 without them)
-       | slowest cell load_slew2934/X (sg13g2_buf_1) 0.069 ns into 18.1 fF
+     - +0.067
+     - ``u_line_store.g_channel[1].channel_wen_q[0]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_WEN``
+     - | launch clock 0.825, clock to output 0.177 (sg13g2_sdfrbpq_2)
+       | 0 cells 0.000, wires 0.002
+       | capture clock 0.774, hold time 0.138, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.066 (slack +0.133 without them)
    * - 3
-     - +0.072
-     - ``u_line_store.g_channel[2].channel_ren_q[1]$_DFF_P_`` to ``u_line_store.u_line5.u_macro/A_REN``
-     - | launch clock 0.799, clock to output 0.179 (sg13g2_sdfrbpq_2)
-       | 1 cell 0.092, wires 0.002
-       | capture clock 0.796, hold time 0.183, uncertainty 0.050, CRPR credit 0.029
-       | derates change slack by -0.066 (slack +0.138 without them)
-       | slowest cell hold11914/X (sg13g2_dlygate4sd1_1) 0.092 ns into 5.7 fF
+     - +0.071
+     - ``u_line_store.g_channel[1].high_q[14]$_DFF_P_`` to ``u_line_store.u_line2.u_macro/A_DIN[46]``
+     - | launch clock 0.813, clock to output 0.141 (sg13g2_sdfrbpq_1)
+       | 2 cells 0.299, wires 0.002
+       | capture clock 0.774, hold time 0.384, uncertainty 0.050, CRPR credit 0.024
+       | derates change slack by -0.079 (slack +0.150 without them)
+       | slowest cell hold11161/X (sg13g2_dlygate4sd3_1) 0.242 ns into 4.0 fF
 
 .. list-table:: ``scan_shift``, worst setup paths at the slow corner (ns)
    :header-rows: 1
@@ -401,29 +396,29 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +3.960
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[20]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
-       | 8 cells 2.882, wires 0.021
-       | capture clock not counted, setup time 0.359, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.161 (slack +4.121 without them)
-       | slowest cell _27364_/Y (sg13g2_a22oi_1) 0.533 ns into 50.4 fF
+     - +3.758
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[19]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.460 (sg13g2_sdfrbpq_1)
+       | 7 cells 2.871, wires 0.019
+       | capture clock not counted, setup time 0.584, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.160 (slack +3.917 without them)
+       | slowest cell _26579_/Y (sg13g2_nor3_1) 1.014 ns into 57.9 fF
    * - 2
-     - +3.974
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[25]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
-       | 8 cells 2.868, wires 0.021
-       | capture clock not counted, setup time 0.359, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.160 (slack +4.135 without them)
-       | slowest cell _27375_/Y (sg13g2_a22oi_1) 0.517 ns into 48.2 fF
+     - +3.921
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[22]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.460 (sg13g2_sdfrbpq_1)
+       | 7 cells 2.739, wires 0.017
+       | capture clock not counted, setup time 0.556, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.153 (slack +4.074 without them)
+       | slowest cell _26585_/Y (sg13g2_nor3_1) 0.881 ns into 48.6 fF
    * - 3
-     - +3.992
-     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[21]$_DFF_PP0_/D``
-     - | launch clock not counted (bound without clock latency), clock to output 0.470 (sg13g2_sdfrbpq_1)
-       | 8 cells 2.857, wires 0.020
-       | capture clock not counted, setup time 0.352, uncertainty 0.000, CRPR credit 0.000
-       | derates change slack by -0.159 (slack +4.152 without them)
-       | slowest cell _27366_/Y (sg13g2_a22oi_1) 0.544 ns into 51.9 fF
+     - +3.932
+     - ``u_cfg_bridge.response_error$_DFF_P_`` to ``u_cfg_regs.cfg_rdata[18]$_DFF_PP0_/D``
+     - | launch clock not counted (bound without clock latency), clock to output 0.460 (sg13g2_sdfrbpq_1)
+       | 7 cells 2.730, wires 0.016
+       | capture clock not counted, setup time 0.554, uncertainty 0.000, CRPR credit 0.000
+       | derates change slack by -0.153 (slack +4.085 without them)
+       | slowest cell _26576_/Y (sg13g2_nor3_1) 0.873 ns into 48.0 fF
 
 .. list-table:: ``scan_shift``, worst hold paths at the fast corner (ns)
    :header-rows: 1
@@ -434,28 +429,28 @@ parasitics, one corner in each session.
      - Start and end
      - Where the time goes
    * - 1
-     - +0.064
-     - ``scan_in[2]`` to ``u_lane0.u_gradient.far_difference[0][5]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 1 cell 0.089, wires 0.006
-       | capture clock 0.925, hold time -0.100, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.093 (slack +0.157 without them)
-       | slowest cell input79/X (sg13g2_buf_1) 0.089 ns into 40.3 fF
-   * - 2
-     - +0.073
-     - ``u_line_store.g_channel[2].channel_address_q[8]$_DFF_P_`` to ``u_line_store.u_line4.rdata[32]$_DFF_P_/SCD``
-     - | launch clock 0.785, clock to output 0.148 (sg13g2_sdfrbpq_1)
+     - +0.065
+     - ``u_line_store.g_channel[2].channel_address_q[2]$_DFF_P_`` to ``u_line_store.g_channel[3].channel_address_q[1]$_DFF_P_/SCD``
+     - | launch clock 0.779, clock to output 0.156 (sg13g2_sdfrbpq_1)
        | 0 cells 0.000, wires 0.001
-       | capture clock 0.924, hold time -0.089, uncertainty 0.050, CRPR credit 0.024
-       | derates change slack by -0.070 (slack +0.143 without them)
+       | capture clock 0.945, hold time -0.092, uncertainty 0.050, CRPR credit 0.031
+       | derates change slack by -0.063 (slack +0.128 without them)
+   * - 2
+     - +0.075
+     - ``s_axis_tdata[9]`` to ``u_frame_timer.beat_pixels[9]$_DFF_P_/D``
+     - | launch clock 0.832, input delay 0.002 (port)
+       | 1 cell 0.134, wires 0.001
+       | capture clock 0.931, hold time -0.087, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.095 (slack +0.171 without them)
+       | slowest cell input72/X (sg13g2_dlygate4sd2_1) 0.134 ns into 9.3 fF
    * - 3
      - +0.077
-     - ``scan_in[6]`` to ``u_formatter.m_axis_tdata[27]$_DFF_P_/SCD``
-     - | launch clock 0.841, input delay 0.002 (port)
-       | 2 cells 0.112, wires 0.003
-       | capture clock 0.917, hold time -0.086, uncertainty 0.050, CRPR credit 0.000
-       | derates change slack by -0.094 (slack +0.171 without them)
-       | slowest cell input83/X (sg13g2_buf_1) 0.063 ns into 21.1 fF
+     - ``s_axis_tdata[17]`` to ``u_frame_timer.beat_pixels[17]$_DFF_P_/D``
+     - | launch clock 0.832, input delay 0.002 (port)
+       | 1 cell 0.136, wires 0.001
+       | capture clock 0.931, hold time -0.088, uncertainty 0.050, CRPR credit 0.000
+       | derates change slack by -0.095 (slack +0.172 without them)
+       | slowest cell input57/X (sg13g2_dlygate4sd2_1) 0.136 ns into 10.1 fF
 
 .. generated path tables end
 

@@ -275,3 +275,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - not run
      - 699,076
+   * - 025, release 1.4 run from a clean checkout (``c7e4f07``), 130 MHz with the spare groups and revision cells: SIGNOFF PASS in the record run and under the release bars
+     - GDS, whole sign-off with record and release bars, own checks (clock power over its bound), hand-off views
+     - +0.218
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 699,827
