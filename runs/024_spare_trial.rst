@@ -154,3 +154,57 @@ of the clean global route has no marked gcell.
 
 Not done in this trial: clock power, extraction and sign-off, which belong to
 the release run.
+
+The checks seen failing
+=======================
+
+The own spare check (``scripts/spare_check.tcl``) and the floorplan check were
+run on copies of the placed layout of the *first spare stage*, each edited by
+a script. On the unedited copy the spare check failed on the three cells on
+bus tracks alone (above), with 44 groups, 1,320 tied inputs, 572 open outputs,
+88 flops behind gates of their domains and the revision row giving 0x02, and
+the largest distance 295.3 um. Each edit added its own failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Edit
+     - What the spare check printed (the floorplan check where it covers it)
+   * - the 14 cells of ``spare_pix_grid_c3r1`` removed
+     - 43 groups; the group short of each cell; each kind short; "602 spare
+       cells, 616 planned" (the floorplan check: the same count failures)
+   * - the input ``spare_pix_grid_c0r0_nand0/B`` taken off its tie net
+     - "1319 spare data, scan and reset inputs held by their own group's
+       tielo alone (1 not)", the pin named open
+   * - a functional buffer's input moved onto ``spare_pix_grid_c0r0_inv0/Y``
+     - "572 spare outputs without a load (1 loaded)"
+   * - bit 1's net moved to ``u_bit1_lo``
+     - "the revision cells give 0x00, planned 0x02" (the floorplan check: the
+       same)
+   * - ``spare_pix_grid_c0r0_flop0/CLK`` moved to the ``clk_pix`` port net
+     - "ungated from port clk_pix"
+   * - ``spare_cfg_regs_flop0`` spliced into chain 7
+     - "no spare output reaches a scan input or scan_out (1 do)", "the chains
+       hold no spare flop (1 found)" (the floorplan check: "no spare flop on a
+       chain (1 of 88 chained)")
+   * - a grid cell moved under line memory 4
+     - "no spare cell within 5 um of a memory (1 found)" and the logic band
+       failure
+   * - a channel 1 cell moved into channel 0
+     - "outside channel 1", and the distance failed at 317.9 um, since the
+       split group's middle moved
+
+The scan check failed on a netlist with a spare flop inserted into chain 0
+("spare ... sits on the chain") and on one with a functional flop bypassed
+("1 functional scan flops sit on no chain"); the gating check failed with one
+spare flop's clock on the port net ("87 of 88 spares gated"); the clock check
+failed on the same edit at the clock stage (skew 2.912 ns). The check of the
+SPEF in the own checks failed on this layout with release 1.3's parasitics
+(3,899 drivers without parasitics, run 025).
+
+On a copy of the first spare stage's clock stage the spare check measured
+323.3 um from a repair buffer (``rebuffer8672``) at (116.6, 1684.0), the strip
+west of line memory 0 near the north edge, to the channel 0 group at 654 um:
+no group reaches that strip. The release layout has no logic cell beyond
+300 um (run 025), but a build that puts a buffer there fails the check.

@@ -196,7 +196,15 @@ Release 1.4's figures come from this run, release 1.3's from run 023.
    * - Clock power, full load, typical
      - 11.318 mW (over 11.0)
      - 11.210 mW (over 11.0)
-     - a new tree; the spare flops' pins take 0.026 mW of it
+     - a new tree: 13 fewer spoke buffers (0.779 to 0.693 mW) and 36 fewer
+       balance cells (0.776 to 0.688 mW), against 23 more leaves (1.527 to
+       1.573 mW) and 4 more group drivers (1.107 to 1.162 mW); the spare
+       flops' pins take 0.026 mW (``doc/clock_power.rst``)
+   * - Clock leaves, leaf wire, sinks per leaf
+     - 830, 97.98 mm, 7.14
+     - 853, 100.53 mm, 7.05
+     - 88 more sinks (the spare flops) at up to eight a leaf, on a new
+       placement
    * - Full-load power, typical
      - 77.23 mW
      - 77.06 mW (memories 13.28 mW, an estimate)

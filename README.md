@@ -149,7 +149,11 @@ Open, each recorded with its figure:
   and `make signoff` fails on it alone (run 025).
 * The largest distance from a logic cell to a spare group is 298.4 um against
   300 um: a map memory's tie cell at the west end of the map memories'
-  channel, which the plan's grid reaches only from beside the memories.
+  channel, which the plan's grid reaches only from beside the memories. No
+  group reaches the strip west of line memory 0 near the north edge either: in
+  the trial a repair buffer placed there stood 323.3 um from a group (run 024).
+  The release layout has no cell there, but a build that puts one there fails
+  the spare check.
 * A spare flop is clocked only while the gate of its net is open. Six of them
   (grid groups at column 4, row 0 and column 5, rows 1 and 2) hang on lane
   1's cluster gate, which `func_binned` holds closed; the spare check prints
