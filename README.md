@@ -55,7 +55,8 @@ built from this run and read back; the LEF's pins equal release 1.3's but for
 their antenna figures. By the project's rule the design counts as signed off
 only when every own check passes too, so release 1.4, like release 1.3, is not
 signed off in full: it is handed over with the clock power bound missed and
-listed. Later commits change only records and documents.
+listed. Later commits change only records, documents and the generator of the
+integration figures, which takes the scan check's new netlist reader (run 025).
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
