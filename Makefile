@@ -326,6 +326,9 @@ include scripts/power.mk
 # Hand-off views and pin order
 include flow/handoff.mk
 
+# Release 1.5: the metal-only change on release 1.4's final layout
+include flow/metal.mk
+
 # Sign-off of the final layout
 # The command judges the layout first, then the own checks run on the same layout and netlist, and the
 # hand-off views are built and read back. Every part runs even after another has failed, and the target
