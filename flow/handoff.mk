@@ -7,6 +7,14 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+
+# The layout that the views are built from and its sign-off configuration: release 1.4's final layout by
+# default. Release 1.5's views are built with the change's (HANDOFF_DB, HANDOFF_DEF, HANDOFF_GDS and
+# HANDOFF_CONFIG given, and HANDOFF pointing at a folder of their own).
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_DEF ?= $(FINAL_DEF)
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_CONFIG ?= signoff/$(DESIGN).toml
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
@@ -17,7 +25,7 @@ HANDOFF_CHECKS := $(HANDOFF_CHECK)/abstract.passed $(HANDOFF_CORNERS:%=$(HANDOFF
 HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 HANDOFF_TCL := flow/handoff_libraries.tcl
-HANDOFF_PNR = FINAL_DB=$(FINAL_DB) $(PNR)
+HANDOFF_PNR = FINAL_DB=$(HANDOFF_DB) $(PNR)
 
 # Compare the models with the flat layout within 10 ps, at the input slew and derates of the comparison's
 # constraints (flow/handoff_compare.sdc). 10 ps is under an eighth of the block's smallest hold slack (78 ps,
@@ -36,15 +44,15 @@ handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) $
 	@echo "handoff: every view is built and read back in $(HANDOFF)"
 
 # GDS merged with the kit's cell and memory layouts, as the flow writes it
-$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # SPEF at three corners, from the part of sign-off that extracts them
-$(HANDOFF_WORK)/spef.sha256: $(FINAL_DB) signoff/$(DESIGN).toml FORCE
+$(HANDOFF_WORK)/spef.sha256: $(HANDOFF_DB) $(HANDOFF_CONFIG) FORCE
 	$(stamp)
 $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/spef.sha256
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only parasitics --out $(HANDOFF_WORK)/signoff \
+	$(SIGNOFF) run $(HANDOFF_CONFIG) -j $(THREADS) --only parasitics --out $(HANDOFF_WORK)/signoff \
 	  2>&1 | tee $(HANDOFF_WORK)/parasitics.log
 	for corner in $(HANDOFF_CORNERS); do \
 	  test -s $(HANDOFF_WORK)/signoff/parasitics/$$corner.spef; \
@@ -52,26 +60,26 @@ $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/spef.sha256
 	done
 
 # Abstract and netlists
-$(HANDOFF_WORK)/views.sha256: $(FINAL_DB) flow/handoff_views.tcl $(HANDOFF_TCL) scripts/finish_abstract.py FORCE
+$(HANDOFF_WORK)/views.sha256: $(HANDOFF_DB) flow/handoff_views.tcl $(HANDOFF_TCL) scripts/finish_abstract.py FORCE
 	$(stamp)
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/views.sha256
 	OUT=$(HANDOFF_WORK) $(HANDOFF_PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/views.log
 	mv $(HANDOFF_WORK)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_physical.v $(HANDOFF)/
-	python3 scripts/finish_abstract.py $(HANDOFF_WORK)/$(DESIGN).raw.lef $(FINAL_DEF) $(HANDOFF)/$(DESIGN).lef \
+	python3 scripts/finish_abstract.py $(HANDOFF_WORK)/$(DESIGN).raw.lef $(HANDOFF_DEF) $(HANDOFF)/$(DESIGN).lef \
 	  --cells $(HANDOFF_LEFS) 2>&1 | tee -a $(HANDOFF_WORK)/views.log
 
 # Timing model of each corner, each in a session of its own
-$(HANDOFF_WORK)/model_%.sha256: $(FINAL_DB) $(HANDOFF)/$(DESIGN)_%.spef flow/handoff_model.tcl flow/handoff_model.sdc \
+$(HANDOFF_WORK)/model_%.sha256: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_%.spef flow/handoff_model.tcl flow/handoff_model.sdc \
   constraints/rana_dms_clocks.sdc constraints/rana_dms_crossings.sdc $(HANDOFF_TCL) scripts/finish_liberty.py FORCE
 	$(stamp)
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
 	CORNER=$* OUT=$(HANDOFF_WORK) SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(HANDOFF_PNR) flow/handoff_model.tcl \
 	  2>&1 | tee $(HANDOFF_WORK)/model_$*.log
-	python3 scripts/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$*.raw.lib $(FINAL_DEF) \
+	python3 scripts/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$*.raw.lib $(HANDOFF_DEF) \
 	  $(HANDOFF_WORK)/$(DESIGN)_$*.insertion.txt $@ --corner $* 2>&1 | tee -a $(HANDOFF_WORK)/model_$*.log
 
 # Stand-alone constraints of each mode, written by the timer with all three corners loaded
-$(HANDOFF_WORK)/sdc_%.sha256: $(FINAL_DB) $(HANDOFF_SPEF) $(CONSTRAINTS) flow/handoff_sdc.tcl $(HANDOFF_TCL) \
+$(HANDOFF_WORK)/sdc_%.sha256: $(HANDOFF_DB) $(HANDOFF_SPEF) $(CONSTRAINTS) flow/handoff_sdc.tcl $(HANDOFF_TCL) \
   scripts/finish_sdc.py FORCE
 	$(stamp)
 $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
@@ -80,8 +88,8 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
 	python3 scripts/finish_sdc.py $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@ --mode $* 2>&1 | tee -a $(HANDOFF_WORK)/sdc_$*.log
 
 # Pin order, which must equal the committed doc/pin_order.csv
-$(HANDOFF)/pin_order.csv: $(FINAL_DB) scripts/pin_order.py doc/pin_order.csv
-	python3 scripts/pin_order.py $(FINAL_DEF) $@
+$(HANDOFF)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.py doc/pin_order.csv
+	python3 scripts/pin_order.py $(HANDOFF_DEF) $@
 	cmp -s $@ doc/pin_order.csv || { echo "handoff: doc/pin_order.csv differs from the layout; run make pin-order"; exit 1; }
 
 pin-order: $(FINAL_DB)

@@ -15,6 +15,8 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/design.patch
 ECO_TABLE_FILE := eco/spare_use.csv
+# Nets rerouted for a cause other than a change of their connections (a pin without access), with the cause
+ECO_REROUTED := eco/rerouted_nets.csv
 ECO_FROZEN := rtl/*.sv model/*.sv tb/*.sv design.json
 
 .PHONY: eco-source eco-synth eco-change eco-route eco-final
@@ -69,13 +71,14 @@ ECO_FINAL_DB := $(ECO_BUILD)/final/$(DESIGN).odb
 ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
 ECO_FINAL_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
 eco-final: $(ECO_FINAL_GDS)
-$(ECO_BUILD)/final/inputs.sha256: $(ECO_ROUTED_DEF) flow/metal_final.tcl scripts/write_gds.py $(LAYOUT_SOURCES) FORCE
+$(ECO_BUILD)/final/inputs.sha256: $(ECO_ROUTED_DEF) flow/metal_final.tcl scripts/write_gds.py $(ECO_REROUTED) \
+  $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(ECO_FINAL_DB): $(ECO_BUILD)/final/inputs.sha256
 	python3 flow/metal_route_def.py splice $(ECO_CHANGE_DEF) $(ECO_ROUTED_DEF) $(ECO_BUILD)/change/touched.txt \
 	  $(ECO_FINAL_DEF) 2>&1 | tee $(@D)/final.log
 	python3 flow/metal_route_def.py compare $(BUILD)/final/$(DESIGN).def $(ECO_FINAL_DEF) \
-	  --allowed $(ECO_BUILD)/change/nets.txt > $(@D)/nets_changed.txt
+	  --listed $(ECO_REROUTED) > $(@D)/nets_changed.txt
 	tail -1 $(@D)/nets_changed.txt | tee -a $(@D)/final.log
 	IN=$(@D) OUT=$(@D) CORNERS=slow $(PNR) flow/metal_final.tcl 2>&1 | tee -a $(@D)/final.log
 	$(written)
@@ -87,3 +90,33 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 	  --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	  $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds 2>&1 | tee $(@D)/gds.log
 	$(written)
+
+# Equivalence of the change's final netlist with the patched copy's RTL
+ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(DESIGN).v
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BUILD)/equiv/passed
+$(ECO_BUILD)/equiv/inputs.sha256: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/design.json tools/equiv.sh tools/tools.mk FORCE
+	$(stamp)
+$(ECO_BUILD)/equiv/passed: $(ECO_BUILD)/equiv/inputs.sha256
+	tools/equiv.sh $(@D) $(DESIGN) $(ECO_FINAL_NETLIST) $(ECO_RTL) 2>&1 | tee $(@D)/equiv.log
+	touch $@
+
+# Own checks of the change's layout against the base's
+# The nets whose wires differ are those whose connections changed, or are listed with their cause; nothing
+# outside the nets differs; the layers that differ are the signal layers Metal1 to Metal5 and their vias,
+# and the placed cells and their layouts are the base's. The table of layers goes to the run record.
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing Metal4.drawing \
+  Via4.drawing Metal5.drawing
+ECO_LAYOUT_OUT ?= build/owncheck_eco
+.PHONY: eco-layout-check
+eco-layout-check: $(ECO_FINAL_GDS) $(FINAL_GDS)
+	@mkdir -p $(ECO_LAYOUT_OUT)
+	status=0; \
+	python3 flow/metal_route_def.py compare $(BUILD)/final/$(DESIGN).def $(ECO_FINAL_DEF) --listed $(ECO_REROUTED) \
+	  > $(ECO_LAYOUT_OUT)/nets.txt || status=1; \
+	tail -1 $(ECO_LAYOUT_OUT)/nets.txt; \
+	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL_GDS) $(ECO_FINAL_GDS) --layers $(KIT_LAYERS) \
+	  --allowed-layers $(ECO_LAYERS) --table $(ECO_LAYOUT_OUT)/layers.rst 2>&1 | tee $(ECO_LAYOUT_OUT)/layers.log \
+	  || status=1; \
+	exit $$status

@@ -7,7 +7,9 @@ hold:   writes a copy of the changed layout's DEF in which every net that the ch
 splice: writes the changed layout: the changed DEF with the touched nets' records taken from the routed copy.
         Every other line stays as the changed DEF has it, which is the base's text for every net that was not
         touched.
-compare: lists the nets whose record differs between two DEFs, and stops if a net outside a list differs.
+compare: lists the nets whose record differs between two DEFs, each with its reason, and stops if a net
+        differs that has the same connections in both and is not listed with a cause, or if anything outside
+        the NETS section differs.
 
 The DEF is the one that the layout stages write: regular wiring with paths, vias and RECT patches, the default
 wire width of each layer, and the default extension of half a width at each end of a segment.
@@ -271,17 +273,43 @@ def splice(args):
           % (len(touched), len(order) - len(touched)))
 
 
+def connections(record):
+    """A net's connections: the pins before its first property or wiring statement."""
+    text = " ".join(line.strip() for line in record)
+    return sorted(re.findall(r"\( (\S+) (\S+) \)", text[2:].split(" + ", 1)[0]))
+
+
 def compare(args):
+    """Every net whose record differs between the base and the change must have other connections in the
+    change, or be listed with its cause (a net rerouted for another reason); everything outside the NETS
+    section must be equal."""
     head_a, a, order_a, tail_a = split_def(args.first)
     head_b, b, order_b, tail_b = split_def(args.second)
-    allowed = set(open(args.allowed).read().split()) if args.allowed else set()
+    listed = {}
+    if args.listed:
+        for line in open(args.listed):
+            if line.strip() and not line.startswith("#"):
+                name, _, cause = line.rstrip("\n").partition(",")
+                if name != "net":
+                    listed[name] = cause
     differ = sorted(name for name in set(a) | set(b) if a.get(name) != b.get(name))
-    outside = [name for name in differ if name not in allowed]
+    outside = []
     for name in differ:
-        print("%s\t%s" % (name, "listed" if name in allowed else "NOT LISTED"))
+        if name not in a:
+            reason = "added"
+        elif name not in b:
+            reason = "removed"
+        elif connections(a[name]) != connections(b[name]):
+            reason = "connections changed"
+        elif name in listed:
+            reason = "listed: " + listed[name]
+        else:
+            reason = "NOT TOUCHED AND NOT LISTED"
+            outside.append(name)
+        print("%s\t%s" % (name, reason))
     # Everything before the NETS section (cells, pins, rows, tracks, special nets) and after it must be equal
     rest_equal = head_a.rsplit("\nNETS ", 1)[0] == head_b.rsplit("\nNETS ", 1)[0] and tail_a == tail_b
-    print("compare: %d nets differ, %d of them not listed; rest of the DEF %s"
+    print("compare: %d nets differ, %d of them neither touched nor listed; rest of the DEF %s"
           % (len(differ), len(outside), "equal" if rest_equal else "DIFFERS"))
     if outside or not rest_equal:
         sys.exit(1)
@@ -305,7 +333,7 @@ def main():
     p = commands.add_parser("compare")
     p.add_argument("first")
     p.add_argument("second")
-    p.add_argument("--allowed")
+    p.add_argument("--listed", help="CSV of nets rerouted for a cause other than a change of connections")
     p.set_defaults(run=compare)
     args = parser.parse_args()
     args.run(args)

@@ -6,7 +6,9 @@ only in the second (added), and the area of their difference of the top's own sh
 stream-out places as cells, count as shapes of their cut layer; then whether the placed cells (name,
 orientation and place of every instance) and the cells' own layouts are the same. With --allowed-layers,
 fails unless every layer that differs is in that list and the placed cells and cell layouts are equal.
-With --table, writes the per-layer figures as a reStructuredText list table.
+With --table, writes the per-layer figures as a reStructuredText list table. With --picture, draws the
+changed area: the placed cells dark, the shapes that only the first file has dim red, and the shapes that only
+the second has in a colour for each metal layer, with the vias white.
 
 Layer names come from the kit's layer map where it is given (--layers, a KLayout .lyp or a map of
 'name number datatype' lines), else layers are named by number and datatype.
@@ -16,7 +18,13 @@ import hashlib
 import re
 import sys
 
+import os
+
 import klayout.db as db
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from congestion_map import write_png  # noqa: E402
 
 
 def layer_names(path):
@@ -124,6 +132,65 @@ def cell_hashes(layout, top):
     return hashes
 
 
+def shape_boxes(shapes, layout):
+    """Bounding boxes, in database units, of shapes as top_shapes and placed_vias give them."""
+    boxes = []
+    for shape in shapes:
+        if shape[0] == "box":
+            boxes.append(tuple(shape[1:5]))
+        elif shape[0] in ("path", "polygon"):
+            box = (db.Path.from_s(shape[1]) if shape[0] == "path" else db.Polygon.from_s(shape[1])).bbox()
+            boxes.append((box.left, box.bottom, box.right, box.top))
+        elif shape[0] == "via":
+            cell = layout.cell(shape[1])
+            box = cell.bbox().transformed(db.ICplxTrans.from_s(shape[2]))
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    return boxes
+
+
+LAYER_COLOURS = {"Metal1": (120, 120, 255), "Metal2": (60, 140, 255), "Metal3": (60, 220, 90),
+                 "Metal4": (255, 170, 40), "Metal5": (230, 70, 230)}
+
+
+def draw(path, changes, cells, dbu, margin_um=10.0, size=900):
+    everything = [box for _, removed, added in changes for box in removed + added]
+    if not everything:
+        sys.exit("gds compare: no change to draw")
+    x0 = min(b[0] for b in everything) * dbu - margin_um
+    y0 = min(b[1] for b in everything) * dbu - margin_um
+    x1 = max(b[2] for b in everything) * dbu + margin_um
+    y1 = max(b[3] for b in everything) * dbu + margin_um
+    scale = max(x1 - x0, y1 - y0) / size  # um a pixel
+    width, height = int((x1 - x0) / scale) + 1, int((y1 - y0) / scale) + 1
+    image = numpy.full((height, width, 3), 16, dtype=numpy.uint8)
+
+    def paint(box, colour, grow=0):
+        left = int((box[0] * dbu - x0) / scale) - grow
+        bottom = int((box[1] * dbu - y0) / scale) - grow
+        right = int((box[2] * dbu - x0) / scale) + grow
+        top = int((box[3] * dbu - y0) / scale) + grow
+        if right < 0 or top < 0 or left >= width or bottom >= height:
+            return
+        image[max(bottom, 0):min(top, height - 1) + 1, max(left, 0):min(right, width - 1) + 1] = colour
+
+    for box in cells:
+        paint(box, (44, 48, 60))
+    for name, removed, _ in changes:
+        for box in removed:
+            paint(box, (110, 40, 40))
+    for name, _, added in changes:
+        metal = name.split(".")[0]
+        if metal in LAYER_COLOURS:
+            for box in added:
+                paint(box, LAYER_COLOURS[metal])
+    for name, _, added in changes:
+        if name.split(".")[0] not in LAYER_COLOURS:
+            for box in added:
+                paint(box, (255, 255, 255), grow=1)
+    write_png(path, image)
+    print("gds compare: picture of %.0f x %.0f um at %.2f um a pixel in %s" % (x1 - x0, y1 - y0, scale, path))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("first")
@@ -131,6 +198,7 @@ def main():
     parser.add_argument("--layers", help="the kit's layer properties (.lyp) or a map file, for layer names")
     parser.add_argument("--allowed-layers", nargs="*", help="names of the layers that may differ")
     parser.add_argument("--table", help="write the per-layer figures as a list table to this file")
+    parser.add_argument("--picture", help="draw the changed area into this PNG file")
     args = parser.parse_args()
 
     names = layer_names(args.layers)
@@ -156,6 +224,7 @@ def main():
     vias_b = placed_vias(layout_b, top_b, names)
     keys |= set(vias_a) | set(vias_b)
     rows = []
+    changes = []
     for key in sorted(keys):
         index_a = layout_a.find_layer(key[0], key[1])
         index_b = layout_b.find_layer(key[0], key[1])
@@ -166,6 +235,8 @@ def main():
         shapes_b = shapes_b | {("via",) + via for via in vias_b.get(key, set())}
         removed = len(shapes_a - shapes_b)
         added = len(shapes_b - shapes_a)
+        changes.append((names.get(key, "%d/%d" % key), shape_boxes(shapes_a - shapes_b, layout_a),
+                        shape_boxes(shapes_b - shapes_a, layout_b)))
         if removed == 0 and added == 0:
             continue
         difference = (region_a ^ region_b).area() * dbu * dbu
@@ -193,6 +264,13 @@ def main():
             for name, key, before, removed, added, difference in rows:
                 out.write("   * - %s\n     - %d/%d\n     - %d\n     - %d\n     - %d\n     - %.3f\n"
                           % (name, key[0], key[1], before, removed, added, difference))
+    if args.picture:
+        cells = []
+        for instance in top_b.each_inst():
+            if not is_via_cell(layout_b.cell(instance.cell_index).name):
+                box = instance.bbox()
+                cells.append((box.left, box.bottom, box.right, box.top))
+        draw(args.picture, changes, cells, dbu)
     failed = False
     if args.allowed_layers is not None:
         outside = [row[0] for row in rows if row[0] not in args.allowed_layers]
