@@ -244,7 +244,13 @@ OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
-OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
+# ECO_TABLE names a metal change's table of taken spare cells (eco/spare_use.csv for release 1.5), and is
+# empty for release 1.4's layout. The checks read it from the environment variable of the same name. With
+# it the spare, scan, gating and clock checks count each taken spare as a functional cell of its new net and
+# hold every other spare to release 1.4's rules, and ID's revision byte (ID_REVISION) must read 0x03.
+ECO_TABLE ?=
+ID_REVISION = $(if $(ECO_TABLE),03,02)
+OWN_OPENROAD = ECO_TABLE=$(ECO_TABLE) CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check
 
@@ -269,7 +275,7 @@ gating-check:
 # Spare groups and revision cells
 spare-check:
 	@mkdir -p $(OWN_OUT)
-	$(OWN_OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(OWN_OUT)/spare.log
+	ID_REVISION=0x$(ID_REVISION) $(OWN_OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(OWN_OUT)/spare.log
 
 # Blanking and binned power of the netlist against full load
 power-check:

@@ -2,6 +2,7 @@
 
 source scripts/read_layout.tcl
 read_libraries slow_1p08V_125C
+set table [eco_table_read]
 
 # Read the mode's constraints with the tree built and the clocks propagated
 set mode $::env(MODE)
@@ -19,9 +20,11 @@ set skew_limit 0.6
 # one of the rising edge whether or not the path inverts, as long as the insertion delay stays under
 # half a period. Skew is the spread of these late arrivals, so the 5% derate of the constraints scales
 # every sink alike and does not widen it. Spare flops, whose names begin with spare_, are sinks of the
-# tree like any other flop and are judged with them; they are also counted apart.
+# tree like any other flop and are judged with them; they are also counted apart. A flop that the change's
+# table takes is a functional sink, and must be one of clk_cfg.
 set macro_pins [get_pins -hierarchical */A_CLK]
 set reached {}
+set taken_sinks {}
 set report $::env(OUT)/clock_$mode.txt
 set summary [open $report w]
 foreach clock {clk_pix clk_cfg} {
@@ -38,13 +41,15 @@ foreach clock {clk_pix clk_cfg} {
       error "arrival of $clock at [get_full_name $pin] not understood: $rise, $fall"
     }
     set arrival [expr {min($rise, $fall)}]
-    set spare [string match spare_* [get_full_name $pin]]
+    set owner [get_full_name [get_cells -of_objects $pin]]
+    set spare [expr {[string match spare_* $owner] && ![dict exists $table $owner]}]
+    if {[dict exists $table $owner] && abs($arrival) <= 1e6} { dict lappend taken_sinks $owner [list $clock $arrival] }
     if {abs($arrival) > 1e6} {
       incr stopped
       incr spare_stopped $spare
       continue
     }
-    lappend sinks [list [get_full_name $pin] $arrival]
+    lappend sinks [list [get_full_name $pin] $arrival [expr {!$spare}]]
     if {$spare} { lappend spare_arrivals $arrival }
     if {[get_property $pin lib_pin_name] eq "A_CLK"} {
       incr macros
@@ -73,7 +78,7 @@ foreach clock {clk_pix clk_cfg} {
   # Give the spare flops' arrivals and the skew of the other sinks beside the figures over every sink
   set functional {}
   foreach sink $sinks {
-    if {![string match spare_* [lindex $sink 0]]} { lappend functional [lindex $sink 1] }
+    if {[lindex $sink 2]} { lappend functional [lindex $sink 1] }
   }
   set functional_skew [expr {[llength $functional] ? [lindex $functional end] - [lindex $functional 0] : 0.0}]
   if {$spares} {
@@ -96,6 +101,21 @@ foreach clock {clk_pix clk_cfg} {
   }
 }
 close $summary
+
+# Require each taken flop to be a sink of clk_cfg alone
+if {[dict size $table]} {
+  set wrong {}
+  foreach name [eco_cells $table flop] {
+    set arrivals [expr {[dict exists $taken_sinks $name] ? [dict get $taken_sinks $name] : {}}]
+    if {[llength $arrivals] == 1 && [lindex $arrivals 0 0] eq "clk_cfg"} {
+      puts [format "clock: %s taken flop %s arrives %.3f ns" $mode $name [lindex $arrivals 0 1]]
+    } else {
+      lappend wrong "$name: [expr {[llength $arrivals] ? "reached by [join [lmap entry $arrivals { lindex $entry 0 }] {, }]" : "reached by no clock"}]"
+    }
+  }
+  expect {[llength $wrong] == 0} "$mode: each of the [llength [eco_cells $table flop]] taken flops is a sink of clk_cfg ([llength $wrong] not)"
+  foreach line $wrong { puts "check:       $line" }
+}
 
 # Require every memory clock pin to be a sink of a clock
 set missing {}

@@ -11,6 +11,7 @@ import sys
 # Name paths relative to the project with the helper beside this script, leaving no byte code in the checkout
 sys.dont_write_bytecode = True
 from project_path import project_path  # noqa: E402
+import eco_table  # noqa: E402
 
 CLASSES = [
     ("trunk", "Trunk"),
@@ -83,12 +84,13 @@ def read_summary(path):
 
 
 # Read the sign-off run's power of the spare flops, whose names begin with spare_ and end in flop0 or flop1
-def read_spare_flops(path):
+# A flop that a metal change's table takes is a functional flop and is left out.
+def read_spare_flops(path, taken):
     require_file(path, "power table of the sign-off run")
     flops = {}
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            if re.match(r"spare_(pix|cfg)_\w+_flop[01]$", row["instance"]):
+            if re.match(r"spare_(pix|cfg)_\w+_flop[01]$", row["instance"]) and row["instance"] not in taken:
                 flops[row["instance"]] = {key: number(row, f"{key}_w", path) * 1e3 for key in ("internal", "leakage")}
     return flops
 
@@ -234,7 +236,7 @@ def main():
 
     # The spare flops' share: the switching power into their clock pins, which is part of the clock figure and
     # of the flop clock pins' row, and their own power, which the sign-off run counts with the registers
-    spare_own = read_spare_flops(os.path.join(args.signoff, "power", "instances.tsv"))
+    spare_own = read_spare_flops(os.path.join(args.signoff, "power", "instances.tsv"), eco_table.read_table())
     if spare_pins != len(spare_own):
         raise TableError(f"the tree reaches {spare_pins} spare flop clock pins, the power table lists {len(spare_own)} spare flops")
     spare_internal = sum(entry["internal"] for entry in spare_own.values())
@@ -334,6 +336,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except TableError as error:
+    except (TableError, eco_table.TableError) as error:
         print(f"clock power: FAIL  {error}")
         sys.exit(1)

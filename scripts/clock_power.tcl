@@ -2,6 +2,7 @@
 
 source scripts/read_layout.tcl
 read_libraries typ_1p20V_25C
+set taken [eco_table_read]
 
 # Read the sign-off run's typical parasitics, without which the split of the load means nothing
 require_file $::env(CHECK_SPEF) "typical parasitics"
@@ -160,7 +161,8 @@ dict for {name entry} $tree {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set counts {tree 0 flop 0 memory 0 other 0}
   set liberty_caps {tree 0.0 flop 0.0 memory 0.0 other 0.0}
-  # Spare flops, whose names begin with spare_, are flops like any other and are also counted apart
+  # Spare flops, whose names begin with spare_, are flops like any other and are also counted apart,
+  # unless a metal change's table takes them
   set spare_pins 0
   set spare_liberty 0.0
   foreach iterm [$net getITerms] {
@@ -180,7 +182,7 @@ dict for {name entry} $tree {
     dict incr counts $kind
     set capacitance [pin_capacitance [[$load getMaster] getName] [[$iterm getMTerm] getName]]
     dict set liberty_caps $kind [expr {[dict get $liberty_caps $kind] + $capacitance}]
-    if {$kind eq "flop" && [string match spare_* [$load getName]]} {
+    if {$kind eq "flop" && [string match spare_* [$load getName]] && ![dict exists $taken [$load getName]]} {
       incr spare_pins
       set spare_liberty [expr {$spare_liberty + $capacitance}]
     }

@@ -2,6 +2,7 @@
 
 source scripts/read_layout.tcl
 read_libraries slow_1p08V_125C
+set table [eco_table_read]
 
 set gate_cell sg13g2_slgcp_1
 set share_limit 90.0
@@ -45,23 +46,51 @@ proc trace_net {net} {
   return $result
 }
 
+# Name the clock gate that a clock net comes from through buffers and inverters, or nothing
+proc gate_name {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    set kind [driver_kind [lindex $drivers 0]]
+    if {$kind eq "gate"} { return [get_full_name [get_cells -of_objects [lindex $drivers 0]]] }
+    if {$kind ne "buffer"} { return "" }
+    set input [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction == input"]
+    set net [get_nets -of_objects [lindex $input 0]]
+  }
+  return ""
+}
+
 # Trace every flop's clock pin, leaving out the memories
 # Spare flops, whose names begin with spare_, are counted apart as well. They sit on gated nets of their
-# domain, so they count in the share like any other flop on a gated net.
+# domain, so they count in the share like any other flop on a gated net. A flop that the change's table
+# takes is a functional flop, gated or not as it is wired.
 set flops 0
 set gated 0
 set ungated {}
 set spare_flops 0
 set spare_gated 0
 set spare_ungated {}
+set taken_seen {}
+set taken_wrong {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
   set name [get_full_name $cell]
-  set spare [string match spare_* $name]
+  set spare [expr {[string match spare_* $name] && ![dict exists $table $name]}]
   incr flops
   incr spare_flops $spare
   set result [trace_net [get_nets -of_objects $pin]]
+  if {[dict exists $table $name] && [dict get $table $name kind] ne "flop"} {
+    lappend taken_wrong "$name is a flop, the table names it a [dict get $table $name kind]"
+  } elseif {[dict exists $table $name]} {
+    set want [eco_clock_gate [dict get $table $name clock]]
+    set have [expr {$result eq "gated" ? [gate_name [get_nets -of_objects $pin]] : ""}]
+    dict set taken_seen $name 1
+    puts "gating: taken flop $name [expr {$result eq "gated" ? "gated by $have" : "ungated ($result)"}]"
+    if {$have ne $want} {
+      lappend taken_wrong "$name [expr {$have eq "" ? "is ungated" : "is gated by $have"}], the table wants [expr {$want eq "" ? "it ungated" : "it gated by $want"}]"
+    }
+  }
   if {$result eq "gated"} {
     incr gated
     incr spare_gated $spare
@@ -109,9 +138,19 @@ set functional_share [expr {$functional_flops ? 100.0 * $functional_gated / $fun
 puts [format "gating: functional flops %d of %d (%.1f%%) gated, without the spare flops" \
   $functional_gated $functional_flops $functional_share]
 if {$spare_flops} {
-  expect {$spare_gated == $spare_flops} "$spare_gated of $spare_flops spare flops are clocked through $gate_cell"
+  expect {$spare_gated == $spare_flops} "$spare_gated of $spare_flops [expr {[dict size $table] ? "unused " : ""}]spare flops are clocked through $gate_cell"
 } else {
   puts "gating: no spare flops in the layout"
+}
+
+# Hold each taken flop to the clock that the table names
+if {[dict size $table]} {
+  set listed [eco_cells $table flop]
+  set missing [lmap name $listed { if {[dict exists $taken_seen $name]} continue; set name }]
+  expect {[llength $missing] == 0} "the [llength $listed] taken flops of the table are flops of the layout ([llength $missing] not)"
+  foreach name $missing { puts "check:       $name is not a flop of the layout" }
+  expect {[llength $taken_wrong] == 0} "each taken flop is gated or not as the table says ([llength $taken_wrong] not)"
+  foreach line $taken_wrong { puts "check:       $line" }
 }
 
 set summary [open $::env(OUT)/gating.txt w]

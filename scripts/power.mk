@@ -10,7 +10,7 @@ POWER_OUT ?= build/power
 CLOCK_POWER_LIMIT_MW ?= 11.0
 CLOCK_POWER_TABLE ?= doc/clock_power.rst
 MEMORY_POWER_TABLE ?= doc/memory_power.rst
-POWER_OPENROAD = CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
+POWER_OPENROAD = ECO_TABLE=$(ECO_TABLE) CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-power memory-power
@@ -21,7 +21,7 @@ clock-power:
 	rm -f $(POWER_OUT)/clock_tree.tsv $(POWER_OUT)/clock_tree.txt
 	CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(POWER_OPENROAD) scripts/clock_power.tcl \
 	  2>&1 | tee $(POWER_OUT)/clock_tree.log
-	python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(CLOCK_POWER_TABLE) \
+	ECO_TABLE=$(ECO_TABLE) python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(CLOCK_POWER_TABLE) \
 	  --limit-mw $(CLOCK_POWER_LIMIT_MW) 2>&1 | tee -a $(POWER_OUT)/clock_tree.log
 
 # Memory power at the slow, typical and fast corners

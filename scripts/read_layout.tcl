@@ -35,6 +35,10 @@ proc project_path {path} {
   return ".../[join [lrange $parts end-[expr {$count - 1}] end] /]"
 }
 
+# Read the metal change's table of taken spare cells, where ECO_TABLE names one
+source [file join $project_root scripts eco_table.tcl]
+set eco_taken [eco_table_read]
+
 # Read the technology, the cells, the macros and the stage's DEF
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
@@ -57,7 +61,8 @@ proc read_libraries {corner} {
 # Count the drivers that a SPEF leaves without parasitics, less the open outputs of the spare and revision cells
 # Extraction leaves out nets that reach no load. The spare cells' outputs and the unused cell of each
 # revision pair drive such nets by design and have nothing to time, so they are counted apart; each one is
-# checked to drive nothing. Returns the other drivers without parasitics and the open outputs.
+# checked to drive nothing. A spare that the change's table takes is a functional cell and is not counted
+# apart. Returns the other drivers without parasitics and the open outputs.
 proc unannotated_drivers {} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
@@ -67,7 +72,7 @@ proc unannotated_drivers {} {
   set open 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s*(\S+)/([^/\s]+)\s*$} [string map {\\ {}} $line] -> name pin]} continue
-    if {![string match spare_* $name] && ![string match u_cfg_regs.u_revision.* $name]} continue
+    if {(![string match spare_* $name] || [dict exists $::eco_taken $name]) && ![string match u_cfg_regs.u_revision.* $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
     set net [$iterm getNet]

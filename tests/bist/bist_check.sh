@@ -9,6 +9,10 @@ if [[ -z "${SIMULATE:-}" ]]; then
   echo "bist check: SIMULATE names no simulator"
   exit 1
 fi
+if [[ ! "${ID_VALUE:-}" =~ ^[0-9A-Fa-f]{8}$ ]]; then
+  echo "bist check: ID_VALUE gives no 32-bit ID value in hex"
+  exit 1
+fi
 
 # The pixel clock's period, as every run of the bench takes it
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -25,7 +29,7 @@ list="$OUT/files.f"
 log="$OUT/simulation.log"
 realpath $MODELS "$NETLIST" "${bench[@]}" > "$list"
 echo "bist check: simulating $NETLIST"
-$SIMULATE -f "$list" --top bist_tb +period_ns=$period 2>&1 | tee "$log"
+$SIMULATE -f "$list" --top bist_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 # Pass only on a clean exit and the bench's own verdict

@@ -6,6 +6,8 @@ module bist_tb;
 
   // The pixel clock's period comes from design.json through +period_ns, as in every run of the bench
   real         pix_period_ns;
+  // ID's value comes from make through +id_value, because a metal change sets its revision byte
+  logic [31:0] id_value;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
   localparam int MEMORIES = 10;
@@ -14,7 +16,6 @@ module bist_tb;
   localparam logic [11:0] ADDR_BIST = 12'h005;
   localparam logic [11:0] ADDR_STATUS = 12'h006;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h007;
-  localparam logic [31:0] ID_VALUE = 32'h444D_5302;
 
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -38,6 +39,8 @@ module bist_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", pix_period_ns) || pix_period_ns <= 0.0)
       $fatal(1, "no +period_ns given for the pixel clock");
+    if (!$value$plusargs("id_value=%h", id_value))
+      $fatal(1, "no +id_value given for the ID register");
     forever #(pix_period_ns / 2) clk_pix = ~clk_pix;
   end
   always #(CFG_PERIOD_NS / 2) clk_cfg = ~clk_cfg;
@@ -132,7 +135,7 @@ module bist_tb;
 
     // Wait for the first commit
     access(1'b0, ADDR_ID, '0, data);
-    if (data !== ID_VALUE) begin
+    if (data !== id_value) begin
       $display("bist check: ID reads %h", data);
       failures++;
     end

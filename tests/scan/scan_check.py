@@ -5,6 +5,7 @@
 # inverters and clock gates, and then shifts a pattern through every chain in the simulator. Spare cells, whose
 # names begin with spare_, are a class of their own: no spare may sit on a chain, and each spare flop must hold
 # its data, scan and reset inputs on its group's tielo, drive nothing and be clocked from its domain's port.
+# A spare flop that a metal change's table (ECO_TABLE) takes is a functional flop of the clk_cfg chain.
 
 import argparse
 import os
@@ -12,6 +13,11 @@ import re
 import shlex
 import subprocess
 import sys
+
+# Read the change's table with the reader beside the other checks, leaving no byte code in the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import eco_table  # noqa: E402
 
 CHAINS = 8
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z", "A_DOUT"}
@@ -23,6 +29,9 @@ SPARE = "spare_"
 SPARE_FLOP = re.compile(r"^(spare_(pix|cfg)_\w+)_flop[01]$")
 SPARE_TIED_PINS = ("D", "SCD", "SCE", "RESET_B")
 SPARE_CLOCKS = {"pix": "clk_pix", "cfg": "clk_cfg"}
+# Chain of the taken flops, the one that the constraints time against clk_cfg
+TAKEN_CHAIN = 7
+TAKEN_CLOCK = "clk_cfg"
 # One pin connection: a net, an escaped net, a constant, nothing, or a concatenation
 PIN = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[\w\[\]']*)\s*\)\s*(?:,|$)")
 
@@ -250,7 +259,8 @@ def declared_clocks(paths):
 
 
 # Walk back from scan_out through the flops' scan inputs to scan_in
-def trace_chain(index, instances, drivers, ports):
+# A cell of the change's table may sit on a chain; any other spare stops the trace.
+def trace_chain(index, instances, drivers, ports, taken=()):
     net = f"scan_out[{index}]"
     flops = []
     inverted = False
@@ -272,7 +282,7 @@ def trace_chain(index, instances, drivers, ports):
             net = source
             continue
         cell, pins = instances[name]
-        if name.startswith(SPARE):
+        if name.startswith(SPARE) and name not in taken:
             raise ValueError(f"chain {index}: spare {cell} {name} sits on the chain, "
                              f"{len(flops)} flops before scan_out[{index}]")
         if PASS_THROUGH.match(cell):
@@ -337,6 +347,16 @@ def main():
         return 1
     os.makedirs(args.out, exist_ok=True)
 
+    # Read the change's taken cells, where a table is given
+    try:
+        table = eco_table.read_table()
+    except eco_table.TableError as error:
+        print(f"scan check: FAIL, {error}")
+        return 1
+    if table:
+        print(f"scan check: {os.environ['ECO_TABLE']} takes {len(table)} spare cells, "
+              f"{len(eco_table.cells(table, 'flop'))} of them flops")
+
     # Each chain's clock as the constraints declare it
     try:
         expected = declared_clocks(args.sdc)
@@ -353,7 +373,7 @@ def main():
         print(f"scan check: FAIL, {error}")
         return 1
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE) and name not in table}
     functional_flops = scan_flops - spare_flops
     spares = sum(1 for name in instances if name.startswith(SPARE))
     print(f"scan check: {len(instances)} cells, {len(scan_flops)} scan flops, "
@@ -364,6 +384,20 @@ def main():
             return 1
     failures = []
     known = {}
+
+    # Check that each taken cell exists and is of its kind, and that the taken flops' chain is timed against clk_cfg
+    taken_flops = set()
+    for name, row in sorted(table.items()):
+        if name not in instances:
+            failures.append(f"the table's {row['kind']} {name} is not in the netlist")
+        elif (row["kind"] == "flop") != bool(SCAN_FLOP.match(instances[name][0])):
+            failures.append(f"the table's {row['kind']} {name} is a {instances[name][0]}")
+        elif row["kind"] == "flop":
+            taken_flops.add(name)
+    if table:
+        print(f"scan check: {len(taken_flops)} taken flops, functional flops of chain {TAKEN_CHAIN}")
+        if expected[TAKEN_CHAIN] != TAKEN_CLOCK:
+            failures.append(f"chain {TAKEN_CHAIN} is timed against {expected[TAKEN_CHAIN]}, not {TAKEN_CLOCK}")
 
     # Check each spare flop's ties, outputs and clock
     spare_ports = {}
@@ -392,7 +426,7 @@ def main():
     chains = []
     for index in range(CHAINS):
         try:
-            flops, inverted = trace_chain(index, instances, drivers, ports)
+            flops, inverted = trace_chain(index, instances, drivers, ports, table)
         except ValueError as error:
             print(f"scan check: chain {index} not traced")
             failures.append(str(error))
@@ -434,6 +468,15 @@ def main():
         failures.append(f"{len(missing)} functional scan flops sit on no chain, such as {sorted(missing)[0]}")
     print(f"scan check: {len(set(chained) & functional_flops)} of {len(functional_flops)} functional scan flops "
           f"on the traced chains")
+
+    # Find each taken flop on the clk_cfg chain
+    for name in sorted(taken_flops):
+        on = [index for index, (flops, _) in enumerate(chains) if name in flops]
+        if on == [TAKEN_CHAIN]:
+            print(f"scan check: taken flop {name} at position {chains[TAKEN_CHAIN][0].index(name)} of chain {TAKEN_CHAIN}")
+        else:
+            failures.append(f"taken flop {name} sits on {'chain ' + ', '.join(map(str, on)) if on else 'no chain'}, "
+                            f"not on chain {TAKEN_CHAIN}")
 
     with open(os.path.join(args.out, "chains.txt"), "w") as listing:
         for index, (flops, inverted) in enumerate(chains):

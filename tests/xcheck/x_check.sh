@@ -9,6 +9,10 @@ if [[ -z "${SIMULATE:-}" ]]; then
   echo "x check: SIMULATE names no simulator"
   exit 1
 fi
+if [[ ! "${ID_VALUE:-}" =~ ^[0-9A-Fa-f]{8}$ ]]; then
+  echo "x check: ID_VALUE gives no 32-bit ID value in hex"
+  exit 1
+fi
 
 # The pixel clock's period, as every run of the bench takes it
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -29,7 +33,7 @@ check() {
   local log="$OUT/$name.log"
   realpath $MODELS "$@" "${bench[@]}" > "$list"
   echo "x check: simulating the $name"
-  $SIMULATE -f "$list" --top xcheck_tb +period_ns=$period 2>&1 | tee "$log"
+  $SIMULATE -f "$list" --top xcheck_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]] && grep -qx "x check: PASS" "$log"; then
     echo "x check: $name PASS"

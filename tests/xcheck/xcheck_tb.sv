@@ -6,12 +6,13 @@ module xcheck_tb;
 
   // The pixel clock's period comes from design.json through +period_ns, as in every run of the bench
   real         pix_period_ns;
+  // ID's value comes from make through +id_value, because a metal change sets its revision byte
+  logic [31:0] id_value;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
   localparam real RESET_FALL_NS = 1.0;
   localparam int IDLE_CYCLES = 300;
   localparam int MEMORIES = 10;
-  localparam logic [31:0] ID_VALUE = 32'h444D_5302;
 
   logic        clk_pix = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -41,6 +42,8 @@ module xcheck_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", pix_period_ns) || pix_period_ns <= 0.0)
       $fatal(1, "no +period_ns given for the pixel clock");
+    if (!$value$plusargs("id_value=%h", id_value))
+      $fatal(1, "no +id_value given for the ID register");
     forever #(pix_period_ns / 2) clk_pix = ~clk_pix;
   end
   always #(CFG_PERIOD_NS / 2) clk_cfg = ~clk_cfg;
@@ -202,7 +205,7 @@ module xcheck_tb;
     $display("x check: %0d idle clk_pix cycles, %0d unknown values so far", IDLE_CYCLES, xcheck_pkg::unknowns);
 
     // Read the identity, the status, the BIST register and the interrupt enables
-    read_register(12'h000, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    read_register(12'h000, 32'hFFFF_FFFF, id_value, "ID");
     read_register(12'h006, 32'h0000_00D1, 32'h0000_0040, "STATUS");
     read_register(12'h005, 32'h03FF_0007, 32'h0000_0000, "BIST");
     read_register(12'h007, 32'h0000_0087, 32'h0000_0000, "IRQ_ENABLE");
@@ -227,7 +230,7 @@ module xcheck_tb;
     repeat (4) @(negedge clk_cfg);
     read_register(12'h007, 32'h0000_0087, 32'h0000_0000, "IRQ_ENABLE after rst_cfg_n");
     read_register(12'h006, 32'h0000_0081, 32'h0000_0000, "STATUS after rst_cfg_n");
-    read_register(12'h000, 32'hFFFF_FFFF, ID_VALUE, "ID after rst_cfg_n");
+    read_register(12'h000, 32'hFFFF_FFFF, id_value, "ID after rst_cfg_n");
 
     // Stay idle again
     repeat (IDLE_CYCLES) @(negedge clk_pix);
