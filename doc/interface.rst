@@ -345,7 +345,8 @@ on a fixed count.
 Accesses to the register file complete in the configuration domain. APPLY, MAP
 accesses, a BIST start and a STATUS write that clears bit 1 or 2 need the pixel
 domain. They cross through the bridge and take a few cycles of each clock. Each
-of them has taken effect in the pixel domain before it is acknowledged.
+of them has taken effect in the pixel domain before it is acknowledged. A STATUS
+write that clears only bits 0, 7 or 8 completes in the configuration domain.
 
 The port has no error response. An access that cannot be carried out is
 acknowledged with no effect and read data 0, and it sets ``STATUS.error``.
@@ -356,6 +357,13 @@ Register map
 
 Addresses are word addresses. Bits not listed read 0 and ignore writes. The
 reset values are those after ``rst_cfg_n``.
+
+Two revisions of the register map are in use, told apart by ID's revision byte.
+Revision 0x02 is releases 1.2 to 1.4. Revision 0x03 is release 1.5, which adds
+the idle interrupt: bit 8 of STATUS and bit 8 of IRQ_ENABLE. Rows marked
+revision 0x03 hold for release 1.5 only. In revision 0x02 bit 8 of both
+registers reads 0 and ignores writes, and everything else is as in revision
+0x03.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +377,7 @@ reset values are those after ``rst_cfg_n``.
    * - 0x000
      - ID
      - RO
-     - 0x444D5302
+     - 0x444D5302 in revision 0x02, 0x444D5303 in revision 0x03
      - Block identifier and revision
    * - 0x001
      - MODE
@@ -432,8 +440,9 @@ error. A write to ID is ignored without an error.
    * - ID
      - [7:0] ``revision``
      - RO
-     - 0x02
-     - Silicon revision: 0x01 for releases 1.0 and 1.1, 0x02 from release 1.2
+     - 0x02 or 0x03
+     - Silicon revision: 0x01 for releases 1.0 and 1.1, 0x02 for releases 1.2
+       to 1.4, 0x03 for release 1.5
    * - MODE
      - [0] ``bank``
      - RW
@@ -524,6 +533,13 @@ error. A write to ID is ignored without an error.
      - 0
      - A BIST run has ended, whether it passed or failed. Sticky. The run's
        result stays in the BIST register
+   * - STATUS
+     - [8] ``idle``
+     - R, W1C
+     - 0
+     - Revision 0x03. Set one ``clk_cfg`` cycle after ``busy``, as read, falls
+       from 1 to 0 while ``configured`` reads 1. Sticky. See `The idle bit`_.
+       Reads 0 in revision 0x02
    * - IRQ_ENABLE
      - [0] ``error``
      - RW
@@ -544,6 +560,12 @@ error. A write to ID is ignored without an error.
      - RW
      - 0
      - ``STATUS.bist_end`` raises ``cfg_irq``
+   * - IRQ_ENABLE
+     - [8] ``idle``
+     - RW
+     - 0
+     - Revision 0x03. ``STATUS.idle`` raises ``cfg_irq``. Reads 0 and ignores
+       writes in revision 0x02
 
 Bits 1 to 6 of STATUS and the BIST register are pixel-domain levels sampled by
 two-flop synchronizers in ``clk_cfg``. A change reaches the register two to
@@ -551,13 +573,83 @@ three ``clk_cfg`` cycles after it happens. A read that you make right after the
 acknowledge of the access that caused the change can still return the old value,
 so poll these bits. Bits 1 and 2 and the BIST results belong to the pixel
 domain, so ``rst_cfg_n`` does not clear them. Bits 0 and 7 and IRQ_ENABLE belong
-to the configuration domain.
+to the configuration domain, and so does bit 8 in revision 0x03.
 
 A write to STATUS clears each of bits 0, 1, 2 and 7 that it writes with 1, and
-only when the write is carried out. A write that is refused clears nothing and
-sets bit 0. Bits 0 and 7 are cleared in the configuration domain at the edge at
-which ``cfg_ack`` rises. Bits 1 and 2 are cleared in the pixel domain before
-the acknowledge, as described under `Interrupt`_.
+bit 8 in revision 0x03, only when the write is carried out. A write that is
+refused clears nothing and sets bit 0. Bits 0, 7 and 8 are cleared in the
+configuration domain at the edge at which ``cfg_ack`` rises. Bits 1 and 2 are
+cleared in the pixel domain before the acknowledge, as described under
+`Interrupt`_.
+
+The idle bit
+------------
+
+Revision 0x03 only. ``STATUS.idle`` tells you that the stream has stopped and
+the pixel domain is idle with active settings, so that you can start the BIST,
+stop the clocks or change settings without polling ``STATUS.busy``. A flop in
+the configuration domain keeps the value of ``busy`` as read at the last
+``clk_cfg`` edge. The bit is set one cycle after ``busy``, as read, falls from
+1 to 0 while ``configured`` reads 1, and it stays set until you clear it.
+``configured`` passes the same synchronizer as ``busy`` and rises one
+``clk_pix`` clock before ``busy`` falls at a commit, so it is never seen later
+than that fall.
+
+``busy`` is a level that the configuration domain samples once a cycle, so a
+short idle spell can pass unseen. A spell of three ``clk_pix`` clocks or more
+(23.1 ns at 130 MHz, 25.4 ns at 118 MHz) is longer than a ``clk_cfg`` period and
+always sets the bit. A spell of one or two clocks may or may not set it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ``STATUS.idle``
+   * - End of a frame, its flush and its drain
+     - Set once if the first beat of the next frame comes at least
+       ``2 * width + 23`` clocks after the last beat of the frame's last line,
+       which is 4,119 clocks for a width of 2,048, or if no frame follows.
+       Not set if it comes ``2 * width + 20`` clocks or sooner after it, which
+       includes the minimum vertical blanking of ``2 * width + 16`` clocks:
+       ``busy`` then stays 1 from one frame into the next. After
+       ``2 * width + 21`` or ``2 * width + 22`` clocks the end may or may not be
+       reported. The specification derives these figures
+   * - Dropped frame
+     - Set once the pixel domain is idle after the drop
+   * - Commit of a set while the pixel domain is idle
+     - ``busy`` is 1 for at least four ``clk_pix`` clocks, which is always
+       seen, and the bit is set as it falls
+   * - End of a BIST run
+     - The tagger fetches its first map word again, which holds ``busy`` at 1
+       for at least four ``clk_pix`` clocks, and the bit is set as it falls.
+       ``busy`` stays 0 while the BIST runs, so the bit is not set before the
+       end
+   * - Release of ``rst_pix_n``
+     - Set once, after the set that the configuration half sends is
+       committed. ``busy`` also falls about four ``clk_pix`` edges after the
+       release, while ``configured`` still reads 0, and that fall sets nothing
+   * - Release of ``rst_cfg_n``
+     - Set when a frame that ran across the reset ends. A pixel domain that is
+       idle at the release sets nothing
+   * - Power-up, or both resets in either release order
+     - Set once, after the first commit
+   * - Input beats without a start of frame, a refused access, a MAP access
+     - Nothing
+
+The pixel domain becomes idle at a ``clk_pix`` edge. After a frame that edge is
+the one ``2 * width + 21`` clocks after the edge that takes the last beat of the
+frame's last line. Let n be the first ``clk_cfg`` edge after it. The crossing
+into ``clk_cfg`` takes up to one pixel period, so edge n samples ``busy`` low
+when it comes at least one pixel period after the ``clk_pix`` edge, and may
+sample either value when it comes sooner. ``STATUS.busy`` reads 0 after edge
+n + 1, or after edge n + 2 where edge n took the old value, and ``STATUS.idle``
+is set at the next edge, n + 2 or n + 3.
+
+A STATUS write with bit 8 set clears the bit at the edge at which ``cfg_ack``
+rises. It needs no pixel domain, as with bits 0 and 7, so it is carried out
+during a pixel reset too, unless the same write clears bit 1 or 2 and is
+refused. A set in the cycle of its clear wins.
 
 The error bit
 -------------
@@ -623,14 +715,14 @@ Interrupt
 =========
 
 ``cfg_irq`` is a level from a ``clk_cfg`` flop. At each ``clk_cfg`` rising edge
-it takes the OR over the four causes of the cause's STATUS bit AND its
-IRQ_ENABLE bit, as both stand before that edge. The causes are
-``STATUS.error``, ``STATUS.stream_error``, ``STATUS.bist_drop`` and
-``STATUS.bist_end``. ``cfg_irq`` is low from the moment ``rst_cfg_n`` falls, and
-stays low until an enabled cause is pending. Read STATUS to find the cause,
-clear it with a STATUS write, and ``cfg_irq`` falls when no other enabled cause
-is pending. In the table an edge is a ``clk_cfg`` rising edge and a cycle is one
-``clk_cfg`` period.
+it takes the OR over the causes of the cause's STATUS bit AND its IRQ_ENABLE
+bit, as both stand before that edge. The causes are ``STATUS.error``,
+``STATUS.stream_error``, ``STATUS.bist_drop`` and ``STATUS.bist_end``, and in
+revision 0x03 a fifth, ``STATUS.idle``. ``cfg_irq`` is low from the moment
+``rst_cfg_n`` falls, and stays low until an enabled cause is pending. Read
+STATUS to find the cause, clear it with a STATUS write, and ``cfg_irq`` falls
+when no other enabled cause is pending. In the table an edge is a ``clk_cfg``
+rising edge and a cycle is one ``clk_cfg`` period.
 
 .. list-table::
    :header-rows: 1
@@ -649,10 +741,16 @@ is pending. In the table an edge is a ``clk_cfg`` rising edge and a cycle is one
      - ``BIST.done`` reads 1 two to three cycles after it rises in the pixel
        domain. ``STATUS.bist_end`` is set one cycle later, and ``cfg_irq`` rises
        one cycle after that
+   * - ``STATUS.idle`` set (revision 0x03)
+     - The bit is set at the second ``clk_cfg`` edge after the first one that
+       follows the ``clk_pix`` edge at which the pixel domain becomes idle, or
+       at the third where that first edge comes less than one pixel period
+       after it (see `The idle bit`_). ``cfg_irq`` rises one cycle after the
+       bit
    * - IRQ_ENABLE write that enables a pending cause
      - The enable takes effect at the edge at which the write's ``cfg_ack``
        rises. ``cfg_irq`` rises one cycle later
-   * - STATUS write that clears bit 0 or 7
+   * - STATUS write that clears bit 0 or 7, or bit 8 in revision 0x03
      - The bit clears at the edge at which the write's ``cfg_ack`` rises.
        ``cfg_irq`` falls one cycle later
    * - STATUS write that clears bit 1 or 2
@@ -691,6 +789,15 @@ Each reset alone has this effect on the interrupt.
        before or during the reset is reported once more
      - Kept. The BIST results clear, and a run that the reset cuts never ends,
        so it sets no ``bist_end``
+   * - ``STATUS.idle`` and the last ``busy`` value (revision 0x03)
+     - Both cleared at once, with IRQ_ENABLE. ``busy`` reads 0 up to the
+       fourth edge after ``rst_cfg_n`` rises, as bits 1 and 2 do, and reads
+       the pixel domain from then on. A frame that is still running then sets
+       the bit once when it ends, and an idle pixel domain sets nothing
+     - Kept, and a clear of bit 8 alone is carried out during the reset. Set
+       once after the release, when the set that the configuration half sends
+       is committed. The fall of ``busy`` about four ``clk_pix`` edges after the
+       release comes while ``configured`` reads 0 and sets nothing
    * - IRQ_ENABLE
      - Cleared at once
      - Kept
@@ -717,6 +824,18 @@ Where requests meet:
    * - An enable written as its cause arrives
      - No cause is lost. ``cfg_irq`` rises one cycle after the later of the
        enable's edge and the edge at which the bit reads 1
+   * - ``STATUS.idle`` set in the cycle of its clear (revision 0x03)
+     - The set wins: the bit stays 1 and ``cfg_irq`` stays high. A clear one
+       cycle before the set lets ``cfg_irq`` fall for one cycle, and a clear
+       one cycle after it clears the bit
+   * - IRQ_ENABLE[8] written as ``STATUS.idle`` is set (revision 0x03)
+     - As any enable that meets its cause: ``cfg_irq`` rises one cycle after
+       the later of the two edges
+   * - Both resets together (revision 0x03)
+     - In either release order, and when both rise together, ``STATUS.idle``
+       is set once, after the first commit that follows the later release.
+       IRQ_ENABLE is 0 after the reset, so ``cfg_irq`` rises once you enable
+       ``idle``, or once it is set if you enabled it before
    * - A BIST end during a ``rst_cfg_n``
      - The run ends in the pixel domain and its result stays in BIST.
        ``STATUS.bist_end`` is set at the fifth edge after ``rst_cfg_n`` rises.
@@ -724,10 +843,10 @@ Where requests meet:
        enable ``bist_end``
    * - A STATUS clear during a ``rst_pix_n``
      - A write that clears bit 1 or 2 needs the pixel domain. While
-       ``STATUS.pix_reset`` reads 1 it is refused, clears nothing (bits 0 and
-       7 in the same write included) and sets ``STATUS.error``. Bits 1 and 2
-       are cleared by the reset itself. A write that clears only bits 0 or 7
-       is carried out
+       ``STATUS.pix_reset`` reads 1 it is refused, clears nothing (bits 0, 7
+       and 8 in the same write included) and sets ``STATUS.error``. Bits 1 and 2
+       are cleared by the reset itself. A write that clears only bits 0 or 7,
+       or bit 8 in revision 0x03, is carried out
    * - A clear in flight when ``rst_pix_n`` falls
      - As any access in flight (see `Requests that meet`_): if the
        configuration half sees the reset before the pixel domain's answer, the
@@ -780,6 +899,12 @@ clocks running. This covers its synchronization into the other domain. With
      - Active and pending settings, frames in progress, ``STATUS.stream_error``,
        ``STATUS.bist_drop``, BIST state and results, map and line memories
      - Register file, map and line memory contents
+   * - ``STATUS.idle`` (revision 0x03)
+     - Cleared at once, together with its last ``busy`` value and
+       IRQ_ENABLE[8]. Set again only when a frame that runs across the reset
+       ends
+     - Kept. Set once after the release, when the set that the configuration
+       half sends is committed
    * - Other domain
      - Keeps running frames on its active settings
      - Accesses that need the pixel domain are refused with the error bit while
@@ -894,6 +1019,13 @@ never overlap.
      - Refused with the error bit
    * - STATUS clear and a new stream error or drop in the same clock
      - The bit stays set
+   * - STATUS clear of bit 8 and a new ``STATUS.idle`` set in the same
+       ``clk_cfg`` cycle (revision 0x03)
+     - The set wins and the bit stays set
+   * - STATUS write with bit 8 set while the pixel domain is in reset
+       (revision 0x03)
+     - Carried out in the configuration domain, with no error, unless the same
+       write clears bit 1 or 2
    * - ``rst_pix_n`` during an access that needs the pixel domain
      - The configuration half sees the reset two to three ``clk_cfg`` cycles
        after ``rst_pix_n`` falls. If that is before the pixel domain's answer

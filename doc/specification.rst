@@ -1608,3 +1608,122 @@ The release run (run 025, commit ``c7e4f07``) measured on the final layout:
 The distance of 298.4 um leaves 1.6 um against the 300 um bound. The map
 memories' channel is reached only from the grid groups beside the memories,
 since the plan places no group in it.
+
+
+Metal-only change: idle interrupt and revision 0x03 (release 1.5)
+=================================================================
+
+Release 1.5 changes the function of release 1.4's routed layout in metal alone.
+Every cell, its place and every layer below Metal1 stay as in release 1.4, and
+only wiring and vias change. The change adds an interrupt that tells software
+when the stream has stopped and the pixel domain is idle and configured, in
+bit 8 of STATUS and of IRQ_ENABLE, and sets ID's revision byte to 0x03 by moving
+bit 0's net to its high revision cell. The registers, the interrupt and the
+effect of each reset are given in the Rana-DMS interface document for revision
+0x03. Revision 0x02 (releases 1.2 to 1.4) reads bit 8 of both registers as 0.
+
+Idle report
+-----------
+
+You use the idle interrupt to start the BIST, to stop the clocks, or to change
+settings without polling ``STATUS.busy``. It mirrors ``bist_end``. A flop in
+the configuration domain keeps ``busy`` as the last ``clk_cfg`` edge read it
+through the status synchronizer, and the sticky bit ``STATUS.idle`` is set one
+cycle after ``busy``, as read, falls from 1 to 0 while ``STATUS.configured``
+reads 1. A STATUS write that is carried out with bit 8 set clears it at the edge
+at which ``cfg_ack`` rises, and a set in the cycle of its clear wins. The write
+needs no pixel domain, as with bits 0 and 7. The bit and IRQ_ENABLE[8] form a
+fifth cause of ``cfg_irq``, and ``rst_cfg_n`` clears the bit, the last ``busy``
+value and the enable at once.
+
+The fall is qualified by ``configured`` because ``busy`` falls twice after a
+pixel reset: once about four ``clk_pix`` edges after the release, before the
+configuration half's automatic set arrives, and again after that set is
+committed. Only the second is an idle, configured pixel domain. ``configured``
+rises one ``clk_pix`` clock before ``busy`` falls at a commit and passes the
+same synchronizer, so it is never seen later than the fall. The bit is
+therefore set exactly once after each pixel reset, after power-up and after both
+resets in either release order (design review, MO-1).
+
+``busy`` is a level that the configuration domain samples once a cycle. An idle
+spell of three ``clk_pix`` clocks (23.1 ns at 130 MHz, 25.4 ns at 118 MHz) is
+longer than the 20 ns ``clk_cfg`` period, so at least one sample falls inside
+it, and the bit reports every spell of three clocks or more. A spell of one or
+two clocks may fall between two samples. Between two frames the spell follows
+from the frame timer (``dms_frame_timer``). Counted in ``clk_pix`` edges from
+the edge e that takes the last beat of the frame's last line, for a width W:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edges after e
+     - Frame timer
+   * - 1 and 2
+     - The two padding beats of the last line
+   * - 3 to 2W + 10
+     - Four flush lines of W / 2 beats and two padding beats each,
+       4 * (W / 2 + 2) = 2W + 8 clocks. The frame timer is idle again after
+       edge 2W + 10, which takes the last padding beat
+   * - 2W + 11 to 2W + 20
+     - Each beat, padding and flush beats included, reloads a drain count of
+       10 clocks, in which the last beats leave the pipeline behind the frame
+       timer. The count runs out at edge 2W + 20
+   * - 2W + 21
+     - The pixel domain's idle level, a register, rises and ``busy`` falls
+
+A start of frame taken at edge e + B, B clocks after the last beat, makes
+``busy`` rise again at the next edge, e + B + 1, so it is low for B - 2W - 20
+clocks where that is positive. That gives three regions:
+
+* B up to 2W + 20 (4 * (W / 2 + 2) + 12): ``busy`` stays 1 from one frame into
+  the next and no frame end is reported. This includes the minimum vertical
+  blanking of 2W + 16 clocks (4 * (W / 2 + 2) + 8).
+* B of 2W + 21 or 2W + 22: ``busy`` is low for one or two clocks, and the end
+  may or may not be reported, depending on the phase of the two clocks.
+* B of 2W + 23 (4 * (W / 2 + 2) + 15) or more: every frame end is reported
+  once, as is the end of a frame that no frame follows.
+
+.. list-table:: Vertical blanking and the idle report, in ``clk_pix`` clocks
+   :header-rows: 1
+
+   * - Width
+     - Minimum blanking
+     - Not reported up to
+     - Reported from
+   * - W
+     - 2W + 16
+     - 2W + 20
+     - 2W + 23
+   * - 16
+     - 48
+     - 52
+     - 55
+   * - 2,048
+     - 4,112
+     - 4,116
+     - 4,119
+
+The figures are the same in binned mode, because the padding beats and the
+flush run at one beat a clock in both modes. A set that is pending at the end of
+the flush is committed within the first six clocks after it, inside the drain,
+so it does not move them. A frame end that is reported sets the bit at the
+second ``clk_cfg`` edge after the first one that follows edge e + 2W + 21, or at
+the third where that first edge comes less than one pixel period after it,
+since the crossing into ``clk_cfg`` may take that long (design review, MO-2).
+
+The figures were confirmed by simulation of revision 0x03's RTL. With the pixel
+domain's idle level probed, frames 16 wide at full resolution and 64 wide in
+binned mode at every blanking from 2W + 16 to 2W + 24 clocks, and 2,048 wide at
+4,112, 4,116 and 4,119 clocks, gave an idle level that rose 2W + 21 edges after
+the last beat and an idle spell between frames of 0 clocks up to 2W + 20 and of
+1, 2, 3 and 4 clocks at 2W + 21 to 2W + 24. The testbench's border run tests
+both sides through the register port at the same widths and blankings: frames
+at the minimum blanking and at 2W + 20 clocks set the bit only after the last
+frame, and frames at 2W + 23 clocks set it once for each frame, at the edge
+given above, which the bench checks from ``cfg_irq`` at every edge. Its
+register, interrupt and reset runs test the rest: the bit's reset value and
+W1C, a set at a frame end, a commit, a dropped frame and a BIST end, no set from
+beats without a start of frame, a clear and an enable in the cycles around a
+set, a clear during a pixel reset, and one set after each reset and after both
+resets in each release order, in mid-frame.
