@@ -36,7 +36,9 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 eco-synth: $(ECO_SYNTH_NETLIST)
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_SOURCE)/design.json $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+# The patched RTL follows from the frozen RTL and the RTL and design patches, whose content the stamp holds.
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_SOURCE)/design.json $(RTL) eco/rtl.patch eco/design.patch $(CONSTRAINTS) \
+  tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
