@@ -97,7 +97,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(DESIGN).v
 .PHONY: eco-equiv
 eco-equiv: $(ECO_BUILD)/equiv/passed
-$(ECO_BUILD)/equiv/inputs.sha256: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/design.json tools/equiv.sh tools/tools.mk FORCE
+$(ECO_BUILD)/equiv/inputs.sha256: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/design.json $(RTL) eco/rtl.patch eco/design.patch \
+  tools/equiv.sh tools/tools.mk FORCE
 	$(stamp)
 $(ECO_BUILD)/equiv/passed: $(ECO_BUILD)/equiv/inputs.sha256
 	tools/equiv.sh $(@D) $(DESIGN) $(ECO_FINAL_NETLIST) $(ECO_RTL) 2>&1 | tee $(@D)/equiv.log
