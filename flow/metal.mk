@@ -123,3 +123,16 @@ eco-layout-check: $(ECO_FINAL_GDS) $(FINAL_GDS)
 	  --allowed-layers $(ECO_LAYERS) --table $(ECO_LAYOUT_OUT)/layers.rst 2>&1 | tee $(ECO_LAYOUT_OUT)/layers.log \
 	  || status=1; \
 	exit $$status
+
+# Pictures of the change for its run record: the whole layout, the spare groups with those that give cells to
+# the change framed, and the changed area with the change's new wires by layer
+ECO_PICTURES ?= runs
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_GDS) $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DEF) PICTURE=$(ECO_PICTURES)/release_1_5_layout.png WIDTH=800 \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	SPARE_TABLE=$(ECO_TABLE_FILE) python3 scripts/spare_map.py $(ECO_FINAL_DEF) $(ECO_PICTURES)/release_1_5_spare_map.png \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(PYTHON_EXE) scripts/gds_compare.py $(FINAL_GDS) $(ECO_FINAL_GDS) --layers $(KIT_LAYERS) \
+	  --picture $(ECO_PICTURES)/release_1_5_change.png
