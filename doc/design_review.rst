@@ -27,7 +27,10 @@ review of the specification's section "Speed grade: 130 MHz (release 1.3)"
 against the budgets, at the limits and in ordinary operation, before any
 change for the grade. Rows EC-1 to EC-5 come from the review of release 1.4's
 plan for spare cells and revision cells against release 1.3's records and
-scripts and the kit's cell views. That review confirmed the group area
+scripts and the kit's cell views. Rows MO-1 to MO-3 come from the review of
+release 1.5's plan, the idle interrupt and revision 0x03 made in metal alone on
+release 1.4's layout, against release 1.4's RTL, flow, own checks and records
+and the sign-off command's help. That review confirmed the group area
 (237.7 um2), the revision value (only bit 1 on a ``tiehi``, ID unchanged),
 the spare flops' state after reset and the groups' reach in the logic band.
 The testbench runs are named as they are selected on the command line (for
@@ -659,8 +662,63 @@ the scan chain split, and found them sound.
        The whole block is timed in every mode and corner on the changed
        layout, and the change's sign-off configuration has a ``[frozen]``
        table that keeps ``base_layers``.
-     - The metal-only change itself is release 1.5's and is not made here, so
-       its routing method is written in the specification (section "ECO
-       readiness (release 1.4)") and not yet run. Release 1.5's whole
-       sign-off run on the changed layout, with ``base_layers`` kept in its
-       ``[frozen]`` table, is to cover it.
+     - Release 1.5 (specification, section "Metal-only change: idle interrupt
+       and revision 0x03 (release 1.5)", subsection "Routing"): its 43 touched
+       nets were routed with the other 40,059 nets held as special wiring, and
+       the own layout comparison (``make eco-layout-check``) finds no other
+       net's wiring and nothing outside the nets changed. Its whole sign-off
+       on the changed layout, every mode and corner timed and ``base_layers``
+       kept in ``[frozen]``, is run 026 (trial) and run 027 (release)
+   * - MO-1
+     - ``rst_pix_n`` released alone with IRQ_ENABLE[8] set: ``pix_idle`` rises
+       at the fourth ``clk_pix`` edge, before the configuration half's
+       automatic set arrives, so ``busy`` reads 0 with ``configured`` 0, the
+       bit is set and ``cfg_irq`` rises; ``busy`` then reads 1 for the commit
+       and falls again, setting the bit a second time about 8 ``clk_cfg``
+       cycles later. The plan said ``busy`` reads 1 until the commit.
+     - Medium
+     - The fall sets the bit only while ``STATUS.configured`` reads 1 (one more
+       gate input). ``configured`` rises one ``clk_pix`` before ``pix_idle``
+       and passes the same synchronizer, so it is never seen later. One set
+       after each pixel reset, after both resets together and in either
+       release order.
+     - ``resets`` (each reset alone and both together in mid-frame, in each
+       release order, counting sets and ``cfg_irq`` rises; a mutant without
+       the qualifier fails it and ``irq``); the X check on the change's
+       netlist (``make x-check``, in ``make signoff``); ``equiv`` and ``rtl``
+       of the change's layout against the patched RTL
+   * - MO-2
+     - Width 2,048 at the minimum vertical blanking (4,112 clocks): the drain
+       count reloads with the last flush beat, ``pix_idle`` could first rise
+       at clock 4,117, and the next frame starts at 4,112 to 4,116, so
+       ``busy`` never falls; at 4,117 or 4,118 ``busy`` is low for 7.7 or
+       15.4 ns, under one 20 ns ``clk_cfg`` period, and the set depends on
+       clock phase. The plan said the bit is set after each frame.
+     - Medium
+     - The bit reports an idle spell of at least three ``clk_pix`` clocks. The
+       specification gives, from the frame timer, the blanking from which
+       every frame end is reported, 2W + 23 clocks (4,119 at width 2,048),
+       and that none is reported up to 2W + 20 clocks, the minimum of 2W + 16
+       included.
+     - ``borders`` (widths 16 and 64 binned at every blanking from 2W + 16 to
+       2W + 24 clocks, width 2,048 at 4,112, 4,116 and 4,119: no set at the
+       minimum, one set per frame at 2W + 23); ``model``
+   * - MO-3
+     - The change keeps the taken spare flops' names, so the own scan check
+       fails them as spares on a chain with tied ``D``, ``SCD``, ``SCE`` and
+       ``RESET_B`` expected, and the gating check expects all 88 spare flops
+       gated and finds 86; ``make signoff`` fails on the changed layout. The
+       plan also named the ``clk_cfg`` chain 8, which is chain 7 (chains 0 to
+       7).
+     - Medium
+     - The spare, scan, gating and clock checks take the change's table
+       (``eco/spare_use.csv``, through ``ECO_TABLE``), count a taken spare as
+       a functional cell of its new net and behave as in release 1.4 without
+       it; the chain is chain 7.
+     - The own checks in ``make signoff-eco`` on the changed layout; each seen
+       failing on edited copies of the changed layout that
+       ``tests/eco/bad_layouts.py`` writes (a taken flop off chain 7, on its
+       gated net, on a ``clk_pix`` leaf; an unused spare untied; a taken
+       gate's output open; a gate listed as a flop), and on release 1.4's
+       layout with the table; without the table they fail on the changed
+       layout as this row says (run 026)
