@@ -135,8 +135,9 @@ Firmware use, from the Rana-DMS interface document, sections Register map and
 Interrupt:
 
 1. After ``rst_cfg_n``, IRQ_ENABLE is 0 and ``cfg_irq`` low. Clear any
-   pending cause in STATUS (bits 0, 1, 2 and 7, write 1 to clear), then write
-   IRQ_ENABLE with the causes wanted, in their STATUS bit positions.
+   pending cause in STATUS (bits 0, 1, 2 and 7, and 8 in revision 0x03, write
+   1 to clear), then write IRQ_ENABLE with the causes wanted, in their STATUS
+   bit positions.
 2. On ``cfg_irq`` high, read STATUS, handle each cause, and clear it by writing
    its bit. ``cfg_irq`` falls at most one ``clk_cfg`` cycle after the clearing
    write's ``cfg_ack`` when no other enabled cause is pending.
@@ -145,13 +146,23 @@ Interrupt:
    during the reset is reported again.
 4. A cause that comes again in the cycle of its clear keeps ``cfg_irq`` high,
    so the controller never loses it.
+5. Revision 0x03 (release 1.5) adds a fifth cause, ``STATUS.idle`` (bit 8):
+   the stream has stopped and the pixel domain is idle and configured. It is
+   set once after each pixel reset and power-up, once the settings are
+   committed, and at the end of every frame whose next frame starts at least
+   2 * width + 23 ``clk_pix`` clocks after its last beat; at the minimum
+   vertical blanking no frame end is reported. The Rana-DMS interface
+   document, section "The idle bit", gives the events and timing.
 
-ID reads 0x444D5302. Its low byte is the silicon revision: 0x02 from release
-1.2, 0x01 for releases 1.0 and 1.1. From release 1.4 the revision byte is set
-in metal by revision cells (section `Spare cells and revision cells`_), and a
-later revision of the block made in metal alone may read another value there.
+ID reads 0x444D5303 in release 1.5 and 0x444D5302 in releases 1.2 to 1.4. Its
+low byte is the silicon revision: 0x03 for release 1.5, 0x02 for releases 1.2
+to 1.4, 0x01 for releases 1.0 and 1.1. From release 1.4 the revision byte is
+set in metal by revision cells (section `Spare cells and revision cells`_);
+release 1.5 is such a revision (section `Release 1.5: metal revision 0x03`_).
 ID[31:8] stays 0x444D53, so firmware that checks for the block compares
-ID[31:8] and reads ID[7:0] as the revision.
+ID[31:8] and reads ID[7:0] as the revision. Revision 0x02 reads bit 8 of STATUS
+and IRQ_ENABLE as 0, so firmware that enables the idle cause on revision 0x02
+never sees it.
 
 
 Supply
@@ -259,6 +270,34 @@ new masks only for Metal1 to Metal5 and the vias between them, and the chip's
 fill over the outline must be made again on the layers that changed.
 
 
+Release 1.5: metal revision 0x03
+================================
+
+Release 1.5 is a revision of release 1.4's masks in metal alone. It adds the
+idle interrupt (STATUS[8], IRQ_ENABLE[8] and the fifth cause of ``cfg_irq``)
+and sets ID to 0x444D5303. Every cell, its place and every layer below Metal1
+are release 1.4's; the change takes 3 spare flops and 12 spare gates of three
+spare groups next to the register block, and moves revision bit 0's net to its
+``tiehi``. The Rana-DMS specification, section "Metal-only change: idle
+interrupt and revision 0x03 (release 1.5)", gives the cells and nets.
+
+* Layers that differ from release 1.4: Metal1 to Metal5 and Via1 to Via4,
+  inside the register block's area (about 180 by 300 um near the south-west of
+  the logic band). Every other layer, the supply grid on Metal5 and TopMetal1
+  included, the pins and the outline are release 1.4's.
+* A chip that moves from release 1.4 to 1.5 needs new masks for those nine
+  layers only, and its own fill over the block's outline made again on them.
+* The block's pins, pin order, abstract pins and port budgets are unchanged,
+  so the chip's wiring to the block stays as it is. Take the timing models,
+  SPEF, netlist and constraints of release 1.5 (``make signoff`` builds them
+  into ``build/handoff_eco/``), since the block's internal wiring and its
+  register logic changed.
+* Clocks, resets, scan and BIST connect as in release 1.4. Chain 7 (the
+  ``clk_cfg`` chain) is 163 flops long in release 1.5, three more than in
+  release 1.4; the test program's chain length for ``scan_in[7]`` to
+  ``scan_out[7]`` changes with it.
+
+
 Scan
 ====
 
@@ -342,7 +381,9 @@ Hand-off views
 
 ``make handoff`` builds every view from the final layout into
 ``build/handoff/`` and reads each one back before it counts as built. ``make
-signoff`` builds them too. None of the views is kept in the repository.
+signoff`` builds them too, and release 1.5's from its changed layout into
+``build/handoff_eco/``, with the same names and checks. None of the views is
+kept in the repository.
 
 .. list-table:: Hand-off views in ``build/handoff/``
    :header-rows: 1

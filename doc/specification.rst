@@ -1727,3 +1727,178 @@ W1C, a set at a frame end, a commit, a dropped frame and a BIST end, no set from
 beats without a start of frame, a clear and an enable in the cycles around a
 set, a clear during a pixel reset, and one set after each reset and after both
 resets in each release order, in mid-frame.
+
+Taken spares
+------------
+
+The change takes 3 spare flops and 12 spare gates from three groups: the two
+register block groups on ``clk_cfg`` (``spare_cfg_bridge``, ``spare_cfg_regs``)
+and the grid group nearest the read multiplexer and the interrupt flop
+(``spare_pix_grid_c1r0``, 14 um from ``spare_cfg_regs``). A gate has no clock,
+so a ``clk_pix`` group's gates serve the configuration domain as well. The
+table ``eco/spare_use.csv`` names the spare cell of each function. The
+change's stage reads it, and so do the own spare, scan, gating and clock
+checks.
+
+.. list-table:: Functions and the spare cells that take them
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Function
+     - Spare cell
+     - Logic
+   * - ``busy_last``
+     - ``spare_cfg_bridge_flop0``
+     - D = ``busy`` as read (the status synchronizer's bit 3)
+   * - ``idle``
+     - ``spare_cfg_bridge_flop1``
+     - D = ``idle_next``; ``STATUS[8]``
+   * - ``idle_enable``
+     - ``spare_cfg_regs_flop1``
+     - D = ``cfg_wdata[8]``, clocked with IRQ_ENABLE; ``IRQ_ENABLE[8]``
+   * - ``fall``
+     - ``spare_cfg_bridge_nand0``
+     - NAND(``busy_last``, ``configured`` as read)
+   * - ``idle_next``
+     - ``spare_cfg_bridge_o21ai``
+     - o21ai(``busy``, ``fall``, ``idle_hold``): a fall while configured, or
+       the bit held
+   * - ``idle_hold``
+     - ``spare_cfg_regs_o21ai``
+     - o21ai(``clear_access``, ``clear_data``, ``idle``): low while the bit is
+       held and not cleared
+   * - ``clear_access``
+     - ``spare_cfg_regs_nand0``
+     - NAND of the two terms of a finished, not failed STATUS access that the
+       clear of bit 7 uses
+   * - ``clear_data``
+     - ``spare_cfg_regs_nand1``
+     - NAND(``cfg_we``, ``cfg_wdata[8]``)
+   * - ``read_status``
+     - ``spare_pix_grid_c1r0_nand0``
+     - NAND(STATUS decode, ``idle``)
+   * - ``read_enable``
+     - ``spare_pix_grid_c1r0_nand1``
+     - NAND(IRQ_ENABLE decode, ``idle_enable``)
+   * - ``read_select``
+     - ``spare_cfg_regs_a21oi``
+     - a21oi(``read_status``, ``read_enable``, local read select inverted)
+   * - ``read_or``
+     - ``spare_pix_grid_c1r0_nor0``
+     - NOR(old read data bit 8, ``read_select``)
+   * - ``read_bit8``
+     - ``spare_pix_grid_c1r0_inv0``
+     - into ``cfg_rdata[8]``'s flop
+   * - ``irq_term``
+     - ``spare_pix_grid_c1r0_a21oi``
+     - a21oi(``idle``, ``idle_enable``, the old OR of four enabled causes)
+   * - ``irq_next``
+     - ``spare_pix_grid_c1r0_inv1``
+     - into ``cfg_irq``'s flop: the OR of five enabled causes
+
+Synthesis folded the STATUS write decode, ``cfg_we`` and ``cfg_wdata[7]`` of
+bit 7's clear into one four-input NAND, so the clear of bit 8 is built again
+from its two access terms (``clear_access``) and its own data term
+(``clear_data``). The two decodes of the read data come from the AND pairs of
+bit 7's read cone that hold ``bist_end`` and ``irq_enable[3]``, and the local
+read select from the OR that bit 8's read data already uses. The stage finds
+each old net by query, from the named registers, the ports and the gates
+between them, and stops where the layout does not have the structure that it
+expects.
+
+Clocks, resets and chain 7
+--------------------------
+
+All four spare flops on ``clk_cfg`` sit behind one clock gate in release 1.4
+(the bridge's held-data gate). The change moves the three that it takes, in
+metal, to the nets that their functions need:
+
+* ``busy_last`` and ``idle`` must see every edge. The ungated ``clk_cfg``
+  leaves have 8, 7, 7, 8, 8, 8, 2 and 8 sinks in the base; the stage takes,
+  for each flop, the nearest leaf within 100 um that keeps eight sinks or
+  fewer. ``busy_last`` joins ``clknet_leaf_1`` (8.0 um from its nearest sink)
+  and ``idle`` ``clknet_leaf_2`` (33.7 um), 8 sinks each. Neither needs the
+  net one level up.
+* ``idle_enable`` must be written exactly when IRQ_ENABLE is, so it joins the
+  leaf of the IRQ_ENABLE gate, ``clknet_leaf_0__00600_``, with 5 sinks.
+
+No clock gate or clock buffer is added, and the tree's cells and places stay as
+they were. The held-data gate keeps its other sinks, and the one spare flop of
+``clk_cfg`` that is left (``spare_cfg_regs_flop0``) stays on its gated net. Two
+of the 6,166 planned flops are now ungated, so 6,003 are gated (97.4%).
+
+Each flop's reset pin joins the nearest net of the configuration reset's buffer
+tree with fewer than eight loads, and its scan enable the nearest net of the
+scan enable tree with the same polarity and room, since the fanout limit of 8
+binds every net. Each flop joins chain 7 between two flops of its own leaf, so
+the chain keeps its clock and every functional flop stays on a chain:
+``u_status_sync.stable[4]`` to ``busy_last`` to ``stable[3]``,
+``stable[0]`` to ``idle`` to ``meta[3]``, and ``irq_enable[3]`` to
+``idle_enable`` to ``irq_enable[0]``. Chain 7 grows from 160 to 163 flops, and
+the scan shift check shifts it at that length.
+
+Revision 0x03
+-------------
+
+Bit 0's net, ``u_cfg_regs.u_revision.revision[0]``, moves from ``u_bit0_lo``
+to ``u_bit0_hi``, and ``u_bit0_lo`` takes the open net that ``u_bit0_hi`` left,
+so the unused cell of every pair keeps its output on a net of its own. ID
+reads 0x444D5303.
+
+Routing
+-------
+
+The change is made on release 1.4's final database in three stages
+(``flow/metal.mk``):
+
+1. ``make eco-change`` (``flow/metal_change.tcl``) makes the connections
+   and takes out the wires of every net whose connections change: 43 nets,
+   15 of them new, the rest old nets that gain or lose a pin, among them the
+   three spare groups' tie nets, two clock leaves, the IRQ_ENABLE leaf and the
+   held-data gate's leaf.
+2. ``make eco-route`` (``flow/metal_route_def.py hold``,
+   ``flow/metal_route.tcl``) writes a copy of the DEF in which every other
+   net, 40,059 of them, is special wiring with the same shapes (755,080
+   rectangles and vias), reads the copy from its DEF and routes the touched
+   nets globally and in detail on Metal2 to Metal5, with Metal1 for pin
+   access. The router cannot move a held net, so neighbours and clock trunks
+   keep their wires (design review, EC-5).
+3. ``make eco-final`` (``flow/metal_route_def.py splice``,
+   ``flow/metal_final.tcl``) copies the touched nets' new wires into the
+   changed DEF, checks that every other net's text and everything outside the
+   nets equal the base's, and writes the database, netlist and GDS.
+
+A net rerouted for another cause, such as a pin without access, would be
+listed with its cause in ``eco/rerouted_nets.csv``; none was. The router
+warned that one pin of a touched net, ``_26494_/A1`` on ``_00879_``, was walled
+in by held wires, and reached it through the base's own Via1 place.
+
+Hold repair and antenna repair had nothing to do: the whole block's hold slack
+is as in the base, and the route has no antenna violation. A hold miss would
+have taken delay from the groups' spare buffers or inverter pairs, and an
+antenna miss a hop to a higher layer, since no cell can be added.
+
+What changed and what did not
+-----------------------------
+
+* Changed: connections of 43 nets, and their wires and vias on Metal1 to
+  Metal5 and Via1 to Via4.
+* Not changed: every cell, its master, place and orientation; the filler
+  cells; every layer below Metal1; the wires of 40,059 nets; the supply
+  grid; the pins, their order and the outline; the clock tree's cells and
+  places. The sign-off command's frozen check compares the final layout with
+  release 1.4's final DEF and finds none of these changed, with only the three
+  moved clock sinks excepted.
+* Not made: no cell was added, removed, moved or resized, and no hold or
+  antenna repair was needed.
+
+A further change
+----------------
+
+A later metal change starts from release 1.5's final layout, or from release
+1.4's with both changes in one table. It adds rows to a table of taken
+spares, writes its connections as a stage like ``flow/metal_change.tcl``, and
+routes with every untouched net held. The spare check prints the cells left in
+each group. After release 1.5 the register block's groups hold one ``clk_cfg``
+flop (``spare_cfg_regs_flop0``), and the configuration domain's ungated leaves
+near them are full, so a further flop there would take the net one level up.
