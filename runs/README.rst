@@ -4,7 +4,9 @@ Runs
 
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, written
-by ``signoff run signoff/rana_dms.toml --record``. Slack is the
+by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``) and, from
+release 1.5, ``signoff run signoff/rana_dms_eco.toml --record`` (rows
+``rana_dms_eco``, the metal-only change). Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
 corner for hold, in ns. Area is standard-cell area without fill, in um2.
 
@@ -281,5 +283,13 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - +0.065
      - 0
+     - 0
+     - 699,827
+   * - 026, release 1.5's metal-only change on release 1.4's final layout: trial to detailed route, extraction and sign-off but power, IR and the bench's checks of the layout
+     - GDS of the change, 22 sign-off checks, own checks with the change's table, hand-off views
+     - +0.218
+     - 0
+     - +0.065
+     - 0 (43 nets routed)
      - 0
      - 699,827
