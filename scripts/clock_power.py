@@ -3,6 +3,7 @@
 import argparse
 import collections
 import csv
+import hashlib
 import json
 import os
 import re
@@ -145,6 +146,7 @@ def main():
     parser.add_argument("--tree", required=True, help="folder of the layout script's clock_tree.tsv and clock_tree.txt")
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", required=True, help="final DEF of the layout that the sign-off run judged")
     parser.add_argument("--limit-mw", type=float, help="bound on the sign-off clock figure at full load, in mW")
     args = parser.parse_args()
 
@@ -163,7 +165,12 @@ def main():
     if "clock_power_mw" not in figures:
         raise TableError(f"{report_path} gives no clock_power_mw")
     signoff_clock = float(figures["clock_power_mw"])
-    layout_digest = next((value for key, value in report.get("inputs", {}).items() if key.endswith(".def")), "")
+    # The final DEF that the table is written for, which the sign-off run must have read. A run of a metal
+    # change reads two DEFs, its own and the base's (its frozen start), so the DEF is named, not guessed.
+    with open(args.layout, "rb") as stream:
+        layout_digest = hashlib.sha256(stream.read()).hexdigest()
+    if layout_digest not in report.get("inputs", {}).values():
+        raise TableError(f"the sign-off run in {args.signoff} did not read {args.layout}")
 
     power = read_power(os.path.join(args.signoff, "power", "instances.tsv"), {row["instance"] for row in rows})
     clocks = {row["clock"] for row in rows}

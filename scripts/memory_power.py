@@ -1,6 +1,7 @@
 # Memory power table at three corners
 
 import argparse
+import hashlib
 import json
 import os
 import sys
@@ -62,6 +63,7 @@ def main():
                         help="slow, typical and fast corner, each as its name and the cells' corner")
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", required=True, help="final DEF of the layout that the sign-off run judged")
     args = parser.parse_args()
 
     report_path = os.path.join(args.signoff, "report.json")
@@ -72,7 +74,12 @@ def main():
     if "macro_power_mw" not in report.get("figures", {}):
         raise TableError(f"{report_path} gives no macro_power_mw")
     signoff_memories = float(report["figures"]["macro_power_mw"])
-    layout_digest = next((value for key, value in report.get("inputs", {}).items() if key.endswith(".def")), "")
+    # The final DEF that the table is written for, which the sign-off run must have read. A run of a metal
+    # change reads two DEFs, its own and the base's (its frozen start), so the DEF is named, not guessed.
+    with open(args.layout, "rb") as stream:
+        layout_digest = hashlib.sha256(stream.read()).hexdigest()
+    if layout_digest not in report.get("inputs", {}).values():
+        raise TableError(f"the sign-off run in {args.signoff} did not read {args.layout}")
 
     corners = []
     for item in args.corners:

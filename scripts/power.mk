@@ -21,7 +21,7 @@ clock-power:
 	rm -f $(POWER_OUT)/clock_tree.tsv $(POWER_OUT)/clock_tree.txt
 	CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(POWER_OPENROAD) scripts/clock_power.tcl \
 	  2>&1 | tee $(POWER_OUT)/clock_tree.log
-	ECO_TABLE=$(ECO_TABLE) python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(CLOCK_POWER_TABLE) \
+	ECO_TABLE=$(ECO_TABLE) python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --layout $(OWN_DEF) --out $(CLOCK_POWER_TABLE) \
 	  --limit-mw $(CLOCK_POWER_LIMIT_MW) 2>&1 | tee -a $(POWER_OUT)/clock_tree.log
 
 # Memory power at the slow, typical and fast corners
@@ -37,6 +37,6 @@ memory-power:
 	    PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 	    $(POWER_OPENROAD) scripts/memory_power.tcl 2>&1 | tee $(POWER_OUT)/memory_power_$$name.log; \
 	done
-	python3 scripts/memory_power.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) --out $(MEMORY_POWER_TABLE) \
+	python3 scripts/memory_power.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) --layout $(OWN_DEF) --out $(MEMORY_POWER_TABLE) \
 	  --corners $(foreach entry,$(MEMORY_CORNERS),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry)))) \
 	  2>&1 | tee $(POWER_OUT)/memory_power.log
