@@ -504,9 +504,11 @@ def generate(args):
     chains = []
     chained = set()
     known = {}
+    # Spare flops that a metal change takes are functional flops on their chain
+    taken = set(name for name in layout["scan_flops"] if name.startswith("spare_"))
     for index in range(scan_check.CHAINS):
         try:
-            flops, inverted = scan_check.trace_chain(index, instances, drivers, ports)
+            flops, inverted = scan_check.trace_chain(index, instances, drivers, ports, taken)
             clock_ports = sorted({str(scan_check.clock_source(scan_check.pin_net(name, instances[name][1], "CLK"),
                                                               instances, drivers, ports, known)[0])
                                   for name in flops})
