@@ -26,7 +26,10 @@ script gives 31,301 cells for the copy (release 1.4: 31,271), in 5 s.
 lock,design,bench,coverage,mutants`` on the copy: lock 2 of 2, design 14 of
 14, bench 16 of 16 (12 runs in 36 s with the build), coverage 717 of 717
 lines and 273 of 273 branches, mutants 28 of 30 and 19 of 20 in control
-logic. The survivors are those of run 010. The bench's patch fails on
+logic. The survivors are those of run 010. A run of the same checks from
+another folder, with a copy laid out like the project, drew another sample and
+caught 27 of 30: a fourth survivor, ``u_mbist.address`` without its reset, is
+one that run 010 set aside by rule. The bench's patch fails on
 release 1.4's RTL (ID and the idle bit) and on 12 mutants of the patched RTL,
 each in the runs that test it (no ``configured`` qualifier: ``resets`` and
 ``irq``; clear winning over set: ``irq``; enable left out of the OR: ``irq``,

@@ -293,3 +293,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0 (43 nets routed)
      - 0
      - 699,827
+   * - 027, release 1.5 run from a clean checkout (``25e62a7``): release 1.4's layout rebuilt byte for byte and the metal-only change on it, both SIGNOFF PASS in the record run and under the release bars
+     - GDS of both, whole sign-off of both with record and release bars, own checks (clock power over its bound in both), hand-off views of both
+     - +0.218
+     - 0
+     - +0.065
+     - 0 (43 nets routed)
+     - 0
+     - 699,827

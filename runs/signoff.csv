@@ -18,3 +18,22 @@ rana_dms,setup_slack_ns,0.218477
 rana_dms,synth_cells,31271
 rana_dms,timed_endpoints,37849
 rana_dms,wire_length_um,3.40657e+06
+rana_dms_eco,bench_blanking_end_ns,192765
+rana_dms_eco,bench_blanking_start_ns,38517.7
+rana_dms_eco,bench_full_load_end_ns,265212
+rana_dms_eco,bench_full_load_start_ns,12566.1
+rana_dms_eco,bench_latency_beyond_four_lines,11
+rana_dms_eco,bench_mpixel_per_s,260
+rana_dms_eco,cell_area_um2,699827
+rana_dms_eco,core_area_um2,3.71698e+06
+rana_dms_eco,die_area_um2,3.87416e+06
+rana_dms_eco,excepted_endpoints,630
+rana_dms_eco,exceptions,14
+rana_dms_eco,hold_slack_ns,0.06468
+rana_dms_eco,max_delays_ns,7.692
+rana_dms_eco,period_ns,7.692
+rana_dms_eco,power_mw,77.0639
+rana_dms_eco,setup_slack_ns,0.218476
+rana_dms_eco,synth_cells,31301
+rana_dms_eco,timed_endpoints,37873
+rana_dms_eco,wire_length_um,3.40765e+06
