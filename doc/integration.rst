@@ -244,14 +244,16 @@ each:
 * 4 at the middles of the flops of the register file, of each half of the
   register bridge and of the BIST, two of them on ``clk_cfg``.
 
-Every spare input is tied low by its group's tie cell, and every spare output
-is open. The spare gates therefore draw only leakage. The 88 spare flops are
-held in reset, but they are sinks of the clock trees, so they also draw clock
-power: at full load the switching into their clock pins is 0.026 mW of the
-clock figure and their own internal power 0.249 mW, counted with the registers
-(run 025, ``make clock-power``). The power and clock figures of these notes
-are measured on the layout that carries them. The
-spare flops are on no scan chain. The Rana-DMS specification, section "ECO
+In release 1.4 every spare input is tied low by its group's tie cell, and
+every spare output is open. The spare gates therefore draw only leakage. The
+88 spare flops are held in reset, but they are sinks of the clock trees, so
+they also draw clock power: at full load the switching into their clock pins
+is 0.026 mW of the clock figure and their own internal power 0.249 mW, counted
+with the registers (run 025, ``make clock-power``). Release 1.5 takes 15 of
+the cells (section `Release 1.5: metal revision 0x03`_); its 85 unused spare
+flops take the same 0.026 mW and 0.249 mW (run 027). The power and clock
+figures of these notes are measured on release 1.5's layout. The unused spare
+flops are on no scan chain. The Rana-DMS specification, section "ECO
 readiness (release 1.4)", gives the groups and their places in full.
 
 ID's revision byte comes from eight pairs of tie cells, a ``tiehi`` and a
@@ -282,8 +284,8 @@ spare groups next to the register block, and moves revision bit 0's net to its
 interrupt and revision 0x03 (release 1.5)", gives the cells and nets.
 
 * Layers that differ from release 1.4: Metal1 to Metal5 and Via1 to Via4,
-  inside the register block's area (about 180 by 300 um near the south-west of
-  the logic band). Every other layer, the supply grid on Metal5 and TopMetal1
+  inside the register block's area: every changed wire lies within x 437.7 to
+  598.6 um and y 25.6 to 303.9 um of the block (run 027). Every other layer, the supply grid on Metal5 and TopMetal1
   included, the pins and the outline are release 1.4's.
 * A chip that moves from release 1.4 to 1.5 needs new masks for those nine
   layers only, and its own fill over the block's outline made again on them.

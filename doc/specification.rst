@@ -1892,6 +1892,66 @@ What changed and what did not
 * Not made: no cell was added, removed, moved or resized, and no hold or
   antenna repair was needed.
 
+Sign-off of the change
+----------------------
+
+The change has its own sign-off configuration, ``signoff/rana_dms_eco.toml``.
+It includes the locked limits, so every target of release 1.4 holds for it at
+7.692 ns, and takes the patched copy's design description, its synthesized
+netlist as the reference of equivalence, and the changed layout. Its
+``[frozen]`` table starts from release 1.4's final DEF and keeps the ports,
+the base layers (every cell, its place and the fill), the clock tree, the
+pins, the pin order, the outline, and the wires and vias of the supply layers
+above Metal5; it excepts only the three moved clock sinks. Its own goals hold
+the cells added, removed, moved and resized at 0. ``make signoff`` signs off
+release 1.4's layout and the change, each with its own checks, and CI runs the
+lock, design, bench, coverage and mutant checks of both, the change's layout,
+its equivalence and its comparison with the base.
+
+The release run (run 027) measured on the changed layout, against release 1.4:
+
+.. list-table:: Release 1.5 against release 1.4, run 027
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup, functional modes, slow corner
+     - +0.218 ns
+     - +0.218 ns
+   * - Setup, scan shift, slow corner
+     - +3.758 ns
+     - +3.511 ns
+   * - Hold, every mode, fast corner
+     - +0.065 ns
+     - +0.065 ns
+   * - ``clk_cfg`` skew over every sink
+     - 0.038 ns
+     - 0.040 ns
+   * - Clock power, full load
+     - 11.210 mW
+     - 11.212 mW
+   * - Gated flops
+     - 6,005 of 6,166
+     - 6,003 of 6,166
+   * - Chain 7
+     - 160 flops
+     - 163 flops
+   * - Cells added, removed, moved, resized
+     - (the base)
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - (the base)
+     - 42 (43 touched)
+
+The scan shift's setup moved because the clear of the idle bit loads a gate
+on the crossing path from the bridge's ``response_error`` to
+``cfg_rdata[19]``, which a pixel period bounds. Every other target of release
+1.4 holds with the same figures: skew, insertion, slew, IR drop, utilization,
+hold buffers, throughput and latency, DRC, LVS and antennas. The clock power
+bound of 11.0 mW stays missed and listed.
+
 A further change
 ----------------
 
