@@ -10,9 +10,64 @@ in IHP SG13G2, specified at 118 MHz and built since release 1.3 as a 130 MHz
 speed grade, with eight 512x64 line memories, two 256x32 map memories and about
 32,000 standard cells, and a register port with a memory BIST on its own
 50 MHz clock. From release 1.4 the layout carries spare cells and revision
-cells, so that a later functional change can be made in metal alone.
+cells, and release 1.5 uses them: an idle interrupt and revision 0x03, made in
+metal alone on release 1.4's layout.
 
 ![Layout of rana_dms](doc/layout.png)
+
+## Release 1.5: the idle interrupt, in metal alone on release 1.4
+
+Release 1.5 is release 1.4's layout with a change of function made in metal
+alone (the specification, section "Metal-only change: idle interrupt and
+revision 0x03 (release 1.5)"): every cell, its place and every layer below
+Metal1 are release 1.4's, and only wiring and vias change.
+
+* Function, revision 0x03 (the interface document): `STATUS.idle` (bit 8,
+  W1C) is set one `clk_cfg` cycle after `STATUS.busy`, as read, falls while
+  `STATUS.configured` reads 1; `IRQ_ENABLE[8]` makes it a fifth cause of
+  `cfg_irq`; ID reads 0x444D5303. It is set once after each reset and
+  power-up, and at every frame end whose next frame starts at least
+  2 * width + 23 clocks after its last beat; none is reported at the minimum
+  vertical blanking.
+* The frozen design: `rtl/`, `model/`, `tb/`, `design.json` and release 1.4's
+  flow are not edited, and make still builds release 1.4's layout from them.
+  The change is four patches in `eco/`, which make applies to a copy under
+  the build folder (`make eco-source`); the unchanged synthesis script
+  synthesizes the copy, and that netlist is the reference for equivalence.
+  The bench's patch was written from the specification apart from the RTL
+  patch and the layout stage.
+* The layout: `make eco-final` connects 3 spare flops and 12 spare gates of
+  three groups next to the register block, named in `eco/spare_use.csv`, on
+  release 1.4's final database (`flow/metal_change.tcl`), moves revision
+  bit 0's net to its tiehi, and routes the 43 touched nets with every other
+  net held as special wiring (`flow/metal_route.tcl`). Two flops move their
+  clock pins to ungated `clk_cfg` leaves with room (8 sinks each), the enable
+  to the IRQ_ENABLE gate's leaf, and all three join chain 7. No cell is added,
+  removed, moved or resized, and no clock gate or buffer is added.
+* Sign-off: `signoff/rana_dms_eco.toml` includes the locked limits, takes the
+  patched copy and the changed layout, and keeps with `[frozen]` the ports,
+  base layers, clock tree, pins, pin order, outline and the supply layers of
+  release 1.4's final DEF. The spare, scan, gating and clock checks take the
+  change's table (`ECO_TABLE`). `make signoff` signs off both releases.
+
+Release 1.5 is the current release, built from commit `25e62a7` (run 027,
+trial run 026). From a clean checkout of `25e62a7` with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` built release 1.4's layout
+again byte for byte (final DEF and netlist equal to run 025's) and the change
+on it, and ended both sign-off runs in **SIGNOFF PASS** (29 and 30 checks);
+`signoff run --release` of both configurations on the same build ended in
+**SIGNOFF PASS** (30 and 31 checks, the record check included). Every own
+check passed on both layouts but the grade's clock power bound: 11.2115 mW
+for release 1.5 and 11.2104 mW for release 1.4 against 11.0 mW, so `make
+signoff` ends with an error on that check alone. The hand-off views of
+release 1.5 were built from its layout and read back; its LEF pins equal
+release 1.4's. By the project's rule the design counts as signed off only
+when every own check passes too, so release 1.5, like releases 1.3 and 1.4,
+is not signed off in full: it is handed over with the clock power bound
+missed and listed. Later commits change only records, documents and the
+header of the power tables (run 027).
+
+![Release 1.5's changed area: new wires by layer, removed ones dim red](runs/release_1_5_change.png)
 
 ## Release 1.4: an ECO-ready base of the 130 MHz grade
 
@@ -43,7 +98,7 @@ legalizer drifted onto the channels' bus tracks and the route came out one
 track short in one gcell, so the groups are now set and held before the logic
 is legalized.
 
-Release 1.4 is the current release, built from commit `c7e4f07` (run 025).
+Release 1.4 was built from commit `c7e4f07` (run 025).
 From a clean checkout of `c7e4f07` with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` ended the whole `signoff run` in **SIGNOFF
 PASS** (29 checks), and `signoff run signoff/rana_dms.toml --release` on the
@@ -55,8 +110,9 @@ built from this run and read back; the LEF's pins equal release 1.3's but for
 their antenna figures. By the project's rule the design counts as signed off
 only when every own check passes too, so release 1.4, like release 1.3, is not
 signed off in full: it is handed over with the clock power bound missed and
-listed. Later commits change only records, documents and the generator of the
-integration figures, which takes the scan check's new netlist reader (run 025).
+listed. The commits after it up to release 1.5 changed only records, documents
+and the generator of the integration figures; release 1.5's build gives
+release 1.4's layout byte for byte (run 027).
 
 | Release | Commit | What changed | Figures that moved |
 |---|---|---|---|
@@ -65,18 +121,22 @@ integration figures, which takes the scan check's new netlist reader (run 025).
 | 1.2 | `bc0b0bd` | Interrupt `cfg_irq`, IRQ_ENABLE at 0x007, `STATUS.bist_end`, ID revision 0x02, as a functional ECO on release 1.1's routed layout (runs 016 and 017) | utilization 53.46 to 53.48%; clock power 9.893 to 9.897 mW; scan-shift setup +4.405 to +4.303 ns; clk_cfg skew 0.127 to 0.137 ns; every other sign-off figure as in 1.1 |
 | 1.3 (clock power bound missed) | `34b4ec0` (layout of `91a717b`) | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021); testbench at any pixel clock period (run 022); release run (run 023), clock power bound of 11.0 mW missed | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; bench throughput figure 236.0 to 260.0 Mpixel/s |
 | 1.4 (clock power bound missed) | `c7e4f07` | 44 spare groups and the revision cells, a new base layout of the 130 MHz grade with the same function, pins and outline (trial run 024, release run 025) | setup +0.231 to +0.218 ns; scan-shift setup +3.960 to +3.758 ns; hold +0.064 to +0.065 ns; utilization 53.60 to 53.80%; hold buffers 840 to 866; clock power 11.318 to 11.210 mW; power 77.23 to 77.06 mW; IR drop 1.25 to 1.10%; skew over every sink 0.465 to 0.508 ns; synthesized cells 32,496 to 31,271 |
+| 1.5 (clock power bound missed) | `25e62a7` | Idle interrupt (STATUS[8], IRQ_ENABLE[8]) and ID revision 0x03, in metal alone on release 1.4's layout with 3 spare flops and 12 spare gates (trial run 026, release run 027) | scan-shift setup +3.758 to +3.511 ns; clock power 11.2104 to 11.2115 mW; power 77.058 to 77.064 mW; registers 6,078 to 6,081; chain 7 160 to 163 flops; gated 6,005 to 6,003 of 6,166; 43 nets rerouted on Metal1 to Metal5; every other sign-off figure as in 1.4 |
 
 Each release builds from its commit. Clone the project into a new folder,
-check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0` or `c7e4f07`, make
-`build/` an empty folder (or a link to one), and run `make signoff
+check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07` or `25e62a7`,
+make `build/` an empty folder (or a link to one), and run `make signoff
 SIGNOFF_FLAGS=--record` there, then `signoff run signoff/rana_dms.toml
 --release` on the same build; runs 013, 015, 017, 023 and 025 give their
-figures. Release 1.2's build rebuilds release 1.1's layout from its commit by
-itself. Releases 1.3 and 1.4 share the reference model and the testbench
-(run 022), and the lock check compares a checkout with those locked files, so
-1.3 and 1.4 pass it; in a checkout of 1.0, 1.1 or 1.2 it fails on the
-testbench (and on the model for 1.0 and 1.1), and those releases were not
-built again for 1.4.
+figures. Releases 1.4 and 1.5 build from the same checkout, `25e62a7` or
+later: `make signoff` builds and signs off both, and `signoff run
+signoff/rana_dms_eco.toml --release` judges 1.5 on the same build (run 027).
+Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
+Releases 1.3 to 1.5 share the reference model and the testbench (run 022;
+release 1.5's patches apply to copies), and the lock check compares a
+checkout with those locked files, so they pass it; in a checkout of 1.0, 1.1
+or 1.2 it fails on the testbench (and on the model for 1.0 and 1.1), and those
+releases were not built again.
 
 ## Release 1.3: the 130 MHz speed grade
 
@@ -95,59 +155,89 @@ release bars, with the clock power bound of 11.0 mW missed at 11.318 mW.
 
 ## Targets and results
 
-Figures from run 025, the release run: a clean checkout of commit `c7e4f07`
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record THREADS=8`
-and then `signoff run --release` on the same build. The clock power attempts
-of release 1.3 are run 020. The memories' power comes from the kit's Liberty
-and is an estimate. The specification's pixel clock is 118 MHz; release 1.4
-is judged at the speed grade's 130 MHz.
+Figures of release 1.5 from run 027, the release run: a clean checkout of
+commit `25e62a7` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` and then `signoff run --release` of both
+configurations on the same build. Where release 1.4's figure differs it is
+given beside it (run 025, and the same again in run 027). The clock power
+attempts of release 1.3 are run 020. The memories' power comes from the kit's
+Liberty and is an estimate. The specification's pixel clock is 118 MHz;
+releases 1.3 to 1.5 are judged at the speed grade's 130 MHz.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.218 ns (full and binned), +3.758 ns (scan shift); hold +0.065 ns (fast, every mode), target at least +0.05 ns | sign-off slack at 7.692 ns |
+| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.218 ns (full and binned), +3.511 ns (scan shift; 1.4: +3.758 ns, a crossing path through a gate that the change's clear loads); hold +0.065 ns (fast, every mode), target at least +0.05 ns | sign-off slack at 7.692 ns |
 | Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 260.0 Mpixel/s as the bench prints it at 7.692 ns, 2.000 pixels per clock | own throughput check on the bench's workload figure at design.json's clock |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench at 7.692 ns |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.277 ns `clk_pix`, 0.880 ns `clk_cfg`, every mode | own clock check |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.508 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.278 ns); 0.038 ns `clk_cfg` over 164 sinks | own clock check, sign-off |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.277 ns `clk_pix`, 0.881 ns `clk_cfg` (1.4: 0.880 ns), every mode | own clock check |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.508 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.278 ns); 0.040 ns `clk_cfg` over 164 sinks (1.4: 0.038 ns), the three taken flops included | own clock check, sign-off |
 | Clock slew at the registers | 150 ps at typical | 136 ps | sign-off clocks |
-| Clock power at full load (typical) | 11.0 mW for the grade | **11.210 mW, over** (open); the spare flops' clock pins take 0.026 mW of it | `make clock-power` |
-| Utilization | 53%; at most 54% | 53.80% (own bound 52% to 54%; release 1.3: 53.60%, the spares add 0.281 point) | own check, sign-off placement |
+| Clock power at full load (typical) | 11.0 mW for the grade | **11.212 mW, over** (open; 1.4: 11.210 mW); the 85 unused spare flops' clock pins take 0.026 mW of it | `make clock-power` |
+| Utilization | 53%; at most 54%; release 1.5 as release 1.4 | 53.80%, the cells of release 1.4 (own bound 52% to 54%; release 1.3: 53.60%, the spares add 0.281 point) | own check, sign-off placement |
 | Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30, as in release 1.2 | sign-off goals; floorplan check in CI |
-| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from the final layout; LEF pins as in release 1.3 | hand-off |
-| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.10% (13.2 mV) at 130 MHz | sign-off ir |
+| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from both final layouts; release 1.5's LEF pins as release 1.4's, antenna figures included | hand-off, sign-off frozen |
+| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.10% (13.2 mV) at 130 MHz, both releases | sign-off ir |
 | Supply strap and via current | DC limits of the kit | worst 63.8% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
 | Blanking standard-cell power | at most 15% of full load | 3.6% | own power check |
 | Binned standard-cell power | at most 35% of full load | 30.8% | own power check |
-| Flops behind clock gates | at least 90% | 97.4% (6,005 of 6,166, the 88 spare flops included; 97.35% without them) | own gating check |
-| Spare groups | 44 groups of 14 cells, inputs tied, outputs open, flops on gated nets of their domain and off the chains, every logic cell within 300 um | 44 groups, 616 cells; largest distance 298.4 um | own spare check; CI floorplan check on the placed layout |
-| Revision cells | ID[7:0] from eight tie pairs in one row, giving 0x02 | one row of 16, 0x02; ID reads 0x444D5302 in the bench and on the final netlist | own spare check, bench, own X check |
+| Flops behind clock gates | at least 90% | 97.4% (6,003 of 6,166: the two flops moved to ungated leaves counted so, the 85 unused spare flops gated; 1.4: 6,005) | own gating check with the change's table |
+| Spare groups | 44 groups of 14 cells; unused ones tied, open, on gated nets of their domain and off the chains; taken ones as the change's table says; every logic cell within 300 um | 44 groups, 616 cells, 15 taken (3 flops, 12 gates) from 3 groups; largest distance 298.4 um; the cells left of each kind printed | own spare check with the change's table; CI |
+| Revision cells | ID[7:0] from eight tie pairs in one row; 0x03 for release 1.5 | one row of 16, 0x03 (1.4: 0x02); ID reads 0x444D5303 in the bench, the X check and on the final netlist | own spare check, bench, own X check |
+| Metal-only change | no cell added, removed, moved or resized; only touched nets rerouted; nothing below Metal1 changed | cells 0 / 0 / 0 / 0; 43 nets touched, 42 rerouted, none other; Metal1 to Metal5 and Via1 to Via4 changed, the supply layers, pins, outline, clock tree and every cell unchanged | sign-off frozen and goals; own layout comparison (`make eco-layout-check`) |
 | SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in every run that passes | testbench |
-| Size | about 30,000 cells | 31,271 synthesized at 7.692 ns, 30,370 logic cells | synthesis, sign-off size |
+| Size | about 30,000 cells | 31,271 synthesized at 7.692 ns, 30,370 logic cells (release 1.5's patched copy: 31,301 and 30,275; its layout holds release 1.4's cells) | synthesis, sign-off size |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, no TopMetal2 | sign-off routing, own TopMetal2 check |
-| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 160 on `clk_cfg`), every functional flop on its chain's clock, no spare on a chain | own scan check |
+| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 163 on `clk_cfg`, 160 in 1.4), every functional flop on its chain's clock, the three taken flops on chain 7, no unused spare on a chain | own scan check |
 | Memory BIST on the final netlist | passes | passes, done after 5,278 clocks of the check's count | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
-| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24); lines 100%, branches 100%; mutants 28 of 30 and 19 of 20 in control logic | sign-off |
-| Full-load power (typical) | none | 77.1 mW at 130 MHz, of which memories 13.3 mW (estimate) and clock 11.2 mW | sign-off power |
-| Hold buffers, clock stage and ECO | at most 1,000 | 866 (812 clock stage, 54 ECO) | flow logs |
+| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24), with the patched bench and model for release 1.5; lines 100% (717 of 717; 1.4: 707), branches 100% (273 of 273; 1.4: 268); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
+| Equivalence | the final netlist equals the RTL | release 1.5's against the patched copy's synthesis and RTL (sign-off equiv and rtl, own eqcheck); release 1.4's against its RTL | sign-off, `make eco-equiv` |
+| Full-load power (typical) | none | 77.1 mW at 130 MHz (77.064 against 77.058 mW in 1.4), of which memories 13.3 mW (estimate) and clock 11.2 mW | sign-off power |
+| Hold buffers, clock stage and ECO | at most 1,000; release 1.5 as release 1.4 | 866 (812 clock stage, 54 ECO); the metal change adds none | flow logs, sign-off frozen |
 
 ### Closed and open
 
-Closed: the release run of commit `c7e4f07` ends in SIGNOFF PASS under the
-release bars with the lock passing (run 025). The base layout carries the 44
-spare groups and the revision cells, and the own spare check passes on it.
-Every own check passes but the clock power bound, timing closes at 7.692 ns in
-every mode with the targets' margins, the pins keep release 1.2's places and
-order, and the hand-off views are built from the release run and read back.
-Release 1.3's commit `34b4ec0` still builds its layout byte for byte (run 025).
+Closed: the release runs of commit `25e62a7` end in SIGNOFF PASS under the
+release bars for release 1.4's layout and for release 1.5's change on it, with
+the lock passing (run 027). The change is made in metal alone: the frozen
+check finds no cell, place, base layer, clock tree cell, pin or supply layer
+changed, and the own layout comparison finds only the touched nets rerouted.
+Every own check passes on both layouts but the clock power bound, timing
+closes at 7.692 ns in every mode with the targets' margins, the pins keep
+release 1.2's places and order, the hand-off views of both are built and read
+back, and release 1.4's layout is rebuilt byte for byte from the frozen
+design. The bench's new runs, the X check and the final netlist read ID
+0x444D5303, and the bench fails on release 1.4's RTL and on 12 mutants of the
+change.
 
 Open, each recorded with its figure:
 
-* Clock power is 11.210 mW against the grade's bound of 11.0 mW
-  (`clock_power_mw` in `signoff/pending`); release 1.3's was 11.318 mW. Four
-  kinds of attempt on release 1.3 missed the bound or broke the setup and
-  hold targets (run 020). The release is handed over with this bound missed,
-  and `make signoff` fails on it alone (run 025).
+* Clock power is 11.2115 mW for release 1.5 and 11.2104 mW for release 1.4
+  against the grade's bound of 11.0 mW (`clock_power_mw` in
+  `signoff/pending`); release 1.3's was 11.318 mW. Four kinds of attempt on
+  release 1.3 missed the bound or broke the setup and hold targets (run 020);
+  no new attempt was made. The releases are handed over with this bound
+  missed, and `make signoff` fails on it alone (run 027).
+* The scan shift's worst setup fell from +3.758 to +3.511 ns in release 1.5:
+  the clear of the idle bit loads a gate on the crossing path from the
+  bridge's `response_error` to `cfg_rdata[19]` (run 026). It keeps 3.4 ns over
+  its target.
+* The interface document says that a `clk_cfg` edge one pixel period or more
+  after `busy` falls samples the fall; that rests on the crossing's maximum
+  delay of one pixel period, which sign-off times, and the `borders` run is
+  the only one that catches a set one cycle late (run 026).
+* The bench's older runs check the idle bit loosely: the model leaves it open
+  after anything that may end in an idle spell until a STATUS read settles
+  it, and some windows are the bench's own allowances (40 `clk_pix` clocks
+  after a drop, 12 `clk_cfg` cycles after an APPLY's acknowledge, 12 `clk_pix`
+  clocks after a BIST end), since the interface document gives no figure.
+* Verilator once compiled an early form of the change's bench wrongly (ID
+  read 0x444D5306 where the four-state simulator read 0x03): a variable of the
+  bench shared storage with a tie cell's output. The bench was reshaped and
+  five runs check ID, but a like fault elsewhere could go unseen.
+* After release 1.5 the register block's groups hold one `clk_cfg` spare flop,
+  and the ungated `clk_cfg` leaves near them are full, so a further flop there
+  would take the net one level up.
 * The largest distance from a logic cell to a spare group is 298.4 um against
   300 um: a map memory's tie cell at the west end of the map memories'
   channel, which the plan's grid reaches only from beside the memories. No
@@ -159,8 +249,6 @@ Open, each recorded with its figure:
   (grid groups at column 4, row 0 and column 5, rows 1 and 2) hang on lane
   1's cluster gate, which `func_binned` holds closed; the spare check prints
   the gate of each.
-* The metal-only change that the spares serve (release 1.5) was not made, so
-  its routing method, with every other net held as fixed wiring, has not run.
 * Utilization is 53.80%, 0.20 point over release 1.3's: the spares take
   0.281 point and the revision cells 0.003, and the rest of the cells take
   3,337 um2 less, since synthesis with the revision module kept gives
@@ -174,7 +262,7 @@ Open, each recorded with its figure:
   occurs is searched (run 022).
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
-  `rsp_valid` equal to `ack_seen`.
+  `rsp_valid` equal to `ack_seen`; the change's bench leaves the same three.
 * The hold slack at the fast corner is +0.065 ns, since the ECO pads to its
   target (65 ps aimed, 50 ps required); the read data paths hold the setup
   margin to +0.218 ns, as the memories' 6.5 ns of access leave about 0.25 ns
@@ -186,8 +274,10 @@ Open, each recorded with its figure:
 
 ## Hand-off
 
-`make handoff` builds the views into `build/handoff/` from the final layout,
-and `make signoff` builds them too. None is committed.
+`make handoff` builds the views into `build/handoff/` from release 1.4's
+final layout, and `make signoff` builds them too, with release 1.5's views
+from its changed layout in `build/handoff_eco/` under the same names. Hand
+over release 1.5's. None is committed.
 
 | View | File |
 |---|---|
@@ -218,7 +308,8 @@ grid must provide, scan, the BIST and the power figures.
 | RTL, one module per file | `rtl/` |
 | Reference model and testbench | `model/`, `tb/` |
 | Constraints, one file per mode | `constraints/` |
-| Layout scripts and settings | `flow/` |
+| Layout scripts and settings | `flow/` (release 1.5's change: `flow/metal*`) |
+| Release 1.5's patches and table of taken spares | `eco/` |
 | Own checks | `scripts/`, `tests/` |
 | Sign-off configuration and open items | `signoff/` |
 | Run table and records | `runs/` |
@@ -232,12 +323,16 @@ survive a clean checkout.
 | Command | What it does |
 |---|---|
 | `make` | this RTL's full flow: synthesis, floorplan with the pins of `doc/pin_order.csv`, placement with scan, clock tree, global and detailed routing, ECO and GDS, with timing reports (`ECO=0` takes the final layout from the detailed route) |
-| `make signoff` | the whole `signoff run`, then the own checks and the hand-off views on the final layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
-| `make ci` | the test command: lock, design, bench, coverage and mutants (their sign-off run ends PARTIAL, as a run of some checks does), the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
+| `make signoff` | release 1.4 (`make signoff-base`) and release 1.5 (`make signoff-eco`): for each the whole `signoff run`, then the own checks and the hand-off views on its final layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
+| `make ci` | the test command, for both releases: lock, design, bench, coverage and mutants (their sign-off runs end PARTIAL, as runs of some checks do); for release 1.4 the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check; for release 1.5 its layout on release 1.4's, equivalence with the patched RTL, the comparison with the base and the spare check with its table |
+| `make eco-source`, `make eco-synth` | release 1.5's patched copy of the frozen design under `build/rana_dms_eco/source`, and its synthesis with the unchanged script |
+| `make eco-change`, `make eco-route`, `make eco-final` | release 1.5's metal-only change on release 1.4's final database: the connections of `eco/spare_use.csv`, the touched nets routed with every other net held, the final DEF, database, netlist and GDS |
+| `make eco-equiv`, `make eco-layout-check` | release 1.5's final netlist against the patched RTL; its layout against release 1.4's (nets, layers, placed cells) |
+| `make eco-picture` | release 1.5's layout, its spare map with the groups that give cells framed, and its changed area, in `runs/` |
 | `make checks` | every scan flop clocked from its chain's clock port as the constraints declare it, scan shift through every chain, unknown values after reset, BIST on the netlist |
 | `make bench-sim` | every testbench run on the RTL in the four-state simulator, at design.json's period or at `PERIOD_NS` |
 | `make endpoints` | the setup endpoints of the functional modes by kind on the placement (`ENDPOINT_STAGE=clock` after the tree), under `ENDPOINT_LIMIT` |
-| `make spare-check` | the spare groups and revision cells of the final layout against the plan: counts, ties, clocks, chains, places, reach and the revision value |
+| `make spare-check` | the spare groups and revision cells of the final layout against the plan: counts, ties, clocks, chains, places, reach and the revision value; with `ECO_TABLE=eco/spare_use.csv` and release 1.5's layout (`OWN_STAGE`), each taken cell as the table says and the cells left |
 | `make throughput-check` | the bench's workload figure from a sign-off run, as printed at the period of its log, which must be design.json's, at least 260 Mpixel/s |
 | `make picture` | the layout pictures and the map of the spare groups, `doc/spare_map.png` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
@@ -246,7 +341,9 @@ survive a clean checkout.
 | `make integration-figures` | the figure tables of the integration notes, `doc/integration_figures.rst`, from the final layout and its sign-off run |
 | `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, judged against 11.0 mW, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
 
-The RTL is frozen. A change to it needs a reason from a report, a review or a
-failing test, named in its commit message; release 1.2's interrupt changed it
+The RTL is frozen, and from release 1.5 so are the model, the bench and the
+design description: a change of function is a patch in `eco/`. A change to
+them needs a reason from a report, a review or a failing test, named in its
+commit message; release 1.2's interrupt changed it
 after the bench failed on release 1.1's RTL (run 016), and the 130 MHz grade's
 trial (run 018) called for no change.
