@@ -64,8 +64,8 @@ release 1.5 were built from its layout and read back; its LEF pins equal
 release 1.4's. By the project's rule the design counts as signed off only
 when every own check passes too, so release 1.5, like releases 1.3 and 1.4,
 is not signed off in full: it is handed over with the clock power bound
-missed and listed. Later commits change only records, documents and the
-header of the power tables (run 027).
+missed and listed. Later commits change only records, documents, the header
+of the power tables and the integration figures' tracing of chain 7 (run 027).
 
 ![Release 1.5's changed area: new wires by layer, removed ones dim red](runs/release_1_5_change.png)
 
