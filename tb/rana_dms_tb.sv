@@ -34,6 +34,7 @@ module rana_dms_tb;
     int mismatches;
     int beat_slot [];
     longint start_cycle;
+    longint start_ps;
     int line_period;
     bit measure_latency;
     int worst_latency;
@@ -52,6 +53,7 @@ module rana_dms_tb;
       foreach (beat_slot[index])
         beat_slot[index] = -1;
       start_cycle = 0;
+      start_ps = 0;
       line_period = 0;
       measure_latency = 1'b0;
       worst_latency = -NEVER;
@@ -70,11 +72,25 @@ module rana_dms_tb;
     frame_record owner [$];
     int flag_slot [$];
     int flag_cause [$];
+    int idle_slot [$];
+    int idle_after_lo [$];
+    int idle_after_hi [$];
+    int idle_level [$];
+    longint idle_first [$];
 
     // Beat at which the pixel domain raises a STATUS flag
     function void flag(int index, int cause);
       flag_slot.push_back(index);
       flag_cause.push_back(cause);
+    endfunction
+
+    // Beat after which the pixel domain goes idle between two numbers of clocks, which sets STATUS.idle, or may set
+    // it where the level is open
+    function void idle_end(int index, int after_lo, int after_hi, int level);
+      idle_slot.push_back(index);
+      idle_after_lo.push_back(after_lo);
+      idle_after_hi.push_back(after_hi);
+      idle_level.push_back(level);
     endfunction
 
     function void idle(int clocks);
@@ -286,6 +302,19 @@ module rana_dms_tb;
   int hold_resolution;
 
   bit strict_in_flight;
+
+  // Idle bit of revision 0x03
+  // The bench opens a window for the bit whenever it starts something that can make the pixel domain go idle
+  // (a frame, an APPLY, a BIST start, a reset), and a STATUS read that shows the pixel domain idle and configured,
+  // with nothing of the bench's still running, closes the windows a few edges later. The bit is then open until a
+  // read decides it. The idle checks instead post each set themselves, at the edges that the interface document
+  // gives, and count the sets and cfg_irq rises.
+  localparam longint IDLE_OPEN_END = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int IDLE_SETTLE_EDGES = 8;
+  localparam bit [31:0] CAUSES_02_MASK = 32'h0000_0087;
+  bit idle_exact;
+  int idle_active;
+  bit idle_bist_running;
 
   // Last pixel reset, its third edge, its release and the third edge after it
   bit pix_reset_known;
@@ -672,6 +701,32 @@ module rana_dms_tb;
     fail(text);
   endfunction
 
+  // Open a window in which the idle bit may be set
+  function automatic void idle_open();
+    if (!irq_started || idle_exact)
+      return;
+    irq_model.idle_set(cfg_edge, IDLE_OPEN_END, LEVEL_OPEN);
+  endfunction
+
+  // Edge at which the idle bit is set after busy falls at a clk_pix edge, the earliest or the latest
+  // The crossing takes up to one pixel period, so the first clk_cfg edge after the fall samples it for certain only
+  // when it comes that long after it. busy reads 0 after the edge that follows the sampling edge, and the bit is set
+  // at the next.
+  function automatic longint idle_set_edge(longint fall_ps, bit latest);
+    return cfg_edge_after(latest ? fall_ps + pix_period_ps() - 1 : fall_ps) + 2;
+  endfunction
+
+  // Close the open windows at an edge
+  function automatic void idle_settle(longint last_edge);
+    dms_level level;
+    level = irq_model.status[CAUSE_IDLE];
+    foreach (level.changes[index])
+      if (level.changes[index].hi == IDLE_OPEN_END) begin
+        level.changes[index].hi = last_edge;
+        level.changes[index].order_hi = last_edge;
+      end
+  endfunction
+
   function automatic bit pixel_domain_busy_with_reset();
     return rst_pix_n !== 1'b1 || (pix_reset_known && pix_tr3_ps < 0);
   endfunction
@@ -821,6 +876,9 @@ module rana_dms_tb;
     int prior;
     int later;
     int seen;
+    if (address == ADDR_STATUS && !idle_exact && idle_active == 0 && !idle_bist_running
+        && !data[STATUS_BUSY] && data[STATUS_CONFIGURED] && !data[STATUS_PIX_RESET] && rst_pix_n === 1'b1)
+      idle_settle(ack_edge + IDLE_SETTLE_EDGES);
     if (address == ADDR_STATUS) begin
       for (int cause = 0; cause < CAUSES; cause++) begin
         prior = irq_model.status[cause].at(ack_edge - 1);
@@ -939,6 +997,7 @@ module rana_dms_tb;
     if (irq_started) begin
       cfg_release_edge = cfg_edge + 1;
       cfg_rise_ps = now_ps();
+      idle_open();
     end
   end
 
@@ -984,6 +1043,7 @@ module rana_dms_tb;
 
   // Pixel reset edges
   always @(negedge rst_pix_n) begin
+    idle_open();
     pix_reset_known = 1'b1;
     pix_fall_ps = now_ps();
     pix_t3_ps = -1;
@@ -1108,6 +1168,10 @@ module rana_dms_tb;
       end
       hint_given = 1'b0;
       host_request_edge = cfg_edge + 1;
+
+      // Open a window for the idle bit before an APPLY or a BIST start can reach the pixel domain
+      if (write && (address == ADDR_APPLY || (address == ADDR_BIST && data[0])))
+        idle_open();
       cfg_req = 1'b1;
       -> input_update;
       cfg_we = write;
@@ -1205,13 +1269,20 @@ module rana_dms_tb;
       bit [31:0] status;
       realtime limit;
       int bist_end;
+      int idle;
 
-      // Take bist_end from the interrupt model, which knows when a BIST run has ended
+      // Take bist_end and idle from the interrupt model, which knows when a BIST run has ended and where the
+      // idle bit is known
       bist_end = irq_model.status[CAUSE_BIST_END].at(cfg_edge);
       if (mask[STATUS_BIST_END] && bist_end == LEVEL_OPEN)
         mask[STATUS_BIST_END] = 1'b0;
       else if (mask[STATUS_BIST_END])
         value[STATUS_BIST_END] = bist_end == LEVEL_HIGH;
+      idle = irq_model.status[CAUSE_IDLE].at(cfg_edge);
+      if (mask[STATUS_IDLE] && (idle == LEVEL_OPEN || !irq_model.status[CAUSE_IDLE].settled_from(cfg_edge)))
+        mask[STATUS_IDLE] = 1'b0;
+      else if (mask[STATUS_IDLE])
+        value[STATUS_IDLE] = idle == LEVEL_HIGH;
       limit = $realtime + 1000.0;
       reg_read(ADDR_STATUS, status);
       while ((status & mask) !== (value & mask) && $realtime < limit)
@@ -1480,10 +1551,35 @@ module rana_dms_tb;
 
     task automatic play(stream_plan plan);
       longint start;
+      bit starts;
       @(negedge clk_pix);
       start = pix_cycle;
-      foreach (plan.owner[index])
+      foreach (plan.owner[index]) begin
         plan.owner[index].start_cycle = start;
+        plan.owner[index].start_ps = now_ps();
+      end
+
+      // Open a window for the idle bit, and post the frame ends that the plan says set it
+      // Slot k is taken at the clk_pix edge k clocks after the first one, half a period from now.
+      starts = 1'b0;
+      foreach (plan.slot[index])
+        if (plan.slot[index].valid && plan.slot[index].user)
+          starts = 1'b1;
+      if (starts) begin
+        idle_active++;
+        idle_open();
+      end
+      plan.idle_first.delete();
+      foreach (plan.idle_slot[index]) begin
+        longint lo;
+        longint hi;
+        lo = idle_set_edge(now_ps() + pix_half_ps
+                           + longint'(plan.idle_slot[index] + plan.idle_after_lo[index]) * pix_period_ps(), 1'b0);
+        hi = idle_set_edge(now_ps() + pix_half_ps
+                           + longint'(plan.idle_slot[index] + plan.idle_after_hi[index]) * pix_period_ps(), 1'b1);
+        irq_model.idle_set(lo, hi, plan.idle_level[index]);
+        plan.idle_first.push_back(lo - 2);
+      end
       for (int index = 0; index < plan.size(); index++) begin
         if (index > 0)
           @(negedge clk_pix);
@@ -1495,6 +1591,8 @@ module rana_dms_tb;
       end
       @(negedge clk_pix);
       drive_slot('0);
+      if (starts)
+        idle_active--;
     endtask
 
     // Wait until every expected frame has come out
@@ -1598,6 +1696,7 @@ module rana_dms_tb;
       applied_last_line = LAST_LINE_RESET;
       applied_binned = 1'b0;
       pixel_state = '{in_reset: 1'b0, idle: 1'b1, bist_running: 1'b0, swap_pending: 1'b0};
+      idle_bist_running = 1'b0;
     endfunction
 
     // Power-up sequence
@@ -1837,6 +1936,39 @@ module rana_dms_tb;
         model.reset_config(80, 9000);
         check(model.expected(81) == LEVEL_LOW && model.enable[CAUSE_ERROR].at(81) == LEVEL_LOW,
               "configuration reset clears the enables");
+
+        // The idle bit: set, enabled, cleared at the acknowledge, a set that meets its clear, and the reset
+        model = new();
+        model.reset_config(0, 0);
+        model.idle_set(10, 11);
+        check(model.status[CAUSE_IDLE].at(9) == LEVEL_LOW && model.status[CAUSE_IDLE].at(10) == LEVEL_OPEN
+              && model.expected(13) == LEVEL_LOW, "idle set without its enable");
+        model.access_done(20, 1'b1, ADDR_IRQ_ENABLE, 32'h0000_0100, LEVEL_LOW, 0, 0);
+        check(model.expected(20) == LEVEL_LOW && model.expected(21) == LEVEL_HIGH, "idle enabled");
+        model.access_done(30, 1'b1, ADDR_STATUS, 32'h0000_0087, LEVEL_LOW, 0, 0);
+        check(model.expected(31) == LEVEL_HIGH, "a clear of bits 0 to 7 keeps idle");
+        model.access_done(40, 1'b1, ADDR_STATUS, 32'h0000_0100, LEVEL_LOW, 0, 0);
+        check(model.expected(40) == LEVEL_HIGH && model.expected(41) == LEVEL_LOW, "clear of bit 8");
+        model.idle_set(50, 50);
+        model.access_done(50, 1'b1, ADDR_STATUS, 32'h0000_0100, LEVEL_LOW, 0, 0);
+        check(model.status[CAUSE_IDLE].at(50) == LEVEL_HIGH && model.expected(51) == LEVEL_HIGH,
+              "an idle set wins over a clear in its own cycle");
+        model.access_done(60, 1'b1, ADDR_STATUS, 32'h0000_0102, LEVEL_HIGH, 0, 0);
+        check(model.status[CAUSE_IDLE].at(61) == LEVEL_HIGH, "a refused clear keeps idle");
+        model.access_done(70, 1'b1, ADDR_IRQ_ENABLE, 32'h0000_0087, LEVEL_LOW, 0, 0);
+        check(model.enable[CAUSE_IDLE].at(70) == LEVEL_LOW && model.enable[CAUSE_ERROR].at(70) == LEVEL_HIGH,
+              "IRQ_ENABLE write without bit 8");
+        model.idle_set(85, 100);
+        model.reset_config(90, 0);
+        check(model.status[CAUSE_IDLE].at(90) == LEVEL_LOW && model.status[CAUSE_IDLE].at(120) == LEVEL_LOW
+              && model.enable[CAUSE_IDLE].at(90) == LEVEL_LOW, "configuration reset clears idle and its enable");
+
+        // The blanking figures of the specification, for the widest and the narrowest line
+        check(minimum_vertical_blank(2048) == 4112 && idle_after_last_beat(2048) == 4117
+              && idle_quiet_blanking(2048) == 4116 && idle_report_blanking(2048) == 4119,
+              "idle figures for a width of 2,048");
+        check(minimum_vertical_blank(16) == 48 && idle_quiet_blanking(16) == 52 && idle_report_blanking(16) == 55,
+              "idle figures for a width of 16");
       end
 
       // Check the block answers after reset
@@ -1994,6 +2126,11 @@ module rana_dms_tb;
       configure(2048, 0, 1'b0);
       good_frame("2048 x 1", TEXTURE_RANDOM, 200);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the border frames");
+
+      // Frame ends reported by the idle bit across the vertical blanking
+      idle_blanking(16, 1, 1'b0, 1'b1);
+      idle_blanking(64, 1, 1'b1, 1'b1);
+      idle_blanking(2048, 0, 1'b0, 1'b0);
     endtask
 
     // Frame whose map bank may or may not have swapped at its start
@@ -2190,13 +2327,26 @@ module rana_dms_tb;
       // Check reset values
       note("registers: reset values");
       expect_read(ADDR_ID, ID_VALUE, "ID");
+      expect_read(ADDR_ID, 32'h444D_5303, "ID of revision 0x03");
       expect_read(ADDR_MODE, 32'd0, "MODE reset");
       expect_read(ADDR_WIDTH, 32'd2048, "WIDTH reset");
       expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE reset");
       expect_read(ADDR_APPLY, 32'd0, "APPLY reads 0");
       expect_read(ADDR_BIST, 32'd0, "BIST reset");
-      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS after the first commit");
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED | 1 << STATUS_IDLE, "STATUS after the first commit");
       expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE reset");
+
+      // The first commit after both resets set the idle bit once
+      // Writes of 0 or of 1 to every other bit keep it, and only a 1 in bit 8 clears it.
+      note("registers: STATUS.idle from the first commit, and its W1C");
+      model_write(ADDR_STATUS, 32'h0000_0000);
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED | 1 << STATUS_IDLE, "STATUS.idle after writing 0");
+      model_write(ADDR_STATUS, ~(32'd1 << STATUS_IDLE));
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED | 1 << STATUS_IDLE, "STATUS.idle after writing 1 to the others");
+      model_write(ADDR_STATUS, 32'd1 << STATUS_IDLE);
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS.idle after W1C");
+      idle_clocks(200);
+      expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS.idle stays clear while nothing happens");
 
       // Check unmapped addresses
       note("registers: unmapped addresses");
@@ -2241,6 +2391,9 @@ module rana_dms_tb;
       expect_read(ADDR_IRQ_ENABLE, IRQ_ENABLE_MASK, "IRQ_ENABLE mask");
       model_write(ADDR_IRQ_ENABLE, ~IRQ_ENABLE_MASK);
       expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE unused bits");
+      model_write(ADDR_IRQ_ENABLE, 32'd1 << STATUS_IDLE);
+      expect_read(ADDR_IRQ_ENABLE, 32'd1 << STATUS_IDLE, "IRQ_ENABLE idle bit");
+      check(cfg_irq === 1'b0, "cfg_irq high with idle enabled and clear");
       model_write(ADDR_IRQ_ENABLE, 32'h0000_0081);
       expect_read(ADDR_IRQ_ENABLE, 32'h0000_0081, "IRQ_ENABLE read-back");
       model_write(ADDR_STATUS, 32'h0000_0080);
@@ -2721,6 +2874,7 @@ module rana_dms_tb;
 
       // Interrupt under each reset
       irq_resets();
+      idle_resets();
       reg_read(ADDR_ID, data);
       check(data == ID_VALUE, "ID at the end");
     endtask
@@ -2763,6 +2917,7 @@ module rana_dms_tb;
       model_write(ADDR_BIST, 32'd1);
       start_acknowledged = $realtime;
       pixel_state.bist_running = 1'b1;
+      idle_bist_running = 1'b1;
       pixel_state.idle = 1'b0;
       plan = new();
       add_ignored_frame(plan, 32, 6);
@@ -2809,6 +2964,7 @@ module rana_dms_tb;
         repeat (50) @(negedge clk_cfg);
       end
       pixel_state.bist_running = 1'b0;
+      idle_bist_running = 1'b0;
       pixel_state.idle = 1'b1;
       note($sformatf("bist: BIST register %h", data));
       check(seen_running, "BIST never read as running");
@@ -2980,6 +3136,7 @@ module rana_dms_tb;
         CAUSE_ERROR: return "error";
         CAUSE_STREAM_ERROR: return "stream_error";
         CAUSE_BIST_DROP: return "bist_drop";
+        CAUSE_IDLE: return "idle";
         default: return "bist_end";
       endcase
     endfunction
@@ -3105,6 +3262,7 @@ module rana_dms_tb;
     task automatic bist_start();
       model_write(ADDR_BIST, 32'd1);
       pixel_state.bist_running = 1'b1;
+      idle_bist_running = 1'b1;
       pixel_state.idle = 1'b0;
       bist_started_ps = now_ps();
     endtask
@@ -3123,6 +3281,7 @@ module rana_dms_tb;
       end
       check(data == (1 << BIST_DONE), $sformatf("BIST %h at the end of a run, expected done", data));
       pixel_state.bist_running = 1'b0;
+      idle_bist_running = 1'b0;
       pixel_state.idle = 1'b1;
       for (int bank = 0; bank < 2; bank++)
         for (int index = 0; index < MAP_WORDS; index++) begin
@@ -3142,7 +3301,7 @@ module rana_dms_tb;
       left = (keep_bist_end && irq_model.status[CAUSE_BIST_END].at(cfg_edge) == LEVEL_HIGH)
              ? cause_mask(CAUSE_BIST_END) : 32'd0;
       set_enables(32'd0);
-      clear_causes(keep_bist_end ? 32'h07 : 32'h87);
+      clear_causes(keep_bist_end ? 32'h107 : 32'h187);
       regs.error = 1'b0;
       cfg_cycles(6);
       expect_causes(left, "causes after clearing them");
@@ -3203,21 +3362,22 @@ module rana_dms_tb;
       own = cause_mask(cause);
       name = cause_name(cause);
 
-      // Without its enable, the others set
+      // Without its enable, the others of revision 0x02 set
+      // Each of these causes comes with a frame or a BIST run, which also sets the idle bit, so idle stays disabled.
       note($sformatf("irq: %s alone with the other enables set: cfg_irq stays low", name));
-      set_enables(IRQ_ENABLE_MASK & ~own);
+      set_enables(CAUSES_02_MASK & ~own);
       produce_cause(cause);
       cfg_cycles(6);
       check_irq(1'b0, $sformatf("%s without its enable", name));
       expect_causes(own, $sformatf("%s without its enable", name));
 
       // Enable it while pending, disable it, enable it alone, and clear it
-      set_enables(IRQ_ENABLE_MASK);
+      set_enables(CAUSES_02_MASK);
       wait_irq(1'b1, 8, $sformatf("%s enabled while pending", name), edge_index);
       check(edge_index == host_ack_edge + 1, $sformatf("%s enabled: cfg_irq rose after edge %0d, enable at %0d",
                                                        name, edge_index, host_ack_edge));
       note($sformatf("irq: %s enabled while pending, cfg_irq rose one cycle after the acknowledge", name));
-      set_enables(IRQ_ENABLE_MASK & ~own);
+      set_enables(CAUSES_02_MASK & ~own);
       wait_irq(1'b0, 8, $sformatf("%s disabled while pending", name), edge_index);
       check(edge_index == host_ack_edge + 1, $sformatf("%s disabled: cfg_irq fell after edge %0d, write at %0d",
                                                        name, edge_index, host_ack_edge));
@@ -3263,7 +3423,7 @@ module rana_dms_tb;
       bit [31:0] left;
       string text;
       note("irq: all four causes pending, cleared one at a time in each of the 24 orders");
-      set_enables(IRQ_ENABLE_MASK);
+      set_enables(CAUSES_02_MASK);
       for (int permutation = 0; permutation < 24; permutation++) begin
 
         // Pick the order from the permutation's number
@@ -3320,7 +3480,7 @@ module rana_dms_tb;
       bist_wait_end();
       cause_stream_error();
       cause_error();
-      set_enables(IRQ_ENABLE_MASK);
+      set_enables(CAUSES_02_MASK);
       cfg_cycles(4);
       check_irq(1'b1, "causes pending before the pixel reset");
       set_resets(1'b1, 1'b0, 1'b0);
@@ -3797,10 +3957,634 @@ module rana_dms_tb;
       set_enables(32'd0);
     endtask
 
+    // Idle bit of revision 0x03
+
+    // Read STATUS and compare the idle bit
+    task automatic expect_idle(bit value, string what);
+      bit [31:0] status;
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_IDLE] !== value)
+        fail($sformatf("%s: STATUS.idle is %b, expected %b (STATUS %h)", what, status[STATUS_IDLE], value, status));
+    endtask
+
+    // Read STATUS and check that no access was refused
+    task automatic expect_no_error(string what);
+      bit [31:0] status;
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_ERROR] !== 1'b0)
+        fail($sformatf("%s: STATUS.error is set (STATUS %h)", what, status));
+    endtask
+
+    // cfg_irq rises that the monitor saw after edges first to last
+    function automatic int irq_rises(longint first, longint last);
+      int count;
+      count = 0;
+      for (longint index = first; index <= last; index++)
+        if (irq_sample.exists(index) && irq_sample.exists(index - 1) && irq_sample[index] && !irq_sample[index - 1])
+          count++;
+      return count;
+    endfunction
+
+    // Start the checks that post every idle set themselves
+    // The pixel domain must be idle and configured. The bit is cleared once the open windows have closed, so that
+    // the model knows it from then on.
+    task automatic idle_exact_begin();
+      wait_status(1 << STATUS_BUSY | 1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET | 1 << STATUS_SWAP_PENDING,
+                  1 << STATUS_CONFIGURED, 50, "idle pixel domain");
+      cfg_cycles(IDLE_SETTLE_EDGES + 2);
+      clear_causes(cause_mask(CAUSE_IDLE));
+      idle_exact = 1'b1;
+      cfg_cycles(2);
+      check(irq_model.status[CAUSE_IDLE].at(cfg_edge) == LEVEL_LOW,
+            $sformatf("bench error: idle bit open after its clear at edge %0d: %s", host_ack_edge,
+                      irq_model.status[CAUSE_IDLE].text()));
+      expect_idle(1'b0, "idle bit cleared");
+    endtask
+
+    task automatic idle_exact_end();
+      idle_exact = 1'b0;
+    endtask
+
+    // Clear the idle bit with each cfg_irq rise for a number of cycles, and count the clears
+    // Only idle is enabled, so each set raises cfg_irq once.
+    task automatic idle_service(int cycles, inout int sets);
+      longint stop;
+      stop = cfg_edge + cycles;
+      while (cfg_edge < stop) begin
+        @(negedge clk_cfg);
+        if (cfg_irq === 1'b1) begin
+          clear_causes(cause_mask(CAUSE_IDLE));
+          sets++;
+        end
+      end
+    endtask
+
+    // Time of the clk_pix edge at which busy falls after a played frame
+    function automatic longint idle_fall_ps(frame_record record);
+      int last_slot;
+      last_slot = record.beat_slot[record.frame.beat_count() - 1];
+      return record.start_ps + pix_half_ps + longint'(last_slot + idle_after_last_beat(record.frame.width))
+             * pix_period_ps();
+    endfunction
+
+    // One frame on the active settings whose end sets the bit; gives the time at which busy falls and the first
+    // clk_cfg edge after it
+    task automatic idle_frame(string name, output longint first, output longint fall_ps);
+      stream_plan plan;
+      frame_record record;
+      plan = new();
+      record = expect_frame(name, active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 0);
+      plan.idle_end(record.beat_slot[record.frame.beat_count() - 1], idle_after_last_beat(active_width),
+                    idle_after_last_beat(active_width), LEVEL_HIGH);
+      play(plan);
+      wait_outputs(20000, name);
+      fall_ps = idle_fall_ps(record);
+      first = cfg_edge_after(fall_ps);
+      wait (cfg_edge > first + 4);
+    endtask
+
+    // Pin an idle set to an exact edge, as pin_bist_end does for bist_end
+    function automatic void pin_idle_set(longint set_edge);
+      dms_level level;
+      level = irq_model.status[CAUSE_IDLE];
+      foreach (level.changes[index]) begin
+        if (level.changes[index].value == LEVEL_HIGH && level.changes[index].lo <= set_edge
+            && level.changes[index].hi >= set_edge) begin
+          level.changes[index].lo = set_edge;
+          level.changes[index].hi = set_edge;
+          level.changes[index].order_lo = set_edge;
+          level.changes[index].order_hi = set_edge;
+          return;
+        end
+      end
+      fail($sformatf("bench error: no idle set in the model's range for edge %0d", set_edge));
+    endfunction
+
+    // The set, its enable and its clear, and cfg_irq, after frames, a commit and a BIST run
+    task automatic irq_idle_events();
+      longint edge_index;
+      longint first;
+      longint fall_ps;
+      longint rise_edge;
+      longint start_edge;
+      longint run_ps;
+      int sets;
+      stream_plan plan;
+      frame_record record;
+      int error_slot;
+      note("irq: STATUS.idle set by a frame end while configured, with and without its enable");
+      idle_exact_begin();
+
+      // Without its enable, the other four set
+      set_enables(CAUSES_02_MASK);
+      idle_frame("frame that ends in an idle spell", first, fall_ps);
+      cfg_cycles(4);
+      check_irq(1'b0, "idle without its enable");
+      expect_idle(1'b1, "idle after a frame");
+      expect_causes(32'd0, "a frame end sets no other cause");
+
+      // Enable it while pending, disable it, enable it alone and clear it
+      set_enables(CAUSES_02_MASK | cause_mask(CAUSE_IDLE));
+      wait_irq(1'b1, 8, "idle enabled while pending", edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("idle enabled: cfg_irq rose after edge %0d, enable at %0d",
+                                                       edge_index, host_ack_edge));
+      set_enables(CAUSES_02_MASK);
+      wait_irq(1'b0, 8, "idle disabled while pending", edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("idle disabled: cfg_irq fell after edge %0d, write at %0d",
+                                                       edge_index, host_ack_edge));
+      set_enables(cause_mask(CAUSE_IDLE));
+      cfg_cycles(3);
+      check_irq(1'b1, "idle enabled alone while pending");
+      clear_causes(cause_mask(CAUSE_IDLE));
+      check_clear_fall(CAUSE_IDLE, host_ack_edge, "idle");
+      expect_idle(1'b0, "idle after its clear");
+      note("irq: idle enabled while pending raised cfg_irq one cycle after the write, and its clear let it fall");
+
+      // cfg_irq after the edge at which busy falls: the bit after two edges, or three where the first comes within a
+      // pixel period of the fall, and cfg_irq one cycle later
+      start_edge = cfg_edge;
+      idle_frame("frame whose idle raises cfg_irq", first, fall_ps);
+      rise_edge = irq_edge_from(start_edge, 1'b1);
+      check(rise_edge >= idle_set_edge(fall_ps, 1'b0) + 1 && rise_edge <= idle_set_edge(fall_ps, 1'b1) + 1,
+            $sformatf("idle: cfg_irq rose after edge %0d, busy fell %0d ps before edge %0d", rise_edge,
+                      cfg_edge_ps(first) - fall_ps, first));
+      check(irq_rises(start_edge, cfg_edge - 1) == 1, "idle: cfg_irq rose more than once after one frame");
+      note($sformatf("irq: busy fell %0d clocks after the frame's last beat, %0d ps before edge %0d; cfg_irq rose %s",
+                     idle_after_last_beat(active_width), cfg_edge_ps(first) - fall_ps, first,
+                     $sformatf("after edge %0d", rise_edge)));
+      clear_causes(cause_mask(CAUSE_IDLE));
+      check_clear_fall(CAUSE_IDLE, host_ack_edge, "idle after a frame");
+
+      // A commit while idle
+      // The set lands in the pixel domain before the APPLY's acknowledge, and the commit's busy spell ends a few
+      // clk_pix clocks later, so the bit is set within a few cycles after the acknowledge.
+      note("irq: a commit at idle sets idle once");
+      start_edge = cfg_edge;
+      irq_model.idle_set(cfg_edge + 1, IDLE_OPEN_END, LEVEL_HIGH);
+      model_write(ADDR_APPLY, 32'd0);
+      idle_settle(host_ack_edge + 12);
+      wait_commit("commit at idle");
+      wait (cfg_edge > host_ack_edge + 16);
+      check(irq_rises(start_edge, cfg_edge - 1) == 1, $sformatf("commit at idle: cfg_irq rose %0d times",
+                                                                irq_rises(start_edge, cfg_edge - 1)));
+      expect_idle(1'b1, "idle after a commit");
+      clear_causes(cause_mask(CAUSE_IDLE));
+      check_clear_fall(CAUSE_IDLE, host_ack_edge, "idle after a commit");
+
+      // Beats without a start of frame, a refused access and a map access set nothing
+      note("irq: beats without a start of frame, a refused access and a map access leave idle clear");
+      start_edge = cfg_edge;
+      plan = new();
+      begin
+        slot_t beat;
+        beat = '{valid: 1'b1, user: 1'b0, last: 1'b0, data: 24'h123456};
+        for (int index = 0; index < 40; index++)
+          plan.slot.push_back(beat);
+      end
+      play(plan);
+      cause_error();
+      model_write(ADDR_MAP + 12'd40, bank_word[1 - active_bank][40] ^ 32'h0F0F_0F0F);
+      bank_word[1 - active_bank][40] ^= 32'h0F0F_0F0F;
+      bank_known[1 - active_bank][40] = 1'b1;
+      cfg_cycles(20);
+      check(irq_rises(start_edge, cfg_edge - 1) == 0, "idle set by beats without a start of frame or an access");
+      expect_idle(1'b0, "idle after beats without a start of frame");
+      clear_causes(cause_mask(CAUSE_ERROR));
+      regs.error = 1'b0;
+
+      // A dropped frame
+      // The interface document gives no time for the pixel domain to go idle after a drop, so the bench allows
+      // 40 clk_pix clocks.
+      note("irq: a dropped frame sets idle once");
+      start_edge = cfg_edge;
+      plan = new();
+      record = expect_frame("frame dropped by an early tlast", active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 40);
+      error_slot = record.beat_slot[active_width / 2 + 3];
+      plan.slot[error_slot].last = 1'b1;
+      plan.flag(error_slot, CAUSE_STREAM_ERROR);
+      expect_cut(record, error_slot);
+      plan.idle_end(error_slot, 1, 40, LEVEL_HIGH);
+      play(plan);
+      close_record(record, 40);
+      cfg_cycles(12);
+      check(irq_rises(start_edge, cfg_edge - 1) == 1, $sformatf("dropped frame: cfg_irq rose %0d times",
+                                                                irq_rises(start_edge, cfg_edge - 1)));
+      expect_idle(1'b1, "idle after a dropped frame");
+      expect_causes(cause_mask(CAUSE_STREAM_ERROR), "stream error of the dropped frame");
+      clear_causes(cause_mask(CAUSE_IDLE) | cause_mask(CAUSE_STREAM_ERROR));
+      cfg_cycles(6);
+      check_irq(1'b0, "after clearing the drop's causes");
+
+      // A BIST run: busy stays 0 while it runs, and the refetch after it sets the bit once
+      // The run ends 5,125 clk_pix cycles after the start takes effect, between its request and its acknowledge.
+      note("irq: a BIST run sets idle once, after its end");
+      start_edge = cfg_edge;
+      run_ps = longint'(BIST_CLOCKS) * pix_period_ps();
+      bist_start();
+      irq_model.idle_set(cfg_edge_after(cfg_edge_ps(host_request_edge) - CFG_PERIOD_PS + run_ps) + 2,
+                         cfg_edge_after(cfg_edge_ps(host_ack_edge) + run_ps + 12 * pix_period_ps()) + 3);
+      wait_until_ps(bist_started_ps + run_ps / 2);
+      expect_idle(1'b0, "idle in the middle of a BIST run");
+      check_irq(1'b0, "idle in the middle of a BIST run");
+      bist_wait_end();
+      cfg_cycles(12);
+      check(irq_rises(start_edge, cfg_edge - 1) == 1, $sformatf("BIST run: cfg_irq rose %0d times",
+                                                                irq_rises(start_edge, cfg_edge - 1)));
+      expect_idle(1'b1, "idle after a BIST run");
+      clear_causes(cause_mask(CAUSE_IDLE) | cause_mask(CAUSE_BIST_END));
+      cfg_cycles(6);
+      check_irq(1'b0, "after clearing the BIST run's causes");
+      set_enables(32'd0);
+      idle_exact_end();
+      load_map(sensor_map(6, 16, 4, 0), 2, 16, 1, 1'b0);
+    endtask
+
+    // A clear and an enable of idle in the cycle of its set
+    // Every frame is played a whole number of clock repeats after the first, so busy falls at the same phase of
+    // clk_cfg and the bit is set at a known edge. The clear or the enable is aimed one edge before that, at it, and
+    // one edge after it.
+    task automatic irq_idle_meets();
+      stream_plan plan;
+      frame_record record;
+      longint start_ps;
+      longint spacing_ps;
+      longint spacing_edges;
+      longint first_set;
+      longint set_edge;
+      longint target;
+      longint edge_index;
+      longint start_edge;
+      int latency;
+      note("irq: clears and enables of idle in the cycles around its set");
+      idle_exact_begin();
+      set_enables(cause_mask(CAUSE_IDLE));
+      latency = int'(host_ack_edge - host_request_edge);
+      spacing_ps = (8000000 / repeat_ps() + 1) * repeat_ps();
+      spacing_edges = spacing_ps / CFG_PERIOD_PS;
+      start_ps = cfg_negedge_after(100000);
+      first_set = 0;
+      for (int trial = -1; trial < 6; trial++) begin
+        if (trial >= 3) begin
+          clear_causes(cause_mask(CAUSE_IDLE));
+          set_enables(32'd0);
+        end
+        check(now_ps() < start_ps - 2000, "bench error: no time left before the aligned frame");
+        plan = new();
+        record = expect_frame($sformatf("aligned frame %0d", trial + 1), active_frame(TEXTURE_RANDOM), active_map());
+        add_frame(plan, record, 0);
+        plan.idle_end(record.beat_slot[record.frame.beat_count() - 1], idle_after_last_beat(active_width),
+                      idle_after_last_beat(active_width), LEVEL_HIGH);
+        start_edge = cfg_edge;
+        wait_until_ps(start_ps);
+        set_edge = first_set + (trial + 1) * spacing_edges;
+        target = set_edge + trial % 3 - 1;
+        fork
+          play(plan);
+          begin
+            if (trial >= 0) begin
+              wait (plan.idle_first.size() == 1);
+              pin_idle_set(set_edge);
+              if (trial < 3) begin
+                check_irq(1'b1, "idle pending before the aimed clear");
+                write_acknowledged_at(ADDR_STATUS, cause_mask(CAUSE_IDLE), target, latency);
+              end else begin
+                check_irq(1'b0, "no cause enabled before the aimed enable");
+                write_acknowledged_at(ADDR_IRQ_ENABLE, cause_mask(CAUSE_IDLE), target, latency);
+              end
+            end
+          end
+        join
+        wait_outputs(20000, "aligned frame");
+        wait (cfg_edge > cfg_edge_after(idle_fall_ps(record)) + 10);
+        if (trial < 0) begin
+          first_set = irq_edge_from(start_edge, 1'b1) - 1;
+          note($sformatf("irq: frames every %0d ns (k = %0d clock repeats of %0d ns); the first set idle at edge %0d",
+                         spacing_ps / 1000, spacing_ps / repeat_ps(), repeat_ps() / 1000, first_set));
+        end else if (trial < 3) begin
+          case (trial)
+            0: check(!irq_after(set_edge) && irq_after(set_edge + 1),
+                     "idle cleared one cycle before its set: cfg_irq should fall for exactly one cycle");
+            1: check(irq_after(set_edge) && irq_after(set_edge + 1) && irq_after(set_edge + 2),
+                     "idle cleared in the cycle of its set: the set wins and cfg_irq stays high");
+            default: check(irq_after(set_edge + 1) && !irq_after(set_edge + 2),
+                           "idle cleared one cycle after its set: cfg_irq falls one cycle after the clear");
+          endcase
+          note($sformatf("irq: idle cleared at edge %0d, set at %0d: cfg_irq %b%b%b after %0d..%0d", target, set_edge,
+                         irq_after(set_edge), irq_after(set_edge + 1), irq_after(set_edge + 2), set_edge,
+                         set_edge + 2));
+        end else begin
+          edge_index = (target > set_edge) ? target : set_edge;
+          check(!irq_after(edge_index) && irq_after(edge_index + 1),
+                $sformatf("idle enabled at edge %0d, set at %0d: cfg_irq should rise after edge %0d", target, set_edge,
+                          edge_index + 1));
+          note($sformatf("irq: idle enabled at edge %0d, set at %0d: cfg_irq rose after edge %0d", target, set_edge,
+                         edge_index + 1));
+        end
+        start_ps += spacing_ps;
+      end
+      clear_causes(cause_mask(CAUSE_IDLE));
+      set_enables(32'd0);
+      idle_exact_end();
+    endtask
+
+    // A clear of idle during a pixel reset, then one set after the release
+    task automatic irq_idle_pixel_reset();
+      longint edge_index;
+      longint first;
+      longint fall_ps;
+      int sets;
+      note("irq: a clear of idle during a pixel reset is carried out, and the release sets idle once");
+      set_enables(cause_mask(CAUSE_IDLE));
+      good_frame("frame before the pixel reset", TEXTURE_RANDOM, 60);
+      wait_irq(1'b1, 200, "idle before the pixel reset", edge_index);
+      fall_ps = now_ps();
+      set_resets(1'b1, 1'b0, 1'b0);
+      wait_status(1 << STATUS_PIX_RESET, 1 << STATUS_PIX_RESET, 20, "pixel reset seen");
+      pixel_state.in_reset = 1'b1;
+
+      // A write that also clears bit 1 is refused and clears nothing
+      model_write(ADDR_STATUS, cause_mask(CAUSE_IDLE) | cause_mask(CAUSE_STREAM_ERROR));
+      cfg_cycles(3);
+      check_irq(1'b1, "idle after a refused clear in a pixel reset");
+      expect_idle(1'b1, "idle after a refused clear in a pixel reset");
+      check_error("refused clear of bits 1 and 8 in a pixel reset");
+      pixel_state.in_reset = 1'b0;
+      clear_causes(cause_mask(CAUSE_IDLE));
+      wait_irq(1'b0, 8, "idle cleared in a pixel reset", edge_index);
+      check(edge_index == host_ack_edge + 1, $sformatf("idle cleared in a pixel reset: cfg_irq fell after %0d, write at %0d",
+                                                       edge_index, host_ack_edge));
+      expect_idle(1'b0, "idle cleared in a pixel reset");
+      expect_no_error("idle cleared in a pixel reset");
+      wait_until_ps(fall_ps + longint'(RESET_MINIMUM_NS * 1000.0));
+      first = cfg_edge;
+      set_resets(1'b1, 1'b0, 1'b1);
+      sets = 0;
+      idle_service(150, sets);
+      check(sets == 1 && irq_rises(first, cfg_edge - 1) == 1,
+            $sformatf("pixel reset: %0d idle sets and %0d cfg_irq rises after the release, expected one each", sets,
+                      irq_rises(first, cfg_edge - 1)));
+      note($sformatf("irq: pixel reset: %0d idle set and %0d cfg_irq rise after the release", sets,
+                     irq_rises(first, cfg_edge - 1)));
+      set_enables(32'd0);
+    endtask
+
+    // The idle bit after each reset and after both, in mid-frame and in each release order (design review, MO-1)
+    // Kinds: 0 pixel reset, 1 configuration reset, 2 both released together, 3 both with the configuration reset
+    // released first, 4 both with the pixel reset released first, 5 configuration reset with the pixel domain idle.
+    // The enable is the first access after a configuration reset, held through it so that it is taken in the first
+    // cycle that takes a request, and a STATUS read is the first access after a pixel reset alone.
+    task automatic idle_reset_case(int kind);
+      stream_plan plan;
+      frame_record record;
+      bit [31:0] data;
+      bit pixel;
+      bit configuration;
+      bit acknowledged;
+      longint first;
+      longint fall_ps;
+      longint release_edge;
+      longint ack_edge;
+      real gap_ns;
+      int sets;
+      int rises;
+      string name;
+      pixel = kind != 1 && kind != 5;
+      configuration = kind != 0;
+      gap_ns = real'(random_range(100, 600));
+      case (kind)
+        0: name = "pixel reset";
+        1: name = "configuration reset";
+        2: name = "two resets released together";
+        3: name = $sformatf("two resets, configuration released %0.0f ns first", gap_ns);
+        4: name = $sformatf("two resets, pixel released %0.0f ns first", gap_ns);
+        default: name = "configuration reset with the pixel domain idle";
+      endcase
+      note($sformatf("resets: idle after the %s%s", name, (kind == 5) ? "" : " in mid-frame"));
+
+      // Start with idle clear and enabled, or pending where the configuration reset alone must clear it
+      set_enables(cause_mask(CAUSE_IDLE));
+      wait_status(1 << STATUS_BUSY | 1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "idle pixel domain before the reset");
+      cfg_cycles(4);
+      if (kind == 5) begin
+        check_irq(1'b1, "idle pending before the configuration reset");
+      end else begin
+        clear_causes(cause_mask(CAUSE_IDLE));
+        cfg_cycles(4);
+        check_irq(1'b0, "idle cleared before the reset");
+      end
+      plan = new();
+      record = expect_frame($sformatf("frame across a %s", name), active_frame(TEXTURE_RANDOM), active_map());
+      add_frame(plan, record, 0);
+      if (kind == 5)
+        void'(records.pop_back());
+      sets = 0;
+      fork
+        if (kind != 5)
+          play(plan);
+        begin
+          if (kind != 5)
+            idle_clocks(record.line_period * 3 + random_range(0, 9));
+          #(real'(random_range(100, 8000)) / 1000.0);
+          if (pixel) begin
+            record.max_count = beats_triggered_by(record, pix_cycle - record.start_cycle + 2);
+            record.min_count = (kind == 0) ? beats_triggered_by(record, pix_cycle - record.start_cycle
+                                                                - PIPELINE_CLOCKS - 3) : 0;
+          end
+          fall_ps = now_ps();
+          set_resets(pixel, configuration, 1'b0);
+          if (configuration) begin
+            // Hold the enable through the configuration reset
+            host_active = 1'b1;
+            fork
+              begin
+                #(RESET_MINIMUM_NS);
+                case (kind)
+                  3: begin
+                    set_resets(1'b0, 1'b1, 1'b1);
+                    #(gap_ns);
+                    set_resets(1'b1, 1'b0, 1'b1);
+                  end
+                  4: begin
+                    set_resets(1'b1, 1'b0, 1'b1);
+                    #(gap_ns);
+                    set_resets(1'b0, 1'b1, 1'b1);
+                  end
+                  default: set_resets(pixel, 1'b1, 1'b1);
+                endcase
+              end
+              begin
+                cfg_cycles(3);
+                cfg_req = 1'b1;
+                -> input_update;
+                cfg_we = 1'b1;
+                -> input_update;
+                cfg_addr = ADDR_IRQ_ENABLE;
+                -> input_update;
+                cfg_wdata = cause_mask(CAUSE_IDLE);
+                -> input_update;
+                wait (rst_cfg_n === 1'b1);
+                release_edge = cfg_edge_after(now_ps());
+                acknowledged = 1'b0;
+                for (int cycle = 0; cycle < 40 && !acknowledged; cycle++) begin
+                  @(negedge clk_cfg);
+                  if (cfg_ack === 1'b1) begin
+                    acknowledged = 1'b1;
+                    ack_edge = cfg_edge;
+                  end
+                end
+                cfg_req = 1'b0;
+                -> input_update;
+                cfg_we = 1'b0;
+                -> input_update;
+                cfg_addr = '0;
+                -> input_update;
+                cfg_wdata = '0;
+                -> input_update;
+                check(acknowledged && ack_edge == release_edge + 2,
+                      $sformatf("%s: enable held through the reset acknowledged %b at edge %0d, release edge %0d", name,
+                                acknowledged, ack_edge, release_edge));
+              end
+            join
+            host_active = 1'b0;
+            first = release_edge;
+            if (kind == 3) begin
+              wait (rst_pix_n === 1'b1);
+              reg_read(ADDR_STATUS, data);
+            end
+          end else begin
+            // A clear of idle alone needs no pixel domain, then a STATUS read right after the release
+            wait_status(1 << STATUS_PIX_RESET, 1 << STATUS_PIX_RESET, 20, "pixel reset seen");
+            clear_causes(cause_mask(CAUSE_IDLE));
+            expect_no_error("idle cleared in a pixel reset");
+            wait_until_ps(fall_ps + longint'(RESET_MINIMUM_NS * 1000.0));
+            set_resets(1'b1, 1'b0, 1'b1);
+            first = cfg_edge;
+            reg_read(ADDR_STATUS, data);
+          end
+          expect_read(ADDR_IRQ_ENABLE, cause_mask(CAUSE_IDLE), $sformatf("IRQ_ENABLE after the %s", name));
+          idle_service(160, sets);
+        end
+      join
+      if (kind == 1)
+        wait_outputs(20000, name);
+      else if (kind != 5)
+        close_record(record, 20);
+      cfg_cycles(8);
+      rises = irq_rises(first, cfg_edge - 1);
+      check(sets == ((kind == 5) ? 0 : 1) && rises == sets,
+            $sformatf("%s: %0d idle sets and %0d cfg_irq rises, expected %0d of each", name, sets, rises,
+                      (kind == 5) ? 0 : 1));
+      note($sformatf("resets: %s: %0d idle set and %0d cfg_irq rise", name, sets, rises));
+      expect_idle(1'b0, $sformatf("idle served after the %s", name));
+      expect_no_error($sformatf("%s", name));
+
+      // Restore the settings
+      if (configuration) begin
+        regs.reset();
+        if (pixel) begin
+          forget_settings();
+          wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                      "configured after both resets");
+          load_map(sensor_map(6, 16, 4, 0), 6, 16, 5, 1'b0);
+        end else begin
+          model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
+          model_write(ADDR_WIDTH, 32'(active_width));
+          model_write(ADDR_LAST_LINE, 32'(active_last_line));
+        end
+      end
+      set_enables(32'd0);
+      good_frame($sformatf("frame after the %s", name), TEXTURE_RANDOM, 60);
+    endtask
+
+    task automatic idle_resets();
+      for (int kind = 0; kind < 6; kind++)
+        idle_reset_case(kind);
+    endtask
+
+    // Frames at one vertical blanking with idle enabled (design review, MO-2)
+    // A frame end sets idle when the next start of frame comes at least the report blanking after its last beat, and
+    // never up to the quiet blanking; in between the set is left open. The bit is cleared after each set.
+    task automatic idle_series(int blank, int frames);
+      stream_plan plan;
+      frame_record record;
+      int certain;
+      int open_sets;
+      int rises;
+      int last_slot;
+      int cleared;
+      longint first;
+      string what;
+      what = $sformatf("%0d x %0d %s at blanking %0d", active_width, active_last_line + 1,
+                       choose(active_binned, "binned", "full"), blank);
+      plan = new();
+      certain = 0;
+      open_sets = 0;
+      for (int index = 0; index < frames; index++) begin
+        record = expect_frame($sformatf("%s, frame %0d", what, index), active_frame(TEXTURE_RANDOM), active_map());
+        add_frame(plan, record, (index < frames - 1) ? blank - 1 : 0);
+        last_slot = record.beat_slot[record.frame.beat_count() - 1];
+        if (index == frames - 1 || blank >= idle_report_blanking(active_width)) begin
+          plan.idle_end(last_slot, idle_after_last_beat(active_width), idle_after_last_beat(active_width), LEVEL_HIGH);
+          certain++;
+        end else if (blank > idle_quiet_blanking(active_width)) begin
+          plan.idle_end(last_slot, idle_after_last_beat(active_width), idle_after_last_beat(active_width), LEVEL_OPEN);
+          open_sets++;
+        end
+      end
+      first = cfg_edge;
+      cleared = 0;
+      fork
+        play(plan);
+        begin
+          // Clear the bit two cycles after each posted set
+          wait (plan.idle_first.size() == plan.idle_slot.size());
+          foreach (plan.idle_first[index]) begin
+            wait (cfg_edge > plan.idle_first[index] + 5);
+            @(negedge clk_cfg);
+            if (cfg_irq === 1'b1) begin
+              clear_causes(cause_mask(CAUSE_IDLE));
+              cleared++;
+            end
+          end
+        end
+      join
+      wait_outputs(40000, what);
+      cfg_cycles(6);
+      rises = irq_rises(first, cfg_edge - 1);
+      check(rises >= certain && rises <= certain + open_sets && cleared == rises,
+            $sformatf("%s: cfg_irq rose %0d times, expected %0d to %0d", what, rises, certain, certain + open_sets));
+      note($sformatf("borders: %s: %0d idle sets over %0d frames (%0d certain, %0d open)", what, rises, frames,
+                     certain, open_sets));
+      check_irq(1'b0, "idle served after the frames");
+    endtask
+
+    // Frames at, below and above the blanking from which every frame end is reported
+    task automatic idle_blanking(int width, int last_line, bit binned, bit sweep);
+      int blank;
+      configure(width, last_line, binned);
+      note($sformatf("borders: idle across the vertical blanking, %0d wide: minimum %0d, quiet to %0d, reported from %0d",
+                     width, minimum_vertical_blank(width), idle_quiet_blanking(width), idle_report_blanking(width)));
+      idle_exact_begin();
+      set_enables(cause_mask(CAUSE_IDLE));
+      idle_series(minimum_vertical_blank(width), 3);
+      if (sweep) begin
+        for (blank = minimum_vertical_blank(width) + 1; blank <= idle_report_blanking(width) + 1; blank++)
+          idle_series(blank, 3);
+      end else begin
+        idle_series(idle_quiet_blanking(width), 3);
+        idle_series(idle_report_blanking(width), 3);
+      end
+      set_enables(32'd0);
+      idle_exact_end();
+    endtask
+
     task automatic test_irq();
       load_map(sensor_map(6, 16, 4, 0), 6, 16, 5, 1'b0);
       irq_registers();
-      for (int cause = 0; cause < CAUSES; cause++)
+      for (int cause = 0; cause < CAUSE_IDLE; cause++)
         irq_cause_alone(cause);
       irq_clear_orders();
       irq_clear_in_pixel_reset();
@@ -3810,6 +4594,10 @@ module rana_dms_tb;
       irq_stream_enable_meets();
       irq_bist_drop_enable_meets();
       irq_bist_end_in_config_reset();
+      configure(16, 1, 1'b0);
+      irq_idle_events();
+      irq_idle_meets();
+      irq_idle_pixel_reset();
       good_frame("frame after the interrupt checks", TEXTURE_RANDOM, 60);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status at the end");
       check_irq(1'b0, "at the end");
@@ -3878,7 +4666,7 @@ module rana_dms_tb;
       longint first_low;
       longint edge_index;
       bit [31:0] enables;
-      enables = (variant == 1) ? 32'h06 : IRQ_ENABLE_MASK;
+      enables = (variant == 1) ? 32'h06 : CAUSES_02_MASK;
       note($sformatf("resets: %s in mid-traffic with error, stream_error and bist_end pending, enables %h",
                      reset_name((variant == 0) ? 1 : 0), enables));
       cause_stream_error();
@@ -3914,7 +4702,7 @@ module rana_dms_tb;
         cfg_cycles(2);
         expect_causes(cause_mask(CAUSE_STREAM_ERROR) | cause_mask(CAUSE_BIST_END),
                       "a configuration reset keeps stream_error and reports the BIST end again");
-        set_enables(IRQ_ENABLE_MASK);
+        set_enables(CAUSES_02_MASK);
         wait_irq(1'b1, 8, "enables after a configuration reset", edge_index);
         check(edge_index == host_ack_edge + 1, "cfg_irq did not rise one cycle after the enables");
         note("resets: cfg_irq fell at the configuration reset and rose one cycle after the enables were written");
@@ -4036,7 +4824,7 @@ module rana_dms_tb;
       longint fall_ack_ps;
       longint third_ack_ps;
       cause_stream_error();
-      set_enables(IRQ_ENABLE_MASK);
+      set_enables(CAUSES_02_MASK);
       clear_causes(cause_mask(CAUSE_STREAM_ERROR));
       transfer = int'(host_ack_edge - host_request_edge) + 1;
       note($sformatf("resets: %s of minimum length in each of the %0d clk_cfg cycles of a STATUS clear",
@@ -4048,7 +4836,7 @@ module rana_dms_tb;
         end
         cause_stream_error();
         cause_error();
-        set_enables(IRQ_ENABLE_MASK);
+        set_enables(CAUSES_02_MASK);
         cfg_cycles(4);
         bist_end_before = irq_model.status[CAUSE_BIST_END].at(cfg_edge);
         fork
@@ -4095,7 +4883,7 @@ module rana_dms_tb;
         cause_error();
       if (choice[1])
         cause_stream_error();
-      enables = random_word() & IRQ_ENABLE_MASK;
+      enables = random_word() & CAUSES_02_MASK;
       set_enables(enables);
       note($sformatf("resets: %s at a random point, causes %s%s, enables %h", reset_name(kind),
                      choose(choice[0], "error ", ""), choose(choice[1], "stream_error", "none"), enables));
@@ -4183,6 +4971,9 @@ module rana_dms_tb;
     next_hint_forced = 1'b0;
     hint_given = 1'b0;
     pix_reset_known = 1'b0;
+    idle_exact = 1'b0;
+    idle_active = 0;
+    idle_bist_running = 1'b0;
     irq_pix_low_edges = 0;
     irq_pix_high_edges = 0;
     error_count = 0;
