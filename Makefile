@@ -70,7 +70,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 place: $(PLACED_DB)
 $(BUILD)/place/inputs.sha256: private STAMP_SETTINGS = $(PLACE_OPTIONS)
-$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/clock_gates.tcl \
+$(BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
   tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(PLACED_DB): $(BUILD)/place/inputs.sha256

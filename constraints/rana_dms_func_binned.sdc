@@ -18,8 +18,9 @@ set_case_analysis 1 [get_pins {u_frame_timer.active_binned$*/Q}]
 
 # Close the cluster-tap clock gates of both lanes
 # In binned mode the cluster sites are remapped to normal sites, so the cluster-tap registers never load and
-# their gates stay closed.
-set_case_analysis 0 [get_pins {*.u_cluster_gate.u_gate/GATE}]
+# their gates stay closed. The layout clones each gate once per group of its registers; a clone, named after
+# its gate with _clone and a number, takes the gate's enable, so the pattern holds the clones too.
+set_case_analysis 0 [get_pins {*.u_cluster_gate.u_gate*/GATE}]
 
 source constraints/rana_dms_ports.sdc
 source constraints/rana_dms_crossings.sdc

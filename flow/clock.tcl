@@ -211,6 +211,30 @@ proc smallest_driver {pin_load length layers {delay_plan ""}} {
   return $fastest
 }
 
+# Choose the driver whose delay into a load at the end of a wire comes nearest a target, within the slew plan
+# The shared tree and the groups are balanced by sizing first: a cell's delay follows its size against its
+# load, and on Metal4 and Metal5 the wires of a cluster add only a few picoseconds, so drivers of one level
+# sized to one delay give their tips nearly one arrival. Of two sizes within 10 ps of each other's error the
+# smaller is taken. Returns the cell and its estimated delay.
+proc driver_for_delay {pin_load length layers target} {
+  set chosen ""
+  foreach name $::drivers {
+    lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
+    if {$slew > $::slew_plan} continue
+    set error [expr {abs($delay - $target)}]
+    if {$chosen eq "" || $error < $best - 0.01} {
+      set chosen $name
+      set best $error
+      set chosen_delay $delay
+    }
+  }
+  if {$chosen eq ""} {
+    error [format "no buffer drives %.1f fF at the end of %.0f um within a slew of %.2f ns" \
+      [expr {$pin_load * 1000}] $length $::slew_plan]
+  }
+  list $chosen $chosen_delay
+}
+
 # Add up the input capacitance of a list of pins, in pF
 proc pin_load {pins} {
   set load 0.0
@@ -253,7 +277,7 @@ if {![llength $gates]} {
   error "no clock gate hangs on clk_pix"
 }
 
-# Set the distribution point at the middle of the gate cluster
+# Places of cells and points
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -270,8 +294,38 @@ proc centroid {points} {
 proc distance {from to} {
   expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
 }
-set gate_points [lmap gate $gates { center $gate }]
-set distribution [centroid $gate_points]
+# Set the distribution point, where the trunk ends, under the middle of the line memory band
+# It stands midway between the TopMetal1 strap nearest the band's middle and the next one west, since the
+# via stacks under a strap take about half the vertical tracks of its gcells, and CLOCK_ROOT_DEPTH below the
+# band's keep-out, clear of the channel mouths where the read buses leave the band. This is the point where
+# release 1.4's gate cluster had its middle, so the trunk keeps its path from the southwest entry.
+set band_left Inf
+set band_right -Inf
+set band_bottom Inf
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set band_left [expr {min($band_left, [$box xMin] / double($dbu))}]
+  set band_right [expr {max($band_right, [$box xMax] / double($dbu))}]
+  set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+}
+set band_middle [expr {($band_left + $band_right) / 2.0}]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_metal || [$wire getWireShapeType] ne "STRIPE"} continue
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set straps [lsort -real -unique $straps]
+set middle_strap [lindex [lsort -real -index 0 [lmap x $straps { list [expr {abs($x - $band_middle)}] $x }]] 0 1]
+set west_strap [lindex $straps [expr {[lsearch -exact -real $straps $middle_strap] - 1}]]
+set distribution [list [expr {($middle_strap + $west_strap) / 2.0}] \
+  [expr {$band_bottom - $::env(MACRO_HALO) - $::env(CLOCK_ROOT_DEPTH)}]]
+puts [format "clock root: the distribution point at (%.1f, %.1f)" {*}$distribution]
 
 # Insert one buffer ahead of the given pins and return its input pin
 # The class names the cell's place in the structure, and the cell counts against that class.
@@ -346,77 +400,64 @@ proc spoke_plan {end_load length {most 2}} {
   lrange $best 0 1
 }
 
-# Build the branches from an origin to its sinks: leaves, groups, hubs and spokes
-# Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves
-# form groups of at most eight within the group span, each with a driver at its middle. A group of one
-# leaf is driven by its leaf buffer alone. A group more than the spoke reach from the origin is fed by a
-# spoke whose first buffer stands at the origin. Groups of one origin that lie within the hub span of each
-# other share one spoke into a hub driver at their middle, which takes the place of the spoke's second
-# buffer. Returns the entry pins that the origin drives.
+# Build the groups of registers below one clock source: leaves and group drivers
+# Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves form
+# groups of at most eight within the group span. A leaf takes the smallest buffer within its plan, since the
+# 850 leaves take the largest share of the clock power. A group of two or more leaves gets a driver at its
+# middle, sized so that its delay and the mean delay of its leaves come nearest the group's target; a group
+# of one leaf gets a balance cell in the driver's place, chosen the same way, so that every register below a
+# tip of the shared tree sits behind the same two cells and about the same delay. On the first trial tree,
+# with each driver the smallest within its plan, the delay from a gate's clock pin to the middle of its
+# registers ranged from 0.40 to 0.67 ns, and every gate of a cluster but the slowest took a balance cell.
+# Returns {x y entry} for each group: its middle and the input pin of its driver or balance cell.
 # At 220 um, 257 of 871 leaves held fewer than eight sinks; 300 um still keeps the slew plan.
 set leaf_span 300
 set group_span 500
-set hub_span 900
-set spoke_reach 150
-set group_entries {}
-set origin_groups {}
-set spoke_segments 0
-proc branches {pins origin} {
+set group_target 0.50
+proc nearest_delay_cell {target load} {
+  set chosen ""
+  foreach {name tables} $::buffers {
+    set error [expr {abs([cell_delay $tables $::slew_plan $load] - $target)}]
+    if {[cell_slew $tables $::slew_plan $load] <= $::slew_plan && ($chosen eq "" || $error < $best)} {
+      set chosen $name
+      set best $error
+    }
+  }
+  return $chosen
+}
+proc register_groups {pins} {
   set leaves {}
   foreach leaf [bisect [lmap pin $pins { concat [pin_point $pin] [list $pin] }] 8 $::leaf_span] {
     set points [lmap item $leaf { lrange $item 0 1 }]
     set sinks [lmap item $leaf { lindex $item 2 }]
     set middle [centroid $points]
-    set cell [smallest_driver [pin_load $sinks] [net_length [concat [list $middle] $points]] leaf $::leaf_delay_plan]
-    lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf]]]
+    set length [net_length [concat [list $middle] $points]]
+    set cell [smallest_driver [pin_load $sinks] $length leaf $::leaf_delay_plan]
+    set delay [lindex [wire_stage [dict get $::buffers $cell] $::slew_plan [pin_load $sinks] $length leaf] 0]
+    lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf] $delay]]
   }
   set groups {}
   foreach group [bisect $leaves 8 $::group_span] {
     set points [lmap item $group { lrange $item 0 1 }]
     set middle [centroid $points]
-    set entry [lindex $group 0 2]
+    set leaf_entries [lmap item $group { lindex $item 2 }]
+    set leaf_delay [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / [llength $group]}]
+    set target [expr {min(0.30, max(0.08, $::group_target - $leaf_delay))}]
     if {[llength $group] > 1} {
-      set leaf_entries [lmap item $group { lindex $item 2 }]
-      set cell [smallest_driver [pin_load $leaf_entries] [net_length [concat [list $middle] $points]] trunk]
+      set length [net_length [concat [list $middle] $points]]
+      set smallest [smallest_driver [pin_load $leaf_entries] $length trunk]
+      lappend ::smallest_sums [expr {$leaf_delay + [lindex [wire_stage [dict get $::buffers $smallest] $::slew_plan [pin_load $leaf_entries] $length trunk] 0]}]
+      lassign [driver_for_delay [pin_load $leaf_entries] $length trunk $target] cell delay
+      lappend ::group_sums [expr {$leaf_delay + $delay}]
       set entry [insert_driver $cell $leaf_entries $middle clock_group]
     } else {
       set middle [lrange [lindex $group 0] 0 1]
+      set cell [nearest_delay_cell $target [pin_load $leaf_entries]]
+      set entry [insert_driver $cell $leaf_entries $middle clock_group_balance]
     }
-    lappend ::group_entries $entry
-    dict lappend ::origin_groups $origin $entry
     lappend groups [concat $middle [list $entry]]
   }
-
-  # Feed each hub of two or more far groups by one spoke, and every other group by a spoke of its own
-  set entries {}
-  foreach hub [bisect $groups 8 $::hub_span] {
-    set points [lmap item $hub { lrange $item 0 1 }]
-    set middle [centroid $points]
-    set length [distance $origin $middle]
-    set hub_entries [lmap item $hub { lindex $item 2 }]
-    if {[llength $hub] > 1 && $length > $::spoke_reach && [llength [spoke_plan 0.01 $length 1]] && ![catch {
-      smallest_driver [pin_load $hub_entries] [net_length [concat [list $middle] $points]] trunk
-    } cell]} {
-      set entry [insert_driver $cell $hub_entries $middle clock_hub]
-      lassign [spoke_plan [pin_load [list $entry]] $length 1] cell segments
-      lappend entries [insert_driver $cell [list $entry] $origin clock_spoke]
-      set ::spoke_segments [expr {max($::spoke_segments, 2)}]
-      continue
-    }
-    foreach item $hub {
-      set entry [lindex $item 2]
-      set length [distance $origin [lrange $item 0 1]]
-      if {$length > $::spoke_reach} {
-        lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
-        set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
-        for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
-          set entry [insert_driver $cell [list $entry] [path_point $origin [lrange $item 0 1] [expr {$length * $index / $segments}]] clock_spoke]
-        }
-      }
-      lappend entries $entry
-    }
-  }
-  return $entries
+  return $groups
 }
 
 # Drive a list of entry pins from a driver at an origin, through levels of at most eight loads
@@ -452,13 +493,27 @@ proc fan_out_levels {entries origin driver name} {
   list $entries $levels
 }
 
-# Carry the clock below each gate to its groups of registers
-# The gates stand at the distribution point, up to 1.6 mm from their registers. The tree builder crossed
-# that distance with a cell every 150 um and padded the far branches, 11 to 14 levels below a gate, and
-# the depth changed with the placement. Given only the groups' nets, it built 0 to 3 levels for groups
-# of equal size and left nets of up to 36 sinks unbuilt, so the leaves are built here too.
+# Clone each pixel clock gate once per register group of its sinks
+# Each gate's registers, the spare flops that joined its net included, form leaves and groups of their own.
+# The gate itself serves the group nearest to it, and every other group gets a clone: the same cell, named
+# after the gate with _clone and a number, with its enable and test enable on the gate's nets, placed at the
+# group's middle and driving the group's driver or balance cell. Every gated register then sits at one depth
+# below the shared tree: clone, group driver, leaf. A clone per hub of groups would need a hub driver below
+# it and put its registers a level deeper than the others (the design review, CP-2).
+proc odb_iterm {pin} {
+  [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]
+}
+proc place_at {inst point} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  $inst setLocation [expr {round([lindex $point 0] * $::dbu - $width / 2)}] [expr {round([lindex $point 1] * $::dbu - $height / 2)}]
+  $inst setPlacementStatus PLACED
+}
 set gate_tables [liberty_cell [get_name [get_lib_cells -of_objects [get_cells [[lindex $gates 0] getName]]]] 0]
-set gate_levels 0
+set clones {}
+set tips {}
+set register_tips {}
 foreach gate $gates {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -466,28 +521,116 @@ foreach gate $gates {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  lassign [fan_out_levels [branches $loads [center $gate]] [center $gate] $gate_tables clock_gate_fanout] entries levels
-  set gate_levels [expr {max($gate_levels, $levels)}]
+  set groups [register_groups $loads]
+  set home [center $gate]
+  set nearest [lindex [lsort -real -index 0 [lmap group $groups { list [distance $home [lrange $group 0 1]] $group }]] 0 1]
+  set index 0
+  foreach group $groups {
+    lassign $group x y entry
+    if {$group eq $nearest} {
+      set inst $gate
+    } else {
+      incr index
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {GATE SCE CLK} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_clone${index}_gclk"]
+      [$inst findITerm GCLK] connect $net
+      set entry_iterm [odb_iterm $entry]
+      $entry_iterm disconnect
+      $entry_iterm connect $net
+    }
+    place_at $inst [list $x $y]
+    lappend clones $inst
+    lappend designed_cells $inst
+    set clock_pin [get_pins [$inst getName]/CLK]
+    lappend tips [list $x $y $clock_pin]
+    lappend register_tips $clock_pin
+  }
+}
+puts "clock gates: [llength $gates] pixel clock gates, [llength $clones] gates and clones, one for each group of gated registers"
+proc spread {values} {
+  set values [lsort -real $values]
+  format "%.3f / %.3f / %.3f ns" [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]
+}
+puts "clock groups: group driver and mean leaf, estimated, least / median / most: [spread $smallest_sums] with the smallest\
+  drivers, [spread $group_sums] as sized"
+
+# Give each group of ungated registers a tip buffer with a clone's delay
+# Balanced by wire length, an ungated group's registers would come a clone's delay, about 0.3 ns, before the
+# gated ones, and skew over every sink would grow past its limit (the design review, CP-1). The buffer is the
+# one whose delay into the group's entry comes nearest a clone's delay into the same load.
+set ungated_groups 0
+foreach group [register_groups $ungated] {
+  lassign $group x y entry
+  set load [pin_load [list $entry]]
+  set cell [nearest_delay_cell [cell_delay $gate_tables $slew_plan $load] $load]
+  set input [insert_driver $cell [list $entry] [list $x $y] clock_tip]
+  lappend tips [list $x $y $input]
+  lappend register_tips $input
+  incr ungated_groups
 }
 
-# Carry the clock from the distribution point to the ungated sinks and the memory clock pins
-# These sinks lie all over the die, from the map memories at the west edge to the line memories and the
-# lanes' far ends. One tree over all of them from the distribution point took 9 to 20 levels, as the
-# placement moved its farthest sinks, and set the depth that every gated branch was then padded to.
-set ungated_entries [branches $ungated $distribution]
+# The memories' clock pins are tips of their own; their delay cells come once the tree is timed
+foreach pin $memory_sinks {
+  lappend tips [concat [pin_point $pin] [list $pin]]
+}
+puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [llength $memory_sinks] memory clock pins"
 
-# Give the memories' clock pins branches of their own, balanced apart from the registers below
-set register_groups [llength $group_entries]
-set memory_entries [branches $memory_sinks $distribution]
-set memory_groups [lrange $group_entries $register_groups end]
-set group_entries [lrange $group_entries 0 $register_groups-1]
-puts "clock trunk: [llength $gates] gates, [llength $ungated_entries] ungated and [llength $memory_entries] memory branches,\
-  [llength $group_entries] groups of registers"
-
-# Drive the gates and the ungated branches through levels of at most eight loads
-lassign [fan_out_levels [concat [lmap gate $gates { get_pins [$gate getName]/CLK }] $ungated_entries $memory_entries] \
-  $distribution "" \
-  clock_distribution] entries distribution_levels
+# Build the shared tree from the distribution point to every tip
+# The tips form clusters of at most eight within the first span, each driven by a buffer at its middle; those
+# buffers form clusters within the next span, each with a buffer at its middle; so every tip lies the same
+# number of levels below the top. Each top buffer farther than the spoke reach is fed by a spoke from the
+# distribution point, of one or two segments of equal length. The clusters' buffers are sized for one delay,
+# 0.15 ns, about that of an sg13g2_buf_8 into a cluster of eight tips, so each level adds the same delay; the
+# spokes and what is left are balanced afterwards by arrival time, not by length. Its nets run on Metal4
+# and Metal5 with the trunk's. The clusters of the first level reach over about 500 um, so a cell drives each
+# within the stage plan; the second level's 1,100 um keeps a driver within the slew plan on its longest net.
+set shared_spans {450 800}
+set shared_stage_delay 0.15
+set spoke_reach 150
+set spoke_segments 0
+set level_entries {}
+proc shared_tree {tips origin {name clock_shared}} {
+  set items $tips
+  set level 0
+  foreach span $::shared_spans {
+    if {[llength $items] <= 8} break
+    incr level
+    set next {}
+    foreach cluster [bisect $items 8 $span] {
+      set points [lmap item $cluster { lrange $item 0 1 }]
+      set pins [lmap item $cluster { lindex $item 2 }]
+      set middle [centroid $points]
+      set cell [lindex [driver_for_delay [pin_load $pins] [net_length [concat [list $middle] $points]] trunk $::shared_stage_delay] 0]
+      set input [insert_driver $cell $pins $middle $name]
+      if {$name eq "clock_shared"} {
+        dict set ::level_entries $input [list $level $pins]
+      }
+      lappend next [concat $middle [list $input]]
+    }
+    set items $next
+  }
+  set entries {}
+  foreach item $items {
+    set entry [lindex $item 2]
+    set length [distance $origin [lrange $item 0 1]]
+    if {$length > $::spoke_reach} {
+      lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
+      set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
+      for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+        set entry [insert_driver $cell [list $entry] [path_point $origin [lrange $item 0 1] [expr {$length * $index / $segments}]] $name]
+      }
+    }
+    lappend entries $entry
+  }
+  lassign [fan_out_levels $entries $origin "" $name] entries root_levels
+  list $entries $level $root_levels
+}
+lassign [shared_tree $tips $distribution] entries shared_levels distribution_levels
+puts "clock shared tree: [llength $tips] tips, $shared_levels levels of clusters, up to $spoke_segments spoke segments,\
+  $distribution_levels levels at the distribution point"
 
 # Run the trunk from the port east along the south edge, then north to the distribution point
 # The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
@@ -513,8 +656,7 @@ for {set index $segments} {$index >= 0} {incr index -1} {
 }
 puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
   $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
-puts "clock trunk: $distribution_levels distribution levels, up to $gate_levels fan-out levels behind a gate,\
-  up to $spoke_segments spoke buffers, $over_delay_plan drivers over the stage delay plan"
+puts "clock trunk: $over_delay_plan drivers over the stage delay plan"
 dict for {name cells} $structure_cells {
   set counts {}
   set area 0.0
@@ -546,7 +688,8 @@ set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_object
 # The gates are clocked about 1.3 ns before their registers, so their SCE pins have that much less time
 # than the flops' SE pins on the same buffer tree. Hung on that tree, they were left at the end of long
 # chains by setup repair in some builds (scan_en to a gate's SCE in 3.8 ns, 0.58 ns short). On a branch
-# of their own from the input buffer they reach the cluster directly.
+# of their own from the input buffer they reach the gates directly. The clones stand all over the logic band,
+# so the branch is built as the shared tree is, in clusters from the clones up to the distribution point.
 set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
 }] 0] findITerm X]
@@ -554,14 +697,14 @@ if {$enable_root eq "NULL" || [$enable_root getNet] eq "NULL"} {
   error "no input buffer drives the scan_en tree"
 }
 set enable_pins {}
-foreach gate $gates {
+foreach gate $clones {
   set iterm [$gate findITerm SCE]
   $iterm disconnect
   $iterm connect [$enable_root getNet]
-  lappend enable_pins [get_pins [$gate getName]/SCE]
+  lappend enable_pins [concat [pin_point [get_pins [$gate getName]/SCE]] [list [get_pins [$gate getName]/SCE]]]
 }
 set structure_count [llength $designed_cells]
-set enable_entries [lindex [fan_out_levels $enable_pins $distribution "" clock_gate_enable] 0]
+set enable_entries [lindex [shared_tree $enable_pins $distribution clock_gate_enable] 0]
 set enable_driver [insert_buffer -buffer_cell [lindex $drivers 0] -load_pins $enable_entries -location $distribution \
   -buffer_name clock_gate_enable -net_name clock_gate_enable]
 set designed_cells [lrange $designed_cells 0 $structure_count-1]
@@ -632,8 +775,8 @@ proc estimate_tree_wires {} {
   estimate_parasitics -global_routing
 }
 estimate_tree_wires
-set gate_arrivals [lsort -real [lmap gate $gates { clock_arrival [get_pins [$gate getName]/CLK] }]]
-puts [format "clock trunk: the gates clocked at %.3f to %.3f ns" [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+set gate_arrivals [lsort -real [lmap gate $clones { clock_arrival [get_pins [$gate getName]/CLK] }]]
+puts [format "clock shared tree: the gates and clones clocked at %.3f to %.3f ns" [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 
 # Count port budgets from the tree's mean arrival from now on
 set ::clock_tree_built 1
@@ -790,115 +933,171 @@ set corner_scale [expr {$slow_total / $fast_total}]
 puts [format "clock balance: the registers arrive %.2f times later at the slow corner than at the fast one" $corner_scale]
 set balance_cells {}
 
-# Delay each gate by what all of its groups lack, before the groups themselves
-# The delay that a gate's groups share then stands once ahead of the gate, on the path common to its
-# registers, where it costs one chain of cells and adds nothing to the skew between them that the 5%
-# derate makes of the paths they do not share. A gate clocked later also leaves its enable more time.
-proc balance_gates {gates tolerance} {
+# Delay each cluster of the shared tree by what all of its tips lack, before the tips themselves
+# The clusters of the second level first, then those of the first: the delay that a cluster's tips share
+# then stands once ahead of its buffer, where one chain of cells serves all of them, and only what is left
+# is made up at each tip. Cells ahead of the shared tree's tips switch in every cycle, so fewer of them save
+# power: balanced at the tips alone, the first trial tree took 224 cells there for a spread of 0.34 ns among
+# the gates' clock pins. The target is the latest middle of the registers below any tip less the tolerance,
+# so that no branch ends more than the tolerance from it on either side: with the latest middle itself as the
+# target, every tip of a cluster but the one with the slowest group below it took a cell. The memories' tips
+# are set apart below, to their own lead, and do not count here.
+proc tip_middles {} {
   set middles {}
-  foreach entry $::group_entries {
+  foreach entry $::register_tips {
     lassign [branch_spread $entry] earliest latest
     dict set middles $entry [expr {($earliest + $latest) / 2}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  return $middles
+}
+proc delay_chain {pin missing limit name} {
+  set cells 0
+  set load [pin_load [list $pin]]
+  while {$cells < $limit} {
+    set chosen ""
+    foreach candidate $::balance_choices {
+      set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
+      if {$delay <= $missing + 0.02} {
+        set chosen [lindex $candidate 0]
+        set chosen_delay $delay
+      }
+    }
+    if {$chosen eq ""} break
+    set inst [insert_buffer -buffer_cell $chosen -load_pins $pin -location [pin_point $pin] -buffer_name $name -net_name $name]
+    lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
+    set missing [expr {$missing - $chosen_delay}]
+    set pin [get_pins [get_full_name $inst]/[get_property [lindex [get_pins -of_objects $inst -filter "direction == input"] 0] lib_pin_name]]
+    set load [pin_load [list $pin]]
+    incr cells
+    if {$missing <= 0.05} break
+  }
+  return $cells
+}
+proc tips_below {input} {
+  lassign [dict get $::level_entries $input] level pins
+  if {$level == 1} {
+    return $pins
+  }
+  concat {*}[lmap pin $pins { tips_below $pin }]
+}
+proc balance_clusters {level tolerance {target ""}} {
+  set middles [tip_middles]
+  if {$target eq ""} {
+    set target [expr {[tcl::mathfunc::max {*}[dict values $middles]] - $tolerance}]
+  }
   set delayed 0
   set cells 0
-  foreach gate $gates {
-    set origin [center $gate]
-    if {![dict exists $::origin_groups $origin]} continue
-    set common [tcl::mathfunc::min {*}[lmap entry [dict get $::origin_groups $origin] { expr {$target - [dict get $middles $entry]} }]]
-    set clock_pin [get_pins [$gate getName]/CLK]
-    set load [pin_load [list $clock_pin]]
-    for {set count 0} {$count < $::gate_balance_limit && $common > $tolerance} {incr count} {
-      set chosen ""
-      foreach candidate $::balance_choices {
-        set delay [cell_delay [dict get $::buffers [lindex $candidate 0]] $::slew_plan $load]
-        if {$delay <= $common} {
-          set chosen [lindex $candidate 0]
-          set chosen_delay $delay
-        }
+  dict for {input entry} $::level_entries {
+    if {[lindex $entry 0] != $level} continue
+    set lacking {}
+    foreach pin [tips_below $input] {
+      if {[dict exists $middles $pin]} {
+        lappend lacking [expr {$target - [dict get $middles $pin]}]
       }
-      if {$chosen eq ""} break
-      set inst [insert_buffer -buffer_cell $chosen -load_pins $clock_pin -buffer_name clock_gate_balance -net_name clock_gate_balance]
-      lappend ::balance_cells [[ord::get_db_block] findInst [get_full_name $inst]]
-      set common [expr {$common - $chosen_delay}]
-      set clock_pin [get_pins [get_full_name $inst]/[get_property [lindex [get_pins -of_objects $inst -filter "direction == input"] 0] lib_pin_name]]
-      set load [pin_load [list $clock_pin]]
-      incr cells
     }
-    if {$count} {
+    if {![llength $lacking]} continue
+    set common [tcl::mathfunc::min {*}$lacking]
+    if {$common <= $tolerance} continue
+    set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $input]] _]_balance
+    set added [delay_chain $input $common $::cluster_balance_limit $name]
+    if {$added} {
       incr delayed
+      incr cells $added
     }
   }
-  puts [format "clock balance: %d gates delayed by %d cells toward the target %.3f ns" $delayed $cells $target]
+  puts [format "clock balance: %d clusters of level %d of the shared tree delayed by %d cells toward the target %.3f ns" \
+    $delayed $level $cells $target]
   estimate_tree_wires
+  return $target
 }
-set gate_balance_limit 2
-balance_gates $gates 0.05
-set register_target [balance_branches clk_pix $group_entries 0.05]
-
-# Balance the memories' branches to an earlier target
-# A memory holds its write data, address and controls 0.40 ns past its clock at the fast corner, and takes
-# them up to 0.3 ns after it (negative setup). Clocked with the registers, every write data pin needed two or
-# three delay cells. Clocked 0.3 ns earlier at the slow corner, the memories stay within the 0.6 ns skew that
-# holds at every sink, since the registers spread over about 0.3 ns, and the read path gains the time.
-set memory_advance 0.3
-balance_branches clk_pix $memory_groups 0.05 [expr {$register_target - $memory_advance}]
+set cluster_balance_limit 2
+set register_target [balance_clusters 2 0.05]
+set register_target [balance_clusters 1 0.05 $register_target]
+set register_target [balance_branches clk_pix $register_tips 0.05 $register_target]
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
-# Delay each memory clock pin to its target, the registers' mean arrival less the advance
-# Once routed and extracted, memory clock pins on short wires of their own were clocked up to 0.3 ns earlier
-# than the placement estimate had shown, against the registers. Buffers ahead of each memory clock pin bring
-# it up to the target, so that the skew over every sink stays within its limit.
-set memory_clock_pins [get_pins -hierarchical */A_CLK]
-set total 0.0
+# Give each memory clock pin its tip: delay cells that set the memory ahead of its read registers by the lead
+# A memory's tip of the shared tree is clocked about a clone, a group driver and a leaf before the registers.
+# Its target is its earliest read register less the planned lead of 0.40 ns, which the read path, of 6.5 ns
+# of access at this period, needs against the derates (run 018: leads of 0.24 to 0.39 ns on this estimate
+# gave +0.22 ns at sign-off). A memory clocked that much earlier also holds its write data, address and
+# controls 0.40 ns past its clock at the fast corner. The target is held no earlier than the latest register
+# less 0.50 ns, so that the skew over every sink keeps its 0.6 ns limit with a margin for the routed wires;
+# where that binds, the read registers' leaves are delayed below. Every memory pin gets at least one cell, so
+# the tips all lead to the same structure, and at most three.
+set read_lead 0.40
+set register_latest 0.0
+set register_total 0.0
 set registers 0
 foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
   if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
   if {[get_property $pin lib_pin_name] eq "A_CLK"} continue
-  set total [expr {$total + [clock_arrival $pin]}]
+  set arrival [clock_arrival $pin]
+  set register_latest [expr {max($register_latest, $arrival)}]
+  set register_total [expr {$register_total + $arrival}]
   incr registers
 }
-set memory_clock_target [expr {$total / $registers - $memory_advance}]
-puts [format "memory clocks: %d registers of clk_pix arrive at %.3f ns on average, memory target %.3f ns" $registers \
-  [expr {$total / $registers}] $memory_clock_target]
-
-# Put the balance cell whose delay comes nearest the missing time ahead of every pin more than 50 ps short
+puts [format "memory clocks: %d registers of clk_pix arrive at %.3f ns on average, the latest at %.3f ns" $registers \
+  [expr {$register_total / $registers}] $register_latest]
+set memory_clock_pins [get_pins -hierarchical */A_CLK]
 set early_arrivals [lmap pin $memory_clock_pins { clock_arrival $pin }]
+set memory_targets {}
+set memory_heads {}
 foreach pin $memory_clock_pins {
-  set missing [expr {$memory_clock_target - [clock_arrival $pin]}]
-  if {$missing <= 0.05} continue
-  set chosen ""
-  set error $missing
-  foreach candidate $balance_choices {
-    set delay [cell_delay [dict get $buffers [lindex $candidate 0]] $slew_plan [pin_load [list $pin]]]
-    if {abs($missing - $delay) < $error} {
-      set chosen [lindex $candidate 0]
-      set error [expr {abs($missing - $delay)}]
-    }
-  }
-  if {$chosen eq ""} continue
   set macro [get_full_name [get_cells -of_objects $pin]]
-  set inst [insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name memory_clock_delay \
-    -net_name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock]
-  lappend balance_cells [$block findInst [get_full_name $inst]]
+  set read_pins [get_pins [regsub {\.u_macro$} $macro {}].rdata*/CLK]
+  if {![llength $read_pins]} {
+    error "no read registers found for $macro"
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap read $read_pins { clock_arrival $read }]]
+  dict set memory_targets $macro [expr {max($earliest - $read_lead, $register_latest - 0.50)}]
+  dict set memory_heads $macro [list $pin 0]
 }
-estimate_tree_wires
+
+# Each round puts ahead of every memory pin more than 30 ps short of its target the cell whose delay comes
+# nearest the missing time, then times the tree again, since a cell's delay into the chain ahead of it
+# differs from its table's at the plan's slew. The first round gives every pin a cell.
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  foreach pin $memory_clock_pins {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    lassign [dict get $memory_heads $macro] head cells
+    set missing [expr {[dict get $memory_targets $macro] - [clock_arrival $pin]}]
+    if {$cells >= 3 || ($cells > 0 && $missing <= 0.03)} continue
+    set load [pin_load [list $head]]
+    set chosen [lindex $balance_choices 0 0]
+    set error Inf
+    foreach candidate $balance_choices {
+      set delay [cell_delay [dict get $buffers [lindex $candidate 0]] $slew_plan $load]
+      if {abs($missing - $delay) < $error} {
+        set chosen [lindex $candidate 0]
+        set error [expr {abs($missing - $delay)}]
+      }
+    }
+    set inst [insert_buffer -buffer_cell $chosen -load_pins $head -location [pin_point $pin] \
+      -buffer_name clock_memory_tip -net_name clock_memory_tip]
+    lappend balance_cells [$block findInst [get_full_name $inst]]
+    set head [get_pins [get_full_name $inst]/[get_property [lindex [get_pins -of_objects $inst -filter "direction == input"] 0] lib_pin_name]]
+    dict set memory_heads $macro [list $head [expr {$cells + 1}]]
+    incr added
+  }
+  if {!$added} break
+  estimate_tree_wires
+}
 foreach pin $memory_clock_pins early $early_arrivals {
-  puts [format "memory clocks: %s from %.3f to %.3f ns" [get_full_name $pin] $early [clock_arrival $pin]]
+  set macro [get_full_name [get_cells -of_objects $pin]]
+  puts [format "memory clocks: %s target %.3f ns, from %.3f to %.3f ns by %d cells" $macro [dict get $memory_targets $macro] \
+    $early [clock_arrival $pin] [lindex [dict get $memory_heads $macro] 1]]
 }
 
 # Clock each line memory's read registers a lead after the memory itself
-# The memories are balanced against the mean of all registers, but a memory's own read registers may
-# arrive before that mean: in the 7.692 ns trial (run 018) u_line6's earliest read register came 0.15 ns
-# after its memory, and the read data path, whose 6.5 ns of access leaves about 0.25 ns at this period,
-# lost the rest of the lead to the derates. Leads of 0.24 to 0.39 ns on this estimate gave +0.22 ns at
-# sign-off, and 0.15 ns gave +0.09 ns, since routed clock arrivals move by up to 0.1 ns from it. The read
-# registers of a memory hang on leaves of their own below the memory's read gate. A delay cell ahead of a
-# leaf whose earliest register comes less than the lead after the memory brings it up to that, held so
-# that no register passes the latest register of the tree, which keeps the skew over every sink. The
-# registers launch their paths into the window later by as much, which those paths have.
-set read_lead 0.40
+# A memory's tip sets it ahead of its earliest read register by the lead, unless the skew over every sink
+# holds it later. Leads of 0.24 to 0.39 ns on this estimate gave +0.22 ns at sign-off, and 0.15 ns gave
+# +0.09 ns, since routed clock arrivals move by up to 0.1 ns from it. The read registers of a memory hang on
+# leaves of their own below the memory's read gate. A delay cell ahead of a leaf whose earliest register
+# comes less than the lead after the memory brings it up to that, held so that no register passes the
+# latest register of the tree, which keeps the skew over every sink. The registers launch their paths into
+# the window later by as much, which those paths have.
 set register_latest 0.0
 foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
   if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
@@ -965,11 +1164,15 @@ set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getNam
 # Report the skew between registers joined by a path
 report_clock_skew
 
-# Repair setup, then hold at both corners
+# Buffer the enables of the clones as data, then repair setup, then hold at both corners
+# Each gate's enable now reaches its clones across the logic band, up to about 1.5 mm apart, so its net is
+# repaired for slew, load and fan-out like any other, and timed to its farthest clone (the design review,
+# CP-4). The designed cells and the clones are kept from repair.
 # Hold is repaired here only where it misses, and the ECO brings every end to its target on extracted
 # wires. The memories hold their inputs 0.39 to 0.41 ns at the fast corner, so most of these cells pad
 # their write data, and a delay cell gives about 0.24 ns. With a margin of 50 ps on this estimate, 150 more
 # write data pins took a second cell than the ECO would have needed.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_OPTIONS)
 
@@ -985,18 +1188,20 @@ puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, t
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
 # Count the cells from each clock port to each sink against the plan
-# Below the distribution point a pixel clock branch may hold eleven cells: two balance cells ahead of the
-# gate, the gate, a fan-out level behind it, two spoke buffers, three balance cells, the group's driver and
-# the leaf buffer. The configuration clock may hold seven: two levels from the port, a balance cell, the
-# gate or driver and three levels of tree. The specification's clock tree section derives both.
-# The plan is fixed, so that an added trunk buffer or distribution level stops the stage rather than raising
-# the bound.
-set planned_levels [dict create clk_pix 16 clk_cfg 7]
+# Below the distribution point a gated register's path may hold fifteen cells: a fan-out level at the
+# distribution point, two spoke segments, two levels of clusters, two balance cells ahead of each of its
+# clusters, three at its tip, then the clone, the group's driver and the leaf buffer; an ungated register has
+# its tip buffer in the clone's place. With the three trunk buffers that is eighteen. The configuration clock may hold
+# seven: two levels from the port, a balance cell, the gate or driver and three levels of tree. The
+# specification's clock tree section derives both. The plan is fixed, so that an added trunk buffer or level
+# stops the stage rather than raising the bound.
+set planned_levels [dict create clk_pix 18 clk_cfg 7]
 set failed {}
-if {$trunk_buffers > 3 || $distribution_levels > 2} {
-  lappend failed "clk_pix has $trunk_buffers trunk buffers and $distribution_levels distribution levels, planned 3 and 2"
+if {$trunk_buffers > 3 || $distribution_levels > 1 || $shared_levels > 2 || $spoke_segments > 2} {
+  lappend failed "clk_pix has $trunk_buffers trunk buffers, $distribution_levels levels at the distribution point,\
+    $shared_levels levels of clusters and $spoke_segments spoke segments, planned 3, 1, 2 and 2"
 }
-if {$trunk_buffers + $distribution_levels + $gate_balance_limit + 2 + 2 + $balance_limit + 2 > [dict get $planned_levels clk_pix]} {
+if {$trunk_buffers + 1 + 2 + 2 + 2 * $cluster_balance_limit + $balance_limit + 3 > [dict get $planned_levels clk_pix]} {
   lappend failed "the pixel clock's structure allows more levels than the plan's [dict get $planned_levels clk_pix]"
 }
 foreach clock {clk_pix clk_cfg} {
@@ -1104,7 +1309,9 @@ foreach mode {func_full func_binned scan_shift} {
     }
   }
 }
+# A stage off its plan stops, and leaves its database under another name for the paths and the picture
 if {[llength $failed]} {
+  write_db $::env(OUT)/rana_dms.failed.odb
   error "clock trees off their plan or over their limits: [join $failed {; }]"
 }
 

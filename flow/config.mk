@@ -50,11 +50,12 @@ export PLACE_DENSITY = 0.46
 # the 17 Metal5 tracks of its gcells, and two of eight net orders overflowed on Metal3 beside it.
 export BAND_STRAP_CLEARANCE = 100
 
-# Pixel clock gates, clustered under the middle of the line memory band
-# The cluster's top row sits this far below the band's keep-out, so the tree's buffers around the gates
-# stay out of the channel mouths, where the read buses leave the band. At 20 um the global route overflowed
-# at the mouth of the third channel.
-export CLOCK_GATE_DEPTH = 90
+# Distribution point of the pixel clock, where the trunk ends, under the middle of the line memory band
+# It stands this far below the band's keep-out, where release 1.4's cluster of clock gates had its middle, so
+# the trunk keeps its path. The shared tree's first buffers around it stay out of the channel mouths, where
+# the read buses leave the band; with the cluster's top row 20 um below the keep-out the global route
+# overflowed at the mouth of the third channel.
+export CLOCK_ROOT_DEPTH = 128
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

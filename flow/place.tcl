@@ -90,9 +90,6 @@ odb::dbRegion_destroy $logic
 # Stitch the scan chains by the cells' places
 source flow/scan_stitch.tcl
 
-# Gather the pixel clock gates at the tree's distribution point
-source flow/clock_gates.tcl
-
 # Set the revision cells beside the register read multiplexer and the spare groups at their points
 source flow/spares.tcl
 

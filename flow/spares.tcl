@@ -1,7 +1,7 @@
 # Spare groups and the revision cell row
-# Sourced by the placement stage after the first global placement, when the logic has its places, and after
-# the pixel clock gates are set. The revision row and the groups are set on legal sites at their points,
-# clear of every cell held before them, and held there; the logic is legalized around them afterwards.
+# Sourced by the placement stage after the first global placement, when the logic has its places. The
+# revision row and the groups are set on legal sites at their points, clear of every cell held before them,
+# and held there; the logic is legalized around them afterwards.
 # Groups only moved by legalization drifted out of their channels' pin strips onto the bus tracks.
 
 source flow/spare_plan.tcl
@@ -180,9 +180,10 @@ puts [format "revision cells: one row of 16 at (%.2f, %.2f), beside the middle o
 # Create each group and set it at its point
 # Every data, scan and reset input is tied to the group's tielo. The spare flops' clock pins join the
 # gated clock net of the nearest functional flop of the group's domain, so the tree is built, balanced and
-# timed with them as sinks. Outputs stay open. The groups are set on legal sites clear of the clock gates,
-# the revision row and each other, and held there; the logic is then legalized around them. The logic cells
-# and the tie nets are kept from repair; the flops are left free, since the tree builder must reach them.
+# timed with them as sinks; the clock stage puts each behind the clone of that gate which serves its group.
+# Outputs stay open. The groups are set on legal sites clear of every held cell, the revision row and each
+# other, and held there; the logic is then legalized around them. The logic cells and the tie nets are kept
+# from repair; the flops are left free, since the tree builder must reach them.
 set created 0
 set kept {}
 set kept_nets {}
