@@ -13,10 +13,11 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-# Read the corners that the stage times, slow first
+# Read the corners that the stage times, slow first; the typical one serves reports of clock slew
 set library_corners {
   slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
   fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+  typical {stdcell typ_1p20V_25C sram typ_1p20V_25C}
 }
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
