@@ -127,9 +127,9 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	$(written)
 
 # Final database, DEF, netlist and GDS
-# Release 1.3 takes them from this RTL's own full flow, from the ECO on the routed layout, or from the
-# detailed route with ECO=0. The GDS is the routed DEF streamed with the kit's layouts of the cells and
-# memories. Releases 1.0 to 1.2 build from their own commits.
+# They come from this RTL's own full flow, from the ECO on the routed layout, or from the detailed route with
+# ECO=0. The GDS is the routed DEF streamed with the kit's layouts of the cells and memories. Releases 1.0
+# to 1.5 build from their own commits.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,detail_route)
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
@@ -205,11 +205,9 @@ picture: $(FINAL_GDS)
 	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Continuous integration
-# Release 1.4: the lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of the
-# placed netlist, the early sign-off of the placed layout and its floorplan check. Release 1.5's change: the
-# same sign-off checks on its configuration, its layout on release 1.4's final one, equivalence of its final
-# netlist with the patched RTL, its comparison with the base, and the spare check with its table. Every part
-# runs even after another has failed, and the target fails if any did.
+# The lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of the placed
+# netlist, the early sign-off of the placed layout and its floorplan check. Every part runs even after another
+# has failed, and the target fails if any did.
 ci:
 	passed=0; failed=0; \
 	if $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci; \
@@ -217,14 +215,6 @@ ci:
 	for part in place equiv early check; do \
 	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	if $(MAKE) eco-source && $(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) \
-	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	for part in eco-final eco-equiv eco-layout-check; do \
-	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	if $(MAKE) spare-check OWN_STAGE=$(ECO_BUILD)/final OWN_OUT=build/owncheck_ci_eco ECO_TABLE=$(ECO_TABLE_FILE); \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -344,47 +334,18 @@ include scripts/power.mk
 # Hand-off views and pin order
 include flow/handoff.mk
 
-# Release 1.5: the metal-only change on release 1.4's final layout
-include flow/metal.mk
-
-# Sign-off of the final layouts
-# make signoff signs off release 1.4's layout (signoff-base) and then release 1.5's metal-only change on it
-# (signoff-eco), and fails where either fails. For each, the command judges the layout first, then the own
-# checks run on the same layout and netlist, and the hand-off views are built and read back. Every part runs
-# even after another has failed. The change's own checks take its table of taken spares (ECO_TABLE), the
-# patched copy's RTL, and folders of their own; eco-layout-check compares its layout with the base's.
+# Sign-off of the final layout
+# The command judges the layout first, then the own checks run on the same layout and netlist, and the
+# hand-off views are built and read back. Every part runs even after another has failed, and the target
+# fails if any did.
 # SIGNOFF_FLAGS passes options to the command, such as --record, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
-ECO_OWN_OUT := build/owncheck_eco
-ECO_HANDOFF := build/handoff_eco
-ECO_OWN_SETTINGS = OWN_STAGE=$(ECO_BUILD)/final SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_OUT=$(ECO_OWN_OUT) \
-  ECO_TABLE=$(ECO_TABLE_FILE) CHECK_RTL="$(ECO_RTL)" CHECK_OUT=$(ECO_BUILD)/checks/final
-.PHONY: signoff signoff-base signoff-eco
-signoff:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
-signoff-base: $(FINAL_GDS)
+.PHONY: signoff
+signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check spare-check power-check grid-check throughput-check || status=1; \
 	$(MAKE) -k clock-power POWER_OUT=$(OWN_OUT)/clock_power CLOCK_POWER_TABLE=$(OWN_OUT)/clock_power.rst || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
-	exit $$status
-
-signoff-eco: $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
-	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k clock-check util-check gating-check spare-check power-check grid-check throughput-check \
-	  $(ECO_OWN_SETTINGS) || status=1; \
-	$(MAKE) -k clock-power POWER_OUT=$(ECO_OWN_OUT)/clock_power CLOCK_POWER_TABLE=$(ECO_OWN_OUT)/clock_power.rst \
-	  $(ECO_OWN_SETTINGS) || status=1; \
-	$(MAKE) -k checks CHECK_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v $(ECO_OWN_SETTINGS) || status=1; \
-	$(MAKE) -k eco-layout-check eco-equiv || status=1; \
-	$(MAKE) -k handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_DB=$(ECO_FINAL_DB) HANDOFF_DEF=$(ECO_FINAL_DEF) \
-	  HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_CONFIG=signoff/$(DESIGN)_eco.toml || status=1; \
 	exit $$status
