@@ -234,13 +234,9 @@ OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
-# ECO_TABLE names a metal change's table of taken spare cells (eco/spare_use.csv for release 1.5), and is
-# empty for release 1.4's layout. The checks read it from the environment variable of the same name. With
-# it the spare, scan, gating and clock checks count each taken spare as a functional cell of its new net and
-# hold every other spare to release 1.4's rules, and ID's revision byte (ID_REVISION) must read 0x03.
-ECO_TABLE ?=
-ID_REVISION = $(if $(ECO_TABLE),03,02)
-OWN_OPENROAD = ECO_TABLE=$(ECO_TABLE) CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
+# Revision byte of ID that the revision cells, the X check and the BIST check must read (ID 0x444D5303)
+ID_REVISION := 03
+OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check
 

@@ -7,9 +7,7 @@ include tools/sim.mk
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_OUT ?= $(BUILD)/checks/$(notdir $(patsubst %/,%,$(dir $(CHECK_NETLIST))))
 
-# RTL that the X check runs beside the netlist, and ID's value
-# A metal change's netlist (ECO_TABLE given) goes with its patched copy of the RTL in CHECK_RTL.
-CHECK_RTL ?= $(RTL)
+# ID's value, with the revision byte that the Makefile gives
 CHECK_ID = 444D53$(ID_REVISION)
 
 # Kit models
@@ -22,13 +20,13 @@ checks: scan-check x-check bist-check
 
 # Check each scan flop's clock port against its chain's clock in the constraints, and shift through every chain
 SCAN_CLOCKS_SDC := constraints/rana_dms_clocks.sdc constraints/rana_dms_ports.sdc
-scan-check: $(CHECK_NETLIST) tests/scan/scan_check.py tests/scan/scan_shift_tb.sv $(SCAN_CLOCKS_SDC) $(ECO_TABLE)
-	ECO_TABLE=$(ECO_TABLE) SIMULATE="$(CHECK_SIM)" python3 tests/scan/scan_check.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/scan \
+scan-check: $(CHECK_NETLIST) tests/scan/scan_check.py tests/scan/scan_shift_tb.sv $(SCAN_CLOCKS_SDC)
+	SIMULATE="$(CHECK_SIM)" python3 tests/scan/scan_check.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/scan \
 	  --models $(CELL_MODELS) $(SRAM_MODELS) --bench tests/scan/scan_shift_tb.sv --sdc $(SCAN_CLOCKS_SDC)
 
 # Look for unknown values after reset, in the netlist and the RTL
-x-check: $(CHECK_NETLIST) $(CHECK_RTL) $(wildcard tests/xcheck/*)
-	NETLIST=$(CHECK_NETLIST) OUT=$(CHECK_OUT)/xcheck MODELS="$(CELL_MODELS) $(SRAM_MODELS)" RTL="$(CHECK_RTL)" \
+x-check: $(CHECK_NETLIST) $(RTL) $(wildcard tests/xcheck/*)
+	NETLIST=$(CHECK_NETLIST) OUT=$(CHECK_OUT)/xcheck MODELS="$(CELL_MODELS) $(SRAM_MODELS)" RTL="$(RTL)" \
 	  ID_VALUE=$(CHECK_ID) SIMULATE="$(CHECK_SIM)" tests/xcheck/x_check.sh
 
 # Run the memory BIST through the register port
