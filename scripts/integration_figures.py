@@ -15,7 +15,6 @@ import tomllib
 # Trace the scan chains with the own scan check's tracer, leaving no byte code in the checkout
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
-import eco_table  # noqa: E402
 import scan_check  # noqa: E402
 from project_path import project_path  # noqa: E402
 
@@ -122,17 +121,10 @@ def read_def(path):
     if len(pin_list) != int(pins.group(1)):
         raise FigureError(f"{path} declares {pins.group(1)} pins and {len(pin_list)} were read")
 
-    # Spare flops, whose names begin with spare_, are scan flops of their own class that stay off the chains,
-    # but for those that a metal change's table (ECO_TABLE) takes, which are functional flops on a chain
+    # Spare flops, whose names begin with spare_, are scan flops of their own class that stay off the chains
     placed = set(name.replace("\\", "") for name in
                  re.findall(r"^\s*- (\S+) sg13g2_sdf\w+ ", components.group(2), re.M))
-    try:
-        taken = set(name for name, row in eco_table.read_table().items() if row["kind"] == "flop")
-    except eco_table.TableError as error:
-        raise FigureError(str(error))
-    if taken - placed:
-        raise FigureError(f"the change's table takes flops that the layout lacks: {sorted(taken - placed)}")
-    scan_flops = set(name for name in placed if not name.startswith("spare_") or name in taken)
+    scan_flops = set(name for name in placed if not name.startswith("spare_"))
     return {"die": die_box, "core": core, "pins": pin_list, "scan_flops": scan_flops,
             "spare_flops": placed - scan_flops}
 
@@ -504,11 +496,9 @@ def generate(args):
     chains = []
     chained = set()
     known = {}
-    # Spare flops that a metal change takes are functional flops on their chain
-    taken = set(name for name in layout["scan_flops"] if name.startswith("spare_"))
     for index in range(scan_check.CHAINS):
         try:
-            flops, inverted = scan_check.trace_chain(index, instances, drivers, ports, taken)
+            flops, inverted = scan_check.trace_chain(index, instances, drivers, ports)
             clock_ports = sorted({str(scan_check.clock_source(scan_check.pin_net(name, instances[name][1], "CLK"),
                                                               instances, drivers, ports, known)[0])
                                   for name in flops})
