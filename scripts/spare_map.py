@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Map of the spare groups and the revision row
+"""Map of the spare groups and the revision row"""
 
-With SPARE_TABLE naming a metal change's table of taken spares (eco/spare_use.csv), each group that gives a
-cell to the change gets a white frame, and the count of its taken cells is printed.
-"""
-
-import csv
-import os
 import re
 import sys
 
@@ -17,8 +11,6 @@ from congestion_map import SCALE, read_def, write_png
 # Colours by the kind of group: grid, channel, register block on clk_pix, register block on clk_cfg
 COLOURS = {"grid": (60, 200, 90), "chan": (235, 200, 40), "pix": (60, 190, 235), "cfg": (230, 70, 230)}
 REVISION = (240, 50, 50)
-TAKEN = (255, 255, 255)
-FRAME = 3  # pixels of the frame around a group that gives cells to a change
 CELLS = (52, 58, 72)
 MARK = 6  # pixels either side of a group's middle
 
@@ -70,22 +62,10 @@ def main():
             revision.append((x0, y0, x1, y1))
     for x0, y0, x1, y1 in macros:
         image[int(y0 / SCALE):int(y1 / SCALE), int(x0 / SCALE):int(x1 / SCALE)] = (110, 110, 110)
-    taken = {}
-    if os.environ.get("SPARE_TABLE"):
-        with open(os.environ["SPARE_TABLE"]) as table:
-            for row in csv.DictReader(table):
-                group = row["cell"].rsplit("_", 1)[0]
-                if group not in groups:
-                    sys.exit("spare map: the table's cell %s is in no group of the layout" % row["cell"])
-                taken[group] = taken.get(group, 0) + 1
     counts = {}
-    for key, (kind, boxes) in groups.items():
+    for kind, boxes in groups.values():
         middle_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / SCALE
         middle_y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / SCALE
-        if key in taken:
-            outer = MARK + FRAME
-            image[max(int(middle_y) - outer, 0):int(middle_y) + outer + 1,
-                  max(int(middle_x) - outer, 0):int(middle_x) + outer + 1] = TAKEN
         image[max(int(middle_y) - MARK, 0):int(middle_y) + MARK + 1,
               max(int(middle_x) - MARK, 0):int(middle_x) + MARK + 1] = COLOURS[kind]
         counts[kind] = counts.get(kind, 0) + 1
@@ -97,8 +77,6 @@ def main():
     write_png(png_file, image)
     print(f"spare map: {len(groups)} groups ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))}), "
           f"{len(revision)} revision cells, in {png_file}")
-    for group in sorted(taken):
-        print(f"spare map: {group} gives {taken[group]} cells to the change, framed in white")
     if len(groups) == 0 or len(revision) == 0:
         sys.exit("spare map: no spare group or no revision cell in the layout")
 
