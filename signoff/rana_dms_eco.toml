@@ -1,102 +1,0 @@
-# Release 1.5: the metal-only change of revision 0x03 on release 1.4's final layout
-# The specification's limits are release 1.4's, from the same locked file. The design is the patched copy
-# (make eco-source), whose synthesized netlist is the reference for equivalence, and the layout is the change
-# made on release 1.4's final database (make eco-final).
-include = "signoff/rana_dms.limits.toml"
-name = "rana_dms_eco"
-design = "build/rana_dms_eco/source/design.json"
-
-[files]
-synth = "build/rana_dms_eco/synth/rana_dms.v"
-def = "build/rana_dms_eco/final/rana_dms.def"
-gds = "build/rana_dms_eco/final/rana_dms.gds"
-
-# Only metal changes: every cell, its place and every layer below Metal1 stay as in release 1.4's final
-# layout (base_layers), as do the ports, the clock tree, the pins, their order and the outline. The command's
-# layers are the routing layers whose wires and vias stay unchanged: the supply layers above Metal5. The
-# change needs Metal1 to Metal5 and Via1 to Via4, on which the touched nets' wires and vias are replaced; the
-# own comparison of the two GDS files (scripts/gds_compare.py) counts the shapes changed on each.
-[frozen]
-start = "build/rana_dms/final/rana_dms.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_cfg_bridge_flop0", "spare_cfg_bridge_flop1", "spare_cfg_regs_flop1"]
-reason = "the three spare flops that the change takes move their clock pins, in metal, from the gated net that they were put on in release 1.4 to the net of their function: last busy and idle to ungated clk_cfg leaves beside them, the idle enable to the IRQ_ENABLE gate's net; the signal routing layers and their vias carry the change's wires"
-
-# A change in metal alone adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func_full"
-sdc = ["constraints/rana_dms_func_full.sdc"]
-
-[[mode]]
-name = "func_binned"
-sdc = ["constraints/rana_dms_func_binned.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/rana_dms_scan_shift.sdc"]
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_bridge.ack", "u_cfg_bridge.request", "u_frame_timer.bist_drop", "u_frame_timer.configured", "u_frame_timer.pix_idle", "u_frame_timer.stream_error", "u_frame_timer.swap_pending", "u_mbist.done", "u_mbist.running", "u_mbist.fail", "u_mbist.fail_mask"]
-reason = "bridge request and acknowledge levels of the four-phase handshake, and status levels read by the register port through two-flop synchronizers; the fail mask changes only while BIST runs and is read once done is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_bridge.held_op", "u_cfg_bridge.held_addr", "u_cfg_bridge.held_data"]
-reason = "request word held stable in the clk_cfg half from the request's rise until the acknowledge falls; the clk_pix half takes it only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_bridge.response_data", "u_cfg_bridge.response_error"]
-reason = "response held stable in the clk_pix half until the request falls; the register port takes it only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-modes = ["func_full", "func_binned"]
-reason = "configuration reset, asserted asynchronously and released through its synchronizer, and synchronized into clk_pix for the bridge's pixel half"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_pix_n"]
-modes = ["func_full", "func_binned"]
-reason = "pixel reset, sampled by the staged synchronizer in clk_pix and synchronized into clk_cfg for the bridge's configuration half"
-
-# Power from the full-load workload over frame time, fed at the five TopMetal1 taps of each rail
-[power]
-workload = "test=workload"
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
-sources.VDD = [["TopMetal1", 15.66, 18.18], ["TopMetal1", 2224.5, 18.18], ["TopMetal1", 15.66, 1716.84], ["TopMetal1", 2224.5, 1716.84], ["TopMetal1", 1117.88, 867.51]]
-sources.VSS = [["TopMetal1", 8.66, 11.18], ["TopMetal1", 2231.5, 11.18], ["TopMetal1", 8.66, 1723.84], ["TopMetal1", 2231.5, 1723.84], ["TopMetal1", 1159.77, 867.51]]
-
-# Scan added by the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for a scan flop, stitches eight chains after the first placement and orders each chain by the clock tree (leaf, group, gate) once the tree is built; chains 0 to 6 hold the pixel clock's flops and chain 7 the configuration clock's; the RTL ties scan_out low and leaves scan_in unread"
