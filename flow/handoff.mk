@@ -8,9 +8,9 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 
-# The layout that the views are built from and its sign-off configuration: release 1.4's final layout by
-# default. Release 1.5's views are built with the change's (HANDOFF_DB, HANDOFF_DEF, HANDOFF_GDS and
-# HANDOFF_CONFIG given, and HANDOFF pointing at a folder of their own).
+# The layout that the views are built from and its sign-off configuration: the final layout by default.
+# Another layout's views are built with HANDOFF_DB, HANDOFF_DEF, HANDOFF_GDS and HANDOFF_CONFIG given, and
+# HANDOFF pointing at a folder of their own.
 HANDOFF_DB ?= $(FINAL_DB)
 HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
