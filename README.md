@@ -15,6 +15,17 @@ metal alone on release 1.4's layout.
 
 ![Layout of rana_dms](doc/layout.png)
 
+## This checkout and the releases
+
+Release 1.5 is the current release. This checkout now carries release 1.5's
+function (the idle interrupt and revision 0x03, ID 0x444D5303) in `rtl/`,
+`model/` and `tb/` themselves, and `make` builds from them the base layout of
+the next release, a new layout from the RTL. That layout has not been built or
+signed off yet, so the figures below are release 1.5's. Releases 1.4 and 1.5
+are built from their release commits, `c7e4f07` and `25e62a7` (see "Building a
+release" below); the metal change's patches, stages and sign-off
+configuration stay in `25e62a7` and are no longer part of this checkout.
+
 ## Release 1.5: the idle interrupt, in metal alone on release 1.4
 
 Release 1.5 is release 1.4's layout with a change of function made in metal
@@ -29,26 +40,27 @@ Metal1 are release 1.4's, and only wiring and vias change.
   power-up, and at every frame end whose next frame starts at least
   2 * width + 23 clocks after its last beat; none is reported at the minimum
   vertical blanking.
-* The frozen design: `rtl/`, `model/`, `tb/`, `design.json` and release 1.4's
-  flow are not edited, and make still builds release 1.4's layout from them.
-  The change is four patches in `eco/`, which make applies to a copy under
-  the build folder (`make eco-source`); the unchanged synthesis script
-  synthesizes the copy, and that netlist is the reference for equivalence.
-  The bench's patch was written from the specification apart from the RTL
-  patch and the layout stage.
-* The layout: `make eco-final` connects 3 spare flops and 12 spare gates of
-  three groups next to the register block, named in `eco/spare_use.csv`, on
-  release 1.4's final database (`flow/metal_change.tcl`), moves revision
-  bit 0's net to its tiehi, and routes the 43 touched nets with every other
-  net held as special wiring (`flow/metal_route.tcl`). Two flops move their
-  clock pins to ungated `clk_cfg` leaves with room (8 sinks each), the enable
-  to the IRQ_ENABLE gate's leaf, and all three join chain 7. No cell is added,
-  removed, moved or resized, and no clock gate or buffer is added.
-* Sign-off: `signoff/rana_dms_eco.toml` includes the locked limits, takes the
-  patched copy and the changed layout, and keeps with `[frozen]` the ports,
-  base layers, clock tree, pins, pin order, outline and the supply layers of
-  release 1.4's final DEF. The spare, scan, gating and clock checks take the
-  change's table (`ECO_TABLE`). `make signoff` signs off both releases.
+* The frozen design: at `25e62a7`, `rtl/`, `model/`, `tb/`, `design.json`
+  and release 1.4's flow are release 1.4's, and make builds release 1.4's
+  layout from them. The change is four patches, which make applies to a copy
+  under the build folder; the unchanged synthesis script synthesizes the
+  copy, and that netlist is the reference for equivalence. The bench's patch
+  was written from the specification apart from the RTL patch and the layout
+  stage. This checkout carries the RTL, model and bench patches applied.
+* The layout: a scripted stage connects 3 spare flops and 12 spare gates of
+  three groups next to the register block, named in the change's table, on
+  release 1.4's final database, moves revision bit 0's net to its tiehi, and
+  routes the 43 touched nets with every other net held as special wiring. Two
+  flops move their clock pins to ungated `clk_cfg` leaves with room (8 sinks
+  each), the enable to the IRQ_ENABLE gate's leaf, and all three join chain 7.
+  No cell is added, removed, moved or resized, and no clock gate or buffer is
+  added.
+* Sign-off: the change's own configuration includes the locked limits, takes
+  the patched copy and the changed layout, and keeps with `[frozen]` the
+  ports, base layers, clock tree, pins, pin order, outline and the supply
+  layers of release 1.4's final DEF. The spare, scan, gating and clock checks
+  take the change's table. At `25e62a7`, `make signoff` signs off both
+  releases.
 
 Release 1.5 is the current release, built from commit `25e62a7` (run 027,
 trial run 026). From a clean checkout of `25e62a7` with an empty build folder,
@@ -64,8 +76,10 @@ release 1.5 were built from its layout and read back; its LEF pins equal
 release 1.4's. By the project's rule the design counts as signed off only
 when every own check passes too, so release 1.5, like releases 1.3 and 1.4,
 is not signed off in full: it is handed over with the clock power bound
-missed and listed. Later commits change only records, documents, the header
-of the power tables and the integration figures' tracing of chain 7 (run 027).
+missed and listed. The commits after it up to the roll-in changed only
+records, documents, the header of the power tables and the integration
+figures' tracing of chain 7 (run 027); the roll-in then applied release 1.5's
+function to `rtl/`, `model/` and `tb/` and took the metal change out of make.
 
 ![Release 1.5's changed area: new wires by layer, removed ones dim red](runs/release_1_5_change.png)
 
@@ -123,19 +137,33 @@ release 1.4's layout byte for byte (run 027).
 | 1.4 (clock power bound missed) | `c7e4f07` | 44 spare groups and the revision cells, a new base layout of the 130 MHz grade with the same function, pins and outline (trial run 024, release run 025) | setup +0.231 to +0.218 ns; scan-shift setup +3.960 to +3.758 ns; hold +0.064 to +0.065 ns; utilization 53.60 to 53.80%; hold buffers 840 to 866; clock power 11.318 to 11.210 mW; power 77.23 to 77.06 mW; IR drop 1.25 to 1.10%; skew over every sink 0.465 to 0.508 ns; synthesized cells 32,496 to 31,271 |
 | 1.5 (clock power bound missed) | `25e62a7` | Idle interrupt (STATUS[8], IRQ_ENABLE[8]) and ID revision 0x03, in metal alone on release 1.4's layout with 3 spare flops and 12 spare gates (trial run 026, release run 027) | scan-shift setup +3.758 to +3.511 ns; clock power 11.2104 to 11.2115 mW; power 77.058 to 77.064 mW; registers 6,078 to 6,081; chain 7 160 to 163 flops; gated 6,005 to 6,003 of 6,166; 43 nets rerouted on Metal1 to Metal5; every other sign-off figure as in 1.4 |
 
+### Building a release
+
 Each release builds from its commit. Clone the project into a new folder,
 check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07` or `25e62a7`,
 make `build/` an empty folder (or a link to one), and run `make signoff
 SIGNOFF_FLAGS=--record` there, then `signoff run signoff/rana_dms.toml
 --release` on the same build; runs 013, 015, 017, 023 and 025 give their
-figures. Releases 1.4 and 1.5 build from the same checkout, `25e62a7` or
-later: `make signoff` builds and signs off both, and `signoff run
-signoff/rana_dms_eco.toml --release` judges 1.5 on the same build (run 027).
+figures.
+
+* Release 1.4 is built from `c7e4f07` in this way: `make signoff` there
+  builds release 1.4's layout from its RTL and signs it off (run 025).
+* Release 1.5 is built from `25e62a7`: `make signoff` there builds release
+  1.4's layout, then the metal change on it, and signs off both; `signoff run
+  signoff/rana_dms_eco.toml --release` in that checkout judges release 1.5 on
+  the same build (run 027).
+* This checkout builds neither. Its `make signoff` builds and signs off one
+  layout, from the RTL with release 1.5's function.
+
 Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
 Releases 1.3 to 1.5 share the reference model and the testbench (run 022;
-release 1.5's patches apply to copies), and the lock check compares a
-checkout with those locked files, so they pass it; in a checkout of 1.0, 1.1
-or 1.2 it fails on the testbench (and on the model for 1.0 and 1.1), and those
+release 1.5's patches were applied to copies). The lock check compares a
+checkout with the locked model and testbench, which are now release 1.5's
+patched ones, as in this checkout. In a checkout of `34b4ec0`, `c7e4f07` or
+`25e62a7` it therefore fails on the model and the testbench (seen with
+`signoff lock` in checkouts of `c7e4f07` and `25e62a7`); runs 023, 025 and 027
+passed it before the locked files changed. In a checkout of 1.0, 1.1 or 1.2
+it fails on the testbench (and on the model for 1.0 and 1.1), and those
 releases were not built again.
 
 ## Release 1.3: the 130 MHz speed grade
@@ -183,7 +211,7 @@ releases 1.3 to 1.5 are judged at the speed grade's 130 MHz.
 | Flops behind clock gates | at least 90% | 97.4% (6,003 of 6,166: the two flops moved to ungated leaves counted so, the 85 unused spare flops gated; 1.4: 6,005) | own gating check with the change's table |
 | Spare groups | 44 groups of 14 cells; unused ones tied, open, on gated nets of their domain and off the chains; taken ones as the change's table says; every logic cell within 300 um | 44 groups, 616 cells, 15 taken (3 flops, 12 gates) from 3 groups; largest distance 298.4 um; the cells left of each kind printed | own spare check with the change's table; CI |
 | Revision cells | ID[7:0] from eight tie pairs in one row; 0x03 for release 1.5 | one row of 16, 0x03 (1.4: 0x02); ID reads 0x444D5303 in the bench, the X check and on the final netlist | own spare check, bench, own X check |
-| Metal-only change | no cell added, removed, moved or resized; only touched nets rerouted; nothing below Metal1 changed | cells 0 / 0 / 0 / 0; 43 nets touched, 42 rerouted, none other; Metal1 to Metal5 and Via1 to Via4 changed, the supply layers, pins, outline, clock tree and every cell unchanged | sign-off frozen and goals; own layout comparison (`make eco-layout-check`) |
+| Metal-only change | no cell added, removed, moved or resized; only touched nets rerouted; nothing below Metal1 changed | cells 0 / 0 / 0 / 0; 43 nets touched, 42 rerouted, none other; Metal1 to Metal5 and Via1 to Via4 changed, the supply layers, pins, outline, clock tree and every cell unchanged | sign-off frozen and goals; own layout comparison of `25e62a7` |
 | SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in every run that passes | testbench |
 | Size | about 30,000 cells | 31,271 synthesized at 7.692 ns, 30,370 logic cells (release 1.5's patched copy: 31,301 and 30,275; its layout holds release 1.4's cells) | synthesis, sign-off size |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, no TopMetal2 | sign-off routing, own TopMetal2 check |
@@ -191,7 +219,7 @@ releases 1.3 to 1.5 are judged at the speed grade's 130 MHz.
 | Memory BIST on the final netlist | passes | passes, done after 5,278 clocks of the check's count | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
 | Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24), with the patched bench and model for release 1.5; lines 100% (717 of 717; 1.4: 707), branches 100% (273 of 273; 1.4: 268); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
-| Equivalence | the final netlist equals the RTL | release 1.5's against the patched copy's synthesis and RTL (sign-off equiv and rtl, own eqcheck); release 1.4's against its RTL | sign-off, `make eco-equiv` |
+| Equivalence | the final netlist equals the RTL | release 1.5's against the patched copy's synthesis and RTL (sign-off equiv and rtl, and the own equivalence check of `25e62a7`); release 1.4's against its RTL | sign-off, own equivalence check |
 | Full-load power (typical) | none | 77.1 mW at 130 MHz (77.064 against 77.058 mW in 1.4), of which memories 13.3 mW (estimate) and clock 11.2 mW | sign-off power |
 | Hold buffers, clock stage and ECO | at most 1,000; release 1.5 as release 1.4 | 866 (812 clock stage, 54 ECO); the metal change adds none | flow logs, sign-off frozen |
 
@@ -267,6 +295,9 @@ Open, each recorded with its figure:
   target (65 ps aimed, 50 ps required); the read data paths hold the setup
   margin to +0.218 ns, as the memories' 6.5 ns of access leave about 0.25 ns
   before skew at 7.692 ns.
+* A rebuild of release 1.3, 1.4 or 1.5 from its commit now fails the lock
+  check on the model and the testbench, since the locked files are release
+  1.5's patched ones (see "Building a release"); their release runs passed it.
 * Not checked: the memories' cycle time at 7.692 ns (their views give only a
   0.4 ns pulse width), the kit's density rules (the block has no metal fill),
   the inside of the memories, which DRC and LVS take as black boxes, dynamic
@@ -274,10 +305,11 @@ Open, each recorded with its figure:
 
 ## Hand-off
 
-`make handoff` builds the views into `build/handoff/` from release 1.4's
-final layout, and `make signoff` builds them too, with release 1.5's views
-from its changed layout in `build/handoff_eco/` under the same names. Hand
-over release 1.5's. None is committed.
+`make handoff` builds the views into `build/handoff/` from the final layout,
+and `make signoff` builds them too. Release 1.5's views are built by `make
+signoff` in a checkout of `25e62a7`, from its changed layout, into
+`build/handoff_eco/` under the same names; hand over those. None is
+committed.
 
 | View | File |
 |---|---|
@@ -308,8 +340,7 @@ grid must provide, scan, the BIST and the power figures.
 | RTL, one module per file | `rtl/` |
 | Reference model and testbench | `model/`, `tb/` |
 | Constraints, one file per mode | `constraints/` |
-| Layout scripts and settings | `flow/` (release 1.5's change: `flow/metal*`) |
-| Release 1.5's patches and table of taken spares | `eco/` |
+| Layout scripts and settings | `flow/` |
 | Own checks | `scripts/`, `tests/` |
 | Sign-off configuration and open items | `signoff/` |
 | Run table and records | `runs/` |
@@ -323,16 +354,12 @@ survive a clean checkout.
 | Command | What it does |
 |---|---|
 | `make` | this RTL's full flow: synthesis, floorplan with the pins of `doc/pin_order.csv`, placement with scan, clock tree, global and detailed routing, ECO and GDS, with timing reports (`ECO=0` takes the final layout from the detailed route) |
-| `make signoff` | release 1.4 (`make signoff-base`) and release 1.5 (`make signoff-eco`): for each the whole `signoff run`, then the own checks and the hand-off views on its final layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
-| `make ci` | the test command, for both releases: lock, design, bench, coverage and mutants (their sign-off runs end PARTIAL, as runs of some checks do); for release 1.4 the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check; for release 1.5 its layout on release 1.4's, equivalence with the patched RTL, the comparison with the base and the spare check with its table |
-| `make eco-source`, `make eco-synth` | release 1.5's patched copy of the frozen design under `build/rana_dms_eco/source`, and its synthesis with the unchanged script |
-| `make eco-change`, `make eco-route`, `make eco-final` | release 1.5's metal-only change on release 1.4's final database: the connections of `eco/spare_use.csv`, the touched nets routed with every other net held, the final DEF, database, netlist and GDS |
-| `make eco-equiv`, `make eco-layout-check` | release 1.5's final netlist against the patched RTL; its layout against release 1.4's (nets, layers, placed cells) |
-| `make eco-picture` | release 1.5's layout, its spare map with the groups that give cells framed, and its changed area, in `runs/` |
+| `make signoff` | the whole `signoff run` of `signoff/rana_dms.toml` on the final layout, then the own checks and the hand-off views on the same layout (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants (the sign-off run ends PARTIAL, as runs of some checks do), the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | every scan flop clocked from its chain's clock port as the constraints declare it, scan shift through every chain, unknown values after reset, BIST on the netlist |
 | `make bench-sim` | every testbench run on the RTL in the four-state simulator, at design.json's period or at `PERIOD_NS` |
 | `make endpoints` | the setup endpoints of the functional modes by kind on the placement (`ENDPOINT_STAGE=clock` after the tree), under `ENDPOINT_LIMIT` |
-| `make spare-check` | the spare groups and revision cells of the final layout against the plan: counts, ties, clocks, chains, places, reach and the revision value; with `ECO_TABLE=eco/spare_use.csv` and release 1.5's layout (`OWN_STAGE`), each taken cell as the table says and the cells left |
+| `make spare-check` | the spare groups and revision cells of the final layout against the plan: counts, ties, clocks, chains, places, reach and the revision value, 0x03 |
 | `make throughput-check` | the bench's workload figure from a sign-off run, as printed at the period of its log, which must be design.json's, at least 260 Mpixel/s |
 | `make picture` | the layout pictures and the map of the spare groups, `doc/spare_map.png` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
@@ -341,9 +368,9 @@ survive a clean checkout.
 | `make integration-figures` | the figure tables of the integration notes, `doc/integration_figures.rst`, from the final layout and its sign-off run |
 | `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, judged against 11.0 mW, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
 
-The RTL is frozen, and from release 1.5 so are the model, the bench and the
-design description: a change of function is a patch in `eco/`. A change to
-them needs a reason from a report, a review or a failing test, named in its
-commit message; release 1.2's interrupt changed it
-after the bench failed on release 1.1's RTL (run 016), and the 130 MHz grade's
-trial (run 018) called for no change.
+The RTL, the model, the bench and the design description are frozen. A change
+to them needs a reason from a report, a review or a failing test, named in its
+commit message; release 1.2's interrupt changed the RTL after the bench failed
+on release 1.1's RTL (run 016), the 130 MHz grade's trial (run 018) called for
+no change, and release 1.5's function, made as a metal change with patches to
+copies, was applied to `rtl/`, `model/` and `tb/` for the next base layout.
