@@ -190,9 +190,12 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early --early $(PLACED_DEF)
 
+# Revision byte of ID that the revision cells, the floorplan, spare, X and BIST checks expect (ID 0x444D5303)
+ID_REVISION := 03
+
 # Floorplan and scan targets of the placed layout
 check: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	ID_REVISION=0x$(ID_REVISION) DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Pictures of the routed layout, of the global route's congestion and of the spare groups
 picture: $(FINAL_GDS)
@@ -234,8 +237,6 @@ OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_OUT ?= build/owncheck
 OWN_THREADS := 2
-# Revision byte of ID that the revision cells, the X check and the BIST check must read (ID 0x444D5303)
-ID_REVISION := 03
 OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check

@@ -251,7 +251,13 @@ set spare_procedures_only 1
 source scripts/spare_check.tcl
 set spares [spare_count]
 spare_places $spares
-spare_revision 0x02
+
+# The revision byte that the layout must give comes from make (ID_REVISION)
+if {![info exists ::env(ID_REVISION)] || ![string is integer -strict $::env(ID_REVISION)] ||
+    $::env(ID_REVISION) < 0 || $::env(ID_REVISION) > 255} {
+  error "ID_REVISION names no revision byte"
+}
+spare_revision $::env(ID_REVISION)
 
 # Scan chains: trace each from scan_in along the scan inputs to scan_out
 proc net_driver {net} {
