@@ -37,8 +37,7 @@ proc spare_tied_pins {master} {
 # Number of groups: 28 on the logic band's grid, 12 in the line memory channels, 4 at the register block
 proc spare_group_count {} { return 44 }
 
-# Revision cells: one pair per bit of ID[7:0], with the bit's net on the cell that gives 0x02
-set revision_value 0x02
+# Revision cells: one pair per bit of ID[7:0]; the RTL puts each bit's net on the cell that gives its value
 proc revision_cells {} {
   set cells {}
   for {set bit 0} {$bit < 8} {incr bit} {

@@ -6,7 +6,7 @@ module xcheck_tb;
 
   // The pixel clock's period comes from design.json through +period_ns, as in every run of the bench
   real         pix_period_ns;
-  // ID's value comes from make through +id_value, because a metal change sets its revision byte
+  // ID's value comes from make through +id_value, whose revision byte make gives (ID_REVISION)
   logic [31:0] id_value;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
