@@ -1,161 +1,322 @@
 # Clock-gated flops
 
-source scripts/read_layout.tcl
-read_libraries slow_1p08V_125C
-set table [eco_table_read]
+# The check holds the layout's clock gating to the synthesized netlist. It reads the netlist that synthesis
+# wrote (SYNTH_NETLIST, build/rana_dms/synth/rana_dms.v by default), finds the clock gate or port behind
+# each flop there, and then requires each flop of the layout (CHECK_DEF) to sit behind exactly one gate that
+# stands for the same RTL gate: the RTL instance itself or one of its clones, which the clock stage names
+# <gate>_clone<k> and places at the flop's register group. Each clone must be a copy of its RTL gate: the
+# same cell, its GATE pin fed from the RTL gate's enable source through buffers or inverter pairs, its SCE
+# pin from the scan_en port, and its clock from the RTL gate's clock port. A flop that synthesis leaves
+# ungated must stay ungated, on its own port.
+#
+# It reports the gated share against the specification's 90%, with a table of flops and clones for each RTL
+# gate, and writes the share to OUT/gating.txt. Spare flops (spare_*) are not in the synthesized netlist.
+# They count in the share like any other flop on a gated net; the spare check holds them to their domains.
+# A netlist statement, a flop or a clock path that the check cannot follow stops it with an error.
 
-set gate_cell sg13g2_slgcp_1
+source scripts/read_layout.tcl
+
 set share_limit 90.0
 
-# Classify the cell that drives a clock net
-# Buffers and inverters pass the clock on, so the search goes on at their input.
-proc driver_kind {pin} {
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  if {$master eq $::gate_cell} { return gate }
-  if {![info exists ::pass_through($master)]} {
-    set library_cell [lindex [get_lib_cells */$master] 0]
-    set ::pass_through($master) [expr {$library_cell ne "" &&
-      ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])}]
+# Read the synthesized netlist
+# Every statement must be a module header, a declaration or a cell with named pin connections. Returns the
+# cells (name to master and pins), the drivers of nets (net to cell and pin) and the input ports. Names are
+# kept as the layout writes them, with the brackets of an escaped name escaped by a backslash.
+proc read_synthesized {path} {
+  require_file $path "synthesized netlist"
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {/\*.*?\*/} $text {} text
+  regsub -all {//[^\n]*} $text {} text
+
+  set db [ord::get_db]
+  set cells {}
+  set drivers {}
+  set inputs {}
+  set outputs {}
+  set modules 0
+  foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    regsub {^endmodule\s*} $statement {} statement
+    if {$statement eq ""} continue
+
+    # Module header and declarations
+    if {[regexp {^module\s} $statement]} {
+      incr modules
+      continue
+    }
+    if {[regexp {^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)$} $statement -> keyword high low name]} {
+      if {$keyword eq "input"} {
+        if {$high eq ""} {
+          dict set inputs $name 1
+        } else {
+          for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { dict set inputs "$name\[$bit\]" 1 }
+        }
+      }
+      continue
+    }
+
+    # Cell with named pins
+    if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> master name body]} {
+      error "$path: cannot read the statement '[string range [regsub -all {\s+} $statement { }] 0 100]'"
+    }
+    set name [verilog_name $name]
+    if {[dict exists $cells $name]} { error "$path: cell $name appears twice" }
+    if {![dict exists $outputs $master]} {
+      set library_master [$db findMaster $master]
+      if {$library_master eq "NULL"} { error "$path: cell $name is a $master, which no library holds" }
+      dict set outputs $master [lmap mterm [$library_master getMTerms] {
+        if {[$mterm getIoType] ne "OUTPUT"} continue
+        $mterm getName
+      }]
+    }
+    set pins {}
+    set rest [string trim $body]
+    while {$rest ne ""} {
+      if {![regexp {^\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^(){}\s]*)\s*\)\s*,?\s*(.*)$} $rest -> pin net rest]} {
+        error "$path: cannot read the pins of cell $name from '[string range $rest 0 60]'"
+      }
+      if {[string match "\{*" $net] || $net eq ""} continue
+      set net [verilog_name $net]
+      dict set pins $pin $net
+      if {$pin in [dict get $outputs $master]} {
+        if {[dict exists $drivers $net] || [dict exists $inputs $net]} { error "$path: net $net has two drivers" }
+        dict set drivers $net [list $name $pin]
+      }
+    }
+    dict set cells $name [list $master $pins]
   }
-  if {$::pass_through($master)} { return buffer }
-  return "other:$master"
+  if {$modules != 1} { error "$path holds $modules modules, not one" }
+  list $cells $drivers $inputs
 }
 
-# Trace a clock net back to a clock gate, a port or another driver
-proc trace_net {net} {
-  set name [get_full_name $net]
-  if {[info exists ::traced($name)]} { return $::traced($name) }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set ports [get_ports -quiet -of_objects $net]
-  if {[llength $drivers] != 1} {
-    set result [expr {[llength $ports] ? "port [get_full_name [lindex $ports 0]]" : "no single driver on $name"}]
-  } else {
-    set driver [lindex $drivers 0]
-    set kind [driver_kind $driver]
-    if {$kind eq "gate"} {
-      set result gated
-    } elseif {$kind eq "buffer"} {
-      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-      set result [trace_net [get_nets -of_objects [lindex $input 0]]]
-    } else {
-      set result "[string range $kind 6 end] [get_full_name $driver]"
+# Name of a net or cell as the layout writes it
+# An escaped Verilog name loses its backslash and closing space, and its brackets are escaped instead.
+proc verilog_name {token} {
+  set token [string trim $token]
+  if {[string index $token 0] ne "\\"} { return $token }
+  string map {[ \\[ ] \\]} [string range $token 1 end]
+}
+
+# Follow a clock net of the synthesized netlist back through buffers and inverters
+# Returns {gate name} or {port name}; anything else stops the check.
+proc synthesized_clock {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    if {[dict exists $::synth_inputs $net]} { return [list port $net] }
+    if {![dict exists $::synth_drivers $net]} { error "synthesized netlist: clock net $net has no driver" }
+    lassign [dict get $::synth_drivers $net] name pin
+    lassign [dict get $::synth_cells $name] master pins
+    switch [cell_kind $master] {
+      gate { return [list gate $name] }
+      buffer - inverter { set net [dict get $pins A] }
+      default { error "synthesized netlist: clock net $net is driven by $master $name pin $pin" }
     }
   }
-  set ::traced($name) $result
-  return $result
+  error "synthesized netlist: clock net $net is not traced back within 100 cells"
 }
 
-# Name the clock gate that a clock net comes from through buffers and inverters, or nothing
-proc gate_name {net} {
-  for {set step 0} {$step < 100} {incr step} {
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} { return "" }
-    set kind [driver_kind [lindex $drivers 0]]
-    if {$kind eq "gate"} { return [get_full_name [get_cells -of_objects [lindex $drivers 0]]] }
-    if {$kind ne "buffer"} { return "" }
-    set input [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction == input"]
-    set net [get_nets -of_objects [lindex $input 0]]
+# Read the synthesized netlist and find the gate or port behind each of its flops
+set synth_path [expr {[info exists ::env(SYNTH_NETLIST)] && $::env(SYNTH_NETLIST) ne "" ?
+  $::env(SYNTH_NETLIST) : "build/rana_dms/synth/rana_dms.v"}]
+lassign [read_synthesized $synth_path] synth_cells synth_drivers synth_inputs
+set synth_flops {}
+set synth_gates {}
+dict for {name cell} $synth_cells {
+  lassign $cell master pins
+  set kind [cell_kind $master]
+  if {$kind eq "gate"} {
+    dict set synth_gates $name [list $master [lindex [synthesized_clock [dict get $pins CLK]] 1]]
+  } elseif {$kind eq "flop"} {
+    dict set synth_flops $name [synthesized_clock [dict get $pins CLK]]
+  } elseif {[dict exists $pins CLK]} {
+    error "synthesized netlist: $master $name has a clock pin but is neither a flop nor a clock gate"
   }
-  return ""
+}
+set synth_gated [llength [lsearch -all -index 0 [dict values $synth_flops] gate]]
+puts "gating: synthesized netlist $synth_path, [dict size $synth_flops] flops, $synth_gated behind\
+  [dict size $synth_gates] clock gates"
+expect {[dict size $synth_flops] > 0 && [dict size $synth_gates] > 0} "the synthesized netlist holds flops and clock gates"
+
+# Trace each flop of the layout back to its port
+# Buffers, delay cells and inverters pass the clock on, and a clock gate passes it from CLK. Returns the
+# gates passed, nearest first, and the port, or an error text where the path stops elsewhere.
+proc layout_clock {net} {
+  set gates {}
+  for {set step 0} {$step < 200} {incr step} {
+    lassign [trace_source $net] driver
+    if {$driver eq ""} { return [list error "[$net getName] has no single driver"] }
+    if {[string match *dbBTerm* $driver]} { return [list ok $gates [$driver getName]] }
+    set inst [$driver getInst]
+    if {[cell_kind [[$inst getMaster] getName]] ne "gate"} { return [list error "the clock comes from [driver_name $driver]"] }
+    lappend gates [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+  }
+  return [list error "no port within 200 cells"]
 }
 
-# Trace every flop's clock pin, leaving out the memories
-# Spare flops, whose names begin with spare_, are counted apart as well. They sit on gated nets of their
-# domain, so they count in the share like any other flop on a gated net. A flop that the change's table
-# takes is a functional flop, gated or not as it is wired.
+# Find the layout's clock gates, and each flop's gates and port
+set block [ord::get_db_block]
+set layout_flops {}
+set layout_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set kind [cell_kind $master]
+  if {$kind eq "gate"} {
+    dict set layout_gates [$inst getName] $inst
+  } elseif {$kind eq "flop"} {
+    dict set layout_flops [$inst getName] [layout_clock [[$inst findITerm CLK] getNet]]
+  } elseif {[$inst findITerm CLK] ne "NULL"} {
+    error "layout: $master [$inst getName] has a clock pin but is neither a flop nor a clock gate"
+  }
+}
+
+# Hold each clock gate of the layout to its RTL gate
+# The enable source is read from the RTL instance in the layout, not from the synthesized netlist, since
+# timing repair rebuilds some enable logic under new names (6 of the 71 gates' sources on release 1.4's
+# clock stage). Every copy of a gate must share that one source.
+proc gate_faults {name} {
+  set inst [dict get $::layout_gates $name]
+  set rtl [rtl_gate $name]
+  if {![dict exists $::synth_gates $rtl]} { return [list "$name stands for $rtl, which is no clock gate of the synthesized netlist"] }
+  lassign [dict get $::synth_gates $rtl] master port
+  if {![dict exists $::layout_gates $rtl]} { return [list "$name is a clone of $rtl, which the layout does not hold"] }
+  set faults {}
+  set cell [[$inst getMaster] getName]
+  if {$cell ne $master} { lappend faults "$name is an $cell, its RTL gate an $master" }
+
+  # Enable: the RTL gate's source, through buffers or inverter pairs
+  lassign [trace_source [[$inst findITerm GATE] getNet]] source inversions
+  lassign [trace_source [[[dict get $::layout_gates $rtl] findITerm GATE] getNet]] rtl_source rtl_inversions
+  if {$source eq ""} {
+    lappend faults "$name/GATE has no single source"
+  } elseif {$source ne $rtl_source || $inversions % 2 != $rtl_inversions % 2} {
+    lappend faults "$name/GATE comes from [driver_name $source] through $inversions inverters, $rtl/GATE from [driver_name $rtl_source] through $rtl_inversions"
+  }
+
+  # Test enable: the scan_en port through buffers or inverter pairs
+  lassign [trace_source [[$inst findITerm SCE] getNet]] source inversions
+  if {$source eq "" || ![string match *dbBTerm* $source] || [$source getName] ne "scan_en" || $inversions % 2} {
+    lappend faults "$name/SCE comes from [driver_name $source] through $inversions inverters, not from port scan_en"
+  }
+
+  # Clock: the RTL gate's port, with no other gate on the way
+  lassign [layout_clock [[$inst findITerm CLK] getNet]] status gates clock_port
+  if {$status ne "ok"} {
+    lappend faults "$name/CLK: $gates"
+  } elseif {[llength $gates] || $clock_port ne $port} {
+    lappend faults "$name/CLK is clocked from port $clock_port through [llength $gates] gates, its RTL gate from port $port directly"
+  }
+  return $faults
+}
+set gate_wrong {}
+dict for {name inst} $layout_gates {
+  lappend gate_wrong {*}[gate_faults $name]
+}
+set clones [lmap name [dict keys $layout_gates] { if {$name eq [rtl_gate $name]} continue; set name }]
+expect {[llength $gate_wrong] == 0} "[dict size $layout_gates] clock gates of the layout, [llength $clones] of them clones, each a copy\
+  of an RTL gate: its cell, enable source, scan_en and clock port ([llength $gate_wrong] faults)"
+expect_list $gate_wrong
+set missing_gates [lmap name [dict keys $synth_gates] { if {[dict exists $layout_gates $name]} continue; set name }]
+expect {[llength $missing_gates] == 0} "every RTL gate of the synthesized netlist is in the layout ([llength $missing_gates] not)"
+expect_list $missing_gates
+
+# Hold each flop to the gate or port that synthesis gave it
 set flops 0
 set gated 0
-set ungated {}
 set spare_flops 0
 set spare_gated 0
-set spare_ungated {}
-set taken_seen {}
-set taken_wrong {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-  set name [get_full_name $cell]
-  set spare [expr {[string match spare_* $name] && ![dict exists $table $name]}]
+set wrong {}
+set unknown {}
+set ungated {}
+set per_gate {}
+set gate_loads {}
+dict for {name result} $layout_flops {
   incr flops
+  set spare [string match spare_* $name]
   incr spare_flops $spare
-  set result [trace_net [get_nets -of_objects $pin]]
-  if {[dict exists $table $name] && [dict get $table $name kind] ne "flop"} {
-    lappend taken_wrong "$name is a flop, the table names it a [dict get $table $name kind]"
-  } elseif {[dict exists $table $name]} {
-    set want [eco_clock_gate [dict get $table $name clock]]
-    set have [expr {$result eq "gated" ? [gate_name [get_nets -of_objects $pin]] : ""}]
-    dict set taken_seen $name 1
-    puts "gating: taken flop $name [expr {$result eq "gated" ? "gated by $have" : "ungated ($result)"}]"
-    if {$have ne $want} {
-      lappend taken_wrong "$name [expr {$have eq "" ? "is ungated" : "is gated by $have"}], the table wants [expr {$want eq "" ? "it ungated" : "it gated by $want"}]"
-    }
+  lassign $result status gates port
+  if {$status ne "ok"} {
+    lappend wrong "$name: $gates"
+    continue
   }
-  if {$result eq "gated"} {
+  if {[llength $gates]} {
     incr gated
     incr spare_gated $spare
-  } elseif {$spare} {
-    lappend spare_ungated [list $name $result]
+    set rtl [rtl_gate [lindex $gates 0]]
+    dict incr per_gate "$rtl [expr {$spare ? "spare" : "flops"}]"
+    dict incr gate_loads [lindex $gates 0]
+  }
+  if {$spare} {
+    if {![llength $gates]} { lappend wrong "spare flop $name is ungated, on port $port" }
+    continue
+  }
+  if {![dict exists $synth_flops $name]} {
+    lappend unknown $name
+    continue
+  }
+  lassign [dict get $synth_flops $name] want want_name
+  if {$want eq "gate"} {
+    if {[llength $gates] != 1 || [rtl_gate [lindex $gates 0]] ne $want_name} {
+      lappend wrong "$name is behind [expr {[llength $gates] ? [join $gates { behind }] : "no gate, on port $port"}]; synthesis puts it behind $want_name"
+    }
   } else {
-    lappend ungated [list $name $result]
+    dict lappend ungated $port $name
+    if {[llength $gates] || $port ne $want_name} {
+      lappend wrong "$name is behind [expr {[llength $gates] ? [join $gates { behind }] : "no gate"}] on port $port; synthesis leaves it ungated on port $want_name"
+    }
   }
 }
-expect {$flops > 0} "$flops flops found, $spare_flops of them spare"
-if {!$flops} { exit 1 }
+set lost [lmap name [dict keys $synth_flops] { if {[dict exists $layout_flops $name]} continue; set name }]
+expect {$flops > 0} "$flops flops in the layout, $spare_flops of them spare"
+expect {[llength $lost] == 0} "every flop of the synthesized netlist is in the layout ([llength $lost] not)"
+expect_list $lost
+expect {[llength $unknown] == 0} "every flop of the layout but the spares is in the synthesized netlist ([llength $unknown] not)"
+expect_list $unknown
+expect {[llength $wrong] == 0} "each flop behind exactly one gate that stands for its RTL gate, or ungated as synthesis left it\
+  ([llength $wrong] not)"
+expect_list $wrong
 
-# List the ungated flops by module, with their registers
-set modules {}
-foreach entry $ungated {
-  lassign $entry name source
-  set module [expr {[string first . $name] > 0 ? [string range $name 0 [string first . $name]-1] : "rana_dms"}]
-  regsub {\$.*$} [lindex [split $name .] end] {} register
-  regsub {\[[0-9]+\]$} $register {} register
-  dict lappend modules $module "$register ($source)"
+# Every clone must clock some register, since each one stands for a register group
+set idle [lmap name $clones { if {[dict exists $gate_loads $name]} continue; set name }]
+expect {[llength $idle] == 0} "every clone clocks at least one flop ([llength $idle] clock none)"
+expect_list $idle
+
+# Tabulate flops and clones for each RTL gate
+puts [format "gating: %-52s %6s %6s %6s" "RTL gate" clones flops spares]
+foreach rtl [lsort [dict keys $synth_gates]] {
+  set count [llength [lmap name $clones { if {[rtl_gate $name] ne $rtl} continue; set name }]]
+  puts [format "gating: %-52s %6d %6d %6d" $rtl $count [expr {[dict exists $per_gate "$rtl flops"] ? [dict get $per_gate "$rtl flops"] : 0}] \
+    [expr {[dict exists $per_gate "$rtl spare"] ? [dict get $per_gate "$rtl spare"] : 0}]]
 }
-dict for {module registers} $modules {
+puts "gating: [dict size $synth_gates] RTL gates, [llength $clones] clones, [dict size $layout_gates] gate cells in all"
+
+# List the ungated flops by port and register
+dict for {port names} $ungated {
   set counts {}
-  foreach register $registers { dict incr counts $register }
-  puts "gating: $module has [llength $registers] ungated flops"
+  foreach name $names {
+    regsub {\$.*$} $name {} register
+    regsub {\\\[[0-9]+\\\]$} $register {} register
+    dict incr counts $register
+  }
+  puts "gating: [llength $names] ungated flops on $port"
   dict for {register count} $counts { puts [format "gating:   %4d  %s" $count $register] }
 }
 
-# List the ungated spare flops by name
-foreach entry $spare_ungated {
-  lassign $entry name source
-  puts "gating: spare flop $name is ungated ($source)"
-}
-
 # Compare the gated share with the target
-set share [expr {100.0 * $gated / $flops}]
-expect {$share >= $share_limit} [format "%d of %d flops (%.1f%%) are clocked through %s, at least %.0f%%" \
-  $gated $flops $share $gate_cell $share_limit]
-
-# Report the spare flops and the share without them
-# Each spare flop joins a gated net of its domain when it is inserted, so an ungated one fails here.
+set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
+expect {$share >= $share_limit} [format "%d of %d flops (%.1f%%) are clocked through a clock gate, at least %.0f%%" \
+  $gated $flops $share $share_limit]
 set functional_flops [expr {$flops - $spare_flops}]
 set functional_gated [expr {$gated - $spare_gated}]
 set functional_share [expr {$functional_flops ? 100.0 * $functional_gated / $functional_flops : 0.0}]
 puts [format "gating: functional flops %d of %d (%.1f%%) gated, without the spare flops" \
   $functional_gated $functional_flops $functional_share]
-if {$spare_flops} {
-  expect {$spare_gated == $spare_flops} "$spare_gated of $spare_flops [expr {[dict size $table] ? "unused " : ""}]spare flops are clocked through $gate_cell"
-} else {
-  puts "gating: no spare flops in the layout"
-}
-
-# Hold each taken flop to the clock that the table names
-if {[dict size $table]} {
-  set listed [eco_cells $table flop]
-  set missing [lmap name $listed { if {[dict exists $taken_seen $name]} continue; set name }]
-  expect {[llength $missing] == 0} "the [llength $listed] taken flops of the table are flops of the layout ([llength $missing] not)"
-  foreach name $missing { puts "check:       $name is not a flop of the layout" }
-  expect {[llength $taken_wrong] == 0} "each taken flop is gated or not as the table says ([llength $taken_wrong] not)"
-  foreach line $taken_wrong { puts "check:       $line" }
-}
+puts "gating: $spare_gated of $spare_flops spare flops gated"
 
 set summary [open $::env(OUT)/gating.txt w]
-puts $summary [format "gated_pct %.2f gated %d flops %d spare_gated %d spare_flops %d functional_pct %.2f" \
-  $share $gated $flops $spare_gated $spare_flops $functional_share]
+puts $summary [format "gated_pct %.2f gated %d flops %d spare_gated %d spare_flops %d functional_pct %.2f rtl_gates %d clones %d" \
+  $share $gated $flops $spare_gated $spare_flops $functional_share [dict size $synth_gates] [llength $clones]]
 close $summary
 
 puts "gating check: $failures failures"

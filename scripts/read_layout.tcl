@@ -35,10 +35,6 @@ proc project_path {path} {
   return ".../[join [lrange $parts end-[expr {$count - 1}] end] /]"
 }
 
-# Read the metal change's table of taken spare cells, where ECO_TABLE names one
-source [file join $project_root scripts eco_table.tcl]
-set eco_taken [eco_table_read]
-
 # Read the technology, the cells, the macros and the stage's DEF
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
@@ -61,8 +57,7 @@ proc read_libraries {corner} {
 # Count the drivers that a SPEF leaves without parasitics, less the open outputs of the spare and revision cells
 # Extraction leaves out nets that reach no load. The spare cells' outputs and the unused cell of each
 # revision pair drive such nets by design and have nothing to time, so they are counted apart; each one is
-# checked to drive nothing. A spare that the change's table takes is a functional cell and is not counted
-# apart. Returns the other drivers without parasitics and the open outputs.
+# checked to drive nothing. Returns the other drivers without parasitics and the open outputs.
 proc unannotated_drivers {} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
@@ -72,7 +67,7 @@ proc unannotated_drivers {} {
   set open 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s*(\S+)/([^/\s]+)\s*$} [string map {\\ {}} $line] -> name pin]} continue
-    if {(![string match spare_* $name] || [dict exists $::eco_taken $name]) && ![string match u_cfg_regs.u_revision.* $name]} continue
+    if {![string match spare_* $name] && ![string match u_cfg_regs.u_revision.* $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
     set net [$iterm getNet]
@@ -113,4 +108,65 @@ proc expect {condition what} {
     puts "check: FAIL  $what"
     incr ::failures
   }
+}
+
+# Print the first few offenders of a finding
+proc expect_list {items} {
+  foreach item [lrange $items 0 9] { puts "check:       $item" }
+  if {[llength $items] > 10} { puts "check:       and [expr {[llength $items] - 10}] more" }
+}
+
+# Name of the RTL clock gate that a gate of the layout stands for
+# The clock stage copies each pixel clock gate once for every register group of its sinks. The RTL
+# instance serves one group and keeps its name; each copy is named after it, <gate>_clone<k>.
+proc rtl_gate {name} {
+  regsub {_clone[1-9][0-9]*$} $name {}
+}
+
+# Kinds of cell on a clock or enable path, by master
+# Buffers and delay cells pass a signal on, inverters invert it, and the kit's clock gates gate a clock.
+# Flops are the kit's scan and plain flip-flops.
+proc cell_kind {master} {
+  switch -regexp -- $master {
+    {^sg13g2_(buf|dlygate)} { return buffer }
+    {^sg13g2_inv_} { return inverter }
+    {^sg13g2_s?lgcp_} { return gate }
+    {^sg13g2_s?df} { return flop }
+  }
+  return other
+}
+
+# Single driver of a net: an output pin of a cell, an input port, or nothing where it has none or several
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend drivers $bterm }
+  }
+  if {[llength $drivers] != 1} { return "" }
+  lindex $drivers 0
+}
+
+# Name of a driver as a report gives it: cell/pin, or port name
+proc driver_name {driver} {
+  if {$driver eq ""} { return "no single driver" }
+  if {[string match *dbBTerm* $driver]} { return "port [$driver getName]" }
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Follow a net back through buffers, delay cells and inverters to its first other driver
+# Returns the driver (or nothing where a net on the way has no single driver) and the number of inverters
+# passed.
+proc trace_source {net} {
+  set inversions 0
+  for {set step 0} {$step < 200} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} { return [list $driver $inversions] }
+    set inst [$driver getInst]
+    set kind [cell_kind [[$inst getMaster] getName]]
+    if {$kind ni {buffer inverter}} { return [list $driver $inversions] }
+    if {$kind eq "inverter"} { incr inversions }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "net [$net getName] is not traced back within 200 buffers"
 }

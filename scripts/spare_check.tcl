@@ -1,11 +1,10 @@
 # Spare cells and revision cells
 
 # The plan's groups and cells are written out here rather than taken from the flow, so that the check
-# holds the layout to the specification and not to the scripts that built it. A metal change's table of
-# taken cells (ECO_TABLE) makes each taken cell a functional cell of its new net, checked as the table
-# says, while every other spare keeps the rules below.
+# holds the layout to the specification and not to the scripts that built it.
 
-source scripts/eco_table.tcl
+# Revision byte that the revision cells give, so that ID reads 0x444D5303
+set spare_planned_revision 0x03
 
 # Groups by name: kind, clock domain and, in a channel, the channel's index
 proc spare_planned_groups {} {
@@ -211,92 +210,17 @@ proc spare_count {} {
   return $found
 }
 
-# Hold each cell of the change's table to its group and kind, and count the cells left
-# A flop must be an sg13g2_sdfrbpq_1, and a gate any other spare but the tie cell. Returns the rows of
-# the cells found, by name.
-proc spare_taken {found table} {
-  set wrong {}
-  set taken {}
-  dict for {name row} $table {
-    set group spare_[dict get $row group]
-    set cell [string range $name [string length $group]+1 end]
-    set function [dict get $row function]
-    if {![dict exists $found $group $cell]} {
-      lappend wrong "$name ($function) is not a spare cell of the layout's groups"
-      continue
-    }
-    set master [[[dict get $found $group $cell] getMaster] getName]
-    set kind [expr {$master eq "sg13g2_sdfrbpq_1" ? "flop" : ($master eq "sg13g2_tielo" ? "tie" : "gate")}]
-    if {$kind ne [dict get $row kind]} {
-      lappend wrong "$name ($function) is an $master, not a [dict get $row kind]"
-      continue
-    }
-    dict set taken $name $row
-    puts "spare: taken $name ($master) for $function"
-  }
-  expect {[llength $wrong] == 0} \
-    "each of the [dict size $table] cells of the table is a spare of its kind ([llength $wrong] not)"
-  spare_list $wrong
-
-  # Tabulate the cells left in each group by master
-  set masters [dict keys [spare_planned_totals]]
-  set columns [lmap master $masters { string range $master 7 end }]
-  puts [format "spare: left %-22s %-8s %-3s  %s" group kind clk [join $columns]]
-  set totals {}
-  dict for {group plan} [spare_planned_groups] {
-    lassign $plan kind domain
-    set counts {}
-    dict for {cell inst} [spare_value $found $group {}] {
-      if {[dict exists $taken [$inst getName]]} continue
-      dict incr counts [[$inst getMaster] getName]
-      dict incr totals [[$inst getMaster] getName]
-    }
-    puts [format "spare: left %-22s %-8s %-3s  %s" $group $kind $domain [spare_row $columns $counts]]
-  }
-  puts [format "spare: left %-22s %-8s %-3s  %s" total "" "" [spare_row $columns $totals]]
-  return $taken
-}
-
-# A tie cell drives a constant, which no input of a taken cell may take
-proc spare_tie_driver {driver} {
-  expr {[string match *dbITerm* $driver] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
-}
-
 # Hold every spare input on its group's tielo and leave every spare output without a load
-# A taken cell instead needs each input driven by logic and each output loaded.
-proc spare_ties {found {taken {}}} {
+proc spare_ties {found} {
   set tied 0
   set untied {}
   set outputs 0
   set loaded {}
   set stray {}
-  set taken_inputs 0
-  set taken_tied {}
-  set taken_outputs 0
-  set taken_open {}
   dict for {group members} $found {
     set tie [expr {[dict exists $members tie] ? [[dict get $members tie] getName] : ""}]
     set names [lmap inst [dict values $members] { $inst getName }]
     dict for {cell inst} $members {
-      if {[dict exists $taken [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-          set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-            incr taken_inputs
-            set net [$iterm getNet]
-            set drivers [expr {$net eq "NULL" ? {} : [spare_drivers $net]}]
-            if {[llength $drivers] != 1} {
-              lappend taken_tied "$pin has [llength $drivers] drivers"
-            } elseif {[spare_tie_driver [lindex $drivers 0]]} {
-              lappend taken_tied "$pin on [$net getName], tied by [[[lindex $drivers 0] getInst] getName]"
-            }
-          } elseif {[$iterm isOutputSignal]} {
-            incr taken_outputs
-            if {![spare_loaded $iterm]} { lappend taken_open "$pin drives nothing" }
-          }
-        }
-        continue
-      }
       foreach iterm [$inst getITerms] {
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
@@ -332,128 +256,121 @@ proc spare_ties {found {taken {}}} {
       foreach bterm [$net getBTerms] { lappend stray "[$net getName] reaches port [$bterm getName]" }
     }
   }
-  if {![dict size $taken]} {
-    expect {[llength $untied] == 0} \
-      "$tied spare data, scan and reset inputs held by their own group's tielo alone, 30 a group ([llength $untied] not)"
-    spare_list $untied
-    expect {[llength $loaded] == 0} "$outputs spare outputs without a load ([llength $loaded] loaded)"
-    spare_list $loaded
-  } else {
-    expect {[llength $untied] == 0} \
-      "$tied data, scan and reset inputs of unused spares held by their own group's tielo alone ([llength $untied] not)"
-    spare_list $untied
-    expect {[llength $loaded] == 0} "$outputs outputs of unused spares without a load ([llength $loaded] loaded)"
-    spare_list $loaded
-    expect {[llength $taken_tied] == 0} \
-      "$taken_inputs data, scan and reset inputs of taken cells driven by logic, none tied or open ([llength $taken_tied] not)"
-    spare_list $taken_tied
-    expect {[llength $taken_open] == 0} "$taken_outputs outputs of taken cells loaded ([llength $taken_open] not)"
-    spare_list $taken_open
-  }
+  expect {[llength $untied] == 0} \
+    "$tied spare data, scan and reset inputs held by their own group's tielo alone, 30 a group ([llength $untied] not)"
+  spare_list $untied
+  expect {[llength $loaded] == 0} "$outputs spare outputs without a load ([llength $loaded] loaded)"
+  spare_list $loaded
   expect {[llength $stray] == 0} "every tie net stays within its group ([llength $stray] pins outside)"
   spare_list $stray
 }
 
-# Clock each spare flop from a clock gate of its planned domain
-# A taken flop instead takes the net that the table names.
-proc spare_clocks {found {taken {}}} {
+# Clock each spare flop from a clock gate of its planned domain, a copy of the gate of its nearest flop
+# Each spare flop joins the gated net of the nearest functional flop of its domain when it is inserted,
+# and the clock stage then clones every pixel clock gate once per register group, so the spare flop must
+# sit behind the RTL gate of that flop or one of its clones. The flow takes the nearest flop from the
+# group's planned point at global placement, before detailed placement and repair move the cells. On
+# release 1.4's clock stage, measured from each group's middle, the flop taken was up to 17.2 um farther
+# than the nearest one, so any RTL gate with a functional flop within 25 um of the nearest is accepted.
+set spare_nearest_margin 25.0
+proc spare_clocks {found} {
+  set block [ord::get_db_block]
+
+  # Find the functional flops behind each port's gates, with their RTL gates
+  set functional {clk_pix {} clk_cfg {}}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [cell_kind [[$inst getMaster] getName]] ne "flop"} continue
+    set root [spare_clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq "" || [string match *dbBTerm* $root] || [cell_kind [[[$root getInst] getMaster] getName]] ne "gate"} continue
+    set port [spare_clock_port [[[$root getInst] findITerm CLK] getNet]]
+    if {![dict exists $functional $port]} continue
+    lassign [spare_box $inst] x0 y0 x1 y1
+    dict lappend functional $port [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [$inst getName] [rtl_gate [[$root getInst] getName]]]
+  }
+
   set gates {}
+  set rtl_gates {}
   set flops {}
   set wrong {}
+  set far {}
+  set largest 0.0
   dict for {group members} $found {
     regexp {^spare_(pix|cfg)_} $group -> domain
     set port clk_$domain
+    set boxes [lmap inst [dict values $members] { spare_box $inst }]
+    set middle_x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] + [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]) / 2.0}]
+    set middle_y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] + [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]) / 2.0}]
     foreach cell {flop0 flop1} {
       if {![dict exists $members $cell]} continue
       set inst [dict get $members $cell]
-      if {[dict exists $taken [$inst getName]]} continue
       set net [[$inst findITerm CLK] getNet]
       set root [spare_clock_root $net]
       set name "[$inst getName]/CLK"
       if {$net eq "NULL"} {
         lappend wrong "$name is open"
+        continue
       } elseif {$root eq ""} {
         lappend wrong "$name on [$net getName], which has no single driver"
+        continue
       } elseif {[string match *dbBTerm* $root]} {
         lappend wrong "$name on [$net getName], ungated from port [$root getName]"
+        continue
       } elseif {[[[$root getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
         lappend wrong "$name on [$net getName], behind [[$root getInst] getName] ([[[$root getInst] getMaster] getName]), not a clock gate"
-      } else {
-        set gate [$root getInst]
-        set source [spare_clock_port [[$gate findITerm CLK] getNet]]
-        if {$source ne $port} {
-          lappend wrong "$name behind [$gate getName], which is clocked from [expr {$source eq {} ? {no port} : $source}], not $port"
-        } else {
-          dict incr flops $port
-          dict set gates $port [$gate getName] 1
-          # A spare flop is clocked only while this gate is open, which a change that uses it must know
-          puts "spare: [$inst getName] behind [$gate getName]"
-        }
+        continue
+      }
+      set gate [$root getInst]
+      set rtl [rtl_gate [$gate getName]]
+      set source [spare_clock_port [[$gate findITerm CLK] getNet]]
+      if {$source ne $port} {
+        lappend wrong "$name behind [$gate getName] (RTL gate $rtl), which is clocked from [expr {$source eq {} ? {no port} : $source}], not $port"
+        continue
+      }
+      dict incr flops $port
+      dict set gates $port [$gate getName] 1
+      dict set rtl_gates $port $rtl 1
+
+      # Find the nearest functional flop of the domain to the group, and the nearest behind the spare's RTL gate
+      set nearest {Inf "" ""}
+      set own Inf
+      foreach flop [dict get $functional $port] {
+        lassign $flop x y flop_name flop_rtl
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$distance < [lindex $nearest 0]} { set nearest [list $distance $flop_name $flop_rtl] }
+        if {$flop_rtl eq $rtl} { set own [expr {min($own, $distance)}] }
+      }
+      lassign $nearest distance flop_name flop_rtl
+      set margin [expr {$own - $distance}]
+      set largest [expr {max($largest, $margin)}]
+      # A spare flop is clocked only while its gate is open, which a change that uses it must know
+      puts [format "spare: %s behind %s (RTL gate %s); the nearest flop, %.1f um away, is behind %s, and one behind %s %.1f um farther" \
+        [$inst getName] [$gate getName] $rtl $distance $flop_rtl $rtl $margin]
+      if {$margin > $::spare_nearest_margin} {
+        lappend far [format "%s behind %s (RTL gate %s): the nearest flop of its domain, %s, is behind %s, and the nearest behind %s is %.1f um farther" \
+          [$inst getName] [$gate getName] $rtl $flop_name $flop_rtl $rtl $margin]
       }
     }
   }
   foreach port {clk_pix clk_cfg} {
-    set count [spare_value $flops $port]
-    set gate_count [dict size [spare_value $gates $port {}]]
-    puts "spare: $count spare flops on gated $port nets, behind $gate_count clock gates"
+    puts "spare: [spare_value $flops $port] spare flops on gated $port nets, behind [dict size [spare_value $gates $port {}]] clock gates\
+      of [dict size [spare_value $rtl_gates $port {}]] RTL gates"
   }
-  if {![dict size $taken]} {
-    expect {[llength $wrong] == 0} "every spare flop is clocked through an sg13g2_slgcp_1 of its own domain ([llength $wrong] not)"
-    spare_list $wrong
-    return
-  }
-  expect {[llength $wrong] == 0} "every unused spare flop is clocked through an sg13g2_slgcp_1 of its own domain ([llength $wrong] not)"
+  expect {[llength $wrong] == 0} "every spare flop is clocked through an sg13g2_slgcp_1 of its own domain ([llength $wrong] not)"
   spare_list $wrong
-
-  # Hold each taken flop to the clock net that the table names: an ungated clk_cfg net, or the net of
-  # a named clock gate on clk_cfg, reached through buffers and inverters alone
-  set block [ord::get_db_block]
-  set count 0
-  set wrong {}
-  set crowded {}
-  dict for {name row} $taken {
-    if {[dict get $row kind] ne "flop"} continue
-    incr count
-    set gate_name [eco_clock_gate [dict get $row clock]]
-    set want [expr {$gate_name eq "" ? "ungated from clk_cfg" : "behind $gate_name"}]
-    set net [[[$block findInst $name] findITerm CLK] getNet]
-    set root [expr {$net eq "NULL" ? "" : [spare_clock_root $net]}]
-    if {$root eq ""} {
-      set have [expr {$net eq "NULL" ? "open" : "on [$net getName], which has no single driver"}]
-    } elseif {[string match *dbBTerm* $root]} {
-      set have "ungated from [$root getName]"
-    } else {
-      set gate [$root getInst]
-      set have "behind [$gate getName]"
-      if {[string match sg13g2_slgcp* [[$gate getMaster] getName]] &&
-          [spare_clock_port [[$gate findITerm CLK] getNet]] ne "clk_cfg"} {
-        append have ", which is not clocked from clk_cfg"
-      }
-    }
-    if {$have ne $want} {
-      lappend wrong "$name/CLK is $have, the table wants it $want"
-      continue
-    }
-    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-    if {$loads > 8} { lappend crowded "[$net getName] has $loads loads" }
-    puts "spare: taken flop $name on [$net getName], $have, $loads loads on the net"
-  }
-  expect {[llength $wrong] == 0} "each of the $count taken flops is clocked as the table says ([llength $wrong] not)"
-  spare_list $wrong
-  expect {[llength $crowded] == 0} "each clock net that takes a taken flop has at most 8 loads ([llength $crowded] more)"
-  spare_list $crowded
+  expect {[llength $far] == 0} [format "every spare flop behind the RTL gate, or a clone of it, of a functional flop of its domain within %.0f um of the nearest one to its group (largest margin %.1f um, %d beyond)" \
+    $::spare_nearest_margin $largest [llength $far]]
+  spare_list $far
 }
 
 # Keep the spares off the scan chains
-# A taken flop instead sits on the clk_cfg chain, and a taken gate's output is not followed.
-proc spare_scan {found {taken {}}} {
+proc spare_scan {found} {
   set block [ord::get_db_block]
 
   # Follow every spare output but the tie cells' forward to scan inputs and scan_out
   set reaching {}
   dict for {group members} $found {
     dict for {cell inst} $members {
-      if {$cell eq "tie" || [dict exists $taken [$inst getName]]} continue
+      if {$cell eq "tie"} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach end [spare_reach [$iterm getNet]] {
@@ -473,13 +390,11 @@ proc spare_scan {found {taken {}}} {
   set chained 0
   set on_chain {}
   set broken {}
-  set taken_chains {}
   for {set index 0} {$index < 8} {incr index} {
     set bterm [$block findBTerm "scan_in\[$index\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
     set spares 0
-    set taken_count 0
     set seen {}
     while {$net ne "NULL"} {
       set reached [spare_reach $net]
@@ -491,10 +406,7 @@ proc spare_scan {found {taken {}}} {
       set flop [lindex $next 0]
       dict set seen [$flop getName] 1
       incr length
-      if {[dict exists $taken [$flop getName]]} {
-        incr taken_count
-        dict lappend taken_chains [$flop getName] $index
-      } elseif {[string match spare_* [$flop getName]]} {
+      if {[string match spare_* [$flop getName]]} {
         incr spares
         lappend on_chain "[$flop getName] on chain $index"
       }
@@ -506,33 +418,13 @@ proc spare_scan {found {taken {}}} {
     }]}]
     set complete [expr {"scan_out\[$index\]" in $ends && $length > 0}]
     if {!$complete} { lappend broken "chain $index stops after $length flops" }
-    puts "spare: chain $index, $length flops from scan_in\[$index\][expr {$complete ? " to scan_out\[$index\]" : ", not reaching scan_out"}], $spares spares[expr {[dict size $taken] ? ", $taken_count taken" : ""}]"
+    puts "spare: chain $index, $length flops from scan_in\[$index\][expr {$complete ? " to scan_out\[$index\]" : ", not reaching scan_out"}], $spares spares"
     incr chained $length
   }
   expect {[llength $broken] == 0} "every chain runs from scan_in to scan_out, $chained flops in all"
   spare_list $broken
-  if {![dict size $taken]} {
-    expect {[llength $on_chain] == 0} "the chains hold no spare flop ([llength $on_chain] found)"
-    spare_list $on_chain
-    return
-  }
-  expect {[llength $on_chain] == 0} "the chains hold no unused spare flop ([llength $on_chain] found)"
+  expect {[llength $on_chain] == 0} "the chains hold no spare flop ([llength $on_chain] found)"
   spare_list $on_chain
-
-  # Find each taken flop on the clk_cfg chain, once
-  set chain [eco_chain]
-  set count 0
-  set off {}
-  dict for {name row} $taken {
-    if {[dict get $row kind] ne "flop"} continue
-    incr count
-    set chains [spare_value $taken_chains $name {}]
-    if {$chains ne [list $chain]} {
-      lappend off "$name is on [expr {[llength $chains] ? "chain [join $chains {, }]" : "no chain"}]"
-    }
-  }
-  expect {[llength $off] == 0} "each of the $count taken flops is on chain $chain, the clk_cfg chain ([llength $off] not)"
-  spare_list $off
 }
 
 # Memories of the layout: line and map memories, in microns
@@ -620,8 +512,8 @@ proc spare_places {found} {
 # Distance from every logic cell to the nearest group, Manhattan
 # A group's place is the middle of its cells' bounding box. A metal change takes several cells of one
 # group, so the distance to the group as a whole is the one that matters. Measured to its nearest cell, a
-# group would look closer by up to half its width. A taken cell counts as a logic cell.
-proc spare_reach_figure {found limit {taken {}}} {
+# group would look closer by up to half its width.
+proc spare_reach_figure {found limit} {
   set middles {}
   dict for {group members} $found {
     set boxes [lmap inst [dict values $members] { spare_box $inst }]
@@ -642,7 +534,7 @@ proc spare_reach_figure {found limit {taken {}}} {
   set worst {-1 "" "" 0 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ([string match spare_* [$inst getName]] && ![dict exists $taken [$inst getName]])} continue
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
     if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
     lassign [spare_box $inst] x0 y0 x1 y1
@@ -745,21 +637,13 @@ proc spare_revision {expected} {
 if {[info exists spare_procedures_only]} return
 
 source scripts/read_layout.tcl
-set table [eco_table_read]
 set found [spare_count]
-set taken [expr {[dict size $table] ? [spare_taken $found $table] : {}}]
-spare_ties $found $taken
-spare_clocks $found $taken
-spare_scan $found $taken
+spare_ties $found
+spare_clocks $found
+spare_scan $found
 spare_places $found
-spare_reach_figure $found 300.0 $taken
-
-# The revision byte that the layout must give comes from make, as the table's presence sets it
-if {![info exists ::env(ID_REVISION)] || ![string is integer -strict $::env(ID_REVISION)] ||
-    $::env(ID_REVISION) < 0 || $::env(ID_REVISION) > 255} {
-  error "ID_REVISION names no revision byte"
-}
-spare_revision $::env(ID_REVISION)
+spare_reach_figure $found 300.0
+spare_revision $spare_planned_revision
 
 if {$failures > 0} {
   puts "spare check: FAIL ($failures failures)"

@@ -5,7 +5,9 @@
 # inverters and clock gates, and then shifts a pattern through every chain in the simulator. Spare cells, whose
 # names begin with spare_, are a class of their own: no spare may sit on a chain, and each spare flop must hold
 # its data, scan and reset inputs on its group's tielo, drive nothing and be clocked from its domain's port.
-# A spare flop that a metal change's table (ECO_TABLE) takes is a functional flop of the clk_cfg chain.
+# The layout copies each pixel clock gate once per register group and names each copy <gate>_clone<k>. A clone
+# passes the clock like its RTL gate, and every clock gate, clone or not, must take its test enable (SCE) from
+# the scan_en port, so that each one is open in shift.
 
 import argparse
 import os
@@ -13,11 +15,6 @@ import re
 import shlex
 import subprocess
 import sys
-
-# Read the change's table with the reader beside the other checks, leaving no byte code in the checkout
-sys.dont_write_bytecode = True
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-import eco_table  # noqa: E402
 
 CHAINS = 8
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z", "A_DOUT"}
@@ -29,9 +26,6 @@ SPARE = "spare_"
 SPARE_FLOP = re.compile(r"^(spare_(pix|cfg)_\w+)_flop[01]$")
 SPARE_TIED_PINS = ("D", "SCD", "SCE", "RESET_B")
 SPARE_CLOCKS = {"pix": "clk_pix", "cfg": "clk_cfg"}
-# Chain of the taken flops, the one that the constraints time against clk_cfg
-TAKEN_CHAIN = 7
-TAKEN_CLOCK = "clk_cfg"
 # One pin connection: a net, an escaped net, a constant, nothing, or a concatenation
 PIN = re.compile(r"\s*\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[\w\[\]']*)\s*\)\s*(?:,|$)")
 
@@ -191,6 +185,63 @@ def clock_source(net, instances, drivers, ports, known):
     return known[passed[0]] if passed else result
 
 
+# Name of the RTL clock gate that a gate of the layout stands for: its own, or a clone's less _clone<k>
+def rtl_gate(name):
+    return re.sub(r"_clone[1-9][0-9]*$", "", name)
+
+
+# Follow a data net back through buffers, delay cells and inverters to a port
+# Returns the port or None, the number of inverters passed, and where the trace stopped.
+def data_source(net, instances, drivers, ports):
+    inversions = 0
+    for _ in range(1000):
+        if net is None:
+            return None, inversions, "an open pin"
+        if net in ports:
+            return net, inversions, f"port {net}"
+        if net not in drivers:
+            return None, inversions, f"net {net}, which has no driver"
+        name, pin, source = drivers[net]
+        if name == "assign":
+            net = source
+            continue
+        cell, pins = instances[name]
+        if PASS_THROUGH.match(cell) and pin == "X":
+            net = pin_net(name, pins, "A")
+        elif INVERTER.match(cell) and pin == "Y":
+            inversions += 1
+            net = pin_net(name, pins, "A")
+        else:
+            return None, inversions, f"{cell} {name} pin {pin}"
+    return None, inversions, f"net {net}, after 1000 cells"
+
+
+# Check every clock gate's test enable and every clone's clock against its RTL gate
+# Returns the RTL gates with their clone counts, and a list of faults.
+def gate_faults(instances, drivers, ports, known):
+    gates = {name: pins for name, (cell, pins) in instances.items() if CLOCK_GATE.match(cell)}
+    clones = {}
+    faults = []
+    for name, pins in sorted(gates.items()):
+        rtl = rtl_gate(name)
+        if rtl != name:
+            clones[rtl] = clones.get(rtl, 0) + 1
+            if rtl not in gates:
+                faults.append(f"clock gate {name} is a clone of {rtl}, which the netlist does not hold")
+                continue
+            clock = clock_source(pin_net(name, pins, "CLK"), instances, drivers, ports, known)[0]
+            rtl_clock = clock_source(pin_net(rtl, gates[rtl], "CLK"), instances, drivers, ports, known)[0]
+            if clock != rtl_clock:
+                faults.append(f"clock gate {name} is clocked from {clock or 'no port'}, its RTL gate {rtl} from "
+                              f"{rtl_clock or 'no port'}")
+        port, inversions, stop = data_source(pin_net(name, pins, "SCE"), instances, drivers, ports)
+        if port != "scan_en" or inversions % 2:
+            faults.append(f"clock gate {name}{' (a clone of ' + rtl + ')' if rtl != name else ''} takes SCE from "
+                          f"{stop} through {inversions} inverters, not from port scan_en")
+    rtl_gates = {rtl_gate(name) for name in gates}
+    return {rtl: clones.get(rtl, 0) for rtl in sorted(rtl_gates)}, faults
+
+
 # Read each chain's clock port from the constraints
 # scan_in[i] and scan_out[i] are timed against one clock, whose port create_clock names. Lines that set
 # port delays must be read in full; a clock or port variable that is not found stops the check.
@@ -259,8 +310,7 @@ def declared_clocks(paths):
 
 
 # Walk back from scan_out through the flops' scan inputs to scan_in
-# A cell of the change's table may sit on a chain; any other spare stops the trace.
-def trace_chain(index, instances, drivers, ports, taken=()):
+def trace_chain(index, instances, drivers, ports):
     net = f"scan_out[{index}]"
     flops = []
     inverted = False
@@ -282,7 +332,7 @@ def trace_chain(index, instances, drivers, ports, taken=()):
             net = source
             continue
         cell, pins = instances[name]
-        if name.startswith(SPARE) and name not in taken:
+        if name.startswith(SPARE):
             raise ValueError(f"chain {index}: spare {cell} {name} sits on the chain, "
                              f"{len(flops)} flops before scan_out[{index}]")
         if PASS_THROUGH.match(cell):
@@ -347,16 +397,6 @@ def main():
         return 1
     os.makedirs(args.out, exist_ok=True)
 
-    # Read the change's taken cells, where a table is given
-    try:
-        table = eco_table.read_table()
-    except eco_table.TableError as error:
-        print(f"scan check: FAIL, {error}")
-        return 1
-    if table:
-        print(f"scan check: {os.environ['ECO_TABLE']} takes {len(table)} spare cells, "
-              f"{len(eco_table.cells(table, 'flop'))} of them flops")
-
     # Each chain's clock as the constraints declare it
     try:
         expected = declared_clocks(args.sdc)
@@ -373,7 +413,7 @@ def main():
         print(f"scan check: FAIL, {error}")
         return 1
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    spare_flops = {name for name in scan_flops if name.startswith(SPARE) and name not in table}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE)}
     functional_flops = scan_flops - spare_flops
     spares = sum(1 for name in instances if name.startswith(SPARE))
     print(f"scan check: {len(instances)} cells, {len(scan_flops)} scan flops, "
@@ -385,19 +425,18 @@ def main():
     failures = []
     known = {}
 
-    # Check that each taken cell exists and is of its kind, and that the taken flops' chain is timed against clk_cfg
-    taken_flops = set()
-    for name, row in sorted(table.items()):
-        if name not in instances:
-            failures.append(f"the table's {row['kind']} {name} is not in the netlist")
-        elif (row["kind"] == "flop") != bool(SCAN_FLOP.match(instances[name][0])):
-            failures.append(f"the table's {row['kind']} {name} is a {instances[name][0]}")
-        elif row["kind"] == "flop":
-            taken_flops.add(name)
-    if table:
-        print(f"scan check: {len(taken_flops)} taken flops, functional flops of chain {TAKEN_CHAIN}")
-        if expected[TAKEN_CHAIN] != TAKEN_CLOCK:
-            failures.append(f"chain {TAKEN_CHAIN} is timed against {expected[TAKEN_CHAIN]}, not {TAKEN_CLOCK}")
+    # Check the clock gates' test enables, each clone counted as its RTL gate
+    try:
+        rtl_gates, faults = gate_faults(instances, drivers, ports, known)
+    except ValueError as error:
+        rtl_gates, faults = {}, [str(error)]
+    print(f"scan check: {len(rtl_gates)} RTL clock gates with {sum(rtl_gates.values())} clones, "
+          f"{len(faults)} faults of test enable or clock")
+    failures += faults[:10]
+    if len(faults) > 10:
+        failures.append(f"{len(faults) - 10} more clock gate faults")
+    if not rtl_gates:
+        failures.append("the netlist holds no clock gate")
 
     # Check each spare flop's ties, outputs and clock
     spare_ports = {}
@@ -426,7 +465,7 @@ def main():
     chains = []
     for index in range(CHAINS):
         try:
-            flops, inverted = trace_chain(index, instances, drivers, ports, table)
+            flops, inverted = trace_chain(index, instances, drivers, ports)
         except ValueError as error:
             print(f"scan check: chain {index} not traced")
             failures.append(str(error))
@@ -468,15 +507,6 @@ def main():
         failures.append(f"{len(missing)} functional scan flops sit on no chain, such as {sorted(missing)[0]}")
     print(f"scan check: {len(set(chained) & functional_flops)} of {len(functional_flops)} functional scan flops "
           f"on the traced chains")
-
-    # Find each taken flop on the clk_cfg chain
-    for name in sorted(taken_flops):
-        on = [index for index, (flops, _) in enumerate(chains) if name in flops]
-        if on == [TAKEN_CHAIN]:
-            print(f"scan check: taken flop {name} at position {chains[TAKEN_CHAIN][0].index(name)} of chain {TAKEN_CHAIN}")
-        else:
-            failures.append(f"taken flop {name} sits on {'chain ' + ', '.join(map(str, on)) if on else 'no chain'}, "
-                            f"not on chain {TAKEN_CHAIN}")
 
     with open(os.path.join(args.out, "chains.txt"), "w") as listing:
         for index, (flops, inverted) in enumerate(chains):
