@@ -8,7 +8,8 @@
 # clock_tip, or a memory's clock_memory_tip), group driver or group balance cell, read balance cell, leaf.
 # Every gated register must sit at one depth (trunk, shared tree, gate, group driver, leaf), every ungated
 # register at the same depth behind a clock_tip, and every memory clock pin behind its clock_memory_tip
-# cells. Leaves drive at most eight sinks, and a gate or tip drives its group's driver alone. Balance cells
+# cells. Leaves drive at most eight sinks and other cells at most eight loads (the kit's fan-out limit),
+# and a gate or tip drives its group's driver alone. Balance cells
 # stand only ahead of a tip or a shared tree buffer, and read balance cells only ahead of a leaf. The
 # depth of every sink is reported by class, for the configuration clock's tree too.
 #
@@ -161,6 +162,9 @@ dict for {class names} $classes {
   foreach name [dict keys $names] {
     set cell_loads [expr {[dict exists $pixel_loads $name] ? [dict get $pixel_loads $name] : {}}]
     set load_classes [lmap load $cell_loads { expr {[[$load getMaster] isBlock] || [cell_kind [[$load getMaster] getName]] eq "flop" ? "sink" : [tree_class $load]} }]
+    if {$class ne "leaf" && [llength $cell_loads] > $leaf_limit} {
+      lappend load_faults "$class $name drives [llength $cell_loads] loads, over the fan-out limit of $leaf_limit"
+    }
     switch $class {
       gate - tip {
         if {[llength $cell_loads] != 1 || [lindex $load_classes 0] ni {group group_balance}} {
@@ -179,11 +183,13 @@ dict for {class names} $classes {
       }
     }
     # A balance cell stands ahead of a tip or a shared tree buffer, a read balance cell ahead of a leaf
+    if {[llength $cell_loads] != 1} continue
+    set load "[[lindex $cell_loads 0] getName] ([lindex $load_classes 0])"
     if {$class eq "balance" && [lindex $load_classes 0] ni {gate tip memory_tip shared balance}} {
-      lappend load_faults "balance cell $name stands ahead of [lindex $cell_loads 0 ] ([lindex $load_classes 0]), not a tip or a shared tree buffer"
+      lappend load_faults "balance cell $name stands ahead of $load, not a tip or a shared tree buffer"
     }
     if {$class eq "read_balance" && [lindex $load_classes 0] ne "leaf"} {
-      lappend load_faults "read balance cell $name stands ahead of [lindex $load_classes 0], not a leaf"
+      lappend load_faults "read balance cell $name stands ahead of $load, not a leaf"
     }
   }
 }
@@ -195,7 +201,7 @@ if {[llength $leaf_sizes]} {
     [expr {[tcl::mathop::+ {*}$leaf_sizes] / double([llength $leaf_sizes])}] $one_leaf_groups]
 }
 expect {[llength $load_faults] == 0} "$mode: each gate and clock_tip drives one group driver, each leaf at most $leaf_limit sinks,\
-  and balance cells stand where the plan puts them ([llength $load_faults] not)"
+  every other cell at most $leaf_limit loads, and balance cells stand where the plan puts them ([llength $load_faults] not)"
 expect_list $load_faults
 
 # Report the depth of each class and hold the registers to one depth
