@@ -322,6 +322,9 @@ paths-record:
 # Netlist checks: scan shift, unknown values after reset, BIST
 include tests/checks.mk
 
+# Bad copies of the pixel clock tree, on which the own gating, clock, spare and scan checks must fail
+include tests/clock/clock.mk
+
 # Figures of the integration notes
 include scripts/integration.mk
 
