@@ -241,11 +241,14 @@ OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_spl
 
 .PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check
 
-# Insertion delay and skew of both clocks in every mode, at the slow corner
+# Insertion delay and skew of both clocks in every mode, at the slow corner, and the pixel clock tree's structure
+# CLOCK_CHECK_PARTS=structure judges the structure alone (the tests of bad tree copies, which have no extraction).
+CLOCK_CHECK_PARTS ?= all
 clock-check:
 	@mkdir -p $(OWN_OUT)
 	status=0; for mode in $(MODES); do \
-	  MODE=$$mode CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(OWN_OPENROAD) scripts/clock_check.tcl \
+	  MODE=$$mode CLOCK_CHECK_PARTS=$(CLOCK_CHECK_PARTS) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  $(OWN_OPENROAD) scripts/clock_check.tcl \
 	    2>&1 | tee $(OWN_OUT)/clock_$$mode.log || status=1; \
 	done; exit $$status
 

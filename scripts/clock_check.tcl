@@ -16,6 +16,11 @@
 # Timing. It reports the arrival of both clocks at every sink: insertion delay against 3.0 ns and skew
 # over every sink against 0.6 ns, spare flops included, with the arrival of each class. It writes the
 # figures to OUT/clock_MODE.txt. A path, a cell or an arrival that the check cannot read fails it.
+#
+# CLOCK_CHECK_PARTS=structure judges the structure alone and prints the timing figures as not judged. The
+# tests of bad tree copies set it, since a copy has no extraction and a placement estimate of the routed
+# tree reads its skew far too high (0.82 ns on a clock stage that its global route timed at 0.52 ns). Every
+# other call judges both parts.
 
 source scripts/read_layout.tcl
 read_libraries slow_1p08V_125C
@@ -26,6 +31,11 @@ set ::clock_tree_built 1
 read_sdc constraints/rana_dms_$mode.sdc
 set_propagated_clock [all_clocks]
 set parasitics [read_parasitics $::env(CHECK_SPEF)]
+set parts [expr {[info exists ::env(CLOCK_CHECK_PARTS)] ? $::env(CLOCK_CHECK_PARTS) : "all"}]
+if {$parts ni {all structure}} {
+  error "CLOCK_CHECK_PARTS is '$parts', not all or structure"
+}
+set judge_timing [expr {$parts eq "all"}]
 
 # Insertion delay and skew limits
 set insertion_limit 3.0
@@ -331,8 +341,13 @@ foreach clock {clk_pix clk_cfg} {
   }
   puts $summary [format "%s %s sinks %d min %.3f mean %.3f max %.3f skew %.3f parasitics %s spare_sinks %d functional_skew %.3f" \
     $mode $clock [llength $sinks] $earliest $mean $latest $skew $parasitics $spares $functional_skew]
-  expect {$latest <= $insertion_limit} [format "%s: %s insertion delay %.3f ns, at most %.1f ns" $mode $clock $latest $insertion_limit]
-  expect {$skew <= $skew_limit} [format "%s: %s skew %.3f ns, at most %.1f ns" $mode $clock $skew $skew_limit]
+  if {$judge_timing} {
+    expect {$latest <= $insertion_limit} [format "%s: %s insertion delay %.3f ns, at most %.1f ns" $mode $clock $latest $insertion_limit]
+    expect {$skew <= $skew_limit} [format "%s: %s skew %.3f ns, at most %.1f ns" $mode $clock $skew $skew_limit]
+  } else {
+    puts [format "check: not judged (structure only)  %s: %s insertion delay %.3f ns, skew %.3f ns, on %s parasitics" \
+      $mode $clock $latest $skew $parasitics]
+  }
 
   # List the latest sinks against the earliest
   set count [expr {min(5, [llength $sinks] / 2)}]

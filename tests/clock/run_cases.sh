@@ -6,8 +6,9 @@
 # their make targets (MAKE), each into the case's folder under OUT. The case unchanged is a copy with no
 # edit and comes first: every check must pass on it, or a failure on a bad copy would prove nothing. On
 # every other case each named check must fail, and its log must hold each expected finding, which the
-# unchanged copy's log may not hold. CASES lists the cases; OPENROAD is the command that runs a Tcl script
-# in the layout tool.
+# unchanged copy's log may not hold. The clock check judges its structure part alone here: a copy has no
+# extraction, and its insertion and skew are judged on the final layout with sign-off's parasitics. CASES
+# lists the cases; OPENROAD is the command that runs a Tcl script in the layout tool.
 #
 # Outputs in OUT: one folder per case with the copy, its expectations and each check's log, and
 # summary.txt with one line per case and check. The script fails when a copy can't be written, a check
@@ -38,7 +39,7 @@ run_check() {
   case $check in
     gating) $MAKE --no-print-directory gating-check "${settings[@]}" > "$log" 2>&1 ;;
     spare) $MAKE --no-print-directory spare-check "${settings[@]}" > "$log" 2>&1 ;;
-    clock) $MAKE --no-print-directory clock-check "${settings[@]}" MODES="$modes" > "$log" 2>&1 ;;
+    clock) $MAKE --no-print-directory clock-check "${settings[@]}" MODES="$modes" CLOCK_CHECK_PARTS=structure > "$log" 2>&1 ;;
     scan) $MAKE --no-print-directory scan-check CHECK_NETLIST="$folder/rana_dms.v" CHECK_OUT="$folder/checks" > "$log" 2>&1 ;;
     *) echo "no check named $check" > "$log"; return 2 ;;
   esac
