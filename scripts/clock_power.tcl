@@ -2,13 +2,27 @@
 
 source scripts/read_layout.tcl
 read_libraries typ_1p20V_25C
-set taken [eco_table_read]
 
-# Read the sign-off run's typical parasitics, without which the split of the load means nothing
+# Read the typical parasitics, without which the split of the load means nothing
+# The release table takes the sign-off run's extraction. The estimate of a global-routed stage
+# (PARASITICS=estimated) takes the SPEF that scripts/stage_parasitics.tcl wrote from the global routes, and
+# the global route's length of each net from WIRE_LENGTH.
 require_file $::env(CHECK_SPEF) "typical parasitics"
-set parasitics [read_parasitics $::env(CHECK_SPEF)]
-if {$parasitics ne "extracted"} {
-  error "$::env(CHECK_SPEF) was not read, and the wire load would only be estimated"
+set estimate [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimated"}]
+if {$estimate} {
+  read_spef $::env(CHECK_SPEF)
+  lassign [unannotated_drivers] missing open
+  if {$missing > 10} {
+    error "$::env(CHECK_SPEF) leaves $missing drivers of the layout without parasitics"
+  }
+  puts "parasitics: estimated from the global routes, from $::env(CHECK_SPEF), $missing drivers without parasitics,\
+    and $open open spare and revision outputs"
+  set parasitics estimated
+} else {
+  set parasitics [read_parasitics $::env(CHECK_SPEF)]
+  if {$parasitics ne "extracted"} {
+    error "$::env(CHECK_SPEF) was not read, and the wire load would only be estimated"
+  }
 }
 set scene [sta::cmd_scene]
 set block [ord::get_db_block]
@@ -22,38 +36,41 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+)} [read $liberty] -> voltage]} {
 close $liberty
 
 # Find a tree cell's class from the name that the clock stage gave it
-# The patterns are tried in order. The balance cells carry the name of the pin that they delay, so they
-# come before the structure's own names, and the gates are known by their cell. Each class belongs to
-# one clock, but for the gates and the branch balance cells, which both trees have. Release 1.2's functional
-# ECO put a leaf buffer below its new clock gate, which counts with the configuration clock's tree.
+# The rules are tried in order, and each gives the clock that owns the class (both for the gates and the
+# balance cells, which both trees have), the cell that it must be (clock gates are known by their cell) and
+# the names that it takes. The balance cells carry the name of the pin or cell that they delay, so they come
+# before the structure's own names. Release 1.4's tree has the gate cluster, its spokes and hubs; release
+# 1.6's has the shared tree from the trunk to the gates' clones, the ungated and memory tips, and the groups'
+# balance cells. Release 1.2's functional ECO put a leaf buffer below its new clock gate, which counts with
+# the configuration clock's tree.
 set classes {
-  gates              {both  {}}
-  gate_balance       {clk_pix {clock_gate_balance*}}
-  branch_balance     {both  {*_balance*}}
-  memory_clock_delay {clk_pix {memory_clock_delay*}}
-  trunk              {clk_pix {clock_trunk*}}
-  distribution       {clk_pix {clock_distribution*}}
-  gate_fanout        {clk_pix {clock_gate_fanout*}}
-  spokes             {clk_pix {clock_spoke*}}
-  hubs               {clk_pix {clock_hub*}}
-  group_drivers      {clk_pix {clock_group*}}
-  leaves             {clk_pix {clock_leaf*}}
-  configuration_tree {clk_cfg {clock_config_ungated* clkbuf_* clock_fanout*}}
+  gate_clones        {clk_pix sg13g2_slgcp* {*_clone[0-9]*}}
+  gates              {both    sg13g2_slgcp* {*}}
+  gate_balance       {clk_pix * {clock_gate_balance*}}
+  group_balance      {clk_pix * {clock_group_balance*}}
+  read_balance       {clk_pix * {clock_read_balance*}}
+  memory_clock_delay {clk_pix * {memory_clock_delay*}}
+  branch_balance     {both    * {*_balance*}}
+  memory_tips        {clk_pix * {clock_memory_tip*}}
+  trunk              {clk_pix * {clock_trunk*}}
+  distribution       {clk_pix * {clock_distribution*}}
+  gate_fanout        {clk_pix * {clock_gate_fanout*}}
+  spokes             {clk_pix * {clock_spoke*}}
+  hubs               {clk_pix * {clock_hub*}}
+  shared_tree        {clk_pix * {clock_shared*}}
+  tips               {clk_pix * {clock_tip*}}
+  group_drivers      {clk_pix * {clock_group*}}
+  leaves             {clk_pix * {clock_leaf*}}
+  configuration_tree {clk_cfg * {clock_config_ungated* clkbuf_* clock_fanout*}}
 }
 proc cell_class {inst clock} {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   foreach {class rule} $::classes {
-    lassign $rule owner patterns
-    if {$class eq "gates"} {
-      set match [string match sg13g2_slgcp* [[$inst getMaster] getName]]
-    } else {
-      set match 0
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} { set match 1 }
-      }
-    }
-    if {$match && ($owner eq "both" || $owner eq $clock)} {
-      return $class
+    lassign $rule owner cell patterns
+    if {![string match $cell $master] || ($owner ne "both" && $owner ne $clock)} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $class }
     }
   }
   return ""
@@ -128,12 +145,17 @@ if {[llength $unclassed]} {
 }
 
 # Measure the wire of every net that a tree cell drives
-# The detailed route's length of each net is written to a file and read back.
-set wire_file $::env(OUT)/clock_wire.txt
-file delete $wire_file
-set tree_nets [lmap {name entry} $tree { [[lindex $entry 4] getNet] getName }]
-suppress_message GRT 240
-report_wire_length -net $tree_nets -detailed_route -file $wire_file
+# The detailed route's length of each net is written to a file and read back. A global-routed stage has no
+# detailed wires, so its estimate takes the global route's lengths that scripts/stage_parasitics.tcl wrote.
+if {$estimate} {
+  set wire_file $::env(WIRE_LENGTH)
+} else {
+  set wire_file $::env(OUT)/clock_wire.txt
+  file delete $wire_file
+  set tree_nets [lmap {name entry} $tree { [[lindex $entry 4] getNet] getName }]
+  suppress_message GRT 240
+  report_wire_length -net $tree_nets -detailed_route -file $wire_file
+}
 require_file $wire_file "wire length report"
 set wire_length {}
 set stream [open $wire_file]
@@ -161,8 +183,7 @@ dict for {name entry} $tree {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set counts {tree 0 flop 0 memory 0 other 0}
   set liberty_caps {tree 0.0 flop 0.0 memory 0.0 other 0.0}
-  # Spare flops, whose names begin with spare_, are flops like any other and are also counted apart,
-  # unless a metal change's table takes them
+  # Spare flops, whose names begin with spare_, are flops like any other and are also counted apart
   set spare_pins 0
   set spare_liberty 0.0
   foreach iterm [$net getITerms] {
@@ -182,7 +203,7 @@ dict for {name entry} $tree {
     dict incr counts $kind
     set capacitance [pin_capacitance [[$load getMaster] getName] [[$iterm getMTerm] getName]]
     dict set liberty_caps $kind [expr {[dict get $liberty_caps $kind] + $capacitance}]
-    if {$kind eq "flop" && [string match spare_* [$load getName]] && ![dict exists $taken [$load getName]]} {
+    if {$kind eq "flop" && [string match spare_* [$load getName]]} {
       incr spare_pins
       set spare_liberty [expr {$spare_liberty + $capacitance}]
     }
@@ -219,6 +240,7 @@ if {[llength $other_sinks]} {
 set summary [open $::env(OUT)/clock_tree.txt w]
 puts $summary "layout [project_path $def_file]"
 puts $summary "parasitics $parasitics [project_path $::env(CHECK_SPEF)]"
+puts $summary "wire [expr {$estimate ? "global_route" : "detailed_route"}] [project_path $wire_file]"
 puts $summary "voltage $voltage"
 puts $summary "tree_cells [dict size $tree]"
 close $summary

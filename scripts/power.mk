@@ -10,10 +10,10 @@ POWER_OUT ?= build/power
 CLOCK_POWER_LIMIT_MW ?= 11.0
 CLOCK_POWER_TABLE ?= doc/clock_power.rst
 MEMORY_POWER_TABLE ?= doc/memory_power.rst
-POWER_OPENROAD = ECO_TABLE=$(ECO_TABLE) CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
+POWER_OPENROAD = CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
-.PHONY: clock-power memory-power
+.PHONY: clock-power clock-power-estimate memory-power
 
 # Clock power by class of the tree, at the typical corner
 clock-power:
@@ -21,8 +21,40 @@ clock-power:
 	rm -f $(POWER_OUT)/clock_tree.tsv $(POWER_OUT)/clock_tree.txt
 	CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(POWER_OPENROAD) scripts/clock_power.tcl \
 	  2>&1 | tee $(POWER_OUT)/clock_tree.log
-	ECO_TABLE=$(ECO_TABLE) python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --layout $(OWN_DEF) --out $(CLOCK_POWER_TABLE) \
+	python3 scripts/clock_power.py --tree $(POWER_OUT) --signoff $(SIGNOFF_OUT) --layout $(OWN_DEF) --out $(CLOCK_POWER_TABLE) \
 	  --limit-mw $(CLOCK_POWER_LIMIT_MW) 2>&1 | tee -a $(POWER_OUT)/clock_tree.log
+
+# Clock power estimate of a global-routed stage, by class, with blanking and binned power
+# A tree is judged before the detailed route on the stage in STAGE (the route stage by default), with the
+# same settings for any structure: parasitics estimated from the stage's own global routes, the timer of
+# sign-off's power check, and the stage netlist's own activity. Full load takes sign-off's activity of the
+# workload's full-load window, from its power check run on the stage's DEF; the simulator's workload,
+# blanking and binned runs give the other columns and the shares, over the own power check's windows. The
+# table and a tab-separated copy go to POWER_OUT, and the dumps are removed once read.
+STAGE ?= $(BUILD)/route
+ESTIMATE_OPENROAD = CHECK_DEF=$(STAGE)/$(DESIGN).def CHECK_SPEF=$(POWER_OUT)/estimate.spef OUT=$(POWER_OUT) \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
+clock-power-estimate:
+	@mkdir -p $(POWER_OUT)
+	rm -rf $(POWER_OUT)/signoff $(POWER_OUT)/simulation
+	rm -f $(POWER_OUT)/instances_*.tsv $(POWER_OUT)/activity_*.tsv $(POWER_OUT)/power_*.txt $(POWER_OUT)/clock_tree.* \
+	  $(POWER_OUT)/clock_classes.tsv $(POWER_OUT)/clock_power_estimate.rst $(POWER_OUT)/estimate.spef
+	STAGE_DB=$(STAGE)/$(DESIGN).odb OUT=$(POWER_OUT) $(PNR) scripts/stage_parasitics.tcl 2>&1 | tee $(POWER_OUT)/stage.log
+	PARASITICS=estimated WIRE_LENGTH=$(POWER_OUT)/wire_length.txt $(ESTIMATE_OPENROAD) scripts/clock_power.tcl \
+	  2>&1 | tee $(POWER_OUT)/clock_tree.log
+	python3 scripts/clock_power_estimate.py activity --config signoff/$(DESIGN).toml --def $(STAGE)/$(DESIGN).def \
+	  --out $(POWER_OUT)/signoff --signoff "$(SIGNOFF)" --cores $(THREADS) 2>&1 | tee $(POWER_OUT)/activity.log
+	SIM_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/clock_power_estimate.py simulate \
+	  --netlist $(POWER_OUT)/$(DESIGN).v --out $(POWER_OUT)/simulation 2>&1 | tee $(POWER_OUT)/simulation.log
+	RUN=full_load ACTIVITY=$(POWER_OUT)/signoff/activity/activity.tcl $(ESTIMATE_OPENROAD) scripts/clock_power_estimate.tcl \
+	  2>&1 | tee $(POWER_OUT)/power_full_load.log
+	for run in workload blanking binned; do \
+	  RUN=$$run VCD=$(POWER_OUT)/simulation/$$run.vcd $(ESTIMATE_OPENROAD) scripts/clock_power_estimate.tcl \
+	    2>&1 | tee $(POWER_OUT)/power_$$run.log; \
+	  rm -f $(POWER_OUT)/simulation/$$run.vcd; \
+	done
+	python3 scripts/clock_power.py --tree $(POWER_OUT) --estimate $(POWER_OUT) --out $(POWER_OUT)/clock_power_estimate.rst \
+	  --limit-mw $(CLOCK_POWER_LIMIT_MW) 2>&1 | tee $(POWER_OUT)/clock_power_estimate.log
 
 # Memory power at the slow, typical and fast corners
 # Each entry names the corner, the cells' Liberty and parasitics, and the kit's memory Liberty.
