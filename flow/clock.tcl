@@ -211,15 +211,32 @@ proc smallest_driver {pin_load length layers {delay_plan ""}} {
   return $fastest
 }
 
+# Time a driver into a cluster of loads spread around it
+# The driver sees the whole wire and every pin as its load, but each load sits at the end of its own branch,
+# so the wire's delay and slew go with the branch to the farthest load, not with the net's whole length as a
+# single line would give. Returns the delay and the slew at the farthest load.
+proc cluster_stage {tables slew pin_load length reach layers} {
+  lassign [dict get $::layer_rc $layers] resistance capacitance
+  set load [expr {$pin_load + $capacitance * $length}]
+  set branch_load [expr {$pin_load / 8.0 + $capacitance * $reach}]
+  set wire_delay [expr {0.38 * $resistance * $capacitance * $reach ** 2 + 0.69 * $resistance * $reach * $pin_load / 8.0}]
+  set wire_slew [expr {2.2 * (0.5 * $resistance * $capacitance * $reach ** 2 + $resistance * $reach * $pin_load / 8.0)}]
+  list [expr {[cell_delay $tables $slew $load] + $wire_delay}] [expr {hypot([cell_slew $tables $slew $load], $wire_slew)}]
+}
+
 # Choose the driver whose delay into a load at the end of a wire comes nearest a target, within the slew plan
 # The shared tree and the groups are balanced by sizing first: a cell's delay follows its size against its
 # load, and on Metal4 and Metal5 the wires of a cluster add only a few picoseconds, so drivers of one level
 # sized to one delay give their tips nearly one arrival. Of two sizes within 10 ps of each other's error the
 # smaller is taken. Returns the cell and its estimated delay.
-proc driver_for_delay {pin_load length layers target} {
+proc driver_for_delay {pin_load length layers target {reach ""}} {
   set chosen ""
   foreach name $::drivers {
-    lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
+    if {$reach eq ""} {
+      lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
+    } else {
+      lassign [cluster_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $reach $layers] delay slew
+    }
     if {$slew > $::slew_plan} continue
     set error [expr {abs($delay - $target)}]
     if {$chosen eq "" || $error < $best - 0.01} {
@@ -572,6 +589,15 @@ foreach group [register_groups $ungated] {
   incr ungated_groups
 }
 
+# Buffer the enables of the gates and clones as data
+# Each gate's enable now reaches its clones across the logic band, up to about 1.5 mm apart, so its net is
+# repaired for slew, load and fan-out on the placement estimate, as the placement stage repairs every net, and
+# timed to its farthest clone by the repair after the tree (the design review, CP-4). Repaired after the tree
+# on the global route's estimate instead, the same call also buffered memory read data nets, one of them by
+# 0.42 ns, and the read path of u_line5 fell to +0.01 ns.
+estimate_parasitics -placement
+repair_design
+
 # The memories' clock pins are tips of their own; their delay cells come once the tree is timed
 foreach pin $memory_sinks {
   lappend tips [concat [pin_point $pin] [list $pin]]
@@ -587,8 +613,8 @@ puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [l
 # spokes and what is left are balanced afterwards by arrival time, not by length. Its nets run on Metal4
 # and Metal5 with the trunk's. The clusters of the first level reach over about 500 um, so a cell drives each
 # within the stage plan; the second level's 1,100 um keeps a driver within the slew plan on its longest net.
-set shared_spans {450 800}
-set shared_stage_delay 0.15
+set shared_spans {450 1100}
+set shared_stage_delay 0.25
 set spoke_reach 150
 set spoke_segments 0
 set level_entries {}
@@ -603,7 +629,8 @@ proc shared_tree {tips origin {name clock_shared}} {
       set points [lmap item $cluster { lrange $item 0 1 }]
       set pins [lmap item $cluster { lindex $item 2 }]
       set middle [centroid $points]
-      set cell [lindex [driver_for_delay [pin_load $pins] [net_length [concat [list $middle] $points]] trunk $::shared_stage_delay] 0]
+      set reach [tcl::mathfunc::max {*}[lmap point $points { distance $middle $point }]]
+      set cell [lindex [driver_for_delay [pin_load $pins] [net_length [concat [list $middle] $points]] trunk $::shared_stage_delay $reach] 0]
       set input [insert_driver $cell $pins $middle $name]
       if {$name eq "clock_shared"} {
         dict set ::level_entries $input [list $level $pins]
@@ -933,15 +960,25 @@ set corner_scale [expr {$slow_total / $fast_total}]
 puts [format "clock balance: the registers arrive %.2f times later at the slow corner than at the fast one" $corner_scale]
 set balance_cells {}
 
-# Delay each cluster of the shared tree by what all of its tips lack, before the tips themselves
-# The clusters of the second level first, then those of the first: the delay that a cluster's tips share
-# then stands once ahead of its buffer, where one chain of cells serves all of them, and only what is left
-# is made up at each tip. Cells ahead of the shared tree's tips switch in every cycle, so fewer of them save
-# power: balanced at the tips alone, the first trial tree took 224 cells there for a spread of 0.34 ns among
-# the gates' clock pins. The target is the latest middle of the registers below any tip less the tolerance,
-# so that no branch ends more than the tolerance from it on either side: with the latest middle itself as the
-# target, every tip of a cluster but the one with the slowest group below it took a cell. The memories' tips
-# are set apart below, to their own lead, and do not count here.
+# Balance the shared tree at its tips, cluster by cluster, then each tip by the registers below it
+# First the shared tree alone: the arrival at every tip's clock pin is brought to the latest one less the
+# tolerance, by delay cells ahead of the clusters of the second level and then of the first. Within a cluster
+# the tips' clock pins are reached within a few picoseconds, so the delay that they lack is common to them and
+# one chain of cells ahead of the cluster's buffer serves all of them. Cells there switch in every cycle, so
+# fewer of them save power: on the first trial tree, balanced by the registers' middles at the tips alone, the
+# gates' clock pins spread over 0.34 ns and the tips took 224 cells; balanced by middles cluster by cluster,
+# a cluster whose slowest group lay below one tip took no cell, and its other tips took 170 to 270 cells.
+# Then the tips: each register tip's middle (the middle of its registers' arrivals) is brought within the
+# tolerance of the latest middle less the tolerance, so that no branch ends more than the tolerance from it on
+# either side. The memories' tips are balanced with the shared tree, and set to their own lead below.
+proc tip_arrivals {} {
+  set arrivals {}
+  foreach tip $::tips {
+    set pin [lindex $tip 2]
+    dict set arrivals $pin [clock_arrival $pin]
+  }
+  return $arrivals
+}
 proc tip_middles {} {
   set middles {}
   foreach entry $::register_tips {
@@ -981,22 +1018,15 @@ proc tips_below {input} {
   concat {*}[lmap pin $pins { tips_below $pin }]
 }
 proc balance_clusters {level tolerance {target ""}} {
-  set middles [tip_middles]
+  set arrivals [tip_arrivals]
   if {$target eq ""} {
-    set target [expr {[tcl::mathfunc::max {*}[dict values $middles]] - $tolerance}]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $tolerance}]
   }
   set delayed 0
   set cells 0
   dict for {input entry} $::level_entries {
     if {[lindex $entry 0] != $level} continue
-    set lacking {}
-    foreach pin [tips_below $input] {
-      if {[dict exists $middles $pin]} {
-        lappend lacking [expr {$target - [dict get $middles $pin]}]
-      }
-    }
-    if {![llength $lacking]} continue
-    set common [tcl::mathfunc::min {*}$lacking]
+    set common [tcl::mathfunc::min {*}[lmap pin [tips_below $input] { expr {$target - [dict get $arrivals $pin]} }]]
     if {$common <= $tolerance} continue
     set name [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $input]] _]_balance
     set added [delay_chain $input $common $::cluster_balance_limit $name]
@@ -1005,14 +1035,98 @@ proc balance_clusters {level tolerance {target ""}} {
       incr cells $added
     }
   }
-  puts [format "clock balance: %d clusters of level %d of the shared tree delayed by %d cells toward the target %.3f ns" \
+  puts [format "clock balance: %d clusters of level %d of the shared tree delayed by %d cells toward the target %.3f ns at the tips" \
     $delayed $level $cells $target]
   estimate_tree_wires
+  set arrivals [dict values [tip_arrivals]]
+  puts [format "clock balance: the tips' clock pins now at %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   return $target
 }
 set cluster_balance_limit 2
-set register_target [balance_clusters 2 0.05]
-set register_target [balance_clusters 1 0.05 $register_target]
+set tip_target [balance_clusters 2 0.05]
+balance_clusters 1 0.05 $tip_target
+
+# Size each group's driver so that the delay from its tip to the middle of its registers comes near the median
+# The delay below a tip (clone or tip buffer, group driver, leaves) was sized on estimates before any wire was
+# timed; timed on the global route it ranged from 0.40 to 0.63 ns, and each early tip would take a delay cell
+# in every cycle. A driver whose registers come more than 40 ps after the median takes the next larger size,
+# and one more than 40 ps before it the next smaller size whose slew into its load stays within the plan. A
+# group of one leaf has its balance cell changed the same way, among the buffers and delay cells within the
+# stage plan by their delay; a third round, or the larger delay cells, pushed single tips to 0.81 ns. Two
+# rounds, each timed on the global route again.
+proc group_cell_of {tip} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $tip]]]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  error "no group cell below [get_full_name $tip]"
+}
+proc resize_groups {tolerance} {
+  set by_delay {}
+  foreach candidate [lsort -real -index 1 $::delays] {
+    if {[lindex $candidate 1] <= $::stage_delay_plan} {
+      lappend by_delay [lindex $candidate 0]
+    }
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    set resized {}
+    set middles [tip_middles]
+    set below {}
+    foreach tip $::register_tips {
+      dict set below $tip [expr {[dict get $middles $tip] - [clock_arrival $tip]}]
+    }
+    set sorted [lsort -real [dict values $below]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set larger 0
+    set smaller 0
+    dict for {tip delay} $below {
+      set inst [group_cell_of $tip]
+      set cell [[$inst getMaster] getName]
+      set sizes [expr {[string match clock_group_balance* [$inst getName]] ? $by_delay : $::drivers}]
+      set index [lsearch -exact $sizes $cell]
+      if {$index < 0} continue
+      set loads {}
+      set points [list [center $inst]]
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          lappend points [center [$iterm getInst]]
+        }
+      }
+      set step 0
+      if {$delay > $median + $tolerance} {
+        set step [expr {[string match clock_group_balance* [$inst getName]] ? -1 : 1}]
+      } elseif {$delay < $median - $tolerance} {
+        set step [expr {[string match clock_group_balance* [$inst getName]] ? 1 : -1}]
+      }
+      set next [lindex $sizes [expr {$index + $step}]]
+      if {!$step || $next eq "" || $index + $step < 0} continue
+      lassign [wire_stage [dict get $::buffers $next] $::slew_plan [pin_load $loads] [net_length $points] trunk] next_delay next_slew
+      if {$next_slew > $::slew_plan} continue
+      replace_cell [get_cells [$inst getName]] $next
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+      if {$delay > $median} { incr larger } else { incr smaller }
+    }
+    puts [format "clock groups: round %d, delay below the tips %.3f to %.3f ns, median %.3f ns; %d faster and %d slower group cells" \
+      $round [lindex $sorted 0] [lindex $sorted end] $median $larger $smaller]
+    if {!$larger && !$smaller} break
+    # Legalize the resized cells, which were held in place at their old size, and hold them again
+    detailed_placement
+    foreach inst $resized {
+      $inst setPlacementStatus FIRM
+    }
+    estimate_tree_wires
+  }
+}
+resize_groups 0.04
+set middles [tip_middles]
+set register_target [expr {[tcl::mathfunc::max {*}[dict values $middles]] - 0.05}]
 set register_target [balance_branches clk_pix $register_tips 0.05 $register_target]
 balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getName]/CLK }] [list $config_entry]] 0.04
 
@@ -1164,15 +1278,11 @@ set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getNam
 # Report the skew between registers joined by a path
 report_clock_skew
 
-# Buffer the enables of the clones as data, then repair setup, then hold at both corners
-# Each gate's enable now reaches its clones across the logic band, up to about 1.5 mm apart, so its net is
-# repaired for slew, load and fan-out like any other, and timed to its farthest clone (the design review,
-# CP-4). The designed cells and the clones are kept from repair.
+# Repair setup, then hold at both corners
 # Hold is repaired here only where it misses, and the ECO brings every end to its target on extracted
 # wires. The memories hold their inputs 0.39 to 0.41 ns at the fast corner, so most of these cells pad
 # their write data, and a delay cell gives about 0.24 ns. With a margin of 50 ps on this estimate, 150 more
 # write data pins took a second cell than the ECO would have needed.
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_OPTIONS)
 
