@@ -294,6 +294,24 @@ grid-check:
 	$(PYTHON_EXE) scripts/topmetal2_check.py $(OWN_GDS) 2>&1 | tee -a $(OWN_OUT)/grid.log || status=1; \
 	exit $$status
 
+# Trial report of a clock or global route stage
+# Slack, clock arrivals, skew and slew of STAGE_REPORT_STAGE in every mode at the slow, fast and typical
+# corners, one session for each mode and corner, on the stage's own global route. A trial judges a tree here
+# before any detailed route. The lines go to STAGE_REPORT_OUT/stages.txt.
+STAGE_REPORT_STAGE ?= $(BUILD)/route
+STAGE_REPORT_OUT ?= build/stage_report
+.PHONY: stage-report
+stage-report:
+	@mkdir -p $(STAGE_REPORT_OUT)
+	rm -f $(STAGE_REPORT_OUT)/stage_*.txt $(STAGE_REPORT_OUT)/stages.txt
+	status=0; for mode in $(MODES); do for corner in slow fast typical; do \
+	  STAGE=$(STAGE_REPORT_STAGE) OUT=$(STAGE_REPORT_OUT) MODE=$$mode CORNERS=$$corner $(PNR) flow/stage_report.tcl \
+	    > $(STAGE_REPORT_OUT)/stage_$${mode}_$$corner.log 2>&1 || { status=1; tail -3 $(STAGE_REPORT_OUT)/stage_$${mode}_$$corner.log; }; \
+	done; done; \
+	cat $(STAGE_REPORT_OUT)/stage_*.txt > /dev/null && \
+	for file in $(STAGE_REPORT_OUT)/stage_*_*.txt; do sed "s|^|$$(basename $$file .txt): |" $$file; done | tee $(STAGE_REPORT_OUT)/stages.txt; \
+	exit $$status
+
 # Worst paths of each mode
 # Setup at the slow corner and hold at the fast corner, from the stage's layout and sign-off's parasitics,
 # one openroad session for each mode and corner so that no two corners mix. The tables for the run record
