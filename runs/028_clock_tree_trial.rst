@@ -40,11 +40,16 @@ Clock power, estimated
 ======================
 
 Typical corner, full load unless named, in mW. The release 1.4 column is the
-tree of ``a32e899``'s flow; the routed release 1.5 layout drew 11.2115 mW at
-sign-off (run 027), so the estimate reads that tree 0.61 mW high, mostly in
-the wire, whose global routes take detours that the detailed route does not.
-The release 1.4 layout itself (commit ``c7e4f07``), estimated the same way,
-reads 11.704 mW.
+tree of ``a32e899``'s flow. The estimate was calibrated on release 1.4's own
+layout (commit ``c7e4f07``): at its global route it reads 11.704 mW, against
+11.2104 mW from sign-off's extraction of the routed layout (run 025). Every
+cell class agrees within 0.006 mW; the wire reads 0.49 mW high (4.139 against
+3.657 mW), because the global routes count 327.8 mm of clock wire where the
+extraction has 256.6 mm, most of it in the leaves' short nets (151.7 against
+100.5 mm). The tree rebuilt on release 1.5's RTL reads 0.115 mW more than
+release 1.4's layout, with 5 more spokes, 5 more hubs and 30 more balance
+cells. With sign-off's parasitics and activity, the same power scripts give run
+027's 11.2115 mW exactly.
 
 .. list-table::
    :header-rows: 1
