@@ -42,9 +42,10 @@ Clock power, estimated
 Typical corner, full load unless named, in mW. The release 1.4 column is the
 tree of ``a32e899``'s flow. The estimate was calibrated on release 1.4's own
 layout (commit ``c7e4f07``): at its global route it reads 11.704 mW, against
-11.2104 mW from sign-off's extraction of the routed layout (run 025). Every
-cell class agrees within 0.006 mW; the wire reads 0.49 mW high (4.139 against
-3.657 mW), because the global routes count 327.8 mm of clock wire where the
+11.2115 mW from sign-off's extraction of release 1.5's routed layout, which is
+release 1.4's with 43 nets changed (run 027; release 1.4's own figure is 11.2104
+mW). Every cell class agrees within 0.006 mW; the wire reads 0.49 mW high
+(4.139 against 3.657 mW), because the global routes count 327.8 mm of clock wire where the
 extraction has 256.6 mm, most of it in the leaves' short nets (151.7 against
 100.5 mm). The tree rebuilt on release 1.5's RTL reads 0.115 mW more than
 release 1.4's layout, with 5 more spokes, 5 more hubs and 30 more balance
