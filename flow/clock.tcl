@@ -516,7 +516,10 @@ proc fan_out_levels {entries origin driver name} {
 # after the gate with _clone and a number, with its enable and test enable on the gate's nets, placed at the
 # group's middle and driving the group's driver or balance cell. Every gated register then sits at one depth
 # below the shared tree: clone, group driver, leaf. A clone per hub of groups would need a hub driver below
-# it and put its registers a level deeper than the others (the design review, CP-2).
+# it and put its registers a level deeper than the others (the design review, CP-2). A clone's output net
+# takes the clone's name with the brackets and dots of the gate's name written as underscores, as the balance
+# cells' nets do: a net named with the gate's escaped brackets was not found by name once read back from the
+# DEF.
 proc odb_iterm {pin} {
   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]
 }
@@ -552,7 +555,7 @@ foreach gate $gates {
       foreach pin {GATE SCE CLK} {
         [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$gate getName]_clone${index}_gclk"]
+      set net [odb::dbNet_create $block "[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_clone${index}_gclk"]
       [$inst findITerm GCLK] connect $net
       set entry_iterm [odb_iterm $entry]
       $entry_iterm disconnect
@@ -609,10 +612,12 @@ puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [l
 # buffers form clusters within the next span, each with a buffer at its middle; so every tip lies the same
 # number of levels below the top. Each top buffer farther than the spoke reach is fed by a spoke from the
 # distribution point, of one or two segments of equal length. The clusters' buffers are sized for one delay,
-# 0.15 ns, about that of an sg13g2_buf_8 into a cluster of eight tips, so each level adds the same delay; the
-# spokes and what is left are balanced afterwards by arrival time, not by length. Its nets run on Metal4
-# and Metal5 with the trunk's. The clusters of the first level reach over about 500 um, so a cell drives each
-# within the stage plan; the second level's 1,100 um keeps a driver within the slew plan on its longest net.
+# the stage plan's 0.25 ns, so each level adds about the same delay; the spokes and what is left are
+# balanced afterwards by arrival time, not by length. Sized for 0.15 ns, 55 of the first tree's 69 buffers
+# were sg13g2_buf_16, whose cells alone drew 1.5 mW in every cycle (run 028). Its nets run on Metal4 and
+# Metal5 with the trunk's. The clusters of the first level reach over about 450 um and those of the second
+# over 1,100 um; a driver is timed into its cluster with the wire's delay and slew taken over the branch to
+# its farthest load, which keeps each level within the slew plan.
 set shared_spans {450 1100}
 set shared_stage_delay 0.25
 set spoke_reach 150
@@ -712,10 +717,11 @@ set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_po
 set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
 
 # Feed the pixel clock gates' test enables by a branch of their own from the scan_en input buffer
-# The gates are clocked about 1.3 ns before their registers, so their SCE pins have that much less time
-# than the flops' SE pins on the same buffer tree. Hung on that tree, they were left at the end of long
-# chains by setup repair in some builds (scan_en to a gate's SCE in 3.8 ns, 0.58 ns short). On a branch
-# of their own from the input buffer they reach the gates directly. The clones stand all over the logic band,
+# The gates are clocked before their registers (about 1.3 ns in release 1.4's tree, about 0.6 ns below the
+# shared tree), so their SCE pins have that much less time than the flops' SE pins on the same buffer tree.
+# Hung on that tree, they were left at the end of long chains by setup repair in some builds (scan_en to a
+# gate's SCE in 3.8 ns, 0.58 ns short). On a branch of their own from the input buffer they reach the gates
+# directly. The clones stand all over the logic band,
 # so the branch is built as the shared tree is, in clusters from the clones up to the distribution point.
 set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
@@ -1136,8 +1142,10 @@ balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getN
 # of access at this period, needs against the derates (run 018: leads of 0.24 to 0.39 ns on this estimate
 # gave +0.22 ns at sign-off). A memory clocked that much earlier also holds its write data, address and
 # controls 0.40 ns past its clock at the fast corner. The target is held no earlier than the latest register
-# less 0.50 ns, so that the skew over every sink keeps its 0.6 ns limit with a margin for the routed wires;
-# where that binds, the read registers' leaves are delayed below. Every memory pin gets at least one cell, so
+# less 0.45 ns, so that the skew over every sink keeps its 0.6 ns limit with a margin for the routed wires:
+# held at 0.50 ns, the first routed layout's memories came 0.06 ns earlier against the latest register than
+# on this estimate, and the skew over every sink read 0.600 ns. Where the bound binds, the read registers'
+# leaves are delayed below. Every memory pin gets at least one cell, so
 # the tips all lead to the same structure, and at most three.
 set read_lead 0.40
 set register_latest 0.0
@@ -1164,7 +1172,7 @@ foreach pin $memory_clock_pins {
     error "no read registers found for $macro"
   }
   set earliest [tcl::mathfunc::min {*}[lmap read $read_pins { clock_arrival $read }]]
-  dict set memory_targets $macro [expr {max($earliest - $read_lead, $register_latest - 0.50)}]
+  dict set memory_targets $macro [expr {max($earliest - $read_lead, $register_latest - 0.45)}]
   dict set memory_heads $macro [list $pin 0]
 }
 
@@ -1298,20 +1306,21 @@ puts "clock stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns, t
 puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
 # Count the cells from each clock port to each sink against the plan
-# Below the distribution point a gated register's path may hold fifteen cells: a fan-out level at the
+# Below the distribution point a gated register's path may hold sixteen cells: a fan-out level at the
 # distribution point, two spoke segments, two levels of clusters, two balance cells ahead of each of its
-# clusters, three at its tip, then the clone, the group's driver and the leaf buffer; an ungated register has
-# its tip buffer in the clone's place. With the three trunk buffers that is eighteen. The configuration clock may hold
-# seven: two levels from the port, a balance cell, the gate or driver and three levels of tree. The
+# clusters, three at its tip, then the clone, the group's driver, a read register leaf's delay cell and the
+# leaf buffer; an ungated register has its tip buffer in the clone's place. With the three trunk buffers that
+# is nineteen. The configuration clock may hold seven: two levels from the port, a balance cell, the gate or
+# driver and three levels of tree. The
 # specification's clock tree section derives both. The plan is fixed, so that an added trunk buffer or level
 # stops the stage rather than raising the bound.
-set planned_levels [dict create clk_pix 18 clk_cfg 7]
+set planned_levels [dict create clk_pix 19 clk_cfg 7]
 set failed {}
 if {$trunk_buffers > 3 || $distribution_levels > 1 || $shared_levels > 2 || $spoke_segments > 2} {
   lappend failed "clk_pix has $trunk_buffers trunk buffers, $distribution_levels levels at the distribution point,\
     $shared_levels levels of clusters and $spoke_segments spoke segments, planned 3, 1, 2 and 2"
 }
-if {$trunk_buffers + 1 + 2 + 2 + 2 * $cluster_balance_limit + $balance_limit + 3 > [dict get $planned_levels clk_pix]} {
+if {$trunk_buffers + 1 + 2 + 2 + 2 * $cluster_balance_limit + $balance_limit + 4 > [dict get $planned_levels clk_pix]} {
   lappend failed "the pixel clock's structure allows more levels than the plan's [dict get $planned_levels clk_pix]"
 }
 foreach clock {clk_pix clk_cfg} {

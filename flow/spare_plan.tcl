@@ -99,8 +99,12 @@ proc spare_keepouts {floor} {
 # Fixed points of the groups: {name domain x y alignment}
 # A 7 by 4 grid over the logic band south of the line band, and three groups in each line memory channel
 # at 130, 392 and 654 um above its mouth, in the west, east and west pin strip. A grid point on a memory's
-# keep-out (the map memories at the west edge) moves north or south, to the nearest place where the group
-# clears it. The four groups at the register block are placed by the flow once the logic has places.
+# keep-out (the map memories at the west edge) moves north, to the first place where the group clears it:
+# the lower map memory's point then stands in the map memories' channel, beside both memories' pins and the
+# cells that serve them, and the upper one's north of the pair. Moved to the nearer side instead, the lower
+# point went south of the pair, and in release 1.6's first routed layout a hold buffer at the channel's west
+# end lay 304 um from any group, over the 300 um reach; moved north, the farthest logic cell of that layout
+# lies 269 um from a group. The four groups at the register block are placed by the flow once the logic has places.
 # A grid group is centred on its point; a channel group stands against the keep-out of the memory whose
 # pin strip it is in, x being that keep-out's edge.
 proc spare_fixed_points {floor} {
@@ -116,9 +120,7 @@ proc spare_fixed_points {floor} {
       foreach box [spare_keepouts $floor] {
         lassign $box x0 y0 x1 y1
         if {$x < $x0 || $x > $x1 || $y < $y0 - $group_half_height || $y > $y1 + $group_half_height} continue
-        set south [expr {$y0 - $group_half_height}]
-        set north [expr {$y1 + $group_half_height}]
-        set y [expr {$y - $south <= $north - $y ? $south : $north}]
+        set y [expr {$y1 + $group_half_height}]
       }
       lappend points [list grid_c${column}r${row} pix $x $y centre]
     }
