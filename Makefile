@@ -206,6 +206,8 @@ picture: $(FINAL_GDS)
 	cp $(BUILD)/route/congestion.png runs/route_congestion.png
 	python3 scripts/spare_map.py $(BUILD)/final/$(DESIGN).def doc/spare_map.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	python3 scripts/clock_tree_map.py $(BUILD)/final/$(DESIGN).def doc/clock_tree.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Continuous integration
 # The lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of the placed
@@ -356,8 +358,9 @@ include scripts/power.mk
 include flow/handoff.mk
 
 # Sign-off of the final layout
-# The command judges the layout first, then the own checks run on the same layout and netlist, and the
-# hand-off views are built and read back. Every part runs even after another has failed, and the target
+# The command judges the layout first, then the own checks run on the same layout and netlist, the own
+# gating, clock, spare and scan checks are run on bad copies of the clock stage's tree, where each must fail,
+# and the hand-off views are built and read back. Every part runs even after another has failed, and the target
 # fails if any did.
 # SIGNOFF_FLAGS passes options to the command, such as --record, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -367,6 +370,7 @@ signoff: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check spare-check power-check grid-check throughput-check || status=1; \
 	$(MAKE) -k clock-power POWER_OUT=$(OWN_OUT)/clock_power CLOCK_POWER_TABLE=$(OWN_OUT)/clock_power.rst || status=1; \
+	$(MAKE) -k clock-structure-tests || status=1; \
 	$(MAKE) -k checks CHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	exit $$status
