@@ -525,8 +525,9 @@ that stage's valid. The cluster-tap registers have their own gate, enabled by
 the stage's valid and the beat's own full-resolution bit. The binned bit travels
 with each beat, so the last pixels of a frame finish in the mode they started
 in. At least 90% of the flops are gated. In vertical blanking every gate closes
-once the pipeline drains, and only the clock trunk, the counters and the
-configuration domain toggle.
+once the pipeline drains, and only the clock trunk, the shared tree up to the
+gates' clock pins (section "Clock tree"), the counters and the configuration
+domain toggle.
 
 
 Test
@@ -687,51 +688,99 @@ Clock tree
 ----------
 
 ``clk_pix`` enters at the southwest corner. A buffered trunk carries it to a
-distribution point at the middle of the stage clock gates, which stand in a
-cluster 90 um below the line memory band's keep-out. The layout fixes the gates
-there before the tree is built. Two levels of distribution buffers drive the 65
-gates and the branches of the ungated flops and the ten memory clock pins.
-Below each gate, spokes carry the clock to groups of its registers, and each
-group's driver feeds leaf buffers beside the registers. Groups of one gate that
-lie near each other share a spoke into a hub driver. ``clk_cfg`` has its own
-small tree at the south edge.
+distribution point under the middle of the line memory band. From there one
+ungated tree, the shared tree, carries it to every group of registers. Each RTL
+clock gate is cloned once for each group of its registers and placed at the
+group's middle, so the gating sits at the groups and not at the root. Below
+every tip of the shared tree a register sees the same three cells: the gate or
+its clone, the group's driver and the leaf buffer beside it. An ungated group
+has a tip buffer in the clone's place, and a group of one leaf has a balance
+cell in the driver's place. The ten memory clock pins are tips of the shared
+tree too, each behind one to three delay cells that set its lead on its read
+registers. ``clk_cfg`` has its own small tree at the south edge.
 
-The clock stage builds the whole pixel clock tree by script and finds every
-cell by query. It reads the buffers' slow-corner Liberty tables and the
-platform's wire values. The trunk has one buffer at the port and the others at
-equal steps along a path east along the south edge and then north to the
-distribution point, which keeps clear of the map memories at the west edge.
-The sinks of each gate, the ungated registers and the memory clock pins are each
-cut into leaves of at most eight sinks within a half-perimeter of 300 um, and the
-leaves into groups of at most eight within 500 um. Each cut runs across the longer side of the box at
-the share that keeps the parts even. Each leaf gets a buffer at its middle and
-each group a driver at its middle. A group of one leaf is driven by its leaf
-buffer. A group more than 150 um from its gate, or from the distribution point,
-is fed by a spoke whose first buffer stands at the gate. Groups of one gate whose
-middles lie within 900 um of each other form hubs of up to eight, and a hub more
-than 150 um away is fed by a single spoke buffer at the gate driving a hub driver
-at the hub's middle, which takes the place of the spoke's second buffer. A hub
-is formed only where one buffer can carry the clock there and the hub driver can
-drive its groups within the slew plan. In release 1.0 each group had a spoke of
-its own, and the spokes carried 130 mm of the tree's 275 mm of wire. The trunk, the spokes
-and the groups' nets are routed on Metal4 and Metal5, and the leaves' nets on
-the lower layers.
+Release 1.6 replaced the tree of releases 1.0 to 1.5, in which the 65 gates
+stood in a cluster at the distribution point and each gate fed its groups
+through spokes and hubs of its own (section "Clock power at its cause
+(release 1.6)").
 
-The tree builder is given only the nets of ``clk_cfg``. Given the pixel
-clock's group nets, it built 0 to 3 levels for groups of about the same size
-and left nets of up to 36 sinks unbuilt, so that about a hundred of its nets
-had to be split afterwards and the groups reached their registers through
-different depths. Left to build below the gates, it crossed the 1 to 1.6 mm from the
-gates to the far registers with a cell every 150 um and padded such branches
-with up to 14 levels. A net of ``clk_cfg`` that the builder leaves with more
-than eight loads is split by script, since the kit's fan-out limit of 8 holds
-on clock nets too.
+The clock stage builds the pixel clock tree by script and finds every cell by
+query. It reads the buffers' slow-corner Liberty tables and the platform's wire
+values, and builds from the registers up:
 
-The scan enable of the 65 gates has a branch of its own from the ``scan_en``
-input buffer. The gates are clocked about 1.3 ns before their registers, so
-their ``SCE`` pins have that much less time than the flops' scan enables, and
-on the shared buffer tree the setup repair of some builds left them at the end
-of long chains.
+1. *Leaves and groups.* The sinks of each gate, spare flops included, are cut
+   into leaves of at most eight sinks within a half-perimeter of 300 um, and
+   the leaves into groups of at most eight within 500 um. Each cut runs across
+   the longer side of the box at the share that keeps the parts even. Each
+   leaf gets a buffer at its middle. A group of two or more leaves gets a
+   driver at its middle, and a group of one leaf a balance cell.
+2. *Gates and clones.* The gate itself serves the group nearest to it and is
+   moved to that group's middle. Every other group gets a clone: the same
+   cell, ``sg13g2_slgcp_1``, named after the gate with ``_clone`` and a
+   number, with its enable, test enable and clock on the gate's nets. It is
+   placed at the group's middle and drives the group's driver or balance cell.
+   The RTL and its gate wrappers do not change.
+3. *Ungated groups.* The ungated registers form leaves and groups in the same
+   way, and each of their groups gets a tip buffer in the clone's place.
+4. *Shared tree.* The tips are the clock pins of the gates and clones, the
+   inputs of the ungated groups' tip buffers and the ten memory clock pins.
+   They form clusters of at most eight within a half-perimeter of 450 um, each
+   driven by a buffer at its middle. Those buffers form clusters of at most
+   eight within 1,100 um, each again with a buffer at its middle, so every tip
+   lies two levels below the top. Each top buffer more than 150 um from the
+   distribution point is fed by a spoke of one or two segments of equal length,
+   whose first buffer stands at the distribution point. The trunk's last
+   buffer drives at most eight entries there, and a fan-out level is added
+   only where the top has more.
+5. *Trunk.* One buffer stands at the port and the others at equal steps along
+   a path east along the south edge and then north to the distribution point,
+   which keeps clear of the map memories at the west edge.
+
+The distribution point stands midway between the TopMetal1 strap nearest the
+band's middle and the next strap west, since the via stacks under a strap take
+about half the vertical tracks of its gcells. It lies 128 um below the band's
+keep-out, where release 1.4's cluster of gates had its middle, so the trunk
+keeps its path and the shared tree's first buffers stay out of the channel
+mouths, where the read buses leave the band. With the cluster's top row 20 um
+below the keep-out the global route overflowed at the mouth of the third
+channel.
+
+The trunk, the spokes, the shared tree and the nets of the gates, clones, tip
+buffers and group drivers are routed on Metal4 and Metal5, and the leaves' nets
+on the lower layers. The designed cells are then legalized and held in place,
+and the layout's repair may neither resize nor remove them or the balance cells.
+
+.. list-table:: Structure of the pixel clock tree in run 028's clock stage
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Count
+   * - Gates and clones
+     - 176: the 65 RTL gates and 111 clones, one for each group of gated
+       registers
+   * - Ungated groups
+     - 16, each behind a tip buffer
+   * - Tips of the shared tree
+     - 202: 176 gates and clones, 16 tip buffers, 10 memory clock pins
+   * - Clusters of the first level
+     - 41, of 2 to 8 tips
+   * - Clusters of the second level
+     - 7, of 3 to 7 first-level buffers
+   * - Spokes
+     - 7, one segment each, 556 to 960 um from the distribution point
+   * - Fan-out levels at the distribution point
+     - None; the trunk's last buffer drives the 7 spokes
+   * - Groups and leaves
+     - 192 groups (167 with a driver, 25 of one leaf) and 853 leaves
+
+The tree builder is given only the nets of ``clk_cfg``. Given the pixel clock's
+group nets, it built 0 to 3 levels for groups of about the same
+size and left nets of up to 36 sinks unbuilt, so that about a hundred of its
+nets had to be split afterwards and the groups reached their registers through
+different depths. A net of ``clk_cfg`` that the builder leaves with more than
+eight loads is split by script, since the kit's fan-out limit of 8 holds on
+clock nets too.
 
 Cell sizes
 ~~~~~~~~~~
@@ -745,38 +794,100 @@ for n points, the usual ratio of a rectilinear Steiner tree. On Metal4 and
 Metal5 a wire has on average 0.66 ohm and 0.126 fF per um, on Metal2 and
 Metal3 2.04 ohm and 0.176 fF per um.
 
-.. list-table:: Choice of the clock cells
+A buffer of the shared tree sees the whole net and every pin of its cluster as
+its load. Each tip, though, sits at the end of a branch of its own, so the
+wire's delay and slew are those of the branch to the farthest tip, the reach,
+with an eighth of the pins' load at its end. Timed as one line of the net's
+whole length, every cluster buffer would look slow and take the largest size.
+
+.. list-table:: Choice of the clock cells, and the cells of run 028's clock stage
    :header-rows: 1
+   :widths: 22 48 30
 
    * - Cell
      - Rule
+     - Run 028
    * - Trunk
-     - The buffer with the least delay per millimetre, ``sg13g2_buf_16``
-   * - Distribution, gate fan-out, hub driver, group driver
-     - The smallest buffer whose delay is at most 0.25 ns and whose slew is
-       at most 0.2 ns at the far end of its wire
-   * - Leaf
-     - The smallest buffer whose delay is at most 0.40 ns and whose slew is
-       at most 0.2 ns at the far end of its wire
+     - The buffer with the least delay per millimetre (subsection "Trunk
+       buffer and spacing")
+     - 3 ``buf_16``
+   * - Shared tree, both levels
+     - The size whose delay into its cluster, with the branch to the farthest
+       tip, comes nearest 0.25 ns at a slew of at most 0.2 ns; of two sizes
+       within 10 ps of each other's error, the smaller
+     - First level 41: ``buf_4`` 25, ``buf_8`` 14, ``buf_2`` 1, ``buf_1`` 1.
+       Second level 7: ``buf_16`` 6, ``buf_4`` 1
    * - Spoke
      - The least cell area in one or two equal segments whose slew is at most
        0.2 ns and whose delay is at most 0.15 ns plus 0.25 ns per mm
+     - 7: ``buf_8`` 6, ``buf_4`` 1
+   * - Fan-out level at the distribution point
+     - The smallest buffer whose delay is at most 0.25 ns and whose slew is at
+       most 0.2 ns
+     - None
+   * - Gate and clone
+     - The RTL gate's cell, ``sg13g2_slgcp_1``
+     - 65 gates, 111 clones
+   * - Tip buffer of an ungated group
+     - The buffer or delay cell whose delay into the group's entry comes
+       nearest a clone's delay into the same load
+     - 16: ``buf_8`` 10, ``buf_4`` 6
+   * - Memory tip
+     - One to three balance cells (subsection "Balance and skew")
+     - 24 on the 10 pins
+   * - Group driver
+     - The size whose delay, added to the mean delay of its leaves, comes
+       nearest 0.50 ns, its own share held within 0.08 to 0.30 ns, at a slew
+       of at most 0.2 ns; of two sizes within 10 ps, the smaller. Resized later
+       on the global route (subsection "Balance and skew")
+     - 167: ``buf_8`` 63, ``buf_4`` 60, ``buf_16`` 19, ``buf_1`` 14,
+       ``buf_2`` 11
+   * - Balance cell of a group of one leaf
+     - The buffer or delay cell whose delay into the leaf comes nearest the
+       same share
+     - 25: ``dlygate4sd1_1`` 18, ``buf_4`` 6, ``buf_2`` 1
+   * - Leaf
+     - The smallest buffer whose delay is at most 0.40 ns and whose slew is at
+       most 0.2 ns at the far end of its wire
+     - 853: ``buf_2`` 651, ``buf_1`` 140, ``buf_4`` 62
    * - Balance
      - ``sg13g2_buf_1`` and the delay cells that give the most delay for their
        area, the one nearest the missing delay
+     - 21 ahead of clusters, 154 ahead of tips, 5 ahead of read register
+       leaves
 
-A gate drives its spokes and nearby groups directly where they are at most
-eight and its own tables give at most 0.2 ns of slew, and through a level of
-fan-out buffers otherwise. Where no
-buffer meets the delay, the fastest one within the slew is taken, and the stage
-log counts such drivers. A leaf's net is short, so its routed delay stays close
-to the estimate, and the leaves are most of the tree's cells. Held to 0.25 ns
-they were mostly ``sg13g2_buf_4`` and ``sg13g2_buf_8`` and took half of the
-clock power. The longer nets keep 0.25 ns: with their drivers also sized for
-slew alone, routed delays strayed up to 0.26 ns from the estimate and the routed
-spread between registers grew from 0.27 to 0.52 ns. On the committed placement
-the 830 leaves are mostly ``sg13g2_buf_2`` and the spokes, hubs and group drivers
-mostly ``sg13g2_buf_8`` (run 014).
+The counts are those of run 028's clock stage as the cells were inserted,
+before the groups' cells were resized. The balance cells are ``buf_1``,
+``dlygate4sd2_1`` and ``dlygate4sd3_1``, with 0.156, 0.362 and 0.650 ns from a
+0.1 ns slew into 10 fF. Where no buffer meets a delay plan, the fastest one
+within the slew is taken, and the stage log counts such drivers (none in run
+028).
+
+The shared tree's buffers switch in every cycle, so their size counts in the
+clock power. The first trial tree (run 028, variant A) had clusters of 450
+and 800 um, each buffer sized for 0.15 ns into its net timed as one line, and
+took 69 buffers, 55 of them ``sg13g2_buf_16``, with 1.51 mW of cells and
+36.5 mm of wire. Sized for the stage plan of 0.25 ns with the reach timed as a
+branch, in clusters of 450 and 1,100 um, the tree took 55 buffers and 32.5 mm
+(run 028). The first level's clusters reach over about 500 um, so a
+cell drives each within the stage plan, and the second level's 1,100 um keeps
+a driver within the slew plan on its longest net.
+
+Every register below a tip sits behind the same two cells, so the group's
+cells are sized to one delay: the driver and the mean of its leaves come near
+0.50 ns. In run 028's clock stage that sum was 0.373 to 0.530 ns, median 0.502
+ns, as sized, against 0.352 to 0.548 ns with the smallest drivers, on the
+estimate before any wire was timed. An ungated group's tip buffer takes a
+clone's delay, so that every tip leads to the same delay (design review,
+CP-1).
+
+A leaf's net is short, so its routed delay stays close to the estimate, and the
+leaves are most of the tree's cells. Held to 0.25 ns their cells were mostly
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` and took 2.85 mW (run 014), so a leaf
+may take 0.40 ns, and its span is 300 um instead of 220 um, which still keeps
+the slew plan. The longer nets keep 0.25 ns: with their drivers sized for slew
+alone, routed delays strayed up to 0.26 ns from the estimate and the routed
+spread between registers grew from 0.27 to 0.52 ns (run 014).
 
 Trunk buffer and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -816,120 +927,333 @@ searched up to 1.5 mm:
      - 0.22 ns
 
 The trunk uses ``sg13g2_buf_16``. The path from the port to the distribution
-point at (1,096, 793) um is 1,811 um long (1,071 um east, 740 um north), so it
-takes two segments of 906 um and three buffers, one of them at the port. A
-906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the wire) with
-a slew of 0.12 ns at each input. Only the trunk is that long. A spoke to the
-farthest registers, 1.6 mm from the gates, may take 0.55 ns and gets two
-``sg13g2_buf_8`` 800 um apart.
+point at (1,096.9, 793.1) um is 1,812 um long (1,072 um east, 741 um north, run
+028), so it takes two segments of 906 um and three buffers, one of them at the
+port. A 906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the
+wire) with a slew of 0.12 ns at each input. Only the trunk is that long. The
+spokes of the shared tree run 556 to 960 um from the distribution point and
+take one segment each (run 028).
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A gated register is clocked through the trunk, the shared tree, its gate or
+clone, its group's driver and its leaf. The plan gives each part its delay at
+the slow corner. The trial's figures are the clock stage's own, on its global
+route, and come in two parts: the arrival at the tips' clock pins, and the
+delay from a tip's clock pin to the middle of its registers.
+
 .. list-table:: Insertion delay budget, slow corner
    :header-rows: 1
+   :widths: 34 10 12 44
 
    * - Segment
-     - Length
      - Cells
-     - Delay
-   * - Trunk, port to the distribution point
-     - 1.81 mm
+     - Plan
+     - Run 028, clock stage on its global route
+   * - Trunk, port to the distribution point, 1.81 mm
      - 3
-     - 0.55 ns
-   * - Distribution levels
+     - 0.6 ns
+     - 1.214 to 1.417 ns at the tips' clock pins, trunk and shared tree
+       together, after the clusters' balance cells (the gates and clones at
+       1.070 to 1.403 ns before them)
+   * - Shared tree: a fan-out level, a spoke, two levels of clusters and the
+       balance cells ahead of each cluster
+     - 2 to 9
+     - 1.1 ns
+     - With the trunk
+   * - Gate or clone, or an ungated group's tip buffer
+     - 1
+     - 0.3 ns
+     - 0.415 to 0.659 ns from a tip's clock pin to the middle of its
+       registers, median 0.570 ns, after the first round of the groups'
+       resizing
+   * - Group driver, or the balance cell of a group of one leaf
+     - 1
+     - 0.25 ns
+     - With the gate
+   * - Leaf buffer
+     - 1
+     - 0.4 ns
+     - With the gate
+   * - Balance cells at a tip
+     - 0 to 3
+     - None
+     - 154 cells on 135 of the 192 register tips
+   * - Registers, mean arrival
      -
-     - 2
-     - 0.30 ns
-   * - Stage clock gate and the fan-out level behind it
-     -
-     - 2
-     - 0.35 ns
-   * - Spoke to the farthest registers, the tops of the outer channels
-     - 1.6 mm
-     - 2
-     - 0.55 ns
-   * - Group driver and leaf buffer
-     - 0.5 mm
-     - 2
-     - 0.5 ns
-   * - Estimate
-     -
-     - 11
-     - 2.25 ns
-   * - Plan, with room for detours around the macros
+     - 2.65 ns
+     - 1.923 ns (func_full), against 2.127 ns for release 1.4's tree on the
+       same RTL
+   * - Insertion, the latest sink
      -
      -
-     - 2.7 ns
+     - 2.054 ns (func_full)
    * - Target
      -
-     -
      - 3.0 ns
+     -
 
-Nearer groups reach their registers sooner and are delayed by balance cells to
-the farthest group's arrival. The planned level count of ``clk_pix`` is
-therefore the trunk and distribution levels (3 + 2) and eleven cells below the
-distribution point: two balance cells ahead of the gate, the gate, a fan-out
-level behind it, two spoke buffers, three balance cells ahead of the group, the
-group's driver and the leaf buffer, 16 in all. The configuration clock's plan
-is seven: two levels from the port, a balance cell, a gate or its ungated
-driver, and three levels of tree. The clock stage counts the cells from each
-port to every sink and stops on a count above the plan, as on an insertion
-delay over 3.0 ns or a skew over 0.6 ns at any sink, memories included, at the
-slow corner in each of the three modes.
+The trunk's first two buffers each drive a stage of 906 um, about 0.21 ns,
+and the last drives the spokes at the distribution point, about 0.55 ns in all
+(subsection "Trunk buffer and spacing").
+The plan counted 1.1 ns for a shared tree of longer branches. The tree as
+built has two levels of clusters at about 0.25 ns each and spokes of one
+segment, and together with the clone it takes about the time of release 1.5's
+distribution levels, gate and spoke, so the registers arrive 0.20 ns earlier
+than with release 1.4's tree (run 028). The margin to the 3.0 ns target is
+0.95 ns on the trial's estimate.
+
+Every tip leads to the same depth below it, so the depth of a sink follows from
+its class. The stage counts the cells from each clock port to every sink, and
+the plan is the deepest path that the structure allows. A gated register's path
+may hold 18 cells: the three trunk buffers, a fan-out level at the distribution
+point, two spoke segments, the two levels of clusters, two balance cells ahead
+of each of its two clusters, three balance cells at its tip, then the gate or
+clone, the group's cell and the leaf. An ungated register has its tip buffer in
+the clone's place. A memory clock pin ends at its one to three tip cells below
+the clusters. Release 1.5's tree was planned at 16: the trunk, two distribution
+levels, two balance cells ahead of the gate, the gate, a fan-out level, two
+spoke buffers, three balance cells ahead of the group, the group's driver and
+the leaf. The configuration clock's plan is seven: two levels from the port, a
+balance cell, a gate or its ungated driver, and three levels of tree.
+
+The plan is fixed, so that an added level stops the stage rather than raising
+the bound. The stage stops where the trunk has more than three buffers, the
+distribution point more than one level, the shared tree more than two levels of
+clusters or a spoke more than two segments, and where any sink is more than 18
+cells (``clk_pix``) or 7 cells (``clk_cfg``) from its port. The count of a sink
+includes every cell on its path, a read register leaf delay too. The stage also
+stops on an insertion delay over 3.0 ns or a skew over 0.6 ns at any sink,
+memories included, at the slow corner in each of the three modes.
+
+.. list-table:: Cells from the port to each ``clk_pix`` sink, run 028
+   :header-rows: 1
+
+   * - Cells
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Sinks
+     - 3
+     - 412
+     - 3,195
+     - 2,253
+     - 149
+
+The trial's deepest path, 12 cells, runs through the three trunk buffers, a
+spoke, a balance cell and a buffer of the second level, a buffer of the first
+level, two balance cells at its tip, the gate, the balance cell of a group of
+one leaf and the leaf. Every gated register lies at one depth below the shared
+tree, balance cells aside (design review, CP-2). ``clk_cfg`` has its 167 sinks
+4 to 7 cells from its port.
 
 Balance and skew
 ~~~~~~~~~~~~~~~~
 
-The tree is planned for 0.5 ns of skew against the target of 0.6 ns. All sinks
-share the trunk and the distribution levels and differ only below the gates.
-The stage measures the earliest and latest sink below each group's entry and
-takes the middle. A sink's arrival for this is the mean of its slow-corner
-arrival and its fast-corner arrival scaled to the slow corner by the ratio of
-the registers' mean arrivals (2.16). Balanced at the slow corner alone, the
-branches drifted apart at the fast corner, since cells of different sizes and
-loads scale differently between the corners, and neighbouring scan flops on two
-branches were clocked 0.13 ns apart there.
-
-The common target is the latest group's middle. First each gate gets, ahead of
-its clock pin, up to two cells for the delay that all of its groups lack, so
-that this delay lies on the path that its registers share. Then each group
-gets up to three cells until its middle lies within 50 ps of the target, and a
-group that the last cell took more than 50 ps past the target gets the next
-faster cell in its place. The remaining skew is these 50 ps either side of
-the target, the spread within a group (up to 0.09 ns, mostly from leaves of
-different loads) and the corners' drift, about 0.25 ns in all on the placement
-estimate. A wider tolerance saves few cells, since the cells come in steps of
-0.16 to 0.65 ns (run 009).
+The tree is planned for a skew of at most 0.6 ns over every sink, memories
+included, and about 0.3 ns between registers. Every sink shares the trunk, and
+the shared tree is balanced by arrival time, not by length. Balanced by wire
+length, the tips would lead to different depths: a memory clock pin on a tip
+would be clocked at about 1.7 ns, an ungated group at about 2.35 ns and a gated
+register at about 2.65 ns, about 0.95 ns of skew (design review, CP-1).
 
 The stage times the tree on a global route of the placed design, so that the
-spokes, hubs and groups' nets are estimated on Metal4 and Metal5 with their
-detours. Balanced on the placement estimate, the same tree on the same placement
-left setup 0.156 ns short on the global routes.
+spokes, the shared tree and the groups' nets are estimated on Metal4 and Metal5
+with their detours. Balanced on the placement estimate, the tree of run 014
+left setup 0.156 ns short on the global routes of the same placement. The stage
+balances in this order:
 
-The memories have branches of their own, balanced to a target 0.3 ns earlier
-than the registers' at the slow corner. A memory holds its write data, address
-and controls 0.39 to 0.41 ns past its clock at the fast corner and takes them up
-to 0.3 ns after it, so a memory clocked with the registers needed two delay
-cells on most write data pins. The 0.3 ns keep every sink within the 0.6 ns skew
-limit, since the routed registers spread over about 0.3 ns, and the read paths
-gain the time. A balance cell ahead of a memory clock pin still short of the
-target by more than 50 ps brings it up. Since release 1.3 a memory's own read
-registers must also come at least 0.40 ns after it on the clock stage's
-estimate: a balance cell goes ahead of each read register leaf whose earliest
-register comes sooner, held below the tree's latest register, so the skew over
-every sink does not grow. At 7.692 ns the read data path has about 0.25 ns
-before skew, and routed clock arrivals move up to 0.1 ns from the estimate.
+1. *The shared tree at its tips, cluster by cluster.* The target is the latest
+   arrival at a tip's clock pin less 50 ps. Each cluster of the second level,
+   and then each of the first, gets up to two cells ahead of its buffer for
+   the delay that all of its tips lack, where that is more than 50 ps. Within
+   a cluster the tips are reached within a few picoseconds, so the delay that
+   they lack is common to them and one chain serves all. The memory clock pins
+   are balanced here with the other tips. In run 028 one cluster of the
+   second level and 20 of the first took one cell each. The gates and clones
+   were clocked at 1.070 to 1.403 ns before this step, and every tip's clock
+   pin at 1.214 to 1.417 ns after it.
+2. *The groups' cells.* The delay below a tip runs from its clock pin to the
+   middle of its registers' arrivals. In each of two rounds, each timed on the
+   global route again, a group driver more than 40 ps above the median delay
+   takes the next larger size, and one more than 40 ps below it the next
+   smaller size whose slew into its load stays within the plan. A balance
+   cell of a group of one leaf moves the other way among the buffers and
+   delay cells of at most 0.25 ns. In run 028 the delay below a tip was
+   0.415 to 0.663 ns (median 0.569 ns) before the first round and 0.415 to
+   0.659 ns (median 0.570 ns) after it, and the two rounds changed 29 and 8
+   cells. The outliers sit at the smallest or largest size or at the slew
+   limit, so few of them moved.
+3. *Each tip by its registers.* The target is the latest middle of a tip's
+   registers less 50 ps. Each tip whose middle is more than 50 ps short of it
+   gets the balance cell nearest the missing delay, up to three a tip, and a
+   tip that the last cell took more than 50 ps past the target gets the next
+   faster cell in its place. No tip then ends more than 50 ps from the target
+   on either side. In run 028 the tips took 154 cells in four rounds, and
+   their middles ended at 1.861 to 1.993 ns, with a spread within a tip of up
+   to 0.122 ns.
+4. *The memories' tips*, below.
+5. *The read register leaves*, below.
+
+The configuration clock's gates and its ungated driver are balanced as the tips
+are, within 40 ps.
+
+The tips' clock pins are balanced on their slow-corner arrivals. A register's
+arrival for steps 2 and 3 is the mean of its slow-corner arrival and its
+fast-corner arrival scaled to the slow corner by the ratio of the registers'
+mean arrivals (2.14 in run 028). Balanced at the slow corner alone, the
+branches drifted apart at the fast corner, since cells of different sizes
+and loads scale differently between the corners, and neighbouring scan flops on
+two branches were clocked 0.13 ns apart there. The cells come in steps of 0.16
+to 0.65 ns, so a wider tolerance saves few cells (run 009).
+
+Balanced by the registers' middles at each tip alone, a trial tree put a delay
+cell ahead of every tip of a cluster but the one whose group was slowest, 170
+to 270 cells that switch in every cycle. Balancing the shared tree at its tips'
+clock pins first leaves 181 balance cells in all (run 028).
+
+*Memory tips.* Each memory clock pin gets one to three cells of its own that
+set it ahead of its read registers. Its target is
+
+    max(earliest read register - 0.40 ns, latest register - 0.50 ns)
+
+on the slow-corner estimate. The lead of 0.40 ns is what the read path, 6.5 ns
+of access at 7.692 ns, needs against the derates: leads of 0.24 to 0.39 ns on
+this estimate gave +0.22 ns at sign-off (run 018). A memory also holds its
+write data, address and controls 0.39 to 0.41 ns past its clock at the fast
+corner, so an early memory clock eases the hold of its inputs. Clocked with
+the registers, a memory needed two delay cells on most write data pins. The
+target is held no
+earlier than the latest register less 0.50 ns, so that the skew over every sink
+keeps its 0.6 ns limit with a margin for the routed wires. Each round adds,
+ahead of every pin more than 30 ps short of its target, the balance cell whose
+delay comes nearest the missing time, and then times the tree again. The first
+round gives every pin a cell, so every memory tip has the same structure. In
+run 028 the latest register was at 2.048 ns, so the skew bound set the target
+of nine memories at 1.548 ns, and ``u_map1`` had its own target of 1.572 ns.
+The pins ended at 1.521 to 1.611 ns with 24 cells.
+
+*Read register leaves.* Where the skew bound holds a memory later than its own
+lead, its earliest read registers come less than 0.40 ns after it. A delay cell
+then goes ahead of each leaf of a line memory's read registers whose earliest
+register comes sooner, held so that no register passes the tree's latest
+register, which keeps the skew over every sink. The registers launch their
+paths into the window later by as much, which those paths have. In run 028 the
+line memories led their read registers by 0.237 to 0.369 ns, and 5 cells on
+the leaves of ``u_line4``, ``u_line6`` and ``u_line7`` brought the least lead
+to 0.263 ns. At 7.692 ns the read data path has about 0.25 ns before skew, and
+routed clock arrivals move up to 0.1 ns from the estimate.
+
+The remaining skew between registers is the 50 ps either side of the target,
+the spread within a tip and the corners' drift. In run 028 it was 0.208 to
+0.229 ns in the three modes at the slow corner, and the skew over every sink,
+which the memories set, 0.514 to 0.522 ns, both on the global route's estimate.
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
-of late arrivals by 5% of the spread below the distribution point, about 10 ps.
-On a path between two registers it makes the launch clock late and the capture
-clock early over the part that they do not share. Registers of different gates
-part at the first distribution level, with about 1.35 ns each below it, so such
-a path loses about 0.13 ns at the slow corner although its clocks arrive
-together (0.135 ns on the worst setup path, run 009). Every port budget counts
-from the mean clock arrival at the block's registers, because the neighbouring
-blocks balance their trees to this one.
+of late arrivals by 5% of the spread below the distribution point. On a path
+between two registers it makes the launch clock late and the capture clock
+early over the part that they do not share. Registers below different clusters
+of the second level part at the distribution point, with about 1.4 ns each
+below it (the registers' mean of 1.923 ns in run 028 less the trunk's estimated
+0.55 ns), so such a path loses about 0.14 ns at the slow corner although its
+clocks arrive together. Registers of one group share all but their leaves.
+Every port budget counts from the mean clock arrival at the block's registers,
+because the neighbouring blocks balance their trees to this one.
+
+Gate enables and spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable now reaches the gate and its clones across the logic band, up
+to about 1.5 mm apart. Right after the cloning, on the placement estimate, the
+layout's design repair buffers every net for slew, load and fan-out, as the
+placement stage's repair does, so each enable is buffered as a data net (126
+buffers on 93 nets in run 028's clock stage). The setup repair after the tree
+then times each enable to its farthest clone. Repaired after the tree on the
+global route's estimate instead, the same repair also buffered line memory read
+data nets, one by 0.42 ns, and setup ended at -0.009 ns (run 028, variant B).
+
+An enable is launched by a register and captured at a gate's clock pin, so its
+time grows by as much as the gate's clock comes later against the registers'.
+By the plan a clone is clocked about 0.95 ns before its registers (clone, group
+driver, leaf), where a gate at release 1.5's cluster was clocked about 1.3 ns
+before them, a gain of about 0.35 ns (design review, CP-4). In run 028 the
+delay below a tip is 0.415 to 0.659 ns.
+
+The test enables of the 176 gates and clones have a branch of their own from
+the ``scan_en`` input buffer, built as the shared tree is: clusters of at most
+eight within 450 and 1,100 um, spokes from the distribution point and one
+buffer there on the input buffer's net (68 buffers in run 028's clock stage).
+The gates and clones stand all over the logic band and are clocked before
+their registers, so their ``SCE`` pins have less time than the flops' scan
+enables, and on the flops' buffer tree the setup repair of some builds left
+them at the end of long chains. The branch's buffers are data cells, which the
+repair may size.
+
+Each spare flop's clock pin joins, at placement, the gated clock net of the
+nearest functional flop of its domain (section "ECO readiness (release 1.4)").
+The clock stage takes it as one of that gate's sinks, so it falls into a leaf
+and a group with the registers around it and ends behind the gate or clone that
+serves that group. The own spare check holds each spare flop to the RTL gate,
+or a clone of it, of a functional flop of its domain within 25 um of the
+nearest one to its group.
+
+Clock power
+~~~~~~~~~~~
+
+The plan counted the classes that go against those that the new tree adds, at
+the workload's activity. The trial estimated both trees at the typical corner
+with the stage's global routes as parasitics and the activity of the
+workload's full-load window on each stage's own netlist (``make
+clock-power-estimate``), as sign-off measures the clock power figure. With
+every gate open the old tree's gated classes would count about 1.4 mW more and
+hide a tree that saves nothing (design review, CP-3).
+
+.. list-table:: Clock power at full load, typical corner, in mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Plan
+     - Run 028, estimate
+   * - Spokes, hub drivers and balance cells of release 1.5's tree, and its
+       65 pixel clock gates
+     - About 3.5 go (run 027)
+     - Release 1.4's tree on the same RTL: spokes 0.718, hub drivers 0.479,
+       distribution 0.154, balance cells 0.200 and 0.530, gates 0.346
+   * - Shared tree
+     - About 1.0, 40 buffers and 25 mm of wire
+     - 0.611 for 55 buffers, with 32.5 mm of wire
+   * - Gates and clones
+     - About 1.0, about 175 clones
+     - 0.320 for the 71 RTL gates of both clocks, 0.582 for 111 clones
+   * - Tip delays
+     - About 0.1
+     - 0.129 for 16 ungated tips, 0.044 for 24 memory tips
+   * - Total
+     - 9.7 to 10.2
+     - 10.800, against 11.819 for release 1.4's tree
+   * - Blanking, the whole block, share of full load
+     - About 5%
+     - 5.6%, against 3.7%
+   * - Binned, the whole block, share of full load
+     - About 32%
+     - 32.4%, against 30.9%
+
+Run 028's record gives every class of both trees. The wire falls by 0.86 mW
+and the leaves and group drivers stay much as they were. Blanking power rises
+by about the shared tree's power, since it toggles whenever the clock runs,
+while the gates at the root used to stop their spokes and hubs too. Binned
+power rises by about three quarters as much.
+
+The estimate reads high. On release 1.4's tree it gave 0.61 mW more than
+sign-off measured on release 1.5's routed layout, 11.2115 mW (run 027), mostly
+in the wire, whose global routes take detours that the detailed route does not.
+At the same offset release 1.6's tree would measure about 10.2 mW. The
+release's figure is sign-off's, on the routed and extracted layout (``make
+clock-power``), and its bound is 11.0 mW.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1237,12 +1561,12 @@ Throughput is two pixels per clock, 260 Mpixel/s.
 Clock tree
 ----------
 
-The tree keeps its structure (section "Clock tree"): the trunk from the
-southwest port, two distribution levels, the gate cluster, spokes, hubs, groups
-and leaves, at most 16 levels. Insertion stays at most 3.0 ns (about 2.1 to 2.4
-ns, under a third of the period) and skew at most 0.6 ns over every sink, the
-memories included, in every mode. The clock slew at the registers stays within
-150 ps at the typical corner.
+The tree keeps release 1.2's structure: the trunk from the southwest port, two
+distribution levels, the gate cluster, spokes, hubs, groups and leaves, at most
+16 levels. Release 1.6 replaces it (section "Clock tree"). Insertion stays at
+most 3.0 ns (about 2.1 to 2.4 ns, under a third of the period) and skew at most
+0.6 ns over every sink, the memories included, in every mode. The clock slew at
+the registers stays within 150 ps at the typical corner.
 
 Clock power scales with the rate. Release 1.2's tree draws 9.897 mW at 118 MHz,
 of which the ``clk_cfg`` tree takes 0.063 mW, which does not scale; at 130 MHz
@@ -1452,19 +1776,21 @@ first global placement. The register file and the bridge's configuration half
 get the two groups on ``clk_cfg``, and the bridge's pixel half and the BIST the
 two on ``clk_pix``.
 
-The placement stage creates every group after the first global placement,
-the scan stitch and the pixel clock gate cluster, and before the repair. It
-sets the revision row first and then each group, in four rows of legal sites
-at its point, clear of every cell already held (the memories, the clock gates,
-the revision row and the groups before it), trying one row further north or
-south at a time where the point is taken, and holds them there. The detailed
-placement then legalizes the logic around them, and later stages keep their
-places. Groups that were only legalized with the logic drifted out of their
-channels' pin strips onto the bus tracks (run 024), and the grid point at
-column 3, row 3 lies in the clock gate cluster and moves 23 um north. From the
-placement on, every stage counts the groups and the revision cells and stops
-where one has lost a cell, changed a cell's master, or has an input off its
-tie net or a flop without a clock.
+The placement stage creates every group after the first global placement and
+the scan stitch, and before the repair. In release 1.4 it also came after the
+pixel clock gate cluster, which release 1.6 no longer has. It sets the revision
+row first and then each group, in four rows of legal sites at its point, clear
+of every cell already held (the memories, the revision row and the groups
+before it), trying one row further north or south at a time where the point is
+taken, and holds them there. The detailed placement then legalizes the logic
+around them, and later stages keep their places. Groups that were only
+legalized with the logic drifted out of their channels' pin strips onto the bus
+tracks (run 024). In release 1.4 the grid point at column 3, row 3 lay in the
+clock gate cluster and moved 23 um north. In release 1.6 it stands at its point
+as the other groups of its row do (run 028). From the placement on, every stage
+counts the groups and the revision cells and stops where one has lost a cell,
+changed a cell's master, or has an input off its tie net or a flop without a
+clock.
 
 Clocks of the spare flops
 -------------------------
@@ -1474,8 +1800,10 @@ its flops joins the gated clock net, behind an ``sg13g2_slgcp_1`` clock gate,
 of the gated functional flop of its domain that is nearest to the group's
 point. The clock stage then builds, balances, slew-limits and hold-checks the
 tree with the 88 spare flops as ordinary sinks, and they count as gated flops.
-A metal change therefore never adds a sink to a leaf whose driver it cannot
-resize or pad.
+From release 1.6 a spare flop ends behind the gate or clone that serves the
+group of registers that it falls into (section "Clock tree", subsection "Gate
+enables and spare flops"). A metal change therefore never adds a sink to a leaf
+whose driver it cannot resize or pad.
 
 ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are held low, so a spare flop is held
 in reset and reads 0 after reset and in scan shift. It is on no scan chain,
@@ -1962,3 +2290,145 @@ routes with every untouched net held. The spare check prints the cells left in
 each group. After release 1.5 the register block's groups hold one ``clk_cfg``
 flop (``spare_cfg_regs_flop0``), and the configuration domain's ungated leaves
 near them are full, so a further flop there would take the net one level up.
+
+
+Clock power at its cause (release 1.6)
+======================================
+
+Release 1.6 is a new base layout of the 130 MHz grade. It changes the
+structure of the pixel clock tree to bring the clock power under the grade's
+bound of 11.0 mW: each RTL clock gate is cloned at each group of its registers,
+below one shared, ungated tree from the trunk's end (section "Clock tree").
+Function, registers and ID are release 1.5's.
+
+Cause
+-----
+
+Release 1.5's tree draws 11.212 mW at full load (run 027, typical corner). Its
+clock power table by class, with each class's switching into its own wire,
+gives 1.584 mW to the spokes on 71.0 mm of wire, 0.839 mW to the hub drivers on
+24.3 mm, 0.493 mW to 241 branch balance cells and 0.222 mW to 63 balance cells
+ahead of the gates. These 3.14 mW, 28% of the figure, carry 65 gated clocks
+from the gate cluster near the root out to their groups and equalize 65
+separate sub-trees. Each stage's registers are spread over the logic band, so
+each gated clock needs long branches of its own, and branches of different
+gates cannot share a buffer. The attempts of run 020 changed settings of that
+structure (placement density, balance tolerance, hub radius, driver sizing),
+and none met the bound together with the setup and hold targets.
+
+What changed and what did not
+-----------------------------
+
+* Changed: release 1.5's function is in the RTL. Its RTL, model and bench
+  patches are applied to ``rtl/``, ``model/`` and ``tb/``, which now equal
+  release 1.5's patched copy byte for byte, and the locked bench and model
+  are release 1.5's. Its design patch only renamed paths and is not needed.
+  The idle report's three flops are flops of the register file, synthesized
+  with the rest, so every spare stays unused. ID reads 0x444D5303, since the
+  register map that the revision names does not change.
+* Changed: the pixel clock tree below the trunk (section "Clock tree"). The
+  placement stage no longer gathers the gates in a cluster, and the clock
+  stage places every gate and clone. ``func_binned`` holds the clones of the
+  cluster-tap gates closed with their gates. The own gating, clock, spare and
+  scan checks know the clones: each flop is held to its RTL gate or a clone
+  of it, each clone to its gate's cell, enable, ``scan_en`` and clock, and
+  each register to one depth of its class.
+* Not changed: the outline, the macro places, the pins and the pin order,
+  all as in release 1.2. The 44 spare groups and the revision row are placed
+  as release 1.4 plans them. The trunk, the southwest entry, the ``clk_cfg``
+  tree, the clocks and every target stay as they were. The revision row now
+  gives 0x03 in the RTL, with bits 0 and 1 on their ``tiehi`` cells.
+* Removed from the build: the metal change's files of release 1.5 (``eco/``,
+  its sign-off configuration, its stages and scripts and their tests) leave
+  ``make signoff`` and CI. Releases 1.4 and 1.5 are built from their release
+  commits, ``c7e4f07`` and ``25e62a7``.
+
+The project's own equivalence run proves the placed netlist, before the
+clones. Given the clock stage's netlist with its 111 clones, it ended without
+an answer, since the clones' registers have no partners (run 028). Sign-off's
+equivalence and RTL checks prove the final netlist.
+
+Trial
+-----
+
+A trial at 7.692 ns built release 1.4's tree and the new one from the same RTL
+through the clock tree and the global route, and estimated both with the same
+power settings (run 028, commit ``9a10f0d``). The job was to go on to detailed
+routing only if the new tree came at least 0.8 mW below release 1.4's on that
+estimate, with blanking and binned within 15% and 35% and setup and hold within
+reach of their targets.
+
+.. list-table:: Trial of the new tree, run 028, estimates on the global route
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4's tree
+     - Release 1.6's tree
+     - Target
+   * - Clock power, full load, typical corner
+     - 11.819 mW
+     - 10.800 mW
+     - 0.8 mW below release 1.4's tree
+   * - Blanking, share of full load
+     - 3.7%
+     - 5.6%
+     - 15% at most
+   * - Binned, share of full load
+     - 30.9%
+     - 32.4%
+     - 35% at most
+   * - Setup, slow corner, ``func_full`` and ``func_binned``
+     - +0.237, +0.244 ns
+     - +0.320, +0.331 ns
+     - Within reach of +0.10 ns
+   * - Hold, fast corner, ``func_full``, before the ECO
+     - -0.036 ns
+     - -0.033 ns
+     - Within reach of +0.05 ns
+   * - Insertion, slow corner
+     - 2.235 ns
+     - 2.054 ns
+     - 3.0 ns at most
+   * - Registers' mean arrival, slow corner
+     - 2.127 ns
+     - 1.923 ns
+     -
+   * - Skew over every sink, slow corner
+     - 0.468 to 0.524 ns
+     - 0.514 to 0.522 ns
+     - 0.6 ns at most
+   * - Utilization, own check
+     - 53.86%
+     - 53.70%
+     - 54% at most
+
+The new tree is 1.019 mW below release 1.4's on the estimate, and the job went
+on to detailed routing with commit ``9a10f0d``'s clock stage. The estimate read
+release 1.4's tree 0.61 mW above sign-off's figure on release 1.5's routed
+layout (section "Clock tree", subsection "Clock power"). The registers arrive
+0.20 ns earlier than with release 1.4's tree, not later as the plan had it, and
+chip integration balances its neighbours to the new mean arrival, which the
+integration notes and the hand-off timing models give from the final layout
+(design review, CP-4).
+
+In the trial's placement the spare groups at grid column 2, row 0 and column
+3, row 2 hang on lane 0's cluster-tap gate, so their four flops are not
+clocked in binned mode. The own spare check prints the gate of every spare
+flop on the final layout.
+
+Targets
+-------
+
+Clock power is at most 11.0 mW at full load, planned at 9.7 to 10.2 mW and
+measured by sign-off on the routed layout. Every other target of release 1.4
+holds at 7.692 ns: setup at least +0.10 ns and hold at least +0.05 ns in every
+functional mode, the scan shift's budgets, insertion at most 3.0 ns, skew at
+most 0.6 ns over every sink, clock slew at most 150 ps at the registers at the
+typical corner and 0.2 ns at every clock pin at the slow corner, IR drop at most
+1.6% with the straps within their DC limits, gated flops at least 90% (planned
+97.4%, unchanged), blanking at most 15% and binned at most 35% of full load,
+utilization within the own check's 54%, at most 1,000 hold buffers, throughput
+260 Mpixel/s, latency at most four lines plus 18 clocks, DRC, LVS, antennas,
+equivalence, crossings, coverage, mutants, the netlist benches, BIST, X, scan
+and the spare check, and the pins and pin order byte for byte.
