@@ -33,6 +33,16 @@ release 1.4's layout, against release 1.4's RTL, flow, own checks and records
 and the sign-off command's help. That review confirmed the group area
 (237.7 um2), the revision value (only bit 1 on a ``tiehi``, ID unchanged),
 the spare flops' state after reset and the groups' reach in the logic band.
+Rows CP-1 to CP-4 come from the review of release 1.6's plan, the pixel clock
+gates cloned at their register groups below one shared tree, against the
+requirements, the plan and release 1.5's clock power tables, clock tree
+sections and targets. That review confirmed a clock power of about 9.7 to
+10.1 mW, blanking about 5 to 6% and binned about 32 to 33% of full load, an
+unchanged gated share, fan-out and level counts within their limits, safe
+hold on the clones' enable and test enable paths, and no effect on resets, mode
+changes, BIST or the spares. Their trial figures are run 028's, estimated on
+the global route. What the release run (run 029) must show is named in each
+row, and that run has not yet been made.
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
 
@@ -722,3 +732,105 @@ the scan chain split, and found them sound.
        gate's output open; a gate listed as a flop), and on release 1.4's
        layout with the table; without the table they fail on the changed
        layout as this row says (run 026)
+   * - CP-1
+     - The shared tree was balanced by wire length, but its tips led to
+       different depths: a memory clock pin on a tip is clocked at about
+       1.7 ns, an ungated group (driver, leaf) at 2.35 ns and a gated register
+       (clone, driver, leaf) at 2.65 ns. Skew over every sink is then about
+       0.95 ns against 0.6 ns, and the memories lead their read registers by
+       0.95 ns instead of 0.40 ns.
+     - High
+     - Every tip leads to the same depth, and the shared tree is balanced by
+       arrival time. ``flow/clock.tcl`` gives each ungated group a
+       ``clock_tip`` buffer whose delay into the group's entry comes nearest a
+       clone's (step "Give each group of ungated registers a tip buffer with a
+       clone's delay"), and each memory clock pin one to three
+       ``clock_memory_tip`` cells toward max(earliest read register - 0.40 ns,
+       latest register - 0.50 ns) (step "Give each memory clock pin its
+       tip"). It balances the clusters at the tips' clock pins, resizes the
+       groups' cells toward the median delay below a tip, and brings each tip
+       within 50 ps of the latest middle less 50 ps (steps "Balance the shared
+       tree at its tips, cluster by cluster, then each tip by the registers
+       below it" and "Size each group's driver so that the delay from its tip
+       to the middle of its registers comes near the median"). These cells
+       count in the level plan and the power estimate, and the stage stops on
+       an insertion over 3.0 ns or a skew over 0.6 ns at any sink, memories
+       included, in each mode.
+     - The own clock check's structure part (every ungated register behind a
+       ``clock_tip`` at the gated registers' depth, every memory clock pin
+       behind its ``clock_memory_tip``), seen failing on the bad copies
+       ``missing_tip`` and ``memory_tip`` and passing on the unchanged copy
+       in ``make clock-structure-tests`` (commit ``46886e6``, on the clock
+       stage of run 028's first tree, variant A). Run 028 (trial): skew over
+       every sink 0.514 to 0.522 ns, registers 0.208 to 0.229 ns, insertion
+       2.054 ns, line memories 0.26 to 0.37 ns ahead of their read registers,
+       on the global route's estimate. Run 029 (release, waiting): the own clock
+       check's timing part (insertion and skew over every sink, memories
+       included) and sign-off's clocks check, on the extracted layout; ``make
+       clock-structure-tests`` on its clock stage
+   * - CP-2
+     - A clone per hub needs a hub driver below it (37 of 44 hub nets took
+       ``buf_8`` or ``buf_16``), so its registers arrive at about 2.9 ns, a
+       clone driving leaves directly at about 2.4 ns and the usual path at
+       2.65 ns: 0.5 ns of spread among gated registers, while the estimate
+       removed the hub drivers and balance cells that this would need.
+     - Medium
+     - One depth for every gated register. ``flow/clock.tcl`` (step "Clone
+       each pixel clock gate once per register group of its sinks") cuts each
+       gate's sinks into leaves and groups, keeps the gate for the group
+       nearest to it and gives every other group a clone at its middle, which
+       drives the group's driver. A group of one leaf gets a balance cell in
+       the driver's place. There are no hubs and no clones per hub. The step
+       "Count the cells from each clock port to each sink against the plan"
+       stops the stage on a path above 18 cells or a structure deeper than
+       planned.
+     - Run 028's clock stage log: 65 pixel clock gates and 176 gates and
+       clones, one for each group of gated registers; 167 group drivers and 25
+       balance cells of one-leaf groups; ``clk_pix`` sinks 8 to 12 cells from
+       the port (3 at 8, 412 at 9, 3,195 at 10, 2,253 at 11, 149 at 12),
+       planned at most 18. The own clock check's item "every gated
+       ``clk_pix`` register at one depth", seen failing on the bad copy
+       ``deep_clone`` in ``make clock-structure-tests`` (commit ``46886e6``).
+       Run 029 (release, waiting): its clock stage log and the own clock
+       check on the final layout
+   * - CP-3
+     - The trial's rule allowed every gate open: the removed classes then
+       count about 4.53 mW instead of 3.14 mW at the workload's activity,
+       about 1.4 mW of credit, more than the 0.8 mW margin, so a tree that
+       saves nothing would pass. Blanking and binned power were not in the
+       rule.
+     - Medium
+     - The trial estimates both trees at the workload's activity, as the
+       clock power figure is measured, and requires the new tree 0.8 mW below
+       release 1.4's with blanking and binned within 15% and 35%. ``make
+       clock-power-estimate`` (``scripts/stage_parasitics.tcl``,
+       ``scripts/clock_power.tcl``, ``scripts/clock_power_estimate.py`` and
+       ``.tcl``) takes a global-routed stage's own routes as parasitics,
+       sign-off's activity of the workload's full-load window on the stage's
+       own netlist, and the simulator's workload, blanking and binned runs on
+       the same netlist.
+     - Run 028 (trial), both trees from the same RTL: 11.819 mW for release
+       1.4's tree and 10.800 mW for release 1.6's, 1.019 mW below; blanking
+       3.7% and 5.6%, binned 30.9% and 32.4% of full load. Run 029 (release,
+       waiting): ``make clock-power`` on sign-off's extracted layout against
+       11.0 mW, and the own power check's blanking and binned shares
+   * - CP-4
+     - The plan's parts add to 2.65 ns of insertion, not 2.6 ns, and the
+       enable gain is about 0.35 ns, not 0.7 ns, since the launching
+       registers move later too. The new mean register arrival was not
+       carried to chip integration, whose neighbours balance to it.
+     - Low
+     - The specification gives 2.65 ns and a gain of about 0.35 ns (section
+       "Clock tree"). ``flow/clock.tcl`` repairs the enables as data on the
+       placement estimate right after the cloning (step "Buffer the enables
+       of the gates and clones as data"), and the setup repair after the tree
+       times each enable to its farthest clone. The integration notes and the
+       hand-off timing models take the mean register arrival from the final
+       layout.
+     - Run 028 (trial): setup +0.320 ns in ``func_full`` at the slow corner,
+       enables included, and the registers' mean arrival 1.923 ns, 0.20 ns
+       earlier than release 1.4's tree on the same RTL. Run 029 (release,
+       waiting): sign-off's slack check with its clock gating items, the
+       integration notes' mean register arrival (``make
+       integration-figures``, held to sign-off's own mean) and the hand-off
+       Liberty read back (``make handoff``)
