@@ -30,7 +30,9 @@ plan for spare cells and revision cells against release 1.3's records and
 scripts and the kit's cell views. Rows MO-1 to MO-3 come from the review of
 release 1.5's plan, the idle interrupt and revision 0x03 made in metal alone on
 release 1.4's layout, against release 1.4's RTL, flow, own checks and records
-and the sign-off command's help. That review confirmed the group area
+and the sign-off command's help; the files that their tests name (the metal
+change's stages, its table of taken spares and its bad layouts) are in release
+1.5's commit ``25e62a7``, not in later ones. That review confirmed the group area
 (237.7 um2), the revision value (only bit 1 on a ``tiehi``, ID unchanged),
 the spare flops' state after reset and the groups' reach in the logic band.
 Rows CP-1 to CP-4 come from the review of release 1.6's plan, the pixel clock

@@ -1007,10 +1007,10 @@ than with release 1.4's tree (run 028). The margin to the 3.0 ns target is
 Every tip leads to the same depth below it, so the depth of a sink follows from
 its class. The stage counts the cells from each clock port to every sink, and
 the plan is the deepest path that the structure allows. A gated register's path
-may hold 18 cells: the three trunk buffers, a fan-out level at the distribution
+may hold 19 cells: the three trunk buffers, a fan-out level at the distribution
 point, two spoke segments, the two levels of clusters, two balance cells ahead
 of each of its two clusters, three balance cells at its tip, then the gate or
-clone, the group's cell and the leaf. An ungated register has its tip buffer in
+clone, the group's cell, a read register leaf's delay cell and the leaf. An ungated register has its tip buffer in
 the clone's place. A memory clock pin ends at its one to three tip cells below
 the clusters. Release 1.5's tree was planned at 16: the trunk, two distribution
 levels, two balance cells ahead of the gate, the gate, a fan-out level, two
@@ -1021,7 +1021,7 @@ balance cell, a gate or its ungated driver, and three levels of tree.
 The plan is fixed, so that an added level stops the stage rather than raising
 the bound. The stage stops where the trunk has more than three buffers, the
 distribution point more than one level, the shared tree more than two levels of
-clusters or a spoke more than two segments, and where any sink is more than 18
+clusters or a spoke more than two segments, and where any sink is more than 19
 cells (``clk_pix``) or 7 cells (``clk_cfg``) from its port. The count of a sink
 includes every cell on its path, a read register leaf delay too. The stage also
 stops on an insertion delay over 3.0 ns or a skew over 0.6 ns at any sink,
@@ -1118,7 +1118,7 @@ clock pins first leaves 181 balance cells in all (run 028).
 *Memory tips.* Each memory clock pin gets one to three cells of its own that
 set it ahead of its read registers. Its target is
 
-    max(earliest read register - 0.40 ns, latest register - 0.50 ns)
+    max(earliest read register - 0.40 ns, latest register - 0.45 ns)
 
 on the slow-corner estimate. The lead of 0.40 ns is what the read path, 6.5 ns
 of access at 7.692 ns, needs against the derates: leads of 0.24 to 0.39 ns on
@@ -1126,9 +1126,11 @@ this estimate gave +0.22 ns at sign-off (run 018). A memory also holds its
 write data, address and controls 0.39 to 0.41 ns past its clock at the fast
 corner, so an early memory clock eases the hold of its inputs. Clocked with
 the registers, a memory needed two delay cells on most write data pins. The
-target is held no
-earlier than the latest register less 0.50 ns, so that the skew over every sink
-keeps its 0.6 ns limit with a margin for the routed wires. Each round adds,
+target is held no earlier than the latest register less 0.45 ns, so that the
+skew over every sink keeps its 0.6 ns limit with a margin for the routed wires:
+held at 0.50 ns, the memories of the first routed layout of the new tree came
+0.06 ns earlier against the latest register than on the estimate, and the skew
+over every sink read 0.600 ns. Each round adds,
 ahead of every pin more than 30 ps short of its target, the balance cell whose
 delay comes nearest the missing time, and then times the tree again. The first
 round gives every pin a cell, so every memory tip has the same structure. In
@@ -1758,8 +1760,14 @@ at (r + 0.5) quarters of the height from the core's south edge to the line
 memory band's keep-out. The pitch is therefore 314.3 um by 224.6 um, and a
 grid point is at most 157.1 + 112.3 = 269.4 um, Manhattan, from every point of
 its cell of the grid. A grid point that falls on a memory's keep-out (the map
-memories at the west edge) moves north or south, to the nearer of the two
-places where the group just clears the keep-out.
+memories at the west edge) moves north, to the first place where the group just
+clears the keep-out. The lower map memory's point then stands in the map
+memories' channel, beside both memories' pins and the cells that serve them,
+and the upper one's north of the pair. Until release 1.6 such a point moved to
+the nearer side, which put the lower one south of the pair; the west end of the
+channel was then reached only from the upper group, 298.4 um away in release
+1.4, and 304 um in the first routed layout of release 1.6, over the 300 um
+reach.
 
 A line memory's read registers stand in a strip of 39 um beside its pin edge,
 and the pin edge is 784 um long. The heights of 130, 392 and 654 um are a

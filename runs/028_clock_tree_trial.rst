@@ -251,7 +251,7 @@ trees; the ECO repairs them on the routed layout.
 
 The new tree's registers arrive 0.20 ns earlier than release 1.4's at the slow
 corner: the shared tree's two levels and the clone take about the time of the
-distribution levels, the gate and a spoke. Release 1.4's plan of 2.65 ns for
+distribution levels, the gate and a spoke. The plan's 2.65 ns for
 the new tree counted a longer shared tree.
 
 Attempts
