@@ -750,7 +750,7 @@ buffers and group drivers are routed on Metal4 and Metal5, and the leaves' nets
 on the lower layers. The designed cells are then legalized and held in place,
 and the layout's repair may neither resize nor remove them or the balance cells.
 
-.. list-table:: Structure of the pixel clock tree in run 028's clock stage
+.. list-table:: Structure of the pixel clock tree in run 029's clock stage
    :header-rows: 1
    :widths: 40 60
 
@@ -768,7 +768,7 @@ and the layout's repair may neither resize nor remove them or the balance cells.
    * - Clusters of the second level
      - 7, of 3 to 7 first-level buffers
    * - Spokes
-     - 7, one segment each, 556 to 960 um from the distribution point
+     - 7, one segment each, 545 to 965 um from the distribution point
    * - Fan-out levels at the distribution point
      - None; the trunk's last buffer drives the 7 spokes
    * - Groups and leaves
@@ -800,13 +800,13 @@ wire's delay and slew are those of the branch to the farthest tip, the reach,
 with an eighth of the pins' load at its end. Timed as one line of the net's
 whole length, every cluster buffer would look slow and take the largest size.
 
-.. list-table:: Choice of the clock cells, and the cells of run 028's clock stage
+.. list-table:: Choice of the clock cells, and the cells of run 029's clock stage
    :header-rows: 1
    :widths: 22 48 30
 
    * - Cell
      - Rule
-     - Run 028
+     - Run 029
    * - Trunk
      - The buffer with the least delay per millimetre (subsection "Trunk
        buffer and spacing")
@@ -834,13 +834,13 @@ whole length, every cluster buffer would look slow and take the largest size.
      - 16: ``buf_8`` 10, ``buf_4`` 6
    * - Memory tip
      - One to three balance cells (subsection "Balance and skew")
-     - 24 on the 10 pins
+     - 14 on the 10 pins
    * - Group driver
      - The size whose delay, added to the mean delay of its leaves, comes
        nearest 0.50 ns, its own share held within 0.08 to 0.30 ns, at a slew
        of at most 0.2 ns; of two sizes within 10 ps, the smaller. Resized later
        on the global route (subsection "Balance and skew")
-     - 167: ``buf_8`` 63, ``buf_4`` 60, ``buf_16`` 19, ``buf_1`` 14,
+     - 167: ``buf_8`` 64, ``buf_4`` 59, ``buf_16`` 19, ``buf_1`` 14,
        ``buf_2`` 11
    * - Balance cell of a group of one leaf
      - The buffer or delay cell whose delay into the leaf comes nearest the
@@ -849,33 +849,34 @@ whole length, every cluster buffer would look slow and take the largest size.
    * - Leaf
      - The smallest buffer whose delay is at most 0.40 ns and whose slew is at
        most 0.2 ns at the far end of its wire
-     - 853: ``buf_2`` 651, ``buf_1`` 140, ``buf_4`` 62
+     - 853: ``buf_2`` 650, ``buf_1`` 142, ``buf_4`` 61
    * - Balance
      - ``sg13g2_buf_1`` and the delay cells that give the most delay for their
        area, the one nearest the missing delay
-     - 21 ahead of clusters, 154 ahead of tips, 5 ahead of read register
+     - 22 ahead of clusters, 157 ahead of tips, 13 ahead of read register
        leaves
 
-The counts are those of run 028's clock stage as the cells were inserted,
+The counts are those of run 029's clock stage as the cells were inserted,
 before the groups' cells were resized. The balance cells are ``buf_1``,
 ``dlygate4sd2_1`` and ``dlygate4sd3_1``, with 0.156, 0.362 and 0.650 ns from a
 0.1 ns slew into 10 fF. Where no buffer meets a delay plan, the fastest one
 within the slew is taken, and the stage log counts such drivers (none in run
-028).
+029).
 
 The shared tree's buffers switch in every cycle, so their size counts in the
-clock power. The first trial tree (run 028, variant A) had clusters of 450
-and 800 um, each buffer sized for 0.15 ns into its net timed as one line, and
-took 69 buffers, 55 of them ``sg13g2_buf_16``, with 1.51 mW of cells and
-36.5 mm of wire. Sized for the stage plan of 0.25 ns with the reach timed as a
-branch, in clusters of 450 and 1,100 um, the tree took 55 buffers and 32.5 mm
-(run 028). The first level's clusters reach over about 500 um, so a
-cell drives each within the stage plan, and the second level's 1,100 um keeps
-a driver within the slew plan on its longest net.
+clock power. The first trial tree (run 028, variant A) had clusters of 450 and
+800 um, each buffer sized for 0.15 ns into its net timed as one line, and took
+69 buffers, 55 of them ``sg13g2_buf_16``, with 1.51 mW of cells and 36.5 mm of
+wire. Sized for the stage plan of 0.25 ns with the reach timed as a branch, in
+clusters of 450 and 1,100 um, the tree took 55 buffers and 32.5 mm on the
+global route's estimate (run 028), and the release's tree of 55 buffers has
+28.6 mm of routed wire (run 029). The first level's clusters reach over about
+500 um, so a cell drives each within the stage plan, and the second level's
+1,100 um keeps a driver within the slew plan on its longest net.
 
 Every register below a tip sits behind the same two cells, so the group's
 cells are sized to one delay: the driver and the mean of its leaves come near
-0.50 ns. In run 028's clock stage that sum was 0.373 to 0.530 ns, median 0.502
+0.50 ns. In run 029's clock stage that sum was 0.373 to 0.530 ns, median 0.501
 ns, as sized, against 0.352 to 0.548 ns with the smallest drivers, on the
 estimate before any wire was timed. An ungated group's tip buffer takes a
 clone's delay, so that every tip leads to the same delay (design review,
@@ -928,20 +929,22 @@ searched up to 1.5 mm:
 
 The trunk uses ``sg13g2_buf_16``. The path from the port to the distribution
 point at (1,096.9, 793.1) um is 1,812 um long (1,072 um east, 741 um north, run
-028), so it takes two segments of 906 um and three buffers, one of them at the
+029), so it takes two segments of 906 um and three buffers, one of them at the
 port. A 906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the
 wire) with a slew of 0.12 ns at each input. Only the trunk is that long. The
-spokes of the shared tree run 556 to 960 um from the distribution point and
-take one segment each (run 028).
+spokes of the shared tree run 545 to 965 um from the distribution point to
+their buffers of the second level and take one segment each (run 029).
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A gated register is clocked through the trunk, the shared tree, its gate or
 clone, its group's driver and its leaf. The plan gives each part its delay at
-the slow corner. The trial's figures are the clock stage's own, on its global
-route, and come in two parts: the arrival at the tips' clock pins, and the
-delay from a tip's clock pin to the middle of its registers.
+the slow corner. The release's figures for the parts are the clock stage's
+own, on its global route, and come in two parts: the arrival at the tips'
+clock pins, and the delay from a tip's clock pin to the middle of its
+registers. The registers' mean arrival and the insertion are those of the
+routed layout on sign-off's extraction.
 
 .. list-table:: Insertion delay budget, slow corner
    :header-rows: 1
@@ -950,13 +953,13 @@ delay from a tip's clock pin to the middle of its registers.
    * - Segment
      - Cells
      - Plan
-     - Run 028, clock stage on its global route
+     - Run 029
    * - Trunk, port to the distribution point, 1.81 mm
      - 3
      - 0.6 ns
-     - 1.214 to 1.417 ns at the tips' clock pins, trunk and shared tree
+     - 1.211 to 1.410 ns at the tips' clock pins, trunk and shared tree
        together, after the clusters' balance cells (the gates and clones at
-       1.070 to 1.403 ns before them)
+       1.074 to 1.420 ns before them), clock stage
    * - Shared tree: a fan-out level, a spoke, two levels of clusters and the
        balance cells ahead of each cluster
      - 2 to 9
@@ -965,9 +968,9 @@ delay from a tip's clock pin to the middle of its registers.
    * - Gate or clone, or an ungated group's tip buffer
      - 1
      - 0.3 ns
-     - 0.415 to 0.659 ns from a tip's clock pin to the middle of its
-       registers, median 0.570 ns, after the first round of the groups'
-       resizing
+     - 0.410 to 0.661 ns from a tip's clock pin to the middle of its
+       registers, median 0.568 ns, after the first round of the groups'
+       resizing, clock stage
    * - Group driver, or the balance cell of a group of one leaf
      - 1
      - 0.25 ns
@@ -979,16 +982,16 @@ delay from a tip's clock pin to the middle of its registers.
    * - Balance cells at a tip
      - 0 to 3
      - None
-     - 154 cells on 135 of the 192 register tips
+     - 157 cells on 135 of the 192 register tips, clock stage
    * - Registers, mean arrival
      -
      - 2.65 ns
-     - 1.923 ns (func_full), against 2.127 ns for release 1.4's tree on the
-       same RTL
+     - 1.845 ns, sign-off, in ``func_full``, against 2.021 ns in release 1.5
+       (run 027)
    * - Insertion, the latest sink
      -
      -
-     - 2.054 ns (func_full)
+     - 2.098 ns, own clock check, in every mode
    * - Target
      -
      - 3.0 ns
@@ -1000,9 +1003,11 @@ and the last drives the spokes at the distribution point, about 0.55 ns in all
 The plan counted 1.1 ns for a shared tree of longer branches. The tree as
 built has two levels of clusters at about 0.25 ns each and spokes of one
 segment, and together with the clone it takes about the time of release 1.5's
-distribution levels, gate and spoke, so the registers arrive 0.20 ns earlier
-than with release 1.4's tree (run 028). The margin to the 3.0 ns target is
-0.95 ns on the trial's estimate.
+distribution levels, gate and spoke. The registers therefore arrive earlier
+than in release 1.5, at 1.845 ns against 2.021 ns at sign-off's slow corner
+(runs 029 and 027). In the trial they came 0.20 ns earlier than with release
+1.4's tree on the same RTL (run 028). The latest sink arrives at 2.098 ns, so
+the margin to the 3.0 ns target is 0.90 ns on the routed layout (run 029).
 
 Every tip leads to the same depth below it, so the depth of a sink follows from
 its class. The stage counts the cells from each clock port to every sink, and
@@ -1027,7 +1032,7 @@ includes every cell on its path, a read register leaf delay too. The stage also
 stops on an insertion delay over 3.0 ns or a skew over 0.6 ns at any sink,
 memories included, at the slow corner in each of the three modes.
 
-.. list-table:: Cells from the port to each ``clk_pix`` sink, run 028
+.. list-table:: Cells from the port to each ``clk_pix`` sink, run 029
    :header-rows: 1
 
    * - Cells
@@ -1037,18 +1042,21 @@ memories included, at the slow corner in each of the three modes.
      - 11
      - 12
    * - Sinks
-     - 3
-     - 412
-     - 3,195
-     - 2,253
-     - 149
+     - 8
+     - 388
+     - 3,081
+     - 2,374
+     - 161
 
-The trial's deepest path, 12 cells, runs through the three trunk buffers, a
+The 6,012 sinks lie 8 to 12 cells from the port, against the plan's 19 at most.
+The release's deepest path, 12 cells, runs through the three trunk buffers, a
 spoke, a balance cell and a buffer of the second level, a buffer of the first
 level, two balance cells at its tip, the gate, the balance cell of a group of
 one leaf and the leaf. Every gated register lies at one depth below the shared
-tree, balance cells aside (design review, CP-2). ``clk_cfg`` has its 167 sinks
-4 to 7 cells from its port.
+tree, balance cells aside: the own clock check finds all 5,897 at one depth and
+the 105 ungated registers behind their tips at the same depth, in every mode
+(design review, CP-2). ``clk_cfg`` has its 167 sinks 4 to 7 cells from its port
+(run 029).
 
 Balance and skew
 ~~~~~~~~~~~~~~~~
@@ -1072,19 +1080,19 @@ balances in this order:
    the delay that all of its tips lack, where that is more than 50 ps. Within
    a cluster the tips are reached within a few picoseconds, so the delay that
    they lack is common to them and one chain serves all. The memory clock pins
-   are balanced here with the other tips. In run 028 one cluster of the
-   second level and 20 of the first took one cell each. The gates and clones
-   were clocked at 1.070 to 1.403 ns before this step, and every tip's clock
-   pin at 1.214 to 1.417 ns after it.
+   are balanced here with the other tips. In run 029 one cluster of the
+   second level and 21 of the first took one cell each. The gates and clones
+   were clocked at 1.074 to 1.420 ns before this step, and every tip's clock
+   pin at 1.211 to 1.410 ns after it.
 2. *The groups' cells.* The delay below a tip runs from its clock pin to the
    middle of its registers' arrivals. In each of two rounds, each timed on the
    global route again, a group driver more than 40 ps above the median delay
    takes the next larger size, and one more than 40 ps below it the next
    smaller size whose slew into its load stays within the plan. A balance
    cell of a group of one leaf moves the other way among the buffers and
-   delay cells of at most 0.25 ns. In run 028 the delay below a tip was
-   0.415 to 0.663 ns (median 0.569 ns) before the first round and 0.415 to
-   0.659 ns (median 0.570 ns) after it, and the two rounds changed 29 and 8
+   delay cells of at most 0.25 ns. In run 029 the delay below a tip was
+   0.417 to 0.662 ns (median 0.570 ns) before the first round and 0.410 to
+   0.661 ns (median 0.568 ns) after it, and the two rounds changed 29 and 6
    cells. The outliers sit at the smallest or largest size or at the slew
    limit, so few of them moved.
 3. *Each tip by its registers.* The target is the latest middle of a tip's
@@ -1092,9 +1100,9 @@ balances in this order:
    gets the balance cell nearest the missing delay, up to three a tip, and a
    tip that the last cell took more than 50 ps past the target gets the next
    faster cell in its place. No tip then ends more than 50 ps from the target
-   on either side. In run 028 the tips took 154 cells in four rounds, and
-   their middles ended at 1.861 to 1.993 ns, with a spread within a tip of up
-   to 0.122 ns.
+   on either side. In run 029 the tips took 157 cells in four rounds, and
+   their middles ended at 1.864 to 1.997 ns, with a spread within a tip of up
+   to 0.121 ns.
 4. *The memories' tips*, below.
 5. *The read register leaves*, below.
 
@@ -1104,7 +1112,7 @@ are, within 40 ps.
 The tips' clock pins are balanced on their slow-corner arrivals. A register's
 arrival for steps 2 and 3 is the mean of its slow-corner arrival and its
 fast-corner arrival scaled to the slow corner by the ratio of the registers'
-mean arrivals (2.14 in run 028). Balanced at the slow corner alone, the
+mean arrivals (2.14 in run 029). Balanced at the slow corner alone, the
 branches drifted apart at the fast corner, since cells of different sizes
 and loads scale differently between the corners, and neighbouring scan flops on
 two branches were clocked 0.13 ns apart there. The cells come in steps of 0.16
@@ -1113,7 +1121,9 @@ to 0.65 ns, so a wider tolerance saves few cells (run 009).
 Balanced by the registers' middles at each tip alone, a trial tree put a delay
 cell ahead of every tip of a cluster but the one whose group was slowest, 170
 to 270 cells that switch in every cycle. Balancing the shared tree at its tips'
-clock pins first leaves 181 balance cells in all (run 028).
+clock pins first left 181 balance cells in all in the trial (run 028). The
+release has 185, 179 on ``clk_pix`` ahead of its clusters and tips and 6 on
+``clk_cfg``, which take 0.440 mW (run 029).
 
 *Memory tips.* Each memory clock pin gets one to three cells of its own that
 set it ahead of its read registers. Its target is
@@ -1134,36 +1144,46 @@ over every sink read 0.600 ns. Each round adds,
 ahead of every pin more than 30 ps short of its target, the balance cell whose
 delay comes nearest the missing time, and then times the tree again. The first
 round gives every pin a cell, so every memory tip has the same structure. In
-run 028 the latest register was at 2.048 ns, so the skew bound set the target
-of nine memories at 1.548 ns, and ``u_map1`` had its own target of 1.572 ns.
-The pins ended at 1.521 to 1.611 ns with 24 cells.
+run 029's clock stage the latest register was at 2.068 ns, so the skew bound
+set the target of all ten memories at 1.618 ns, and the pins ended at 1.598 to
+1.671 ns with 14 cells. On the routed layout the memory clock pins arrive at
+1.606 to 1.642 ns (mean 1.623 ns) and the registers at 1.792 to 2.098 ns (mean
+1.938 ns), at the slow corner in the own clock check on sign-off's extraction.
+The memories lead the mean of their read registers by 0.232 to 0.380 ns,
+against the planned 0.40 ns.
 
 *Read register leaves.* Where the skew bound holds a memory later than its own
 lead, its earliest read registers come less than 0.40 ns after it. A delay cell
 then goes ahead of each leaf of a line memory's read registers whose earliest
 register comes sooner, held so that no register passes the tree's latest
 register, which keeps the skew over every sink. The registers launch their
-paths into the window later by as much, which those paths have. In run 028 the
-line memories led their read registers by 0.237 to 0.369 ns, and 5 cells on
-the leaves of ``u_line4``, ``u_line6`` and ``u_line7`` brought the least lead
-to 0.263 ns. At 7.692 ns the read data path has about 0.25 ns before skew, and
-routed clock arrivals move up to 0.1 ns from the estimate.
+paths into the window later by as much, which those paths have. In run 029's
+clock stage the line memories led their earliest read registers by 0.218 to
+0.282 ns, and 13 cells on the leaves of ``u_line0``, ``u_line1``, ``u_line4``,
+``u_line6`` and ``u_line7`` brought the least lead to 0.221 ns. At 7.692 ns the
+read data path has about 0.25 ns before skew, and routed clock arrivals move
+up to 0.1 ns from the estimate. The worst read data path kept +0.277 ns of
+setup at sign-off (run 029).
 
 The remaining skew between registers is the 50 ps either side of the target,
-the spread within a tip and the corners' drift. In run 028 it was 0.208 to
-0.229 ns in the three modes at the slow corner, and the skew over every sink,
-which the memories set, 0.514 to 0.522 ns, both on the global route's estimate.
+the spread within a tip and the corners' drift. On the routed layout of run
+029 sign-off's register skew is 0.291 ns, and the own clock check reads the
+registers' arrivals within 1.792 to 2.098 ns and the skew over every sink,
+which the memories set, at 0.493 ns, in each of the three modes at the slow
+corner. The trial's global route gave 0.208 to 0.229 ns between registers and
+0.514 to 0.522 ns over every sink (run 028).
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point. On a path
 between two registers it makes the launch clock late and the capture clock
 early over the part that they do not share. Registers below different clusters
-of the second level part at the distribution point, with about 1.4 ns each
-below it (the registers' mean of 1.923 ns in run 028 less the trunk's estimated
-0.55 ns), so such a path loses about 0.14 ns at the slow corner although its
-clocks arrive together. Registers of one group share all but their leaves.
-Every port budget counts from the mean clock arrival at the block's registers,
-because the neighbouring blocks balance their trees to this one.
+of the second level part at the distribution point, with about 1.3 ns each
+below it (the registers' mean of 1.845 ns at sign-off in run 029 less the
+trunk's estimated 0.55 ns), so such a path loses about 0.13 ns at the slow
+corner although its clocks arrive together. Registers of one group share all
+but their leaves. Every port budget counts from the mean clock arrival at the
+block's registers, because the neighbouring blocks balance their trees to this
+one.
 
 Gate enables and spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1172,7 +1192,7 @@ A gate's enable now reaches the gate and its clones across the logic band, up
 to about 1.5 mm apart. Right after the cloning, on the placement estimate, the
 layout's design repair buffers every net for slew, load and fan-out, as the
 placement stage's repair does, so each enable is buffered as a data net (126
-buffers on 93 nets in run 028's clock stage). The setup repair after the tree
+buffers on 93 nets in run 029's clock stage). The setup repair after the tree
 then times each enable to its farthest clone. Repaired after the tree on the
 global route's estimate instead, the same repair also buffered line memory read
 data nets, one by 0.42 ns, and setup ended at -0.009 ns (run 028, variant B).
@@ -1181,13 +1201,17 @@ An enable is launched by a register and captured at a gate's clock pin, so its
 time grows by as much as the gate's clock comes later against the registers'.
 By the plan a clone is clocked about 0.95 ns before its registers (clone, group
 driver, leaf), where a gate at release 1.5's cluster was clocked about 1.3 ns
-before them, a gain of about 0.35 ns (design review, CP-4). In run 028 the
-delay below a tip is 0.415 to 0.659 ns.
+before them, a gain of about 0.35 ns (design review, CP-4). In run 029's
+clock stage the delay below a tip is 0.410 to 0.661 ns. The kit's clock gate
+cell has setup arcs on ``GATE`` and ``SCE`` against ``CLK``, so sign-off
+times every enable of a gate or clone as a setup end. Setup holds at
++0.277 ns or more in both functional modes at the slow corner, its worst end a
+line memory's read data, and at +3.298 ns in scan shift (run 029).
 
 The test enables of the 176 gates and clones have a branch of their own from
 the ``scan_en`` input buffer, built as the shared tree is: clusters of at most
 eight within 450 and 1,100 um, spokes from the distribution point and one
-buffer there on the input buffer's net (68 buffers in run 028's clock stage).
+buffer there on the input buffer's net (57 buffers in run 029's layout).
 The gates and clones stand all over the logic band and are clocked before
 their registers, so their ``SCE`` pins have less time than the flops' scan
 enables, and on the flops' buffer tree the setup repair of some builds left
@@ -1215,47 +1239,79 @@ hide a tree that saves nothing (design review, CP-3).
 
 .. list-table:: Clock power at full load, typical corner, in mW
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 20 26 26
 
    * - Class
      - Plan
      - Run 028, estimate
-   * - Spokes, hub drivers and balance cells of release 1.5's tree, and its
-       65 pixel clock gates
+     - Run 029, sign-off
+   * - Spokes, hub drivers and balance cells of the old tree, and its 65
+       pixel clock gates
      - About 3.5 go (run 027)
      - Release 1.4's tree on the same RTL: spokes 0.718, hub drivers 0.479,
        distribution 0.154, balance cells 0.200 and 0.530, gates 0.346
+     - Release 1.5's tree (run 027): spokes 0.693, hub drivers 0.461,
+       distribution 0.158, balance cells 0.209 and 0.479, gate fan-out
+       0.009, gates 0.343
    * - Shared tree
      - About 1.0, 40 buffers and 25 mm of wire
      - 0.611 for 55 buffers, with 32.5 mm of wire
+     - 0.608 for 55 buffers, with 28.6 mm of wire
    * - Gates and clones
      - About 1.0, about 175 clones
      - 0.320 for the 71 RTL gates of both clocks, 0.582 for 111 clones
+     - 0.320 for the 71 RTL gates of both clocks, 0.583 for 111 clones
    * - Tip delays
      - About 0.1
      - 0.129 for 16 ungated tips, 0.044 for 24 memory tips
+     - 0.129 for 16 ungated tips, 0.041 for 14 memory tips
+   * - Balance cells ahead of the clusters and tips
+     - With the tip delays
+     - 0.430 for 181
+     - 0.440 for 185
+   * - Wire of the whole tree
+     -
+     - 3.344, against 4.200 for release 1.4's tree
+     - 2.901, against 3.657 for release 1.5's tree
    * - Total
      - 9.7 to 10.2
      - 10.800, against 11.819 for release 1.4's tree
+     - 10.360, against 11.212 for release 1.5's tree
    * - Blanking, the whole block, share of full load
      - About 5%
      - 5.6%, against 3.7%
+     - 5.4%, against 3.6%
    * - Binned, the whole block, share of full load
      - About 32%
      - 32.4%, against 30.9%
+     - 32.3%, against 30.8%
 
-Run 028's record gives every class of both trees. The wire falls by 0.86 mW
-and the leaves and group drivers stay much as they were. Blanking power rises
-by about the shared tree's power, since it toggles whenever the clock runs,
-while the gates at the root used to stop their spokes and hubs too. Binned
-power rises by about three quarters as much.
+The class rows hold each class's cells with their switching into the tree's
+own inputs. The switching into the wire, the flops' clock pins and the
+memories' clock pins has rows of its own in the records. Run 028's record
+gives every class of both trees of the trial, and run 029's record every class
+of releases 1.5 and 1.6 on their routed layouts. In the release the classes
+that go took 1.530 mW of cells and the wire falls by 0.756 mW, while the
+shared tree, the clones, the tip buffers and the memory tips add 1.361 mW. The
+leaves and group drivers stay much as they were. Blanking power rises by about
+the shared tree's power, since it toggles whenever the clock runs, while the
+gates at the root used to stop their spokes and hubs too. Binned power rises
+by about three quarters as much.
 
-The estimate reads high. On release 1.4's tree it gave 0.61 mW more than
-sign-off measured on release 1.5's routed layout, 11.2115 mW (run 027), mostly
-in the wire, whose global routes take detours that the detailed route does not.
-At the same offset release 1.6's tree would measure about 10.2 mW. The
-release's figure is sign-off's, on the routed and extracted layout (``make
-clock-power``), and its bound is 11.0 mW.
+Sign-off measures 10.360 mW on the routed and extracted layout (``make
+clock-power``, run 029), 0.64 mW under the bound of 11.0 mW. The trial's
+estimate of the same tree, 10.800 mW, read 0.44 mW high. On release 1.4's own
+layout the same estimate read 0.49 mW above sign-off's figure, in the wire,
+most of it the leaves' short nets, whose global routes take detours that the
+detailed route does not (run 028). The release's figure is above the plan's 9.7
+to 10.2 mW for two reasons. The shared tree has 55 buffers and 28.6 mm of wire
+against about 40 buffers and 25 mm planned, and with all of its switching, its
+wire's included, it takes 1.203 mW against about 1.0 mW. The tip buffers and
+memory tips take 0.170 mW, and the 185 balance cells ahead of the clusters and
+tips another 0.440 mW, all switching in every cycle, where the plan counted
+about 0.1 mW of delay at the tips. The delay below a tip ranges from 0.41 to
+0.66 ns, and each early tip takes a cell. The clones take 0.583 mW against
+about 1.0 mW planned, which makes up part of the difference.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1795,7 +1851,7 @@ around them, and later stages keep their places. Groups that were only
 legalized with the logic drifted out of their channels' pin strips onto the bus
 tracks (run 024). In release 1.4 the grid point at column 3, row 3 lay in the
 clock gate cluster and moved 23 um north. In release 1.6 it stands at its point
-as the other groups of its row do (run 028). From the placement on, every stage
+as the other groups of its row do (run 029). From the placement on, every stage
 counts the groups and the revision cells and stops where one has lost a cell,
 changed a cell's master, or has an input off its tie net or a flop without a
 clock.
@@ -1821,21 +1877,26 @@ A spare flop is clocked only while the gate of its net is open, since it shares
 that gate with the functional flops beside it. A metal change that puts one in
 service must take a flop whose gate is open whenever the new logic must be
 clocked, or give the new logic the same enable. The own spare check prints the
-gate of every spare flop. In ``func_binned`` the gate of lane 1's cluster
-registers is held closed, and the groups at grid column 4, row 0 and column 5,
-rows 1 and 2 hang on it: their six flops are not clocked in binned mode.
+gate of every spare flop. In ``func_binned`` the cluster-tap gates of both
+lanes and their clones are held closed. In release 1.4 the groups at grid
+column 4, row 0 and column 5, rows 1 and 2 hung on lane 1's, so their six
+flops were not clocked in binned mode. In release 1.6 the groups at grid
+column 2, row 0 and column 3, row 2 hang on clones of lane 0's, and their four
+flops are not clocked in binned mode (run 029).
 
 Revision cells
 --------------
 
-ID[7:0] comes from the revision cells in the module ``dms_revision``
-(instance ``u_cfg_regs.u_revision``), and ID[31:8] is the constant 0x444D53 of
-the register file. Each bit k has a pair of tie cells, ``u_bit<k>_lo``
+ID[7:0] comes from the revision cells in the module ``dms_revision`` (instance
+``u_cfg_regs.u_revision``), and ID[31:8] is the constant 0x444D53 of the
+register file. Each bit k has a pair of tie cells, ``u_bit<k>_lo``
 (``sg13g2_tielo``) and ``u_bit<k>_hi`` (``sg13g2_tiehi``). The bit's net is on
-the cell of its pair that gives the present value, 0x02, so only bit 1 is on
-its ``tiehi``. The other cell of each pair has its output open. Synthesis keeps
-the module's cells, so the value is not folded into the register read
-multiplexer.
+the cell of its pair that gives the present value. In release 1.4 that was
+0x02, so only bit 1 was on its ``tiehi``. From release 1.6 the RTL gives 0x03,
+so bits 0 and 1 are on their ``tiehi`` cells, as the own spare check reads on
+the final layout (run 029). The other cell of each pair has its output open.
+Synthesis keeps the module's cells, so the value is not folded into the
+register read multiplexer.
 
 The placement stage sets the 16 cells side by side in one row, each pair low
 cell first (``lo0 hi0 lo1 hi1`` to ``lo7 hi7``), 30.72 um long. The row is the
@@ -1844,8 +1905,8 @@ the register read multiplexer, that is clear of cells already held. The
 cells are held there from then on.
 
 A metal change sets another revision by moving a bit's net to the other cell
-of its pair. Revision 0x03, for example, moves bit 0's net from ``u_bit0_lo``
-to ``u_bit0_hi``. ID[31:8] has no revision cells.
+of its pair. Release 1.5 set revision 0x03 in this way on release 1.4's
+layout, by moving bit 0's net from ``u_bit0_lo`` to ``u_bit0_hi``. ID[31:8] has no revision cells.
 
 Metal-only change
 -----------------
@@ -1941,9 +2002,12 @@ The release run (run 025, commit ``c7e4f07``) measured on the final layout:
        memories' channel (24.5, 512.2) to the middle of the grid group at
        column 0, row 2, which the map memory moved north to 654.1 um
 
-The distance of 298.4 um leaves 1.6 um against the 300 um bound. The map
-memories' channel is reached only from the grid groups beside the memories,
-since the plan places no group in it.
+The distance of 298.4 um leaves 1.6 um against the 300 um bound. In release
+1.4 the map memories' channel was reached only from the grid groups beside the
+memories, since the plan placed no group in it. From release 1.6 the lower map
+memory's grid group stands in the channel (subsection "Places of the groups"),
+and the largest distance is 268.5 um, from a logic cell at (963.1, 247.6) to
+the middle of the grid group at column 3, row 0 (run 029).
 
 
 Metal-only change: idle interrupt and revision 0x03 (release 1.5)
@@ -2341,20 +2405,28 @@ What changed and what did not
   scan checks know the clones: each flop is held to its RTL gate or a clone
   of it, each clone to its gate's cell, enable, ``scan_en`` and clock, and
   each register to one depth of its class.
-* Not changed: the outline, the macro places, the pins and the pin order,
-  all as in release 1.2. The 44 spare groups and the revision row are placed
-  as release 1.4 plans them. The trunk, the southwest entry, the ``clk_cfg``
-  tree, the clocks and every target stay as they were. The revision row now
-  gives 0x03 in the RTL, with bits 0 and 1 on their ``tiehi`` cells.
+* Not changed: the outline, the macro places, the pins and the pin order, all
+  as in release 1.2. The 44 spare groups and the revision row are placed as
+  release 1.4 plans them, except the grid point on the lower map memory, which
+  now moves north into the map memories' channel (section "ECO readiness
+  (release 1.4)", subsection "Places of the groups"). The largest distance from
+  a logic cell to a group is then 268.5 um (run 029). The trunk, the southwest
+  entry, the ``clk_cfg`` tree, the clocks and every target stay as they were.
+  The revision row now gives 0x03 in the RTL, with bits 0 and 1 on their
+  ``tiehi`` cells.
 * Removed from the build: the metal change's files of release 1.5 (``eco/``,
   its sign-off configuration, its stages and scripts and their tests) leave
   ``make signoff`` and CI. Releases 1.4 and 1.5 are built from their release
   commits, ``c7e4f07`` and ``25e62a7``.
 
-The project's own equivalence run proves the placed netlist, before the
-clones. Given the clock stage's netlist with its 111 clones, it ended without
-an answer, since the clones' registers have no partners (run 028). Sign-off's
-equivalence and RTL checks prove the final netlist.
+The project's own equivalence run (``make equiv``) proves the placed netlist,
+before the clones. Given the clock stage's netlist with its 111 clones, it
+ended without an answer, since the clones' registers have no partners (run
+028). Sign-off's equivalence and RTL checks prove the final netlist, clones
+included, against the synthesized netlist and against the RTL: 109 outputs,
+the next state, clock and reset of each of the 6,081 registers, and the 2,580
+macro inputs, with ``scan_en`` at 0 and the scan outputs not compared (run
+029).
 
 Trial
 -----
@@ -2413,17 +2485,22 @@ reach of their targets.
 
 The new tree is 1.019 mW below release 1.4's on the estimate, and the job went
 on to detailed routing with commit ``9a10f0d``'s clock stage. The estimate read
-release 1.4's tree 0.61 mW above sign-off's figure on release 1.5's routed
-layout (section "Clock tree", subsection "Clock power"). The registers arrive
-0.20 ns earlier than with release 1.4's tree, not later as the plan had it, and
-chip integration balances its neighbours to the new mean arrival, which the
-integration notes and the hand-off timing models give from the final layout
-(design review, CP-4).
+release 1.4's tree, rebuilt on release 1.5's RTL, 0.61 mW above sign-off's
+figure on release 1.5's routed layout, and 0.49 mW above it on release 1.4's
+own layout. On the release it read 0.44 mW high (section "Clock tree",
+subsection "Clock power"). In the trial the registers arrived 0.20 ns earlier
+than with release 1.4's tree, not later as the plan had it. On the release
+layout sign-off reads their mean arrival at 1.845, 1.181 and 0.800 ns at the
+slow, typical and fast corners, against release 1.5's 2.021, 1.293 and
+0.876 ns (runs 029 and 027). Chip integration balances its neighbours to the
+new mean arrival, which the integration notes and the hand-off timing models
+give from the final layout (design review, CP-4).
 
-In the trial's placement the spare groups at grid column 2, row 0 and column
-3, row 2 hang on lane 0's cluster-tap gate, so their four flops are not
-clocked in binned mode. The own spare check prints the gate of every spare
-flop on the final layout.
+In the release the spare groups at grid column 2, row 0 and column 3, row 2
+hang on clones of lane 0's cluster-tap gate (``u_lane0.u_cluster_gate.u_gate``),
+so their four flops are not clocked in binned mode, as in the trial's
+placement. The own spare check prints the gate of every spare flop on the
+final layout (run 029).
 
 Targets
 -------
@@ -2440,3 +2517,112 @@ utilization within the own check's 54%, at most 1,000 hold buffers, throughput
 260 Mpixel/s, latency at most four lines plus 18 clocks, DRC, LVS, antennas,
 equivalence, crossings, coverage, mutants, the netlist benches, BIST, X, scan
 and the spare check, and the pins and pin order byte for byte.
+
+Run 029 built the layout of commit ``9c8ebff`` from a clean checkout, and
+``make signoff`` gave SIGNOFF PASS with every own check passing, the clock
+power bound included. It measured on the final layout:
+
+.. list-table:: Release 1.6 against release 1.5, runs 029 and 027
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Figure
+     - Target
+     - Release 1.5 (run 027)
+     - Release 1.6 (run 029)
+   * - Clock power, full load, typical corner
+     - 11.0 mW at most
+     - 11.212 mW, over the bound
+     - 10.360 mW
+   * - Blanking, share of full load
+     - 15% at most
+     - 3.6%
+     - 5.4%
+   * - Binned, share of full load
+     - 35% at most
+     - 30.8%
+     - 32.3%
+   * - Setup, ``func_full`` and ``func_binned``, slow corner
+     - +0.10 ns at least
+     - +0.218 ns
+     - +0.277 ns
+   * - Setup, scan shift, slow corner
+     - +0.10 ns at least
+     - +3.511 ns
+     - +3.298 ns
+   * - Hold, fast corner
+     - +0.05 ns at least
+     - +0.065 ns in every mode
+     - +0.065 ns in ``func_binned``, +0.066 ns in ``func_full`` and scan
+       shift
+   * - Insertion, slow corner, ``clk_pix`` / ``clk_cfg``
+     - 3.0 ns at most
+     - 2.277 / 0.881 ns
+     - 2.098 / 0.936 ns
+   * - Skew over every sink, memories included, ``clk_pix`` / ``clk_cfg``
+     - 0.6 ns at most
+     - 0.508 / 0.040 ns
+     - 0.493 / 0.126 ns
+   * - Register skew, sign-off
+     - About 0.3 ns, planned
+     - 0.278 ns
+     - 0.291 ns
+   * - Clock slew at the registers, typical corner
+     - 150 ps at most
+     - 136 ps
+     - 136 ps
+   * - Static IR drop at full load
+     - 1.6% at most
+     - 1.10%
+     - 1.10%
+   * - Worst strap or rail current, share of its limit
+     - Within the limit
+     - 63.8%
+     - 49.0%, a ``VSS`` Metal1 rail beside the centre tap
+   * - Utilization, own check
+     - 54% at most
+     - 53.80%
+     - 53.79%
+   * - Gated flops
+     - 90% at least
+     - 97.4% (6,003 of 6,166)
+     - 97.4% (6,006 of 6,169)
+   * - Hold buffers
+     - 1,000 at most
+     - 866 (812 in the clock stage, 54 in the ECO)
+     - 659 (582 in the clock stage, 77 in the ECO)
+   * - Spare groups, largest distance from a logic cell
+     - 44 groups, 300 um at most
+     - 44 groups, 298.4 um
+     - 44 groups, 268.5 um
+   * - DRC, LVS, antennas
+     - 0, match, 0
+     - 0, match, 0
+     - 0, match, 0
+   * - Equivalence, final netlist against the synthesized netlist and the
+       RTL
+     - Proved
+     - Proved
+     - Proved, clones included
+   * - Pins and pin order
+     - As release 1.2, byte for byte
+     - As release 1.2
+     - The pin order file equal to the committed one byte for byte; the 206
+       pins of the abstract equal release 1.5's in direction, use, layer and
+       shapes
+   * - ID
+     - 0x444D5303
+     - 0x444D5303, by the metal change
+     - 0x444D5303, from the RTL; the revision row gives 0x03
+   * - Full-load power, typical corner
+     - None
+     - 77.06 mW
+     - 76.35 mW (memories 13.28 mW, an estimate)
+
+Throughput is 260 Mpixel/s and latency four lines plus 11 to 17 clocks in the
+bench, and crossings, coverage, mutants, the netlist benches, BIST, X, scan
+and the spare check pass (run 029). The clock stage sizes every clock cell for
+a slew of 0.2 ns at the slow corner. Sign-off's electrical check finds no pin
+over its slew limits at any corner, but no own check or sign-off item
+holds every clock pin to 0.2 ns at the slow corner on the routed layout, and
+run 029 did not measure it.
