@@ -188,17 +188,20 @@ set slew_plan 0.2
 set stage_delay_plan 0.25
 set leaf_delay_plan 0.40
 set over_delay_plan 0
-proc smallest_driver {pin_load length layers {delay_plan ""}} {
+proc smallest_driver {pin_load length layers {delay_plan ""} {slew_limit ""}} {
   if {$delay_plan eq ""} {
     set delay_plan $::stage_delay_plan
+  }
+  if {$slew_limit eq ""} {
+    set slew_limit $::slew_plan
   }
   set fastest ""
   foreach name $::drivers {
     lassign [wire_stage [dict get $::buffers $name] $::slew_plan $pin_load $length $layers] delay slew
-    if {$slew <= $::slew_plan && $delay <= $delay_plan} {
+    if {$slew <= $slew_limit && $delay <= $delay_plan} {
       return $name
     }
-    if {$slew <= $::slew_plan && ($fastest eq "" || $delay < $fastest_delay)} {
+    if {$slew <= $slew_limit && ($fastest eq "" || $delay < $fastest_delay)} {
       set fastest $name
       set fastest_delay $delay
     }
@@ -430,6 +433,10 @@ proc spoke_plan {end_load length {most 2}} {
 # At 220 um, 257 of 871 leaves held fewer than eight sinks; 300 um still keeps the slew plan.
 set leaf_span 300
 set group_span 500
+# A leaf's estimated slew is held to 0.18 ns, a tenth under the plan's 0.2 ns: on release 1.6's routed layout
+# (run 029) six sg13g2_buf_1 leaves of eight sinks, estimated within 0.2 ns, gave 49 register clock pins up to
+# 211 ps at the slow corner with sign-off's extraction.
+set leaf_slew_plan 0.18
 set group_target 0.50
 proc nearest_delay_cell {target load} {
   set chosen ""
@@ -449,7 +456,7 @@ proc register_groups {pins} {
     set sinks [lmap item $leaf { lindex $item 2 }]
     set middle [centroid $points]
     set length [net_length [concat [list $middle] $points]]
-    set cell [smallest_driver [pin_load $sinks] $length leaf $::leaf_delay_plan]
+    set cell [smallest_driver [pin_load $sinks] $length leaf $::leaf_delay_plan $::leaf_slew_plan]
     set delay [lindex [wire_stage [dict get $::buffers $cell] $::slew_plan [pin_load $sinks] $length leaf] 0]
     lappend leaves [concat $middle [list [insert_driver $cell $sinks $middle clock_leaf] $delay]]
   }

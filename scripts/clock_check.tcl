@@ -14,7 +14,8 @@
 # depth of every sink is reported by class, for the configuration clock's tree too.
 #
 # Timing. It reports the arrival of both clocks at every sink: insertion delay against 3.0 ns and skew
-# over every sink against 0.6 ns, spare flops included, with the arrival of each class. It writes the
+# over every sink against 0.6 ns, spare flops included, with the arrival of each class, and the clock slew
+# at every pin of both trees against 0.2 ns. It writes the
 # figures to OUT/clock_MODE.txt. A path, a cell or an arrival that the check cannot read fails it.
 #
 # CLOCK_CHECK_PARTS=structure judges the structure alone and prints the timing figures as not judged. The
@@ -359,6 +360,48 @@ foreach clock {clk_pix clk_cfg} {
   }
 }
 close $summary
+
+# Clock slew at every pin of both trees, at the slow corner
+# Every clock pin of the trees, the sinks and the input of each tree cell on the way, is held to 0.2 ns at the
+# slow corner, the plan's slew (sign-off holds the registers' clock pins to 150 ps at the typical corner).
+# A pin whose slew the timer cannot give fails the check.
+set slew_limit 0.2
+foreach clock {clk_pix clk_cfg} tree [list $pixel_sinks $config_sinks] {
+  set pins {}
+  foreach sink $tree {
+    lassign $sink where inst path kind
+    dict set pins $where 1
+    foreach cell [lrange $path 0 end-1] {
+      set input [expr {[cell_kind [[$cell getMaster] getName]] eq "gate" ? "CLK" : "A"}]
+      dict set pins "[$cell getName]/$input" 1
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach where [dict keys $pins] {
+    set pin [get_pins $where]
+    if {[llength $pin] != 1} {
+      error "clock pin $where not found by the timer"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "slew at $where not understood: $slew"
+    }
+    if {$slew > $slew_limit} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $where
+    }
+  }
+  set text [format "%s: %s clock slew at %d tree pins up to %.1f ps (%s), at most %.0f ps at the slow corner (%d over)" \
+    $mode $clock [dict size $pins] [expr {$worst * 1000}] $worst_pin [expr {$slew_limit * 1000}] $over]
+  if {$judge_timing} {
+    expect {$over == 0} $text
+  } else {
+    puts "check: not judged (structure only)  $text"
+  }
+}
 
 # Report each memory's lead over its read registers, planned at 0.40 ns
 # A read register takes a data output of the memory at its D pin, through buffers or delay cells at most.
