@@ -433,9 +433,9 @@ proc spoke_plan {end_load length {most 2}} {
 # At 220 um, 257 of 871 leaves held fewer than eight sinks; 300 um still keeps the slew plan.
 set leaf_span 300
 set group_span 500
-# A leaf's estimated slew is held to 0.18 ns, a tenth under the plan's 0.2 ns: on release 1.6's routed layout
-# (run 029) six sg13g2_buf_1 leaves of eight sinks, estimated within 0.2 ns, gave 49 register clock pins up to
-# 211 ps at the slow corner with sign-off's extraction.
+# A leaf's estimated slew is held to 0.18 ns, a tenth under the plan's 0.2 ns: on the routed layout of
+# run 029, six sg13g2_buf_1 leaves of seven and eight sinks, estimated within 0.2 ns, gave 43 register clock
+# pins up to 211 ps at the slow corner with sign-off's extraction.
 set leaf_slew_plan 0.18
 set group_target 0.50
 proc nearest_delay_cell {target load} {
