@@ -750,7 +750,7 @@ buffers and group drivers are routed on Metal4 and Metal5, and the leaves' nets
 on the lower layers. The designed cells are then legalized and held in place,
 and the layout's repair may neither resize nor remove them or the balance cells.
 
-.. list-table:: Structure of the pixel clock tree in run 029's clock stage
+.. list-table:: Structure of the pixel clock tree in run 030's clock stage
    :header-rows: 1
    :widths: 40 60
 
@@ -773,6 +773,9 @@ and the layout's repair may neither resize nor remove them or the balance cells.
      - None; the trunk's last buffer drives the 7 spokes
    * - Groups and leaves
      - 192 groups (167 with a driver, 25 of one leaf) and 853 leaves
+
+The placement of run 030 is run 029's, and the structure above and the
+shared tree's cells are the same in both runs.
 
 The tree builder is given only the nets of ``clk_cfg``. Given the pixel clock's
 group nets, it built 0 to 3 levels for groups of about the same
@@ -800,13 +803,24 @@ wire's delay and slew are those of the branch to the farthest tip, the reach,
 with an eighth of the pins' load at its end. Timed as one line of the net's
 whole length, every cluster buffer would look slow and take the largest size.
 
-.. list-table:: Choice of the clock cells, and the cells of run 029's clock stage
+A leaf is sized for a slew of 0.18 ns at the far end of its wire on this
+estimate, a tenth under the plan, since the routed slew of a small leaf can
+exceed its estimate. With leaves sized for 0.2 ns, the routed layout of run
+029 gave 43 register clock pins over 0.2 ns at the slow corner with
+sign-off's extraction, up to 211.0 ps, all behind six ``sg13g2_buf_1``
+leaves. Release 1.4's layout read up to 258.4 ps at 40 pins. Sized for
+0.18 ns, 40 of run 029's 142 ``sg13g2_buf_1`` leaves take a larger buffer,
+and run 030 reads 190.9 ps at most over the 7,535 pins of the pixel clock
+tree. The own clock check holds every pin of both clock trees to 0.2 ns at
+the slow corner on the routed layout, with sign-off's extraction.
+
+.. list-table:: Choice of the clock cells, and the cells of run 030's clock stage
    :header-rows: 1
    :widths: 22 48 30
 
    * - Cell
      - Rule
-     - Run 029
+     - Run 030
    * - Trunk
      - The buffer with the least delay per millimetre (subsection "Trunk
        buffer and spacing")
@@ -834,34 +848,35 @@ whole length, every cluster buffer would look slow and take the largest size.
      - 16: ``buf_8`` 10, ``buf_4`` 6
    * - Memory tip
      - One to three balance cells (subsection "Balance and skew")
-     - 14 on the 10 pins
+     - 12 on the 10 pins
    * - Group driver
      - The size whose delay, added to the mean delay of its leaves, comes
        nearest 0.50 ns, its own share held within 0.08 to 0.30 ns, at a slew
        of at most 0.2 ns; of two sizes within 10 ps, the smaller. Resized later
        on the global route (subsection "Balance and skew")
-     - 167: ``buf_8`` 64, ``buf_4`` 59, ``buf_16`` 19, ``buf_1`` 14,
-       ``buf_2`` 11
+     - 167: ``buf_4`` 61, ``buf_8`` 60, ``buf_1`` 18, ``buf_16`` 15,
+       ``buf_2`` 13
    * - Balance cell of a group of one leaf
      - The buffer or delay cell whose delay into the leaf comes nearest the
        same share
-     - 25: ``dlygate4sd1_1`` 18, ``buf_4`` 6, ``buf_2`` 1
+     - 25: ``dlygate4sd1_1`` 18, ``buf_4`` 7
    * - Leaf
      - The smallest buffer whose delay is at most 0.40 ns and whose slew is at
-       most 0.2 ns at the far end of its wire
-     - 853: ``buf_2`` 650, ``buf_1`` 142, ``buf_4`` 61
+       most 0.18 ns at the far end of its wire
+     - 853: ``buf_2`` 646, ``buf_1`` 102, ``buf_4`` 102, ``buf_8`` 3 (run
+       029, sized for 0.2 ns: ``buf_2`` 650, ``buf_1`` 142, ``buf_4`` 61)
    * - Balance
      - ``sg13g2_buf_1`` and the delay cells that give the most delay for their
        area, the one nearest the missing delay
-     - 22 ahead of clusters, 157 ahead of tips, 13 ahead of read register
+     - 24 ahead of clusters, 189 ahead of tips, 3 ahead of read register
        leaves
 
-The counts are those of run 029's clock stage as the cells were inserted,
+The counts are those of run 030's clock stage as the cells were inserted,
 before the groups' cells were resized. The balance cells are ``buf_1``,
 ``dlygate4sd2_1`` and ``dlygate4sd3_1``, with 0.156, 0.362 and 0.650 ns from a
 0.1 ns slew into 10 fF. Where no buffer meets a delay plan, the fastest one
 within the slew is taken, and the stage log counts such drivers (none in run
-029).
+030).
 
 The shared tree's buffers switch in every cycle, so their size counts in the
 clock power. The first trial tree (run 028, variant A) had clusters of 450 and
@@ -870,14 +885,14 @@ clock power. The first trial tree (run 028, variant A) had clusters of 450 and
 wire. Sized for the stage plan of 0.25 ns with the reach timed as a branch, in
 clusters of 450 and 1,100 um, the tree took 55 buffers and 32.5 mm on the
 global route's estimate (run 028), and the release's tree of 55 buffers has
-28.6 mm of routed wire (run 029). The first level's clusters reach over about
+28.55 mm of routed wire (run 030). The first level's clusters reach over about
 500 um, so a cell drives each within the stage plan, and the second level's
 1,100 um keeps a driver within the slew plan on its longest net.
 
 Every register below a tip sits behind the same two cells, so the group's
 cells are sized to one delay: the driver and the mean of its leaves come near
-0.50 ns. In run 029's clock stage that sum was 0.373 to 0.530 ns, median 0.501
-ns, as sized, against 0.352 to 0.548 ns with the smallest drivers, on the
+0.50 ns. In run 030's clock stage that sum was 0.373 to 0.531 ns, median 0.499
+ns, as sized, against 0.352 to 0.538 ns with the smallest drivers, on the
 estimate before any wire was timed. An ungated group's tip buffer takes a
 clone's delay, so that every tip leads to the same delay (design review,
 CP-1).
@@ -933,7 +948,8 @@ point at (1,096.9, 793.1) um is 1,812 um long (1,072 um east, 741 um north, run
 port. A 906 um stage takes 0.211 ns (0.179 ns in the buffer, 0.032 ns in the
 wire) with a slew of 0.12 ns at each input. Only the trunk is that long. The
 spokes of the shared tree run 545 to 965 um from the distribution point to
-their buffers of the second level and take one segment each (run 029).
+their buffers of the second level and take one segment each (runs 029 and
+030).
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -953,13 +969,13 @@ routed layout on sign-off's extraction.
    * - Segment
      - Cells
      - Plan
-     - Run 029
+     - Run 030
    * - Trunk, port to the distribution point, 1.81 mm
      - 3
      - 0.6 ns
-     - 1.211 to 1.410 ns at the tips' clock pins, trunk and shared tree
+     - 1.213 to 1.420 ns at the tips' clock pins, trunk and shared tree
        together, after the clusters' balance cells (the gates and clones at
-       1.074 to 1.420 ns before them), clock stage
+       1.075 to 1.429 ns before them), clock stage
    * - Shared tree: a fan-out level, a spoke, two levels of clusters and the
        balance cells ahead of each cluster
      - 2 to 9
@@ -968,9 +984,8 @@ routed layout on sign-off's extraction.
    * - Gate or clone, or an ungated group's tip buffer
      - 1
      - 0.3 ns
-     - 0.410 to 0.661 ns from a tip's clock pin to the middle of its
-       registers, median 0.568 ns, after the first round of the groups'
-       resizing, clock stage
+     - 0.410 to 0.655 ns from a tip's clock pin to the middle of its
+       registers, median 0.568 ns, after the groups' resizing, clock stage
    * - Group driver, or the balance cell of a group of one leaf
      - 1
      - 0.25 ns
@@ -982,16 +997,16 @@ routed layout on sign-off's extraction.
    * - Balance cells at a tip
      - 0 to 3
      - None
-     - 157 cells on 135 of the 192 register tips, clock stage
+     - 189 cells, up to three a tip, on the 192 register tips, clock stage
    * - Registers, mean arrival
      -
      - 2.65 ns
-     - 1.845 ns, sign-off, in ``func_full``, against 2.021 ns in release 1.5
-       (run 027)
+     - 1.861 ns, sign-off, in ``func_full``, against 2.021 ns in release 1.5
+       (run 027) and 1.845 ns in run 029
    * - Insertion, the latest sink
      -
      -
-     - 2.098 ns, own clock check, in every mode
+     - 2.140 ns, own clock check, in every mode
    * - Target
      -
      - 3.0 ns
@@ -1004,10 +1019,10 @@ The plan counted 1.1 ns for a shared tree of longer branches. The tree as
 built has two levels of clusters at about 0.25 ns each and spokes of one
 segment, and together with the clone it takes about the time of release 1.5's
 distribution levels, gate and spoke. The registers therefore arrive earlier
-than in release 1.5, at 1.845 ns against 2.021 ns at sign-off's slow corner
-(runs 029 and 027). In the trial they came 0.20 ns earlier than with release
-1.4's tree on the same RTL (run 028). The latest sink arrives at 2.098 ns, so
-the margin to the 3.0 ns target is 0.90 ns on the routed layout (run 029).
+than in release 1.5, at 1.861 ns against 2.021 ns at sign-off's slow corner
+(runs 030 and 027). In the trial they came 0.20 ns earlier than with release
+1.4's tree on the same RTL (run 028). The latest sink arrives at 2.140 ns, so
+the margin to the 3.0 ns target is 0.86 ns on the routed layout (run 030).
 
 Every tip leads to the same depth below it, so the depth of a sink follows from
 its class. The stage counts the cells from each clock port to every sink, and
@@ -1032,31 +1047,34 @@ includes every cell on its path, a read register leaf delay too. The stage also
 stops on an insertion delay over 3.0 ns or a skew over 0.6 ns at any sink,
 memories included, at the slow corner in each of the three modes.
 
-.. list-table:: Cells from the port to each ``clk_pix`` sink, run 029
+.. list-table:: Cells from the port to each ``clk_pix`` sink, run 030
    :header-rows: 1
 
    * - Cells
+     - 7
      - 8
      - 9
      - 10
      - 11
      - 12
    * - Sinks
+     - 1
      - 8
-     - 388
-     - 3,081
-     - 2,374
-     - 161
+     - 387
+     - 1,834
+     - 3,488
+     - 294
 
-The 6,012 sinks lie 8 to 12 cells from the port, against the plan's 19 at most.
-The release's deepest path, 12 cells, runs through the three trunk buffers, a
-spoke, a balance cell and a buffer of the second level, a buffer of the first
-level, two balance cells at its tip, the gate, the balance cell of a group of
-one leaf and the leaf. Every gated register lies at one depth below the shared
+The 6,012 sinks lie 7 to 12 cells from the port, against the plan's 19 at most
+(8 to 12 in run 029). The sink at 7 cells is a memory clock pin behind one tip
+cell. The release's deepest path, 12 cells, runs through the three trunk
+buffers, a spoke, a balance cell and a buffer of the second level, a buffer of
+the first level, two balance cells at its tip, the gate, the group's driver and
+the leaf. Every gated register lies at one depth below the shared
 tree, balance cells aside: the own clock check finds all 5,897 at one depth and
 the 105 ungated registers behind their tips at the same depth, in every mode
 (design review, CP-2). ``clk_cfg`` has its 167 sinks 4 to 7 cells from its port
-(run 029).
+(run 030).
 
 Balance and skew
 ~~~~~~~~~~~~~~~~
@@ -1080,29 +1098,29 @@ balances in this order:
    the delay that all of its tips lack, where that is more than 50 ps. Within
    a cluster the tips are reached within a few picoseconds, so the delay that
    they lack is common to them and one chain serves all. The memory clock pins
-   are balanced here with the other tips. In run 029 one cluster of the
-   second level and 21 of the first took one cell each. The gates and clones
-   were clocked at 1.074 to 1.420 ns before this step, and every tip's clock
-   pin at 1.211 to 1.410 ns after it.
+   are balanced here with the other tips. In run 030 one cluster of the
+   second level and 23 of the first took one cell each. The gates and clones
+   were clocked at 1.075 to 1.429 ns before this step, and every tip's clock
+   pin at 1.213 to 1.420 ns after it.
 2. *The groups' cells.* The delay below a tip runs from its clock pin to the
    middle of its registers' arrivals. In each of two rounds, each timed on the
    global route again, a group driver more than 40 ps above the median delay
    takes the next larger size, and one more than 40 ps below it the next
    smaller size whose slew into its load stays within the plan. A balance
    cell of a group of one leaf moves the other way among the buffers and
-   delay cells of at most 0.25 ns. In run 029 the delay below a tip was
-   0.417 to 0.662 ns (median 0.570 ns) before the first round and 0.410 to
-   0.661 ns (median 0.568 ns) after it, and the two rounds changed 29 and 6
-   cells. The outliers sit at the smallest or largest size or at the slew
-   limit, so few of them moved.
+   delay cells of at most 0.25 ns. In run 030 the delay below a tip was
+   0.417 to 0.658 ns (median 0.570 ns) after the first round and 0.410 to
+   0.655 ns (median 0.568 ns) after the second, and the two rounds changed
+   25 and 8 cells. The outliers sit at the smallest or largest size or at the
+   slew limit, so few of them moved.
 3. *Each tip by its registers.* The target is the latest middle of a tip's
    registers less 50 ps. Each tip whose middle is more than 50 ps short of it
    gets the balance cell nearest the missing delay, up to three a tip, and a
    tip that the last cell took more than 50 ps past the target gets the next
    faster cell in its place. No tip then ends more than 50 ps from the target
-   on either side. In run 029 the tips took 157 cells in four rounds, and
-   their middles ended at 1.864 to 1.997 ns, with a spread within a tip of up
-   to 0.121 ns.
+   on either side. In run 030 the tips took 189 cells in four rounds, and
+   their middles ended at 1.884 to 2.018 ns, with a spread within a tip of up
+   to 0.122 ns.
 4. *The memories' tips*, below.
 5. *The read register leaves*, below.
 
@@ -1112,7 +1130,7 @@ are, within 40 ps.
 The tips' clock pins are balanced on their slow-corner arrivals. A register's
 arrival for steps 2 and 3 is the mean of its slow-corner arrival and its
 fast-corner arrival scaled to the slow corner by the ratio of the registers'
-mean arrivals (2.14 in run 029). Balanced at the slow corner alone, the
+mean arrivals (2.14 in run 030). Balanced at the slow corner alone, the
 branches drifted apart at the fast corner, since cells of different sizes
 and loads scale differently between the corners, and neighbouring scan flops on
 two branches were clocked 0.13 ns apart there. The cells come in steps of 0.16
@@ -1122,8 +1140,8 @@ Balanced by the registers' middles at each tip alone, a trial tree put a delay
 cell ahead of every tip of a cluster but the one whose group was slowest, 170
 to 270 cells that switch in every cycle. Balancing the shared tree at its tips'
 clock pins first left 181 balance cells in all in the trial (run 028). The
-release has 185, 179 on ``clk_pix`` ahead of its clusters and tips and 6 on
-``clk_cfg``, which take 0.440 mW (run 029).
+release has 219, 213 on ``clk_pix`` ahead of its clusters and tips and 6 on
+``clk_cfg``, which take 0.513 mW (run 030).
 
 *Memory tips.* Each memory clock pin gets one to three cells of its own that
 set it ahead of its read registers. Its target is
@@ -1144,41 +1162,41 @@ over every sink read 0.600 ns. Each round adds,
 ahead of every pin more than 30 ps short of its target, the balance cell whose
 delay comes nearest the missing time, and then times the tree again. The first
 round gives every pin a cell, so every memory tip has the same structure. In
-run 029's clock stage the latest register was at 2.068 ns, so the skew bound
-set the target of all ten memories at 1.618 ns, and the pins ended at 1.598 to
-1.671 ns with 14 cells. On the routed layout the memory clock pins arrive at
-1.606 to 1.642 ns (mean 1.623 ns) and the registers at 1.792 to 2.098 ns (mean
-1.938 ns), at the slow corner in the own clock check on sign-off's extraction.
-The memories lead the mean of their read registers by 0.232 to 0.380 ns,
-against the planned 0.40 ns.
+run 030's clock stage the latest register was at 2.072 ns, so the skew bound
+set the target of all ten memories at 1.622 ns, and the pins ended at 1.599 to
+1.675 ns with 12 cells. On the routed layout the memory clock pins arrive at
+1.587 to 1.663 ns (mean 1.619 ns) and the registers at 1.797 to 2.140 ns (mean
+1.954 ns), at the slow corner in the own clock check on sign-off's extraction
+(run 030). The memories lead the mean of their read registers by 0.234 to
+0.392 ns, against the planned 0.40 ns.
 
 *Read register leaves.* Where the skew bound holds a memory later than its own
 lead, its earliest read registers come less than 0.40 ns after it. A delay cell
 then goes ahead of each leaf of a line memory's read registers whose earliest
 register comes sooner, held so that no register passes the tree's latest
 register, which keeps the skew over every sink. The registers launch their
-paths into the window later by as much, which those paths have. In run 029's
-clock stage the line memories led their earliest read registers by 0.218 to
-0.282 ns, and 13 cells on the leaves of ``u_line0``, ``u_line1``, ``u_line4``,
-``u_line6`` and ``u_line7`` brought the least lead to 0.221 ns. At 7.692 ns the
-read data path has about 0.25 ns before skew, and routed clock arrivals move
-up to 0.1 ns from the estimate. The worst read data path kept +0.277 ns of
-setup at sign-off (run 029).
+paths into the window later by as much, which those paths have. In run 030's
+clock stage the line memories led their earliest read registers by 0.252 to
+0.292 ns, and 3 cells on the leaves of ``u_line0`` took its lead to 0.240 ns,
+the least (in run 029, 13 cells on five line memories' leaves). At 7.692 ns
+the read data path has about 0.25 ns before skew, and routed clock arrivals
+move up to 0.1 ns from the estimate. The worst read data path kept +0.212 ns
+of setup at sign-off (run 030).
 
 The remaining skew between registers is the 50 ps either side of the target,
 the spread within a tip and the corners' drift. On the routed layout of run
-029 sign-off's register skew is 0.291 ns, and the own clock check reads the
-registers' arrivals within 1.792 to 2.098 ns and the skew over every sink,
-which the memories set, at 0.493 ns, in each of the three modes at the slow
-corner. The trial's global route gave 0.208 to 0.229 ns between registers and
-0.514 to 0.522 ns over every sink (run 028).
+030 sign-off's register skew is 0.327 ns, and the own clock check reads the
+registers' arrivals within 1.797 to 2.140 ns and the skew over every sink,
+which the memories set, at 0.553 ns, in each of the three modes at the slow
+corner (run 029: 0.291 ns and 0.493 ns). The trial's global route gave 0.208
+to 0.229 ns between registers and 0.514 to 0.522 ns over every sink (run 028).
 
 The 5% derate scales every sink's late arrival alike, so it widens the spread
 of late arrivals by 5% of the spread below the distribution point. On a path
 between two registers it makes the launch clock late and the capture clock
 early over the part that they do not share. Registers below different clusters
 of the second level part at the distribution point, with about 1.3 ns each
-below it (the registers' mean of 1.845 ns at sign-off in run 029 less the
+below it (the registers' mean of 1.861 ns at sign-off in run 030 less the
 trunk's estimated 0.55 ns), so such a path loses about 0.13 ns at the slow
 corner although its clocks arrive together. Registers of one group share all
 but their leaves. Every port budget counts from the mean clock arrival at the
@@ -1191,8 +1209,8 @@ Gate enables and spare flops
 A gate's enable now reaches the gate and its clones across the logic band, up
 to about 1.5 mm apart. Right after the cloning, on the placement estimate, the
 layout's design repair buffers every net for slew, load and fan-out, as the
-placement stage's repair does, so each enable is buffered as a data net (126
-buffers on 93 nets in run 029's clock stage). The setup repair after the tree
+placement stage's repair does, so each enable is buffered as a data net (127
+buffers on 93 nets in run 030's clock stage). The setup repair after the tree
 then times each enable to its farthest clone. Repaired after the tree on the
 global route's estimate instead, the same repair also buffered line memory read
 data nets, one by 0.42 ns, and setup ended at -0.009 ns (run 028, variant B).
@@ -1201,12 +1219,12 @@ An enable is launched by a register and captured at a gate's clock pin, so its
 time grows by as much as the gate's clock comes later against the registers'.
 By the plan a clone is clocked about 0.95 ns before its registers (clone, group
 driver, leaf), where a gate at release 1.5's cluster was clocked about 1.3 ns
-before them, a gain of about 0.35 ns (design review, CP-4). In run 029's
-clock stage the delay below a tip is 0.410 to 0.661 ns. The kit's clock gate
+before them, a gain of about 0.35 ns (design review, CP-4). In run 030's
+clock stage the delay below a tip is 0.410 to 0.655 ns. The kit's clock gate
 cell has setup arcs on ``GATE`` and ``SCE`` against ``CLK``, so sign-off
 times every enable of a gate or clone as a setup end. Setup holds at
-+0.277 ns or more in both functional modes at the slow corner, its worst end a
-line memory's read data, and at +3.298 ns in scan shift (run 029).
++0.212 ns or more in both functional modes at the slow corner, and at
++3.379 ns in scan shift (run 030).
 
 The test enables of the 176 gates and clones have a branch of their own from
 the ``scan_en`` input buffer, built as the shared tree is: clusters of at most
@@ -1244,7 +1262,7 @@ hide a tree that saves nothing (design review, CP-3).
    * - Class
      - Plan
      - Run 028, estimate
-     - Run 029, sign-off
+     - Run 030, sign-off
    * - Spokes, hub drivers and balance cells of the old tree, and its 65
        pixel clock gates
      - About 3.5 go (run 027)
@@ -1256,62 +1274,67 @@ hide a tree that saves nothing (design review, CP-3).
    * - Shared tree
      - About 1.0, 40 buffers and 25 mm of wire
      - 0.611 for 55 buffers, with 32.5 mm of wire
-     - 0.608 for 55 buffers, with 28.6 mm of wire
+     - 0.599 for 55 buffers, with 28.55 mm of wire
    * - Gates and clones
      - About 1.0, about 175 clones
      - 0.320 for the 71 RTL gates of both clocks, 0.582 for 111 clones
-     - 0.320 for the 71 RTL gates of both clocks, 0.583 for 111 clones
+     - 0.318 for the 71 RTL gates of both clocks, 0.576 for 111 clones
    * - Tip delays
      - About 0.1
      - 0.129 for 16 ungated tips, 0.044 for 24 memory tips
-     - 0.129 for 16 ungated tips, 0.041 for 14 memory tips
+     - 0.129 for 16 ungated tips, 0.039 for 12 memory tips
    * - Balance cells ahead of the clusters and tips
      - With the tip delays
      - 0.430 for 181
-     - 0.440 for 185
+     - 0.513 for 219
    * - Wire of the whole tree
      -
      - 3.344, against 4.200 for release 1.4's tree
-     - 2.901, against 3.657 for release 1.5's tree
+     - 2.898, against 3.657 for release 1.5's tree
    * - Total
      - 9.7 to 10.2
      - 10.800, against 11.819 for release 1.4's tree
-     - 10.360, against 11.212 for release 1.5's tree
+     - 10.462, against 11.212 for release 1.5's tree (run 029: 10.360)
    * - Blanking, the whole block, share of full load
      - About 5%
      - 5.6%, against 3.7%
-     - 5.4%, against 3.6%
+     - 5.5%, against 3.6%
    * - Binned, the whole block, share of full load
      - About 32%
      - 32.4%, against 30.9%
-     - 32.3%, against 30.8%
+     - 32.4%, against 30.8%
 
 The class rows hold each class's cells with their switching into the tree's
 own inputs. The switching into the wire, the flops' clock pins and the
 memories' clock pins has rows of its own in the records. Run 028's record
-gives every class of both trees of the trial, and run 029's record every class
-of releases 1.5 and 1.6 on their routed layouts. In the release the classes
-that go took 1.530 mW of cells and the wire falls by 0.756 mW, while the
-shared tree, the clones, the tip buffers and the memory tips add 1.361 mW. The
+gives every class of both trees of the trial, and the records of runs 029
+and 030 every class of releases 1.5 and 1.6 on their routed layouts. In the
+release the classes that go took 1.530 mW of cells and the wire falls by
+0.759 mW, while the shared tree, the clones, the tip buffers and the memory
+tips add 1.343 mW (run 030). The
 leaves and group drivers stay much as they were. Blanking power rises by about
 the shared tree's power, since it toggles whenever the clock runs, while the
 gates at the root used to stop their spokes and hubs too. Binned power rises
 by about three quarters as much.
 
-Sign-off measures 10.360 mW on the routed and extracted layout (``make
-clock-power``, run 029), 0.64 mW under the bound of 11.0 mW. The trial's
-estimate of the same tree, 10.800 mW, read 0.44 mW high. On release 1.4's own
+Sign-off measures 10.462 mW on the routed and extracted layout (``make
+clock-power``, run 030), 0.54 mW under the bound of 11.0 mW. Run 029 read
+10.360 mW: in run 030 the larger leaves (subsection "Cell sizes") take
+0.108 mW more and the 34 more balance cells 0.073 mW more, while the group
+drivers take 0.049 mW less. The trial's estimate of the same tree,
+10.800 mW, read 0.34 mW high. On release 1.4's own
 layout the same estimate read 0.49 mW above sign-off's figure, in the wire,
 most of it the leaves' short nets, whose global routes take detours that the
 detailed route does not (run 028). The release's figure is above the plan's 9.7
-to 10.2 mW for two reasons. The shared tree has 55 buffers and 28.6 mm of wire
-against about 40 buffers and 25 mm planned, and with all of its switching, its
-wire's included, it takes 1.203 mW against about 1.0 mW. The tip buffers and
-memory tips take 0.170 mW, and the 185 balance cells ahead of the clusters and
-tips another 0.440 mW, all switching in every cycle, where the plan counted
-about 0.1 mW of delay at the tips. The delay below a tip ranges from 0.41 to
-0.66 ns, and each early tip takes a cell. The clones take 0.583 mW against
-about 1.0 mW planned, which makes up part of the difference.
+to 10.2 mW for two reasons. The shared tree has 55 buffers and 28.55 mm of
+wire against about 40 buffers and 25 mm planned, and with all of its
+switching, its wire's included, it takes 1.186 mW against about 1.0 mW. The
+tip buffers and memory tips take 0.168 mW, and the 219 balance cells ahead of
+the clusters and tips another 0.513 mW, all switching in every cycle, where
+the plan counted about 0.1 mW of delay at the tips. The delay below a tip
+ranges from 0.41 to 0.66 ns, and each early tip takes a cell. The clones take
+0.576 mW against about 1.0 mW planned, which makes up part of the difference
+(run 030).
 
 Hold repair
 ~~~~~~~~~~~
@@ -1851,9 +1874,9 @@ around them, and later stages keep their places. Groups that were only
 legalized with the logic drifted out of their channels' pin strips onto the bus
 tracks (run 024). In release 1.4 the grid point at column 3, row 3 lay in the
 clock gate cluster and moved 23 um north. In release 1.6 it stands at its point
-as the other groups of its row do (run 029). From the placement on, every stage
-counts the groups and the revision cells and stops where one has lost a cell,
-changed a cell's master, or has an input off its tie net or a flop without a
+as the other groups of its row do (runs 029 and 030). From the placement on,
+every stage counts the groups and the revision cells and stops where one has
+lost a cell, changed a cell's master, or has an input off its tie net or a flop without a
 clock.
 
 Clocks of the spare flops
@@ -1882,7 +1905,7 @@ lanes and their clones are held closed. In release 1.4 the groups at grid
 column 4, row 0 and column 5, rows 1 and 2 hung on lane 1's, so their six
 flops were not clocked in binned mode. In release 1.6 the groups at grid
 column 2, row 0 and column 3, row 2 hang on clones of lane 0's, and their four
-flops are not clocked in binned mode (run 029).
+flops are not clocked in binned mode (run 030).
 
 Revision cells
 --------------
@@ -1894,7 +1917,7 @@ register file. Each bit k has a pair of tie cells, ``u_bit<k>_lo``
 the cell of its pair that gives the present value. In release 1.4 that was
 0x02, so only bit 1 was on its ``tiehi``. From release 1.6 the RTL gives 0x03,
 so bits 0 and 1 are on their ``tiehi`` cells, as the own spare check reads on
-the final layout (run 029). The other cell of each pair has its output open.
+the final layout (run 030). The other cell of each pair has its output open.
 Synthesis keeps the module's cells, so the value is not folded into the
 register read multiplexer.
 
@@ -2007,7 +2030,7 @@ The distance of 298.4 um leaves 1.6 um against the 300 um bound. In release
 memories, since the plan placed no group in it. From release 1.6 the lower map
 memory's grid group stands in the channel (subsection "Places of the groups"),
 and the largest distance is 268.5 um, from a logic cell at (963.1, 247.6) to
-the middle of the grid group at column 3, row 0 (run 029).
+the middle of the grid group at column 3, row 0 (run 030).
 
 
 Metal-only change: idle interrupt and revision 0x03 (release 1.5)
@@ -2410,7 +2433,7 @@ What changed and what did not
   release 1.4 plans them, except the grid point on the lower map memory, which
   now moves north into the map memories' channel (section "ECO readiness
   (release 1.4)", subsection "Places of the groups"). The largest distance from
-  a logic cell to a group is then 268.5 um (run 029). The trunk, the southwest
+  a logic cell to a group is then 268.5 um (run 030). The trunk, the southwest
   entry, the ``clk_cfg`` tree, the clocks and every target stay as they were.
   The revision row now gives 0x03 in the RTL, with bits 0 and 1 on their
   ``tiehi`` cells.
@@ -2426,7 +2449,7 @@ ended without an answer, since the clones' registers have no partners (run
 included, against the synthesized netlist and against the RTL: 109 outputs,
 the next state, clock and reset of each of the 6,081 registers, and the 2,580
 macro inputs, with ``scan_en`` at 0 and the scan outputs not compared (run
-029).
+029). Run 030's sign-off passed the same checks on its final netlist.
 
 Trial
 -----
@@ -2487,20 +2510,21 @@ The new tree is 1.019 mW below release 1.4's on the estimate, and the job went
 on to detailed routing with commit ``9a10f0d``'s clock stage. The estimate read
 release 1.4's tree, rebuilt on release 1.5's RTL, 0.61 mW above sign-off's
 figure on release 1.5's routed layout, and 0.49 mW above it on release 1.4's
-own layout. On the release it read 0.44 mW high (section "Clock tree",
+own layout. On the release it read 0.34 mW high (section "Clock tree",
 subsection "Clock power"). In the trial the registers arrived 0.20 ns earlier
 than with release 1.4's tree, not later as the plan had it. On the release
-layout sign-off reads their mean arrival at 1.845, 1.181 and 0.800 ns at the
+layout sign-off reads their mean arrival at 1.861, 1.190 and 0.807 ns at the
 slow, typical and fast corners, against release 1.5's 2.021, 1.293 and
-0.876 ns (runs 029 and 027). Chip integration balances its neighbours to the
-new mean arrival, which the integration notes and the hand-off timing models
-give from the final layout (design review, CP-4).
+0.876 ns (runs 030 and 027; run 029 read 1.845, 1.181 and 0.800 ns). Chip
+integration balances its neighbours to the new mean arrival, which the
+integration notes and the hand-off timing models give from the final layout
+(design review, CP-4).
 
 In the release the spare groups at grid column 2, row 0 and column 3, row 2
 hang on clones of lane 0's cluster-tap gate (``u_lane0.u_cluster_gate.u_gate``),
 so their four flops are not clocked in binned mode, as in the trial's
 placement. The own spare check prints the gate of every spare flop on the
-final layout (run 029).
+final layout (run 030).
 
 Targets
 -------
@@ -2520,69 +2544,94 @@ and the spare check, and the pins and pin order byte for byte.
 
 Run 029 built the layout of commit ``9c8ebff`` from a clean checkout, and
 ``make signoff`` gave SIGNOFF PASS with every own check passing, the clock
-power bound included. It measured on the final layout:
+power bound included. No check then held every clock pin to 0.2 ns at the slow
+corner on the routed layout. A measurement after run 029, with sign-off's
+slow-corner extraction, found 43 register clock pins over 0.2 ns, up to
+211.0 ps, all behind six ``sg13g2_buf_1`` leaves. Commit ``9183a91`` sizes
+the leaves for 0.18 ns of estimated slew and adds to the own clock check an
+item that holds every pin of both clock trees to 0.2 ns at the slow corner
+(section "Clock tree", subsection "Cell sizes"). Run 030 built the layout of
+commit ``9183a91`` from a clean checkout, and ``make signoff`` gave SIGNOFF
+PASS with every own check passing, the new slew item and the clock power
+bound included. Release 1.6 is that layout.
 
-.. list-table:: Release 1.6 against release 1.5, runs 029 and 027
+Release 1.6 is not signed off in full: hold at the fast corner is
++0.0496 ns in every mode, 0.4 ps short of the +0.05 ns target. The worst end
+is an input port path, from ``s_axis_tdata[9]`` to
+``u_frame_timer.beat_pixels[9]``, which the ECO's own timing read at
++0.070 ns. The miss is not repaired in release 1.6's layout. Every other target
+below is met. Run 030 measured on the final layout:
+
+.. list-table:: Release 1.6 against release 1.5, runs 030 and 027
    :header-rows: 1
    :widths: 30 18 26 26
 
    * - Figure
      - Target
      - Release 1.5 (run 027)
-     - Release 1.6 (run 029)
+     - Release 1.6 (run 030)
    * - Clock power, full load, typical corner
      - 11.0 mW at most
      - 11.212 mW, over the bound
-     - 10.360 mW
+     - 10.462 mW
    * - Blanking, share of full load
      - 15% at most
      - 3.6%
-     - 5.4%
+     - 5.5%
    * - Binned, share of full load
      - 35% at most
      - 30.8%
-     - 32.3%
+     - 32.4%
    * - Setup, ``func_full`` and ``func_binned``, slow corner
      - +0.10 ns at least
      - +0.218 ns
-     - +0.277 ns
+     - +0.212 ns
    * - Setup, scan shift, slow corner
      - +0.10 ns at least
      - +3.511 ns
-     - +3.298 ns
+     - +3.379 ns
    * - Hold, fast corner
      - +0.05 ns at least
      - +0.065 ns in every mode
-     - +0.065 ns in ``func_binned``, +0.066 ns in ``func_full`` and scan
-       shift
+     - +0.0496 ns in every mode, the target missed by 0.4 ps: an input port
+       path, ``s_axis_tdata[9]`` to ``u_frame_timer.beat_pixels[9]``, which
+       the ECO's own timing read at +0.070 ns; not repaired (run 029:
+       +0.065 ns)
    * - Insertion, slow corner, ``clk_pix`` / ``clk_cfg``
      - 3.0 ns at most
      - 2.277 / 0.881 ns
-     - 2.098 / 0.936 ns
+     - 2.140 / 0.942 ns
    * - Skew over every sink, memories included, ``clk_pix`` / ``clk_cfg``
      - 0.6 ns at most
      - 0.508 / 0.040 ns
-     - 0.493 / 0.126 ns
+     - 0.553 / 0.127 ns
    * - Register skew, sign-off
      - About 0.3 ns, planned
      - 0.278 ns
-     - 0.291 ns
+     - 0.327 ns
    * - Clock slew at the registers, typical corner
      - 150 ps at most
      - 136 ps
-     - 136 ps
+     - 124.6 ps
+   * - Clock slew at every clock tree pin, slow corner, ``clk_pix`` /
+       ``clk_cfg``, own clock check
+     - 200 ps at most
+     - Not measured by release 1.5's checks (release 1.4's layout read
+       258.4 ps)
+     - 190.9 ps over 7,535 pins, none over 200 ps / 117.5 ps (run 029:
+       211.0 ps, 43 pins over)
    * - Static IR drop at full load
      - 1.6% at most
      - 1.10%
-     - 1.10%
+     - 1.14%
    * - Worst strap or rail current, share of its limit
      - Within the limit
      - 63.8%
-     - 49.0%, a ``VSS`` Metal1 rail beside the centre tap
+     - 48.9%, a ``VSS`` Metal1 rail beside the centre tap
    * - Utilization, own check
      - 54% at most
      - 53.80%
-     - 53.79%
+     - 53.87%
    * - Gated flops
      - 90% at least
      - 97.4% (6,003 of 6,166)
@@ -2590,7 +2639,7 @@ power bound included. It measured on the final layout:
    * - Hold buffers
      - 1,000 at most
      - 866 (812 in the clock stage, 54 in the ECO)
-     - 659 (582 in the clock stage, 77 in the ECO)
+     - 700 (587 in the clock stage, 113 in the ECO)
    * - Spare groups, largest distance from a logic cell
      - 44 groups, 300 um at most
      - 44 groups, 298.4 um
@@ -2609,7 +2658,7 @@ power bound included. It measured on the final layout:
      - As release 1.2
      - The pin order file equal to the committed one byte for byte; the 206
        pins of the abstract equal release 1.5's in direction, use, layer and
-       shapes
+       shapes, their antenna figures differing on 103 pins
    * - ID
      - 0x444D5303
      - 0x444D5303, by the metal change
@@ -2617,12 +2666,22 @@ power bound included. It measured on the final layout:
    * - Full-load power, typical corner
      - None
      - 77.06 mW
-     - 76.35 mW (memories 13.28 mW, an estimate)
+     - 76.65 mW (memories 13.28 mW, an estimate)
 
-Throughput is 260 Mpixel/s and latency four lines plus 11 to 17 clocks in the
-bench, and crossings, coverage, mutants, the netlist benches, BIST, X, scan
-and the spare check pass (run 029). The clock stage sizes every clock cell for
-a slew of 0.2 ns at the slow corner. Sign-off's electrical check finds no pin
-over its slew limits at any corner, but no own check or sign-off item
-holds every clock pin to 0.2 ns at the slow corner on the routed layout, and
-run 029 did not measure it.
+Throughput is 260 Mpixel/s (run 030) and latency four lines plus 11 to 17
+clocks in the bench (run 029, on the same RTL), and crossings, coverage (717
+of 717 and 273 of 273), mutants (28 of 30 and 19 of 20), the netlist benches,
+BIST, X, scan and the spare check pass (run 030). The clock stage sizes every
+clock cell for a slew of 0.2 ns at the slow corner, and the leaves for
+0.18 ns on its estimate. The own clock check holds every pin of both clock
+trees to 0.2 ns at the slow corner on the routed layout with sign-off's
+extraction: run 030 reads 190.9 ps at most on ``clk_pix`` and 117.5 ps on
+``clk_cfg``. The same item fails on run 029's layout, with 43 register clock
+pins over 0.2 ns.
+
+The hold target of +0.05 ns is missed in release 1.6 by 0.4 ps at one input
+port path, so release 1.6 is not signed off in full, and the miss stays
+listed until a later layout repairs it. The ECO aims at +0.065 ns and read
++0.070 ns on that end, so sign-off's figure came 20 ps under the ECO's own,
+more than the 15 ps that the ECO's aim allows for (section "Clock tree",
+subsection "Hold repair").
