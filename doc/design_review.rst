@@ -43,8 +43,9 @@ sections and targets. That review confirmed a clock power of about 9.7 to
 unchanged gated share, fan-out and level counts within their limits, safe
 hold on the clones' enable and test enable paths, and no effect on resets, mode
 changes, BIST or the spares. Their trial figures are run 028's, estimated on
-the global route, and their release figures are run 029's, on the routed and
-extracted layout.
+the global route, and their release figures are run 030's, on the routed and
+extracted layout of commit ``9183a91``, which is release 1.6. Run 029, the
+first release run of commit ``9c8ebff``, is named where its figures differ.
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
 
@@ -766,15 +767,16 @@ the scan chain split, and found them sound.
        stage of run 028's first tree, variant A). Run 028 (trial): skew over
        every sink 0.514 to 0.522 ns, registers 0.208 to 0.229 ns, insertion
        2.054 ns, line memories 0.26 to 0.37 ns ahead of their read registers,
-       on the global route's estimate. Run 029 (release): the own clock check
+       on the global route's estimate. Run 030 (release): the own clock check
        passes in every mode on sign-off's extraction, with the skew over every
-       sink 0.493 ns, memories included, the insertion 2.098 ns and the
-       memories 0.232 to 0.380 ns ahead of their read registers. Sign-off's
-       clocks check passes (register skew 0.291 ns, clock slew 136 ps at the
-       registers). ``make clock-structure-tests``, in ``make signoff`` on run
-       029's clock stage: every bad copy failed its check with the expected
-       finding, and the unchanged copy passed the gating, clock, spare and
-       scan checks
+       sink 0.553 ns, memories included, the insertion 2.140 ns and the
+       memories 0.234 to 0.392 ns ahead of their read registers (run 029:
+       0.493 ns and 2.098 ns, before the leaves were sized for 0.18 ns of
+       estimated slew). Sign-off's clocks check passes (register skew
+       0.327 ns, clock slew 124.6 ps at the registers at the typical corner).
+       ``make clock-structure-tests``, in ``make signoff`` on run 030's clock
+       stage: every bad copy failed its check with the expected finding, and
+       the unchanged copy passed the gating, clock, spare and scan checks
    * - CP-2
      - A clone per hub needs a hub driver below it (37 of 44 hub nets took
        ``buf_8`` or ``buf_16``), so its registers arrive at about 2.9 ns, a
@@ -798,13 +800,14 @@ the scan chain split, and found them sound.
        planned at most 18. The own clock check's item "every gated
        ``clk_pix`` register at one depth", seen failing on the bad copy
        ``deep_clone`` in ``make clock-structure-tests`` (commit ``46886e6``).
-       Run 029 (release): its clock stage log gives the same 176 gates and
+       Run 030 (release): its clock stage log gives the same 176 gates and
        clones, 167 group drivers and 25 balance cells of one-leaf groups, and
-       ``clk_pix`` sinks 8 to 12 cells from the port (8 at 8, 388 at 9, 3,081
-       at 10, 2,374 at 11, 161 at 12), planned at most 19. The own clock check
-       on the final layout finds, in every mode, all 5,897 gated registers at
-       one depth and the 105 ungated ones behind their tips at the same depth.
-       ``deep_clone`` failed that item again on run 029's clock stage
+       ``clk_pix`` sinks 7 to 12 cells from the port (1 at 7, 8 at 8, 387 at
+       9, 1,834 at 10, 3,488 at 11, 294 at 12), planned at most 19 (run 029:
+       8 to 12). The own clock check on the final layout finds, in every
+       mode, all 5,897 gated registers at one depth and the 105 ungated ones
+       behind their tips at the same depth. ``deep_clone`` failed that item
+       again on run 030's clock stage
    * - CP-3
      - The trial's rule allowed every gate open: the removed classes then
        count about 4.53 mW instead of 3.14 mW at the workload's activity,
@@ -823,12 +826,13 @@ the scan chain split, and found them sound.
        the same netlist.
      - Run 028 (trial), both trees from the same RTL: 11.819 mW for release
        1.4's tree and 10.800 mW for release 1.6's, 1.019 mW below; blanking
-       3.7% and 5.6%, binned 30.9% and 32.4% of full load. Run 029
+       3.7% and 5.6%, binned 30.9% and 32.4% of full load. Run 030
        (release): sign-off's clock power figure on the extracted layout is
-       10.360 mW, under 11.0 mW and 0.44 mW below the trial's estimate, and
-       ``make clock-power`` splits it by class (its classes add to sign-off's
-       figure within 0.5%). The own power check on the final netlist gives
-       blanking 5.4% and binned 32.3% of full load
+       10.462 mW, under 11.0 mW and 0.34 mW below the trial's estimate, and
+       ``make clock-power`` splits it by class. The own power check on the
+       final netlist gives blanking 5.5% and binned 32.4% of full load. Run
+       029, with smaller leaves, read 10.360 mW, blanking 5.4% and binned
+       32.3%, and its classes added to sign-off's figure within 0.5%
    * - CP-4
      - The plan's parts add to 2.65 ns of insertion, not 2.6 ns, and the
        enable gain is about 0.35 ns, not 0.7 ns, since the launching
@@ -844,17 +848,21 @@ the scan chain split, and found them sound.
        layout.
      - Run 028 (trial): setup +0.320 ns in ``func_full`` at the slow corner,
        enables included, and the registers' mean arrival 1.923 ns, 0.20 ns
-       earlier than release 1.4's tree on the same RTL. Run 029 (release):
+       earlier than release 1.4's tree on the same RTL. Run 030 (release):
        sign-off's slack check passes in every mode and corner. It has no item
        of its own for the enables: the clock gate cell's setup arcs on
        ``GATE`` and ``SCE`` make every enable of a gate or clone a setup end,
-       so the setup items cover them. The worst setup ends are +0.277 ns in
-       ``func_full`` and ``func_binned`` at the slow corner (a line memory's
-       read data) and +3.298 ns in scan shift. Sign-off's mean register
-       arrival is 1.845, 1.181 and 0.800 ns at the slow, typical and fast
-       corners, against release 1.5's 2.021, 1.293 and 0.876 ns, and the
-       integration notes give it. ``make handoff``, in ``make signoff``: every
-       view is built and read back, and the Liberty models of the three
-       corners match the flat timing of the extracted netlist within the
-       10 ps tolerance, 408 port checks at each corner (largest difference
-       7.7 ps)
+       so the setup items cover them. The worst setup ends are +0.212 ns in
+       ``func_full`` and ``func_binned`` at the slow corner and +3.379 ns in
+       scan shift (run 029: +0.277 ns and +3.298 ns). Sign-off's mean
+       register arrival is 1.861, 1.190 and 0.807 ns at the slow, typical
+       and fast corners, against release 1.5's 2.021, 1.293 and 0.876 ns
+       (run 029: 1.845, 1.181 and 0.800 ns), and the integration notes give
+       it. ``make handoff``, in ``make signoff``: every view is built and read
+       back, and the Liberty models of the three corners match the flat
+       timing of the extracted netlist within the 10 ps tolerance, 408 port
+       checks at each corner (largest difference 4.8 ps; run 029: 7.7 ps).
+       Hold at the fast corner is +0.0496 ns in every mode, under the
+       specification's +0.05 ns, at an input port path
+       (``s_axis_tdata[9]`` to ``u_frame_timer.beat_pixels[9]``); that miss
+       is outside this finding and is not repaired in release 1.6
