@@ -4,9 +4,9 @@ Runs
 
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, written
-by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``) and, from
-release 1.5, ``signoff run signoff/rana_dms_eco.toml --record`` (rows
-``rana_dms_eco``, the metal-only change). Slack is the
+by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``, release 1.6, run
+030). The rows ``rana_dms_eco`` are release 1.5's metal-only change (run 027), whose
+configuration is in its commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
 corner for hold, in ns. Area is standard-cell area without fill, in um2.
 
@@ -301,3 +301,27 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0 (43 nets routed)
      - 0
      - 699,827
+   * - 028, release 1.6 trial: gate clones at the register groups under one shared tree, against release 1.4's tree on the same RTL, to the global route, clock power estimated (10.800 against 11.819 mW)
+     - global route, stage reports in every mode and corner, clock power estimate with blanking and binned shares
+     - +0.320 (estimate)
+     - 0
+     - -0.033 (estimate, before the ECO)
+     - 0
+     - not run
+     - not read
+   * - 029, first release run of release 1.6 (``9c8ebff``): SIGNOFF PASS in the record run and under the release bars, every own check passing, clock power 10.360 mW; the clock slew at the slow corner, measured after it, 211.0 ps at 43 pins, over 0.2 ns
+     - GDS, whole sign-off with record and release bars, own checks, bad tree copies, hand-off views
+     - +0.277
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 699,551
+   * - 030, release 1.6 run from a clean checkout (``9183a91``, leaves sized for the slow-corner slew): SIGNOFF PASS in the record run and under the release bars, every own check passing, clock power 10.462 mW; hold +0.0496 ns, under the +0.05 ns target by 0.4 ps
+     - GDS, whole sign-off with record and release bars, own checks with the slew item, bad tree copies, hand-off views
+     - +0.212
+     - 0
+     - +0.0496
+     - 0
+     - 0
+     - 702,374
