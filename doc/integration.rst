@@ -54,23 +54,31 @@ Clocks
 ======
 
 ``clk_pix`` comes from the sensor interface and enters at the southwest
-corner. A buffered trunk takes it to the clock gates under the middle of the
-memory band, and the gated branches reach the registers and the memory clock
-pins from there. ``clk_cfg`` enters on the south edge beside the register port
+corner. A buffered trunk takes it to a distribution point under the middle of
+the memory band, and from there one ungated tree reaches a copy of the clock
+gate at every group of registers, the ungated groups and the memory clock
+pins; each group's registers hang below their gate's copy. ``clk_cfg`` enters on the south edge beside the register port
 and has its own small tree. The two clocks are asynchronous. In scan shift
 both run at 25 MHz on the same ports.
 
 The neighbours, the sensor interface and color correction, balance their trees
 to this block's. Every port budget of the block counts from the mean clock
 arrival at its registers, so that mean is the latency that you give the
-block's clock pins when you balance the chip's tree. The table gives the
+block's clock pins when you balance the chip's tree. Release 1.6's tree
+clocks the registers earlier than release 1.5's: the mean arrival of
+``clk_pix`` at the registers is 1.861 ns at the slow corner, 1.190 ns at the
+typical and 0.807 ns at the fast one, against 2.021, 1.293 and 0.876 ns, as
+sign-off reads them with the 5% derate (run 030). A chip balanced to release
+1.5 moves its neighbours' taps by the difference. The table below gives the
+nominal figures of each corner. The table gives the
 insertion delay from each clock port to the register clock pins and to the
 memory clock pins, at each corner with that corner's extracted parasitics. The
 minimum, mean and maximum are nominal, without on-chip variation. The last
 column is the latest arrival with the block constraints' late derate of 5%,
 which the own clock check holds to the insertion limit. The memory clock pins
-are clocked about 0.3 ns before the registers' mean arrival at the slow corner,
-which eases the memories' hold times on their inputs.
+are clocked about 0.3 ns before the registers' mean arrival at the slow
+corner, which eases the memories' hold times on their inputs and gives their
+read data time.
 
 The Rana-DMS Block Implementation Specification, Physical Targets, limits the
 insertion delay to 3.0 ns and the skew to 0.6 ns at the slow corner. In these
