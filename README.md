@@ -10,21 +10,90 @@ in IHP SG13G2, specified at 118 MHz and built since release 1.3 as a 130 MHz
 speed grade, with eight 512x64 line memories, two 256x32 map memories and about
 32,000 standard cells, and a register port with a memory BIST on its own
 50 MHz clock. From release 1.4 the layout carries spare cells and revision
-cells, and release 1.5 uses them: an idle interrupt and revision 0x03, made in
-metal alone on release 1.4's layout.
+cells, and release 1.5 used them for an idle interrupt and revision 0x03, made
+in metal alone on release 1.4's layout. Release 1.6 carries that function in
+its RTL and rebuilds the layout with the pixel clock gates cloned at the
+register groups, which brings the clock power under the grade's bound.
 
 ![Layout of rana_dms](doc/layout.png)
 
 ## This checkout and the releases
 
-Release 1.5 is the current release. This checkout now carries release 1.5's
-function (the idle interrupt and revision 0x03, ID 0x444D5303) in `rtl/`,
-`model/` and `tb/` themselves, and `make` builds from them the base layout of
-the next release, a new layout from the RTL. That layout has not been built or
-signed off yet, so the figures below are release 1.5's. Releases 1.4 and 1.5
-are built from their release commits, `c7e4f07` and `25e62a7` (see "Building a
-release" below); the metal change's patches, stages and sign-off
-configuration stay in `25e62a7` and are no longer part of this checkout.
+Release 1.6 is the current release, built from commit `9183a91` (run 030).
+Its function, registers and ID (0x444D5303) are release 1.5's, now in `rtl/`,
+`model/` and `tb/` themselves; its layout is new. The release runs of
+`9183a91` end in SIGNOFF PASS in the record run and under the release bars,
+and every own check passes, the clock power bound included. One target is
+missed: hold at the fast corner is +0.0496 ns against the specification's
++0.05 ns, by 0.4 ps on one input port path, so by the project's rule release
+1.6 is not signed off in full (see "Closed and open"). Releases 1.0 to 1.5 are built from their release
+commits (see "Building a release" below); release 1.5's metal change, its
+patches, stages and sign-off configuration stay in `25e62a7`.
+
+## Release 1.6: clock power at its cause
+
+Release 1.6 changes the structure of the pixel clock tree (the specification,
+sections "Clock tree" and "Clock power at its cause (release 1.6)"):
+
+* The clock gates move down to the register groups. The clock stage clones
+  each RTL clock gate once per group of its registers, at the group's middle,
+  driving the group's driver, or a balance cell for a group of one leaf: 65
+  gates and 111 clones, each clone named after its gate with its enable and
+  test enable on the gate's nets. Every gated register sits at one depth below
+  the shared tree: clone, group cell, leaf. The RTL's gate wrappers do not
+  change.
+* One shared ungated tree runs from the trunk's end to every clone, to a tip
+  buffer with a clone's delay ahead of each ungated group, and to the ten
+  memory clock pins through tip cells that set each memory ahead of its read
+  registers. It is built by script on Metal4 and Metal5 in two levels of
+  clusters, sized for one stage delay, and balanced by arrival: first the
+  shared tree at its tips, then the groups' cells, then each tip. The trunk,
+  the southwest entry and the `clk_cfg` tree are unchanged.
+* The spokes, hubs, distribution levels and the balance cells ahead of the
+  gates go. The clock power falls from 11.212 mW (release 1.5) to 10.462 mW
+  against the grade's bound of 11.0 mW.
+* Each gate's enable is repaired as data right after cloning and timed to its
+  farthest clone; the scan enable reaches every clone's test enable through a
+  branch built like the shared tree. The binned mode's constraints hold the
+  clones of the cluster-tap gates closed with their gates.
+* The registers' mean clock arrival moves from 2.021 to 1.861 ns at the slow
+  corner (1.293 to 1.190 ns typical, 0.876 to 0.807 ns fast). Every port
+  budget counts from it, and the chip's neighbours balance their trees to it
+  (the integration notes).
+* The own gating, clock, spare and scan checks know a clone as its RTL gate's,
+  and the clock check holds the tree's structure (one depth, the tips, fan-out
+  of 8). `make clock-structure-tests`, part of `make signoff`, writes bad
+  copies of the tree (a flop behind another gate's clone, a clone on another
+  enable or off `scan_en`, a clone a level deeper, a group without its tip, a
+  memory without its tip, spare flops behind the other domain's or a far
+  gate's clone) and holds each check to fail on them.
+* The lower map memory's spare grid group now stands in the map memories'
+  channel, which brings the largest distance from a logic cell to a spare
+  group from 298.4 to 268.5 um.
+* Leaves are sized for 0.18 ns of estimated slew, and the own clock check
+  holds every clock tree pin to 0.2 ns at the slow corner. The first release
+  run (run 029, commit `9c8ebff`) passed every check, but a measurement after
+  it found 43 register clock pins up to 211.0 ps behind six `sg13g2_buf_1`
+  leaves (release 1.4's layout: 258.4 ps), a target that no check had
+  measured; release 1.6 reads 190.9 ps at most.
+
+![Release 1.6's pixel clock tree: trunk, shared tree by level, gates and clones by unit, ungated and memory tips](doc/clock_tree.png)
+
+A trial to the global route (run 028) came first: on the same estimate
+(global routes, the workload's activity on each netlist), release 1.4's tree
+read 11.819 mW and the new one 10.800 mW, with blanking at 5.6% and binned at
+32.4% of full load, so the job went on to detailed routing.
+
+From a clean checkout of `9183a91` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` ended the whole `signoff run` in **SIGNOFF
+PASS** (29 checks) and every own check passed, so `make signoff` ended with
+exit status 0 (56 min 43 s); `signoff run signoff/rana_dms.toml --release` on
+the same build ended in **SIGNOFF PASS** under the release bars (30 checks,
+the record check included, 10 min 25 s). The hand-off views were built from this
+run and read back. Hold at the fast corner is +0.0496 ns on the input port path
+from `s_axis_tdata[9]`, under the target of +0.05 ns by 0.4 ps, where the
+flow's ECO read +0.070 ns; sign-off's own bar (zero slack with 50 ps of hold
+uncertainty) passes, and no repair was made in this job.
 
 ## Release 1.5: the idle interrupt, in metal alone on release 1.4
 
@@ -46,7 +115,7 @@ Metal1 are release 1.4's, and only wiring and vias change.
   under the build folder; the unchanged synthesis script synthesizes the
   copy, and that netlist is the reference for equivalence. The bench's patch
   was written from the specification apart from the RTL patch and the layout
-  stage. This checkout carries the RTL, model and bench patches applied.
+  stage. Release 1.6 carries the RTL, model and bench patches applied.
 * The layout: a scripted stage connects 3 spare flops and 12 spare gates of
   three groups next to the register block, named in the change's table, on
   release 1.4's final database, moves revision bit 0's net to its tiehi, and
@@ -62,8 +131,7 @@ Metal1 are release 1.4's, and only wiring and vias change.
   take the change's table. At `25e62a7`, `make signoff` signs off both
   releases.
 
-Release 1.5 is the current release, built from commit `25e62a7` (run 027,
-trial run 026). From a clean checkout of `25e62a7` with an empty build folder,
+Release 1.5 was built from commit `25e62a7` (run 027, trial run 026). From a clean checkout of `25e62a7` with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--record THREADS=8` built release 1.4's layout
 again byte for byte (final DEF and netlist equal to run 025's) and the change
 on it, and ended both sign-off runs in **SIGNOFF PASS** (29 and 30 checks);
@@ -136,35 +204,37 @@ release 1.4's layout byte for byte (run 027).
 | 1.3 (clock power bound missed) | `34b4ec0` (layout of `91a717b`) | 130 MHz speed grade from the RTL: pins from the committed pin order, compare gates in the channels, density 0.46, read registers 0.40 ns after their memory (runs 018 to 021); testbench at any pixel clock period (run 022); release run (run 023), clock power bound of 11.0 mW missed | pixel clock 8.474 to 7.692 ns; setup +0.667 to +0.231 ns; scan-shift setup +4.303 to +3.960 ns; clock power 9.897 to 11.318 mW; power 69.75 to 77.23 mW; IR drop 1.12 to 1.25%; utilization 53.48 to 53.60%; hold buffers 811 to 840; skew over every sink 0.457 to 0.465 ns; bench throughput figure 236.0 to 260.0 Mpixel/s |
 | 1.4 (clock power bound missed) | `c7e4f07` | 44 spare groups and the revision cells, a new base layout of the 130 MHz grade with the same function, pins and outline (trial run 024, release run 025) | setup +0.231 to +0.218 ns; scan-shift setup +3.960 to +3.758 ns; hold +0.064 to +0.065 ns; utilization 53.60 to 53.80%; hold buffers 840 to 866; clock power 11.318 to 11.210 mW; power 77.23 to 77.06 mW; IR drop 1.25 to 1.10%; skew over every sink 0.465 to 0.508 ns; synthesized cells 32,496 to 31,271 |
 | 1.5 (clock power bound missed) | `25e62a7` | Idle interrupt (STATUS[8], IRQ_ENABLE[8]) and ID revision 0x03, in metal alone on release 1.4's layout with 3 spare flops and 12 spare gates (trial run 026, release run 027) | scan-shift setup +3.758 to +3.511 ns; clock power 11.2104 to 11.2115 mW; power 77.058 to 77.064 mW; registers 6,078 to 6,081; chain 7 160 to 163 flops; gated 6,005 to 6,003 of 6,166; 43 nets rerouted on Metal1 to Metal5; every other sign-off figure as in 1.4 |
+| 1.6 (hold margin missed by 0.4 ps) | `9183a91` | Release 1.5's function in the RTL; the pixel clock gates cloned at the register groups under one shared tree balanced by arrival; leaves sized for the slow-corner clock slew; the lower map memory's spare group in the map memories' channel (trial run 028, first release run 029, release run 030) | clock power 11.212 to 10.462 mW; power 77.06 to 76.65 mW; setup +0.218 to +0.212 ns; scan-shift setup +3.511 to +3.379 ns; hold +0.065 to +0.0496 ns; hold buffers 866 to 700; insertion 2.277 to 2.140 ns; mean register arrival 2.021 to 1.861 ns (slow); skew over every sink 0.508 to 0.553 ns; register skew 0.278 to 0.327 ns; clock slew 136 to 125 ps; blanking 3.6 to 5.5%; binned 30.8 to 32.4%; strap current 63.8 to 48.9%; spare reach 298.4 to 268.5 um; utilization 53.80 to 53.87% |
 
 ### Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
-check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07` or `25e62a7`,
-make `build/` an empty folder (or a link to one), and run `make signoff
-SIGNOFF_FLAGS=--record` there, then `signoff run signoff/rana_dms.toml
---release` on the same build; runs 013, 015, 017, 023 and 025 give their
-figures.
+check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07`, `25e62a7` or
+`9183a91`, make `build/` an empty folder (or a link to one), and run `make
+signoff SIGNOFF_FLAGS=--record` there, then `signoff run signoff/rana_dms.toml
+--release` on the same build; runs 013, 015, 017, 023, 025, 027 and 030 give
+their figures.
 
-* Release 1.4 is built from `c7e4f07` in this way: `make signoff` there
-  builds release 1.4's layout from its RTL and signs it off (run 025).
+* Release 1.6 is built from `9183a91` in this way, as this checkout builds it:
+  `make signoff` builds the layout from the RTL with release 1.5's function
+  and signs it off (run 030). The commits after it change records, documents
+  and a comment of the clock stage.
 * Release 1.5 is built from `25e62a7`: `make signoff` there builds release
   1.4's layout, then the metal change on it, and signs off both; `signoff run
   signoff/rana_dms_eco.toml --release` in that checkout judges release 1.5 on
   the same build (run 027).
-* This checkout builds neither. Its `make signoff` builds and signs off one
-  layout, from the RTL with release 1.5's function.
+* Release 1.4 is built from `c7e4f07`: `make signoff` there builds release
+  1.4's layout from its RTL and signs it off (run 025).
 
 Release 1.2's build rebuilds release 1.1's layout from its commit by itself.
 Releases 1.3 to 1.5 share the reference model and the testbench (run 022;
-release 1.5's patches were applied to copies). The lock check compares a
-checkout with the locked model and testbench, which are now release 1.5's
-patched ones, as in this checkout. In a checkout of `34b4ec0`, `c7e4f07` or
-`25e62a7` it therefore fails on the model and the testbench (seen with
-`signoff lock` in checkouts of `c7e4f07` and `25e62a7`); runs 023, 025 and 027
-passed it before the locked files changed. In a checkout of 1.0, 1.1 or 1.2
-it fails on the testbench (and on the model for 1.0 and 1.1), and those
-releases were not built again.
+release 1.5's patches were applied to copies), and release 1.6 has release
+1.5's patched ones, which are now the locked files. In a checkout of
+`34b4ec0`, `c7e4f07` or `25e62a7` the lock check therefore fails on the model
+and the testbench (seen with `signoff lock` in checkouts of `c7e4f07` and
+`25e62a7`); runs 023, 025 and 027 passed it before the locked files changed.
+In a checkout of 1.0, 1.1 or 1.2 it fails on the testbench (and on the model
+for 1.0 and 1.1), and those releases were not built again.
 
 ## Release 1.3: the 130 MHz speed grade
 
@@ -183,73 +253,92 @@ release bars, with the clock power bound of 11.0 mW missed at 11.318 mW.
 
 ## Targets and results
 
-Figures of release 1.5 from run 027, the release run: a clean checkout of
-commit `25e62a7` with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` and then `signoff run --release` of both
-configurations on the same build. Where release 1.4's figure differs it is
-given beside it (run 025, and the same again in run 027). The clock power
-attempts of release 1.3 are run 020. The memories' power comes from the kit's
-Liberty and is an estimate. The specification's pixel clock is 118 MHz;
-releases 1.3 to 1.5 are judged at the speed grade's 130 MHz.
+Figures of release 1.6 from run 030, the release run: a clean checkout of
+commit `9183a91` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` and then `signoff run --release` on the same
+build. Where release 1.5's figure differs it is given beside it (run 027). The
+memories' power comes from the kit's Liberty and is an estimate. The
+specification's pixel clock is 118 MHz; releases 1.3 to 1.6 are judged at the
+speed grade's 130 MHz.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.218 ns (full and binned), +3.511 ns (scan shift; 1.4: +3.758 ns, a crossing path through a gate that the change's clear loads); hold +0.065 ns (fast, every mode), target at least +0.05 ns | sign-off slack at 7.692 ns |
+| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.212 ns (full and binned; 1.5: +0.218 ns), +3.379 ns (scan shift; 1.5: +3.511 ns); hold **+0.0496 ns** (fast, every mode), **under the target of at least +0.05 ns by 0.4 ps** (1.5: +0.065 ns) | sign-off slack at 7.692 ns |
 | Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 260.0 Mpixel/s as the bench prints it at 7.692 ns, 2.000 pixels per clock | own throughput check on the bench's workload figure at design.json's clock |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench at 7.692 ns |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.277 ns `clk_pix`, 0.881 ns `clk_cfg` (1.4: 0.880 ns), every mode | own clock check |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.508 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.278 ns); 0.040 ns `clk_cfg` over 164 sinks (1.4: 0.038 ns), the three taken flops included | own clock check, sign-off |
-| Clock slew at the registers | 150 ps at typical | 136 ps | sign-off clocks |
-| Clock power at full load (typical) | 11.0 mW for the grade | **11.212 mW, over** (open; 1.4: 11.210 mW); the 85 unused spare flops' clock pins take 0.026 mW of it | `make clock-power` |
-| Utilization | 53%; at most 54%; release 1.5 as release 1.4 | 53.80%, the cells of release 1.4 (own bound 52% to 54%; release 1.3: 53.60%, the spares add 0.281 point) | own check, sign-off placement |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.140 ns `clk_pix` (1.5: 2.277 ns), 0.942 ns `clk_cfg`, every mode | own clock check |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.553 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.327 ns); 0.127 ns `clk_cfg` over 167 sinks | own clock check, sign-off |
+| Registers' mean clock arrival, `clk_pix` | the reference of every port budget; the neighbours balance to it | 1.861 ns slow, 1.190 ns typical, 0.807 ns fast (1.5: 2.021, 1.293, 0.876 ns) | sign-off clocks; integration notes |
+| Clock tree structure | one depth for every gated register (shared tree, clone, group cell, leaf); a tip with a clone's delay ahead of each ungated group; tips at the memories; leaves of at most eight | 176 gates and clones (65 RTL gates), 5,897 gated and 105 ungated registers at one depth, 10 memory tips, 7 to 12 cells from the port; every bad copy of the tree fails its check | own clock, gating, spare and scan checks; `make clock-structure-tests` |
+| Clock slew at the registers | 150 ps at typical | 125 ps (1.5: 136 ps) | sign-off clocks |
+| Clock slew at every tree pin | 0.2 ns at the slow corner | 190.9 ps over 7,535 `clk_pix` pins, 117.5 ps `clk_cfg` (first release run 029: 211.0 ps, 43 pins over; release 1.4's layout: 258.4 ps) | own clock check, from `9183a91` |
+| Clock power at full load (typical) | 11.0 mW for the grade | **10.462 mW** (1.5: 11.212 mW, over) | `make clock-power` |
+| Utilization | 53%; at most 54% | 53.87% (own bound 52% to 54%; 1.5: 53.80%) | own check, sign-off placement |
 | Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30, as in release 1.2 | sign-off goals; floorplan check in CI |
-| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from both final layouts; release 1.5's LEF pins as release 1.4's, antenna figures included | hand-off, sign-off frozen |
-| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.10% (13.2 mV) at 130 MHz, both releases | sign-off ir |
-| Supply strap and via current | DC limits of the kit | worst 63.8% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
-| Blanking standard-cell power | at most 15% of full load | 3.6% | own power check |
-| Binned standard-cell power | at most 35% of full load | 30.8% | own power check |
-| Flops behind clock gates | at least 90% | 97.4% (6,003 of 6,166: the two flops moved to ungated leaves counted so, the 85 unused spare flops gated; 1.4: 6,005) | own gating check with the change's table |
-| Spare groups | 44 groups of 14 cells; unused ones tied, open, on gated nets of their domain and off the chains; taken ones as the change's table says; every logic cell within 300 um | 44 groups, 616 cells, 15 taken (3 flops, 12 gates) from 3 groups; largest distance 298.4 um; the cells left of each kind printed | own spare check with the change's table; CI |
-| Revision cells | ID[7:0] from eight tie pairs in one row; 0x03 for release 1.5 | one row of 16, 0x03 (1.4: 0x02); ID reads 0x444D5303 in the bench, the X check and on the final netlist | own spare check, bench, own X check |
-| Metal-only change | no cell added, removed, moved or resized; only touched nets rerouted; nothing below Metal1 changed | cells 0 / 0 / 0 / 0; 43 nets touched, 42 rerouted, none other; Metal1 to Metal5 and Via1 to Via4 changed, the supply layers, pins, outline, clock tree and every cell unchanged | sign-off frozen and goals; own layout comparison of `25e62a7` |
+| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from the final layout; the LEF's 206 pins equal release 1.5's in direction, use, layer and shapes (the antenna figures of 103 pins differ, since the wiring inside is new) | hand-off, floorplan check |
+| Static IR drop at full load | 1.6% (2% at 1.25x) | 1.14% (13.6 mV) at 130 MHz | sign-off ir |
+| Supply strap and via current | DC limits of the kit | worst 48.9% of its limit (VSS Metal1 rail beside the centre tap; 1.5: 63.8%) | own grid check |
+| Blanking standard-cell power | at most 15% of full load | 5.5% (1.5: 3.6%; the shared tree switches whenever the clock runs) | own power check |
+| Binned standard-cell power | at most 35% of full load | 32.4% (1.5: 30.8%) | own power check |
+| Flops behind clock gates | at least 90% | 97.4% (6,006 of 6,169; functional 5,918 of 6,081), each behind its RTL gate or a clone of it | own gating check |
+| Spare groups | 44 groups of 14 cells; tied, open, on gated nets of their domain and off the chains; every logic cell within 300 um | 44 groups, 616 cells; largest distance 268.5 um (1.5: 298.4 um); each spare flop behind the gate or clone of its group's nearest functional flop | own spare check; CI |
+| Revision cells | ID[7:0] from eight tie pairs in one row; 0x03 | one row of 16, 0x03 from the RTL; ID reads 0x444D5303 in the bench, the X check and on the final netlist | own spare check, bench, own X check |
 | SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in every run that passes | testbench |
-| Size | about 30,000 cells | 31,271 synthesized at 7.692 ns, 30,370 logic cells (release 1.5's patched copy: 31,301 and 30,275; its layout holds release 1.4's cells) | synthesis, sign-off size |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, no TopMetal2 | sign-off routing, own TopMetal2 check |
-| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 163 on `clk_cfg`, 160 in 1.4), every functional flop on its chain's clock, the three taken flops on chain 7, no unused spare on a chain | own scan check |
-| Memory BIST on the final netlist | passes | passes, done after 5,278 clocks of the check's count | own BIST check |
+| Size | about 30,000 cells | 31,301 synthesized at 7.692 ns, 30,275 logic cells, 6,081 registers | synthesis, sign-off size |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, no TopMetal2; the shared tree and groups' nets on Metal4 and Metal5 | sign-off routing, own TopMetal2 check |
+| Scan | full scan, 8 chains | 8 chains shift clean (7 x 845 or 846 on `clk_pix`, 1 x 163 on `clk_cfg`), every functional flop on its chain's clock, every gate and clone's test enable from `scan_en`, no spare on a chain | own scan check |
+| Memory BIST on the final netlist | passes | passes | own BIST check |
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
-| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24), with the patched bench and model for release 1.5; lines 100% (717 of 717; 1.4: 707), branches 100% (273 of 273; 1.4: 268); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
-| Equivalence | the final netlist equals the RTL | release 1.5's against the patched copy's synthesis and RTL (sign-off equiv and rtl, and the own equivalence check of `25e62a7`); release 1.4's against its RTL | sign-off, own equivalence check |
-| Full-load power (typical) | none | 77.1 mW at 130 MHz (77.064 against 77.058 mW in 1.4), of which memories 13.3 mW (estimate) and clock 11.2 mW | sign-off power |
-| Hold buffers, clock stage and ECO | at most 1,000; release 1.5 as release 1.4 | 866 (812 clock stage, 54 ECO); the metal change adds none | flow logs, sign-off frozen |
+| Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24); lines 100% (717 of 717), branches 100% (273 of 273); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
+| Equivalence | the final netlist equals the RTL | sign-off equiv and rtl on the final netlist, clones included; the own equivalence check on the placed netlist, before the clones | sign-off, own equivalence check |
+| Full-load power (typical) | none | 76.7 mW at 130 MHz (1.5: 77.1 mW), of which memories 13.3 mW (estimate) and clock 10.5 mW | sign-off power |
+| Hold buffers, clock stage and ECO | at most 1,000 | 700 (587 clock stage, 113 ECO; 1.5: 866) | flow logs |
 
 ### Closed and open
 
-Closed: the release runs of commit `25e62a7` end in SIGNOFF PASS under the
-release bars for release 1.4's layout and for release 1.5's change on it, with
-the lock passing (run 027). The change is made in metal alone: the frozen
-check finds no cell, place, base layer, clock tree cell, pin or supply layer
-changed, and the own layout comparison finds only the touched nets rerouted.
-Every own check passes on both layouts but the clock power bound, timing
-closes at 7.692 ns in every mode with the targets' margins, the pins keep
-release 1.2's places and order, the hand-off views of both are built and read
-back, and release 1.4's layout is rebuilt byte for byte from the frozen
-design. The bench's new runs, the X check and the final netlist read ID
-0x444D5303, and the bench fails on release 1.4's RTL and on 12 mutants of the
-change.
+Closed: the release runs of commit `9183a91` end in SIGNOFF PASS in the record
+run and under the release bars, with the lock passing, and every own check
+passes, the clock power bound and the new slow-corner slew item included (run
+030). The clock power bound of 11.0 mW, open since release 1.3, is met at
+10.462 mW by the tree's new structure, and its row (`clock_power_mw`) was
+taken out of `signoff/pending` after the release run, which leaves the list
+empty. Setup closes at 7.692 ns in every mode with the target's margin, the
+pins keep release 1.2's places and order, the hand-off views are built and read
+back, and the trial (run 028) measured both trees the same way before the
+detailed route.
 
 Open, each recorded with its figure:
 
-* Clock power is 11.2115 mW for release 1.5 and 11.2104 mW for release 1.4
-  against the grade's bound of 11.0 mW (`clock_power_mw` in
-  `signoff/pending`); release 1.3's was 11.318 mW. Four kinds of attempt on
-  release 1.3 missed the bound or broke the setup and hold targets (run 020);
-  no new attempt was made. The releases are handed over with this bound
-  missed, and `make signoff` fails on it alone (run 027).
-* The scan shift's worst setup fell from +3.758 to +3.511 ns in release 1.5:
-  the clear of the idle bit loads a gate on the crossing path from the
-  bridge's `response_error` to `cfg_rdata[19]` (run 026). It keeps 3.4 ns over
-  its target.
+* **Hold at the fast corner is +0.0496 ns, under the specification's target of
+  +0.05 ns by 0.4 ps**, on the input port path from `s_axis_tdata[9]` to
+  `u_frame_timer.beat_pixels[9]` in every mode (run 030). The flow's ECO aims at
+  65 ps and read +0.070 ns; sign-off counts the input delays from the register
+  nearest the mean clock arrival at each corner, and the ECO's choice of it
+  likely differs at the fast corner (not traced). Release 1.6 is not signed off
+  in full for this. A repair would give the input registers an allowance in the
+  ECO, as the memories' pins have; none was made or run in this job. Run 029's
+  layout held +0.065 ns but missed the slow-corner slew.
+* The memories lead their read registers by 0.234 to 0.392 ns against the
+  planned 0.40 ns: the bound that keeps the skew over every sink within
+  0.6 ns sets their clocks 0.45 ns before the latest register. The read data
+  paths keep +0.212 ns of setup, and the skew over every sink is 0.553 ns
+  (run 030).
+* 219 balance cells ahead of the shared tree's clusters and tips switch in
+  every cycle (0.513 mW): the delay from a tip to its registers spreads, and
+  resizing the groups' cells on the global route's timing moved few of the
+  outliers (run 028). The plan's 9.7 to 10.2 mW counted about 0.1 mW there,
+  and a shared tree of about 40 buffers and 25 mm against the 55 and 28.6 mm
+  built; the bound holds with 0.54 mW to spare.
+* Blanking power rose from 3.6% to 5.5% and binned from 30.8% to 32.4% of full
+  load, since the shared tree switches whenever the clock runs; binned keeps
+  2.6 points against 35%.
+* The project's own equivalence run does not take a netlist with clock gate
+  clones (it ends without an answer, run 028); `make equiv` proves the placed
+  netlist, before the clones, and sign-off's equiv and rtl checks prove the
+  final netlist.
+* The clock power estimate of a stage reads the routed figure high, by
+  0.49 mW on release 1.4's layout and 0.44 mW on run 029's, in the leaves'
+  global-routed wire (runs 028 and 029).
 * The interface document says that a `clk_cfg` edge one pixel period or more
   after `busy` falls samples the fall; that rests on the crossing's maximum
   delay of one pixel period, which sign-off times, and the `borders` run is
@@ -259,28 +348,17 @@ Open, each recorded with its figure:
   it, and some windows are the bench's own allowances (40 `clk_pix` clocks
   after a drop, 12 `clk_cfg` cycles after an APPLY's acknowledge, 12 `clk_pix`
   clocks after a BIST end), since the interface document gives no figure.
-* Verilator once compiled an early form of the change's bench wrongly (ID
+* Verilator once compiled an early form of release 1.5's bench wrongly (ID
   read 0x444D5306 where the four-state simulator read 0x03): a variable of the
   bench shared storage with a tie cell's output. The bench was reshaped and
   five runs check ID, but a like fault elsewhere could go unseen.
-* After release 1.5 the register block's groups hold one `clk_cfg` spare flop,
-  and the ungated `clk_cfg` leaves near them are full, so a further flop there
-  would take the net one level up.
-* The largest distance from a logic cell to a spare group is 298.4 um against
-  300 um: a map memory's tie cell at the west end of the map memories'
-  channel, which the plan's grid reaches only from beside the memories. No
-  group reaches the strip west of line memory 0 near the north edge either: in
-  the trial a repair buffer placed there stood 323.3 um from a group (run 024).
-  The release layout has no cell there, but a build that puts one there fails
-  the spare check.
-* A spare flop is clocked only while the gate of its net is open. Six of them
-  (grid groups at column 4, row 0 and column 5, rows 1 and 2) hang on lane
-  1's cluster gate, which `func_binned` holds closed; the spare check prints
-  the gate of each.
-* Utilization is 53.80%, 0.20 point over release 1.3's: the spares take
-  0.281 point and the revision cells 0.003, and the rest of the cells take
-  3,337 um2 less, since synthesis with the revision module kept gives
-  7,144 um2 less than release 1.3's netlist (run 024).
+* No spare group reaches the strip west of line memory 0 near the north edge:
+  in release 1.4's trial a repair buffer placed there stood 323.3 um from a
+  group (run 024). The release layout has no cell there, but a build that puts
+  one there fails the spare check.
+* A spare flop is clocked only while the gate of its net is open; the spare
+  flops behind the cluster-tap gates' clones are not clocked in `func_binned`,
+  which holds those gates closed. The spare check prints the gate of each.
 * The bench's interrupt checks allow ranges where the interface document does
   not fix a cycle (run 017); the optional `+strict_in_flight` run reads the
   document's earlier wording and fails on the RTL (review row AR-15).
@@ -290,11 +368,9 @@ Open, each recorded with its figure:
   occurs is searched (run 022).
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
-  `rsp_valid` equal to `ack_seen`; the change's bench leaves the same three.
+  `rsp_valid` equal to `ack_seen`.
 * The hold slack at the fast corner is +0.065 ns, since the ECO pads to its
-  target (65 ps aimed, 50 ps required); the read data paths hold the setup
-  margin to +0.218 ns, as the memories' 6.5 ns of access leave about 0.25 ns
-  before skew at 7.692 ns.
+  target (65 ps aimed, 50 ps required).
 * A rebuild of release 1.3, 1.4 or 1.5 from its commit now fails the lock
   check on the model and the testbench, since the locked files are release
   1.5's patched ones (see "Building a release"); their release runs passed it.
@@ -306,10 +382,13 @@ Open, each recorded with its figure:
 ## Hand-off
 
 `make handoff` builds the views into `build/handoff/` from the final layout,
-and `make signoff` builds them too. Release 1.5's views are built by `make
-signoff` in a checkout of `25e62a7`, from its changed layout, into
-`build/handoff_eco/` under the same names; hand over those. None is
-committed.
+and `make signoff` builds them too; release 1.6's are those of a checkout of
+`9183a91` (run 030). Release 1.5's views are built by `make signoff` in a
+checkout of `25e62a7`, from its changed layout, into `build/handoff_eco/`.
+None is committed. Release 1.6's registers are clocked earlier than release
+1.5's (mean arrival 1.861 against 2.021 ns at the slow corner), so the chip's
+neighbours balance their trees to the new figure, which the Liberty models and
+the integration notes give.
 
 | View | File |
 |---|---|
@@ -361,7 +440,10 @@ survive a clean checkout.
 | `make endpoints` | the setup endpoints of the functional modes by kind on the placement (`ENDPOINT_STAGE=clock` after the tree), under `ENDPOINT_LIMIT` |
 | `make spare-check` | the spare groups and revision cells of the final layout against the plan: counts, ties, clocks, chains, places, reach and the revision value, 0x03 |
 | `make throughput-check` | the bench's workload figure from a sign-off run, as printed at the period of its log, which must be design.json's, at least 260 Mpixel/s |
-| `make picture` | the layout pictures and the map of the spare groups, `doc/spare_map.png` |
+| `make picture` | the layout pictures, the map of the spare groups, `doc/spare_map.png`, and the map of the pixel clock tree, `doc/clock_tree.png` |
+| `make clock-structure-tests` | bad copies of the clock stage's tree, on which the own gating, clock, spare and scan checks must each fail, and an unchanged copy on which they pass |
+| `make stage-report` | slack, clock arrival, skew and slew of a clock or global route stage in every mode and corner, for a trial before the detailed route |
+| `make clock-power-estimate` | the clock power by class of a global-routed stage (`STAGE`), with the blanking and binned shares, from its global routes and its own netlist's workload activity |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
 | `make paths`, `make paths-record` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics, and their tables in `runs/012_paths_and_margins.rst` |
@@ -373,4 +455,4 @@ to them needs a reason from a report, a review or a failing test, named in its
 commit message; release 1.2's interrupt changed the RTL after the bench failed
 on release 1.1's RTL (run 016), the 130 MHz grade's trial (run 018) called for
 no change, and release 1.5's function, made as a metal change with patches to
-copies, was applied to `rtl/`, `model/` and `tb/` for the next base layout.
+copies, was applied to `rtl/`, `model/` and `tb/` for release 1.6.
