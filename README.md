@@ -26,9 +26,10 @@ Its function, registers and ID (0x444D5303) are release 1.5's, now in `rtl/`,
 and every own check passes, the clock power bound included. One target is
 missed: hold at the fast corner is +0.0496 ns against the specification's
 +0.05 ns, by 0.4 ps on one input port path, so by the project's rule release
-1.6 is not signed off in full (see "Closed and open"). Releases 1.0 to 1.5 are built from their release
-commits (see "Building a release" below); release 1.5's metal change, its
-patches, stages and sign-off configuration stay in `25e62a7`.
+1.6 is not signed off in full (see "Closed and open"). Releases 1.0 to 1.5 are
+built from their release commits (see "Building a release" below); release
+1.5's metal change, its patches, stages and sign-off configuration stay in
+`25e62a7`. The figures below are run 030's unless another run is named.
 
 ## Release 1.6: clock power at its cause
 
