@@ -24,6 +24,15 @@ sdc = ["constraints/rana_dms_func_binned.sdc"]
 name = "scan_shift"
 sdc = ["constraints/rana_dms_scan_shift.sdc"]
 
+# The speed grade's margins at 7.692 ns, worst over the modes and corners
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -302,8 +302,7 @@ run and under the release bars, with the lock passing, and every own check
 passes, the clock power bound and the new slow-corner slew item included (run
 030). The clock power bound of 11.0 mW, open since release 1.3, is met at
 10.462 mW by the tree's new structure, and its row (`clock_power_mw`) was
-taken out of `signoff/pending` after the release run, which leaves the list
-empty. Setup closes at 7.692 ns in every mode with the target's margin, the
+taken out of `signoff/pending` after the release run. Setup closes at 7.692 ns in every mode with the target's margin, the
 pins keep release 1.2's places and order, the hand-off views are built and read
 back, and the trial (run 028) measured both trees the same way before the
 detailed route.
@@ -316,9 +315,12 @@ Open, each recorded with its figure:
   65 ps and read +0.070 ns; sign-off counts the input delays from the register
   nearest the mean clock arrival at each corner, and the ECO's choice of it
   likely differs at the fast corner (not traced). Release 1.6 is not signed off
-  in full for this. A repair would give the input registers an allowance in the
-  ECO, as the memories' pins have; none was made or run in this job. Run 029's
-  layout held +0.065 ns but missed the slow-corner slew.
+  in full for this. The sign-off configuration holds the grade's margins as
+  goals (setup at least +0.10 ns, hold at least +0.05 ns, worst over the modes
+  and corners at 7.692 ns), and the miss is listed in `signoff/pending` under
+  the goal's item, `rana_dms:goals:hold_slack_ns`, so a full run of release
+  1.6 ends in SIGNOFF OPEN. Run 029's layout held +0.065 ns but missed the
+  slow-corner slew.
 * The memories lead their read registers by 0.234 to 0.392 ns against the
   planned 0.40 ns: the bound that keeps the skew over every sink within
   0.6 ns sets their clocks 0.45 ns before the latest register. The read data
@@ -370,8 +372,6 @@ Open, each recorded with its figure:
 * Three mutants survive with a written argument and no test (run 010):
   `u_map0.read_pending` stuck at 1, `column_valid` without its reset, and
   `rsp_valid` equal to `ack_seen`.
-* The hold slack at the fast corner is +0.065 ns, since the ECO pads to its
-  target (65 ps aimed, 50 ps required).
 * A rebuild of release 1.3, 1.4 or 1.5 from its commit now fails the lock
   check on the model and the testbench, since the locked files are release
   1.5's patched ones (see "Building a release"); their release runs passed it.
