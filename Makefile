@@ -116,7 +116,7 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 # final layout straight from the detailed route.
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 eco: $(ECO_DB)
-$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
+$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/extraction.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 # The ECO runs twice. The hold repair times the nets that it changes on estimated wires, and once routed
 # and extracted some of them came out up to 25 ps short of its target, which the second pass mends.
@@ -333,6 +333,34 @@ paths:
 	done; done; \
 	test $$status -eq 0 || { echo "paths: a session failed, no tables written"; exit 1; }; \
 	python3 scripts/path_tables.py $(PATH_TABLES)
+
+# Hold paths at the fast corner, as sign-off and as the ECO time them
+# The sign-off side reads sign-off's fast extraction from SIGNOFF_OUT and lists its worst hold paths; the ECO
+# side times the same paths on the ECO's database in the ECO's own session. CORRELATION_PARASITICS=1 adds the
+# ECO's session on sign-off's extraction.
+CORRELATION_OUT ?= build/correlation
+CORRELATION_MODE ?= func_full
+CORRELATION_COUNT ?= 20
+CORRELATION_KIND_COUNT ?= 5
+CORRELATION_DB ?= $(BUILD)/eco
+CORRELATION_PARASITICS ?=
+, := ,
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(CORRELATION_OUT)
+	rm -f $(CORRELATION_OUT)/*.rpt $(CORRELATION_OUT)/paths.tsv $(CORRELATION_OUT)/table.rst
+	SIDE=signoff MODE=$(CORRELATION_MODE) CHECK_DEF=$(CORRELATION_DB)/$(DESIGN).def \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef OUT=$(CORRELATION_OUT) \
+	  PATH_LIST=$(CORRELATION_OUT)/paths.tsv PATH_COUNT=$(CORRELATION_COUNT) KIND_COUNT=$(CORRELATION_KIND_COUNT) \
+	  $(OPENROAD) scripts/hold_correlation.tcl 2>&1 | tee $(CORRELATION_OUT)/signoff.log
+	SIDE=eco IN=$(CORRELATION_DB) CORNERS="slow fast" OUT=$(CORRELATION_OUT) \
+	  PATH_LIST=$(CORRELATION_OUT)/paths.tsv \
+	  $(PNR) scripts/hold_correlation.tcl 2>&1 | tee $(CORRELATION_OUT)/eco.log
+	$(if $(CORRELATION_PARASITICS),SIDE=eco LABEL=parasitics PARASITICS=$(SIGNOFF_OUT)/parasitics IN=$(CORRELATION_DB) \
+	  CORNERS="slow fast" OUT=$(CORRELATION_OUT) PATH_LIST=$(CORRELATION_OUT)/paths.tsv \
+	  $(PNR) scripts/hold_correlation.tcl 2>&1 | tee $(CORRELATION_OUT)/parasitics.log)
+	python3 scripts/hold_correlation.py $(CORRELATION_OUT) --columns signoff,eco$(if $(CORRELATION_PARASITICS),$(,)parasitics) \
+	  | tee $(CORRELATION_OUT)/table.rst
 
 # Tables of the paths record from the last make paths
 PATHS_RECORD ?= runs/012_paths_and_margins.rst
