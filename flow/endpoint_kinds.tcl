@@ -1,9 +1,4 @@
-# Setup endpoints of one mode by kind, at the slow corner
-# Every endpoint whose worst setup slack is under LIMIT ns (0 by default) is put in one kind: crossings
-# (launch and capture clocks differ), ports (an input port launches or an output port captures), clock gate
-# enables, memory inputs, line memory read data (a line memory launches), the window and the lanes, and
-# other endpoints by unit. The counts, the worst slack of each kind and its worst paths with their parts
-# go to OUT/endpoints_MODE.txt, and one line per endpoint to OUT/endpoints_MODE.tsv.
+# Setup endpoints by kind
 
 source flow/setup.tcl
 
@@ -26,6 +21,7 @@ proc master_of {pin_name} {
   return [get_property [get_cells $inst] ref_name]
 }
 
+# Kind of an endpoint, first match wins
 proc kind_of {start_name start_clock end_name end_clock} {
   set start_master [master_of $start_name]
   set end_master [master_of $end_name]
@@ -41,6 +37,7 @@ proc kind_of {start_name start_clock end_name end_clock} {
   return "other_$unit"
 }
 
+# Collect the endpoints under LIMIT ns of setup slack
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
 set rows {}
 foreach path $paths {

@@ -1,8 +1,6 @@
 # Hand-off views of rana_dms
-# make handoff builds every view from the final layout into build/handoff and reads each one back. Tool
-# outputs before their finishing scripts, logs and the read-back results go to build/handoff/work and
-# build/handoff/check.
 
+# Views, raw tool outputs and read-back results
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check

@@ -1,7 +1,6 @@
 # Constraints of the timing model comparison
-# Read by the flat final layout and by an empty top that holds the block's model. Port names are the
-# block's in both.
 
+# Clocks at the functional periods
 create_clock -name clk_pix -period 7.692 [get_ports clk_pix]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]

@@ -1,4 +1,4 @@
-# Port timing of the flat final layout at one corner
+# Port timing of the flat layout
 
 source flow/handoff_libraries.tcl
 source flow/handoff_ports.tcl

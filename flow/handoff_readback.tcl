@@ -1,4 +1,4 @@
-# Read-back of the block's abstract and timing model in an empty top
+# Read-back of the abstract and timing model
 
 source flow/handoff_ports.tcl
 set_thread_count $::env(THREADS)

@@ -1,4 +1,4 @@
-# Worst slack of a mode's constraints on the final layout at all three corners
+# Worst slack of a mode's constraints
 
 source flow/handoff_libraries.tcl
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}

@@ -1,8 +1,4 @@
-# Plan of the spare groups and the revision cells
-# The specification's section "ECO readiness" gives the groups, their cells, places and clocks. The flow
-# places them from these procedures, and every stage counts them with check_spares. Every spare cell's name
-# begins with spare_, then its clock domain (pix or cfg), its site and its cell within the group, so a
-# script that walks flops or clock pins can tell a spare by its name alone.
+# Spare and revision cell plan
 
 # Cells of one group, by name within the group, in the rows in which they are laid out
 # Two scan flops, two each of inv_2, nand2_1 and nor2_1, one each of mux2_1, a21oi_1, o21ai_1, xor2_1 and
@@ -101,10 +97,9 @@ proc spare_keepouts {floor} {
 # at 130, 392 and 654 um above its mouth, in the west, east and west pin strip. A grid point on a memory's
 # keep-out (the map memories at the west edge) moves north, to the first place where the group clears it:
 # the lower map memory's point then stands in the map memories' channel, beside both memories' pins and the
-# cells that serve them, and the upper one's north of the pair. Moved to the nearer side instead, the lower
-# point went south of the pair, and in release 1.6's first routed layout a hold buffer at the channel's west
-# end lay 304 um from any group, over the 300 um reach; moved north, the farthest logic cell of that layout
-# lies 269 um from a group. The four groups at the register block are placed by the flow once the logic has places.
+# cells that serve them, and the upper one's north of the pair. North is taken rather than the nearer side,
+# because a lower point south of the pair leaves logic cells at the west end of that channel beyond the
+# 300 um reach. The four groups at the register block are placed by the flow once the logic has places.
 # A grid group is centred on its point; a channel group stands against the keep-out of the memory whose
 # pin strip it is in, x being that keep-out's edge.
 proc spare_fixed_points {floor} {

@@ -1,8 +1,4 @@
 # Spare groups and the revision cell row
-# Sourced by the placement stage after the first global placement, when the logic has its places. The
-# revision row and the groups are set on legal sites at their points, clear of every cell held before them,
-# and held there; the logic is legalized around them afterwards.
-# Groups only moved by legalization drifted out of their channels' pin strips onto the bus tracks.
 
 source flow/spare_plan.tcl
 set db [ord::get_db]
@@ -182,13 +178,16 @@ puts [format "revision cells: one row of 16 at (%.2f, %.2f), beside the middle o
 # gated clock net of the nearest functional flop of the group's domain, so the tree is built, balanced and
 # timed with them as sinks; the clock stage puts each behind the clone of that gate which serves its group.
 # Outputs stay open. The groups are set on legal sites clear of every held cell, the revision row and each
-# other, and held there; the logic is then legalized around them. The logic cells and the tie nets are kept
-# from repair; the flops are left free, since the tree builder must reach them.
+# other, and held there, because groups left to legalization drift out of their channels' pin strips onto
+# the bus tracks. The logic is then legalized around them. The logic cells and the tie nets are kept from
+# repair; the flops are left free, since the tree builder must reach them.
 set created 0
 set kept {}
 set kept_nets {}
 foreach point $points {
   lassign $point site domain x y alignment
+
+  # Begin every cell's name with spare_ and its domain, so that scripts can tell a spare by its name alone
   set group spare_${domain}_$site
   set port [expr {$domain eq "pix" ? "clk_pix" : "clk_cfg"}]
   set nearest ""

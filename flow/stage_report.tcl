@@ -1,32 +1,25 @@
 # Trial report of a stage
 
-# Reads one stage's database (STAGE, the clock or the global route stage) with one mode's constraints
-# (MODE) at one corner (CORNERS, a single one, so that no two corners mix in one session), routes it
-# globally again and estimates its wires from that route, as the clock stage and the route stage do. It
-# writes, to OUT/stage_MODE_CORNER.txt, one line of figures for each item:
-# - setup: worst slack and total negative slack, from the SDC's derates and uncertainties;
-# - hold: worst slack;
-# - clock CLOCK: the late arrival of the rising edge at every sink of the clock (registers, clock gates' own
-#   registers and memory clock pins, as the own clock check counts them), its least, largest and mean over
-#   the registers, the skew over every sink and the spread over the registers alone;
-# - slew: the largest slew at a register clock pin and at any pin of either clock's tree.
-# A trial judges ideas at the clock tree and the global route with these figures before any detailed
-# routing; sign-off and the own checks judge the routed layout. A figure that can't be read stops the
-# script, so a missing line never reads as a pass.
-
 source flow/setup.tcl
+
+# Take one corner a session, so that no two corners mix
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "the stage report takes one corner a session, not '$corner'"
 }
+
+# Read the stage in one mode, with the tree built
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_stage $::env(STAGE)/rana_dms.odb constraints/rana_dms_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Route globally again and estimate the wires from that route, as the clock and route stages do
 set_routing_resources
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# Write one line of figures for each item
 set report [open $::env(OUT)/stage_${mode}_$corner.txt w]
 proc figure {line} {
   puts $::report $line
@@ -39,7 +32,8 @@ figure [format "hold worst %.3f ns" [sta::worst_slack -min]]
 
 # Arrival of each clock's rising edge at its sinks
 # The smaller of a sink's rise and fall late arrivals is the one of the rising source edge, as in the own
-# clock check. A sink behind a gate that the mode holds closed has no arrival and is counted apart.
+# clock check. A sink behind a gate that the mode holds closed has no arrival and is counted apart. A
+# figure that can't be read stops the script, so a missing line never reads as a pass.
 proc number {value what} {
   if {![string is double -strict $value]} {
     error "$what not understood: $value"

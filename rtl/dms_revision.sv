@@ -1,16 +1,14 @@
 // Revision cells of ID's revision byte
-//
-// Each bit of ID[7:0] has a pair of tie cells, one high and one low, placed side by side in the layout.
-// The bit's net is taken from the cell of its pair that gives the present revision, 0x03, so that a later
-// change in metal alone can set another revision by moving a bit's net to the other cell of its pair.
-// Revision 0x03 moved bit 0's net from its tielo to its tiehi.
-// Synthesis keeps this module's cells (set_dont_touch), so the value is not folded into the read
-// multiplexer, and the unused cell of each pair stays in the layout with its output open.
 
 module dms_revision (
   output logic [7:0] revision
 );
 
+  // Tie cell pairs for revision 0x03, placed side by side
+  // Each bit's net is taken from the cell of its pair that gives the present revision, so that a later
+  // change in metal alone can set another revision by moving the net to the other cell. Synthesis keeps
+  // these cells (set_dont_touch), so the value is not folded into the read multiplexer, and the unused cell
+  // of each pair stays in the layout with its output open.
   sg13g2_tielo u_bit0_lo (.L_LO());
   sg13g2_tiehi u_bit0_hi (.L_HI(revision[0]));
   sg13g2_tiehi u_bit1_hi (.L_HI(revision[1]));

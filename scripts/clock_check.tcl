@@ -1,28 +1,5 @@
 # Clock insertion delay and skew
 
-# The check reads one stage's layout (CHECK_DEF) in one mode (MODE), with sign-off's extracted parasitics
-# (CHECK_SPEF) where they are newer than the layout, or else a placement estimate. It has two parts.
-#
-# Structure. It walks the pixel clock tree from the clk_pix port to every sink and names each cell on the
-# way by its class: trunk, shared tree, arrival-balance cell, tip (a clock gate or clone, an ungated group's
-# clock_tip, or a memory's clock_memory_tip), group driver or group balance cell, read balance cell, leaf.
-# Every gated register must sit at one depth (trunk, shared tree, gate, group driver, leaf), every ungated
-# register at the same depth behind a clock_tip, and every memory clock pin behind its clock_memory_tip
-# cells. Leaves drive at most eight sinks and other cells at most eight loads (the kit's fan-out limit),
-# and a gate or tip drives its group's driver alone. Balance cells
-# stand only ahead of a tip or a shared tree buffer, and read balance cells only ahead of a leaf. The
-# depth of every sink is reported by class, for the configuration clock's tree too.
-#
-# Timing. It reports the arrival of both clocks at every sink: insertion delay against 3.0 ns and skew
-# over every sink against 0.6 ns, spare flops included, with the arrival of each class, and the clock slew
-# at every pin of both trees against 0.2 ns. It writes the
-# figures to OUT/clock_MODE.txt. A path, a cell or an arrival that the check cannot read fails it.
-#
-# CLOCK_CHECK_PARTS=structure judges the structure alone and prints the timing figures as not judged. The
-# tests of bad tree copies set it, since a copy has no extraction and a placement estimate of the routed
-# tree reads its skew far too high (0.82 ns on a clock stage that its global route timed at 0.52 ns). Every
-# other call judges both parts.
-
 source scripts/read_layout.tcl
 read_libraries slow_1p08V_125C
 
@@ -32,13 +9,17 @@ set ::clock_tree_built 1
 read_sdc constraints/rana_dms_$mode.sdc
 set_propagated_clock [all_clocks]
 set parasitics [read_parasitics $::env(CHECK_SPEF)]
+
+# Judge the structure alone where CLOCK_CHECK_PARTS=structure
+# The tests of bad tree copies set it, since a copy has no extraction and a placement estimate of the
+# routed tree reads its skew far too high. The timing figures are then printed as not judged.
 set parts [expr {[info exists ::env(CLOCK_CHECK_PARTS)] ? $::env(CLOCK_CHECK_PARTS) : "all"}]
 if {$parts ni {all structure}} {
   error "CLOCK_CHECK_PARTS is '$parts', not all or structure"
 }
 set judge_timing [expr {$parts eq "all"}]
 
-# Insertion delay and skew limits
+# Insertion delay, skew and fan-out limits
 set insertion_limit 3.0
 set skew_limit 0.6
 set leaf_limit 8

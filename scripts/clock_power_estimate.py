@@ -1,25 +1,4 @@
-# Activity of a layout stage for the clock power estimate
-#
-# The clock power figure is sign-off's: the power check simulates the bench's workload run on the final
-# netlist, counts each pin's toggles over the run's full-load window, and computes the power with extracted
-# parasitics. A global-routed stage has no wires to extract, so its estimate takes that activity from the
-# same check run on the stage's DEF (step activity), and its own estimated parasitics. The check stops once
-# it finds no routed net to extract, after the activity is written; that stop is expected, and this script
-# judges only the activity: it must exist, come from a run that passed, and cover the full-load window that
-# the run printed.
-#
-# Blanking and binned power are ratios of standard-cell power to full load, which the own power check
-# measures from the simulator's runs of the bench on the netlist. Step simulate runs the workload, blanking
-# and binned runs on the stage's netlist in the same way, with the own check's windows and the power top, and
-# keeps each window's dump for the timer.
-#
-# Inputs of activity: --config (the sign-off configuration, signoff/rana_dms.toml), --def (the stage's DEF),
-# --out (the sign-off run's folder, which the run empties), --signoff (the command) and --cores.
-# Outputs: OUT.toml beside the folder, the configuration of the stage (the sign-off configuration with its
-# [files] table naming only the stage's DEF, kept out of signoff/ since it judges nothing), and in OUT the
-# sign-off run's folders, of which activity/activity.tcl is the result.
-# Inputs of simulate: --netlist (the stage's netlist), --out. Outputs in OUT: RUN.vcd, the logs of each run,
-# and runs.json (each run's window, length and bench verdict).
+# Stage activity for the power estimate
 
 import argparse
 import json
@@ -77,6 +56,7 @@ def activity(args):
         raise ActivityError(f"stage DEF {args.def_file} is missing")
 
     # Write and validate the stage's configuration
+    # It goes beside OUT, not in signoff/, since it judges nothing.
     config = args.out.rstrip("/") + ".toml"
     name = os.path.splitext(os.path.basename(args.config))[0] + "_stage"
     with open(config, "w") as stream:
@@ -86,6 +66,7 @@ def activity(args):
         raise ActivityError(f"sign-off does not accept {config}")
 
     # Run the power check on the stage; its stop at the extraction is expected
+    # A global-routed stage has no wires to extract, so the check stops after it has written the activity.
     note(f"running sign-off's power check on {args.def_file} for its activity")
     started = time.time()
     status = subprocess.call(command + ["run", config, "--only", "power", "-j", str(args.cores), "--out", args.out])
@@ -165,6 +146,7 @@ def simulate_run(run, out, file_list):
             "window_clocks": (end - start) / power_check.PERIOD_NS, "vcd": vcd}
 
 
+# Dump the workload, blanking and binned runs on the stage's netlist for the timer
 def simulate(args):
     os.makedirs(args.out, exist_ok=True)
     if not os.path.isfile(args.netlist):

@@ -1,20 +1,6 @@
-# Power of every cell under one activity
-#
-# Computes the power of each cell of a layout stage at the typical corner from its DEF, the parasitics that
-# scripts/stage_parasitics.tcl estimated from its global routes, and one activity: either sign-off's activity
-# file of the bench's full-load window (the power check's own figures come from such a file) or a simulator's
-# dump of one bench run (as the own power check reads it). The timer is the open one that sign-off uses, so
-# that the estimate and the routed figure differ only in parasitics and layout. Each activity gets a session
-# of its own, so that no pin keeps a value from another run.
-#
-# Inputs: CHECK_DEF, CHECK_SPEF (estimated parasitics), RUN (a name for the activity), and ACTIVITY (sign-off's
-# activity.tcl) or VCD (a dump of the power top's bench), OUT, and OUT/clock_tree.tsv from
-# scripts/clock_power.tcl.
-# Outputs in OUT: instances_RUN.tsv (each instance's internal, switching, leakage and total power in W, in the
-# form of sign-off's power table), activity_RUN.tsv (the toggle rate and duty of each tree cell's output and
-# clock port), power_RUN.txt (the timer's totals: standard cells, memories, clock group, and the share of pins
-# with an activity from the run).
+# Cell power under one activity
 
+# Read the stage at the typical corner
 source scripts/read_layout.tcl
 read_libraries typ_1p20V_25C
 set run $::env(RUN)
@@ -34,8 +20,9 @@ if {$missing > 10} {
 puts "parasitics: estimated, from $::env(CHECK_SPEF), $missing drivers without parasitics, and $open open spare and revision outputs"
 
 # Annotate the activity
-# Sign-off's file sets each pin's toggle rate and duty from its own array, which it keeps in ::so. It must
-# reach 95% of the pins, as the power check asks; a simulator's dump must reach 99%, as the own check asks.
+# Each activity needs a session of its own, so that no pin keeps a value from another run. Sign-off's file
+# sets each pin's toggle rate and duty from its own array, which it keeps in ::so. It must reach 95% of the
+# pins, as the power check asks; a simulator's dump must reach 99%, as the own check asks.
 if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
   require_file $::env(ACTIVITY) "sign-off's activity"
   namespace eval ::so {}

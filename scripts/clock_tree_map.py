@@ -1,24 +1,5 @@
 #!/usr/bin/env python3
-"""Pixel clock tree map
-
-Draws the pixel clock tree of a layout from the clock stage on: the trunk from the clk_pix port, the shared
-tree by level, every clock gate and clone on the pixel clock as one mark coloured by the RTL gate's unit, the
-ungated groups' tips and the memories' tips, over the core's outline, the ten memories and the cells. The
-cells below the tips (group drivers, leaves) are not drawn. The tree is found by connection from the port, so
-the configuration clock's gates are left out and only counted.
-
-Inputs: the layout's DEF, the PNG to write, and the LEF files of the cells and the memories (sizes and pin
-directions). Outputs: the PNG, about 900 pixels wide, with a legend and the counts below the map, and the
-same counts printed, with a few figures of the tree's geometry.
-
-Steps: read the LEF files and the DEF's components, port and nets; walk the tree from the port through the
-trunk, the shared buffers and the balance cells down to its tips; sort the shared buffers into levels from
-the tips up (first-level clusters drive tips, second-level clusters drive those, spokes drive the second
-level, and the distribution buffers hang on the trunk's end); draw each net of the tree as a line from its
-driver along its longer side with a branch to each load; mark the cells; write the legend. The wires drawn
-are a sketch of each net (driver and loads joined by one straight spine), not the routed wires. The script
-stops on a cell in the tree that the clock stage does not name, or on a tree without tips.
-"""
+"""Pixel clock tree map"""
 
 import hashlib
 import os
@@ -200,7 +181,8 @@ def manhattan(a, b):
 # Walk the tree from the port
 # Each cell of the tree becomes a node {name, kind, point, parent, children}. Buffers of the trunk, the
 # shared tree, the balance cells and the memory tips are passed through; a clock gate, an ungated tip or a
-# memory clock pin ends a branch. Any other load on the way is a cell that the clock stage does not name.
+# memory clock pin ends a branch, so the group drivers and leaves below the tips are not drawn. Any other
+# load on the way is a cell that the clock stage does not name.
 def walk_tree(components, nets, outputs, lef_pins, port):
     pin_net = {}
     for net, pins in nets.items():
@@ -333,7 +315,8 @@ def family_of(name):
 
 # Sketch a net: a spine through the driver along the longer side of the net's box and a branch to each load
 # A net of one load runs east or west first, then north or south, as the clock stage lays out its trunk and
-# spokes. Returns the segments ((x0, y0), (x1, y1)), axis-parallel.
+# spokes. Returns the segments ((x0, y0), (x1, y1)), axis-parallel. The map shows these sketches, not the
+# routed wires.
 def net_segments(driver, loads):
     points = [driver["point"]] + [load["point"] for load in loads]
     xs = [p[0] for p in points]

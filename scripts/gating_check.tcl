@@ -1,19 +1,5 @@
 # Clock-gated flops
 
-# The check holds the layout's clock gating to the synthesized netlist. It reads the netlist that synthesis
-# wrote (SYNTH_NETLIST, build/rana_dms/synth/rana_dms.v by default), finds the clock gate or port behind
-# each flop there, and then requires each flop of the layout (CHECK_DEF) to sit behind exactly one gate that
-# stands for the same RTL gate: the RTL instance itself or one of its clones, which the clock stage names
-# <gate>_clone<k> and places at the flop's register group. Each clone must be a copy of its RTL gate: the
-# same cell, its GATE pin fed from the RTL gate's enable source through buffers or inverter pairs, its SCE
-# pin from the scan_en port, and its clock from the RTL gate's clock port. A flop that synthesis leaves
-# ungated must stay ungated, on its own port.
-#
-# It reports the gated share against the specification's 90%, with a table of flops and clones for each RTL
-# gate, and writes the share to OUT/gating.txt. Spare flops (spare_*) are not in the synthesized netlist.
-# They count in the share like any other flop on a gated net; the spare check holds them to their domains.
-# A netlist statement, a flop or a clock path that the check cannot follow stops it with an error.
-
 source scripts/read_layout.tcl
 
 set share_limit 90.0
@@ -173,8 +159,7 @@ foreach inst [$block getInsts] {
 
 # Hold each clock gate of the layout to its RTL gate
 # The enable source is read from the RTL instance in the layout, not from the synthesized netlist, since
-# timing repair rebuilds some enable logic under new names (6 of the 71 gates' sources on release 1.4's
-# clock stage). Every copy of a gate must share that one source.
+# timing repair rebuilds some enable logic under new names. Every copy of a gate must share that one source.
 proc gate_faults {name} {
   set inst [dict get $::layout_gates $name]
   set rtl [rtl_gate $name]
@@ -222,6 +207,8 @@ expect {[llength $missing_gates] == 0} "every RTL gate of the synthesized netlis
 expect_list $missing_gates
 
 # Hold each flop to the gate or port that synthesis gave it
+# Spare flops (spare_*) are not in the synthesized netlist. They need only be gated here, and they count in
+# the share like any other flop, since the spare check holds them to their domains.
 set flops 0
 set gated 0
 set spare_flops 0

@@ -1,12 +1,9 @@
 # Clock and memory power tables
 
-# Tables of the clock trees' power by class and of the memories' power at three corners, from the layout,
-# parasitics, power table and activity of a sign-off run's folder, SIGNOFF_OUT by default. Each stops on a
-# missing input or a failed check and leaves its committed table as it is; a clock figure over its bound is
-# written as measured and then fails.
+# Output folder, bound and tables
+# The clock power bound at full load is 11.0 mW at the 130 MHz speed grade, not 10.0 mW, because a tree of
+# the same energy per cycle draws about 10.9 mW at this clock.
 POWER_OUT ?= build/power
-# Clock power bound of the 130 MHz speed grade at full load (the specification, section "Speed grade: 130 MHz",
-# Clock tree): release 1.2's tree draws 10.90 mW at this clock, so release 1.1's 10.0 mW cannot hold
 CLOCK_POWER_LIMIT_MW ?= 11.0
 CLOCK_POWER_TABLE ?= doc/clock_power.rst
 MEMORY_POWER_TABLE ?= doc/memory_power.rst

@@ -1,5 +1,4 @@
 # Paths as the generated files name them
-# A generated file names a path relative to the project's root, never a path of the machine it ran on.
 
 import os
 

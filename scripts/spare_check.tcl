@@ -1,12 +1,11 @@
 # Spare cells and revision cells
 
-# The plan's groups and cells are written out here rather than taken from the flow, so that the check
-# holds the layout to the specification and not to the scripts that built it.
-
 # Revision byte that the revision cells give, so that ID reads 0x444D5303
 set spare_planned_revision 0x03
 
 # Groups by name: kind, clock domain and, in a channel, the channel's index
+# The plan's groups and cells are written out here rather than taken from the flow, so that the check does
+# not share a mistake of the scripts that built the layout.
 proc spare_planned_groups {} {
   set groups {}
   for {set column 0} {$column < 7} {incr column} {
@@ -269,9 +268,9 @@ proc spare_ties {found} {
 # Each spare flop joins the gated net of the nearest functional flop of its domain when it is inserted,
 # and the clock stage then clones every pixel clock gate once per register group, so the spare flop must
 # sit behind the RTL gate of that flop or one of its clones. The flow takes the nearest flop from the
-# group's planned point at global placement, before detailed placement and repair move the cells. On
-# release 1.4's clock stage, measured from each group's middle, the flop taken was up to 17.2 um farther
-# than the nearest one, so any RTL gate with a functional flop within 25 um of the nearest is accepted.
+# group's planned point at global placement, before detailed placement and repair move the cells, so the
+# flop taken can lie up to about 17 um farther than the nearest one in the layout. Any RTL gate with a
+# functional flop within 25 um of the nearest is therefore accepted.
 set spare_nearest_margin 25.0
 proc spare_clocks {found} {
   set block [ord::get_db_block]

@@ -1,15 +1,4 @@
 # Estimated parasitics of a global-routed stage
-#
-# Reads the database of a layout stage that holds a global route (the route stage's by default) and writes
-# what the clock power estimate needs from it, so that a tree can be judged before the detailed route. The
-# parasitics are estimated from the stage's own global routes, which the database keeps, with the platform's
-# layer resistance and capacitance, as the route stage itself times them. Routing again here would not give
-# the route stage's routes: a new global route of the same database came out 7% longer on the clock nets.
-#
-# Inputs: STAGE_DB (the stage's database), OUT.
-# Outputs in OUT: estimate.spef (the estimated parasitics of every net, which the open timer reads with the
-# stage's DEF), wire_length.txt (the global route's length of every signal net), rana_dms.v (the stage's
-# netlist, for the simulator).
 
 set platform $::env(PLATFORM_DIR)
 set stage_db $::env(STAGE_DB)
@@ -54,11 +43,14 @@ puts [format "stage parasitics: %d of %d signal nets have a global route, %.1f m
   [expr {$total / 1000.0}]]
 
 # Estimate the parasitics from the global routes and write them
+# The stage's own routes are used, as the route stage times them, because a new global route of the same
+# database comes out about 7% longer on the clock nets.
 source $platform/setRC.tcl
 estimate_parasitics -global_routing -spef_file $::env(OUT)/estimate.spef
 if {![file isfile $::env(OUT)/estimate.spef] || [file size $::env(OUT)/estimate.spef] == 0} {
   error "no estimated parasitics written"
 }
 
+# Write the netlist for the simulator
 write_verilog $::env(OUT)/rana_dms.v
 puts "stage parasitics: estimate.spef, wire_length.txt and rana_dms.v written to $::env(OUT)"

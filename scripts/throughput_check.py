@@ -1,10 +1,4 @@
-# Throughput at the pixel clock of design.json
-#
-# The bench's workload run prints FIGURE mpixel_per_s as output pixels per input valid cycle times its own
-# pixel clock, 1000 / +period_ns MHz. This check takes the figure as printed from sign-off's report, and
-# from the workload run's log the same figure and the period that the run went at. It fails unless the
-# two figures agree, the run went at design.json's pixel clock period, and the figure reaches the given
-# throughput; and on any figure, log line or period that it cannot read.
+# Throughput at the pixel clock
 
 import argparse
 import json
@@ -51,6 +45,7 @@ def main():
         raise CheckError(f"{args.design} gives a period of {period_ns} ns")
 
     # The bench prints the period to 1 ps and the figure to 0.1 Mpixel/s
+    # The figure scales with the run's own clock, so the run must go at design.json's period
     if abs(log_period - period_ns) > 0.0005:
         raise CheckError(f"the workload run went at {log_period} ns, design.json's pixel clock is {period_ns} ns")
     if abs(log_figure - report_figure) > 0.05:

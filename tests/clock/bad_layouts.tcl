@@ -1,18 +1,4 @@
-# Bad copies of the pixel clock tree
-#
-# Reads one stage's layout of the release 1.6 tree (CHECK_DEF, a clock or later stage) and writes a copy of
-# it with one fault of one kind (CASE), so that one rule of the own gating, clock, spare or scan check is
-# broken while the rest of the layout stays as it was. The cells of each case are found by query from the
-# tree's names: clones (<gate>_clone<k>), clock_tip, clock_memory_tip and clock_leaf cells, and the spare
-# flops. The case unchanged writes the copy with no edit, as the control that every check must pass.
-#
-# Outputs in OUT/CASE: rana_dms.def and rana_dms.v (the copy), edit.txt (each connection changed, cell added
-# or removed), and expect.txt, one line per finding that the case must bring: the check (gating, clock,
-# spare or scan), a tab, and an extended regular expression that the check's log must hold. The copy keeps
-# every cell's place, and wires are left as they were, since the checks read connections alone.
-#
-# Steps: read the layout, find the case's cells, change their connections, write the copy and its
-# expectations. A case whose cells the layout does not hold stops with an error.
+# Bad clock tree copies
 
 source scripts/read_layout.tcl
 set block [ord::get_db_block]
@@ -93,6 +79,7 @@ proc remove_buffer {inst} {
 }
 
 # Expect a finding of a check in its log
+# Each line of expect.txt holds the check, a tab, and an extended regular expression that its log must hold.
 proc expect_finding {check pattern} {
   lappend ::expectations "$check\t$pattern"
 }
@@ -158,6 +145,7 @@ proc nearest_foreign_leaf {point rtl port} {
 
 switch $case {
   unchanged {
+    # Leave the control copy as it is, for every check to pass
     foreach check {gating clock spare scan} { expect_finding $check pass }
   }
 
@@ -303,6 +291,7 @@ switch $case {
 }
 
 # Write the copy and what the checks must find in it
+# Wires are left as they were, since the checks read connections alone.
 write_def $folder/rana_dms.def
 write_verilog $folder/rana_dms.v
 set record [open $folder/edit.txt w]

@@ -1,22 +1,11 @@
 #!/usr/bin/env bash
-# Own checks on bad copies of the pixel clock tree
-#
-# Writes each case's copy of one stage's layout (STAGE, a folder that holds rana_dms.def) with
-# tests/clock/bad_layouts.tcl, and runs on it the own checks that the case names in its expect.txt, through
-# their make targets (MAKE), each into the case's folder under OUT. The case unchanged is a copy with no
-# edit and comes first: every check must pass on it, or a failure on a bad copy would prove nothing. On
-# every other case each named check must fail, and its log must hold each expected finding, which the
-# unchanged copy's log may not hold. The clock check judges its structure part alone here: a copy has no
-# extraction, and its insertion and skew are judged on the final layout with sign-off's parasitics. CASES
-# lists the cases; OPENROAD is the command that runs a Tcl script in the layout tool.
-#
-# Outputs in OUT: one folder per case with the copy, its expectations and each check's log, and
-# summary.txt with one line per case and check. The script fails when a copy can't be written, a check
-# passes on a bad copy, fails without the expected finding, or fails on the unchanged copy.
+# Checks on bad clock tree copies
 
 set -u
 : "${MAKE:?MAKE names no make}" "${STAGE:?STAGE names no layout folder}" "${OUT:?OUT names no folder}"
 : "${CASES:?CASES names no case}" "${OPENROAD:?OPENROAD names no layout tool}"
+
+# Require the unchanged copy first, since a failure on a bad copy proves nothing unless its check passes there
 if [[ " $CASES " != " unchanged "* ]]; then
   echo "clock tests: FAIL, the cases must begin with unchanged, the control"
   exit 1
@@ -36,6 +25,7 @@ run_check() {
   local log=$folder/$check.log
   local settings=(OWN_STAGE="$folder" OWN_OUT="$folder/own" SIGNOFF_OUT="$folder/no_signoff")
   echo "clock tests: $(basename "$folder"): running the $check check"
+  # The clock check judges its structure alone, since a copy has no extraction
   case $check in
     gating) $MAKE --no-print-directory gating-check "${settings[@]}" > "$log" 2>&1 ;;
     spare) $MAKE --no-print-directory spare-check "${settings[@]}" > "$log" 2>&1 ;;

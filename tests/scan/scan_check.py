@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
 # Scan check
-# Traces the eight chains from scan_out back to scan_in, checks that every flop of a chain is clocked from the
-# port that the constraints time the chain's scan_in and scan_out against, through buffers, delay cells,
-# inverters and clock gates, and then shifts a pattern through every chain in the simulator. Spare cells, whose
-# names begin with spare_, are a class of their own: no spare may sit on a chain, and each spare flop must hold
-# its data, scan and reset inputs on its group's tielo, drive nothing and be clocked from its domain's port.
-# The layout copies each pixel clock gate once per register group and names each copy <gate>_clone<k>. A clone
-# passes the clock like its RTL gate, and every clock gate, clone or not, must take its test enable (SCE) from
-# the scan_en port, so that each one is open in shift.
 
 import argparse
 import os
@@ -217,6 +209,7 @@ def data_source(net, instances, drivers, ports):
 
 
 # Check every clock gate's test enable and every clone's clock against its RTL gate
+# Every gate, clone or not, must take SCE from the scan_en port, so that each one is open in shift.
 # Returns the RTL gates with their clone counts, and a list of faults.
 def gate_faults(instances, drivers, ports, known):
     gates = {name: pins for name, (cell, pins) in instances.items() if CLOCK_GATE.match(cell)}
