@@ -149,9 +149,8 @@ foreach candidate $delays {
 set drivers [lmap candidate [lsort -real -index 1 $drivers] { lindex $candidate 0 }]
 
 # Choose the trunk buffer and its spacing
-# The trunk uses the buffer and spacing that carry the clock fastest per millimetre at the slow corner,
-# as the specification's clock tree section derives. Only the trunk is that long; every other clock cell
-# is sized for its own load below.
+# The trunk takes the buffer and spacing that carry the clock fastest per millimetre at the slow corner.
+# Only the trunk is that long, and every other clock cell is sized for its own load below.
 set trunk_cell ""
 set trunk_speed Inf
 foreach name $drivers {
@@ -180,10 +179,9 @@ proc wire_stage {tables slew pin_load length layers} {
 # Choose the smallest driver whose delay and slew at the far end stay within the plan
 # The driver's input is taken at the plan's slew, the worst that the cell before it may give. Where no
 # buffer meets the delay, the fastest one within the slew is taken and counted. A leaf may take 0.40 ns,
-# since its net is short and its delay much the same once routed, and the 830 leaves switch every cycle.
-# Held to 0.25 ns, they were mostly sg13g2_buf_4 and sg13g2_buf_8 and took half the clock power.
-# Longer nets keep 0.25 ns. With their drivers sized for slew alone, routed delays strayed up to 0.26 ns
-# from the estimate, and the routed spread between registers went from 0.27 to 0.52 ns.
+# because its net is short and its routed delay close to the estimate, and a smaller leaf saves power in
+# every cycle. Longer nets keep 0.25 ns, since drivers sized for slew alone stray from the estimate once
+# routed and widen the spread between registers.
 set slew_plan 0.2
 set stage_delay_plan 0.25
 set leaf_delay_plan 0.40
@@ -314,11 +312,11 @@ proc centroid {points} {
 proc distance {from to} {
   expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
 }
+
 # Set the distribution point, where the trunk ends, under the middle of the line memory band
 # It stands midway between the TopMetal1 strap nearest the band's middle and the next one west, since the
 # via stacks under a strap take about half the vertical tracks of its gcells, and CLOCK_ROOT_DEPTH below the
-# band's keep-out, clear of the channel mouths where the read buses leave the band. This is the point where
-# release 1.4's gate cluster had its middle, so the trunk keeps its path from the southwest entry.
+# band's keep-out, clear of the channel mouths where the read buses leave the band.
 set band_left Inf
 set band_right -Inf
 set band_bottom Inf
@@ -423,19 +421,17 @@ proc spoke_plan {end_load length {most 2}} {
 # Build the groups of registers below one clock source: leaves and group drivers
 # Sinks form leaves of at most eight within the leaf span, each with a buffer at its middle, and leaves form
 # groups of at most eight within the group span. A leaf takes the smallest buffer within its plan, since the
-# 850 leaves take the largest share of the clock power. A group of two or more leaves gets a driver at its
+# leaves take the largest share of the clock power. A group of two or more leaves gets a driver at its
 # middle, sized so that its delay and the mean delay of its leaves come nearest the group's target; a group
-# of one leaf gets a balance cell in the driver's place, chosen the same way, so that every register below a
-# tip of the shared tree sits behind the same two cells and about the same delay. On the first trial tree,
-# with each driver the smallest within its plan, the delay from a gate's clock pin to the middle of its
-# registers ranged from 0.40 to 0.67 ns, and every gate of a cluster but the slowest took a balance cell.
+# of one leaf gets a balance cell in the driver's place, chosen the same way. Every register below a tip of
+# the shared tree then sits behind the same two cells and about the same delay, so the tips need no balance
+# cells for the spread below them.
 # Returns {x y entry} for each group: its middle and the input pin of its driver or balance cell.
-# At 220 um, 257 of 871 leaves held fewer than eight sinks; 300 um still keeps the slew plan.
+# A leaf span of 300 um fills most leaves to eight sinks and still keeps the slew plan.
 set leaf_span 300
 set group_span 500
-# A leaf's estimated slew is held to 0.18 ns, a tenth under the plan's 0.2 ns: on the routed layout of
-# run 029, six sg13g2_buf_1 leaves of seven and eight sinks, estimated within 0.2 ns, gave 43 register clock
-# pins up to 211 ps at the slow corner with sign-off's extraction.
+# Hold a leaf's estimated slew to 0.18 ns, a tenth under the plan's 0.2 ns, because leaves of seven or eight
+# sinks come out slower at the slow corner once routed and extracted than this estimate gives.
 set leaf_slew_plan 0.18
 set group_target 0.50
 proc nearest_delay_cell {target load} {
@@ -523,10 +519,9 @@ proc fan_out_levels {entries origin driver name} {
 # after the gate with _clone and a number, with its enable and test enable on the gate's nets, placed at the
 # group's middle and driving the group's driver or balance cell. Every gated register then sits at one depth
 # below the shared tree: clone, group driver, leaf. A clone per hub of groups would need a hub driver below
-# it and put its registers a level deeper than the others (the design review, CP-2). A clone's output net
-# takes the clone's name with the brackets and dots of the gate's name written as underscores, as the balance
-# cells' nets do: a net named with the gate's escaped brackets was not found by name once read back from the
-# DEF.
+# it and put its registers a level deeper than the others. A clone's output net takes the clone's name with
+# the brackets and dots of the gate's name written as underscores, as the balance cells' nets do, because a
+# net named with the gate's escaped brackets is not found by name once read back from the DEF.
 proc odb_iterm {pin} {
   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]
 }
@@ -585,9 +580,9 @@ puts "clock groups: group driver and mean leaf, estimated, least / median / most
   drivers, [spread $group_sums] as sized"
 
 # Give each group of ungated registers a tip buffer with a clone's delay
-# Balanced by wire length, an ungated group's registers would come a clone's delay, about 0.3 ns, before the
-# gated ones, and skew over every sink would grow past its limit (the design review, CP-1). The buffer is the
-# one whose delay into the group's entry comes nearest a clone's delay into the same load.
+# Without it, an ungated group's registers would come a clone's delay, about 0.3 ns, before the gated ones,
+# and skew over every sink would grow past its limit. The buffer is the one whose delay into the group's
+# entry comes nearest a clone's delay into the same load.
 set ungated_groups 0
 foreach group [register_groups $ungated] {
   lassign $group x y entry
@@ -601,10 +596,9 @@ foreach group [register_groups $ungated] {
 
 # Buffer the enables of the gates and clones as data
 # Each gate's enable now reaches its clones across the logic band, up to about 1.5 mm apart, so its net is
-# repaired for slew, load and fan-out on the placement estimate, as the placement stage repairs every net, and
-# timed to its farthest clone by the repair after the tree (the design review, CP-4). Repaired after the tree
-# on the global route's estimate instead, the same call also buffered memory read data nets, one of them by
-# 0.42 ns, and the read path of u_line5 fell to +0.01 ns.
+# repaired for slew, load and fan-out here, on the placement estimate, and timed to its farthest clone by the
+# repair after the tree. This repair is not moved after the tree, because on the global route's estimate it
+# also buffers memory read data nets and takes the read paths' slack.
 estimate_parasitics -placement
 repair_design
 
@@ -620,11 +614,11 @@ puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [l
 # number of levels below the top. Each top buffer farther than the spoke reach is fed by a spoke from the
 # distribution point, of one or two segments of equal length. The clusters' buffers are sized for one delay,
 # the stage plan's 0.25 ns, so each level adds about the same delay; the spokes and what is left are
-# balanced afterwards by arrival time, not by length. Sized for 0.15 ns, 55 of the first tree's 69 buffers
-# were sg13g2_buf_16, whose cells alone drew 1.5 mW in every cycle (run 028). Its nets run on Metal4 and
-# Metal5 with the trunk's. The clusters of the first level reach over about 450 um and those of the second
-# over 1,100 um; a driver is timed into its cluster with the wire's delay and slew taken over the branch to
-# its farthest load, which keeps each level within the slew plan.
+# balanced afterwards by arrival time, not by length. A delay of 0.15 ns would make most of them
+# sg13g2_buf_16, whose cells alone draw about 1.5 mW. The tree's nets run on Metal4 and Metal5 with the
+# trunk's. The clusters of the first level reach over about 450 um and those of the second over 1,100 um; a
+# driver is timed into its cluster with the wire's delay and slew taken over the branch to its farthest
+# load, which keeps each level within the slew plan.
 set shared_spans {450 1100}
 set shared_stage_delay 0.25
 set spoke_reach 150
@@ -724,12 +718,10 @@ set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_po
 set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
 
 # Feed the pixel clock gates' test enables by a branch of their own from the scan_en input buffer
-# The gates are clocked before their registers (about 1.3 ns in release 1.4's tree, about 0.6 ns below the
-# shared tree), so their SCE pins have that much less time than the flops' SE pins on the same buffer tree.
-# Hung on that tree, they were left at the end of long chains by setup repair in some builds (scan_en to a
-# gate's SCE in 3.8 ns, 0.58 ns short). On a branch of their own from the input buffer they reach the gates
-# directly. The clones stand all over the logic band,
-# so the branch is built as the shared tree is, in clusters from the clones up to the distribution point.
+# The gates are clocked about 0.6 ns before their registers, so their SCE pins have that much less time
+# than the flops' SE pins. Hung on the flops' buffer tree, they can be left at the end of long chains by
+# setup repair and miss setup in shift. The clones stand all over the logic band, so the branch is built as
+# the shared tree is, in clusters from the clones up to the distribution point.
 set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
 }] 0] findITerm X]
@@ -772,8 +764,8 @@ foreach inst $designed_cells {
 
 # Build the configuration clock's trees
 # Only the listed nets get a tree, so the pixel clock stays as built. The builder balances no tree against
-# another, so the branches are balanced below. Left to time the data paths, it padded a tree of four sinks
-# with seven cells, so it builds without timing. The kit's fan-out limit of 8 holds on clock nets too, and
+# another, so the branches are balanced below. It builds without timing, because with timing it pads small
+# trees with delay cells for the data paths. The kit's fan-out limit of 8 holds on clock nets too, and
 # a cell at least every 150 um keeps the edges sharp.
 set tree_nets {}
 foreach gate $config_gates {
@@ -803,9 +795,8 @@ puts "clock trunk: $split nets of the builder split to at most eight loads"
 detailed_placement
 
 # Time the tree on global routes
-# Each net then gets its own layers and detours around the macros. Balanced on the placement estimate, the
-# same tree on the same placement left setup 0.156 ns short on the global routes, and the route stage
-# stopped.
+# Each net then gets its own layers and detours around the macros. A tree balanced on the placement estimate
+# misses those detours and can leave setup short at the route stage.
 proc estimate_tree_wires {} {
   set markers [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$markers ne "NULL"} {
@@ -857,10 +848,9 @@ proc corner_arrival {pin corner} {
 }
 
 # Take the mean of a sink's slow-corner arrival and its fast-corner arrival scaled to the slow corner
-# Balanced at the slow corner alone, branches drifted apart at the fast corner, since cells of different
-# sizes and loads scale differently between the corners: neighbouring scan flops on two branches were
-# clocked 0.13 ns apart there, and the hold repair padded such links. The scale is the ratio of the
-# registers' mean arrivals at the two corners.
+# Branches balanced at the slow corner alone drift apart at the fast corner, since cells of different sizes
+# and loads scale differently between the corners, and hold repair then pads the scan links between them.
+# The scale is the ratio of the registers' mean arrivals at the two corners.
 proc balance_arrival {pin} {
   expr {([corner_arrival $pin slow] + $::corner_scale * [corner_arrival $pin fast]) / 2}
 }
@@ -978,9 +968,7 @@ set balance_cells {}
 # tolerance, by delay cells ahead of the clusters of the second level and then of the first. Within a cluster
 # the tips' clock pins are reached within a few picoseconds, so the delay that they lack is common to them and
 # one chain of cells ahead of the cluster's buffer serves all of them. Cells there switch in every cycle, so
-# fewer of them save power: on the first trial tree, balanced by the registers' middles at the tips alone, the
-# gates' clock pins spread over 0.34 ns and the tips took 224 cells; balanced by middles cluster by cluster,
-# a cluster whose slowest group lay below one tip took no cell, and its other tips took 170 to 270 cells.
+# this takes far fewer of them than balancing each tip alone by the registers below it.
 # Then the tips: each register tip's middle (the middle of its registers' arrivals) is brought within the
 # tolerance of the latest middle less the tolerance, so that no branch ends more than the tolerance from it on
 # either side. The memories' tips are balanced with the shared tree, and set to their own lead below.
@@ -1060,13 +1048,13 @@ set tip_target [balance_clusters 2 0.05]
 balance_clusters 1 0.05 $tip_target
 
 # Size each group's driver so that the delay from its tip to the middle of its registers comes near the median
-# The delay below a tip (clone or tip buffer, group driver, leaves) was sized on estimates before any wire was
-# timed; timed on the global route it ranged from 0.40 to 0.63 ns, and each early tip would take a delay cell
-# in every cycle. A driver whose registers come more than 40 ps after the median takes the next larger size,
-# and one more than 40 ps before it the next smaller size whose slew into its load stays within the plan. A
-# group of one leaf has its balance cell changed the same way, among the buffers and delay cells within the
-# stage plan by their delay; a third round, or the larger delay cells, pushed single tips to 0.81 ns. Two
-# rounds, each timed on the global route again.
+# The delay below a tip (clone or tip buffer, group driver, leaves) is sized above on estimates before any
+# wire is timed, and it spreads once timed on the global route, so each early tip would take a delay cell
+# that switches in every cycle. A driver whose registers come more than 40 ps after the median takes the next
+# larger size, and one more than 40 ps before it the next smaller size whose slew into its load stays within
+# the plan. A group of one leaf has its balance cell changed the same way, among the buffers and delay cells
+# within the stage plan by their delay. Two rounds are run, each timed on the global route again, since a
+# third round or the larger delay cells push single-leaf tips far too late.
 proc group_cell_of {tip} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $tip]]]
   foreach output [$inst getITerms] {
@@ -1146,14 +1134,12 @@ balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getN
 # Give each memory clock pin its tip: delay cells that set the memory ahead of its read registers by the lead
 # A memory's tip of the shared tree is clocked about a clone, a group driver and a leaf before the registers.
 # Its target is its earliest read register less the planned lead of 0.40 ns, which the read path, of 6.5 ns
-# of access at this period, needs against the derates (run 018: leads of 0.24 to 0.39 ns on this estimate
-# gave +0.22 ns at sign-off). A memory clocked that much earlier also holds its write data, address and
-# controls 0.40 ns past its clock at the fast corner. The target is held no earlier than the latest register
-# less 0.45 ns, so that the skew over every sink keeps its 0.6 ns limit with a margin for the routed wires:
-# held at 0.50 ns, the first routed layout's memories came 0.06 ns earlier against the latest register than
-# on this estimate, and the skew over every sink read 0.600 ns. Where the bound binds, the read registers'
-# leaves are delayed below. Every memory pin gets at least one cell, so
-# the tips all lead to the same structure, and at most three.
+# of access at this period, needs against the derates. A memory clocked that much earlier also holds its
+# write data, address and controls 0.40 ns past its clock at the fast corner. The target is held no earlier
+# than the latest register less 0.45 ns, not 0.50 ns, because routed memory clocks come about 0.06 ns
+# earlier against the latest register than on this estimate, and the skew over every sink must keep its
+# 0.6 ns limit. Where the bound binds, the read registers' leaves are delayed below. Every memory pin gets
+# at least one cell, so the tips all lead to the same structure, and at most three.
 set read_lead 0.40
 set register_latest 0.0
 set register_total 0.0
@@ -1221,12 +1207,11 @@ foreach pin $memory_clock_pins early $early_arrivals {
 
 # Clock each line memory's read registers a lead after the memory itself
 # A memory's tip sets it ahead of its earliest read register by the lead, unless the skew over every sink
-# holds it later. Leads of 0.24 to 0.39 ns on this estimate gave +0.22 ns at sign-off, and 0.15 ns gave
-# +0.09 ns, since routed clock arrivals move by up to 0.1 ns from it. The read registers of a memory hang on
-# leaves of their own below the memory's read gate. A delay cell ahead of a leaf whose earliest register
-# comes less than the lead after the memory brings it up to that, held so that no register passes the
-# latest register of the tree, which keeps the skew over every sink. The registers launch their paths into
-# the window later by as much, which those paths have.
+# holds it later. The lead is kept at 0.40 ns on this estimate, since routed clock arrivals move by up to
+# 0.1 ns from it. The read registers of a memory hang on leaves of their own below the memory's read gate.
+# A delay cell ahead of a leaf whose earliest register comes less than the lead after the memory brings it
+# up to that, held so that no register passes the latest register of the tree, which keeps the skew over
+# every sink. The registers launch their paths into the window later by as much, which those paths have.
 set register_latest 0.0
 foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
   if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} continue
@@ -1296,8 +1281,8 @@ report_clock_skew
 # Repair setup, then hold at both corners
 # Hold is repaired here only where it misses, and the ECO brings every end to its target on extracted
 # wires. The memories hold their inputs 0.39 to 0.41 ns at the fast corner, so most of these cells pad
-# their write data, and a delay cell gives about 0.24 ns. With a margin of 50 ps on this estimate, 150 more
-# write data pins took a second cell than the ECO would have needed.
+# their write data, and a delay cell gives about 0.24 ns. A hold margin here would give many write data pins
+# a second cell that the ECO does not need.
 repair_timing -setup
 repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_OPTIONS)
 
@@ -1318,9 +1303,8 @@ puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 # clusters, three at its tip, then the clone, the group's driver, a read register leaf's delay cell and the
 # leaf buffer; an ungated register has its tip buffer in the clone's place. With the three trunk buffers that
 # is nineteen. The configuration clock may hold seven: two levels from the port, a balance cell, the gate or
-# driver and three levels of tree. The
-# specification's clock tree section derives both. The plan is fixed, so that an added trunk buffer or level
-# stops the stage rather than raising the bound.
+# driver and three levels of tree. The plan is fixed, so that an added trunk buffer or level stops the stage
+# rather than raising the bound.
 set planned_levels [dict create clk_pix 19 clk_cfg 7]
 set failed {}
 if {$trunk_buffers > 3 || $distribution_levels > 1 || $shared_levels > 2 || $spoke_segments > 2} {

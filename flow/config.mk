@@ -36,12 +36,9 @@ export MACRO_HALO = 5
 
 # Placement
 # The lane logic is the busiest part of the global route. Beside the TopMetal1 straps the via stacks down
-# to the rails close 5 to 6 of the 23 vertical tracks that the router's reserve leaves in a gcell. At 0.60
-# every one of eight net orders overflowed there, by five to ten tracks. At 0.50 the lanes keep a track or
-# two free in most gcells, and the global route takes the router's own net order only. At 7.692 ns the
-# repair after the tree sizes up the lanes' gates and buffers them, and at 0.50 the global route overflowed
-# by one track in a TopMetal1 strap column beside lane 1 (18 gcells there had no free horizontal track). At
-# 0.46 the lanes spread enough that the route leaves no gcell short (run 018).
+# to the rails close 5 to 6 of the 23 vertical tracks that the router's reserve leaves in a gcell, and at
+# 7.692 ns the repair after the tree sizes up the lanes' gates and buffers them. A density of 0.46 spreads
+# the lanes enough that the global route leaves no gcell short beside the straps.
 export PLACE_DENSITY = 0.46
 
 # Room that the logic band's Metal5 straps leave below the line memory band's keep-out
@@ -51,10 +48,9 @@ export PLACE_DENSITY = 0.46
 export BAND_STRAP_CLEARANCE = 100
 
 # Distribution point of the pixel clock, where the trunk ends, under the middle of the line memory band
-# It stands this far below the band's keep-out, where release 1.4's cluster of clock gates had its middle, so
-# the trunk keeps its path. The shared tree's first buffers around it stay out of the channel mouths, where
-# the read buses leave the band; with the cluster's top row 20 um below the keep-out the global route
-# overflowed at the mouth of the third channel.
+# It stands this far below the band's keep-out, so that the shared tree's first buffers around it stay out
+# of the channel mouths, where the read buses leave the band. Cells 20 um below the keep-out overflow the
+# global route at the mouth of the third channel.
 export CLOCK_ROOT_DEPTH = 128
 
 # Routing layers
