@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
-# Usage: tools/equiv.sh OUT_DIR TOP NETLIST RTL_FILES...
 set -euo pipefail
+
+# Arguments: OUT_DIR TOP NETLIST RTL_FILES...
 out=$1
 top=$2
 netlist=$3

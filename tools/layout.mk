@@ -1,4 +1,4 @@
-# Options of the layout tool that the flow passes through
+# Layout tool options
 
 # Seed of the global placement's random choices
 # 1 is the placer's own default, with which the committed layout was built. Another seed gives another

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Netlist simulation for the power check
-# Usage: tools/power_sim.sh LOG FILE_LIST PLUSARGS...
 set -uo pipefail
+
+# Arguments: LOG FILE_LIST PLUSARGS...
 log=$1
 list=$2
 shift 2

@@ -1,5 +1,4 @@
 # Tool commands
-# Every other part of the build calls the tools through these variables.
 
 # Threads for every tool run; results repeat exactly at a fixed count
 THREADS := 8
