@@ -21,6 +21,7 @@ PYTHON_EXE ?= python3
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+export EXTRACT = $(OPENROAD) flow/extract.tcl
 export THREADS
 
 .PHONY: all synth floorplan place clock timing route detail_route eco final equiv early check picture ci clean FORCE
@@ -116,7 +117,7 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 # final layout straight from the detailed route.
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 eco: $(ECO_DB)
-$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/extraction.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
+$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/extraction.tcl flow/extract.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 # The ECO runs twice. The hold repair times the nets that it changes on estimated wires, and once routed
 # and extracted some of them came out up to 25 ps short of its target, which the second pass mends.

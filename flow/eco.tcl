@@ -7,7 +7,6 @@ set_propagated_clock [all_clocks]
 set_route_resources
 
 set block [ord::get_db_block]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Note where each cell stands and what it is
 proc cell_states {block} {
@@ -18,12 +17,12 @@ proc cell_states {block} {
   return $states
 }
 
+# Time the routed layout on its extraction
 source flow/extraction.tcl
-time_extracted $rules $::env(OUT)/rana_dms.spef before
+time_extracted $::env(OUT)/rana_dms.spef before
 
 # Choose the port budgets' reference register again, now on extracted wires
-# The budgets count from the register nearest the mean clock arrival. Chosen when the constraints were
-# first read, without wires, it hid hold misses of up to 15 ps on the pixel inputs that sign-off found.
+# The budgets count from the register nearest the mean clock arrival, which moves once the wires are in.
 read_constraints $::env(FLOW_SDC)
 puts [format "eco: constraints read again, worst hold slack %.3f ns at the fast corner" [sta::worst_slack -min -corner fast]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -37,23 +36,18 @@ if {$markers ne "NULL"} {
 }
 global_route -start_incremental
 
-# Repair slew, load and fan-out, then hold at both corners
-# Sign-off must see at least 50 ps of hold slack. On the release 1.0 layout, with both extractions scaled to
-# the fast corner, sign-off read ends under 0.12 ns up to 15 ps worse than this one, and the memories' pins
-# up to 26 ps worse. The repair therefore aims 15 ps past the target at every end, and the memories' pins
-# get 15 ps more as extra hold uncertainty on their clock pins.
+# Repair slew, load and fan-out
 repair_design
 
 # Size up cells on the paths under 0.55 ns of setup slack
-# Sign-off must see at least 0.5 ns in the functional modes. Only sizing is allowed, so the routes change
-# little; at 0.65 ns the repair took on so many paths that the updated global routes overflowed.
+# Only sizing is allowed, so the routes change little. A wider margin takes on so many paths that the
+# updated global routes overflow.
 repair_timing -setup -setup_margin 0.55 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# Repair hold at both corners, 15 ps past the target of 50 ps
+# The nets that the repair changes are timed on estimated wires until the next pass routes and extracts them.
 set hold_target [expr {0.05 + 0.015}]
-set memory_allowance 0.015
-set memory_clock_pins [get_pins -hierarchical */A_CLK]
-set_clock_uncertainty -hold [expr {0.05 + $memory_allowance}] $memory_clock_pins
 repair_timing -hold -hold_margin $hold_target {*}$::env(HOLD_REPAIR_OPTIONS)
-set_clock_uncertainty -hold 0.05 $memory_clock_pins
 detailed_placement
 check_placement -verbose
 
@@ -88,10 +82,10 @@ puts "eco: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violati
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-# Write before extraction, which drops the router's patches
+# Write the database, the layout and the netlist
 check_spares "ECO"
 write_db $::env(OUT)/rana_dms.odb
 write_def $::env(OUT)/rana_dms.def
 write_verilog $::env(OUT)/rana_dms.v
 
-time_extracted $rules $::env(OUT)/rana_dms.spef after
+time_extracted $::env(OUT)/rana_dms.spef after

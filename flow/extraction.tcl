@@ -1,13 +1,16 @@
 # Extraction of the routed layout
 
 # Time the routed layout from its extraction at each corner
-# The extraction gives nominal capacitance. Sign-off times the slow corner with 12% more and the fast corner
-# with 12% less, so each corner reads a copy of the SPEF whose capacitance unit is scaled by that much.
-# Timed at nominal, the fast corner's hold read up to 52 ps better here than at sign-off.
+# Extract the routed DEF in a session of its own with the kit's rules, as sign-off does, because the layout
+# tool's own extraction gives the wires about 40% less delay and the fast corner's hold about 20 ps more
+# slack. Scale the capacitance unit of a copy for each corner, 12% up at the slow corner and 12% down at the
+# fast one, as sign-off does.
 set capacitance_scale {slow 1.12 fast 0.88}
-proc time_extracted {rules spef when} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+proc time_extracted {spef when} {
+  set ::env(DEF) [file rootname $spef]_extracted.def
+  set ::env(SPEF) $spef
+  write_def $::env(DEF)
+  exec {*}$::env(EXTRACT) >& [file rootname $spef]_extract.log
   set in [open $spef]
   set text [read $in]
   close $in

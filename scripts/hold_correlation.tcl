@@ -43,7 +43,7 @@ if {$side eq "signoff"} {
       read_spef -corner $corner $::env(PARASITICS)/$name.spef
     }
   } else {
-    time_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules $out/rana_dms.spef correlation
+    time_extracted $out/rana_dms.spef correlation
   }
   read_constraints $::env(FLOW_SDC)
   set corner_option {-corner fast}

@@ -1,0 +1,15 @@
+# Extraction of a routed DEF
+
+# Read the technology, the cells, the memories and the layout
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $::env(DEF)
+
+# Extract with the kit's rules at their nominal model
+# The via resistances are the technology LEF's, one value for each cut layer.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
