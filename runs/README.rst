@@ -4,8 +4,8 @@ Runs
 
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, written
-by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``, release 1.6, run
-030). The rows ``rana_dms_eco`` are release 1.5's metal-only change (run 027), whose
+by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``, release 1.7, run
+032). The rows ``rana_dms_eco`` are release 1.5's metal-only change (run 027), whose
 configuration is in its commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
 corner for hold, in ns. Area is standard-cell area without fill, in um2.
@@ -325,3 +325,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 702,374
+   * - 031, hold correlation of the ECO with sign-off on release 1.6's layout (ECO 20 ps kind on input port paths, from its extraction), and the ECO timed on sign-off's kind of extraction on the same detailed route as a trial
+     - GDS, sign-off slack, hold correlation before and after
+     - +0.220
+     - 0
+     - +0.0654
+     - 0
+     - not run
+     - 701,904
+   * - 032, release 1.7 run from a clean checkout (``f45d152``): SIGNOFF PASS in the record run and under the release bars with the margins as goals, every own check passing; LEF antenna figures of 12 input pins differ from release 1.6's
+     - GDS, whole sign-off with record and release bars, own checks, bad tree copies, hand-off views, hold correlation
+     - +0.220
+     - 0
+     - +0.0654
+     - 0
+     - 0
+     - 701,904
