@@ -865,4 +865,5 @@ the scan chain split, and found them sound.
        Hold at the fast corner is +0.0496 ns in every mode, under the
        specification's +0.05 ns, at an input port path
        (``s_axis_tdata[9]`` to ``u_frame_timer.beat_pixels[9]``); that miss
-       is outside this finding and is not repaired in release 1.6
+       is outside this finding and is not repaired in release 1.6.
+       Release 1.7 repairs it in the ECO (+0.0654 ns, runs 031 and 032)

@@ -68,8 +68,9 @@ block's clock pins when you balance the chip's tree. Release 1.6's tree
 clocks the registers earlier than release 1.5's: the mean arrival of
 ``clk_pix`` at the registers is 1.861 ns at the slow corner, 1.190 ns at the
 typical and 0.807 ns at the fast one, against 2.021, 1.293 and 0.876 ns, as
-sign-off reads them with the 5% derate (run 030). A chip balanced to release
-1.5 moves its neighbours' taps by the difference. The table below gives the
+sign-off reads them with the 5% derate (run 030). Release 1.7 keeps the tree
+and the same mean arrival (run 032). A chip balanced to release 1.5 moves its
+neighbours' taps by the difference. The table below gives the
 nominal figures of each corner. The table gives the
 insertion delay from each clock port to the register clock pins and to the
 memory clock pins, at each corner with that corner's extracted parasitics. The

@@ -1341,19 +1341,27 @@ Hold repair
 
 The clock stage repairs hold only where it misses on its estimate, and the ECO
 brings every end to its target on the extracted layout. Sign-off must see at
-least 50 ps of hold slack at the fast corner in every mode. The ECO times each
-corner as sign-off does, with the extracted capacitance 12% higher at the slow
-corner and 12% lower at the fast one, and chooses the port budgets' reference
-register again on the extracted wires. On the release 1.0 layout sign-off then
-read ends under 0.12 ns up to 15 ps worse than the ECO, and the memories' pins up
-to 26 ps worse. The ECO therefore aims at 65 ps everywhere and at 80 ps at the
-memories' pins, whose clock pins carry 15 ps more hold uncertainty during the
-repair. It runs twice, because the nets that the first pass changes are timed on
-estimated wires and came out up to 25 ps short once routed. Before its hold
-repair the ECO sizes up cells on paths under 0.55 ns of setup slack, so that
-sign-off sees at least 0.5 ns in the functional modes where sizing can give it.
-At the speed grade's 7.692 ns the line memories' read data cannot reach 0.5 ns,
-and the grade's target is +0.10 ns (section "Speed grade: 130 MHz").
+least 50 ps of hold slack at the fast corner in every mode, and its
+configuration holds that figure, with setup at least +0.10 ns, as goals. The ECO
+times the routed layout on the same extraction as sign-off: the routed DEF is
+extracted with the kit's rules in a session of its own, and each corner reads a
+copy of it with the capacitance 12% higher at the slow corner and 12% lower at
+the fast one. The port budgets' reference register is then chosen again on the
+extracted wires. On release 1.6's layout the layout tool's own extraction had
+given the wires about 40% less delay, and the ECO read the worst input port
+paths 20 ps kinder than sign-off, the memories' inputs 8 to 10 ps and register
+paths up to 13 ps. With the same extraction every one of sign-off's 30 worst
+hold paths reads within 0.4 ps of sign-off (run 031).
+
+The ECO aims at 65 ps everywhere, 15 ps past the target. The nets that a pass
+changes are timed on estimated wires, and the first pass of release 1.7's ECO
+read 55 ps once they were routed and extracted. The ECO therefore runs twice,
+and its second pass brings those ends back to 65 ps. Sign-off reads the result
+within a picosecond, +0.0654 ns on release 1.7. Before its hold repair the ECO
+sizes up cells on paths under 0.55 ns of setup slack. Only sizing is used, so
+the routes change little. At the speed grade's 7.692 ns the line memories' read
+data keeps about +0.2 ns, and the grade's target is +0.10 ns (section "Speed
+grade: 130 MHz").
 
 Power grid
 ----------
@@ -2680,8 +2688,106 @@ extraction: run 030 reads 190.9 ps at most on ``clk_pix`` and 117.5 ps on
 pins over 0.2 ns.
 
 The hold target of +0.05 ns is missed in release 1.6 by 0.4 ps at one input
-port path, so release 1.6 is not signed off in full, and the miss stays
-listed until a later layout repairs it. The ECO aims at +0.065 ns and read
+port path, so release 1.6 is not signed off in full. Release 1.7 repairs it
+(section "Hold correlation (release 1.7)"). The ECO aims at +0.065 ns and read
 +0.070 ns on that end, so sign-off's figure came 20 ps under the ECO's own,
 more than the 15 ps that the ECO's aim allows for (section "Clock tree",
 subsection "Hold repair").
+
+
+Hold correlation (release 1.7)
+==============================
+
+Release 1.7 keeps release 1.6's function, pins, outline, floorplan and clock
+tree, and its layout up to the detailed route byte for byte. Only the ECO
+changes. Release 1.6's ECO read its worst hold path, an input port path, at
++0.070 ns, and sign-off read it at +0.0496 ns. Both sessions timed the same
+database with the same rules and capacitance scaling, so the difference had to
+come from a term that one of them computed differently.
+
+Cause
+-----
+
+The worst paths were timed in both sessions and set side by side term by
+term (run 031). The capture clock of the worst path had 88 ps of wire delay in
+the ECO and 146 ps at sign-off, and the launch reference's clock 68 ps against
+112 ps. The layout tool's own extraction gave the wires about 40% less delay
+than sign-off's, which extracts with OpenROAD, and the ECO's figures for the
+input port paths came out 19 to 21 ps kind, the memory inputs' 8 to 10 ps and
+the register paths' up to 13 ps. With sign-off's extraction read into the
+ECO's session, every path agreed within 0.5 ps. The port budgets' reference
+register is chosen once for both corners in the ECO and at each corner in
+sign-off, but that moved the slack by 0.4 ps only.
+
+Change
+------
+
+The ECO writes the routed DEF and extracts it in an OpenROAD session with the
+kit's rules, as sign-off does, and reads the result with the capacitance
+scaled for each corner (section "Clock tree", subsection "Hold repair"). The
+15 ps of extra hold allowance at the memories' clock pins, which made up for
+the same error, is removed. The repair's aim stays at 65 ps. The sign-off
+configuration holds the grade's margins as goals on sign-off's worst slack
+over the modes and corners, setup at least +0.10 ns and hold at least
++0.05 ns.
+
+The input delay cells on the ``s_axis_tdata`` ports are sized by the ECO's
+hold repair, and release 1.7's ECO sizes a different set of them than release
+1.6's did. The hand-off abstract's pins keep their direction, use, layers and
+shapes, but the antenna figures of 12 pins change.
+
+Results
+-------
+
+Run 032 built commit ``f45d152`` from a clean checkout. ``make signoff`` gave
+SIGNOFF PASS with the goals passing and every own check passing, and the
+release bars passed too. Release 1.7 is that layout.
+
+.. list-table:: Release 1.7 against release 1.6, runs 032 and 030
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Figure
+     - Target
+     - Release 1.6 (run 030)
+     - Release 1.7 (run 032)
+   * - Hold, fast corner, worst over the modes
+     - +0.05 ns at least
+     - +0.0496 ns, under the target
+     - +0.0654 ns
+   * - Setup, functional modes, slow corner
+     - +0.10 ns at least
+     - +0.212 ns
+     - +0.220 ns
+   * - Setup, scan shift, slow corner
+     - positive
+     - +3.379 ns
+     - +3.379 ns
+   * - ECO's own hold figure against sign-off's, worst 30 paths
+     - a few ps
+     - up to 20.8 ps kind
+     - within 0.4 ps
+   * - Hold buffers, clock stage and ECO
+     - 1,000 at most
+     - 700
+     - 695
+   * - Clock power, full load, typical corner
+     - 11.0 mW at most
+     - 10.462 mW
+     - 10.459 mW
+   * - Utilization
+     - 52% to 54%
+     - 53.87%
+     - 53.85%
+   * - LEF pins against release 1.6
+     - byte for byte
+     -
+     - shapes equal for 206 pins, antenna figures of 12 differ
+
+Every other figure of release 1.6 holds as before: insertion 2.140 ns, skew
+over every sink 0.553 ns, clock slew 125 ps at the registers and 191.3 ps at
+the slowest tree pin at the slow corner, IR drop 1.14% with the straps within
+49% of their limits, blanking 5.5% and binned 32.4% of full load, 97.4% of the
+flops gated, spare reach 268.5 um, DRC 0, LVS match, antennas 0, equivalence,
+crossings, coverage and mutants, BIST, X and scan shift, the pin order and
+the outline, and ID 0x444D5303.
