@@ -14,22 +14,69 @@ cells, and release 1.5 used them for an idle interrupt and revision 0x03, made
 in metal alone on release 1.4's layout. Release 1.6 carries that function in
 its RTL and rebuilds the layout with the pixel clock gates cloned at the
 register groups, which brings the clock power under the grade's bound.
+Release 1.7 keeps that layout through the detailed route and times its ECO on
+sign-off's extraction, which closes the hold margin.
 
 ![Layout of rana_dms](doc/layout.png)
 
 ## This checkout and the releases
 
-Release 1.6 is the current release, built from commit `9183a91` (run 030).
-Its function, registers and ID (0x444D5303) are release 1.5's, now in `rtl/`,
-`model/` and `tb/` themselves; its layout is new. The release runs of
-`9183a91` end in SIGNOFF PASS in the record run and under the release bars,
-and every own check passes, the clock power bound included. One target is
-missed: hold at the fast corner is +0.0496 ns against the specification's
-+0.05 ns, by 0.4 ps on one input port path, so by the project's rule release
-1.6 is not signed off in full (see "Closed and open"). Releases 1.0 to 1.5 are
-built from their release commits (see "Building a release" below); release
-1.5's metal change, its patches, stages and sign-off configuration stay in
-`25e62a7`. The figures below are run 030's unless another run is named.
+Release 1.7 is the current release, built from commit `f45d152` (run 032).
+Its function, registers, ID (0x444D5303), pins, outline, floorplan and clock
+tree are release 1.6's, and every stage up to the detailed route is release
+1.6's byte for byte. The release runs of `f45d152` end in SIGNOFF PASS in the
+record run and under the release bars, with the grade's margins as goals of
+the sign-off configuration, and every own check passes, so release 1.7 is
+signed off in full (see "Closed and open"). Releases 1.0 to 1.6 are built
+from their release commits (see "Building a release" below); release 1.5's
+metal change, its patches, stages and sign-off configuration stay in
+`25e62a7`. The figures below are run 032's unless another run is named.
+
+## Release 1.7: the hold margin at its cause
+
+Release 1.6 (run 030) read +0.0496 ns of hold slack at sign-off, 0.4 ps short
+of the +0.05 ns target, on an input port path that its ECO had read at
++0.070 ns. Release 1.7 finds and removes the cause (run 031):
+
+* `make hold-correlation` times sign-off's worst hold paths at the fast corner
+  in a sign-off session and in the ECO's own session on the same database, and
+  sets their slack and terms side by side. On release 1.6's layout the ECO
+  read the input port paths 19 to 21 ps kinder than sign-off, the memory
+  inputs 8 to 10 ps and register paths up to 13 ps.
+* The cause is the extraction. The ECO used the layout tool's own extraction,
+  which gave the wires about 40% less delay than sign-off's with the same
+  rules: the worst path's capture clock had 88 ps of wire where sign-off had
+  146 ps. Read with sign-off's extraction, the ECO's session gave sign-off's
+  slack within 0.5 ps. The port budgets' reference register, chosen once for
+  both corners in the ECO and at each corner in sign-off, moves the slack by
+  0.4 ps only.
+* The ECO now extracts the routed DEF with OpenROAD and the kit's rules in a
+  session of its own (`flow/extract.tcl`), as sign-off does, and scales it for
+  each corner as before. The memories' extra 15 ps of hold allowance, which
+  made up for the same error, goes. The repair keeps its aim of 15 ps past the
+  target, for the nets that it changes and times on estimated wires until its
+  second pass routes and extracts them.
+* Sign-off's 30 worst hold paths now read within 0.4 ps of the ECO's own
+  figures. Hold is +0.0654 ns (the worst path is a line memory's data input)
+  and setup +0.220 ns. The ECO added 109 cells where release 1.6's added 114.
+* `signoff/rana_dms.toml` holds the grade's margins as goals: setup at least
+  +0.10 ns and hold at least +0.05 ns, on sign-off's worst slack over the
+  three modes and three corners. Until release 1.7's trial passed, the hold
+  goal's item, `rana_dms:goals:hold_slack_ns`, was listed in
+  `signoff/pending` with run 030's figure; the list is empty again.
+
+The hand-off abstract's 206 pins keep release 1.6's direction, use, layers
+and shapes, and 194 are equal byte for byte. The antenna figures of 12
+`s_axis_tdata` pins differ, because the ECO resizes a different set of the
+input delay cells than release 1.6's did (run 032).
+
+From a clean checkout of `f45d152` with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` ended the whole `signoff run` in **SIGNOFF
+PASS** (29 checks, goals 6 of 6) and every own check passed, so `make signoff`
+ended with exit status 0 (65 min 2 s); `signoff run signoff/rana_dms.toml
+--release` on the same build ended in **SIGNOFF PASS** under the release bars
+(30 checks, the record check included, 15 min 10 s). The hand-off views were
+built from this run and read back.
 
 ## Release 1.6: clock power at its cause
 
@@ -94,7 +141,7 @@ the record check included, 10 min 25 s). The hand-off views were built from this
 run and read back. Hold at the fast corner is +0.0496 ns on the input port path
 from `s_axis_tdata[9]`, under the target of +0.05 ns by 0.4 ps, where the
 flow's ECO read +0.070 ns; sign-off's own bar (zero slack with 50 ps of hold
-uncertainty) passes, and no repair was made in this job.
+uncertainty) passes. Release 1.7 repairs it.
 
 ## Release 1.5: the idle interrupt, in metal alone on release 1.4
 
@@ -206,20 +253,23 @@ release 1.4's layout byte for byte (run 027).
 | 1.4 (clock power bound missed) | `c7e4f07` | 44 spare groups and the revision cells, a new base layout of the 130 MHz grade with the same function, pins and outline (trial run 024, release run 025) | setup +0.231 to +0.218 ns; scan-shift setup +3.960 to +3.758 ns; hold +0.064 to +0.065 ns; utilization 53.60 to 53.80%; hold buffers 840 to 866; clock power 11.318 to 11.210 mW; power 77.23 to 77.06 mW; IR drop 1.25 to 1.10%; skew over every sink 0.465 to 0.508 ns; synthesized cells 32,496 to 31,271 |
 | 1.5 (clock power bound missed) | `25e62a7` | Idle interrupt (STATUS[8], IRQ_ENABLE[8]) and ID revision 0x03, in metal alone on release 1.4's layout with 3 spare flops and 12 spare gates (trial run 026, release run 027) | scan-shift setup +3.758 to +3.511 ns; clock power 11.2104 to 11.2115 mW; power 77.058 to 77.064 mW; registers 6,078 to 6,081; chain 7 160 to 163 flops; gated 6,005 to 6,003 of 6,166; 43 nets rerouted on Metal1 to Metal5; every other sign-off figure as in 1.4 |
 | 1.6 (hold margin missed by 0.4 ps) | `9183a91` | Release 1.5's function in the RTL; the pixel clock gates cloned at the register groups under one shared tree balanced by arrival; leaves sized for the slow-corner clock slew; the lower map memory's spare group in the map memories' channel (trial run 028, first release run 029, release run 030) | clock power 11.212 to 10.462 mW; power 77.06 to 76.65 mW; setup +0.218 to +0.212 ns; scan-shift setup +3.511 to +3.379 ns; hold +0.065 to +0.0496 ns; hold buffers 866 to 700; insertion 2.277 to 2.140 ns; mean register arrival 2.021 to 1.861 ns (slow); skew over every sink 0.508 to 0.553 ns; register skew 0.278 to 0.327 ns; clock slew 136 to 125 ps; blanking 3.6 to 5.5%; binned 30.8 to 32.4%; strap current 63.8 to 48.9%; spare reach 298.4 to 268.5 um; utilization 53.80 to 53.87% |
+| 1.7 | `f45d152` | The ECO timed on sign-off's extraction, which the layout tool's own extraction had missed by 20 ps on hold; the grade's margins as goals of the sign-off configuration (correlation and trial run 031, release run 032) | hold +0.0496 to +0.0654 ns; setup +0.212 to +0.220 ns; ECO cells 114 to 109; hold buffers 700 to 695; utilization 53.87 to 53.85%; register skew 0.327 to 0.329 ns; clock power 10.462 to 10.459 mW; antenna figures of 12 input pins in the LEF |
 
 ### Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
-check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07`, `25e62a7` or
-`9183a91`, make `build/` an empty folder (or a link to one), and run `make
-signoff SIGNOFF_FLAGS=--record` there, then `signoff run signoff/rana_dms.toml
---release` on the same build; runs 013, 015, 017, 023, 025, 027 and 030 give
-their figures.
+check out `18312a8`, `5150175`, `bc0b0bd`, `34b4ec0`, `c7e4f07`, `25e62a7`,
+`9183a91` or `f45d152`, make `build/` an empty folder (or a link to one), and
+run `make signoff SIGNOFF_FLAGS=--record` there, then `signoff run
+signoff/rana_dms.toml --release` on the same build; runs 013, 015, 017, 023,
+025, 027, 030 and 032 give their figures.
 
-* Release 1.6 is built from `9183a91` in this way, as this checkout builds it:
-  `make signoff` builds the layout from the RTL with release 1.5's function
-  and signs it off (run 030). The commits after it change records, documents
-  and a comment of the clock stage.
+* Release 1.7 is built from `f45d152` in this way, as this checkout builds it
+  (run 032). The commits after it change records and documents.
+* Release 1.6 is built from `9183a91`: `make signoff` builds the layout from
+  the RTL with release 1.5's function and signs it off (run 030). Its sign-off
+  configuration has no goals on the margins, and a checkout of `4921179` on
+  this machine gave its final layout byte for byte (run 031).
 * Release 1.5 is built from `25e62a7`: `make signoff` there builds release
   1.4's layout, then the metal change on it, and signs off both; `signoff run
   signoff/rana_dms_eco.toml --release` in that checkout judges release 1.5 on
@@ -254,35 +304,35 @@ release bars, with the clock power bound of 11.0 mW missed at 11.318 mW.
 
 ## Targets and results
 
-Figures of release 1.6 from run 030, the release run: a clean checkout of
-commit `9183a91` with an empty build folder, `make signoff
+Figures of release 1.7 from run 032, the release run: a clean checkout of
+commit `f45d152` with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` and then `signoff run --release` on the same
-build. Where release 1.5's figure differs it is given beside it (run 027). The
+build. Where release 1.6's figure differs it is given beside it (run 030). The
 memories' power comes from the kit's Liberty and is an estimate. The
-specification's pixel clock is 118 MHz; releases 1.3 to 1.6 are judged at the
+specification's pixel clock is 118 MHz; releases 1.3 to 1.7 are judged at the
 speed grade's 130 MHz.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.212 ns (full and binned; 1.5: +0.218 ns), +3.379 ns (scan shift; 1.5: +3.511 ns); hold **+0.0496 ns** (fast, every mode), **under the target of at least +0.05 ns by 0.4 ps** (1.5: +0.065 ns) | sign-off slack at 7.692 ns |
+| Pixel clock, slow corner with OCV | 118 MHz (8.474 ns) in the specification; 130 MHz (7.692 ns) for the grade, with at least +0.10 ns of setup in each functional mode | setup +0.220 ns (full and binned; 1.6: +0.212 ns), +3.379 ns (scan shift); hold +0.0654 ns (fast, full and binned), +0.0660 ns (scan shift; 1.6: +0.0496 ns in every mode, under the target) | sign-off slack at 7.692 ns; the goals `setup_slack_ns` (at least 0.10) and `hold_slack_ns` (at least 0.05), worst over the modes and corners |
 | Throughput | at least 236 Mpixel/s; 260 Mpixel/s for the grade | 260.0 Mpixel/s as the bench prints it at 7.692 ns, 2.000 pixels per clock | own throughput check on the bench's workload figure at design.json's clock |
 | Latency | 4 lines + 18 clocks | 4 lines + 11 (full), 4 lines + 17 (binned) | testbench at 7.692 ns |
-| Clock insertion delay, slow corner | at most 3.0 ns | 2.140 ns `clk_pix` (1.5: 2.277 ns), 0.942 ns `clk_cfg`, every mode | own clock check |
-| Clock skew, every sink, slow corner | at most 0.6 ns | 0.553 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.327 ns); 0.127 ns `clk_cfg` over 167 sinks | own clock check, sign-off |
-| Registers' mean clock arrival, `clk_pix` | the reference of every port budget; the neighbours balance to it | 1.861 ns slow, 1.190 ns typical, 0.807 ns fast (1.5: 2.021, 1.293, 0.876 ns) | sign-off clocks; integration notes |
+| Clock insertion delay, slow corner | at most 3.0 ns | 2.140 ns `clk_pix`, 0.942 ns `clk_cfg`, every mode | own clock check |
+| Clock skew, every sink, slow corner | at most 0.6 ns | 0.553 ns `clk_pix` over 6,012 sinks, spare flops and memories included (the memories are clocked early on purpose; registers, sign-off: 0.329 ns; 1.6: 0.327 ns); 0.127 ns `clk_cfg` over 167 sinks | own clock check, sign-off |
+| Registers' mean clock arrival, `clk_pix` | the reference of every port budget; the neighbours balance to it | 1.861 ns slow, 1.190 ns typical, 0.807 ns fast, as in release 1.6 | sign-off clocks; integration notes |
 | Clock tree structure | one depth for every gated register (shared tree, clone, group cell, leaf); a tip with a clone's delay ahead of each ungated group; tips at the memories; leaves of at most eight | 176 gates and clones (65 RTL gates), 5,897 gated and 105 ungated registers at one depth, 10 memory tips, 7 to 12 cells from the port; every bad copy of the tree fails its check | own clock, gating, spare and scan checks; `make clock-structure-tests` |
-| Clock slew at the registers | 150 ps at typical | 125 ps (1.5: 136 ps) | sign-off clocks |
-| Clock slew at every tree pin | 0.2 ns at the slow corner | 190.9 ps over 7,535 `clk_pix` pins, 117.5 ps `clk_cfg` (first release run 029: 211.0 ps, 43 pins over; release 1.4's layout: 258.4 ps) | own clock check, from `9183a91` |
-| Clock power at full load (typical) | 11.0 mW for the grade | **10.462 mW** (1.5: 11.212 mW, over) | `make clock-power` |
-| Utilization | 53%; at most 54% | 53.87% (own bound 52% to 54%; 1.5: 53.80%) | own check, sign-off placement |
+| Clock slew at the registers | 150 ps at typical | 125 ps | sign-off clocks |
+| Clock slew at every tree pin | 0.2 ns at the slow corner | 191.3 ps over 7,535 `clk_pix` pins, 117.5 ps `clk_cfg` (1.6: 190.9 ps; release 1.6's first release run 029: 211.0 ps, 43 pins over) | own clock check, from `9183a91` |
+| Clock power at full load (typical) | 11.0 mW for the grade | 10.459 mW (1.6: 10.462 mW; 1.5: 11.212 mW, over) | `make clock-power` |
+| Utilization | 53%; at most 54% | 53.85% (own bound 52% to 54%; 1.6: 53.87%) | own check, sign-off placement |
 | Outline | 3.845 to 3.92 mm2, aspect 1.2 to 1.5 | 3.874 mm2 (2,239.84 x 1,729.66 um), core aspect 1.30, as in release 1.2 | sign-off goals; floorplan check in CI |
-| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from the final layout; the LEF's 206 pins equal release 1.5's in direction, use, layer and shapes (the antenna figures of 103 pins differ, since the wiring inside is new) | hand-off, floorplan check |
+| Pins | release 1.2's places and order | `doc/pin_order.csv` equal byte for byte to the pin order written from the final layout; the LEF's 206 pins equal release 1.6's in direction, use, layer and shapes, 194 of them byte for byte (the antenna figures of 12 `s_axis_tdata` pins differ, since the ECO resizes other input delay cells) | hand-off, floorplan check |
 | Static IR drop at full load | 1.6% (2% at 1.25x) | 1.14% (13.6 mV) at 130 MHz | sign-off ir |
-| Supply strap and via current | DC limits of the kit | worst 48.9% of its limit (VSS Metal1 rail beside the centre tap; 1.5: 63.8%) | own grid check |
-| Blanking standard-cell power | at most 15% of full load | 5.5% (1.5: 3.6%; the shared tree switches whenever the clock runs) | own power check |
-| Binned standard-cell power | at most 35% of full load | 32.4% (1.5: 30.8%) | own power check |
+| Supply strap and via current | DC limits of the kit | worst 48.9% of its limit (VSS Metal1 rail beside the centre tap) | own grid check |
+| Blanking standard-cell power | at most 15% of full load | 5.5% (the shared tree switches whenever the clock runs) | own power check |
+| Binned standard-cell power | at most 35% of full load | 32.4% | own power check |
 | Flops behind clock gates | at least 90% | 97.4% (6,006 of 6,169; functional 5,918 of 6,081), each behind its RTL gate or a clone of it | own gating check |
-| Spare groups | 44 groups of 14 cells; tied, open, on gated nets of their domain and off the chains; every logic cell within 300 um | 44 groups, 616 cells; largest distance 268.5 um (1.5: 298.4 um); each spare flop behind the gate or clone of its group's nearest functional flop | own spare check; CI |
+| Spare groups | 44 groups of 14 cells; tied, open, on gated nets of their domain and off the chains; every logic cell within 300 um | 44 groups, 616 cells; largest distance 268.5 um; each spare flop behind the gate or clone of its group's nearest functional flop | own spare check; CI |
 | Revision cells | ID[7:0] from eight tie pairs in one row; 0x03 | one row of 16, 0x03 from the RTL; ID reads 0x444D5303 in the bench, the X check and on the final netlist | own spare check, bench, own X check |
 | SRAM enabled only with a read or write | always | assertion in every SRAM wrapper holds in every run that passes | testbench |
 | Size | about 30,000 cells | 31,301 synthesized at 7.692 ns, 30,275 logic cells, 6,081 registers | synthesis, sign-off size |
@@ -292,35 +342,34 @@ speed grade's 130 MHz.
 | DRC, LVS, antennas | clean | 0 markers, match, 0 | sign-off |
 | Testbench, coverage, mutants | every run passes; 90%, 85% and 70% | every run passes at 7.692 ns, on the RTL and on the synthesized and final netlists (24 of 24); lines 100% (717 of 717), branches 100% (273 of 273); mutants 28 of 30 and 19 of 20 in control logic | sign-off |
 | Equivalence | the final netlist equals the RTL | sign-off equiv and rtl on the final netlist, clones included; the own equivalence check on the placed netlist, before the clones | sign-off, own equivalence check |
-| Full-load power (typical) | none | 76.7 mW at 130 MHz (1.5: 77.1 mW), of which memories 13.3 mW (estimate) and clock 10.5 mW | sign-off power |
-| Hold buffers, clock stage and ECO | at most 1,000 | 700 (587 clock stage, 113 ECO; 1.5: 866) | flow logs |
+| Full-load power (typical) | none | 76.6 mW at 130 MHz, of which memories 13.3 mW (estimate) and clock 10.5 mW | sign-off power |
+| Hold buffers, clock stage and ECO | at most 1,000 | 695 (587 clock stage, 108 ECO; 1.6: 700) | flow logs |
 
 ### Closed and open
 
-Closed: the release runs of commit `9183a91` end in SIGNOFF PASS in the record
-run and under the release bars, with the lock passing, and every own check
-passes, the clock power bound and the new slow-corner slew item included (run
-030). The clock power bound of 11.0 mW, open since release 1.3, is met at
-10.462 mW by the tree's new structure, and its row (`clock_power_mw`) was
-taken out of `signoff/pending` after the release run. Setup closes at 7.692 ns in every mode with the target's margin, the
-pins keep release 1.2's places and order, the hand-off views are built and read
-back, and the trial (run 028) measured both trees the same way before the
-detailed route.
+Closed: the release runs of commit `f45d152` end in SIGNOFF PASS in the record
+run and under the release bars, with the lock passing, the open-items list
+empty and the grade's margins judged as goals, and every own check passes
+(run 032). Release 1.7 is signed off in full.
+
+* Hold at the fast corner is +0.0654 ns against the target of +0.05 ns (release
+  1.6: +0.0496 ns). The ECO's timing of the final layout agrees with
+  sign-off's within 0.4 ps on sign-off's 30 worst hold paths (runs 031 and
+  032), where release 1.6's ECO read the input port paths 20 ps kind.
+* Setup closes at 7.692 ns in every mode with the target's margin (+0.220 ns
+  against +0.10 ns), and the clock power bound of 11.0 mW holds at
+  10.459 mW.
+* The pins keep release 1.2's places and order, and the hand-off views are
+  built and read back.
 
 Open, each recorded with its figure:
 
-* **Hold at the fast corner is +0.0496 ns, under the specification's target of
-  +0.05 ns by 0.4 ps**, on the input port path from `s_axis_tdata[9]` to
-  `u_frame_timer.beat_pixels[9]` in every mode (run 030). The flow's ECO aims at
-  65 ps and read +0.070 ns; sign-off counts the input delays from the register
-  nearest the mean clock arrival at each corner, and the ECO's choice of it
-  likely differs at the fast corner (not traced). Release 1.6 is not signed off
-  in full for this. The sign-off configuration holds the grade's margins as
-  goals (setup at least +0.10 ns, hold at least +0.05 ns, worst over the modes
-  and corners at 7.692 ns), and the miss is listed in `signoff/pending` under
-  the goal's item, `rana_dms:goals:hold_slack_ns`, so a full run of release
-  1.6 ends in SIGNOFF OPEN. Run 029's layout held +0.065 ns but missed the
-  slow-corner slew.
+* The hand-off abstract's antenna figures of 12 `s_axis_tdata` pins differ
+  from release 1.6's (the pins' direction, use, layers and shapes are equal),
+  because the ECO resizes a different set of the input delay cells. Holding
+  the port nets and their cells in the ECO did not make them equal, because
+  release 1.6's own ECO had resized cells on port nets (run 032). A chip
+  integrator who checks antennas at the top takes release 1.7's LEF.
 * The memories lead their read registers by 0.234 to 0.392 ns against the
   planned 0.40 ns: the bound that keeps the skew over every sink within
   0.6 ns sets their clocks 0.45 ns before the latest register. The read data
@@ -383,13 +432,13 @@ Open, each recorded with its figure:
 ## Hand-off
 
 `make handoff` builds the views into `build/handoff/` from the final layout,
-and `make signoff` builds them too; release 1.6's are those of a checkout of
-`9183a91` (run 030). Release 1.5's views are built by `make signoff` in a
+and `make signoff` builds them too; release 1.7's are those of a checkout of
+`f45d152` (run 032), release 1.6's those of `9183a91` (run 030). Release 1.5's views are built by `make signoff` in a
 checkout of `25e62a7`, from its changed layout, into `build/handoff_eco/`.
-None is committed. Release 1.6's registers are clocked earlier than release
-1.5's (mean arrival 1.861 against 2.021 ns at the slow corner), so the chip's
-neighbours balance their trees to the new figure, which the Liberty models and
-the integration notes give.
+None is committed. Release 1.6's and 1.7's registers are clocked earlier than
+release 1.5's (mean arrival 1.861 against 2.021 ns at the slow corner), so the
+chip's neighbours balance their trees to the new figure, which the Liberty
+models and the integration notes give.
 
 | View | File |
 |---|---|
@@ -447,7 +496,8 @@ survive a clean checkout.
 | `make clock-power-estimate` | the clock power by class of a global-routed stage (`STAGE`), with the blanking and binned shares, from its global routes and its own netlist's workload activity |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode), each read back |
 | `make pin-order` | `doc/pin_order.csv` from the final layout |
-| `make paths`, `make paths-record` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics, and their tables in `runs/012_paths_and_margins.rst` |
+| `make paths`, `make paths-record` | the worst setup and hold paths of each mode on the final layout, with sign-off's parasitics, and their tables in `runs/012_paths_and_margins.rst` (or `PATHS_RECORD`) |
+| `make hold-correlation` | sign-off's worst hold paths at the fast corner timed in a sign-off session and in the ECO's own session on the same database, slack and terms side by side (`CORRELATION_PARASITICS=1` adds the ECO's session on sign-off's extraction) |
 | `make integration-figures` | the figure tables of the integration notes, `doc/integration_figures.rst`, from the final layout and its sign-off run |
 | `make clock-power`, `make memory-power` | the clock power by class of the tree, `doc/clock_power.rst`, judged against 11.0 mW, and the memories' power at three corners, `doc/memory_power.rst`, from a sign-off run's folder (`SIGNOFF_OUT`) |
 
