@@ -265,7 +265,8 @@ signoff/rana_dms.toml --release` on the same build; runs 013, 015, 017, 023,
 025, 027, 030 and 032 give their figures.
 
 * Release 1.7 is built from `f45d152` in this way, as this checkout builds it
-  (run 032). The commits after it change records and documents.
+  (run 032). The commits after it add records, documents and the ECO
+  comparison script (`scripts/eco_compare.py`), which no stage runs.
 * Release 1.6 is built from `9183a91`: `make signoff` builds the layout from
   the RTL with release 1.5's function and signs it off (run 030). Its sign-off
   configuration has no goals on the margins, and a checkout of `4921179` on
