@@ -1,4 +1,4 @@
-# Synthesis of rana_dms
+# Synthesis of the engine
 
 # Take the output folder, the top module and the RTL files in design.json's order
 set out [lindex $argv 0]
@@ -9,8 +9,8 @@ set sram $::env(SRAM_DIR)
 
 # Read libraries, slow corner first for its units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/$::env(LINE_MACRO)_slow_1p08V_125C.lib
+read_liberty $sram/lib/$::env(MAP_MACRO)_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
@@ -34,7 +34,7 @@ read_sdc -read_dir /opt/signoff constraints/${top}_func_full.sdc
 # Keep the revision cells of ID's revision byte, with the nets that they drive
 # Left alone, synthesis folds the constant into the register read multiplexer and drops the tie cells, so
 # the revision could not be changed in metal alone.
-set_dont_touch [get_cells u_cfg_regs.u_revision]
+set_dont_touch [get_cells $::env(CORE_PATH)u_cfg_regs.u_revision]
 
 # Synthesize with stages kept for the equivalence check
 synthesize -stages $out/stages
