@@ -5,15 +5,33 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Sign-off levels
+# Both levels build from the same RTL and flow library. DESIGN names the level that a call builds, rana_dms
+# unless given; each level has its design description, its settings and plans under flow/DESIGN/, its
+# constraints and its sign-off configuration.
+LEVELS := rana_dms rana_dms_4k
+DESIGN ?= rana_dms
+ifeq ($(filter $(DESIGN),$(LEVELS)),)
+$(error DESIGN=$(DESIGN) is not one of the levels $(LEVELS))
+endif
+DESIGN_JSON := $(if $(filter rana_dms,$(DESIGN)),design.json,designs/$(DESIGN).json)
+LEVEL_DIR := flow/$(DESIGN)
+
 include tools/tools.mk
 include tools/layout.mk
-include flow/config.mk
+include $(LEVEL_DIR)/config.mk
 
-DESIGN := rana_dms
 BUILD := build/$(DESIGN)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 MODES := func_full func_binned scan_shift
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Constraints of the level's modes, and the engine's clocks, ports and crossings that both levels source
+# rana_dms's file names are a prefix of rana_dms_4k's, so its list leaves the other level's files out.
+SHARED_CONSTRAINTS := $(addprefix constraints/rana_dms_,clocks.sdc ports.sdc crossings.sdc)
+CONSTRAINTS := $(sort $(filter-out constraints/rana_dms_4k_%,$(wildcard constraints/rana_dms_*.sdc)))
+ifneq ($(DESIGN),rana_dms)
+CONSTRAINTS := $(sort $(wildcard constraints/$(DESIGN)_*.sdc) $(SHARED_CONSTRAINTS))
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -23,6 +41,7 @@ export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 export EXTRACT = $(OPENROAD) flow/extract.tcl
 export THREADS
+export DESIGN LEVEL_DIR
 
 .PHONY: all synth floorplan place clock timing route detail_route eco final equiv early check picture ci clean FORCE
 all: final timing
@@ -46,7 +65,7 @@ endef
 # Synthesis
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 synth: $(SYNTH_NETLIST)
-$(BUILD)/synth/inputs.sha256: design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sha256: $(DESIGN_JSON) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
@@ -55,7 +74,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 
 # Layout stages
 # Each reads the stage before it and writes its database, a DEF for the open tools and sign-off, and a log.
-LAYOUT_SOURCES := flow/setup.tcl flow/spare_plan.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
+LAYOUT_SOURCES := flow/setup.tcl flow/spare_plan.tcl $(wildcard $(LEVEL_DIR)/*) tools/tools.mk $(CONSTRAINTS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 floorplan: $(FLOORPLAN_DB)
@@ -189,7 +208,7 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 
 # Constraints and taps of the placed layout, before routing
 early: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early --early $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early_$(DESIGN) --early $(PLACED_DEF)
 
 # Revision byte of ID that the revision cells, the floorplan, spare, X and BIST checks expect (ID 0x444D5303)
 ID_REVISION := 03
@@ -211,18 +230,28 @@ picture: $(FINAL_GDS)
 	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Continuous integration
-# The lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of the placed
-# netlist, the early sign-off of the placed layout and its floorplan check. Every part runs even after another
-# has failed, and the target fails if any did.
+# For each level: the lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of
+# the placed netlist, the early sign-off of the placed layout and its floorplan check. Every part runs even
+# after another has failed, and the target fails if any did.
+CI_PARTS := function place equiv early check
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-check
 ci:
 	passed=0; failed=0; \
-	if $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	for part in place equiv early check; do \
-	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for level in $(LEVELS); do \
+	  for part in $(CI_PARTS); do \
+	    echo "ci: $$level $$part"; \
+	    if $(MAKE) DESIGN=$$level ci-$$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$level $$part failed"; fi; \
+	  done; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN)
+ci-place: place
+ci-equiv: equiv
+ci-early: early
+ci-check: check
 
 clean:
 	rm -rf $(BUILD)
@@ -238,7 +267,7 @@ OWN_DEF ?= $(OWN_STAGE)/$(DESIGN).def
 OWN_NETLIST ?= $(OWN_STAGE)/$(DESIGN).v
 OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-OWN_OUT ?= build/owncheck
+OWN_OUT ?= build/owncheck/$(DESIGN)
 OWN_THREADS := 2
 OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
@@ -393,8 +422,14 @@ include flow/handoff.mk
 # fails if any did.
 # SIGNOFF_FLAGS passes options to the command, such as --record, which rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: $(FINAL_GDS)
+.PHONY: signoff signoff-level
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) DESIGN=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
+signoff-level: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-check util-check gating-check spare-check power-check grid-check throughput-check || status=1; \

@@ -5,6 +5,7 @@
     "rtl/dms_sync.sv",
     "rtl/dms_reset_sync.sv",
     "rtl/dms_sram_512x64.sv",
+    "rtl/dms_sram_1024x64.sv",
     "rtl/dms_sram_256x32.sv",
     "rtl/dms_revision.sv",
     "rtl/dms_cfg_regs.sv",
@@ -68,7 +69,19 @@
       "+test=broken",
       "+test=model",
       "+test=irq"
-    ]
+    ],
+    "defines": {
+      "DMS_TOP": "rana_dms",
+      "DMS_LINE_WORDS": "512",
+      "DMS_MAX_WIDTH": "2048",
+      "DMS_MAX_LAST_LINE": "2047",
+      "DMS_WIDTH_BITS": "12",
+      "DMS_LAST_LINE_BITS": "11",
+      "DMS_RESET_WIDTH": "2048",
+      "DMS_RESET_LAST_LINE": "1535",
+      "DMS_ID": "32'h444D5303",
+      "DMS_BIST_CLOCKS": "5125"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/dms_model_pkg.sv",
@@ -78,7 +91,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/rana_dms/config.mk",
     "sdc": [
       "constraints/rana_dms_func_full.sdc"
     ]

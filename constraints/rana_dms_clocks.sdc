@@ -1,4 +1,4 @@
-# Clocks of rana_dms
+# Clocks of the engine
 
 # Pixel clock, at the mode's pixel_period
 create_clock -name clk_pix -period $pixel_period [get_ports clk_pix]

@@ -6,6 +6,7 @@
 # Pixel clock of the 130 MHz speed grade, as in the functional modes
 set pixel_period 7.692
 set config_period 20.0
+set crossing_bound $pixel_period
 source constraints/rana_dms_clocks.sdc
 source constraints/rana_dms_ports.sdc
 source constraints/rana_dms_crossings.sdc

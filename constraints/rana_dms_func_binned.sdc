@@ -3,6 +3,7 @@
 # Pixel clock of the 130 MHz speed grade; the configuration clock stays at 50 MHz
 set pixel_period 7.692
 set config_period 20.0
+set crossing_bound $pixel_period
 source constraints/rana_dms_clocks.sdc
 
 # Hold the test controls low

@@ -1,4 +1,4 @@
-# Port budgets of rana_dms
+# Port budgets of the engine
 
 # Drive every input, clocks included, from the neighbours' port buffer
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

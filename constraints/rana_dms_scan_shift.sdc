@@ -2,6 +2,7 @@
 
 set pixel_period 40.0
 set config_period 40.0
+set crossing_bound 7.692
 source constraints/rana_dms_clocks.sdc
 
 # Hold the test controls high

@@ -1,18 +1,21 @@
 // Line store
 
-module dms_line_store (
+module dms_line_store #(
+  parameter int LINE_WORDS = 512,
+  localparam int WORD_BITS = $clog2(LINE_WORDS)
+) (
   input  logic         clk,
   input  logic         quiesce_n,
   input  logic         scan_en,
   input  logic         scan_mode,
   input  logic         read_request,
-  input  logic [8:0]   read_word,
+  input  logic [WORD_BITS-1:0] read_word,
   input  logic [2:0]   read_row,
   input  logic         beat_valid,
   input  logic         beat_real,
   input  logic         beat_pad,
   input  logic         beat_odd,
-  input  logic [8:0]   beat_word,
+  input  logic [WORD_BITS-1:0] beat_word,
   input  logic [2:0]   beat_row,
   input  logic [8:0]   beat_outside,
   input  logic [23:0]  beat_pixels,
@@ -21,7 +24,7 @@ module dms_line_store (
   input  logic         bist_sel,
   input  logic         bist_men,
   input  logic         bist_wen,
-  input  logic [8:0]   bist_addr,
+  input  logic [WORD_BITS-1:0] bist_addr,
   input  logic         bist_wdata_bit,
   output logic [511:0] line_rdata
 );
@@ -39,7 +42,7 @@ module dms_line_store (
   logic [7:0]   ren_q;
   logic [7:0]   wen_q;
   logic [7:0]   macro_men;
-  logic [8:0]   address_q [4];
+  logic [WORD_BITS-1:0] address_q [4];
   logic [63:0]  din_q [4];
   logic [63:0]  read_data [8];
   logic [63:0]  word_q [8];
@@ -82,7 +85,7 @@ module dms_line_store (
     logic        high_clk;
     logic [1:0]  channel_ren_q;
     logic [1:0]  channel_wen_q;
-    logic [8:0]  channel_address_q;
+    logic [WORD_BITS-1:0] channel_address_q;
     logic [31:0] low_q;
     logic [31:0] high_q;
 
@@ -147,102 +150,204 @@ module dms_line_store (
   // Enable a macro only for a request
   assign macro_men = (ren_q | wen_q) & {8{quiesce_n}};
 
-  // Line memories
-  dms_sram_512x64 u_line0 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[0]),
-    .wen(wen_q[0]),
-    .ren(ren_q[0]),
-    .addr(address_q[0]),
-    .din(din_q[0]),
-    .rdata(read_data[0])
-  );
+  // Line memories, one line of LINE_WORDS words each
+  if (LINE_WORDS == 1024) begin : g_deep
 
-  dms_sram_512x64 u_line1 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[1]),
-    .wen(wen_q[1]),
-    .ren(ren_q[1]),
-    .addr(address_q[0]),
-    .din(din_q[0]),
-    .rdata(read_data[1])
-  );
+    dms_sram_1024x64 u_line0 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[0]),
+      .wen(wen_q[0]),
+      .ren(ren_q[0]),
+      .addr(address_q[0]),
+      .din(din_q[0]),
+      .rdata(read_data[0])
+    );
 
-  dms_sram_512x64 u_line2 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[2]),
-    .wen(wen_q[2]),
-    .ren(ren_q[2]),
-    .addr(address_q[1]),
-    .din(din_q[1]),
-    .rdata(read_data[2])
-  );
+    dms_sram_1024x64 u_line1 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[1]),
+      .wen(wen_q[1]),
+      .ren(ren_q[1]),
+      .addr(address_q[0]),
+      .din(din_q[0]),
+      .rdata(read_data[1])
+    );
 
-  dms_sram_512x64 u_line3 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[3]),
-    .wen(wen_q[3]),
-    .ren(ren_q[3]),
-    .addr(address_q[1]),
-    .din(din_q[1]),
-    .rdata(read_data[3])
-  );
+    dms_sram_1024x64 u_line2 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[2]),
+      .wen(wen_q[2]),
+      .ren(ren_q[2]),
+      .addr(address_q[1]),
+      .din(din_q[1]),
+      .rdata(read_data[2])
+    );
 
-  dms_sram_512x64 u_line4 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[4]),
-    .wen(wen_q[4]),
-    .ren(ren_q[4]),
-    .addr(address_q[2]),
-    .din(din_q[2]),
-    .rdata(read_data[4])
-  );
+    dms_sram_1024x64 u_line3 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[3]),
+      .wen(wen_q[3]),
+      .ren(ren_q[3]),
+      .addr(address_q[1]),
+      .din(din_q[1]),
+      .rdata(read_data[3])
+    );
 
-  dms_sram_512x64 u_line5 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[5]),
-    .wen(wen_q[5]),
-    .ren(ren_q[5]),
-    .addr(address_q[2]),
-    .din(din_q[2]),
-    .rdata(read_data[5])
-  );
+    dms_sram_1024x64 u_line4 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[4]),
+      .wen(wen_q[4]),
+      .ren(ren_q[4]),
+      .addr(address_q[2]),
+      .din(din_q[2]),
+      .rdata(read_data[4])
+    );
 
-  dms_sram_512x64 u_line6 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[6]),
-    .wen(wen_q[6]),
-    .ren(ren_q[6]),
-    .addr(address_q[3]),
-    .din(din_q[3]),
-    .rdata(read_data[6])
-  );
+    dms_sram_1024x64 u_line5 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[5]),
+      .wen(wen_q[5]),
+      .ren(ren_q[5]),
+      .addr(address_q[2]),
+      .din(din_q[2]),
+      .rdata(read_data[5])
+    );
 
-  dms_sram_512x64 u_line7 (
-    .clk(clk),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .men(macro_men[7]),
-    .wen(wen_q[7]),
-    .ren(ren_q[7]),
-    .addr(address_q[3]),
-    .din(din_q[3]),
-    .rdata(read_data[7])
-  );
+    dms_sram_1024x64 u_line6 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[6]),
+      .wen(wen_q[6]),
+      .ren(ren_q[6]),
+      .addr(address_q[3]),
+      .din(din_q[3]),
+      .rdata(read_data[6])
+    );
+
+    dms_sram_1024x64 u_line7 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[7]),
+      .wen(wen_q[7]),
+      .ren(ren_q[7]),
+      .addr(address_q[3]),
+      .din(din_q[3]),
+      .rdata(read_data[7])
+    );
+
+  end else begin : g_shallow
+
+    dms_sram_512x64 u_line0 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[0]),
+      .wen(wen_q[0]),
+      .ren(ren_q[0]),
+      .addr(address_q[0]),
+      .din(din_q[0]),
+      .rdata(read_data[0])
+    );
+
+    dms_sram_512x64 u_line1 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[1]),
+      .wen(wen_q[1]),
+      .ren(ren_q[1]),
+      .addr(address_q[0]),
+      .din(din_q[0]),
+      .rdata(read_data[1])
+    );
+
+    dms_sram_512x64 u_line2 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[2]),
+      .wen(wen_q[2]),
+      .ren(ren_q[2]),
+      .addr(address_q[1]),
+      .din(din_q[1]),
+      .rdata(read_data[2])
+    );
+
+    dms_sram_512x64 u_line3 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[3]),
+      .wen(wen_q[3]),
+      .ren(ren_q[3]),
+      .addr(address_q[1]),
+      .din(din_q[1]),
+      .rdata(read_data[3])
+    );
+
+    dms_sram_512x64 u_line4 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[4]),
+      .wen(wen_q[4]),
+      .ren(ren_q[4]),
+      .addr(address_q[2]),
+      .din(din_q[2]),
+      .rdata(read_data[4])
+    );
+
+    dms_sram_512x64 u_line5 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[5]),
+      .wen(wen_q[5]),
+      .ren(ren_q[5]),
+      .addr(address_q[2]),
+      .din(din_q[2]),
+      .rdata(read_data[5])
+    );
+
+    dms_sram_512x64 u_line6 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[6]),
+      .wen(wen_q[6]),
+      .ren(ren_q[6]),
+      .addr(address_q[3]),
+      .din(din_q[3]),
+      .rdata(read_data[6])
+    );
+
+    dms_sram_512x64 u_line7 (
+      .clk(clk),
+      .scan_en(scan_en),
+      .scan_mode(scan_mode),
+      .men(macro_men[7]),
+      .wen(wen_q[7]),
+      .ren(ren_q[7]),
+      .addr(address_q[3]),
+      .din(din_q[3]),
+      .rdata(read_data[7])
+    );
+
+  end
 
   // Hand read data to BIST
   always_comb begin

@@ -1,7 +1,8 @@
 // Rana-DMS demosaic engine
 
 module rana_dms #(
-  parameter int NUM_DIRECTIONS = 7
+  parameter int NUM_DIRECTIONS = 7,
+  parameter int LINE_WORDS = 512
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,
@@ -30,6 +31,8 @@ module rana_dms #(
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
+
+  localparam int WORD_BITS = $clog2(LINE_WORDS);
 
   // Resets
   logic         cfg_rst_n;
@@ -352,19 +355,21 @@ module rana_dms #(
   );
 
   // Line store
-  dms_line_store u_line_store (
+  dms_line_store #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_line_store (
     .clk(clk_pix),
     .quiesce_n(pix_quiesce_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read_request(read_request),
-    .read_word(read_word),
+    .read_word(WORD_BITS'(read_word)),
     .read_row(read_row),
     .beat_valid(beat_valid),
     .beat_real(beat_real),
     .beat_pad(beat_pad),
     .beat_odd(beat_odd),
-    .beat_word(beat_word),
+    .beat_word(WORD_BITS'(beat_word)),
     .beat_row(beat_row),
     .beat_outside(beat_outside),
     .beat_pixels(beat_pixels),
@@ -373,7 +378,7 @@ module rana_dms #(
     .bist_sel(bist_sel),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
-    .bist_addr(bist_addr),
+    .bist_addr(WORD_BITS'(bist_addr)),
     .bist_wdata_bit(bist_wdata_bit),
     .line_rdata(line_rdata)
   );

@@ -1,5 +1,11 @@
 # Layout settings of rana_dms
 
+# Memories and the core's instance path
+# The engine is the top itself, so names in the netlist carry no prefix.
+export LINE_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+export MAP_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+export CORE_PATH =
+
 # Core outline
 # Macros take 1.30 mm2 (eight 784.48 x 191.34 um line memories, two 416.64 x 118.78 um map memories). With
 # about 0.66 mm2 of cells after the clock tree and repair, 53% utilization gives a core of 3.7 mm2. The line
