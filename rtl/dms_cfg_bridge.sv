@@ -1,6 +1,9 @@
 // Register bridge
 
-module dms_cfg_bridge (
+module dms_cfg_bridge #(
+  parameter int LINE_WORDS = 512,
+  localparam int SETTINGS_BITS = 2 * $clog2(LINE_WORDS) + 7
+) (
   input  logic        clk_cfg,
   input  logic        cfg_rst_n,
   input  logic        rst_pix_n,
@@ -22,7 +25,7 @@ module dms_cfg_bridge (
   input  logic        swap_pending,
   input  logic        bist_running,
   output logic        apply_valid,
-  output logic [24:0] apply_settings,
+  output logic [SETTINGS_BITS-1:0] apply_settings,
   output logic        map_req,
   output logic        map_we,
   output logic [7:0]  map_addr,
@@ -236,7 +239,7 @@ module dms_cfg_bridge (
     end
   end
 
-  assign apply_settings = command_data[24:0];
+  assign apply_settings = command_data[SETTINGS_BITS-1:0];
   assign map_we = command_op == OP_MAP_WRITE;
   assign map_addr = command_addr;
   assign map_wdata = command_data;

@@ -1,6 +1,8 @@
 // Register file
 
-module dms_cfg_regs (
+module dms_cfg_regs #(
+  parameter int LINE_WORDS = 512
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -35,8 +37,18 @@ module dms_cfg_regs (
   output logic        cfg_irq
 );
 
-  // ID is 0x444D_53 over the revision byte, which comes from the revision cells
-  localparam logic [23:0] ID_UPPER = 24'h444D_53;
+  // Size the frame fields from the line store
+  localparam int WORD_BITS = $clog2(LINE_WORDS);
+  localparam int WIDTH_BITS = WORD_BITS + 3;
+  localparam int LAST_LINE_BITS = WORD_BITS + 2;
+  localparam logic [WIDTH_BITS-1:0] WIDTH_MIN = WIDTH_BITS'(16);
+  localparam logic [WIDTH_BITS-1:0] WIDTH_MAX = WIDTH_BITS'(4 * LINE_WORDS);
+  localparam logic [LAST_LINE_BITS-1:0] LAST_LINE_RESET = LAST_LINE_BITS'(3 * LINE_WORDS - 1);
+
+  // ID is 0x444D over the level byte and the revision byte, which comes from the revision cells
+  // The level byte is 0x53 with 512-word lines and 0x34 with 1,024-word lines.
+  localparam logic [7:0] ID_LEVEL = (LINE_WORDS == 1024) ? 8'h34 : 8'h53;
+  localparam logic [23:0] ID_UPPER = {16'h444D, ID_LEVEL};
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_MODE = 12'h001;
@@ -101,8 +113,8 @@ module dms_cfg_regs (
   logic        irq_enable_gclk;
   logic        bank;
   logic        binned;
-  logic [11:0] width;
-  logic [10:0] last_line;
+  logic [WIDTH_BITS-1:0] width;
+  logic [LAST_LINE_BITS-1:0] last_line;
   logic        error;
   logic        clear_error;
   logic        bist_done_last;
@@ -147,7 +159,8 @@ module dms_cfg_regs (
   assign host_access = cfg_req & armed & ~sending & ~waiting & ~start_automatic;
 
   // Check the width
-  assign width_valid = (cfg_wdata[2:0] == 3'd0) & (cfg_wdata[11:0] >= 12'd16) & (cfg_wdata[11:0] <= 12'd2048);
+  assign width_valid = (cfg_wdata[2:0] == 3'd0) & (cfg_wdata[WIDTH_BITS-1:0] >= WIDTH_MIN)
+                     & (cfg_wdata[WIDTH_BITS-1:0] <= WIDTH_MAX);
 
   // Sort local and pixel-domain accesses
   assign write_mode = host_access & cfg_we & hit_mode;
@@ -223,7 +236,7 @@ module dms_cfg_regs (
   // The host holds its address and data until the acknowledge, so they are sent from the port.
   assign cmd_op = automatic_apply ? OP_APPLY : host_op;
   assign cmd_addr = cfg_addr[7:0];
-  assign cmd_data = (automatic_apply | hit_apply) ? {7'd0, last_line, width, binned, bank} : cfg_wdata;
+  assign cmd_data = (automatic_apply | hit_apply) ? 32'({last_line, width, binned, bank}) : cfg_wdata;
 
   // Hold the settings
   dms_clock_gate u_mode_gate (
@@ -252,9 +265,9 @@ module dms_cfg_regs (
 
   always_ff @(posedge width_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      width <= 12'd2048;
+      width <= WIDTH_MAX;
     end else begin
-      width <= cfg_wdata[11:0];
+      width <= cfg_wdata[WIDTH_BITS-1:0];
     end
   end
 
@@ -267,9 +280,9 @@ module dms_cfg_regs (
 
   always_ff @(posedge last_line_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      last_line <= 11'd1535;
+      last_line <= LAST_LINE_RESET;
     end else begin
-      last_line <= cfg_wdata[10:0];
+      last_line <= cfg_wdata[LAST_LINE_BITS-1:0];
     end
   end
 
@@ -365,8 +378,8 @@ module dms_cfg_regs (
     case (cfg_addr)
       ADDR_ID: local_rdata = {ID_UPPER, revision};
       ADDR_MODE: local_rdata = {30'd0, binned, bank};
-      ADDR_WIDTH: local_rdata = {20'd0, width};
-      ADDR_LAST_LINE: local_rdata = {21'd0, last_line};
+      ADDR_WIDTH: local_rdata = 32'(width);
+      ADDR_LAST_LINE: local_rdata = 32'(last_line);
       ADDR_BIST: local_rdata = bist_word;
       ADDR_STATUS: local_rdata = status_word;
       ADDR_IRQ_ENABLE: local_rdata = {23'd0, irq_enable[4:3], 4'd0, irq_enable[2:0]};

@@ -1,6 +1,10 @@
 // Frame timer
 
-module dms_frame_timer (
+module dms_frame_timer #(
+  parameter int LINE_WORDS = 512,
+  localparam int WORD_BITS = $clog2(LINE_WORDS),
+  localparam int SETTINGS_BITS = 2 * WORD_BITS + 7
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,7 +15,7 @@ module dms_frame_timer (
   input  logic        apply_valid,
   // verilator lint_off UNUSEDSIGNAL
   // The register file accepts only widths that are a multiple of 8, so the three low width bits are not kept.
-  input  logic [24:0] apply_settings,
+  input  logic [SETTINGS_BITS-1:0] apply_settings,
   // verilator lint_on UNUSEDSIGNAL
   input  logic        clear_stream_error,
   input  logic        clear_bist_drop,
@@ -37,13 +41,13 @@ module dms_frame_timer (
   output logic [1:0]  beat_quarter,
   output logic        beat_binned,
   output logic        read_request,
-  output logic [8:0]  read_word,
+  output logic [WORD_BITS-1:0] read_word,
   output logic [2:0]  read_row,
   output logic        beat_valid,
   output logic        beat_real,
   output logic        beat_pad,
   output logic        beat_odd,
-  output logic [8:0]  beat_word,
+  output logic [WORD_BITS-1:0] beat_word,
   output logic [2:0]  beat_row,
   output logic [8:0]  beat_outside,
   output logic [23:0] beat_pixels,
@@ -61,21 +65,26 @@ module dms_frame_timer (
     FLUSH
   } phase_t;
 
+  // Count beats of a line and rows up to the last flush line
+  localparam int BEAT_BITS = WORD_BITS + 1;
+  localparam int LAST_LINE_BITS = WORD_BITS + 2;
+  localparam int ROW_BITS = LAST_LINE_BITS + 1;
+
   localparam logic [8:0] FIRST_ROW_OUTSIDE = 9'b0_1111_1111;
   localparam logic [3:0] DRAIN_CLOCKS = 4'd10;
 
   phase_t      phase;
-  logic [9:0]  beat_count;
+  logic [BEAT_BITS-1:0] beat_count;
   logic        pad_second;
-  logic [11:0] row;
+  logic [ROW_BITS-1:0] row;
   logic        flushing;
   logic [1:0]  flush_count;
   logic [8:0]  outside;
 
-  logic [8:0]  active_groups;
-  logic [10:0] active_last_line;
+  logic [WORD_BITS-1:0] active_groups;
+  logic [LAST_LINE_BITS-1:0] active_last_line;
   logic        active_binned;
-  logic [21:0] pending_settings;
+  logic [SETTINGS_BITS-4:0] pending_settings;
   logic        pending_valid;
   logic        home;
   logic        bist_after;
@@ -84,10 +93,10 @@ module dms_frame_timer (
   logic        fetch_commit;
   logic [3:0]  drain_count;
 
-  logic [9:0]  beats_last;
-  logic [9:0]  words_per_line;
-  logic [7:0]  groups_last;
-  logic [9:0]  word_ahead;
+  logic [BEAT_BITS-1:0] beats_last;
+  logic [WORD_BITS:0] words_per_line;
+  logic [WORD_BITS-2:0] groups_last;
+  logic [WORD_BITS:0] word_ahead;
   logic        last_beat;
   logic        last_line_row;
   logic        in_flush;
@@ -119,7 +128,7 @@ module dms_frame_timer (
   logic        s1_real;
   logic        s1_pad;
   logic        s1_odd;
-  logic [8:0]  s1_word;
+  logic [WORD_BITS-1:0] s1_word;
   logic [2:0]  s1_row;
   logic [8:0]  s1_outside;
   logic        s1_out_valid;
@@ -134,11 +143,11 @@ module dms_frame_timer (
   logic        active_clk;
 
   // Derive the line geometry
-  // The width is kept in groups of four beats, from 2 to 256. A width of 256 groups wraps to 0 in the low eight bits,
-  // which still gives 1023 and 255 below.
-  assign beats_last = {active_groups[7:0], 2'b00} - 10'd1;
+  // The width is kept in groups of four beats, from 2 to LINE_WORDS / 2. The largest count wraps to 0 in the bits
+  // below its top bit, which still gives the all-ones beat and group counts below.
+  assign beats_last = {active_groups[WORD_BITS-2:0], 2'b00} - BEAT_BITS'(1);
   assign words_per_line = {active_groups, 1'b0};
-  assign groups_last = active_groups[7:0] - 8'd1;
+  assign groups_last = active_groups[WORD_BITS-2:0] - (WORD_BITS-1)'(1);
   assign last_beat = beat_count == beats_last;
   assign last_line_row = row == {1'b0, active_last_line};
   assign in_flush = (phase == FLUSH) | ((phase == PAD) & flushing);
@@ -173,15 +182,15 @@ module dms_frame_timer (
   // Read the word two beats ahead
   // The last two odd beats of a line read words 0 and 1 for the next line. The request looks only at tvalid, not at
   // the stream checks, to keep the port-to-macro path short. A read for a beat that then drops the frame is harmless.
-  assign word_ahead = {1'b0, beat_count[9:1]} + 10'd2;
+  assign word_ahead = {1'b0, beat_count[WORD_BITS:1]} + (WORD_BITS+1)'(2);
   assign read_request = (((phase == LINE) & s_axis_tvalid & ~bist_abort) | flush_slot) & beat_count[0];
 
   always_comb begin
     if (word_ahead >= words_per_line) begin
-      read_word = 9'(word_ahead - words_per_line);
+      read_word = WORD_BITS'(word_ahead - words_per_line);
       read_row = row[2:0] + 3'd1;
     end else begin
-      read_word = word_ahead[8:0];
+      read_word = word_ahead[WORD_BITS-1:0];
       read_row = row[2:0];
     end
   end
@@ -193,7 +202,7 @@ module dms_frame_timer (
   assign group_start = real_beat & (beat_count[1:0] == 2'd0);
   assign group_end = real_beat & (beat_count[1:0] == 2'd3);
   assign group_index = beat_count[3:2];
-  assign line_last_group = beat_count[9:2] == groups_last;
+  assign line_last_group = beat_count[WORD_BITS:2] == groups_last;
   assign frame_last_line = last_line_row;
   assign map_row = row[5:0];
 
@@ -220,7 +229,7 @@ module dms_frame_timer (
         IDLE: begin
           if (accept_sof) begin
             phase <= LINE;
-            beat_count <= 10'd1;
+            beat_count <= BEAT_BITS'(1);
           end
         end
         LINE: begin
@@ -228,7 +237,7 @@ module dms_frame_timer (
             if (last_beat) begin
               phase <= PAD;
             end else begin
-              beat_count <= beat_count + 10'd1;
+              beat_count <= beat_count + BEAT_BITS'(1);
             end
           end
         end
@@ -236,7 +245,7 @@ module dms_frame_timer (
           if (last_beat) begin
             phase <= PAD;
           end else begin
-            beat_count <= beat_count + 10'd1;
+            beat_count <= beat_count + BEAT_BITS'(1);
           end
         end
         default: begin
@@ -254,7 +263,7 @@ module dms_frame_timer (
             phase <= (flushing || last_line_row) ? FLUSH : LINE;
             beat_count <= '0;
             pad_second <= 1'b0;
-            row <= row + 12'd1;
+            row <= row + ROW_BITS'(1);
             flushing <= flushing | last_line_row;
             flush_count <= flushing ? flush_count + 2'd1 : 2'd0;
             outside <= {flushing | last_line_row, outside[8:1]};
@@ -331,7 +340,7 @@ module dms_frame_timer (
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_settings <= {apply_settings[24:5], apply_settings[1:0]};
+    pending_settings <= {apply_settings[SETTINGS_BITS-1:5], apply_settings[1:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -354,8 +363,8 @@ module dms_frame_timer (
 
   always_ff @(posedge active_clk) begin
     active_binned <= pending_settings[1];
-    active_groups <= pending_settings[10:2];
-    active_last_line <= pending_settings[21:11];
+    active_groups <= pending_settings[WORD_BITS+1:2];
+    active_last_line <= pending_settings[2*WORD_BITS+3:WORD_BITS+2];
   end
 
   // Keep the bank and the configured flag on the free clock
@@ -436,11 +445,11 @@ module dms_frame_timer (
       s1_real <= real_beat;
       s1_pad <= pad_slot;
       s1_odd <= beat_count[0];
-      s1_word <= beat_count[9:1];
+      s1_word <= beat_count[WORD_BITS:1];
       s1_row <= row[2:0];
       s1_outside <= pad_slot ? 9'h1FF : outside;
-      s1_out_valid <= (|row[11:2]) & (pad_slot | (|beat_count[9:1]));
-      s1_tuser <= ~pad_slot & (row == 12'd4) & (beat_count == 10'd2);
+      s1_out_valid <= (|row[ROW_BITS-1:2]) & (pad_slot | (|beat_count[WORD_BITS:1]));
+      s1_tuser <= ~pad_slot & (row == ROW_BITS'(4)) & (beat_count == BEAT_BITS'(2));
       s1_tlast <= pad_slot & pad_second;
       s1_binned <= active_binned;
     end

@@ -1,6 +1,9 @@
 // Map store
 
-module dms_map_store (
+module dms_map_store #(
+  parameter int LINE_WORDS = 512,
+  localparam int WORD_BITS = $clog2(LINE_WORDS)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        quiesce_n,
@@ -19,7 +22,7 @@ module dms_map_store (
   input  logic        bist_sel,
   input  logic        bist_men,
   input  logic        bist_wen,
-  input  logic [8:0]  bist_addr,
+  input  logic [WORD_BITS-1:0] bist_addr,
   input  logic        bist_wdata_bit,
   output logic [63:0] map_rdata_bank
 );
@@ -40,7 +43,8 @@ module dms_map_store (
   assign host_bank = ~active_bank;
 
   // Keep BIST within the map depth
-  assign bist_access = bist_sel & bist_men & ~bist_addr[8];
+  // Every address bit above the map's eight must be 0, so that deeper line addresses never fold onto map words.
+  assign bist_access = bist_sel & bist_men & ~|bist_addr[WORD_BITS-1:8];
 
   // Register requests per bank
   // The tagger reads the active bank or, for a commit, the pending bank. The host never meets it there, because a

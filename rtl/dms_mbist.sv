@@ -1,6 +1,9 @@
 // Memory BIST
 
-module dms_mbist (
+module dms_mbist #(
+  parameter int LINE_WORDS = 512,
+  localparam int WORD_BITS = $clog2(LINE_WORDS)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,7 +11,7 @@ module dms_mbist (
   output logic         bist_sel,
   output logic         bist_men,
   output logic         bist_wen,
-  output logic [8:0]   bist_addr,
+  output logic [WORD_BITS-1:0] bist_addr,
   output logic         bist_wdata_bit,
   input  logic [511:0] line_rdata,
   input  logic [63:0]  map_rdata_bank,
@@ -18,7 +21,7 @@ module dms_mbist (
   output logic [9:0]   bist_fail_mask
 );
 
-  localparam logic [8:0] LAST_ADDRESS = 9'd511;
+  localparam logic [WORD_BITS-1:0] LAST_ADDRESS = WORD_BITS'(LINE_WORDS - 1);
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic        bist_gclk;
@@ -28,7 +31,7 @@ module dms_mbist (
   logic        done;
   logic [2:0]  element;
   logic        step;
-  logic [8:0]  address;
+  logic [WORD_BITS-1:0] address;
   logic        single_op;
   logic        descending;
   logic        next_descending;
@@ -66,7 +69,7 @@ module dms_mbist (
   assign read_value = (element == 3'd2) | (element == 3'd4);
   assign write_value = (element == 3'd1) | (element == 3'd3);
   assign last_op = single_op | step;
-  assign last_address = descending ? (address == 9'd0) : (address == LAST_ADDRESS);
+  assign last_address = descending ? (address == '0) : (address == LAST_ADDRESS);
   assign issue_read = issuing & ~op_write;
 
   // Step through addresses and elements
@@ -75,22 +78,22 @@ module dms_mbist (
       issuing <= 1'b0;
       element <= 3'd0;
       step <= 1'b0;
-      address <= 9'd0;
+      address <= '0;
     end else if (start) begin
       issuing <= 1'b1;
       element <= 3'd0;
       step <= 1'b0;
-      address <= 9'd0;
+      address <= '0;
     end else if (issuing) begin
       if (!last_op) begin
         step <= 1'b1;
       end else if (!last_address) begin
         step <= 1'b0;
-        address <= descending ? address - 9'd1 : address + 9'd1;
+        address <= descending ? address - WORD_BITS'(1) : address + WORD_BITS'(1);
       end else if (element != LAST_ELEMENT) begin
         step <= 1'b0;
         element <= element + 3'd1;
-        address <= next_descending ? LAST_ADDRESS : 9'd0;
+        address <= next_descending ? LAST_ADDRESS : '0;
       end else begin
         issuing <= 1'b0;
       end
@@ -119,7 +122,8 @@ module dms_mbist (
     end else begin
       read_pipe <= {read_pipe[2:0], issue_read};
       expect_pipe <= {expect_pipe[1:0], read_value};
-      map_pipe <= {map_pipe[1:0], ~address[8]};
+      // Mark reads that reach a map, below address 256
+      map_pipe <= {map_pipe[1:0], ~|address[WORD_BITS-1:8]};
     end
   end
 

@@ -33,6 +33,7 @@ module rana_dms #(
 );
 
   localparam int WORD_BITS = $clog2(LINE_WORDS);
+  localparam int SETTINGS_BITS = 2 * WORD_BITS + 7;
 
   // Resets
   logic         cfg_rst_n;
@@ -54,7 +55,7 @@ module rana_dms #(
   logic         rsp_error;
   logic [31:0]  rsp_rdata;
   logic         apply_valid;
-  logic [24:0]  apply_settings;
+  logic [SETTINGS_BITS-1:0] apply_settings;
   logic         map_req;
   logic         map_we;
   logic [7:0]   map_addr;
@@ -76,7 +77,7 @@ module rana_dms #(
   logic         bist_sel;
   logic         bist_men;
   logic         bist_wen;
-  logic [8:0]   bist_addr;
+  logic [WORD_BITS-1:0] bist_addr;
   logic         bist_wdata_bit;
   logic         bist_running;
   logic         bist_done;
@@ -105,13 +106,13 @@ module rana_dms #(
   logic         tag_bank;
   logic [7:0]   tag_address;
   logic         read_request;
-  logic [8:0]   read_word;
+  logic [WORD_BITS-1:0] read_word;
   logic [2:0]   read_row;
   logic         beat_valid;
   logic         beat_real;
   logic         beat_pad;
   logic         beat_odd;
-  logic [8:0]   beat_word;
+  logic [WORD_BITS-1:0] beat_word;
   logic [2:0]   beat_row;
   logic [8:0]   beat_outside;
   logic [23:0]  beat_pixels;
@@ -161,7 +162,9 @@ module rana_dms #(
   );
 
   // Registers
-  dms_cfg_regs u_cfg_regs (
+  dms_cfg_regs #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_cfg_regs (
     .clk(clk_cfg),
     .rst_n(cfg_rst_n),
     .scan_en(scan_en),
@@ -193,7 +196,9 @@ module rana_dms #(
   );
 
   // Crossing into the pixel clock
-  dms_cfg_bridge u_cfg_bridge (
+  dms_cfg_bridge #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_cfg_bridge (
     .clk_cfg(clk_cfg),
     .cfg_rst_n(cfg_rst_n),
     .rst_pix_n(rst_pix_n),
@@ -227,7 +232,9 @@ module rana_dms #(
   );
 
   // Memory BIST
-  dms_mbist u_mbist (
+  dms_mbist #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_mbist (
     .clk(clk_pix),
     .rst_n(pix_rst_n),
     .scan_en(scan_en),
@@ -253,7 +260,9 @@ module rana_dms #(
   end
 
   // Frame timer
-  dms_frame_timer u_frame_timer (
+  dms_frame_timer #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_frame_timer (
     .clk(clk_pix),
     .rst_n(pix_rst_n),
     .scan_en(scan_en),
@@ -330,7 +339,9 @@ module rana_dms #(
   );
 
   // Map store
-  dms_map_store u_map_store (
+  dms_map_store #(
+    .LINE_WORDS(LINE_WORDS)
+  ) u_map_store (
     .clk(clk_pix),
     .rst_n(pix_rst_n),
     .quiesce_n(pix_quiesce_n),
@@ -363,13 +374,13 @@ module rana_dms #(
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .read_request(read_request),
-    .read_word(WORD_BITS'(read_word)),
+    .read_word(read_word),
     .read_row(read_row),
     .beat_valid(beat_valid),
     .beat_real(beat_real),
     .beat_pad(beat_pad),
     .beat_odd(beat_odd),
-    .beat_word(WORD_BITS'(beat_word)),
+    .beat_word(beat_word),
     .beat_row(beat_row),
     .beat_outside(beat_outside),
     .beat_pixels(beat_pixels),
@@ -378,7 +389,7 @@ module rana_dms #(
     .bist_sel(bist_sel),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
-    .bist_addr(WORD_BITS'(bist_addr)),
+    .bist_addr(bist_addr),
     .bist_wdata_bit(bist_wdata_bit),
     .line_rdata(line_rdata)
   );
