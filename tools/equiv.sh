@@ -14,8 +14,8 @@ rm -rf "$work"
 mkdir -p "$work/in"
 libraries=(
   "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-  "$SRAM_DIR/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
-  "$SRAM_DIR/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+  "$SRAM_DIR/lib/${LINE_MACRO}_slow_1p08V_125C.lib"
+  "$SRAM_DIR/lib/${MAP_MACRO}_slow_1p08V_125C.lib"
 )
 cp "${libraries[@]}" "$work/in/"
 stages=$(dirname "$(realpath "$netlist")")/../synth/stages
