@@ -46,6 +46,21 @@ changes, BIST or the spares. Their trial figures are run 028's, estimated on
 the global route, and their release figures are run 030's, on the routed and
 extracted layout of commit ``9183a91``, which is release 1.6. Run 029, the
 first release run of commit ``9c8ebff``, is named where its figures differ.
+Rows DV-1 to DV-11 come from the review of the plan for the 4,096-pixel
+derivative ``rana_dms_4k`` (release 1.8), against the requirements, the plan,
+release 1.7's sources and records, the kit's memory views and the sign-off
+command's help, hunting faults in ordinary operation, at the limits, errors
+and mode changes, and against the budgets. That review confirmed the macro
+size, pin edge and area, the core area at 53%, the band width and the reason
+that one band cannot fit, the mouth geometry, the read schedule and word wrap
+at 4,096 pixels, the tagger and map walk, the minimum vertical blanking
+(8,208 clocks) and the idle threshold (8,215 clocks) at 4,096 pixels, latency
+and throughput, hold into and out of the 1024x64 macro, whose input tables
+equal the 512x64 macro's, the pin pitch on every edge, the clock energy per
+cycle and the scaling of the static drop. No run of the derivative has been
+recorded yet, so each of these rows names the run or check that will cover it
+and marks it planned. Make targets take the level as ``DESIGN``.
+
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
 
@@ -867,3 +882,166 @@ the scan chain split, and found them sound.
        (``s_axis_tdata[9]`` to ``u_frame_timer.beat_pixels[9]``); that miss
        is outside this finding and is not repaired in release 1.6.
        Release 1.7 repairs it in the ECO (+0.0654 ns, runs 031 and 032)
+   * - DV-1
+     - The locked bench instantiates ``rana_dms``, expects widths 2,056 and
+       4,088 refused, ID 0x444D5303 and a BIST of 5,125 clocks, and its model
+       stops widths at 2,048 with an 11-bit ``last_line``. The project's BIST,
+       X and scan benches bind ``rana_dms`` and the 512x64 macro. Under the
+       derivative's configuration every run either simulates the 512-word
+       engine or fails.
+     - High
+     - The bench, the model and the own benches take the level from each
+       level's design description as defines (``DMS_TOP``,
+       ``DMS_LINE_WORDS``, ``DMS_MAX_WIDTH``, ``DMS_MAX_LAST_LINE``,
+       ``DMS_WIDTH_BITS``, ``DMS_LAST_LINE_BITS``, ``DMS_RESET_WIDTH``,
+       ``DMS_RESET_LAST_LINE``, ``DMS_ID``, ``DMS_BIST_CLOCKS``) and derive
+       every wait and figure from them. The bench and model are unlocked
+       while the derivative's bench is written and locked again on the bench
+       that lands at the derivative's RTL freeze. Each level's bench is seen
+       to fail once against the other level's RTL.
+     - Planned: every bench run on both levels in sign-off's bench check, on
+       the RTL and the synthesized and final netlists (``make ci`` runs lock,
+       design, bench, coverage and mutants for both levels, ``make signoff``
+       the whole sign-off run of both); the own BIST, X and scan checks
+       (``make checks DESIGN=rana_dms_4k``); the cross-level run, each level's
+       bench against the other level's RTL, failing and recorded once
+   * - DV-2
+     - Release 1.7's worst read path with the 1024x64 access (7.332 ns,
+       7.699 ns derated), ``sdfrbpq_1`` setup of 0.316 ns, a ``buf_8`` on the
+       ``A_DOUT`` net and a memory clock that OCV leaves 14 ps behind its
+       register gives +0.097 ns at 8.474 ns, under the +0.10 ns margin. The
+       plan's room of 0.44 to 0.59 ns was spent by the setup and the buffer
+       alone.
+     - High
+     - The path is budgeted term by term (specification, section "The
+       4,096-pixel derivative rana_dms_4k (release 1.8)", subsection "Read
+       path"). Each read register stands at its pin so that ``A_DOUT`` needs
+       no buffer, which leaves about +0.23 ns, and each memory's clock tip
+       leads its read registers as far as the 0.6 ns skew bound over every
+       sink allows. No two-cycle read path, since a macro is written in the
+       clock after its read. The access range is 7.27 to 7.47 ns over memory
+       clock slews up to 0.19 ns, not 7.27 to 7.41 ns.
+     - Planned: the trial placement's read path report at 8.474 ns before
+       the outline is fixed (``make endpoints DESIGN=rana_dms_4k``, kind
+       line memory read data, and ``make stage-report DESIGN=rana_dms_4k``
+       after the clock tree and global route); sign-off's goal
+       ``setup_slack_ns``, at least 0.10, in the derivative's configuration,
+       at the first full pass
+   * - DV-3
+     - The core of 2,576 by 2,147 um has an aspect of 1.1998, and the die
+       with its 20 um ring margin 1.196, both under 1.2.
+     - Medium
+     - The outline is chosen from the die: a core of about 2,600 by 2,127 um
+       and a die of about 2,640 by 2,167 um (aspect 1.218), leaving about
+       558 um for the middle band.
+     - Planned: the CI floorplan check (``make check DESIGN=rana_dms_4k``,
+       part of ``make ci``) on the placed layout; the die area goal that
+       joins the derivative's locked limits at its RTL freeze
+   * - DV-4
+     - The window and both lanes take about 0.45 mm2, and the middle band
+       (1,576 by about 548 um) about 0.40 mm2 at the flow's placement density,
+       before the formatter and the four mouths' read buses.
+     - Medium
+     - The window stays next to both lanes and the registered read bus takes
+       the longer wires: the window in the west half of the middle band,
+       lane 1 east of it, and lane 0 at the band's west end reaching into the
+       west column.
+     - Planned: the trial placement and global route at 8.474 ns (``make
+       route DESIGN=rana_dms_4k``, which stops on overflow and writes the
+       congestion map and the headroom report), with no overflow in the
+       middle band or at the mouths; the window-to-lane paths in ``make
+       endpoints DESIGN=rana_dms_4k``
+   * - DV-5
+     - The trunk grows to about 2.86 mm (+0.25 ns), and the west column's
+       groups lie 1.8 to 2.3 mm from the trunk's end. Balancing every other
+       tip to them adds about 300 balance cells (about 0.65 mW), over the
+       0.51 mW that the 10.0 mW bound leaves, and insertion reaches about
+       2.6 ns, not 2.4 ns.
+     - Medium
+     - The west column is fed from a branch at the trunk's bend, balanced by
+       arrival with the middle band's tips. Insertion is planned at about
+       2.6 ns, and the clock power is budgeted class by class at the trial
+       against 10.0 mW.
+     - Planned: the own clock check (``make clock-check``) and the clock
+       power estimate by class (``make clock-power-estimate``) on the trial's
+       global route, then the own clock check and ``make clock-power``,
+       judged against 10.0 mW, on the release layout, each with
+       ``DESIGN=rana_dms_4k``
+   * - DV-6
+     - The flow library takes line 0's lower edge as the band's edge and
+       builds the channel boxes and spare grid for one north band, places
+       channel spares above each mouth (inside the north band's macros for
+       the south band), and matches anchored names (``^u_line_store\.``,
+       ``u_cfg_regs.*``, the revision cells, ``u_window.*``, the memory macro
+       path in the clock stage) that the derivative's top prefixes with
+       ``u_core.``. Read registers leave their pins and the spare stage
+       stops.
+     - High
+     - Placement regions and the spare plan are each level's own files and
+       take each channel's edges and mouth direction from its macros. The
+       library takes the core's instance path from the level's settings
+       (``CORE_PATH``, empty in ``rana_dms`` and ``u_core.`` in
+       ``rana_dms_4k``), and every query logs its count and stops the stage
+       on none.
+     - Planned: the CI floorplan check and the flow through global placement
+       on both levels (``make ci``); the own spare check (``make spare-check
+       DESIGN=rana_dms_4k``); the counts that the clock stage logs for each
+       query
+   * - DV-7
+     - Left unchanged, the BIST tests words 0 to 511 of each line memory
+       only. With the address widened, the map guard and the map compare on
+       bit 8 alone fold addresses 512 to 767 onto map words 0 to 255, and in
+       the up(r0, w1) element address 512 reads the 1 just written to word 0,
+       failing both good maps.
+     - Medium
+     - The BIST's address width and last address follow ``LINE_WORDS``. A
+       map macro takes an access, and its data is compared, only while every
+       address bit above bit 7 is 0.
+     - Planned: the bench's ``bist`` run on both levels; the own BIST check
+       on the final netlist (``make bist-check DESIGN=rana_dms_4k``, in
+       ``make checks``), with an access at word 1,023 of each line memory
+   * - DV-8
+     - The derivative's BIST runs 10,245 clocks (86.82 us at 8.474 ns),
+       against the bench's 5,125-clock wait, a wait of 3,000 ``clk_cfg``
+       cycles in the interrupt run, and a series spaced by one common repeat
+       of the clocks, 84.74 us, shorter than a run, so the next start is
+       refused.
+     - Medium
+     - Every BIST wait comes from 10 * ``LINE_WORDS`` + 5 clocks, and the
+       series is spaced by the smallest whole number of common repeats that
+       holds a run, two in the derivative (169.48 us).
+     - Planned: the bench's ``bist`` and ``irq`` runs on both levels
+   * - DV-9
+     - WIDTH and LAST_LINE reset to 2,048 and 1,535 in the derivative too, so
+       after power-up or a reset with no register write a 4,096-pixel frame
+       has no ``tlast`` at beat 1,023 and every frame is dropped with the
+       stream error.
+     - Medium
+     - The reset values follow ``LINE_WORDS``, 4 * ``LINE_WORDS`` and 3 *
+       ``LINE_WORDS`` - 1, which is 4,096 and 3,071 in the derivative. The
+       interface document gives both levels (section "Levels").
+     - Planned: the bench's ``resets`` run on both levels, with a full-width
+       frame streamed after each reset and no register write
+   * - DV-10
+     - Choosing the macro by ``LINE_WORDS`` puts a generate scope into the
+       memories' instance paths, so ``rana_dms``'s netlist cannot stay release
+       1.7's and the clock stage's memory query finds nothing. A rebuild of
+       release 1.7 byte for byte from this checkout cannot hold.
+     - Medium
+     - Release 1.7 stays built from its release commit, ``f45d152``.
+       ``rana_dms`` from this checkout is a new base layout, signed off again
+       against every target of release 1.7, with its figures beside run
+       032's.
+     - Release 1.7 from ``f45d152``: run 032, SIGNOFF PASS. Planned: ``make
+       signoff`` of ``rana_dms`` from this checkout, and the table of its
+       figures against run 032's
+   * - DV-11
+     - The workload's two frames of twelve 4,096-pixel lines take about
+       67,000 cycles, over the bound of 50,000 cycles for the power runs.
+     - Medium
+     - The derivative's workload, blanking and binned runs stay under 50,000
+       cycles, with every line memory written and read in the workload's
+       measured window.
+     - Planned: the own power check on the final netlist (``make power-check
+       DESIGN=rana_dms_4k``, in ``make signoff``), which prints each run's
+       cycle count and fails a run of 50,000 cycles or more

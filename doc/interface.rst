@@ -6,7 +6,123 @@ Rana-DMS interface
 The pixel input and the RGB output are AXI4-Stream video without ``TREADY`` and
 run on ``clk_pix``. Neither side can be stalled. The register port is a request
 and acknowledge port on ``clk_cfg``, which is asynchronous to ``clk_pix``. This
-document gives everything that you see at these ports and in the registers.
+document gives everything that you see at these ports and in the registers, for
+both levels of the block.
+
+
+Levels
+======
+
+The block is built at two sign-off levels from the same RTL. ``rana_dms`` has
+eight line memories of 512 words and takes lines of up to 2,048 pixels.
+``rana_dms_4k`` holds the same engine with eight line memories of 1,024 words
+and takes lines of up to 4,096 pixels. Its ports, registers, stream rules,
+resets, interrupt and requests that meet are ``rana_dms``'s. Every figure that
+depends on the level follows from ``LINE_WORDS``, the number of words in one
+line memory. The table gives each such figure as a formula, with its value at
+each level. W is the configured ``width``, and a figure that depends on W is
+given at the level's largest width. Where the rest of this document gives a
+value that depends on the level, it names the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Item
+     - Formula
+     - ``rana_dms``
+     - ``rana_dms_4k``
+   * - Words in a line memory
+     - ``LINE_WORDS``
+     - 512
+     - 1,024
+   * - Largest width, in pixels
+     - 4 * ``LINE_WORDS``
+     - 2,048
+     - 4,096
+   * - ``width`` values
+     - Multiples of 8 from 16 to 4 * ``LINE_WORDS``
+     - 16 to 2,048
+     - 16 to 4,096
+   * - WIDTH field
+     - [log2(``LINE_WORDS``) + 2 : 0]
+     - [11:0]
+     - [12:0]
+   * - ``last_line`` values
+     - 0 to 4 * ``LINE_WORDS`` - 1
+     - 0 to 2,047
+     - 0 to 4,095
+   * - LAST_LINE field
+     - [log2(``LINE_WORDS``) + 1 : 0]
+     - [10:0]
+     - [11:0]
+   * - WIDTH after ``rst_cfg_n``
+     - 4 * ``LINE_WORDS``
+     - 2,048 (0x800)
+     - 4,096 (0x1000)
+   * - LAST_LINE after ``rst_cfg_n``
+     - 3 * ``LINE_WORDS`` - 1
+     - 1,535 (0x5FF)
+     - 3,071 (0xBFF)
+   * - Frame after both resets, with no register write
+     - 4 * ``LINE_WORDS`` by 3 * ``LINE_WORDS`` pixels
+     - 2,048 by 1,536
+     - 4,096 by 3,072
+   * - Line memory word address and BIST address
+     - log2(``LINE_WORDS``) bits, 0 to ``LINE_WORDS`` - 1
+     - 9 bits, 0 to 511
+     - 10 bits, 0 to 1,023
+   * - Shortest line period at full resolution, largest width
+     - W / 2 + 2 clocks
+     - 1,026 clocks
+     - 2,050 clocks
+   * - Shortest line period binned, largest width
+     - 2 * W - 1 clocks
+     - 4,095 clocks
+     - 8,191 clocks
+   * - Flush, largest width
+     - 4 * (W / 2 + 2) clocks
+     - 4,104 clocks
+     - 8,200 clocks
+   * - Minimum vertical blanking, largest width
+     - 4 * (W / 2 + 2) + 8 = 2 * W + 16 clocks
+     - 4,112 clocks
+     - 8,208 clocks
+   * - Frame end never reported by ``STATUS.idle``, largest width
+     - Next frame 2 * W + 20 clocks or sooner after the last beat
+     - 4,116 clocks
+     - 8,212 clocks
+   * - Frame end always reported by ``STATUS.idle``, largest width
+     - Next frame 2 * W + 23 clocks or later after the last beat
+     - 4,119 clocks
+     - 8,215 clocks
+   * - BIST steps
+     - 10 * ``LINE_WORDS``
+     - 5,120
+     - 10,240
+   * - BIST length
+     - 10 * ``LINE_WORDS`` + 5 ``clk_pix`` cycles
+     - 5,125 cycles, 43.4 us at 118 MHz, 39.4 us at 130 MHz
+     - 10,245 cycles, 86.8 us at 118 MHz
+   * - ID
+     - 0x444D, the level in [15:8], the revision in [7:0]
+     - 0x444D5303 (``DMS``)
+     - 0x444D3403 (``DM4``)
+   * - Pixel clock
+     -
+     - 118 MHz, or 130 MHz in the speed grade
+     - 118 MHz
+   * - Latency
+     - Four line periods, two beat gaps and 9 clocks
+     - Four lines plus 11 clocks at full resolution, plus 17 binned
+     - Four lines plus 11 clocks at full resolution, plus 17 binned
+   * - Throughput
+     - Two pixels per clock
+     - 236 Mpixel/s at 118 MHz, 260 Mpixel/s at 130 MHz
+     - 236 Mpixel/s
+
+The widths of the other registers, the map, the fail mask and every timing of
+the register port and the resets are the same at both levels.
 
 
 Ports
@@ -25,7 +141,8 @@ Ports
      - in
      - 1
      -
-     - Pixel clock, 118 MHz; 130 MHz in the speed grade of release 1.3
+     - Pixel clock, 118 MHz. ``rana_dms`` also runs at 130 MHz, the speed
+       grade of release 1.3
    * - ``rst_pix_n``
      - in
      - 1
@@ -153,8 +270,10 @@ Frames
 ------
 
 The frame geometry and mode come from the active settings: ``width`` in pixels
-(a multiple of 8 from 16 to 2,048), ``last_line`` (0 to 2,047, so the frame has
-``last_line + 1`` lines), ``binned`` and the active map ``bank``. How settings
+(a multiple of 8 from 16 to the level's largest width, 2,048 in ``rana_dms`` and
+4,096 in ``rana_dms_4k``), ``last_line`` (0 to 2,047 in ``rana_dms`` and 0 to
+4,095 in ``rana_dms_4k``, so the frame has ``last_line + 1`` lines),
+``binned`` and the active map ``bank``. How settings
 become active is described under `Settings and commit`_.
 
 A frame starts with a beat that has ``s_axis_tuser`` high, and that beat is the
@@ -211,7 +330,8 @@ They use the settings of the frame they belong to.
 The first beat of the next frame must come at least ``4 * (width / 2 + 2) + 8``
 clocks after the last beat of the last line. This covers the last line's
 padding, the flush, and six more clocks in which pending settings are committed.
-For a width of 2,048 the minimum vertical blanking is 4,112 clocks.
+For a width of 2,048 the minimum vertical blanking is 4,112 clocks, and for a
+width of 4,096 in ``rana_dms_4k`` it is 8,208 clocks.
 
 Stream errors
 -------------
@@ -267,7 +387,8 @@ it. Output row r therefore comes out during input row r + 4, and the last four
 rows come out during the flush. Output beats follow the cadence of the beats
 that trigger them, so the output has the gaps of the input. With the cadence
 above, every pixel leaves at most four line periods plus 18 clocks after it
-enters (4 lines + 11 clocks at full resolution, 4 lines + 17 clocks binned).
+enters (4 lines + 11 clocks at full resolution, 4 lines + 17 clocks binned, at
+both levels).
 
 Pixels at the borders are computed from their neighbours inside the frame only.
 Positions outside the frame are never used and nothing is mirrored. The
@@ -359,9 +480,11 @@ Addresses are word addresses. Bits not listed read 0 and ignore writes. The
 reset values are those after ``rst_cfg_n``.
 
 Two revisions of the register map are in use, told apart by ID's revision byte.
-Revision 0x02 is releases 1.2 to 1.4. Revision 0x03 is release 1.5, which adds
-the idle interrupt: bit 8 of STATUS and bit 8 of IRQ_ENABLE. Rows marked
-revision 0x03 hold for release 1.5 only. In revision 0x02 bit 8 of both
+Revision 0x02 is releases 1.2 to 1.4. Revision 0x03 is release 1.5 and later,
+and both levels of release 1.8. It adds the idle interrupt: bit 8 of STATUS and
+bit 8 of IRQ_ENABLE. Rows marked revision 0x03 hold from release 1.5 on.
+``rana_dms_4k`` has revision 0x03 only. ID's bits [15:8] tell the level (see
+`Levels`_). In revision 0x02 bit 8 of both
 registers reads 0 and ignores writes, and everything else is as in revision
 0x03.
 
@@ -377,8 +500,9 @@ registers reads 0 and ignores writes, and everything else is as in revision
    * - 0x000
      - ID
      - RO
-     - 0x444D5302 in revision 0x02, 0x444D5303 in revision 0x03
-     - Block identifier and revision
+     - 0x444D5302 in revision 0x02, 0x444D5303 in revision 0x03;
+       0x444D3403 in ``rana_dms_4k``
+     - Block identifier, level and revision
    * - 0x001
      - MODE
      - RW
@@ -387,12 +511,12 @@ registers reads 0 and ignores writes, and everything else is as in revision
    * - 0x002
      - WIDTH
      - RW
-     - 0x00000800
+     - 0x00000800; 0x00001000 in ``rana_dms_4k``
      - Frame width for the next APPLY
    * - 0x003
      - LAST_LINE
      - RW
-     - 0x000005FF
+     - 0x000005FF; 0x00000BFF in ``rana_dms_4k``
      - Last line for the next APPLY
    * - 0x004
      - APPLY
@@ -435,14 +559,15 @@ error. A write to ID is ignored without an error.
    * - ID
      - [31:8]
      - RO
-     - 0x444D53
-     - Block identifier, ``DMS`` in ASCII
+     - 0x444D53; 0x444D34 in ``rana_dms_4k``
+     - Block identifier and level, ``DMS`` in ASCII for ``rana_dms`` and
+       ``DM4`` for ``rana_dms_4k``
    * - ID
      - [7:0] ``revision``
      - RO
      - 0x02 or 0x03
      - Silicon revision: 0x01 for releases 1.0 and 1.1, 0x02 for releases 1.2
-       to 1.4, 0x03 for release 1.5
+       to 1.4, 0x03 from release 1.5 on and in ``rana_dms_4k``
    * - MODE
      - [0] ``bank``
      - RW
@@ -454,15 +579,16 @@ error. A write to ID is ignored without an error.
      - 0
      - Binned mode after APPLY
    * - WIDTH
-     - [11:0] ``width``
+     - [11:0] ``width``; [12:0] in ``rana_dms_4k``
      - RW
-     - 2048
-     - Width in pixels. A value that is not a multiple of 8 from 16 to 2,048 is
-       refused with no effect and sets ``STATUS.error``
+     - 2048; 4096 in ``rana_dms_4k``
+     - Width in pixels. A value that is not a multiple of 8 from 16 to the
+       level's largest width (2,048 or 4,096) is refused with no effect and
+       sets ``STATUS.error``
    * - LAST_LINE
-     - [10:0] ``last_line``
+     - [10:0] ``last_line``; [11:0] in ``rana_dms_4k``
      - RW
-     - 1535
+     - 1535; 3071 in ``rana_dms_4k``
      - Number of the last line, frame height less 1
    * - APPLY
      - [31:0]
@@ -597,8 +723,8 @@ than that fall.
 
 ``busy`` is a level that the configuration domain samples once a cycle, so a
 short idle spell can pass unseen. A spell of three ``clk_pix`` clocks or more
-(23.1 ns at 130 MHz, 25.4 ns at 118 MHz) is longer than a ``clk_cfg`` period and
-always sets the bit. A spell of one or two clocks may or may not set it.
+(25.4 ns at 118 MHz, and 23.1 ns at the 130 MHz of ``rana_dms``'s speed grade)
+is longer than a ``clk_cfg`` period and always sets the bit. A spell of one or two clocks may or may not set it.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +735,8 @@ always sets the bit. A spell of one or two clocks may or may not set it.
    * - End of a frame, its flush and its drain
      - Set once if the first beat of the next frame comes at least
        ``2 * width + 23`` clocks after the last beat of the frame's last line,
-       which is 4,119 clocks for a width of 2,048, or if no frame follows.
+       which is 4,119 clocks for a width of 2,048 and 8,215 clocks for a width
+       of 4,096 in ``rana_dms_4k``, or if no frame follows.
        Not set if it comes ``2 * width + 20`` clocks or sooner after it, which
        includes the minimum vertical blanking of ``2 * width + 16`` clocks:
        ``busy`` then stays 1 from one frame into the next. After
@@ -675,9 +802,13 @@ data 0, in each of these cases:
      - A frame, its flush, the pipeline drain or a commit is in progress
        (``STATUS.busy``), or the BIST is already running
    * - WIDTH write
-     - The value in [11:0] is not a multiple of 8 from 16 to 2,048
+     - The value in the WIDTH field is not a multiple of 8 from 16 to the
+       level's largest width: [11:0] and 2,048 in ``rana_dms``, [12:0] and
+       4,096 in ``rana_dms_4k``
 
-Bits [31:12] of a WIDTH write are ignored. When a STATUS write clears bit 0 and
+Bits of a WIDTH write above its field, [31:12] in ``rana_dms`` and [31:13] in
+``rana_dms_4k``, are ignored, and so are those of a LAST_LINE write above its
+field. When a STATUS write clears bit 0 and
 is itself refused, the error bit ends up set.
 
 
@@ -919,8 +1050,9 @@ clocks running. This covers its synchronization into the other domain. With
 
 The configuration half sends the set again after every pixel reset, including
 values written without an APPLY. After both resets together it sends the reset
-values, so the block returns to bank 0, full resolution, width 2,048 and 1,536
-lines. The map is not cleared by either reset, so you need not reload it.
+values, so the block returns to bank 0, full resolution and the level's full
+frame, width 2,048 and 1,536 lines in ``rana_dms`` and width 4,096 and 3,072
+lines in ``rana_dms_4k``. The map is not cleared by either reset, so you need not reload it.
 
 
 Memory BIST
@@ -928,15 +1060,17 @@ Memory BIST
 
 Writing 1 to BIST bit 0 starts a March C- test over all ten macros at once. The
 elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and
-up(r0) over addresses 0 to 511. The map macros take part for addresses 0 to 255
-only. Read data is taken from the read registers and compared with all zeros or
+up(r0) over addresses 0 to ``LINE_WORDS`` - 1, which is 0 to 511 in
+``rana_dms`` and 0 to 1,023 in ``rana_dms_4k``. The map macros take part only at
+addresses whose bits above bit 7 are all 0, which is 0 to 255. Read data is taken from the read registers and compared with all zeros or
 all ones, and any mismatch sets that macro's bit in ``fail_mask``.
 
-The march makes one read or write step in each ``clk_pix`` cycle, 5,120 steps
-in all, so a BIST takes exactly 5,125 ``clk_pix`` cycles (43.4 us at 118 MHz,
-39.4 us at 130 MHz).
-``running`` is high in the pixel domain for those 5,125 cycles, from the edge
-that takes the start, and ``done`` rises as it falls. The start is acknowledged
+The march makes one read or write step in each ``clk_pix`` cycle, 10 *
+``LINE_WORDS`` steps in all, so a BIST takes exactly 10 * ``LINE_WORDS`` + 5
+``clk_pix`` cycles. In ``rana_dms`` that is 5,120 steps and 5,125 cycles (43.4 us
+at 118 MHz, 39.4 us at 130 MHz), and in ``rana_dms_4k`` 10,240 steps and 10,245
+cycles (86.8 us at 118 MHz). ``running`` is high in the pixel domain for those
+cycles, from the edge that takes the start, and ``done`` rises as it falls. The start is acknowledged
 a few cycles of each clock after it has taken effect, and BIST reads lag the
 pixel domain as described under `Register map`_.
 

@@ -15,6 +15,13 @@ and about 30,000 standard cells.
 What you see at the ports and registers is specified in the Rana-DMS interface
 document.
 
+The same sources build a second sign-off level, ``rana_dms_4k``, for a
+12-megapixel sensor with lines of up to 4,096 pixels. It holds this engine with
+line memories twice as deep. Its sizes, floorplan, clock tree, read path and
+targets are in section "The 4,096-pixel derivative rana_dms_4k (release 1.8)".
+The other sections describe ``rana_dms``, and the derivative follows them
+wherever its own section does not say otherwise.
+
 
 Data flow
 =========
@@ -677,8 +684,8 @@ clock root.
      - RGB output
      - 75
    * - South
-     - Register port, ``clk_cfg``, ``rst_cfg_n``, test ports
-     - 99
+     - Register port, ``cfg_irq``, ``clk_cfg``, ``rst_cfg_n``, test ports
+     - 100
 
 Signals route on Metal1 to Metal5. The supply grid uses Metal5 (the ring, the
 straps over the map memories and the logic band's straps) and TopMetal1.
@@ -2791,3 +2798,467 @@ the slowest tree pin at the slow corner, IR drop 1.14% with the straps within
 flops gated, spare reach 268.5 um, DRC 0, LVS match, antennas 0, equivalence,
 crossings, coverage and mutants, BIST, X and scan shift, the pin order and
 the outline, and ID 0x444D5303.
+
+
+The 4,096-pixel derivative ``rana_dms_4k`` (release 1.8)
+========================================================
+
+``rana_dms_4k`` is this engine for the 12-megapixel phase-detect sensor of a
+second camera chip, whose lines hold up to 4,096 pixels (4,096 by 3,072 at full
+resolution). It has the same pattern kinds and needs a line store twice as
+deep and nothing else new. It is a second sign-off level built from the same
+RTL, reference model, testbench and flow library as ``rana_dms``. Its top holds
+``rana_dms`` as instance ``u_core``, port for port, with the parameter
+``LINE_WORDS`` at 1024, and has no logic of its own. ``LINE_WORDS`` (512 by
+default) chooses the line memory wrapper, ``dms_sram_512x64`` or
+``dms_sram_1024x64``, and sets the widths of the frame timer's counters, the
+settings registers, the bridge and the BIST. The map memories, the window, the
+lanes with their seven directions, the pipeline and the register map are
+``rana_dms``'s. The derivative runs at the specification's 118 MHz (8.474 ns).
+The 130 MHz grade is not offered for it, because at 7.692 ns the derated
+access of its line memory alone is longer than the period less the setup
+uncertainty (subsection "Read path").
+
+Function is revision 0x03's. The fields and figures that depend on
+``LINE_WORDS`` are the widths and ranges of WIDTH and LAST_LINE, their reset
+values, the BIST's addresses and length, the minimum vertical blanking, the
+idle report and ID, and the Rana-DMS interface document gives each of them for
+both levels (section "Levels"). The reset values are 4 * ``LINE_WORDS`` and
+3 * ``LINE_WORDS`` - 1, so each level streams its own sensor's full frame
+after any reset with no register write. A word still holds four 16-bit
+entries, so a 4,096-pixel line fills the 1,024 words of one macro, and the
+read and write schedule, the row rotation and the latency are unchanged. A
+pixel leaves four lines plus 11 clocks after it enters at full resolution, and
+four lines plus 17 clocks binned. Throughput is two pixels per clock,
+236 Mpixel/s.
+
+The BIST's address width and last address follow ``LINE_WORDS``. A map macro
+takes a BIST access, and its read data is compared, only while every address
+bit above bit 7 is 0. A guard on bit 8 alone would fold addresses 512 to 767
+onto map words 0 to 255, and in the element up(r0, w1) address 512 would read
+the 1 just written to word 0 and fail a good map.
+
+Each level has its own design description, mode constraints, layout settings,
+placement regions, spare plan, sign-off configuration and hand-off views. You
+choose the level with make's ``DESIGN`` setting (``rana_dms`` unless given).
+The clocks, ports and crossings constraints are shared. Every script of the
+flow library that finds cells by name takes the core's instance path from the
+level's settings, empty in ``rana_dms`` and ``u_core.`` in ``rana_dms_4k``,
+because flat synthesis keeps the top's instance name as a prefix. Each such
+query logs how many objects it found and stops the stage on none, in both
+levels.
+
+The testbench and the reference model judge both levels. Each level's design
+description gives the bench its level as defines: the top, ``LINE_WORDS``, the
+largest width and last line, the field widths, the reset values, ID and the
+BIST length. The bench derives every wait and figure that depends on the level
+from them. One BIST run of the derivative takes 10,245 clocks, 86.82 us at
+8.474 ns, and one common repeat of the two clocks, lcm(8.474 ns, 20 ns), is
+84.74 us, so the interrupt run spaces its series of BIST runs by two repeats,
+169.48 us. The project's own BIST, X and scan benches take the level the same
+way. Each level's bench must be seen to fail once against the other level's
+RTL, and that run is planned. The
+derivative's workload, blanking and binned runs stay under 50,000 cycles, with
+every line memory written and read in the measured window of the workload run.
+Two frames of twelve 4,096-pixel lines would take about 67,000 cycles.
+
+Choosing the macro by ``LINE_WORDS`` puts a generate scope into the line
+memories' instance paths, so ``rana_dms``'s netlist from this checkout cannot
+equal release 1.7's. Release 1.7 stays built from its commit ``f45d152``.
+``rana_dms`` from this checkout is a new base layout with release 1.7's
+function, pins, pin order, outline, floorplan and clock tree, signed off again
+against every target of release 1.7 at 7.692 ns, and its figures are set
+beside run 032's. That run is planned.
+
+Sizes
+-----
+
+The macro sizes come from the kit's LEF views. The standard cell area is
+release 1.7's, 0.702 mm2 with spares, clock tree, hold cells and repair (53.85%
+of 3.717 mm2 less 1.300 mm2 of macros, run 032), plus an allowance for the
+wider counters, the derivative's spare groups and the longer trunk. It is an
+estimate until the trial placement.
+
+.. list-table:: Main sizes of ``rana_dms_4k``
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Item
+     - Size
+     - Derivation
+   * - Line memory macro
+     - 784.48 x 336.46 um
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, every signal pin on Metal2 on
+       one 784.48 um edge, 0.2639 mm2
+   * - Map macro
+     - 416.64 x 118.78 um
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 0.0495 mm2, as in ``rana_dms``
+   * - Macro area
+     - 2.211 mm2
+     - 8 x 0.2639 + 2 x 0.0495 mm2
+   * - Standard cells, estimate
+     - 0.72 mm2
+     - Release 1.7's 0.702 mm2 and the allowance above
+   * - Core area
+     - 5.53 mm2
+     - (2.211 + 0.72) / 0.53
+   * - Core outline
+     - About 2,600 x 2,127 um
+     - 5.53 mm2, core aspect 1.222
+   * - Die outline
+     - About 2,640 x 2,167 um
+     - The core and 20 um for the ring on each side, 5.72 mm2, aspect 1.218
+   * - Memory band
+     - 1,575.8 x 784.5 um
+     - 2 x (2 x 336.46 + 110) + 10, two pairs with their channels and one gap
+   * - Middle band
+     - About 558 um tall, 548 um inside the halos
+     - 2,127 - 2 x 784.5, less 5 um of halo on each side
+   * - West column
+     - About 1,020 um wide
+     - 2,600 - 1,575.8, less the east margin
+
+The die, not the core, is held to an aspect of 1.2 to 1.5. A core of 2,576 by
+2,147 um has the same area but an aspect of 1.1998, and its die of 2,616 by
+2,187 um 1.196, both under 1.2 (design review, DV-3). The chosen core leaves
+the die's aspect 0.018 above the lower bound.
+
+The four pairs of line memories cannot stand in one band along the north edge
+as in ``rana_dms``. One band would be 4 x (2 x 336.46 + 110) + 3 x 10 =
+3,161.7 um wide, against a core of at most about 2,880 um at aspect 1.5 and
+5.53 mm2.
+
+Floorplan and pins
+------------------
+
+The line memories stand in two bands at the east side of the core, memories 0
+to 3 along the north edge and 4 to 7 along the south edge. Each band is two
+pairs of turned macros, pin edges running north to south, facing each other
+across a 110 um channel, with 10 um between the pairs. The north band's
+channels open south and the south band's open north, so all four channel
+mouths face the middle band. Both bands take the same columns, so a vertical
+strap crosses the memories of both. Each channel holds its two macros' read
+registers beside their pins, their address and write registers at mid-height
+and its spare groups at three heights measured from its own mouth. A channel
+carries the wires of ``rana_dms``'s channel and one more address bit for each
+memory, about 232 vertical wires against the same 458 tracks on Metal2 and
+Metal4, since the pin edge is the same 784.48 um. The placement
+regions and the spare plan are the derivative's own files and take each
+channel's edges and mouth direction from its macros.
+
+The middle band cannot hold the window and both lanes. The lanes' direction
+logic and the window's scan flops come to about 0.45 mm2, and the band
+(1,576 by about 548 um) takes about 0.40 mm2 at the flow's placement density
+of 0.46, before the formatter and the read buses. The read bus is registered at
+both ends and has a whole clock, while the window's fan-out to the lanes'
+first stage is the block's longest logic path. The window therefore stays next
+to both lanes and the read bus takes the longer wires. The window stands in the
+west half of the middle band, lane 1 east of it, and lane 0 at the band's west
+end, reaching into the west column. The formatter stands at the east edge
+between the bands, beside the output pins.
+
+The rest of the west column holds the frame timer and the tagger at the west
+edge beside the input pins, at mid-height, and the two map macros south of
+them, unturned, their pin edges facing each other across a channel. The
+registers, the bridge and the BIST stand at the south edge beside the register
+port. The southwest corner is kept free of macros for the clock root.
+
+.. list-table:: Pins of ``rana_dms_4k``
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room on the edge
+   * - West
+     - Pixel input at mid-height, ``clk_pix`` and ``rst_pix_n`` at the
+       southwest corner
+     - 29
+     - 2,127 um
+   * - East
+     - RGB output, between the memory bands
+     - 75
+     - About 548 um
+   * - South
+     - Register port, ``cfg_irq``, ``clk_cfg``, ``rst_cfg_n`` and the test
+       ports, west of the south band
+     - 100
+     - About 1,020 um
+
+The ports, their widths and their budgets are ``rana_dms``'s. Signals route on
+Metal1 to Metal5, and TopMetal2 is not used.
+
+A trial placement and global route at 8.474 ns, with scan flops, clock gates,
+hold cells and repair in, confirms the floorplan before the outline is fixed.
+It must show no overflow in the middle band or at the mouths, placed setup at
+the slow corner within 5% of the period, and it reports every read path and
+the window-to-lane paths. The trial is planned.
+
+Clock tree
+----------
+
+``clk_pix`` enters at the southwest corner. The trunk runs east along the
+south edge until it clears the map memories, which block Metal4, then north in
+the west column to the middle band's height, and east along the band to the
+distribution point between the bands' middles, about 2.86 mm in all against
+1.81 mm in ``rana_dms``. At release 1.7's 0.211 ns for a 906 um stage
+of ``sg13g2_buf_16`` (section "Clock tree", subsection "Trunk buffer and
+spacing") the extra 1.05 mm costs about 0.25 ns.
+
+The west column's groups (the frame timer, the tagger, lane 0's west part, the
+registers, the bridge and the BIST) lie 1.8 to 2.3 mm from the band's middle.
+Fed from the distribution point they would be the latest sinks by far, and
+balancing every other tip to them would take about 300 balance cells, about
+0.65 mW, more than the 0.51 mW that the clock power bound leaves. They are
+therefore fed from a branch that leaves the trunk at its bend. The branch is
+balanced by arrival with the middle band's tips, so that delay is added to the
+few west-column tips rather than to the many in the bands. Below the
+distribution point and the branch the tree is release 1.6's in kind (section
+"Clock tree"): one shared tree balanced by arrival, the RTL's gates cloned at
+the register groups, one depth for every gated register, a tip with a clone's
+delay for each ungated group, and a tip for each memory.
+
+.. list-table:: Clock tree of ``rana_dms_4k``, planned, slow corner
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Plan
+     - Derivation
+   * - Insertion, latest sink
+     - About 2.6 ns
+     - Release 1.7's 2.140 ns (run 032), about 0.25 ns more trunk, and about
+       0.2 ns for the west branch's balance and the tips of two bands,
+       against 3.0 ns
+   * - Skew over every sink, memories included
+     - 0.6 ns at most
+     - The memories lead their read registers as far as this bound allows
+       (subsection "Read path")
+   * - Clock power, full load, typical corner
+     - 10.0 mW at most
+     - Release 1.7's 10.459 mW at 130 MHz is 80.5 pJ a cycle, 9.49 mW at
+       118 MHz, and 5% is allowed for the longer trunk and the west branch
+
+The trial budgets the clock power class by class from release 1.7's table
+(section "Clock tree", subsection "Clock power") before the tree is routed.
+``clk_cfg`` keeps its own small tree at the south edge.
+
+Read path
+---------
+
+At the slow corner ``A_DOUT`` of the 1024x64 macro arrives 7.27 to 7.47 ns
+after ``A_CLK``, over memory clock slews up to 0.19 ns and loads up to 64 fF,
+and 7.64 to 7.85 ns with the 5% derate. That is about 0.86 ns later than the
+512x64 macro's 6.4 to 6.6 ns. Each 10 fF on ``A_DOUT`` adds about 0.023 ns of
+derated access, and each 0.1 ns of memory clock slew about 0.04 ns.
+
+Release 1.7's worst read path, from ``u_line_store.u_line1.u_macro`` to
+``rdata[61]`` (run 032), taken at 8.474 ns with the 1024x64 macro's access at
+the same clock slew and load (7.332 ns), gives the first column below. Its
+``A_DOUT`` net carries a ``sg13g2_buf_8`` that the repair added for the net's
+capacitance (0.139 ns into 48.3 fF).
+
+.. list-table:: Read path budget at 8.474 ns, slow corner, ns
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - Release 1.7's path
+     - Register at the pin
+   * - Period less setup uncertainty
+     - 8.224
+     - 8.224
+   * - Read register setup, ``sg13g2_sdfrbpq_1``, slow corner
+     - -0.316
+     - -0.316
+   * - Derated access, 7.332 ns and 5%
+     - -7.699
+     - -7.699
+   * - Memory clock 0.014 ns later than its register's after OCV, plus
+       0.051 ns of CRPR
+     - +0.037
+     - +0.037
+   * - Buffer on the ``A_DOUT`` net (``buf_8`` into 48 fF) and wire
+     - -0.149
+     - About -0.01, wire only
+   * - Slack
+     - +0.097
+     - About +0.23
+
+With the buffer the path is under the +0.10 ns margin. Every read register
+therefore stands at its pin, so that the ``A_DOUT`` net needs no buffer and
+keeps under about 10 fF. At the slowest memory clock slew that the tree
+allows, 0.2 ns, and 10 fF the access is 7.36 ns, 7.73 ns derated, and the slack
+stays about +0.20 ns. Each memory's clock tip also leads its read registers by
+as much as the 0.6 ns skew bound over every sink allows, and each 0.1 ns of
+lead adds 0.1 ns here. The trial reports every read path at 8.474 ns before
+the outline is fixed.
+
+A two-cycle read path is not planned. The macro that holds line n - 8 is
+written in the clock after its read, and the kit's timing view starts a new
+access at every ``A_CLK`` edge, so ``A_DOUT`` is held only until the clock
+after the read. A path of two clocks would also need a timing exception whose
+reason the macro's views do not give.
+
+The grade's margins hold here too. Setup must be at least +0.10 ns and hold
+at least +0.05 ns, worst over the three modes and the corners, and both are
+goals in the derivative's sign-off configuration. Hold into and out of the
+1024x64 macro is planned as in ``rana_dms``, since its setup and hold tables
+equal the 512x64 macro's within 0.2 ps at the fast corner and 4 ps at the
+slow corner.
+
+Grid
+----
+
+The grid is ``rana_dms``'s in kind (section "Floorplan and clocking",
+subsection "Power grid"): a core ring on Metal5 and TopMetal1, vertical
+TopMetal1 straps that cross the turned memories' Metal4 supply stripes and
+reach down by stacked vias, at least one ``VDD`` strap over each line memory's
+39 um strip beside its pin edge, Metal5 straps over the logic and the map
+memories, and five TopMetal1 taps per rail, at the four corners and the
+centre. The 1024x64 macro has its ``VDD!`` stripes in the same 38.8 um strip
+as the 512x64 macro, and ``VDDARRAY!`` joins ``VDD``. The die's centre falls
+in the middle band.
+
+The strap pitch must put a ``VDD`` strap on both strips of every channel. The
+strips lie 55 to 93.8 um either side of a channel's middle and the channels
+repeat every 792.92 um (2 x 336.46 + 110 + 10). ``rana_dms``'s pitch, a sixth
+of its pair pitch, would here be 132.15 um, and the straps next to a channel's
+middle would miss both strips. A tenth of the pair pitch, 79.29 um, with a
+``VDD`` strap 2 um west of each channel's middle, puts the neighbouring
+``VDD`` straps 77.3 and 81.3 um from the middle, inside both strips with at
+least 7 um to spare. It gives about the same strap density as ``rana_dms``
+(0.0126 against 0.0119 straps per um).
+
+The larger die spreads about the same current over 1.48 times the area (5.72
+against 3.87 mm2), so the static drop is planned near release 1.7's 1.14%
+against 1.6%, and the straps within the kit's DC limits. Both are measured on
+the routed layout.
+
+Targets
+-------
+
+Every target of the specification holds at 118 MHz (section "Targets"). The
+table gives each with the plan's figure and where the figure comes from.
+
+.. list-table:: Targets of ``rana_dms_4k``
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Target
+     - Limit
+     - Plan and derivation
+   * - Setup, every mode, slow corner
+     - +0.10 ns at least
+     - Read paths about +0.23 ns with the register at the pin (subsection
+       "Read path"), and a goal of the sign-off configuration
+   * - Hold, every mode, fast corner
+     - +0.05 ns at least
+     - The ECO on sign-off's extraction, as in release 1.7, and a goal of
+       the sign-off configuration
+   * - Insertion delay, slow corner
+     - 3.0 ns at most
+     - About 2.6 ns (subsection "Clock tree")
+   * - Skew over every sink
+     - 0.6 ns at most
+     - The memories' lead is set within it
+   * - Clock slew
+     - 150 ps at the registers (typical), 0.2 ns at every tree pin (slow)
+     - Release 1.6's cell sizes, which give 125 ps and 191.3 ps in release
+       1.7
+   * - Static IR drop at full load
+     - 1.6% (2% at 1.25 times full load)
+     - Near 1.14% (subsection "Grid")
+   * - Supply straps
+     - Within the kit's DC limits
+     - Release 1.7's worst is 48.9% of its limit
+   * - Blanking and binned standard-cell power
+     - 15% and 35% of full load at most
+     - Near release 1.7's 5.5% and 32.4%, since the tree and the gating are
+       the same in kind
+   * - Gated flops
+     - 90% at least
+     - About 97%, the gating is ``rana_dms``'s
+   * - SRAM enable
+     - Never high without a read or write
+     - The assertion in every SRAM wrapper, ``dms_sram_1024x64`` included
+   * - Latency
+     - Four lines plus 18 clocks at most
+     - Four lines plus 11 (full) and 17 (binned), the pipeline unchanged
+   * - Throughput
+     - 236 Mpixel/s
+     - Two pixels per clock at 118 MHz
+   * - Utilization
+     - 53%, own bound 52% to 54%
+     - Core of 5.53 mm2 for 2.931 mm2 of cells and macros (subsection
+       "Sizes")
+   * - Die aspect
+     - 1.2 to 1.5
+     - 1.218
+   * - Pins
+     - Pixel input west, RGB output east, register port south
+     - West 29, east 75, south 100 (subsection "Floorplan and pins")
+   * - Layers
+     - Signals on Metal1 to Metal5, no TopMetal2
+     - As in ``rana_dms``
+   * - Scan
+     - Full scan in eight chains
+     - Seven on ``clk_pix`` and one on ``clk_cfg``, as in ``rana_dms``
+   * - Spare groups
+     - Every logic cell and the revision cells within 300 um of a group
+     - 56 groups planned: 28 on a 4 by 7 grid over the west column, 12 on a
+       6 by 2 grid over the middle band, three in each channel at 130, 392
+       and 654 um from its own mouth, and four at the register block, which
+       leave no logic cell more than about 280 um from a group
+   * - Hold buffers
+     - 1,000 at most
+     - Release 1.7 took 695
+   * - Clock power at full load
+     - 10.0 mW at most
+     - 80.5 pJ a cycle at 118 MHz and 5% (subsection "Clock tree")
+   * - DRC, LVS, antennas
+     - Clean
+     - Sign-off
+   * - Equivalence, crossings, coverage, mutants, netlist benches, BIST on
+       the final netlist
+     - Pass
+     - Sign-off and the own checks, on the derivative's bench level
+
+No figure of the derivative is measured yet. Every figure in this section
+that is not taken from the kit's views or from a release 1.7 run is planned.
+
+RTL freeze
+----------
+
+The derivative's RTL freeze is declared at the commit that records its first
+full pass through the flow and sign-off. At that commit the outline is fixed
+from the trial placement, the die area joins the derivative's locked limits
+as a goal, and the bench and model that land then are locked for the closure.
+The figures below are the plan's until that pass measures them.
+
+.. list-table:: Outline at the RTL freeze of ``rana_dms_4k``
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Planned
+     - Measured at the freeze
+   * - Standard cell area, with spares, tree, hold cells and repair
+     - 0.72 mm2, planned
+     - Not yet measured
+   * - Macro area
+     - 2.211 mm2, planned
+     - Not yet measured
+   * - Core outline
+     - About 2,600 x 2,127 um (5.53 mm2), planned
+     - Not yet measured
+   * - Die outline
+     - About 2,640 x 2,167 um (5.72 mm2), planned
+     - Not yet measured
+   * - Die aspect
+     - 1.218, planned
+     - Not yet measured
+   * - Utilization
+     - 53%, planned
+     - Not yet measured
