@@ -21,7 +21,7 @@ include tools/tools.mk
 include tools/layout.mk
 include $(LEVEL_DIR)/config.mk
 
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 MODES := func_full func_binned scan_shift
 
@@ -78,7 +78,7 @@ LAYOUT_SOURCES := flow/setup.tcl flow/spare_plan.tcl $(wildcard $(LEVEL_DIR)/*) 
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 floorplan: $(FLOORPLAN_DB)
-$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl doc/pin_order.csv \
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_ORDER) \
   $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
@@ -113,15 +113,28 @@ $(BUILD)/route/inputs.sha256: $(CLOCK_DB) flow/route.tcl $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 # The route stage stops on any overflow. Its congestion map is then drawn over the clock stage's layout,
 # which holds the same macros.
-CONGESTION_MAP = python3 scripts/congestion_map.py $(1) $(BUILD)/route/congestion.rpt $(BUILD)/route/congestion.png \
-  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+MEMORY_LEFS = $(SRAM_DIR)/lef/$(LINE_MACRO).lef $(SRAM_DIR)/lef/$(MAP_MACRO).lef
+CONGESTION_MAP = python3 scripts/congestion_map.py $(1) $(2)/congestion.rpt $(2)/congestion.png $(MEMORY_LEFS)
+ROUTE_HEADROOM = python3 scripts/route_headroom.py $(1) $(2)/headroom.txt $(MEMORY_LEFS) | tee $(2)/headroom.rpt
 $(ROUTED_DB): $(BUILD)/route/inputs.sha256
 	IN=$(BUILD)/clock OUT=$(@D) CORNERS=slow $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log || \
-	  { $(call CONGESTION_MAP,$(BUILD)/clock/$(DESIGN).def); \
-	    python3 scripts/route_headroom.py $(BUILD)/clock/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt; exit 1; }
+	  { $(call CONGESTION_MAP,$(BUILD)/clock/$(DESIGN).def,$(@D)); \
+	    $(call ROUTE_HEADROOM,$(BUILD)/clock/$(DESIGN).def,$(@D)); exit 1; }
 	$(written)
-	$(call CONGESTION_MAP,$(BUILD)/route/$(DESIGN).def)
-	python3 scripts/route_headroom.py $(BUILD)/route/$(DESIGN).def $(@D)/headroom.txt | tee $(@D)/headroom.rpt
+	$(call CONGESTION_MAP,$(BUILD)/route/$(DESIGN).def,$(@D))
+	$(call ROUTE_HEADROOM,$(BUILD)/route/$(DESIGN).def,$(@D))
+
+# Global route trial of the placed layout
+# It repairs setup on the placed database in its own session, routes it globally before any clock tree,
+# and reports slack, each line memory's read path, the window's paths into the lanes, the overflow by
+# region and the congestion map. A floorplan is judged by it before the clock stage exists for its level.
+ROUTE_TRIAL := $(BUILD)/route_trial
+.PHONY: route-trial
+route-trial: $(PLACED_DB)
+	@mkdir -p $(ROUTE_TRIAL)
+	IN=$(BUILD)/place OUT=$(ROUTE_TRIAL) CORNERS=slow $(PNR) flow/route_trial.tcl 2>&1 | tee $(ROUTE_TRIAL)/route_trial.log
+	$(call CONGESTION_MAP,$(ROUTE_TRIAL)/$(DESIGN).def,$(ROUTE_TRIAL))
+	$(call ROUTE_HEADROOM,$(ROUTE_TRIAL)/$(DESIGN).def,$(ROUTE_TRIAL))
 
 DETAIL_DB := $(BUILD)/detail_route/$(DESIGN).odb
 detail_route: $(DETAIL_DB)
@@ -163,9 +176,9 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha256
 $(FINAL_GDS): $(FINAL_DB)
 	$(PYTHON_EXE) scripts/write_gds.py $(BUILD)/final/$(DESIGN).def $@ --technology $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-	  --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
-	  $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds 2>&1 | tee $(@D)/gds.log
+	  $(SRAM_DIR)/lef/$(LINE_MACRO).lef $(SRAM_DIR)/lef/$(MAP_MACRO).lef \
+	  --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LINE_MACRO).gds \
+	  $(SRAM_DIR)/gds/$(MAP_MACRO).gds 2>&1 | tee $(@D)/gds.log
 	$(written)
 
 # Timing of each mode at the slow corner, after placement and after the clock tree
@@ -225,9 +238,9 @@ picture: $(FINAL_GDS)
 	  $(OPENROAD) scripts/layout_picture.tcl
 	cp $(BUILD)/route/congestion.png runs/route_congestion.png
 	python3 scripts/spare_map.py $(BUILD)/final/$(DESIGN).def doc/spare_map.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	  $(MEMORY_LEFS)
 	python3 scripts/clock_tree_map.py $(BUILD)/final/$(DESIGN).def doc/clock_tree.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	  $(SRAM_DIR)/lef/$(LINE_MACRO).lef $(SRAM_DIR)/lef/$(MAP_MACRO).lef
 
 # Continuous integration
 # For each level: the lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of
@@ -261,7 +274,11 @@ FORCE:
 # Own checks
 # Targets of the specification that sign-off does not measure. Each reads one stage of the layout, the
 # final one unless OWN_STAGE names another, and takes sign-off's parasitics and supply currents from
-# its folder where they exist. They run on two threads and write to build/owncheck.
+# its folder where they exist. They run on two threads and write to build/owncheck/DESIGN. The level's
+# targets, memories and core path come from its settings (flow/DESIGN/config.mk), which must give them.
+OWN_SETTINGS := OWN_UTILIZATION_MIN OWN_UTILIZATION_MAX OWN_THROUGHPUT_MIN_MPIXEL OWN_CLOCK_POWER_LIMIT_MW LINE_MACRO MAP_MACRO
+OWN_MISSING := $(strip $(foreach setting,$(OWN_SETTINGS),$(if $($(setting)),,$(setting))))
+OWN_SETTINGS_GIVEN = $(if $(OWN_MISSING),$(error $(LEVEL_DIR)/config.mk gives no $(OWN_MISSING)))
 OWN_STAGE ?= $(BUILD)/final
 OWN_DEF ?= $(OWN_STAGE)/$(DESIGN).def
 OWN_NETLIST ?= $(OWN_STAGE)/$(DESIGN).v
@@ -269,7 +286,8 @@ OWN_GDS ?= $(OWN_STAGE)/$(DESIGN).gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_OUT ?= build/owncheck/$(DESIGN)
 OWN_THREADS := 2
-OWN_OPENROAD = CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
+OWN_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+OWN_OPENROAD = $(OWN_SETTINGS_GIVEN)CHECK_DEF=$(OWN_DEF) OUT=$(OWN_OUT) $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-check util-check gating-check spare-check power-check grid-check throughput-check
 
@@ -292,7 +310,7 @@ util-check:
 # Flops clocked through clock gates
 gating-check:
 	@mkdir -p $(OWN_OUT)
-	$(OWN_OPENROAD) scripts/gating_check.tcl 2>&1 | tee $(OWN_OUT)/gating.log
+	SYNTH_NETLIST=$(OWN_SYNTH_NETLIST) $(OWN_OPENROAD) scripts/gating_check.tcl 2>&1 | tee $(OWN_OUT)/gating.log
 
 # Spare groups and revision cells
 spare-check:
@@ -302,18 +320,18 @@ spare-check:
 # Blanking and binned power of the netlist against full load
 power-check:
 	@mkdir -p $(OWN_OUT)/power
-	SIM_THREADS=$(OWN_THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/power_check.py --netlist $(OWN_NETLIST) \
+	SIM_THREADS=$(OWN_THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/power_check.py --design $(DESIGN_JSON) --netlist $(OWN_NETLIST) \
 	  --layout $(OWN_DEF) --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --out $(OWN_OUT)/power \
 	  --threads $(OWN_THREADS) --timer $(OPENROAD_EXE) 2>&1 | tee $(OWN_OUT)/power.log
 
-# Throughput at design.json's pixel clock, from the bench's workload figure in the sign-off run
-# 260 Mpixel/s is two pixels per clock at the 130 MHz of the speed grade. The figure is judged as the
-# bench prints it, at the period that the log gives, which must be design.json's.
-THROUGHPUT_MIN_MPIXEL ?= 260
+# Throughput at the level's pixel clock, from the bench's workload figure in the sign-off run
+# The bound is two pixels per clock at the level's clock (260 Mpixel/s at 130 MHz, 236 at 118 MHz). The
+# figure is judged as the bench prints it, at the period that the log gives, which must be the level's.
+THROUGHPUT_MIN_MPIXEL ?= $(OWN_THROUGHPUT_MIN_MPIXEL)
 throughput-check:
 	@mkdir -p $(OWN_OUT)
 	python3 scripts/throughput_check.py --report $(SIGNOFF_OUT)/report.json \
-	  --log $(SIGNOFF_OUT)/bench/run.test=workload.log --design design.json \
+	  --log $(SIGNOFF_OUT)/bench/run.test=workload.log --design $(DESIGN_JSON) \
 	  --min-mpixel $(THROUGHPUT_MIN_MPIXEL) 2>&1 | tee $(OWN_OUT)/throughput.log
 
 # Current density of the supply straps and vias, and TopMetal2

@@ -1,8 +1,8 @@
-# Detailed route of rana_dms
+# Detailed route
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+read_stage $::env(IN)/$::env(DESIGN).odb $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set_route_resources
@@ -11,7 +11,7 @@ set_route_resources
 # The route is the global route stage's own, in the router's own net order, and the detailed route follows
 # its guides.
 set congestion_report $::env(OUT)/congestion.rpt
-set overflow [route_globally $congestion_report $::env(OUT)/rana_dms.guide]
+set overflow [route_globally $congestion_report $::env(OUT)/$::env(DESIGN).guide]
 if {$overflow > 0} {
   error "the global route leaves $overflow gcell edges short of tracks, see $congestion_report"
 }
@@ -46,6 +46,6 @@ detailed_route -output_drc $::env(OUT)/violations.rpt \
 puts "detailed route: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
 
 check_spares "detailed route"
-write_db $::env(OUT)/rana_dms.odb
-write_def $::env(OUT)/rana_dms.def
-write_verilog $::env(OUT)/rana_dms.v
+write_db $::env(OUT)/$::env(DESIGN).odb
+write_def $::env(OUT)/$::env(DESIGN).def
+write_verilog $::env(OUT)/$::env(DESIGN).v

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
-read_stage $::env(IN)/rana_dms.odb constraints/rana_dms_$::env(MODE).sdc
+read_stage $::env(IN)/$::env(DESIGN).odb constraints/$::env(DESIGN)_$::env(MODE).sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
@@ -29,11 +29,11 @@ proc kind_of {start_name start_clock end_name end_clock} {
   if {[instance_of $start_name] eq "" || [instance_of $end_name] eq ""} { return ports }
   if {[string match sg13g2_*lgcp* $end_master]} { return clock_gate_enables }
   if {[string match RM_IHPSG13_* $end_master]} { return memory_inputs }
-  if {[string match RM_IHPSG13_1P_512x64* $start_master]} { return line_memory_read_data }
-  if {[string match RM_IHPSG13_1P_256x32* $start_master]} { return map_memory_read_data }
-  if {[string match u_window.* $end_name]} { return window }
-  if {[regexp {^u_lane[01]\.} $end_name]} { return lanes }
-  regexp {^([^./]+)} $end_name -> unit
+  if {$start_master eq $::env(LINE_MACRO)} { return line_memory_read_data }
+  if {$start_master eq $::env(MAP_MACRO)} { return map_memory_read_data }
+  if {[string match [core_name u_window].* $end_name]} { return window }
+  if {[string match [core_name u_lane0].* $end_name] || [string match [core_name u_lane1].* $end_name]} { return lanes }
+  regexp "^[string map {. \\.} $::env(CORE_PATH)](\[^./\]+)" $end_name -> unit
   return "other_$unit"
 }
 

@@ -1,14 +1,14 @@
-# Final views of rana_dms
+# Final views
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+read_stage $::env(IN)/$::env(DESIGN).odb $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 check_spares "final"
-write_db $::env(OUT)/rana_dms.odb
-write_def $::env(OUT)/rana_dms.def
-write_verilog $::env(OUT)/rana_dms.v
+write_db $::env(OUT)/$::env(DESIGN).odb
+write_def $::env(OUT)/$::env(DESIGN).def
+write_verilog $::env(OUT)/$::env(DESIGN).v
 
 # Time the extracted layout at the slow corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing

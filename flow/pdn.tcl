@@ -10,23 +10,12 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Space the TopMetal1 straps by a sixth of the line pair pitch, VDD near the middle of each channel
-# The floorplan that sources this file has placed the memories and set the band's sizes. The straps take
-# their places from the centred band, before its move to the router's gcells, so the chip's feed points on
-# the centre straps stay where they are. The move is a few microns and keeps each strap over its stripes.
+# Space the TopMetal1 straps as the level's floorplan plans them
 # The turned line memories' Metal4 supply stripes run east to west, parallel to Metal5, so these straps
-# cross them and reach down by stacked vias. At this pitch every channel holds a VDD strap and two VSS
-# straps, and the VDD straps either side of a channel land on the 39 um strips beside the two memories' pin
-# edges, where their VDD! stripes lie. Further straps cross the VSS! and VDDARRAY! stripes.
+# cross them and reach down by stacked vias. Further straps cross the VSS! and VDDARRAY! stripes.
 # TopMetal1 carries no signals, so the straps are 10 um wide for their resistance. pdngen takes the offset
-# to a strap's centre line. The straps stay 2 um west of the channel middles, where the placement and the
-# global route were tuned: on one placement, moving them by 1 to 5 um raised the overflow at the third
-# channel's mouth from 10 to between 12 and 19 tracks. A strip still holds its strap with 3 um to spare.
-set strap_pitch [expr {round(($pair_width + $::env(LINE_PAIR_GAP)) / 6 / 0.01) * 0.01}]
+# to a strap's centre line.
 set strap_width 10
-set first_channel [expr {$centred_left + $line_width - $core_x}]
-set strap_offset [expr {$first_channel + $::env(LINE_CHANNEL) / 2 - 2}]
-set strap_offset [expr {round(fmod($strap_offset, $strap_pitch) / 0.01) * 0.01}]
 
 # Build the core grid
 # The ring fills the 20 um between core and die, less 1.36 um at the die edge. Cell rails on Metal1 reach
@@ -46,9 +35,9 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The line memories meet the core's TopMetal1 straps. The upright map memories get Metal5 straps of their
 # own, every 40 um from 10 um, so VDD crosses both the VDD! stripes beside the pin edge and the VDDARRAY!
 # stripes beyond them whichever way the memory is flipped.
-define_pdn_grid -macro -name line_memories -cells {RM_IHPSG13_1P_512x64_c2_bm_bist}
+define_pdn_grid -macro -name line_memories -cells [list $::env(LINE_MACRO)]
 add_pdn_connect -grid line_memories -layers {Metal4 TopMetal1}
-define_pdn_grid -macro -name map_memories -cells {RM_IHPSG13_1P_256x32_c2_bm_bist} -starts_with POWER
+define_pdn_grid -macro -name map_memories -cells [list $::env(MAP_MACRO)] -starts_with POWER
 add_pdn_stripe -grid map_memories -layer Metal5 -width 5 -pitch 40 -offset 10
 add_pdn_connect -grid map_memories -layers {Metal4 Metal5}
 add_pdn_connect -grid map_memories -layers {Metal5 TopMetal1}
@@ -65,16 +54,26 @@ pdngen
 # A strap closes the Metal5 tracks of its gcell row to the router, and the lane logic uses nearly all of
 # its horizontal tracks. At 5 um a strap closed 12 of a gcell's 17 Metal5 tracks and the global route
 # overflowed by a track beside the straps in some placements; at 2.5 um it closes 6 and carries under a
-# third of its current limit. The straps end BAND_STRAP_CLEARANCE below the band's keep-out, where the read
-# buses turn toward the window.
+# third of its current limit. The straps keep out of the level's clearances, where the read buses leave the
+# channel mouths and turn toward the window.
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
 set band_strap_width [expr {round(2.5 * $dbu)}]
 set band_strap_pitch [expr {22 * round($row_height * $dbu)}]
-set logic_top [expr {round(($band_bottom - $::env(MACRO_HALO)) * $dbu)}]
-set band_strap_top [expr {$logic_top - round($::env(BAND_STRAP_CLEARANCE) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+# List the boxes that the straps are cut around: every macro with its keep-out, and the clearances
+set strap_cuts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend strap_cuts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach clearance $strap_clearances {
+  lappend strap_cuts [lmap value $clearance { expr {round($value * $dbu)} }]
+}
 
 # Make a TopVia1 array that fills a crossing, or find the one made before
 # Cuts of 0.42 um at 0.84 um pitch keep the kit's 0.42 um of TopMetal1 around them.
@@ -133,21 +132,20 @@ foreach net_name {VDD VSS} first_row {3 14} {
 
   set count 0
   for {set y [expr {[$core yMin] + $first_row * round($row_height * $dbu)}]} \
-      {$y + $band_strap_width / 2 < $band_strap_top} {incr y $band_strap_pitch} {
+      {$y + $band_strap_width / 2 < [$core yMax]} {incr y $band_strap_pitch} {
     set low [expr {$y - $band_strap_width / 2}]
     set high [expr {$y + $band_strap_width / 2}]
 
-    # Cut the strap around the macros that it would cross, with their keep-out
+    # Cut the strap around the macros that it would cross, with their keep-out, and the clearances
     set pieces [list [list $left $right]]
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      if {$high <= [$box yMin] - $halo || $low >= [$box yMax] + $halo} continue
+    foreach cut $strap_cuts {
+      lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+      if {$high <= $cut_y0 || $low >= $cut_y1} continue
       set kept {}
       foreach piece $pieces {
         lassign $piece a b
-        set west [list $a [expr {min($b, [$box xMin] - $halo)}]]
-        set east [list [expr {max($a, [$box xMax] + $halo)}] $b]
+        set west [list $a [expr {min($b, $cut_x0)}]]
+        set east [list [expr {max($a, $cut_x1)}] $b]
         foreach part [list $west $east] {
           if {[lindex $part 1] > [lindex $part 0]} { lappend kept $part }
         }

@@ -4,7 +4,7 @@ source flow/setup.tcl
 
 # Read the mode's constraints, with propagated clocks once the tree is built
 set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
-read_stage $::env(IN)/rana_dms.odb constraints/rana_dms_$::env(MODE).sdc
+read_stage $::env(IN)/$::env(DESIGN).odb constraints/$::env(DESIGN)_$::env(MODE).sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 

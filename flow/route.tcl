@@ -1,8 +1,8 @@
-# Global route of rana_dms
+# Global route
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+read_stage $::env(IN)/$::env(DESIGN).odb $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set_route_resources
@@ -11,7 +11,7 @@ set_route_resources
 # The report lists the gcell edges short of tracks and is empty for a clean route. The headroom file keeps
 # the free tracks of every gcell, clean or not.
 set congestion_report $::env(OUT)/congestion.rpt
-set overflow [route_globally $congestion_report $::env(OUT)/rana_dms.guide]
+set overflow [route_globally $congestion_report $::env(OUT)/$::env(DESIGN).guide]
 write_gcell_headroom $::env(OUT)/headroom.txt
 if {$overflow > 0} {
   error "the global route leaves $overflow gcell edges short of tracks, see $congestion_report"
@@ -23,7 +23,7 @@ if {$overflow > 0} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set gcell [expr {round($::env(GCELL_SIZE) * [$block getDbUnitsPerMicron])}]
-set guides [open $::env(OUT)/rana_dms.guide]
+set guides [open $::env(OUT)/$::env(DESIGN).guide]
 set boxes 0
 set narrowest Inf
 while {$boxes < 20000 && [gets $guides line] >= 0} {
@@ -47,5 +47,5 @@ estimate_parasitics -global_routing
 puts "global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 
 check_spares "global route"
-write_db $::env(OUT)/rana_dms.odb
-write_def $::env(OUT)/rana_dms.def
+write_db $::env(OUT)/$::env(DESIGN).odb
+write_def $::env(OUT)/$::env(DESIGN).def

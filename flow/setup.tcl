@@ -4,14 +4,18 @@ set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set_thread_count $::env(THREADS)
 
-# Read the technology, the cells and the macros
+set design $::env(DESIGN)
+set line_macro $::env(LINE_MACRO)
+set map_macro $::env(MAP_MACRO)
+
+# Read the technology, the cells and the level's macros
 # Both memories' views come from the kit's SRAM library, as sign-off reads them. The flow platform's copy of
 # the 512x64 Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which no read register meets, so repair
 # buffered the read bus for nothing; the kit's own view gives 0.064 pF.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $sram/lef/$line_macro.lef
+read_lef $sram/lef/$map_macro.lef
 
 # Read the corners that the stage times, slow first; the typical one serves reports of clock slew
 set library_corners {
@@ -23,8 +27,50 @@ define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   set names [dict get $library_corners $corner]
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib
-  read_liberty -corner $corner $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $names sram].lib
-  read_liberty -corner $corner $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $names sram].lib
+  read_liberty -corner $corner $sram/lib/${line_macro}_[dict get $names sram].lib
+  read_liberty -corner $corner $sram/lib/${map_macro}_[dict get $names sram].lib
+}
+
+# Name an object of the engine by its path inside the engine
+# The derivative's top holds the engine as an instance, and flat synthesis keeps that instance's path
+# (CORE_PATH) as a prefix of every name; in rana_dms the prefix is empty.
+proc core_name {name} {
+  return "$::env(CORE_PATH)$name"
+}
+
+# Find instances whose names, less the core's path, match a pattern, and log how many
+# A query that finds nothing stops the stage, because a renamed unit would otherwise go unplaced or
+# unchecked without a word.
+proc find_insts {what pattern} {
+  set prefix [string map {. \\.} $::env(CORE_PATH)]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^$prefix$pattern" [$inst getName]]} { lappend found $inst }
+  }
+  puts "query: [llength $found] instances of $what"
+  if {[llength $found] == 0} {
+    error "no instance of $what matches $::env(CORE_PATH)$pattern"
+  }
+  return $found
+}
+
+# Find the line and map memories by master and index, and stop unless all ten are there
+proc find_memories {kind} {
+  set master [expr {$kind eq "line" ? $::env(LINE_MACRO) : $::env(MAP_MACRO)}]
+  set count [expr {$kind eq "line" ? 8 : 2}]
+  set unit [expr {$kind eq "line" ? {u_line_store\.(?:g_\w+\.)?u_line} : {u_map_store\.u_map}}]
+  set found {}
+  foreach inst [find_insts "$kind memories" [string cat $unit {(\d)\.u_macro$}]] {
+    if {[[$inst getMaster] getName] ne $master} {
+      error "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+    }
+    regexp {(\d)\.u_macro$} [$inst getName] -> index
+    lappend found [list $index $inst]
+  }
+  if {[llength $found] != $count} {
+    error "expected $count $kind memories, found [llength $found]"
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
 }
 
 # Keep out cells that the flow must not choose

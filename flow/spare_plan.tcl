@@ -30,19 +30,18 @@ proc spare_tied_pins {master} {
   error "no spare cell of master $master"
 }
 
-# Number of groups: 28 on the logic band's grid, 12 in the line memory channels, 4 at the register block
-proc spare_group_count {} { return 44 }
-
 # Revision cells: one pair per bit of ID[7:0]; the RTL puts each bit's net on the cell that gives its value
 proc revision_cells {} {
   set cells {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    lappend cells u_cfg_regs.u_revision.u_bit${bit}_lo sg13g2_tielo u_cfg_regs.u_revision.u_bit${bit}_hi sg13g2_tiehi
+    set prefix $::env(CORE_PATH)u_cfg_regs.u_revision.u_bit$bit
+    lappend cells ${prefix}_lo sg13g2_tielo ${prefix}_hi sg13g2_tiehi
   }
   return $cells
 }
 
-# Line memories, map memories and the logic band, in microns
+# Line memories, map memories and the core, in microns
+# band_bottom is line memory 0's lower edge.
 proc spare_floor {block} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -55,6 +54,7 @@ proc spare_floor {block} {
     if {[regexp {u_line([0-7])\M} [$inst getName] -> index]} { dict set lines $index $microns }
     if {[regexp {u_map([01])\M} [$inst getName] -> index]} { dict set maps $index $microns }
   }
+  puts "spare plan: [dict size $lines] line memories and [dict size $maps] map memories"
   if {[dict size $lines] != 8 || [dict size $maps] != 2} {
     error "spare plan: expected 8 line memories and 2 map memories"
   }
@@ -69,14 +69,30 @@ proc spare_floor {block} {
 # from the memory's edge; a group stands in one of them, never on the bus tracks between.
 proc spare_pin_strip {} { return 39.0 }
 
-# Channels of the line band: {west_edge east_edge} of each, in microns
+# Channels between the facing line memories: {west_edge east_edge south_edge north_edge mouth} of each,
+# in microns
+# Channel k lies between memories 2k and 2k + 1. It opens at the end that faces the core's middle (south
+# for a band along the north edge, north for one along the south edge), where its read bus leaves.
 proc spare_channels {floor} {
   set lines [dict get $floor lines]
+  lassign [dict get $floor core] core_x0 core_y0 core_x1 core_y1
+  set middle [expr {($core_y0 + $core_y1) / 2.0}]
   set channels {}
   for {set pair 0} {$pair < 4} {incr pair} {
-    lappend channels [list [lindex [dict get $lines [expr {2 * $pair}]] 2] [lindex [dict get $lines [expr {2 * $pair + 1}]] 0]]
+    lassign [dict get $lines [expr {2 * $pair}]] west_x0 west_y0 west_x1 west_y1
+    lassign [dict get $lines [expr {2 * $pair + 1}]] east_x0 east_y0 east_x1 east_y1
+    set south [expr {min($west_y0, $east_y0)}]
+    set north [expr {max($west_y1, $east_y1)}]
+    set mouth [expr {($south + $north) / 2.0 > $middle ? "south" : "north"}]
+    lappend channels [list $west_x1 $east_x0 $south $north $mouth]
   }
   return $channels
+}
+
+# Height of a point measured from a channel's mouth into the channel, in microns
+proc spare_channel_y {channel height} {
+  lassign $channel west east south north mouth
+  return [expr {$mouth eq "south" ? $south + $height : $north - $height}]
 }
 
 # Keep-out boxes of every memory, in microns
@@ -92,40 +108,8 @@ proc spare_keepouts {floor} {
   return $boxes
 }
 
-# Fixed points of the groups: {name domain x y alignment}
-# A 7 by 4 grid over the logic band south of the line band, and three groups in each line memory channel
-# at 130, 392 and 654 um above its mouth, in the west, east and west pin strip. A grid point on a memory's
-# keep-out (the map memories at the west edge) moves north, to the first place where the group clears it:
-# the lower map memory's point then stands in the map memories' channel, beside both memories' pins and the
-# cells that serve them, and the upper one's north of the pair. North is taken rather than the nearer side,
-# because a lower point south of the pair leaves logic cells at the west end of that channel beyond the
-# 300 um reach. The four groups at the register block are placed by the flow once the logic has places.
+# Fixed points of the groups: {name domain x y alignment}, and their count
 # A grid group is centred on its point; a channel group stands against the keep-out of the memory whose
-# pin strip it is in, x being that keep-out's edge.
-proc spare_fixed_points {floor} {
-  lassign [dict get $floor core] core_x0 core_y0 core_x1 core_y1
-  set halo [dict get $floor halo]
-  set band_top [expr {[dict get $floor band_bottom] - $halo}]
-  set group_half_height [expr {2 * 3.78}]
-  set points {}
-  for {set column 0} {$column < 7} {incr column} {
-    for {set row 0} {$row < 4} {incr row} {
-      set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / 7.0}]
-      set y [expr {$core_y0 + ($row + 0.5) * ($band_top - $core_y0) / 4.0}]
-      foreach box [spare_keepouts $floor] {
-        lassign $box x0 y0 x1 y1
-        if {$x < $x0 || $x > $x1 || $y < $y0 - $group_half_height || $y > $y1 + $group_half_height} continue
-        set y [expr {$y1 + $group_half_height}]
-      }
-      lappend points [list grid_c${column}r${row} pix $x $y centre]
-    }
-  }
-  foreach channel [spare_channels $floor] index {0 1 2 3} {
-    lassign $channel west east
-    foreach height {130 392 654} side {west east west} {
-      set x [expr {$side eq "west" ? $west + $halo : $east - $halo}]
-      lappend points [list chan${index}_$height pix $x [expr {[dict get $floor band_bottom] + $height}] $side]
-    }
-  }
-  return $points
-}
+# pin strip it is in, x being that keep-out's edge. The four groups at the register block are placed by
+# the flow once the logic has places, and count in the total. The level's file gives the points.
+source $::env(LEVEL_DIR)/spare_plan.tcl

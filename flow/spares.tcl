@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     dict lappend gated_flops $port [list {*}[inst_center $inst] $clock_net]
   }
   foreach unit {u_cfg_regs u_cfg_bridge u_mbist} {
-    if {[string match $unit.* [$inst getName]]} { dict lappend unit_flops $unit/$port [inst_center $inst] }
+    if {[string match [core_name $unit].* [$inst getName]]} { dict lappend unit_flops $unit/$port [inst_center $inst] }
   }
 }
 foreach port {clk_pix clk_cfg} {
@@ -71,7 +71,8 @@ proc middle {points} {
 set points [spare_fixed_points [spare_floor $block]]
 foreach {site domain unit} {regs cfg u_cfg_regs/clk_cfg bridge cfg u_cfg_bridge/clk_cfg bridge pix u_cfg_bridge/clk_pix
   bist pix u_mbist/clk_pix} {
-  if {![dict exists $unit_flops $unit]} { error "spare plan: no flops of $unit" }
+  if {![dict exists $unit_flops $unit]} { error "spare plan: no flops of [core_name $unit] on its clock" }
+  puts "query: [llength [dict get $unit_flops $unit]] flops of [core_name $unit]"
   lappend points [list $site $domain {*}[middle [dict get $unit_flops $unit]] centre]
 }
 if {[llength $points] != [spare_group_count]} {

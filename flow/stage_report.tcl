@@ -11,7 +11,7 @@ if {[llength $corner] != 1} {
 # Read the stage in one mode, with the tree built
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_stage $::env(STAGE)/rana_dms.odb constraints/rana_dms_$mode.sdc
+read_stage $::env(STAGE)/$::env(DESIGN).odb constraints/$::env(DESIGN)_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Route globally again and estimate the wires from that route, as the clock and route stages do

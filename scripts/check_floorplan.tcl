@@ -3,9 +3,22 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $::env(SRAM_DIR)/lef/$::env(LINE_MACRO).lef
+read_lef $::env(SRAM_DIR)/lef/$::env(MAP_MACRO).lef
 read_def $::env(DEF)
+
+# Targets of each level
+# bands: the line memories of each band, west to east, and the core edge that the band stands against;
+# east_side: the bands stand at the core's east edge; utilization: least and most percent; pins_between:
+# the RGB output stands between the bands and the pixel input at mid-height; read_nets: each line memory's
+# read data run straight into a read register, with no buffer.
+set level_targets {
+  rana_dms {bands {north {0 1 2 3 4 5 6 7}} east_side 0 utilization {0 54} pins_between 0 read_nets 0}
+  rana_dms_4k {bands {north {0 1 2 3} south {4 5 6 7}} east_side 1 utilization {52 54} pins_between 1 read_nets 1}
+}
+if {![dict exists $level_targets $::env(DESIGN)]} { error "no floorplan targets for level $::env(DESIGN)" }
+set targets [dict get $level_targets $::env(DESIGN)]
+puts "check: level $::env(DESIGN), core path '$::env(CORE_PATH)', memories $::env(LINE_MACRO) and $::env(MAP_MACRO)"
 
 # Hold the placed layout to the flow's settings and the scan plan
 set block [ord::get_db_block]
@@ -39,23 +52,29 @@ proc expect {condition what} {
 }
 
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 
-# Sort the macros by kind and index
+# Sort the macros by kind and index, under the core's instance path
 set lines {}
 set maps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {u_line([0-7])\M} [$inst getName] -> index] && [string match RM_IHPSG13_1P_512x64* $master]} {
+  if {![string match "$::env(CORE_PATH)*" [$inst getName]]} continue
+  if {[regexp {u_line([0-7])\.u_macro$} [$inst getName] -> index] && $master eq $::env(LINE_MACRO)} {
     dict set lines $index $inst
-  } elseif {[regexp {u_map([01])\M} [$inst getName] -> index] && [string match RM_IHPSG13_1P_256x32* $master]} {
+  } elseif {[regexp {u_map([01])\.u_macro$} [$inst getName] -> index] && $master eq $::env(MAP_MACRO)} {
     dict set maps $index $inst
   }
 }
-expect {[dict size $lines] == 8 && [dict size $maps] == 2} "eight line memories and two map memories"
+expect {[dict size $lines] == 8 && [dict size $maps] == 2} "eight line memories and two map memories ([dict size $lines] and [dict size $maps] found)"
+if {[dict size $lines] != 8 || [dict size $maps] != 2} {
+  puts "check: FAIL  the memories are missing, so the floorplan cannot be checked"
+  exit 1
+}
 
 # Side of a memory's pin edge, from the position of its pins
 proc pin_side {inst} {
@@ -67,36 +86,45 @@ proc pin_side {inst} {
   return [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
 }
 
-# Line memories: facing pairs along the north edge
+# Line memories: facing pairs in the level's bands, each band against its core edge
 set channel $::env(LINE_CHANNEL)
 set gap $::env(LINE_PAIR_GAP)
-for {set pair 0} {$pair < 4} {incr pair} {
-  set west [dict get $lines [expr {2 * $pair}]]
-  set east [dict get $lines [expr {2 * $pair + 1}]]
-  expect {[pin_side $west] eq "east" && [pin_side $east] eq "west"} \
-    "line memories [expr {2 * $pair}] and [expr {2 * $pair + 1}] face each other with pins east and west"
-  set width [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
-  expect {abs($width - $channel) < 0.5} "channel $pair is [format %.2f $width] um wide, planned $channel"
-  if {$pair > 0} {
-    set previous [dict get $lines [expr {2 * $pair - 1}]]
-    set space [expr {[um [[$west getBBox] xMin]] - [um [[$previous getBBox] xMax]]}]
-    expect {abs($space - $gap) < 0.5} "pairs [expr {$pair - 1}] and $pair are [format %.2f $space] um apart, planned $gap"
-  }
-}
-dict for {index inst} $lines {
-  set box [$inst getBBox]
-  expect {$core_top - [um [$box yMax]] < 4 && [$box getDY] > [$box getDX]} \
-    "line memory $index stands upright against the north edge"
-}
-
-# Line memory edges inside the band: no sliver of a global route gcell beside them
 set gcell $::env(GCELL_SIZE)
 set die_x [um [[$block getDieArea] xMin]]
 set narrowest Inf
-dict for {index inst} $lines {
-  set box [$inst getBBox]
-  if {$index > 0} { set narrowest [expr {min($narrowest, fmod([um [$box xMin]] - $die_x, $gcell))}] }
-  if {$index < 7} { set narrowest [expr {min($narrowest, $gcell - fmod([um [$box xMax]] - $die_x, $gcell))}] }
+set middle_y [expr {($core_y + $core_top) / 2}]
+dict for {edge members} [dict get $targets bands] {
+  for {set position 0} {$position < [llength $members]} {incr position 2} {
+    set west_index [lindex $members $position]
+    set east_index [lindex $members [expr {$position + 1}]]
+    set west [dict get $lines $west_index]
+    set east [dict get $lines $east_index]
+    expect {[pin_side $west] eq "east" && [pin_side $east] eq "west"} \
+      "line memories $west_index and $east_index face each other with pins east and west"
+    set width [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+    expect {abs($width - $channel) < 0.5} "channel of memories $west_index and $east_index is [format %.2f $width] um wide, planned $channel"
+    set channel_south [um [[$west getBBox] yMin]]
+    set mouth [expr {$channel_south > $middle_y ? "south" : "north"}]
+    expect {$mouth eq ($edge eq "north" ? "south" : "north")} "channel of memories $west_index and $east_index opens $mouth, toward the middle"
+    if {$position > 0} {
+      set previous [dict get $lines [lindex $members [expr {$position - 1}]]]
+      set space [expr {[um [[$west getBBox] xMin]] - [um [[$previous getBBox] xMax]]}]
+      expect {abs($space - $gap) < 0.5} "memories [lindex $members [expr {$position - 1}]] and $west_index are [format %.2f $space] um apart, planned $gap"
+    }
+  }
+  foreach index $members {
+    set box [[dict get $lines $index] getBBox]
+    set distance [expr {$edge eq "north" ? $core_top - [um [$box yMax]] : [um [$box yMin]] - $core_y}]
+    expect {$distance < 4 && [$box getDY] > [$box getDX]} "line memory $index stands upright against the $edge edge"
+
+    # Edges inside the band leave no sliver of a global route gcell beside them
+    if {$index ne [lindex $members 0]} { set narrowest [expr {min($narrowest, fmod([um [$box xMin]] - $die_x, $gcell))}] }
+    if {$index ne [lindex $members end]} { set narrowest [expr {min($narrowest, $gcell - fmod([um [$box xMax]] - $die_x, $gcell))}] }
+  }
+  if {[dict get $targets east_side]} {
+    set east_edge [um [[[dict get $lines [lindex $members end]] getBBox] xMax]]
+    expect {$core_right - $east_edge < 2 * $gcell} "the $edge band ends [format %.2f [expr {$core_right - $east_edge}]] um from the core's east edge"
+  }
 }
 expect {$narrowest >= $gcell / 3} \
   "the narrowest strip beside a line memory edge is [format %.2f $narrowest] um of a $gcell um gcell, at least a third"
@@ -152,7 +180,16 @@ expect {$intruders == 0} "no cell within $::env(MACRO_HALO) um of a macro ($intr
 # Utilization: cells and macros over the core
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-expect {$utilization <= 54.0} "utilization [format %.1f $utilization]% of the core, at most 54%, the planned 53% and one point"
+lassign [dict get $targets utilization] least most
+expect {$utilization >= $least && $utilization <= $most} \
+  "utilization [format %.2f $utilization]% of the core, within $least% to $most%, the planned 53% and one point"
+
+# Outline: the die's aspect ratio
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+expect {$aspect >= 1.2 && $aspect <= 1.5} \
+  [format "die %.2f x %.2f um, aspect %.3f, within 1.2 to 1.5" $die_width $die_height $aspect]
 
 # Southwest corner free of macros for the clock root
 set corner_reach 300
@@ -163,7 +200,6 @@ foreach inst $macros {
 }
 
 # Pin sides by interface
-set die [$block getDieArea]
 proc port_side {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set die [$::block getDieArea]
@@ -187,6 +223,37 @@ expect {[llength $wrong] == 0} "every port on its planned edge [lrange $wrong 0 
 foreach name {clk_pix rst_pix_n} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   expect {[um [$box yMin]] - $core_y < 60} "$name enters at the southwest corner"
+}
+
+# Interfaces at their places along the edges: the pixel input at mid-height, the RGB output between the
+# bands, and the south edge's ports west of the south band
+proc pin_span {pattern axis} {
+  set values {}
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend values [um [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![llength $values]} { return {Inf -Inf} }
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+if {[dict get $targets pins_between]} {
+  set north_band [tcl::mathfunc::min {*}[lmap index [dict get $targets bands north] { um [[[dict get $lines $index] getBBox] yMin] }]]
+  set south_band [tcl::mathfunc::max {*}[lmap index [dict get $targets bands south] { um [[[dict get $lines $index] getBBox] yMax] }]]
+  set south_band_west [tcl::mathfunc::min {*}[lmap index [dict get $targets bands south] { um [[[dict get $lines $index] getBBox] xMin] }]]
+  lassign [pin_span m_axis_* y] low high
+  expect {$low > $south_band && $high < $north_band} \
+    [format "RGB output from %.1f to %.1f um, between the bands (%.1f to %.1f um)" $low $high $south_band $north_band]
+  lassign [pin_span s_axis_* y] low high
+  set middle [expr {($core_y + $core_top) / 2}]
+  expect {abs(($low + $high) / 2 - $middle) < 100} \
+    [format "pixel input from %.1f to %.1f um, at mid-height (%.1f um)" $low $high $middle]
+  set south_high -Inf
+  foreach pattern {cfg_* scan_* clk_cfg rst_cfg_n} {
+    set south_high [expr {max($south_high, [lindex [pin_span $pattern x] 1])}]
+  }
+  expect {$south_high < $south_band_west} \
+    [format "south edge ports end at %.1f um, west of the south band (%.1f um)" $south_high $south_band_west]
 }
 
 # Routing layers: signal pins on Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2
@@ -244,6 +311,25 @@ foreach inst $macros {
     if {$count == 0} { lappend open [[$iterm getMTerm] getName] }
   }
   expect {[llength $open] == 0} "[$inst getName] has every supply pin on the grid $open"
+}
+
+# Read data of the line memories: each net runs from its pin straight into one read register
+if {[dict get $targets read_nets]} {
+  set buffered {}
+  set nets 0
+  dict for {index inst} $lines {
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+      incr nets
+      set loads [lmap load [[$iterm getNet] getITerms] { if {[$load getInst] eq $inst} continue; set load }]
+      if {[llength $loads] != 1 || ![string match sg13g2_sdf* [[[[lindex $loads 0] getInst] getMaster] getName]] ||
+          [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        lappend buffered "[[$iterm getNet] getName] of line memory $index"
+      }
+    }
+  }
+  expect {$nets == 512 && [llength $buffered] == 0} \
+    "$nets read data nets of the line memories, each straight into a read register ([llength $buffered] not) [lrange $buffered 0 4]"
 }
 
 # Spare groups and revision cells: the plan's count, the groups' places and the revision row

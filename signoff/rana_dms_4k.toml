@@ -66,8 +66,8 @@ reason = "pixel reset, sampled by the staged synchronizer in clk_pix and synchro
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-sources.VDD = [["TopMetal1", 15.66, 18.18], ["TopMetal1", 2224.5, 18.18], ["TopMetal1", 15.66, 1716.84], ["TopMetal1", 2224.5, 1716.84], ["TopMetal1", 1117.88, 867.51]]
-sources.VSS = [["TopMetal1", 8.66, 11.18], ["TopMetal1", 2231.5, 11.18], ["TopMetal1", 8.66, 1723.84], ["TopMetal1", 2231.5, 1723.84], ["TopMetal1", 1159.77, 867.51]]
+sources.VDD = [["TopMetal1", 15.66, 18.18], ["TopMetal1", 2624.34, 18.18], ["TopMetal1", 15.66, 2151.54], ["TopMetal1", 2624.34, 2151.54], ["TopMetal1", 1351.29, 1084.86]]
+sources.VSS = [["TopMetal1", 8.66, 11.18], ["TopMetal1", 2631.34, 11.18], ["TopMetal1", 8.66, 2158.54], ["TopMetal1", 2631.34, 2158.54], ["TopMetal1", 1311.645, 1084.86]]
 
 # Scan added by the layout
 [[inserted]]

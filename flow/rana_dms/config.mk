@@ -59,6 +59,17 @@ export BAND_STRAP_CLEARANCE = 100
 # global route at the mouth of the third channel.
 export CLOCK_ROOT_DEPTH = 128
 
+# Pin order of the block, from which the floorplan places every signal pin
+export PIN_ORDER = doc/pin_order.csv
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Own checks
+# Targets of the 130 MHz grade that the project's own checks judge: utilization within one point of 53%,
+# two pixels per clock at 7.692 ns, and the grade's clock power bound at full load.
+export OWN_UTILIZATION_MIN = 52.0
+export OWN_UTILIZATION_MAX = 54.0
+export OWN_THROUGHPUT_MIN_MPIXEL = 260
+export OWN_CLOCK_POWER_LIMIT_MW = 11.0
