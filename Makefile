@@ -231,16 +231,18 @@ check: $(PLACED_DEF)
 	ID_REVISION=0x$(ID_REVISION) DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Pictures of the routed layout, of the global route's congestion and of the spare groups
+# rana_dms's pictures keep their names; the other level's carry its name
+PICTURE_SUFFIX := $(if $(filter rana_dms,$(DESIGN)),,_$(DESIGN))
 picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout.png WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout$(PICTURE_SUFFIX).png WIDTH=640 \
 	  $(OPENROAD) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/route_layout.png WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PICTURE=runs/route_layout$(PICTURE_SUFFIX).png WIDTH=800 \
 	  $(OPENROAD) scripts/layout_picture.tcl
-	cp $(BUILD)/route/congestion.png runs/route_congestion.png
-	python3 scripts/spare_map.py $(BUILD)/final/$(DESIGN).def doc/spare_map.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(MEMORY_LEFS)
-	python3 scripts/clock_tree_map.py $(BUILD)/final/$(DESIGN).def doc/clock_tree.png $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SRAM_DIR)/lef/$(LINE_MACRO).lef $(SRAM_DIR)/lef/$(MAP_MACRO).lef
+	cp $(BUILD)/route/congestion.png runs/route_congestion$(PICTURE_SUFFIX).png
+	python3 scripts/spare_map.py $(BUILD)/final/$(DESIGN).def doc/spare_map$(PICTURE_SUFFIX).png \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_LEFS)
+	python3 scripts/clock_tree_map.py $(BUILD)/final/$(DESIGN).def doc/clock_tree$(PICTURE_SUFFIX).png \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_LEFS)
 
 # Continuous integration
 # For each level: the lock, design, bench, coverage and mutant checks, the layout to placement, equivalence of

@@ -1,7 +1,7 @@
-# Hand-off views of rana_dms
+# Hand-off views of each level
 
-# Views, raw tool outputs and read-back results
-HANDOFF := build/handoff
+# Views, raw tool outputs and read-back results of the level
+HANDOFF := build/handoff/$(DESIGN)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
@@ -20,10 +20,17 @@ HANDOFF_SDC := $(MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
 HANDOFF_NETLISTS := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
 HANDOFF_CHECKS := $(HANDOFF_CHECK)/abstract.passed $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/compare_%.passed) \
   $(MODES:%=$(HANDOFF_CHECK)/sdc_%.passed)
-HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+HANDOFF_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LINE_MACRO).lef $(SRAM_DIR)/lef/$(MAP_MACRO).lef
 HANDOFF_TCL := flow/handoff_libraries.tcl
-HANDOFF_PNR = FINAL_DB=$(HANDOFF_DB) $(PNR)
+
+# Pixel clock period of the level, from its design description, for the model's and the comparison's clocks
+HANDOFF_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+HANDOFF_PNR = PIXEL_PERIOD=$(HANDOFF_PERIOD) FINAL_DB=$(HANDOFF_DB) $(PNR)
+
+# Pin order of the level that chip integration takes, committed under doc/
+# rana_dms keeps doc/pin_order.csv; another level's file is doc/pin_order_DESIGN.csv unless the level's
+# settings name it in PIN_ORDER.
+PIN_ORDER ?= doc/pin_order$(if $(filter rana_dms,$(DESIGN)),,_$(DESIGN)).csv
 
 # Compare the models with the flat layout within 10 ps, at the input slew and derates of the comparison's
 # constraints (flow/handoff_compare.sdc). 10 ps is under an eighth of the block's smallest hold slack (78 ps,
@@ -74,7 +81,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
 	CORNER=$* OUT=$(HANDOFF_WORK) SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(HANDOFF_PNR) flow/handoff_model.tcl \
 	  2>&1 | tee $(HANDOFF_WORK)/model_$*.log
 	python3 scripts/finish_liberty.py $(HANDOFF_WORK)/$(DESIGN)_$*.raw.lib $(HANDOFF_DEF) \
-	  $(HANDOFF_WORK)/$(DESIGN)_$*.insertion.txt $@ --corner $* 2>&1 | tee -a $(HANDOFF_WORK)/model_$*.log
+	  $(HANDOFF_WORK)/$(DESIGN)_$*.insertion.txt $@ --corner $* --design $(DESIGN) 2>&1 | tee -a $(HANDOFF_WORK)/model_$*.log
 
 # Stand-alone constraints of each mode, written by the timer with all three corners loaded
 $(HANDOFF_WORK)/sdc_%.sha256: $(HANDOFF_DB) $(HANDOFF_SPEF) $(CONSTRAINTS) flow/handoff_sdc.tcl $(HANDOFF_TCL) \
@@ -83,15 +90,16 @@ $(HANDOFF_WORK)/sdc_%.sha256: $(HANDOFF_DB) $(HANDOFF_SPEF) $(CONSTRAINTS) flow/
 $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
 	MODE=$* OUT=$(HANDOFF_WORK) SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) flow/handoff_sdc.tcl \
 	  2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log
-	python3 scripts/finish_sdc.py $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@ --mode $* 2>&1 | tee -a $(HANDOFF_WORK)/sdc_$*.log
+	python3 scripts/finish_sdc.py $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@ --mode $* --design $(DESIGN) 2>&1 | tee -a $(HANDOFF_WORK)/sdc_$*.log
 
-# Pin order, which must equal the committed doc/pin_order.csv
-$(HANDOFF)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.py doc/pin_order.csv
+# Pin order, which must equal the level's committed file
+$(HANDOFF)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.py $(wildcard $(PIN_ORDER))
+	@test -s $(PIN_ORDER) || { echo "handoff: the level's pin order $(PIN_ORDER) is missing; name it with PIN_ORDER"; exit 1; }
 	python3 scripts/pin_order.py $(HANDOFF_DEF) $@
-	cmp -s $@ doc/pin_order.csv || { echo "handoff: doc/pin_order.csv differs from the layout; run make pin-order"; exit 1; }
+	cmp -s $@ $(PIN_ORDER) || { echo "handoff: $(PIN_ORDER) differs from the layout; run make pin-order"; exit 1; }
 
 pin-order: $(FINAL_DB)
-	python3 scripts/pin_order.py $(FINAL_DEF) doc/pin_order.csv
+	python3 scripts/pin_order.py $(FINAL_DEF) $(PIN_ORDER)
 
 # Find the abstract's outline and every pin shape, with its label, in the GDS
 $(HANDOFF_CHECK)/abstract.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds scripts/check_abstract_gds.py
@@ -107,9 +115,9 @@ COMPARE_SOURCES := flow/handoff_readback.tcl flow/handoff_flat.tcl flow/handoff_
 $(HANDOFF_CHECK)/compare_%.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef \
   $(HANDOFF)/$(DESIGN).v $(COMPARE_SOURCES)
 	@mkdir -p $(@D)
-	CORNER=$* OUT=$(@D) LEF=$(HANDOFF)/$(DESIGN).lef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib $(PNR) \
+	CORNER=$* OUT=$(@D) LEF=$(HANDOFF)/$(DESIGN).lef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib PIXEL_PERIOD=$(HANDOFF_PERIOD) $(PNR) \
 	  flow/handoff_readback.tcl 2>&1 | tee $(@D)/readback_$*.log
-	CORNER=$* OUT=$(@D) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef $(PNR) \
+	CORNER=$* OUT=$(@D) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef PIXEL_PERIOD=$(HANDOFF_PERIOD) $(PNR) \
 	  flow/handoff_flat.tcl 2>&1 | tee $(@D)/flat_$*.log
 	python3 scripts/compare_liberty.py --corner $* --liberty $(HANDOFF)/$(DESIGN)_$*.lib \
 	  --flat $(@D)/flat_$*.ports.txt --model $(@D)/model_$*.ports.txt --flat-insertion $(@D)/flat_$*.insertion.txt \
@@ -119,7 +127,7 @@ $(HANDOFF_CHECK)/compare_%.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)
 # Read each mode's written constraints back, and compare their worst slack with the committed ones'
 $(HANDOFF_CHECK)/sdc_%.passed: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF_SPEF) flow/handoff_sdc_check.tcl $(HANDOFF_TCL)
 	@mkdir -p $(@D)
-	SDC=constraints/rana_dms_$*.sdc SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) \
+	SDC=constraints/$(DESIGN)_$*.sdc SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) \
 	  flow/handoff_sdc_check.tcl 2>&1 | tee $(@D)/sdc_$*_committed.log
 	SDC=$< SPEF_DIR=$(HANDOFF_WORK)/signoff/parasitics $(HANDOFF_PNR) \
 	  flow/handoff_sdc_check.tcl 2>&1 | tee $(@D)/sdc_$*_written.log
@@ -145,7 +153,7 @@ handoff-fault: $(HANDOFF_CHECK)/compare_slow_1p08V_125C.passed
 	    --pin $$2 --related $$related --kind $$3 $$option; \
 	  mkdir -p $(FAULT_DIR)/$$name; \
 	  CORNER=slow_1p08V_125C OUT=$(FAULT_DIR)/$$name LEF=$(HANDOFF)/$(DESIGN).lef LIBERTY=$(FAULT_DIR)/$$name.lib \
-	    $(PNR) flow/handoff_readback.tcl > $(FAULT_DIR)/$$name/readback.log 2>&1 || true; \
+	    PIXEL_PERIOD=$(HANDOFF_PERIOD) $(PNR) flow/handoff_readback.tcl > $(FAULT_DIR)/$$name/readback.log 2>&1 || true; \
 	  if python3 scripts/compare_liberty.py --corner slow_1p08V_125C --liberty $(FAULT_DIR)/$$name.lib \
 	    --flat $(HANDOFF_CHECK)/flat_slow_1p08V_125C.ports.txt --model $(FAULT_DIR)/$$name/model_slow_1p08V_125C.ports.txt \
 	    --flat-insertion $(HANDOFF_CHECK)/flat_slow_1p08V_125C.insertion.txt --slew $(COMPARE_SLEW) \

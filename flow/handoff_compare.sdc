@@ -1,7 +1,7 @@
 # Constraints of the timing model comparison
 
-# Clocks at the functional periods
-create_clock -name clk_pix -period 7.692 [get_ports clk_pix]
+# Clocks at the level's functional periods
+create_clock -name clk_pix -period $::env(PIXEL_PERIOD) [get_ports clk_pix]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 create_clock -name clk_cfg -period 20.0 [get_ports clk_cfg]

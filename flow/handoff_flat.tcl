@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 read_layout_libraries
 read_timing_libraries [list $corner]
 read_verilog $::env(NETLIST)
-link_design rana_dms
+link_design $::env(DESIGN)
 read_checked_sdc flow/handoff_compare.sdc
 read_corner_parasitics $corner $::env(SPEF)
 

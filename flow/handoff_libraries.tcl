@@ -12,12 +12,18 @@ set corner_libraries {
   fast_1p32V_m40C {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
 }
 
+# Take the level's memories and the core's instance path from its settings
+foreach variable {DESIGN LINE_MACRO MAP_MACRO CORE_PATH} {
+  if {![info exists ::env($variable)]} { error "$variable is not set; make gives it from the level's settings" }
+}
+set memories [list $::env(LINE_MACRO) $::env(MAP_MACRO)]
+puts "libraries: level $::env(DESIGN), memories [join $memories {, }], core path '$::env(CORE_PATH)'"
+
 # Read the technology, the cells and the macros
 proc read_layout_libraries {} {
   read_lef $::platform/lef/sg13g2_tech.lef
   read_lef $::platform/lef/sg13g2_stdcell.lef
-  read_lef $::sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-  read_lef $::sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  foreach memory $::memories { read_lef $::sram/lef/$memory.lef }
 }
 
 # Read the cells' and macros' Liberty of each corner named, each as its own timing corner
@@ -29,8 +35,7 @@ proc read_timing_libraries {corners} {
     }
     set names [dict get $::corner_libraries $corner]
     read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib
-    read_liberty -corner $corner $::sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $names sram].lib
-    read_liberty -corner $corner $::sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $names sram].lib
+    foreach memory $::memories { read_liberty -corner $corner $::sram/lib/${memory}_[dict get $names sram].lib }
   }
 }
 
@@ -47,7 +52,7 @@ proc unannotated_drivers {} {
   set open 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s*(\S+)/([^/\s]+)\s*$} [string map {\\ {}} $line] -> name pin]} continue
-    if {![string match spare_* $name] && ![string match u_cfg_regs.u_revision.* $name]} continue
+    if {![string match spare_* $name] && ![string match "$::env(CORE_PATH)u_cfg_regs.u_revision.*" $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
     set net [$iterm getNet]

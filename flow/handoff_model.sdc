@@ -1,7 +1,9 @@
 # Constraints of the block's timing model
 
-set pixel_period 7.692
+# Clock periods of the level, which make takes from its design description
+set pixel_period $::env(PIXEL_PERIOD)
 set config_period 20.0
+set crossing_bound $pixel_period
 source constraints/rana_dms_clocks.sdc
 
 # Leave the test controls free

@@ -14,15 +14,16 @@ set_propagated_clock [all_clocks]
 read_corner_parasitics $corner $::env(SPEF)
 
 # Write the model
-write_timing_model -library_name rana_dms_$corner -cell_name rana_dms $out/rana_dms_$corner.raw.lib
-puts "model: wrote $out/rana_dms_$corner.raw.lib"
+set design $::env(DESIGN)
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.raw.lib
+puts "model: wrote $out/${design}_$corner.raw.lib"
 
 # Measure the clock insertion delay, without derates
 # The minimum of the early arrivals and the maximum of the late arrivals take in every clocked pin, as the
 # model's clock tree arcs do, and the memories' clock pins, clocked 0.3 ns early on purpose, are the
 # earliest. The mean of the midpoints, to which the neighbours balance, is taken at the flops.
 unset_timing_derate
-set insertion [open $out/rana_dms_$corner.insertion.txt w]
+set insertion [open $out/${design}_$corner.insertion.txt w]
 foreach clock {clk_pix clk_cfg} {
   set early {}
   set late {}

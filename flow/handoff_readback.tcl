@@ -11,9 +11,10 @@ read_lef $::env(LEF)
 read_liberty $::env(LIBERTY)
 
 # Write a top that holds one instance of the block, each port wired to a top port of the same name
-set master [[ord::get_db] findMaster rana_dms]
+set design $::env(DESIGN)
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "the abstract has no macro rana_dms"
+  error "the abstract has no macro $design"
 }
 set widths {}
 set directions {}
@@ -30,16 +31,16 @@ foreach term [$master getMTerms] {
 }
 set top_file $out/top_$corner.v
 set top [open $top_file w]
-puts $top "module rana_dms_top ([join [dict keys $widths] {, }]);"
+puts $top "module ${design}_top ([join [dict keys $widths] {, }]);"
 dict for {base width} $widths {
   set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
   puts $top "  [dict get $directions $base] $range$base;"
 }
-puts $top "  rana_dms u_block ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
+puts $top "  $design u_block ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
 puts $top "endmodule"
 close $top
 read_verilog $top_file
-link_design rana_dms_top
+link_design ${design}_top
 puts "readback: top $top_file with [dict size $widths] ports and buses"
 
 # Place the block at the origin and read its abstract back

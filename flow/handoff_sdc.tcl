@@ -16,9 +16,9 @@ foreach corner $corners {
 
 # Read the mode's constraints with the tree built, as sign-off does
 set ::clock_tree_built 1
-read_checked_sdc constraints/rana_dms_$mode.sdc
+read_checked_sdc constraints/$::env(DESIGN)_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write them as plain commands on the flat design
-write_sdc -map_hpins -digits 6 $::env(OUT)/rana_dms_$mode.sdc
-puts "sdc: wrote $::env(OUT)/rana_dms_$mode.sdc"
+write_sdc -map_hpins -digits 6 $::env(OUT)/$::env(DESIGN)_$mode.sdc
+puts "sdc: wrote $::env(OUT)/$::env(DESIGN)_$mode.sdc"

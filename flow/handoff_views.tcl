@@ -7,8 +7,9 @@ read_db $::env(FINAL_DB)
 
 # Write the abstract with every routing layer blocked over the die
 # Pins, supply taps and antenna figures are finished by scripts/finish_abstract.py.
-write_abstract_lef -bloat_occupied_layers $out/rana_dms.raw.lef
-puts "views: wrote $out/rana_dms.raw.lef"
+set design $::env(DESIGN)
+write_abstract_lef -bloat_occupied_layers $out/$design.raw.lef
+puts "views: wrote $out/$design.raw.lef"
 
 # Find the physical-only cells: those with no signal output (fill, decap, taps, antenna diodes)
 set physical {}
@@ -31,6 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "views: physical-only cells in the layout: [expr {[dict size $used] ? $used : {none}}]"
 
 # Write the netlist with every cell and the supply connections, and the logical one without
-write_verilog -include_pwr_gnd $out/rana_dms_physical.v
-write_verilog -remove_cells $physical $out/rana_dms.v
-puts "views: wrote $out/rana_dms_physical.v and $out/rana_dms.v"
+write_verilog -include_pwr_gnd $out/${design}_physical.v
+write_verilog -remove_cells $physical $out/$design.v
+puts "views: wrote $out/${design}_physical.v and $out/$design.v"

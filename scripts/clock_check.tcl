@@ -6,7 +6,7 @@ read_libraries slow_1p08V_125C
 # Read the mode's constraints with the tree built and the clocks propagated
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_sdc constraints/rana_dms_$mode.sdc
+read_sdc [mode_constraints $mode]
 set_propagated_clock [all_clocks]
 set parasitics [read_parasitics $::env(CHECK_SPEF)]
 
@@ -24,12 +24,32 @@ set insertion_limit 3.0
 set skew_limit 0.6
 set leaf_limit 8
 
+# Find the level's memories: eight line memories and two map memories in both levels
+set memories [level_memories]
+set memory_count [expr {[dict size [dict get $memories lines]] + [dict size [dict get $memories maps]]}]
+expect {[dict size [dict get $memories lines]] == 8 && [dict size [dict get $memories maps]] == 2} \
+  "$mode: [dict size [dict get $memories lines]] line memories and [dict size [dict get $memories maps]] map memories, 8 and 2 planned"
+
 # Class of a cell on the pixel clock tree, from its name and cell
 # Arrival-balance cells are named after the cell that they stand ahead of, with _balance added, so the
 # suffix is read first. A group balance cell and a read balance cell have names of their own.
+# A named branch of the tree (the derivative's west branch, from the trunk's bend) carries its word in its
+# cells' names. The word is taken out and the rest of the name gives the cell's class, so that the
+# branch's tips, groups and leaves are held to the rules of every other one; a cell that the rest names
+# no class for is a buffer of the branch itself, which takes the place of the shared tree.
+set branch_words {west branch}
 proc tree_class {inst} {
   set name [$inst getName]
   if {[cell_kind [[$inst getMaster] getName]] eq "gate"} { return gate }
+  set branch 0
+  if {![regexp {_balance[0-9]*$} $name]} {
+    set branch [regsub "^clock_((?:\\w+?_)*)(?:[join $::branch_words |])_?" $name {clock_\1} name]
+  }
+  set class [named_class $name]
+  if {$branch && $class eq "unknown"} { return branch }
+  return $class
+}
+proc named_class {name} {
   switch -regexp -- $name {
     {^clock_group_balance[0-9]*$} { return group_balance }
     {^clock_read_balance[0-9]*$} { return read_balance }
@@ -42,6 +62,11 @@ proc tree_class {inst} {
     {^clock_leaf} { return leaf }
   }
   return unknown
+}
+
+# Cells of the pixel clock tree named for a branch
+proc branch_cell {inst} {
+  regexp "^clock_(?:\\w+?_)*(?:[join $::branch_words |])" [$inst getName]
 }
 
 # Walk a clock tree from its port to every sink
@@ -104,9 +129,9 @@ proc depth_counts {depths} {
 }
 
 # Walk the pixel clock tree and hold each sink's path to its class
-# One string of classes per sink, port first. The shared tree may hold balance cells ahead of any of its
-# buffers, and a tip may take balance cells ahead of it.
-set tip_path {(trunk )+((balance )*shared )*(balance )*}
+# One string of classes per sink, port first. The shared tree and a named branch may hold balance cells
+# ahead of any of their buffers, and a tip may take balance cells ahead of it.
+set tip_path {(trunk )+((balance )*(shared|branch) )*(balance )*}
 set path_rules [dict create \
   gated "^${tip_path}gate (group|group_balance) (read_balance )?leaf $" \
   ungated "^${tip_path}tip (group|group_balance) (read_balance )?leaf $" \
@@ -138,17 +163,21 @@ set pixel_memories [llength [lsearch -all -index 3 $pixel_sinks memory]]
 expect {[llength $structure_faults] == 0} "$mode: clk_pix reaches only clock pins: $pixel_flops flop and $pixel_memories memory clock pins\
   ([llength $structure_faults] other pins)"
 expect_list $structure_faults
-expect {[llength $path_faults] == 0} "$mode: every clk_pix sink's path is of its class: trunk, shared tree, then a gate or clock_tip,\
+expect {[llength $path_faults] == 0} "$mode: every clk_pix sink's path is of its class: trunk, shared tree or a named branch, then a gate or clock_tip,\
   group driver or group balance cell and leaf, or clock_memory_tip cells ([llength $path_faults] not)"
 expect_list $path_faults
 
 # Count the tree's cells by class, and hold each class to its loads
 set classes {}
+set branch_cells {}
 set load_faults {}
 set leaf_sizes {}
 set one_leaf_groups 0
 foreach sink $pixel_sinks {
-  foreach inst [lrange [lindex $sink 2] 0 end-1] { dict set classes [tree_class $inst] [$inst getName] 1 }
+  foreach inst [lrange [lindex $sink 2] 0 end-1] {
+    dict set classes [tree_class $inst] [$inst getName] 1
+    if {[branch_cell $inst]} { dict set branch_cells [$inst getName] [tree_class $inst] }
+  }
 }
 dict for {class names} $classes {
   foreach name [dict keys $names] {
@@ -177,16 +206,20 @@ dict for {class names} $classes {
     # A balance cell stands ahead of a tip or a shared tree buffer, a read balance cell ahead of a leaf
     if {[llength $cell_loads] != 1} continue
     set load "[[lindex $cell_loads 0] getName] ([lindex $load_classes 0])"
-    if {$class eq "balance" && [lindex $load_classes 0] ni {gate tip memory_tip shared balance}} {
-      lappend load_faults "balance cell $name stands ahead of $load, not a tip or a shared tree buffer"
+    if {$class eq "balance" && [lindex $load_classes 0] ni {gate tip memory_tip shared branch balance}} {
+      lappend load_faults "balance cell $name stands ahead of $load, not a tip or a shared tree or branch buffer"
     }
     if {$class eq "read_balance" && [lindex $load_classes 0] ne "leaf"} {
       lappend load_faults "read balance cell $name stands ahead of $load, not a leaf"
     }
   }
 }
-puts "clock: $mode clk_pix cells by class: [join [lmap class {trunk shared balance gate tip memory_tip group group_balance read_balance leaf unknown} {
+puts "clock: $mode clk_pix cells by class: [join [lmap class {trunk shared branch balance gate tip memory_tip group group_balance read_balance leaf unknown} {
   format "%s %d" $class [expr {[dict exists $classes $class] ? [dict size [dict get $classes $class]] : 0}] }] {, }]"
+set branch_counts {}
+foreach class [dict values $branch_cells] { dict incr branch_counts $class }
+puts "clock: $mode clk_pix cells named for a branch ([join $branch_words { or }]): [dict size $branch_cells][expr {[dict size $branch_counts] ?
+  ", [join [lmap {class count} $branch_counts { format "%s %d" $class $count }] {, }]" : ""}]"
 if {[llength $leaf_sizes]} {
   puts [format "clock: %s clk_pix leaves drive %d to %d sinks, %.1f on average; %d groups of one leaf" $mode \
     [tcl::mathfunc::min {*}$leaf_sizes] [tcl::mathfunc::max {*}$leaf_sizes] \
@@ -250,6 +283,7 @@ expect_list $unreached
 # every sink alike and does not widen it. Spare flops, whose names begin with spare_, are sinks of the
 # tree like any other flop and are judged with them; they are also counted apart.
 set macro_pins [get_pins -hierarchical */A_CLK]
+puts "clock: $mode [llength $macro_pins] memory clock pins found by the timer"
 set reached {}
 set sink_arrival {}
 set report $::env(OUT)/clock_$mode.txt
@@ -384,7 +418,8 @@ foreach clock {clk_pix clk_cfg} tree [list $pixel_sinks $config_sinks] {
   }
 }
 
-# Report each memory's lead over its read registers, planned at 0.40 ns
+# Report each memory's lead over its read registers
+# rana_dms plans 0.40 ns; the derivative leads as far as the skew bound over every sink allows.
 # A read register takes a data output of the memory at its D pin, through buffers or delay cells at most.
 # Pins are named as the timer names them, without the layout's escapes.
 proc read_registers {memory} {
@@ -425,7 +460,7 @@ foreach pin $macro_pins {
     $mode $name [dict get $sink_arrival $name] $lead [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 if {[llength $leads]} {
-  puts [format "clock: %s the memories lead their read registers by %.3f to %.3f ns, planned 0.40 ns" $mode \
+  puts [format "clock: %s the memories lead their read registers by %.3f to %.3f ns" $mode \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 

@@ -25,6 +25,7 @@ CLASSES = [
     ("spokes", "Spokes"),
     ("hubs", "Hub drivers"),
     ("shared_tree", "Shared tree"),
+    ("named_branch", "Branch shared tree (west column)"),
     ("branch_balance", "Branch and arrival balance cells"),
     ("gate_clones", "Clock gate clones"),
     ("tips", "Ungated tips"),

@@ -42,7 +42,8 @@ close $liberty
 # before the structure's own names. Release 1.4's tree has the gate cluster, its spokes and hubs; release
 # 1.6's has the shared tree from the trunk to the gates' clones, the ungated and memory tips, and the groups'
 # balance cells. Release 1.2's functional ECO put a leaf buffer below its new clock gate, which counts with
-# the configuration clock's tree.
+# the configuration clock's tree. The derivative's tree adds a shared tree of its own from the trunk's bend
+# to the west column, whose cells carry the branch's name (clock_shared_west), counted apart.
 set classes {
   gate_clones        {clk_pix sg13g2_slgcp* {*_clone[0-9]*}}
   gates              {both    sg13g2_slgcp* {*}}
@@ -57,6 +58,7 @@ set classes {
   gate_fanout        {clk_pix * {clock_gate_fanout*}}
   spokes             {clk_pix * {clock_spoke*}}
   hubs               {clk_pix * {clock_hub*}}
+  named_branch       {clk_pix * {clock_shared_west* clock_west* clock_shared_branch* clock_branch*}}
   shared_tree        {clk_pix * {clock_shared*}}
   tips               {clk_pix * {clock_tip*}}
   group_drivers      {clk_pix * {clock_group*}}

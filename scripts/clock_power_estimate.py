@@ -153,10 +153,13 @@ def simulate(args):
         raise ActivityError(f"netlist {args.netlist} is missing")
     file_list = f"{args.out}/files.f"
     try:
-        power_check.write_file_list(file_list, args.netlist)
+        with open(args.design) as stream:
+            design = json.load(stream)
+        power_check.PERIOD_NS = float(design["clocks"][0]["period_ns"])
+        power_check.write_file_list(file_list, args.netlist, design)
         started = time.time()
         runs = {run: simulate_run(run, args.out, file_list) for run in power_check.RUNS}
-    except power_check.CheckError as error:
+    except (power_check.CheckError, OSError, KeyError, ValueError) as error:
         raise ActivityError(str(error))
     with open(f"{args.out}/runs.json", "w") as stream:
         json.dump(runs, stream, indent=1)
@@ -173,6 +176,7 @@ def main():
     step.add_argument("--signoff", default="signoff")
     step.add_argument("--cores", default="4")
     step = steps.add_parser("simulate", help="the bench's workload, blanking and binned runs on the stage's netlist")
+    step.add_argument("--design", required=True, help="the level's design description")
     step.add_argument("--netlist", required=True)
     step.add_argument("--out", required=True)
     args = parser.parse_args()

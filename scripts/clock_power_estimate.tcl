@@ -7,7 +7,7 @@ set run $::env(RUN)
 
 # Read the functional clocks, drivers and loads with the tree built, as the own power check does
 set ::clock_tree_built 1
-read_sdc constraints/rana_dms_func_full.sdc
+read_sdc [mode_constraints func_full]
 set_propagated_clock [all_clocks]
 
 # Read the estimated parasitics

@@ -10,6 +10,7 @@ def main():
     parser.add_argument("written_sdc")
     parser.add_argument("out_sdc")
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--design", required=True, help="the level, whose constraints were written")
     args = parser.parse_args()
 
     text = open(args.written_sdc).read()
@@ -37,7 +38,7 @@ def main():
         sys.exit(f"sdc: FAIL {args.mode}, {len(problems)} problems")
 
     references = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", text)))
-    header = (f"# Constraints of mode {args.mode}, written by the timer from constraints/rana_dms_{args.mode}.sdc\n"
+    header = (f"# Constraints of mode {args.mode}, written by the timer from constraints/{args.design}_{args.mode}.sdc\n"
               "# on the final layout by make handoff; do not edit. Port budgets count from the clock pin of the\n"
               "# register nearest the mean clock arrival at all three corners (-reference_pin).\n")
     open(args.out_sdc, "w").write(header + text)

@@ -104,7 +104,7 @@ proc synthesized_clock {net} {
 
 # Read the synthesized netlist and find the gate or port behind each of its flops
 set synth_path [expr {[info exists ::env(SYNTH_NETLIST)] && $::env(SYNTH_NETLIST) ne "" ?
-  $::env(SYNTH_NETLIST) : "build/rana_dms/synth/rana_dms.v"}]
+  $::env(SYNTH_NETLIST) : "build/$design/synth/$design.v"}]
 lassign [read_synthesized $synth_path] synth_cells synth_drivers synth_inputs
 set synth_flops {}
 set synth_gates {}

@@ -12,8 +12,8 @@ if {$side eq "signoff"} {
   source scripts/read_layout.tcl
   suppress_message STA 1212
   foreach library [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                     $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib] {
+                     $::env(SRAM_DIR)/lib/${line_macro}_fast_1p32V_m55C.lib \
+                     $::env(SRAM_DIR)/lib/${map_macro}_fast_1p32V_m55C.lib] {
     require_file $library "Liberty view"
     read_liberty $library
   }
@@ -26,7 +26,7 @@ if {$side eq "signoff"} {
   }
   read_extracted $spef
   set ::clock_tree_built 1
-  source constraints/rana_dms_$::env(MODE).sdc
+  source [mode_constraints $::env(MODE)]
   foreach clock [all_clocks] { set_propagated_clock $clock }
   sta::set_analysis_type_cmd on_chip_variation
   read_extracted $spef
@@ -35,7 +35,7 @@ if {$side eq "signoff"} {
   source flow/setup.tcl
   source flow/extraction.tcl
   set ::clock_tree_built 1
-  read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+  read_stage $::env(IN)/$::env(DESIGN).odb $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
     # Read sign-off's own extraction of each corner in place of the ECO's, to set the parasitics apart
@@ -43,7 +43,7 @@ if {$side eq "signoff"} {
       read_spef -corner $corner $::env(PARASITICS)/$name.spef
     }
   } else {
-    time_extracted $out/rana_dms.spef correlation
+    time_extracted $out/$::env(DESIGN).spef correlation
   }
   read_constraints $::env(FLOW_SDC)
   set corner_option {-corner fast}

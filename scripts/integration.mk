@@ -4,8 +4,8 @@
 # LAYOUT_COMMIT names the commit that the final layout was built from. The script holds it to the final
 # stage's recorded inputs and stops on any missing or stale input, leaving the committed tables as they are.
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-PIN_ORDER ?= doc/pin_order.csv
-INTEGRATION_OUT ?= build/integration
+PIN_ORDER ?= doc/$(if $(filter rana_dms,$(DESIGN)),,$(DESIGN)_)pin_order.csv
+INTEGRATION_OUT ?= build/integration/$(DESIGN)
 
 .PHONY: integration-figures
 integration-figures:

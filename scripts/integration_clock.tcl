@@ -7,14 +7,14 @@ source scripts/read_layout.tcl
 # their corner apart.
 set corner $::env(CORNER)
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach macro [list $line_macro $map_macro] {
   read_liberty $::env(SRAM_DIR)/lib/${macro}_$::env(MEMORY_CORNER).lib
 }
 puts "libraries: cells $corner, memories $::env(MEMORY_CORNER)"
 
 # Read the full-resolution mode with the tree built and the clocks propagated
 set ::clock_tree_built 1
-read_sdc constraints/rana_dms_func_full.sdc
+read_sdc [mode_constraints func_full]
 set_propagated_clock [all_clocks]
 if {[read_parasitics $::env(CHECK_SPEF)] ne "extracted"} {
   error "$corner: no extracted parasitics from $::env(CHECK_SPEF)"

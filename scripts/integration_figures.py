@@ -514,7 +514,7 @@ def generate(args):
         raise FigureError(f"the chains hold {len(chained)} flops, the layout places {len(layout['scan_flops'])} "
                           "scan flops, so the netlist and the layout differ")
     shift = {}
-    with open("constraints/rana_dms_scan_shift.sdc") as handle:
+    with open(f"constraints/{os.environ['DESIGN']}_scan_shift.sdc") as handle:
         constraints = handle.read()
     for clock, variable in (("clk_pix", "pixel_period"), ("clk_cfg", "config_period")):
         period = re.search(rf"^set {variable} ([0-9.]+)\s*$", constraints, re.M)

@@ -10,8 +10,11 @@ import sys
 sys.dont_write_bytecode = True
 from project_path import project_path  # noqa: E402
 
-LINE_MEMORY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-MAP_MEMORY = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# The level's memories, from its settings
+LINE_MEMORY = os.environ.get("LINE_MACRO", "")
+MAP_MEMORY = os.environ.get("MAP_MACRO", "")
+if not LINE_MEMORY or not MAP_MEMORY:
+    sys.exit("memory power: LINE_MACRO and MAP_MACRO name no memories; make gives them from the level's settings")
 PLANNED = {LINE_MEMORY: 8, MAP_MEMORY: 2}
 TOLERANCE_PCT = 0.5
 

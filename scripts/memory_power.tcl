@@ -10,7 +10,7 @@ source scripts/read_layout.tcl
 set corner $::env(CORNER)
 set memory_corner $::env(MEMORY_CORNER)
 set memory_libraries {}
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach macro [list $line_macro $map_macro] {
   set kit_liberty $::env(SRAM_DIR)/lib/${macro}_$memory_corner.lib
   require_file $kit_liberty "memory Liberty"
   set stream [open $kit_liberty]

@@ -20,8 +20,8 @@ set mode $::env(MODE)
 set count $::env(PATH_COUNT)
 suppress_message STA 1212
 foreach library [list $platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib \
-                   $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $names sram].lib \
-                   $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $names sram].lib] {
+                   $::env(SRAM_DIR)/lib/${line_macro}_[dict get $names sram].lib \
+                   $::env(SRAM_DIR)/lib/${map_macro}_[dict get $names sram].lib] {
   require_file $library "Liberty view"
   read_liberty $library
 }
@@ -43,7 +43,7 @@ read_extracted $spef
 # The SPEF is read again afterwards, because the loads set later in the constraints reach a net's reduced
 # model only then.
 set ::clock_tree_built 1
-source constraints/rana_dms_$mode.sdc
+source [mode_constraints $mode]
 foreach clock [all_clocks] { set_propagated_clock $clock }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -122,7 +123,7 @@ def main():
     if recorded != layout_digest:
         fail(f"sign-off's report was made on another layout than {arguments.layout}")
     for mode in arguments.modes:
-        sdc = f"constraints/rana_dms_{mode}.sdc"
+        sdc = f"constraints/{os.environ['DESIGN']}_{mode}.sdc"
         if inputs.get(sdc) != digest(sdc):
             fail(f"sign-off's report was made with another {sdc}")
     print(f"path tables: sign-off report of layout sha256 {layout_digest[:12]}")

@@ -1,12 +1,14 @@
 # Clock and memory power tables
 
 # Output folder, bound and tables
-# The clock power bound at full load is 11.0 mW at the 130 MHz speed grade, not 10.0 mW, because a tree of
-# the same energy per cycle draws about 10.9 mW at this clock.
-POWER_OUT ?= build/power
-CLOCK_POWER_LIMIT_MW ?= 11.0
-CLOCK_POWER_TABLE ?= doc/clock_power.rst
-MEMORY_POWER_TABLE ?= doc/memory_power.rst
+# The clock power bound at full load is the level's: 11.0 mW at the 130 MHz speed grade, not 10.0 mW,
+# because a tree of the same energy per cycle draws about 10.9 mW at this clock, and 10.0 mW for the
+# derivative at 118 MHz.
+POWER_OUT ?= build/power/$(DESIGN)
+CLOCK_POWER_LIMIT_MW ?= $(OWN_CLOCK_POWER_LIMIT_MW)
+POWER_TABLE_PREFIX := $(if $(filter rana_dms,$(DESIGN)),,$(DESIGN)_)
+CLOCK_POWER_TABLE ?= doc/$(POWER_TABLE_PREFIX)clock_power.rst
+MEMORY_POWER_TABLE ?= doc/$(POWER_TABLE_PREFIX)memory_power.rst
 POWER_OPENROAD = CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
@@ -41,7 +43,7 @@ clock-power-estimate:
 	  2>&1 | tee $(POWER_OUT)/clock_tree.log
 	python3 scripts/clock_power_estimate.py activity --config signoff/$(DESIGN).toml --def $(STAGE)/$(DESIGN).def \
 	  --out $(POWER_OUT)/signoff --signoff "$(SIGNOFF)" --cores $(THREADS) 2>&1 | tee $(POWER_OUT)/activity.log
-	SIM_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/clock_power_estimate.py simulate \
+	SIM_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/clock_power_estimate.py simulate --design $(DESIGN_JSON) \
 	  --netlist $(POWER_OUT)/$(DESIGN).v --out $(POWER_OUT)/simulation 2>&1 | tee $(POWER_OUT)/simulation.log
 	RUN=full_load ACTIVITY=$(POWER_OUT)/signoff/activity/activity.tcl $(ESTIMATE_OPENROAD) scripts/clock_power_estimate.tcl \
 	  2>&1 | tee $(POWER_OUT)/power_full_load.log

@@ -8,9 +8,8 @@ import subprocess
 import sys
 import time
 
-# The pixel clock's period, from design.json, which every run of the bench is given
-with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as design_file:
-    PERIOD_NS = float(json.load(design_file)["clocks"][0]["period_ns"])
+# The level's pixel clock period, from its design description, which every run of the bench is given
+PERIOD_NS = None
 CYCLE_LIMIT = 50000
 SHARE_LIMITS = {"blanking": 15.0, "binned": 35.0}
 RUNS = ("workload", "blanking", "binned")
@@ -29,10 +28,13 @@ def require_file(path, what):
         raise CheckError(f"{what} {path} is missing or empty")
 
 
-# Write the simulator's file list: kit models, bench, power top and netlist
-def write_file_list(path, netlist):
+# Write the simulator's file list: the level's defines, kit models, bench, power top and netlist
+def write_file_list(path, netlist, design):
     pdk = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
-    design = json.load(open("design.json"))
+    defines = design["bench"].get("defines", {})
+    if "DMS_TOP" not in defines:
+        raise CheckError("the design description's bench gives no DMS_TOP define")
+    note(f"level {defines['DMS_TOP']}, {len(defines)} bench defines, memories {', '.join(design['macros'])}")
     files = [
         f"{pdk}/sg13g2_stdcell/verilog/sg13g2_udp.v",
         f"{pdk}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
@@ -44,6 +46,7 @@ def write_file_list(path, netlist):
     for name in files:
         require_file(name, "simulation source")
     with open(path, "w") as handle:
+        handle.write("".join(f"+define+{name}={value}\n" for name, value in defines.items()))
         handle.write("\n".join(files) + "\n")
 
 
@@ -124,6 +127,7 @@ def measure_run(run, args, file_list):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the level's design description")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--spef", default="")
@@ -136,14 +140,20 @@ def main():
 
     failures = []
     results = {}
+    global PERIOD_NS
     try:
+        require_file(args.design, "design description")
         require_file(args.netlist, "netlist")
         require_file(args.layout, "layout")
+        with open(args.design) as stream:
+            design = json.load(stream)
+        PERIOD_NS = float(design["clocks"][0]["period_ns"])
+        note(f"{args.design}: clk_pix period {PERIOD_NS} ns")
         file_list = f"{args.out}/files.f"
-        write_file_list(file_list, args.netlist)
+        write_file_list(file_list, args.netlist, design)
         for run in RUNS:
             results[run] = measure_run(run, args, file_list)
-    except CheckError as error:
+    except (CheckError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"check: FAIL  {error}")
         print("power check: could not measure")
         return 1

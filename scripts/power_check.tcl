@@ -5,7 +5,7 @@ read_libraries typ_1p20V_25C
 
 # Read the functional clocks, drivers and loads with the tree built
 set ::clock_tree_built 1
-read_sdc constraints/rana_dms_func_full.sdc
+read_sdc [mode_constraints func_full]
 set_propagated_clock [all_clocks]
 set parasitics [read_parasitics $::env(CHECK_SPEF)]
 
@@ -39,11 +39,13 @@ set design [json::json2dict $text]
 set total [dict get $design Total total]
 set memory_group [dict get $design Macro total]
 set pads [dict get $design Pad total]
-set memories 0
+set level [level_memories]
+set blocks 0
+set memories [expr {[dict size [dict get $level lines]] + [dict size [dict get $level maps]]}]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { incr memories }
+  if {[[$inst getMaster] isBlock]} { incr blocks }
 }
-expect {$memories == 10 && $memory_group > 0} "$run: $memories memories, 10 planned, with their own power group"
+expect {$memories == 10 && $blocks == 10 && $memory_group > 0} "$run: $memories memories of the level, 10 planned, with their own power group"
 expect {$annotated_pct >= 99.0} [format "%s: %.2f%% of the pins take their activity from the run, at least 99%%" $run $annotated_pct]
 set cells [expr {$total - $memory_group - $pads}]
 puts [format "power: %s run, standard cells %.4f mW, memories %.4f mW, total %.4f mW" \

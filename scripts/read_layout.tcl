@@ -35,24 +35,84 @@ proc project_path {path} {
   return ".../[join [lrange $parts end-[expr {$count - 1}] end] /]"
 }
 
+# Take the level, its memories and the core's instance path from its settings
+# CORE_PATH is empty where the engine is the top, and ends in a dot where a top holds it.
+foreach variable {DESIGN LINE_MACRO MAP_MACRO CORE_PATH} {
+  if {![info exists ::env($variable)]} { error "$variable is not set; make gives it from the level's settings" }
+}
+set design $::env(DESIGN)
+set line_macro $::env(LINE_MACRO)
+set map_macro $::env(MAP_MACRO)
+set core_path $::env(CORE_PATH)
+if {$line_macro eq "" || $map_macro eq "" || ($core_path ne "" && [string index $core_path end] ne ".")} {
+  error "level $design: line memory '$line_macro', map memory '$map_macro' or core path '$core_path' is not usable"
+}
+puts "level: $design, line memory $line_macro, map memory $map_macro, core path '$core_path'"
+
 # Read the technology, the cells, the macros and the stage's DEF
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
 require_file $def_file "layout"
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $::env(SRAM_DIR)/lef/$line_macro.lef
+read_lef $::env(SRAM_DIR)/lef/$map_macro.lef
 read_def $def_file
 puts "layout: $def_file"
 
 # Read the cells and memories at one corner
 proc read_libraries {corner} {
   read_liberty $::platform/lib/sg13g2_stdcell_$corner.lib
-  read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$corner.lib
-  read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$corner.lib
+  read_liberty $::env(SRAM_DIR)/lib/${::line_macro}_$corner.lib
+  read_liberty $::env(SRAM_DIR)/lib/${::map_macro}_$corner.lib
   puts "libraries: $corner"
 }
+
+# Constraints of one mode of the level
+proc mode_constraints {mode} {
+  set path constraints/${::design}_$mode.sdc
+  require_file $path "constraints of mode $mode"
+  return $path
+}
+
+# Find the level's memories by master, each with its index from the instance name
+# The line memories are u_line0 to u_line7 and the map memories u_map0 and u_map1 under the core's path,
+# whatever scopes stand between (a generate scope names the line memory's depth). Returns a dictionary of
+# kind (lines, maps) to index to instance, and stops where a memory of the level has no index or one is
+# found twice.
+proc level_memories {} {
+  set found {lines {} maps {}}
+  set other {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    if {[$master getName] eq $::line_macro} {
+      set kind lines
+      set pattern u_line
+    } elseif {[$master getName] eq $::map_macro} {
+      set kind maps
+      set pattern u_map
+    } else {
+      lappend other "$name ([$master getName])"
+      continue
+    }
+    if {![string match "$::core_path*" $name] || ![regexp "\\m${pattern}(\\d+)\\M" $name -> index]} {
+      error "memory $name ([$master getName]) is not named ${::core_path}...$pattern<index>..."
+    }
+    if {[dict exists $found $kind $index]} { error "two memories named $pattern$index: $name and [[dict get $found $kind $index] getName]" }
+    dict set found $kind $index $inst
+  }
+  puts "memories: [dict size [dict get $found lines]] line memories ($::line_macro), [dict size [dict get $found maps]] map\
+    memories ($::map_macro), [llength $other] other macros[expr {[llength $other] ? ": [join $other {, }]" : ""}]"
+  if {![dict size [dict get $found lines]] || ![dict size [dict get $found maps]]} {
+    error "the layout holds no $::line_macro or no $::map_macro under '$::core_path'"
+  }
+  return $found
+}
+
+# Instance path of the revision cells
+proc revision_path {} { return "${::core_path}u_cfg_regs.u_revision." }
 
 # Count the drivers that a SPEF leaves without parasitics, less the open outputs of the spare and revision cells
 # Extraction leaves out nets that reach no load. The spare cells' outputs and the unused cell of each
@@ -67,7 +127,7 @@ proc unannotated_drivers {} {
   set open 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s*(\S+)/([^/\s]+)\s*$} [string map {\\ {}} $line] -> name pin]} continue
-    if {![string match spare_* $name] && ![string match u_cfg_regs.u_revision.* $name]} continue
+    if {![string match spare_* $name] && ![string match "[revision_path]*" $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} continue
     set net [$iterm getNet]

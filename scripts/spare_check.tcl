@@ -3,38 +3,40 @@
 # Revision byte that the revision cells give, so that ID reads 0x444D5303
 set spare_planned_revision 0x03
 
+# Read the level's spare plan, which the flow places the groups from
+source flow/spare_plan.tcl
+
 # Groups by name: kind, clock domain and, in a channel, the channel's index
-# The plan's groups and cells are written out here rather than taken from the flow, so that the check does
-# not share a mistake of the scripts that built the layout.
+# The plan's fixed points name the groups in the logic (grid_*, or others of the level) and in the line
+# memory channels (chan<index>_<height>); the four groups at the register block, two on each clock, stand
+# at the middles of their units' flops and are named here. The total must be the plan's group count.
 proc spare_planned_groups {} {
   set groups {}
-  for {set column 0} {$column < 7} {incr column} {
-    for {set row 0} {$row < 4} {incr row} { dict set groups spare_pix_grid_c${column}r$row {grid pix} }
-  }
-  for {set channel 0} {$channel < 4} {incr channel} {
-    foreach height {130 392 654} { dict set groups spare_pix_chan${channel}_$height [list channel pix $channel] }
+  foreach point [spare_fixed_points [spare_floor [ord::get_db_block]]] {
+    lassign $point site domain
+    if {[regexp {^chan([0-9]+)_} $site -> channel]} {
+      dict set groups spare_${domain}_$site [list channel $domain $channel]
+    } else {
+      dict set groups spare_${domain}_$site [list grid $domain]
+    }
   }
   foreach {group domain} {spare_cfg_regs cfg spare_cfg_bridge cfg spare_pix_bridge pix spare_pix_bist pix} {
     dict set groups $group [list register $domain]
+  }
+  if {[dict size $groups] != [spare_group_count]} {
+    error "spare plan: [dict size $groups] groups from its points and the register block, not its count of [spare_group_count]"
   }
   return $groups
 }
 
 # Cells of one group, by name within the group
-proc spare_planned_cells {} {
-  return {
-    flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 nand0 sg13g2_nand2_1
-    nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 mux sg13g2_mux2_1 a21oi sg13g2_a21oi_1
-    o21ai sg13g2_o21ai_1 xor sg13g2_xor2_1 buf sg13g2_buf_2 tie sg13g2_tielo
-  }
-}
+proc spare_planned_cells {} { spare_group_cells }
 
-# Cells of each kind over the 44 groups
+# Cells of each kind over every group of the plan
 proc spare_planned_totals {} {
-  return {
-    sg13g2_sdfrbpq_1 88 sg13g2_inv_2 88 sg13g2_nand2_1 88 sg13g2_nor2_1 88 sg13g2_mux2_1 44
-    sg13g2_a21oi_1 44 sg13g2_o21ai_1 44 sg13g2_xor2_1 44 sg13g2_buf_2 44 sg13g2_tielo 44
-  }
+  set totals {}
+  foreach {cell master} [spare_planned_cells] { dict incr totals $master [spare_group_count] }
+  return $totals
 }
 
 # Value under a key of a dictionary, or a default where the key is absent
@@ -188,14 +190,16 @@ proc spare_count {} {
 
   # Compare with the plan
   set count [dict size $found]
+  set planned_kinds {grid/pix 0 channel/pix 0 register/cfg 0 register/pix 0}
+  dict for {group plan} $planned { dict incr planned_kinds [join [lrange $plan 0 1] /] }
   set by_kind [dict merge {grid/pix 0 channel/pix 0 register/cfg 0 register/pix 0} $by_kind]
-  set grid [dict get $by_kind grid/pix]
-  set channel [dict get $by_kind channel/pix]
-  set register_cfg [dict get $by_kind register/cfg]
-  set register_pix [dict get $by_kind register/pix]
-  expect {$count == 44 && $grid == 28 && $channel == 12 && $register_cfg == 2 && $register_pix == 2} \
-    "$count spare groups: $grid grid, $channel channel, [expr {$register_cfg + $register_pix}] register block ($register_cfg on clk_cfg, $register_pix on clk_pix); planned 44: 28, 12, 4 (2, 2)"
-  expect {[llength $off] == 0} "every group holds its 14 planned cells ([llength $off] groups short or changed)"
+  set counts [lmap kind {grid/pix channel/pix register/cfg register/pix} { dict get $by_kind $kind }]
+  set plan_counts [lmap kind {grid/pix channel/pix register/cfg register/pix} { dict get $planned_kinds $kind }]
+  lassign $counts grid channel register_cfg register_pix
+  lassign $plan_counts plan_grid plan_channel plan_cfg plan_pix
+  expect {$count == [dict size $planned] && $counts eq $plan_counts && [lrange $counts 2 3] eq {2 2}} \
+    "$count spare groups: $grid grid, $channel channel, [expr {$register_cfg + $register_pix}] register block ($register_cfg on clk_cfg, $register_pix on clk_pix); planned [dict size $planned]: $plan_grid, $plan_channel, [expr {$plan_cfg + $plan_pix}] ($plan_cfg, $plan_pix)"
+  expect {[llength $off] == 0} "every group holds its [dict size $cells] planned cells ([llength $off] groups short or changed)"
   spare_list $off
   expect {[llength $unplanned] == 0} "no spare cell outside the plan ([llength $unplanned] found)"
   spare_list $unplanned
@@ -205,7 +209,8 @@ proc spare_count {} {
     incr total $actual
     expect {$actual == $planned_count} "$actual $kind, $planned_count planned"
   }
-  expect {$total == 616} "$total spare cells, 616 planned"
+  set planned_total [expr {[dict size $planned] * [dict size $cells]}]
+  expect {$total == $planned_total} "$total spare cells, $planned_total planned"
   return $found
 }
 
@@ -255,8 +260,10 @@ proc spare_ties {found} {
       foreach bterm [$net getBTerms] { lappend stray "[$net getName] reaches port [$bterm getName]" }
     }
   }
+  set per_group 0
+  foreach {cell master} [spare_planned_cells] { incr per_group [llength [spare_tied_pins $master]] }
   expect {[llength $untied] == 0} \
-    "$tied spare data, scan and reset inputs held by their own group's tielo alone, 30 a group ([llength $untied] not)"
+    "$tied spare data, scan and reset inputs held by their own group's tielo alone, $per_group a group ([llength $untied] not)"
   spare_list $untied
   expect {[llength $loaded] == 0} "$outputs spare outputs without a load ([llength $loaded] loaded)"
   spare_list $loaded
@@ -426,54 +433,135 @@ proc spare_scan {found} {
   spare_list $on_chain
 }
 
-# Memories of the layout: line and map memories, in microns
+# Memories of the level, found by master: line and map memories by index, in microns
+# The index is the one of u_line<k> or u_map<k> in the instance's name, under the level's core path.
 proc spare_memories {} {
   set lines {}
   set maps {}
+  set core_path $::env(CORE_PATH)
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[regexp {u_line([0-7])\M} [$inst getName] -> index]} { dict set lines $index [spare_box $inst] }
-    if {[regexp {u_map([01])\M} [$inst getName] -> index]} { dict set maps $index [spare_box $inst] }
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![string match "$core_path*" $name]} continue
+    if {$master eq $::env(LINE_MACRO) && [regexp {\mu_line([0-9]+)\M} $name -> index]} { dict set lines $index [spare_box $inst] }
+    if {$master eq $::env(MAP_MACRO) && [regexp {\mu_map([0-9]+)\M} $name -> index]} { dict set maps $index [spare_box $inst] }
   }
+  puts "spare: [dict size $lines] line memories ($::env(LINE_MACRO)) and [dict size $maps] map memories ($::env(MAP_MACRO)) under '$core_path'"
   return [list $lines $maps]
 }
 
+# Channels between facing line memories, found from the memories alone: {west east south north mouth} in
+# microns, as the plan gives them
+# Two line memories face each other across a channel where one's east edge stands the channel's width,
+# 50 to 200 um, west of the other's west edge and their heights overlap. The channel opens at the end
+# that faces the core's middle (north or south), where its read bus leaves.
+proc spare_line_channels {lines core} {
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set middle [expr {($core_y0 + $core_y1) / 2.0}]
+  set channels {}
+  foreach {west_index west_box} $lines {
+    foreach {east_index east_box} $lines {
+      lassign $west_box wx0 wy0 wx1 wy1
+      lassign $east_box ex0 ey0 ex1 ey1
+      set gap [expr {$ex0 - $wx1}]
+      if {$gap < 50.0 || $gap > 200.0 || min($wy1, $ey1) <= max($wy0, $ey0)} continue
+      set south [expr {min($wy0, $ey0)}]
+      set north [expr {max($wy1, $ey1)}]
+      lappend channels [list $wx1 $ex0 $south $north [expr {($south + $north) / 2.0 > $middle ? "south" : "north"}]]
+    }
+  }
+  return $channels
+}
+
+# Boxes of the line memory bands: the line memories that share a row, grown by the keep-out
+proc spare_bands {lines halo} {
+  set rows {}
+  foreach box [dict values $lines] {
+    dict lappend rows [format %.0f [lindex $box 1]] $box
+  }
+  set bands {}
+  dict for {row boxes} $rows {
+    lappend bands [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] - $halo}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] - $halo}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] + $halo}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $halo}]]
+  }
+  return $bands
+}
+
 # Hold the groups to their places: clear of the keep-outs and the bus tracks, each in its own area
-# A channel's pin strips are the 39 um beside each memory's edge, where the read registers sit. The
-# middle of the channel carries the read bus and takes no spare.
+# A channel's pin strips lie beside each memory's edge, where the read registers sit. The middle of the
+# channel carries the read bus and takes no spare. A channel group must stand in the channel that holds
+# its planned point; every other group must stand in the logic, outside every line memory band.
 proc spare_places {found} {
   set halo $::env(MACRO_HALO)
-  set strip 39.0
+  set strip [spare_pin_strip]
   lassign [spare_memories] lines maps
   expect {[dict size $lines] == 8 && [dict size $maps] == 2} "eight line memories and two map memories for the spare places"
   if {[dict size $lines] != 8} return
+  set floor [spare_floor [ord::get_db_block]]
 
-  # Grow every memory by the halo, and bound the channels
+  # Grow every memory by the halo, and bound the channels and bands
   set keepouts {}
   foreach box [concat [dict values $lines] [dict values $maps]] {
     lassign $box x0 y0 x1 y1
     lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
   }
-  set band_bottom [tcl::mathfunc::min {*}[lmap box [dict values $lines] { lindex $box 1 }]]
-  set band_keepout [expr {$band_bottom - $halo}]
-  set channels {}
-  for {set pair 0} {$pair < 4} {incr pair} {
-    lassign [dict get $lines [expr {2 * $pair}]] west_x0 west_y0 west west_y1
-    lassign [dict get $lines [expr {2 * $pair + 1}]] east east_y0 east_x1 east_y1
-    lappend channels [list $west [expr {min($west_y0, $east_y0)}] $east [expr {max($west_y1, $east_y1)}]]
-  }
+  set channels [spare_channels $floor]
+  set found_channels [spare_line_channels $lines [dict get $floor core]]
+  set bands [spare_bands $lines $halo]
+  puts "spare: [llength $channels] line memory channels in the plan, mouths [join [lmap channel $channels { lindex $channel 4 }] {, }];\
+    [llength $found_channels] between facing memories; [llength $bands] line memory bands"
 
+  # Hold the plan's channels to those that the memories form, edges within 0.01 um and the same mouth
+  set unfound {}
+  foreach channel $channels {
+    set match 0
+    foreach candidate $found_channels {
+      set same [expr {[lindex $channel 4] eq [lindex $candidate 4]}]
+      foreach index {0 1 2 3} {
+        if {abs([lindex $channel $index] - [lindex $candidate $index]) > 0.01} { set same 0 }
+      }
+      if {$same} { set match 1 }
+    }
+    if {!$match} { lappend unfound [format "%.2f %.2f %.2f %.2f %s" {*}$channel] }
+  }
+  expect {[llength $channels] == 4 && [llength $found_channels] == 4 && [llength $unfound] == 0} \
+    "[llength $channels] channels in the plan, [llength $found_channels] between facing memories, 4 planned ([llength $unfound] of the plan's not found)"
+  spare_list $unfound
+
+  # Find the channel of each channel group, and hold its planned point to it
   set planned [spare_planned_groups]
+  set group_channel {}
+  set unmatched {}
+  foreach point [spare_fixed_points $floor] {
+    lassign $point site domain x y
+    if {![regexp {^chan([0-9]+)_} $site -> index]} continue
+    set channel [lindex $channels $index]
+    lassign $channel west east south north
+    if {$channel eq "" || $x < $west - $halo || $x > $east + $halo || $y < $south || $y > $north} {
+      lappend unmatched "spare_${domain}_$site at ([format %.1f $x], [format %.1f $y])"
+      continue
+    }
+    dict set group_channel spare_${domain}_$site $channel
+  }
+  expect {[llength $unmatched] == 0} "every channel group's planned point lies in its channel ([llength $unmatched] not)"
+  spare_list $unmatched
+
   set in_keepout {}
   set on_bus {}
   set outside {}
-  set above {}
+  set in_band {}
   set deepest 0.0
-  set highest -Inf
+  set heights {}
   dict for {group members} $found {
     lassign [dict get $planned $group] kind domain channel_index
+    set lowest Inf
+    set highest -Inf
     dict for {cell inst} $members {
       lassign [spare_box $inst] x0 y0 x1 y1
+      set lowest [expr {min($lowest, $y0)}]
+      set highest [expr {max($highest, $y1)}]
       foreach keepout $keepouts {
         lassign $keepout kx0 ky0 kx1 ky1
         if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
@@ -481,31 +569,44 @@ proc spare_places {found} {
         }
       }
       foreach channel $channels {
-        lassign $channel west cy0 east cy1
+        lassign $channel west east cy0 cy1
         if {!($x0 < $east && $west < $x1 && $y0 < $cy1 && $cy0 < $y1)} continue
         set depth [expr {min($x1 - $west, $east - $x0)}]
         set deepest [expr {max($deepest, $depth)}]
         if {$depth > $strip} { lappend on_bus [format "%s reaches %.2f um from the nearer memory edge" [$inst getName] $depth] }
       }
       if {$kind eq "channel"} {
-        lassign [lindex $channels $channel_index] west cy0 east cy1
+        if {![dict exists $group_channel $group]} continue
+        lassign [dict get $group_channel $group] west east cy0 cy1
         if {$x0 < $west || $x1 > $east || $y0 < $cy0 || $y1 > $cy1} {
-          lappend outside [format "%s at (%.2f, %.2f), outside channel %d" [$inst getName] $x0 $y0 $channel_index]
+          lappend outside [format "%s at (%.2f, %.2f), outside the channel of its point" [$inst getName] $x0 $y0]
         }
       } else {
-        set highest [expr {max($highest, $y1)}]
-        if {$y1 > $band_keepout} { lappend above [format "%s reaches %.2f um, above the band's keep-out" [$inst getName] $y1] }
+        foreach band $bands {
+          lassign $band bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            lappend in_band [format "%s at (%.2f, %.2f), in a line memory band" [$inst getName] $x0 $y0]
+          }
+        }
       }
     }
+
+    # Report a channel group's height above its channel's mouth
+    if {$kind eq "channel" && [dict exists $group_channel $group]} {
+      lassign [dict get $group_channel $group] west east cy0 cy1 mouth
+      set height [expr {$mouth eq "south" ? ($lowest + $highest) / 2.0 - $cy0 : $cy1 - ($lowest + $highest) / 2.0}]
+      lappend heights [format "%s %.0f um" $group $height]
+    }
   }
+  if {[llength $heights]} { puts "spare: channel groups above their mouths: [join $heights {, }]" }
   expect {[llength $in_keepout] == 0} "no spare cell within $halo um of a memory ([llength $in_keepout] found)"
   spare_list $in_keepout
   expect {[llength $on_bus] == 0} [format "no spare cell on a channel's bus tracks: the deepest reaches %.2f um from a memory edge, at most %.0f" $deepest $strip]
   spare_list $on_bus
   expect {[llength $outside] == 0} "every channel group within its channel ([llength $outside] cells outside)"
   spare_list $outside
-  expect {[llength $above] == 0} [format "every grid and register block group in the logic band: highest cell top %.2f um, band keep-out from %.2f um" $highest $band_keepout]
-  spare_list $above
+  expect {[llength $in_band] == 0} "every grid and register block group in the logic, outside the line memory bands ([llength $in_band] cells in a band)"
+  spare_list $in_band
 }
 
 # Distance from every logic cell to the nearest group, Manhattan
@@ -531,6 +632,8 @@ proc spare_reach_figure {found limit} {
   set cells 0
   set over 0
   set worst {-1 "" "" 0 0}
+  set revision_cells 0
+  set revision_worst 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
@@ -549,6 +652,10 @@ proc spare_reach_figure {found limit} {
     }
     incr cells
     if {$best > $limit} { incr over }
+    if {[string match "$::env(CORE_PATH)u_cfg_regs.u_revision.*" [$inst getName]]} {
+      incr revision_cells
+      set revision_worst [expr {max($revision_worst, $best)}]
+    }
     if {$best > [lindex $worst 0]} { set worst [list $best [$inst getName] $nearest $x $y] }
   }
   lassign $worst distance name nearest x y
@@ -565,6 +672,8 @@ proc spare_reach_figure {found limit} {
     $distance $name $x $y $nearest $closest]
   expect {$cells > 0 && $over == 0} [format "every one of %d logic cells within %.0f um of a group (largest %.1f um, %d beyond)" \
     $cells $limit $distance $over]
+  expect {$revision_cells == 16 && $revision_worst <= $limit} [format "the %d revision cells within %.0f um of a group (largest %.1f um)" \
+    $revision_cells $limit $revision_worst]
 }
 
 # Revision cells: eight pairs side by side in one row, and the value that their nets give
@@ -574,7 +683,7 @@ proc spare_revision {expected} {
   set missing {}
   for {set bit 0} {$bit < 8} {incr bit} {
     foreach side {lo hi} master {sg13g2_tielo sg13g2_tiehi} {
-      set name u_cfg_regs.u_revision.u_bit${bit}_$side
+      set name $::env(CORE_PATH)u_cfg_regs.u_revision.u_bit${bit}_$side
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
         lappend missing "$name ($master)"

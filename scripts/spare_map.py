@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Map of the spare groups and the revision row"""
 
+import os
 import re
 import sys
 
@@ -58,7 +59,7 @@ def main():
             site = group.group(2)
             kind = "grid" if site == "grid" else "chan" if site.startswith("chan") else group.group(1)
             groups.setdefault(key, [kind, []])[1].append((x0, y0, x1, y1))
-        elif name.replace("\\", "").startswith("u_cfg_regs.u_revision."):
+        elif name.replace("\\", "").startswith(os.environ.get("CORE_PATH", "") + "u_cfg_regs.u_revision."):
             revision.append((x0, y0, x1, y1))
     for x0, y0, x1, y1 in macros:
         image[int(y0 / SCALE):int(y1 / SCALE), int(x0 / SCALE):int(x1 / SCALE)] = (110, 110, 110)

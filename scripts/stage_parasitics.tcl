@@ -9,8 +9,9 @@ file mkdir $::env(OUT)
 
 # Read the typical cells and memories, then the stage
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+foreach macro [list $::env(LINE_MACRO) $::env(MAP_MACRO)] {
+  read_liberty $::env(SRAM_DIR)/lib/${macro}_typ_1p20V_25C.lib
+}
 read_db $stage_db
 set block [ord::get_db_block]
 puts "stage parasitics: $stage_db"
@@ -52,5 +53,5 @@ if {![file isfile $::env(OUT)/estimate.spef] || [file size $::env(OUT)/estimate.
 }
 
 # Write the netlist for the simulator
-write_verilog $::env(OUT)/rana_dms.v
-puts "stage parasitics: estimate.spef, wire_length.txt and rana_dms.v written to $::env(OUT)"
+write_verilog $::env(OUT)/$::env(DESIGN).v
+puts "stage parasitics: estimate.spef, wire_length.txt and $::env(DESIGN).v written to $::env(OUT)"

@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="sign-off's report.json of a run with the bench")
     parser.add_argument("--log", required=True, help="sign-off's log of the bench's workload run")
-    parser.add_argument("--design", required=True, help="design.json")
+    parser.add_argument("--design", required=True, help="the level's design description")
     parser.add_argument("--min-mpixel", type=float, required=True, help="least throughput in Mpixel/s")
     args = parser.parse_args()
 
@@ -45,15 +45,15 @@ def main():
         raise CheckError(f"{args.design} gives a period of {period_ns} ns")
 
     # The bench prints the period to 1 ps and the figure to 0.1 Mpixel/s
-    # The figure scales with the run's own clock, so the run must go at design.json's period
+    # The figure scales with the run's own clock, so the run must go at the level's period
     if abs(log_period - period_ns) > 0.0005:
-        raise CheckError(f"the workload run went at {log_period} ns, design.json's pixel clock is {period_ns} ns")
+        raise CheckError(f"the workload run went at {log_period} ns, {args.design} gives a pixel clock of {period_ns} ns")
     if abs(log_figure - report_figure) > 0.05:
         raise CheckError(f"the report's figure {report_figure} differs from the log's {log_figure}")
 
     clock_mhz = 1000.0 / period_ns
     verdict = "ok  " if report_figure >= args.min_mpixel else "FAIL"
-    print(f"throughput: workload run at {log_period:.3f} ns ({clock_mhz:.3f} MHz), design.json {period_ns} ns")
+    print(f"throughput: workload run at {log_period:.3f} ns ({clock_mhz:.3f} MHz), {args.design} {period_ns} ns")
     print(f"throughput: {verdict}  bench figure {report_figure:.1f} Mpixel/s ({report_figure / clock_mhz:.3f}"
           f" pixels per clock), at least {args.min_mpixel} required")
     if verdict == "FAIL":

@@ -117,6 +117,7 @@ puts "bad layouts: $case on [project_path $::env(CHECK_DEF)]: [llength $flops] f
 if {$case ne "unchanged" && (![llength $clones] || ![llength $leaves])} {
   error "the layout holds no clones or no clock_leaf cells, so it is not of the release 1.6 tree"
 }
+if {![llength $memory_pins]} { error "the layout holds no memory" }
 
 # Each leaf's gate, RTL gate and port, from the path above it
 set leaf_gate {}
@@ -215,6 +216,23 @@ switch $case {
     expect_finding clock {check: FAIL  [a-z_]+: every gated clk_pix register at one depth}
   }
 
+  branch_deep {
+    # Add a buffer named for a west branch ahead of one clone, which the clock check takes as a branch
+    # cell, so that the clone's registers sit one level deeper than the others
+    set clone [lindex $clones end]
+    set clock_net [[$clone findITerm CLK] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_west_added]
+    set net [odb::dbNet_create $block clock_west_added]
+    lassign [middle $clone] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    lappend edits "clock_west_added (sg13g2_buf_4) added on [$clock_net getName]"
+    move_pin $clone CLK $net
+    expect_finding clock {check: FAIL  [a-z_]+: every gated clk_pix register at one depth}
+  }
+
   missing_tip {
     # Take out the clock_tip ahead of an ungated group, so that the group hangs on the shared tree
     if {![llength $tips]} { error "no clock_tip cell" }
@@ -292,8 +310,8 @@ switch $case {
 
 # Write the copy and what the checks must find in it
 # Wires are left as they were, since the checks read connections alone.
-write_def $folder/rana_dms.def
-write_verilog $folder/rana_dms.v
+write_def $folder/$design.def
+write_verilog $folder/$design.v
 set record [open $folder/edit.txt w]
 puts $record [join [expr {[llength $edits] ? $edits : {"no edit"}}] \n]
 close $record

@@ -3,15 +3,15 @@
 
 set -u
 : "${MAKE:?MAKE names no make}" "${STAGE:?STAGE names no layout folder}" "${OUT:?OUT names no folder}"
-: "${CASES:?CASES names no case}" "${OPENROAD:?OPENROAD names no layout tool}"
+: "${CASES:?CASES names no case}" "${OPENROAD:?OPENROAD names no layout tool}" "${DESIGN:?DESIGN names no level}"
 
 # Require the unchanged copy first, since a failure on a bad copy proves nothing unless its check passes there
 if [[ " $CASES " != " unchanged "* ]]; then
   echo "clock tests: FAIL, the cases must begin with unchanged, the control"
   exit 1
 fi
-if [[ ! -s $STAGE/rana_dms.def ]]; then
-  echo "clock tests: FAIL, $STAGE/rana_dms.def is missing"
+if [[ ! -s $STAGE/$DESIGN.def ]]; then
+  echo "clock tests: FAIL, $STAGE/$DESIGN.def is missing"
   exit 1
 fi
 mkdir -p "$OUT"
@@ -30,7 +30,7 @@ run_check() {
     gating) $MAKE --no-print-directory gating-check "${settings[@]}" > "$log" 2>&1 ;;
     spare) $MAKE --no-print-directory spare-check "${settings[@]}" > "$log" 2>&1 ;;
     clock) $MAKE --no-print-directory clock-check "${settings[@]}" MODES="$modes" CLOCK_CHECK_PARTS=structure > "$log" 2>&1 ;;
-    scan) $MAKE --no-print-directory scan-check CHECK_NETLIST="$folder/rana_dms.v" CHECK_OUT="$folder/checks" > "$log" 2>&1 ;;
+    scan) $MAKE --no-print-directory scan-check CHECK_NETLIST="$folder/$DESIGN.v" CHECK_OUT="$folder/checks" > "$log" 2>&1 ;;
     *) echo "no check named $check" > "$log"; return 2 ;;
   esac
 }
@@ -47,9 +47,9 @@ for case in $CASES; do
   mkdir -p "$folder"
 
   # Write the copy
-  echo "clock tests: $case: writing the copy"
-  if ! CASE=$case CHECK_DEF=$STAGE/rana_dms.def OUT=$OUT $OPENROAD tests/clock/bad_layouts.tcl > "$folder/copy.log" 2>&1 ||
-     [[ ! -s $folder/rana_dms.def || ! -s $folder/expect.txt ]]; then
+  echo "clock tests: $DESIGN $case: writing the copy"
+  if ! CASE=$case CHECK_DEF=$STAGE/$DESIGN.def OUT=$OUT $OPENROAD tests/clock/bad_layouts.tcl > "$folder/copy.log" 2>&1 ||
+     [[ ! -s $folder/$DESIGN.def || ! -s $folder/expect.txt ]]; then
     verdict "$case: FAIL, the copy was not written (see $folder/copy.log)"
     tail -3 "$folder/copy.log"
     problems=$((problems + 1))
