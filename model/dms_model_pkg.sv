@@ -1,5 +1,8 @@
 // Demosaic reference model
 
+// Quote a define's text
+`define DMS_TEXT(name) `"name`"
+
 package dms_model_pkg;
 
   parameter int NUM_DIRECTIONS = 7;
@@ -29,16 +32,54 @@ package dms_model_pkg;
   localparam bit [11:0] ADDR_IRQ_ENABLE = 12'h007;
   localparam bit [11:0] ADDR_MAP = 12'h100;
 
+  // Level of the build, from the bench defines of the level's design description
+  localparam string LEVEL_TOP = `DMS_TEXT(`DMS_TOP);
+  localparam int LINE_WORDS = `DMS_LINE_WORDS;
+  localparam int MAX_WIDTH = `DMS_MAX_WIDTH;
+  localparam int MAX_LAST_LINE = `DMS_MAX_LAST_LINE;
+  localparam int WIDTH_BITS = `DMS_WIDTH_BITS;
+  localparam int LAST_LINE_BITS = `DMS_LAST_LINE_BITS;
+  localparam int BIST_CLOCKS = `DMS_BIST_CLOCKS;
+
   // Revision 0x03 (release 1.5) adds the idle interrupt, bit 8 of STATUS and IRQ_ENABLE
-  localparam bit [31:0] ID_VALUE = 32'h444D_5303;
+  localparam bit [31:0] ID_VALUE = `DMS_ID;
   localparam bit [31:0] MODE_MASK = 32'h0000_0003;
-  localparam bit [31:0] WIDTH_MASK = 32'h0000_0FFF;
-  localparam bit [31:0] LAST_LINE_MASK = 32'h0000_07FF;
+  localparam bit [31:0] WIDTH_MASK = (32'd1 << WIDTH_BITS) - 1;
+  localparam bit [31:0] LAST_LINE_MASK = (32'd1 << LAST_LINE_BITS) - 1;
   localparam bit [31:0] BIST_MASK = 32'h03FF_0007;
   localparam bit [31:0] STATUS_MASK = 32'h0000_01FF;
   localparam bit [31:0] IRQ_ENABLE_MASK = 32'h0000_0187;
-  localparam int WIDTH_RESET = 2048;
-  localparam int LAST_LINE_RESET = 1535;
+  localparam int WIDTH_RESET = `DMS_RESET_WIDTH;
+  localparam int LAST_LINE_RESET = `DMS_RESET_LAST_LINE;
+
+  // Disagreements between the level's defines and the specification's formulas, empty when none
+  // A line word holds four pixels, so the largest and the reset width are 4 * LINE_WORDS, the reset frame is three
+  // quarters as tall as it is wide, and the march takes ten steps at each word plus five clocks. Only ID[15:8]
+  // tells the levels apart.
+  function automatic string level_faults();
+    string faults;
+    faults = "";
+    if (LINE_WORDS != 512 && LINE_WORDS != 1024)
+      faults = {faults, $sformatf(" LINE_WORDS %0d is neither level's;", LINE_WORDS)};
+    if (MAX_WIDTH != 4 * LINE_WORDS)
+      faults = {faults, $sformatf(" largest width %0d, not 4 * LINE_WORDS;", MAX_WIDTH)};
+    if (MAX_LAST_LINE != 4 * LINE_WORDS - 1)
+      faults = {faults, $sformatf(" largest last line %0d, not 4 * LINE_WORDS - 1;", MAX_LAST_LINE)};
+    if ((1 << (WIDTH_BITS - 1)) != MAX_WIDTH)
+      faults = {faults, $sformatf(" %0d width bits for a largest width of %0d;", WIDTH_BITS, MAX_WIDTH)};
+    if ((1 << LAST_LINE_BITS) != MAX_LAST_LINE + 1)
+      faults = {faults, $sformatf(" %0d last line bits for a largest last line of %0d;", LAST_LINE_BITS,
+                                  MAX_LAST_LINE)};
+    if (WIDTH_RESET != 4 * LINE_WORDS)
+      faults = {faults, $sformatf(" WIDTH resets to %0d, not 4 * LINE_WORDS;", WIDTH_RESET)};
+    if (LAST_LINE_RESET != 3 * LINE_WORDS - 1)
+      faults = {faults, $sformatf(" LAST_LINE resets to %0d, not 3 * LINE_WORDS - 1;", LAST_LINE_RESET)};
+    if (BIST_CLOCKS != 10 * LINE_WORDS + 5)
+      faults = {faults, $sformatf(" BIST of %0d clocks, not 10 * LINE_WORDS + 5;", BIST_CLOCKS)};
+    if (ID_VALUE[31:16] != 16'h444D || ID_VALUE[7:0] != 8'h03 || (ID_VALUE[15:8] == 8'h53) != (LINE_WORDS == 512))
+      faults = {faults, $sformatf(" ID %h;", ID_VALUE)};
+    return faults;
+  endfunction
 
   localparam int STATUS_ERROR = 0;
   localparam int STATUS_STREAM_ERROR = 1;
@@ -795,8 +836,8 @@ package dms_model_pkg;
   // Register file of the configuration domain
   class dms_register_model;
     bit [1:0] mode;
-    bit [11:0] width;
-    bit [10:0] last_line;
+    bit [WIDTH_BITS-1:0] width;
+    bit [LAST_LINE_BITS-1:0] last_line;
     bit error;
     bit [31:0] irq_enable;
 
@@ -806,14 +847,14 @@ package dms_model_pkg;
 
     function void reset();
       mode = 2'b00;
-      width = 12'(WIDTH_RESET);
-      last_line = 11'(LAST_LINE_RESET);
+      width = WIDTH_BITS'(WIDTH_RESET);
+      last_line = LAST_LINE_BITS'(LAST_LINE_RESET);
       error = 1'b0;
       irq_enable = '0;
     endfunction
 
     function bit width_valid(bit [31:0] value);
-      return value >= 16 && value <= 2048 && value % 8 == 0;
+      return value >= 16 && value <= MAX_WIDTH && value % 8 == 0;
     endfunction
 
     function bit is_map(bit [11:0] address);
@@ -842,8 +883,8 @@ package dms_model_pkg;
       if (!refuse) begin
         case (address)
           ADDR_MODE: mode = 2'(data & MODE_MASK);
-          ADDR_WIDTH: width = 12'(data & WIDTH_MASK);
-          ADDR_LAST_LINE: last_line = 11'(data & LAST_LINE_MASK);
+          ADDR_WIDTH: width = WIDTH_BITS'(data & WIDTH_MASK);
+          ADDR_LAST_LINE: last_line = LAST_LINE_BITS'(data & LAST_LINE_MASK);
           ADDR_IRQ_ENABLE: irq_enable = data & IRQ_ENABLE_MASK;
           ADDR_STATUS: if (data[STATUS_ERROR]) error = 1'b0;
           default: ;
@@ -868,8 +909,8 @@ package dms_model_pkg;
       case (address)
         ADDR_ID: data = ID_VALUE;
         ADDR_MODE: data = {30'd0, mode};
-        ADDR_WIDTH: data = {20'd0, width};
-        ADDR_LAST_LINE: data = {21'd0, last_line};
+        ADDR_WIDTH: data = 32'(width);
+        ADDR_LAST_LINE: data = 32'(last_line);
         ADDR_APPLY: data = '0;
         ADDR_IRQ_ENABLE: data = irq_enable;
         ADDR_BIST: return 1'b0;
@@ -883,7 +924,7 @@ package dms_model_pkg;
       return 1'b1;
     endfunction
 
-    function bit [24:0] settings();
+    function bit [LAST_LINE_BITS + WIDTH_BITS + 1:0] settings();
       return {last_line, width, mode[1], mode[0]};
     endfunction
   endclass

@@ -9,7 +9,8 @@ module rana_dms_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_MINIMUM_NS = 320.0;
-  localparam int BIST_CLOCKS = 5125;
+  localparam int POWER_RUN_CYCLES = 50000;
+  localparam int RESET_FRAME_LINES = 6;
 
   // One clock of the pixel input
   typedef struct packed {
@@ -170,7 +171,8 @@ module rana_dms_tb;
     pin_scan_in = scan_in;
   end
 
-  rana_dms dut (
+  // Instantiate the level's top, which the design description names
+  `DMS_TOP dut (
     .clk_pix(clk_pix),
     .rst_pix_n(pin_rst_pix_n),
     .clk_cfg(clk_cfg),
@@ -756,7 +758,7 @@ module rana_dms_tb;
   endfunction
 
   // A BIST start takes effect in the pixel domain after its request and before its acknowledge, and the march
-  // takes exactly 5,125 clk_pix cycles from there. A start whose refusal is open may or may not run.
+  // takes exactly BIST_CLOCKS clk_pix cycles from there. A start whose refusal is open may or may not run.
   function automatic void post_bist_start(longint request_ps, longint ack_ps, bit certain);
     longint run_ps;
     run_ps = longint'(BIST_CLOCKS) * pix_period_ps();
@@ -1703,6 +1705,14 @@ module rana_dms_tb;
     task automatic start_up();
       note($sformatf("test %s, seed %0d, clk_pix %0.3f ns, clk_cfg phase %0.3f ns", test_name, seed, pix_period_ns,
                      cfg_phase_ns));
+
+      // Check the level's defines against the specification's formulas
+      note($sformatf("level %s: LINE_WORDS %0d, widths to %0d, last line to %0d, WIDTH[%0d:0], LAST_LINE[%0d:0], %s",
+                     LEVEL_TOP, LINE_WORDS, MAX_WIDTH, MAX_LAST_LINE, WIDTH_BITS - 1, LAST_LINE_BITS - 1,
+                     $sformatf("reset %0d x %0d, ID %h, BIST %0d clocks", WIDTH_RESET, LAST_LINE_RESET + 1, ID_VALUE,
+                               BIST_CLOCKS)));
+      if (level_faults() != "")
+        fail($sformatf("the level's defines disagree with the specification:%s", level_faults()));
       forget_settings();
 
       // Run both clocks with the resets high first
@@ -1873,7 +1883,11 @@ module rana_dms_tb;
       note("model: register rules");
       regs.reset();
       check(regs.width_valid(16) && regs.width_valid(2048) && regs.width_valid(1000), "valid widths");
-      check(!regs.width_valid(8) && !regs.width_valid(2056) && !regs.width_valid(1001), "invalid widths");
+      check(!regs.width_valid(8) && !regs.width_valid(4104) && !regs.width_valid(1001), "invalid widths");
+      check(regs.width_valid(MAX_WIDTH) && !regs.width_valid(MAX_WIDTH + 8) && !regs.width_valid(MAX_WIDTH + 1),
+            "largest width");
+      check(regs.width_valid(2056) == (MAX_WIDTH >= 4096) && regs.width_valid(4088) == (MAX_WIDTH >= 4096),
+            "widths 2,056 and 4,088 on this level");
       check(regs.refused(1'b0, 12'h1FF, '0, '{in_reset: 1'b0, idle: 1'b1, bist_running: 1'b0, swap_pending: 1'b1}),
             "map access while a swap is pending");
       check(!regs.refused(1'b1, 12'h2FF, '1, '{in_reset: 1'b1, idle: 1'b0, bist_running: 1'b1, swap_pending: 1'b1}),
@@ -1969,6 +1983,11 @@ module rana_dms_tb;
               "idle figures for a width of 2,048");
         check(minimum_vertical_blank(16) == 48 && idle_quiet_blanking(16) == 52 && idle_report_blanking(16) == 55,
               "idle figures for a width of 16");
+        check(minimum_vertical_blank(4096) == 8208 && idle_quiet_blanking(4096) == 8212
+              && idle_report_blanking(4096) == 8215, "idle figures for a width of 4,096");
+        check(minimum_vertical_blank(MAX_WIDTH) == 2 * MAX_WIDTH + 16
+              && idle_report_blanking(MAX_WIDTH) == 2 * MAX_WIDTH + 23,
+              $sformatf("blanking figures for the largest width, %0d", MAX_WIDTH));
       end
 
       // Check the block answers after reset
@@ -1981,6 +2000,7 @@ module rana_dms_tb;
     task automatic test_workload();
       int lines;
       int frames;
+      int frame_clocks;
       stream_plan plan;
       frame_record record;
       longint valid_before;
@@ -1989,15 +2009,27 @@ module rana_dms_tb;
       realtime full_load_start;
       if (!$value$plusargs("lines=%d", lines))
         lines = 12;
+
+      // Fit as many frames as the power run's cycle bound holds
+      // A frame at the largest width takes its lines and four flush lines of width / 2 + 2 clocks each, and the
+      // minimum vertical blanking's eight more. Start-up, the map load and the drain take under 5,000 clocks.
+      frame_clocks = (lines + FLUSH_LINES) * (MAX_WIDTH / 2 + PADDING_BEATS) + 8;
       if (!$value$plusargs("frames=%d", frames))
-        frames = 2;
-      load_map(sensor_map(8, 24, 6, 0), lines, 2048, lines - 1, 1'b0);
-      note($sformatf("workload: %0d frames of 2048 x %0d at full rate, minimum blanking", frames, lines));
+        frames = (POWER_RUN_CYCLES - 5000) / frame_clocks;
+      if (frames < 1)
+        frames = 1;
+
+      // Line n goes to line memory n mod 8, and line 8's window reads the eight lines above it, so nine lines
+      // write and read every line memory inside the measured window.
+      check(lines >= 9, $sformatf("a workload of %0d lines leaves a line memory unused", lines));
+      load_map(sensor_map(8, 24, 6, 0), lines, MAX_WIDTH, lines - 1, 1'b0);
+      note($sformatf("workload: %0d frames of %0d x %0d at full rate%s, about %0d clocks each", frames, MAX_WIDTH,
+                     lines, choose(frames > 1, " at minimum vertical blanking", ""), frame_clocks));
       plan = new();
       for (int index = 0; index < frames; index++) begin
         record = expect_frame($sformatf("workload frame %0d", index), active_frame(TEXTURE_RANDOM), active_map());
         record.measure_latency = 1'b1;
-        add_frame(plan, record, (index < frames - 1) ? minimum_vertical_blank(2048) - 1 : 0);
+        add_frame(plan, record, (index < frames - 1) ? minimum_vertical_blank(MAX_WIDTH) - 1 : 0);
       end
       valid_before = input_valid_cycles;
       beats_before = output_beats;
@@ -2121,16 +2153,16 @@ module rana_dms_tb;
       good_frame("24 x 4 binned", TEXTURE_MIXED, 200);
 
       // Take the widest line
-      configure(2048, 2, 1'b0);
-      good_frame("2048 x 3", TEXTURE_MIXED, 200);
-      configure(2048, 0, 1'b0);
-      good_frame("2048 x 1", TEXTURE_RANDOM, 200);
+      configure(MAX_WIDTH, 2, 1'b0);
+      good_frame($sformatf("%0d x 3", MAX_WIDTH), TEXTURE_MIXED, 200);
+      configure(MAX_WIDTH, 0, 1'b0);
+      good_frame($sformatf("%0d x 1", MAX_WIDTH), TEXTURE_RANDOM, 200);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the border frames");
 
       // Frame ends reported by the idle bit across the vertical blanking
       idle_blanking(16, 1, 1'b0, 1'b1);
       idle_blanking(64, 1, 1'b1, 1'b1);
-      idle_blanking(2048, 0, 1'b0, 1'b0);
+      idle_blanking(MAX_WIDTH, 0, 1'b0, 1'b0);
     endtask
 
     // Frame whose map bank may or may not have swapped at its start
@@ -2306,10 +2338,11 @@ module rana_dms_tb;
       mode_change(64, 7, 1'b0, 32, 5, 1'b1, 1'b0);
       note("modechange: binned 32 wide to full resolution 48 wide with a bank swap");
       mode_change(32, 5, 1'b1, 48, 9, 1'b0, 1'b1);
-      note("modechange: full resolution 48 wide to full resolution 2048 wide");
-      mode_change(48, 9, 1'b0, 2048, 2, 1'b0, 1'b0);
-      note("modechange: 2048 wide to binned 64 wide");
-      mode_change(2048, 2, 1'b0, 64, 4, 1'b1, 1'b1);
+      note($sformatf("modechange: full resolution 48 wide to full resolution %0d wide", MAX_WIDTH));
+      mode_change(48, 9, 1'b0, MAX_WIDTH, 2, 1'b0, 1'b0);
+      note($sformatf("modechange: %0d wide to binned 64 wide at its minimum blanking of %0d clocks", MAX_WIDTH,
+                     minimum_vertical_blank(MAX_WIDTH)));
+      mode_change(MAX_WIDTH, 2, 1'b0, 64, 4, 1'b1, 1'b1);
       good_frame("binned frame after the changes", TEXTURE_MIXED, 100);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the mode changes");
     endtask
@@ -2320,17 +2353,22 @@ module rana_dms_tb;
       bit [11:0] unmapped [$];
       int valid_widths [$];
       int invalid_widths [$];
+      int last_lines [$];
       dms_map map;
       stream_plan plan;
       frame_record record;
 
+      last_lines = '{1535, 2047, 2048, 3071, 4095};
+
       // Check reset values
       note("registers: reset values");
       expect_read(ADDR_ID, ID_VALUE, "ID");
-      expect_read(ADDR_ID, 32'h444D_5303, "ID of revision 0x03");
+      reg_read(ADDR_ID, data);
+      check(data[31:16] == 16'h444D && data[7:0] == 8'h03 && (data[15:8] == 8'h53) == (LINE_WORDS == 512),
+            $sformatf("ID %h is not revision 0x03 of the level with %0d-word line memories", data, LINE_WORDS));
       expect_read(ADDR_MODE, 32'd0, "MODE reset");
-      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH reset");
-      expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE reset");
+      expect_read(ADDR_WIDTH, 32'(WIDTH_RESET), "WIDTH reset");
+      expect_read(ADDR_LAST_LINE, 32'(LAST_LINE_RESET), "LAST_LINE reset");
       expect_read(ADDR_APPLY, 32'd0, "APPLY reads 0");
       expect_read(ADDR_BIST, 32'd0, "BIST reset");
       expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED | 1 << STATUS_IDLE, "STATUS after the first commit");
@@ -2361,8 +2399,8 @@ module rana_dms_tb;
       foreach (unmapped[index])
         expect_read(unmapped[index], 32'd0, "unmapped read after a write");
       expect_read(ADDR_MODE, 32'd0, "MODE after unmapped writes");
-      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH after unmapped writes");
-      expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE after unmapped writes");
+      expect_read(ADDR_WIDTH, 32'(WIDTH_RESET), "WIDTH after unmapped writes");
+      expect_read(ADDR_LAST_LINE, 32'(LAST_LINE_RESET), "LAST_LINE after unmapped writes");
       expect_read(ADDR_MAP, 32'hC0FF_EE00, "map word 0 after unmapped writes");
       expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS after unmapped writes");
 
@@ -2376,9 +2414,17 @@ module rana_dms_tb;
       expect_read(ADDR_MODE, 32'h1, "MODE bank");
       model_write(ADDR_MODE, 32'h0);
       model_write(ADDR_LAST_LINE, 32'hFFFF_FFFF);
-      expect_read(ADDR_LAST_LINE, 32'h7FF, "LAST_LINE mask");
+      expect_read(ADDR_LAST_LINE, LAST_LINE_MASK, "LAST_LINE mask");
+      check(LAST_LINE_MASK == MAX_LAST_LINE, "bench error: LAST_LINE's field does not end at the largest last line");
       model_write(ADDR_LAST_LINE, 32'h0001_2345);
-      expect_read(ADDR_LAST_LINE, 32'h345, "LAST_LINE field");
+      expect_read(ADDR_LAST_LINE, 32'h0001_2345 & LAST_LINE_MASK, "LAST_LINE field");
+
+      // Take the last lines of both levels, which the smaller one folds into its field
+      foreach (last_lines[index]) begin
+        model_write(ADDR_LAST_LINE, 32'(last_lines[index]));
+        expect_read(ADDR_LAST_LINE, 32'(last_lines[index]) & LAST_LINE_MASK,
+                    $sformatf("LAST_LINE after writing %0d", last_lines[index]));
+      end
       model_write(ADDR_LAST_LINE, 32'd0);
       expect_read(ADDR_LAST_LINE, 32'd0, "LAST_LINE zero");
       model_write(ADDR_ID, 32'h0);
@@ -2404,7 +2450,16 @@ module rana_dms_tb;
       check_error("field writes");
 
       // Walk valid widths
+      // Widths from 2,056 to 4,096 exist only on a level with 4,096-pixel lines.
       valid_widths = '{16, 24, 1000, 2040, 2048, 64};
+      invalid_widths = '{0, 8, 12, 17, 100, 2049, 4095, 4104, 8192};
+      if (MAX_WIDTH >= 4096) begin
+        valid_widths = '{16, 24, 1000, 2040, 2048, 2056, 4088, 4096, 64};
+      end else begin
+        invalid_widths.push_back(2056);
+        invalid_widths.push_back(4088);
+      end
+      note($sformatf("registers: widths to %0d accepted", MAX_WIDTH));
       foreach (valid_widths[index]) begin
         model_write(ADDR_WIDTH, 32'(valid_widths[index]));
         expect_read(ADDR_WIDTH, 32'(valid_widths[index]), "WIDTH read-back");
@@ -2413,7 +2468,6 @@ module rana_dms_tb;
 
       // Walk invalid widths, each sticky until cleared
       note("registers: invalid widths and STATUS.error");
-      invalid_widths = '{0, 8, 12, 17, 100, 2049, 2056, 4088, 4095};
       foreach (invalid_widths[index]) begin
         model_write(ADDR_WIDTH, 32'(invalid_widths[index]));
         expect_read(ADDR_WIDTH, 32'd64, $sformatf("WIDTH after the invalid value %0d", invalid_widths[index]));
@@ -2427,6 +2481,25 @@ module rana_dms_tb;
         model_write(ADDR_STATUS, 32'h1);
         expect_read(ADDR_STATUS, 1 << STATUS_CONFIGURED, "STATUS.error after W1C");
       end
+
+      // Take bit 12 of WIDTH
+      // It is the width's top bit where lines reach 4,096 pixels, and lies outside the field where they reach
+      // 2,048, so 4,160 is refused on one level and taken as 64 on the other, and 4,096 the other way round.
+      note("registers: bit 12 of WIDTH");
+      model_write(ADDR_WIDTH, 32'd1000);
+      model_write(ADDR_WIDTH, 32'h1000 | 32'd64);
+      check(regs.error == (MAX_WIDTH >= 4096), "bench error: the model judges a width of 4,160 wrongly");
+      expect_read(ADDR_WIDTH, (MAX_WIDTH >= 4096) ? 32'd1000 : 32'd64, "WIDTH after writing 4,160");
+      check_error("WIDTH of 4,160");
+      model_write(ADDR_WIDTH, 32'h1000);
+      check(regs.error == (MAX_WIDTH < 4096), "bench error: the model judges a width of 4,096 wrongly");
+      expect_read(ADDR_WIDTH, (MAX_WIDTH >= 4096) ? 32'h1000 : 32'd64, "WIDTH after writing 4,096");
+      check_error("WIDTH of 4,096");
+      model_write(ADDR_WIDTH, 32'h2000 | 32'd1000);
+      check(!regs.error, "bench error: the model refuses bit 13 with a width of 1,000");
+      expect_read(ADDR_WIDTH, 32'd1000, "WIDTH after writing bit 13 with 1,000");
+      check_error("WIDTH with bit 13");
+      model_write(ADDR_WIDTH, 32'd64);
 
       // Walk the inactive bank
       note("registers: map words");
@@ -2625,8 +2698,8 @@ module rana_dms_tb;
     task automatic after_config_reset();
       regs.reset();
       expect_read(ADDR_MODE, 32'd0, "MODE after a configuration reset");
-      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH after a configuration reset");
-      expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE after a configuration reset");
+      expect_read(ADDR_WIDTH, 32'(WIDTH_RESET), "WIDTH after a configuration reset");
+      expect_read(ADDR_LAST_LINE, 32'(LAST_LINE_RESET), "LAST_LINE after a configuration reset");
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "STATUS after a configuration reset");
       model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
       model_write(ADDR_WIDTH, 32'(active_width));
@@ -2831,16 +2904,77 @@ module rana_dms_tb;
       wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
                   "configured after both resets");
       expect_read(ADDR_MODE, 32'd0, "MODE after both resets");
-      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH after both resets");
+      expect_read(ADDR_WIDTH, 32'(WIDTH_RESET), "WIDTH after both resets");
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "STATUS after both resets");
       load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
       good_frame("first frame after both resets", TEXTURE_RANDOM, 60);
+    endtask
+
+    // Frame on the reset values, which the block must stream with no register write
+    // The reset values give the level's own sensor frame, 4 * LINE_WORDS pixels wide. Its first six lines complete
+    // output rows 0 and 1, which are checked, and a pixel reset then ends the frame, because its whole height
+    // would take millions of clocks.
+    task automatic reset_value_frame(string after);
+      stream_plan plan;
+      frame_record record;
+      dms_frame frame;
+      check(active_width == WIDTH_RESET && active_last_line == LAST_LINE_RESET && !active_binned && active_bank == 0,
+            "bench error: the pixel domain is not on the reset values");
+      frame = make_frame(WIDTH_RESET, RESET_FRAME_LINES - 1, 1'b0, TEXTURE_RANDOM);
+      record = expect_frame($sformatf("%0d x %0d frame after %s", WIDTH_RESET, LAST_LINE_RESET + 1, after), frame,
+                            bank_map(0, RESET_FRAME_LINES));
+      record.min_count = (RESET_FRAME_LINES - 4) * (WIDTH_RESET / 2);
+      record.max_count = record.min_count;
+      record.measure_latency = 1'b1;
+      plan = new();
+      add_lines(plan, record, frame, 0, RESET_FRAME_LINES - 1, 1, PADDING_BEATS);
+      note($sformatf("resets: %0d lines of a %0d x %0d frame after %s, with no register write", RESET_FRAME_LINES,
+                     WIDTH_RESET, LAST_LINE_RESET + 1, after));
+      play(plan);
+      idle_clocks(PADDING_BEATS + PIPELINE_CLOCKS + 20);
+      check(record.count == record.min_count, $sformatf("%s: %0d output beats, expected rows 0 and 1, %0d beats",
+                                                        record.name, record.count, record.min_count));
+      expect_status(STATUS_MASK & ~(32'd1 << STATUS_IDLE), 1 << STATUS_CONFIGURED | 1 << STATUS_BUSY,
+                    $sformatf("frame in progress after %s", after));
+
+      // End the frame with a pixel reset, after which the configuration half sends the reset values again
+      reset_pixel(RESET_MINIMUM_NS);
+      close_record(record, 20);
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after the pixel reset that ends the frame");
+    endtask
+
+    // Each reset alone and both together, each followed by a frame on the reset values
+    task automatic reset_value_frames();
+      dms_map map;
+
+      // Give both banks the same known map, since both resets make bank 0 active
+      map = sensor_map(6, 16, 4, 0);
+      load_map(map, RESET_FRAME_LINES, 32, 5, 1'b0);
+      write_map_words(map, 0, 4 * RESET_FRAME_LINES);
+
+      // Reset both domains
+      reset_both(RESET_MINIMUM_NS);
+      forget_settings();
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after both resets");
+      reset_value_frame("both resets");
+
+      // The frame before ended with a pixel reset alone
+      reset_value_frame("a pixel reset alone");
+
+      // Reset the configuration domain alone, which keeps the pixel domain's settings
+      reset_config(RESET_MINIMUM_NS);
+      regs.reset();
+      repeat (4) @(negedge clk_cfg);
+      reset_value_frame("a configuration reset alone");
     endtask
 
     task automatic test_resets();
       int transfer_cfg;
       int transfer_pix;
       bit [31:0] data;
+      reset_value_frames();
       load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
       write_map_words(sensor_map(6, 16, 4, 0), 100, 16);
       write_map_words(sensor_map(6, 16, 4, 0), 255, 1);
@@ -2997,6 +3131,35 @@ module rana_dms_tb;
       wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
                   "configured after a pixel reset");
       expect_read(ADDR_BIST, 32'd0, "BIST after a pixel reset");
+
+      // Run the march with scan_mode high, which holds every SRAM enable low
+      // No access reaches a memory, so the read registers keep their last value, which cannot match both the
+      // zeros and the ones of the march, and every macro must fail.
+      note("bist: a run with scan_mode high, where no memory takes an access");
+      scan_mode = 1'b1;
+      -> input_update;
+      model_write(ADDR_BIST, 32'd1);
+      start_acknowledged = $realtime;
+      pixel_state.bist_running = 1'b1;
+      idle_bist_running = 1'b1;
+      pixel_state.idle = 1'b0;
+      wait_until(start_acknowledged + (BIST_CLOCKS + 64) * pix_period_ns);
+      reg_read(ADDR_BIST, data);
+      pixel_state.bist_running = 1'b0;
+      idle_bist_running = 1'b0;
+      pixel_state.idle = 1'b1;
+      note($sformatf("bist: BIST register %h after a run with scan_mode high", data));
+      check(data == (1 << BIST_DONE | 1 << BIST_FAIL | 32'h03FF_0000),
+            $sformatf("BIST %h after a run with scan_mode high, expected done, fail and all ten macros failed", data));
+      scan_mode = 1'b0;
+      -> input_update;
+      for (int bank = 0; bank < 2; bank++)
+        for (int index = 0; index < MAP_WORDS; index++)
+          bank_known[bank][index] = 1'b0;
+      reset_pixel(RESET_MINIMUM_NS);
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
+                  "configured after a pixel reset");
+      expect_read(ADDR_BIST, 32'd0, "BIST after a pixel reset that follows a failed run");
     endtask
 
     // Broken stream, then a good frame
@@ -3543,10 +3706,10 @@ module rana_dms_tb;
     endtask
 
     // Longest time from a BIST start's request to the check before the next start
-    // The run ends up to 5,125 clk_pix cycles after the start's acknowledge and bist_end is set up to four edges
-    // later. The aimed write is acknowledged up to one edge after that, and six cycles, the BIST read and, from the
-    // fourth trial on, a clear and an enable follow. Each access takes its latency and two cycles. The start's
-    // request and the aimed write's return add half a cycle each, and the check keeps 10 ns.
+    // The run ends up to BIST_CLOCKS clk_pix cycles after the start's acknowledge and bist_end is set up to four
+    // edges later. The aimed write is acknowledged up to one edge after that, and six cycles, the BIST read and,
+    // from the fourth trial on, a clear and an enable follow. Each access takes its latency and two cycles. The
+    // start's request and the aimed write's return add half a cycle each, and the check keeps 10 ns.
     function automatic longint bist_trial_ps(int start_latency, int latency);
       longint edges;
       edges = start_latency + 4 + 1 + 6 + 3 * (latency + 2) + 1;
@@ -3586,7 +3749,7 @@ module rana_dms_tb;
       note($sformatf("irq: runs start every %0d ns, k = %0d times the clock repeat of %0d ns, to hold a run and %s",
                      spacing_ps / 1000, repeats, repeat_ps() / 1000,
                      $sformatf("its checks (%0.3f ns)", real'(bist_trial_ps(start_latency, latency)) / 1000.0)));
-      wait_irq(1'b1, 3000, "first BIST end", edge_index);
+      wait_irq(1'b1, int'(real'(BIST_CLOCKS) * pix_period_ns / CFG_PERIOD_NS) + 600, "first BIST end", edge_index);
       first_end = edge_index - 1;
       note($sformatf("irq: a BIST run started at edge %0d set bist_end after edge %0d", start_edge, first_end));
       bist_wait_end();
@@ -3931,8 +4094,8 @@ module rana_dms_tb;
     task automatic after_config_reset_irq();
       regs.reset();
       expect_read(ADDR_MODE, 32'd0, "MODE after a configuration reset");
-      expect_read(ADDR_WIDTH, 32'd2048, "WIDTH after a configuration reset");
-      expect_read(ADDR_LAST_LINE, 32'd1535, "LAST_LINE after a configuration reset");
+      expect_read(ADDR_WIDTH, 32'(WIDTH_RESET), "WIDTH after a configuration reset");
+      expect_read(ADDR_LAST_LINE, 32'(LAST_LINE_RESET), "LAST_LINE after a configuration reset");
       expect_read(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after a configuration reset");
       model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
       model_write(ADDR_WIDTH, 32'(active_width));
@@ -4178,7 +4341,8 @@ module rana_dms_tb;
       check_irq(1'b0, "after clearing the drop's causes");
 
       // A BIST run: busy stays 0 while it runs, and the refetch after it sets the bit once
-      // The run ends 5,125 clk_pix cycles after the start takes effect, between its request and its acknowledge.
+      // The run ends BIST_CLOCKS clk_pix cycles after the start takes effect, between its request and its
+      // acknowledge.
       note("irq: a BIST run sets idle once, after its end");
       start_edge = cfg_edge;
       run_ps = longint'(BIST_CLOCKS) * pix_period_ps();
@@ -4944,8 +5108,10 @@ module rana_dms_tb;
   initial begin
     real limit_us;
     wait (settings_ready);
+    // Scale the limit with the line memory depth and a period above 8.5 ns, which set the longest frames and BIST
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = (test_name == "irq") ? 6000.0 : 3000.0;
+      limit_us = ((test_name == "irq") ? 6000.0 : 3000.0) * real'(LINE_WORDS) / 512.0
+                 * ((pix_period_ns > 8.5) ? pix_period_ns / 8.5 : 1.0);
     #(limit_us * 1000.0);
     $display("[%10.1f ns] FAIL watchdog expired after %0.0f us", $realtime, limit_us);
     $display("BENCH FAIL");
@@ -5052,6 +5218,15 @@ module rana_dms_tb;
     // Final checks
     sequencer.idle_clocks(50);
     irq_finish();
+
+    // Give the length of each power run, which must stay under the bound
+    if (test_name == "workload" || test_name == "blanking" || test_name == "binned") begin
+      longint run_cycles;
+      run_cycles = longint'($realtime / pix_period_ns);
+      $display("FIGURE cycles %0d", run_cycles);
+      check(run_cycles < POWER_RUN_CYCLES, $sformatf("the %s run takes %0d clk_pix cycles, %0d allowed", test_name,
+                                                     run_cycles, POWER_RUN_CYCLES - 1));
+    end
     check(records.size() == 0, $sformatf("%0d expected frames never came out", records.size()));
     if (latency_measured) begin
       $display("FIGURE latency_beyond_four_lines %0d", worst_latency);

@@ -14,8 +14,18 @@ if [[ ! "${ID_VALUE:-}" =~ ^[0-9A-Fa-f]{8}$ ]]; then
   exit 1
 fi
 
-# The pixel clock's period, as every run of the bench takes it
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The pixel clock's period from the level's design description, as every run of the bench takes it
+design=${DESIGN_JSON:-design.json}
+if [[ ! -f "$design" ]]; then
+  echo "bist check: $design is missing"
+  exit 1
+fi
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+echo "bist check: level from $design, clk_pix period $period ns, ${LEVEL_DEFINES:-no level defines}"
+if [[ -z "${LEVEL_DEFINES:-}" ]]; then
+  echo "bist check: LEVEL_DEFINES gives the bench no level"
+  exit 1
+fi
 for file in "$NETLIST" $MODELS "${bench[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "bist check: $file is missing"
@@ -29,7 +39,7 @@ list="$OUT/files.f"
 log="$OUT/simulation.log"
 realpath $MODELS "$NETLIST" "${bench[@]}" > "$list"
 echo "bist check: simulating $NETLIST"
-$SIMULATE -f "$list" --top bist_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
+$SIMULATE $LEVEL_DEFINES -f "$list" --top bist_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 # Pass only on a clean exit and the bench's own verdict

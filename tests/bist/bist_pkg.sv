@@ -9,6 +9,10 @@ package bist_pkg;
   int words [$];
   int writes [$];
   int reads [$];
+  int words_written [$];
+  int words_read [$];
+  bit last_written [$];
+  bit last_read [$];
 
   // Enter a memory and return its index
   function automatic int enter(string name, int depth);
@@ -16,6 +20,10 @@ package bist_pkg;
     words.push_back(depth);
     writes.push_back(0);
     reads.push_back(0);
+    words_written.push_back(0);
+    words_read.push_back(0);
+    last_written.push_back(1'b0);
+    last_read.push_back(1'b0);
     return names.size() - 1;
   endfunction
 

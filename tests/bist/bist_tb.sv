@@ -8,6 +8,9 @@ module bist_tb;
   real         pix_period_ns;
   // ID's value comes from make through +id_value, whose revision byte make gives (ID_REVISION)
   logic [31:0] id_value;
+  // The level comes from the defines of its design description and its line memory from its settings
+  localparam int LINE_WORDS = `DMS_LINE_WORDS;
+  localparam int BIST_CLOCKS = `DMS_BIST_CLOCKS;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
   localparam int MEMORIES = 10;
@@ -46,7 +49,7 @@ module bist_tb;
   always #(CFG_PERIOD_NS / 2) clk_cfg = ~clk_cfg;
   always @(posedge clk_pix) pixel_cycle++;
 
-  rana_dms dut (
+  `DMS_TOP dut (
     .clk_pix(clk_pix),
     .rst_pix_n(rst_pix_n),
     .clk_cfg(clk_cfg),
@@ -73,18 +76,20 @@ module bist_tb;
   );
 
   // Count every memory's accesses
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_access_counter #(.WORDS(512)) u_access (
+  bind `DMS_LINE_MACRO sram_access_counter #(.WORDS(`DMS_LINE_WORDS)) u_access (
     .clk(A_CLK),
     .men(A_MEN),
     .wen(A_WEN),
-    .ren(A_REN)
+    .ren(A_REN),
+    .addr(A_ADDR)
   );
 
   bind RM_IHPSG13_1P_256x32_c2_bm_bist sram_access_counter #(.WORDS(256)) u_access (
     .clk(A_CLK),
     .men(A_MEN),
     .wen(A_WEN),
-    .ren(A_REN)
+    .ren(A_REN),
+    .addr(A_ADDR)
   );
 
   // Stop a run that hangs
@@ -204,8 +209,12 @@ module bist_tb;
       $display("bist check: BIST never seen running");
       failures++;
     end
-    if (done_cycle >= 0 && done_cycle - start_cycle < MARCH_STEPS * 512) begin
-      $display("bist check: done sooner than %0d accesses", MARCH_STEPS * 512);
+    if (done_cycle >= 0 && done_cycle - start_cycle < MARCH_STEPS * LINE_WORDS) begin
+      $display("bist check: done sooner than %0d accesses", MARCH_STEPS * LINE_WORDS);
+      failures++;
+    end
+    if (BIST_CLOCKS != MARCH_STEPS * LINE_WORDS + 5) begin
+      $display("bist check: the level gives a BIST of %0d clocks, not %0d", BIST_CLOCKS, MARCH_STEPS * LINE_WORDS + 5);
       failures++;
     end
 
@@ -234,17 +243,24 @@ module bist_tb;
       failures++;
     end
 
-    // Every memory took each march step at each word
+    // Every memory took each march step at each word, its last word included
+    // Line memories count LINE_WORDS words (1,023 is the last in the derivative), and map memories 256.
     if (bist_pkg::names.size() != MEMORIES) begin
       $display("bist check: %0d memories counted, expected %0d", bist_pkg::names.size(), MEMORIES);
       failures++;
     end
     foreach (bist_pkg::names[m]) begin
       bit enough;
+      bit every_word;
       enough = bist_pkg::writes[m] >= 5 * bist_pkg::words[m] && bist_pkg::reads[m] >= 5 * bist_pkg::words[m];
-      $display("bist check: %s took %0d writes and %0d reads%s", bist_pkg::names[m], bist_pkg::writes[m],
-               bist_pkg::reads[m], enough ? "" : ", too few");
-      if (!enough)
+      every_word = bist_pkg::words_written[m] == bist_pkg::words[m] && bist_pkg::words_read[m] == bist_pkg::words[m]
+                   && bist_pkg::last_written[m] && bist_pkg::last_read[m];
+      $display("bist check: %s took %0d writes and %0d reads%s, at %0d and %0d of %0d words, last word %0d %s%s",
+               bist_pkg::names[m], bist_pkg::writes[m], bist_pkg::reads[m], enough ? "" : " (too few)",
+               bist_pkg::words_written[m], bist_pkg::words_read[m], bist_pkg::words[m], bist_pkg::words[m] - 1,
+               (bist_pkg::last_written[m] && bist_pkg::last_read[m]) ? "written and read" : "missed",
+               every_word ? "" : ", words missed");
+      if (!enough || !every_word)
         failures++;
     end
 

@@ -34,7 +34,7 @@ module scan_shift_tb;
   end
 
   // Hold resets released and the inputs quiet
-  rana_dms dut (
+  `DMS_TOP dut (
     .clk_pix(clk_pix),
     .rst_pix_n(1'b1),
     .clk_cfg(clk_cfg),

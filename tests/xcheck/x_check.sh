@@ -14,8 +14,18 @@ if [[ ! "${ID_VALUE:-}" =~ ^[0-9A-Fa-f]{8}$ ]]; then
   exit 1
 fi
 
-# The pixel clock's period, as every run of the bench takes it
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The pixel clock's period from the level's design description, as every run of the bench takes it
+design=${DESIGN_JSON:-design.json}
+if [[ ! -f "$design" ]]; then
+  echo "x check: $design is missing"
+  exit 1
+fi
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+echo "x check: level from $design, clk_pix period $period ns, ${LEVEL_DEFINES:-no level defines}"
+if [[ -z "${LEVEL_DEFINES:-}" ]]; then
+  echo "x check: LEVEL_DEFINES gives the bench no level"
+  exit 1
+fi
 for file in "$NETLIST" $MODELS $RTL "${bench[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "x check: $file is missing"
@@ -33,7 +43,7 @@ check() {
   local log="$OUT/$name.log"
   realpath $MODELS "$@" "${bench[@]}" > "$list"
   echo "x check: simulating the $name"
-  $SIMULATE -f "$list" --top xcheck_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
+  $SIMULATE $LEVEL_DEFINES -f "$list" --top xcheck_tb +period_ns=$period +id_value=$ID_VALUE 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]] && grep -qx "x check: PASS" "$log"; then
     echo "x check: $name PASS"

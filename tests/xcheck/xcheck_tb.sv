@@ -8,6 +8,9 @@ module xcheck_tb;
   real         pix_period_ns;
   // ID's value comes from make through +id_value, whose revision byte make gives (ID_REVISION)
   logic [31:0] id_value;
+  // The level comes from the defines of its design description and its line memory from its settings
+  localparam int RESET_WIDTH = `DMS_RESET_WIDTH;
+  localparam int RESET_LAST_LINE = `DMS_RESET_LAST_LINE;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;
   localparam real RESET_FALL_NS = 1.0;
@@ -49,7 +52,7 @@ module xcheck_tb;
   always #(CFG_PERIOD_NS / 2) clk_cfg = ~clk_cfg;
 
   // Idle data inputs stay unknown
-  rana_dms dut (
+  `DMS_TOP dut (
     .clk_pix(clk_pix),
     .rst_pix_n(rst_pix_n),
     .clk_cfg(clk_cfg),
@@ -76,7 +79,7 @@ module xcheck_tb;
   );
 
   // Watch every memory's enables
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_pin_probe u_pin_probe (
+  bind `DMS_LINE_MACRO sram_pin_probe u_pin_probe (
     .clk(A_CLK),
     .men(A_MEN),
     .wen(A_WEN),
@@ -209,6 +212,8 @@ module xcheck_tb;
     read_register(12'h006, 32'h0000_00D1, 32'h0000_0040, "STATUS");
     read_register(12'h005, 32'h03FF_0007, 32'h0000_0000, "BIST");
     read_register(12'h007, 32'h0000_0087, 32'h0000_0000, "IRQ_ENABLE");
+    read_register(12'h002, 32'hFFFF_FFFF, 32'(RESET_WIDTH), "WIDTH");
+    read_register(12'h003, 32'hFFFF_FFFF, 32'(RESET_LAST_LINE), "LAST_LINE");
 
     // Raise cfg_irq by a refused WIDTH write with its cause enabled
     write_register(12'h007, 32'h0000_0001, "IRQ_ENABLE");
