@@ -28,9 +28,10 @@ HANDOFF_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys
 HANDOFF_PNR = PIXEL_PERIOD=$(HANDOFF_PERIOD) FINAL_DB=$(HANDOFF_DB) $(PNR)
 
 # Pin order of the level that chip integration takes, committed under doc/
-# rana_dms keeps doc/pin_order.csv; another level's file is doc/pin_order_DESIGN.csv unless the level's
-# settings name it in PIN_ORDER.
-PIN_ORDER ?= doc/pin_order$(if $(filter rana_dms,$(DESIGN)),,_$(DESIGN)).csv
+# A level whose floorplan reads its pins from a file names it in PIN_ORDER (rana_dms, doc/pin_order.csv);
+# a level that places its pins by its own plan leaves PIN_ORDER empty, and its file, written from the
+# layout, is doc/pin_order_DESIGN.csv.
+PIN_ORDER_FILE := $(if $(PIN_ORDER),$(PIN_ORDER),doc/pin_order_$(DESIGN).csv)
 
 # Compare the models with the flat layout within 10 ps, at the input slew and derates of the comparison's
 # constraints (flow/handoff_compare.sdc). 10 ps is under an eighth of the block's smallest hold slack (78 ps,
@@ -93,13 +94,13 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
 	python3 scripts/finish_sdc.py $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@ --mode $* --design $(DESIGN) 2>&1 | tee -a $(HANDOFF_WORK)/sdc_$*.log
 
 # Pin order, which must equal the level's committed file
-$(HANDOFF)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.py $(wildcard $(PIN_ORDER))
-	@test -s $(PIN_ORDER) || { echo "handoff: the level's pin order $(PIN_ORDER) is missing; name it with PIN_ORDER"; exit 1; }
+$(HANDOFF)/pin_order.csv: $(HANDOFF_DB) scripts/pin_order.py $(wildcard $(PIN_ORDER_FILE))
+	@test -s $(PIN_ORDER_FILE) || { echo "handoff: the level's pin order $(PIN_ORDER_FILE) is missing; write it with make pin-order"; exit 1; }
 	python3 scripts/pin_order.py $(HANDOFF_DEF) $@
-	cmp -s $@ $(PIN_ORDER) || { echo "handoff: $(PIN_ORDER) differs from the layout; run make pin-order"; exit 1; }
+	cmp -s $@ $(PIN_ORDER_FILE) || { echo "handoff: $(PIN_ORDER_FILE) differs from the layout; run make pin-order"; exit 1; }
 
 pin-order: $(FINAL_DB)
-	python3 scripts/pin_order.py $(FINAL_DEF) $(PIN_ORDER)
+	python3 scripts/pin_order.py $(FINAL_DEF) $(PIN_ORDER_FILE)
 
 # Find the abstract's outline and every pin shape, with its label, in the GDS
 $(HANDOFF_CHECK)/abstract.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds scripts/check_abstract_gds.py

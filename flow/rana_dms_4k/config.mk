@@ -43,6 +43,11 @@ export BAND_STRAP_CLEARANCE = 100
 # Depth of the pixel clock's distribution point below the band's keep-out, for the clock stage
 export CLOCK_ROOT_DEPTH = 128
 
+# Pin order
+# The floorplan places the pins by its own plan and reads no pin order file. The setting is cleared here so
+# that a value exported by another level's settings in a calling make is not taken.
+export PIN_ORDER =
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
