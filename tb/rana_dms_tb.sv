@@ -2207,6 +2207,76 @@ module rana_dms_tb;
       good_frame($sformatf("first frame after the swap at %0d", offset), TEXTURE_RANDOM, 100);
     endtask
 
+    // Frame whose commit read meets an APPLY that takes back a pending swap
+    // The APPLY leaves at a clk_cfg falling edge chosen from one half of the clk_pix phase, so its arrival in the
+    // pixel domain moves by exactly one clock from one lead to the next within that half.
+    task automatic apply_over_commit(int lead, bit late_half);
+      stream_plan plan;
+      frame_record record;
+      dms_frame other;
+      int old_bank;
+      int last_slot;
+      int fetch_slot;
+      longint period;
+      longint launch_ps;
+      longint start_ps;
+      longint phase;
+      string name;
+      old_bank = active_bank;
+      period = pix_period_ps();
+      name = $sformatf("APPLY %0d clocks ahead of the commit read, %s half", lead, choose(late_half, "late", "early"));
+      plan = new();
+      record = expect_frame(name, active_frame(TEXTURE_RANDOM), bank_map(old_bank, active_last_line + 1));
+      other = make_frame(active_width, active_last_line, active_binned, TEXTURE_RANDOM);
+      other.pixel = record.frame.pixel;
+      other.tag(bank_map(1 - old_bank, active_last_line + 1));
+      other.compute_output();
+      check(beats_differ(record.expected, other.beats, 4), "bench error: row 0 does not tell the banks apart");
+      add_frame(plan, record, 0);
+
+      // Find the clock after the flush, where the pending swap starts its commit read
+      last_slot = record.beat_slot[record.frame.beat_count() - 1];
+      fetch_slot = last_slot + PADDING_BEATS + FLUSH_LINES * (active_width / 2 + PADDING_BEATS) + 1;
+
+      // Pick the launch edge, then the frame start that puts the commit read lead clocks after it
+      launch_ps = cfg_first_ps + CFG_PERIOD_PS / 2;
+      while (launch_ps < now_ps() + longint'(fetch_slot + 20) * period)
+        launch_ps += CFG_PERIOD_PS;
+      forever begin
+        phase = (launch_ps - pix_half_ps) % period;
+        if (!late_half && phase >= period / 10 && phase < 4 * period / 10)
+          break;
+        if (late_half && phase >= 6 * period / 10 && phase < 9 * period / 10)
+          break;
+        launch_ps += CFG_PERIOD_PS;
+      end
+      start_ps = launch_ps - phase - pix_half_ps - longint'(fetch_slot + 2 - lead) * period;
+
+      // Swap during the frame, then take it back around the commit read
+      model_write(ADDR_MODE, {30'd0, active_binned, 1'(1 - old_bank)});
+      fork
+        begin
+          wait_until(real'(start_ps - 1000) / 1000.0);
+          play(plan);
+        end
+        begin
+          wait_until(real'(start_ps + 6 * period) / 1000.0);
+          model_write(ADDR_APPLY, 32'd0);
+          model_write(ADDR_MODE, {30'd0, active_binned, 1'(old_bank)});
+          if (now_ps() > launch_ps - 2000)
+            fail($sformatf("bench error: %s: the launch edge passed before the second APPLY", name));
+          wait_until(real'(launch_ps - 2000) / 1000.0);
+          model_write(ADDR_APPLY, 32'd0);
+        end
+      join
+      wait_outputs(20000, name);
+      applied_bank = old_bank;
+      applied_width = active_width;
+      applied_last_line = active_last_line;
+      applied_binned = active_binned;
+      wait_commit(name);
+    endtask
+
     // Map load, swap and the first pixels after it
     task automatic test_mapswap();
       dms_map first_map;
@@ -2301,6 +2371,20 @@ module rana_dms_tb;
       wait_commit("pending swap");
       good_frame("frame after the refused map write", TEXTURE_RANDOM, 100);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the swaps");
+
+      // Sweep an APPLY that takes back a swap over the commit read after the flush
+      // Whatever the arrival, the next frame must run on the kept bank from its first pixel, so each frame of the
+      // sweep also checks the commit of the one before it.
+      note("mapswap: APPLY back to the active bank swept over the commit read of a pending swap");
+      load_map(sensor_map(6, 20, 6, 0), 12, 16, 11, 1'b0);
+      spare = sensor_map(6, 20, 6, 4);
+      spare.word[0] = bank_word[active_bank][0] ^ 32'h1111_1111;
+      write_map_words(spare, 0, 48);
+      for (int lead = 4; lead <= 24; lead++)
+        for (int half = 0; half < 2; half++)
+          apply_over_commit(lead, half[0]);
+      good_frame("frame after the APPLY sweep", TEXTURE_RANDOM, 100);
+      expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the APPLY sweep");
     endtask
 
     // Mode change at minimum vertical blanking
