@@ -3097,6 +3097,166 @@ module rana_dms_tb;
       check(data == ID_VALUE, "ID at the end");
     endtask
 
+    // Post a pixel-domain flag that one trial may or may not set, between two times
+    // The first STATUS read after the range decides it.
+    function automatic void post_pixel_open(int cause, longint lo_ps, longint hi_ps);
+      if (!irq_started || pixel_domain_busy_with_reset())
+        return;
+      irq_model.pixel_flag[cause].add_ordered(lo_ps, hi_ps, LEVEL_OPEN, lo_ps, hi_ps);
+      if (!cfg_view_suppressed)
+        irq_model.status[cause].add_ordered(cfg_edge_after(lo_ps) + 1, cfg_edge_after(hi_ps) + 2, LEVEL_OPEN, lo_ps,
+                                            hi_ps);
+    endfunction
+
+    // One trial of a two-beat frame start against a BIST start
+    // The BIST start's request is driven at a given moment, and a start of frame comes a given number of clk_pix
+    // clocks after it, followed in the next clock by a second start of frame with tlast high. A frame that starts
+    // before the BIST is dropped by that second beat with a stream error, and the start may then be refused because
+    // the pixel domain is busy. A start of frame during the BIST is dropped with bist_drop and the beat after it is
+    // ignored. Exactly one of the two flags is set. Gives whether the BIST ran and the flags.
+    task automatic bist_meet_trial(longint request_ps, int offset, output bit ran, output bit stream_error,
+                                   output bit dropped);
+      stream_plan plan;
+      slot_t beat;
+      bit [31:0] status;
+      bit [31:0] bist;
+      longint start_ps;
+      longint play_ps;
+      int start_slot;
+
+      // Place the start of frame and the bad beat after it
+      plan = new();
+      plan.idle(4);
+      start_slot = plan.size();
+      beat.valid = 1'b1;
+      beat.user = 1'b1;
+      beat.last = 1'b0;
+      beat.data = 24'(random_word());
+      plan.slot.push_back(beat);
+      beat.last = 1'b1;
+      beat.data = 24'(random_word());
+      plan.slot.push_back(beat);
+      start_ps = ((request_ps + offset * pix_period_ps() + pix_period_ps() - 1) / pix_period_ps()) * pix_period_ps();
+      play_ps = start_ps - start_slot * pix_period_ps();
+      check(play_ps > now_ps() + 2000 && request_ps > now_ps() + 6000,
+            "bench error: no time left before the aligned BIST trial");
+
+      // Leave both flags, the refusal and the run open
+      // Either flag may come from the start of frame's edge to a few edges after the bad beat.
+      post_pixel_open(CAUSE_STREAM_ERROR, start_ps + pix_half_ps,
+                      start_ps + pix_half_ps + (1 + FLAG_CLOCKS_MAX) * pix_period_ps());
+      post_pixel_open(CAUSE_BIST_DROP, start_ps + pix_half_ps,
+                      start_ps + pix_half_ps + (1 + FLAG_CLOCKS_MAX) * pix_period_ps());
+      idle_bist_running = 1'b1;
+      pixel_state.idle = 1'b0;
+      fork
+        begin
+          wait_until_ps(play_ps - 1000);
+          play(plan);
+        end
+        begin
+          wait_for_request_at(request_ps);
+          give_refusal(LEVEL_OPEN, 1'b1);
+          reg_write(ADDR_BIST, 32'd1);
+          bist_started_ps = request_ps;
+        end
+      join
+
+      // Read the outcome once the flags have crossed
+      cfg_cycles(8);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_BIST, bist);
+      ran = bist[BIST_RUNNING];
+      stream_error = status[STATUS_STREAM_ERROR];
+      dropped = status[STATUS_BIST_DROP];
+      regs.error = status[STATUS_ERROR];
+      check(!(stream_error && dropped),
+            $sformatf("BIST start with a frame start %0d clocks after its request: %s", offset,
+                      "stream_error and bist_drop both set, but a frame start during the BIST must be ignored"));
+      check(stream_error || dropped,
+            $sformatf("BIST start with a frame start %0d clocks after its request: neither flag set", offset));
+      check(status[STATUS_ERROR] != ran,
+            $sformatf("BIST start with a frame start %0d clocks after its request: STATUS.error %b, BIST.running %b",
+                      offset, status[STATUS_ERROR], ran));
+      check(!dropped || ran, $sformatf("bist_drop with no BIST running, frame start %0d clocks after the request",
+                                       offset));
+
+      // Let the run end, or wait out its length where the start was refused
+      if (ran) begin
+        pixel_state.bist_running = 1'b1;
+        bist_wait_end();
+      end else begin
+        wait_until_ps(request_ps + longint'(BIST_CLOCKS + 64) * pix_period_ps());
+        reg_read(ADDR_BIST, bist);
+        check(!bist[BIST_RUNNING], $sformatf("BIST %h after a refused start", bist));
+        idle_bist_running = 1'b0;
+        pixel_state.idle = 1'b1;
+      end
+      clear_causes(32'h87);
+      cfg_cycles(6);
+    endtask
+
+    // Start of frame around the clock in which a BIST start takes effect
+    // Trials one clock repeat apart behave alike, so the outcome is a function of the offset of the start of frame
+    // from the BIST start's request: a stream error up to some offset and bist_drop from there on. The first offset
+    // with bist_drop is found by bisection, and the offset after it is tried too, so both clocks around the start
+    // are covered.
+    task automatic bist_start_meets();
+      longint round_ps;
+      longint repeats;
+      int low;
+      int high;
+      int offset;
+      int rounds;
+      bit ran;
+      bit stream_error;
+      bit dropped;
+      note("bist: a frame start and a bad beat around the clock in which a BIST start takes effect");
+      clear_causes(32'h87);
+      cfg_cycles(6);
+      round_ps = cfg_negedge_after(2000000);
+      low = -4;
+      high = 0;
+      rounds = 0;
+      forever begin
+        if (rounds == 0)
+          offset = low;
+        else if (rounds == 1)
+          offset = high;
+        else if (high - low > 1)
+          offset = (low + high) / 2;
+        else
+          offset = high + 1;
+        if (rounds > 0) begin
+          repeats = (now_ps() + 2000000 - round_ps) / repeat_ps() + 1;
+          round_ps += repeats * repeat_ps();
+        end
+        bist_meet_trial(round_ps, offset, ran, stream_error, dropped);
+        note($sformatf("bist: frame start %0d clocks after the BIST request: %s, BIST %s", offset,
+                       choose(stream_error, choose(dropped, "stream_error and bist_drop", "stream_error"),
+                              choose(dropped, "bist_drop", "no flag")), choose(ran, "ran", "refused")));
+        if (rounds == 0) begin
+          check(stream_error && !dropped, $sformatf("a frame start %0d clocks before the BIST request was not %s",
+                                                    -offset, "dropped with a stream error"));
+          high = int'((host_ack_edge - host_request_edge + 3) * CFG_PERIOD_PS / pix_period_ps()) + 4;
+        end else if (rounds == 1) begin
+          check(dropped && !stream_error, $sformatf("a frame start %0d clocks after the BIST request, %s", offset,
+                                                    "after its acknowledge, was not dropped with bist_drop"));
+        end else if (high - low <= 1 && offset == high + 1) begin
+          check(dropped && !stream_error, $sformatf("a frame start %0d clocks after the BIST request, %s", offset,
+                                                    "after one that was dropped with bist_drop, was not"));
+          break;
+        end else if (dropped) begin
+          high = offset;
+        end else begin
+          low = offset;
+        end
+        rounds++;
+      end
+      note($sformatf("bist: a frame start is ignored from %0d clocks after the BIST request, %0d trials", high,
+                     rounds + 1));
+    endtask
+
     // BIST: pass, refusal, dropped frame
     task automatic test_bist();
       bit [31:0] data;
@@ -3244,6 +3404,9 @@ module rana_dms_tb;
       wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET, 1 << STATUS_CONFIGURED, 50,
                   "configured after a pixel reset");
       expect_read(ADDR_BIST, 32'd0, "BIST after a pixel reset that follows a failed run");
+
+      // Meet a BIST start with a frame start
+      bist_start_meets();
     endtask
 
     // Broken stream, then a good frame
