@@ -1,12 +1,34 @@
-# Clock tree and timing repair of rana_dms
+# Clock tree and timing repair
 
 source flow/setup.tcl
-read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+set design $::env(DESIGN)
+read_stage $::env(IN)/$design.odb $::env(FLOW_SDC)
 set_routing_resources
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Log how many objects a query found, and stop on none
+proc found {what objects} {
+  puts "clock query: [llength $objects] $what"
+  if {![llength $objects]} {
+    error "clock query: no $what"
+  }
+  return $objects
+}
+
+# Find a port's net
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock query: no net on the port $name"
+  }
+  $bterm getNet
+}
+
+# Read the level's plan of the trunk, the distribution point, the branches and the memory lead
+source $::env(LEVEL_DIR)/clock_plan.tcl
 
 # Read a cell's delay and slew tables and its input capacitance from the slow-corner Liberty
 # Each table is {slews loads rows} in ns and pF, averaged over the rising and falling output.
@@ -181,8 +203,8 @@ proc wire_stage {tables slew pin_load length layers} {
 # buffer meets the delay, the fastest one within the slew is taken and counted. A leaf may take 0.40 ns,
 # because its net is short and its routed delay close to the estimate, and a smaller leaf saves power in
 # every cycle. Longer nets keep 0.25 ns, since drivers sized for slew alone stray from the estimate once
-# routed and widen the spread between registers.
-set slew_plan 0.2
+# routed and widen the spread between registers. The plan's slew is the level's.
+set slew_plan $clock_slew_plan
 set stage_delay_plan 0.25
 set leaf_delay_plan 0.40
 set over_delay_plan 0
@@ -280,7 +302,7 @@ proc bounds {points} {
 set gates {}
 set ungated {}
 set memory_sinks {}
-foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
+foreach iterm [[port_net clk_pix] getITerms] {
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
@@ -291,9 +313,9 @@ foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
     lappend ungated $pin
   }
 }
-if {![llength $gates]} {
-  error "no clock gate hangs on clk_pix"
-}
+found "pixel clock gates on clk_pix" $gates
+found "ungated pixel clock registers on clk_pix" $ungated
+found "memory clock pins on clk_pix" $memory_sinks
 
 # Places of cells and points
 proc center {inst} {
@@ -313,21 +335,17 @@ proc distance {from to} {
   expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
 }
 
-# Set the distribution point, where the trunk ends, under the middle of the line memory band
-# It stands midway between the TopMetal1 strap nearest the band's middle and the next one west, since the
-# via stacks under a strap take about half the vertical tracks of its gcells, and CLOCK_ROOT_DEPTH below the
-# band's keep-out, clear of the channel mouths where the read buses leave the band.
-set band_left Inf
-set band_right -Inf
-set band_bottom Inf
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set band_left [expr {min($band_left, [$box xMin] / double($dbu))}]
-  set band_right [expr {max($band_right, [$box xMax] / double($dbu))}]
-  set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+# Find the line memories and the TopMetal1 supply straps, where the level's plan sets the distribution point
+proc macro_boxes {master} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }]
+  }
+  found "macros $master" $boxes
 }
-set band_middle [expr {($band_left + $band_right) / 2.0}]
+set memory_boxes [macro_boxes $::env(LINE_MACRO)]
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set straps {}
 foreach net_name {VDD VSS} {
@@ -338,11 +356,19 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set straps [lsort -real -unique $straps]
-set middle_strap [lindex [lsort -real -index 0 [lmap x $straps { list [expr {abs($x - $band_middle)}] $x }]] 0 1]
-set west_strap [lindex $straps [expr {[lsearch -exact -real $straps $middle_strap] - 1}]]
-set distribution [list [expr {($middle_strap + $west_strap) / 2.0}] \
-  [expr {$band_bottom - $::env(MACRO_HALO) - $::env(CLOCK_ROOT_DEPTH)}]]
+set straps [found "TopMetal1 supply straps" [lsort -real -unique $straps]]
+
+# Find the middle between the strap nearest a place and the next one west
+# The via stacks under a strap take about half the vertical tracks of its gcells.
+proc between_straps {straps x} {
+  set nearest [lindex [lsort -real -index 0 [lmap strap $straps { list [expr {abs($strap - $x)}] $strap }]] 0 1]
+  set index [lsearch -exact -real $straps $nearest]
+  if {$index < 1} {
+    error "no TopMetal1 strap west of the one at $nearest um"
+  }
+  expr {($nearest + [lindex $straps $index-1]) / 2.0}
+}
+set distribution [clock_distribution $memory_boxes $straps]
 puts [format "clock root: the distribution point at (%.1f, %.1f)" {*}$distribution]
 
 # Insert one buffer ahead of the given pins and return its input pin
@@ -395,25 +421,33 @@ proc path_point {from to along} {
 # Choose a spoke's buffer and its number of segments
 # Each segment drives an equal share of the wire into the next spoke buffer, the last one into the group's
 # entry. The choice is the least cell area whose slew stays within the plan and whose delay stays within
-# 0.15 ns and 0.25 ns per mm, then the fewest segments, at most two.
-proc spoke_plan {end_load length {most 2}} {
-  set best {}
-  set budget [expr {0.15 + 0.25 * $length / 1000.0}]
-  for {set segments 1} {$segments <= $most} {incr segments} {
-    foreach name $::drivers {
-      set tables [dict get $::buffers $name]
-      set load [expr {max($end_load, [dict get $tables input_load])}]
-      lassign [wire_stage $tables $::slew_plan $load [expr {$length / $segments}] trunk] delay slew
-      if {$slew > $::slew_plan || $segments * $delay > $budget} continue
-      set area [expr {$segments * [dict get $::areas $name]}]
-      if {![llength $best] || $area < [lindex $best 2] - 1e-6} {
-        set best [list $name $segments $area]
-      }
-      break
-    }
+# 0.15 ns and 0.25 ns per mm, then the fewest segments, at most two. Given a number of segments, the spoke
+# takes that many, and the delay bound is dropped where no buffer meets it.
+proc spoke_plan {end_load length {most 2} {exact ""} {slew_limit ""}} {
+  if {$slew_limit eq ""} {
+    set slew_limit $::slew_plan
   }
-  if {![llength $best] && $most > 1} {
-    error [format "no spoke buffer carries the clock over %.0f um within a slew of %.2f ns" $length $::slew_plan]
+  set budget [expr {0.15 + 0.25 * $length / 1000.0}]
+  set counts [expr {$exact eq "" ? [lrange {1 2 3 4 5 6} 0 $most-1] : [list $exact]}]
+  foreach within_budget {1 0} {
+    set best {}
+    foreach segments $counts {
+      foreach name $::drivers {
+        set tables [dict get $::buffers $name]
+        set load [expr {max($end_load, [dict get $tables input_load])}]
+        lassign [wire_stage $tables $::slew_plan $load [expr {$length / $segments}] trunk] delay slew
+        if {$slew > $slew_limit || ($within_budget && $segments * $delay > $budget)} continue
+        set area [expr {$segments * [dict get $::areas $name]}]
+        if {![llength $best] || $area < [lindex $best 2] - 1e-6} {
+          set best [list $name $segments $area]
+        }
+        break
+      }
+    }
+    if {[llength $best] || $exact eq ""} break
+  }
+  if {![llength $best] && ($most > 1 || $exact ne "")} {
+    error [format "no spoke buffer carries the clock over %.0f um within a slew of %.2f ns" $length $slew_limit]
   }
   lrange $best 0 1
 }
@@ -430,9 +464,11 @@ proc spoke_plan {end_load length {most 2}} {
 # A leaf span of 300 um fills most leaves to eight sinks and still keeps the slew plan.
 set leaf_span 300
 set group_span 500
-# Hold a leaf's estimated slew to 0.18 ns, a tenth under the plan's 0.2 ns, because leaves of seven or eight
-# sinks come out slower at the slow corner once routed and extracted than this estimate gives.
-set leaf_slew_plan 0.18
+# Hold a leaf's estimated slew under the limit of 0.2 ns by the level's margin, because leaves of seven or
+# eight sinks come out slower at the slow corner once routed and extracted than this estimate gives. A
+# group driver made smaller to balance its group keeps the level's slew for groups, for the same reason.
+set leaf_slew_plan $clock_leaf_slew_plan
+set group_slew_plan $clock_group_slew_plan
 set group_target 0.50
 proc nearest_delay_cell {target load} {
   set chosen ""
@@ -608,23 +644,24 @@ foreach pin $memory_sinks {
 }
 puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [llength $memory_sinks] memory clock pins"
 
-# Build the shared tree from the distribution point to every tip
+# Build a shared tree from its origin to its tips
 # The tips form clusters of at most eight within the first span, each driven by a buffer at its middle; those
 # buffers form clusters within the next span, each with a buffer at its middle; so every tip lies the same
-# number of levels below the top. Each top buffer farther than the spoke reach is fed by a spoke from the
-# distribution point, of one or two segments of equal length. The clusters' buffers are sized for one delay,
-# the stage plan's 0.25 ns, so each level adds about the same delay; the spokes and what is left are
-# balanced afterwards by arrival time, not by length. A delay of 0.15 ns would make most of them
-# sg13g2_buf_16, whose cells alone draw about 1.5 mW. The tree's nets run on Metal4 and Metal5 with the
-# trunk's. The clusters of the first level reach over about 450 um and those of the second over 1,100 um; a
-# driver is timed into its cluster with the wire's delay and slew taken over the branch to its farthest
-# load, which keeps each level within the slew plan.
+# number of levels below the top. Where a top buffer lies farther than the spoke reach, every top buffer is
+# fed by a spoke from the origin, each of the same number of segments of equal length. The clusters'
+# buffers are sized for one delay, the stage plan's 0.25 ns, so each level adds about the same delay; the
+# spokes and what is left are balanced afterwards by arrival time, not by length. A delay of 0.15 ns would
+# make most of them sg13g2_buf_16, whose cells alone draw about 1.5 mW. The tree's nets run on Metal4 and
+# Metal5 with the trunk's. The clusters of the first level reach over about 450 um and those of the second
+# over 1,100 um; a driver is timed into its cluster with the wire's delay and slew taken over the branch to
+# its farthest load, which keeps each level within the slew plan.
 set shared_spans {450 1100}
 set shared_stage_delay 0.25
 set spoke_reach 150
+set branch_spoke_slew 0.15
 set spoke_segments 0
 set level_entries {}
-proc shared_tree {tips origin {name clock_shared}} {
+proc shared_tree {tips origin {name clock_shared} {depth ""}} {
   set items $tips
   set level 0
   foreach span $::shared_spans {
@@ -638,7 +675,7 @@ proc shared_tree {tips origin {name clock_shared}} {
       set reach [tcl::mathfunc::max {*}[lmap point $points { distance $middle $point }]]
       set cell [lindex [driver_for_delay [pin_load $pins] [net_length [concat [list $middle] $points]] trunk $::shared_stage_delay $reach] 0]
       set input [insert_driver $cell $pins $middle $name]
-      if {$name eq "clock_shared"} {
+      if {[string match clock_shared* $name]} {
         dict set ::level_entries $input [list $level $pins]
       }
       lappend next [concat $middle [list $input]]
@@ -646,12 +683,35 @@ proc shared_tree {tips origin {name clock_shared}} {
     set items $next
   }
   set entries {}
+
+  # Give every top buffer spokes of one number of segments, so that every tip stands at one depth
+  # Without a depth to fill, that number is the most that any top buffer's own spoke needs, none where every
+  # one lies within the spoke reach.
+  if {$depth eq ""} {
+    set spokes 0
+    foreach item $items {
+      set length [distance $origin [lrange $item 0 1]]
+      if {$length > $::spoke_reach} {
+        set spokes [expr {max($spokes, [lindex [spoke_plan [pin_load [list [lindex $item 2]]] $length] 1])}]
+      }
+    }
+  } else {
+    set spokes [expr {$depth - $level}]
+    if {$spokes < 1} {
+      error "$name: $level levels of clusters leave no spoke within a depth of $depth cells"
+    }
+  }
+
+  # Size a branch's spokes for a slew of 0.15 ns
+  # A branch's spokes run past macros, whose edges the routes follow with detours, so a spoke sized for the
+  # plan's slew comes out over the limit at the slow corner.
+  set spoke_slew [expr {$depth eq "" ? $::slew_plan : $::branch_spoke_slew}]
+  set ::spoke_segments [expr {max($::spoke_segments, $spokes)}]
   foreach item $items {
     set entry [lindex $item 2]
     set length [distance $origin [lrange $item 0 1]]
-    if {$length > $::spoke_reach} {
-      lassign [spoke_plan [pin_load [list $entry]] $length] cell segments
-      set ::spoke_segments [expr {max($::spoke_segments, $segments)}]
+    if {$spokes > 0} {
+      lassign [spoke_plan [pin_load [list $entry]] $length 2 $spokes $spoke_slew] cell segments
       for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
         set entry [insert_driver $cell [list $entry] [path_point $origin [lrange $item 0 1] [expr {$length * $index / $segments}]] $name]
       }
@@ -661,34 +721,105 @@ proc shared_tree {tips origin {name clock_shared}} {
   lassign [fan_out_levels $entries $origin "" $name] entries root_levels
   list $entries $level $root_levels
 }
-lassign [shared_tree $tips $distribution] entries shared_levels distribution_levels
-puts "clock shared tree: [llength $tips] tips, $shared_levels levels of clusters, up to $spoke_segments spoke segments,\
-  $distribution_levels levels at the distribution point"
 
-# Run the trunk from the port east along the south edge, then north to the distribution point
+# Lay out the trunk's buffers along the plan's path from the port to the distribution point
 # The trunk starts with a buffer at the port, so that the neighbour's port buffer drives one input, and
-# ends at the distribution point. The path keeps clear of the map memories at the west edge.
+# ends at the distribution point. The path is cut into legs at the points where branches leave it; each leg
+# takes equal segments no longer than the trunk's spacing, so a buffer stands at every branch point.
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + [distance $from $to]}]
+  }
+  return $length
+}
+proc along_path {points along} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [distance $from $to]
+    if {$along <= $length} {
+      return [path_point $from $to $along]
+    }
+    set along [expr {$along - $length}]
+  }
+  lindex $points end
+}
 set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
 set core [$block getCoreArea]
-set start_x [expr {[$core xMin] / double($dbu) + 5.0}]
-set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-lassign $distribution end_x end_y
-set east [expr {abs($end_x - $start_x)}]
-set trunk_length [expr {$east + abs($end_y - $start_y)}]
-set segments [expr {max(1, int(ceil($trunk_length / $trunk_spacing)))}]
-set step [expr {$trunk_length / $segments}]
-set trunk_buffers [expr {$segments + 1}]
-for {set index $segments} {$index >= 0} {incr index -1} {
-  set along [expr {$index * $step}]
-  if {$along <= $east} {
-    set location [list [expr {$start_x + $along * ($end_x > $start_x ? 1 : -1)}] $start_y]
-  } else {
-    set location [list $end_x [expr {$start_y + ($along - $east) * ($end_y > $start_y ? 1 : -1)}]]
+set entry_point [list [expr {[$core xMin] / double($dbu) + 5.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+set trunk_path [clock_trunk_path $entry_point $distribution]
+set cuts [lsort -integer -unique [concat 0 [dict values $clock_branch_points] [expr {[llength $trunk_path] - 1}]]]
+set trunk_places {}
+foreach first [lrange $cuts 0 end-1] last [lrange $cuts 1 end] {
+  set leg [lrange $trunk_path $first $last]
+  set segments [expr {max(1, int(ceil([path_length $leg] / $trunk_spacing)))}]
+  for {set index 0} {$index < $segments} {incr index} {
+    set branch ""
+    dict for {name point} $clock_branch_points {
+      if {$index == 0 && $point == $first} {
+        set branch $name
+      }
+    }
+    lappend trunk_places [list [along_path $leg [expr {[path_length $leg] * $index / $segments}]] $branch]
+  }
+}
+lappend trunk_places [list $distribution ""]
+set trunk_buffers [llength $trunk_places]
+set trunk_length [path_length $trunk_path]
+
+# Sort the tips into the band's tree and the plan's branches
+set branch_tips {}
+foreach tip $tips {
+  dict lappend branch_tips [clock_branch_of [lrange $tip 0 1] $memory_boxes] $tip
+}
+dict for {branch members} $branch_tips {
+  puts "clock tips: [llength $members] for [expr {$branch eq "" ? "the distribution point" : "the $branch branch"}]"
+}
+found "tips for the distribution point" [expr {[dict exists $branch_tips ""] ? [dict get $branch_tips ""] : {}}]
+
+# Build the band's shared tree from the distribution point
+lassign [shared_tree [dict get $branch_tips ""] $distribution] entries shared_levels distribution_levels
+set band_spoke_segments $spoke_segments
+puts "clock shared tree: [llength [dict get $branch_tips ""]] tips, $shared_levels levels of clusters, up to $spoke_segments spoke\
+  segments, $distribution_levels levels at the distribution point"
+
+# Build each branch's shared tree from its point of the trunk, to the band's depth
+# A branch's tips lie nearer the port than the band's, so their clock would arrive early. The branch takes as
+# many cells from its trunk buffer to its tips as the band's tips have from that buffer, so every gated
+# register keeps one depth: a root buffer at the trunk, spokes of equal segments, and its clusters. The
+# delay that it still lacks is added at its root once the tree is timed, ahead of its few tips rather than
+# the band's many.
+set branch_roots {}
+dict for {branch point} $clock_branch_points {
+  if {![dict exists $branch_tips $branch]} {
+    error "clock plan: the $branch branch has no tips"
+  }
+  set index [lsearch -exact -index 1 $trunk_places $branch]
+  set origin [lindex $trunk_places $index 0]
+  set below [expr {$trunk_buffers - 1 - $index + $distribution_levels + $band_spoke_segments + $shared_levels}]
+  lassign [shared_tree [dict get $branch_tips $branch] $origin clock_shared_$branch [expr {$below - 1}]] branch_entries levels root_levels
+  set spokes [expr {$below - 1 - $levels}]
+  set spoke_segments $band_spoke_segments
+  if {$root_levels} {
+    error "clock plan: the $branch branch took $root_levels levels at its root, planned none"
+  }
+  set root [insert_driver [smallest_driver [pin_load $branch_entries] [net_length [concat [list $origin] [lmap pin $branch_entries { pin_point $pin }]]] trunk] \
+    $branch_entries $origin clock_shared_$branch]
+  dict set branch_roots $branch $root
+  puts [format "clock branch: %s from the trunk at (%.1f, %.1f), %d tips, %d levels of clusters, spokes of %d segments, a root buffer" \
+    $branch {*}$origin [llength [dict get $branch_tips $branch]] $levels $spokes]
+}
+
+# Run the trunk from the distribution point back to the port
+for {set index [expr {$trunk_buffers - 1}]} {$index >= 0} {incr index -1} {
+  lassign [lindex $trunk_places $index] location branch
+  if {$branch ne ""} {
+    lappend entries [dict get $branch_roots $branch]
   }
   set entries [list [insert_driver $trunk_cell $entries $location clock_trunk]]
 }
-puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %.0f um apart" \
-  $trunk_buffers $trunk_length $start_x $start_y $end_x $end_y $step]
+puts [format "clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), along %s" \
+  $trunk_buffers $trunk_length {*}$entry_point {*}$distribution \
+  [join [lmap place $trunk_places { format "(%.0f, %.0f)" {*}[lindex $place 0] }] " "]]
 puts "clock trunk: $over_delay_plan drivers over the stage delay plan"
 dict for {name cells} $structure_cells {
   set counts {}
@@ -702,7 +833,7 @@ dict for {name cells} $structure_cells {
 
 # Give the configuration clock's ungated sinks a driver of their own at their middle
 # The port's net then holds the gates and that driver, and every branch below it can be delayed alone.
-set config_net [[$block findBTerm clk_cfg] getNet]
+set config_net [port_net clk_cfg]
 set config_gates {}
 set config_ungated {}
 foreach iterm [$config_net getITerms] {
@@ -713,6 +844,8 @@ foreach iterm [$config_net getITerms] {
     lappend config_ungated [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
 }
+found "configuration clock gates on clk_cfg" $config_gates
+found "ungated configuration clock registers on clk_cfg" $config_ungated
 set config_points [lmap pin $config_ungated { center [$block findInst [get_full_name [get_cells -of_objects $pin]]] }]
 set config_entry [insert_driver $trunk_cell $config_ungated [centroid $config_points] clock_config_ungated]
 set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $config_entry] -filter "direction == output"]]]
@@ -722,7 +855,7 @@ set config_ungated_net [get_full_name [get_nets -of_objects [get_pins -of_object
 # than the flops' SE pins. Hung on the flops' buffer tree, they can be left at the end of long chains by
 # setup repair and miss setup in shift. The clones stand all over the logic band, so the branch is built as
 # the shared tree is, in clusters from the clones up to the distribution point.
-set enable_root [[lindex [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+set enable_root [[lindex [lmap iterm [[port_net scan_en] getITerms] {
   expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
 }] 0] findITerm X]
 if {$enable_root eq "NULL" || [$enable_root getNet] eq "NULL"} {
@@ -1044,6 +1177,25 @@ proc balance_clusters {level tolerance {target ""}} {
   return $target
 }
 set cluster_balance_limit 2
+
+# Delay each branch at its root until its latest tip meets the tips' target
+# The target is the latest tip less the tolerance, as for the clusters, which are then balanced together.
+set branch_balance_limit 3
+dict for {branch root} $branch_roots {
+  set arrivals [tip_arrivals]
+  set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - 0.05}]
+  set pins [lmap tip [dict get $branch_tips $branch] { lindex $tip 2 }]
+  set missing [tcl::mathfunc::min {*}[lmap pin $pins { expr {$target - [dict get $arrivals $pin]} }]]
+  set added 0
+  if {$missing > 0.05} {
+    set added [delay_chain $root $missing $branch_balance_limit [regsub -all {[^A-Za-z0-9_]+} [get_full_name [get_cells -of_objects $root]] _]_balance]
+    estimate_tree_wires
+  }
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  puts [format "clock branch: %s lacked %.3f ns at its latest tip, %d cells at its root, its tips now at %.3f to %.3f ns against %.3f ns" \
+    $branch $missing $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+}
+
 set tip_target [balance_clusters 2 0.05]
 balance_clusters 1 0.05 $tip_target
 
@@ -1108,7 +1260,7 @@ proc resize_groups {tolerance} {
       set next [lindex $sizes [expr {$index + $step}]]
       if {!$step || $next eq "" || $index + $step < 0} continue
       lassign [wire_stage [dict get $::buffers $next] $::slew_plan [pin_load $loads] [net_length $points] trunk] next_delay next_slew
-      if {$next_slew > $::slew_plan} continue
+      if {$next_slew > $::group_slew_plan} continue
       replace_cell [get_cells [$inst getName]] $next
       $inst setPlacementStatus PLACED
       lappend resized $inst
@@ -1133,14 +1285,14 @@ balance_branches clk_cfg [concat [lmap gate $config_gates { get_pins [$gate getN
 
 # Give each memory clock pin its tip: delay cells that set the memory ahead of its read registers by the lead
 # A memory's tip of the shared tree is clocked about a clone, a group driver and a leaf before the registers.
-# Its target is its earliest read register less the planned lead of 0.40 ns, which the read path, of 6.5 ns
-# of access at this period, needs against the derates. A memory clocked that much earlier also holds its
-# write data, address and controls 0.40 ns past its clock at the fast corner. The target is held no earlier
-# than the latest register less 0.45 ns, not 0.50 ns, because routed memory clocks come about 0.06 ns
-# earlier against the latest register than on this estimate, and the skew over every sink must keep its
-# 0.6 ns limit. Where the bound binds, the read registers' leaves are delayed below. Every memory pin gets
-# at least one cell, so the tips all lead to the same structure, and at most three.
-set read_lead 0.40
+# Its target is its earliest read register less the plan's lead, which the read path needs against the
+# derates. A memory clocked that much earlier also holds its write data, address and controls as long past
+# its clock at the fast corner. The target is held no earlier than the latest register less the plan's
+# bound, under 0.6 ns, because routed memory clocks come about 0.06 ns earlier against the latest register
+# than on this estimate, and the skew over every sink must keep its 0.6 ns limit. Where the bound binds, the
+# read registers' leaves are delayed below. Every memory pin gets at least one cell, so the tips all lead to
+# the same structure, and at most three.
+set read_lead $memory_read_lead
 set register_latest 0.0
 set register_total 0.0
 set registers 0
@@ -1154,7 +1306,7 @@ foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
 }
 puts [format "memory clocks: %d registers of clk_pix arrive at %.3f ns on average, the latest at %.3f ns" $registers \
   [expr {$register_total / $registers}] $register_latest]
-set memory_clock_pins [get_pins -hierarchical */A_CLK]
+set memory_clock_pins [found "memory clock pins (A_CLK)" [get_pins -hierarchical */A_CLK]]
 set early_arrivals [lmap pin $memory_clock_pins { clock_arrival $pin }]
 set memory_targets {}
 set memory_heads {}
@@ -1165,7 +1317,7 @@ foreach pin $memory_clock_pins {
     error "no read registers found for $macro"
   }
   set earliest [tcl::mathfunc::min {*}[lmap read $read_pins { clock_arrival $read }]]
-  dict set memory_targets $macro [expr {max($earliest - $read_lead, $register_latest - 0.45)}]
+  dict set memory_targets $macro [expr {max($earliest - $read_lead, $register_latest - $memory_lead_bound)}]
   dict set memory_heads $macro [list $pin 0]
 }
 
@@ -1207,7 +1359,7 @@ foreach pin $memory_clock_pins early $early_arrivals {
 
 # Clock each line memory's read registers a lead after the memory itself
 # A memory's tip sets it ahead of its earliest read register by the lead, unless the skew over every sink
-# holds it later. The lead is kept at 0.40 ns on this estimate, since routed clock arrivals move by up to
+# holds it later. The lead is kept at the plan's on this estimate, since routed clock arrivals move by up to
 # 0.1 ns from it. The read registers of a memory hang on leaves of their own below the memory's read gate.
 # A delay cell ahead of a leaf whose earliest register comes less than the lead after the memory brings it
 # up to that, held so that no register passes the latest register of the tree, which keeps the skew over
@@ -1219,11 +1371,15 @@ foreach pin [all_registers -clock_pins -rise_clock clk_pix] {
   set register_latest [expr {max($register_latest, [clock_arrival $pin])}]
 }
 set read_delays 0
-for {set line 0} {$line < 8} {incr line} {
-  set memory_pin [get_pins u_line_store.u_line$line.u_macro/A_CLK]
-  set read_pins [get_pins u_line_store.u_line$line.rdata*/CLK]
+set line_macros [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(LINE_MACRO) ? [$inst getName] : [continue]} }]]
+found "line memory instances ($::env(LINE_MACRO))" $line_macros
+foreach macro $line_macros {
+  set line [regsub {^.*\.(u_line[0-9]+)\.u_macro$} $macro {\1}]
+  set memory_pin [get_pins $macro/A_CLK]
+  set read_pins [get_pins [regsub {\.u_macro$} $macro {}].rdata*/CLK]
+  puts "read registers: $macro, [llength $memory_pin] clock pin and [llength $read_pins] read registers"
   if {[llength $memory_pin] != 1 || [llength $read_pins] != 64} {
-    error "line memory $line: expected its clock pin and 64 read registers"
+    error "line memory $macro: expected its clock pin and 64 read registers"
   }
   set memory_arrival [clock_arrival $memory_pin]
   set earliest [tcl::mathfunc::min {*}[lmap pin $read_pins { clock_arrival $pin }]]
@@ -1263,7 +1419,7 @@ for {set line 0} {$line < 8} {incr line} {
     incr read_delays $delayed
   }
   set now [tcl::mathfunc::min {*}[lmap pin $read_pins { clock_arrival $pin }]]
-  puts [format "read registers: u_line%d memory at %.3f ns, earliest read register %.3f ns (lead %.3f), %d of %d leaves delayed, now %.3f ns (lead %.3f)" \
+  puts [format "read registers: %s memory at %.3f ns, earliest read register %.3f ns (lead %.3f), %d of %d leaves delayed, now %.3f ns (lead %.3f)" \
     $line $memory_arrival $earliest [expr {$earliest - $memory_arrival}] $delayed [dict size $leaves] $now \
     [expr {$now - $memory_arrival}]]
 }
@@ -1301,18 +1457,44 @@ puts "clock stage: worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 # Below the distribution point a gated register's path may hold sixteen cells: a fan-out level at the
 # distribution point, two spoke segments, two levels of clusters, two balance cells ahead of each of its
 # clusters, three at its tip, then the clone, the group's driver, a read register leaf's delay cell and the
-# leaf buffer; an ungated register has its tip buffer in the clone's place. With the three trunk buffers that
-# is nineteen. The configuration clock may hold seven: two levels from the port, a balance cell, the gate or
-# driver and three levels of tree. The plan is fixed, so that an added trunk buffer or level stops the stage
-# rather than raising the bound.
-set planned_levels [dict create clk_pix 19 clk_cfg 7]
+# leaf buffer; an ungated register has its tip buffer in the clone's place. A branch's register has the
+# trunk buffers up to its branch point, the balance cells at its root, as many cells below that point as
+# the band's registers, and the same cells from its clusters down. The configuration clock may hold seven:
+# two levels from the port, a balance cell, the gate or driver and three levels of tree. The plan is fixed,
+# so that an added trunk buffer or level stops the stage rather than raising the bound.
+set planned_levels $clock_levels
 set failed {}
-if {$trunk_buffers > 3 || $distribution_levels > 1 || $shared_levels > 2 || $spoke_segments > 2} {
+if {$trunk_buffers > $clock_trunk_buffers || $distribution_levels > 1 || $shared_levels > 2 || $spoke_segments > 2} {
   lappend failed "clk_pix has $trunk_buffers trunk buffers, $distribution_levels levels at the distribution point,\
-    $shared_levels levels of clusters and $spoke_segments spoke segments, planned 3, 1, 2 and 2"
+    $shared_levels levels of clusters and $spoke_segments spoke segments, planned $clock_trunk_buffers, 1, 2 and 2"
 }
-if {$trunk_buffers + 1 + 2 + 2 + 2 * $cluster_balance_limit + $balance_limit + 4 > [dict get $planned_levels clk_pix]} {
-  lappend failed "the pixel clock's structure allows more levels than the plan's [dict get $planned_levels clk_pix]"
+set structure_levels [expr {$trunk_buffers + 1 + 2 + 2 + 2 * $cluster_balance_limit + $balance_limit + 4}]
+dict for {branch root} $branch_roots {
+  set index [lsearch -exact -index 1 $trunk_places $branch]
+  set below [expr {$trunk_buffers - 1 - $index + $distribution_levels + $band_spoke_segments + $shared_levels}]
+  set structure_levels [expr {max($structure_levels, $index + 1 + $branch_balance_limit + $below + 2 * $cluster_balance_limit + $balance_limit + 4)}]
+}
+if {$structure_levels > [dict get $planned_levels clk_pix]} {
+  lappend failed "the pixel clock's structure allows $structure_levels levels, more than the plan's [dict get $planned_levels clk_pix]"
+}
+
+# Hold every register of the pixel clock to one depth
+# Balance cells and the read registers' delay cells are left out of the count, since they only add delay;
+# a group's balance cell stands in its driver's place and counts.
+set register_depths {}
+dict for {sink path} [sinks_below [port_net clk_pix]] {
+  if {[string match */A_CLK $sink]} continue
+  set depth 0
+  foreach inst $path {
+    set name [$inst getName]
+    if {[regexp {_balance[0-9]*$} $name] && ![string match clock_group_balance* $name]} continue
+    incr depth
+  }
+  dict incr register_depths $depth
+}
+puts "clock depth: clk_pix registers by depth from the port, balance cells aside: [lsort -integer -stride 2 $register_depths]"
+if {[dict size $register_depths] != 1} {
+  lappend failed "clk_pix registers stand at [dict size $register_depths] depths, planned one"
 }
 foreach clock {clk_pix clk_cfg} {
   set paths [sinks_below [[$block findBTerm $clock] getNet]]
@@ -1352,8 +1534,8 @@ foreach clock {clk_pix clk_cfg} {
 # arrival either, and only func_binned closes a gate (the cluster taps'). The flow's constraints are dropped
 # by the first mode, so this comes last.
 set slow_libraries [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $library_corners slow stdcell].lib \
-  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $library_corners slow sram].lib \
-  $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $library_corners slow sram].lib]
+  $::env(SRAM_DIR)/lib/$::env(LINE_MACRO)_[dict get $library_corners slow sram].lib \
+  $::env(SRAM_DIR)/lib/$::env(MAP_MACRO)_[dict get $library_corners slow sram].lib]
 set limits {insertion 3.0 skew 0.6}
 set sink_pins {}
 set sink_paths {}
@@ -1376,7 +1558,7 @@ proc closed_gate {clock mode path} {
 }
 estimate_tree_wires
 foreach mode {func_full func_binned scan_shift} {
-  read_sdc -mode $mode constraints/rana_dms_$mode.sdc
+  read_sdc -mode $mode constraints/${design}_$mode.sdc
   define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
   set_scene ${mode}_slow
   set_propagated_clock [all_clocks]
@@ -1421,11 +1603,11 @@ foreach mode {func_full func_binned scan_shift} {
 }
 # A stage off its plan stops, and leaves its database under another name for the paths and the picture
 if {[llength $failed]} {
-  write_db $::env(OUT)/rana_dms.failed.odb
+  write_db $::env(OUT)/$design.failed.odb
   error "clock trees off their plan or over their limits: [join $failed {; }]"
 }
 
 check_spares "clock tree"
-write_db $::env(OUT)/rana_dms.odb
-write_def $::env(OUT)/rana_dms.def
-write_verilog $::env(OUT)/rana_dms.v
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def
+write_verilog $::env(OUT)/$design.v

@@ -1,8 +1,9 @@
-# ECO of rana_dms on the routed layout
+# ECO on the routed layout
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage $::env(IN)/rana_dms.odb $::env(FLOW_SDC)
+set design $::env(DESIGN)
+read_stage $::env(IN)/$design.odb $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_route_resources
 
@@ -19,7 +20,7 @@ proc cell_states {block} {
 
 # Time the routed layout on its extraction
 source flow/extraction.tcl
-time_extracted $::env(OUT)/rana_dms.spef before
+time_extracted $::env(OUT)/$design.spef before
 
 # Choose the port budgets' reference register again, now on extracted wires
 # The budgets count from the register nearest the mean clock arrival, which moves once the wires are in.
@@ -84,8 +85,8 @@ global_connect
 
 # Write the database, the layout and the netlist
 check_spares "ECO"
-write_db $::env(OUT)/rana_dms.odb
-write_def $::env(OUT)/rana_dms.def
-write_verilog $::env(OUT)/rana_dms.v
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def
+write_verilog $::env(OUT)/$design.v
 
-time_extracted $::env(OUT)/rana_dms.spef after
+time_extracted $::env(OUT)/$design.spef after

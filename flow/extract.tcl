@@ -4,8 +4,8 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_lef $::env(SRAM_DIR)/lef/$::env(LINE_MACRO).lef
+read_lef $::env(SRAM_DIR)/lef/$::env(MAP_MACRO).lef
 read_def $::env(DEF)
 
 # Extract with the kit's rules at their nominal model

@@ -5,7 +5,7 @@ set pixel_chains 7
 
 # Find each pixel clock scan flop's leaf, group and gate
 # A group of one leaf is driven by its leaf buffer, which then names the group. Ungated flops share the
-# branch from the distribution point, which stands for their gate.
+# trunk, which stands for their gate.
 set tree_paths [sinks_below [[$block findBTerm clk_pix] getNet]]
 set gate_groups {}
 set group_leaves {}

@@ -28,6 +28,7 @@ TIP = (255, 255, 255)
 LEVELS = (
     ("trunk", "trunk", (255, 255, 255), 3),
     ("distribution", "distribution point", (255, 110, 40), 3),
+    ("branch", "branch roots", (255, 60, 60), 3),
     ("spoke", "spokes", (255, 170, 70), 2),
     ("second", "second-level clusters", (225, 200, 140), 2),
     ("first", "first-level clusters", (160, 170, 195), 1),
@@ -50,7 +51,8 @@ FAMILIES = (
 
 # Names that the clock stage gives its cells
 TRUNK = re.compile(r"clock_trunk\d*$")
-SHARED = re.compile(r"clock_shared\d*$")
+SHARED = re.compile(r"clock_shared(?:_[a-z]+)?\d*$")
+BRANCH = re.compile(r"clock_shared_[a-z]+\d*$")
 BALANCE_CELL = re.compile(r".+_balance\d*$")
 UNGATED_TIP = re.compile(r"clock_tip\d*$")
 MEMORY_TIP = re.compile(r"clock_memory_tip\d*$")
@@ -285,7 +287,7 @@ def shared_levels(nodes):
         if node["kind"] != "shared":
             continue
         if real_parent(node)["kind"] == "trunk":
-            node["level"] = "distribution"
+            node["level"] = "branch" if BRANCH.match(node["name"]) else "distribution"
         else:
             node["level"] = {1: "first", 2: "second"}.get(height_of(node), "spoke")
     for node in nodes:
@@ -304,9 +306,13 @@ def net_level(driver):
     return driver["level"]
 
 
-# Find the unit of an RTL gate by the top instance of its path
+# Find the unit of an RTL gate by the top instance of its path below the core's instance path
 def family_of(name):
-    top = name.replace("\\", "").split(".", 1)[0]
+    name = name.replace("\\", "")
+    core_path = os.environ.get("CORE_PATH", "")
+    if core_path and name.startswith(core_path):
+        name = name[len(core_path):]
+    top = name.split(".", 1)[0]
     for family, tops, _ in FAMILIES:
         if top in tops:
             return family
@@ -515,14 +521,16 @@ def main():
 
     # Write the legend below the map: the tree's parts on the left, the units of the gates on the right
     y = 8 + LINE + 8
-    panel = Canvas(width, y + 12 * LINE + 6)
+    panel = Canvas(width, y + 13 * LINE + 6)
     left, right = 12, width // 2 + 30
     stage = os.path.basename(os.path.dirname(os.path.abspath(def_file)))
-    panel.text(left, 8, f"rana_dms pixel clock tree, {stage} DEF sha256 {checksum[:12]}")
+    design = re.search(r"^DESIGN (\S+)", open(def_file).read(), re.M)
+    panel.text(left, 8, f"{design.group(1) if design else 'unnamed'} pixel clock tree, {stage} DEF sha256 {checksum[:12]}")
     rows = [
         ("line", "trunk", f"trunk: {len(trunk)} buffers"),
         (None, None, f"shared tree: {len(by_kind['shared'])} buffers"),
         ("line", "distribution", f"distribution point: {shared_count['distribution']}"),
+        ("line", "branch", f"branch roots: {shared_count['branch']}"),
         ("line", "spoke", f"spokes: {shared_count['spoke']}"),
         ("line", "second", f"second-level clusters: {shared_count['second']}"),
         ("line", "first", f"first-level clusters: {shared_count['first']}"),
@@ -542,8 +550,8 @@ def main():
         elif kind:
             mark(panel, kind, left + 11, centre)
         panel.text(left + 32, row_y, words)
-    panel.text(left + 32, y + 10 * LINE, f"clk_cfg gates, not drawn: {len(left_out)}")
-    panel.text(left + 32, y + 11 * LINE, "nets sketched between cells")
+    panel.text(left + 32, y + 11 * LINE, f"clk_cfg gates, not drawn: {len(left_out)}")
+    panel.text(left + 32, y + 12 * LINE, "nets sketched between cells")
     panel.text(right, y, f"{len(gates)} marks: {rtl_gates} gates, {len(gates) - rtl_gates} clones")
     panel.text(right + 32, y + LINE, f"{'unit':<18}{'marks':>6}{'gates':>6}")
     for index, (family, _, colour) in enumerate(FAMILIES):
@@ -595,25 +603,26 @@ def main():
         print(f"clock tree map: {len(nearer)} of {len(loads)} {label} lie nearer to another cluster's buffer than to "
               "their own; most: " + "; ".join(f"{name} {gain:.0f} um nearer {nearest} than {own}"
                                               for gain, name, own, nearest in nearer[:3]))
-    distribution = next(node for node in trunk if not any(child["kind"] == "trunk" for child in node["children"]))
     reaches = []
     detours = []
     for node in tips:
         cluster = real_parent(node)
         reaches.append((manhattan(cluster["point"], node["point"]), node["name"].replace("\\", ""), cluster["name"]))
+
+        # Measure from the trunk buffer that the tip's branch leaves
         path = 0.0
         step = node
-        while step is not distribution:
+        while step["kind"] != "trunk":
             path += manhattan(step["point"], step["parent"]["point"])
             step = step["parent"]
-        direct = manhattan(distribution["point"], node["point"])
+        direct = manhattan(step["point"], node["point"])
         detours.append((path - direct, path, direct, node["name"].replace("\\", "")))
     reaches.sort(reverse=True)
     detours.sort(reverse=True)
     median = reaches[len(reaches) // 2][0]
     print(f"clock tree map: tips from their first-level cluster's buffer: median {median:.0f} um, "
           "farthest " + "; ".join(f"{name} {reach:.0f} um from {cluster}" for reach, name, cluster in reaches[:3]))
-    print(f"clock tree map: tips whose path from the trunk's end is over twice the straight way: "
+    print(f"clock tree map: tips whose path from the trunk is over twice the straight way: "
           f"{sum(1 for _, path, direct, _ in detours if path > 2 * direct)} of {len(detours)}; most: "
           + "; ".join(f"{name} {path:.0f} against {direct:.0f} um" for _, path, direct, name in detours[:3]))
     print(f"clock tree map: {png_file}, {width} by {height + panel.height} pixels")
