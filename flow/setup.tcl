@@ -123,7 +123,7 @@ proc set_routing_resources {} {
 proc set_route_resources {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment Metal2 0.4
-  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal3 $::env(ROUTE_METAL3_RESERVE)
   set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.05
 }

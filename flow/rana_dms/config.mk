@@ -62,6 +62,9 @@ export CLOCK_ROOT_DEPTH = 128
 # Pin order of the block, from which the floorplan places every signal pin
 export PIN_ORDER = doc/pin_order.csv
 
+# Share of Metal3 that the routers keep for pin access
+export ROUTE_METAL3_RESERVE = 0.3
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -48,6 +48,13 @@ export CLOCK_ROOT_DEPTH = 128
 # that a value exported by another level's settings in a calling make is not taken.
 export PIN_ORDER =
 
+# Share of Metal3 that the routers keep for pin access
+# The window's fan-out to both lanes crosses the middle band horizontally, where the shared tree's spokes
+# and the trunk's east leg also take Metal5 tracks. At rana_dms's 0.3 the global route left about a
+# hundred of the band's gcells with no free horizontal track and one or two over capacity at the window's
+# boundaries with the lanes; 0.25 gives the band's nets about one more track a gcell.
+export ROUTE_METAL3_RESERVE = 0.25
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

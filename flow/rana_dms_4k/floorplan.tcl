@@ -47,13 +47,6 @@ foreach inst $lines index {0 1 2 3 4 5 6 7} {
 puts [format "floorplan: middle band from %.2f to %.2f um, %.2f um tall between the bands" \
   $south_top $north_bottom [expr {$north_bottom - $south_top}]]
 
-# Place the map memories at the west edge, pins facing across their channel
-set map_height [expr {double([$map_master getHeight]) / $dbu}]
-set map_bottom [expr {$core_y + round($::env(MAP_SOUTH) / $row_height) * $row_height}]
-set map_top [expr {$map_bottom + $map_height + $::env(MAP_CHANNEL)}]
-place_macro -macro_name [[lindex $maps 0] getName] -location [list $core_x $map_bottom] -orientation MX -exact
-place_macro -macro_name [[lindex $maps 1] getName] -location [list $core_x $map_top] -orientation R0 -exact
-
 # Space the TopMetal1 straps by a tenth of the pair pitch, VDD 2 um west of the middle of each channel
 # Every channel then holds a VDD strap and two VSS straps 39.6 um either side, and the next VDD straps
 # stand 77.3 and 81.3 um from the channel's middle, 17 um or more inside each memory's pin edge, on the
@@ -64,6 +57,36 @@ place_macro -macro_name [[lindex $maps 1] getName] -location [list $core_x $map_
 set strap_pitch [expr {round(($pair_width + $::env(LINE_PAIR_GAP)) / 10 / 0.01) * 0.01}]
 set first_channel [expr {$band_left + $line_width + $::env(LINE_CHANNEL) / 2 - 2 - $core_x}]
 set strap_offset [expr {round(fmod($first_channel, $strap_pitch) / 0.01) * 0.01}]
+
+# Place the map memories at the west edge, pins facing across their channel
+# The pair moves east from the core's west edge by whole sites until its keep-out's east edge stands at
+# least 2 um clear of every TopMetal1 strap. A strap across that edge keeps a sliver east of the keep-out,
+# where the memory grid's Metal5-TopMetal1 vias and the rails' via stacks overlap on TopVia1.
+set map_width [expr {double([$map_master getWidth]) / $dbu}]
+set map_height [expr {double([$map_master getHeight]) / $dbu}]
+set map_bottom [expr {$core_y + round($::env(MAP_SOUTH) / $row_height) * $row_height}]
+set map_top [expr {$map_bottom + $map_height + $::env(MAP_CHANNEL)}]
+set strap_half_width 5.0
+set strap_clear 2.0
+set map_x $core_x
+while 1 {
+  set keepout_east [expr {$map_x + $map_width + $::env(MACRO_HALO)}]
+  set crossed 0
+  for {set k 0} {$k < 40} {incr k} {
+    set centre [expr {$core_x + $strap_offset + $k * $strap_pitch / 2.0}]
+    if {$keepout_east > $centre - $strap_half_width - $strap_clear &&
+        $keepout_east < $centre + $strap_half_width + $strap_clear} {
+      set crossed 1
+    }
+  }
+  if {!$crossed} break
+  set map_x [expr {$map_x + $site_width}]
+  if {$map_x > $core_x + $strap_pitch / 2.0} { error "no place for the map memories clear of the TopMetal1 straps" }
+}
+puts [format "floorplan: map memories %.2f um east of the core's west edge, keep-out ending at %.2f um" \
+  [expr {$map_x - $core_x}] $keepout_east]
+place_macro -macro_name [[lindex $maps 0] getName] -location [list $map_x $map_bottom] -orientation MX -exact
+place_macro -macro_name [[lindex $maps 1] getName] -location [list $map_x $map_top] -orientation R0 -exact
 
 # Keep the logic's Metal5 straps out of the bands and their channels, and BAND_STRAP_CLEARANCE away from
 # each band's keep-out at the mouths
