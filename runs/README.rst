@@ -341,3 +341,11 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 701,904
+   * - 033, rana_dms_4k trial at 8.474 ns: placement with setup repair in the trial's session, global route with no overflow, read paths +0.238 to +0.246 ns with no buffer on read data; clock tree with the west branch to the global route, clock power estimated at 11.347 mW against 10.0 mW
+     - global route, stage reports in every mode and corner, clock power estimate
+     - +0.238 (placement, repaired), +0.384 (global route with the tree)
+     - 0
+     - -0.064 (global route, before the ECO)
+     - 0
+     - not run
+     - not read
