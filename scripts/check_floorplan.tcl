@@ -134,8 +134,10 @@ set lower [dict get $maps 0]
 set upper [dict get $maps 1]
 expect {[pin_side $lower] eq "north" && [pin_side $upper] eq "south"} "map memories face each other with pins north and south"
 expect {abs([um [[$upper getBBox] yMin]] - [um [[$lower getBBox] yMax]] - $::env(MAP_CHANNEL)) < 4} "map channel is $::env(MAP_CHANNEL) um"
-expect {[um [[$lower getBBox] xMin]] - $core_x < 1 && [um [[$lower getBBox] yMin]] - $core_y >= $::env(MAP_SOUTH) - 4} \
-  "map memories sit at the west edge, at least $::env(MAP_SOUTH) um above the south edge"
+# The derivative moves them a few microns east, clear of a TopMetal1 strap, so the edge is held to 10 um.
+set map_west [expr {[um [[$lower getBBox] xMin]] - $core_x}]
+expect {$map_west < 10 && [um [[$lower getBBox] yMin]] - $core_y >= $::env(MAP_SOUTH) - 4} \
+  "map memories sit [format %.2f $map_west] um from the west edge, within 10, at least $::env(MAP_SOUTH) um above the south edge"
 
 # Macros: placed, fixed in the core, on the grid and apart
 set grid [$tech getManufacturingGrid]
