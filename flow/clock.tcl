@@ -876,6 +876,36 @@ set designed_cells [lrange $designed_cells 0 $structure_count-1]
 dict unset structure_cells clock_gate_enable
 puts "clock gates: [llength $enable_pins] test enables on a branch of their own from [[$enable_root getInst] getName]"
 
+# Remove the buffers that the moved test enables left without a load
+# The repair of the enables above also buffered the scan enable's net, with the clones' test enables on it.
+# A buffer that served only clones drives nothing once they move to their branch, and its driver may then
+# drive nothing too, so the search repeats until none is left. Spare cells drive nothing by design.
+set removed_buffers 0
+set searching 1
+while {$searching} {
+  set searching 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set output_net [$output getNet]
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} continue
+    set input [$inst findITerm A]
+    set input_net [$input getNet]
+    $input disconnect
+    if {$output_net ne "NULL"} {
+      $output disconnect
+      odb::dbNet_destroy $output_net
+    }
+    odb::dbInst_destroy $inst
+    if {$input_net ne "NULL" && [llength [$input_net getITerms]] + [llength [$input_net getBTerms]] == 0} {
+      odb::dbNet_destroy $input_net
+    }
+    incr removed_buffers
+    set searching 1
+  }
+}
+puts "clock gates: removed $removed_buffers buffers left without a load by the test enables' branch"
+
 # Route the trunk, the distribution, the spokes and the groups' nets on the trunk's layers
 # The leaves' nets reach the registers' pins on the lower layers, as signal nets do.
 set designed_nets {}
