@@ -654,8 +654,8 @@ puts "clock tips: [llength $clones] gates, $ungated_groups ungated groups and [l
 # make most of them sg13g2_buf_16, whose cells alone draw about 1.5 mW. The tree's nets run on Metal4 and
 # Metal5 with the trunk's. The clusters of the first level reach over about 450 um and those of the second
 # over 1,100 um; a driver is timed into its cluster with the wire's delay and slew taken over the branch to
-# its farthest load, which keeps each level within the slew plan.
-set shared_spans {450 1100}
+# its farthest load, which keeps each level within the slew plan. A level's plan may set other spans.
+set shared_spans [expr {[info exists clock_shared_spans] ? $clock_shared_spans : {450 1100}}]
 set shared_stage_delay 0.25
 set spoke_reach 150
 set branch_spoke_slew 0.15

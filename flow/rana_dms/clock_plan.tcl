@@ -28,6 +28,13 @@ set clock_slew_plan 0.2
 set clock_leaf_slew_plan 0.18
 set clock_group_slew_plan 0.2
 
+# Spans of the shared tree's two levels of clusters, as half-perimeters
+# The second level's clusters cover the logic band below the line memories, about 2,200 by 780 um. At
+# 1,100 um they came to eight on release 1.7's placement, the distribution point's limit, and to ten on
+# this checkout's, where a level of fan-out at the distribution point then put every register 0.5 ns
+# later. At 1,300 um they stay within eight.
+set clock_shared_spans {450 1300}
+
 # Levels of the structure: three trunk buffers over about 1.8 mm
 set clock_trunk_buffers 3
 set clock_levels {clk_pix 19 clk_cfg 7}
