@@ -1,23 +1,24 @@
 name,figure,value
 rana_dms,bench_blanking_end_ns,192765
 rana_dms,bench_blanking_start_ns,38517.7
+rana_dms,bench_cycles,34538
 rana_dms,bench_full_load_end_ns,265212
 rana_dms,bench_full_load_start_ns,12566.1
 rana_dms,bench_latency_beyond_four_lines,11
 rana_dms,bench_mpixel_per_s,260
-rana_dms,cell_area_um2,701904
+rana_dms,cell_area_um2,703194
 rana_dms,core_area_um2,3.71698e+06
 rana_dms,die_area_um2,3.87416e+06
 rana_dms,excepted_endpoints,630
 rana_dms,exceptions,14
-rana_dms,hold_slack_ns,0.065399
+rana_dms,hold_slack_ns,0.065937
 rana_dms,max_delays_ns,7.692
 rana_dms,period_ns,7.692
-rana_dms,power_mw,76.6438
-rana_dms,setup_slack_ns,0.220053
+rana_dms,power_mw,76.6373
+rana_dms,setup_slack_ns,0.308242
 rana_dms,synth_cells,31301
-rana_dms,timed_endpoints,38188
-rana_dms,wire_length_um,3.33579e+06
+rana_dms,timed_endpoints,38204
+rana_dms,wire_length_um,3.36716e+06
 rana_dms_eco,bench_blanking_end_ns,192765
 rana_dms_eco,bench_blanking_start_ns,38517.7
 rana_dms_eco,bench_full_load_end_ns,265212
