@@ -3,10 +3,12 @@ Runs
 ####
 
 Each run that decided something has a record in this folder, and
-``signoff.csv`` holds the main figures of the last recorded sign-off run, written
-by ``signoff run signoff/rana_dms.toml --record`` (rows ``rana_dms``, release 1.7, run
-032). The rows ``rana_dms_eco`` are release 1.5's metal-only change (run 027), whose
-configuration is in its commit ``25e62a7``; no later run writes them. Slack is the
+``signoff.csv`` holds the main figures of the last recorded sign-off run of each
+level, written by ``signoff run signoff/DESIGN.toml --record``: rows
+``rana_dms`` from run 035 (this checkout's base layout; release 1.7's are in run
+032's commit) and rows ``rana_dms_4k`` from run 034. The rows ``rana_dms_eco``
+are release 1.5's metal-only change (run 027), whose configuration is in its
+commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
 corner for hold, in ns. Area is standard-cell area without fill, in um2.
 
@@ -349,3 +351,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - not run
      - not read
+   * - 034, rana_dms_4k first full pass (``7947437``): SIGNOFF PASS with goals 4 of 4; clock power 11.463 mW against 10.0 mW and clock slew 226.8 ps at 7 tree pins against 0.2 ns, both listed; the pass at ``f7064b6`` before it, SIGNOFF PASS, stopped the own checks on 29 unloaded buffers
+     - GDS, whole sign-off with record, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.277
+     - 0
+     - +0.0657
+     - 0
+     - 0
+     - 722,244
+   * - 035, rana_dms from this checkout (``7947437``), a new base layout against release 1.7's targets at 7.692 ns: SIGNOFF PASS with goals 6 of 6 and every own check passing; the build at ``b2e3177`` before it had 17 unloaded buffers and an extra level of fan-out in the tree (utilization 54.02%)
+     - GDS, whole sign-off with record, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.308
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 703,194

@@ -19,6 +19,26 @@ rana_dms,setup_slack_ns,0.308242
 rana_dms,synth_cells,31301
 rana_dms,timed_endpoints,38204
 rana_dms,wire_length_um,3.36716e+06
+rana_dms_4k,bench_blanking_end_ns,211939
+rana_dms_4k,bench_blanking_start_ns,42009.9
+rana_dms_4k,bench_cycles,34442
+rana_dms_4k,bench_full_load_end_ns,291362
+rana_dms_4k,bench_full_load_start_ns,13346.1
+rana_dms_4k,bench_latency_beyond_four_lines,11
+rana_dms_4k,bench_mpixel_per_s,236
+rana_dms_4k,cell_area_um2,722244
+rana_dms_4k,core_area_um2,5.52266e+06
+rana_dms_4k,die_area_um2,5.71322e+06
+rana_dms_4k,excepted_endpoints,630
+rana_dms_4k,exceptions,14
+rana_dms_4k,hold_slack_ns,0.065697
+rana_dms_4k,max_delays_ns,8.474
+rana_dms_4k,period_ns,8.474
+rana_dms_4k,power_mw,78.0883
+rana_dms_4k,setup_slack_ns,0.27672
+rana_dms_4k,synth_cells,31330
+rana_dms_4k,timed_endpoints,38418
+rana_dms_4k,wire_length_um,4.80138e+06
 rana_dms_eco,bench_blanking_end_ns,192765
 rana_dms_eco,bench_blanking_start_ns,38517.7
 rana_dms_eco,bench_full_load_end_ns,265212
