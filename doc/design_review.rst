@@ -57,9 +57,8 @@ at 4,096 pixels, the tagger and map walk, the minimum vertical blanking
 (8,208 clocks) and the idle threshold (8,215 clocks) at 4,096 pixels, latency
 and throughput, hold into and out of the 1024x64 macro, whose input tables
 equal the 512x64 macro's, the pin pitch on every edge, the clock energy per
-cycle and the scaling of the static drop. No run of the derivative has been
-recorded yet, so each of these rows names the run or check that will cover it
-and marks it planned. Make targets take the level as ``DESIGN``.
+cycle and the scaling of the static drop. Make targets take the level as
+``DESIGN``.
 
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
@@ -899,12 +898,13 @@ the scan chain split, and found them sound.
        while the derivative's bench is written and locked again on the bench
        that lands at the derivative's RTL freeze. Each level's bench is seen
        to fail once against the other level's RTL.
-     - Planned: every bench run on both levels in sign-off's bench check, on
-       the RTL and the synthesized and final netlists (``make ci`` runs lock,
-       design, bench, coverage and mutants for both levels, ``make signoff``
-       the whole sign-off run of both); the own BIST, X and scan checks
-       (``make checks DESIGN=rana_dms_4k``); the cross-level run, each level's
-       bench against the other level's RTL, failing and recorded once
+     - Every bench run on both levels in sign-off's bench and gate
+       simulation checks, on the RTL and the synthesized and final netlists
+       (runs 034 and 035; ``make ci`` runs lock, design, bench, coverage and
+       mutants for both levels); the own BIST, X and scan checks on each
+       level's final netlist (runs 034 and 035); ``make cross-level-bench``,
+       each level's bench against the other level's top: 5 of 12 runs fail on
+       ``rana_dms_4k`` and 8 of 12 on ``rana_dms`` (run 034)
    * - DV-2
      - Release 1.7's worst read path with the 1024x64 access (7.332 ns,
        7.699 ns derated), ``sdfrbpq_1`` setup of 0.316 ns, a ``buf_8`` on the
@@ -921,12 +921,11 @@ the scan chain split, and found them sound.
        sink allows. No two-cycle read path, since a macro is written in the
        clock after its read. The access range is 7.27 to 7.47 ns over memory
        clock slews up to 0.19 ns, not 7.27 to 7.41 ns.
-     - Planned: the trial placement's read path report at 8.474 ns before
-       the outline is fixed (``make endpoints DESIGN=rana_dms_4k``, kind
-       line memory read data, and ``make stage-report DESIGN=rana_dms_4k``
-       after the clock tree and global route); sign-off's goal
-       ``setup_slack_ns``, at least 0.10, in the derivative's configuration,
-       at the first full pass
+     - The trial's read path report at 8.474 ns: +0.238 to +0.246 ns at
+       placement with no buffer on any ``A_DOUT`` net, +0.384 to +0.500 ns at
+       the global route with the tree (run 033); sign-off's goal
+       ``setup_slack_ns`` in the derivative's configuration, +0.277 ns (run
+       034)
    * - DV-3
      - The core of 2,576 by 2,147 um has an aspect of 1.1998, and the die
        with its 20 um ring margin 1.196, both under 1.2.
@@ -934,9 +933,11 @@ the scan chain split, and found them sound.
      - The outline is chosen from the die: a core of about 2,600 by 2,127 um
        and a die of about 2,640 by 2,167 um (aspect 1.218), leaving about
        558 um for the middle band.
-     - Planned: the CI floorplan check (``make check DESIGN=rana_dms_4k``,
-       part of ``make ci``) on the placed layout; the die area goal that
-       joins the derivative's locked limits at its RTL freeze
+     - The CI floorplan check (``make check DESIGN=rana_dms_4k``, part of
+       ``make ci``): die 2,639.68 x 2,164.36 um, aspect 1.220 (runs 033 and
+       034); the own utilization check's die aspect line (run 034). The die
+       area joins the derivative's locked limits as a goal at its RTL
+       freeze
    * - DV-4
      - The window and both lanes take about 0.45 mm2, and the middle band
        (1,576 by about 548 um) about 0.40 mm2 at the flow's placement density,
@@ -946,11 +947,11 @@ the scan chain split, and found them sound.
        the longer wires: the window in the west half of the middle band,
        lane 1 east of it, and lane 0 at the band's west end reaching into the
        west column.
-     - Planned: the trial placement and global route at 8.474 ns (``make
-       route DESIGN=rana_dms_4k``, which stops on overflow and writes the
-       congestion map and the headroom report), with no overflow in the
-       middle band or at the mouths; the window-to-lane paths in ``make
-       endpoints DESIGN=rana_dms_4k``
+     - The trial at 8.474 ns (``make route-trial DESIGN=rana_dms_4k``): no
+       overflow in the middle band or at the mouths, window to lane 0
+       +1.444 ns and to lane 1 +1.196 ns after repair (run 033); the route
+       stage of the first full pass, with no overflow once the routers keep
+       0.25 of Metal3 (runs 033 and 034)
    * - DV-5
      - The trunk grows to about 2.86 mm (+0.25 ns), and the west column's
        groups lie 1.8 to 2.3 mm from the trunk's end. Balancing every other
@@ -962,11 +963,10 @@ the scan chain split, and found them sound.
        arrival with the middle band's tips. Insertion is planned at about
        2.6 ns, and the clock power is budgeted class by class at the trial
        against 10.0 mW.
-     - Planned: the own clock check (``make clock-check``) and the clock
-       power estimate by class (``make clock-power-estimate``) on the trial's
-       global route, then the own clock check and ``make clock-power``,
-       judged against 10.0 mW, on the release layout, each with
-       ``DESIGN=rana_dms_4k``
+     - The clock power estimate by class on the trial's global route,
+       11.347 mW (run 033); the own clock check and ``make clock-power`` on
+       the first full pass, 11.463 mW against 10.0 mW, listed as a miss in
+       ``signoff/pending`` (run 034)
    * - DV-6
      - The flow library takes line 0's lower edge as the band's edge and
        builds the channel boxes and spare grid for one north band, places
@@ -983,10 +983,10 @@ the scan chain split, and found them sound.
        (``CORE_PATH``, empty in ``rana_dms`` and ``u_core.`` in
        ``rana_dms_4k``), and every query logs its count and stops the stage
        on none.
-     - Planned: the CI floorplan check and the flow through global placement
-       on both levels (``make ci``); the own spare check (``make spare-check
-       DESIGN=rana_dms_4k``); the counts that the clock stage logs for each
-       query
+     - The CI floorplan check and the flow through global placement on both
+       levels (``make ci``); the own spare check, 56 groups on the
+       derivative with each channel's mouth direction taken from its
+       memories (run 034); the counts that every stage logs for each query
    * - DV-7
      - Left unchanged, the BIST tests words 0 to 511 of each line memory
        only. With the address widened, the map guard and the map compare on
@@ -997,9 +997,10 @@ the scan chain split, and found them sound.
      - The BIST's address width and last address follow ``LINE_WORDS``. A
        map macro takes an access, and its data is compared, only while every
        address bit above bit 7 is 0.
-     - Planned: the bench's ``bist`` run on both levels; the own BIST check
-       on the final netlist (``make bist-check DESIGN=rana_dms_4k``, in
-       ``make checks``), with an access at word 1,023 of each line memory
+     - The bench's ``bist`` run on both levels; the own BIST check on each
+       level's final netlist, which needs every word of each line memory,
+       word 1,023 included in the derivative, written and read (runs 034 and
+       035)
    * - DV-8
      - The derivative's BIST runs 10,245 clocks (86.82 us at 8.474 ns),
        against the bench's 5,125-clock wait, a wait of 3,000 ``clk_cfg``
@@ -1010,7 +1011,8 @@ the scan chain split, and found them sound.
      - Every BIST wait comes from 10 * ``LINE_WORDS`` + 5 clocks, and the
        series is spaced by the smallest whole number of common repeats that
        holds a run, two in the derivative (169.48 us).
-     - Planned: the bench's ``bist`` and ``irq`` runs on both levels
+     - The bench's ``bist`` and ``irq`` runs on both levels (runs 034 and
+       035)
    * - DV-9
      - WIDTH and LAST_LINE reset to 2,048 and 1,535 in the derivative too, so
        after power-up or a reset with no register write a 4,096-pixel frame
@@ -1020,8 +1022,9 @@ the scan chain split, and found them sound.
      - The reset values follow ``LINE_WORDS``, 4 * ``LINE_WORDS`` and 3 *
        ``LINE_WORDS`` - 1, which is 4,096 and 3,071 in the derivative. The
        interface document gives both levels (section "Levels").
-     - Planned: the bench's ``resets`` run on both levels, with a full-width
-       frame streamed after each reset and no register write
+     - The bench's ``resets`` run on both levels, with a full-width frame
+       after each reset and no register write, checked over its first six
+       lines (runs 034 and 035)
    * - DV-10
      - Choosing the macro by ``LINE_WORDS`` puts a generate scope into the
        memories' instance paths, so ``rana_dms``'s netlist cannot stay release
@@ -1032,9 +1035,9 @@ the scan chain split, and found them sound.
        ``rana_dms`` from this checkout is a new base layout, signed off again
        against every target of release 1.7, with its figures beside run
        032's.
-     - Release 1.7 from ``f45d152``: run 032, SIGNOFF PASS. Planned: ``make
-       signoff`` of ``rana_dms`` from this checkout, and the table of its
-       figures against run 032's
+     - Release 1.7 from ``f45d152``: run 032, SIGNOFF PASS. ``rana_dms`` from
+       this checkout: SIGNOFF PASS and its own checks, with its figures
+       against run 032's (run 035)
    * - DV-11
      - The workload's two frames of twelve 4,096-pixel lines take about
        67,000 cycles, over the bound of 50,000 cycles for the power runs.
@@ -1042,6 +1045,7 @@ the scan chain split, and found them sound.
      - The derivative's workload, blanking and binned runs stay under 50,000
        cycles, with every line memory written and read in the workload's
        measured window.
-     - Planned: the own power check on the final netlist (``make power-check
-       DESIGN=rana_dms_4k``, in ``make signoff``), which prints each run's
-       cycle count and fails a run of 50,000 cycles or more
+     - The bench's power runs print and check their cycle counts (workload
+       34,442, binned 14,960, blanking 28,681 on the derivative); the own
+       power check on the final netlist fails a run of 50,000 cycles or more
+       (run 034)

@@ -3231,11 +3231,12 @@ that is not taken from the kit's views or from a release 1.7 run is planned.
 RTL freeze
 ----------
 
-The derivative's RTL freeze is declared at the commit that records its first
-full pass through the flow and sign-off. At that commit the outline is fixed
-from the trial placement, the die area joins the derivative's locked limits
-as a goal, and the bench and model that land then are locked for the closure.
-The figures below are the plan's until that pass measures them.
+The derivative's RTL is frozen at the commit that records its first full pass
+(run 034): the RTL of ``rtl/`` and the bench and model of ``tb/`` and
+``model/`` as that commit has them. The outline below is kept from then on,
+the die area is to join the derivative's locked limits as a goal, and the bench
+and model are to be locked for the closure. The measured figures are sign-off's, on the
+first full pass's final layout at commit ``7947437``.
 
 .. list-table:: Outline at the RTL freeze of ``rana_dms_4k``
    :header-rows: 1
@@ -3243,22 +3244,22 @@ The figures below are the plan's until that pass measures them.
 
    * - Figure
      - Planned
-     - Measured at the freeze
+     - Measured at the freeze (run 034)
    * - Standard cell area, with spares, tree, hold cells and repair
-     - 0.72 mm2, planned
-     - Not yet measured
+     - 0.72 mm2
+     - 722,244 um2 (0.722 mm2), 41,960 placed cells
    * - Macro area
-     - 2.211 mm2, planned
-     - Not yet measured
+     - 2.211 mm2
+     - 2,210,546 um2
    * - Core outline
-     - About 2,600 x 2,127 um (5.53 mm2), planned
-     - Not yet measured
+     - About 2,600 x 2,127 um (5.53 mm2)
+     - 2,599.68 x 2,124.36 um (5.523 mm2)
    * - Die outline
-     - About 2,640 x 2,167 um (5.72 mm2), planned
-     - Not yet measured
+     - About 2,640 x 2,167 um (5.72 mm2)
+     - 2,639.68 x 2,164.36 um (5,713,218 um2)
    * - Die aspect
-     - 1.218, planned
-     - Not yet measured
+     - 1.218
+     - 1.220
    * - Utilization
-     - 53%, planned
-     - Not yet measured
+     - 53%
+     - 53.10%
