@@ -13,83 +13,80 @@ The same RTL, testbench and flow build two sign-off levels:
 
 | Level | Sensor | Line memories | Pixel clock | State |
 |---|---|---|---|---|
-| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.7 from commit `f45d152`, signed off in full (run 032) |
-| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.8, not yet built |
+| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.7 from commit `f45d152`, signed off in full (run 032); this checkout's base layout signed off again against release 1.7's targets (run 035) |
+| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.8 in progress: RTL frozen, first full pass SIGNOFF PASS with two own checks missed (run 034) |
 
 `rana_dms_4k` holds `rana_dms` as its core with line memories twice as deep,
 so its ports, registers and stream rules are those of `rana_dms`. Its own
 floorplan puts the line memories in two bands at the east side.
 
-![Layout of rana_dms, release 1.7](doc/layout.png)
+![Layout of rana_dms_4k, run 034](doc/layout_rana_dms_4k.png)
 
 ## Targets and results
 
-The figures of `rana_dms` are release 1.7's, from run 032: a clean checkout of
-commit `f45d152`, `make signoff SIGNOFF_FLAGS=--record THREADS=8` and then
-`signoff run --release` on the same build. They are judged at the speed
-grade's 7.692 ns. `rana_dms_4k` has no measured figure yet, and its column
-gives the plan's figure where there is one (the specification, section "The
-4,096-pixel derivative rana_dms_4k (release 1.8)"). The memories' power comes
-from the kit's Liberty and is an estimate. The release notes give every figure
-of release 1.7 with the check that judges it.
+The figures come from three runs, each a clean checkout built with `make
+DESIGN=... signoff-level SIGNOFF_FLAGS=--record THREADS=8`: release 1.7 from
+commit `f45d152` (run 032), and both levels from commit `7947437` (runs 034 and
+035). `rana_dms` is judged at the speed grade's 7.692 ns and `rana_dms_4k` at
+8.474 ns. The memories' power comes from the kit's Liberty and is an
+estimate. The release notes give every figure of release 1.7 with the check
+that judges it; the run records give the others.
 
-| Target | Limit | `rana_dms`, run 032 | `rana_dms_4k` |
-|---|---|---|---|
-| Setup, every mode, slow corner | +0.10 ns at least | +0.220 ns at 7.692 ns | not yet built; read paths planned at about +0.23 ns at 8.474 ns |
-| Hold, every mode, fast corner | +0.05 ns at least | +0.0654 ns | not yet built |
-| Throughput | 236 Mpixel/s (260 for the grade) | 260.0 Mpixel/s | planned 236 Mpixel/s |
-| Latency | 4 lines + 18 clocks | 4 lines + 11 (full), + 17 (binned) | planned 4 lines + 11 and + 17 |
-| Clock insertion delay | 3.0 ns at most | 2.140 ns | planned about 2.6 ns |
-| Clock skew over every sink | 0.6 ns at most | 0.553 ns | not yet built |
-| Clock slew | 150 ps at the registers (typical), 0.2 ns at every tree pin (slow) | 125 ps, 191.3 ps | not yet built |
-| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.459 mW | not yet built |
-| Utilization | 53%, own bound 52% to 54% | 53.85% | planned 53% |
-| Outline | aspect 1.2 to 1.5 | die 2,239.84 x 1,729.66 um (3.874 mm2), aspect 1.30 | planned die about 2,640 x 2,167 um (5.72 mm2), aspect 1.218 |
-| Static IR drop at full load | 1.6% (2% at 1.25 times) | 1.14% | planned near 1.14% |
-| Strap current | within the kit's DC limits | 48.9% of its limit at worst | not yet built |
-| Blanking standard-cell power | 15% of full load at most | 5.5% | not yet built |
-| Binned standard-cell power | 35% of full load at most | 32.4% | not yet built |
-| Flops behind clock gates | 90% at least | 97.4% | not yet built |
-| Spare groups | every logic cell within 300 um | 44 groups, 268.5 um at most | not yet built |
-| Hold buffers | 1,000 at most | 695 | not yet built |
-| Scan | full scan, 8 chains | 8 chains shift clean | not yet built |
-| Memory BIST on the final netlist | passes | passes, 5,125 clocks | not yet built; 10,245 clocks |
-| DRC, LVS, antennas | clean | 0, match, 0 | not yet built |
-| Testbench, coverage, mutants | every run; 90%, 85%, 70% | 24 of 24; lines and branches 100%; 28 of 30 and 19 of 20 | not yet built |
-| Equivalence | final netlist equals the RTL | proved | not yet built |
-| Size | about 30,000 cells | 31,301 synthesized | not yet built |
-| Full-load power (typical) | none | 76.6 mW at 130 MHz, memories 13.3 mW (estimate) | not yet built |
+| Target | Limit | `rana_dms` release 1.7, run 032 | `rana_dms` this checkout, run 035 | `rana_dms_4k`, run 034 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, goals 6 of 6 | PASS, goals 6 of 6 | PASS, goals 4 of 4 |
+| Setup, every mode and corner | +0.10 ns at least | +0.220 ns | +0.308 ns | +0.277 ns |
+| Hold, every mode and corner | +0.05 ns at least | +0.0654 ns | +0.0659 ns | +0.0657 ns |
+| Throughput | 236 Mpixel/s (260 for the grade) | 260.0 | 260.0 | 236.0 |
+| Latency beyond four lines | 18 clocks | 11 (full), 17 (binned) | 11, 17 | 11, 17 |
+| Clock insertion delay | 3.0 ns at most | 2.140 ns | 2.008 ns | 2.444 ns |
+| Clock skew over every sink | 0.6 ns at most | 0.553 ns | 0.489 ns | 0.525 ns |
+| Clock slew, registers (typical) / every tree pin (slow) | 150 ps / 0.2 ns | 124.8 / 191.3 ps | 119.9 / 187.0 ps | 116.7 / **226.8 ps**, missed at 7 pins |
+| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.459 mW | 10.604 mW | **11.463 mW**, missed |
+| Utilization | 53%, own bound 52% to 54% (54% for `rana_dms`) | 53.85% | 53.89% | 53.10% |
+| Die, aspect 1.2 to 1.5 | | 2,239.84 x 1,729.66 um, 1.295 | the same | 2,639.68 x 2,164.36 um, 1.220 |
+| Static IR drop at full load | 1.6% (2% at 1.25 times) | 1.14% | 1.11% | 1.12% |
+| Strap current, worst against its limit | within the kit's DC limits | 48.9% | 55.0% | 48.5% |
+| Blanking / binned standard-cell power | 15% / 35% of full load | 5.5% / 32.4% | 5.4% / 32.4% | 6.7% / 34.9% |
+| Flops behind clock gates | 90% at least | 97.4% | 97.3% | 97.3% |
+| Spare groups, reach | 300 um at most | 44, 268.5 um | 44, 268.5 um | 56, 275.8 um |
+| Hold buffers | 1,000 at most | 695 | 677 | 899 |
+| Scan, X after reset, BIST on the final netlist | pass | pass | pass | pass |
+| DRC, LVS, antennas | clean | 0, match, 0 | 0, match, 0 | 0, match, 0 |
+| Equivalence, crossings | pass | pass | pass | pass |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 | 100%; 28/30, 19/20 | 100%; 28/30, 19/20 | 100%; 30/30, 19/20 |
+| Full-load power (typical), memories' share | none | 76.6 mW, 13.3 mW (estimate) | 76.6 mW, 13.3 mW (estimate) | 78.1 mW, 15.9 mW (estimate) |
 
 ## Closed and open
 
-Closed for `rana_dms`: the release runs of `f45d152` end in SIGNOFF PASS in
-the record run and under the release bars, with the grade's margins judged as
-goals (goals 6 of 6), and every own check passes (run 032). Release 1.7 is
-signed off in full.
+Closed: release 1.7 of `rana_dms` is signed off in full (run 032).
+`rana_dms` from this checkout, a new base layout since the line memories'
+instance paths carry a generate scope, ends in SIGNOFF PASS with every own
+check passing against every target of release 1.7 (run 035). The derivative's
+RTL is frozen (specification, section "The 4,096-pixel derivative rana_dms_4k
+(release 1.8)"), and its first full pass ends in SIGNOFF PASS with the margins
+as goals (run 034).
 
-Open for `rana_dms`, each with its figure (the release notes, section "Closed
-and open at release 1.7", give the whole list):
+Open, each listed in `signoff/pending` with its figure:
 
-* `rana_dms` from this checkout is a new base layout, since the line memories'
-  instance paths change. It is to be signed off again against every target of
-  release 1.7 and compared with run 032. That run is planned.
-* The hand-off abstract's antenna figures of 12 `s_axis_tdata` pins differ
-  from release 1.6's (run 032).
-* The memories lead their read registers by 0.234 to 0.392 ns against the
-  planned 0.40 ns, because the skew bound over every sink sets their clocks
-  (run 030).
-* The project's own equivalence run does not take a netlist with clock gate
-  clones. It proves the placed netlist, and sign-off proves the final one.
-* Not checked: the memories' cycle time at 7.692 ns, the kit's density rules,
-  the inside of the memories, dynamic drop, and the hand-off models at other
-  input slews than 0.1 ns.
+* `rana_dms_4k`'s clock power is 11.463 mW against its bound of 10.0 mW.
+* `rana_dms_4k`'s clock slew at the slow corner is up to 226.8 ps at 7 of
+  7,955 tree pins, against 0.2 ns.
 
-Open for `rana_dms_4k`: every target, since it is not yet built. Its RTL, the
-bench and model for both levels, and its floorplan, pins, grid, placement
-regions, spare plan and clock tree are being written, and no run of it is
-recorded. Its RTL freeze is
-declared at the commit that records its first full pass, and its outline
-joins its locked limits then.
+So `rana_dms_4k` is not signed off. Also open or not checked:
+
+* The derivative's die area is to join its locked limits as a goal, and its
+  bench and model are to be locked, for the closure.
+* The derivative's integration notes, integration figures and release bars
+  (`--release`) are not written or run; its hand-off views are built and read
+  back by `make signoff`.
+* Four mutants survive the bench: on `rana_dms` two of all mutants and one
+  control mutant, on `rana_dms_4k` one control mutant. Run 034 gives each
+  and why no test at the ports sees it.
+* Not checked, as in release 1.7: the memories' cycle time, the kit's
+  density rules, the inside of the memories, dynamic drop, and the hand-off
+  models at other input slews than 0.1 ns. The release notes list release
+  1.7's own open items.
 
 ## Building and using it
 
@@ -106,7 +103,9 @@ folder outside the checkout if you want results to survive a clean checkout.
 | `make signoff` | builds and signs off both levels: for each, the whole `signoff run` of `signoff/DESIGN.toml` on the final layout, the own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) |
 | `make ci` | the test command, for both levels: lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make checks` | scan shift through every chain, unknown values after reset, BIST on the netlist |
-| `make bench-sim` | every testbench run on the RTL in the four-state simulator, at `design.json`'s period or at `PERIOD_NS` |
+| `make bench-sim` | every testbench run on the RTL in the four-state simulator, at the level's design description's period or at `PERIOD_NS` |
+| `make cross-level-bench` | each level's bench against the other level's top, where some run must fail |
+| `make route-trial` | a global route trial of the placed layout with setup repair, read paths and overflow by region |
 | `make endpoints`, `make stage-report` | setup endpoints by kind on the placement, and slack, clock arrival, skew and slew of a clock or global route stage, for a trial |
 | `make clock-check`, `make spare-check`, `make power-check` | single own checks on the final layout |
 | `make clock-power`, `make clock-power-estimate` | the clock power by class, on the routed layout or on a global-routed stage |
@@ -121,8 +120,8 @@ The Makefile lists every target. None of the build results is committed.
 | Ports, registers, stream rules, resets, and the differences between the levels | `doc/interface.rst` |
 | Design review table | `doc/design_review.rst` |
 | Releases: changes, commits, how to build each, figures | `doc/release_notes.rst` |
-| Integration notes and pin order | `doc/integration.rst`, `doc/pin_order.csv` |
-| Clock power by class, memory power by corner | `doc/clock_power.rst`, `doc/memory_power.rst` |
+| Integration notes of release 1.7, and each level's pin order | `doc/integration.rst`, `doc/pin_order.csv`, `doc/pin_order_rana_dms_4k.csv` |
+| Clock power by class and memory power by corner, release 1.7 | `doc/clock_power.rst`, `doc/memory_power.rst` |
 | RTL, one module per file | `rtl/` |
 | Reference model and testbench | `model/`, `tb/` |
 | Each level's design description | `design.json`, `designs/` |
