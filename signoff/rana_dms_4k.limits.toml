@@ -78,3 +78,11 @@ min = 236.0
 [[goal]]
 figure = "bench_max_latency_beyond_four_lines"
 max = 18
+
+# Outline at 53% utilization, fixed at RTL freeze
+# Cells and memories take 2.93 mm2 at freeze. At 53% of the core, with aspect 1.22 and the 20 um ring margin, the die is
+# 5.72 mm2; at 54% it is 5.62 mm2.
+[[goal]]
+figure = "die_area_um2"
+min = 5620000
+max = 5725000
