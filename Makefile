@@ -387,18 +387,23 @@ paths:
 # Hold paths at the fast corner, as sign-off and as the ECO time them
 # The sign-off side reads sign-off's fast extraction from SIGNOFF_OUT and lists its worst hold paths; the ECO
 # side times the same paths on the ECO's database in the ECO's own session. CORRELATION_PARASITICS=1 adds the
-# ECO's session on sign-off's extraction.
-CORRELATION_OUT ?= build/correlation
+# ECO's session on sign-off's extraction. Sign-off's extraction must be of the final layout that was built
+# from CORRELATION_DB and that sign-off judged, or no path is timed. Each level writes to its own folder.
+CORRELATION_OUT ?= build/correlation/$(DESIGN)
+CORRELATION_TABLE ?= $(CORRELATION_OUT)/table.rst
 CORRELATION_MODE ?= func_full
 CORRELATION_COUNT ?= 20
 CORRELATION_KIND_COUNT ?= 5
 CORRELATION_DB ?= $(BUILD)/eco
+CORRELATION_FINAL ?= $(BUILD)/final
 CORRELATION_PARASITICS ?=
 , := ,
 .PHONY: hold-correlation
 hold-correlation:
 	@mkdir -p $(CORRELATION_OUT)
-	rm -f $(CORRELATION_OUT)/*.rpt $(CORRELATION_OUT)/paths.tsv $(CORRELATION_OUT)/table.rst
+	rm -f $(CORRELATION_OUT)/*.rpt $(CORRELATION_OUT)/paths.tsv $(CORRELATION_TABLE) $(CORRELATION_TABLE).new
+	python3 scripts/hold_correlation.py $(CORRELATION_OUT) --check-inputs --design $(DESIGN) --database $(CORRELATION_DB) \
+	  --final $(CORRELATION_FINAL) --signoff $(SIGNOFF_OUT) 2>&1 | tee $(CORRELATION_OUT)/inputs.log
 	SIDE=signoff MODE=$(CORRELATION_MODE) CHECK_DEF=$(CORRELATION_DB)/$(DESIGN).def \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef OUT=$(CORRELATION_OUT) \
 	  PATH_LIST=$(CORRELATION_OUT)/paths.tsv PATH_COUNT=$(CORRELATION_COUNT) KIND_COUNT=$(CORRELATION_KIND_COUNT) \
@@ -410,7 +415,9 @@ hold-correlation:
 	  CORNERS="slow fast" OUT=$(CORRELATION_OUT) PATH_LIST=$(CORRELATION_OUT)/paths.tsv \
 	  $(PNR) scripts/hold_correlation.tcl 2>&1 | tee $(CORRELATION_OUT)/parasitics.log)
 	python3 scripts/hold_correlation.py $(CORRELATION_OUT) --columns signoff,eco$(if $(CORRELATION_PARASITICS),$(,)parasitics) \
-	  | tee $(CORRELATION_OUT)/table.rst
+	  > $(CORRELATION_TABLE).new
+	mv $(CORRELATION_TABLE).new $(CORRELATION_TABLE)
+	cat $(CORRELATION_TABLE)
 
 # Tables of the paths record from the last make paths
 PATHS_RECORD ?= runs/012_paths_and_margins.rst

@@ -2,6 +2,8 @@
 # Hold correlation table
 
 import argparse
+import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -87,13 +89,82 @@ def parse(path):
     return dict(start=start, end=end, slack=slack, launch_pin=launch_pin, capture_pin=capture_pin, **terms)
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def require(path, what):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise SystemExit(f"hold correlation: FAIL  {what} {path} is missing or empty")
+
+
+def check_inputs(arguments):
+    """Stop unless sign-off's extraction belongs to the layout of the database that the ECO side reads."""
+    design = arguments.design
+    database = arguments.database / f"{design}.odb"
+    database_def = arguments.database / f"{design}.def"
+    final_def = arguments.final / f"{design}.def"
+    stamp = arguments.final / "inputs.sha256"
+    report_path = arguments.signoff / "report.json"
+    spef = arguments.signoff / "parasitics" / "fast_1p32V_m40C.spef"
+    for path, what in ((database, "database"), (database_def, "layout of the database"), (final_def, "final layout"),
+                       (stamp, "final stage stamp"), (report_path, "sign-off report"), (spef, "sign-off's fast extraction")):
+        require(path, what)
+    failures = []
+
+    # The level's layout and sign-off run
+    header = re.search(rb"^DESIGN (\S+) ;", database_def.read_bytes()[:100000], re.M)
+    if not header or header.group(1).decode() != design:
+        failures.append(f"{database_def} holds the design {header.group(1).decode() if header else 'of no name'}, not {design}")
+    report = json.loads(report_path.read_text())
+    if report.get("top") != design:
+        failures.append(f"{report_path} judged the top {report.get('top')}, not {design}")
+
+    # The final layout is the one that sign-off judged, built from this database and equal to its layout
+    final_digest = sha256(final_def)
+    signed = [digest for path, digest in report.get("inputs", {}).items() if pathlib.Path(path).name == final_def.name]
+    if final_digest not in signed:
+        failures.append(f"sign-off in {arguments.signoff} did not judge {final_def} (sha256 {final_digest[:12]})")
+    database_digest = sha256(database)
+    stamped = [line.split()[0] for line in stamp.read_text().splitlines() if line.strip().endswith(".odb")]
+    if database_digest not in stamped:
+        failures.append(f"the final stage in {arguments.final} was not built from {database} (sha256 {database_digest[:12]})")
+    if sha256(database_def) != final_digest:
+        failures.append(f"{database_def} differs from the final layout {final_def}, so sign-off's extraction is not its own")
+    for failure in failures:
+        print(f"hold correlation: FAIL  {failure}", file=sys.stderr)
+    if failures:
+        raise SystemExit(f"hold correlation: {len(failures)} inputs do not belong together, no table written")
+    print(f"hold correlation: level {design}, database {database} (sha256 {database_digest[:12]}) built the final "
+          f"layout that sign-off {report.get('version')} judged {report.get('verdict')} in {arguments.signoff}",
+          file=sys.stderr)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold correlation table")
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--columns", default="signoff,eco", help="sides to set side by side, the first as reference")
+    parser.add_argument("--check-inputs", action="store_true",
+                        help="only check that the database, the final layout and the sign-off run belong together")
+    parser.add_argument("--design", help="level, with --check-inputs")
+    parser.add_argument("--database", type=pathlib.Path, help="stage folder of the ECO side's database, with --check-inputs")
+    parser.add_argument("--final", type=pathlib.Path, help="final stage folder, with --check-inputs")
+    parser.add_argument("--signoff", type=pathlib.Path, help="sign-off output folder, with --check-inputs")
     arguments = parser.parse_args()
+    if arguments.check_inputs:
+        if not (arguments.design and arguments.database and arguments.final and arguments.signoff):
+            parser.error("--check-inputs needs --design, --database, --final and --signoff")
+        check_inputs(arguments)
+        return
     sides = arguments.columns.split(",")
+    require(arguments.folder / "paths.tsv", "path list")
     count = len((arguments.folder / "paths.tsv").read_text().splitlines())
+    if not count:
+        raise SystemExit(f"hold correlation: FAIL  {arguments.folder / 'paths.tsv'} lists no path")
     paths = {side: [parse(arguments.folder / f"{side}_{index:02d}.rpt") for index in range(count)]
              for side in sides}
     reference = sides[0]

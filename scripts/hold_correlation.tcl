@@ -66,13 +66,25 @@ if {$side eq "signoff"} {
   }
   set ranked [end_pairs [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack]]
   set chosen [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+  puts "correlation: [llength $chosen] worst hold paths"
+  if {![llength $chosen]} { error "no hold path found" }
 
-  # Add the worst register-to-register paths and the worst paths into the memories
-  set memory_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-  set kinds [list [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] [list -to $memory_inputs]]
-  foreach kind $kinds {
-    lappend chosen {*}[end_pairs [find_timing_paths -path_delay min {*}$kind -group_path_count $::env(KIND_COUNT) \
-                                    -endpoint_path_count 1 -sort_by_slack]]
+  # Add the worst register-to-register paths and the worst paths into the level's memories
+  set memory_cells {}
+  dict for {kind memories} [level_memories] {
+    foreach memory [dict values $memories] { lappend memory_cells {*}[get_cells [$memory getName]] }
+  }
+  set memory_inputs [get_pins -of_objects $memory_cells -filter "direction == input"]
+  puts "correlation: [llength $memory_inputs] input pins on [llength $memory_cells] memories"
+  if {![llength $memory_inputs]} { error "the memories of $line_macro and $map_macro show no input pin" }
+  set kinds [list registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+                  memories [list -to $memory_inputs]]
+  foreach {name kind} $kinds {
+    set found [end_pairs [find_timing_paths -path_delay min {*}$kind -group_path_count $::env(KIND_COUNT) \
+                            -endpoint_path_count 1 -sort_by_slack]]
+    puts "correlation: [llength $found] worst hold paths into $name"
+    if {![llength $found]} { error "no hold path into $name found" }
+    lappend chosen {*}$found
   }
   set pairs {}
   foreach entry $chosen {
@@ -86,6 +98,7 @@ if {$side eq "signoff"} {
   set listing [open $list_file]
   set pairs [lmap line [split [string trim [read $listing]] \n] { split $line \t }]
   close $listing
+  if {![llength $pairs]} { error "$list_file lists no path" }
 }
 puts "correlation: $label, [llength $pairs] paths"
 

@@ -42,6 +42,19 @@ class FigureError(Exception):
     pass
 
 
+# Take the level, its memories and the core's instance path from its settings, which make exports
+def level_settings():
+    missing = [name for name in ("DESIGN", "LINE_MACRO", "MAP_MACRO", "CORE_PATH") if name not in os.environ]
+    if missing:
+        raise FigureError(f"{', '.join(missing)} not set; make gives them from the level's settings")
+    level = {"design": os.environ["DESIGN"], "line_macro": os.environ["LINE_MACRO"],
+             "map_macro": os.environ["MAP_MACRO"], "core_path": os.environ["CORE_PATH"]}
+    if not level["design"] or not level["line_macro"] or not level["map_macro"] or \
+            (level["core_path"] and not level["core_path"].endswith(".")):
+        raise FigureError(f"level settings not usable: {level}")
+    return level
+
+
 def note(text):
     print(f"integration figures: {text}", flush=True)
 
@@ -67,10 +80,14 @@ def number(text, what):
 
 
 # Read the outline, the rows, the pins and the scan flops of the DEF
-def read_def(path):
+def read_def(path, level):
     require_file(path, "layout")
     with open(path) as handle:
         text = handle.read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if not design or design.group(1) != level["design"]:
+        raise FigureError(f"{path} holds the design {design.group(1) if design else 'of no name'}, "
+                          f"not the level {level['design']}")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.S | re.M)
@@ -125,8 +142,24 @@ def read_def(path):
     placed = set(name.replace("\\", "") for name in
                  re.findall(r"^\s*- (\S+) sg13g2_sdf\w+ ", components.group(2), re.M))
     scan_flops = set(name for name in placed if not name.startswith("spare_"))
+    note(f"{path}: {len(scan_flops)} scan flops and {len(placed - scan_flops)} spare flops")
+    if not scan_flops:
+        raise FigureError(f"{path} places no scan flop")
+
+    # Memories of the level, by its masters, under the core's instance path
+    memories = {}
+    for master, pattern in ((level["line_macro"], "u_line"), (level["map_macro"], "u_map")):
+        names = [name.replace("\\", "") for name in
+                 re.findall(rf"^\s*- (\S+) {re.escape(master)} ", components.group(2), re.M)]
+        note(f"{path}: {len(names)} memories {master}")
+        if not names:
+            raise FigureError(f"{path} places no {master}")
+        for name in names:
+            if not name.startswith(level["core_path"]) or not re.search(rf"\b{pattern}\d+\b", name):
+                raise FigureError(f"memory {name} is not named {level['core_path']}...{pattern}<index>...")
+        memories[master] = names
     return {"die": die_box, "core": core, "pins": pin_list, "scan_flops": scan_flops,
-            "spare_flops": placed - scan_flops}
+            "spare_flops": placed - scan_flops, "memories": memories}
 
 
 # Name a tap's place on the outline
@@ -206,30 +239,34 @@ def item_text(report, check, item):
     raise FigureError(f"the sign-off report has no item {check}/{item}")
 
 
-# Hold the named commit to the final stage's recorded inputs
-def check_commit(commit, stamp):
+# Hold the named commit to the final stage's recorded inputs and to the sources that sign-off read
+# Neither records the commit itself, so a commit whose files equal these inputs passes too.
+def check_commit(commit, stamp, signed_inputs):
     require_file(stamp, "final stage stamp")
     resolved = subprocess.run(["git", "rev-parse", "--short=7", f"{commit}^{{commit}}"], capture_output=True,
                               text=True)
     if resolved.returncode != 0:
         raise FigureError(f"layout commit {commit} is not a commit of this repository")
-    checked = 0
+    entries = []
     with open(stamp) as handle:
         for line in handle:
             fields = line.split()
             if len(fields) != 2:
                 raise FigureError(f"{stamp} line not understood: {line.strip()}")
-            digest, path = fields
-            if path.startswith("build/"):
-                continue
-            content = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
-            if content.returncode != 0:
-                raise FigureError(f"{path}, an input of the final stage, is not in commit {commit}")
-            if hashlib.sha256(content.stdout).hexdigest() != digest:
-                raise FigureError(f"the final stage was built from another {path} than commit {commit} holds")
-            checked += 1
+            entries.append((fields[0], fields[1], "the final stage"))
+    entries += [(digest, path, "sign-off") for path, digest in signed_inputs.items()]
+    checked = 0
+    for digest, path, reader in entries:
+        if path.startswith("build/") or os.path.isabs(path):
+            continue
+        content = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
+        if content.returncode != 0:
+            raise FigureError(f"{path}, an input of {reader}, is not in commit {commit}")
+        if hashlib.sha256(content.stdout).hexdigest() != digest:
+            raise FigureError(f"{reader} read another {path} than commit {commit} holds")
+        checked += 1
     if not checked:
-        raise FigureError(f"{stamp} names no source file")
+        raise FigureError(f"neither {stamp} nor the sign-off report names a source file")
     return resolved.stdout.strip(), checked
 
 
@@ -267,7 +304,7 @@ def measure_clocks(args, corner, memory_corner, spef):
 
 
 # Read the result of the own power check, which must be newer than the netlist and parasitics it measured
-def read_power(power_dir, power_log, newer_than):
+def read_power(power_dir, power_log, newer_than, design):
     summary_path = os.path.join(power_dir, "power.txt")
     require_file(summary_path, "power check summary")
     require_file(power_log, "power check log")
@@ -294,11 +331,22 @@ def read_power(power_dir, power_log, newer_than):
                                   "share_pct": number(values.get("share_pct"), summary_path)}
     with open(power_log) as handle:
         log_text = handle.read()
+    measured = re.findall(r"^power: level (\S+),", log_text, re.M)
+    if measured != [design]:
+        raise FigureError(f"{power_log} measured the level {', '.join(measured) or 'of no name'}, not {design}")
     if not re.search(r"^power check: 0 failures\s*$", log_text, re.M):
         raise FigureError(f"{power_log} does not end the power check with 0 failures")
     for run in POWER_RUNS:
         if run not in results:
             raise FigureError(f"{summary_path} has no {run} line")
+
+        # Take the share from the powers, since the summary's share is rounded to 0.01% and a second rounding
+        # to 0.1% can carry a share under its limit onto it (34.947% to 34.95% to 35.0%)
+        share = 100.0 * results[run]["cells_mw"] / results["workload"]["cells_mw"]
+        if abs(share - results[run]["share_pct"]) > 0.006:
+            raise FigureError(f"{summary_path} gives the {run} share as {results[run]['share_pct']}%, its powers "
+                              f"{share:.3f}%")
+        results[run]["share_pct"] = share
         with open(os.path.join(power_dir, f"power_{run}.txt")) as handle:
             values = handle.read().split()
         values = dict(zip(values[::2], values[1::2]))
@@ -354,22 +402,32 @@ def main():
 
 
 def generate(args):
+    level = level_settings()
+    note(f"level {level['design']}, line memory {level['line_macro']}, map memory {level['map_macro']}, "
+         f"core path '{level['core_path']}'")
+
     # Tie the layout, the sign-off outputs and the commit together
+    # The report names its inputs by the paths of the run that made it, so the final DEF is found by its
+    # checksum among the report's DEFs of the level's name.
     report = read_report(os.path.join(args.signoff, "report.json"))
+    if report.get("top") != level["design"]:
+        raise FigureError(f"the sign-off report judged the top {report.get('top')}, not the level {level['design']}")
     require_file(args.layout, "layout")
     layout_hash = sha256(args.layout)
-    signed_hash = report["inputs"].get(args.layout)
-    if signed_hash is None:
-        raise FigureError(f"the sign-off report does not list {args.layout} among its inputs")
-    if signed_hash != layout_hash:
+    signed = {path: digest for path, digest in report["inputs"].items()
+              if os.path.basename(path) == os.path.basename(args.layout)}
+    if not signed:
+        raise FigureError(f"the sign-off report lists no {os.path.basename(args.layout)} among its inputs")
+    if layout_hash not in signed.values():
         raise FigureError(f"{args.layout} is not the layout that sign-off judged (sha256 {layout_hash[:12]} "
-                          f"against {signed_hash[:12]})")
-    commit, stamped = check_commit(args.commit, os.path.join(os.path.dirname(args.layout), "inputs.sha256"))
+                          f"against {', '.join(digest[:12] for digest in signed.values())})")
+    commit, stamped = check_commit(args.commit, os.path.join(os.path.dirname(args.layout), "inputs.sha256"),
+                                   report["inputs"])
     note(f"layout {args.layout} (sha256 {layout_hash[:12]}) is the one that sign-off {report['version']} judged "
-         f"{report['verdict']}; {stamped} source inputs of its final stage match commit {commit}")
+         f"{report['verdict']}; {stamped} source inputs of its final stage and of sign-off match commit {commit}")
 
     # Outline and pins
-    layout = read_def(args.layout)
+    layout = read_def(args.layout, level)
     die, core = layout["die"], layout["core"]
     signal_pins = [pin for pin in layout["pins"] if pin["use"] == "signal"]
     note(f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {len(signal_pins)} signal ports")
@@ -484,6 +542,10 @@ def generate(args):
             if abs(mean - signed) > MEAN_TOLERANCE_NS:
                 raise FigureError(f"{clock} mean at the registers at {corner} is {mean:.4f} ns here and "
                                   f"{signed:.4f} ns in sign-off")
+        placed_memories = sum(len(names) for names in layout["memories"].values())
+        if clocks[corner][("clk_pix", "memories")]["sinks"] != placed_memories:
+            raise FigureError(f"the timer finds {clocks[corner][('clk_pix', 'memories')]['sinks']} memory clock pins "
+                              f"on clk_pix at {corner}, the layout places {placed_memories} memories")
         note(f"{corner}: clk_pix mean at the registers {clocks[corner][('clk_pix', 'flops')]['mean_ns']:.3f} ns, "
              "matches sign-off")
 
@@ -514,7 +576,7 @@ def generate(args):
         raise FigureError(f"the chains hold {len(chained)} flops, the layout places {len(layout['scan_flops'])} "
                           "scan flops, so the netlist and the layout differ")
     shift = {}
-    with open(f"constraints/{os.environ['DESIGN']}_scan_shift.sdc") as handle:
+    with open(f"constraints/{level['design']}_scan_shift.sdc") as handle:
         constraints = handle.read()
     for clock, variable in (("clk_pix", "pixel_period"), ("clk_cfg", "config_period")):
         period = re.search(rf"^set {variable} ([0-9.]+)\s*$", constraints, re.M)
@@ -525,7 +587,7 @@ def generate(args):
 
     # Power of the three runs
     typical_spef = os.path.join(args.signoff, "parasitics", "typ_1p20V_25C.spef")
-    power = read_power(args.power, args.power_log, [args.netlist, typical_spef])
+    power = read_power(args.power, args.power_log, [args.netlist, typical_spef], level["design"])
     power_corner = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", item_text(report, "power", "total"))
     if not power_corner:
         raise FigureError("sign-off's power total does not name its run, mode and corner")

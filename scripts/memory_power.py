@@ -68,12 +68,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout", required=True, help="final DEF of the layout that the sign-off run judged")
     args = parser.parse_args()
+    note(f"level {os.environ.get('DESIGN', 'not given')}, line memories {LINE_MEMORY}, map memories {MAP_MEMORY}")
 
     report_path = os.path.join(args.signoff, "report.json")
     if not os.path.isfile(report_path):
         raise TableError(f"sign-off report {report_path} is missing")
     with open(report_path) as stream:
         report = json.load(stream)
+    if os.environ.get("DESIGN") and report.get("top") != os.environ["DESIGN"]:
+        raise TableError(f"{report_path} judged the top {report.get('top')}, not the level {os.environ['DESIGN']}")
     if "macro_power_mw" not in report.get("figures", {}):
         raise TableError(f"{report_path} gives no macro_power_mw")
     signoff_memories = float(report["figures"]["macro_power_mw"])

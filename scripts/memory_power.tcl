@@ -56,15 +56,20 @@ source $::env(ACTIVITY)
 puts "activity: $::env(ACTIVITY)"
 
 # Sum the memories' power
+# The level's memories are found by their masters under the core's path, which logs the count of each kind
+# and stops on none.
+set found [level_memories]
 set memories 0
 set unannotated 0
 set totals {}
 set counts {}
 set table [open $::env(OUT)/memory_power_$corner.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
-foreach macro [[ord::get_db_block] getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+foreach macro [concat [dict values [dict get $found lines]] [dict values [dict get $found maps]]] {
   set inst [get_cells [$macro getName]]
+  if {[llength $inst] != 1} {
+    error "the timer finds [llength $inst] cells named [$macro getName]"
+  }
   incr memories
   set master [[$macro getMaster] getName]
   set values [sta::instance_power $inst [sta::cmd_scene]]

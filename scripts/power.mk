@@ -9,7 +9,7 @@ CLOCK_POWER_LIMIT_MW ?= $(OWN_CLOCK_POWER_LIMIT_MW)
 POWER_TABLE_PREFIX := $(if $(filter rana_dms,$(DESIGN)),,$(DESIGN)_)
 CLOCK_POWER_TABLE ?= doc/$(POWER_TABLE_PREFIX)clock_power.rst
 MEMORY_POWER_TABLE ?= doc/$(POWER_TABLE_PREFIX)memory_power.rst
-POWER_OPENROAD = CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
+POWER_OPENROAD = $(OWN_SETTINGS_GIVEN)CHECK_DEF=$(SIGNOFF_OUT)/layout/final.def OUT=$(POWER_OUT) \
   $(OPENROAD_EXE) -exit -no_splash -threads $(OWN_THREADS)
 
 .PHONY: clock-power clock-power-estimate memory-power
