@@ -71,3 +71,52 @@ memory-power:
 	python3 scripts/memory_power.py --power $(POWER_OUT) --signoff $(SIGNOFF_OUT) --layout $(OWN_DEF) --out $(MEMORY_POWER_TABLE) \
 	  --corners $(foreach entry,$(MEMORY_CORNERS),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry)))) \
 	  2>&1 | tee $(POWER_OUT)/memory_power.log
+
+# Standard-cell power by kind in the own power check's runs
+# The check's three runs are dumped again with its seeds and windows, since it keeps no dumps, and each is
+# read in a session of its own on the check's layout and typical extraction. The clock tree's cells come
+# from the clock power table's walk of the same layout. KINDS_RUN names the run that built the layout for the
+# table's title. The dumps are removed once read.
+KINDS_OUT ?= build/power_kinds/$(DESIGN)
+KINDS_RUN ?= $(DESIGN)
+KINDS_THREADS ?= 2
+KINDS_TABLE ?= $(KINDS_OUT)/power_kinds.rst
+KINDS_OPENROAD = CHECK_DEF=$(OWN_DEF) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(KINDS_THREADS)
+.PHONY: power-kinds
+power-kinds:
+	@mkdir -p $(KINDS_OUT)/tree
+	rm -f $(KINDS_OUT)/kinds_*.tsv $(KINDS_OUT)/activity_*.tsv $(KINDS_OUT)/power_*.txt $(KINDS_OUT)/tree/* $(KINDS_TABLE)
+	OUT=$(KINDS_OUT)/tree $(KINDS_OPENROAD) scripts/clock_power.tcl 2>&1 | tee $(KINDS_OUT)/tree.log
+	SIM_THREADS=$(KINDS_THREADS) PDK_ROOT=$(PDK_ROOT) python3 scripts/power_kinds.py simulate --design $(DESIGN_JSON) \
+	  --netlist $(OWN_NETLIST) --check $(OWN_OUT)/power --out $(KINDS_OUT)/simulation 2>&1 | tee $(KINDS_OUT)/simulation.log
+	for run in workload blanking binned; do \
+	  RUN=$$run VCD=$(KINDS_OUT)/simulation/$$run.vcd TREE=$(KINDS_OUT)/tree OUT=$(KINDS_OUT) $(KINDS_OPENROAD) \
+	    scripts/power_kinds.tcl 2>&1 | tee $(KINDS_OUT)/power_$$run.log; \
+	  rm -f $(KINDS_OUT)/simulation/$$run.vcd; \
+	done
+	$(KINDS_TABLE_COMMAND)
+
+# The table alone, from the timer's tables that make power-kinds left in KINDS_OUT
+KINDS_TABLE_COMMAND = python3 scripts/power_kinds.py table --out $(KINDS_OUT) --check $(OWN_OUT)/power --layout $(OWN_DEF) \
+  --level $(DESIGN) --run-name "$(KINDS_RUN)" --table $(KINDS_TABLE) 2>&1 | tee $(KINDS_OUT)/table.log
+.PHONY: power-kinds-table
+power-kinds-table:
+	$(KINDS_TABLE_COMMAND)
+
+# Routed clock classes against release 1.7's, with the per-run columns of make power-kinds
+# The level's clock power table and tree come from the sign-off make's own checks in OWN_OUT. Release 1.7 ran
+# at the 130 MHz grade (7.692 ns), and its power is scaled to the level's clock. Its wire is split by class
+# only where its tree table and sign-off run are given (CLASSES_REFERENCE_TREE, CLASSES_REFERENCE_SIGNOFF).
+CLASSES_REFERENCE_TABLE ?= doc/clock_power.rst
+CLASSES_REFERENCE_PERIOD_NS ?= 7.692
+CLASSES_REFERENCE_TREE ?=
+CLASSES_REFERENCE_SIGNOFF ?=
+CLASSES_TABLE ?= $(KINDS_OUT)/clock_classes.rst
+.PHONY: clock-classes
+clock-classes:
+	python3 scripts/clock_classes_compare.py --level $(DESIGN) --run-name "$(KINDS_RUN)" --design $(DESIGN_JSON) \
+	  --table $(OWN_OUT)/clock_power.rst --tree $(OWN_OUT)/clock_power --signoff $(SIGNOFF_OUT) --kinds $(KINDS_OUT) \
+	  --reference-table $(CLASSES_REFERENCE_TABLE) --reference-period-ns $(CLASSES_REFERENCE_PERIOD_NS) \
+	  --reference-tree "$(CLASSES_REFERENCE_TREE)" --reference-signoff "$(CLASSES_REFERENCE_SIGNOFF)" \
+	  --out $(CLASSES_TABLE) 2>&1 | tee $(KINDS_OUT)/clock_classes.log
