@@ -100,7 +100,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 CLOCK_DB := $(BUILD)/clock/$(DESIGN).odb
 clock: $(CLOCK_DB)
-$(BUILD)/clock/inputs.sha256: $(PLACED_DB) flow/clock.tcl flow/scan_order.tcl flow/scan_chains.tcl tools/layout.mk \
+$(BUILD)/clock/inputs.sha256: $(PLACED_DB) flow/clock.tcl flow/clock_slew.tcl flow/scan_order.tcl flow/scan_chains.tcl tools/layout.mk \
   $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(CLOCK_DB): $(BUILD)/clock/inputs.sha256
@@ -149,7 +149,7 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 # final layout straight from the detailed route.
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 eco: $(ECO_DB)
-$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/extraction.tcl flow/extract.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
+$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/clock_slew.tcl flow/extraction.tcl flow/extract.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 # The ECO runs twice. The hold repair times the nets that it changes on estimated wires, and once routed
 # and extracted some of them came out up to 25 ps short of its target, which the second pass mends.

@@ -171,14 +171,17 @@ foreach candidate $delays {
 set drivers [lmap candidate [lsort -real -index 1 $drivers] { lindex $candidate 0 }]
 
 # Choose the trunk buffer and its spacing
-# The trunk takes the buffer and spacing that carry the clock fastest per millimetre at the slow corner.
-# Only the trunk is that long, and every other clock cell is sized for its own load below.
+# The trunk takes the buffer and spacing that carry the clock fastest per millimetre at the slow corner,
+# with its slew at each input within the level's plan. Only the trunk is that long, and every other clock
+# cell is sized for its own load below. Unbounded, the fastest spacing was 1,350 um at an estimated slew of
+# 0.218 ns, and the derivative's second leg, 1,384 um in one segment, came out at 210 ps once extracted.
 set trunk_cell ""
 set trunk_speed Inf
 foreach name $drivers {
   set tables [dict get $buffers $name]
   for {set spacing 100} {$spacing <= 1500} {incr spacing 25} {
     lassign [repeated_stage $tables $spacing $wire_resistance $wire_capacitance] delay slew
+    if {$slew > $clock_slew_plan} continue
     set speed [expr {$delay / $spacing * 1000}]
     if {$speed < $trunk_speed} {
       lassign [list $name $spacing $speed $delay $slew] trunk_cell trunk_spacing trunk_speed trunk_delay trunk_slew
@@ -569,6 +572,7 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 set gate_tables [liberty_cell [get_name [get_lib_cells -of_objects [get_cells [[lindex $gates 0] getName]]]] 0]
+
 set clones {}
 set tips {}
 set register_tips {}
@@ -1108,8 +1112,11 @@ proc balance_branches {clock entries tolerance {target ""}} {
       dict lappend added $entry [get_cells [get_full_name $inst]]
       incr short
     }
-    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns, spread within a branch up to %.3f ns,\
-      %d cells added, %d changed" $clock $round [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $spread $short $changed]
+    set sorted [lsort -real $middles]
+    set count [llength $sorted]
+    puts [format "clock balance: %s round %d, branch middles %.3f to %.3f ns (median %.3f, 90th percentile %.3f), spread\
+      within a branch up to %.3f ns, %d cells added, %d changed" $clock $round [lindex $sorted 0] [lindex $sorted end] \
+      [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {$count * 9 / 10}]] $spread $short $changed]
     if {!$short && !$changed} break
     estimate_tree_wires
   }
@@ -1308,6 +1315,22 @@ proc resize_groups {tolerance} {
   }
 }
 resize_groups 0.04
+
+# Size up the drivers whose pins pass the level's slew plan on the global routes
+# The groups' drivers are sized above on the placement's estimate of their wires, and a driver made smaller
+# to balance its group can come out slower once its net detours around a macro: on the derivative's first
+# full pass a buf_1 driving two leaves 138 um apart read 222 ps at the slow corner once extracted. The
+# balance below is timed with the sizes that this leaves.
+source flow/clock_slew.tcl
+for {set round 1} {$round <= 2} {incr round} {
+  set changed [mend_clock_slew $slew_plan "global routes, round $round"]
+  if {![llength $changed]} break
+  detailed_placement
+  foreach inst $changed {
+    $inst setPlacementStatus FIRM
+  }
+  estimate_tree_wires
+}
 set middles [tip_middles]
 set register_target [expr {[tcl::mathfunc::max {*}[dict values $middles]] - 0.05}]
 set register_target [balance_branches clk_pix $register_tips 0.05 $register_target]

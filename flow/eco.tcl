@@ -37,6 +37,13 @@ if {$markers ne "NULL"} {
 }
 global_route -start_incremental
 
+# Size the clock trees' drivers whose pins pass the slew aim on the extraction, before any hold repair
+# The tree is built on global routes, and a few nets that run beside a macro edge come out slower once
+# detail-routed and extracted. They are mended here so that hold is repaired on the final tree.
+source flow/clock_slew.tcl
+report_clock_slew "extracted, before the ECO"
+mend_clock_slew $clock_slew_aim "extracted"
+
 # Repair slew, load and fan-out
 repair_design
 
@@ -52,41 +59,64 @@ repair_timing -hold -hold_margin $hold_target {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 
-# Tear up the wires of every net whose cells are new, moved or resized
+# Tear up the wires of every net whose cells are new, moved or resized, and route them again
 # The global route then routes these nets again, and the detailed route leaves the other wires as they are.
-set after [cell_states $block]
-set touched {}
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+proc route_changes {block before} {
+  set after [cell_states $block]
+  set touched {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
   }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # Stop on any overflow of the updated global routes
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+    error "the updated global routes overflow at [$markers getMarkerCount] places"
+  }
+
+  # Route the torn nets, repair antennas on them and fill the rows again
+  detailed_route -output_drc $::env(OUT)/violations.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  puts "eco: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# Write the database, the layout and the netlist, and time them on their extraction
+proc write_layout {block design when} {
+  check_spares "ECO"
+  write_db $::env(OUT)/$design.odb
+  write_def $::env(OUT)/$design.def
+  write_verilog $::env(OUT)/$design.v
+  time_extracted $::env(OUT)/$design.spef $when
 }
-puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
+route_changes $block $before
+write_layout $block $design after
 
-# Stop on any overflow of the updated global routes
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
-  error "the updated global routes overflow at [$markers getMarkerCount] places"
+# Read every clock tree pin again on the hold repair's routes, and mend while one is over the aim
+# A round sizes or moves the drivers, repairs hold again on the changed tree, routes the changed nets and
+# extracts the layout again. Two rounds at most; a pin still over the bound then stops the stage.
+for {set round 1} {$round <= 2 && [llength [clock_slew_over $clock_slew_aim]]} {incr round} {
+  remove_fillers
+  set before [cell_states $block]
+  global_route -start_incremental
+  mend_clock_slew $clock_slew_aim "round $round on the ECO's routes"
+  repair_timing -hold -hold_margin $hold_target {*}$::env(HOLD_REPAIR_OPTIONS)
+  detailed_placement
+  check_placement -verbose
+  route_changes $block $before
+  write_layout $block $design "after slew round $round"
 }
-
-# Route the torn nets, repair antennas on them and fill the rows again
-detailed_route -output_drc $::env(OUT)/violations.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-puts "eco: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-
-# Write the database, the layout and the netlist
-check_spares "ECO"
-write_db $::env(OUT)/$design.odb
-write_def $::env(OUT)/$design.def
-write_verilog $::env(OUT)/$design.v
-
-time_extracted $::env(OUT)/$design.spef after
+if {[report_clock_slew "extracted, after the ECO"] > 0} {
+  error "clock tree pins over [expr {$clock_slew_bound * 1000}] ps at the slow corner after the ECO"
+}

@@ -57,14 +57,17 @@ set clock_leaf_slew_plan 0.17
 set clock_group_slew_plan 0.15
 
 # Levels of the structure
-# The trunk's two legs, about 1.46 mm to the bend and 1.36 mm on to the distribution point, take two
-# segments each at the trunk's spacing, so five buffers stand on it, one at the bend. The west branch's
-# registers may stand one level deeper than the band's, by the balance cells at its root.
+# The trunk's two legs, about 1.46 mm to the bend and 1.35 mm on to the distribution point, take two
+# segments each at the trunk's spacing within the slew plan (1,200 um), so five buffers stand on it, one at
+# the bend. On the first full pass the trunk's spacing was not held to the slew plan: the east leg took one
+# segment of 1,384 um, which read 210 ps once extracted, and the structure's bound of 22 levels counted four
+# trunk buffers. The fifth adds one level, so the bound is 23. The west branch's registers may stand one
+# level deeper than the band's, by the balance cells at its root.
 set clock_trunk_buffers 5
-set clock_levels {clk_pix 22 clk_cfg 7}
+set clock_levels {clk_pix 23 clk_cfg 7}
 
 # Lead of each memory clock ahead of its read registers, and its bound against the latest register
-# The 1024x64's read access of 7.27 to 7.41 ns at 8.474 ns leaves the read path about 0.1 ns without a lead,
+# The 1024x64's read access of 7.27 to 7.47 ns at 8.474 ns leaves the read path about 0.1 ns without a lead,
 # so each memory leads its read registers as far as the 0.6 ns skew over every sink allows. Once extracted,
 # the map memories at the west branch's tips come about 0.05 ns earlier and the latest register about 0.04 ns
 # later than on the tree's estimate, so the bound keeps 0.15 ns of the limit in hand.
