@@ -466,7 +466,8 @@ proc spoke_plan {end_load length {most 2} {exact ""} {slew_limit ""}} {
 # Returns {x y entry} for each group: its middle and the input pin of its driver or balance cell.
 # A leaf span of 300 um fills most leaves to eight sinks and still keeps the slew plan.
 set leaf_span 300
-set group_span 500
+# A level's plan may set a group span of its own (clock_group_span).
+set group_span [expr {[info exists clock_group_span] ? $clock_group_span : 500}]
 # Hold a leaf's estimated slew under the limit of 0.2 ns by the level's margin, because leaves of seven or
 # eight sinks come out slower at the slow corner once routed and extracted than this estimate gives. A
 # group driver made smaller to balance its group keeps the level's slew for groups, for the same reason.

@@ -56,6 +56,16 @@ set clock_leaf_slew_plan 0.17
 # corner once extracted than the estimate gives.
 set clock_group_slew_plan 0.15
 
+# Span of a register group, the half-perimeter within which up to eight leaves share a driver and a clone
+# Each group of a gate's registers gets its own clone, which is a tip of the shared tree: a clone, its share of
+# the shared tree's cells and wire and its arrival balance cells switch in every cycle, about 15 uW a tip on
+# the first full pass. With the 500 um of rana_dms, the band's and the west column's lower cell density left
+# 223 groups of 3.9 leaves on average for 877 leaves, and 215 gates and clones. At 800 um neighbouring groups
+# of one gate merge under one clone, so gating is unchanged, while a group's net stays within the slew plan
+# of its driver: 166 gates and clones, 234 arrival balance cells for 399, and the clock estimate on global
+# routes 11.109 mW against 11.890 mW on the first full pass's own route stage.
+set clock_group_span 800
+
 # Levels of the structure
 # The trunk's two legs, about 1.46 mm to the bend and 1.35 mm on to the distribution point, take two
 # segments each at the trunk's spacing within the slew plan (1,200 um), so five buffers stand on it, one at

@@ -52,8 +52,10 @@ export PIN_ORDER =
 # The window's fan-out to both lanes crosses the middle band horizontally, where the shared tree's spokes
 # and the trunk's east leg also take Metal5 tracks. At rana_dms's 0.3 the global route left about a
 # hundred of the band's gcells with no free horizontal track and one or two over capacity at the window's
-# boundaries with the lanes; 0.25 gives the band's nets about one more track a gcell.
-export ROUTE_METAL3_RESERVE = 0.25
+# boundaries with the lanes; 0.25 gives the band's nets about one more track a gcell. With groups of a
+# wider span, the longer group nets on Metal4 and Metal5 left two of the band's gcells one track over at
+# 0.25, and 82 at no free track, as on the first full pass; at 0.2 none is over and 51 have no free track.
+export ROUTE_METAL3_RESERVE = 0.2
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
