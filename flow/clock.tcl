@@ -1485,6 +1485,46 @@ source flow/scan_order.tcl
 # Keep repair from resizing or removing the designed cells and the balance cells
 set_dont_touch [lmap inst [concat $designed_cells $balance_cells] { $inst getName }]
 
+# Keep each pixel clock gate's enable on one net from its source to the gate and its clones, where the plan asks
+# A clone is a copy of its gate with its enable on the gate's net. With the derivative's wider groups the
+# setup repair rebuilt the enable of two channel request gates for their farther clones (a nor2 and an
+# inverter beside the or3 that drives the gate), which the gating check fails although the function is the
+# same. The nets from each enable's source, through the buffers that the enables' repair put on them, to
+# the gates' and clones' enable pins are held, so repair may size those buffers but not split the nets or
+# rebuild their source. rana_dms's repair leaves its enables as they are, and its plan does not ask.
+if {[info exists clock_hold_enable_nets] && $clock_hold_enable_nets} {
+  set enable_nets {}
+  set pending {}
+  foreach gate $clones {
+    set net [[$gate findITerm GATE] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [$gate getName] has no enable net"
+    }
+    lappend pending $net
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $enable_nets [$net getName]]} continue
+    dict set enable_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set cell [get_lib_cells -of_objects [get_cells [$driver getName]]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set input [lindex [lmap candidate [$driver getITerms] { expr {[$candidate isInputSignal] ? $candidate : [continue]} }] 0]
+        if {$input ne "" && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  foreach {name net} $enable_nets {
+    $net setDoNotTouch 1
+  }
+  puts "clock gates: [dict size $enable_nets] enable nets of [llength $clones] gates and clones held from their sources"
+}
+
 # Report the skew between registers joined by a path
 report_clock_skew
 

@@ -66,6 +66,11 @@ set clock_group_slew_plan 0.15
 # routes 11.109 mW against 11.890 mW on the first full pass's own route stage.
 set clock_group_span 800
 
+# Hold each clock gate's enable on one net from its source to the gate and its clones
+# With groups of 800 um the setup repair rebuilt the enables of two channel request gates for their farther
+# clones, so the clones' enables no longer came from their gate's net.
+set clock_hold_enable_nets 1
+
 # Levels of the structure
 # The trunk's two legs, about 1.46 mm to the bend and 1.35 mm on to the distribution point, take two
 # segments each at the trunk's spacing within the slew plan (1,200 um), so five buffers stand on it, one at
