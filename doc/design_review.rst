@@ -60,6 +60,11 @@ equal the 512x64 macro's, the pin pitch on every edge, the clock energy per
 cycle and the scaling of the static drop. Make targets take the level as
 ``DESIGN``.
 
+Rows DV-12 to DV-15 come from the review of the plan for the derivative's
+closure (release 1.8, second part): the clock power attempts' effect on the
+binned share, the yield of fewer leaves or group nets, the slew step under
+clones, and the clock stage's estimate against the routed figure.
+
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
 
@@ -1049,3 +1054,53 @@ the scan chain split, and found them sound.
        34,442, binned 14,960, blanking 28,681 on the derivative); the own
        power check on the final netlist fails a run of 50,000 cycles or more
        (run 034)
+   * - DV-12
+     - The measures that carry most of a clock power cut lower gated classes
+       (leaves, group drivers, their wire), whose binned-to-full ratio is
+       about 0.3, under the binned share of 0.349. 1.46 mW from them alone
+       puts binned at about 35.1%, a miss, while every other guard passes.
+     - High
+     - Every attempt takes at least 0.5 mW of its cut from the part of the tree
+       that switches in every cycle, carries a binned column in its class
+       table, and is accepted only with binned within 35%.
+     - Power by kind on the first full pass: the clock tree is the only kind
+       above the share (ratio 0.513; run 036). The attempt taken cut 0.670 of
+       its 0.781 mW from the ungated part on the estimate, binned 35.1% to
+       34.3% (run 037); the release's own power check gives the binned share
+       on the final layout (run 040)
+   * - DV-13
+     - More sinks per leaf gains almost nothing (879 leaves against a floor
+       near 873); the gain needs fewer group nets.
+     - Medium
+     - Fewer group nets, neighbouring groups merged under one clone so that
+       gating is unchanged, with the driver sizing that it forces counted.
+     - Clock stage log: 166 gates and clones for 215, 163 group drivers for
+       194, 877 leaves (run 037); one clone for several groups was tried and
+       not taken (run 038); own clock check's slew at every tree pin on the
+       release layout (run 040)
+   * - DV-14
+     - The slew step sizes group drivers up under clones that come in one
+       size, and a pin sized to just under 0.2 ns on the ECO's extraction can
+       read over on sign-off's.
+     - Medium
+     - The step re-checks each driver's parent net and, under a clock gate,
+       moves the driver to its loads instead of sizing it; it aims at 0.19 ns
+       (the two extractions agree on the first pass's three nets), reads every
+       pin again after the hold repair's routing, repeats at most twice and
+       stops the stage on a pin over 0.2 ns. The causes are mended in the
+       clock stage: the trunk's spacing within the slew plan, and drivers
+       over the plan on the global routes sized before the balance.
+     - ECO log of the pins read and sized (runs 037, 040); own clock check
+       on the final layout of both levels (run 040)
+   * - DV-15
+     - The estimator read the first pass 1% low, so an attempt accepted at
+       10.0 mW on the estimate would route to about 10.1 mW; the attribution
+       compared estimated classes with release 1.7's routed ones.
+     - Low
+     - The attribution is redone from the first pass's routed classes,
+       measured as release 1.7's; attempts go on to routing only near or
+       under the threshold, and the routed figure decides.
+     - Routed classes against release 1.7's (run 036). On one layout the
+       estimate reads 3.7% high (11.890 against 11.463 mW), not 1% low: the
+       reading came from two layouts; the threshold is corrected in the
+       specification (run 036)

@@ -3038,7 +3038,9 @@ delay for each ungated group, and a tip for each memory.
    * - Clock power, full load, typical corner
      - 10.0 mW at most
      - Release 1.7's 10.459 mW at 130 MHz is 80.5 pJ a cycle, 9.49 mW at
-       118 MHz, and 5% is allowed for the longer trunk and the west branch
+       118 MHz, and 5% is allowed for the longer trunk and the west branch;
+       the first full pass's routed classes put most of the excess elsewhere
+       (subsection "Closure of the derivative (release 1.8)")
 
 The trial budgets the clock power class by class from release 1.7's table
 (section "Clock tree", subsection "Clock power") before the tree is routed.
@@ -3225,8 +3227,9 @@ table gives each with the plan's figure and where the figure comes from.
      - Pass
      - Sign-off and the own checks, on the derivative's bench level
 
-No figure of the derivative is measured yet. Every figure in this section
-that is not taken from the kit's views or from a release 1.7 run is planned.
+The plan's figures in this table stand as planned. The measured figures are
+those of subsections "RTL freeze" and "Closure of the derivative (release
+1.8)", and the release's are in the release notes.
 
 RTL freeze
 ----------
@@ -3263,3 +3266,140 @@ first full pass's final layout at commit ``7947437``.
    * - Utilization
      - 53%
      - 53.10%
+
+Closure of the derivative (release 1.8)
+---------------------------------------
+
+The first full pass (run 034) ends in SIGNOFF PASS with every margin goal
+met, and misses two own targets: clock power, 11.463 mW against 10.0 mW, and
+clock slew, up to 226.8 ps at 7 of 7,955 tree pins against 0.2 ns at the slow
+corner. Its binned share, 34.9%, passes with no margin. This subsection gives
+the causes, what changed, and where the plan was wrong, with the runs that
+show it (runs 036 to 040).
+
+The derivative's locked limits hold its outline as a goal from the RTL freeze
+(die area 5,620,000 to 5,725,000 um2), and the bench and model of the freeze
+are locked, with one open-items row that lets each miss of the release be
+listed with its figure.
+
+Clock slew
+~~~~~~~~~~
+
+The three nets over the bound read the same to 0.1 ps on sign-off's
+extraction and on the ECO's (run 037):
+
+.. list-table:: Tree nets over 0.2 ns on the first full pass, slow corner
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Driver
+     - Cell
+     - Worst pin
+     - Cause
+   * - ``clock_group7452``
+     - ``buf_2``
+     - 226.8 ps
+     - four leaves over a 346 um half-perimeter beside the map memories
+   * - ``clock_group7120``
+     - ``buf_1``
+     - 221.8 ps
+     - two leaves 138 um apart, made smaller by the group balance on the
+       placement's estimate of its wire
+   * - ``clock_trunk9507``
+     - ``buf_16``
+     - 210.4 ps
+     - the trunk's east leg in one segment of 1,384 um, its spacing chosen for
+       speed alone at an estimated slew of 0.218 ns
+
+The clock stage now holds the trunk's spacing to the level's slew plan
+(1,200 um at 0.180 ns, two segments on each leg, five trunk buffers as
+planned), and sizes up every tree driver whose pins pass the plan on the global
+routes before the balance. The ECO reads every tree pin on its extraction
+before the hold repair, sizes up a buffer over 0.19 ns (10 ps under the bound,
+since the two extractions agree on these nets), keeps a driver under a clock
+gate whose net would pass the aim and moves it to its loads instead, reads
+every pin again after the hold repair's routing, repeats at most twice, and
+stops the stage on a pin still over 0.2 ns. The fifth trunk buffer adds a
+level: the structure's bound is 23 cells from the port (it counted four trunk
+buffers), and the west branch's spokes take three segments to keep one depth.
+
+Clock power
+~~~~~~~~~~~
+
+*Where the derivation of the bound was short.* The bound of 10.0 mW is release
+1.7's 80.5 pJ a cycle at 118 MHz (9.49 mW) and 5% for the longer trunk and the
+west branch. The first full pass's routed classes, measured as release 1.7's
+(run 036), put its 1.97 mW over 9.49 mW in the arrival balance cells
+(+0.52 mW: 399 against 219), the leaves (+0.43 mW), the shared tree and west
+branch (+0.41 mW), the group drivers (+0.34 mW) and the clones (+0.22 mW),
+each with its own wire; the wire as a whole holds +0.74 mW. The 5% covered the
+trunk (+0.05 mW) and part of the west branch only. The tips of the shared tree
+are the cause that most of these share: the same 6,100 registers over a band
+1,576 um long and a west column, at a lower cell density than in
+``rana_dms``, formed 223 register groups of 3.9 leaves on average, and each
+group's clone is a tip with its arrival balance cells and its share of the
+shared tree, all of which switch in every cycle.
+
+*The estimator.* On the first full pass's own route stage the clock stage's
+estimate reads 11.890 mW, 3.7% above the routed 11.463 mW; every class of
+cells reads within a few microwatts, and the difference is the wire of the
+leaves' short nets, longer on the global route than routed. The plan's reading
+that the estimate runs 1% low compared two layouts (run 033's estimate against
+run 034's routed figure). An attempt therefore goes on to routing at about
+10.37 mW or less on the estimate, not 9.88 mW.
+
+*Attempts.* Each was worked out before its run and judged on the estimate
+against 11.890 mW:
+
+.. list-table:: Clock power attempts of the derivative
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Measures
+     - Estimate, full load
+     - Binned share, estimate
+     - Decision
+   * - Register groups over 800 um, so neighbouring groups of one gate share
+       one clone (run 037)
+     - 11.109 mW; 0.670 mW of the 0.781 mW cut from the part that switches
+       in every cycle
+     - 34.3%
+     - taken: 166 gates and clones for 215, 234 arrival balance cells for 399;
+       routed 10.684 mW on the release candidate (run 040)
+   * - With it, one clone for up to four groups within 400 um, and the
+       ungated tree at twice the spacing of Metal4 and Metal5 (run 038)
+     - 11.342 mW
+     - 34.5%
+     - not taken: a shared clone came later than any tip, and the balance
+       added 63 cells at the other tips
+   * - Run 037's tree with the ungated nets at twice the spacing (run 039)
+     - not read: the spacing does not change the estimate
+     -
+     - not taken: the ECO's global route overflowed at 4 places in the middle
+       band, so no routed figure was reached
+
+The bound stays 10.0 mW and is missed: the release's figure is in run 040 and
+``signoff/pending``. What limits it: the balance cells, the shared tree and the
+clones grow with the number of tips, which the groups' span sets; the leaves'
+and group drivers' wire is gated (binned rate 0.30), and cutting it alone
+raises the binned share (design review, DV-12); wider spacing on the ungated
+tree needs tracks that the middle band does not have for the ECO.
+
+*Clock gate enables.* With the wider groups the setup repair rebuilt the
+enables of two channel request gates for their farther clones, which the own
+gating check failed on the release candidate. The derivative's clock stage
+holds each gate's enable nets, from their source to the gate and its clones:
+repair sizes their buffers but neither splits the nets nor rebuilds their
+source.
+
+*Routing.* The longer group nets run on Metal4 and Metal5 across the middle
+band, and at the Metal3 reserve of 0.25 two of its gcells were one track over;
+the routers keep 0.2 of Metal3 in the derivative.
+
+Binned share
+~~~~~~~~~~~~
+
+The binned share is reported by every run. The own power check on the release
+layout gives it, and ``make power-kinds`` splits it by kind of power (run 040).
+On the first full pass the clock tree was the only kind above the share
+(binned-to-full ratio 0.513), so a cut from its ungated part lowers the share.
