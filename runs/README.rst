@@ -367,3 +367,35 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 703,194
+   * - 036, rana_dms_4k's routed clock classes against release 1.7 scaled to 118 MHz, and power by kind, on run 034's outputs: balance cells +0.52 mW, leaves +0.43, shared tree and west branch +0.41, group drivers +0.34, clones +0.22; the clock tree the only kind above the binned share; the estimate reads 3.7% high on the same layout
+     - tables from run 034's outputs, no build
+     - +0.277 (run 034)
+     - 0
+     - +0.0657 (run 034)
+     - 0
+     - 0
+     - 722,244
+   * - 037, clock slew mended at its cause (trunk spacing, drivers sized on the global routes, the ECO's slew step) and the first clock power attempt, register groups over 800 um: estimate 11.890 to 11.109 mW, binned 35.1 to 34.3%; rana_dms byte for byte run 035's
+     - ECO (trial), clock power estimate on the global route
+     - +0.280
+     - not read
+     - +0.066 (ECO's extraction)
+     - 0
+     - not run
+     - not read
+   * - 038, second attempt: shared clones and a wider spacing of the ungated tree; estimate 11.342 mW with 63 more balance cells, not taken
+     - global route, clock power estimate
+     - not timed
+     - not read
+     - not timed
+     - 0
+     - not run
+     - not read
+   * - 039, third attempt: the ungated tree at twice the spacing; the ECO's global route overflowed at 4 places, not taken
+     - ECO (stopped)
+     - -0.397 before the ECO
+     - not read
+     - -0.046 before the ECO
+     - 4 (ECO)
+     - not run
+     - not read

@@ -26,19 +26,19 @@ rana_dms_4k,bench_full_load_end_ns,291362
 rana_dms_4k,bench_full_load_start_ns,13346.1
 rana_dms_4k,bench_latency_beyond_four_lines,11
 rana_dms_4k,bench_mpixel_per_s,236
-rana_dms_4k,cell_area_um2,722244
+rana_dms_4k,cell_area_um2,719219
 rana_dms_4k,core_area_um2,5.52266e+06
 rana_dms_4k,die_area_um2,5.71322e+06
 rana_dms_4k,excepted_endpoints,630
 rana_dms_4k,exceptions,14
-rana_dms_4k,hold_slack_ns,0.065697
+rana_dms_4k,hold_slack_ns,0.065304
 rana_dms_4k,max_delays_ns,8.474
 rana_dms_4k,period_ns,8.474
-rana_dms_4k,power_mw,78.0883
-rana_dms_4k,setup_slack_ns,0.27672
+rana_dms_4k,power_mw,77.1629
+rana_dms_4k,setup_slack_ns,0.284721
 rana_dms_4k,synth_cells,31330
-rana_dms_4k,timed_endpoints,38418
-rana_dms_4k,wire_length_um,4.80138e+06
+rana_dms_4k,timed_endpoints,38273
+rana_dms_4k,wire_length_um,4.79138e+06
 rana_dms_eco,bench_blanking_end_ns,192765
 rana_dms_eco,bench_blanking_start_ns,38517.7
 rana_dms_eco,bench_full_load_end_ns,265212
