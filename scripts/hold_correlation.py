@@ -29,6 +29,7 @@ def parse(path):
     in_data = False
     table = 0
     slack = None
+    summed = 0
     for line in text.splitlines():
         if line.startswith("---"):
             table += 1
@@ -47,6 +48,8 @@ def parse(path):
         driver = DRIVER.match(line)
         load = LOAD.match(line)
         step = STEP.match(line)
+        if driver or load or step:
+            summed += 1
         if driver:
             delay, pin = float(driver.group(3)), driver.group(6)
             kind = "data" if in_data else part
@@ -84,7 +87,11 @@ def parse(path):
         raise SystemExit(f"{path}: no slack")
     launch = terms["launch_cells"] + terms["launch_wires"] + terms["input_delay"] + terms["data_cells"] + terms["data_wires"]
     capture = terms["capture_cells"] + terms["capture_wires"] + terms["uncertainty"] + terms["library_hold"] + terms["pessimism"]
-    if abs(launch - capture - slack) > 0.0006:
+    # The report prints each delay and the slack to 0.1 ps, so each is within 0.05 ps of its value and the sum
+    # of the terms may stray from the slack by 0.05 ps for each printed figure. A long path (the derivative's
+    # removal paths through the trunk and the west branch sum some 70 of them) strays further than the fixed
+    # 0.6 ps that served release 1.7's paths.
+    if abs(launch - capture - slack) > max(0.0006, 0.00005 * (summed + 1)):
         raise SystemExit(f"{path}: the terms give {launch - capture:.4f} ns, the report {slack:.4f} ns")
     return dict(start=start, end=end, slack=slack, launch_pin=launch_pin, capture_pin=capture_pin, **terms)
 
