@@ -4,11 +4,10 @@ Rana-DMS release notes
 
 These notes keep the releases of ``rana_dms``, the demosaic engine: what each
 release changed, how it was built and signed off, and its figures. Every
-release builds from its own commit. Release 1.7 is the current release of
-``rana_dms``. Release 1.8 adds the second sign-off level ``rana_dms_4k`` for
-lines of up to 4,096 pixels, which is not built yet (the Rana-DMS
-specification, section "The 4,096-pixel derivative rana_dms_4k (release
-1.8)").
+release builds from its own commit. Release 1.8 is the current release: it
+holds ``rana_dms`` and the second sign-off level ``rana_dms_4k``, for lines of
+up to 4,096 pixels (the Rana-DMS specification, section "The 4,096-pixel
+derivative rana_dms_4k (release 1.8)"), built from one commit.
 
 
 Releases
@@ -55,6 +54,10 @@ Releases
      - ``f45d152``
      - The ECO timed on sign-off's extraction, which the layout tool's own extraction had missed by 20 ps on hold; the grade's margins as goals of the sign-off configuration (correlation and trial run 031, release run 032)
      - hold +0.0496 to +0.0654 ns; setup +0.212 to +0.220 ns; ECO cells 114 to 109; hold buffers 700 to 695; utilization 53.87 to 53.85%; register skew 0.327 to 0.329 ns; clock power 10.462 to 10.459 mW; antenna figures of 12 input pins in the LEF
+   * - 1.8 (``rana_dms_4k``'s clock power bound missed)
+     - ``ac393b0`` (recorded at ``4b9bdb1``)
+     - The second level ``rana_dms_4k`` with line memories of 1,024 words, its own top, floorplan, clock tree, grid, ECO, sign-off configuration and hand-off (runs 033 to 039); ``rana_dms`` from this checkout, a new base layout of the same function, pins and outline (runs 035 and 040)
+     - ``rana_dms``: setup +0.220 to +0.308 ns; hold +0.0654 to +0.0659 ns; clock power 10.459 to 10.604 mW; insertion 2.140 to 2.008 ns; skew over every sink 0.553 to 0.489 ns; hold buffers 695 to 677; utilization 53.85 to 53.89%; IR drop 1.14 to 1.11%. ``rana_dms_4k`` first: setup +0.285 ns, hold +0.0653 ns, clock power 10.679 mW against 10.0 mW
 
 
 Building a release
@@ -62,10 +65,17 @@ Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
 check out ``18312a8``, ``5150175``, ``bc0b0bd``, ``34b4ec0``, ``c7e4f07``, ``25e62a7``,
-``9183a91`` or ``f45d152``, make ``build/`` an empty folder (or a link to one), and
+``9183a91``, ``f45d152`` or ``4b9bdb1``, make ``build/`` an empty folder (or a link to one), and
 run ``make signoff SIGNOFF_FLAGS=--record`` there, then ``signoff run
-signoff/rana_dms.toml --release`` on the same build; runs 013, 015, 017, 023,
-025, 027, 030 and 032 give their figures.
+signoff/rana_dms.toml --release`` on the same build (for release 1.8, also
+``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017, 023,
+025, 027, 030, 032 and 040 give their figures.
+
+* Release 1.8 is built from ``ac393b0``, or from ``4b9bdb1``, which holds its
+  record and changes no input of the layout: ``make signoff`` builds and signs
+  off both levels, one after the other (run 040 built them side by side in two
+  checkouts with ``make DESIGN=LEVEL signoff-level``). ``make signoff`` ends
+  with exit status 2 on ``rana_dms_4k``'s clock power bound alone.
 
 * Release 1.7 is built from ``f45d152`` in this way (run 032). The commits
   after it, up to the start of release 1.8, add records, documents and the ECO
@@ -120,10 +130,203 @@ for the derivative and opens the bench and model to both levels (design
 review, DV-1 and DV-10).
 
 
+Release 1.8: the 4,096-pixel derivative, and both levels from one commit
+=========================================================================
+
+Release 1.8 holds two sign-off levels built from the same RTL, model, bench
+and flow library at commit ``ac393b0``: ``rana_dms`` at the speed grade's
+7.692 ns, and ``rana_dms_4k``, which instantiates ``rana_dms`` with line
+memories of 1,024 words (``RM_IHPSG13_1P_1024x64_c2_bm_bist``) for lines of up
+to 4,096 pixels, at 8.474 ns. The figures in this section are run 040's.
+
+What changed
+------------
+
+* *The level.* ``rana_dms_4k``: its top ``rtl/rana_dms_4k.sv`` (``u_core``, no
+  logic), the ``LINE_WORDS`` parameter and the 1024x64 wrapper, wider frame
+  timer counters and reset values, the BIST's address and length, the map
+  guard on every address bit above 7, and its own ID 0x444D3403. Its design
+  description, constraints by mode, floorplan with two memory bands at the east
+  side, placement regions, 56 spare groups, clock plan with a west branch,
+  power grid and sign-off configuration; its RTL was frozen at run 034 and its
+  die area is a locked goal (runs 033 and 034).
+* *Clock slew at its cause.* The trunk's spacing is held to the level's slew
+  plan, the clock stage sizes up any tree driver over its plan on the global
+  routes before the balance, and the ECO reads every tree pin on its
+  extraction, sizes up a driver over 0.19 ns before the hold repair, and reads
+  every pin again after it (run 037).
+* *Clock power of the derivative.* Register groups over 800 um, so that
+  neighbouring groups of one gate share one clone: 166 gates and clones for
+  215 and 234 arrival balance cells for 399 (run 037). Two further attempts
+  were not taken (runs 038 and 039). Each gate's enable nets are held from
+  their source to the gate and its clones, so repair does not rebuild them for
+  some clones (run 040). The routers keep 0.2 of Metal3 in the derivative.
+* *Tables.* Integration figures, memory power and hold correlation for both
+  levels, standard-cell power by kind in the full-load, blanking and binned
+  runs, and the routed clock classes against release 1.7's.
+* ``rana_dms``'s function, pins, pin order, outline, floorplan and clock tree
+  are release 1.7's. Its netlist is not release 1.7's byte for byte, since the
+  line memories' instance paths carry a generate scope (design review, DV-10);
+  its final layout equals run 035's byte for byte (final DEF sha256
+  ``cc1f40e8f25f``).
+
+How it was built
+----------------
+
+Commit ``ac393b0`` was cloned twice beside the locked files, each with
+``build/`` a link to an empty folder, and each level built and signed off with
+``make DESIGN=LEVEL signoff-level SIGNOFF_FLAGS=--record THREADS=8``; the two
+ran side by side. ``signoff lock`` passed with four locked files. The records
+were committed as ``4b9bdb1``, which changes no input of the layout, and
+``signoff run signoff/LEVEL.toml -j 8 --release`` ran on each build after a
+checkout of ``4b9bdb1``:
+
+.. list-table:: Release runs of release 1.8 (run 040)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Command
+     - Wall time
+     - Verdict
+   * - ``rana_dms``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 65 min 40 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed; make
+       exit status 0
+   * - ``rana_dms``: ``signoff run --release``
+     - 14 min 6 s
+     - SIGNOFF PASS, 30 passed (record included)
+   * - ``rana_dms_4k``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 74 min 28 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed but the
+       clock power bound (10.679 mW against 10.0 mW); make exit status 2
+   * - ``rana_dms_4k``: ``signoff run --release``
+     - 19 min 11 s
+     - SIGNOFF PASS, 30 passed (record included)
+
+The first release candidate, at ``f62a149``, failed the own gating check on
+``rana_dms_4k`` at four clones of two channel request gates, whose enables its
+setup repair had rebuilt; ``ac393b0`` holds the enable nets (run 040).
+
+Figures of release 1.8
+----------------------
+
+.. list-table:: Release 1.8, run 040
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Target
+     - Limit
+     - ``rana_dms`` (7.692 ns)
+     - ``rana_dms_4k`` (8.474 ns)
+   * - Sign-off, record run and release bars
+     - SIGNOFF PASS
+     - PASS, goals 6 of 6; PASS
+     - PASS, goals 6 of 6; PASS
+   * - Setup, every mode and corner
+     - +0.10 ns at least
+     - +0.308 ns
+     - +0.285 ns
+   * - Hold, every mode and corner
+     - +0.05 ns at least
+     - +0.0659 ns
+     - +0.0653 ns
+   * - Clock insertion delay, slow
+     - 3.0 ns at most
+     - 2.008 ns
+     - 2.757 ns
+   * - Skew over every sink
+     - 0.6 ns at most
+     - 0.489 ns
+     - 0.481 ns
+   * - Clock slew, registers (typical) / every tree pin (slow)
+     - 150 ps / 0.2 ns
+     - 119.9 / 187.0 ps
+     - 111.9 / 183.5 ps
+   * - Clock power at full load, typical
+     - 11.0 mW (grade) / 10.0 mW (derivative)
+     - 10.604 mW
+     - **10.679 mW, missed**
+   * - Static IR drop; worst strap against its DC limit
+     - 1.6%; within
+     - 1.11%; 55.0%
+     - 1.12%; 48.1%
+   * - Blanking / binned standard-cell power
+     - 15% / 35% (34.5% planned for the derivative)
+     - 5.4% / 32.4%
+     - 5.8% / 34.2%
+   * - Flops behind clock gates
+     - 90% at least
+     - 97.4%
+     - 97.3%
+   * - Utilization
+     - 52% to 54%
+     - 53.89%
+     - 53.05%
+   * - Die, aspect
+     - 1.2 to 1.5; derivative 5,620,000 to 5,725,000 um2
+     - 2,239.84 x 1,729.66 um, 1.295
+     - 2,639.68 x 2,164.36 um (5,713,218 um2), 1.220
+   * - Hold buffers
+     - 1,000 at most
+     - 677
+     - 990
+   * - Spare groups; reach
+     - 300 um at most
+     - 44; 268.5 um
+     - 56; 275.8 um
+   * - Throughput; latency beyond four lines
+     - 236 Mpixel/s (260 for the grade); 18 clocks
+     - 260.0; 11 and 17
+     - 236.0; 11 and 17
+   * - DRC, LVS, antennas
+     - clean
+     - 0, match, 0
+     - 0, match, 0
+   * - Coverage; mutants
+     - 90%; 85% and 70%
+     - 100%; 28 of 30, 19 of 20
+     - 100%; 30 of 30, 19 of 20
+   * - Scan, X after reset, BIST on the final netlist
+     - pass
+     - pass
+     - pass
+   * - Full-load power; memories (estimate)
+     -
+     - 76.6 mW; 13.3 mW
+     - 77.2 mW; 15.9 mW
+
+Hand-off
+--------
+
+``make signoff`` builds each level's views into ``build/handoff/LEVEL/`` and
+reads each back: GDS, LEF, Liberty at the slow, typical and fast corners, the
+final netlist and its physical twin, SPEF at the three corners, the SDC of
+each mode, and the pin order (``doc/pin_order.csv``,
+``doc/pin_order_rana_dms_4k.csv``). None of the views is committed. The
+integration notes (``doc/integration.rst``) give both levels with what
+differs between them; the integration figures, the clock power by class and
+the memory power by corner of each level are generated from run 040
+(``doc/integration_figures.rst``, ``doc/rana_dms_4k_integration_figures.rst``,
+``doc/clock_power.rst``, ``doc/rana_dms_4k_clock_power.rst``,
+``doc/memory_power.rst``, ``doc/rana_dms_4k_memory_power.rst``).
+
+Open at release 1.8
+-------------------
+
+* ``rana_dms_4k``'s clock power, 10.679 mW against 10.0 mW, is listed in
+  ``signoff/pending`` with its cause. The release bars do not judge it; the
+  own clock power check fails it, so ``make signoff`` ends with exit status 2.
+* ``rana_dms_4k`` takes 990 hold buffers, 10 under the bound.
+* Four mutants survive the bench (run 034 gives each), above the bars.
+* Not checked: the memories' cycle time, the kit's density rules, the inside of
+  the memories, dynamic drop, and the hand-off models at other input slews
+  than 0.1 ns.
+
+
 Release 1.7: the hold margin at its cause
 =========================================
 
-Release 1.7 is the current release, built from commit ``f45d152`` (run 032).
+Release 1.7 is built from commit ``f45d152`` (run 032).
 Its function, registers, ID (0x444D5303), pins, outline, floorplan and clock
 tree are release 1.6's, and every stage up to the detailed route is release
 1.6's byte for byte. The release runs of ``f45d152`` end in SIGNOFF PASS in the

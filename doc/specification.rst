@@ -3365,7 +3365,7 @@ against 11.890 mW:
        in every cycle
      - 34.3%
      - taken: 166 gates and clones for 215, 234 arrival balance cells for 399;
-       routed 10.684 mW on the release candidate (run 040)
+       routed 10.679 mW in release 1.8 (run 040)
    * - With it, one clone for up to four groups within 400 um, and the
        ungated tree at twice the spacing of Metal4 and Metal5 (run 038)
      - 11.342 mW
@@ -3378,12 +3378,19 @@ against 11.890 mW:
      - not taken: the ECO's global route overflowed at 4 places in the middle
        band, so no routed figure was reached
 
-The bound stays 10.0 mW and is missed: the release's figure is in run 040 and
-``signoff/pending``. What limits it: the balance cells, the shared tree and the
-clones grow with the number of tips, which the groups' span sets; the leaves'
-and group drivers' wire is gated (binned rate 0.30), and cutting it alone
-raises the binned share (design review, DV-12); wider spacing on the ungated
-tree needs tracks that the middle band does not have for the ECO.
+The bound stays 10.0 mW and is missed: release 1.8 draws 10.679 mW (run 040),
+listed in ``signoff/pending``. Against release 1.7 at 118 MHz its routed
+classes are 1.185 mW over: group drivers +0.464 mW (the wire of groups over
+800 um), leaves +0.420 mW, shared tree and west branch +0.273 mW and trunk
++0.058 mW; the balance cells, clones and tips are at release 1.7's level. What
+limits it: most of what is left is gated (binned rate about 0.30), and cutting
+it alone raises the binned share (design review, DV-12); a wider group span
+trades clones and balance cells for group wire; and a wider spacing on the
+ungated tree needs tracks that the middle band does not have for the ECO.
+
+The clock tree's insertion is 2.757 ns against the plan's about 2.6 ns: the
+fifth trunk buffer and the west branch's three-segment spokes add about
+0.3 ns, within 3.0 ns.
 
 *Clock gate enables.* With the wider groups the setup repair rebuilt the
 enables of two channel request gates for their farther clones, which the own
@@ -3399,7 +3406,46 @@ the routers keep 0.2 of Metal3 in the derivative.
 Binned share
 ~~~~~~~~~~~~
 
-The binned share is reported by every run. The own power check on the release
-layout gives it, and ``make power-kinds`` splits it by kind of power (run 040).
-On the first full pass the clock tree was the only kind above the share
-(binned-to-full ratio 0.513), so a cut from its ungated part lowers the share.
+The binned share is reported by every run: 34.2% on release 1.8's layout, from
+34.9% on the first full pass, within 35% and the planned 34.5%. By kind of
+power on the release layout (run 040):
+
+.. list-table:: Binned share of ``rana_dms_4k`` by kind, release 1.8
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - Full load (mW)
+     - Binned (mW)
+     - Binned to full
+     - Points of the share
+   * - Clock tree
+     - 10.679
+     - 5.151
+     - 0.482
+     - 8.53
+   * - Registers
+     - 30.944
+     - 9.551
+     - 0.309
+     - 15.81
+   * - Logic
+     - 17.134
+     - 5.427
+     - 0.317
+     - 8.98
+   * - Memory interface
+     - 1.644
+     - 0.499
+     - 0.303
+     - 0.83
+   * - Standard cells
+     - 60.401
+     - 20.628
+     - 0.342
+     - 34.15
+
+The clock tree is the only kind above the share, so the cut from its ungated
+part lowered it (9.59 points of the clock tree on the first full pass, 8.53
+now). The logic, registers and memory interface hold the share near 0.31 of
+their full-load power, and no RTL change was needed.

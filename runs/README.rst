@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each
 level, written by ``signoff run signoff/DESIGN.toml --record``: rows
-``rana_dms`` from run 035 (this checkout's base layout; release 1.7's are in run
-032's commit) and rows ``rana_dms_4k`` from run 034. The rows ``rana_dms_eco``
+``rana_dms`` and ``rana_dms_4k`` from run 040, release 1.8 (release 1.7's are in
+run 032's commit). The rows ``rana_dms_eco``
 are release 1.5's metal-only change (run 027), whose configuration is in its
 commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
@@ -399,3 +399,19 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 4 (ECO)
      - not run
      - not read
+   * - 040, release 1.8, rana_dms (``ac393b0``, recorded at ``4b9bdb1``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars, every own check passing; the final layout is run 035's byte for byte
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.308
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 703,194
+   * - 040, release 1.8, rana_dms_4k (``ac393b0``, recorded at ``4b9bdb1``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars; every own check passing but the clock power bound (10.679 mW against 10.0 mW, listed); clock slew 183.5 ps at worst; binned 34.2%; the candidate at ``f62a149`` failed the gating check at four clones
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.285
+     - 0
+     - +0.0653
+     - 0
+     - 0
+     - 719,219
