@@ -164,6 +164,11 @@ proc mend_clock_slew {aim label} {
     if {[clock_cell_kind $master] in {buffer inverter} && [set larger [larger_buffer $master]] ne ""} {
       lassign [clock_parent $inst] parent_net parent
       set before [pin_capacitance $master]
+
+      # Lift the clock stage's hold on the cell for the size change alone
+      # The clock stage keeps repair off its cells, and a held cell cannot change its master.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       replace_cell [get_cells [$inst getName]] $larger
       $inst setPlacementStatus PLACED
       set action "sized $master to $larger"
@@ -174,6 +179,7 @@ proc mend_clock_slew {aim label} {
       } else {
         set added [expr {$added + [pin_capacitance $larger] - $before}]
       }
+      $inst setDoNotTouch $held
     } elseif {[clock_cell_kind $master] in {buffer inverter}} {
       set action "no larger size, left as it is"
     } else {
