@@ -1147,6 +1147,10 @@ module rana_dms_tb;
   // every caller.
   class bench_sequencer;
 
+    // Clock phase of the last BIST meet trial and the first offset at which a start of frame met the running BIST
+    longint meet_round_ps;
+    int meet_first_drop;
+
     // Host register access
     task automatic cfg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit acknowledged);
@@ -1631,6 +1635,39 @@ module rana_dms_tb;
                        record.min_count, record.max_count));
       if (record.mismatches > 0)
         fail($sformatf("%s: %0d beats before the cut mismatched", record.name, record.mismatches));
+    endtask
+
+    // Expected output of a frame, queued only once the frames before it are settled
+    function automatic frame_record unqueued_frame(string name, dms_frame frame, dms_map map);
+      frame_record record;
+      frame.tag(map);
+      frame.compute_output();
+      record = new(name, frame);
+      return record;
+    endfunction
+
+    function automatic bit record_queued(frame_record record);
+      foreach (records[index])
+        if (records[index] == record)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Wait for every output beat of a frame, or take its record out after a number of clocks
+    // A frame that the block refuses would otherwise leave its record to take the next frame's beats.
+    task automatic wait_record(frame_record record, int limit_clocks, output bit complete);
+      int clocks;
+      clocks = 0;
+      while (record_queued(record) && clocks < limit_clocks) begin
+        @(negedge clk_pix);
+        clocks++;
+      end
+      complete = !record_queued(record);
+      for (int index = 0; index < records.size(); index++)
+        if (records[index] == record) begin
+          records.delete(index);
+          break;
+        end
     endtask
 
     task automatic idle_clocks(int clocks);
@@ -3054,6 +3091,198 @@ module rana_dms_tb;
       reset_value_frame("a configuration reset alone");
     endtask
 
+    // Raise one request at once and hold it until its acknowledge
+    task automatic raise_request(bit write, bit [11:0] address, bit [31:0] data);
+      cfg_req = 1'b1;
+      -> input_update;
+      cfg_we = write;
+      -> input_update;
+      cfg_addr = address;
+      -> input_update;
+      cfg_wdata = data;
+      -> input_update;
+    endtask
+
+    // One access held through a configuration reset alone, taken at the third or the fourth edge after it
+    // rst_cfg_n is held low for the minimum length while rst_pix_n stays high. A request raised during the reset
+    // is taken at the third clk_cfg edge after the release, and one raised after that edge at the fourth. The
+    // monitor leaves the refusal open and the caller judges it, since the pixel domain was never in reset.
+    task automatic config_reset_access(bit write, bit [11:0] address, bit [31:0] data, bit fourth,
+                                       output bit [31:0] read_data, output bit acknowledged);
+      longint first_edge;
+      longint take_edge;
+      host_active = 1'b1;
+      give_refusal(LEVEL_OPEN, 1'b1);
+      fork
+        reset_config(RESET_MINIMUM_NS);
+        begin
+          if (!fourth) begin
+            cfg_cycles(3);
+            raise_request(write, address, data);
+          end
+        end
+      join
+      first_edge = cfg_edge + 1;
+      if (fourth) begin
+        while (cfg_edge < first_edge + 2)
+          @(negedge clk_cfg);
+        raise_request(write, address, data);
+      end
+      take_edge = first_edge + (fourth ? 3 : 2);
+
+      // Wait for the acknowledge, then drop the request
+      acknowledged = 1'b0;
+      read_data = '0;
+      for (int cycle = 0; cycle < 100 && !acknowledged; cycle++) begin
+        @(negedge clk_cfg);
+        if (cfg_ack === 1'b1) begin
+          acknowledged = 1'b1;
+          read_data = cfg_rdata;
+          host_ack_edge = cfg_edge;
+        end
+      end
+      cfg_req = 1'b0;
+      -> input_update;
+      cfg_we = 1'b0;
+      -> input_update;
+      cfg_addr = '0;
+      -> input_update;
+      cfg_wdata = '0;
+      -> input_update;
+      host_active = 1'b0;
+      hint_given = 1'b0;
+      regs.reset();
+      check(irq_access.take_edge == take_edge,
+            $sformatf("bench error: held request taken at edge %0d, aimed at %0d", irq_access.take_edge, take_edge));
+      check(acknowledged, $sformatf("%s of %h held through a configuration reset not acknowledged",
+                                    choose(write, "write", "read"), address));
+      note($sformatf("resets: %s of %h taken at the %s edge after rst_cfg_n rises, %s at edge %0d, %s %h",
+                     choose(write, "write", "read"), address, choose(fourth, "fourth", "third"), "acknowledged",
+                     host_ack_edge - first_edge + 1, choose(write, "data", "read"), write ? data : read_data));
+    endtask
+
+    // Read STATUS after a held access: no error, and give the rest to the caller
+    // The configuration reset cleared MODE, WIDTH and LAST_LINE, which are written back to the active settings.
+    task automatic judge_held_access(string what, output bit [31:0] status);
+      reg_read(ADDR_STATUS, status);
+      check(status[STATUS_ERROR] === 1'b0, $sformatf("%s: STATUS %h, the access was refused with the error bit", what,
+                                                      status));
+      if (status[STATUS_ERROR]) begin
+        regs.error = 1'b1;
+        model_write(ADDR_STATUS, 32'h1);
+      end
+      model_write(ADDR_MODE, {30'd0, active_binned, 1'(active_bank)});
+      model_write(ADDR_WIDTH, 32'(active_width));
+      model_write(ADDR_LAST_LINE, 32'(active_last_line));
+    endtask
+
+    // Accesses that need the pixel domain, held through a configuration reset alone
+    // Each is taken at the third edge after the release, and again at the fourth, and must be carried out. The
+    // APPLY sends the reset values, bank 0 among them, so it is seen by the bank that a MAP read reaches.
+    task automatic held_through_config_reset();
+      dms_map map;
+      bit [31:0] data;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit acknowledged;
+      string what;
+      note("resets: accesses that need the pixel domain held through a configuration reset alone");
+      map = sensor_map(6, 16, 4, 0);
+      if (active_bank == 1)
+        load_map(map, 6, 16, 5, 1'b0);
+      for (int fourth = 0; fourth < 2; fourth++) begin
+
+        // Put bank 1 in use, with word 200 told apart in the two banks
+        if (active_bank == 0) begin
+          reg_write(ADDR_MAP + 12'd200, 32'h5A5A_0001);
+          bank_word[1][200] = 32'h5A5A_0001;
+          bank_known[1][200] = 1'b1;
+          load_map(map, 6, 16, 5, 1'b0);
+        end
+        reg_write(ADDR_MAP + 12'd200, 32'hA5A5_0000);
+        bank_word[0][200] = 32'hA5A5_0000;
+        bank_known[0][200] = 1'b1;
+        what = choose(fourth, "fourth", "third");
+
+        // Read STATUS
+        config_reset_access(1'b0, ADDR_STATUS, '0, fourth, data, acknowledged);
+        check(data[STATUS_PIX_RESET] === 1'b0,
+              $sformatf("STATUS read taken at the %s edge after rst_cfg_n rises: %h, pix_reset set, %s", what, data,
+                        "but rst_pix_n stayed high"));
+        judge_held_access($sformatf("STATUS read at the %s edge", what), status);
+
+        // Read a word of the inactive bank
+        config_reset_access(1'b0, ADDR_MAP + 12'd200, '0, fourth, data, acknowledged);
+        judge_held_access($sformatf("MAP read at the %s edge", what), status);
+        check(data == bank_word[0][200], $sformatf("MAP read at the %s edge after rst_cfg_n rises gave %h, expected %h",
+                                                   what, data, bank_word[0][200]));
+
+        // Write a word of the inactive bank
+        value = random_word();
+        config_reset_access(1'b1, ADDR_MAP + 12'd201, value, fourth, data, acknowledged);
+        judge_held_access($sformatf("MAP write at the %s edge", what), status);
+        reg_read(ADDR_MAP + 12'd201, data);
+        check(data == value, $sformatf("MAP write of %h at the %s edge after rst_cfg_n rises: the word reads %h", value,
+                                       what, data));
+        bank_word[0][201] = data;
+        bank_known[0][201] = 1'b1;
+
+        // Clear a stream error
+        cause_stream_error();
+        cfg_cycles(4);
+        config_reset_access(1'b1, ADDR_STATUS, 32'h2, fourth, data, acknowledged);
+        cfg_cycles(4);
+        judge_held_access($sformatf("STATUS clear of bit 1 at the %s edge", what), status);
+        check(status[STATUS_STREAM_ERROR] === 1'b0,
+              $sformatf("STATUS clear of bit 1 at the %s edge after rst_cfg_n rises: STATUS %h, stream_error kept",
+                        what, status));
+        if (status[STATUS_STREAM_ERROR])
+          clear_causes(cause_mask(CAUSE_STREAM_ERROR));
+
+        // APPLY the reset values, which swap to bank 0
+        config_reset_access(1'b1, ADDR_APPLY, '0, fourth, data, acknowledged);
+        cfg_cycles(12);
+        wait_status(1 << STATUS_SWAP_PENDING | 1 << STATUS_BUSY | 1 << STATUS_CONFIGURED, 1 << STATUS_CONFIGURED, 50,
+                    "commit of a held APPLY");
+        judge_held_access($sformatf("APPLY at the %s edge", what), status);
+        reg_read(ADDR_MAP + 12'd200, data);
+        check(data == bank_word[1][200],
+              $sformatf("APPLY at the %s edge after rst_cfg_n rises: inactive word 200 reads %h, expected %h %s", what,
+                        data, bank_word[1][200], "from bank 1 once bank 0 is in use"));
+        active_bank = (data == bank_word[1][200]) ? 0 : 1;
+
+        // Return to the bench's settings on bank 1
+        apply_settings(16, 5, 1'b0, 1);
+        wait_commit("settings after a held APPLY");
+        good_frame($sformatf("frame after the accesses held to the %s edge", what), TEXTURE_RANDOM, 60);
+      end
+
+      // Start the BIST, at the third edge and then at the fourth
+      for (int fourth = 0; fourth < 2; fourth++) begin
+        what = choose(fourth, "fourth", "third");
+        pixel_state.bist_running = 1'b1;
+        idle_bist_running = 1'b1;
+        pixel_state.idle = 1'b0;
+        bist_started_ps = now_ps() + longint'(RESET_MINIMUM_NS * 1000.0);
+        config_reset_access(1'b1, ADDR_BIST, 32'd1, fourth, data, acknowledged);
+        cfg_cycles(4);
+        reg_read(ADDR_BIST, data);
+        judge_held_access($sformatf("BIST start at the %s edge", what), status);
+        check(data[BIST_RUNNING] === 1'b1,
+              $sformatf("BIST start at the %s edge after rst_cfg_n rises: BIST %h, not running", what, data));
+        if (data[BIST_RUNNING]) begin
+          bist_wait_end();
+        end else begin
+          pixel_state.bist_running = 1'b0;
+          idle_bist_running = 1'b0;
+          pixel_state.idle = 1'b1;
+        end
+      end
+      clear_causes(32'h87);
+      load_map(map, 6, 16, 5, 1'b0);
+      good_frame("frame after the BIST starts held through a configuration reset", TEXTURE_RANDOM, 60);
+    endtask
+
     task automatic test_resets();
       int transfer_cfg;
       int transfer_pix;
@@ -3093,6 +3322,9 @@ module rana_dms_tb;
       // Interrupt under each reset
       irq_resets();
       idle_resets();
+
+      // Accesses held through a configuration reset alone
+      held_through_config_reset();
       reg_read(ADDR_ID, data);
       check(data == ID_VALUE, "ID at the end");
     endtask
@@ -3255,6 +3487,244 @@ module rana_dms_tb;
       end
       note($sformatf("bist: a frame start is ignored from %0d clocks after the BIST request, %0d trials", high,
                      rounds + 1));
+      meet_round_ps = round_ps;
+      meet_first_drop = high;
+    endtask
+
+    // Next moment for a BIST request on the phase of the last meet trial, a whole number of clock repeats later
+    function automatic longint next_meet_round();
+      longint repeats;
+      repeats = (now_ps() + 2000000 - meet_round_ps) / repeat_ps() + 1;
+      meet_round_ps += repeats * repeat_ps();
+      return meet_round_ps;
+    endfunction
+
+    // clk_pix falling edge that drives a beat a given number of clocks after a BIST request, as bist_meet_trial
+    // places it; the beat is taken at the rising edge half a period later
+    function automatic longint meet_drive_ps(longint request_ps, int offset);
+      return ((request_ps + offset * pix_period_ps() + pix_period_ps() - 1) / pix_period_ps()) * pix_period_ps();
+    endfunction
+
+    // Play a one-line frame whose start of frame, in slot 4, is driven at a given clk_pix falling edge
+    task automatic play_frame_at(frame_record record, longint drive_ps);
+      stream_plan plan;
+      plan = new();
+      plan.idle(4);
+      add_frame(plan, record, 0);
+      wait_until_ps(drive_ps - 4 * pix_period_ps() - 1000);
+      check(now_ps() < drive_ps - 4 * pix_period_ps(), "bench error: no time left before an aligned frame");
+      play(plan);
+    endtask
+
+    // Poll STATUS a number of times and tell whether busy read 1
+    task automatic poll_busy(int reads, inout bit busy_seen);
+      bit [31:0] status;
+      for (int index = 0; index < reads; index++) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_BUSY])
+          busy_seen = 1'b1;
+      end
+    endtask
+
+    // One trial of whole frames against a BIST start, on the clock phase of bist_start_meets
+    // Every trial repeats that phase, so the BIST takes its start at the clk_pix edge S at which a start of frame
+    // first met the running BIST there, and running falls at R = S + BIST_CLOCKS. A one-line frame may start a
+    // given number of clocks from the BIST request, a second one in the middle of the run while STATUS is polled,
+    // and a last one at R plus a given number of clocks. Only the idle cause is enabled, so cfg_irq shows
+    // STATUS.idle, which must stay 0 up to R.
+    task automatic bist_frame_trial(bit with_early, int early_offset, bit with_middle, bit with_late, int late);
+      frame_record early_record;
+      frame_record middle_record;
+      frame_record late_record;
+      stream_plan plan;
+      bit [31:0] status;
+      bit [31:0] bist;
+      longint request_ps;
+      longint start_ps;
+      longint end_ps;
+      longint early_ps;
+      longint late_ps;
+      longint clear_edge;
+      longint first_high;
+      bit ran;
+      bit busy_seen;
+      bit complete;
+      string what;
+
+      // Let the last idle set land, then clear every cause
+      wait_status(1 << STATUS_BUSY | 1 << STATUS_CONFIGURED | 1 << STATUS_SWAP_PENDING, 1 << STATUS_CONFIGURED, 50,
+                  "idle pixel domain before a BIST meet trial");
+      cfg_cycles(8);
+      clear_causes(32'h187);
+      clear_edge = host_ack_edge;
+      request_ps = next_meet_round();
+      start_ps = meet_drive_ps(request_ps, meet_first_drop) + pix_half_ps;
+      end_ps = start_ps + longint'(BIST_CLOCKS) * pix_period_ps();
+      early_ps = meet_drive_ps(request_ps, early_offset);
+      what = $sformatf("start of frame %0d clocks after the BIST request (S %s %0d)", early_offset,
+                       (early_offset < meet_first_drop) ? "-" : "+",
+                       (early_offset < meet_first_drop) ? meet_first_drop - early_offset
+                                                        : early_offset - meet_first_drop);
+      note($sformatf("bist: trial with %s%s%s", choose(with_early, what, "no frame at the start"),
+                     choose(with_middle, ", a frame in the middle of the run", ""),
+                     choose(with_late, $sformatf(", a start of frame at R %s %0d", (late < 0) ? "-" : "+",
+                                                 (late < 0) ? -late : late), "")));
+
+      // Start the BIST, with a frame around the clock at which it takes its start
+      if (with_early) begin
+        early_record = expect_frame($sformatf("frame whose %s", what), active_frame(TEXTURE_RANDOM), active_map());
+        post_pixel_open(CAUSE_BIST_DROP, early_ps + pix_half_ps,
+                        early_ps + pix_half_ps + (1 + FLAG_CLOCKS_MAX) * pix_period_ps());
+      end
+      idle_bist_running = 1'b1;
+      pixel_state.idle = 1'b0;
+      fork
+        begin
+          if (with_early)
+            play_frame_at(early_record, early_ps);
+        end
+        begin
+          wait_for_request_at(request_ps);
+          give_refusal(LEVEL_OPEN, 1'b1);
+          reg_write(ADDR_BIST, 32'd1);
+          bist_started_ps = request_ps;
+        end
+      join
+
+      // Read the outcome once the flags have crossed
+      busy_seen = 1'b0;
+      poll_busy(4, busy_seen);
+      cfg_cycles(4);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_BIST, bist);
+      ran = bist[BIST_RUNNING];
+      regs.error = status[STATUS_ERROR];
+
+      // Judge the frame at the start
+      // One accepted before S meets the BIST start, which must be refused. One from S on is dropped.
+      if (with_early && early_offset < meet_first_drop) begin
+        check(!ran && status[STATUS_ERROR] === 1'b1,
+              $sformatf("BIST start that meets a frame whose %s: BIST %h, STATUS %h, expected the start refused %s",
+                        what, bist, status, "with the error bit"));
+        check(status[STATUS_BIST_DROP] === 1'b0,
+              $sformatf("BIST start that meets a frame whose %s: STATUS %h, the frame was dropped with bist_drop",
+                        what, status));
+        wait_record(early_record, 400, complete);
+        check(complete, $sformatf("frame whose %s, accepted before the BIST start: %0d of %0d output beats came out",
+                                  what, early_record.count, early_record.max_count));
+      end else begin
+        check(ran && status[STATUS_ERROR] === 1'b0,
+              $sformatf("BIST start%s: BIST %h, STATUS %h, expected running and no error",
+                        with_early ? $sformatf(" with a %s", what) : "", bist, status));
+        if (with_early) begin
+          check(status[STATUS_BIST_DROP] === 1'b1,
+                $sformatf("%s: STATUS %h, expected bist_drop", what, status));
+          wait_record(early_record, 200, complete);
+          check(early_record.count == 0, $sformatf("%s: %0d output beats came out of a frame dropped by the BIST",
+                                                   what, early_record.count));
+        end
+      end
+      if (ran) begin
+        pixel_state.bist_running = 1'b1;
+        check(!busy_seen, $sformatf("STATUS.busy read 1 after the BIST start%s",
+                                    with_early ? $sformatf(" with a %s", what) : ""));
+
+        // Drop a frame in the middle of the run while STATUS is polled
+        if (with_middle) begin
+          clear_causes(cause_mask(CAUSE_BIST_DROP));
+          cfg_cycles(4);
+          middle_record = expect_frame("frame in the middle of a BIST run", active_frame(TEXTURE_RANDOM),
+                                       active_map());
+          plan = new();
+          plan.idle(8);
+          add_frame(plan, middle_record, 0);
+          plan.flag(8, CAUSE_BIST_DROP);
+          busy_seen = 1'b0;
+          fork
+            play(plan);
+            poll_busy(8, busy_seen);
+          join
+          wait_record(middle_record, 200, complete);
+          cfg_cycles(4);
+          reg_read(ADDR_STATUS, status);
+          check(middle_record.count == 0 && !busy_seen && status[STATUS_BIST_DROP] === 1'b1,
+                $sformatf("frame in the middle of a BIST run: %0d output beats, busy %s, STATUS %h, expected %s",
+                          middle_record.count, choose(busy_seen, "read 1", "stayed 0"), status,
+                          "no beat, busy 0 and bist_drop"));
+        end
+
+        // Start a frame at R plus a number of clocks
+        // From R on the frame is taken. Before R it is dropped with bist_drop.
+        if (with_late) begin
+          if (status[STATUS_BIST_DROP])
+            clear_causes(cause_mask(CAUSE_BIST_DROP));
+          late_ps = start_ps - pix_half_ps + longint'(BIST_CLOCKS + late) * pix_period_ps();
+          late_record = unqueued_frame($sformatf("frame started at R %s %0d", (late < 0) ? "-" : "+",
+                                                 (late < 0) ? -late : late), active_frame(TEXTURE_RANDOM),
+                                       active_map());
+          post_pixel_open(CAUSE_BIST_DROP, late_ps + pix_half_ps,
+                          late_ps + pix_half_ps + (1 + FLAG_CLOCKS_MAX) * pix_period_ps());
+          records.push_back(late_record);
+          play_frame_at(late_record, late_ps);
+          wait_record(late_record, 400, complete);
+          cfg_cycles(4);
+          reg_read(ADDR_STATUS, status);
+          if (late < 0)
+            check(late_record.count == 0 && status[STATUS_BIST_DROP] === 1'b1,
+                  $sformatf("%s, while running is high: %0d output beats, STATUS %h, expected no beat and bist_drop",
+                            late_record.name, late_record.count, status));
+          else begin
+            check(complete, $sformatf("%s, after the BIST run: %0d of %0d output beats came out", late_record.name,
+                                      late_record.count, late_record.max_count));
+            check(status[STATUS_BIST_DROP] === 1'b0,
+                  $sformatf("%s, after the BIST run: STATUS %h, the start of frame set bist_drop", late_record.name,
+                            status));
+          end
+        end
+
+        // Check that the idle bit stayed 0 up to R
+        wait_until_ps(end_ps);
+        cfg_cycles(2);
+        first_high = 0;
+        for (longint index = clear_edge + 1; index < cfg_edge_after(end_ps); index++)
+          if (first_high == 0 && irq_after(index))
+            first_high = index;
+        check(first_high == 0,
+              $sformatf("cfg_irq, with only idle enabled, rose after clk_cfg edge %0d, %0d clk_pix clocks before %s",
+                        first_high, (end_ps - cfg_edge_ps(first_high)) / pix_period_ps(),
+                        "the BIST run ends"));
+        bist_wait_end();
+      end else begin
+        wait_until_ps(request_ps + longint'(BIST_CLOCKS + 64) * pix_period_ps());
+        reg_read(ADDR_BIST, bist);
+        check(!bist[BIST_RUNNING], $sformatf("BIST %h after a refused start", bist));
+        idle_bist_running = 1'b0;
+        pixel_state.idle = 1'b1;
+      end
+      note($sformatf("bist: trial done, BIST %s, STATUS %h at the last read", choose(ran, "ran", "refused"), status));
+      clear_causes(32'h87);
+      cfg_cycles(6);
+    endtask
+
+    // Whole frames against a BIST start, and starts of frame around the end of the run
+    task automatic bist_frames_meet();
+      note($sformatf("bist: whole frames against a BIST start, S at %0d clocks after the request", meet_first_drop));
+      configure(16, 0, 1'b0);
+      set_enables(cause_mask(CAUSE_IDLE));
+
+      // Frames that the frame timer accepts two clocks and one clock before S
+      bist_frame_trial(1'b1, meet_first_drop - 2, 1'b0, 1'b0, 0);
+      bist_frame_trial(1'b1, meet_first_drop - 1, 1'b0, 1'b0, 0);
+
+      // Frames at S, in the middle of the run and at R - 1, all dropped
+      bist_frame_trial(1'b1, meet_first_drop, 1'b1, 1'b1, -1);
+
+      // One start of frame at each of R to R + 4
+      for (int late = 0; late <= 4; late++)
+        bist_frame_trial(1'b0, 0, 1'b0, 1'b1, late);
+      set_enables(32'd0);
+      clear_causes(32'h187);
+      cfg_cycles(6);
     endtask
 
     // BIST: pass, refusal, dropped frame
@@ -3407,6 +3877,88 @@ module rana_dms_tb;
 
       // Meet a BIST start with a frame start
       bist_start_meets();
+
+      // Meet it with whole frames, and start frames around the end of the run
+      bist_frames_meet();
+    endtask
+
+    function automatic string drop_name(int kind);
+      case (kind)
+        0: return "an early start of frame";
+        1: return "an early tlast";
+        2: return "a missing tlast";
+        3: return "a beat in the first padding clock";
+        default: return "a beat in the second padding clock";
+      endcase
+    endfunction
+
+    // Frame dropped by a stream error, then a new start of frame a given number of clocks after the dropping beat
+    // The dropped frame has row 0 and row 1 up to its dropping beat. The vertical blanking minimum counts from the
+    // last beat of a frame's last line, so no spacing is needed after a drop and the new frame must give all its
+    // rows. Its stream error flag is cleared while the new frame runs and must stay clear.
+    task automatic start_after_drop(int kind, int gap);
+      stream_plan plan;
+      frame_record record;
+      dms_frame dropped;
+      slot_t beat;
+      bit [31:0] status;
+      bit complete;
+      int row_beats;
+      int drop_slot;
+      string name;
+      name = $sformatf("frame %0d clocks after a drop by %s", gap, drop_name(kind));
+      plan = new();
+      dropped = active_frame(TEXTURE_RANDOM);
+
+      // Send row 0, then row 1 up to the beat that drops the frame
+      add_lines(plan, null, dropped, 0, 0, 1, PADDING_BEATS);
+      row_beats = (kind == 2) ? active_width / 2 - 1 : 3;
+      if (kind <= 2) begin
+        plan.idle(PADDING_BEATS);
+        for (int index = 0; index < row_beats; index++) begin
+          beat.valid = 1'b1;
+          beat.user = 1'b0;
+          beat.last = 1'b0;
+          beat.data = dropped.input_beat(1, index);
+          plan.slot.push_back(beat);
+        end
+      end else if (kind == 4) begin
+        plan.idle(1);
+      end
+      beat.valid = 1'b1;
+      beat.user = kind == 0;
+      beat.last = kind == 1;
+      beat.data = dropped.input_beat(1, (kind <= 2) ? row_beats : 0);
+      drop_slot = plan.size();
+      plan.slot.push_back(beat);
+      plan.flag(drop_slot, CAUSE_STREAM_ERROR);
+
+      // Start the new frame, one beat a clock and three clocks between lines
+      plan.idle(gap - 1);
+      record = expect_frame(name, active_frame(TEXTURE_RANDOM), active_map());
+      add_lines(plan, record, record.frame, 0, record.frame.last_line, 1, PADDING_BEATS + 1);
+      note($sformatf("broken: %s at clock %0d of a frame, a new start of frame %0d clocks later", drop_name(kind),
+                     drop_slot, gap));
+      fork
+        play(plan);
+        begin
+          // Read the drop's flag once it has crossed, then clear it
+          idle_clocks(drop_slot + gap + FLAG_CLOCKS_MAX + 2);
+          cfg_cycles(3);
+          reg_read(ADDR_STATUS, status);
+          check(status[STATUS_STREAM_ERROR] === 1'b1,
+                $sformatf("%s: STATUS %h after the drop, stream_error not set", name, status));
+          model_write(ADDR_STATUS, 32'h2);
+        end
+      join
+
+      // Judge the new frame and the flag
+      wait_record(record, 400, complete);
+      check(complete, $sformatf("%s: %0d of %0d output beats came out", name, record.count, record.max_count));
+      cfg_cycles(4);
+      reg_read(ADDR_STATUS, status);
+      check(status[STATUS_STREAM_ERROR] === 1'b0 && status[STATUS_ERROR] === 1'b0,
+            $sformatf("%s: STATUS %h after the frame, expected stream_error and error clear", name, status));
     endtask
 
     // Broken stream, then a good frame
@@ -3520,6 +4072,15 @@ module rana_dms_tb;
       model_write(ADDR_STATUS, 32'h2);
       good_frame("good frame after a start in the flush", TEXTURE_RANDOM, 100);
       expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status at the end");
+
+      // Start a frame in each of the five clocks after each kind of dropping beat
+      note("broken: a new start of frame in each of the five clocks after a dropping beat");
+      configure(16, 2, 1'b0);
+      for (int kind = 0; kind < 5; kind++)
+        for (int gap = 1; gap <= 5; gap++)
+          start_after_drop(kind, gap);
+      good_frame("good frame after the starts that follow a drop", TEXTURE_RANDOM, 100);
+      expect_status(STATUS_MASK, 1 << STATUS_CONFIGURED, "status after the starts that follow a drop");
     endtask
 
 
