@@ -21,7 +21,7 @@ module dms_cfg_bridge #(
   input  logic        pix_rst_n,
   input  logic        rst_cfg_n,
   input  logic        scan_en,
-  input  logic        pix_idle,
+  input  logic        bist_ready,
   input  logic        swap_pending,
   input  logic        bist_running,
   output logic        apply_valid,
@@ -82,7 +82,8 @@ module dms_cfg_bridge #(
   // Configuration half
 
   // Watch the pixel reset
-  dms_sync #(.WIDTH(1)) u_pix_reset_sync (
+  // The configuration reset leaves this synchronizer running, since the pixel domain's state does not change with it.
+  dms_sync #(.WIDTH(1), .CLEARED(1'b0)) u_pix_reset_sync (
     .clk      (clk_cfg),
     .rst_n    (cfg_rst_n),
     .async_in (rst_pix_n),
@@ -151,7 +152,8 @@ module dms_cfg_bridge #(
   );
 
   // Watch the configuration reset
-  dms_sync #(.WIDTH(1)) u_cfg_reset_sync (
+  // The pixel reset leaves this synchronizer running, as its mirror in the configuration half.
+  dms_sync #(.WIDTH(1), .CLEARED(1'b0)) u_cfg_reset_sync (
     .clk      (clk_pix),
     .rst_n    (pix_rst_n),
     .async_in (rst_cfg_n),
@@ -191,7 +193,7 @@ module dms_cfg_bridge #(
 
   // Refuse from the pixel-domain levels
   assign map_refused = bist_running | swap_pending;
-  assign bist_refused = bist_running | ~pix_idle;
+  assign bist_refused = bist_running | ~bist_ready;
 
   // Sequence the transfer
   assign finish = settling & (settle_count == 2'd0);

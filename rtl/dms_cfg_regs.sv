@@ -74,7 +74,9 @@ module dms_cfg_regs #(
   logic        bist_done_seen;
   logic        bist_fail_seen;
   logic [9:0]  bist_fail_mask_seen;
-  logic        pix_ready_last;
+  logic [1:0]  status_valid;
+  logic        pix_settled;
+  logic        pix_settled_last;
   logic        apply_queued;
   logic        armed;
   logic        sending;
@@ -187,18 +189,31 @@ module dms_cfg_regs #(
     end
   end
 
+  // Mark the pixel status as read
+  // The status synchronizer starts again with this domain's reset, so configured is known two edges after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid <= 2'b00;
+    end else begin
+      status_valid <= {status_valid[0], 1'b1};
+    end
+  end
+
+  assign pix_settled = pix_ready & status_valid[1];
+
   // Queue an apply after each pixel reset
-  // The pixel domain comes out of reset with no settings, so the set is sent again once its release is seen.
-  // After a configuration reset alone the pixel domain still reports its settings, and nothing is sent.
+  // The pixel domain comes out of reset with no settings, so the set is sent again once its release is seen. After
+  // a configuration reset alone the pixel domain still reports its settings, and nothing is sent, unless the set
+  // sent after a pixel reset was cut before its commit.
   assign start_automatic = apply_queued & pix_ready & ~sending & ~waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pix_ready_last <= 1'b0;
+      pix_settled_last <= 1'b0;
       apply_queued <= 1'b0;
     end else begin
-      pix_ready_last <= pix_ready;
-      if (pix_ready & ~pix_ready_last & ~configured_seen) begin
+      pix_settled_last <= pix_settled;
+      if (pix_settled & ~pix_settled_last & ~configured_seen) begin
         apply_queued <= 1'b1;
       end else if (start_automatic) begin
         apply_queued <= 1'b0;

@@ -13,6 +13,8 @@ module dms_class_tagger (
   input  logic        fetch_bank,
   input  logic        fetch_load,
   input  logic        fetch_load_bank,
+  input  logic        word_rewind,
+  input  logic        bist_first_word,
   input  logic        beat_accept,
   input  logic        group_end,
   input  logic [1:0]  beat_quarter,
@@ -31,6 +33,9 @@ module dms_class_tagger (
 
   logic [7:0]  next_address;
   logic        load_bank;
+  logic [31:0] load_word;
+  logic        first_clk;
+  logic [31:0] first_word;
   logic [31:0] word_q;
   logic        word_clk;
   logic [7:0]  map_pair;
@@ -55,18 +60,34 @@ module dms_class_tagger (
   assign map_bank = fetch_start ? fetch_bank : active_bank;
   assign map_address = fetch_start ? 8'd0 : next_address;
 
-  // Take the word with the group's last beat
+  // Pick the bank of the landing word
+  // BIST's last read of address 0 also lands word 0 of both banks, and the active one is kept.
   assign load_bank = fetch_load ? fetch_load_bank : active_bank;
+  assign load_word = load_bank ? map_rdata_bank[63:32] : map_rdata_bank[31:0];
 
+  // Keep row 0 word 0 of the active bank
+  // A dropped frame leaves another word in the tagger, and the next start of frame can come in the next clock.
+  dms_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(fetch_load | bist_first_word),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= load_word;
+  end
+
+  // Take the word with the group's last beat, or row 0 word 0 again
   dms_clock_gate u_word_gate (
     .clk(clk),
-    .enable(group_end | fetch_load),
+    .enable(group_end | fetch_load | bist_first_word | word_rewind),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    word_q <= load_bank ? map_rdata_bank[63:32] : map_rdata_bank[31:0];
+    word_q <= word_rewind ? first_word : load_word;
   end
 
   // Pick the classes of the beat at the port

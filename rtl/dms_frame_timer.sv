@@ -21,6 +21,8 @@ module dms_frame_timer #(
   input  logic        clear_bist_drop,
   input  logic        bist_start,
   input  logic        bist_running,
+  input  logic        bist_sel,
+  output logic        bist_ready,
   output logic        pix_idle,
   output logic        swap_pending,
   output logic        configured,
@@ -36,6 +38,7 @@ module dms_frame_timer #(
   output logic        fetch_bank,
   output logic        fetch_load,
   output logic        fetch_load_bank,
+  output logic        word_rewind,
   output logic        beat_accept,
   output logic        group_end,
   output logic [1:0]  beat_quarter,
@@ -86,7 +89,6 @@ module dms_frame_timer #(
   logic        active_binned;
   logic [SETTINGS_BITS-4:0] pending_settings;
   logic        pending_valid;
-  logic        home;
   logic        bist_after;
   logic [2:0]  fetch_pipe;
   logic        fetch_cancel;
@@ -106,12 +108,10 @@ module dms_frame_timer #(
   logic        sof_ready;
   logic        accept_sof;
   logic        sof_error;
-  logic        idle_error;
   logic        bist_hit;
   logic        line_error;
   logic        pad_error;
   logic        flush_error;
-  logic        bist_abort;
   logic        drop;
   logic        accept_line;
   logic        real_beat;
@@ -153,24 +153,26 @@ module dms_frame_timer #(
   assign in_flush = (phase == FLUSH) | ((phase == PAD) & flushing);
 
   // Judge the beat at the port
-  // A start of frame needs row 0 word 0 in the tagger. One that comes while that word is fetched again, after a drop
-  // or BIST, is refused like a start during the flush. A beat in the padding after any real line drops the frame,
-  // while during the flush only a start of frame is an error and the flush goes on.
+  // The tagger holds row 0 word 0 whenever the timer is idle, so a start of frame is taken in any idle clock while
+  // BIST does not hold the memories, the edge at which running falls included. A beat in the padding after any real
+  // line drops the frame, while during the flush only a start of frame is an error and the flush goes on.
   assign port_sof = s_axis_tvalid & s_axis_tuser;
-  assign bist_hold = bist_running | bist_after | bist_start;
-  assign sof_ready = configured & home & ~bist_hold;
+  assign bist_hold = bist_sel | bist_start;
+  assign sof_ready = configured & ~bist_hold;
   assign accept_sof = (phase == IDLE) & port_sof & sof_ready & ~s_axis_tlast;
   assign sof_error = (phase == IDLE) & port_sof & sof_ready & s_axis_tlast;
-  assign idle_error = (phase == IDLE) & port_sof & configured & ~home & ~bist_hold;
   assign bist_hit = (phase == IDLE) & port_sof & configured & bist_hold;
   assign line_error = (phase == LINE) & s_axis_tvalid & (s_axis_tuser | (s_axis_tlast != last_beat));
   assign pad_error = (phase == PAD) & ~flushing & s_axis_tvalid;
   assign flush_error = in_flush & port_sof;
+  assign drop = line_error | pad_error;
 
-  // Give way to BIST
-  // A frame that is still running when BIST takes the macros is dropped, because its rows would be lost anyway.
-  assign bist_abort = (phase != IDLE) & bist_running;
-  assign drop = line_error | pad_error | bist_abort;
+  // Rewind the tagger to row 0 word 0 on a drop
+  assign word_rewind = drop;
+
+  // Let BIST start only from idle
+  // The bridge takes a BIST start in this clock's state, so a start of frame taken at the same edge refuses it.
+  assign bist_ready = (phase == IDLE) & (drain_count == 4'd0) & ~fetch_busy & ~fetch_wanted & ~accept_sof;
 
   // Pass beats into the input register
   assign accept_line = (phase == LINE) & s_axis_tvalid & ~drop;
@@ -183,7 +185,7 @@ module dms_frame_timer #(
   // The last two odd beats of a line read words 0 and 1 for the next line. The request looks only at tvalid, not at
   // the stream checks, to keep the port-to-macro path short. A read for a beat that then drops the frame is harmless.
   assign word_ahead = {1'b0, beat_count[WORD_BITS:1]} + (WORD_BITS+1)'(2);
-  assign read_request = (((phase == LINE) & s_axis_tvalid & ~bist_abort) | flush_slot) & beat_count[0];
+  assign read_request = (((phase == LINE) & s_axis_tvalid) | flush_slot) & beat_count[0];
 
   always_comb begin
     if (word_ahead >= words_per_line) begin
@@ -285,9 +287,11 @@ module dms_frame_timer #(
   end
 
   // Fetch row 0 word 0 while idle
-  // A commit fetches from the pending bank. Without one, a lost row 0 word is fetched again from the active bank.
+  // A commit fetches from the pending bank. Without one, the end of a BIST run fetches the word again from the
+  // active bank. The tagger already holds it from the march's last read, so a start of frame may cut that fetch
+  // short. The fetch keeps busy high for four clocks, so the end of the run is reported as idle.
   assign fetch_busy = |fetch_pipe;
-  assign fetch_wanted = pending_valid | (configured & ~home);
+  assign fetch_wanted = pending_valid | (configured & bist_after);
   assign fetch_start = (phase == IDLE) & ~accept_sof & ~bist_running & ~bist_start & ~fetch_busy & fetch_wanted;
   assign fetch_bank = pending_valid ? pending_settings[0] : active_bank;
   assign cancel_now = apply_valid | accept_sof | bist_running | bist_start;
@@ -312,22 +316,14 @@ module dms_frame_timer #(
     end
   end
 
-  // Track the row 0 word in the tagger
+  // Mark the end of a BIST run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      home <= 1'b0;
       bist_after <= 1'b0;
-    end else begin
-      if (accept_sof || bist_running) begin
-        home <= 1'b0;
-      end else if (fetch_load || (group_end && line_last_group && last_line_row)) begin
-        home <= 1'b1;
-      end
-      if (bist_running) begin
-        bist_after <= 1'b1;
-      end else if (fetch_load) begin
-        bist_after <= 1'b0;
-      end
+    end else if (bist_sel) begin
+      bist_after <= 1'b1;
+    end else if (fetch_load || accept_sof) begin
+      bist_after <= 1'b0;
     end
   end
 
@@ -385,16 +381,23 @@ module dms_frame_timer #(
       stream_error <= 1'b0;
       bist_drop <= 1'b0;
     end else begin
-      if (line_error || pad_error || flush_error || sof_error || idle_error) begin
+      if (line_error || pad_error || flush_error || sof_error) begin
         stream_error <= 1'b1;
       end else if (clear_stream_error) begin
         stream_error <= 1'b0;
       end
-      if (bist_hit || bist_abort) begin
+      if (bist_hit) begin
         bist_drop <= 1'b1;
       end else if (clear_bist_drop) begin
         bist_drop <= 1'b0;
       end
+    end
+  end
+
+  // Check that BIST never meets a frame
+  always_ff @(posedge clk) begin
+    if (rst_n && bist_running) begin
+      bist_apart_from_frames : assert (phase == IDLE);
     end
   end
 

@@ -15,6 +15,7 @@ module dms_mbist #(
   output logic         bist_wdata_bit,
   input  logic [511:0] line_rdata,
   input  logic [63:0]  map_rdata_bank,
+  output logic         bist_first_word,
   output logic         bist_running,
   output logic         bist_done,
   output logic         bist_fail,
@@ -44,6 +45,7 @@ module dms_mbist #(
   logic [3:0]  read_pipe;
   logic [2:0]  expect_pipe;
   logic [2:0]  map_pipe;
+  logic [2:0]  first_pipe;
   logic [9:0]  mismatch_now;
   logic [9:0]  mismatch;
   logic [9:0]  fail_mask;
@@ -101,7 +103,9 @@ module dms_mbist #(
   end
 
   // Drive the store requests
-  assign bist_sel = running;
+  // The stores go back to their own requests in the run's last cycle, in which the march has drained, so a start of
+  // frame at the edge at which running falls reaches the map store.
+  assign bist_sel = running & ~drained;
   assign bist_men = issuing;
   assign bist_wen = issuing & op_write;
   assign bist_addr = address;
@@ -115,17 +119,23 @@ module dms_mbist #(
       read_pipe <= 4'd0;
       expect_pipe <= 3'd0;
       map_pipe <= 3'd0;
+      first_pipe <= 3'd0;
     end else if (start) begin
       read_pipe <= 4'd0;
       expect_pipe <= 3'd0;
       map_pipe <= 3'd0;
+      first_pipe <= 3'd0;
     end else begin
       read_pipe <= {read_pipe[2:0], issue_read};
       expect_pipe <= {expect_pipe[1:0], read_value};
       // Mark reads that reach a map, below address 256
       map_pipe <= {map_pipe[1:0], ~|address[WORD_BITS-1:8]};
+      // Mark the last element's read of address 0, which gives the tagger its first word
+      first_pipe <= {first_pipe[1:0], issue_read & (element == LAST_ELEMENT) & (address == '0)};
     end
   end
+
+  assign bist_first_word = first_pipe[2];
 
   // Compare each macro
   for (genvar k = 0; k < 8; k++) begin : g_line_compare

@@ -67,6 +67,7 @@ module rana_dms #(
   logic         clear_bist_drop;
 
   // Pixel-domain status
+  logic         bist_ready;
   logic         pix_idle;
   logic         swap_pending;
   logic         configured;
@@ -79,6 +80,7 @@ module rana_dms #(
   logic         bist_wen;
   logic [WORD_BITS-1:0] bist_addr;
   logic         bist_wdata_bit;
+  logic         bist_first_word;
   logic         bist_running;
   logic         bist_done;
   logic         bist_fail;
@@ -97,6 +99,7 @@ module rana_dms #(
   logic         fetch_bank;
   logic         fetch_load;
   logic         fetch_load_bank;
+  logic         word_rewind;
   logic         beat_accept;
   logic         group_end;
   logic [1:0]   beat_quarter;
@@ -215,7 +218,7 @@ module rana_dms #(
     .pix_rst_n(pix_rst_n),
     .rst_cfg_n(rst_cfg_n),
     .scan_en(scan_en),
-    .pix_idle(pix_idle),
+    .bist_ready(bist_ready),
     .swap_pending(swap_pending),
     .bist_running(bist_running),
     .apply_valid(apply_valid),
@@ -246,6 +249,7 @@ module rana_dms #(
     .bist_wdata_bit(bist_wdata_bit),
     .line_rdata(line_rdata),
     .map_rdata_bank(map_rdata_bank),
+    .bist_first_word(bist_first_word),
     .bist_running(bist_running),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -276,6 +280,8 @@ module rana_dms #(
     .clear_bist_drop(clear_bist_drop),
     .bist_start(bist_start),
     .bist_running(bist_running),
+    .bist_sel(bist_sel),
+    .bist_ready(bist_ready),
     .pix_idle(pix_idle),
     .swap_pending(swap_pending),
     .configured(configured),
@@ -291,6 +297,7 @@ module rana_dms #(
     .fetch_bank(fetch_bank),
     .fetch_load(fetch_load),
     .fetch_load_bank(fetch_load_bank),
+    .word_rewind(word_rewind),
     .beat_accept(beat_accept),
     .group_end(group_end),
     .beat_quarter(beat_quarter),
@@ -327,6 +334,8 @@ module rana_dms #(
     .fetch_bank(fetch_bank),
     .fetch_load(fetch_load),
     .fetch_load_bank(fetch_load_bank),
+    .word_rewind(word_rewind),
+    .bist_first_word(bist_first_word),
     .beat_accept(beat_accept),
     .group_end(group_end),
     .beat_quarter(beat_quarter),
