@@ -456,6 +456,17 @@ the last of the frame, it prefetches word 0 of the next map row. At the end of
 the last line it prefetches word 0 of row 0 from the active bank, which is used
 when no settings are committed before the next frame.
 
+The tagger also keeps word 0 of row 0 of the active bank in a register of its
+own, loaded with every fetch of that word and with the BIST's last read of
+address 0 (the final up(r0) element, which changes no word). A dropped frame
+puts that word back into the tagger at the edge of the drop, so a start of frame
+is taken in the next clock after a drop. The BIST gives the stores back to the
+tagger and the line store in the last cycle of a run, in which the march has
+drained and makes no access, so a start of frame at the edge at which
+``running`` falls is taken too. The end of a run also fetches the word from the
+active bank, which a start of frame may cut short, and that fetch holds
+``busy`` high for four clocks, so the end of the run sets ``STATUS.idle``.
+
 A commit of new settings fetches word 0 of row 0 from the pending bank. When
 that word lands, the new settings become active and the word becomes the
 tagger's first word. The register port reads and writes only the inactive bank
@@ -525,6 +536,19 @@ register at the third edge. The SRAM input registers have no asynchronous reset.
 This order keeps a reset from changing a macro's inputs inside its setup and
 hold window, so the map and line memories keep their contents. The effect and
 minimum length of each reset are given in the Rana-DMS interface document.
+
+The synchronizer through which each half of the bridge watches the other
+domain's reset has no reset of its own, so a reset of one domain alone never
+shows the other as in reset. The register file's status synchronizer is cleared
+by the configuration reset, and a flag two edges behind it marks when
+``configured`` is read again. The set that follows a pixel reset is queued when
+the pixel domain is seen out of reset with that flag set and ``configured`` at
+0, which also covers a configuration reset that cuts that set before its commit.
+
+The bridge refuses a BIST start from the frame timer's state in the clock in
+which it takes the start, not from the registered idle level, so a frame whose
+start is taken at that edge or earlier refuses it. A frame and a BIST run
+therefore never meet, and no frame is aborted for the BIST.
 
 Every pipeline stage, the window, each macro's read registers, the write packer,
 the tagger and the formatter sit behind a ``dms_clock_gate`` whose enable is
