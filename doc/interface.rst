@@ -341,7 +341,8 @@ drops the frame.
 
 * A beat with ``s_axis_tlast`` high that is not the last beat of its line, or
   the last beat of a line with ``s_axis_tlast`` low.
-* A beat in one of the two padding clocks after a line.
+* A beat in one of the two padding clocks after a line of the frame, before
+  its flush.
 * A beat with ``s_axis_tuser`` high while a frame is in progress and before its
   flush. This early start of frame is also what ends a frame whose
   ``last_line`` is larger than the sensor's frame. The early start-of-frame beat
@@ -356,8 +357,8 @@ pipeline after the window still come out, so the output can stop in the middle
 of a row, without ``m_axis_tlast``. The pixel domain is idle after a drop and
 commits pending settings as at the end of any frame.
 
-Beats with ``s_axis_tuser`` low while no frame is in progress are ignored without
-an error. This covers beats after a reset and after a drop, and also lines that
+Beats with ``s_axis_tuser`` low while no frame is in progress, or during a
+frame's flush, are ignored without an error. This covers beats after a reset and after a drop, and also lines that
 arrive after ``last_line`` when ``last_line`` is smaller than the sensor's frame.
 While the pixel domain has no active settings (see `Resets`_) and while the
 BIST runs (see `Memory BIST`_), every beat is ignored.
@@ -743,7 +744,9 @@ is longer than a ``clk_cfg`` period and always sets the bit. A spell of one or t
        ``2 * width + 21`` or ``2 * width + 22`` clocks the end may or may not be
        reported. The specification derives these figures
    * - Dropped frame
-     - Set once the pixel domain is idle after the drop
+     - Set once the pixel domain is idle after the drop. A start of frame
+       with ``s_axis_tlast`` high starts no frame: ``busy`` stays 0 and the bit
+       is not set
    * - Commit of a set while the pixel domain is idle
      - ``busy`` is 1 for at least four ``clk_pix`` clocks, which is always
        seen, and the bit is set as it falls
@@ -914,6 +917,11 @@ Each reset alone has this effect on the interrupt.
        the pixel flags again from the fourth edge after ``rst_cfg_n`` rises
      - Cleared at the third ``clk_pix`` edge. The bits read 0 two to three
        cycles later
+   * - ``STATUS.swap_pending``, ``STATUS.configured``, BIST
+     - ``STATUS.swap_pending``, ``STATUS.configured`` and the BIST register
+       read 0 up to the fourth edge after ``rst_cfg_n`` rises, as bits 1, 2
+       and 5 do, and the pixel domain from then on
+     - See `Resets`_
    * - ``STATUS.bist_end``
      - Cleared at once. If ``BIST.done`` is 1 at the release, the bit is set
        again at the fifth edge after ``rst_cfg_n`` rises: a run that ended
@@ -1049,7 +1057,9 @@ clocks running. This covers its synchronization into the other domain. With
        committed (``STATUS.configured``)
 
 The configuration half sends the set again after every pixel reset, including
-values written without an APPLY. After both resets together it sends the reset
+values written without an APPLY. If ``rst_cfg_n`` falls before that set is
+committed, the configuration half sends the reset values after its release,
+unless ``STATUS.configured`` already reads 1. After both resets together it sends the reset
 values, so the block returns to bank 0, full resolution and the level's full
 frame, width 2,048 and 1,536 lines in ``rana_dms`` and width 4,096 and 3,072
 lines in ``rana_dms_4k``. The map is not cleared by either reset, so you need not reload it.
