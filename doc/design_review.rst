@@ -65,6 +65,12 @@ closure (release 1.8, second part): the clock power attempts' effect on the
 binned share, the yield of fewer leaves or group nets, the slew step under
 clones, and the clock stage's estimate against the routed figure.
 
+Rows PF-1 to PF-6 are faults at the ports of release 1.8 that tests against
+the interface document showed, and the review of their mends (release 1.9):
+a start of frame after a drop or a BIST run, a BIST start that meets an
+accepted frame, and the pixel domain seen in reset after the configuration
+reset alone.
+
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
 
@@ -1104,3 +1110,74 @@ the scan chain split, and found them sound.
        estimate reads 3.7% high (11.890 against 11.463 mW), not 1% low: the
        reading came from two layouts; the threshold is corrected in the
        specification (run 036)
+   * - PF-1
+     - A start of frame in any of the four clocks after the beat that drops a
+       frame (each kind of stream error) is taken as a stream error, so the
+       frame gives no output: the tagger has lost row 0 word 0 and fetches
+       it again, which lands three clocks later.
+     - High
+     - The tagger keeps row 0 word 0 of the active bank in a register of its
+       own, loaded with every fetch of it and with the BIST's last read of
+       address 0, and puts it back at the edge of the drop.
+     - ``+test=broken``: a frame 1 to 5 clocks after each kind of drop, with
+       every row checked; fails on release 1.8's RTL (20 checks at each
+       level), passes at ``142cef7``
+   * - PF-2
+     - A start of frame at R to R + 4, R being the edge at which a BIST run's
+       ``running`` falls, is dropped with ``bist_drop``, since the frame
+       timer waits for the fetch of row 0 word 0 after the run.
+     - High
+     - A start of frame no longer waits for that fetch (PF-1's register holds
+       the word from the march's last read), and may cut it short.
+     - ``+test=bist``: a start of frame at each of R to R + 4 must run with no
+       ``bist_drop``; fails on release 1.8's RTL, passes at ``142cef7``
+   * - PF-3
+     - Review of PF-2's first mend: a start of frame at R itself is still
+       dropped, because the frame timer samples ``running`` as 1 at that edge
+       and the map store gives the BIST priority in the run's last cycle.
+     - Low
+     - The BIST hands the stores back in the run's last cycle, in which the
+       march has drained (``bist_sel`` is ``running`` and not drained), and
+       starts of frame are held on that select.
+     - ``+test=bist``, the start of frame at R + 0 (passes at ``142cef7``)
+   * - PF-4
+     - A BIST start that the bridge takes one clock after, or in the same
+       clock as, an accepted start of frame is carried out: the bridge reads
+       a registered idle level, the frame is aborted with ``bist_drop``, and
+       ``busy`` falls during the run, so ``STATUS.idle`` is set about 5,000
+       clocks before ``done``.
+     - High
+     - The bridge refuses the start from the frame timer's present state, a
+       start of frame at that edge included; no frame is aborted for the
+       BIST, and an assertion holds the frame timer idle during a run.
+     - ``+test=bist``: whole frames started two and one clocks before the
+       BIST takes its start must run with the start refused, no ``busy`` and
+       no idle interrupt during the run; fails on release 1.8's RTL, passes
+       at ``142cef7``
+   * - PF-5
+     - After ``rst_cfg_n`` alone, an APPLY, MAP access, BIST start or STATUS
+       clear taken at the third or fourth edge is refused, and
+       ``STATUS.pix_reset`` reads 1, because the configuration reset clears
+       the synchronizer of ``rst_pix_n``.
+     - High
+     - The synchronizers of each domain's reset into the other have no reset.
+       The set after a pixel reset is queued on the rise of ``pix_ready`` once
+       the status synchronizer has sampled twice after the configuration
+       reset, so a reset that cut that set still sends it.
+     - ``+test=resets``: each access held through the release and taken at the
+       third and at the fourth edge must be carried out, with
+       ``STATUS.pix_reset`` at 0; fails on release 1.8's RTL (22 checks at
+       each level), passes at ``142cef7``
+   * - PF-6
+     - After a pixel reset with ``MODE.bank`` at 1, a MAP write taken in the
+       first ``clk_cfg`` cycle in which ``pix_ready`` reads 1 goes to the
+       pixel domain before the set that the configuration half sends, which
+       is queued one edge later. It lands in bank 1, which that set then
+       makes active, against the rule for a map access that meets that set
+       (interface document, Requests that meet). Release 1.8 does the same.
+     - Medium
+     - None at release 1.9, which mends only PF-1 to PF-5. The fix would
+       queue the set in the cycle in which ``pix_ready`` rises and hold host
+       accesses in that cycle.
+     - Seen in a simulation of the RTL at the ports during the review of
+       PF-1 to PF-5; the testbench has no test of it
