@@ -462,7 +462,8 @@ acknowledge, whether the access is carried out or refused, and also when
 ``rst_pix_n`` falls during it. Only ``rst_cfg_n`` ends a request without an
 acknowledge (see `Resets`_). The block never acknowledges without a request. The
 number of cycles to the acknowledge depends on the access, and you must not rely
-on a fixed count.
+on a fixed count. With both clocks at their rated frequencies, ``cfg_ack`` comes
+at most 25 ``clk_cfg`` cycles after ``cfg_req`` rises.
 
 Accesses to the register file complete in the configuration domain. APPLY, MAP
 accesses, a BIST start and a STATUS write that clears bit 1 or 2 need the pixel
