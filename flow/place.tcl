@@ -55,8 +55,16 @@ set regions [placement_regions $channel_cells]
 
 # Place the cells a first time
 # The placer sees the router's layers and their reserves, and spreads cells where routes would overflow.
-# PLACE_OPTIONS holds the placer's own options, its seed among them.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$::env(PLACE_OPTIONS)
+# PLACE_OPTIONS holds the placer's own options, its seed among them. A level that parts its lanes before
+# they are spread (part_lanes in its regions file) first takes the wire-length placement alone, moves the
+# lanes apart, and spreads the cells from there.
+if {[info procs part_lanes] ne ""} {
+  global_placement -density $::env(PLACE_DENSITY) -skip_nesterov_place {*}$::env(PLACE_OPTIONS)
+  part_lanes
+  global_placement -density $::env(PLACE_DENSITY) -routability_driven -skip_initial_place {*}$::env(PLACE_OPTIONS)
+} else {
+  global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$::env(PLACE_OPTIONS)
+}
 
 # Drop the regions, so that the buffers and legalization of later steps are free
 foreach region $regions {

@@ -37,6 +37,10 @@ export MACRO_HALO = 5
 # Placement density, as in rana_dms
 export PLACE_DENSITY = 0.46
 
+# Distance between the lanes' middles where the placement starts to spread them (regions.tcl), about half
+# the middle band and half the west column
+export LANE_SEPARATION = 1000
+
 # Room that the logic's Metal5 straps leave beside each band's keep-out, at the channel mouths
 export BAND_STRAP_CLEARANCE = 100
 

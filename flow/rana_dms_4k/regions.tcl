@@ -146,6 +146,7 @@ proc placement_regions {channel_cells} {
     }
   }
   puts "regions: units passed on in $round rounds, $left gates left to the logic region"
+  set ::placement_units $unit_of
 
   # Create the regions and report each one's cell area against its free area
   set regions {}
@@ -187,6 +188,46 @@ proc placement_regions {channel_cells} {
   }
   puts "channels: [dict size $channel_cells] cells stand in the line memory channels"
   return $regions
+}
+
+# Set the lanes apart before they are spread
+# The two lanes are alike, so the wire-length placement stacks them on one spot and the spreading parts
+# them on small differences. On the mended engine's netlist they came out the other way round from release
+# 1.8, and the clock stage took 186 gates and clones and 989 hold buffers (run 041).
+# Each lane's cells, the gates that the regions gave it included, are moved apart along x until the lanes'
+# middles stand LANE_SEPARATION apart, lane 0 to the west, and the spreading starts from there. It still
+# sets each lane by its wires: on run 041's layout lane 0 ends east of the window and lane 1 at the middle
+# band's west end.
+proc part_lanes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes [dict create lane0 {} lane1 {}]
+  dict for {name unit} $::placement_units {
+    if {$unit in {lane0 lane1}} { dict lappend lanes $unit [$block findInst $name] }
+  }
+  set middle [dict create]
+  foreach lane {lane0 lane1} {
+    set insts [dict get $lanes $lane]
+    if {![llength $insts]} { error "lanes: no cell of $lane found" }
+    set sum 0.0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    dict set middle $lane [expr {$sum / [llength $insts]}]
+  }
+  set west [dict get $middle lane0]
+  set east [dict get $middle lane1]
+  set separation [expr {$::env(LANE_SEPARATION) * $dbu}]
+  set shift [expr {max(0, round(($separation - ($east - $west)) / 2.0))}]
+  foreach lane {lane0 lane1} sign {-1 1} {
+    foreach inst [dict get $lanes $lane] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $sign * $shift}] $y
+    }
+  }
+  puts [format "lanes: lane 0 at x %.1f um and lane 1 at %.1f um after the wire-length placement, each moved %.1f um apart" \
+    [expr {$west / $dbu}] [expr {$east / $dbu}] [expr {double($shift) / $dbu}]]
 }
 
 # Set each line memory's read registers at their pins
