@@ -13,7 +13,7 @@ module dms_class_tagger (
   input  logic        fetch_bank,
   input  logic        fetch_load,
   input  logic        fetch_load_bank,
-  input  logic        word_rewind,
+  input  logic        first_group,
   input  logic        bist_first_word,
   input  logic        beat_accept,
   input  logic        group_end,
@@ -38,6 +38,7 @@ module dms_class_tagger (
   logic [31:0] first_word;
   logic [31:0] word_q;
   logic        word_clk;
+  logic [31:0] beat_word;
   logic [7:0]  map_pair;
   logic [7:0]  class_next;
   logic        class_clk;
@@ -60,13 +61,13 @@ module dms_class_tagger (
   assign map_bank = fetch_start ? fetch_bank : active_bank;
   assign map_address = fetch_start ? 8'd0 : next_address;
 
-  // Pick the bank of the landing word
-  // BIST's last read of address 0 also lands word 0 of both banks, and the active one is kept.
+  // Keep row 0 word 0 of the active bank for the first group of a frame
+  // A fetch lands it from its bank, and BIST's last read of address 0 lands word 0 of both banks, of which the
+  // active one is kept. The first group never waits for a fetch, so a start of frame can come in the clock after
+  // a drop, whatever word the dropped frame left in the tagger.
   assign load_bank = fetch_load ? fetch_load_bank : active_bank;
   assign load_word = load_bank ? map_rdata_bank[63:32] : map_rdata_bank[31:0];
 
-  // Keep row 0 word 0 of the active bank
-  // A dropped frame leaves another word in the tagger, and the next start of frame can come in the next clock.
   dms_clock_gate u_first_gate (
     .clk(clk),
     .enable(fetch_load | bist_first_word),
@@ -78,20 +79,21 @@ module dms_class_tagger (
     first_word <= load_word;
   end
 
-  // Take the word with the group's last beat, or row 0 word 0 again
+  // Take the next group's word with the group's last beat
   dms_clock_gate u_word_gate (
     .clk(clk),
-    .enable(group_end | fetch_load | bist_first_word | word_rewind),
+    .enable(group_end),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    word_q <= word_rewind ? first_word : load_word;
+    word_q <= active_bank ? map_rdata_bank[63:32] : map_rdata_bank[31:0];
   end
 
   // Pick the classes of the beat at the port
-  assign map_pair = word_q[8*beat_quarter +: 8];
+  assign beat_word = first_group ? first_word : word_q;
+  assign map_pair = beat_word[8*beat_quarter +: 8];
 
   // Remap special and binned cluster sites
   // The special kind becomes a PD site, so 4'b1111 always means a position outside the frame.

@@ -38,7 +38,7 @@ module dms_frame_timer #(
   output logic        fetch_bank,
   output logic        fetch_load,
   output logic        fetch_load_bank,
-  output logic        word_rewind,
+  output logic        first_group,
   output logic        beat_accept,
   output logic        group_end,
   output logic [1:0]  beat_quarter,
@@ -153,8 +153,8 @@ module dms_frame_timer #(
   assign in_flush = (phase == FLUSH) | ((phase == PAD) & flushing);
 
   // Judge the beat at the port
-  // The tagger holds row 0 word 0 whenever the timer is idle, so a start of frame is taken in any idle clock while
-  // BIST does not hold the memories, the edge at which running falls included. A beat in the padding after any real
+  // The tagger keeps row 0 word 0 for the first group of every frame, so a start of frame is taken in any idle clock
+  // while BIST does not hold the memories, the edge at which running falls included. A beat in the padding after any real
   // line drops the frame, while during the flush only a start of frame is an error and the flush goes on.
   assign port_sof = s_axis_tvalid & s_axis_tuser;
   assign bist_hold = bist_sel | bist_start;
@@ -166,9 +166,6 @@ module dms_frame_timer #(
   assign pad_error = (phase == PAD) & ~flushing & s_axis_tvalid;
   assign flush_error = in_flush & port_sof;
   assign drop = line_error | pad_error;
-
-  // Rewind the tagger to row 0 word 0 on a drop
-  assign word_rewind = drop;
 
   // Let BIST start only from idle
   // The bridge takes a BIST start in this clock's state, so a start of frame taken at the same edge refuses it.
@@ -204,6 +201,7 @@ module dms_frame_timer #(
   assign group_start = real_beat & (beat_count[1:0] == 2'd0);
   assign group_end = real_beat & (beat_count[1:0] == 2'd3);
   assign group_index = beat_count[3:2];
+  assign first_group = (row == ROW_BITS'(0)) & (beat_count[WORD_BITS:2] == '0);
   assign line_last_group = beat_count[WORD_BITS:2] == groups_last;
   assign frame_last_line = last_line_row;
   assign map_row = row[5:0];

@@ -99,7 +99,7 @@ module rana_dms #(
   logic         fetch_bank;
   logic         fetch_load;
   logic         fetch_load_bank;
-  logic         word_rewind;
+  logic         first_group;
   logic         beat_accept;
   logic         group_end;
   logic [1:0]   beat_quarter;
@@ -297,7 +297,7 @@ module rana_dms #(
     .fetch_bank(fetch_bank),
     .fetch_load(fetch_load),
     .fetch_load_bank(fetch_load_bank),
-    .word_rewind(word_rewind),
+    .first_group(first_group),
     .beat_accept(beat_accept),
     .group_end(group_end),
     .beat_quarter(beat_quarter),
@@ -334,7 +334,7 @@ module rana_dms #(
     .fetch_bank(fetch_bank),
     .fetch_load(fetch_load),
     .fetch_load_bank(fetch_load_bank),
-    .word_rewind(word_rewind),
+    .first_group(first_group),
     .bist_first_word(bist_first_word),
     .beat_accept(beat_accept),
     .group_end(group_end),
