@@ -65,11 +65,11 @@ closure (release 1.8, second part): the clock power attempts' effect on the
 binned share, the yield of fewer leaves or group nets, the slew step under
 clones, and the clock stage's estimate against the routed figure.
 
-Rows PF-1 to PF-6 are faults at the ports of release 1.8 that tests against
-the interface document showed, and the review of their mends (release 1.9):
-a start of frame after a drop or a BIST run, a BIST start that meets an
-accepted frame, and the pixel domain seen in reset after the configuration
-reset alone.
+Rows PF-1 to PF-7 are faults at the ports of release 1.8 that tests against
+the interface document showed (a start of frame after a drop or a BIST run, a
+BIST start that meets an accepted frame, and the pixel domain seen in reset
+after the configuration reset alone), and what the review of their mends and
+their first layout found (release 1.9).
 
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
@@ -1118,10 +1118,11 @@ the scan chain split, and found them sound.
      - High
      - The tagger keeps row 0 word 0 of the active bank in a register of its
        own, loaded with every fetch of it and with the BIST's last read of
-       address 0, and puts it back at the edge of the drop.
+       address 0, and the first group of every frame takes its classes from
+       it.
      - ``+test=broken``: a frame 1 to 5 clocks after each kind of drop, with
        every row checked; fails on release 1.8's RTL (20 checks at each
-       level), passes at ``142cef7``
+       level), passes at ``880cf2e``
    * - PF-2
      - A start of frame at R to R + 4, R being the edge at which a BIST run's
        ``running`` falls, is dropped with ``bist_drop``, since the frame
@@ -1130,7 +1131,7 @@ the scan chain split, and found them sound.
      - A start of frame no longer waits for that fetch (PF-1's register holds
        the word from the march's last read), and may cut it short.
      - ``+test=bist``: a start of frame at each of R to R + 4 must run with no
-       ``bist_drop``; fails on release 1.8's RTL, passes at ``142cef7``
+       ``bist_drop``; fails on release 1.8's RTL, passes at ``880cf2e``
    * - PF-3
      - Review of PF-2's first mend: a start of frame at R itself is still
        dropped, because the frame timer samples ``running`` as 1 at that edge
@@ -1139,7 +1140,7 @@ the scan chain split, and found them sound.
      - The BIST hands the stores back in the run's last cycle, in which the
        march has drained (``bist_sel`` is ``running`` and not drained), and
        starts of frame are held on that select.
-     - ``+test=bist``, the start of frame at R + 0 (passes at ``142cef7``)
+     - ``+test=bist``, the start of frame at R + 0 (passes at ``880cf2e``)
    * - PF-4
      - A BIST start that the bridge takes one clock after, or in the same
        clock as, an accepted start of frame is carried out: the bridge reads
@@ -1153,7 +1154,7 @@ the scan chain split, and found them sound.
      - ``+test=bist``: whole frames started two and one clocks before the
        BIST takes its start must run with the start refused, no ``busy`` and
        no idle interrupt during the run; fails on release 1.8's RTL, passes
-       at ``142cef7``
+       at ``880cf2e``
    * - PF-5
      - After ``rst_cfg_n`` alone, an APPLY, MAP access, BIST start or STATUS
        clear taken at the third or fourth edge is refused, and
@@ -1167,7 +1168,7 @@ the scan chain split, and found them sound.
      - ``+test=resets``: each access held through the release and taken at the
        third and at the fourth edge must be carried out, with
        ``STATUS.pix_reset`` at 0; fails on release 1.8's RTL (22 checks at
-       each level), passes at ``142cef7``
+       each level), passes at ``880cf2e``
    * - PF-6
      - After a pixel reset with ``MODE.bank`` at 1, a MAP write taken in the
        first ``clk_cfg`` cycle in which ``pix_ready`` reads 1 goes to the
@@ -1181,3 +1182,16 @@ the scan chain split, and found them sound.
        accesses in that cycle.
      - Seen in a simulation of the RTL at the ports during the review of
        PF-1 to PF-5; the testbench has no test of it
+   * - PF-7
+     - Review of PF-1's first mend on the layout: the drop put row 0 word 0
+       back into the tagger's word register through a multiplexer whose
+       select came from the stream checks, so the pixel input's worst path
+       ran into 32 flops through a net of 0.93 ns slew, and the hand-off
+       model read the setup of ``s_axis_tvalid`` and ``s_axis_tuser`` 10.4
+       to 14.1 ps tighter than the flat layout, against the check's 10 ps.
+     - Low
+     - The first group of a frame takes its classes from the tagger's copy of
+       the word, selected by the frame timer's counters, and no drop loads
+       the word register.
+     - Own hand-off model check at every corner (run 041); the bench runs of
+       PF-1 to PF-5 at ``880cf2e``

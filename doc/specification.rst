@@ -458,9 +458,12 @@ when no settings are committed before the next frame.
 
 The tagger also keeps word 0 of row 0 of the active bank in a register of its
 own, loaded with every fetch of that word and with the BIST's last read of
-address 0 (the final up(r0) element, which changes no word). A dropped frame
-puts that word back into the tagger at the edge of the drop, so a start of frame
-is taken in the next clock after a drop. The BIST gives the stores back to the
+address 0 (the final up(r0) element, which changes no word). The first group of
+every frame, row 0 group 0 by the frame timer's counters, takes its classes
+from that register, and the word register serves the groups after it. A frame
+therefore never waits for its first word, and a start of frame is taken in the
+next clock after a drop, whatever word the dropped frame left in the tagger. No
+pixel input reaches the select, which comes from the counters alone. The BIST gives the stores back to the
 tagger and the line store in the last cycle of a run, in which the march has
 drained and makes no access, so a start of frame at the edge at which
 ``running`` falls is taken too. The end of a run also fetches the word from the
