@@ -195,9 +195,9 @@ proc placement_regions {channel_cells} {
 # them on small differences. On the mended engine's netlist they came out the other way round from release
 # 1.8, and the clock stage took 186 gates and clones and 989 hold buffers (run 041).
 # Each lane's cells, the gates that the regions gave it included, are moved apart along x until the lanes'
-# middles stand LANE_SEPARATION apart, lane 0 to the west, and the spreading starts from there. It still
-# sets each lane by its wires: on run 041's layout lane 0 ends east of the window and lane 1 at the middle
-# band's west end.
+# middles stand LANE_SEPARATION apart, lane 0 to the west, and the spreading starts from there. The spreading
+# still sets each lane by its wires; on the release layout of run 041 lane 0 stands at the middle band's west
+# end and lane 1 east of the window, as the plan has them.
 proc part_lanes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
