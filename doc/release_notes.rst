@@ -4,10 +4,11 @@ Rana-DMS release notes
 
 These notes keep the releases of ``rana_dms``, the demosaic engine: what each
 release changed, how it was built and signed off, and its figures. Every
-release builds from its own commit. Release 1.8 is the current release: it
+release builds from its own commit. Release 1.9 is the current release: it
 holds ``rana_dms`` and the second sign-off level ``rana_dms_4k``, for lines of
 up to 4,096 pixels (the Rana-DMS specification, section "The 4,096-pixel
-derivative rana_dms_4k (release 1.8)"), built from one commit.
+derivative rana_dms_4k (release 1.8)"), built from one commit, with three
+faults at the ports of release 1.8 mended.
 
 
 Releases
@@ -58,6 +59,10 @@ Releases
      - ``ac393b0`` (recorded at ``4b9bdb1``)
      - The second level ``rana_dms_4k`` with line memories of 1,024 words, its own top, floorplan, clock tree, grid, ECO, sign-off configuration and hand-off (runs 033 to 039); ``rana_dms`` from this checkout, a new base layout of the same function, pins and outline (runs 035 and 040)
      - ``rana_dms``: setup +0.220 to +0.308 ns; hold +0.0654 to +0.0659 ns; clock power 10.459 to 10.604 mW; insertion 2.140 to 2.008 ns; skew over every sink 0.553 to 0.489 ns; hold buffers 695 to 677; utilization 53.85 to 53.89%; IR drop 1.14 to 1.11%. ``rana_dms_4k`` first: setup +0.285 ns, hold +0.0653 ns, clock power 10.679 mW against 10.0 mW
+   * - 1.9 (``rana_dms_4k``'s clock power bound missed)
+     - ``880cf2e`` (recorded at ``6dcb796``)
+     - Three faults at the ports mended: a start of frame right after a drop or a BIST run, a BIST start that meets an accepted frame, an access right after ``rst_cfg_n`` alone; tests of each in the testbench; the derivative's lanes parted before they are spread (run 041)
+     - ``rana_dms``: setup +0.308 to +0.301 ns; hold +0.0659 to +0.0655 ns; clock power 10.604 to 10.202 mW; hold buffers 677 to 878; insertion 2.008 to 2.036 ns; skew over every sink 0.489 to 0.543 ns; synthesized cells 31,301 to 31,447. ``rana_dms_4k``: setup +0.285 to +0.320 ns; hold +0.0653 to +0.0657 ns; clock power 10.679 to 10.401 mW; hold buffers 990 to 722; insertion 2.757 to 2.539 ns; binned 34.2 to 33.9%
 
 
 Building a release
@@ -65,11 +70,18 @@ Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
 check out ``18312a8``, ``5150175``, ``bc0b0bd``, ``34b4ec0``, ``c7e4f07``, ``25e62a7``,
-``9183a91``, ``f45d152`` or ``4b9bdb1``, make ``build/`` an empty folder (or a link to one), and
+``9183a91``, ``f45d152``, ``4b9bdb1`` or ``6dcb796``, make ``build/`` an empty folder (or a link to one), and
 run ``make signoff SIGNOFF_FLAGS=--record`` there, then ``signoff run
-signoff/rana_dms.toml --release`` on the same build (for release 1.8, also
-``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017, 023,
-025, 027, 030, 032 and 040 give their figures.
+signoff/rana_dms.toml --release`` on the same build (for releases 1.8 and 1.9,
+also ``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017,
+023, 025, 027, 030, 032, 040 and 041 give their figures.
+
+* Release 1.9 is built from ``880cf2e``, or from ``6dcb796``, which holds its
+  record and a comment of the derivative's regions file and gives the same
+  layouts byte for byte: ``make signoff`` builds and signs off both levels,
+  one after the other (run 041 built them side by side in two checkouts with
+  ``make DESIGN=LEVEL signoff-level``). ``make signoff`` ends with exit status
+  2 on ``rana_dms_4k``'s clock power bound alone.
 
 * Release 1.8 is built from ``ac393b0``, or from ``4b9bdb1``, which holds its
   record and changes no input of the layout: ``make signoff`` builds and signs
@@ -128,6 +140,203 @@ metal change with patches to copies, was applied to ``rtl/``, ``model/`` and
 ``tb/`` for release 1.6. Release 1.8 makes the line store's depth a parameter
 for the derivative and opens the bench and model to both levels (design
 review, DV-1 and DV-10).
+
+
+Release 1.9: port faults of release 1.8 mended
+==============================================
+
+Release 1.9 holds both levels built from commit ``880cf2e``, with the function
+of release 1.8 and three faults at the ports mended. Every figure that the
+interface document states is kept. The figures in this section are run 041's.
+
+What changed
+------------
+
+* *A start of frame right after a drop or a BIST run.* The tagger keeps row 0
+  word 0 of the active bank in a register of its own, loaded with every fetch
+  of it and with the BIST's last read of address 0, and the first group of
+  every frame takes its classes from it. The BIST hands the memories back in
+  the last cycle of a run, so a start of frame at the edge at which
+  ``running`` falls is taken (design review, PF-1 to PF-3 and PF-7).
+* *A BIST start that meets an accepted frame.* The bridge refuses the start
+  from the frame timer's state in the clock in which it takes it, a start of
+  frame at that edge included, so no frame is aborted for the BIST and
+  ``STATUS.idle`` is never set during a run (PF-4).
+* *An access right after ``rst_cfg_n`` alone.* The synchronizers through
+  which each half of the bridge watches the other domain's reset have no
+  reset, so the pixel domain no longer reads as in reset for two cycles and
+  the access is carried out. The set that follows a pixel reset is queued
+  once the status synchronizer has sampled after the configuration reset
+  (PF-5).
+* *Testbench.* Tests of the three rules, which fail on release 1.8's RTL, in
+  ``+test=broken``, ``+test=bist`` and ``+test=resets``.
+* *Interface document.* Five points that a reader had to guess: the idle bit
+  for a start of frame with ``s_axis_tlast`` high, beats during the flush, the
+  status bits after ``rst_cfg_n``, a configuration reset that cuts the set
+  after a pixel reset, and a bound of 25 ``clk_cfg`` cycles on the
+  acknowledge.
+* *Layout.* The ECO's clock slew step lifts the clock stage's hold on a tree
+  buffer for its size change. The derivative's placement parts its two lanes
+  before spreading them (section "How it was built").
+
+How it was built
+----------------
+
+Commit ``880cf2e`` was cloned twice beside the locked files, each with
+``build/`` a link to an empty folder, and each level built and signed off with
+``make DESIGN=LEVEL signoff-level SIGNOFF_FLAGS=--record THREADS=8``; the two
+ran side by side. ``signoff lock`` passed with three locked files. The records
+were committed as ``6dcb796``, which changes no input of ``rana_dms``'s layout
+and, for ``rana_dms_4k``, a comment of its regions file (``fc3fcea``): after a
+checkout of ``6dcb796`` the derivative's flow ran again to the final layout,
+which came out byte for byte the same. ``signoff run signoff/LEVEL.toml -j 8
+--release`` then ran on each build:
+
+.. list-table:: Release runs of release 1.9 (run 041)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Command
+     - Wall time
+     - Verdict
+   * - ``rana_dms``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 66 min 1 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed; make
+       exit status 0
+   * - ``rana_dms``: ``signoff run --release``
+     - 13 min 44 s
+     - SIGNOFF PASS, 30 passed (record included)
+   * - ``rana_dms_4k``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 73 min 29 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed but the
+       clock power bound (10.401 mW against 10.0 mW); make exit status 2
+   * - ``rana_dms_4k``: ``signoff run --release``
+     - 16 min 29 s
+     - SIGNOFF PASS, 30 passed (record included)
+
+The first layout of the mends, at ``142cef7``, passed sign-off on both levels
+but missed two own targets: ``rana_dms``'s hand-off model read the pixel
+input's setup up to 14.1 ps tighter than the flat layout (the check allows
+10 ps), and ``rana_dms_4k`` took 1,134 hold buffers, over the bound of 1,000,
+and 11.335 mW of clock power. ``880cf2e`` takes the first group's classes from
+the tagger's copy of the word and parts the derivative's lanes before they are
+spread (run 041).
+
+Figures of release 1.9
+----------------------
+
+.. list-table:: Release 1.9, run 041
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Target
+     - Limit
+     - ``rana_dms`` (7.692 ns)
+     - ``rana_dms_4k`` (8.474 ns)
+   * - Sign-off, record run and release bars
+     - SIGNOFF PASS
+     - PASS, goals 6 of 6; PASS
+     - PASS, goals 6 of 6; PASS
+   * - Setup, every mode and corner
+     - +0.10 ns at least
+     - +0.301 ns
+     - +0.320 ns
+   * - Hold, every mode and corner
+     - +0.05 ns at least
+     - +0.0655 ns
+     - +0.0657 ns
+   * - Clock insertion delay, slow
+     - 3.0 ns at most
+     - 2.036 ns
+     - 2.539 ns
+   * - Skew over every sink
+     - 0.6 ns at most
+     - 0.543 ns
+     - 0.477 ns
+   * - Clock slew, registers (typical) / every tree pin (slow)
+     - 150 ps / 0.2 ns
+     - 120.6 / 187.8 ps
+     - 108.9 / 176.9 ps
+   * - Clock power at full load, typical
+     - 11.0 mW (grade) / 10.0 mW (derivative)
+     - 10.202 mW
+     - **10.401 mW, missed**
+   * - Static IR drop; worst strap against its DC limit
+     - 1.6%; within
+     - 1.14%; 52.0%
+     - 1.13%; 58.1%
+   * - Blanking / binned standard-cell power
+     - 15% / 35% (34.5% planned for the derivative)
+     - 5.4% / 32.4%
+     - 5.4% / 33.9%
+   * - Flops behind clock gates
+     - 90% at least
+     - 97.4%
+     - 97.3%
+   * - Utilization
+     - 52% to 54%
+     - 53.92%
+     - 53.04%
+   * - Die, aspect
+     - 1.2 to 1.5; derivative 5,620,000 to 5,725,000 um2
+     - 2,239.84 x 1,729.66 um, 1.295
+     - 2,639.68 x 2,164.36 um (5,713,218 um2), 1.220
+   * - Hold buffers (clock stage and ECO)
+     - 1,000 at most
+     - 878
+     - 722
+   * - Spare groups; reach
+     - 300 um at most
+     - 44; 268.2 um
+     - 56; 277.4 um
+   * - Throughput; latency beyond four lines
+     - 236 Mpixel/s (260 for the grade); 18 clocks
+     - 260.0; 11 and 17
+     - 236.0; 11 and 17
+   * - DRC, LVS, antennas
+     - clean
+     - 0, match, 0
+     - 0, match, 0
+   * - Equivalence, crossings, coverage
+     - pass; pass; 90%
+     - pass
+     - pass
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 28/30, 19/20
+     - 29/30, 19/20
+   * - Scan, X and BIST on the final netlist
+     - pass
+     - pass
+     - pass
+   * - Full-load power; memories (estimate)
+     -
+     - 76.6 mW; 13.3 mW
+     - 76.3 mW; 15.9 mW
+
+Hand-off
+--------
+
+``make signoff`` builds each level's views into ``build/handoff/LEVEL/`` and
+reads each back, as in release 1.8, the timing models compared with the flat
+layout at every corner within 10 ps. The integration notes, the integration
+figures, the clock power by class and the memory power by corner of each level
+are generated from run 041.
+
+Open at release 1.9
+-------------------
+
+* ``rana_dms_4k``'s clock power, 10.401 mW against 10.0 mW, is listed in
+  ``signoff/pending`` with its cause. The own clock power check fails it, so
+  ``make signoff`` ends with exit status 2.
+* A map write in the first cycle after the configuration half sees a pixel
+  reset end goes ahead of the set that it sends (design review, PF-6), as in
+  release 1.8.
+* Mutants that survive the bench: ``rana_dms`` 11 and 23, control 106;
+  ``rana_dms_4k`` 24, control 98 (run 041).
+* Not checked: the memories' cycle time, the kit's density rules, the inside of
+  the memories, dynamic drop, and the hand-off models at other input slews
+  than 0.1 ns.
 
 
 Release 1.8: the 4,096-pixel derivative, and both levels from one commit

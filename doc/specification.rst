@@ -2984,6 +2984,16 @@ west half of the middle band, lane 1 east of it, and lane 0 at the band's west
 end, reaching into the west column. The formatter stands at the east edge
 between the bands, beside the output pins.
 
+The window and both lanes share one placement region. The two lanes are alike,
+so the wire-length placement stacks them on one spot, and the spreading would
+part them on small differences. The place stage therefore moves each lane's
+cells apart after the wire-length placement, until the lanes' middles stand
+1,000 um apart with lane 0 to the west (about half the band and half the west
+column), and spreads the cells from there. On the mended engine of release
+1.9 the stacked start set lane 0 east, and the clock stage took 186 gates and
+clones and 989 hold buffers; parted, lane 0 stands at the band's west end, and
+the clock stage takes 161 gates and clones and 609 hold buffers (run 041).
+
 The rest of the west column holds the frame timer and the tagger at the west
 edge beside the input pins, at mid-height, and the two map macros south of
 them, unturned, their pin edges facing each other across a channel. The
@@ -3405,8 +3415,11 @@ against 11.890 mW:
      - not taken: the ECO's global route overflowed at 4 places in the middle
        band, so no routed figure was reached
 
-The bound stays 10.0 mW and is missed: release 1.8 draws 10.679 mW (run 040),
-listed in ``signoff/pending``. Against release 1.7 at 118 MHz its routed
+The bound stays 10.0 mW and is missed: release 1.9 draws 10.401 mW (run 041)
+and release 1.8 drew 10.679 mW (run 040), listed in ``signoff/pending``.
+Release 1.9's clock stage takes 161 gates and clones for release 1.8's 166,
+with the lanes parted before they are spread. Against release 1.7 at 118 MHz
+release 1.8's routed
 classes are 1.185 mW over: group drivers +0.464 mW (the wire of groups over
 800 um), leaves +0.420 mW, shared tree and west branch +0.273 mW and trunk
 +0.058 mW; the balance cells, clones and tips are at release 1.7's level. What
@@ -3415,9 +3428,10 @@ it alone raises the binned share (design review, DV-12); a wider group span
 trades clones and balance cells for group wire; and a wider spacing on the
 ungated tree needs tracks that the middle band does not have for the ECO.
 
-The clock tree's insertion is 2.757 ns against the plan's about 2.6 ns: the
-fifth trunk buffer and the west branch's three-segment spokes add about
-0.3 ns, within 3.0 ns.
+The clock tree's insertion is 2.539 ns on release 1.9's layout and was
+2.757 ns on release 1.8's, against the plan's about 2.6 ns: on release 1.8's
+the fifth trunk buffer and the west branch's three-segment spokes added about
+0.3 ns. Both are within 3.0 ns.
 
 *Clock gate enables.* With the wider groups the setup repair rebuilt the
 enables of two channel request gates for their farther clones, which the own
@@ -3433,9 +3447,10 @@ the routers keep 0.2 of Metal3 in the derivative.
 Binned share
 ~~~~~~~~~~~~
 
-The binned share is reported by every run: 34.2% on release 1.8's layout, from
-34.9% on the first full pass, within 35% and the planned 34.5%. By kind of
-power on the release layout (run 040):
+The binned share is reported by every run: 33.9% on release 1.9's layout
+(run 041) and 34.2% on release 1.8's, from 34.9% on the first full pass,
+within 35% and the planned 34.5%. By kind of power on release 1.8's layout
+(run 040):
 
 .. list-table:: Binned share of ``rana_dms_4k`` by kind, release 1.8
    :header-rows: 1

@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each
 level, written by ``signoff run signoff/DESIGN.toml --record``: rows
-``rana_dms`` and ``rana_dms_4k`` from run 040, release 1.8 (release 1.7's are in
-run 032's commit). The rows ``rana_dms_eco``
+``rana_dms`` and ``rana_dms_4k`` from run 041, release 1.9 (release 1.8's are in
+run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
 are release 1.5's metal-only change (run 027), whose configuration is in its
 commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
@@ -415,3 +415,51 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 719,219
+   * - 041, first layout of the port mends, rana_dms (``142cef7``): SIGNOFF PASS in the record run and under the release bars; the hand-off model read the pixel input's setup 14.1 ps tighter than the flat layout against 10 ps; not taken
+     - GDS, whole sign-off with record, release bars, own checks, hand-off views
+     - +0.375
+     - 0
+     - +0.0667
+     - 0
+     - 0
+     - 704,009
+   * - 041, first layout of the port mends, rana_dms_4k (``142cef7``): SIGNOFF PASS; 1,134 hold buffers against 1,000 and 11.335 mW of clock power, with the lanes the other way round; not taken
+     - GDS, whole sign-off with record, own checks, hand-off views
+     - +0.254
+     - 0
+     - +0.0633
+     - 0
+     - 0
+     - 724,533
+   * - 041, rana_dms_4k with the first-group select (``9dcf165``): one gcell one Metal2 track short at the mouth of the north band's pair gap; two route changes tried, not taken
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 1
+     - not run
+     - not read
+   * - 041, trials of the derivative with its lanes parted (``142cef7`` and ``9dcf165``'s RTL): 155 and 161 gates and clones, 763 and 609 hold buffers in the clock stage, the route clean
+     - GDS (flow only)
+     - +0.284 (ECO, flow timing)
+     - 0
+     - +0.066 (ECO)
+     - 0
+     - not run
+     - not read
+   * - 041, release 1.9, rana_dms (``880cf2e``, recorded at ``6dcb796``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars, every own check passing
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.301
+     - 0
+     - +0.0655
+     - 0
+     - 0
+     - 704,544
+   * - 041, release 1.9, rana_dms_4k (``880cf2e``, recorded at ``6dcb796``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars; every own check passing but the clock power bound (10.401 mW against 10.0 mW, listed); 722 hold buffers
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.320
+     - 0
+     - +0.0657
+     - 0
+     - 0
+     - 718,673

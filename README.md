@@ -13,71 +13,83 @@ The same RTL, testbench and flow build two sign-off levels:
 
 | Level | Sensor | Line memories | Pixel clock | State |
 |---|---|---|---|---|
-| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.8: signed off, every target met |
-| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.8: SIGNOFF PASS, every target met but its clock power bound |
+| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.9: signed off, every target met |
+| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.9: SIGNOFF PASS, every target met but its clock power bound |
 
 `rana_dms_4k` holds `rana_dms` as its core with line memories twice as deep,
 so its ports, registers and stream rules are those of `rana_dms`. Its own
 floorplan puts the line memories in two bands at the east side.
 
-![Layout of rana_dms_4k, release 1.8](doc/layout_rana_dms_4k.png)
+![Layout of rana_dms_4k, release 1.9](doc/layout_rana_dms_4k.png)
 
 ## Targets and results
 
-Release 1.8 is both levels built from commit `ac393b0` in clean checkouts with
+Release 1.9 is both levels built from commit `880cf2e` in clean checkouts with
 `make DESIGN=... signoff-level SIGNOFF_FLAGS=--record THREADS=8`, recorded at
-commit `4b9bdb1`, with the release bars run on that commit (run 040).
+commit `6dcb796`, with the release bars run on that commit (run 041). It has
+release 1.8's function with three faults at the ports mended: a start of
+frame right after a dropped frame or a BIST run, a BIST start that meets an
+accepted frame, and an access right after `rst_cfg_n` alone.
 `rana_dms` is judged at the speed grade's 7.692 ns and `rana_dms_4k` at
 8.474 ns. The memories' power comes from the kit's Liberty and is an
 estimate. The release notes give how each figure is judged.
 
-| Target | Limit | `rana_dms`, run 040 | `rana_dms_4k`, run 040 |
+| Target | Limit | `rana_dms`, run 041 | `rana_dms_4k`, run 041 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, goals 6 of 6 | PASS, goals 6 of 6 (die area among them) |
-| Setup, every mode and corner | +0.10 ns at least | +0.308 ns | +0.285 ns |
-| Hold, every mode and corner | +0.05 ns at least | +0.0659 ns | +0.0653 ns |
+| Setup, every mode and corner | +0.10 ns at least | +0.301 ns | +0.320 ns |
+| Hold, every mode and corner | +0.05 ns at least | +0.0655 ns | +0.0657 ns |
 | Throughput | 236 Mpixel/s (260 for the grade) | 260.0 | 236.0 |
 | Latency beyond four lines | 18 clocks | 11 (full), 17 (binned) | 11, 17 |
-| Clock insertion delay | 3.0 ns at most | 2.008 ns | 2.757 ns |
-| Clock skew over every sink | 0.6 ns at most | 0.489 ns | 0.481 ns |
-| Clock slew, registers (typical) / every tree pin (slow) | 150 ps / 0.2 ns | 119.9 / 187.0 ps | 111.9 / 183.5 ps |
-| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.604 mW | **10.679 mW, missed** |
-| Utilization | 53%, own bound 52% to 54% | 53.89% | 53.05% |
+| Clock insertion delay | 3.0 ns at most | 2.036 ns | 2.539 ns |
+| Clock skew over every sink | 0.6 ns at most | 0.543 ns | 0.477 ns |
+| Clock slew, registers (typical) / every tree pin (slow) | 150 ps / 0.2 ns | 120.6 / 187.8 ps | 108.9 / 176.9 ps |
+| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.202 mW | **10.401 mW, missed** |
+| Utilization | 53%, own bound 52% to 54% | 53.92% | 53.04% |
 | Die, aspect 1.2 to 1.5 | `rana_dms_4k`: 5,620,000 to 5,725,000 um2 | 2,239.84 x 1,729.66 um, 1.295 | 2,639.68 x 2,164.36 um (5,713,218 um2), 1.220 |
-| Static IR drop at full load | 1.6% | 1.11% | 1.12% |
-| Strap current, worst against its limit | within the kit's DC limits | 55.0% | 48.1% |
-| Blanking / binned standard-cell power | 15% / 35% of full load | 5.4% / 32.4% | 5.8% / 34.2% |
+| Static IR drop at full load | 1.6% | 1.14% | 1.13% |
+| Strap current, worst against its limit | within the kit's DC limits | 52.0% | 58.1% |
+| Blanking / binned standard-cell power | 15% / 35% of full load | 5.4% / 32.4% | 5.4% / 33.9% |
 | Flops behind clock gates | 90% at least | 97.4% | 97.3% |
-| Spare groups, reach | 300 um at most | 44, 268.5 um | 56, 275.8 um |
-| Hold buffers | 1,000 at most | 677 | 990 |
+| Spare groups, reach | 300 um at most | 44, 268.2 um | 56, 277.4 um |
+| Hold buffers | 1,000 at most | 878 | 722 |
 | Scan, X after reset, BIST on the final netlist | pass | pass | pass |
 | DRC, LVS, antennas | clean | 0, match, 0 | 0, match, 0 |
 | Equivalence, crossings | pass | pass | pass |
-| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 19/20 | 100%; 30/30, 19/20 |
-| Full-load power (typical), memories' share | none | 76.6 mW, 13.3 mW (estimate) | 77.2 mW, 15.9 mW (estimate) |
+| Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 19/20 | 100%; 29/30, 19/20 |
+| Register port acknowledge | none; stated in the interface document | 25 `clk_cfg` cycles at most | 25 |
+| Full-load power (typical), memories' share | none | 76.6 mW, 13.3 mW (estimate) | 76.3 mW, 15.9 mW (estimate) |
 
 ## Closed and open
 
-Closed at `ac393b0` (run 040): `rana_dms` meets every target of release 1.7
-with the same layout as run 035. `rana_dms_4k` ends in SIGNOFF PASS with its
-margins and die area as goals, and meets every own target but one: its clock
-slew now holds (the trunk's spacing within the slew plan, drivers sized on
-the global routes, and a slew step in the ECO), its binned share is 34.2%, and
-its hand-off views are built and read back.
+Closed at `880cf2e` (run 041): both levels end in SIGNOFF PASS in the record
+runs and under the release bars, with the port faults mended and a test of
+each in the testbench, which fails on release 1.8's RTL. `rana_dms` meets
+every target, its hand-off views among them. `rana_dms_4k` meets every own
+target but one, with 722 hold buffers and its binned share at 33.9%.
 
 Open:
 
-* `rana_dms_4k`'s clock power is 10.679 mW against its bound of 10.0 mW
-  (11.463 mW on the first full pass), listed in `signoff/pending` with its
-  cause. Three attempts were made (runs 037 to 039); the specification's
-  section on the derivative's closure gives what limits it.
-* `rana_dms_4k` takes 990 hold buffers against a bound of 1,000.
-* Four mutants survive the bench: on `rana_dms` two of all mutants and one
-  control mutant, on `rana_dms_4k` one control mutant. Run 034 gives each
-  and why no test at the ports sees it.
+* `rana_dms_4k`'s clock power is 10.401 mW against its bound of 10.0 mW
+  (10.679 mW in release 1.8, 11.463 mW on the first full pass), listed in
+  `signoff/pending` with its cause. The specification's section on the
+  derivative's closure gives what limits it.
+* After a pixel reset, a map write taken in the first cycle in which the
+  configuration half sees the pixel domain out of reset goes ahead of the set
+  that the configuration half sends, against the interface document's rule
+  for a map access that meets that set (design review, PF-6). Release 1.8 does
+  the same; this release does not change it.
+* Mutants that survive the bench: on `rana_dms` two of all mutants and one
+  control mutant, on `rana_dms_4k` one of all mutants (the bank choice of the
+  BIST's capture of row 0 word 0, which only a failing map memory can show)
+  and one control mutant. Run 041 gives each.
 * Not checked: the memories' cycle time, the kit's density rules, the inside
   of the memories, dynamic drop, and the hand-off models at other input slews
   than 0.1 ns.
+
+`scripts/eco_compare.py` compares the cells of two final layouts after an ECO.
+No stage and no CI step runs it; it served run 031, on the layouts of releases
+1.6 and 1.7 (commit `f45d152`).
 
 ## Building and using it
 
