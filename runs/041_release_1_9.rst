@@ -138,7 +138,9 @@ builds: ``make power-check`` again, ``make clock-power memory-power``,
 ``LAYOUT_COMMIT=6dcb796``, since the script holds the final stage to the
 commit's files and that stage ran again at ``6dcb796``), ``make paths
 paths-record``, ``make picture`` and ``make hold-correlation``; on
-``rana_dms_4k`` also ``make power-kinds``.
+``rana_dms_4k`` also ``make power-kinds``. The hold correlation is in
+``041_hold_correlation.rst`` and the worst paths of each mode in
+``041_paths_rana_dms.rst`` and ``041_paths_rana_dms_4k.rst``.
 
 Figures
 =======
@@ -211,6 +213,58 @@ Figures
 ``rana_dms``'s hold buffers rise by 201, to 122 under the bound, with its new
 placement of the same plan. The derivative's fall by 268 with the parted
 lanes.
+
+Power by kind
+=============
+
+``041_power_kinds.rst`` splits the own power check's three runs on
+``rana_dms_4k``'s release layout by kind (``make power-kinds``; the kinds add
+up to the power check's totals). The clock tree stays the only kind above the
+binned share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Kind
+     - Full load (mW)
+     - Blanking (mW)
+     - Binned (mW)
+     - Binned to full
+     - Points of the binned share
+   * - Clock tree
+     - 10.402
+     - 2.558
+     - 4.896
+     - 0.471
+     - 8.23
+   * - Registers
+     - 31.023
+     - 0.669
+     - 9.588
+     - 0.309
+     - 16.11
+   * - Logic
+     - 16.382
+     - 0.004
+     - 5.176
+     - 0.316
+     - 8.70
+   * - Memory interface
+     - 1.709
+     - 0.001
+     - 0.517
+     - 0.303
+     - 0.87
+   * - Standard cells
+     - 59.516
+     - 3.231
+     - 20.176
+     - 0.339
+     - 33.90
+
+Against release 1.8 (run 040) the clock tree's points of the share fall from
+8.53 to 8.23 and the share from 34.15% to 33.90%.
 
 The bench and the mutants
 =========================
