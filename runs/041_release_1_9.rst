@@ -43,8 +43,8 @@ reaches it. A trial of ``rana_dms`` (flow and hand-off views) passed the model
 check at every corner, its largest setup difference 4.74 ps (``s_axis_tuser``,
 slow). The derivative's global route then left one gcell one Metal2 track
 short, at the mouth of the gap between the north band's pairs (1821.8,
-1356.3 um; capacity 15, usage 16), where release 1.8 had one track to spare:
-nets from the channel of memories 2 and 3 to the west column crossed the band
+1356.3 um; capacity 15, usage 16), where release 1.8's route left six free
+tracks on each of Metal2 and Metal4 and 142cef7's five: nets from the channel of memories 2 and 3 to the west column crossed the band
 on Metal5 and dropped through the gap. Two changes were tried and not taken:
 
 .. list-table::
@@ -65,7 +65,8 @@ The two lanes are alike, so the wire-length placement stacks them on one spot
 (both at x 1,554 um in the trial) and the spreading parts them on small
 differences. ``413d1a6`` moves each lane's cells apart after the wire-length
 placement, until the lanes' middles stand 1,000 um apart with lane 0 west,
-and spreads from there. Trials of the derivative, each to the final layout:
+and spreads from there. The derivative's layouts, each run to the final
+layout or to a failed global route:
 
 .. list-table::
    :header-rows: 1
