@@ -762,7 +762,9 @@ is longer than a ``clk_cfg`` period and always sets the bit. A spell of one or t
        release, while ``configured`` still reads 0, and that fall sets nothing
    * - Release of ``rst_cfg_n``
      - Set when a frame that ran across the reset ends. A pixel domain that is
-       idle at the release sets nothing
+       idle at the release sets nothing. If the configuration half then sends
+       the reset values (see `Resets`_), the bit is set once, after their
+       commit
    * - Power-up, or both resets in either release order
      - Set once, after the first commit
    * - Input beats without a start of frame, a refused access, a MAP access
