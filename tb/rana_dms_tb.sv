@@ -3283,6 +3283,214 @@ module rana_dms_tb;
       good_frame("frame after the BIST starts held through a configuration reset", TEXTURE_RANDOM, 60);
     endtask
 
+    // Accesses that meet the set sent after a pixel reset
+    // Map word RELEASE_WORD holds RELEASE_BANK0 in bank 0 and RELEASE_BANK1 in bank 1. Bank 1 is active and
+    // MODE.bank is 1, so the set that the configuration half sends after a pixel reset makes bank 1 active again,
+    // and a MAP access that is carried out before or after that commit reaches bank 0.
+    localparam int RELEASE_WORD = 9;
+    localparam bit [31:0] RELEASE_BANK0 = 32'h1032_5476;
+    localparam bit [31:0] RELEASE_BANK1 = 32'h8BA9_CFED;
+    localparam int RELEASE_LAST_OFFSET = 7;
+    localparam int ACK_BOUND_CYCLES = 25;
+    localparam int STATUS_LAG_CYCLES = 3;
+
+    function automatic string release_kind_name(int kind);
+      case (kind)
+        0: return "MAP read";
+        1: return "APPLY";
+        2: return "STATUS clear of bits 1 and 2";
+        default: return "MAP write";
+      endcase
+    endfunction
+
+    // Wait for the acknowledge of a request that the caller raised for a given edge, then drop the request
+    // The acknowledge must come within 25 clk_cfg cycles of that edge's request.
+    task automatic finish_raised(longint take_edge, string what, output bit [31:0] read_data, output longint ack_edge);
+      ack_edge = 0;
+      read_data = '0;
+      for (int cycle = 0; cycle < 100 && ack_edge == 0; cycle++) begin
+        @(negedge clk_cfg);
+        if (cfg_ack === 1'b1) begin
+          ack_edge = cfg_edge;
+          read_data = cfg_rdata;
+          host_ack_edge = cfg_edge;
+        end
+      end
+      cfg_req = 1'b0;
+      -> input_update;
+      cfg_we = 1'b0;
+      -> input_update;
+      cfg_addr = '0;
+      -> input_update;
+      cfg_wdata = '0;
+      -> input_update;
+      host_active = 1'b0;
+      hint_given = 1'b0;
+      check(irq_access.take_edge == take_edge,
+            $sformatf("bench error: %s taken at edge %0d, aimed at %0d", what, irq_access.take_edge, take_edge));
+      check(ack_edge != 0, $sformatf("%s not acknowledged", what));
+      if (ack_edge != 0)
+        check(ack_edge - take_edge + 1 <= ACK_BOUND_CYCLES,
+              $sformatf("%s acknowledged %0d clk_cfg cycles after its request, %0d allowed", what,
+                        ack_edge - take_edge + 1, ACK_BOUND_CYCLES));
+    endtask
+
+    // Put bank 1 in use, with the release word told apart in the two banks
+    task automatic release_banks();
+      if (active_bank == 1 && bank_word[1][RELEASE_WORD] == RELEASE_BANK1
+          && bank_word[0][RELEASE_WORD] == RELEASE_BANK0)
+        return;
+      if (active_bank == 1) begin
+        apply_settings(active_width, active_last_line, active_binned, 0);
+        wait_commit("swap to bank 0");
+      end
+      reg_write(ADDR_MAP + 12'(RELEASE_WORD), RELEASE_BANK1);
+      bank_word[1][RELEASE_WORD] = RELEASE_BANK1;
+      bank_known[1][RELEASE_WORD] = 1'b1;
+      apply_settings(active_width, active_last_line, active_binned, 1);
+      wait_commit("swap to bank 1");
+      reg_write(ADDR_MAP + 12'(RELEASE_WORD), RELEASE_BANK0);
+      bank_word[0][RELEASE_WORD] = RELEASE_BANK0;
+      bank_known[0][RELEASE_WORD] = 1'b1;
+    endtask
+
+    // One access that needs the pixel domain, taken at edge n + offset after a pixel reset alone
+    // n is the first clk_cfg edge after rst_pix_n rises, phase_ps after the edge before it. A pixel-domain change
+    // reaches STATUS two to three cycles after it happens, so STATUS.pix_reset reads 1 up to edge n + 1, and an
+    // access taken there is refused. An APPLY or a STATUS clear taken once STATUS.pix_reset has read 0 for a cycle,
+    // three cycles after the pixel domain's own release at its third clk_pix edge, must be carried out. A MAP
+    // access taken from edge n + 2 on is refused or carried out on bank 0. A MAP write is read back from bank 0, and
+    // from bank 1 after a swap back to bank 0.
+    task automatic access_after_pixel_release(int kind, int offset, longint phase_ps, bit with_frame);
+      bit write;
+      bit [11:0] address;
+      bit [31:0] data;
+      bit [31:0] read_data;
+      bit [31:0] status;
+      bit [31:0] bank0;
+      bit [31:0] bank1;
+      longint start;
+      longint rise_ps;
+      longint first;
+      longint take;
+      longint ack;
+      longint settled;
+      bit refused;
+      string what;
+
+      // Start configured and idle on bank 1, with no error pending
+      release_banks();
+      expect_status(1 << STATUS_ERROR | 1 << STATUS_SWAP_PENDING | 1 << STATUS_PIX_RESET | 1 << STATUS_BUSY
+                    | 1 << STATUS_CONFIGURED, 1 << STATUS_CONFIGURED, "STATUS before a pixel reset");
+      write = kind != 0;
+      case (kind)
+        0: address = ADDR_MAP + 12'(RELEASE_WORD);
+        1: address = ADDR_APPLY;
+        2: address = ADDR_STATUS;
+        default: address = ADDR_MAP + 12'(RELEASE_WORD);
+      endcase
+      data = (kind == 2) ? 32'h6 : 32'd0;
+      if (kind == 3) begin
+        data = random_word();
+        while (data == 0 || data == RELEASE_BANK0 || data == RELEASE_BANK1 || data == bank_word[0][RELEASE_WORD])
+          data = random_word();
+      end
+      what = $sformatf("%s taken at edge n + %0d after rst_pix_n rises %0.1f ns after a clk_cfg edge",
+                       release_kind_name(kind), offset, real'(phase_ps) / 1000.0);
+
+      // Reset the pixel domain alone and raise the request at the falling edge before its edge
+      @(negedge clk_cfg);
+      start = cfg_edge;
+      rise_ps = cfg_edge_ps(start + 17) + phase_ps;
+      first = start + 18;
+      take = first + offset;
+      host_active = 1'b1;
+      give_refusal(LEVEL_OPEN, 1'b1);
+      set_resets(1'b1, 1'b0, 1'b0);
+      fork
+        begin
+          wait_until_ps(rise_ps);
+          set_resets(1'b1, 1'b0, 1'b1);
+          rise_ps = now_ps();
+        end
+        begin
+          wait_until_ps(cfg_edge_ps(take) - CFG_PERIOD_PS / 2 + 1000);
+          raise_request(write, address, data);
+        end
+      join
+      check(cfg_edge_after(rise_ps) == first,
+            $sformatf("bench error: rst_pix_n rose before edge %0d, aimed at %0d", cfg_edge_after(rise_ps), first));
+      finish_raised(take, what, read_data, ack);
+
+      // Tell the refusal from the error bit
+      reg_read(ADDR_STATUS, status);
+      refused = status[STATUS_ERROR];
+      settled = cfg_edge_after(pix_tr3_ps + STATUS_LAG_CYCLES * CFG_PERIOD_PS - 1) + 1;
+      if (offset <= 1)
+        check(refused, $sformatf("%s, while STATUS.pix_reset reads 1: carried out, STATUS %h", what, status));
+      if ((kind == 1 || kind == 2) && take >= settled)
+        check(!refused, $sformatf("%s, %0d edges after STATUS.pix_reset reads 0: refused with the error bit", what,
+                                  take - settled + 1));
+      if (!write && refused)
+        check(read_data == 0, $sformatf("%s: refused with read data %h", what, read_data));
+      regs.error = refused;
+      if (refused)
+        model_write(ADDR_STATUS, 32'h1);
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET | 1 << STATUS_SWAP_PENDING | 1 << STATUS_BUSY,
+                  1 << STATUS_CONFIGURED, 50, $sformatf("configured after a %s", what));
+      active_bank = applied_bank;
+      active_width = applied_width;
+      active_last_line = applied_last_line;
+      active_binned = applied_binned;
+
+      // Check the bank that the access reached
+      if (kind == 3) begin
+        if (with_frame)
+          good_frame($sformatf("frame on bank 1 after a MAP write taken at edge n + %0d", offset), TEXTURE_RANDOM,
+                     60);
+        reg_read(ADDR_MAP + 12'(RELEASE_WORD), bank0);
+        check(bank0 == (refused ? bank_word[0][RELEASE_WORD] : data),
+              $sformatf("%s, %s: bank 0 reads %h, expected %h", what, choose(refused, "refused", "carried out"), bank0,
+                        refused ? bank_word[0][RELEASE_WORD] : data));
+        apply_settings(active_width, active_last_line, active_binned, 0);
+        wait_commit("swap back to bank 0");
+        reg_read(ADDR_MAP + 12'(RELEASE_WORD), bank1);
+        check(bank1 == bank_word[1][RELEASE_WORD],
+              $sformatf("%s: after a swap back to bank 0, bank 1 reads %h, expected its word %h", what, bank1,
+                        bank_word[1][RELEASE_WORD]));
+        bank_word[0][RELEASE_WORD] = bank0;
+        bank_word[1][RELEASE_WORD] = bank1;
+      end else begin
+        if (kind == 0 && !refused)
+          check(read_data == bank_word[0][RELEASE_WORD],
+                $sformatf("%s: carried out, read %h, expected bank 0's word %h (bank 1 holds %h)", what, read_data,
+                          bank_word[0][RELEASE_WORD], bank_word[1][RELEASE_WORD]));
+        reg_read(ADDR_MAP + 12'(RELEASE_WORD), bank0);
+        check(bank0 == bank_word[0][RELEASE_WORD],
+              $sformatf("%s: after the commit the inactive bank reads %h, expected bank 0's word %h", what, bank0,
+                        bank_word[0][RELEASE_WORD]));
+      end
+      note($sformatf("resets: %s: %s, acknowledged %0d cycles after its request", what,
+                     choose(refused, "refused", "carried out"), ack - take + 1));
+    endtask
+
+    // Accesses that need the pixel domain, taken at each edge after rst_pix_n rises alone
+    task automatic accesses_after_pixel_release();
+      dms_map map;
+      longint phase_ps;
+      note("resets: accesses that need the pixel domain taken at each edge after rst_pix_n rises alone");
+      map = sensor_map(6, 16, 4, 0);
+      load_map(map, 6, 32, 5, 1'b0);
+      write_map_words(map, 0, 4 * 6);
+      for (int phase = 0; phase < 4; phase++) begin
+        phase_ps = 1000 + phase * 5000 + random_range(0, 3000);
+        for (int offset = 0; offset <= RELEASE_LAST_OFFSET; offset++)
+          for (int kind = 0; kind < 4; kind++)
+            access_after_pixel_release(kind, offset, phase_ps, phase == 0);
+      end
+      good_frame("frame after the accesses taken after a pixel reset", TEXTURE_RANDOM, 60);
+    endtask
+
     task automatic test_resets();
       int transfer_cfg;
       int transfer_pix;
@@ -3325,6 +3533,9 @@ module rana_dms_tb;
 
       // Accesses held through a configuration reset alone
       held_through_config_reset();
+
+      // Accesses that meet the set sent after a pixel reset alone
+      accesses_after_pixel_release();
       reg_read(ADDR_ID, data);
       check(data == ID_VALUE, "ID at the end");
     endtask
@@ -3727,6 +3938,130 @@ module rana_dms_tb;
       cfg_cycles(6);
     endtask
 
+    // Cycles from a refused BIST start's acknowledge after both resets until configured reads 1
+    // The start may have met the pixel domain still seen in reset, so the set can be sent after it: the pixel domain
+    // is seen released within two cycles of the acknowledge, the set is pending within an APPLY's 25 cycles, its
+    // commit (a map read of three clk_pix clocks) ends within two cycles, and configured reads 1 three cycles later.
+    localparam int SET_AFTER_REFUSAL_CYCLES = 2 + ACK_BOUND_CYCLES + 2 + STATUS_LAG_CYCLES;
+
+    // BIST start after both resets, rst_pix_n rising first and rst_cfg_n lag cycles after it
+    // With edge 0 a request is raised before the resets and held through them, so it is taken at the third edge
+    // after rst_cfg_n rises. With edge 3 to 6 it is raised after the release so that it is taken at that edge. The
+    // set of reset values is sent first, so the start is refused or carried out after that set's commit: a start
+    // that runs has configured read 1 from three cycles after its acknowledge, and a refused one within
+    // SET_AFTER_REFUSAL_CYCLES. A run is ended by a pixel reset.
+    task automatic bist_start_after_both_resets(int lag, int take_edge);
+      bit [31:0] read_data;
+      bit [31:0] status;
+      bit [31:0] bist;
+      longint start;
+      longint fall_ps;
+      longint rise_ps;
+      longint first;
+      longint take;
+      longint ack;
+      longint status_ack;
+      bit held;
+      bit refused;
+      string what;
+      held = take_edge == 0;
+      what = $sformatf("BIST start %s the %s edge after rst_cfg_n rises %0d cycles after rst_pix_n",
+                       choose(held, "held through both resets to", "raised for"),
+                       choose(take_edge == 0 || take_edge == 3, "third",
+                              choose(take_edge == 4, "fourth", choose(take_edge == 5, "fifth", "sixth"))), lag);
+      expect_status(1 << STATUS_ERROR | 1 << STATUS_PIX_RESET | 1 << STATUS_BUSY | 1 << STATUS_CONFIGURED,
+                    1 << STATUS_CONFIGURED, "STATUS before both resets");
+
+      // Raise the start, then reset both domains one or two cycles later, while it is in progress
+      @(negedge clk_cfg);
+      start = cfg_edge;
+      host_active = 1'b1;
+      idle_open();
+      if (held) begin
+        give_refusal(LEVEL_OPEN, 1'b1);
+        raise_request(1'b1, ADDR_BIST, 32'd1);
+      end
+      fall_ps = cfg_edge_ps(start + 1 + (1 + lag % 2)) + random_range(1000, 9000);
+      wait_until_ps(fall_ps);
+      set_resets(1'b1, 1'b1, 1'b0);
+      give_refusal(LEVEL_OPEN, 1'b1);
+      rise_ps = fall_ps + longint'(RESET_MINIMUM_NS * 1000.0) + random_range(1000, 19000);
+      wait_until_ps(rise_ps);
+      set_resets(1'b1, lag == 0, 1'b1);
+      if (lag > 0) begin
+        wait_until_ps(rise_ps + lag * CFG_PERIOD_PS);
+        set_resets(1'b0, 1'b1, 1'b1);
+      end
+      first = cfg_edge_after(now_ps());
+      forget_settings();
+      pixel_state.bist_running = 1'b1;
+      idle_bist_running = 1'b1;
+      pixel_state.idle = 1'b0;
+      take = first + 2 + (held ? 0 : take_edge - 3);
+      if (!held) begin
+        wait_until_ps(cfg_edge_ps(take) - CFG_PERIOD_PS / 2 + 1000);
+        raise_request(1'b1, ADDR_BIST, 32'd1);
+      end
+      finish_raised(take, what, read_data, ack);
+
+      // Judge the start from STATUS and BIST read three cycles after its acknowledge
+      cfg_cycles(STATUS_LAG_CYCLES);
+      reg_read(ADDR_STATUS, status);
+      status_ack = host_ack_edge;
+      refused = status[STATUS_ERROR];
+      reg_read(ADDR_BIST, bist);
+      if (refused) begin
+        check(!bist[BIST_RUNNING], $sformatf("%s: refused with the error bit, but BIST %h", what, bist));
+        while (cfg_edge < ack + SET_AFTER_REFUSAL_CYCLES - 1)
+          @(negedge clk_cfg);
+        reg_read(ADDR_STATUS, status);
+        status_ack = host_ack_edge;
+        check(status[STATUS_CONFIGURED],
+              $sformatf("%s: refused, STATUS %h %0d cycles after the acknowledge, configured still 0", what, status,
+                        status_ack - ack));
+      end else begin
+        check(bist[BIST_RUNNING], $sformatf("%s: acknowledged with no error, but BIST %h", what, bist));
+        check(status[STATUS_CONFIGURED],
+              $sformatf("%s: carried out, STATUS %h %0d cycles after the acknowledge, configured still 0", what, status,
+                        status_ack - ack));
+      end
+      note($sformatf("bist: %s: %s, acknowledged %0d cycles after its request, STATUS %h, BIST %h", what,
+                     choose(refused, "refused", "carried out"), ack - take + 1, status, bist));
+      regs.error = refused;
+      if (refused)
+        model_write(ADDR_STATUS, 32'h1);
+
+      // End a run with a pixel reset, which leaves the memories undefined
+      if (bist[BIST_RUNNING] || !refused) begin
+        reset_pixel(RESET_MINIMUM_NS);
+        for (int bank = 0; bank < 2; bank++)
+          for (int index = 0; index < MAP_WORDS; index++)
+            bank_known[bank][index] = 1'b0;
+      end
+      pixel_state.bist_running = 1'b0;
+      idle_bist_running = 1'b0;
+      pixel_state.idle = 1'b1;
+      wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET | 1 << STATUS_BUSY, 1 << STATUS_CONFIGURED, 50,
+                  $sformatf("configured after a %s", what));
+    endtask
+
+    // BIST starts that meet the set sent after both resets
+    task automatic bist_starts_after_both_resets();
+      note("bist: BIST start after both resets, rst_pix_n rising first");
+
+      // A start held before the resets may reach the pixel domain before its reset, so the maps are unknown
+      for (int bank = 0; bank < 2; bank++)
+        for (int index = 0; index < MAP_WORDS; index++)
+          bank_known[bank][index] = 1'b0;
+      for (int lag = 0; lag < 3; lag++) begin
+        bist_start_after_both_resets(lag, 0);
+        for (int take_edge = 3; take_edge <= 6; take_edge++)
+          bist_start_after_both_resets(lag, take_edge);
+      end
+      load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
+      good_frame("frame after the BIST starts after both resets", TEXTURE_RANDOM, 60);
+    endtask
+
     // BIST: pass, refusal, dropped frame
     task automatic test_bist();
       bit [31:0] data;
@@ -3880,6 +4215,9 @@ module rana_dms_tb;
 
       // Meet it with whole frames, and start frames around the end of the run
       bist_frames_meet();
+
+      // Meet it with the set sent after both resets
+      bist_starts_after_both_resets();
     endtask
 
     function automatic string drop_name(int kind);
