@@ -84,6 +84,7 @@ module dms_cfg_regs #(
   logic        automatic_apply;
   logic [2:0]  host_op;
   logic        host_access;
+  logic        hold_bridge;
   logic        hit_mode;
   logic        hit_width;
   logic        hit_last_line;
@@ -158,7 +159,10 @@ module dms_cfg_regs #(
 
   // Accept a host request
   // A request that is still high after its acknowledge is taken again only after it has been low for a cycle.
-  assign host_access = cfg_req & armed & ~sending & ~waiting & ~start_automatic;
+  // An access that needs the pixel domain waits while the pixel domain is out of reset but not yet seen settled
+  // for a cycle, so that the set queued after a pixel reset goes first.
+  assign hold_bridge = needs_bridge & pix_ready & ~pix_settled_last;
+  assign host_access = cfg_req & armed & ~sending & ~waiting & ~start_automatic & ~hold_bridge;
 
   // Check the width
   assign width_valid = (cfg_wdata[2:0] == 3'd0) & (cfg_wdata[WIDTH_BITS-1:0] >= WIDTH_MIN)
