@@ -69,7 +69,7 @@ Rows PF-1 to PF-7 are faults at the ports of release 1.8 that tests against
 the interface document showed (a start of frame after a drop or a BIST run, a
 BIST start that meets an accepted frame, and the pixel domain seen in reset
 after the configuration reset alone), and what the review of their mends and
-their first layout found (release 1.9).
+their first layout found (release 1.9). Release 1.10 mends PF-6.
 
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
@@ -1175,13 +1175,23 @@ the scan chain split, and found them sound.
        pixel domain before the set that the configuration half sends, which
        is queued one edge later. It lands in bank 1, which that set then
        makes active, against the rule for a map access that meets that set
-       (interface document, Requests that meet). Release 1.8 does the same.
+       (interface document, Requests that meet). After both resets, accesses
+       taken at the third to fifth edges after ``rst_cfg_n`` rises go ahead
+       of that set in the same way, and a BIST start then runs with
+       ``STATUS.configured`` at 0. An APPLY, a MAP read and a STATUS clear of
+       bit 1 or 2 go ahead likewise. Release 1.8 does the same.
      - Medium
-     - None at release 1.9, which mends only PF-1 to PF-5. The fix would
-       queue the set in the cycle in which ``pix_ready`` rises and hold host
-       accesses in that cycle.
-     - Seen in a simulation of the RTL at the ports during the review of
-       PF-1 to PF-5; the testbench has no test of it
+     - An access that needs the pixel domain is not taken while
+       ``pix_ready`` reads 1 and the registered ``pix_settled`` still reads
+       0, so a queued set starts first. After ``rst_cfg_n`` alone such an
+       access is taken at the sixth edge.
+     - ``+test=resets``: MAP reads and writes, APPLY and STATUS clears taken
+       at each edge from n to n + 7 after ``rst_pix_n`` rises alone, at four
+       phases, must be refused or reach the bank that is inactive after the
+       commit; ``+test=bist``: BIST starts after both resets, held or taken
+       at the third to sixth edge, must see ``STATUS.configured`` at 1 after
+       the acknowledge. On release 1.9's RTL they fail 17 and 12 checks at
+       each level; they pass at ``5d18f40``
    * - PF-7
      - Review of PF-1's first mend on the layout: the drop put row 0 word 0
        back into the tagger's word register through a multiplexer whose

@@ -681,10 +681,6 @@ What was not checked
 * ``rana_dms_4k``'s clock power bound, which release 1.9 misses (run 041,
   section `Power`_), is listed in ``signoff/pending``. Its clock slew, missed
   on its first full pass, holds (176.9 ps at the slow corner at worst).
-* After a pixel reset, a map write taken in the first cycle in which the
-  configuration half sees the pixel domain out of reset goes ahead of the set
-  that the configuration half sends (Rana-DMS design review, PF-6). Wait for
-  ``STATUS.configured`` before a map access after a pixel reset.
 
 
 Figures and their source

@@ -547,6 +547,9 @@ by the configuration reset, and a flag two edges behind it marks when
 ``configured`` is read again. The set that follows a pixel reset is queued when
 the pixel domain is seen out of reset with that flag set and ``configured`` at
 0, which also covers a configuration reset that cuts that set before its commit.
+An access that needs the pixel domain is not taken while the pixel domain is
+seen out of reset and that condition, registered, still reads 0, so a queued
+set always goes ahead of it.
 
 The bridge refuses a BIST start from the frame timer's state in the clock in
 which it takes the start, not from the registered idle level, so a frame whose
