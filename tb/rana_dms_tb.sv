@@ -328,6 +328,9 @@ module rana_dms_tb;
   int irq_pix_high_edges;
 
   // Reporting
+  // A run stops at its fail_limit-th failure, 40 unless +fail_limit=N gives another count.
+  int fail_limit = 40;
+
   function automatic void note(string text);
     $display("[%10.1f ns] %s", $realtime, text);
   endfunction
@@ -336,7 +339,7 @@ module rana_dms_tb;
     error_count++;
     $display("[%10.1f ns] FAIL %s", $realtime, text);
     $error("%s", text);
-    if (error_count >= 40) begin
+    if (error_count >= fail_limit) begin
       $display("[%10.1f ns] too many failures, stopping", $realtime);
       $display("BENCH FAIL");
       $finish;
@@ -382,6 +385,8 @@ module rana_dms_tb;
     void'(random_word());
     cfg_phase_ns = real'(random_range(0, 19999)) / 1000.0;
     strict_in_flight = $test$plusargs("strict_in_flight");
+    if (!$value$plusargs("fail_limit=%d", fail_limit))
+      fail_limit = 40;
     cfg_first_ps = longint'(cfg_phase_ns * 1000.0) + CFG_PERIOD_PS / 2;
     pix_half_ps = longint'(pix_period_ns * 500.0);
     settings_ready = 1'b1;
@@ -3103,11 +3108,29 @@ module rana_dms_tb;
       -> input_update;
     endtask
 
-    // One access held through a configuration reset alone, taken at the third or the fourth edge after it
-    // rst_cfg_n is held low for the minimum length while rst_pix_n stays high. A request raised during the reset
-    // is taken at the third clk_cfg edge after the release, and one raised after that edge at the fourth. The
-    // monitor leaves the refusal open and the caller judges it, since the pixel domain was never in reset.
-    task automatic config_reset_access(bit write, bit [11:0] address, bit [31:0] data, bit fourth,
+    // The longest wait for cfg_ack after cfg_req rises, and the lag of a pixel-domain level in STATUS
+    localparam int ACK_BOUND_CYCLES = 25;
+    localparam int STATUS_LAG_CYCLES = 3;
+
+    // Name of edge 3 to 7 after a release
+    function automatic string edge_name(int index);
+      case (index)
+        3: return "third";
+        4: return "fourth";
+        5: return "fifth";
+        6: return "sixth";
+        7: return "seventh";
+        default: return $sformatf("%0dth", index);
+      endcase
+    endfunction
+
+    // One access held through a configuration reset alone, taken at the third, fourth or fifth edge after it
+    // rst_cfg_n is held low for the minimum length while rst_pix_n stays high. With later 0 a request raised during
+    // the reset is taken at the third clk_cfg edge after the release; with later 1 or 2 one raised after the
+    // release is taken at the fourth or the fifth. The monitor leaves the refusal open and the caller judges it,
+    // since the pixel domain was never in reset. The acknowledge must come within 25 clk_cfg cycles of the edge
+    // that takes the request, since a request still high at the third edge is taken as a new request there.
+    task automatic config_reset_access(bit write, bit [11:0] address, bit [31:0] data, int later,
                                        output bit [31:0] read_data, output bit acknowledged);
       longint first_edge;
       longint take_edge;
@@ -3116,19 +3139,19 @@ module rana_dms_tb;
       fork
         reset_config(RESET_MINIMUM_NS);
         begin
-          if (!fourth) begin
+          if (later == 0) begin
             cfg_cycles(3);
             raise_request(write, address, data);
           end
         end
       join
       first_edge = cfg_edge + 1;
-      if (fourth) begin
-        while (cfg_edge < first_edge + 2)
+      if (later > 0) begin
+        while (cfg_edge < first_edge + 1 + later)
           @(negedge clk_cfg);
         raise_request(write, address, data);
       end
-      take_edge = first_edge + (fourth ? 3 : 2);
+      take_edge = first_edge + 2 + later;
 
       // Wait for the acknowledge, then drop the request
       acknowledged = 1'b0;
@@ -3156,8 +3179,13 @@ module rana_dms_tb;
             $sformatf("bench error: held request taken at edge %0d, aimed at %0d", irq_access.take_edge, take_edge));
       check(acknowledged, $sformatf("%s of %h held through a configuration reset not acknowledged",
                                     choose(write, "write", "read"), address));
+      if (acknowledged)
+        check(host_ack_edge - take_edge + 1 <= ACK_BOUND_CYCLES,
+              $sformatf("%s of %h taken at the %s edge after rst_cfg_n rises acknowledged %0d clk_cfg cycles after %s",
+                        choose(write, "write", "read"), address, edge_name(3 + later), host_ack_edge - take_edge + 1,
+                        $sformatf("its request, %0d allowed", ACK_BOUND_CYCLES)));
       note($sformatf("resets: %s of %h taken at the %s edge after rst_cfg_n rises, %s at edge %0d, %s %h",
-                     choose(write, "write", "read"), address, choose(fourth, "fourth", "third"), "acknowledged",
+                     choose(write, "write", "read"), address, edge_name(3 + later), "acknowledged",
                      host_ack_edge - first_edge + 1, choose(write, "data", "read"), write ? data : read_data));
     endtask
 
@@ -3177,8 +3205,9 @@ module rana_dms_tb;
     endtask
 
     // Accesses that need the pixel domain, held through a configuration reset alone
-    // Each is taken at the third edge after the release, and again at the fourth, and must be carried out. The
-    // APPLY sends the reset values, bank 0 among them, so it is seen by the bank that a MAP read reaches.
+    // Each is taken at the third edge after the release, and again at the fourth and at the fifth, and must be
+    // carried out, since the pixel domain needs no set. The APPLY sends the reset values, bank 0 among them, so it
+    // is seen by the bank that a MAP read reaches.
     task automatic held_through_config_reset();
       dms_map map;
       bit [31:0] data;
@@ -3190,7 +3219,7 @@ module rana_dms_tb;
       map = sensor_map(6, 16, 4, 0);
       if (active_bank == 1)
         load_map(map, 6, 16, 5, 1'b0);
-      for (int fourth = 0; fourth < 2; fourth++) begin
+      for (int later = 0; later < 3; later++) begin
 
         // Put bank 1 in use, with word 200 told apart in the two banks
         if (active_bank == 0) begin
@@ -3202,24 +3231,24 @@ module rana_dms_tb;
         reg_write(ADDR_MAP + 12'd200, 32'hA5A5_0000);
         bank_word[0][200] = 32'hA5A5_0000;
         bank_known[0][200] = 1'b1;
-        what = choose(fourth, "fourth", "third");
+        what = edge_name(3 + later);
 
         // Read STATUS
-        config_reset_access(1'b0, ADDR_STATUS, '0, fourth, data, acknowledged);
+        config_reset_access(1'b0, ADDR_STATUS, '0, later, data, acknowledged);
         check(data[STATUS_PIX_RESET] === 1'b0,
               $sformatf("STATUS read taken at the %s edge after rst_cfg_n rises: %h, pix_reset set, %s", what, data,
                         "but rst_pix_n stayed high"));
         judge_held_access($sformatf("STATUS read at the %s edge", what), status);
 
         // Read a word of the inactive bank
-        config_reset_access(1'b0, ADDR_MAP + 12'd200, '0, fourth, data, acknowledged);
+        config_reset_access(1'b0, ADDR_MAP + 12'd200, '0, later, data, acknowledged);
         judge_held_access($sformatf("MAP read at the %s edge", what), status);
         check(data == bank_word[0][200], $sformatf("MAP read at the %s edge after rst_cfg_n rises gave %h, expected %h",
                                                    what, data, bank_word[0][200]));
 
         // Write a word of the inactive bank
         value = random_word();
-        config_reset_access(1'b1, ADDR_MAP + 12'd201, value, fourth, data, acknowledged);
+        config_reset_access(1'b1, ADDR_MAP + 12'd201, value, later, data, acknowledged);
         judge_held_access($sformatf("MAP write at the %s edge", what), status);
         reg_read(ADDR_MAP + 12'd201, data);
         check(data == value, $sformatf("MAP write of %h at the %s edge after rst_cfg_n rises: the word reads %h", value,
@@ -3230,7 +3259,7 @@ module rana_dms_tb;
         // Clear a stream error
         cause_stream_error();
         cfg_cycles(4);
-        config_reset_access(1'b1, ADDR_STATUS, 32'h2, fourth, data, acknowledged);
+        config_reset_access(1'b1, ADDR_STATUS, 32'h2, later, data, acknowledged);
         cfg_cycles(4);
         judge_held_access($sformatf("STATUS clear of bit 1 at the %s edge", what), status);
         check(status[STATUS_STREAM_ERROR] === 1'b0,
@@ -3240,7 +3269,7 @@ module rana_dms_tb;
           clear_causes(cause_mask(CAUSE_STREAM_ERROR));
 
         // APPLY the reset values, which swap to bank 0
-        config_reset_access(1'b1, ADDR_APPLY, '0, fourth, data, acknowledged);
+        config_reset_access(1'b1, ADDR_APPLY, '0, later, data, acknowledged);
         cfg_cycles(12);
         wait_status(1 << STATUS_SWAP_PENDING | 1 << STATUS_BUSY | 1 << STATUS_CONFIGURED, 1 << STATUS_CONFIGURED, 50,
                     "commit of a held APPLY");
@@ -3257,14 +3286,14 @@ module rana_dms_tb;
         good_frame($sformatf("frame after the accesses held to the %s edge", what), TEXTURE_RANDOM, 60);
       end
 
-      // Start the BIST, at the third edge and then at the fourth
-      for (int fourth = 0; fourth < 2; fourth++) begin
-        what = choose(fourth, "fourth", "third");
+      // Start the BIST, at the third edge, then at the fourth and at the fifth
+      for (int later = 0; later < 3; later++) begin
+        what = edge_name(3 + later);
         pixel_state.bist_running = 1'b1;
         idle_bist_running = 1'b1;
         pixel_state.idle = 1'b0;
         bist_started_ps = now_ps() + longint'(RESET_MINIMUM_NS * 1000.0);
-        config_reset_access(1'b1, ADDR_BIST, 32'd1, fourth, data, acknowledged);
+        config_reset_access(1'b1, ADDR_BIST, 32'd1, later, data, acknowledged);
         cfg_cycles(4);
         reg_read(ADDR_BIST, data);
         judge_held_access($sformatf("BIST start at the %s edge", what), status);
@@ -3291,8 +3320,6 @@ module rana_dms_tb;
     localparam bit [31:0] RELEASE_BANK0 = 32'h1032_5476;
     localparam bit [31:0] RELEASE_BANK1 = 32'h8BA9_CFED;
     localparam int RELEASE_LAST_OFFSET = 7;
-    localparam int ACK_BOUND_CYCLES = 25;
-    localparam int STATUS_LAG_CYCLES = 3;
 
     function automatic string release_kind_name(int kind);
       case (kind)
@@ -3355,12 +3382,14 @@ module rana_dms_tb;
     endtask
 
     // One access that needs the pixel domain, taken at edge n + offset after a pixel reset alone
-    // n is the first clk_cfg edge after rst_pix_n rises, phase_ps after the edge before it. A pixel-domain change
-    // reaches STATUS two to three cycles after it happens, so STATUS.pix_reset reads 1 up to edge n + 1, and an
-    // access taken there is refused. An APPLY or a STATUS clear taken once STATUS.pix_reset has read 0 for a cycle,
-    // three cycles after the pixel domain's own release at its third clk_pix edge, must be carried out. A MAP
-    // access taken from edge n + 2 on is refused or carried out on bank 0. A MAP write is read back from bank 0, and
-    // from bank 1 after a swap back to bank 0.
+    // n is the first clk_cfg edge after rst_pix_n rises, phase_ps after the edge before it. The pixel domain leaves
+    // its reset at its third clk_pix edge after the rise, t3, and a pixel-domain change reaches STATUS two to three
+    // cycles after it happens, so STATUS.pix_reset reads 0 from the clk_cfg edge e in t3 + 2 to t3 + 3 periods at
+    // the latest (the last edge up to t3 + 3 periods). It reads 1 up to edge n + 1 at least, and an access taken
+    // there is refused. An access taken at e or before may meet the change and go either way. An APPLY or a STATUS
+    // clear taken after e, once STATUS.pix_reset reads 0, must be carried out. A MAP access taken from edge n + 2 on
+    // is refused or carried out on bank 0. A MAP write is read back from bank 0, and from bank 1 after a swap back
+    // to bank 0.
     task automatic access_after_pixel_release(int kind, int offset, longint phase_ps, bit with_frame);
       bit write;
       bit [11:0] address;
@@ -3375,6 +3404,8 @@ module rana_dms_tb;
       longint take;
       longint ack;
       longint settled;
+      longint change_first;
+      longint change_last;
       bit refused;
       string what;
 
@@ -3426,11 +3457,20 @@ module rana_dms_tb;
       reg_read(ADDR_STATUS, status);
       refused = status[STATUS_ERROR];
       settled = cfg_edge_after(pix_tr3_ps + STATUS_LAG_CYCLES * CFG_PERIOD_PS - 1) + 1;
+      change_first = cfg_edge_after(pix_tr3_ps + 2 * CFG_PERIOD_PS - 1);
+      change_last = cfg_edge_after(pix_tr3_ps + STATUS_LAG_CYCLES * CFG_PERIOD_PS) - 1;
+      check(pix_tr3_ps > rise_ps && change_first > first && change_last >= change_first,
+            $sformatf("bench error: %s: STATUS.pix_reset changes at edges n + %0d to n + %0d", what,
+                      change_first - first, change_last - first));
       if (offset <= 1)
         check(refused, $sformatf("%s, while STATUS.pix_reset reads 1: carried out, STATUS %h", what, status));
       if ((kind == 1 || kind == 2) && take >= settled)
         check(!refused, $sformatf("%s, %0d edges after STATUS.pix_reset reads 0: refused with the error bit", what,
                                   take - settled + 1));
+      else if ((kind == 1 || kind == 2) && take > change_last)
+        check(!refused, $sformatf("%s, after STATUS.pix_reset turns 0 at edge n + %0d (t3 %0.1f ns after edge n): %s",
+                                  what, change_last - first, real'(pix_tr3_ps - cfg_edge_ps(first)) / 1000.0,
+                                  "refused with the error bit"));
       if (!write && refused)
         check(read_data == 0, $sformatf("%s: refused with read data %h", what, read_data));
       regs.error = refused;
@@ -3470,8 +3510,9 @@ module rana_dms_tb;
               $sformatf("%s: after the commit the inactive bank reads %h, expected bank 0's word %h", what, bank0,
                         bank_word[0][RELEASE_WORD]));
       end
-      note($sformatf("resets: %s: %s, acknowledged %0d cycles after its request", what,
-                     choose(refused, "refused", "carried out"), ack - take + 1));
+      note($sformatf("resets: %s: %s, acknowledged %0d cycles after its request, %s n + %0d, t3 %0.1f ns after edge n",
+                     what, choose(refused, "refused", "carried out"), ack - take + 1, "STATUS.pix_reset 0 by edge",
+                     change_last - first, real'(pix_tr3_ps - cfg_edge_ps(first)) / 1000.0));
     endtask
 
     // Accesses that need the pixel domain, taken at each edge after rst_pix_n rises alone
@@ -3944,16 +3985,29 @@ module rana_dms_tb;
     // commit (a map read of three clk_pix clocks) ends within two cycles, and configured reads 1 three cycles later.
     localparam int SET_AFTER_REFUSAL_CYCLES = 2 + ACK_BOUND_CYCLES + 2 + STATUS_LAG_CYCLES;
 
-    // BIST start after both resets, rst_pix_n rising first and rst_cfg_n lag cycles after it
-    // With edge 0 a request is raised before the resets and held through them, so it is taken at the third edge
-    // after rst_cfg_n rises. With edge 3 to 6 it is raised after the release so that it is taken at that edge. The
-    // set of reset values is sent first, so the start is refused or carried out after that set's commit: a start
-    // that runs has configured read 1 from three cycles after its acknowledge, and a refused one within
-    // SET_AFTER_REFUSAL_CYCLES. A run is ended by a pixel reset.
-    task automatic bist_start_after_both_resets(int lag, int take_edge);
+    // Access that needs the pixel domain after both resets, rst_pix_n rising first and rst_cfg_n lag cycles after it
+    // Kind 0 is a BIST start, 1 a MAP write of word RELEASE_WORD, 2 an APPLY. With edge 0 the request is held
+    // through the release and taken at the third edge after rst_cfg_n rises: a BIST start is raised before the
+    // resets, one or two cycles before they fall, and the others while both resets are low, so that no MAP write or
+    // APPLY is in flight at the reset. With edge 3 to 7 it is raised after the release so that it is taken at that
+    // edge. The pixel domain needs the set of reset values that the configuration half sends, so an access held or
+    // taken at the third to the fifth edge waits up to the fifth and is refused with the error bit there: its
+    // acknowledge comes from the fifth edge on, within 25 cycles of the edge that took it (the held request is taken
+    // as a new one at the third), and configured reads 1 within SET_AFTER_REFUSAL_CYCLES of it. One taken at the
+    // sixth edge or later is carried out behind that set, within 25 cycles: the set is committed before the access
+    // takes effect, and so before its acknowledge, and configured reads 1 from three cycles after it. A BIST start
+    // then runs, and a run is ended by a pixel reset. A MAP write lands in bank 1, which is inactive after the
+    // commit of bank 0, and a refused one changes no bank; bank 0 is read after a swap to bank 1, and the swap is
+    // undone. An APPLY sends the reset values again, which are committed at once in the idle pixel domain, so
+    // configured reads 1 from two cycles and the status lag after its acknowledge even if its set replaced a pending
+    // one.
+    task automatic access_after_both_resets(int kind, int lag, int take_edge);
       bit [31:0] read_data;
       bit [31:0] status;
       bit [31:0] bist;
+      bit [31:0] data;
+      bit [31:0] word;
+      bit [11:0] address;
       longint start;
       longint fall_ps;
       longint rise_ps;
@@ -3963,28 +4017,44 @@ module rana_dms_tb;
       longint status_ack;
       bit held;
       bit refused;
+      bit expect_refused;
       string what;
       held = take_edge == 0;
-      what = $sformatf("BIST start %s the %s edge after rst_cfg_n rises %0d cycles after rst_pix_n",
-                       choose(held, "held through both resets to", "raised for"),
-                       choose(take_edge == 0 || take_edge == 3, "third",
-                              choose(take_edge == 4, "fourth", choose(take_edge == 5, "fifth", "sixth"))), lag);
+      expect_refused = held || take_edge <= 5;
+      address = (kind == 0) ? ADDR_BIST : ((kind == 1) ? ADDR_MAP + 12'(RELEASE_WORD) : ADDR_APPLY);
+      data = (kind == 0) ? 32'd1 : 32'd0;
+      if (kind == 1) begin
+        data = random_word();
+        while (data == bank_word[0][RELEASE_WORD] || data == bank_word[1][RELEASE_WORD])
+          data = random_word();
+      end
+      what = $sformatf("%s %s the %s edge after rst_cfg_n rises %0d cycles after rst_pix_n",
+                       choose(kind == 0, "BIST start", choose(kind == 1, "MAP write", "APPLY")),
+                       choose(held, "held through both resets to", "raised for"), edge_name(held ? 3 : take_edge),
+                       lag);
       expect_status(1 << STATUS_ERROR | 1 << STATUS_PIX_RESET | 1 << STATUS_BUSY | 1 << STATUS_CONFIGURED,
                     1 << STATUS_CONFIGURED, "STATUS before both resets");
+      if (kind == 1)
+        check(active_bank == 0 && bank_known[0][RELEASE_WORD] && bank_known[1][RELEASE_WORD],
+              $sformatf("bench error: %s: bank %0d in use, or word %0d not known", what, active_bank, RELEASE_WORD));
 
-      // Raise the start, then reset both domains one or two cycles later, while it is in progress
+      // Raise a held BIST start, then reset both domains one or two cycles later, while it is in progress
       @(negedge clk_cfg);
       start = cfg_edge;
       host_active = 1'b1;
       idle_open();
-      if (held) begin
+      if (held && kind == 0) begin
         give_refusal(LEVEL_OPEN, 1'b1);
-        raise_request(1'b1, ADDR_BIST, 32'd1);
+        raise_request(1'b1, address, data);
       end
       fall_ps = cfg_edge_ps(start + 1 + (1 + lag % 2)) + random_range(1000, 9000);
       wait_until_ps(fall_ps);
       set_resets(1'b1, 1'b1, 1'b0);
       give_refusal(LEVEL_OPEN, 1'b1);
+      if (held && kind != 0) begin
+        cfg_cycles(2);
+        raise_request(1'b1, address, data);
+      end
       rise_ps = fall_ps + longint'(RESET_MINIMUM_NS * 1000.0) + random_range(1000, 19000);
       wait_until_ps(rise_ps);
       set_resets(1'b1, lag == 0, 1'b1);
@@ -3994,24 +4064,44 @@ module rana_dms_tb;
       end
       first = cfg_edge_after(now_ps());
       forget_settings();
-      pixel_state.bist_running = 1'b1;
-      idle_bist_running = 1'b1;
-      pixel_state.idle = 1'b0;
+      if (kind == 0) begin
+        pixel_state.bist_running = 1'b1;
+        idle_bist_running = 1'b1;
+        pixel_state.idle = 1'b0;
+      end
       take = first + 2 + (held ? 0 : take_edge - 3);
       if (!held) begin
         wait_until_ps(cfg_edge_ps(take) - CFG_PERIOD_PS / 2 + 1000);
-        raise_request(1'b1, ADDR_BIST, 32'd1);
+        raise_request(1'b1, address, data);
       end
       finish_raised(take, what, read_data, ack);
+      if (expect_refused && ack != 0)
+        check(ack >= first + 4, $sformatf("%s: acknowledged at edge %0d after rst_cfg_n rises, before the fifth", what,
+                                          ack - first + 1));
 
-      // Judge the start from STATUS and BIST read three cycles after its acknowledge
-      cfg_cycles(STATUS_LAG_CYCLES);
+      // Judge a BIST start from STATUS and BIST read three cycles after its acknowledge, and a MAP write or an APPLY
+      // from the first STATUS read acknowledged three cycles after it, or five after an APPLY's
+      if (kind == 0)
+        cfg_cycles(STATUS_LAG_CYCLES);
       reg_read(ADDR_STATUS, status);
       status_ack = host_ack_edge;
+      while (kind != 0 && status_ack < ack + STATUS_LAG_CYCLES + ((kind == 2) ? 2 : 0)) begin
+        reg_read(ADDR_STATUS, status);
+        status_ack = host_ack_edge;
+      end
       refused = status[STATUS_ERROR];
-      reg_read(ADDR_BIST, bist);
+      if (expect_refused)
+        check(refused, $sformatf("%s: the pixel domain needs its set at the fifth edge, but carried out, STATUS %h",
+                                 what, status));
+      else
+        check(!refused, $sformatf("%s: taken after the fifth edge, but refused with the error bit, STATUS %h", what,
+                                  status));
+      bist = '0;
+      if (kind == 0)
+        reg_read(ADDR_BIST, bist);
       if (refused) begin
-        check(!bist[BIST_RUNNING], $sformatf("%s: refused with the error bit, but BIST %h", what, bist));
+        if (kind == 0)
+          check(!bist[BIST_RUNNING], $sformatf("%s: refused with the error bit, but BIST %h", what, bist));
         while (cfg_edge < ack + SET_AFTER_REFUSAL_CYCLES - 1)
           @(negedge clk_cfg);
         reg_read(ADDR_STATUS, status);
@@ -4020,19 +4110,21 @@ module rana_dms_tb;
               $sformatf("%s: refused, STATUS %h %0d cycles after the acknowledge, configured still 0", what, status,
                         status_ack - ack));
       end else begin
-        check(bist[BIST_RUNNING], $sformatf("%s: acknowledged with no error, but BIST %h", what, bist));
+        if (kind == 0)
+          check(bist[BIST_RUNNING], $sformatf("%s: acknowledged with no error, but BIST %h", what, bist));
         check(status[STATUS_CONFIGURED],
               $sformatf("%s: carried out, STATUS %h %0d cycles after the acknowledge, configured still 0", what, status,
                         status_ack - ack));
       end
-      note($sformatf("bist: %s: %s, acknowledged %0d cycles after its request, STATUS %h, BIST %h", what,
-                     choose(refused, "refused", "carried out"), ack - take + 1, status, bist));
+      note($sformatf("bist: %s: %s, acknowledged at edge %0d after rst_cfg_n rises, %0d cycles after its %s",
+                     what, choose(refused, "refused", "carried out"), ack - first + 1, ack - take + 1,
+                     $sformatf("request, STATUS %h, BIST %h", status, bist)));
       regs.error = refused;
       if (refused)
         model_write(ADDR_STATUS, 32'h1);
 
       // End a run with a pixel reset, which leaves the memories undefined
-      if (bist[BIST_RUNNING] || !refused) begin
+      if (kind == 0 && (bist[BIST_RUNNING] || !refused)) begin
         reset_pixel(RESET_MINIMUM_NS);
         for (int bank = 0; bank < 2; bank++)
           for (int index = 0; index < MAP_WORDS; index++)
@@ -4043,9 +4135,31 @@ module rana_dms_tb;
       pixel_state.idle = 1'b1;
       wait_status(1 << STATUS_CONFIGURED | 1 << STATUS_PIX_RESET | 1 << STATUS_BUSY, 1 << STATUS_CONFIGURED, 50,
                   $sformatf("configured after a %s", what));
+
+      // Read both banks after a MAP write, then return to bank 0
+      if (kind == 1) begin
+        reg_read(ADDR_MAP + 12'(RELEASE_WORD), word);
+        check(word == (refused ? bank_word[1][RELEASE_WORD] : data),
+              $sformatf("%s, %s: bank 1, inactive after the commit, reads %h, expected %h", what,
+                        choose(refused, "refused", "carried out"), word, refused ? bank_word[1][RELEASE_WORD] : data));
+        bank_word[1][RELEASE_WORD] = word;
+        apply_settings(active_width, active_last_line, active_binned, 1);
+        wait_commit("swap to bank 1 after both resets");
+        reg_read(ADDR_MAP + 12'(RELEASE_WORD), word);
+        check(word == bank_word[0][RELEASE_WORD],
+              $sformatf("%s: after a swap to bank 1, bank 0 reads %h, expected its word %h", what, word,
+                        bank_word[0][RELEASE_WORD]));
+        bank_word[0][RELEASE_WORD] = word;
+        apply_settings(active_width, active_last_line, active_binned, 0);
+        wait_commit("swap back to bank 0 after both resets");
+      end
     endtask
 
-    // BIST starts that meet the set sent after both resets
+    task automatic bist_start_after_both_resets(int lag, int take_edge);
+      access_after_both_resets(0, lag, take_edge);
+    endtask
+
+    // BIST starts, MAP writes and APPLYs that meet the set sent after both resets
     task automatic bist_starts_after_both_resets();
       note("bist: BIST start after both resets, rst_pix_n rising first");
 
@@ -4055,11 +4169,34 @@ module rana_dms_tb;
           bank_known[bank][index] = 1'b0;
       for (int lag = 0; lag < 3; lag++) begin
         bist_start_after_both_resets(lag, 0);
-        for (int take_edge = 3; take_edge <= 6; take_edge++)
+        for (int take_edge = 3; take_edge <= 7; take_edge++)
           bist_start_after_both_resets(lag, take_edge);
       end
       load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
       good_frame("frame after the BIST starts after both resets", TEXTURE_RANDOM, 60);
+
+      // Bank 0 in use, with word RELEASE_WORD told apart in the two banks
+      note("bist: MAP writes and APPLYs after both resets, rst_pix_n rising first");
+      reg_write(ADDR_MAP + 12'(RELEASE_WORD), RELEASE_BANK0);
+      bank_word[1 - active_bank][RELEASE_WORD] = RELEASE_BANK0;
+      bank_known[1 - active_bank][RELEASE_WORD] = 1'b1;
+      apply_settings(active_width, active_last_line, active_binned, 1 - active_bank);
+      wait_commit("swap before the accesses after both resets");
+      reg_write(ADDR_MAP + 12'(RELEASE_WORD), RELEASE_BANK1);
+      bank_word[1 - active_bank][RELEASE_WORD] = RELEASE_BANK1;
+      bank_known[1 - active_bank][RELEASE_WORD] = 1'b1;
+      if (active_bank != 0) begin
+        apply_settings(active_width, active_last_line, active_binned, 0);
+        wait_commit("swap to bank 0 before the accesses after both resets");
+      end
+      for (int lag = 0; lag < 3; lag++)
+        for (int kind = 1; kind <= 2; kind++) begin
+          access_after_both_resets(kind, lag, 0);
+          for (int take_edge = 3; take_edge <= 7; take_edge++)
+            access_after_both_resets(kind, lag, take_edge);
+        end
+      load_map(sensor_map(6, 16, 4, 0), 6, 32, 5, 1'b0);
+      good_frame("frame after the accesses after both resets", TEXTURE_RANDOM, 60);
     endtask
 
     // BIST: pass, refusal, dropped frame
