@@ -1181,17 +1181,24 @@ the scan chain split, and found them sound.
        ``STATUS.configured`` at 0. An APPLY, a MAP read and a STATUS clear of
        bit 1 or 2 go ahead likewise. Release 1.8 does the same.
      - Medium
-     - An access that needs the pixel domain is not taken while
-       ``pix_ready`` reads 1 and the registered ``pix_settled`` still reads
-       0, so a queued set starts first. After ``rst_cfg_n`` alone such an
-       access is taken at the sixth edge.
+     - The set starts in the cycle in which the need is seen, ahead of any
+       host access. An access that needs the pixel domain waits while the
+       pixel status is unread after ``rst_cfg_n`` (the third and fourth
+       edges), and at the fifth edge it is refused with the error bit if the
+       set starts there, or carried out if none is needed. Held behind the
+       set instead, it would be acknowledged up to 26 cycles after its
+       request (29 with crossing delays), over the port's bound of 25.
      - ``+test=resets``: MAP reads and writes, APPLY and STATUS clears taken
        at each edge from n to n + 7 after ``rst_pix_n`` rises alone, at four
-       phases, must be refused or reach the bank that is inactive after the
-       commit; ``+test=bist``: BIST starts after both resets, held or taken
-       at the third to sixth edge, must see ``STATUS.configured`` at 1 after
-       the acknowledge. On release 1.9's RTL they fail 17 and 12 checks at
-       each level; they pass at ``5d18f40``
+       phases, must be refused while ``STATUS.pix_reset`` reads 1 and then
+       reach the bank that is inactive after the commit; accesses after
+       ``rst_cfg_n`` alone must be carried out at the third to fifth edge.
+       ``+test=bist``: BIST starts, MAP writes and APPLYs after both resets
+       must be refused when held or taken at the third to fifth edge, and
+       carried out behind the set at the sixth and seventh. On release
+       1.9's RTL they fail 16 (17 on ``rana_dms_4k``) and 48 checks; they
+       pass at ``78ad5ad``. An acknowledge sweep of the RTL there found at
+       most 21 cycles, 24 with crossing delays
    * - PF-7
      - Review of PF-1's first mend on the layout: the drop put row 0 word 0
        back into the tagger's word register through a multiplexer whose

@@ -1192,11 +1192,17 @@ never overlap.
        set after the release
    * - Access right after ``rst_cfg_n`` rises
      - Taken from the third ``clk_cfg`` rising edge after ``rst_cfg_n`` rises. A
-       request that is still high then is taken as a new request
+       request that is still high then is taken as a new request. An access
+       that needs the pixel domain waits up to the fifth edge. If the pixel
+       domain then needs the set that the configuration half sends (see
+       `Resets`_), an access waiting or taken at the fifth edge is refused
+       with the error bit, and one taken later is carried out behind that set.
+       Otherwise it is carried out from the fifth edge
    * - Access that needs the pixel domain right after ``rst_pix_n`` rises
      - Refused with the error bit while ``STATUS.pix_reset`` still reads 1.
        After that it is carried out behind the set that the configuration half
-       sends first. A MAP access before ``STATUS.configured`` reads 1 is either
+       sends first, unless it comes right after ``rst_cfg_n`` as well (row
+       above). A MAP access before ``STATUS.configured`` reads 1 is either
        refused because a swap is pending or carried out on the bank that is
        inactive after the commit
    * - Back-to-back accesses

@@ -544,12 +544,14 @@ The synchronizer through which each half of the bridge watches the other
 domain's reset has no reset of its own, so a reset of one domain alone never
 shows the other as in reset. The register file's status synchronizer is cleared
 by the configuration reset, and a flag two edges behind it marks when
-``configured`` is read again. The set that follows a pixel reset is queued when
-the pixel domain is seen out of reset with that flag set and ``configured`` at
-0, which also covers a configuration reset that cuts that set before its commit.
-An access that needs the pixel domain is not taken while the pixel domain is
-seen out of reset and that condition, registered, still reads 0, so a queued
-set always goes ahead of it.
+``configured`` is read again. The set that follows a pixel reset starts in the
+cycle in which the pixel domain is first seen out of reset with that flag set
+and ``configured`` at 0, ahead of any host access, which also covers a
+configuration reset that cuts that set before its commit. An access that needs
+the pixel domain waits while the flag reads 0 with the pixel domain seen out of
+reset. If the set starts as the flag rises, that access is refused with the
+error bit rather than held behind the set, which keeps its acknowledge within
+the register port's bound.
 
 The bridge refuses a BIST start from the frame timer's state in the clock in
 which it takes the start, not from the registered idle level, so a frame whose
