@@ -47,6 +47,42 @@ mend_clock_slew $clock_slew_aim "extracted"
 # Repair slew, load and fan-out
 repair_design
 
+# Buffer the slow nets on the input ports' worst paths
+# The hand-off model's setup arc of an input port read up to 14 ps tighter than the flat layout where the
+# port's worst path ran through a net of about 0.9 ns slew at the slow corner, against the model check's 10 ps.
+# Each net over the limit on one of a port's four worst setup paths gets a buffer at its driver.
+set port_slew_limit 0.5
+proc port_slew_nets {limit} {
+  set nets {}
+  foreach port [all_inputs] {
+    if {[string match clk_* [get_full_name $port]]} continue
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 4 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+          puts [format "eco: %s from %s, slew %.3f ns, is held against changes and left" \
+            [get_full_name $net] [get_full_name $port] [get_property $pin slew_max]]
+          continue
+        }
+        dict set nets [get_full_name $net] [list $net [get_full_name $port] [get_property $pin slew_max]]
+      }
+    }
+  }
+  return $nets
+}
+set port_nets [port_slew_nets $port_slew_limit]
+dict for {name entry} $port_nets {
+  lassign $entry net port slew
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} { error "eco: $name on the path from $port has no cell driver" }
+  lassign [[$driver getInst] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location -buffer_name port_slew
+  puts [format "eco: buffered %s from %s, slew %.3f ns" $name $port $slew]
+}
+puts "eco: [dict size $port_nets] nets over $port_slew_limit ns on the input ports' worst paths buffered"
+
 # Size up cells on the paths under 0.55 ns of setup slack
 # Only sizing is allowed, so the routes change little. A wider margin takes on so many paths that the
 # updated global routes overflow.
