@@ -319,6 +319,13 @@ Interrupt:
    clocks after its last beat; at the minimum vertical blanking no frame end
    is reported. The Rana-DMS interface document, section "The idle bit",
    gives the events and timing.
+6. After both resets, or a ``rst_cfg_n`` that cuts the set sent after a pixel
+   reset, an APPLY, MAP access, BIST start or STATUS clear of bit 1 or 2
+   waiting or taken at the fifth ``clk_cfg`` edge after ``rst_cfg_n`` rises
+   is refused with the error bit, while the set that the configuration half
+   sends starts. Wait for ``STATUS.configured`` before the first such access,
+   or clear the error bit and repeat it (interface document, Requests that
+   meet).
 
 ID[31:16] reads 0x444D in every release and level. ID[15:8] tells the level:
 0x53 in ``rana_dms`` and 0x34 in ``rana_dms_4k``. ID[7:0] is the silicon
