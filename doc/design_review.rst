@@ -65,11 +65,12 @@ closure (release 1.8, second part): the clock power attempts' effect on the
 binned share, the yield of fewer leaves or group nets, the slew step under
 clones, and the clock stage's estimate against the routed figure.
 
-Rows PF-1 to PF-7 are faults at the ports of release 1.8 that tests against
+Rows PF-1 to PF-8 are faults at the ports of release 1.8 that tests against
 the interface document showed (a start of frame after a drop or a BIST run, a
 BIST start that meets an accepted frame, and the pixel domain seen in reset
 after the configuration reset alone), and what the review of their mends and
-their first layout found (release 1.9). Release 1.10 mends PF-6.
+their first layout found (release 1.9). Release 1.10 mends PF-6, and PF-8 comes
+from the review of its first layout.
 
 The testbench runs are named as they are selected on the command line (for
 example ``+test=mapswap``).
@@ -1212,3 +1213,18 @@ the scan chain split, and found them sound.
        the word register.
      - Own hand-off model check at every corner (run 041); the bench runs of
        PF-1 to PF-5 at ``880cf2e``
+   * - PF-8
+     - Review of PF-6's first layout (``e9722e2``): ``rana_dms``'s hand-off
+       model read the setup of ``s_axis_tvalid`` 12.2 ps tighter than the
+       flat layout at the slow corner, against the check's 10 ps. The port's
+       worst path ran into the map store's bank address register through an
+       ``sg13g2_a221oi_1`` driving a net of 0.93 ns slew. The final database
+       timed with the model's constraints gives the flat slack, so the
+       difference lies in the model's arcs; as in PF-7, it came with a net
+       near 1 ns of slew on the port's path.
+     - Low
+     - The ECO buffers, at its driver, each net over 0.5 ns of slew on an
+       input port's four worst setup paths at the slow corner, leaving nets
+       held against changes.
+     - Own hand-off model check at every corner on the layouts of
+       ``ebece8d`` (run 042)
