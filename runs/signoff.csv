@@ -1,44 +1,44 @@
 name,figure,value
-rana_dms,bench_blanking_end_ns,192765
-rana_dms,bench_blanking_start_ns,38517.7
-rana_dms,bench_cycles,34538
-rana_dms,bench_full_load_end_ns,265212
-rana_dms,bench_full_load_start_ns,12566.1
+rana_dms,bench_blanking_end_ns,192742
+rana_dms,bench_blanking_start_ns,38494.6
+rana_dms,bench_cycles,34530
+rana_dms,bench_full_load_end_ns,265151
+rana_dms,bench_full_load_start_ns,12506.1
 rana_dms,bench_latency_beyond_four_lines,11
 rana_dms,bench_mpixel_per_s,260
-rana_dms,cell_area_um2,704544
+rana_dms,cell_area_um2,707329
 rana_dms,core_area_um2,3.71698e+06
 rana_dms,die_area_um2,3.87416e+06
 rana_dms,excepted_endpoints,630
 rana_dms,exceptions,14
-rana_dms,hold_slack_ns,0.065547
+rana_dms,hold_slack_ns,0.065857
 rana_dms,max_delays_ns,7.692
 rana_dms,period_ns,7.692
-rana_dms,power_mw,76.6281
-rana_dms,setup_slack_ns,0.301384
-rana_dms,synth_cells,31447
-rana_dms,timed_endpoints,38423
-rana_dms,wire_length_um,3.41916e+06
-rana_dms_4k,bench_blanking_end_ns,211939
-rana_dms_4k,bench_blanking_start_ns,42009.9
-rana_dms_4k,bench_cycles,34442
-rana_dms_4k,bench_full_load_end_ns,291362
-rana_dms_4k,bench_full_load_start_ns,13346.1
+rana_dms,power_mw,76.8071
+rana_dms,setup_slack_ns,0.285123
+rana_dms,synth_cells,31505
+rana_dms,timed_endpoints,38406
+rana_dms,wire_length_um,3.37944e+06
+rana_dms_4k,bench_blanking_end_ns,211914
+rana_dms_4k,bench_blanking_start_ns,41984.4
+rana_dms_4k,bench_cycles,34438
+rana_dms_4k,bench_full_load_end_ns,291328
+rana_dms_4k,bench_full_load_start_ns,13306.1
 rana_dms_4k,bench_latency_beyond_four_lines,11
 rana_dms_4k,bench_mpixel_per_s,236
-rana_dms_4k,cell_area_um2,718673
+rana_dms_4k,cell_area_um2,716200
 rana_dms_4k,core_area_um2,5.52266e+06
 rana_dms_4k,die_area_um2,5.71322e+06
 rana_dms_4k,excepted_endpoints,630
 rana_dms_4k,exceptions,14
-rana_dms_4k,hold_slack_ns,0.065666
+rana_dms_4k,hold_slack_ns,0.06576
 rana_dms_4k,max_delays_ns,8.474
 rana_dms_4k,period_ns,8.474
-rana_dms_4k,power_mw,76.313
-rana_dms_4k,setup_slack_ns,0.320367
-rana_dms_4k,synth_cells,31613
-rana_dms_4k,timed_endpoints,38471
-rana_dms_4k,wire_length_um,4.79037e+06
+rana_dms_4k,power_mw,76.6055
+rana_dms_4k,setup_slack_ns,0.358437
+rana_dms_4k,synth_cells,31600
+rana_dms_4k,timed_endpoints,38488
+rana_dms_4k,wire_length_um,4.75518e+06
 rana_dms_eco,bench_blanking_end_ns,192765
 rana_dms_eco,bench_blanking_start_ns,38517.7
 rana_dms_eco,bench_full_load_end_ns,265212
