@@ -4,11 +4,11 @@ Rana-DMS release notes
 
 These notes keep the releases of ``rana_dms``, the demosaic engine: what each
 release changed, how it was built and signed off, and its figures. Every
-release builds from its own commit. Release 1.9 is the current release: it
+release builds from its own commit. Release 1.10 is the current release: it
 holds ``rana_dms`` and the second sign-off level ``rana_dms_4k``, for lines of
 up to 4,096 pixels (the Rana-DMS specification, section "The 4,096-pixel
-derivative rana_dms_4k (release 1.8)"), built from one commit, with three
-faults at the ports of release 1.8 mended.
+derivative rana_dms_4k (release 1.8)"), built from one commit, with every
+fault at the ports of release 1.8 mended.
 
 
 Releases
@@ -63,6 +63,10 @@ Releases
      - ``880cf2e`` (recorded at ``6dcb796``)
      - Three faults at the ports mended: a start of frame right after a drop or a BIST run, a BIST start that meets an accepted frame, an access right after ``rst_cfg_n`` alone; tests of each in the testbench; the derivative's lanes parted before they are spread (run 041)
      - ``rana_dms``: setup +0.308 to +0.301 ns; hold +0.0659 to +0.0655 ns; clock power 10.604 to 10.202 mW; hold buffers 677 to 878; insertion 2.008 to 2.036 ns; skew over every sink 0.489 to 0.543 ns; synthesized cells 31,301 to 31,447. ``rana_dms_4k``: setup +0.285 to +0.320 ns; hold +0.0653 to +0.0657 ns; clock power 10.679 to 10.401 mW; hold buffers 990 to 722; insertion 2.757 to 2.539 ns; binned 34.2 to 33.9%
+   * - 1.10 (``rana_dms_4k``'s clock power bound missed)
+     - ``25c9548`` (recorded at ``18a951e``)
+     - An access that needs the pixel domain no longer goes ahead of the set sent after a pixel reset, and one right after both resets is refused at the fifth edge; tests of both in the testbench; the ECO buffers slow nets on the input ports' worst paths for the hand-off model (run 042)
+     - ``rana_dms``: setup +0.301 to +0.285 ns; hold +0.0655 to +0.0659 ns; clock power 10.202 to 10.575 mW; hold buffers 878 to 810; insertion 2.036 to 2.055 ns; skew over every sink 0.543 to 0.494 ns; utilization 53.92 to 54.00%. ``rana_dms_4k``: setup +0.320 to +0.358 ns; clock power 10.401 to 10.630 mW; skew 0.477 to 0.577 ns; binned 33.9 to 34.3%
 
 
 Building a release
@@ -70,11 +74,18 @@ Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
 check out ``18312a8``, ``5150175``, ``bc0b0bd``, ``34b4ec0``, ``c7e4f07``, ``25e62a7``,
-``9183a91``, ``f45d152``, ``4b9bdb1`` or ``6dcb796``, make ``build/`` an empty folder (or a link to one), and
+``9183a91``, ``f45d152``, ``4b9bdb1``, ``6dcb796`` or ``18a951e``, make ``build/`` an empty folder (or a link to one), and
 run ``make signoff SIGNOFF_FLAGS=--record`` there, then ``signoff run
-signoff/rana_dms.toml --release`` on the same build (for releases 1.8 and 1.9,
+signoff/rana_dms.toml --release`` on the same build (for releases 1.8 to 1.10,
 also ``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017,
-023, 025, 027, 030, 032, 040 and 041 give their figures.
+023, 025, 027, 030, 032, 040, 041 and 042 give their figures.
+
+* Release 1.10 is built from ``25c9548``, or from ``18a951e``, which holds its
+  record and the derivative's pending row and changes no input of the layout:
+  ``make signoff`` builds and signs off both levels, one after the other (run
+  042 built them side by side in two checkouts with ``make DESIGN=LEVEL
+  signoff-level``). ``make signoff`` ends with exit status 2 on
+  ``rana_dms_4k``'s clock power bound alone.
 
 * Release 1.9 is built from ``880cf2e``, or from ``6dcb796``, which holds its
   record and a comment of the derivative's regions file and gives the same
@@ -140,6 +151,183 @@ metal change with patches to copies, was applied to ``rtl/``, ``model/`` and
 ``tb/`` for release 1.6. Release 1.8 makes the line store's depth a parameter
 for the derivative and opens the bench and model to both levels (design
 review, DV-1 and DV-10).
+
+
+Release 1.10: an access that meets the set after a pixel reset
+==============================================================
+
+Release 1.10 holds both levels built from commit ``25c9548``, with release
+1.9's function and the last fault at the ports of release 1.8 mended (design
+review, PF-6). Every figure that the interface document states is kept, the
+acknowledge bound of 25 ``clk_cfg`` cycles among them. The figures in this
+section are run 042's.
+
+What changed
+------------
+
+* *An access that needs the pixel domain right after a reset.* The set that
+  the configuration half sends after a pixel reset starts in the cycle in
+  which its need is seen, ahead of any host access, so an APPLY, MAP access,
+  BIST start or STATUS clear taken in the first cycle out of a pixel reset
+  waits behind it and reaches the bank that is inactive after the commit.
+  After ``rst_cfg_n`` such an access waits up to the fifth edge, where it is
+  refused with the error bit if the set starts there, and carried out if
+  none is needed (PF-6). A first mend that held the access behind the set
+  took the acknowledge to 26 cycles after both resets (29 with crossing
+  delays); this one keeps it within 21 (24).
+* *Testbench.* Tests of both cases in ``+test=resets`` and ``+test=bist``,
+  which fail on release 1.9's RTL, and ``+fail_limit=N`` to count every
+  failure of a run.
+* *Interface document.* The rows "Access right after ``rst_cfg_n`` rises"
+  and "Access that needs the pixel domain right after ``rst_pix_n`` rises" of
+  Requests that meet, and the idle table's row for the release of
+  ``rst_cfg_n``, which now sets the bit once after the commit of the reset
+  values that the configuration half sends.
+* *Layout.* The ECO buffers each net over 0.5 ns of slew on an input port's
+  four worst setup paths, which kept ``rana_dms``'s hand-off model 12.2 ps
+  from the flat layout on the first layout of the mend (PF-8).
+
+How it was built
+----------------
+
+Commit ``25c9548`` was cloned twice beside the locked files, each with
+``build/`` a link to an empty folder, and each level built and signed off with
+``make DESIGN=LEVEL signoff-level SIGNOFF_FLAGS=--record THREADS=8``; the two
+ran side by side. ``signoff lock`` passed with three locked files. The records
+were committed as ``18a951e``, which changes no input of either layout: after
+a checkout of it each level's flow ran again to the same final DEF.
+``signoff run signoff/LEVEL.toml -j 8 --release`` then ran on each build:
+
+.. list-table:: Release runs of release 1.10 (run 042)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Command
+     - Wall time
+     - Verdict
+   * - ``rana_dms``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 61 min 32 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed; make
+       exit status 0
+   * - ``rana_dms``: ``signoff run --release``
+     - 13 min 30 s
+     - SIGNOFF PASS, 30 passed (record included)
+   * - ``rana_dms_4k``: ``make signoff-level SIGNOFF_FLAGS=--record``
+     - 70 min 10 s
+     - SIGNOFF PASS, 29 passed, goals 6 of 6; every own check passed but the
+       clock power bound (10.630 mW against 10.0 mW); make exit status 2
+   * - ``rana_dms_4k``: ``signoff run --release``
+     - 16 min 3 s
+     - SIGNOFF PASS, 30 passed (record included)
+
+The first layout of the mend, at ``e9722e2``, passed sign-off on both
+levels, but ``rana_dms``'s hand-off model read the setup of ``s_axis_tvalid``
+12.2 ps tighter than the flat layout (the check allows 10 ps), through a net
+of 0.93 ns slew (design review, PF-8). ``25c9548`` adds the ECO's buffering of
+such nets (run 042).
+
+Figures of release 1.10
+-----------------------
+
+.. list-table:: Release 1.10, run 042
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Target
+     - Limit
+     - ``rana_dms`` (7.692 ns)
+     - ``rana_dms_4k`` (8.474 ns)
+   * - Sign-off, record run and release bars
+     - SIGNOFF PASS
+     - PASS, goals 6 of 6; PASS
+     - PASS, goals 6 of 6; PASS
+   * - Setup, every mode and corner
+     - +0.10 ns at least
+     - +0.285 ns
+     - +0.358 ns
+   * - Hold, every mode and corner
+     - +0.05 ns at least
+     - +0.0659 ns
+     - +0.0658 ns
+   * - Clock insertion delay, slow
+     - 3.0 ns at most
+     - 2.055 ns
+     - 2.512 ns
+   * - Skew over every sink
+     - 0.6 ns at most
+     - 0.494 ns
+     - 0.577 ns
+   * - Clock slew, registers (typical) / every tree pin (slow)
+     - 150 ps / 0.2 ns
+     - 119.1 / 184.3 ps
+     - 111.8 / 182.8 ps
+   * - Clock power at full load, typical
+     - 11.0 mW (grade) / 10.0 mW (derivative)
+     - 10.575 mW
+     - **10.630 mW, missed**
+   * - Static IR drop; worst strap against its DC limit
+     - 1.6%; within
+     - 1.11%; 57.7%
+     - 1.11%; 49.8%
+   * - Blanking / binned standard-cell power
+     - 15% / 35% (34.5% planned for the derivative)
+     - 5.6% / 32.7%
+     - 5.7% / 34.3%
+   * - Flops behind clock gates
+     - 90% at least
+     - 97.4%
+     - 97.3%
+   * - Utilization
+     - 52% to 54%
+     - 54.00%
+     - 53.00%
+   * - Hold buffers (clock stage and ECO)
+     - 1,000 at most
+     - 810
+     - 721
+   * - Spare groups; reach
+     - 300 um at most
+     - 44; 268.5 um
+     - 56; 277.2 um
+   * - Throughput; latency beyond four lines
+     - 236 Mpixel/s (260 for the grade); 18 clocks
+     - 260.0; 11 and 17
+     - 236.0; 11 and 17
+   * - Register port acknowledge, worst in the sweep of the RTL
+     - 25 ``clk_cfg`` cycles (interface document)
+     - 21, 24 with crossing delays (20 and 22 at 130 MHz)
+     - 21, 24
+   * - Coverage; mutants, all and control
+     - 90%; 85% of 30, 70% of 20
+     - 100% of 727 lines and 276 branches; 28/30, 19/20
+     - 100%; 29/30, 19/20
+   * - Full-load power; memories (estimate)
+     -
+     - 76.8 mW; 13.3 mW
+     - 76.6 mW; 15.9 mW
+
+Hand-off
+--------
+
+``make signoff`` builds each level's views into ``build/handoff/LEVEL/`` and
+reads each back, the timing models compared with the flat layout at every
+corner within 10 ps: ``rana_dms`` within 8.36 ps, ``rana_dms_4k`` within
+7.62 ps (run 042). The integration notes, the integration figures, the clock
+power by class and the memory power by corner of each level are generated
+from run 042.
+
+Open at release 1.10
+--------------------
+
+* ``rana_dms_4k``'s clock power, 10.630 mW against 10.0 mW, is listed in
+  ``signoff/pending`` with its cause. The own clock power check fails it, so
+  ``make signoff`` ends with exit status 2. The new netlist reshuffled the
+  placement: 168 gates and clones for release 1.9's 161.
+* Mutants that survive the bench: ``rana_dms`` 11 and 23, control 107;
+  ``rana_dms_4k`` 24, control 98 (run 042).
+* Not checked: the memories' cycle time, the kit's density rules, the inside of
+  the memories, dynamic drop, and the hand-off models at other input slews
+  than 0.1 ns.
 
 
 Release 1.9: port faults of release 1.8 mended
@@ -331,7 +519,7 @@ Open at release 1.9
   ``make signoff`` ends with exit status 2.
 * A map write in the first cycle after the configuration half sees a pixel
   reset end goes ahead of the set that it sends (design review, PF-6), as in
-  release 1.8.
+  release 1.8. Release 1.10 mends it.
 * Mutants that survive the bench: ``rana_dms`` 11 and 23, control 106;
   ``rana_dms_4k`` 24, control 98 (run 041).
 * Not checked: the memories' cycle time, the kit's density rules, the inside of

@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each
 level, written by ``signoff run signoff/DESIGN.toml --record``: rows
-``rana_dms`` and ``rana_dms_4k`` from run 041, release 1.9 (release 1.8's are in
-run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
+``rana_dms`` and ``rana_dms_4k`` from run 042, release 1.10 (release 1.9's are in
+run 041's commit ``6dcb796``, release 1.8's in run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
 are release 1.5's metal-only change (run 027), whose configuration is in its
 commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
@@ -415,7 +415,7 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 719,219
-   * - 041, first layout of the port mends, rana_dms (``142cef7``): SIGNOFF PASS in the record run and under the release bars; the hand-off model read the pixel input's setup 14.1 ps tighter than the flat layout against 10 ps; not taken
+   * - 041, first layout of the port mends, rana_dms (``142cef7``): SIGNOFF PASS in the record run and under the release bars; the hand-off model read the pixel input's setup 14.1 ps tighter than the flat layout against 10 ps; not taken (figures of rana_dms)
      - GDS, whole sign-off with record, release bars, own checks, hand-off views
      - +0.375
      - 0
@@ -463,3 +463,35 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 718,673
+   * - 042, first layout of the PF-6 mend (``671b31e``, RTL of ``5d18f40``): stopped when the acknowledge sweep of its RTL read 26 cycles after both resets (29 with crossing delays) against 25; rana_dms SIGNOFF PASS in a trial before
+     - sign-off, rana_dms (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 042, layout of the mend (``e9722e2``): SIGNOFF PASS on both levels; rana_dms's hand-off model read s_axis_tvalid 12.2 ps tighter than the flat layout against 10 ps; not taken (figures of rana_dms)
+     - GDS, whole sign-off with record, own checks, hand-off views
+     - +0.285
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 707,040
+   * - 042, release 1.10, rana_dms (``25c9548``, recorded at ``18a951e``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars, every own check passing
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.285
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 707,329
+   * - 042, release 1.10, rana_dms_4k (``25c9548``, recorded at ``18a951e``): SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars; every own check passing but the clock power bound (10.630 mW against 10.0 mW, listed); 721 hold buffers
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.358
+     - 0
+     - +0.0658
+     - 0
+     - 0
+     - 716,200

@@ -13,76 +13,72 @@ The same RTL, testbench and flow build two sign-off levels:
 
 | Level | Sensor | Line memories | Pixel clock | State |
 |---|---|---|---|---|
-| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.9: signed off, every target met |
-| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.9: SIGNOFF PASS, every target met but its clock power bound |
+| `rana_dms` | 3 megapixels, lines of up to 2,048 pixels | eight 512x64 | 118 MHz in the specification, built as the 130 MHz speed grade | release 1.10: signed off, every target met |
+| `rana_dms_4k` | 12 megapixels, lines of up to 4,096 pixels | eight 1024x64 | 118 MHz | release 1.10: SIGNOFF PASS, every target met but its clock power bound |
 
 `rana_dms_4k` holds `rana_dms` as its core with line memories twice as deep,
 so its ports, registers and stream rules are those of `rana_dms`. Its own
 floorplan puts the line memories in two bands at the east side.
 
-![Layout of rana_dms_4k, release 1.9](doc/layout_rana_dms_4k.png)
+![Layout of rana_dms_4k, release 1.10](doc/layout_rana_dms_4k.png)
 
 ## Targets and results
 
-Release 1.9 is both levels built from commit `880cf2e` in clean checkouts with
+Release 1.10 is both levels built from commit `25c9548` in clean checkouts with
 `make DESIGN=... signoff-level SIGNOFF_FLAGS=--record THREADS=8`, recorded at
-commit `6dcb796`, with the release bars run on that commit (run 041). It has
-release 1.8's function with three faults at the ports mended: a start of
-frame right after a dropped frame or a BIST run, a BIST start that meets an
-accepted frame, and an access right after `rst_cfg_n` alone.
+commit `18a951e`, with the release bars run on that commit (run 042). It has
+release 1.9's function with the last fault at the ports mended: an access that
+needs the pixel domain no longer goes ahead of the set that the configuration
+half sends after a pixel reset.
 `rana_dms` is judged at the speed grade's 7.692 ns and `rana_dms_4k` at
 8.474 ns. The memories' power comes from the kit's Liberty and is an
 estimate. The release notes give how each figure is judged.
 
-| Target | Limit | `rana_dms`, run 041 | `rana_dms_4k`, run 041 |
+| Target | Limit | `rana_dms`, run 042 | `rana_dms_4k`, run 042 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, goals 6 of 6 | PASS, goals 6 of 6 (die area among them) |
-| Setup, every mode and corner | +0.10 ns at least | +0.301 ns | +0.320 ns |
-| Hold, every mode and corner | +0.05 ns at least | +0.0655 ns | +0.0657 ns |
+| Setup, every mode and corner | +0.10 ns at least | +0.285 ns | +0.358 ns |
+| Hold, every mode and corner | +0.05 ns at least | +0.0659 ns | +0.0658 ns |
 | Throughput | 236 Mpixel/s (260 for the grade) | 260.0 | 236.0 |
 | Latency beyond four lines | 18 clocks | 11 (full), 17 (binned) | 11, 17 |
-| Clock insertion delay | 3.0 ns at most | 2.036 ns | 2.539 ns |
-| Clock skew over every sink | 0.6 ns at most | 0.543 ns | 0.477 ns |
-| Clock slew, registers (typical) / every tree pin (slow) | 150 ps / 0.2 ns | 120.6 / 187.8 ps | 108.9 / 176.9 ps |
-| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.202 mW | **10.401 mW, missed** |
-| Utilization | 53%, own bound 52% to 54% | 53.92% | 53.04% |
+| Clock insertion delay | 3.0 ns at most | 2.055 ns | 2.512 ns |
+| Clock skew over every sink | 0.6 ns at most | 0.494 ns | 0.577 ns |
+| Clock slew, registers (typical) / every tree pin (slow) | 150 ps / 0.2 ns | 119.1 / 184.3 ps | 111.8 / 182.8 ps |
+| Clock power, full load (typical) | 11.0 mW for the grade, 10.0 mW for `rana_dms_4k` | 10.575 mW | **10.630 mW, missed** |
+| Utilization | 53%, own bound 52% to 54% | 54.00% | 53.00% |
 | Die, aspect 1.2 to 1.5 | `rana_dms_4k`: 5,620,000 to 5,725,000 um2 | 2,239.84 x 1,729.66 um, 1.295 | 2,639.68 x 2,164.36 um (5,713,218 um2), 1.220 |
-| Static IR drop at full load | 1.6% | 1.14% | 1.13% |
-| Strap current, worst against its limit | within the kit's DC limits | 52.0% | 58.1% |
-| Blanking / binned standard-cell power | 15% / 35% of full load | 5.4% / 32.4% | 5.4% / 33.9% |
+| Static IR drop at full load | 1.6% | 1.11% | 1.11% |
+| Strap current, worst against its limit | within the kit's DC limits | 57.7% | 49.8% |
+| Blanking / binned standard-cell power | 15% / 35% of full load | 5.6% / 32.7% | 5.7% / 34.3% |
 | Flops behind clock gates | 90% at least | 97.4% | 97.3% |
-| Spare groups, reach | 300 um at most | 44, 268.2 um | 56, 277.4 um |
-| Hold buffers | 1,000 at most | 878 | 722 |
+| Spare groups, reach | 300 um at most | 44, 268.5 um | 56, 277.2 um |
+| Hold buffers | 1,000 at most | 810 | 721 |
 | Scan, X after reset, BIST on the final netlist | pass | pass | pass |
 | DRC, LVS, antennas | clean | 0, match, 0 | 0, match, 0 |
 | Equivalence, crossings | pass | pass | pass |
 | Coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 19/20 | 100%; 29/30, 19/20 |
 | Register port acknowledge | none; stated in the interface document | 25 `clk_cfg` cycles at most | 25 |
-| Full-load power (typical), memories' share | none | 76.6 mW, 13.3 mW (estimate) | 76.3 mW, 15.9 mW (estimate) |
+| Full-load power (typical), memories' share | none | 76.8 mW, 13.3 mW (estimate) | 76.6 mW, 15.9 mW (estimate) |
 
 ## Closed and open
 
-Closed at `880cf2e` (run 041): both levels end in SIGNOFF PASS in the record
-runs and under the release bars, with the port faults mended and a test of
-each in the testbench, which fails on release 1.8's RTL. `rana_dms` meets
-every target, its hand-off views among them. `rana_dms_4k` meets every own
-target but one, with 722 hold buffers and its binned share at 33.9%.
+Closed at `25c9548` (run 042): both levels end in SIGNOFF PASS in the record
+runs and under the release bars, with every fault at the ports mended and a
+test of each in the testbench, which fails on the RTL of the release before
+its mend. `rana_dms` meets every target, its hand-off views among them (the
+timing models within 8.4 ps of the flat layout). `rana_dms_4k` meets every
+own target but one, with 721 hold buffers and its binned share at 34.3%.
 
 Open:
 
-* `rana_dms_4k`'s clock power is 10.401 mW against its bound of 10.0 mW
-  (10.679 mW in release 1.8, 11.463 mW on the first full pass), listed in
-  `signoff/pending` with its cause. The specification's section on the
-  derivative's closure gives what limits it.
-* After a pixel reset, a map write taken in the first cycle in which the
-  configuration half sees the pixel domain out of reset goes ahead of the set
-  that the configuration half sends, against the interface document's rule
-  for a map access that meets that set (design review, PF-6). Release 1.8 does
-  the same; this release does not change it.
+* `rana_dms_4k`'s clock power is 10.630 mW against its bound of 10.0 mW
+  (10.401 mW in release 1.9, 10.679 mW in release 1.8, 11.463 mW on the first
+  full pass), listed in `signoff/pending` with its cause. The specification's
+  section on the derivative's closure gives what limits it.
 * Mutants that survive the bench: on `rana_dms` two of all mutants and one
   control mutant, on `rana_dms_4k` one of all mutants (the bank choice of the
   BIST's capture of row 0 word 0, which only a failing map memory can show)
-  and one control mutant. Run 041 gives each.
+  and one control mutant. Run 042 gives each.
 * Not checked: the memories' cycle time, the kit's density rules, the inside
   of the memories, dynamic drop, and the hand-off models at other input slews
   than 0.1 ns.
