@@ -799,7 +799,9 @@ data 0, in each of these cases:
    * - APPLY, MAP read or write, BIST start, STATUS write with bit 1 or 2 set
      - The pixel domain is in reset as seen through its synchronizer, or the
        configuration half sees it enter reset before the pixel domain's answer
-       arrives (see `Requests that meet`_)
+       arrives (see `Requests that meet`_), or the access waits or is taken at
+       the fifth ``clk_cfg`` edge after ``rst_cfg_n`` rises, as the set that the
+       configuration half sends starts (see `Requests that meet`_)
    * - MAP read or write
      - The BIST is running
    * - MAP read or write
@@ -1043,8 +1045,9 @@ clocks running. This covers its synchronization into the other domain. With
      - Register file, map and line memory contents
    * - ``STATUS.idle`` (revision 0x03)
      - Cleared at once, together with its last ``busy`` value and
-       IRQ_ENABLE[8]. Set again only when a frame that runs across the reset
-       ends
+       IRQ_ENABLE[8]. Set again when a frame that runs across the reset ends,
+       and once after the commit of the reset values if the configuration half
+       sends them (see below)
      - Kept. Set once after the release, when the set that the configuration
        half sends is committed
    * - Other domain
