@@ -18,7 +18,8 @@ libraries=(
   "$SRAM_DIR/lib/${MAP_MACRO}_slow_1p08V_125C.lib"
 )
 cp "${libraries[@]}" "$work/in/"
-stages=$(dirname "$(realpath "$netlist")")/../synth/stages
+# The synthesis stages are the hints; EQUIV_STAGES names them where the netlist was not synthesized beside it
+stages=${EQUIV_STAGES:-$(dirname "$(realpath "$netlist")")/../synth/stages}
 [ -d "$stages" ] && cp -r "$stages" "$work/in/stages"
 
 # Write the reference without the scan outputs, which the RTL ties low
