@@ -72,17 +72,44 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	$(SYNTH) tools/synth.tcl $(@D) $(DESIGN) $(RTL) 2>&1 | tee $(@D)/synth.log
 	$(written)
 
+# RTL of the routed base of a level laid out by a functional ECO
+# A level whose settings give a base patch (FUNCTION_BASE_PATCH) keeps the routed layout of an earlier RTL.
+# The patch, applied to a copy of the RTL, gives that RTL back, and the stages up to the detailed route build
+# from its synthesis. The function stage then gives the routed layout this RTL's function, and the ECO and
+# final stages follow it.
+LAYOUT_RTL := $(RTL)
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_STAGES := $(BUILD)/synth/stages
+ifneq ($(FUNCTION_BASE_PATCH),)
+BASE_SOURCE := $(BUILD)/base/source
+LAYOUT_RTL := $(addprefix $(BASE_SOURCE)/,$(RTL))
+LAYOUT_NETLIST := $(BUILD)/base/synth/$(DESIGN).v
+LAYOUT_STAGES := $(BUILD)/base/synth/stages
+$(BASE_SOURCE)/inputs.sha256: $(RTL) $(FUNCTION_BASE_PATCH) FORCE
+	$(stamp)
+$(LAYOUT_RTL) &: $(BASE_SOURCE)/inputs.sha256
+	rm -rf $(BASE_SOURCE)/rtl
+	cp --parents $(RTL) $(BASE_SOURCE)/
+	patch -d $(BASE_SOURCE) -p1 --no-backup-if-mismatch -s < $(FUNCTION_BASE_PATCH)
+$(BUILD)/base/synth/inputs.sha256: $(DESIGN_JSON) $(RTL) $(FUNCTION_BASE_PATCH) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+$(LAYOUT_NETLIST): $(BUILD)/base/synth/inputs.sha256 $(LAYOUT_RTL)
+	rm -rf $(@D)/stages
+	$(SYNTH) tools/synth.tcl $(@D) $(DESIGN) $(LAYOUT_RTL) 2>&1 | tee $(@D)/synth.log
+	$(written)
+endif
+
 # Layout stages
 # Each reads the stage before it and writes its database, a DEF for the open tools and sign-off, and a log.
 LAYOUT_SOURCES := flow/setup.tcl flow/spare_plan.tcl $(wildcard $(LEVEL_DIR)/*) tools/tools.mk $(CONSTRAINTS)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 floorplan: $(FLOORPLAN_DB)
-$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_ORDER) \
+$(BUILD)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_ORDER) \
   $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
-	NETLIST=$(SYNTH_NETLIST) OUT=$(@D) CORNERS=slow $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	NETLIST=$(LAYOUT_NETLIST) OUT=$(@D) CORNERS=slow $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 	$(written)
 
 PLACED_DB := $(BUILD)/place/$(DESIGN).odb
@@ -144,18 +171,44 @@ $(DETAIL_DB): $(BUILD)/detail_route/inputs.sha256
 	IN=$(BUILD)/route OUT=$(@D) CORNERS=slow $(PNR) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
 	$(written)
 
+# Functional ECO on the routed base layout
+# The patch holds the cells and connections that turn the base's synthesized netlist into this RTL's, found by
+# comparing the two netlists over the inputs of the registers and gates that the settings name
+# (FUNCTION_ECO_CELLS), with z3 proving which of them keep their function. Equivalence compares the patch
+# applied to the base's netlist with this RTL before the layout stage applies it.
+ROUTED_FROM := detail_route
+ifneq ($(FUNCTION_BASE_PATCH),)
+ROUTED_FROM := function
+FUNCTION_DB := $(BUILD)/function/$(DESIGN).odb
+FUNCTION_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_LEFS)
+.PHONY: function
+function: $(FUNCTION_DB)
+$(BUILD)/function/inputs.sha256: private STAMP_SETTINGS = $(FUNCTION_ECO_CELLS)
+$(BUILD)/function/inputs.sha256: $(DETAIL_DB) $(LAYOUT_NETLIST) $(SYNTH_NETLIST) $(RTL) scripts/function_patch.py \
+  flow/function_eco.tcl tools/equiv.sh $(LAYOUT_SOURCES) FORCE
+	$(stamp)
+$(FUNCTION_DB): $(BUILD)/function/inputs.sha256
+	python3 scripts/function_patch.py $(LAYOUT_NETLIST) $(SYNTH_NETLIST) $(@D)/patch.txt --lef $(FUNCTION_LEFS) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --cells $(FUNCTION_ECO_CELLS) \
+	  --patched $(@D)/patched.v 2>&1 | tee $(@D)/function.log
+	EQUIV_STAGES=$(LAYOUT_STAGES) tools/equiv.sh $(@D)/equiv $(DESIGN) $(@D)/patched.v $(RTL) 2>&1 | tee $(@D)/equiv.log
+	IN=$(BUILD)/detail_route OUT=$(@D) PATCH=$(@D)/patch.txt CORNERS=slow $(PNR) flow/function_eco.tcl 2>&1 \
+	  | tee -a $(@D)/function.log
+	$(written)
+endif
+
 # ECO on the routed layout
 # It mends the last hold and slew misses on the routed database with extracted parasitics. make ECO=0 takes the
-# final layout straight from the detailed route.
+# final layout straight from the detailed route, or from the function stage.
 ECO_DB := $(BUILD)/eco/$(DESIGN).odb
 eco: $(ECO_DB)
-$(BUILD)/eco/inputs.sha256: $(DETAIL_DB) flow/eco.tcl flow/clock_slew.tcl flow/extraction.tcl flow/extract.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/$(ROUTED_FROM)/$(DESIGN).odb flow/eco.tcl flow/clock_slew.tcl flow/extraction.tcl flow/extract.tcl tools/layout.mk $(LAYOUT_SOURCES) FORCE
 	$(stamp)
 # The ECO runs twice. The hold repair times the nets that it changes on estimated wires, and once routed
 # and extracted some of them came out up to 25 ps short of its target, which the second pass mends.
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	mkdir -p $(@D)/first
-	IN=$(BUILD)/detail_route OUT=$(@D)/first CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco_first.log
+	IN=$(BUILD)/$(ROUTED_FROM) OUT=$(@D)/first CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco_first.log
 	IN=$(@D)/first OUT=$(@D) CORNERS="slow fast" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	$(written)
 
@@ -164,7 +217,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 # ECO=0. The GDS is the routed DEF streamed with the kit's layouts of the cells and memories. Releases 1.0
 # to 1.5 build from their own commits.
 ECO ?= 1
-FINAL_FROM := $(if $(filter 1,$(ECO)),eco,detail_route)
+FINAL_FROM := $(if $(filter 1,$(ECO)),eco,$(ROUTED_FROM))
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 final: $(FINAL_GDS)
@@ -211,12 +264,12 @@ endpoints: $(BUILD)/$(ENDPOINT_STAGE)/$(DESIGN).odb
 	    | tee $(ENDPOINT_OUT)/endpoints_$$mode.log; \
 	done
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL that it was synthesized from
 equiv: $(BUILD)/equiv/passed
-$(BUILD)/equiv/inputs.sha256: $(PLACED_NETLIST) $(RTL) tools/equiv.sh tools/tools.mk FORCE
+$(BUILD)/equiv/inputs.sha256: $(PLACED_NETLIST) $(LAYOUT_RTL) tools/equiv.sh tools/tools.mk FORCE
 	$(stamp)
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
-	tools/equiv.sh $(@D) $(DESIGN) $(PLACED_NETLIST) $(RTL) 2>&1 | tee $(@D)/equiv.log
+	EQUIV_STAGES=$(LAYOUT_STAGES) tools/equiv.sh $(@D) $(DESIGN) $(PLACED_NETLIST) $(LAYOUT_RTL) 2>&1 | tee $(@D)/equiv.log
 	touch $@
 
 # Constraints and taps of the placed layout, before routing

@@ -73,3 +73,12 @@ export OWN_UTILIZATION_MIN = 52.0
 export OWN_UTILIZATION_MAX = 54.0
 export OWN_THROUGHPUT_MIN_MPIXEL = 236
 export OWN_CLOCK_POWER_LIMIT_MW = 10.0
+
+# Routed base and functional ECO
+# The layout is release 1.9's routed layout, which held the clock power at 10.401 mW; every later netlist
+# change gave a new placement and a larger tree. The base patch gives back release 1.9's configuration
+# registers, whose synthesis the stages up to the detailed route build from, and the function stage then
+# gives that layout this RTL's function. The change reaches only the configuration registers and the bridge,
+# whose inputs the patch may move.
+FUNCTION_BASE_PATCH := eco/rana_dms_4k_base.patch
+FUNCTION_ECO_CELLS := u_core.u_cfg_regs. u_core.u_cfg_bridge.
