@@ -298,8 +298,10 @@ def signatures(netlist, fixed_name):
                 memo[current] = f"fixed:{fixed_name(cell)}:{pin}"
                 stack.pop()
                 continue
+            # A tie cell that the RTL names, such as a revision cell, is a fixed point of its own, so that its
+            # loads stay on it; synthesis's own ties are alike
             if TIE.match(master):
-                memo[current] = f"tie:{master}:{pin}"
+                memo[current] = f"tie:{master}:{pin}" if cell.startswith("_") else f"fixed:{cell}:{pin}"
                 stack.pop()
                 continue
             waiting = [source for _, source in netlist.inputs_of[cell] if source not in memo]
