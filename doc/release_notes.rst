@@ -4,11 +4,11 @@ Rana-DMS release notes
 
 These notes keep the releases of ``rana_dms``, the demosaic engine: what each
 release changed, how it was built and signed off, and its figures. Every
-release builds from its own commit. Release 1.10 is the current release: it
+release builds from its own commit. Release 1.11 is the current release: it
 holds ``rana_dms`` and the second sign-off level ``rana_dms_4k``, for lines of
 up to 4,096 pixels (the Rana-DMS specification, section "The 4,096-pixel
-derivative rana_dms_4k (release 1.8)"), built from one commit, with every
-fault at the ports of release 1.8 mended.
+derivative rana_dms_4k (release 1.8)"), with every fault at the ports of
+release 1.8 mended, and ``rana_dms_4k`` on release 1.9's routed layout.
 
 
 Releases
@@ -67,6 +67,10 @@ Releases
      - ``25c9548`` (recorded at ``18a951e``)
      - An access that needs the pixel domain no longer goes ahead of the set sent after a pixel reset, and one right after both resets is refused at the fifth edge; tests of both in the testbench; the ECO buffers slow nets on the input ports' worst paths for the hand-off model (run 042)
      - ``rana_dms``: setup +0.301 to +0.285 ns; hold +0.0655 to +0.0659 ns; clock power 10.202 to 10.575 mW; hold buffers 878 to 810; insertion 2.036 to 2.055 ns; skew over every sink 0.543 to 0.494 ns; utilization 53.92 to 54.00%. ``rana_dms_4k``: setup +0.320 to +0.358 ns; clock power 10.401 to 10.630 mW; skew 0.477 to 0.577 ns; binned 33.9 to 34.3%
+   * - 1.11 (``rana_dms_4k``'s clock power bound missed)
+     - ``2abc720`` (``rana_dms``), ``26d69a1`` (``rana_dms_4k``), recorded at ``2f1edb7``
+     - ``rana_dms_4k`` on release 1.9's routed layout with release 1.10's function put in by a functional ECO; the interface document's reset and error bit tables (run 043)
+     - ``rana_dms``: none. ``rana_dms_4k``: clock power 10.630 to 10.402 mW; setup +0.358 to +0.320 ns; hold +0.0658 to +0.0657 ns; insertion 2.512 to 2.539 ns; skew 0.577 to 0.477 ns; binned 34.3 to 34.2%; hold buffers 721 to 722; utilization 53.00 to 53.05%
 
 
 Building a release
@@ -74,11 +78,19 @@ Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
 check out ``18312a8``, ``5150175``, ``bc0b0bd``, ``34b4ec0``, ``c7e4f07``, ``25e62a7``,
-``9183a91``, ``f45d152``, ``4b9bdb1``, ``6dcb796`` or ``18a951e``, make ``build/`` an empty folder (or a link to one), and
+``9183a91``, ``f45d152``, ``4b9bdb1``, ``6dcb796``, ``18a951e`` or ``2f1edb7``, make ``build/`` an empty folder (or a link to one), and
 run ``make signoff SIGNOFF_FLAGS=--record`` there, then ``signoff run
-signoff/rana_dms.toml --release`` on the same build (for releases 1.8 to 1.10,
+signoff/rana_dms.toml --release`` on the same build (for releases 1.8 to 1.11,
 also ``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017,
-023, 025, 027, 030, 032, 040, 041 and 042 give their figures.
+023, 025, 027, 030, 032, 040, 041, 042 and 043 give their figures.
+
+* Release 1.11 is built from ``2f1edb7``, which holds its record and the
+  derivative's pending row and changes no input of either layout: ``make
+  signoff`` builds and signs off both levels, ``rana_dms_4k`` by the
+  functional ECO on release 1.9's routed layout (run 043 built
+  ``rana_dms`` at ``2abc720`` and ``rana_dms_4k`` at ``26d69a1`` side by side
+  in two checkouts with ``make DESIGN=LEVEL signoff-level``). ``make signoff``
+  ends with exit status 2 on ``rana_dms_4k``'s clock power bound alone.
 
 * Release 1.10 is built from ``25c9548``, or from ``18a951e``, which holds its
   record and the derivative's pending row and changes no input of the layout:
@@ -151,6 +163,123 @@ metal change with patches to copies, was applied to ``rtl/``, ``model/`` and
 ``tb/`` for release 1.6. Release 1.8 makes the line store's depth a parameter
 for the derivative and opens the bench and model to both levels (design
 review, DV-1 and DV-10).
+
+
+Release 1.11: the derivative on release 1.9's routed layout
+===========================================================
+
+Release 1.11 has release 1.10's function in both levels. ``rana_dms`` keeps
+release 1.10's layout. ``rana_dms_4k`` is release 1.9's routed layout, the
+best routed for its clock power, with release 1.10's function put in by a
+functional ECO. The figures in this section are run 043's.
+
+What changed
+------------
+
+* *Derivative's layout.* ``eco/rana_dms_4k_base.patch`` gives back release
+  1.9's configuration registers in a copy of the RTL, and the stages up to the
+  detailed route build release 1.9's routed layout from it. The function stage
+  moves the 39 inputs of the configuration registers and the bridge whose
+  function differs to cells of the present netlist (176 added, 131 removed,
+  ``apply_queued``'s flop renamed ``status_valid[2]``), proved equal to the RTL
+  before it is laid out. The ECO stage follows as before.
+* *Clock power.* 10.402 mW against release 1.10's 10.630 mW and release
+  1.9's 10.401 mW. The patch's wires add about 30 fF beside the configuration
+  clock's leaves and the west column's shared tree.
+* *Interface document.* The reset table's ``STATUS.idle`` cell for
+  ``rst_cfg_n`` and the error bit's table agree with the rows that state the
+  set after the commit of the reset values and the refusal at the fifth edge.
+
+How it was built
+----------------
+
+``rana_dms`` was built and signed off at ``2abc720`` and ``rana_dms_4k`` at
+``26d69a1``, each in a clean clone beside the locked files with ``build/`` a
+link to an empty folder, side by side, with ``make DESIGN=LEVEL signoff-level
+SIGNOFF_FLAGS=--record``. ``26d69a1`` changes no input of ``rana_dms``'s flow
+or checks. The records were committed as ``2f1edb7``. ``signoff run
+signoff/LEVEL.toml --release`` then ran on each build. Run 043 gives the wall
+times; both record runs and both release runs gave SIGNOFF PASS, and
+``make signoff-level`` ended with exit status 0 on ``rana_dms`` and 2 on
+``rana_dms_4k``'s clock power bound alone.
+
+Figures of release 1.11
+-----------------------
+
+``rana_dms``'s figures are release 1.10's (its final DEF is run 042's, and the
+record run gave the same sign-off figures).
+
+.. list-table:: Release 1.11, run 043, ``rana_dms_4k`` (8.474 ns)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Limit
+     - ``rana_dms_4k``
+   * - Sign-off, record run and release bars
+     - SIGNOFF PASS
+     - PASS, goals 6 of 6; PASS
+   * - Setup, every mode and corner
+     - +0.10 ns at least
+     - +0.320 ns
+   * - Hold, every mode and corner
+     - +0.05 ns at least
+     - +0.0657 ns
+   * - Clock insertion delay, slow
+     - 3.0 ns at most
+     - 2.539 ns
+   * - Skew over every sink
+     - 0.6 ns at most
+     - 0.477 ns
+   * - Clock slew, registers (typical) / every tree pin (slow)
+     - 150 ps / 0.2 ns
+     - 108.9 / 176.9 ps
+   * - Clock power at full load, typical
+     - 10.0 mW
+     - **10.402 mW, missed**
+   * - Static IR drop; worst strap against its DC limit
+     - 1.6%; within
+     - 1.13%; 58.1%
+   * - Blanking / binned standard-cell power
+     - 15% / 35% (34.5% planned)
+     - 5.5% / 34.2%
+   * - Flops behind clock gates
+     - 90% at least
+     - 97.3%
+   * - Utilization
+     - 52% to 54%
+     - 53.05%
+   * - Hold buffers (clock stage and ECO)
+     - 1,000 at most
+     - 722
+   * - Spare groups; reach
+     - 300 um at most
+     - 56; 277.4 um
+   * - Throughput; latency beyond four lines
+     - 236 Mpixel/s; 18 clocks
+     - 236.0; 11 and 17
+   * - Coverage; mutants, all and control
+     - 90%; 85% of 30, 70% of 20
+     - 100%; 29/30, 19/20
+   * - Hand-off timing models against the flat layout
+     - 10 ps
+     - within 6.2 ps
+   * - Full-load power; memories (estimate)
+     - 
+     - 76.3 mW; 15.9 mW
+
+Open at release 1.11
+--------------------
+
+* ``rana_dms_4k``'s clock power, 10.402 mW against 10.0 mW, is listed in
+  ``signoff/pending`` with its cause. The own clock power check fails it, so
+  ``make signoff`` ends with exit status 2. It is 1.2 uW over release 1.9's
+  figure on the same tree.
+* Mutants that survive the bench: ``rana_dms`` 11 and 23, control 107;
+  ``rana_dms_4k`` 24, control 98 (run 043).
+* Not checked: the memories' cycle time, the kit's density rules, the inside of
+  the memories, dynamic drop, and the hand-off models at other input slews
+  than 0.1 ns.
 
 
 Release 1.10: an access that meets the set after a pixel reset

@@ -3420,11 +3420,26 @@ against 11.890 mW:
      - not taken: the ECO's global route overflowed at 4 places in the middle
        band, so no routed figure was reached
 
-The bound stays 10.0 mW and is missed: release 1.10 draws 10.630 mW (run 042),
-release 1.9 drew 10.401 mW (run 041) and release 1.8 10.679 mW (run 040),
-listed in ``signoff/pending``. Release 1.10's clock stage takes 168 gates and
-clones, release 1.9's 161 and release 1.8's 166, with the lanes parted before
-they are spread from release 1.9 on. Against release 1.7 at 118 MHz
+The bound stays 10.0 mW and is missed: the derivative draws 10.402 mW (run
+043), listed in ``signoff/pending``. Any change of the netlist gives the
+derivative a new placement and a clock tree of its own, and release 1.9's
+placement (161 gates and clones, 10.401 mW) is the best that was routed.
+The derivative's layout is therefore release 1.9's routed layout with the
+present function put in by a functional ECO:
+
+* ``eco/rana_dms_4k_base.patch``, applied to a copy of the RTL, gives back
+  release 1.9's configuration registers. The stages up to the detailed route
+  build from that copy's synthesis, and give release 1.9's routed layout.
+* The function stage compares the base's synthesized netlist with the present
+  RTL's over the inputs of the configuration registers and the bridge, and
+  moves those that z3 shows to differ in function to cells of the new
+  netlist's cones (``scripts/function_patch.py``). The equivalence check
+  proves the patched netlist equal to the RTL. The stage then places the new
+  cells among the removed ones, and routes the changed nets
+  (``flow/function_eco.tcl``). The ECO stage and the final stage follow.
+
+The patch's wires add about 30 fF beside the configuration clock's leaves and
+the west column's shared tree, about 1 uW over release 1.9's figure. Against release 1.7 at 118 MHz
 release 1.8's routed
 classes are 1.185 mW over: group drivers +0.464 mW (the wire of groups over
 800 um), leaves +0.420 mW, shared tree and west branch +0.273 mW and trunk
@@ -3434,7 +3449,8 @@ it alone raises the binned share (design review, DV-12); a wider group span
 trades clones and balance cells for group wire; and a wider spacing on the
 ungated tree needs tracks that the middle band does not have for the ECO.
 
-The clock tree's insertion is 2.512 ns on release 1.10's layout and was
+The clock tree's insertion is 2.539 ns on release 1.9's routed layout, which
+release 1.11 keeps, and was
 2.757 ns on release 1.8's, against the plan's about 2.6 ns: on release 1.8's
 the fifth trunk buffer and the west branch's three-segment spokes added about
 0.3 ns. Both are within 3.0 ns.
@@ -3453,8 +3469,8 @@ the routers keep 0.2 of Metal3 in the derivative.
 Binned share
 ~~~~~~~~~~~~
 
-The binned share is reported by every run: 34.3% on release 1.10's layout
-(run 042), 33.9% on release 1.9's and 34.2% on release 1.8's, from 34.9% on the first full pass,
+The binned share is reported by every run: 34.2% on release 1.11's layout
+(run 043), 34.3% on release 1.10's, 33.9% on release 1.9's and 34.2% on release 1.8's, from 34.9% on the first full pass,
 within 35% and the planned 34.5%. By kind of power on release 1.8's layout
 (run 040):
 

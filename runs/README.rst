@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each
 level, written by ``signoff run signoff/DESIGN.toml --record``: rows
-``rana_dms`` and ``rana_dms_4k`` from run 042, release 1.10 (release 1.9's are in
-run 041's commit ``6dcb796``, release 1.8's in run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
+``rana_dms`` and ``rana_dms_4k`` from run 043, release 1.11 (release 1.10's are in
+run 042's commit ``18a951e``, release 1.9's in run 041's commit ``6dcb796``, release 1.8's in run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
 are release 1.5's metal-only change (run 027), whose configuration is in its
 commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
@@ -495,3 +495,35 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 716,200
+   * - 043, trial builds of the derivative's functional ECO on release 1.9's routed layout (sign-off power alone): 10.4021 mW with every structurally changed input moved, 10.4025 mW with the 39 changed in function; spacing rules on the patch's nets overflowed the global route
+     - GDS, sign-off power, equiv and rtl
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - 043, first record run of rana_dms_4k (``2abc720``): SIGNOFF PASS, but the spare check read the revision cells as 0x01 (the patch had moved the ID read multiplexer to other tie cells) and the clock structure tests failed on the unchanged copy; run again at ``26d69a1``
+     - GDS, whole sign-off with record, own checks, bad tree copies
+     - +0.321
+     - 0
+     - +0.0657
+     - 0
+     - 0
+     - 719,482
+   * - 043, release 1.11, rana_dms (``2abc720``, recorded at ``2f1edb7``): run 042's final DEF byte for byte; SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars, every own check passing
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.285
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 707,329
+   * - 043, release 1.11, rana_dms_4k (``26d69a1``, recorded at ``2f1edb7``): release 1.9's routed layout with the functional ECO; SIGNOFF PASS with goals 6 of 6 in the record run and 30 passed under the release bars; every own check passing but the clock power bound (10.402 mW against 10.0 mW, listed); 722 hold buffers
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.320
+     - 0
+     - +0.0657
+     - 0
+     - 0
+     - 719,459
