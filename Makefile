@@ -197,6 +197,23 @@ $(FUNCTION_DB): $(BUILD)/function/inputs.sha256
 	$(written)
 endif
 
+# Sizing of the configuration clock's tree on the routed layout
+# A level whose settings set CLOCK_SIZING to 1 gives each buffer and inverter of the configuration clock's
+# tree the smallest drive that keeps the tree's pins within the stage's slew aim, before the ECO repairs hold.
+ifeq ($(CLOCK_SIZING),1)
+SIZING_FROM := $(ROUTED_FROM)
+ROUTED_FROM := clock_sizing
+SIZING_DB := $(BUILD)/clock_sizing/$(DESIGN).odb
+.PHONY: clock_sizing
+clock_sizing: $(SIZING_DB)
+$(BUILD)/clock_sizing/inputs.sha256: $(BUILD)/$(SIZING_FROM)/$(DESIGN).odb flow/clock_sizing.tcl flow/clock_slew.tcl \
+  flow/extraction.tcl flow/extract.tcl $(LAYOUT_SOURCES) FORCE
+	$(stamp)
+$(SIZING_DB): $(BUILD)/clock_sizing/inputs.sha256
+	IN=$(BUILD)/$(SIZING_FROM) OUT=$(@D) CORNERS=slow $(PNR) flow/clock_sizing.tcl 2>&1 | tee $(@D)/clock_sizing.log
+	$(written)
+endif
+
 # ECO on the routed layout
 # It mends the last hold and slew misses on the routed database with extracted parasitics. make ECO=0 takes the
 # final layout straight from the detailed route, or from the function stage.

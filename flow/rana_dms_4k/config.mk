@@ -82,3 +82,10 @@ export OWN_CLOCK_POWER_LIMIT_MW = 10.0
 # whose inputs the patch may move.
 FUNCTION_BASE_PATCH := eco/rana_dms_4k_base.patch
 FUNCTION_ECO_CELLS := u_core.u_cfg_regs. u_core.u_cfg_bridge.
+
+# Sizing of the configuration clock's tree
+# The clock stage and the tree builder size the configuration clock's tree, at 50 MHz, as the pixel clock's:
+# 16-drive buffers at its root and spokes and 8-drive buffers at its leaves. The clock_sizing stage gives each
+# of them the smallest drive that keeps the tree's pins within its slew aim, on the routed layout, so that the
+# stages up to the detailed route still build release 1.9's layout.
+CLOCK_SIZING := 1
