@@ -197,9 +197,10 @@ $(FUNCTION_DB): $(BUILD)/function/inputs.sha256
 	$(written)
 endif
 
-# Sizing of the configuration clock's tree on the routed layout
-# A level whose settings set CLOCK_SIZING to 1 gives each buffer and inverter of the configuration clock's
-# tree the smallest drive that keeps the tree's pins within the stage's slew aim, before the ECO repairs hold.
+# Sizing of the clock trees' drivers on the routed layout
+# A level whose settings set CLOCK_SIZING to 1 gives each buffer and inverter of both clock trees the smallest
+# drive that keeps the tree's pins within its slew aim and no sink later than the tree's latest, before the
+# ECO repairs hold.
 ifeq ($(CLOCK_SIZING),1)
 SIZING_FROM := $(ROUTED_FROM)
 ROUTED_FROM := clock_sizing

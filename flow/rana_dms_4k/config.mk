@@ -83,9 +83,10 @@ export OWN_CLOCK_POWER_LIMIT_MW = 10.0
 FUNCTION_BASE_PATCH := eco/rana_dms_4k_base.patch
 FUNCTION_ECO_CELLS := u_core.u_cfg_regs. u_core.u_cfg_bridge.
 
-# Sizing of the configuration clock's tree
-# The clock stage and the tree builder size the configuration clock's tree, at 50 MHz, as the pixel clock's:
-# 16-drive buffers at its root and spokes and 8-drive buffers at its leaves. The clock_sizing stage gives each
-# of them the smallest drive that keeps the tree's pins within its slew aim, on the routed layout, so that the
-# stages up to the detailed route still build release 1.9's layout.
+# Sizing of the clock trees' drivers
+# The clock stage sizes the pixel clock's drivers on global-route estimates with a margin for slower wires,
+# and the configuration clock's tree, at 50 MHz, as the pixel clock's: 16-drive buffers at its root and
+# spokes and 8-drive buffers at its leaves. The clock_sizing stage sizes both trees again on the routed
+# layout, to their slew aims and with no sink clocked later than before, so that the stages up to the
+# detailed route still build release 1.9's layout.
 CLOCK_SIZING := 1
