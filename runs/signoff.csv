@@ -26,19 +26,19 @@ rana_dms_4k,bench_full_load_end_ns,291328
 rana_dms_4k,bench_full_load_start_ns,13306.1
 rana_dms_4k,bench_latency_beyond_four_lines,11
 rana_dms_4k,bench_mpixel_per_s,236
-rana_dms_4k,cell_area_um2,719459
+rana_dms_4k,cell_area_um2,716868
 rana_dms_4k,core_area_um2,5.52266e+06
 rana_dms_4k,die_area_um2,5.71322e+06
 rana_dms_4k,excepted_endpoints,630
 rana_dms_4k,exceptions,14
-rana_dms_4k,hold_slack_ns,0.065666
+rana_dms_4k,hold_slack_ns,0.065502
 rana_dms_4k,max_delays_ns,8.474
 rana_dms_4k,period_ns,8.474
-rana_dms_4k,power_mw,76.3206
-rana_dms_4k,setup_slack_ns,0.320363
+rana_dms_4k,power_mw,75.6624
+rana_dms_4k,setup_slack_ns,0.358374
 rana_dms_4k,synth_cells,31600
 rana_dms_4k,timed_endpoints,38471
-rana_dms_4k,wire_length_um,4.79877e+06
+rana_dms_4k,wire_length_um,4.79932e+06
 rana_dms_eco,bench_blanking_end_ns,192765
 rana_dms_eco,bench_blanking_start_ns,38517.7
 rana_dms_eco,bench_full_load_end_ns,265212
