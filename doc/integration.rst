@@ -128,7 +128,7 @@ tables stand in that section, one after the other.
 A line period at full resolution is at least W / 2 + 2 clocks at width W
 (Rana-DMS interface document, section Levels). Beyond the four line periods,
 the latency is 11 clocks at full resolution and 17 in binned mode in both
-levels, the testbench's figures in the sign-off reports of release 1.11 (run 043).
+levels, the testbench's figures in the sign-off reports of release 1.12 (run 044).
 
 These are the same in both levels:
 
@@ -225,7 +225,7 @@ on-chip variation. The skew over a group of sinks is its maximum less its
 minimum. The last column is the latest arrival with the block constraints'
 late derate of 5%, which the own clock check holds to the insertion limit. In
 both levels the memory clock pins are clocked ahead of the registers' mean
-arrival (about 0.3 ns at the slow corner on the layouts of release 1.11, run 043),
+arrival (about 0.3 ns at the slow corner on the layouts of release 1.12, run 044),
 which eases the memories' hold times on their inputs and gives their read
 data time.
 
@@ -603,10 +603,10 @@ is an estimate.
 The clock network's power is split by class of the tree in
 ``doc/clock_power.rst`` and ``doc/rana_dms_4k_clock_power.rst``. Its bound at
 full load is the level's: 11.0 mW for ``rana_dms`` at 130 MHz and 10.0 mW for
-``rana_dms_4k`` at 118 MHz. The derivative's release 1.11 (run 043, commit
-``26d69a1``) misses its bound at 10.402 mW, and the miss is listed in
-``signoff/pending``. Its layout is release 1.9's routed layout with the present
-function put in by a functional ECO.
+``rana_dms_4k`` at 118 MHz. The derivative's release 1.12 (run 044, commit
+``068ad0b``) draws 9.787 mW, within its bound. Its layout is release 1.9's
+routed layout with the present function put in by a functional ECO, and its
+clock trees' buffers and inverters sized again on the routed wires.
 
 
 Hand-off views
@@ -685,9 +685,6 @@ What was not checked
 * A change in metal on the spare cells or the revision cells of
   ``rana_dms_4k``, or of ``rana_dms`` after release 1.5. The method is given
   in the Rana-DMS specification.
-* ``rana_dms_4k``'s clock power bound, which release 1.11 misses (run 043,
-  section `Power`_), is listed in ``signoff/pending``. Its clock slew, missed
-  on its first full pass, holds (176.9 ps at the slow corner at worst).
 
 
 Figures and their source

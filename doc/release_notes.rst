@@ -4,11 +4,11 @@ Rana-DMS release notes
 
 These notes keep the releases of ``rana_dms``, the demosaic engine: what each
 release changed, how it was built and signed off, and its figures. Every
-release builds from its own commit. Release 1.11 is the current release: it
+release builds from its own commit. Release 1.12 is the current release: it
 holds ``rana_dms`` and the second sign-off level ``rana_dms_4k``, for lines of
 up to 4,096 pixels (the Rana-DMS specification, section "The 4,096-pixel
 derivative rana_dms_4k (release 1.8)"), with every fault at the ports of
-release 1.8 mended, and ``rana_dms_4k`` on release 1.9's routed layout.
+release 1.8 mended, and both levels signed off with every target met.
 
 
 Releases
@@ -71,6 +71,10 @@ Releases
      - ``2abc720`` (``rana_dms``), ``26d69a1`` (``rana_dms_4k``), recorded at ``2f1edb7``
      - ``rana_dms_4k`` on release 1.9's routed layout with release 1.10's function put in by a functional ECO; the interface document's reset and error bit tables (run 043)
      - ``rana_dms``: none. ``rana_dms_4k``: clock power 10.630 to 10.402 mW; setup +0.358 to +0.320 ns; hold +0.0658 to +0.0657 ns; insertion 2.512 to 2.539 ns; skew 0.577 to 0.477 ns; binned 34.3 to 34.2%; hold buffers 721 to 722; utilization 53.00 to 53.05%
+   * - 1.12
+     - ``068ad0b`` (recorded at ``2ee822e``)
+     - ``rana_dms_4k``'s clock trees sized again on the routed layout by a stage of their own, before the ECO (run 044)
+     - ``rana_dms``: none. ``rana_dms_4k``: clock power 10.402 to 9.787 mW, within its bound; setup +0.320 to +0.358 ns; hold +0.0657 to +0.0655 ns; insertion 2.539 to 2.561 ns; skew 0.477 to 0.500 ns; clock slew 108.9 to 119.5 ps (registers, typical) and 176.9 to 189.0 ps (tree, slow); hold buffers 722 to 698; power 76.3 to 75.7 mW; binned 34.2 to 34.1%; utilization 53.05 to 53.01%
 
 
 Building a release
@@ -78,11 +82,19 @@ Building a release
 
 Each release builds from its commit. Clone the project into a new folder,
 check out ``18312a8``, ``5150175``, ``bc0b0bd``, ``34b4ec0``, ``c7e4f07``, ``25e62a7``,
-``9183a91``, ``f45d152``, ``4b9bdb1``, ``6dcb796``, ``18a951e`` or ``2f1edb7``, make ``build/`` an empty folder (or a link to one), and
+``9183a91``, ``f45d152``, ``4b9bdb1``, ``6dcb796``, ``18a951e``, ``2f1edb7`` or ``2ee822e``, make ``build/`` an empty folder (or a link to one), and
 run ``make signoff SIGNOFF_FLAGS=--record`` there, then ``signoff run
-signoff/rana_dms.toml --release`` on the same build (for releases 1.8 to 1.11,
+signoff/rana_dms.toml --release`` on the same build (for releases 1.8 to 1.12,
 also ``signoff run signoff/rana_dms_4k.toml --release``); runs 013, 015, 017,
-023, 025, 027, 030, 032, 040, 041, 042 and 043 give their figures.
+023, 025, 027, 030, 032, 040, 041, 042, 043 and 044 give their figures.
+
+* Release 1.12 is built from ``2ee822e``, which holds its record and the
+  emptied open-items list and changes no input of either layout: ``make
+  signoff`` builds and signs off both levels, ``rana_dms_4k`` by the
+  functional ECO on release 1.9's routed layout and the clock sizing stage
+  (run 044 built both at ``068ad0b`` side by side in two checkouts with
+  ``make DESIGN=LEVEL signoff-level``). ``make signoff`` ends with exit status
+  0.
 
 * Release 1.11 is built from ``2f1edb7``, which holds its record and the
   derivative's pending row and changes no input of either layout: ``make
@@ -163,6 +175,115 @@ metal change with patches to copies, was applied to ``rtl/``, ``model/`` and
 ``tb/`` for release 1.6. Release 1.8 makes the line store's depth a parameter
 for the derivative and opens the bench and model to both levels (design
 review, DV-1 and DV-10).
+
+
+Release 1.12: the clock trees sized on the derivative's routes
+===============================================================
+
+Release 1.12 has release 1.10's function in both levels. ``rana_dms`` keeps
+release 1.10's layout. ``rana_dms_4k`` keeps release 1.11's: release 1.9's
+routed layout with release 1.10's function put in by a functional ECO, to
+which a new stage sizes both clock trees again before the ECO. The figures in
+this section are run 044's.
+
+What changed
+------------
+
+* *Clock sizing.* ``flow/clock_sizing.tcl`` gives each buffer and inverter of
+  the derivative's pixel and configuration clock trees the smallest drive with
+  which, at the slow corner on the extracted routes, the nets that its size
+  reaches stay within the tree's slew aim (0.18 ns and 0.15 ns) and no sink
+  below it is clocked later than the tree's latest sink. 242 of the pixel
+  clock's 1,547 cells and 30 of the configuration clock's 57 take a smaller
+  drive. ``rana_dms``'s settings do not run the stage.
+* *Clock power.* 9.787 mW against the bound of 10.0 mW (10.402 mW in release
+  1.11): group drivers 1.121 to 0.834 mW, leaves 1.691 to 1.481 mW. The
+  open-items list is empty.
+
+How it was built
+----------------
+
+Both levels were built and signed off at ``068ad0b``, each in a clean clone
+beside the locked files with ``build/`` a link to an empty folder, side by
+side, with ``make DESIGN=LEVEL signoff-level SIGNOFF_FLAGS=--record``. The
+records were committed as ``2ee822e``. ``signoff run signoff/LEVEL.toml
+--release`` then ran on each build. Run 044 gives the wall times; both record
+runs and both release runs gave SIGNOFF PASS, and ``make signoff-level``
+ended with exit status 0 on both levels.
+
+Figures of release 1.12
+-----------------------
+
+``rana_dms``'s figures are release 1.10's (its final DEF is run 042's, and the
+record run gave the same sign-off figures).
+
+.. list-table:: Release 1.12, run 044, ``rana_dms_4k`` (8.474 ns)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Limit
+     - ``rana_dms_4k``
+   * - Sign-off, record run and release bars
+     - SIGNOFF PASS
+     - PASS, goals 6 of 6; PASS
+   * - Setup, every mode and corner
+     - +0.10 ns at least
+     - +0.358 ns
+   * - Hold, every mode and corner
+     - +0.05 ns at least
+     - +0.0655 ns
+   * - Clock insertion delay, slow
+     - 3.0 ns at most
+     - 2.561 ns
+   * - Skew over every sink
+     - 0.6 ns at most
+     - 0.500 ns
+   * - Clock slew, registers (typical) / every tree pin (slow)
+     - 150 ps / 0.2 ns
+     - 119.5 / 189.0 ps
+   * - Clock power at full load, typical
+     - 10.0 mW
+     - 9.787 mW
+   * - Static IR drop; worst strap against its DC limit
+     - 1.6%; within
+     - 1.13%; 57.7%
+   * - Blanking / binned standard-cell power
+     - 15% / 35% (34.5% planned)
+     - 5.4% / 34.1%
+   * - Flops behind clock gates
+     - 90% at least
+     - 97.3%
+   * - Utilization
+     - 52% to 54%
+     - 53.01%
+   * - Hold buffers (clock stage and ECO)
+     - 1,000 at most
+     - 698
+   * - Spare groups; reach
+     - 300 um at most
+     - 56; 277.4 um
+   * - Throughput; latency beyond four lines
+     - 236 Mpixel/s; 18 clocks
+     - 236.0; 11 and 17
+   * - Coverage; mutants, all and control
+     - 90%; 85% of 30, 70% of 20
+     - 100%; 29/30, 19/20
+   * - Hand-off timing models against the flat layout
+     - 10 ps
+     - within 7.7 ps
+   * - Full-load power; memories (estimate)
+     - 
+     - 75.7 mW; 15.9 mW
+
+Open at release 1.12
+--------------------
+
+* Mutants that survive the bench: ``rana_dms`` 11 and 23, control 107;
+  ``rana_dms_4k`` 24, control 98 (run 044).
+* Not checked: the memories' cycle time, the kit's density rules, the inside of
+  the memories, dynamic drop, and the hand-off models at other input slews
+  than 0.1 ns.
 
 
 Release 1.11: the derivative on release 1.9's routed layout

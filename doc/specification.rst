@@ -3420,12 +3420,12 @@ against 11.890 mW:
      - not taken: the ECO's global route overflowed at 4 places in the middle
        band, so no routed figure was reached
 
-The bound stays 10.0 mW and is missed: the derivative draws 10.402 mW (run
-043), listed in ``signoff/pending``. Any change of the netlist gives the
-derivative a new placement and a clock tree of its own, and release 1.9's
-placement (161 gates and clones, 10.401 mW) is the best that was routed.
-The derivative's layout is therefore release 1.9's routed layout with the
-present function put in by a functional ECO:
+The derivative draws 9.787 mW at full load (run 044), within its bound of
+10.0 mW. Any change of the netlist gives the derivative a new placement and a
+clock tree of its own, and release 1.9's placement (161 gates and clones) is
+the best that was routed. The derivative's layout is therefore release 1.9's
+routed layout with the present function put in by a functional ECO, and its
+clock trees sized again on the routed wires:
 
 * ``eco/rana_dms_4k_base.patch``, applied to a copy of the RTL, gives back
   release 1.9's configuration registers. The stages up to the detailed route
@@ -3436,24 +3436,34 @@ present function put in by a functional ECO:
   netlist's cones (``scripts/function_patch.py``). The equivalence check
   proves the patched netlist equal to the RTL. The stage then places the new
   cells among the removed ones, and routes the changed nets
-  (``flow/function_eco.tcl``). The ECO stage and the final stage follow.
+  (``flow/function_eco.tcl``).
+* The clock sizing stage (``flow/clock_sizing.tcl``) times the routed layout
+  on the ECO's extraction. The clock stage sizes the pixel clock's drivers on
+  global-route estimates with a margin for wires that come out slower once
+  extracted, and the configuration clock's tree, at 50 MHz, as the pixel
+  clock's. Leaves first, each buffer and inverter of both trees takes the
+  smallest drive with which, at the slow corner, the nets that its size
+  reaches stay within the tree's slew aim (the clock plan's 0.18 ns for the
+  pixel clock, 0.15 ns for the configuration clock) and no sink below it is
+  clocked later than the tree's latest sink. 242 of the pixel clock's 1,547
+  cells and 30 of the configuration clock's 57 take a smaller drive, which
+  takes 608 fF and 343 fF of input capacitance off the trees. Only the
+  masters change, and their nets are routed again. The ECO stage, which
+  repairs hold on the sized trees, and the final stage follow.
 
-The patch's wires add about 30 fF beside the configuration clock's leaves and
-the west column's shared tree, about 1 uW over release 1.9's figure. Against release 1.7 at 118 MHz
-release 1.8's routed
-classes are 1.185 mW over: group drivers +0.464 mW (the wire of groups over
-800 um), leaves +0.420 mW, shared tree and west branch +0.273 mW and trunk
-+0.058 mW; the balance cells, clones and tips are at release 1.7's level. What
-limits it: most of what is left is gated (binned rate about 0.30), and cutting
-it alone raises the binned share (design review, DV-12); a wider group span
-trades clones and balance cells for group wire; and a wider spacing on the
-ungated tree needs tracks that the middle band does not have for the ECO.
+Against release 1.7 at 118 MHz, release 1.8's routed classes were 1.185 mW
+over: group drivers +0.464 mW (the wire of groups over 800 um), leaves
++0.420 mW, shared tree and west branch +0.273 mW and trunk +0.058 mW. The
+sizing cuts two of those classes: group drivers 1.121 to 0.834
+mW and leaves 1.691 to 1.481 mW against the unsized tree of release 1.9's
+layout (``doc/rana_dms_4k_clock_power.rst``). Most of what is left is gated
+(binned rate about 0.30), and cutting it alone raises the binned share
+(design review, DV-12): the binned share is 34.1% against 35%.
 
-The clock tree's insertion is 2.539 ns on release 1.9's routed layout, which
-release 1.11 keeps, and was
-2.757 ns on release 1.8's, against the plan's about 2.6 ns: on release 1.8's
-the fifth trunk buffer and the west branch's three-segment spokes added about
-0.3 ns. Both are within 3.0 ns.
+The clock tree's insertion is 2.561 ns on the sized tree, 2.539 ns on
+release 1.9's routed layout, and was 2.757 ns on release 1.8's, against the
+plan's about 2.6 ns: on release 1.8's the fifth trunk buffer and the west
+branch's three-segment spokes added about 0.3 ns. All are within 3.0 ns.
 
 *Clock gate enables.* With the wider groups the setup repair rebuilt the
 enables of two channel request gates for their farther clones, which the own
@@ -3469,8 +3479,8 @@ the routers keep 0.2 of Metal3 in the derivative.
 Binned share
 ~~~~~~~~~~~~
 
-The binned share is reported by every run: 34.2% on release 1.11's layout
-(run 043), 34.3% on release 1.10's, 33.9% on release 1.9's and 34.2% on release 1.8's, from 34.9% on the first full pass,
+The binned share is reported by every run: 34.1% on release 1.12's layout
+(run 044), 34.2% on release 1.11's, 34.3% on release 1.10's, 33.9% on release 1.9's and 34.2% on release 1.8's, from 34.9% on the first full pass,
 within 35% and the planned 34.5%. By kind of power on release 1.8's layout
 (run 040):
 

@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record in this folder, and
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each
 level, written by ``signoff run signoff/DESIGN.toml --record``: rows
-``rana_dms`` and ``rana_dms_4k`` from run 043, release 1.11 (release 1.10's are in
-run 042's commit ``18a951e``, release 1.9's in run 041's commit ``6dcb796``, release 1.8's in run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
+``rana_dms`` and ``rana_dms_4k`` from run 044, release 1.12 (release 1.11's are in
+run 043's commit ``2f1edb7``, release 1.10's in run 042's commit ``18a951e``, release 1.9's in run 041's commit ``6dcb796``, release 1.8's in run 040's commit ``4b9bdb1``). The rows ``rana_dms_eco``
 are release 1.5's metal-only change (run 027), whose configuration is in its
 commit ``25e62a7``; no later run writes them. Slack is the
 worst over the functional modes at the slow corner for setup and at the fast
@@ -527,3 +527,27 @@ corner for hold, in ns. Area is standard-cell area without fill, in um2.
      - 0
      - 0
      - 719,459
+   * - 044, trials of the clock sizing stage on the derivative (sign-off power and timing alone): 10.348 mW with the configuration clock's tree alone; 9.728 mW with both trees and no rule on arrivals, register skew 0.649 ns, not taken; the stage stopped on its own slew check while loads' data nets lifted its limit; 9.787 mW with the arrival rule
+     - final layout, sign-off power and timing
+     - +0.320, +0.391, +0.358
+     - 0
+     - +0.0657, +0.0627, +0.0655
+     - 0
+     - not run
+     - not read
+   * - 044, release 1.12, rana_dms (``068ad0b``, recorded at ``2ee822e``): run 042's final DEF byte for byte; SIGNOFF PASS with goals 6 of 6 in the record run and under the release bars, every own check passing
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.285
+     - 0
+     - +0.0659
+     - 0
+     - 0
+     - 707,329
+   * - 044, release 1.12, rana_dms_4k (``068ad0b``, recorded at ``2ee822e``): release 1.9's routed layout with the functional ECO and the clock sizing stage; SIGNOFF PASS with goals 6 of 6 in the record run and 30 passed under the release bars; every own check passing, the clock power bound among them (9.787 mW against 10.0 mW); 698 hold buffers
+     - GDS, whole sign-off with record, release bars, own checks, bad tree copies, netlist checks, hand-off views
+     - +0.358
+     - 0
+     - +0.0655
+     - 0
+     - 0
+     - 716,868
